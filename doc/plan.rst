@@ -1,0 +1,469 @@
+BSYNC block specification
+=========================
+
+BSYNC is the upstream burst synchronizer of the HINOC head-end chip. It watches
+the decimated upstream channel without pause, finds each scheduled burst by its
+two-half preamble, estimates the burst's timing and fractional frequency offset,
+and hands the delayed, derotated samples to the FFT with a start marker and a
+burst tag. Per-terminal state is kept in SRAM: frequency, offset and gain
+context for 64 terminals, and 16 equalizer seeds per terminal. The MAC programs
+the block and schedules bursts with in-band packets on its descriptor stream.
+
+The block is hardened flat as ``bsync`` on IHP SG13G2. Ports, packets and
+registers are specified in :doc:`interface`, and the review of this plan in
+:doc:`design_review`.
+
+Main figures
+------------
+
+==================================  ==========================================
+item                                value
+==================================  ==========================================
+main clock ``clk_core``             142 MHz (7.04 ns), sample-rate PLL
+MAC clock ``clk_fab``               100 MHz (10 ns), asynchronous
+scan shift                          25 MHz (40 ns) on both clock ports
+input sample rate                   at most one sample a cycle (128 MS/s)
+samples                             10-bit signed I and Q
+preamble                            two identical halves of L samples
+L                                   16, 32, 64, 128 or 256
+matched filter taps (``MF_TAPS``)   32 (accepted range 16 to 48)
+terminals                           64
+standard cells                      about 31,000 placed (estimate)
+SRAM macros                         7
+==================================  ==========================================
+
+Sample path
+-----------
+
+Samples enter on the west edge and leave on the east edge. Every sample that is
+captured at the west port leaves the east port exactly once, 2L samples later,
+derotated with the active burst's frequency correction and scaled by the
+terminal's gain. The FFT window follows the timing estimate because the
+west-to-east latency is the same for every burst.
+
+The sample index is the count of valid samples captured at the west port since
+the release of ``rst_core_n``, 32 bits wide and wrapping. All timing estimates,
+windows and burst boundaries below are given as sample indices, so the
+behaviour does not depend on gaps in ``dec_valid``. Indices are compared
+modulo 2^32.
+
+Correlator (``corr``)
+~~~~~~~~~~~~~~~~~~~~~
+
+Two 256x32 two-port SRAMs serve as cascaded delay lines. DL1 delays r(n) by L
+samples and DL2 delays r(n-L) by another L. Each delay line is a circular
+buffer of L words addressed by the low log2(L) bits of the sample index. On a
+valid sample n the delay line writes word n mod L and reads word (n+1) mod L,
+which holds the sample needed by the next valid sample. The two ports therefore
+never address the same word in the same cycle for any allowed L, and the
+wrapper asserts this. Bits 19:0 of each word hold {I, Q}; bits 31:20 are
+written as zero.
+
+With r(n) = I(n) + jQ(n), the correlator forms, on every valid sample:
+
+* the incoming product ``p_new = r(n) r*(n-L)`` and the outgoing product
+  ``p_old = r(n-L) r*(n-2L)``, each 21-bit signed complex;
+* the energies ``e0 = |r(n)|^2``, ``e1 = |r(n-L)|^2`` and
+  ``e2 = |r(n-2L)|^2``, each 20-bit unsigned;
+* the moving sums
+
+  - ``P(n)  = P(n-1)  + p_new - p_old`` (29-bit signed complex),
+  - ``R1(n) = R1(n-1) + e0 - e1`` (28-bit unsigned), the energy of the newer
+    half r(n-L+1) .. r(n),
+  - ``R2(n) = R2(n-1) + e1 - e2`` (28-bit unsigned), the energy of the older
+    half r(n-2L+1) .. r(n-L).
+
+The widths follow from full scale. The largest energy is 2 x 512^2 = 2^19, so
+a window of 256 holds at most 2^27 and R1 and R2 fit 28 bits. A product term is
+at most 2^19 in magnitude, so P fits 29 bits signed. By the Cauchy-Schwarz
+inequality abs(P)^2 <= R1 x R2 <= 2^54.
+
+**Fill masking.** When L takes effect (and at the release of ``rst_core_n``,
+which counts as a write of L) P, R1 and R2 are cleared and a fill count k
+restarts at 0 with the next valid sample. With k the sample's position in the
+fill:
+
+=====================  ============================
+term                   forced to zero while
+=====================  ============================
+p_new                  k < L
+p_old                  k < 2L
+e0                     never
+e1 (into R1's loss)    k < L
+e1 (into R2's gain)    k < L
+e2                     k < 2L
+=====================  ============================
+
+The sums then hold exactly the terms of their windows and never subtract a
+term that they did not add, so no sum can overflow and no stale delay-line word
+enters them. The fill count saturates at 2L.
+
+**Loops.** The sums advance only on cycles that carry a sample. The
+differences ``dp = p_new - p_old``, ``dr1 = e0 - e1`` and ``dr2 = e1 - e2`` are
+registered one stage ahead of the sums and forced to zero on empty cycles, so
+each loop is one adder and a clear mux: ``sum <= clear ? 0 : sum + d_q``. The
+sum registers are ``u_corr.sum_p_re_q``, ``u_corr.sum_p_im_q``,
+``u_corr.sum_r1_q`` and ``u_corr.sum_r2_q``.
+
+Detector (``detect``)
+~~~~~~~~~~~~~~~~~~~~~
+
+For each valid sample the detector evaluates, in full precision,
+
+    fire(n) = (2^8 x abs(P)^2 >= thr x R1 x R2) and (R1 >= floor) and (k >= 2L - 1)
+
+where ``thr`` is the 8-bit threshold register (thr / 256 is the threshold on
+the normalized metric) and ``floor`` the 28-bit energy floor. abs(P)^2 is
+57 bits, so the compare is 66 bits wide. Normalizing by both halves keeps the
+metric at or below 1 whatever the energy of the previous burst, so a weak burst
+that follows a strong one does not fire in its first half. The compare is
+pipelined over several stages. Its result is carried with the sample index to
+the matched filter's tracker.
+
+Matched filter (``mfilt``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The matched filter correlates the last ``MF_TAPS`` (T) input samples with a
+sign reference, the last T samples of the preamble. Tap t (0 <= t < T) sees
+sample r(n - T + 1 + t), so tap T-1 holds the newest sample. Each tap has a
+sign for I, a sign for Q (bit 1 means -1) and an enable, all configuration
+registers. With c_t = s_i(t) + j s_q(t):
+
+    y(n) = sum over enabled t of r(n - T + 1 + t) x conj(c_t)
+
+    m(n) = Re(y)^2 + Im(y)^2     (35 bits unsigned)
+
+A tap whose sample lies before the preamble is disabled in hardware whatever
+its enable register says: tap t takes part only if t >= T - 2L. At L = 16 and
+48 taps the 16 oldest taps are thus off and never correlate against the
+previous burst.
+
+The tap line shifts only on valid samples. P(n) and the sample index n travel
+down the filter's pipeline in step with sample n, so a decision about sample n
+always uses P(n) and n, whatever the gaps in the input.
+
+**Tracking.** While a burst is armed and searching, the first sample n_f
+inside the search window with fire(n_f) set starts tracking. Tracking covers
+the L samples n_f .. n_f + L - 1. Sample n_f is the first maximum. Every later
+sample of the span whose metric is strictly greater than the current maximum
+is a new maximum. Each maximum captures P and the sample index of its own
+sample, and launches a frequency estimate. The maximum is confirmed after
+sample n_f + L - 1. The metric rises through the second preamble half and
+peaks at its last sample, so the true peak lies inside the span, and a
+sidelobe after the firing cannot be confirmed early. The timing estimate
+``t_max`` is the index of the confirmed maximum, the preamble's last sample.
+
+Frequency estimator (``cfo_est``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each maximum's P = (x, y) goes through a vectoring CORDIC.
+
+#. Normalize: s is the number of redundant sign bits that x and y share as
+   29-bit values (the smaller of the two counts, 0 to 28). Both are shifted
+   left by s and then right by 13 with an arithmetic shift, giving 16-bit
+   x0, y0.
+#. Quadrant: if x0 < 0 then x0, y0 = -x0, -y0 and the angle starts at
+   z0 = 2^17, else z0 = 0. x and y are 20-bit signed from here on.
+#. Twelve iterations, i = 0 to 11, two per clock cycle. If y >= 0:
+   x += y >>> i, y -= x >>> i, z += A(i); otherwise x -= y >>> i,
+   y += x >>> i, z -= A(i). Both updates use the values before the
+   iteration. Shifts truncate. z is 18-bit binary radians (2^18 is a full
+   turn) and wraps.
+#. Round half-up to 16-bit binary radians: a = (z + 2) >> 2, modulo 2^16.
+#. Scale by 1/L: the per-sample increment, in units of 2^-24 turn, is
+   ``f_est = sext24(a) << (8 - log2 L)``.
+
+A(i) is the arctangent table in 18-bit binary radians,
+round(atan(2^-i) x 2^18 / 2 pi):
+
+====  ======  ====  =====  ====  ====  ====  ===
+i     A(i)    i     A(i)   i     A(i)  i     A(i)
+====  ======  ====  =====  ====  ====  ====  ===
+0     32768   3     5188   6     652   9     81
+1     19344   4     2604   7     326   10    41
+2     10221   5     1303   8     163   11    20
+====  ======  ====  =====  ====  ====  ====  ===
+
+The estimator is fully pipelined, so a new maximum in every sample gives an
+estimate for every sample, in order.
+
+NCO and derotator queue (``nco``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derotator queue has two entries. Each holds the increment (24 bits), gain
+(16 bits), timing estimate (32 bits), burst tag (16 bits) and a state (armed,
+confirmed). An entry is created at arm with the terminal's frequency word plus
+its filtered fractional offset. Each estimate of the burst writes
+``freq_word + f_est`` into it (24-bit wrap), and the confirmation writes its
+timing estimate and marks it confirmed. A burst that misses its window removes
+its entry.
+
+The phase accumulator is 24 bits: ``phase_q <= load ? 0 : phase_q + inc_q``,
+where ``inc_q`` is the active increment on a cycle with an east sample and zero
+otherwise, registered one stage ahead. The register is ``u_nco.phase_q``.
+
+**Burst load.** When the delayed sample with index ``t_max + 1`` of the oldest
+confirmed entry reaches the derotator, that entry is popped, its increment
+becomes the active increment and the phase restarts at zero with that sample.
+The sample leaves east with ``fft_sof`` set and the entry's timing estimate and
+tag. Each following east sample gets the previous sample's phase plus the
+active increment. After reset the phase and the active increment are zero. The
+phase does not move on cycles without an east sample.
+
+A burst is popped 2L samples after its payload starts at the west port. The
+burst after next cannot be armed before then, because the next burst alone
+spans its 2L-sample preamble and at least L payload samples. Arm also waits for
+a free entry, which only a schedule that breaks these rules can cause.
+
+Derotator (``derot``)
+~~~~~~~~~~~~~~~~~~~~~
+
+Each east sample (i, q) from DL2 is rotated by the angle
+``a = (2^16 - phase[23:8]) mod 2^16`` in 16-bit binary radians.
+
+#. Quadrant: qd = ((a + 2^13) >> 14) mod 4 and the residual angle
+   z = (a << 2) - qd x 2^16, an 18-bit value in [-2^15, 2^15). The input,
+   scaled to x = i x 2^6 and y = q x 2^6 (18-bit signed), is turned by qd
+   quarter turns: qd = 1 gives (-y, x), 2 gives (-x, -y), 3 gives (y, -x).
+#. Twelve rotation iterations, i = 0 to 11: if z >= 0 then x -= y >>> i,
+   y += x >>> i, z -= A(i), else the opposite signs. Shifts truncate.
+#. Gain: each of x and y is multiplied by the terminal's 16-bit unsigned gain
+   in full precision (34 bits).
+#. Round half-up and saturate: out = sat14((x g + 2^17) >> 18), likewise for y,
+   where sat14 limits to [-8192, 8191].
+
+The CORDIC gain (about 1.6468) is left in the data path and folded into the
+gain register. A gain of 39,797 gives an output of 16 times the input sample.
+
+East latency
+~~~~~~~~~~~~
+
+Sample n is presented on the east port in the cycle that follows the 14th
+rising edge of ``clk_core`` after the edge that captured sample n + 2L at the
+west port. The 14 stages are the west input register, the DL2 read register, a
+transit register, quadrant, six rotation stages, gain, round and saturate, and
+the east output register, with one spare stage that the RTL may place anywhere.
+The latency holds for every L and every burst.
+
+East samples exist only for samples captured after the fill of the current L
+has passed 2L samples: during the fill the delay lines hold no valid data for
+the new L, and the east port is idle.
+
+Burst control (``burst_ctrl``)
+------------------------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+#. A descriptor (terminal, sequence number, payload length, window length)
+   enters the descriptor queue of four entries. A descriptor whose payload is
+   shorter than L samples is rejected with an error report, so a burst is
+   always confirmed before it ends.
+#. **Arm.** The next descriptor is popped. The context word of its terminal is
+   read from the context SRAM, a derotator queue entry is created, and a seed
+   request is queued for the south port. The search window opens at sample
+   index w0 (below) and is ``window_len`` samples long.
+#. **Search.** The first firing inside the window starts tracking. Firings
+   outside the window are ignored. The window limits the firing only: once the
+   detector has fired inside it, the L-sample tracking runs to its end.
+#. **Confirm.** The confirmed maximum gives ``t_max``. The terminal's new
+   fractional offset is filtered as ``old + ((f_est - old) >>> k)``, with k the
+   filter shift register, using the estimate of the confirmed maximum.
+#. **Burst end.** The payload is the ``payload_len`` samples after the
+   preamble, ``t_max + 1`` to ``e = t_max + payload_len``. Burst end is the
+   first cycle in which the burst is confirmed, sample e has been captured, and
+   the estimate of the confirmed maximum has been produced. At burst end the
+   context word is written back (unless a MAC write cancelled it) and a report
+   is queued for the MAC. The next descriptor is armed in the following cycle,
+   so a burst that starts 8 cycles after the previous one ends is found.
+#. **Miss.** A window whose last sample passes without a firing ends the burst
+   as a miss: a miss report is queued, nothing is written back, and the
+   derotator entry is removed.
+
+Window start
+~~~~~~~~~~~~
+
+For a descriptor armed at the end of a burst, w0 is the sample after the
+previous burst's last sample (e + 1 after a payload, the window's end after a
+miss). For a descriptor armed from an empty queue, w0 is the first sample
+captured after the arm cycle. The schedule must put each preamble's first
+sample at least 16 samples after w0, so that every sample of the preamble is
+judged.
+
+Change of L
+~~~~~~~~~~~
+
+A written L is held pending. Descriptors accepted before the write are served
+with the old L. Descriptors accepted after it wait unarmed at the head of the
+queue until the new L takes effect. The new L takes effect with the first
+sample captured when
+
+* no burst is armed and no descriptor accepted before the write is queued, and
+* sample e + 2 L_old of the last confirmed burst (its last payload sample
+  plus the delay lines) has been captured, so that all its samples have left
+  the delay lines.
+
+The MAC must therefore start the first preamble under a new L at least
+2 L_old + 16 samples after the last payload sample of the old L. A second
+write of L while one is pending replaces the pending value. Configuration sent
+in-band ahead of a descriptor thus applies to that descriptor.
+
+Context (``ctx``)
+-----------------
+
+One 64x64 single-port SRAM word per terminal:
+
+==========  =========================================================
+bits        field
+==========  =========================================================
+63:40       frequency word, 24-bit signed, 2^-24 turn per sample
+39:16       filtered fractional offset, 24-bit signed, same unit
+15:0        derotator gain, unsigned (39,797 gives 16 x the input)
+==========  =========================================================
+
+The context is read at arm, filtered at confirm and written back at burst end.
+The MAC reads and writes it with packets. Arbitration and ordering are given in
+:doc:`interface`.
+
+Seeds (``seeds``)
+-----------------
+
+Four 256x32 single-port SRAMs hold 16 subband gains per terminal, 16-bit I in
+bits 31:16 and 16-bit Q in bits 15:0. Bank j holds subbands 4m + j at address
+terminal x 4 + m. At arm the four banks are read in parallel four times, and
+the seeds leave south as four 128-bit beats: beat m carries subbands 4m + 3
+(bits 127:96) down to 4m (bits 31:0). The equalizer writes single subbands
+back with ``eq_wb_addr = {terminal, subband}``.
+
+North interface (``mac_if``, ``cdc_fifo``, ``cfg_regs``, ``report``)
+--------------------------------------------------------------------
+
+The MAC exchanges 32-bit packets with the block on ``clk_fab``. Two
+asynchronous FIFOs of 16 words carry them across, with Gray pointers through
+two-flop synchronizers. A packet is published into its FIFO only when its last
+word is written, so a FIFO never holds part of a packet. The packet parser and
+the configuration registers run on ``clk_core``. The report framer collects
+burst reports, error reports and read responses, and writes them whole into the
+egress FIFO. On the ``clk_fab`` side an egress packet buffer copies a whole
+packet out of the FIFO before it offers the first word to the MAC. Only
+``rst_fab_n`` clears that buffer, so a packet that the MAC has started to
+receive is always finished.
+
+Clocks, resets and modes
+------------------------
+
+========  =========  ====================  =======================================
+clock     period     source                what runs on it
+========  =========  ====================  =======================================
+clk_core  7.04 ns    sample-rate PLL       all but the MAC side of the north port
+clk_fab   10 ns      MAC, asynchronous     MAC port registers, FIFO write side of
+                                           ingress, read side of egress, egress
+                                           packet buffer
+========  =========  ====================  =======================================
+
+* Setup uncertainty is 0.21 ns on ``clk_core`` and 0.30 ns on ``clk_fab``.
+  Hold uncertainty is 0.05 ns on both. Both apply in both modes.
+* In the ``shift`` mode both clocks are driven at 25 MHz (40 ns) on the same
+  ports and keep their names. ``scan_en`` and ``test_mode`` are held by case
+  analysis, 0 in ``func`` and 1 in ``shift``.
+* ``rst_core_n`` and ``rst_fab_n`` are asserted asynchronously and released
+  through a two-flop reset synchronizer in their own domain. ``test_mode``
+  bypasses the synchronizers.
+* The FIFOs, the parser, the framer and the north skid buffers are held in
+  reset while either reset is asserted. Each domain's synchronized reset is
+  synchronized again into the other domain, so the north logic of each side
+  is released only after the other side. The egress packet buffer is the
+  exception described above.
+* The only crossings are the two FIFOs and the reset crossings.
+
+Test and clock gating
+---------------------
+
+* Full scan with eight chains: seven on ``clk_core`` and one on ``clk_fab``,
+  never mixing clocks. Chains are stitched by location after the first global
+  placement. No chain ends on a synchronizer's first stage.
+* Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``, with ``scan_en`` as
+  the test enable) sit on the configuration registers, the matched-filter tap
+  line, the seed beat registers and the report registers.
+
+Latency budget of the frequency correction
+------------------------------------------
+
+The correction must reach the NCO within 21 cycles of the last preamble sample
+at the west port. Counted from the edge that captures that sample:
+
+=============================================  ======  =====
+step                                           cycles  total
+=============================================  ======  =====
+DL1 and DL2 read data registered at the macros  1       1
+complex products and energies                  2       3
+differences                                    1       4
+moving sums                                    1       5
+matched filter aligned with P, detector        4       9
+new maximum captures P                         1       10
+normalize and quadrant                         1       11
+12 iterations, two per cycle                   6       17
+round and scale by 1/L                         1       18
+sum with the frequency word, queue entry       1       19
+=============================================  ======  =====
+
+That leaves 2 cycles of margin. The queue entry is written for every candidate
+maximum, so the deadline does not wait on confirmation. An assertion in the
+RTL checks the 21-cycle bound on every maximum.
+
+The detector's compare is the longest part. The matched filter's metric, P and
+the index are delayed to meet it, so that a maximum at the firing sample itself
+is judged with its own firing.
+
+Memories
+--------
+
+==========  ================================  ==============================  ===========
+instance    macro                             use                             ports
+==========  ================================  ==============================  ===========
+u_dl1       RM_IHPSG13_2P_256x32_c2_bm_bist   delay line 1, r(n)              A write, B read
+u_dl2       RM_IHPSG13_2P_256x32_c2_bm_bist   delay line 2, r(n-L)            A write, B read
+u_ctx       RM_IHPSG13_1P_64x64_c2_bm_bist    context, one word per terminal  single port
+u_seed0..3  RM_IHPSG13_1P_256x32_c2_bm_bist   equalizer seeds, one bank each  single port
+==========  ================================  ==============================  ===========
+
+* Clock-to-DOUT is 5.3 ns (two-port) and 5.2 ns (single-port) at the slow
+  corner, which leaves about 0.8 ns after OCV, uncertainty and setup. Every
+  DOUT goes straight into a register beside its macro.
+* A_DLY and B_DLY are tied to 1 and the BIST inputs are tied off, in the
+  wrappers. The wrappers are the only places that name kit cells or macros.
+
+Floorplan
+---------
+
+Samples flow west to east along the long axis.
+
+* The delay lines are stacked in the north-west corner: DL1 in the corner with
+  its pins facing south, DL2 under it with its pins facing north, and the
+  delay-line registers in the channel between them. The correlator and the
+  matched filter fill the west third under DL2, beside the west ports.
+* Detector and frequency estimator in the middle. NCO, derotator and the east
+  output registers at the east edge.
+* The context SRAM along the north edge, east of DL1, pins facing south, with
+  context and burst control under it. The MAC pins and the ``clk_fab`` logic
+  sit in the gap between DL1 and the context SRAM.
+* The four seed banks as a 2x2 group in the south-east, pins facing a shared
+  channel between the rows. The two columns stand at least 150 um apart, and
+  the south port's 192 pins sit on the south edge in that gap, two tracks
+  apart on two vertical layers, under the seed registers. The south edge holds
+  nothing else but the test pins.
+* Macros keep N, S, FN or FS orientation and 40 um halos. No macro sits in the
+  middle of the core.
+* Power: Metal1 rails, Metal5 stripes (also across the SRAMs' Metal4 supply
+  pins) and TopMetal1 stripes, which are the block's supply pins. Signals use
+  Metal1 to Metal5. TopMetal2 is left to the chip.
+
+The first outline is 1,720 x 1,075 um (1.6:1, long edges north and south):
+441,000 um2 of macros and about 550,000 um2 of cells at 54% utilization. It is
+recomputed from the synthesized area at RTL freeze.
+
+Hierarchy
+---------
+
+The block is hardened flat, as one level. There is no partition, so no flat
+timing across a hierarchy is needed.
