@@ -1,0 +1,71 @@
+# BENCH
+BENCH_TESTS := workload gaps short_l16 short_l256 fill lchange noise backpressure \
+               reset_core reset_fab reset_both regs
+BENCH_DIR := build/bench
+BENCH_PERIOD_NS ?= 7.04
+BENCH_SEED ?= 1
+BENCH_JOBS ?= 4
+
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS := $(KIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+              $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+              $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+              $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Packages go first, the other RTL files in any order.
+BENCH_RTL ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_FILES := tb/bsync_tb.sv
+
+BENCH_BIN := $(BENCH_DIR)/obj/bsync_tb
+
+include tools/sim.mk
+
+.PHONY: bench bench-build bench-poppy xcheck
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module bsync_tb --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj -o bsync_tb \
+	  $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# Each run passes when its last line of its own is BENCH PASS.
+bench: $(BENCH_BIN)
+	@pass=0; fail=0; total=0; \
+	for t in $(BENCH_TESTS); do \
+	  start=$$(date +%s%N); \
+	  $(BENCH_BIN) +test=$$t +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$t.log 2>&1; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  total=$$((total + ms)); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$t.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$t.log; then \
+	    pass=$$((pass + 1)); printf '%-14s PASS %6d ms\n' $$t $$ms; \
+	  else \
+	    fail=$$((fail + 1)); printf '%-14s FAIL %6d ms  %s\n' $$t $$ms "$$last"; \
+	  fi; \
+	done; \
+	echo "bench time $$total ms"; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
+
+bench-poppy:
+	mkdir -p $(BENCH_DIR)/poppy
+	@pass=0; fail=0; \
+	for t in $(BENCH_TESTS); do \
+	  $(FOUR_STATE_SIM) -DFUNCTIONAL --top bsync_tb $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
+	    +test=$$t +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/poppy/$$t.log 2>&1; \
+	  status=$$?; \
+	  last=$$(tail -1 $(BENCH_DIR)/poppy/$$t.log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/poppy/$$t.log; then \
+	    pass=$$((pass + 1)); printf '%-14s PASS\n' $$t; \
+	  else \
+	    fail=$$((fail + 1)); printf '%-14s FAIL  %s\n' $$t "$$last"; \
+	  fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
