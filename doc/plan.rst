@@ -386,6 +386,37 @@ Test and clock gating
   the test enable) sit on the configuration registers, the matched-filter tap
   line, the seed beat registers and the report registers.
 
+Scan port budgets
+~~~~~~~~~~~~~~~~~
+
+The scan ports are timed like the data ports, from the mean clock arrival of
+the chain's clock. Chains 0 to 6 shift on ``clk_core`` and chain 7 on
+``clk_fab``, so ``scan_in[7]`` and ``scan_out[7]`` count from ``clk_fab``.
+
+We give the outside 30% of the chain clock's period on each side. In
+``shift`` that is 12 ns of the 40 ns period. A chip input pad, about 2 mm of
+buffered top-level wire and the tester's skew take about 5 ns together, so the
+budget also covers a slower test pad. Inside the block the worst scan path is
+chain 7, whose flops sit in the north gap while its pins are on the south edge.
+About 1,100 um of buffered wire costs about 2 ns at the slow corner, against
+the 28 ns that remain. The minimum is 0 ns on both sides, so hold at the
+scan ports is repaired inside the block.
+
+In ``func`` the chains carry nothing, but ``scan_out`` follows the last flop
+of each chain and must still be timed. The same 30% gives 2.1 ns on
+``clk_core`` and 3.0 ns on ``clk_fab``, which is less than the other ports on
+those clocks take, so it adds no new limit. ``scan_en`` and ``test_mode`` are
+held by case analysis in both modes and need no budget.
+
+============================  ========  =====  ===========  ============
+ports                         clock     mode   input (ns)   output (ns)
+============================  ========  =====  ===========  ============
+scan_in[6:0], scan_out[6:0]   clk_core  shift  0.0 to 12.0  0.0 to 12.0
+scan_in[7], scan_out[7]       clk_fab   shift  0.0 to 12.0  0.0 to 12.0
+scan_in[6:0], scan_out[6:0]   clk_core  func   0.0 to 2.1   0.0 to 2.1
+scan_in[7], scan_out[7]       clk_fab   func   0.0 to 3.0   0.0 to 3.0
+============================  ========  =====  ===========  ============
+
 Latency budget of the frequency correction
 ------------------------------------------
 
