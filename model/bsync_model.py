@@ -158,9 +158,11 @@ def derotate(sample_i, sample_q, phase, gain):
         if not (fits_signed(x, 18) and fits_signed(y, 18)):
             raise ModelError("rotation CORDIC outside 18 bits")
 
-    out_i = saturate((x * gain + (1 << 17)) >> 18, 14)
-    out_q = saturate((y * gain + (1 << 17)) >> 18, 14)
-    return out_i, out_q
+    return apply_gain(x, gain), apply_gain(y, gain)
+
+
+def apply_gain(value, gain):
+    return saturate((value * gain + (1 << 17)) >> 18, 14)
 
 
 # CORRELATOR

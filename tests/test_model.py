@@ -1,0 +1,284 @@
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import bsync_model as bm  # noqa: E402
+import channel  # noqa: E402
+
+LENGTHS = (16, 32, 64, 128, 256)
+
+
+def turns_to_binary_radians(turns):
+    return (turns * 65536.0) % 65536.0
+
+
+def angle_error(estimate, reference):
+    difference = (estimate - reference + 32768.0) % 65536.0 - 32768.0
+    return abs(difference)
+
+
+# VECTORING CORDIC
+
+def test_vector_angle_matches_numpy():
+    rng = np.random.default_rng(1)
+    worst = 0.0
+    for _ in range(20000):
+        scale = 1 << int(rng.integers(4, 28))
+        x = int(rng.integers(-scale, scale))
+        y = int(rng.integers(-scale, scale))
+        if x == 0 and y == 0:
+            continue
+        reference = turns_to_binary_radians(np.angle(complex(x, y)) / (2 * np.pi))
+        worst = max(worst, angle_error(bm.vector_angle(x, y), reference))
+    # the last step A(11) is 5 units of 2^-16 turn, plus table rounding
+    assert worst <= 7.5
+
+
+@pytest.mark.parametrize("x, y, expected", [
+    ((1 << 28) - 1, 0, 0),
+    (0, (1 << 28) - 1, 16384),
+    (-(1 << 28), 0, 32768),
+    (0, -(1 << 28), 49152),
+    (1000, 1000, 8192),
+])
+def test_vector_angle_axes(x, y, expected):
+    assert angle_error(bm.vector_angle(x, y), expected) <= 6
+
+
+def test_frequency_estimate_scales_with_length():
+    for length in LENGTHS:
+        turns_per_sample = 0.3 / (2 * length)
+        angle = 2 * np.pi * turns_per_sample * length
+        p = 1 << 20
+        f_est = bm.frequency_estimate(int(p * np.cos(angle)), int(p * np.sin(angle)), length)
+        assert abs(f_est - turns_per_sample * (1 << 24)) <= 3 * (256 // length) + 1
+
+
+# ROTATION CORDIC
+
+def test_derotate_matches_complex_rotation():
+    rng = np.random.default_rng(2)
+    worst = 0.0
+    for _ in range(20000):
+        sample = complex(int(rng.integers(-300, 300)), int(rng.integers(-300, 300)))
+        phase = int(rng.integers(0, 1 << 24))
+        out_i, out_q = bm.derotate(int(sample.real), int(sample.imag), phase, 39797)
+        reference = 16 * sample * np.exp(-2j * np.pi * phase / (1 << 24))
+        worst = max(worst, abs(complex(out_i, out_q) - reference))
+    # residual angle A(11) at a magnitude of about 6,800
+    assert worst < 6.0
+
+
+def test_derotate_saturates_to_14_bits():
+    out_i, out_q = bm.derotate(511, 511, 0x200000, 65535)
+    assert out_i == 8191 or out_q == 8191
+    assert -8192 <= out_i <= 8191 and -8192 <= out_q <= 8191
+    out_i, out_q = bm.derotate(-512, -512, 0, 39797)
+    assert out_i == -8192 and abs(out_q + 8192) <= 4
+
+
+def test_gain_rounds_half_up():
+    assert bm.apply_gain(1 << 13, 1 << 4) == 1
+    assert bm.apply_gain(-(1 << 13), 1 << 4) == 0
+    assert bm.apply_gain(3 << 13, 1 << 4) == 2
+    assert bm.apply_gain(-(3 << 13), 1 << 4) == -1
+    rng = np.random.default_rng(5)
+    for _ in range(2000):
+        value = int(rng.integers(-(1 << 17), 1 << 17))
+        gain = int(rng.integers(0, 1 << 16))
+        expected = int(np.floor(value * gain / 2.0 ** 18 + 0.5))
+        assert bm.apply_gain(value, gain) == max(-8192, min(8191, expected))
+
+
+# CORRELATOR
+
+def brute_sums(samples, start, n, length):
+    """Window sums over the fill that began at sample `start`."""
+    def r(m):
+        return samples[m] if m >= start else None
+
+    def product(a, b):
+        return a * np.conj(b)
+
+    p = 0
+    r1 = 0
+    r2 = 0
+    def energy(value):
+        return int(value.real) ** 2 + int(value.imag) ** 2
+
+    for m in range(n - length + 1, n + 1):
+        if r(m) is not None:
+            r1 += energy(r(m))
+            if r(m - length) is not None:
+                p += product(r(m), r(m - length))
+    for m in range(n - 2 * length + 1, n - length + 1):
+        if r(m) is not None:
+            r2 += energy(r(m))
+    return p, r1, r2
+
+
+@pytest.mark.parametrize("length", LENGTHS)
+def test_fill_masking_gives_window_sums(length):
+    rng = np.random.default_rng(length)
+    count = 5 * length
+    restart = 2 * length + 7
+    values = rng.integers(-512, 512, (count, 2))
+    samples = values[:, 0] + 1j * values[:, 1]
+    correlator = bm.Correlator(length)
+    for n in range(count):
+        if n == restart:
+            correlator.restart(length)
+        correlator.push(int(values[n, 0]), int(values[n, 1]))
+        start = restart if n >= restart else 0
+        p, r1, r2 = brute_sums(samples, start, n, length)
+        assert (correlator.p_re, correlator.p_im) == (int(p.real), int(p.imag))
+        assert (correlator.r1, correlator.r2) == (int(r1), int(r2))
+        assert correlator.p_re ** 2 + correlator.p_im ** 2 <= correlator.r1 * correlator.r2
+
+
+@pytest.mark.parametrize("length", LENGTHS)
+def test_sums_hold_full_scale(length):
+    correlator = bm.Correlator(length)
+    for _ in range(4 * length):
+        correlator.push(-512, -512)
+    full = length * 2 * 512 * 512
+    assert correlator.r1 == full and correlator.r2 == full
+    assert correlator.p_re == full and correlator.p_im == 0
+    assert correlator.r1 < (1 << 28) and correlator.p_re < (1 << 28)
+
+
+def test_fill_restart_at_full_scale_after_traffic():
+    correlator = bm.Correlator(256)
+    rng = np.random.default_rng(3)
+    for _ in range(300):
+        correlator.push(int(rng.integers(-512, 512)), int(rng.integers(-512, 512)))
+    correlator.restart(256)
+    for _ in range(1200):
+        correlator.push(-512, -512)
+    assert correlator.r1 == 1 << 27
+
+
+# MATCHED FILTER
+
+def test_matched_filter_taps_before_preamble_are_off():
+    mfilter = bm.MatchedFilter(48)
+    for _ in range(16):
+        mfilter.push(500, 0)
+    for _ in range(32):
+        mfilter.push(0, 0)
+    all_taps = (1 << 48) - 1
+    assert mfilter.metric(0, 0, all_taps, 16) == 0
+    # conj(1 + j) adds a factor of 2 to the metric
+    assert mfilter.metric(0, 0, all_taps, 32) == 2 * (16 * 500) ** 2
+    assert mfilter.metric(0, 0, all_taps & ~0xFF, 32) == 2 * (8 * 500) ** 2
+
+
+# DETECTION AND TIMING ON CLEAN PREAMBLES
+
+def clean_burst_run(length, turns_per_sample, threshold=0x80):
+    rng = channel.generator(length)
+    half = channel.preamble_half(length, 200, rng)
+    sign_i, sign_q = channel.sign_reference(half, bm.MF_TAPS)
+    packets = [
+        bm.Packet(20, bm.cfg_write_packet(bm.REG_L_CODE, bm.log2_length(length) - 4)),
+        bm.Packet(24, bm.cfg_write_packet(bm.REG_MF_SIGN_I_LO, sign_i)),
+        bm.Packet(28, bm.cfg_write_packet(bm.REG_MF_SIGN_Q_LO, sign_q)),
+        bm.Packet(32, bm.cfg_write_packet(bm.REG_THRESHOLD, threshold)),
+        bm.Packet(36, bm.ctx_write_packet(5, bm.context_word(0, 0, 39797))),
+    ]
+    for subband in range(16):
+        packets.append(bm.Packet(40 + 2 * subband, bm.seed_write_packet(5, subband, subband)))
+    start = 2 * length + 40
+    packets.append(bm.Packet(100, bm.descriptor_packet(5, 9, 3 * length, start + 3 * length)))
+
+    # a little noise keeps R2 above zero ahead of the preamble
+    count = 12 * length + 200
+    stream = channel.SampleStream(count, 2.0, rng)
+    t_max = stream.burst(start, half, 3 * length, turns_per_sample)
+    west = [None] * 300 + stream.quantized() + [None] * 100
+    result = bm.Bsync().run(bm.Stimulus(len(west), west, packets))
+    return result, t_max
+
+
+@pytest.mark.parametrize("length", LENGTHS)
+def test_clean_preamble_timing_and_offset(length):
+    turns_per_sample = 0.25 / (2 * length)
+    result, t_max = clean_burst_run(length, turns_per_sample)
+    assert len(result.bursts) == 1
+    burst = result.bursts[0]
+    assert burst.state == "confirmed" and burst.t_max == t_max
+    # quantized samples and noise move the angle of P by a few hundredths of a degree
+    assert abs(burst.f_est - turns_per_sample * (1 << 24)) <= 40 * (256 // length)
+
+    sof = [item for item in result.east if item[1] >> 28]
+    assert len(sof) == 1
+    assert sof[0][2] == (t_max & 0xFFFF) << 16 | bm.burst_tag(1, 9, 5)
+
+    header, word_t, word_f = result.reports[0][1]
+    assert header == bm.header(bm.OP_BURST_REPORT, 2, (5 << 8) | 9)
+    assert word_t == t_max and word_f == bm.to_unsigned(burst.f_est, 32)
+
+
+def test_derotated_payload_has_no_drift():
+    length = 64
+    turns_per_sample = 0.3 / (2 * length)
+    result, t_max = clean_burst_run(length, turns_per_sample)
+    east = [item for item in result.east]
+    first = next(n for n, item in enumerate(east) if item[1] >> 28)
+    phases = []
+    for cycle, word, _ in east[first:first + 3 * length]:
+        out_i = bm.to_signed(word >> 14, 14)
+        out_q = bm.to_signed(word, 14)
+        phases.append(np.angle(complex(out_i, out_q) ** 4) / 4)
+    drift = np.unwrap(np.array(phases) * 4) / 4
+    assert abs(drift[-1] - drift[0]) < 0.1
+
+
+def test_east_latency_follows_captures():
+    result, t_max = clean_burst_run(32, 0.0)
+    # a sample every cycle from cycle 300, so sample n + 2L is captured at 300 + n + 64
+    for cycle, word, _ in result.east:
+        assert cycle >= 300 + 64 + bm.EAST_LATENCY
+    cycles = [item[0] for item in result.east]
+    assert cycles == list(range(cycles[0], cycles[0] + len(cycles)))
+    assert cycles[0] == 300 + 64 + bm.EAST_LATENCY
+
+
+# PACKETS
+
+def test_packet_words():
+    assert bm.error_report(bm.ERROR_SHORT_PAYLOAD, 3, 7) == [0x90010307]
+    assert bm.burst_report(bm.STATUS_MISSED, 63, 255, 0, 0) == [0x82013FFF, 0, 0]
+    assert bm.east_word(1, -1, 1) == 0x10000000 | 0x3FFF << 14 | 1
+    assert bm.split_context(bm.context_word(-5, 7, 39797)) == (-5, 7, 39797)
+
+
+# GENERATOR CHECK
+
+def run_check(folder, name):
+    return subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--check",
+                           "--cases", str(folder), name], capture_output=True, text=True)
+
+
+def test_check_passes_on_committed_case(tmp_path):
+    shutil.copytree(ROOT / "tests" / "cases" / "regs", tmp_path / "regs")
+    result = run_check(tmp_path, "regs")
+    assert result.returncode == 0, result.stdout
+
+
+def test_check_fails_on_corrupted_case(tmp_path):
+    shutil.copytree(ROOT / "tests" / "cases" / "regs", tmp_path / "regs")
+    reads = tmp_path / "regs" / "reads.hex"
+    lines = reads.read_text().splitlines()
+    lines[3] = "%08x" % (int(lines[3], 16) ^ 1)
+    reads.write_text("\n".join(lines) + "\n")
+    result = run_check(tmp_path, "regs")
+    assert result.returncode == 1
+    assert "regs/reads.hex" in result.stdout
