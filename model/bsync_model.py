@@ -335,7 +335,7 @@ class Timing:
     writeback_delay: int = 2   # eq write-back offered to performed
     seed_service: int = 8      # ready cycles to hand over four beats
     reset_release: int = 8     # assert to release of a minimum reset
-    reset_shift: int = 0       # moves every reset pulse
+    reset_side: int = 0        # -1 or 1 moves each reset to the edge of its spread
     egress_fill: int = 300     # stall start to a full egress path
     egress_drain: int = 40     # stall end to room in the egress path
 
@@ -454,9 +454,12 @@ class Bsync:
         self.parser_free = cycle
         self.core_reset_until = -1
 
+    def _reset_start(self, cycle, spread):
+        return cycle + self.timing.reset_side * spread
+
     def _apply_resets(self, cycle):
-        for kind, start in self.resets:
-            start += self.timing.reset_shift
+        for kind, start, spread in self.resets:
+            start = self._reset_start(start, spread)
             release = start + self.timing.reset_release
             if cycle == start:
                 self._drop_in_flight(cycle, release)
@@ -640,13 +643,16 @@ class Bsync:
         elif opcode == OP_CTX_READ:
             terminal = word & 0x3F
             self._context_hazard(terminal, cycle)
+            # an unknown word is left as None, and the generator refuses to compare it
             value = self.ctx[terminal]
             if value is None:
-                raise ModelError("context %d read before it was written" % terminal)
-            words = [header(OP_CTX_READ, 2, terminal), value >> 32, value & 0xFFFFFFFF]
+                words = [header(OP_CTX_READ, 2, terminal), None, None]
+            else:
+                words = [header(OP_CTX_READ, 2, terminal), value >> 32, value & 0xFFFFFFFF]
         else:
             address = word & 0x3FF
-            words = [header(OP_SEED_READ, 1, address), self._seed_word(address >> 4, address & 15)]
+            value = self.seed_banks[address & 3][(address >> 4) * 4 + ((address >> 2) & 3)]
+            words = [header(OP_SEED_READ, 1, address), value]
         self.result.reads.append((cycle, words))
 
     def _ctx_write(self, cycle, terminal, value):
@@ -733,9 +739,9 @@ class Bsync:
                 raise ModelError("report at cycle %d while the egress fills" % cycle)
             if end - HAZARD_GUARD <= cycle < end + self.timing.egress_drain + HAZARD_GUARD:
                 raise ModelError("report at cycle %d while the egress drains" % cycle)
-        for kind, start in self.resets:
-            start += self.timing.reset_shift
-            if start - HAZARD_GUARD <= cycle < start + self.timing.reset_release + HAZARD_GUARD:
+        for kind, start, spread in self.resets:
+            start = self._reset_start(start, spread)
+            if start - HAZARD_GUARD - spread <= cycle < start + self.timing.reset_release + HAZARD_GUARD + spread:
                 raise ModelError("report at cycle %d near a reset" % cycle)
         self._drain_reports(cycle)
         if self._egress_blocked(cycle):

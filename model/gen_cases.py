@@ -24,10 +24,25 @@ FILES = ("west.hex", "meta.hex", "mac_in.hex", "eq_wb.hex", "east.hex",
 TIMING_VARIANTS = (
     bm.Timing(),
     bm.Timing(parse_delay=5, arm_delay=1, writeback_delay=1, seed_service=5,
-              reset_release=6, reset_shift=-2, egress_fill=250, egress_drain=20),
+              reset_release=6, reset_side=-1, egress_fill=250, egress_drain=20),
     bm.Timing(parse_delay=36, arm_delay=4, writeback_delay=8, seed_service=24,
-              reset_release=10, reset_shift=3, egress_fill=350, egress_drain=60),
+              reset_release=10, reset_side=1, egress_fill=350, egress_drain=60),
 )
+
+# Bench events, words 8 and up of meta.hex: cycle, action, two arguments.
+EV_CORE_RESET = 1     # rst_core_n low for 30 ns ahead of the posedge of the cycle
+EV_FAB_RESET = 2
+EV_BOTH_RESET = 3
+EV_FAB_AFTER_IN = 4   # rst_fab_n, arg1 clk_fab cycles after the next word taken
+EV_CORE_IN_OUT = 5    # rst_core_n at the next multi-word egress header, MAC ready arg1 %
+EV_SEED_STALL = 6     # eq_seed_ready low for arg1 cycles
+EV_MAC_STALL = 7      # mac_out_ready low for arg1 cycles
+EV_SKIP = 8           # nothing compared from the cycle to arg1
+
+# Egress packets and seed beats leave some cycles after they are produced, so
+# nothing may be produced this close ahead of a skip span's edges.
+EGRESS_GUARD = 150
+SEED_GUARD = 60
 
 
 # CASE BUILDER
@@ -41,10 +56,9 @@ class Case:
         self.packets = []
         self.writebacks = []
         self.resets = []
-        self.seed_stalls = []
-        self.egress_stalls = []
+        self.events = []
+        self.skips = []
         self.mac_cursor = 0
-        self.compare_from = 0
         self.expected = []
         self.sequence = 0
 
@@ -87,9 +101,25 @@ class Case:
         for cycle, sample in zip(cycles, samples):
             self.west[int(cycle)] = sample
 
+    # events
+
+    def event(self, cycle, action, arg1=0, arg2=0):
+        self.events.append((cycle, action, arg1, arg2))
+
+    def reset(self, kind, cycle, action, arg1=0, model_cycle=None, spread=0):
+        self.event(cycle, action, arg1)
+        self.resets.append((kind, cycle if model_cycle is None else model_cycle, spread))
+
+    def skip(self, first, last):
+        self.event(first, EV_SKIP, last)
+        self.skips.append((first, last))
+
+    def stalls(self, action):
+        return [(cycle, cycle + length) for cycle, kind, length, _ in self.events if kind == action]
+
     def stimulus(self):
-        return bm.Stimulus(self.cycles, self.west, self.packets, self.writebacks,
-                           self.resets, self.seed_stalls, self.egress_stalls)
+        return bm.Stimulus(self.cycles, self.west, self.packets, self.writebacks, self.resets,
+                           self.stalls(EV_SEED_STALL), self.stalls(EV_MAC_STALL))
 
 
 def half_for(length, amplitude, rng):
@@ -444,6 +474,9 @@ def case_noise_tight():
     return case
 
 
+STALL_AT = 6400
+
+
 def case_backpressure():
     case = Case("backpressure", 40000, 808)
     length = 64
@@ -478,9 +511,12 @@ def case_backpressure():
     cursor = quiet + 2 * length + 200 + 600
 
     # seed port never ready and MAC not ready: misses fill the report queue
-    stall = at(cursor)
-    case.seed_stalls.append((stall, stall + 3200))
-    case.egress_stalls.append((stall, stall + 3000))
+    stall = STALL_AT
+    if at(cursor) > stall:
+        raise bm.ModelError("backpressure: traffic runs into the stall")
+    cursor = stall - start_cycle
+    case.event(stall, EV_SEED_STALL, 3200)
+    case.event(stall, EV_MAC_STALL, 3000)
     windows = [900, 150, 150, 150, 150]
     for window in windows:
         case.descriptor(20, 100, window, at=stall + 20, expect="miss")
@@ -621,23 +657,17 @@ def traffic(case, half, start_cycle, count, first_start, terminals, sigma, tail)
 
 
 RESET_CORE_AT = 12000
+RESET_CORE_AGAIN = 13000
 RESET_BOTH_AT = 12000
 RESET_FAB_FIRST = 8000
 RESET_FAB_SPACING = 700
 RESET_FAB_PULSES = 12
 
 
-def case_reset_core(name="reset_core", kind="core", seed=1001):
-    case = Case(name, 36000, seed)
-    reset_at = RESET_CORE_AT
-    half64 = half_for(64, 180, case.rng)
-    reset_prologue(case, (1, 2, 3, 4), 2, half64, 20)
-    case.terminal(9, 0, 0, 39797)
-
-    # traffic up to the reset, the last burst cut in its payload
-    start_cycle = 800
-    count = reset_at - start_cycle
-    length = 64
+def traffic_until(case, half, start_cycle, stop_cycle, terminals):
+    """Back-to-back bursts up to a disturbance, the last one cut in its payload."""
+    length = len(half)
+    count = stop_cycle - start_cycle
     cycles = continuous(case, start_cycle, count)
     stream = channel.SampleStream(count + 2000, 18.0, case.rng)
     payloads = []
@@ -646,49 +676,76 @@ def case_reset_core(name="reset_core", kind="core", seed=1001):
         payloads.append(int(case.rng.integers(100, 400)))
         position += 2 * length + payloads[-1] + 8
     payloads.append(count - position - 2 * length + 1500)
-    placed = back_to_back(stream, half64, 40, payloads,
+    placed = back_to_back(stream, half, 40, payloads,
                           [fine_offset(length, case.rng) for _ in payloads])
-    for number in range(len(placed)):
-        case.descriptor((1, 2, 3, 4)[number % 4], payloads[number], 2000 if number == 0 else 200)
-    case.descriptor(1, 300, 500)
-    case.descriptor(2, 300, 500)
+    for number, (start, t_max, last) in enumerate(placed):
+        case.descriptor(terminals[number % len(terminals)], payloads[number],
+                        2000 if number == 0 else 200,
+                        expect=t_max if number < len(placed) - 1 else None)
     case.play(cycles[:-3], stream.quantized())
 
-    # read responses leaving north while the reset arrives
-    if kind == "core":
-        for number in range(10):
-            case.send(bm.ctx_read_packet(9), at=reset_at - 70 + 6 * number, optional=True)
-    case.resets.append((kind, reset_at))
-    case.compare_from = reset_at
 
-    # first cycle after the release: a MAC write and an equalizer write-back
-    case.mac_cursor = 0
-    case.cfg(bm.REG_THRESHOLD, 0x70, at=reset_at + 4)
-    case.writebacks.append((reset_at + 4, (1 << 4) | 3, 0x76543210))
-
-    # traffic after the reset, at the reset value of L
-    half256 = half_for(256, 160, case.rng)
-    case.reference(half256, at=reset_at + 60)
-    for terminal in (1, 2, 3):
+def traffic_after(case, restart, terminals, code):
+    """Setup written again after a core reset, then back-to-back bursts."""
+    length = bm.length_of_code(code)
+    half = half_for(length, 160, case.rng)
+    if code != bm.RESET_L_CODE:
+        case.cfg(bm.REG_L_CODE, code)
+    case.reference(half)
+    for terminal in terminals:
         case.send(bm.ctx_write_packet(terminal, bm.context_word(
             int(case.rng.integers(-4000, 4000)), int(case.rng.integers(-2000, 2000)), 39797)))
         for subband in range(bm.SUBBANDS):
             if terminal == 1 and subband == 3:
                 continue
             case.send(bm.seed_write_packet(terminal, subband, int(case.rng.integers(0, 1 << 32))))
-    restart = case.mac_cursor + 100
-    placed = traffic(case, half256, restart, case.cycles - restart - 400, 60, (1, 2, 3), 18.0,
-                     2 * 256 + 300)
-    final = restart + placed[-1][2] + 2 * 256 + 100
+    restart = max(restart, case.mac_cursor + 100)
+    placed = traffic(case, half, restart, case.cycles - restart - 400, 60, terminals, 18.0,
+                     2 * length + 300)
+    final = restart + placed[-1][2] + 2 * length + 100
     case.read(bm.REG_THRESHOLD, at=final)
     case.read(bm.REG_L_CODE)
     case.read(bm.REG_REPORT_DROPS)
     case.send(bm.seed_read_packet(1, 3))
+
+
+def case_reset_core():
+    case = Case("reset_core", 36000, 1001)
+    first = RESET_CORE_AT
+    again = RESET_CORE_AGAIN
+    half64 = half_for(64, 180, case.rng)
+    reset_prologue(case, (1, 2, 3, 4), 2, half64, 20)
+    case.terminal(9, 0, 0, 39797)
+    traffic_until(case, half64, 800, first, (1, 2, 3, 4))
+
+    # a stream of context read responses: the first one to reach the MAC from
+    # this cycle on starts the reset while the MAC is taking its words
+    for number in range(12):
+        case.send(bm.ctx_read_packet(9), at=first - 60 + 6 * number, optional=True)
+    case.reset("core", first, EV_CORE_IN_OUT, 50, model_cycle=first + 10, spread=10)
+
+    # a reset of its own for the access in the first cycle after the release
+    case.reset("core", again, EV_CORE_RESET)
+    case.skip(first - 200, again + 400)
+    case.cfg(bm.REG_THRESHOLD, 0x70, at=again + 1)
+    case.writebacks.append((again + 1, (1 << 4) | 3, 0x76543210))
+    traffic_after(case, again + 500, (1, 2, 3), bm.RESET_L_CODE)
     return case
 
 
 def case_reset_both():
-    return case_reset_core("reset_both", "both", 1101)
+    case = Case("reset_both", 36000, 1101)
+    reset_at = RESET_BOTH_AT
+    half64 = half_for(64, 180, case.rng)
+    reset_prologue(case, (1, 2, 3, 4), 2, half64, 20)
+    traffic_until(case, half64, 800, reset_at, (1, 2, 3, 4))
+
+    case.reset("both", reset_at, EV_BOTH_RESET)
+    case.skip(reset_at - 200, reset_at + 400)
+    case.cfg(bm.REG_THRESHOLD, 0x68, at=reset_at + 1)
+    case.writebacks.append((reset_at + 1, (1 << 4) | 3, 0x0F1E2D3C))
+    traffic_after(case, reset_at + 500, (1, 2, 3), 1)
+    return case
 
 
 def case_reset_fab():
@@ -711,9 +768,9 @@ def case_reset_fab():
     while start_cycle + position + 2 * length + 300 < RESET_FAB_FIRST - 600:
         payloads.append(int(case.rng.integers(40, 300)))
         position += 2 * length + payloads[-1] + 8
-    long_payload = sweep_end - (start_cycle + position + 2 * length) + 300
-    payloads.append(long_payload)
-    position += 2 * length + long_payload + 8
+    long_burst = len(payloads)
+    payloads.append(sweep_end - (start_cycle + position + 2 * length) + 300)
+    position += 2 * length + payloads[-1] + 8
     while position + 2 * length + 300 + 2 * length + 600 < count:
         payloads.append(int(case.rng.integers(40, 300)))
         position += 2 * length + payloads[-1] + 8
@@ -727,16 +784,17 @@ def case_reset_fab():
                             at=at, expect=placed[number][1])
 
     # no descriptor may wait in the ingress FIFO while a pulse drops its contents
-    long_burst = len(payloads) - 1 - next(number for number, payload in
-                                          enumerate(reversed(payloads)) if payload == long_payload)
     send_descriptors(range(long_burst + 1))
 
-    # pulses swept over the crossing of a context write, each followed by a read
+    # pulses swept over the crossing of a context write, each a clk_fab cycle
+    # later after its first word; the read waits out the pulse and is taken in
+    # the first cycle after the release
     for pulse in range(RESET_FAB_PULSES):
         offered = RESET_FAB_FIRST + RESET_FAB_SPACING * pulse
+        delay = (pulse * 10 + 9) // 7
         case.send(bm.ctx_write_packet(63, idle_context), at=offered, optional=True)
-        case.resets.append(("fab", offered + pulse))
-        case.read(bm.REG_ID, at=offered + pulse + 4)
+        case.reset("fab", offered, EV_FAB_AFTER_IN, pulse, model_cycle=offered + 2 + delay, spread=2)
+        case.read(bm.REG_ID, at=offered + 6 + delay)
     send_descriptors(range(long_burst + 1, len(payloads)), at=sweep_end)
 
     case.read(bm.REG_REPORT_DROPS, at=start_cycle + placed[-1][2] + 200)
@@ -763,20 +821,34 @@ RUNS = {
 
 # EXPECTED STREAMS
 
+def produced_in(cycle, spans, guard, name):
+    for first, last in spans:
+        if first - guard <= cycle < first or last - guard <= cycle <= last:
+            raise bm.ModelError("%s produced at cycle %d, next to the skip span %d..%d"
+                                % (name, cycle, first, last))
+        if first <= cycle <= last:
+            return True
+    return False
+
+
 def expected_streams(case, result):
-    after = result.core_reset
-    east = [item for item in result.east if item[0] - bm.EAST_LATENCY >= after]
-    reports = [words for cycle, words in result.reports if cycle >= after]
-    reads = [words for cycle, words in result.reads if cycle >= after]
-    seeds = [item[1:] for item in result.seeds if item[0] >= after]
+    spans = case.skips
+    east = [item for item in result.east
+            if not any(first <= item[0] <= last for first, last in spans)]
+    reports = [words for cycle, words in result.reports
+               if not produced_in(cycle, spans, EGRESS_GUARD, "report")]
+    reads = [words for cycle, words in result.reads
+             if not produced_in(cycle, spans, EGRESS_GUARD, "read response")]
+    seeds = [item[1:] for item in result.seeds
+             if not produced_in(item[0], spans, SEED_GUARD, "seed beat")]
+    if any(word is None for packet in reads for word in packet):
+        raise bm.ModelError("%s: a compared read returns memory never written" % case.name)
     return east, reports, reads, seeds
 
 
 def check_bursts(case, result):
     found = {}
     for burst in result.bursts:
-        if burst.arm_cycle < case.compare_from:
-            continue
         key = (burst.descriptor.terminal, burst.descriptor.sequence)
         found.setdefault(key, []).append(burst)
     for terminal, sequence, expect in case.expected:
@@ -851,7 +923,10 @@ def case_files(case):
                      + [item[0] for item in result.reports + result.reads + result.seeds])
     if last_event + 200 > case.cycles:
         raise bm.ModelError("%s: run too short for its last event at %d" % (case.name, last_event))
-    meta = [len(west), case.cycles, bm.MF_TAPS, bm.RESET_L_CODE, 0, 0, 0, 0]
+    events = sorted(case.events)
+    meta = [len(west), case.cycles, bm.MF_TAPS, bm.RESET_L_CODE, len(events), 0, 0, 0]
+    for event in events:
+        meta += list(event)
     return {
         "west.hex": hex_file(west),
         "meta.hex": hex_file(meta),
