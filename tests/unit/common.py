@@ -29,7 +29,7 @@ def write_hex(path, words, width):
 def simulate(top, sources, defines=(), params=None):
     os.makedirs(BUILD, exist_ok=True)
     out = os.path.join(BUILD, top + "".join("_%s%s" % item for item in (params or {}).items()))
-    command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-DFUNCTIONAL", "--top-module", top, "--Mdir", out, "-o", top]
     command += ["-D" + item for item in defines]
     command += ["-G%s=%s" % item for item in (params or {}).items()]
