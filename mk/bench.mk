@@ -69,3 +69,34 @@ bench-poppy:
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+# FOUR-STATE RESET CHECK
+# The stand-in top runs twice, once whole and once with mac_in_ready left
+# undriven, which the check must catch.
+XCHECK_DIR := $(BENCH_DIR)/xcheck
+XCHECK_FILES := tests/xcheck_tb.sv
+XCHECK_STAND_IN := tests/cases/xcheck/bsync_stand_in.sv
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	@pass=0; fail=0; \
+	for run in design stand_in undriven; do \
+	  case $$run in \
+	    design)   sources="$(KIT_MODELS) $(BENCH_RTL)"; defines="-DFUNCTIONAL"; expect=pass ;; \
+	    stand_in) sources="$(XCHECK_STAND_IN)"; defines=""; expect=pass ;; \
+	    undriven) sources="$(XCHECK_STAND_IN)"; defines="-DUNDRIVEN_READY"; expect=fail ;; \
+	  esac; \
+	  $(FOUR_STATE_SIM) $$defines --top xcheck_tb $$sources $(XCHECK_FILES) > $(XCHECK_DIR)/$$run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(XCHECK_DIR)/$$run.log)" = "XCHECK PASS" ]; then seen=pass; \
+	  elif [ $$status -ne 0 ] && grep -q 'XCHECK FAIL' $(XCHECK_DIR)/$$run.log; then seen=fail; \
+	  else seen=broken; fi; \
+	  if [ $$seen = $$expect ]; then \
+	    pass=$$((pass + 1)); printf 'xcheck %-9s PASS (%s as expected)\n' $$run $$seen; \
+	  else \
+	    fail=$$((fail + 1)); printf 'xcheck %-9s FAIL (%s, expected %s)\n' $$run $$seen $$expect; \
+	    grep -m 10 'unknown\|rror' $(XCHECK_DIR)/$$run.log; \
+	  fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ]
