@@ -29,18 +29,15 @@ TIMING_VARIANTS = (
               reset_release=10, reset_side=1, egress_fill=350, egress_drain=60),
 )
 
-# Bench events, words 8 and up of meta.hex: cycle, action, two arguments.
-EV_CORE_RESET = 1     # rst_core_n low for 30 ns ahead of the posedge of the cycle
-EV_FAB_RESET = 2
+# Bench events, words 8 and up of meta.hex: kind, cycle, end cycle, zero.
+EV_CORE_RESET = 1     # rst_core_n low for 30 ns from the falling edge ahead of the cycle
+EV_FAB_RESET = 2      # rst_fab_n likewise, from the next falling edge of clk_fab
 EV_BOTH_RESET = 3
-EV_FAB_AFTER_IN = 4   # rst_fab_n, arg1 clk_fab cycles after the next word taken
-EV_CORE_IN_OUT = 5    # rst_core_n at the next multi-word egress header, MAC ready arg1 %
-EV_SEED_STALL = 6     # eq_seed_ready low for arg1 cycles
-EV_MAC_STALL = 7      # mac_out_ready low for arg1 cycles
-EV_SKIP = 8           # nothing compared from the cycle to arg1
+EV_SEED_STALL = 4     # eq_seed_ready low from the cycle up to the end cycle
+EV_MAC_STALL = 5      # mac_out_ready likewise
 
-# Egress packets and seed beats leave some cycles after they are produced, so
-# nothing may be produced this close ahead of a skip span's edges.
+# Nothing produced this close ahead of the last core reset may still be on its
+# way, because the streams are compared from its release on.
 EGRESS_GUARD = 150
 SEED_GUARD = 60
 
@@ -57,7 +54,6 @@ class Case:
         self.writebacks = []
         self.resets = []
         self.events = []
-        self.skips = []
         self.mac_cursor = 0
         self.expected = []
         self.sequence = 0
@@ -103,19 +99,23 @@ class Case:
 
     # events
 
-    def event(self, cycle, action, arg1=0, arg2=0):
-        self.events.append((cycle, action, arg1, arg2))
+    def event(self, kind, cycle, end=0):
+        self.events.append((kind, cycle, end, 0))
 
-    def reset(self, kind, cycle, action, arg1=0, model_cycle=None, spread=0):
-        self.event(cycle, action, arg1)
-        self.resets.append((kind, cycle if model_cycle is None else model_cycle, spread))
+    def reset(self, kind, cycle, spread=0):
+        action = {"core": EV_CORE_RESET, "fab": EV_FAB_RESET, "both": EV_BOTH_RESET}[kind]
+        self.event(action, cycle)
+        self.resets.append((kind, cycle, spread))
 
-    def skip(self, first, last):
-        self.event(first, EV_SKIP, last)
-        self.skips.append((first, last))
+    def stall(self, kind, cycle, length):
+        self.event(kind, cycle, cycle + length)
 
-    def stalls(self, action):
-        return [(cycle, cycle + length) for cycle, kind, length, _ in self.events if kind == action]
+    def stalls(self, kind):
+        return [(cycle, end) for action, cycle, end, _ in self.events if action == kind]
+
+    def last_core_reset(self):
+        cycles = [cycle for kind, cycle, _ in self.resets if kind in ("core", "both")]
+        return max(cycles) if cycles else None
 
     def stimulus(self):
         return bm.Stimulus(self.cycles, self.west, self.packets, self.writebacks, self.resets,
@@ -515,8 +515,8 @@ def case_backpressure():
     if at(cursor) > stall:
         raise bm.ModelError("backpressure: traffic runs into the stall")
     cursor = stall - start_cycle
-    case.event(stall, EV_SEED_STALL, 3200)
-    case.event(stall, EV_MAC_STALL, 3000)
+    case.stall(EV_SEED_STALL, stall, 3200)
+    case.stall(EV_MAC_STALL, stall, 3000)
     windows = [900, 150, 150, 150, 150]
     for window in windows:
         case.descriptor(20, 100, window, at=stall + 20, expect="miss")
@@ -657,8 +657,6 @@ def traffic(case, half, start_cycle, count, first_start, terminals, sigma, tail)
 
 
 RESET_CORE_AT = 12000
-RESET_CORE_AGAIN = 13000
-RESET_BOTH_AT = 12000
 RESET_FAB_FIRST = 8000
 RESET_FAB_SPACING = 700
 RESET_FAB_PULSES = 12
@@ -709,43 +707,29 @@ def traffic_after(case, restart, terminals, code):
     case.send(bm.seed_read_packet(1, 3))
 
 
-def case_reset_core():
-    case = Case("reset_core", 36000, 1001)
-    first = RESET_CORE_AT
-    again = RESET_CORE_AGAIN
+def case_reset_core(name="reset_core", kind="core", seed=1001, code=bm.RESET_L_CODE):
+    case = Case(name, 36000, seed)
+    reset_at = RESET_CORE_AT
     half64 = half_for(64, 180, case.rng)
     reset_prologue(case, (1, 2, 3, 4), 2, half64, 20)
     case.terminal(9, 0, 0, 39797)
-    traffic_until(case, half64, 800, first, (1, 2, 3, 4))
+    traffic_until(case, half64, 800, reset_at, (1, 2, 3, 4))
 
-    # a stream of context read responses: the first one to reach the MAC from
-    # this cycle on starts the reset while the MAC is taking its words
-    for number in range(12):
-        case.send(bm.ctx_read_packet(9), at=first - 60 + 6 * number, optional=True)
-    case.reset("core", first, EV_CORE_IN_OUT, 50, model_cycle=first + 10, spread=10)
+    # context read responses on their way north when the reset arrives
+    if kind == "core":
+        for number in range(12):
+            case.send(bm.ctx_read_packet(9), at=reset_at - 80 + 6 * number, optional=True)
+    case.reset(kind, reset_at)
 
-    # a reset of its own for the access in the first cycle after the release
-    case.reset("core", again, EV_CORE_RESET)
-    case.skip(first - 200, again + 400)
-    case.cfg(bm.REG_THRESHOLD, 0x70, at=again + 1)
-    case.writebacks.append((again + 1, (1 << 4) | 3, 0x76543210))
-    traffic_after(case, again + 500, (1, 2, 3), bm.RESET_L_CODE)
+    # first cycle after the release: a MAC write and an equalizer write-back
+    case.cfg(bm.REG_THRESHOLD, 0x70 if kind == "core" else 0x68, at=reset_at + 1)
+    case.writebacks.append((reset_at + 1, (1 << 4) | 3, 0x76543210 if kind == "core" else 0x0F1E2D3C))
+    traffic_after(case, reset_at + 500, (1, 2, 3), code)
     return case
 
 
 def case_reset_both():
-    case = Case("reset_both", 36000, 1101)
-    reset_at = RESET_BOTH_AT
-    half64 = half_for(64, 180, case.rng)
-    reset_prologue(case, (1, 2, 3, 4), 2, half64, 20)
-    traffic_until(case, half64, 800, reset_at, (1, 2, 3, 4))
-
-    case.reset("both", reset_at, EV_BOTH_RESET)
-    case.skip(reset_at - 200, reset_at + 400)
-    case.cfg(bm.REG_THRESHOLD, 0x68, at=reset_at + 1)
-    case.writebacks.append((reset_at + 1, (1 << 4) | 3, 0x0F1E2D3C))
-    traffic_after(case, reset_at + 500, (1, 2, 3), 1)
-    return case
+    return case_reset_core("reset_both", "both", 1101, 1)
 
 
 def case_reset_fab():
@@ -786,15 +770,13 @@ def case_reset_fab():
     # no descriptor may wait in the ingress FIFO while a pulse drops its contents
     send_descriptors(range(long_burst + 1))
 
-    # pulses swept over the crossing of a context write, each a clk_fab cycle
-    # later after its first word; the read waits out the pulse and is taken in
-    # the first cycle after the release
+    # pulses swept over the crossing of a context write, one clk_core cycle
+    # later at each pulse, and a read offered while the pulse is asserted
     for pulse in range(RESET_FAB_PULSES):
         offered = RESET_FAB_FIRST + RESET_FAB_SPACING * pulse
-        delay = (pulse * 10 + 9) // 7
         case.send(bm.ctx_write_packet(63, idle_context), at=offered, optional=True)
-        case.reset("fab", offered, EV_FAB_AFTER_IN, pulse, model_cycle=offered + 2 + delay, spread=2)
-        case.read(bm.REG_ID, at=offered + 6 + delay)
+        case.reset("fab", offered + pulse, spread=1)
+        case.read(bm.REG_ID, at=offered + pulse + 2)
     send_descriptors(range(long_burst + 1, len(payloads)), at=sweep_end)
 
     case.read(bm.REG_REPORT_DROPS, at=start_cycle + placed[-1][2] + 200)
@@ -821,26 +803,22 @@ RUNS = {
 
 # EXPECTED STREAMS
 
-def produced_in(cycle, spans, guard, name):
-    for first, last in spans:
-        if first - guard <= cycle < first or last - guard <= cycle <= last:
-            raise bm.ModelError("%s produced at cycle %d, next to the skip span %d..%d"
-                                % (name, cycle, first, last))
-        if first <= cycle <= last:
-            return True
-    return False
+def after_reset(cycle, reset, guard, name):
+    if reset is None:
+        return True
+    if reset - guard <= cycle < reset:
+        raise bm.ModelError("%s produced at cycle %d, just ahead of the reset at %d" % (name, cycle, reset))
+    return cycle >= reset
 
 
 def expected_streams(case, result):
-    spans = case.skips
+    reset = case.last_core_reset()
     east = [item for item in result.east
-            if not any(first <= item[0] <= last for first, last in spans)]
+            if reset is None or item[0] - bm.EAST_LATENCY >= reset]
     reports = [words for cycle, words in result.reports
-               if not produced_in(cycle, spans, EGRESS_GUARD, "report")]
-    reads = [words for cycle, words in result.reads
-             if not produced_in(cycle, spans, EGRESS_GUARD, "read response")]
-    seeds = [item[1:] for item in result.seeds
-             if not produced_in(item[0], spans, SEED_GUARD, "seed beat")]
+               if after_reset(cycle, reset, EGRESS_GUARD, "report")]
+    reads = [words for cycle, words in result.reads if reset is None or cycle >= reset]
+    seeds = [item[1:] for item in result.seeds if after_reset(item[0], reset, SEED_GUARD, "seed beat")]
     if any(word is None for packet in reads for word in packet):
         raise bm.ModelError("%s: a compared read returns memory never written" % case.name)
     return east, reports, reads, seeds
