@@ -1,0 +1,104 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# DESIGN
+# design.json names the top and its sources once it exists.
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])' 2>/dev/null || echo bsync)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# FLOW
+FLOW_OUT ?= build/flow
+FLOW_SDC := constraints/func.sdc
+FLOW_SCRIPTS := flow/libs.tcl flow/loop_slack.tcl flow/settings.mk tools/tools.mk
+STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_power 6_global_place 7_scan_stitch 8_detail_place
+include flow/settings.mk
+include tools/tools.mk
+FLOW_NETLIST = $(FLOW_OUT)/synth/bsync.v
+export FLOW_OUT FLOW_SDC FLOW_NETLIST
+export $(shell sed -n 's/^\([A-Z_]*\) =.*/\1/p' flow/settings.mk)
+
+.PHONY: synth floorplan place ci-flow ci-checks eqcheck check-floorplan test-flow picture clean-flow FORCE
+synth: $(FLOW_OUT)/synth/bsync.v
+floorplan: $(FLOW_OUT)/5_power.odb
+place: $(FLOW_OUT)/8_detail_place.odb check-floorplan
+ci-flow: ci-checks check-floorplan
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes. Each stamp holds
+# the hash of the stage's inputs and of the stage before it, and is rewritten
+# only when that hash changes, so a fresh checkout of the same files redoes
+# nothing that build/ already holds.
+$(FLOW_OUT)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ cat $(STAMP_INPUTS); echo '$(STAMP_SETTINGS)'; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_OUT)/synth.sha: STAMP_INPUTS = $(RTL_FILES) constraints/*.sdc tools/synth.tcl tools/tools.mk
+$(FLOW_OUT)/synth.sha: STAMP_SETTINGS = $(DESIGN_TOP) $(RTL_FILES)
+
+# SYNTHESIS
+$(FLOW_OUT)/synth/bsync.v: $(FLOW_OUT)/synth.sha
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) $(@D) $(DESIGN_TOP) $(FLOW_SDC) $(RTL_FILES) > $(FLOW_OUT)/synth.log 2>&1
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(FLOW_OUT)/synth.log
+	@mkdir -p $(FLOW_OUT)/reports
+	@python3 scripts/count_cells.py $(@D)/cells.rpt | tee $(FLOW_OUT)/reports/synth.summary
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own.
+stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
+define stage_rules
+$(FLOW_OUT)/$(1).sha: $(FLOW_OUT)/$(2).sha
+$(FLOW_OUT)/$(1).sha: STAMP_INPUTS = $(call stage_script,$(1)) $(FLOW_SCRIPTS) constraints/*.sdc $(FLOW_OUT)/$(2).sha
+$(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha $(3)
+	$$(PNR_RUN) $(call stage_script,$(1)) > $(FLOW_OUT)/$(1).log 2>&1 || { tail -20 $(FLOW_OUT)/$(1).log; exit 1; }
+	@grep -h "^floorplan:\|^macros:\|^scan_swap:\|^scan_stitch:" $(FLOW_OUT)/$(1).log || true
+	@tail -1 $(FLOW_OUT)/reports/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).summary
+endef
+$(eval $(call stage_rules,1_floorplan,synth,$(FLOW_OUT)/synth/bsync.v))
+$(eval $(call stage_rules,2_macros,1_floorplan,$(FLOW_OUT)/1_floorplan.odb))
+$(eval $(call stage_rules,3_pins,2_macros,$(FLOW_OUT)/2_macros.odb))
+$(eval $(call stage_rules,4_scan_swap,3_pins,$(FLOW_OUT)/3_pins.odb))
+$(eval $(call stage_rules,5_power,4_scan_swap,$(FLOW_OUT)/4_scan_swap.odb))
+$(eval $(call stage_rules,6_global_place,5_power,$(FLOW_OUT)/5_power.odb))
+$(eval $(call stage_rules,7_scan_stitch,6_global_place,$(FLOW_OUT)/6_global_place.odb))
+$(eval $(call stage_rules,8_detail_place,7_scan_stitch,$(FLOW_OUT)/7_scan_stitch.odb))
+
+# CI CHECKS
+# Unconstrained endpoints, names that match nothing, illegal macros and
+# unconnected supplies fail the run, in both modes.
+ci-checks: $(FLOW_OUT)/7_scan_stitch.odb
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+		CHECK_STAGE=7_scan_stitch CHECK_SDC=$$sdc $(PNR_RUN) flow/ci_checks.tcl > $(FLOW_OUT)/ci_checks_$$(basename $$sdc .sdc).log 2>&1 \
+			|| { grep "ci_checks:" $(FLOW_OUT)/ci_checks_$$(basename $$sdc .sdc).log; exit 1; }; \
+		grep "ci_checks:" $(FLOW_OUT)/ci_checks_$$(basename $$sdc .sdc).log; \
+	done
+
+# The latest placed DEF, with its chains, against the floorplan DEF.
+check-floorplan: $(FLOW_OUT)/7_scan_stitch.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.mk --floorplan $(FLOW_OUT)/1_floorplan.def \
+		--placed $(lastword $(wildcard $(FLOW_OUT)/7_scan_stitch.def $(FLOW_OUT)/8_detail_place.def))
+
+# EQUIVALENCE
+EQCHECK_DIR := $(FLOW_OUT)/eqcheck
+EQCHECK_NETLIST := $(FLOW_OUT)/7_scan_stitch.v
+eqcheck: ci-flow
+	$(run_eqcheck)
+
+# TESTS AND PICTURE
+test-flow:
+	python3 -m pytest -q tests/test_check_floorplan.py
+
+picture: $(FLOW_OUT)/8_detail_place.odb
+	mkdir -p runs
+	PICTURE_DEF=$(FLOW_OUT)/8_detail_place.def PICTURE_PNG=runs/bsync_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW_OUT)
+
+FORCE:
+
+-include mk/*.mk

@@ -1,0 +1,23 @@
+source flow/libs.tcl
+source flow/loop_slack.tcl
+read_stage 7_scan_stitch
+
+# ELECTRICAL REPAIR
+# A buffer at every port, then fan-out, slew and capacitance, which also gives
+# scan_en its buffer tree.
+set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap* sg13g2_fill* sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll*}
+estimate_parasitics -placement
+buffer_ports
+repair_design
+global_connect
+
+# LEGAL PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $::env(FLOW_OUT)/8_detail_place.odb
+write_def $::env(FLOW_OUT)/8_detail_place.def
+write_verilog $::env(FLOW_OUT)/8_detail_place.v
+write_stage_summary detail_place

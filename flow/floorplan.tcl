@@ -1,0 +1,75 @@
+source flow/libs.tcl
+source flow/loop_slack.tcl
+
+read_kit_lef
+read_kit_liberty
+read_verilog $::env(FLOW_NETLIST)
+link_design bsync
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# AREA FROM THE NETLIST
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# OUTLINE
+# The core holds cells and macros at 54% and keeps 1.6:1 with the long edges
+# north and south. Margins are whole tracks (0.48 um across, 0.42 um up).
+set utilization $::env(CORE_UTILIZATION)
+set aspect $::env(CORE_ASPECT)
+set margin_x 15.36
+set margin_y 15.12
+set site_width 0.48
+set row_height 3.78
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_target * $aspect)}]
+
+# The north edge must still hold DL1, the context SRAM and the MAC channel
+# between them (two halos and the clk_fab logic).
+set north_need 0.0
+foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+    set north_need [expr {$north_need + [[[ord::get_db] findMaster $master] getWidth] / double($micron)}]
+}
+set north_need [expr {$north_need + 2 * $::env(MACRO_HALO) + $::env(MAC_CHANNEL_LOGIC)}]
+if {$core_width < $north_need} {
+    puts "floorplan: width [format %.1f $core_width] um is under the [format %.1f $north_need] um that the north edge needs, so the core is widened"
+    set core_width $north_need
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil((($core_width + 2 * $margin_x) / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+puts [format "floorplan: standard cells %.0f um2 + macros %.0f um2 = %.0f um2" $cell_area $macro_area [expr {$cell_area + $macro_area}]]
+puts [format "floorplan: at %.0f%% the core needs %.0f um2; at %.1f:1 that is %.1f um wide" [expr {100 * $utilization}] $core_target $aspect [expr {sqrt($core_target * $aspect)}]]
+puts [format "floorplan: core %.2f x %.2f um = %.0f um2 on whole sites and rows, utilization %.1f%%" $core_width $core_height [expr {$core_width * $core_height}] $core_utilization]
+puts [format "floorplan: die %.2f x %.2f um (%.3f:1)" $die_width $die_height [expr {$die_width / $die_height}]]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# TRACKS
+# The platform's tracks miss the cells' grid, so Metal1 to Metal5 use the
+# cells' pitches. TopMetal1 and TopMetal2 keep the platform's.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+write_db $::env(FLOW_OUT)/1_floorplan.odb
+write_def $::env(FLOW_OUT)/1_floorplan.def
+write_stage_summary floorplan

@@ -1,0 +1,43 @@
+source flow/libs.tcl
+source flow/loop_slack.tcl
+read_stage 4_scan_swap
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails and Metal5 straps both join TopMetal1, whose straps are the
+# block's supply pins. TopMetal2 is left to the chip. Metal1 and Metal5 both
+# run east-west, so each Metal5 strap lies over a rail of its own net: rails
+# of VSS start at the core edge and those of VDD one row (3.78 um) above,
+# every 7.56 um. A strap of another net would cut the rails' vias to TopMetal1.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+set strap_pitch [expr {12 * 7.56}]
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch $strap_pitch -offset [expr {3.78 + 6 * 7.56 - 1.1}] -nets VDD
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch $strap_pitch -offset [expr {7.56 - 1.1}] -nets VSS
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM GRID
+# The SRAMs' supply pins run upright on Metal4. Metal5 straps every 15 um
+# cross each of them, also VDDARRAY! of the context SRAM, which is only 19 um tall.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $::env(FLOW_OUT)/5_power.odb
+write_stage_summary power

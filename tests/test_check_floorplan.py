@@ -1,0 +1,170 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASE = ROOT / "tests" / "cases" / "floorplan_small.txt"
+CHECK = ROOT / "scripts" / "check_floorplan.py"
+SETTINGS = ROOT / "flow" / "settings.mk"
+KIT_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
+UNITS = 1000
+
+
+def sizes():
+    """Width and height of the SRAMs and flops that the case names."""
+    found, master = {}, None
+    lefs = [KIT_LEF / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"]
+    lefs += sorted((KIT_LEF / "sg13g2_sram" / "lef").glob("RM_IHPSG13_*_c2_bm_bist.lef"))
+    for lef in lefs:
+        for line in lef.read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif words[:1] == ["SIZE"] and master:
+                found[master] = (float(words[1]), float(words[3]))
+    return found
+
+
+def dbu(value):
+    return int(round(float(value) * UNITS))
+
+
+def write_defs(lines, folder, halo=40.0):
+    """A floorplan DEF and a placed DEF with stitched chains, from the case's lines."""
+    size = sizes()
+    macros, pins, chains, area = [], [], [], []
+    for line in lines:
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "die":
+            die = [float(value) for value in words[1:3]]
+        elif words[0] == "core":
+            core = [float(value) for value in words[1:5]]
+        elif words[0] == "macro":
+            macros.append(words[1:])
+        elif words[0] == "area":
+            area.append((words[1], int(words[2])))
+        elif words[0] == "pin":
+            pins.append(words[1:])
+        elif words[0] == "chain":
+            chains.append((words[1], list(zip(words[2::2], words[3::2]))))
+
+    zones = []
+    for name, master, x, y, orientation in macros:
+        width, height = size[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        zones.append((float(x) - halo, float(y) - halo, float(x) + width + halo, float(y) + height + halo))
+    rows = []
+    y = core[1]
+    while y + ROW_HEIGHT <= core[3] + 1e-6:
+        start = core[0]
+        for zone in sorted(zones):
+            if zone[1] < y + ROW_HEIGHT and y < zone[3] and zone[2] > start and zone[0] < core[2]:
+                if zone[0] > start:
+                    rows.append((start, y, zone[0]))
+                start = max(start, zone[2])
+        if start < core[2]:
+            rows.append((start, y, core[2]))
+        y += ROW_HEIGHT
+
+    head = [f"VERSION 5.8 ;", "DESIGN bsync ;", f"UNITS DISTANCE MICRONS {UNITS} ;",
+            f"DIEAREA ( 0 0 ) ( {dbu(die[0])} {dbu(die[1])} ) ;"]
+    for index, (start, y, end) in enumerate(rows):
+        sites = int((end - start) / SITE_WIDTH)
+        head.append(f"ROW ROW_{index} CoreSite {dbu(start)} {dbu(y)} N DO {sites} BY 1 STEP {dbu(SITE_WIDTH)} 0 ;")
+
+    macro_lines = [f"- {name} {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orientation} ;"
+                   for name, master, x, y, orientation in macros]
+    pin_lines, nets = [], {}
+    for name, layer, x, y in pins:
+        direction = "OUTPUT" if name.startswith(("fft_", "eq_seed", "eq_wb_ready", "scan_out")) else "INPUT"
+        pin_lines.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL "
+                         f"+ LAYER {layer} ( -100 -100 ) ( 100 100 ) + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+        nets[name] = [f"( PIN {name} )"]
+    flop_lines = []
+    for chain, (clock, places) in enumerate(chains):
+        for port, x in ((f"scan_in[{chain}]", 200.16 + 1.92 * chain), (f"scan_out[{chain}]", 201.12 + 1.92 * chain)):
+            direction = "INPUT" if port.startswith("scan_in") else "OUTPUT"
+            pin_lines.append(f"- {port} + NET {port} + DIRECTION {direction} + USE SIGNAL "
+                             f"+ LAYER Metal2 ( -100 -100 ) ( 100 100 ) + PLACED ( {dbu(x)} 360 ) N ;")
+        previous = f"scan_in[{chain}]"
+        nets[previous] = [f"( PIN {previous} )"]
+        nets.setdefault(clock, [f"( PIN {clock} )"])
+        for index, (x, y) in enumerate(places):
+            flop = f"chain{chain}_flop{index}"
+            flop_lines.append(f"- {flop} sg13g2_sdfrbpq_1 + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+            nets[previous].append(f"( {flop} SCD )")
+            nets[clock].append(f"( {flop} CLK )")
+            previous = f"{flop}_q"
+            nets[previous] = [f"( {flop} Q )"]
+        nets[previous].append(f"( PIN scan_out[{chain}] )")
+
+    def write(path, components, placed_pins):
+        body = head + [f"PINS {len(placed_pins)} ;"] + placed_pins + ["END PINS"]
+        body += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
+        body += [f"NETS {len(nets)} ;"] + [f"- {net} {' '.join(items)} ;" for net, items in nets.items()]
+        body += ["END NETS", "END DESIGN"]
+        path.write_text("\n".join(body) + "\n")
+
+    fill = [f"- fill{index} {master} ;" for master, count in area for index in range(count)]
+    floorplan, placed = folder / "floorplan.def", folder / "placed.def"
+    write(floorplan, macro_lines + fill, pin_lines)
+    write(placed, macro_lines + flop_lines, pin_lines)
+    return floorplan, placed
+
+
+def run_check(folder, lines, settings_text=None):
+    floorplan, placed = write_defs(lines, folder)
+    settings = SETTINGS
+    if settings_text is not None:
+        settings = folder / "settings.mk"
+        settings.write_text(settings_text)
+    return subprocess.run([sys.executable, str(CHECK), "--settings", str(settings), "--floorplan", str(floorplan),
+                           "--placed", str(placed)], capture_output=True, text=True)
+
+
+def replace(lines, old, new):
+    changed = [line.replace(old, new) for line in lines]
+    assert changed != lines, old
+    return changed
+
+
+CASE_LINES = CASE.read_text().splitlines()
+
+BROKEN = {
+    "macro turned by 90 degrees": (lambda lines: replace(lines, "15.36 909.72 N", "15.36 909.72 E"), "dl1 orientation"),
+    "sample port on the east edge": (lambda lines: replace(lines, "dec_valid Metal3 0.36", "dec_valid Metal3 1697.88"),
+                                     "pin sides"),
+    "clk_fab chain on clk_core": (lambda lines: replace(lines, "chain clk_fab", "chain clk_core"),
+                                  "chain 7 on clk_fab alone"),
+    "half the cells at the floorplan": (lambda lines: replace(lines, "sg13g2_dfrbpq_1 9967", "sg13g2_dfrbpq_1 4000"),
+                                        "utilization at the floorplan"),
+    "seed columns too close": (lambda lines: replace(lines, "1266.24", "1090.08"), "seed columns at least 150 um apart"),
+}
+
+
+def test_case_passes(tmp_path):
+    result = run_check(tmp_path, CASE_LINES)
+    assert result.returncode == 0, result.stdout
+
+
+@pytest.mark.parametrize("name", sorted(BROKEN))
+def test_broken_case_fails(tmp_path, name):
+    change, failure = BROKEN[name]
+    result = run_check(tmp_path, change(CASE_LINES))
+    assert result.returncode == 1, result.stdout
+    assert f"FAIL {failure}" in result.stdout
+
+
+def test_signal_layers_above_metal5_fail(tmp_path):
+    settings = SETTINGS.read_text().replace("SIGNAL_LAYERS = Metal2-Metal5", "SIGNAL_LAYERS = Metal2-TopMetal1")
+    result = run_check(tmp_path, CASE_LINES, settings)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL signal layers end at Metal5" in result.stdout
