@@ -65,7 +65,11 @@ class Schedule:
         length = model.length_of_code(self.code_a)
         last = burst(self.code_a, 300, length + rng.randint(0, 3 * length), 0)
         start = last + 1 + 16 + rng.randint(0, 4)
-        last = burst(self.code_a, start, 2 * length + rng.randint(1, 40), last + 1)
+        last = burst(self.code_a, start, 4 * length + 60 + rng.randint(1, 40), last + 1)
+        # a MAC write to this terminal while it is armed cancels its write-back
+        cancelled = self.bursts[-1]
+        self.mac_write_sample = cancelled[0] + 3 * length
+        self.mac_write_terminal = cancelled[4]
         start = last + 1 + 16
         last = burst(self.code_a, start, length, last + 1)
         self.events.append([None, 1, 5, seq & 0xFF, length - 1, 100])
@@ -111,9 +115,11 @@ class Schedule:
             samples.append((i, q))
         # spread the samples over cycles with gaps
         west = []
-        for sample in samples:
+        for n, sample in enumerate(samples):
             while rng.random() < 0.12:
                 west.append(None)
+            if n == self.mac_write_sample:
+                self.mac_write_cycle = len(west)
             west.append(sample)
         return west
 
@@ -152,6 +158,9 @@ def run(seed, taps, code_a, code_b):
     write_hex(BUILD + "/core_windows.hex", [e[5] for e in events] + [0] * (EVENTS - len(events)), 16)
     write_hex(BUILD + "/core_conf.hex", conf, 64)
     write_hex(BUILD + "/core_ctx.hex", ctx, 64)
+    mac_value = model.context_word(rng.randint(-3000, 3000), rng.randint(-2000, 2000), rng.randint(20000, 60000))
+    mac_writes = [(schedule.mac_write_cycle << 72) | (schedule.mac_write_terminal << 64) | mac_value]
+    write_hex(BUILD + "/core_mac.hex", mac_writes + [0xFFFFFF << 72] * 3, 96)
 
     lines = simulate("tb_core", ["tests/unit/kit.vlt"] + rtl(
         "sample_in", "sram_2p_256x32", "corr", "detect", "mfilt", "clock_gate", "cfo_est", "nco", "derot",
@@ -180,6 +189,8 @@ def run(seed, taps, code_a, code_b):
             _, _, terminal, seq, payload, window = descriptors.popleft()
             if not m._descriptor(cycle, model.descriptor_packet(terminal, seq, payload, window)):
                 raise SystemExit("model queue full at cycle %d" % cycle)
+        if cycle == schedule.mac_write_cycle:
+            m._ctx_write(cycle, schedule.mac_write_terminal, mac_value)
         m._serve_seeds(cycle)
         if cycle < CYCLES and west[cycle] is not None:
             m._capture(cycle, west[cycle])
@@ -220,6 +231,10 @@ def run(seed, taps, code_a, code_b):
                 break
     check.checks += len(expected_east)
 
+    got_seeds = [item[2] for item in fields("Q")]
+    expected_seeds = [tag for _, beat, tag, _ in m.result.seeds if beat == 0]
+    check.equal("seed request tags", got_seeds, expected_seeds)
+
     got_ctx = [item[1] for item in fields("C")]
     check.equal("context after the bursts", got_ctx, list(m.ctx))
     sofs = sum(item[1] for item in got_east)
@@ -234,6 +249,6 @@ if __name__ == "__main__":
     seeds = [int(arg) for arg in sys.argv[1:]] or [1]
     results = []
     for seed in seeds:
-        for taps, code_a, code_b in ((32, 0, 1), (48, 1, 0), (16, 2, 0)):
+        for taps, code_a, code_b in ((32, 0, 1), (48, 1, 0), (16, 2, 0), (32, 4, 3), (48, 3, 4)):
             results.append(run(seed, taps, code_a, code_b))
     sys.exit(0 if all(results) else 1)

@@ -18,6 +18,7 @@ module tb_core #(
   logic [15:0]  windows [EVENTS];
   logic [63:0]  conf   [6];        // thr, floor, sign_i, sign_q, enable, filter shift
   logic [63:0]  ctx_mem [64];
+  logic [95:0]  mac_writes [4];  // cycle 95:72, terminal 69:64, value 63:0
 
   // CORE
 
@@ -112,6 +113,8 @@ module tb_core #(
   logic [7:0]  rpt_seq;
   logic [31:0] rpt_tmax;
   logic [23:0] rpt_fest;
+  logic        mac_ctx_write;
+  logic [5:0]  mac_ctx_write_terminal;
   logic        err_valid;
   logic [3:0]  err_code;
   logic [5:0]  err_terminal;
@@ -143,13 +146,12 @@ module tb_core #(
 
   burst_ctrl u_burst_ctrl (
     .filter_shift           (conf[5][2:0]),
-    .mac_ctx_write          (1'b0),
-    .mac_ctx_write_terminal (6'd0),
     .*
   );
 
   // CONTEXT MEMORY
 
+  logic [63:0] mac_value;
   logic [63:0] ctx_read_q;
   logic        ctx_read_valid_q;
   logic        ctx_read_pending_q;
@@ -162,6 +164,8 @@ module tb_core #(
     end
     if (ctx_wr_req) begin
       ctx_mem[ctx_wr_terminal] <= ctx_wr_data;
+    end else if (mac_ctx_write) begin
+      ctx_mem[mac_ctx_write_terminal] <= mac_value;
     end
   end
 
@@ -180,6 +184,10 @@ module tb_core #(
     $readmemh("build/unit/core_windows.hex", windows);
     $readmemh("build/unit/core_conf.hex", conf);
     $readmemh("build/unit/core_ctx.hex", ctx_mem);
+    $readmemh("build/unit/core_mac.hex", mac_writes);
+    mac_ctx_write          = 1'b0;
+    mac_ctx_write_terminal = '0;
+    mac_value              = '0;
     ctx_read_pending_q = 1'b0;
     ctx_read_valid_q   = 1'b0;
     ctx_read_q         = '0;
@@ -205,6 +213,14 @@ module tb_core #(
       dec_i     = west[cycle][19:10];
       dec_q     = west[cycle][9:0];
       l_write   = 1'b0;
+      mac_ctx_write = 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        if (mac_writes[w][95:72] == 24'(cycle)) begin
+          mac_ctx_write          = 1'b1;
+          mac_ctx_write_terminal = mac_writes[w][69:64];
+          mac_value              = mac_writes[w][63:0];
+        end
+      end
       if (desc_taken) begin
         desc_valid = 1'b0;
         desc_taken = 1'b0;
@@ -255,6 +271,9 @@ module tb_core #(
       end
       if (ctx_rd_req || ctx_wr_req) begin
         $display("T %0d context read %0d write %0d", period, ctx_rd_req, ctx_wr_req);
+      end
+      if (seed_req) begin
+        $display("Q %0d %0d %0d", period, seed_req_terminal, seed_req_tag);
       end
       if (rpt_valid) begin
         $display("R %0d %0d %0d %0d %0d %0d", period, rpt_status, rpt_terminal, rpt_seq, rpt_tmax, rpt_fest);
