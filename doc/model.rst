@@ -1,0 +1,283 @@
+Reference model
+===============
+
+The reference model (``model/bsync_model.py``) computes what ``bsync`` shows
+at its ports for a given stimulus: east samples with their cycles, burst and
+error reports, read responses and seed beats. It follows :doc:`plan` and
+:doc:`interface` sample by sample, in exact integer arithmetic (Python ints,
+arithmetic shifts for ``>>>``), and was written from those two documents
+alone. ``model/channel.py`` synthesizes the upstream signal, and
+``model/gen_cases.py`` turns both into the case files that the testbench
+reads from ``tests/cases/NAME/``.
+
+What the model covers
+---------------------
+
+* Correlator with both delay lines, the fill count and its masks, and the
+  sums P, R1 and R2, each checked against its width on every sample.
+* Detector, full-precision compare with threshold, energy floor and the
+  fill condition.
+* Matched filter with sign and enable registers, taps before the preamble
+  masked, and the L-sample tracking with strictly-greater maxima.
+* Vectoring CORDIC with normalization, quadrant, twelve iterations, rounding
+  and the 1/L shift.
+* Derotator queue of two entries, NCO, rotation CORDIC, gain, rounding half-up
+  and 14-bit saturation.
+* Burst control: descriptor queue, arm, window start rules, confirm, burst
+  end, miss, short-payload reject, pending L with its generations, offset
+  filter, write-back and its cancellation, seed requests with their queue.
+* Configuration registers, packet parser with its error reports, context and
+  seed memories, report queue with its drop counter, and both resets.
+
+Memory words that were never written are kept as unknown. A case whose
+expected streams would depend on one is refused, so each case writes the
+context and seeds of its terminals first, and again after a core reset.
+
+What is cycle-exact
+-------------------
+
+The model is exact in sample indices everywhere. It is exact in cycles only
+where the specification fixes them:
+
+* East latency. Sample n leaves east in cycle p + 15 when sample n + 2L was
+  captured at posedge p.
+* Window starts. A descriptor armed at a burst end opens its window at e + 1,
+  and after a miss at the end of the missed window, whatever the cycles.
+
+Everything else happens at a nominal cycle that only orders events: the parse
+of a packet, an arm from an empty queue, burst end, reports, seed service and
+the release of a reset. The generator runs every case under three sets of
+these latencies and refuses the case if any expected stream changes.
+
+===============================  ========  ========  ========
+latency (clk_core cycles)        nominal   earliest  latest
+===============================  ========  ========  ========
+last word offered to parse       12        5         36
+armable descriptor to arm        2         1         4
+write-back offered to performed  2         1         8
+four seed beats (ready cycles)   8         5         24
+reset asserted to released       8         6         10
+===============================  ========  ========  ========
+
+The generator also stops on cases that meet a hazard the specification leaves
+open: a MAC context access within 40 cycles of an arm read or write-back of
+the same terminal, a descriptor reaching an empty queue within 40 cycles of a
+burst end, a seed write to a terminal with a request outstanding, a change of
+L within 40 cycles of a missed window, and a report next to a reset or to the
+edge of a stall.
+
+Building the cases
+------------------
+
+The channel gives each run one preamble per L, two identical halves of
+QPSK-like samples at a chosen amplitude from a seeded generator, followed by
+QPSK payload. Each burst gets its own carrier phase and frequency offset,
+Gaussian noise is added, and the sum is rounded and saturated to 10 bits.
+Offsets stay below 0.35/(2L) and 0.003 turn per sample, so the 32-tap matched
+filter remains coherent. The matched-filter signs are the signs of the
+preamble's last 32 samples.
+
+Bursts are placed by sample index. In back-to-back series each preamble
+starts 8 samples after the previous burst's last payload sample, and the
+descriptors are queued ahead, so every arm after the first is by index. The
+generator checks that every burst is confirmed at its preamble's last sample
+(or missed where the case wants a miss). MAC words get earliest cycles two
+cycles apart. The seeds are fixed, so the files depend only on the code and on
+the random streams of numpy's default generator (numpy 2.4 here).
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py            # rebuild tests/cases
+   python3 model/gen_cases.py --check    # regenerate to a scratch folder and compare
+   python3 -m pytest tests/test_model.py
+
+``--check`` exits with 1 and names each file that differs. The unit tests
+compare the CORDICs with ``numpy.angle`` and complex rotation, the sums with
+brute-force window sums, and the timing and offset of clean preambles for
+every L. One of them corrupts a copy of a case and expects ``--check`` to
+fail.
+
+Case files
+----------
+
+Every file is a ``$readmemh`` file of 32-bit hex words whose first line is
+``// generated by model/gen_cases.py, do not edit``. Cycle t counts clk_core
+posedges from the first one after the initial release of ``rst_core_n``.
+
+================  ==============================================================
+file              words
+================  ==============================================================
+``west.hex``      one per cycle t: bit 20 ``dec_valid``, 19:10 ``dec_i``,
+                  9:0 ``dec_q``, sampled at posedge t
+``meta.hex``      N (cycles in west.hex), cycles to run, MF_TAPS (32), L code
+                  after reset (4), event count, three zeros, then four words
+                  per event: kind, cycle, end cycle, zero
+``mac_in.hex``    count K, then K pairs: earliest cycle, packet word
+``eq_wb.hex``     count, then triples: earliest cycle, ``eq_wb_addr``,
+                  ``eq_wb_data``
+``east.hex``      count, then triples: cycle c, ``fft_sof << 28 | fft_i << 14
+                  | fft_q``, ``fft_timing << 16 | fft_tag``; outputs sampled
+                  just before posedge c, all zero in unlisted cycles
+``reports.hex``   count of words, then burst and error reports in order
+``reads.hex``     count of words, then read responses in order
+``seeds.hex``     count of beats, then six words per beat: beat, tag,
+                  data[127:96] down to data[31:0]
+================  ==============================================================
+
+================  ==============================================================
+event kind        the testbench
+================  ==============================================================
+1                 asserts ``rst_core_n`` for 30 ns from the falling edge ahead
+                  of the cycle
+2                 asserts ``rst_fab_n`` for 30 ns from the next falling edge of
+                  clk_fab
+3                 asserts both
+4                 holds ``eq_seed_ready`` low from the cycle up to the end cycle
+5                 holds ``mac_out_ready`` low from the cycle up to the end cycle
+================  ==============================================================
+
+Reports and read responses are separate streams, because their relative
+order depends on the crossing.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 60 12
+
+   * - run
+     - cycles
+     - content
+     - review
+   * - ``workload``
+     - 100,000
+     - A sample every cycle, L = 64, 235 bursts back to back over six
+       terminals, noise at 19 dB. Gives the activity for power.
+     - R4
+   * - ``gaps``
+     - 45,000
+     - 10% random empty cycles, L = 32, 99 bursts with their own offsets and
+       gaps of 8 to 119 samples.
+     - R6, R7
+   * - ``short_l16``
+     - 22,000
+     - L = 16, 353 bursts back to back, payloads of 16 to 24, six terminals,
+       all taps enabled, threshold 0xB0.
+     - R4, R9
+   * - ``short_l256``
+     - 50,000
+     - L = 256, 60 bursts back to back, payloads of 256 to 320.
+     - R4
+   * - ``fill``
+     - 8,000
+     - First burst right after reset at L = 256. Then L = 128 and L = 256
+       written, each followed by full scale (I = Q = -512) from the first
+       sample of its fill, then a burst.
+     - R1
+   * - ``lchange``
+     - 32,000
+     - L from 64 to 16 right after a burst end, from 16 to 64 by two writes
+       (the second replaces the first) while a burst runs, and from 64 to 256.
+       Descriptors sent after each write wait for it.
+     - R2, S2
+   * - ``noise``
+     - 30,000
+     - L = 32, threshold 0x40. Bursts at amplitudes 200, 400 and 50 back to
+       back, a window that closes at the firing sample, a window with no burst,
+       a payload of L - 1, a weak burst at 60.
+     - R3, S1, S4
+   * - ``backpressure``
+     - 40,000
+     - Eight descriptors at once (queue full), one into an empty queue. Seed
+       port and MAC stalled, four reports dropped. A MAC context write cancels
+       a write-back, and a write-back precedes an arm.
+     - R4
+   * - ``reset_core``
+     - 36,000
+     - rst_core_n alone at cycle 12,000 during a burst, with read responses on
+       their way north. A MAC write and a write-back in the first cycle after
+       the release, then traffic at L = 256.
+     - R1, R5, S3
+   * - ``reset_fab``
+     - 26,000
+     - Twelve rst_fab_n pulses during a long burst, each one cycle further into
+       the crossing of a context write, each followed by a read taken in the
+       first cycle after the release.
+     - R5
+   * - ``reset_both``
+     - 36,000
+     - Both resets at cycle 12,000, then traffic at L = 32.
+     - R5
+   * - ``regs``
+     - 6,000
+     - Every register after reset and after writes, unmapped and read-only
+       addresses, L codes 5 to 7, unknown opcodes and wrong lengths, status
+       with a burst armed, pending L.
+     - interface
+
+The twelve runs hold 431,000 cycles. With the present RTL in Verilator
+``reset_both`` runs its 36,000 cycles in 75 ms, so the set stays far below the
+40 s budget.
+
+What each run compares
+----------------------
+
+Runs without a core reset compare every east sample, report, read response
+and seed beat, from the first cycle. ``reset_fab`` is one of them: the pulses
+touch only the north side, no report is produced near a pulse, and the packet
+each pulse may cut is a context write of the value already stored.
+
+``reset_core`` and ``reset_both`` compare only what follows the last core
+reset. ``east.hex`` starts after the reset cycle, and ``reports.hex``,
+``reads.hex`` and ``seeds.hex`` hold what is produced after the release. The
+generator refuses a case with a report produced in the 150 cycles, or a seed
+beat in the 60 cycles, ahead of the reset. Before the reset the testbench
+checks only the protocol.
+
+In ``backpressure`` the seed port is stalled for cycles 6,400 to 9,599 and
+the MAC for cycles 6,400 to 9,399. Twenty reads fill the egress path first,
+then five descriptors with windows over noise give five misses and three
+dropped seed requests (error 3). Four of these eight reports wait in the
+report queue, four are dropped, and ``REPORT_DROPS`` reads 4 afterwards.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, we took the reading below. Each one
+is a question for the specification owner.
+
+* Change of L: every sample captured under the new L leaves east 2L samples
+  later. Samples that were still in the delay lines at the change are lost,
+  which the pending rule makes harmless for bursts.
+* After ``rst_core_n`` the active gain is zero, like the phase and increment,
+  so east samples before the first burst are zero with ``fft_valid`` high. A
+  change of L keeps the active increment, gain and phase.
+* A write of L with the code already in effect still clears the sums and
+  restarts the fill. No case depends on it.
+* The short-payload check is made when the descriptor is accepted, against
+  the L that will serve it (the pending L while a write is pending). No case
+  sends a short descriptor while a write is pending.
+* After a miss, w0 is the window's start plus ``window_len``.
+* The drain condition stores e + 2L with the L that served the last confirmed
+  burst.
+* ``L_CODE`` bits 18:16 read zero when no write is pending.
+* The seed request queue of two counts the request being served, which leaves
+  when its fourth beat is taken. Seeds are read when the reader starts a
+  request, so cases keep write-backs away from queued requests.
+* The report queue of four holds every report that has not yet entered the
+  egress FIFO. With the egress path full, the fifth report is dropped.
+* Back to back with 8 cycles means that the next preamble starts at sample
+  e + 8. That is 7 samples after w0, below the 16 of the window-start rule.
+  The model judges by index, and the metric cannot rise before the preamble's
+  second half, so the runs keep the 8-cycle spacing.
+* With R2 = 0 the detector compare holds whenever R1 reaches the floor, so a
+  preamble that follows exact silence fires in its first half and confirms
+  the end of the first half. The model keeps the formula as written, and the
+  cases always carry noise. A floor on R2 as well would close this.
+* A packet held whole in the egress buffer at ``rst_core_n`` but not yet
+  started is sent after the release, because its valid may not fall. It then
+  reaches the MAC after the reset although it belongs to earlier traffic.
+* At 16 samples the payload-only metric passes 0.5 about once in 3,000
+  samples, and one early firing shifts every later back-to-back window.
+  ``short_l16`` therefore runs at threshold 0xB0.
