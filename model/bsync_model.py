@@ -314,7 +314,8 @@ def east_word(sof, out_i, out_q):
 class Packet:
     earliest: int
     words: list
-    optional: bool = False
+    optional: bool = False     # a write of what is already stored, may be lost at a reset
+    ready: int = 0
 
 
 @dataclass
@@ -340,7 +341,6 @@ class Timing:
     egress_drain: int = 40     # stall end to room in the egress path
 
 
-FIRE_LATENCY = 9
 CONFIRM_LATENCY = 10
 ESTIMATE_LATENCY = 19
 HAZARD_GUARD = 40
@@ -383,6 +383,8 @@ class Burst:
     t_max: int = 0
     new_offset: int = 0
     cancelled: bool = False
+    confirm_cycle: int = 0
+    status: int = STATUS_CONFIRMED
 
 
 @dataclass
@@ -392,6 +394,7 @@ class SeedRequest:
     arm_cycle: int
     started: int = None
     finished: int = None
+    ready_cycles: int = 0
 
 
 @dataclass
@@ -403,7 +406,6 @@ class Result:
     bursts: list = field(default_factory=list)
     dropped_packets: list = field(default_factory=list)
     drops: int = 0
-    core_reset: int = 0
 
 
 # TOP
@@ -464,7 +466,6 @@ class Bsync:
             if cycle == start:
                 self._drop_in_flight(cycle, release)
                 if kind in ("core", "both"):
-                    self.result.core_reset = cycle
                     self.reset_core(cycle)
                     self.core_reset_until = release
                     self.ctx = [None] * TERMINALS
@@ -490,9 +491,8 @@ class Bsync:
         self.north_reset_until = -1
         self.ingress = deque()
         for packet in stimulus.packets:
-            copy = Packet(packet.earliest, list(packet.words), packet.optional)
-            copy.ready = packet.earliest + self.timing.parse_delay
-            self.ingress.append(copy)
+            self.ingress.append(Packet(packet.earliest, list(packet.words), packet.optional,
+                                       packet.earliest + self.timing.parse_delay))
         writebacks = deque(sorted(stimulus.writebacks, key=lambda item: item[0]))
 
         for cycle in range(stimulus.cycles):

@@ -131,14 +131,13 @@ def fine_offset(length, rng, limit=0.35):
     return float(rng.uniform(-bound, bound))
 
 
-def continuous(case, start, count):
+def continuous(start, count):
     return np.arange(start, start + count)
 
 
 def back_to_back(stream, half, first_start, payloads, offsets, gap=8, amplitudes=None):
     """Place bursts by sample index, each preamble `gap` samples after the last
     payload sample of the one before. Returns (start, t_max, last) per burst."""
-    length = len(half)
     placed = []
     start = first_start
     for number, payload_len in enumerate(payloads):
@@ -165,7 +164,7 @@ def case_workload():
 
     start_cycle = 600
     count = case.cycles - start_cycle - 300
-    cycles = continuous(case, start_cycle, count)
+    cycles = continuous(start_cycle, count)
     stream = channel.SampleStream(count, 20.0, case.rng)
     base = {t: fine_offset(length, case.rng) for t in terminals}
     payloads = []
@@ -246,7 +245,7 @@ def case_short(name, seed, code, cycles, payload_extra, amplitude, sigma, thresh
 
     start_cycle = 700
     count = case.cycles - start_cycle - 300
-    cycles = continuous(case, start_cycle, count)
+    cycles = continuous(start_cycle, count)
     stream = channel.SampleStream(count, sigma, case.rng)
     payloads = []
     position = 40
@@ -299,7 +298,7 @@ def case_fill():
     stream = channel.SampleStream(segment, 18.0, case.rng)
     t_max = stream.burst(16, half256, 400, fine_offset(256, case.rng))
     case.descriptor(1, 400, 1200, at=first_descriptor, expect=t_max)
-    case.play(continuous(case, start_cycle, segment), stream.quantized())
+    case.play(continuous(start_cycle, segment), stream.quantized())
     cursor = start_cycle + segment
     first_index = segment
 
@@ -316,7 +315,7 @@ def case_fill():
         stream.constant(0, full, -512 - 512j)
         preamble_at = full + 200
         t_max = stream.burst(preamble_at, half, 300, fine_offset(length, case.rng))
-        cycles = continuous(case, samples_at, full + tail)
+        cycles = continuous(samples_at, full + tail)
         case.play(cycles, stream.quantized())
         case.descriptor(terminal, 300, 2 * length + 300, at=int(cycles[full + 120]),
                         expect=first_index + t_max)
@@ -352,7 +351,7 @@ def case_lchange():
 
     start_cycle = 600
     count = case.cycles - start_cycle - 300
-    cycles = continuous(case, start_cycle, count)
+    cycles = continuous(start_cycle, count)
     stream = channel.SampleStream(count, 15.0, case.rng)
 
     def index_cycle(index):
@@ -416,7 +415,7 @@ def case_noise():
 
     start_cycle = 600
     count = case.cycles - start_cycle - 300
-    cycles = continuous(case, start_cycle, count)
+    cycles = continuous(start_cycle, count)
     return case, half, start_cycle, count, cycles
 
 
@@ -490,7 +489,7 @@ def case_backpressure():
 
     start_cycle = 800
     count = case.cycles - start_cycle - 300
-    cycles = continuous(case, start_cycle, count)
+    cycles = continuous(start_cycle, count)
     stream = channel.SampleStream(count, 18.0, case.rng)
 
     def at(index):
@@ -609,7 +608,7 @@ def case_regs():
     case.read(bm.REG_L_CODE)
     samples_at = case.mac_cursor + 200
     stream = channel.SampleStream(100, 30.0, case.rng)
-    case.play(continuous(case, samples_at, 100), stream.quantized())
+    case.play(continuous(samples_at, 100), stream.quantized())
     case.read(bm.REG_L_CODE, at=samples_at + 200)
     case.read(bm.REG_SAMPLE_INDEX)
 
@@ -637,7 +636,7 @@ def reset_prologue(case, terminals, code, half, at):
 def traffic(case, half, start_cycle, count, first_start, terminals, sigma, tail):
     """Continuous samples with back-to-back bursts queued ahead."""
     length = len(half)
-    cycles = continuous(case, start_cycle, count)
+    cycles = continuous(start_cycle, count)
     stream = channel.SampleStream(count, sigma, case.rng)
     payloads = []
     position = first_start
@@ -666,7 +665,7 @@ def traffic_until(case, half, start_cycle, stop_cycle, terminals):
     """Back-to-back bursts up to a disturbance, the last one cut in its payload."""
     length = len(half)
     count = stop_cycle - start_cycle
-    cycles = continuous(case, start_cycle, count)
+    cycles = continuous(start_cycle, count)
     stream = channel.SampleStream(count + 2000, 18.0, case.rng)
     payloads = []
     position = 40
@@ -742,7 +741,7 @@ def case_reset_fab():
 
     start_cycle = 700
     count = case.cycles - start_cycle - 300
-    cycles = continuous(case, start_cycle, count)
+    cycles = continuous(start_cycle, count)
     stream = channel.SampleStream(count, 15.0, case.rng)
 
     # bursts before, one long burst across the pulses, bursts after
