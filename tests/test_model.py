@@ -282,3 +282,86 @@ def test_check_fails_on_corrupted_case(tmp_path):
     result = run_check(tmp_path, "regs")
     assert result.returncode == 1
     assert "regs/reads.hex" in result.stdout
+
+
+# BURST CONTROL
+
+def two_burst_stimulus(first_code, second_code, write_after_first=True):
+    """Burst at the first L, a write of the second L right after its end, and a
+    burst at the second L whose descriptor follows the write."""
+    rng = channel.generator(7)
+    first = bm.length_of_code(first_code)
+    second = bm.length_of_code(second_code)
+    half_first = channel.preamble_half(first, 200, rng)
+    half_second = channel.preamble_half(second, 200, rng)
+    packets = [bm.Packet(20, bm.cfg_write_packet(bm.REG_L_CODE, first_code)),
+               bm.Packet(24, bm.ctx_write_packet(3, bm.context_word(0, 0, 39797)))]
+    for subband in range(16):
+        packets.append(bm.Packet(30 + 2 * subband, bm.seed_write_packet(3, subband, subband << 8)))
+    sign_i, sign_q = channel.sign_reference(half_first, bm.MF_TAPS)
+    packets += [bm.Packet(70, bm.cfg_write_packet(bm.REG_MF_SIGN_I_LO, sign_i)),
+                bm.Packet(72, bm.cfg_write_packet(bm.REG_MF_SIGN_Q_LO, sign_q)),
+                bm.Packet(80, bm.descriptor_packet(3, 1, first + 100, 3000))]
+
+    stream = channel.SampleStream(3000, 3.0, rng)
+    t_first = stream.burst(60, half_first, first + 100, 0.0)
+    last = t_first + first + 100
+    effect = last + 2 * first + 1
+    t_second = stream.burst(effect + 100, half_second, second + 150, 0.0)
+    start_cycle = 200
+    write_at = start_cycle + last + 5
+    sign_i, sign_q = channel.sign_reference(half_second, bm.MF_TAPS)
+    packets += [bm.Packet(write_at, bm.cfg_write_packet(bm.REG_L_CODE, second_code)),
+                bm.Packet(write_at + 2, bm.cfg_write_packet(bm.REG_MF_SIGN_I_LO, sign_i)),
+                bm.Packet(write_at + 4, bm.cfg_write_packet(bm.REG_MF_SIGN_Q_LO, sign_q)),
+                bm.Packet(write_at + 6, bm.descriptor_packet(3, 2, second + 150, 3000))]
+    west = [None] * start_cycle + stream.quantized() + [None] * 200
+    stimulus = bm.Stimulus(len(west), west, packets)
+    return stimulus, start_cycle, t_first, last, effect, t_second
+
+
+@pytest.mark.parametrize("first_code, second_code", [(2, 0), (0, 4), (4, 1)])
+def test_change_of_l_waits_for_the_last_burst(first_code, second_code):
+    stimulus, start_cycle, t_first, last, effect, t_second = two_burst_stimulus(first_code, second_code)
+    first = bm.length_of_code(first_code)
+    second = bm.length_of_code(second_code)
+    result = bm.Bsync().run(stimulus)
+    assert [burst.t_max for burst in result.bursts] == [t_first, t_second]
+
+    # every payload sample of the first burst leaves east at the old L
+    cycles = [item[0] for item in result.east]
+    assert start_cycle + last + 2 * first + bm.EAST_LATENCY in cycles
+    gap = [cycle for cycle in cycles if cycle > start_cycle + last + 2 * first + bm.EAST_LATENCY]
+    # the new fill starts at sample e + 2L + 1, whose own output comes 2L later
+    assert gap[0] == start_cycle + effect + 2 * second + bm.EAST_LATENCY
+    assert len(gap) == len(stimulus.west) - start_cycle - 200 - effect - 2 * second
+
+
+def test_seed_beats_carry_four_subbands_each():
+    stimulus, *_ = two_burst_stimulus(2, 2)
+    result = bm.Bsync().run(stimulus)
+    beats = result.seeds[:4]
+    assert [beat for _, beat, _, _ in beats] == [0, 1, 2, 3]
+    assert all(tag == bm.burst_tag(0, 1, 3) for _, _, tag, _ in beats)
+    for _, beat, _, data in beats:
+        assert data == [(4 * beat + bank) << 8 for bank in (3, 2, 1, 0)]
+
+
+def test_context_write_during_a_burst_cancels_its_write_back():
+    stimulus, start_cycle, t_first, *_ = two_burst_stimulus(2, 2)
+    written = bm.context_word(100, 200, 30000)
+    stimulus.packets.append(bm.Packet(start_cycle + t_first + 40, bm.ctx_write_packet(3, written)))
+    stimulus.packets.sort(key=lambda packet: packet.earliest)
+    result = bm.Bsync().run(stimulus)
+    assert result.reports[0][1][0] >> 16 & 0xF == bm.STATUS_CANCELLED
+    assert result.bursts[1].freq_word == 100 and result.bursts[1].gain == 30000
+
+
+def test_context_access_next_to_an_arm_is_refused():
+    # the first descriptor waits for the write of L, which takes effect with
+    # the first sample at cycle 200, so its arm falls next to this read
+    stimulus, *_ = two_burst_stimulus(2, 2)
+    stimulus.packets.append(bm.Packet(190, bm.ctx_read_packet(3)))
+    stimulus.packets.sort(key=lambda packet: packet.earliest)
+    with pytest.raises(bm.ModelError):
+        bm.Bsync().run(stimulus)
