@@ -181,9 +181,8 @@ Runs
        with a burst armed, pending L.
      - interface
 
-The twelve runs hold 431,000 cycles. With the present RTL in Verilator
-``reset_both`` runs its 36,000 cycles in 75 ms, so the set stays far below the
-40 s budget.
+The twelve runs hold 431,000 cycles. With the present RTL in Verilator they
+take about 2.4 s together, far below the 40 s budget.
 
 What each run compares
 ----------------------
