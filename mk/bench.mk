@@ -27,9 +27,9 @@ include tools/sim.mk
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL)
+$(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL) mk/bench.mk
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module bsync_tb --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj -o bsync_tb \
 	  $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
