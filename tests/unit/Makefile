@@ -1,0 +1,58 @@
+# Unit testbenches of the north interface, memories and synchronizers.
+# Run from this folder: make (all), make lint, make north SEEDS="1 2 3".
+
+ROOT := ../..
+BUILD := $(ROOT)/build/unit
+SEEDS ?= 1 2 3
+
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+               $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+               $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
+
+FIFO_RTL := $(addprefix $(ROOT)/rtl/,cdc_fifo.sv sync_2ff.sv reset_sync.sv)
+NORTH_RTL := $(FIFO_RTL) $(addprefix $(ROOT)/rtl/,mac_if.sv skid_buffer.sv egress_buffer.sv \
+             packet_parser.sv cfg_regs.sv ctx.sv seeds.sv report.sv clock_gate.sv \
+             sram_sp_64x64.sv sram_sp_256x32.sv) models/sg13g2_slgcp_1.sv $(SRAM_MODELS)
+
+.PHONY: all lint cdc_fifo north
+
+all: lint cdc_fifo north
+
+# LINT OF THE TOP
+lint:
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL kit.vlt \
+	  -I$(ROOT)/rtl $(ROOT)/rtl/*.sv $(SRAM_MODELS) \
+	  $(KIT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  -v $(KIT_CELLS)/sg13g2_udp.v -v $(KIT_CELLS)/sg13g2_stdcell.v --top-module bsync
+
+# TESTBENCHES
+$(BUILD)/cdc_fifo/tb: cdc_fifo_tb.sv $(FIFO_RTL)
+	$(SIM) --top-module cdc_fifo_tb -Mdir $(BUILD)/cdc_fifo -o tb $^ > $(BUILD)/cdc_fifo.log 2>&1 \
+	  || { tail -20 $(BUILD)/cdc_fifo.log; exit 1; }
+
+$(BUILD)/north/tb: north_tb.sv $(NORTH_RTL)
+	$(SIM) --top-module north_tb -Mdir $(BUILD)/north -o tb $^ > $(BUILD)/north.log 2>&1 \
+	  || { tail -20 $(BUILD)/north.log; exit 1; }
+
+# A run passes when it ends on "N passed, 0 failed".
+define run
+	@fail=0; for s in $(SEEDS); do \
+	  for arg in $(if $(2),$(2),''); do \
+	    log=$(BUILD)/$(1)_$$s$$arg.out; \
+	    $(BUILD)/$(1)/tb +seed=$$s $$arg > $$log 2>&1; \
+	    last=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \
+	    echo "$(1) seed $$s $$arg: $${last:-no result}"; \
+	    case "$$last" in *" 0 failed") ;; *) fail=1 ;; esac; \
+	  done; \
+	done; [ $$fail -eq 0 ]
+endef
+
+cdc_fifo: $(BUILD)/cdc_fifo/tb
+	$(call run,cdc_fifo,+fast_reader +slow_reader)
+
+north: $(BUILD)/north/tb
+	$(call run,north)
