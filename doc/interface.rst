@@ -222,8 +222,9 @@ reset                  effect
 rst_core_n alone       clears the whole clk_core domain: sample counter, sums, fill,
                        queues, burst state, configuration registers, both FIFOs and
                        the clk_fab side of the north port except the egress packet
-                       buffer. Packets in the FIFOs are dropped whole. A packet that
-                       the egress buffer has started to send is finished.
+                       buffer. Packets in the FIFOs are dropped whole. The egress
+                       buffer holds only whole packets, and sends the packet that it
+                       holds, during the reset too.
 rst_fab_n alone        clears the clk_fab side, the egress packet buffer, both FIFOs,
                        the parser and the framer. The sample path, bursts, context,
                        seeds and configuration registers are untouched. A report
@@ -235,8 +236,9 @@ both                   everything.
 While the logic behind a port, or the FIFO it feeds, is in reset, the port
 keeps its valid and ready low: ``eq_seed_valid``, ``eq_wb_ready``,
 ``fft_valid`` during ``rst_core_n``; ``mac_in_ready`` and ``mac_out_valid``
-during either reset (``mac_out_valid`` stays high during ``rst_core_n`` only
-while the egress buffer finishes a packet). The first cycle after the release
+during either reset (during ``rst_core_n`` alone, ``mac_out_valid`` is high
+only while the egress buffer sends the whole packet that it held when the reset
+began). The first cycle after the release
 accepts a transfer. After any reset the MAC starts with a header.
 
 SRAM contents are kept through either reset. After ``rst_core_n`` the context

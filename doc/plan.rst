@@ -110,10 +110,12 @@ Detector (``detect``)
 
 For each valid sample the detector evaluates, in full precision,
 
-    fire(n) = (2^8 x abs(P)^2 >= thr x R1 x R2) and (R1 >= floor) and (k >= 2L - 1)
+    fire(n) = (2^8 x abs(P)^2 >= thr x R1 x R2) and (R1 >= floor) and (R2 >= floor) and (k >= 2L - 1)
 
 where ``thr`` is the 8-bit threshold register (thr / 256 is the threshold on
-the normalized metric) and ``floor`` the 28-bit energy floor. abs(P)^2 is
+the normalized metric) and ``floor`` the 28-bit energy floor. The floor holds
+for both halves: with R2 at zero, after silence, the product test alone would
+pass in the preamble's first half. abs(P)^2 is
 57 bits, so the compare is 66 bits wide. Normalizing by both halves keeps the
 metric at or below 1 whatever the energy of the previous burst, so a weak burst
 that follows a strong one does not fire in its first half. The compare is
@@ -285,10 +287,15 @@ Window start
 
 For a descriptor armed at the end of a burst, w0 is the sample after the
 previous burst's last sample (e + 1 after a payload, the window's end after a
-miss). For a descriptor armed from an empty queue, w0 is the first sample
-captured after the arm cycle. The schedule must put each preamble's first
-sample at least 16 samples after w0, so that every sample of the preamble is
-judged.
+miss). Burst end follows the capture of sample e within two cycles, well
+before the detector judges sample e + 1, so a preamble that starts 8 samples
+after the previous payload is judged from its first sample.
+
+For a descriptor armed from an empty queue, w0 is the first sample captured
+after the arm cycle. The arm follows the descriptor's crossing of the ingress
+FIFO by an amount that the block does not fix, so the schedule must put such a
+preamble's first sample at least 16 samples after the descriptor's last word
+has been taken, and the generated bench cases leave 40 cycles.
 
 Change of L
 ~~~~~~~~~~~

@@ -220,7 +220,7 @@ class Correlator:
 
 def detector_fires(p_re, p_im, r1, r2, position, length, threshold, floor):
     power = p_re * p_re + p_im * p_im
-    return (power << 8) >= threshold * r1 * r2 and r1 >= floor and position >= 2 * length - 1
+    return (power << 8) >= threshold * r1 * r2 and r1 >= floor and r2 >= floor and position >= 2 * length - 1
 
 
 # MATCHED FILTER
