@@ -22,7 +22,8 @@ export $(shell sed -n 's/^\([A-Z_]*\) =.*/\1/p' flow/settings.mk)
 .PHONY: synth floorplan place ci-flow ci-checks eqcheck check-floorplan test-flow picture clean-flow FORCE
 synth: $(FLOW_OUT)/synth/bsync.v
 floorplan: $(FLOW_OUT)/5_power.odb
-place: $(FLOW_OUT)/8_detail_place.odb check-floorplan
+place: $(FLOW_OUT)/8_detail_place.odb
+	$(call check_floorplan,8_detail_place)
 ci-flow: ci-checks check-floorplan
 
 # CONTENT STAMPS
@@ -39,9 +40,11 @@ $(FLOW_OUT)/synth.sha: STAMP_INPUTS = $(RTL_FILES) constraints/*.sdc tools/synth
 $(FLOW_OUT)/synth.sha: STAMP_SETTINGS = $(DESIGN_TOP) $(RTL_FILES)
 
 # SYNTHESIS
+# The RTL is copied first, so that the equivalence check reads what synthesis read.
 $(FLOW_OUT)/synth/bsync.v: $(FLOW_OUT)/synth.sha
-	@mkdir -p $(@D)
-	$(SYNTH_RUN) $(@D) $(DESIGN_TOP) $(FLOW_SDC) $(RTL_FILES) > $(FLOW_OUT)/synth.log 2>&1
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp --parents $(RTL_FILES) $(@D)
+	$(SYNTH_RUN) $(@D) $(DESIGN_TOP) $(FLOW_SDC) $(addprefix $(@D)/,$(RTL_FILES)) > $(FLOW_OUT)/synth.log 2>&1
 	@grep -E "FLOW-040|^cells|^area|worst slack" $(FLOW_OUT)/synth.log
 	@mkdir -p $(FLOW_OUT)/reports
 	@python3 scripts/count_cells.py $(@D)/cells.rpt | tee $(FLOW_OUT)/reports/synth.summary
@@ -76,10 +79,11 @@ ci-checks: $(FLOW_OUT)/7_scan_stitch.odb
 		grep "ci_checks:" $(FLOW_OUT)/ci_checks_$$(basename $$sdc .sdc).log; \
 	done
 
-# The latest placed DEF, with its chains, against the floorplan DEF.
+# A placed DEF, with its chains, against the floorplan DEF.
+check_floorplan = python3 scripts/check_floorplan.py --settings flow/settings.mk \
+	--floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/$(1).def
 check-floorplan: $(FLOW_OUT)/7_scan_stitch.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.mk --floorplan $(FLOW_OUT)/1_floorplan.def \
-		--placed $(lastword $(wildcard $(FLOW_OUT)/7_scan_stitch.def $(FLOW_OUT)/8_detail_place.def))
+	$(call check_floorplan,7_scan_stitch)
 
 # EQUIVALENCE
 EQCHECK_DIR := $(FLOW_OUT)/eqcheck

@@ -21,3 +21,8 @@ write_db $::env(FLOW_OUT)/8_detail_place.odb
 write_def $::env(FLOW_OUT)/8_detail_place.def
 write_verilog $::env(FLOW_OUT)/8_detail_place.v
 write_stage_summary detail_place
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout slew cap} -digits 3 \
+    > $::env(FLOW_OUT)/reports/detail_place_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $::env(FLOW_OUT)/reports/detail_place_ends.rpt

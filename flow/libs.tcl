@@ -23,14 +23,17 @@ proc read_stage {name} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
-# Role of each SRAM by its wrapper's instance name: dl1, dl2, ctx, seed0 to seed3.
+# Role of each SRAM by its wrapper's instance name: dl1, dl2, ctx, and seed0
+# to seed3 by bank number (u_seeds.g_bank[N].u_seed).
 proc find_macros {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set name [$inst getName]
-        if {[regexp {(^|\.)u_(dl[12]|ctx|seed[0-3])(\.|$)} $name -> - role]} {
+        if {[regexp {(^|\.)u_(dl[12]|ctx)(\.|$)} $name -> - role]} {
             dict set found $role $inst
+        } elseif {[regexp {\[([0-3])\\?\]\.u_seed\.} $name -> bank]} {
+            dict set found seed$bank $inst
         } else {
             error "find_macros: $name has no place in the floorplan"
         }

@@ -6,4 +6,4 @@ foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 900 $::env(PICTURE_PNG)
+save_image -width 640 $::env(PICTURE_PNG)

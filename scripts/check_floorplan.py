@@ -154,8 +154,9 @@ def macro_roles(design, masters):
     for name, component in design["components"].items():
         if masters.get(component["master"], {}).get("class") != "BLOCK":
             continue
-        match = re.search(r"(?:^|\.)u_(dl[12]|ctx|seed[0-3])(?:\.|$)", name)
-        roles[match.group(1) if match else name] = name
+        match = re.search(r"(?:^|\.)u_(dl[12]|ctx)(?:\.|$)", name)
+        bank = re.search(r"\[([0-3])\]\.u_seed\.", name)
+        roles[match.group(1) if match else f"seed{bank.group(1)}" if bank else name] = name
     return roles
 
 
