@@ -299,6 +299,7 @@ module north_tb;
       end
       rx_words.push_back(mac_out_data);
       if (rx_words.size() == rx_expected_length) begin
+        core_reset_packet_open = 1'b0;
         take_packet(rx_words);
         rx_words.delete();
       end
@@ -392,6 +393,7 @@ module north_tb;
   int            seed_beat_expect = 0;
   int            seed_ready_percent = 50;
   int            seed_seq = 0;
+  bit            seed_req_busy = 1'b0;
 
   function automatic logic [127:0] seed_beat(input int terminal, input int m);
     return {seed_model[terminal * 16 + 4 * m + 3], seed_model[terminal * 16 + 4 * m + 2],
@@ -401,6 +403,8 @@ module north_tb;
   task automatic request_seeds(input int terminal);
     seed_request_t r;
     @(negedge clk_core);
+    while (seed_req_busy) @(negedge clk_core);
+    seed_req_busy = 1'b1;
     r.terminal = terminal;
     r.seq      = seed_seq;
     for (int m = 0; m < 4; m++) r.beats[m] = seed_beat(terminal, m);
@@ -411,6 +415,7 @@ module north_tb;
     seed_seq++;
     @(negedge clk_core);
     seed_req = 1'b0;
+    seed_req_busy = 1'b0;
   endtask
 
   always @(posedge clk_core) begin
@@ -418,6 +423,7 @@ module north_tb;
       checks++;
       while (seed_pending.size() != 0 && eq_seed_tag != {2'd0, 8'(seed_pending[0].seq), 6'(seed_pending[0].terminal)}) begin
         seed_dropped.push_back({seed_pending[0].terminal, 8'(seed_pending[0].seq)});
+        $display("%0t: seed request %0d for terminal %0d skipped", $realtime, seed_pending[0].seq, seed_pending[0].terminal);
         void'(seed_pending.pop_front());
         seed_beat_expect = 0;
       end
@@ -636,6 +642,17 @@ module north_tb;
   endtask
 
   // RESET CHECKS
+  // During rst_core_n alone only a packet already offered may go on.
+  bit core_reset_packet_open = 1'b0;
+
+  always @(negedge rst_core_n) begin
+    core_reset_packet_open = mac_out_valid || rx_words.size() != 0;
+  end
+
+  always @(negedge clk_fab) begin
+    if (!rst_core_n && mac_out_valid && !core_reset_packet_open) fail("egress packet offered during rst_core_n");
+  end
+
   // Valid and ready stay low on the north port while a reset holds it.
   always @(negedge clk_fab) begin
     if (!rst_fab_n || !fab_rst_n) begin
@@ -677,38 +694,44 @@ module north_tb;
       if ($urandom_range(0, 19) == 0) fork request_seeds(48 + $urandom_range(0, 7)); join_none
       while (send_queue.size() > 12) @(posedge clk_fab);
     end
-    wait_idle(40000);
     bc_traffic     = 1'b0;
     wb_traffic     = 1'b0;
     report_traffic = 1'b0;
+    wait_idle(40000);
   endtask
 
   // A packet that the MAC has started to receive is finished through a core reset.
+  // The second response is held whole behind the first, not yet offered,
+  // when the reset comes. It must wait for the release.
   task automatic egress_through_core_reset();
-    packet_t want;
     ready_percent = 0;
     repeat (4) @(posedge clk_fab);
-    want.push_back(header(5, 2, 24'd3));
-    want.push_back(ctx_model[3][63:32]);
-    want.push_back(ctx_model[3][31:0]);
-    expect_mac.push_back(want);
-    send_queue.push_back(header(5, 0, 24'd3));
+    for (int t = 3; t < 5; t++) begin
+      packet_t want;
+      want.push_back(header(5, 2, 24'(t)));
+      want.push_back(ctx_model[t][63:32]);
+      want.push_back(ctx_model[t][31:0]);
+      expect_mac.push_back(want);
+      send_queue.push_back(header(5, 0, 24'(t)));
+    end
     wait (mac_out_valid);
     @(negedge clk_fab);
     mac_out_ready = 1'b1;
     @(posedge clk_fab);
     #1ns;
     mac_out_ready = 1'b0;
+    repeat (30) @(posedge clk_fab);
     fork
-      pulse(1'b1, 1'b0, 50ns);
+      pulse(1'b1, 1'b0, 120ns);
     join_none
     repeat (2) @(posedge clk_fab);
     #1ns;
     checks++;
     if (!mac_out_valid) fail("egress packet dropped by rst_core_n after its first word");
-    ready_percent = 60;
+    ready_percent = 100;
     reset_register_model();
     wait_idle(4000);
+    ready_percent = 60;
     checks++;
     if (mac_out_valid) fail("mac_out_valid still high after the packet");
   endtask
