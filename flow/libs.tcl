@@ -2,11 +2,19 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 
+# Sign-off reads the OpenROAD platform's copy of a LEF where it has one, and
+# its technology LEF names other via rules than the kit's. The layout takes
+# the same files, or sign-off cannot read its DEF.
+proc platform_lef {kit_path} {
+    set copy $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/[file tail $kit_path]
+    expr {[file exists $copy] ? $copy : $kit_path}
+}
+
 proc read_kit_lef {} {
     global kit macro_masters
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    foreach master $macro_masters { read_lef $kit/sg13g2_sram/lef/$master.lef }
+    read_lef [platform_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+    read_lef [platform_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+    foreach master $macro_masters { read_lef [platform_lef $kit/sg13g2_sram/lef/$master.lef] }
 }
 
 proc read_kit_liberty {} {
