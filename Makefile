@@ -17,7 +17,8 @@ include flow/settings.mk
 include tools/tools.mk
 FLOW_NETLIST = $(FLOW_OUT)/synth/bsync.v
 export FLOW_OUT FLOW_SDC FLOW_NETLIST
-export $(shell sed -n 's/^\([A-Z_]*\) =.*/\1/p' flow/settings.mk)
+SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) =.*/\1/p' flow/settings.mk)
+export $(SETTINGS)
 
 .PHONY: synth floorplan place ci-flow ci-checks eqcheck check-floorplan test-flow picture clean-flow FORCE
 synth: $(FLOW_OUT)/synth/bsync.v
@@ -55,6 +56,7 @@ stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 define stage_rules
 $(FLOW_OUT)/$(1).sha: $(FLOW_OUT)/$(2).sha
 $(FLOW_OUT)/$(1).sha: STAMP_INPUTS = $(call stage_script,$(1)) $(FLOW_SCRIPTS) constraints/*.sdc $(FLOW_OUT)/$(2).sha
+$(FLOW_OUT)/$(1).sha: STAMP_SETTINGS = $(foreach name,$(SETTINGS),$(name)=$($(name)))
 $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha $(3)
 	$$(PNR_RUN) $(call stage_script,$(1)) > $(FLOW_OUT)/$(1).log 2>&1 || { tail -20 $(FLOW_OUT)/$(1).log; exit 1; }
 	@grep -h "^floorplan:\|^macros:\|^scan_swap:\|^scan_stitch:" $(FLOW_OUT)/$(1).log || true

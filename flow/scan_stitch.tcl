@@ -104,6 +104,24 @@ proc free_output_port {bterm} {
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
 }
 
+# A long hop would load the functional net of the flop before it, so such a
+# hop starts with a buffer beside that flop.
+set hop_limit [expr {$::env(SCAN_HOP_BUFFER_UM) * [$block getDbUnitsPerMicron]}]
+set hop_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set hop_buffers 0
+
+proc hop_buffer {net near} {
+    global block hop_buffer hop_buffers
+    set buffer [odb::dbInst_create $block $hop_buffer "scan_hop_buffer_$hop_buffers"]
+    set output [odb::dbNet_create $block "scan_hop_$hop_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[$near getLocation]
+    $buffer setPlacementStatus PLACED
+    incr hop_buffers
+    return $output
+}
+
 set chain 0
 foreach members $chains {
     if {![llength $members]} { error "scan_stitch: chain $chain is empty" }
@@ -116,11 +134,16 @@ foreach members $chains {
         set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $previous
     }
+    set before ""
     foreach inst $order {
         set data [$inst findITerm SCD]
         if {[$data getNet] ne "NULL"} { $data disconnect }
+        if {$before ne "" && abs([x_of $before] - [x_of $inst]) + abs([y_of $before] - [y_of $inst]) > $hop_limit} {
+            set previous [hop_buffer $previous $before]
+        }
         $data connect $previous
         set previous [net_of [$inst findITerm Q] "scan_chain_${chain}_[llength $order]_[$inst getId]"]
+        set before $inst
     }
     free_output_port $scan_out
     $scan_out connect $previous
@@ -136,6 +159,8 @@ foreach members $chains {
     incr chain
 }
 
+puts "scan_stitch: $hop_buffers hops longer than $::env(SCAN_HOP_BUFFER_UM) um start with a buffer"
+global_connect
 estimate_parasitics -placement
 write_db $::env(FLOW_OUT)/7_scan_stitch.odb
 write_def $::env(FLOW_OUT)/7_scan_stitch.def
