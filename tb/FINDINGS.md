@@ -1,8 +1,10 @@
 # Bench findings
 
-## Egress packet offered during rst_core_n
+## Egress packet offered during rst_core_n (fixed)
 
-Run `reset_core` (every seed), both simulators.
+Run `reset_core` (every seed), both simulators. Fixed in the RTL by the change
+"Egress buffer starts a packet only on an empty port buffer and never during a
+reset", after which the run passes for seeds 1 to 8.
 
 | item | value |
 | --- | --- |
