@@ -188,6 +188,7 @@ module north_tb;
   logic [31:0] reg_model [logic [11:0]];
   logic [63:0] ctx_model [64];
   logic [31:0] seed_model [1024];
+  logic [31:0] seed_history [1024][$];  // every value each word has held
   typedef logic [31:0] packet_t [$];
   packet_t     expect_mac [$];         // responses and errors 4 and 5, in request order
   packet_t     expect_burst [$];       // burst reports and errors 1, in production order
@@ -385,8 +386,10 @@ module north_tb;
     end
   end
 
-  // Seed requests for terminals 48 to 55, write-backs for 56 to 63.
-  typedef struct { int terminal; int seq; logic [127:0] beats [4]; } seed_request_t;
+  // Seed requests go to terminals 48 to 55 and write-backs to 48 to 63, so
+  // reads meet write-backs still in the buffer. A word must be at least as
+  // new as at the request, and may be newer.
+  typedef struct { int terminal; int seq; int first [16]; } seed_request_t;
   seed_request_t seed_pending [$];
   int            seed_served = 0;
   int            seed_dropped [$];
@@ -395,9 +398,11 @@ module north_tb;
   int            seed_seq = 0;
   bit            seed_req_busy = 1'b0;
 
-  function automatic logic [127:0] seed_beat(input int terminal, input int m);
-    return {seed_model[terminal * 16 + 4 * m + 3], seed_model[terminal * 16 + 4 * m + 2],
-            seed_model[terminal * 16 + 4 * m + 1], seed_model[terminal * 16 + 4 * m]};
+  function automatic bit seed_word_ok(input int address, input int first, input logic [31:0] value);
+    for (int i = first; i < seed_history[address].size(); i++) begin
+      if (seed_history[address][i] === value) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   task automatic request_seeds(input int terminal);
@@ -407,10 +412,14 @@ module north_tb;
     seed_req_busy = 1'b1;
     r.terminal = terminal;
     r.seq      = seed_seq;
-    for (int m = 0; m < 4; m++) r.beats[m] = seed_beat(terminal, m);
+    for (int w = 0; w < 16; w++) r.first[w] = seed_history[terminal * 16 + w].size() - 1;
     seed_pending.push_back(r);
     seed_req          = 1'b1;
     seed_req_terminal = 6'(terminal);
+    if ($urandom_range(0, 1) == 0) begin
+      wb_focus_terminal = terminal;
+      wb_focus_count    = $urandom_range(1, 6);
+    end
     seed_req_tag      = {2'd0, 8'(seed_seq), 6'(terminal)};
     seed_seq++;
     @(negedge clk_core);
@@ -431,9 +440,26 @@ module north_tb;
         fail($sformatf("seed beat with unknown tag %h", eq_seed_tag));
       end else begin
         if (eq_seed_beat != 2'(seed_beat_expect)) fail($sformatf("seed beat %0d, expected %0d", eq_seed_beat, seed_beat_expect));
-        if (eq_seed_data !== seed_pending[0].beats[seed_beat_expect]) begin
-          fail($sformatf("seed beat %0d of terminal %0d: %h, expected %h", seed_beat_expect,
-                         seed_pending[0].terminal, eq_seed_data, seed_pending[0].beats[seed_beat_expect]));
+        if (beats_read.size() == 0) begin
+          fail("seed beat without a bank read");
+        end else begin
+          logic [127:0] older;
+          logic [127:0] newer;
+          older = beats_read.pop_front();
+          newer = beats_read_newer.pop_front();
+          if (eq_seed_data !== older && eq_seed_data !== newer) begin
+            fail($sformatf("seed beat %0d of terminal %0d misses a write-back accepted before its read",
+                           seed_beat_expect, seed_pending[0].terminal));
+          end
+        end
+        for (int j = 0; j < 4; j++) begin
+          int w;
+          w = 4 * seed_beat_expect + j;
+          if (!seed_word_ok(seed_pending[0].terminal * 16 + w, seed_pending[0].first[w], eq_seed_data[32 * j +: 32])) begin
+            fail($sformatf("seed %0d of terminal %0d: %h, older than at the request (%h)", w,
+                           seed_pending[0].terminal, eq_seed_data[32 * j +: 32],
+                           seed_history[seed_pending[0].terminal * 16 + w][seed_pending[0].first[w]]));
+          end
         end
         if (seed_beat_expect == 3) begin
           void'(seed_pending.pop_front());
@@ -448,15 +474,44 @@ module north_tb;
   end
 
   bit wb_traffic = 1'b0;
+  int wb_focus_terminal = 0;
+  int wb_focus_count = 0;                // write-backs aimed at a terminal being read
+
+  // The words of each bank read are taken at the edge that makes the read.
+  // Every write-back accepted before that edge must be in the beat. One
+  // accepted at the same edge may be in it too.
+  logic [127:0] beats_read [$];
+  logic [127:0] beats_read_newer [$];
+
+  function automatic logic [127:0] seed_row(input int base);
+    return {seed_model[base + 3], seed_model[base + 2], seed_model[base + 1], seed_model[base]};
+  endfunction
 
   always @(posedge clk_core) begin
+    int base;
+    base = int'(u_seeds.req_terminal_q[0]) * 16 + 4 * int'(u_seeds.beat_q);
+    if (!core_rst_n) begin
+      beats_read.delete();
+      beats_read_newer.delete();
+    end else if (u_seeds.issue) begin
+      beats_read.push_back(seed_row(base));
+    end
     if (eq_wb_valid && eq_wb_ready) begin
       seed_model[eq_wb_addr] = eq_wb_data;
+      seed_history[eq_wb_addr].push_back(eq_wb_data);
       eq_wb_valid <= 1'b0;
     end
-    if (!(eq_wb_valid && !eq_wb_ready) && wb_traffic && $urandom_range(0, 3) == 0) begin
+    if (core_rst_n && u_seeds.issue) begin
+      beats_read_newer.push_back(seed_row(base));
+    end
+    if (!(eq_wb_valid && !eq_wb_ready) && wb_focus_count != 0) begin
       eq_wb_valid <= 1'b1;
-      eq_wb_addr  <= 10'((56 + $urandom_range(0, 7)) * 16 + $urandom_range(0, 15));
+      eq_wb_addr  <= 10'(wb_focus_terminal * 16 + $urandom_range(0, 7));
+      eq_wb_data  <= $urandom;
+      wb_focus_count--;
+    end else if (!(eq_wb_valid && !eq_wb_ready) && wb_traffic && $urandom_range(0, 1) == 0) begin
+      eq_wb_valid <= 1'b1;
+      eq_wb_addr  <= 10'((48 + $urandom_range(0, 15)) * 16 + $urandom_range(0, 15));
       eq_wb_data  <= $urandom;
     end
   end
@@ -594,6 +649,7 @@ module north_tb;
         p.push_back(header(6, 1, {14'd0, a}));
         p.push_back(v);
         seed_model[a] = v;
+        seed_history[a].push_back(v);
       end
       11: begin
         logic [9:0] a;
@@ -797,7 +853,10 @@ module north_tb;
     void'($urandom(seed));
     reset_register_model();
     for (int t = 0; t < 64; t++) ctx_model[t] = 64'(t) * 64'h0101_0101_0101_0101;
-    for (int a = 0; a < 1024; a++) seed_model[a] = 32'(a) * 32'h0001_0003;
+    for (int a = 0; a < 1024; a++) begin
+      seed_model[a] = 32'(a) * 32'h0001_0003;
+      seed_history[a].push_back(seed_model[a]);
+    end
 
     // Memories start with known words, written through the MAC.
     #45ns;
