@@ -1,5 +1,6 @@
 # Unit testbenches of the north interface, memories and synchronizers.
-# Run from this folder: make (all), make lint, make north SEEDS="1 2 3".
+# Run from this folder: make (all), make lint, make north SEEDS="1 2 3",
+# make four_state for the same benches in the four-state simulator.
 
 ROOT := ../..
 BUILD := $(ROOT)/build/unit
@@ -13,12 +14,14 @@ SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 
 SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
+include $(ROOT)/tools/sim.mk
+
 FIFO_RTL := $(addprefix $(ROOT)/rtl/,cdc_fifo.sv sync_2ff.sv reset_sync.sv)
 NORTH_RTL := $(FIFO_RTL) $(addprefix $(ROOT)/rtl/,mac_if.sv skid_buffer.sv egress_buffer.sv \
              packet_parser.sv cfg_regs.sv ctx.sv seeds.sv report.sv clock_gate.sv \
              sram_sp_64x64.sv sram_sp_256x32.sv) models/sg13g2_slgcp_1.sv $(SRAM_MODELS)
 
-.PHONY: all lint cdc_fifo north
+.PHONY: all lint cdc_fifo north four_state
 
 all: lint cdc_fifo north
 
@@ -56,3 +59,17 @@ cdc_fifo: $(BUILD)/cdc_fifo/tb
 
 north: $(BUILD)/north/tb
 	$(call run,north)
+
+# FOUR-STATE RUNS
+four_state:
+	@mkdir -p $(BUILD)
+	@fail=0; for s in $(SEEDS); do \
+	  for run in "cdc_fifo_tb cdc_fifo_tb.sv $(FIFO_RTL)" "north_tb north_tb.sv $(NORTH_RTL)"; do \
+	    set -- $$run; top=$$1; shift; \
+	    log=$(BUILD)/$${top}_four_state_$$s.out; \
+	    $(FOUR_STATE_SIM) -DFUNCTIONAL --top $$top $$* +seed=$$s > $$log 2>&1 || fail=1; \
+	    last=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \
+	    echo "$$top seed $$s four-state: $${last:-no result}"; \
+	    case "$$last" in *" 0 failed") ;; *) fail=1 ;; esac; \
+	  done; \
+	done; [ $$fail -eq 0 ]
