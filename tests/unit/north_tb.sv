@@ -334,6 +334,10 @@ module north_tb;
     end
     if (mac_ctx_write) begin
       ctx_notices_seen++;
+      checks++;
+      if (!(u_ctx.wen && !ctx_wr_req && u_ctx.addr == mac_ctx_write_terminal)) begin
+        fail("MAC context write notice not in the cycle of its write");
+      end
     end
   end
 
