@@ -1,0 +1,6 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,util_pct,loops_min_ns,commit,note
+r01,detail_place,-0.137,-0.458,,,,62805,927113,60.5,0.638,55fa8c8,first full netlist; RTL with uncommitted edits
+r02,detail_place,-0.208,-0.787,,,,55604,842525,60.6,0.586,e55cddd,DL2 register split; RTL with uncommitted edits
+r03,detail_place,-0.273,-0.443,,,,55624,845751,60.4,0.605,2c00f4a,matched filter rework; RTL with uncommitted edits
+r04a,detail_place,+0.076,0.000,,,,57898,866370,60.6,0.690,b9cdd0d,correlator products split; chain without hop buffers
+r04,detail_place,+0.269,0.000,,,,57898,866370,60.7,0.832,5501613,same netlist as r04a; scan hops over 60 um buffered
