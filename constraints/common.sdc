@@ -75,13 +75,15 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_fab_n] $fab_period
 set_false_path -hold -from [get_ports rst_fab_n]
 
 # CLOCK CROSSINGS
-# The clocks are asynchronous. Only the FIFOs' Gray pointers and words and the
-# synchronized resets cross, and each is bounded by the faster period so that a
-# pointer is never skewed by more than one clk_core cycle.
+# The clocks are asynchronous. Only the FIFOs' Gray pointers, the FIFO words
+# that those pointers qualify and the synchronized resets cross. Each path is
+# bounded by the clk_core period, so a pointer is skewed by less than one
+# cycle of the faster clock.
+# From clk_fab: bounded by one clk_core period in place of a setup check.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core] $core_period
-# Asynchronous crossing: the synchronizer resolves the capture, so hold is not checked.
+# From clk_fab: a synchronizer or a settled FIFO word takes the data, so hold is not checked.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
-# The same bound in the other direction.
+# From clk_core: bounded by one clk_core period in place of a setup check.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab] $core_period
-# Asynchronous crossing: the synchronizer resolves the capture, so hold is not checked.
+# From clk_core: a synchronizer or a settled FIFO word takes the data, so hold is not checked.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
