@@ -253,7 +253,7 @@ module north_tb;
   logic [31:0] rx_words [$];
   int          rx_packets = 0;
   int          rx_expected_length = -1;
-  int          error3_seen [$];        // {terminal, seq} of dropped seed requests
+  int          seed_errors = 0;
   int          burst_reports_seen = 0;
 
   task automatic compare_packet(input packet_t got, input packet_t want, input string what);
@@ -269,12 +269,32 @@ module north_tb;
     end
   endtask
 
+  // Production order of everything the framer accepted, taken from its
+  // inputs: a response in the cycle it arrives, ahead of reports of the same
+  // cycle, which keep their source order.
+  bit          order_check = 1'b0;
+  logic [31:0] produced [$];
+
+  always @(posedge clk_core) begin
+    if (order_check) begin
+      if (u_report.resp_valid && !u_report.resp_seen_q) produced.push_back(resp_header);
+      for (int i = 0; i < 5; i++) begin
+        if (u_report.accept[i]) produced.push_back(u_report.source_packet[i][95:64]);
+      end
+    end
+  end
+
   task automatic take_packet(input packet_t got);
     logic [3:0] opcode;
     logic [3:0] code;
     opcode = got[0][31:28];
     code   = got[0][19:16];
     rx_packets++;
+    if (order_check) begin
+      checks++;
+      if (produced.size() == 0) fail($sformatf("packet %h received before it was produced", got[0]));
+      else if (produced.pop_front() !== got[0]) fail($sformatf("packet %h out of production order", got[0]));
+    end
     if (opcode == 4'd8 || (opcode == 4'd9 && code == 4'd1)) begin
       burst_reports_seen++;
       if (expect_burst.size() == 0) begin
@@ -283,7 +303,7 @@ module north_tb;
         compare_packet(got, expect_burst.pop_front(), "burst report");
       end
     end else if (opcode == 4'd9 && code == 4'd3) begin
-      error3_seen.push_back(int'(got[0][13:0]));
+      seed_error(int'(got[0][13:0]));
     end else begin
       if (expect_mac.size() == 0) begin
         fail($sformatf("unexpected packet %h", got[0]));
@@ -396,7 +416,7 @@ module north_tb;
   typedef struct { int terminal; int seq; int first [16]; } seed_request_t;
   seed_request_t seed_pending [$];
   int            seed_served = 0;
-  int            seed_dropped [$];
+  int            seed_dropped [$];       // {terminal, seq} skipped on the port, no error seen yet
   int            seed_beat_expect = 0;
   int            seed_ready_percent = 50;
   int            seed_seq = 0;
@@ -408,6 +428,27 @@ module north_tb;
     end
     return 1'b0;
   endfunction
+
+  // An error report names a request that was dropped at the queue. It may
+  // come before or after the port has moved on to the next request.
+  task automatic seed_error(input int name);
+    seed_errors++;
+    checks++;
+    foreach (seed_dropped[i]) begin
+      if (seed_dropped[i] == name) begin
+        seed_dropped.delete(i);
+        return;
+      end
+    end
+    foreach (seed_pending[i]) begin
+      if ({seed_pending[i].terminal, 8'(seed_pending[i].seq)} == name) begin
+        seed_pending.delete(i);
+        if (i == 0) seed_beat_expect = 0;
+        return;
+      end
+    end
+    fail($sformatf("seed error report for request %h, which was not dropped", name));
+  endtask
 
   task automatic request_seeds(input int terminal);
     seed_request_t r;
@@ -436,7 +477,6 @@ module north_tb;
       checks++;
       while (seed_pending.size() != 0 && eq_seed_tag != {2'd0, 8'(seed_pending[0].seq), 6'(seed_pending[0].terminal)}) begin
         seed_dropped.push_back({seed_pending[0].terminal, 8'(seed_pending[0].seq)});
-        $display("%0t: seed request %0d for terminal %0d skipped", $realtime, seed_pending[0].seq, seed_pending[0].terminal);
         void'(seed_pending.pop_front());
         seed_beat_expect = 0;
       end
@@ -692,8 +732,8 @@ module north_tb;
     end
     repeat (40) @(posedge clk_fab);
     if (n >= limit_cycles) begin
-      fail($sformatf("not idle: %0d words to send, %0d responses and %0d reports outstanding, %0d descriptors",
-                     send_queue.size(), expect_mac.size(), expect_burst.size(), descriptors_sent.size()));
+      fail($sformatf("not idle: %0d words to send, %0d responses, %0d reports, %0d descriptors, %0d seed requests outstanding",
+                     send_queue.size(), expect_mac.size(), expect_burst.size(), descriptors_sent.size(), seed_pending.size()));
       send_queue.delete();
       expect_mac.delete();
       expect_burst.delete();
@@ -746,6 +786,8 @@ module north_tb;
 
   // SCENARIOS
   task automatic random_traffic(input int requests);
+    produced.delete();
+    order_check    = 1'b1;
     bc_traffic     = 1'b1;
     wb_traffic     = 1'b1;
     report_traffic = 1'b1;
@@ -758,6 +800,9 @@ module north_tb;
     wb_traffic     = 1'b0;
     report_traffic = 1'b0;
     wait_idle(40000);
+    order_check    = 1'b0;
+    checks++;
+    if (produced.size() != 0) fail($sformatf("%0d produced packets never received", produced.size()));
   endtask
 
   // A packet that the MAC has started to receive is finished through a core reset.
@@ -819,6 +864,24 @@ module north_tb;
       send_queue.push_back(header(5, 0, 24'd7));
     end
     wait_idle(4000);
+  endtask
+
+  // With the equalizer stalled the reader holds the first request, so of
+  // four requests the last two find the queue full.
+  task automatic seed_queue_full();
+    int errors_before;
+    errors_before = seed_errors;
+    seed_ready_percent = 0;
+    repeat (4) @(posedge clk_core);
+    for (int i = 0; i < 4; i++) begin
+      request_seeds(48 + i);
+      repeat (3) @(posedge clk_core);
+    end
+    repeat (100) @(posedge clk_core);
+    seed_ready_percent = 50;
+    wait_idle(4000);
+    checks++;
+    if (seed_errors - errors_before != 2) fail($sformatf("%0d seed requests dropped, expected 2", seed_errors - errors_before));
   endtask
 
   // Reports beyond the queue and the FIFO are dropped and counted.
@@ -889,6 +952,7 @@ module north_tb;
     ingress_reset(1'b1, 1'b0);
     ingress_reset(1'b1, 1'b1);
     random_traffic(300);
+    seed_queue_full();
     report_drops_counted(14);
     random_traffic(300);
 
@@ -898,11 +962,8 @@ module north_tb;
     checks++;
     if (seed_pending.size() != 0) fail($sformatf("%0d seed requests never served", seed_pending.size()));
     checks++;
-    if (seed_dropped.size() != error3_seen.size()) fail($sformatf("%0d seed requests dropped, %0d error reports", seed_dropped.size(), error3_seen.size()));
-    foreach (seed_dropped[i]) begin
-      if (i < error3_seen.size() && seed_dropped[i] != error3_seen[i]) fail("seed error report does not name the dropped request");
-    end
-    $display("%0d packets received, %0d seed requests served, %0d dropped, %0d checks", rx_packets, seed_served, seed_dropped.size(), checks);
+    if (seed_dropped.size() != 0) fail($sformatf("%0d seed requests skipped without an error report", seed_dropped.size()));
+    $display("%0d packets received, %0d seed requests served, %0d dropped, %0d checks", rx_packets, seed_served, seed_errors, checks);
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
