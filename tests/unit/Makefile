@@ -21,9 +21,9 @@ NORTH_RTL := $(FIFO_RTL) $(addprefix $(ROOT)/rtl/,mac_if.sv skid_buffer.sv egres
              packet_parser.sv cfg_regs.sv ctx.sv seeds.sv report.sv clock_gate.sv \
              sram_sp_64x64.sv sram_sp_256x32.sv) models/sg13g2_slgcp_1.sv $(SRAM_MODELS)
 
-.PHONY: all lint cdc_fifo north four_state
+.PHONY: all lint cdc_fifo north north_taps four_state
 
-all: lint cdc_fifo north
+all: lint cdc_fifo north north_taps
 
 # LINT OF THE TOP
 lint:
@@ -40,6 +40,11 @@ $(BUILD)/cdc_fifo/tb: cdc_fifo_tb.sv $(FIFO_RTL)
 $(BUILD)/north/tb: north_tb.sv $(NORTH_RTL)
 	$(SIM) --top-module north_tb -Mdir $(BUILD)/north -o tb $^ > $(BUILD)/north.log 2>&1 \
 	  || { tail -20 $(BUILD)/north.log; exit 1; }
+
+# The tap registers at both ends of the MF_TAPS range.
+$(BUILD)/north_taps%/tb: north_tb.sv $(NORTH_RTL)
+	$(SIM) --top-module north_tb -GMF_TAPS=$* -Mdir $(BUILD)/north_taps$* -o tb $^ > $(BUILD)/north_taps$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/north_taps$*.log; exit 1; }
 
 # A run passes when it ends on "N passed, 0 failed".
 define run
@@ -59,6 +64,10 @@ cdc_fifo: $(BUILD)/cdc_fifo/tb
 
 north: $(BUILD)/north/tb
 	$(call run,north)
+
+north_taps: $(BUILD)/north_taps16/tb $(BUILD)/north_taps48/tb
+	$(call run,north_taps16)
+	$(call run,north_taps48)
 
 # FOUR-STATE RUNS
 four_state:

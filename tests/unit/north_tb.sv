@@ -1,8 +1,13 @@
 // North side with its real FIFOs, registers and memories: packet order, back-pressure and resets.
 `timescale 1ns/1ps
-module north_tb;
+module north_tb #(
+  parameter int MF_TAPS = 32
+);
 
-  localparam int MF_TAPS = 32;
+  // Tap register bits that exist at this MF_TAPS.
+  localparam logic [63:0] TAP_BITS = MF_TAPS == 64 ? '1 : (64'd1 << MF_TAPS) - 64'd1;
+  localparam logic [31:0] TAP_LO   = TAP_BITS[31:0];
+  localparam logic [31:0] TAP_HI   = TAP_BITS[63:32];
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
@@ -211,8 +216,8 @@ module north_tb;
     reg_model[12'h011] = 32'd0;
     reg_model[12'h012] = 32'd0;
     reg_model[12'h013] = 32'd0;
-    reg_model[12'h014] = 32'hffff_ffff;
-    reg_model[12'h015] = 32'd0;
+    reg_model[12'h014] = TAP_LO;
+    reg_model[12'h015] = TAP_HI;
   endtask
 
   function automatic logic [31:0] header(input int opcode, input int length, input logic [23:0] field);
@@ -653,8 +658,8 @@ module north_tb;
         end else if (a == 12'h002) reg_model[a] = {24'd0, v[7:0]};
         else if (a == 12'h003) reg_model[a] = {4'd0, v[27:0]};
         else if (a == 12'h004) reg_model[a] = {29'd0, v[2:0]};
-        else if (a == 12'h011 || a == 12'h013 || a == 12'h015) reg_model[a] = 32'd0;
-        else if (a >= 12'h010 && a <= 12'h015) reg_model[a] = v;
+        else if (a == 12'h011 || a == 12'h013 || a == 12'h015) reg_model[a] = v & TAP_HI;
+        else if (a >= 12'h010 && a <= 12'h015) reg_model[a] = v & TAP_LO;
         else want = error_packet(5, 0, 0);
       end
       4, 5: begin
