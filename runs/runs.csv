@@ -4,3 +4,4 @@ r02,detail_place,-0.208,-0.787,,,,55604,842525,60.6,0.586,e55cddd,DL2 register s
 r03,detail_place,-0.273,-0.443,,,,55624,845751,60.4,0.605,2c00f4a,matched filter rework; RTL with uncommitted edits
 r04a,detail_place,+0.076,0.000,,,,57898,866370,60.6,0.690,b9cdd0d,correlator products split; chain without hop buffers
 r04,detail_place,+0.269,0.000,,,,57898,866370,60.7,0.832,5501613,same netlist as r04a; scan hops over 60 um buffered
+r05,detail_place,+0.210,0.000,,,,57708,864600,60.5,0.543,d5f4770,clean checkout of committed RTL; ci-flow and eqcheck pass
