@@ -567,13 +567,25 @@ module north_tb #(
 
   // Burst reports and burst errors at random.
   bit report_traffic = 1'b0;
+  bit flood = 1'b0;                      // two reports every cycle
   int inject_reports = 0;
   int inject_index = 0;
 
   always @(posedge clk_core) begin
     rpt_valid       <= 1'b0;
     burst_err_valid <= 1'b0;
-    if (inject_reports != 0 && !rpt_valid && $urandom_range(0, 3) == 0) begin
+    if (flood) begin
+      rpt_valid          <= 1'b1;
+      rpt_status         <= 4'd2;
+      rpt_terminal       <= 6'($urandom);
+      rpt_seq            <= 8'($urandom);
+      rpt_tmax           <= $urandom;
+      rpt_fest           <= 24'($urandom);
+      burst_err_valid    <= 1'b1;
+      burst_err_code     <= 4'd1;
+      burst_err_terminal <= 6'($urandom);
+      burst_err_seq      <= 8'($urandom);
+    end else if (inject_reports != 0 && !rpt_valid && $urandom_range(0, 3) == 0) begin
       rpt_valid    <= 1'b1;
       rpt_status   <= 4'd0;
       rpt_terminal <= 6'(inject_index);
@@ -604,8 +616,13 @@ module north_tb #(
   end
 
   // The expected packet is taken from the pulse itself, one cycle later.
+  // In a flood only the reports that the queue took are expected.
+
+  bit flood_pulses = 1'b0;                // pulses of the flood still on the inputs
+
   always @(posedge clk_core) begin
-    if (rpt_valid) begin
+    flood_pulses <= flood;
+    if (rpt_valid && (!flood_pulses || u_report.accept[0])) begin
       packet_t p;
       p.delete();
       p.push_back({4'd8, 4'd2, 4'd0, rpt_status, 2'd0, rpt_terminal, rpt_seq});
@@ -613,10 +630,11 @@ module north_tb #(
       p.push_back({{8{rpt_fest[23]}}, rpt_fest});
       expect_burst.push_back(p);
     end
-    if (burst_err_valid) begin
+    if (burst_err_valid && (!flood_pulses || u_report.accept[1])) begin
       expect_burst.push_back(error_packet(burst_err_code, burst_err_terminal, burst_err_seq));
     end
   end
+
 
   // REQUEST GENERATOR
   // Each request is queued for the sender together with the packets that
@@ -918,6 +936,30 @@ module north_tb #(
     wait_idle(4000);
   endtask
 
+  // Two reports a cycle against a stalled MAC take the drop counter to its
+  // limit, where it stays.
+  task automatic report_drops_saturate();
+    ready_percent = 0;
+    repeat (4) @(posedge clk_fab);
+    @(negedge clk_core);
+    flood = 1'b1;
+    repeat (33000) @(posedge clk_core);
+    @(negedge clk_core);
+    flood = 1'b0;
+    repeat (4) @(posedge clk_core);
+    ready_percent = 60;
+    wait_idle(4000);
+    reg_model[12'h006] = 32'h0000_ffff;
+    begin
+      packet_t want;
+      want.push_back(header(3, 1, 24'h006));
+      want.push_back(32'h0000_ffff);
+      expect_mac.push_back(want);
+      send_queue.push_back(header(3, 0, 24'h006));
+    end
+    wait_idle(4000);
+  endtask
+
   initial begin
     int seed;
     seed = 1;
@@ -960,6 +1002,7 @@ module north_tb #(
     seed_queue_full();
     report_drops_counted(14);
     random_traffic(300);
+    report_drops_saturate();
 
     repeat (200) @(posedge clk_core);
     checks++;
