@@ -47,9 +47,12 @@ Worst paths
     +0.404   2 cells  u_seeds.g_bank[0] A_DOUT[22]   -> u_seeds.dout_q[0][22]
     +0.433  40 cells  u_cfg_regs.g_tap[0].lo_q[17]   -> u_mfilt.group_re_q[2][12]
 
-The worst path starts at the ``dec_valid`` port, which after its 2.5 ns
-budget drives the increment of the 32-bit sample index through 21 cells.
-The SRAM read paths keep about 0.4 ns.
+The worst path starts at the ``dec_valid`` port and ends at a register that
+the netlist names ``u_sample_in.sample_index``. The RTL forms
+``sample_index = smp_index + smp_valid`` after the counter register, so
+synthesis has moved that sum ahead of a register of its own, and
+``dec_valid`` now reaches a 32-bit increment after its 2.5 ns budget. The
+SRAM read paths keep about 0.4 ns.
 
 Checks
 ------
