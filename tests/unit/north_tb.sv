@@ -259,6 +259,8 @@ module north_tb #(
   int          rx_packets = 0;
   int          rx_expected_length = -1;
   int          seed_errors = 0;
+  logic [31:0] wb_read_headers [$];     // MAC reads of words that write-backs change
+  logic [63:0] wb_read_words [$];       // {value when made, with that edge's write-back}
   int          burst_reports_seen = 0;
 
   task automatic compare_packet(input packet_t got, input packet_t want, input string what);
@@ -306,6 +308,18 @@ module north_tb #(
         fail($sformatf("unexpected burst report %h", got[0]));
       end else begin
         compare_packet(got, expect_burst.pop_front(), "burst report");
+      end
+    end else if (opcode == 4'd7 && got[0][9:0] >= 10'(56 * 16)) begin
+      checks++;
+      if (wb_read_headers.size() == 0 || wb_read_words.size() == 0) begin
+        fail($sformatf("unexpected seed read response %h", got[0]));
+      end else begin
+        logic [63:0] pair;
+        pair = wb_read_words.pop_front();
+        if (got[0] !== wb_read_headers.pop_front()) fail($sformatf("seed read response %h out of order", got[0]));
+        if (got[1] !== pair[63:32] && got[1] !== pair[31:0]) begin
+          fail($sformatf("seed read of %h gave %h, expected %h", got[0][9:0], got[1], pair[63:32]));
+        end
       end
     end else if (opcode == 4'd9 && code == 4'd3) begin
       seed_error(int'(got[0][13:0]));
@@ -531,6 +545,7 @@ module north_tb #(
   // accepted at the same edge may be in it too.
   logic [127:0] beats_read [$];
   logic [127:0] beats_read_newer [$];
+  logic [31:0]  mac_read_older;
 
   function automatic logic [127:0] seed_row(input int base);
     return {seed_model[base + 3], seed_model[base + 2], seed_model[base + 1], seed_model[base]};
@@ -539,6 +554,7 @@ module north_tb #(
   always @(posedge clk_core) begin
     int base;
     base = int'(u_seeds.req_terminal_q[0]) * 16 + 4 * int'(u_seeds.beat_q);
+    mac_read_older = seed_model[u_seeds.mac_addr];
     if (!core_rst_n) begin
       beats_read.delete();
       beats_read_newer.delete();
@@ -552,6 +568,9 @@ module north_tb #(
     end
     if (core_rst_n && u_seeds.issue) begin
       beats_read_newer.push_back(seed_row(base));
+    end
+    if (core_rst_n && u_seeds.mac_ack && !u_seeds.mac_write && u_seeds.mac_addr >= 10'(56 * 16)) begin
+      wb_read_words.push_back({mac_read_older, seed_model[u_seeds.mac_addr]});
     end
     if (!(eq_wb_valid && !eq_wb_ready) && wb_focus_count != 0) begin
       eq_wb_valid <= 1'b1;
@@ -720,10 +739,16 @@ module north_tb #(
       end
       11: begin
         logic [9:0] a;
-        a = 10'($urandom_range(0, 47 * 16 + 15));
+        if ($urandom_range(0, 1) == 0) begin
+          a = 10'($urandom_range(0, 47 * 16 + 15));
+          want.push_back(header(7, 1, {14'd0, a}));
+          want.push_back(seed_model[a]);
+        end else begin
+          // A word that write-backs change, checked when the read is made.
+          a = 10'($urandom_range(56 * 16, 1023));
+          wb_read_headers.push_back(header(7, 1, {14'd0, a}));
+        end
         p.push_back(header(7, 0, {14'd0, a}));
-        want.push_back(header(7, 1, {14'd0, a}));
-        want.push_back(seed_model[a]);
       end
       default: begin
         // wrong opcode or wrong length, skipped whole
@@ -749,7 +774,8 @@ module north_tb #(
     int n;
     n = 0;
     while ((send_queue.size() != 0 || expect_mac.size() != 0 || expect_burst.size() != 0 || rx_words.size() != 0
-            || descriptors_sent.size() != 0 || seed_pending.size() != 0) && n < limit_cycles) begin
+            || descriptors_sent.size() != 0 || seed_pending.size() != 0 || wb_read_headers.size() != 0)
+           && n < limit_cycles) begin
       @(posedge clk_fab);
       n++;
     end
