@@ -1,0 +1,15 @@
+# CONTINUOUS INTEGRATION
+# One target for every landing. Each step stops the run when it fails.
+.PHONY: ci ci-function ci-model ci-tests
+
+ci: ci-function ci-model ci-tests xcheck ci-flow eqcheck signoff-early
+	@echo "ci: all steps passed"
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+ci-model:
+	python3 model/gen_cases.py --check
+
+ci-tests:
+	python3 -m pytest -q tests/test_model.py tests/test_check_floorplan.py
