@@ -12,7 +12,6 @@ SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 FLOW_OUT ?= build/flow
 FLOW_SDC := constraints/func.sdc
 FLOW_SCRIPTS := flow/libs.tcl flow/loop_slack.tcl flow/settings.mk tools/tools.mk
-STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_power 6_global_place 7_scan_stitch 8_detail_place
 include flow/settings.mk
 include tools/tools.mk
 FLOW_NETLIST = $(FLOW_OUT)/synth/bsync.v
@@ -25,7 +24,7 @@ synth: $(FLOW_OUT)/synth/bsync.v
 floorplan: $(FLOW_OUT)/5_power.odb
 place: $(FLOW_OUT)/8_detail_place.odb
 	$(call check_floorplan,8_detail_place)
-ci-flow: ci-checks check-floorplan
+ci-flow: ci-checks check-floorplan test-flow
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes. Each stamp holds

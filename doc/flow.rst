@@ -38,7 +38,8 @@ Make targets
   ``make place`` (through detailed placement, then the floorplan check).
 * ``make ci-flow`` runs through the scan stitch and fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
-  unconnected supply, in both modes, and on any miss of the floorplan check.
+  unconnected supply, in both modes, on any miss of the floorplan check, and
+  when the floorplan check's own tests fail.
 * ``make eqcheck`` proves the scan-stitched netlist equal to the RTL, with
   ``scan_en`` and ``test_mode`` held at 0 and ``scan_out`` taken off.
 * ``make test-flow`` runs the tests of the floorplan check, ``make picture``
