@@ -223,8 +223,8 @@ rst_core_n alone       clears the whole clk_core domain: sample counter, sums, f
                        queues, burst state, configuration registers, both FIFOs and
                        the clk_fab side of the north port except the egress packet
                        buffer. Packets in the FIFOs are dropped whole. The egress
-                       buffer holds only whole packets, and sends the packet that it
-                       holds, during the reset too.
+                       buffer holds only whole packets. It finishes the packet that
+                       it has started to send, and starts no packet during the reset.
 rst_fab_n alone        clears the clk_fab side, the egress packet buffer, both FIFOs,
                        the parser and the framer. The sample path, bursts, context,
                        seeds and configuration registers are untouched. A report
@@ -236,9 +236,9 @@ both                   everything.
 While the logic behind a port, or the FIFO it feeds, is in reset, the port
 keeps its valid and ready low: ``eq_seed_valid``, ``eq_wb_ready``,
 ``fft_valid`` during ``rst_core_n``; ``mac_in_ready`` and ``mac_out_valid``
-during either reset (during ``rst_core_n`` alone, ``mac_out_valid`` is high
-only while the egress buffer sends the whole packet that it held when the reset
-began). The first cycle after the release
+during either reset (during ``rst_core_n`` alone, ``mac_out_valid`` stays high
+only until the packet that had started when the reset began is finished). The
+first cycle after the release
 accepts a transfer. After any reset the MAC starts with a header.
 
 SRAM contents are kept through either reset. After ``rst_core_n`` the context
