@@ -130,8 +130,8 @@ Placement
 Global placement is timing-driven and routability-driven at a target density
 of 0.60. Signals may use Metal2 to Metal5. The router's capacity is reduced
 by 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, because a crowded Metal2
-slows detailed routing on this kit. Detailed placement adds a buffer at each data
-port and repairs slew, capacitance and fan-out, which also builds the
+slows detailed routing on this kit. Detailed placement adds a buffer at each
+data port and repairs slew, capacitance and fan-out, which also builds the
 ``scan_en`` tree. No timing repair runs before the clock tree.
 
 Scan
