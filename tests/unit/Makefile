@@ -34,15 +34,18 @@ lint:
 
 # TESTBENCHES
 $(BUILD)/cdc_fifo/tb: cdc_fifo_tb.sv $(FIFO_RTL)
+	@mkdir -p $(BUILD)
 	$(SIM) --top-module cdc_fifo_tb -Mdir $(BUILD)/cdc_fifo -o tb $^ > $(BUILD)/cdc_fifo.log 2>&1 \
 	  || { tail -20 $(BUILD)/cdc_fifo.log; exit 1; }
 
 $(BUILD)/north/tb: north_tb.sv $(NORTH_RTL)
+	@mkdir -p $(BUILD)
 	$(SIM) --top-module north_tb -Mdir $(BUILD)/north -o tb $^ > $(BUILD)/north.log 2>&1 \
 	  || { tail -20 $(BUILD)/north.log; exit 1; }
 
 # The tap registers at both ends of the MF_TAPS range.
 $(BUILD)/north_taps%/tb: north_tb.sv $(NORTH_RTL)
+	@mkdir -p $(BUILD)
 	$(SIM) --top-module north_tb -GMF_TAPS=$* -Mdir $(BUILD)/north_taps$* -o tb $^ > $(BUILD)/north_taps$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/north_taps$*.log; exit 1; }
 
