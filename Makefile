@@ -9,6 +9,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # FLOW
+# The kit and the OpenROAD platform stand where the machine image puts them.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 FLOW_OUT ?= build/flow
 FLOW_SDC := constraints/func.sdc
 FLOW_SCRIPTS := flow/libs.tcl flow/loop_slack.tcl flow/settings.mk tools/tools.mk
