@@ -26,7 +26,7 @@ input sample rate                   at most one sample a cycle (128 MS/s)
 samples                             10-bit signed I and Q
 preamble                            two identical halves of L samples
 L                                   16, 32, 64, 128 or 256
-matched filter taps (``MF_TAPS``)   32 (accepted range 16 to 48)
+matched filter taps (``MF_TAPS``)   24 (accepted range 16 to 48)
 terminals                           64
 standard cells                      about 31,000 placed (estimate)
 SRAM macros                         7
@@ -139,6 +139,14 @@ A tap whose sample lies before the preamble is disabled in hardware whatever
 its enable register says: tap t takes part only if t >= T - 2L. At L = 16 and
 48 taps the 16 oldest taps are thus off and never correlate against the
 previous burst.
+
+The build uses 24 taps. The tap count was set at the first synthesis, to
+come nearest the planned 31,000 cells. At 16 taps the filter is no longer than
+one preamble half at L = 16, so the end of the first half matches exactly as
+well as the true peak, and the ``lchange`` case confirmed a burst 16 samples
+early. With 24 taps the first half's end matches on 16 of 24 taps at most.
+The cell counts at each tap count are in the run record of the first
+synthesis.
 
 The tap line shifts only on valid samples. P(n) and the sample index n travel
 down the filter's pipeline in step with sample n, so a decision about sample n
