@@ -20,6 +20,7 @@ def rtl(*names):
 
 
 def write_hex(path, words, width):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
     digits = (width + 3) // 4
     with open(path, "w") as handle:
         for word in words:
