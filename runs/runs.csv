@@ -5,3 +5,4 @@ r03,detail_place,-0.273,-0.443,,,,55624,845751,60.4,0.605,2c00f4a,matched filter
 r04a,detail_place,+0.076,0.000,,,,57898,866370,60.6,0.690,b9cdd0d,correlator products split; chain without hop buffers
 r04,detail_place,+0.269,0.000,,,,57898,866370,60.7,0.832,5501613,same netlist as r04a; scan hops over 60 um buffered
 r05,detail_place,+0.210,0.000,,,,57708,864600,60.5,0.543,d5f4770,clean checkout of committed RTL; ci-flow and eqcheck pass
+r06,detail_place,+0.052,0.000,,,,58076,872486,60.3,0.631,849fab1,clean checkout; sample counter on the registered valid; worst paths now in the matched filter
