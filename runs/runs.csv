@@ -6,3 +6,4 @@ r04a,detail_place,+0.076,0.000,,,,57898,866370,60.6,0.690,b9cdd0d,correlator pro
 r04,detail_place,+0.269,0.000,,,,57898,866370,60.7,0.832,5501613,same netlist as r04a; scan hops over 60 um buffered
 r05,detail_place,+0.210,0.000,,,,57708,864600,60.5,0.543,d5f4770,clean checkout of committed RTL; ci-flow and eqcheck pass
 r06,detail_place,+0.052,0.000,,,,58076,872486,60.3,0.631,849fab1,clean checkout; sample counter on the registered valid; worst paths now in the matched filter
+r07,detail_place,+0.014,0.000,,,,55466,834360,60.4,0.384,329f7fd,clean checkout; matched filter at 24 taps; tap group sums are the deepest paths
