@@ -42,9 +42,10 @@ Worst paths
 
 Every path within 0.15 ns of the clock ends in a tap group sum of the
 matched filter, where a tap's enable or sign feeds an adder tree of 30 to 44
-cells in one cycle. The loop slack moves by up to 0.3 ns between netlists
-of similar size, which is the spread of placement rather than a change in
-the loops.
+cells in one cycle. Between r06 and r07 only the tap count changed in the
+RTL, yet the loop slack moved by up to 0.3 ns (``sum_r2_q``). That is the
+spread of synthesis and placement on an unchanged loop, so a loop's figure
+from a single run carries about that much noise.
 
 Checks
 ------
