@@ -70,7 +70,8 @@ class Schedule:
         cancelled = self.bursts[-1]
         self.mac_write_sample = cancelled[0] + 3 * length
         self.mac_write_terminal = cancelled[4]
-        start = last + 1 + 16
+        # eight samples after the previous payload, the closest the schedule allows
+        start = last + 9
         last = burst(self.code_a, start, length, last + 1)
         self.events.append([None, 1, 5, seq & 0xFF, length - 1, 100])
         seq += 1
@@ -86,8 +87,8 @@ class Schedule:
         self.events.append([None, 2, 0, 0, self.code_b, 0])
         length_b = model.length_of_code(self.code_b)
         start = old_last + 2 * length + 16 + 64
-        last = burst(self.code_b, start, length_b + rng.randint(0, 2 * length_b), 0)
-        start = last + 1 + 16
+        last = burst(self.code_b, start, length_b, 0)
+        start = last + 9
         last = burst(self.code_b, start, length_b + rng.randint(0, 2 * length_b), last + 1)
         self.end_sample = last + 2 * length_b + 64
 
