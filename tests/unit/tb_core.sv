@@ -264,7 +264,7 @@ module tb_core #(
         $display("S %0d", period);
       end
       if (search_start) begin
-        $display("T %0d search from %0d for %0d", period, win_start, win_len);
+        $display("T %0d search from %0d for %0d, judging %0d", period, win_start, win_len, u_mfilt.index_q);
       end
       if (trk_start || trk_confirm || trk_miss) begin
         $display("T %0d track start %0d confirm %0d miss %0d tmax %0d", period, trk_start, trk_confirm, trk_miss, trk_tmax);
