@@ -101,7 +101,9 @@ enters them. The fill count saturates at 2L.
 **Loops.** The sums advance only on cycles that carry a sample. The
 differences ``dp = p_new - p_old``, ``dr1 = e0 - e1`` and ``dr2 = e1 - e2`` are
 registered one stage ahead of the sums and forced to zero on empty cycles, so
-each loop is one adder and a clear mux: ``sum <= clear ? 0 : sum + d_q``. The
+each loop is one adder and a clear mux: ``sum <= (clear ? 0 : sum) + d_q``.
+The clear acts on the old sum, so the difference of a sample that arrives in
+the clearing cycle is kept. The
 sum registers are ``u_corr.sum_p_re_q``, ``u_corr.sum_p_im_q``,
 ``u_corr.sum_r1_q`` and ``u_corr.sum_r2_q``.
 
@@ -250,10 +252,11 @@ East latency
 
 Sample n is presented on the east port in the cycle that follows the 14th
 rising edge of ``clk_core`` after the edge that captured sample n + 2L at the
-west port. The 14 stages are the west input register, the DL2 read register, a
-transit register, quadrant, six rotation stages, gain, round and saturate, and
-the east output register, with one spare stage that the RTL may place anywhere.
-The latency holds for every L and every burst.
+west port. Counting that edge, the sample passes 15 registers: the west input
+register, the DL2 read register, a transit register, a register that lines the
+phase up with the sample, quadrant, six rotation stages, two gain stages,
+round and saturate, and the east output register. The latency holds for every
+L and every burst.
 
 East samples exist only for samples captured after the fill of the current L
 has passed 2L samples: during the fill the delay lines hold no valid data for
@@ -272,7 +275,8 @@ Normal operation
 #. **Arm.** The next descriptor is popped. The context word of its terminal is
    read from the context SRAM, a derotator queue entry is created, and a seed
    request is queued for the south port. The search window opens at sample
-   index w0 (below) and is ``window_len`` samples long.
+   index w0 (below) and is ``window_len`` samples long. A window length of
+   zero is an empty window, which ends as a miss at the first judged sample.
 #. **Search.** The first firing inside the window starts tracking. Firings
    outside the window are ignored. The window limits the firing only: once the
    detector has fired inside it, the L-sample tracking runs to its end.
@@ -295,9 +299,12 @@ Window start
 
 For a descriptor armed at the end of a burst, w0 is the sample after the
 previous burst's last sample (e + 1 after a payload, the window's end after a
-miss). Burst end follows the capture of sample e within two cycles, well
-before the detector judges sample e + 1, so a preamble that starts 8 samples
-after the previous payload is judged from its first sample.
+miss). Burst end can come up to about 12 cycles after the capture of sample e,
+when the maximum is confirmed late, and the detector judges a sample about 10
+cycles after its capture. Samples judged before the arm are not searched, even
+with an index at or after w0. At most the first five samples after e are lost
+this way, so a preamble that starts 8 samples after the previous payload is
+judged from its first sample.
 
 For a descriptor armed from an empty queue, w0 is the first sample captured
 after the arm cycle. The arm follows the descriptor's crossing of the ingress
