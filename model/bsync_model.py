@@ -333,7 +333,6 @@ class Stimulus:
 class Timing:
     parse_delay: int = 12      # last word offered to packet parsed
     arm_delay: int = 2         # armable head to arm, queue was empty
-    writeback_delay: int = 2   # eq write-back offered to performed
     seed_service: int = 8      # ready cycles to hand over four beats
     reset_release: int = 8     # assert to release of a minimum reset
     reset_side: int = 0        # -1 or 1 moves each reset to the edge of its spread
@@ -502,7 +501,8 @@ class Bsync:
 
             if not in_reset:
                 self._parse(cycle)
-                while writebacks and writebacks[0][0] + self.timing.writeback_delay <= cycle:
+                # Taken in the cycle it is offered, and forwarded to any later seed read.
+                while writebacks and writebacks[0][0] <= cycle:
                     _, address, data = writebacks.popleft()
                     self._seed_write(address, data, cycle)
                 self._serve_seeds(cycle)
@@ -687,13 +687,15 @@ class Bsync:
             raise ModelError("seed %d/%d read before it was written" % (terminal, subband))
         return value
 
-    def _seed_hazard(self, terminal):
+    # A request is made at its arm cycle, which burst end may have decided
+    # already. A write taken before that cycle precedes every read of it.
+    def _seed_hazard(self, terminal, cycle):
         for request in self.seed_requests:
-            if request.terminal == terminal:
+            if request.terminal == terminal and request.arm_cycle <= cycle:
                 raise ModelError("seed write to terminal %d with a request outstanding" % terminal)
 
     def _seed_write(self, address, value, cycle):
-        self._seed_hazard(address >> 4)
+        self._seed_hazard(address >> 4, cycle)
         self.seed_banks[address & 3][(address >> 4) * 4 + ((address >> 2) & 3)] = value
 
     def _seed_stalled(self, cycle):

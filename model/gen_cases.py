@@ -23,9 +23,9 @@ FILES = ("west.hex", "meta.hex", "mac_in.hex", "eq_wb.hex", "east.hex",
 # open, so every case is run under these bounds and the results compared.
 TIMING_VARIANTS = (
     bm.Timing(),
-    bm.Timing(parse_delay=5, arm_delay=1, writeback_delay=1, seed_service=5,
+    bm.Timing(parse_delay=5, arm_delay=1, seed_service=5,
               reset_release=6, reset_side=-1, egress_fill=250, egress_drain=20),
-    bm.Timing(parse_delay=36, arm_delay=4, writeback_delay=8, seed_service=24,
+    bm.Timing(parse_delay=36, arm_delay=4, seed_service=24,
               reset_release=10, reset_side=1, egress_fill=350, egress_drain=60),
 )
 
@@ -99,12 +99,12 @@ class Case:
 
     # events
 
-    def event(self, kind, cycle, end=0):
-        self.events.append((kind, cycle, end, 0))
+    def event(self, kind, cycle, end=0, test_mode=False):
+        self.events.append((kind, cycle, end, int(test_mode)))
 
-    def reset(self, kind, cycle, spread=0):
+    def reset(self, kind, cycle, spread=0, test_mode=False):
         action = {"core": EV_CORE_RESET, "fab": EV_FAB_RESET, "both": EV_BOTH_RESET}[kind]
-        self.event(action, cycle)
+        self.event(action, cycle, test_mode=test_mode)
         self.resets.append((kind, cycle, spread))
 
     def stall(self, kind, cycle, length):
@@ -147,6 +147,28 @@ def back_to_back(stream, half, first_start, payloads, offsets, gap=8, amplitudes
         placed.append((start, t_max, last))
         start = last + gap
     return placed
+
+
+def extend(case, cycles):
+    case.west += [None] * (cycles - case.cycles)
+    case.cycles = cycles
+
+
+def proportional_burst(stream, start, half, factor, payload_len, rng):
+    """A preamble whose second half is the first times a Gaussian integer, so
+    that P has the angle of the factor, and QPSK payload of the same size."""
+    amplitude = max(1.0, float(np.abs(half).max()) / np.sqrt(2))
+    payload = channel.qpsk(payload_len, amplitude, rng)
+    waveform = np.concatenate([half, half * factor, payload])
+    stream.values[start:start + len(waveform)] += waveform
+    return start + 2 * len(half) - 1
+
+
+def sparse_half(length, nonzero, rng):
+    half = np.zeros(length, complex)
+    places = rng.choice(length, nonzero, replace=False)
+    half[places] = channel.qpsk(nonzero, 1, rng)
+    return half
 
 
 # RUNS
@@ -235,6 +257,7 @@ def case_short(name, seed, code, cycles, payload_extra, amplitude, sigma, thresh
     case = Case(name, cycles, seed)
     length = bm.length_of_code(code)
     half = half_for(length, amplitude, case.rng)
+    case.half = half
     terminal_ids = (2, 9, 17, 33, 48, 63)
     case.cfg(bm.REG_L_CODE, code, at=20)
     case.cfg(bm.REG_THRESHOLD, threshold)
@@ -276,11 +299,114 @@ def case_short(name, seed, code, cycles, payload_extra, amplitude, sigma, thresh
 def case_short_l16():
     # 16-sample sums of random payload pass 0.5 about once in 3,000 samples,
     # and one early firing shifts every later back-to-back window
-    return case_short("short_l16", 303, 0, 22000, 8, 220, 12.0, 0xB0)
+    case = case_short("short_l16", 303, 0, 22000, 8, 220, 12.0, 0xB0)
+    length = 16
+    tail_at = 22000
+    extend(case, 40000)
+    count = case.cycles - tail_at - 300
+    stream = channel.SampleStream(count, 0.0, case.rng)
+    terminals = (2, 9, 17, 33, 48, 63)
+
+    # preamble after exact silence, found at its last sample
+    first_index = 22000 - 700 - 300
+    t_max = stream.burst(100, case.half, 40, fine_offset(length, case.rng), amplitude=120)
+    case.descriptor(9, 40, 400, at=tail_at - 100, expect=first_index + t_max)
+    position = t_max + 40 + 200
+
+    # P from a few units to full scale, each preamble after silence, so that
+    # the estimator normalizes every magnitude bit
+    factors = (1 + 1j, 2 + 1j, 1 - 2j, -3 + 1j, -1 - 1j, 3 - 2j)
+    unit = np.zeros(length, complex)
+    unit[5] = 1
+    series = [(unit, 1j), (unit, 1 + 1j), (unit, -2 + 1j), (unit, 2 + 1j), (unit, 3 - 2j)]
+    for nonzero in (1, 1, 2, 3, 4, 6, 8, 11, 16):
+        series.append((sparse_half(length, nonzero, case.rng), factors[len(series) % len(factors)]))
+    for step in range(28):
+        series.append((half_for(length, min(511, round(2 ** (step / 3))), case.rng), None))
+    case.cfg(bm.REG_ENERGY_FLOOR, 1, at=tail_at + position - 150)
+    first = True
+    for half, factor in series:
+        payload_len = length + 8
+        if factor is None:
+            stream.burst(position, half, payload_len, fine_offset(length, case.rng))
+        else:
+            proportional_burst(stream, position, half, factor, payload_len, case.rng)
+        case.descriptor(terminals[len(series) % 6], payload_len, 400 if first else 2 * length + 80,
+                        at=tail_at + position - 100 if first else None, expect="confirmed")
+        first = False
+        position += 2 * length + payload_len + 2 * length + 40
+
+    # sign references that match nothing, so the strongest tap line in each
+    # span is decided by every tap's sign and enable
+    position += 200
+    for number, (sign_i, sign_q, enable) in enumerate(MF_SETTINGS):
+        at = tail_at + position - 150
+        case.cfg(bm.REG_ENERGY_FLOOR, 0x100, at=at)
+        case.cfg(bm.REG_MF_SIGN_I_LO, sign_i)
+        case.cfg(bm.REG_MF_SIGN_Q_LO, sign_q)
+        case.cfg(bm.REG_MF_ENABLE_LO, enable)
+        half = half_for(length, 200, case.rng)
+        stream.values[position - 60:position + 12 * 80] += channel.noise(60 + 12 * 80, 12.0, case.rng)
+        for burst in range(12):
+            stream.burst(position, half, 40, fine_offset(length, case.rng))
+            case.descriptor(terminals[burst % 6], 40, 200 if burst == 0 else 2 * length + 60,
+                            at=at + 10 if burst == 0 else None, expect="confirmed")
+            position += 80
+        position += 400
+    case.play(continuous(tail_at, count), stream.quantized())
+    case.read(bm.REG_ENERGY_FLOOR, at=tail_at + position)
+    case.read(bm.REG_MF_SIGN_Q_LO)
+    return case
+
+
+# Sign I, sign Q and enables of taps 23 down to 0.
+MF_SETTINGS = (
+    (0x5A0F33, 0xC3A596, 0xFFFFFF),
+    (0xA5F0CC, 0x3C5A69, 0xFFFFFF),
+    (0x96C3A5, 0x0FF05A, 0xFF0000),
+    (0x2B71E4, 0xD48E1B, 0x00FF00),
+    (0x71E42B, 0x1BD48E, 0x0000FF),
+    (0x3CA55A, 0xA55A3C, 0xAAAAAA),
+    (0xC35AA5, 0x5AA5C3, 0x555555),
+)
 
 
 def case_short_l256():
-    return case_short("short_l256", 404, 4, 50000, 64, 150, 25.0, 0x80)
+    case = case_short("short_l256", 404, 4, 50000, 64, 150, 25.0, 0x80)
+    length = 256
+    tail_at = 50000
+    first_index = 50000 - 700 - 300
+    extend(case, 62000)
+    count = case.cycles - tail_at - 300
+    stream = channel.SampleStream(count, 4.0, case.rng)
+
+    # strong preambles up to full scale, back to back
+    amplitudes = (128, 181, 256, 300, 362, 420, 480, 511)
+    payloads = [300] * len(amplitudes)
+    placed = back_to_back(stream, case.half, 60, payloads,
+                          [fine_offset(length, case.rng) for _ in payloads], amplitudes=amplitudes)
+    for number, (start, t_max, last) in enumerate(placed):
+        case.descriptor((2, 9, 17, 33)[number % 4], 300, 1200 if number == 0 else 2 * length + 40,
+                        at=tail_at - 100 if number == 0 else None, expect=first_index + t_max)
+
+    # I and Q at +-511 without rotation, so P lies on an axis near 2^27
+    start = placed[-1][2] + 8
+    for number, factor in enumerate((1, 1j)):
+        t_max = proportional_burst(stream, start, case.half * 511 / 150, factor, 300, case.rng)
+        case.descriptor((2, 9)[number], 300, 2 * length + 40, expect=first_index + t_max)
+        start = t_max + 300 + 8
+
+    # I = Q = -512 for 3L samples: P = 2^27 on the sample that opens the
+    # window, which follows the last payload sample of the burst before
+    t_max = stream.burst(start, case.half, 300, fine_offset(length, case.rng), amplitude=200)
+    full_from = t_max + 301
+    last = full_from + 2 * length + 4
+    stream.constant(full_from, 3 * length + 16, -512 - 512j)
+    case.descriptor(48, last - t_max, 2 * length + 40, expect=first_index + t_max)
+    case.descriptor(63, 400, 64, expect=first_index + last + 1)
+    case.play(continuous(tail_at, count), stream.quantized())
+    case.read(bm.REG_REPORT_DROPS, at=tail_at + last + 1400)
+    return case
 
 
 def case_fill():
@@ -544,6 +670,28 @@ def case_backpressure():
     case.send(bm.seed_read_packet(6, 14))
     case.send(bm.ctx_read_packet(6))
     case.read(bm.REG_REPORT_DROPS)
+
+    # write-backs taken in the last cycles before the arm that reads their
+    # words, each burst armed at the end of the one before
+    cursor = t_max + 200 + 1500
+    terminals = (1, 2, 3, 4, 1, 2, 3, 4)
+    payloads = [int(case.rng.integers(100, 200)) for _ in terminals]
+    placed = back_to_back(stream, half, cursor, payloads,
+                          [fine_offset(length, case.rng) for _ in payloads])
+    for number, (start, t_max, last) in enumerate(placed):
+        case.descriptor(terminals[number], payloads[number], 400 if number == 0 else 200,
+                        at=at(cursor - 250) if number == 0 else None, expect=t_max)
+    meetings = ([(1, 0)], [(1, 15)], [(0, 5), (1, 5)], [(0, 2), (1, 13)],
+                [(-1, 7), (0, 8), (1, 7)], [(1, 10)], [(0, 4), (1, 12)])
+    for number, words in enumerate(meetings, start=1):
+        taken = at(placed[number - 1][2])
+        for offset, subband in words:
+            case.writebacks.append((taken + offset, (terminals[number] << 4) | subband,
+                                    int(case.rng.integers(0, 1 << 32))))
+    reads_at = at(placed[-1][2] + 400)
+    for number, words in enumerate(meetings, start=1):
+        for _, subband in words:
+            case.send(bm.seed_read_packet(terminals[number], subband), at=reads_at)
     case.play(cycles, stream.quantized())
     return case
 
@@ -661,7 +809,7 @@ RESET_FAB_SPACING = 700
 RESET_FAB_PULSES = 12
 
 
-def traffic_until(case, half, start_cycle, stop_cycle, terminals):
+def traffic_until(case, half, start_cycle, stop_cycle, terminals, stop_gap=True):
     """Back-to-back bursts up to a disturbance, the last one cut in its payload."""
     length = len(half)
     count = stop_cycle - start_cycle
@@ -679,11 +827,11 @@ def traffic_until(case, half, start_cycle, stop_cycle, terminals):
         case.descriptor(terminals[number % len(terminals)], payloads[number],
                         2000 if number == 0 else 200,
                         expect=t_max if number < len(placed) - 1 else None)
-    case.play(cycles[:-3], stream.quantized())
+    case.play(cycles[:-3] if stop_gap else cycles, stream.quantized())
 
 
-def traffic_after(case, restart, terminals, code):
-    """Setup written again after a core reset, then back-to-back bursts."""
+def setup_after(case, terminals, code):
+    """Setup written again after a core reset."""
     length = bm.length_of_code(code)
     half = half_for(length, 160, case.rng)
     if code != bm.RESET_L_CODE:
@@ -696,6 +844,13 @@ def traffic_after(case, restart, terminals, code):
             if terminal == 1 and subband == 3:
                 continue
             case.send(bm.seed_write_packet(terminal, subband, int(case.rng.integers(0, 1 << 32))))
+    return half
+
+
+def traffic_after(case, restart, terminals, code):
+    """Setup written again after a core reset, then back-to-back bursts."""
+    length = bm.length_of_code(code)
+    half = setup_after(case, terminals, code)
     restart = max(restart, case.mac_cursor + 100)
     placed = traffic(case, half, restart, case.cycles - restart - 400, 60, terminals, 18.0,
                      2 * length + 300)
@@ -727,8 +882,31 @@ def case_reset_core(name="reset_core", kind="core", seed=1001, code=bm.RESET_L_C
     return case
 
 
+RESET_SCAN_AT = 24000
+
+
 def case_reset_both():
-    return case_reset_core("reset_both", "both", 1101, 1)
+    case = Case("reset_both", 48000, 1101)
+    reset_at = RESET_CORE_AT
+    half64 = half_for(64, 180, case.rng)
+    reset_prologue(case, (1, 2, 3, 4), 2, half64, 20)
+    traffic_until(case, half64, 800, reset_at, (1, 2, 3, 4))
+    case.reset("both", reset_at)
+
+    # samples up to the scan-test pulse, so that the pipelines are full when
+    # it comes, and the queue of reports is not at its first entry
+    case.cfg(bm.REG_THRESHOLD, 0x70, at=reset_at + 1)
+    case.writebacks.append((reset_at + 1, (1 << 4) | 3, 0x76543210))
+    half32 = setup_after(case, (1, 2, 3, 4), 1)
+    case.cfg(bm.REG_ID, 0)
+    traffic_until(case, half32, max(reset_at + 500, case.mac_cursor + 100), RESET_SCAN_AT,
+                  (1, 2, 3, 4), stop_gap=False)
+    case.reset("both", RESET_SCAN_AT, test_mode=True)
+
+    case.cfg(bm.REG_THRESHOLD, 0x68, at=RESET_SCAN_AT + 1)
+    case.writebacks.append((RESET_SCAN_AT + 1, (1 << 4) | 3, 0x0F1E2D3C))
+    traffic_after(case, RESET_SCAN_AT + 500, (1, 2, 3), 1)
+    return case
 
 
 def case_reset_fab():
@@ -771,11 +949,13 @@ def case_reset_fab():
 
     # pulses swept over the crossing of a context write, one clk_core cycle
     # later at each pulse, and a read offered while the pulse is asserted
+    # an error report between pulses moves the head of the report queue
     for pulse in range(RESET_FAB_PULSES):
         offered = RESET_FAB_FIRST + RESET_FAB_SPACING * pulse
         case.send(bm.ctx_write_packet(63, idle_context), at=offered, optional=True)
         case.reset("fab", offered + pulse, spread=1)
         case.read(bm.REG_ID, at=offered + pulse + 2)
+        case.cfg(bm.REG_ID, pulse, at=offered + 300)
     send_descriptors(range(long_burst + 1, len(payloads)), at=sweep_end)
 
     case.read(bm.REG_REPORT_DROPS, at=start_cycle + placed[-1][2] + 200)
@@ -836,6 +1016,9 @@ def check_bursts(case, result):
         if expect == "miss":
             if burst.state != "missed":
                 raise bm.ModelError("%s: burst %d/%d should miss" % (case.name, terminal, sequence))
+        elif expect == "confirmed":
+            if burst.state == "missed":
+                raise bm.ModelError("%s: burst %d/%d missed" % (case.name, terminal, sequence))
         elif burst.state == "missed" or burst.t_max != expect:
             raise bm.ModelError("%s: burst %d/%d timing %s, expected %d" % (
                 case.name, terminal, sequence,
