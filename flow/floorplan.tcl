@@ -26,9 +26,13 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # The core holds cells and macros at 54% and keeps 1.6:1 with the long edges
 # north and south. Margins are whole tracks (0.48 um across, 0.42 um up).
+# The delay lines and the seed banks stand on the core's west and east
+# edges, so north-south wires past them can use only the margin beside
+# them. At 32 tracks the west margin beside DL2 overflowed in global
+# routing, so east and west margins are 64 tracks.
 set utilization $::env(CORE_UTILIZATION)
 set aspect $::env(CORE_ASPECT)
-set margin_x 15.36
+set margin_x 30.72
 set margin_y 15.12
 set site_width 0.48
 set row_height 3.78

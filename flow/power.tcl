@@ -12,20 +12,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 rails and Metal5 straps both join TopMetal1, whose straps are the
-# block's supply pins. TopMetal2 is left to the chip. Metal1 and Metal5 both
-# run east-west, so each Metal5 strap lies over a rail of its own net: rails
-# of VSS start at the core edge and those of VDD one row (3.78 um) above,
-# every 7.56 um. A strap of another net would cut the rails' vias to TopMetal1.
+# Metal1 rails join the TopMetal1 straps, which are the block's supply pins,
+# through via stacks at each crossing. TopMetal2 is left to the chip. There
+# are no core straps on Metal5: it runs east-west like the rails, and a strap
+# joined to the rail under it gets one via array along its whole length,
+# which closes Metal2 to Metal4 to every north-south wire along that line.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-set strap_pitch [expr {12 * 7.56}]
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch $strap_pitch -offset [expr {3.78 + 6 * 7.56 - 1.1}] -nets VDD
-add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch $strap_pitch -offset [expr {7.56 - 1.1}] -nets VSS
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAMs' supply pins run upright on Metal4. Metal5 straps every 15 um
