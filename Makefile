@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 FLOW_OUT ?= build/flow
 FLOW_SDC := constraints/func.sdc
-FLOW_SCRIPTS := flow/libs.tcl flow/loop_slack.tcl flow/settings.mk tools/tools.mk
+FLOW_SCRIPTS := flow/libs.tcl flow/loop_slack.tcl flow/settings.mk tools/tools.mk scripts/scale_spef.py
 include flow/settings.mk
 include tools/tools.mk
 FLOW_NETLIST = $(FLOW_OUT)/synth/bsync.v
@@ -23,11 +23,14 @@ export FLOW_OUT FLOW_SDC FLOW_NETLIST
 SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) =.*/\1/p' flow/settings.mk)
 export $(SETTINGS)
 
-.PHONY: synth floorplan place ci-flow ci-checks eqcheck check-floorplan test-flow picture clean-flow FORCE
+.PHONY: synth floorplan place cts route final handoff checks signoff layout-picture ci-flow ci-checks eqcheck check-floorplan test-flow picture clean-flow FORCE
 synth: $(FLOW_OUT)/synth/bsync.v
 floorplan: $(FLOW_OUT)/5_power.odb
 place: $(FLOW_OUT)/8_detail_place.odb
 	$(call check_floorplan,8_detail_place)
+cts: $(FLOW_OUT)/9_cts.odb
+route: $(FLOW_OUT)/11_detail_route.odb
+final: $(FLOW_OUT)/final/bsync.gds
 ci-flow: ci-checks check-floorplan test-flow
 
 # CONTENT STAMPS
@@ -73,6 +76,57 @@ $(eval $(call stage_rules,5_power,4_scan_swap,$(FLOW_OUT)/4_scan_swap.odb))
 $(eval $(call stage_rules,6_global_place,5_power,$(FLOW_OUT)/5_power.odb))
 $(eval $(call stage_rules,7_scan_stitch,6_global_place,$(FLOW_OUT)/6_global_place.odb))
 $(eval $(call stage_rules,8_detail_place,7_scan_stitch,$(FLOW_OUT)/7_scan_stitch.odb))
+$(eval $(call stage_rules,9_cts,8_detail_place,$(FLOW_OUT)/8_detail_place.odb))
+$(eval $(call stage_rules,10_global_route,9_cts,$(FLOW_OUT)/9_cts.odb))
+$(eval $(call stage_rules,11_detail_route,10_global_route,$(FLOW_OUT)/10_global_route.odb))
+$(eval $(call stage_rules,12_eco,11_detail_route,$(FLOW_OUT)/11_detail_route.odb))
+
+# GDS
+# The kit's cell and SRAM layouts are merged in. The LEFs are those the
+# layout read, the platform's copy where it has one.
+PYTHON_EXE ?= /opt/eda/bin/python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+platform_copy = $(if $(wildcard $(PLATFORM_DIR)/lef/$(notdir $(1))),$(PLATFORM_DIR)/lef/$(notdir $(1)),$(1))
+GDS_LEFS = $(foreach lef,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef),$(call platform_copy,$(lef)))
+GDS_LAYOUTS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+
+$(FLOW_OUT)/final/bsync.gds: $(FLOW_OUT)/12_eco.odb scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --def $(FLOW_OUT)/final/bsync.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) --top $(DESIGN_TOP) --out $@
+
+# HAND-OFF VIEWS
+# Timing views, abstract and SDC from the final database, one session a corner.
+HANDOFF := $(FLOW_OUT)/handoff
+handoff: $(FLOW_OUT)/final/bsync.gds flow/handoff.tcl
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+		HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_OUT)/final/bsync.gds $(FLOW_OUT)/final/bsync.v $(FLOW_OUT)/final/bsync_slow.spef \
+		$(FLOW_OUT)/final/bsync_fast.spef $(HANDOFF)/
+	ls $(HANDOFF)
+
+# FINAL CHECKS
+# Clock insertion and skew, port registers against the mean arrival, clock
+# pin slew, fanout of the clock and scan_en trees, loop slack and
+# utilization, on the final layout at each corner; then the floorplan check.
+checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
+	for corner in slow typ fast; do \
+		CHECK_CORNER=$$corner $(PNR_RUN) flow/final_checks.tcl > $(FLOW_OUT)/final_checks_$$corner.log 2>&1; \
+		status=$$?; grep "^final_checks:" $(FLOW_OUT)/final_checks_$$corner.log; \
+		[ $$status -eq 0 ] || { tail -5 $(FLOW_OUT)/final_checks_$$corner.log; exit 1; }; \
+	done
+	$(call check_floorplan,final/bsync)
+
+# SIGN-OFF
+# From a clean checkout this builds every stage from synthesis to GDS. In a
+# used tree the content stamps redo what changed. Sign-off runs whole.
+signoff: final handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) checks
 
 # CI CHECKS
 # Unconstrained endpoints, names that match nothing, illegal macros and
@@ -104,6 +158,10 @@ picture: $(FLOW_OUT)/8_detail_place.odb
 	mkdir -p runs
 	PICTURE_DEF=$(FLOW_OUT)/8_detail_place.def PICTURE_PNG=runs/bsync_placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1
+
+layout-picture: $(FLOW_OUT)/final/bsync.gds
+	PICTURE_DEF=$(FLOW_OUT)/final/bsync.def PICTURE_PNG=runs/bsync_layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/picture.tcl > $(FLOW_OUT)/layout_picture.log 2>&1
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

@@ -58,3 +58,56 @@ proc box_um {inst} {
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($micron)} }
 }
+
+# CORNERS
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# both. The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+set corner_views {
+    slow slow_1p08V_125C slow_1p08V_125C
+    fast fast_1p32V_m40C fast_1p32V_m55C
+}
+
+proc read_kit_corners {} {
+    global kit macro_masters corner_views
+    define_corners {*}[lmap {corner cells macros} $corner_views { set corner }]
+    foreach {corner cells macros} $corner_views {
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        foreach master $macro_masters { read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macros.lib }
+    }
+}
+
+# The extraction rules hold one nominal model. The corners scale it by the
+# spread that sign-off's extraction takes for them: 12% more resistance and
+# capacitance at the slow corner, 12% less at the fast one.
+set corner_rc {slow 1.12 fast 0.88}
+
+proc extract_corners {base} {
+    global corner_rc
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $base.spef
+    foreach {corner scale} $corner_rc {
+        exec python3 scripts/scale_spef.py --resistance $scale --capacitance $scale $base.spef ${base}_$corner.spef
+        read_spef -corner $corner ${base}_$corner.spef
+    }
+}
+
+# A stage behind the clock tree times the propagated tree at both corners.
+# The SDC is read once the wires have parasitics, because the port budgets
+# then count from the tree's mean arrival, and a reference pin once set
+# cannot be replaced in the same session.
+proc read_stage_corners {name {parasitics placement}} {
+    read_kit_corners
+    read_db $::env(FLOW_OUT)/$name.odb
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+    } else {
+        foreach {corner spef} $parasitics { read_spef -corner $corner $spef }
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# Delay cells are free again from the clock tree on, for hold repair.
+set late_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap* sg13g2_fill* sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll*}

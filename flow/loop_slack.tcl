@@ -40,6 +40,7 @@ proc write_stage_summary {stage} {
     set line "stage $stage"
     append line " wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
     append line " tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+    append line " hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
     foreach clock {clk_core clk_fab} {
         append line " wns_$clock [worst_path_slack -to [get_clocks $clock]]"
     }
