@@ -43,6 +43,10 @@ where the specification fixes them:
   captured at posedge p.
 * Window starts. A descriptor armed at a burst end opens its window at e + 1,
   and after a miss at the end of the missed window, whatever the cycles.
+* Equalizer write-backs. A write-back is taken in the cycle in which it is
+  offered, because the port's skid buffer has two entries and the cases never
+  offer more than three in a row. A seed read returns every write-back taken
+  before its arm, whether or not the banks have performed it yet.
 
 Everything else happens at a nominal cycle that only orders events: the parse
 of a packet, an arm from an empty queue, burst end, reports, seed service and
@@ -54,7 +58,6 @@ latency (clk_core cycles)        nominal   earliest  latest
 ===============================  ========  ========  ========
 last word offered to parse       12        5         36
 armable descriptor to arm        2         1         4
-write-back offered to performed  2         1         8
 four seed beats (ready cycles)   8         5         24
 reset asserted to released       8         6         10
 ===============================  ========  ========  ========
@@ -62,7 +65,8 @@ reset asserted to released       8         6         10
 The generator also stops on cases that meet a hazard the specification leaves
 open: a MAC context access within 40 cycles of an arm read or write-back of
 the same terminal, a descriptor reaching an empty queue within 40 cycles of a
-burst end, a seed write to a terminal with a request outstanding, a change of
+burst end, a seed write to a terminal at or after the arm of its request and
+before the request has finished, a change of
 L within 40 cycles of a missed window, and a report next to a reset or to the
 edge of a stall.
 
@@ -73,9 +77,10 @@ The channel gives each run one preamble per L, two identical halves of
 QPSK-like samples at a chosen amplitude from a seeded generator, followed by
 QPSK payload. Each burst gets its own carrier phase and frequency offset,
 Gaussian noise is added, and the sum is rounded and saturated to 10 bits.
-Offsets stay below 0.35/(2L) and 0.003 turn per sample, so the 32-tap matched
+Offsets stay below 0.35/(2L) and 0.003 turn per sample, so the 24-tap matched
 filter remains coherent. The matched-filter signs are the signs of the
-preamble's last 32 samples.
+preamble's last 24 samples, except where a run sets references that match
+nothing.
 
 Bursts are placed by sample index. In back-to-back series each preamble
 starts 8 samples after the previous burst's last payload sample, and the
@@ -126,13 +131,19 @@ Runs
        gaps of 8 to 119 samples.
      - R6, R7
    * - ``short_l16``
-     - 22,000
+     - 40,000
      - L = 16, 353 bursts back to back, payloads of 16 to 24, six terminals,
-       all taps enabled, threshold 0xB0.
+       all taps enabled, threshold 0xB0. Then, over exact silence, a
+       preamble found at its last sample with the reset floor, and 42
+       preambles from a single unit sample to amplitude 511 with the floor
+       at 1. Last, seven sign and enable settings that match nothing, with 12
+       bursts each.
      - R4, R9
    * - ``short_l256``
-     - 50,000
-     - L = 256, 60 bursts back to back, payloads of 256 to 320.
+     - 62,000
+     - L = 256, 60 bursts back to back, payloads of 256 to 320. Then
+       preambles at amplitudes 128 to 511, two at +-511 with P on an axis,
+       and a window that opens on 3L samples of I = Q = -512.
      - R4
    * - ``fill``
      - 8,000
@@ -156,7 +167,8 @@ Runs
      - 40,000
      - Eight descriptors at once (queue full), one into an empty queue. Seed
        port and MAC stalled, four reports dropped. A MAC context write cancels
-       a write-back, and a write-back precedes an arm.
+       a write-back, and a write-back precedes an arm. Eight bursts back to
+       back with write-backs taken in the last cycles before each arm.
      - R4
    * - ``reset_core``
      - 36,000
@@ -168,11 +180,14 @@ Runs
      - 26,000
      - Twelve rst_fab_n pulses during a long burst, each one cycle further into
        the crossing of a context write, each followed by a read taken in the
-       first cycle after the release.
+       first cycle after the release. An error report between pulses moves
+       the head of the report queue.
      - R5
    * - ``reset_both``
-     - 36,000
-     - Both resets at cycle 12,000, then traffic at L = 32.
+     - 48,000
+     - Both resets at cycle 12,000, then traffic at L = 32 with a sample in
+       every cycle up to both resets again at cycle 24,000 in scan test mode,
+       then traffic at L = 32.
      - R5
    * - ``regs``
      - 6,000
@@ -181,8 +196,8 @@ Runs
        with a burst armed, pending L.
      - interface
 
-The twelve runs hold 431,000 cycles. With the present RTL in Verilator they
-take about 2.4 s together, far below the 40 s budget.
+The twelve runs hold 473,000 cycles. With the present RTL in Verilator they
+take about 2.5 s together, far below the 40 s budget.
 
 What each run compares
 ----------------------
@@ -193,7 +208,7 @@ touch only the north side, no report is produced near a pulse, and the packet
 each pulse may cut is a context write of the value already stored.
 
 ``reset_core`` and ``reset_both`` compare only what follows the last core
-reset. ``east.hex`` starts after the reset cycle, and ``reports.hex``,
+reset, which in ``reset_both`` is the scan-test pulse. ``east.hex`` starts after the reset cycle, and ``reports.hex``,
 ``reads.hex`` and ``seeds.hex`` hold what is produced after the release. The
 generator refuses a case with a report produced in the 150 cycles, or a seed
 beat in the 60 cycles, ahead of the reset. Before the reset the testbench
@@ -227,18 +242,14 @@ is a question for the specification owner.
   burst.
 * ``L_CODE`` bits 18:16 read zero when no write is pending.
 * The seed request queue of two counts the request being served, which leaves
-  when its fourth beat is taken. Seeds are read when the reader starts a
-  request, so cases keep write-backs away from queued requests.
+  when its fourth beat is taken. When the bank reads of a request are made
+  after its arm is left open, so a write-back taken from the arm cycle on may
+  or may not reach them, and cases take write-backs before the arm.
 * The report queue of four holds every report that has not yet entered the
   egress FIFO. With the egress path full, the fifth report is dropped.
-* Back to back with 8 cycles means that the next preamble starts at sample
-  e + 8. That is 7 samples after w0, below the 16 of the window-start rule.
-  The model judges by index, and the metric cannot rise before the preamble's
-  second half, so the runs keep the 8-cycle spacing.
-* With R2 = 0 the detector compare holds whenever R1 reaches the floor, so a
-  preamble that follows exact silence fires in its first half and confirms
-  the end of the first half. The model keeps the formula as written, and the
-  cases always carry noise. A floor on R2 as well would close this.
+* Samples judged before an arm are not searched. The model judges every
+  sample from w0 on, which gives the same result whenever the preamble
+  starts at least 8 samples after the previous payload, as in every run.
 * A packet held whole in the egress buffer at ``rst_core_n`` but not yet
   started is sent after the release, because its valid may not fall. It then
   reaches the MAC after the reset although it belongs to earlier traffic.
