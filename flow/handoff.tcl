@@ -31,6 +31,7 @@ set here [pwd]
 cd $views_sdc
 read_sdc constraints/func.sdc
 cd $here
+file delete -force $views_sdc
 set_propagated_clock [all_clocks]
 
 # VIEWS
