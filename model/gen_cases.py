@@ -337,7 +337,8 @@ def case_short_l16():
         position += 2 * length + payload_len + 2 * length + 40
 
     # sign references that match nothing, so the strongest tap line in each
-    # span is decided by every tap's sign and enable
+    # span is decided by every tap's sign and enable; with payloads of L a
+    # late maximum makes burst end wait for its estimate
     position += 200
     for number, (sign_i, sign_q, enable) in enumerate(MF_SETTINGS):
         at = tail_at + position - 150
@@ -348,8 +349,8 @@ def case_short_l16():
         half = half_for(length, 200, case.rng)
         stream.values[position - 60:position + 12 * 80] += channel.noise(60 + 12 * 80, 12.0, case.rng)
         for burst in range(12):
-            stream.burst(position, half, 40, fine_offset(length, case.rng))
-            case.descriptor(terminals[burst % 6], 40, 200 if burst == 0 else 2 * length + 60,
+            stream.burst(position, half, length, fine_offset(length, case.rng))
+            case.descriptor(terminals[burst % 6], length, 200 if burst == 0 else 2 * length + 60,
                             at=at + 10 if burst == 0 else None, expect="confirmed")
             position += 80
         position += 400
