@@ -108,8 +108,9 @@ def read_def(path):
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", content, re.M | re.S)
     for match in re.finditer(r"- (\S+)(.*?);", section.group(1) if section else "", re.S):
         name, rest = unescape(match.group(1)), match.group(2)
+        # Points of routed wires look like connections, as ( 120 * ) or ( * 340 ).
         design["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", rest)
-                                if not re.match(r"-?\d", inst)]
+                                if not re.match(r"-?\d", inst) and inst != "*"]
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", rest):
             design["wire_layers"].add(layer)
     return design
@@ -383,7 +384,7 @@ def check_chains(checks, design, masters, settings):
         return None
 
     def next_flops(net):
-        """Scan flops whose SCD hangs on the net, through buffers."""
+        """Scan flops whose SCD hangs on the net, through buffers, inverters and hold delay cells."""
         found, seen, todo = [], set(), [net]
         while todo:
             current = todo.pop()
@@ -395,8 +396,10 @@ def check_chains(checks, design, masters, settings):
                     found.append(("PIN", pin))
                 elif pin == "SCD":
                     found.append((inst, pin))
-                elif re.match(r"sg13g2_buf_", components[inst]["master"]) and pin == "A":
+                elif re.match(r"sg13g2_(buf_|dlygate)", components[inst]["master"]) and pin == "A":
                     todo.append(pin_of.get((inst, "X")))
+                elif re.match(r"sg13g2_inv_", components[inst]["master"]) and pin == "A":
+                    todo.append(pin_of.get((inst, "Y")))
         return found
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
