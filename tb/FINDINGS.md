@@ -34,3 +34,26 @@ To reproduce: `build/bench/obj/bsync_tb +test=reset_core +trace`.
   clk_core (`mac_in_ready` after `rst_core_n`), the bench allows five
   clk_fab edges: two clk_core edges and two clk_fab synchronizer edges plus
   the first cycle. The design gives 3 and 4 edges.
+
+## Ready follows a scan-test reset release without a clock edge (open)
+
+Run `reset_both`, seed 1, Verilator. The second pulse of both resets, at
+clk_core cycle 24000, holds `test_mode` high with both clocks stopped.
+
+| item | value |
+| --- | --- |
+| assertion | 169,036.76 ns, both reset pins low, clocks stopped |
+| release | 169,066.76 ns, both reset pins high, clocks still stopped |
+| seen at 169,066.76 ns | `eq_wb_ready` and `mac_in_ready` rise from 0 to 1 |
+| interface | "ready is a register output" (Interface, top), and valid and ready change only on a clock edge in functional mode |
+
+With `test_mode` high the synchronizers are bypassed, so the release reaches
+the logic asynchronously. A register output would keep its reset value until
+the next clock edge. Both ready outputs rise at the release itself, so they
+depend on the reset through logic. The bench accepts a move at the release of
+a scan-test pulse, because the specification says nothing about ready timing
+in scan test mode. In functional mode the release comes from a synchronizer
+flop, and the bench's edge check holds as before.
+
+To reproduce: `build/bench/obj/bsync_tb +test=reset_both +trace` with the
+release exception removed from the output edge monitors.
