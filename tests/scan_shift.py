@@ -66,40 +66,70 @@ def read_netlist(path):
     return instances, aliases
 
 
+# Single-input cells that the flow may put on a chain link: hop and hold
+# buffers, delay cells and inverters.
+LINK_CELLS = (("sg13g2_buf_", "X", 0), ("sg13g2_dlygate", "X", 0), ("sg13g2_inv_", "Y", 1))
+LINK_DEPTH = 6
+
+
 def scan_loads(instances):
     loads = {}
     for cell, name, pins in instances:
         if cell.startswith("sg13g2_sdf"):
-            loads.setdefault(pins.get("SCD"), []).append(("flop", name, pins["Q"]))
-        elif name.startswith("scan_hop_buffer"):
-            loads.setdefault(pins.get("A"), []).append(("buffer", name, pins["X"]))
+            loads.setdefault(pins.get("SCD"), []).append(("flop", name, pins["Q"], 0))
+            continue
+        for prefix, output, inverts in LINK_CELLS:
+            if cell.startswith(prefix) and "A" in pins and output in pins:
+                loads.setdefault(pins["A"], []).append(("link", name, pins[output], inverts))
     return loads
 
 
+def next_stop(loads, net, end):
+    """The scan flop, or the chain end, that a net reaches through link
+    cells, with the inversions on the way. Functional loads die out."""
+    found = set()
+    frontier = [(net, 0)]
+    for _ in range(LINK_DEPTH):
+        following = []
+        for here, parity in frontier:
+            if here == end:
+                found.add(("end", None, end, parity))
+            for kind, name, output, inverts in loads.get(here, []):
+                if kind == "flop":
+                    found.add((kind, name, output, parity))
+                else:
+                    following.append((output, parity ^ inverts))
+        frontier = following
+    return found
+
+
 def trace_chains(instances, aliases):
-    """Follow each chain from scan_in[k] through SCD and Q, and through the
-    buffers that start long hops, to the net that scan_out[k] follows."""
-    by_input = scan_loads(instances)
+    """Follow each chain from scan_in[k] through SCD and Q to the net that
+    scan_out[k] follows. Returns the flop count and the inversion of each."""
+    loads = scan_loads(instances)
     lengths = []
+    parities = []
     for chain in range(CHAINS):
-        end = aliases.get("scan_out[%d]" % chain)
-        if end is None:
-            raise ScanError("scan_out[%d] follows no net" % chain)
+        end = aliases.get("scan_out[%d]" % chain, "scan_out[%d]" % chain)
         net = "scan_in[%d]" % chain
         flops = 0
+        parity = 0
         seen = set()
-        while net != end:
-            loads = by_input.get(net, [])
-            if len(loads) != 1:
-                raise ScanError("chain %d: net %s feeds %d scan inputs after %d flops" % (chain, net, len(loads), flops))
-            kind, name, net = loads[0]
+        while True:
+            stops = next_stop(loads, net, end)
+            if len(stops) != 1:
+                raise ScanError("chain %d: net %s reaches %d scan inputs after %d flops" % (chain, net, len(stops), flops))
+            kind, name, net, inverts = stops.pop()
+            parity ^= inverts
+            if kind == "end":
+                break
             if name in seen:
                 raise ScanError("chain %d loops at %s" % (chain, name))
             seen.add(name)
-            if kind == "flop":
-                flops += 1
+            flops += 1
         lengths.append(flops)
-    return lengths
+        parities.append(parity)
+    return lengths, parities
 
 
 def cut_link(netlist, out, chain_net):
@@ -114,14 +144,17 @@ def cut_link(netlist, out, chain_net):
 
 def middle_link(instances, chain):
     """The net between two flops half way along a chain."""
-    by_input = scan_loads(instances)
+    loads = scan_loads(instances)
+    scan_data = {name: pins.get("SCD") for cell, name, pins in instances if cell.startswith("sg13g2_sdf")}
     net = "scan_in[%d]" % chain
     order = []
-    while len(by_input.get(net, [])) == 1:
-        kind, _, output = by_input[net][0]
-        if kind == "flop":
-            order.append(net)
-        net = output
+    while True:
+        stops = [stop for stop in next_stop(loads, net, None) if stop[0] == "flop"]
+        if len(stops) != 1:
+            break
+        flop = stops[0][1]
+        order.append(scan_data[flop])
+        net = stops[0][2]
     return order[len(order) // 2]
 
 
@@ -143,12 +176,13 @@ def models(folder):
     return cells
 
 
-def bench(folder, lengths):
+def bench(folder, lengths, parities):
     shifts = max(lengths) + EXTRA_SHIFTS
     text = """`timescale 1ns/1ps
 module scan_shift_tb;
   localparam int SHIFTS = %(shifts)d;
   localparam int LENGTH [0:%(last)d] = '{%(lengths)s};
+  localparam bit INVERTED [0:%(last)d] = '{%(parities)s};
 
   logic clk = 1'b0;
   logic [7:0] scan_in = '0;
@@ -183,7 +217,7 @@ module scan_shift_tb;
     for (int k = 0; k < %(chains)d; k++) begin
       if (shift >= LENGTH[k]) begin
         checked[k]++;
-        if (scan_out[k] !== sent[k][shift - LENGTH[k]])
+        if (scan_out[k] !== (sent[k][shift - LENGTH[k]] ^ INVERTED[k]))
           errors[k]++;
       end
       state[k] = next(state[k]);
@@ -206,16 +240,17 @@ module scan_shift_tb;
     end
 endmodule
 """ % {"shifts": shifts, "last": CHAINS - 1, "lengths": ", ".join(str(n) for n in lengths),
+       "parities": ", ".join(str(n) for n in parities),
        "half": PERIOD_NS // 2, "chains": CHAINS}
     path = folder / "scan_shift_tb.sv"
     path.write_text(text)
     return path
 
 
-def simulate(netlist, lengths, folder):
+def simulate(netlist, lengths, parities, folder):
     folder.mkdir(parents=True, exist_ok=True)
     cells = models(folder)
-    tb = bench(folder, lengths)
+    tb = bench(folder, lengths, parities)
     build = folder / "obj"
     shutil.rmtree(build, ignore_errors=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -232,8 +267,8 @@ def simulate(netlist, lengths, folder):
     return [(int(chain), int(flops), int(checked), int(wrong)) for chain, flops, checked, wrong in results]
 
 
-def check(netlist, folder, lengths):
-    results = simulate(netlist, lengths, folder)
+def check(netlist, folder, lengths, parities):
+    results = simulate(netlist, lengths, parities, folder)
     failed = []
     for chain, flops, checked, wrong in results:
         clock = "clk_core" if chain < CORE_CHAINS else "clk_fab"
@@ -255,14 +290,14 @@ def main():
         if not arguments.netlist.exists():
             raise ScanError("no netlist %s" % arguments.netlist)
         instances, aliases = read_netlist(arguments.netlist)
-        lengths = trace_chains(instances, aliases)
+        lengths, parities = trace_chains(instances, aliases)
         total = sum(1 for cell, _, _ in instances if cell.startswith("sg13g2_sdf"))
-        print("scan_shift: %s, %d scan flops, chains %s" % (arguments.netlist, total, lengths))
+        print("scan_shift: %s, %d scan flops, chains %s, inverted %s" % (arguments.netlist, total, lengths, parities))
         if sum(lengths) != total:
             raise ScanError("chains hold %d of the %d scan flops" % (sum(lengths), total))
 
         print("scan_shift: whole netlist, test_mode and scan_en high, both clocks at %d ns" % PERIOD_NS)
-        failed = check(arguments.netlist, arguments.out / "whole", lengths)
+        failed = check(arguments.netlist, arguments.out / "whole", lengths, parities)
         if failed:
             raise ScanError("pattern broken on chains %s" % failed)
 
@@ -272,7 +307,7 @@ def main():
         link = middle_link(instances, arguments.cut_chain)
         cut_link(arguments.netlist, cut, link)
         print("scan_shift: copy with chain %d cut at net %s" % (arguments.cut_chain, link))
-        failed = check(cut, arguments.out / "cut", lengths)
+        failed = check(cut, arguments.out / "cut", lengths, parities)
         if failed != [arguments.cut_chain]:
             raise ScanError("the cut copy fails on chains %s, expected [%d]" % (failed, arguments.cut_chain))
     except (ScanError, subprocess.CalledProcessError, subprocess.TimeoutExpired) as error:
