@@ -241,6 +241,11 @@ only until the packet that had started when the reset began is finished). The
 first cycle after the release
 accepts a transfer. After any reset the MAC starts with a header.
 
+With ``test_mode`` high the reset synchronizers are bypassed, so the readies
+that are held low through reset (``eq_wb_ready``, ``mac_in_ready``) follow the
+reset pins directly and can rise at the release itself, without a clock edge.
+This holds only in scan test, where no transfer is expected.
+
 SRAM contents are kept through either reset. After ``rst_core_n`` the context
 and seed words are as before, and the MAC rewrites them if it needs known
 values.
