@@ -7,3 +7,6 @@ r04,detail_place,+0.269,0.000,,,,57898,866370,60.7,0.832,5501613,same netlist as
 r05,detail_place,+0.210,0.000,,,,57708,864600,60.5,0.543,d5f4770,clean checkout of committed RTL; ci-flow and eqcheck pass
 r06,detail_place,+0.052,0.000,,,,58076,872486,60.3,0.631,849fab1,clean checkout; sample counter on the registered valid; worst paths now in the matched filter
 r07,detail_place,+0.014,0.000,,,,55466,834360,60.4,0.384,329f7fd,clean checkout; matched filter at 24 taps; tap group sums are the deepest paths
+r08a,global_route,,,,33366,,,,,,a1ae4e4,flow and RTL with uncommitted edits; Metal5 core straps joined to the rails along their length wall off Metal2-4; global route fails
+r08b,eco,-0.729,-13.885,+0.049,2,0,,,61.9,0.464,7a36bbd,RTL with uncommitted edits; straps gone and wider margins; ECO repair_design slows the reset tree; 24-level clock tree
+r08,eco,+0.542,0.000,+0.024,0,0,64536,1004400,61.4,0.771,3ef7b82,clean checkout; first GDS; shallow clock tree; ECO had nothing to repair; own timing at slow +12% RC and fast -12% RC; sign-off slack +0.723 / hold +0.053 and layout checks pass
