@@ -507,13 +507,31 @@ Samples flow west to east along the long axis.
   nothing else but the test pins.
 * Macros keep N, S, FN or FS orientation and 40 um halos. No macro sits in the
   middle of the core.
-* Power: Metal1 rails, Metal5 stripes (also across the SRAMs' Metal4 supply
-  pins) and TopMetal1 stripes, which are the block's supply pins. Signals use
-  Metal1 to Metal5. TopMetal2 is left to the chip.
+* Power: Metal1 rails, Metal5 stripes across the SRAMs' Metal4 supply pins,
+  and TopMetal1 stripes, which are the block's supply pins. Over the cells the
+  TopMetal1 stripes reach the rails by via stacks, with no Metal5 stripe:
+  Metal5 runs east-west like the rails, and a strap on every rail pair walled
+  off north-south routing on Metal2 to Metal4 (run r08). Signals use Metal1 to
+  Metal5. TopMetal2 is left to the chip.
 
-The first outline is 1,720 x 1,075 um (1.6:1, long edges north and south):
-441,000 um2 of macros and about 550,000 um2 of cells at 54% utilization. It is
-recomputed from the synthesized area at RTL freeze.
+The first outline was 1,720 x 1,075 um (1.6:1, long edges north and south),
+for 441,000 um2 of macros and about 550,000 um2 of cells at 54% utilization.
+
+At RTL freeze the outline is recomputed from the synthesized netlist of the
+frozen RTL (53,843 cells without buffers and ties, 7,295 registers):
+
+* standard cells 812,055 um2 and macros 440,976 um2 make 1,253,031 um2;
+* at 54% the core needs 2,320,428 um2, which at 1.6:1 is 1,926.8 um wide;
+* on whole sites (0.48 um) and rows (3.78 um) the core is 1,927.20 x
+  1,213.38 um (2,338,426 um2, 53.6% full);
+* with margins of 30.72 um east and west and 15.12 um north and south the die
+  is 1,988.64 x 1,243.62 um (1.599:1).
+
+The cell area is 2.7 times the first estimate. The sample path at full
+precision, its pipeline registers and the two 16-word FIFOs in flops take
+most of it (the run record of the tap count gives the figures). The east and
+west margins are wider than the north and south ones because north-south
+wires past the delay lines and the seed banks can use only the margin.
 
 Hierarchy
 ---------
