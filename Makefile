@@ -23,7 +23,7 @@ export FLOW_OUT FLOW_SDC FLOW_NETLIST
 SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) =.*/\1/p' flow/settings.mk)
 export $(SETTINGS)
 
-.PHONY: synth floorplan place cts route final handoff checks signoff layout-picture ci-flow ci-checks eqcheck check-floorplan test-flow picture clean-flow FORCE
+.PHONY: synth floorplan place cts route final handoff checks signoff layout-picture eqcheck-final ci-flow ci-checks eqcheck check-floorplan test-flow picture clean-flow FORCE
 synth: $(FLOW_OUT)/synth/bsync.v
 floorplan: $(FLOW_OUT)/5_power.odb
 place: $(FLOW_OUT)/8_detail_place.odb
@@ -123,10 +123,13 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 
 # SIGN-OFF
 # From a clean checkout this builds every stage from synthesis to GDS. In a
-# used tree the content stamps redo what changed. Sign-off runs whole.
+# used tree the content stamps redo what changed. Sign-off runs whole, and
+# the final checks run even where it fails.
 signoff: final handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # CI CHECKS
 # Unconstrained endpoints, names that match nothing, illegal macros and
@@ -149,6 +152,10 @@ EQCHECK_DIR := $(FLOW_OUT)/eqcheck
 EQCHECK_NETLIST := $(FLOW_OUT)/7_scan_stitch.v
 eqcheck: ci-flow
 	$(run_eqcheck)
+
+# The final netlist, fill left out, against the same RTL.
+eqcheck-final: $(FLOW_OUT)/final/bsync.gds
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_OUT)/final/bsync.v EQCHECK_DIR=$(FLOW_OUT)/eqcheck_final
 
 # TESTS AND PICTURE
 test-flow:
