@@ -124,11 +124,16 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # SIGN-OFF
 # From a clean checkout this builds every stage from synthesis to GDS. In a
 # used tree the content stamps redo what changed. Sign-off runs whole, and
-# the final checks run even where it fails.
+# the project's own checks run even where it fails: the final timing and
+# floorplan checks, the scan shift through every chain of the final netlist
+# and the four-state reset check. SIGNOFF_ARGS=--record renews the figures
+# in runs/signoff.csv.
 signoff: final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/bsync.v || status=1; \
+	$(MAKE) xcheck || status=1; \
 	exit $$status
 
 # CI CHECKS
