@@ -7,7 +7,7 @@ ci: ci-function ci-model ci-tests xcheck ci-flow eqcheck signoff-early
 	@echo "ci: 7 passed, 0 failed"
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 ci-model:
 	python3 model/gen_cases.py --check
