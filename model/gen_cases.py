@@ -407,7 +407,44 @@ def case_short_l256():
     case.descriptor(63, 400, 64, expect=first_index + last + 1)
     case.play(continuous(tail_at, count), stream.quantized())
     case.read(bm.REG_REPORT_DROPS, at=tail_at + last + 1400)
+    exact_peaks(case, case.half, 62000)
     return case
+
+
+def exact_peaks(case, half, segment_at):
+    """Clean repeated halves at threshold 0xFF, so that a tracking starts on
+    its peak and ends on the sample before the burst end. The next window
+    opens on further copies and fires on its first judged sample, and a
+    one-sample window after another such tracking misses."""
+    length = len(half)
+    first_index = sum(1 for sample in case.west if sample is not None)
+    extend(case, segment_at + 4000)
+    count = 3500
+    stream = channel.SampleStream(count, 2.0, case.rng)
+    case.cfg(bm.REG_THRESHOLD, 0xFF, at=segment_at - 300)
+
+    # four copies: preamble, payload of L that opens the next preamble, copy
+    start = 60
+    for copy in range(4):
+        stream.values[start + copy * length:start + (copy + 1) * length] += half
+    t_max = start + 2 * length - 1
+    case.descriptor(2, length, 2000, at=segment_at - 200, expect=first_index + t_max)
+    t_max += 2 * length
+    stream.values[t_max + 1:t_max + 1 + length] += channel.qpsk(length, 150, case.rng)
+    case.descriptor(9, length, 2 * length + 40, expect=first_index + t_max)
+
+    # a miss right after a tracking that started on its peak
+    start = t_max + length + 300
+    for copy in range(2):
+        stream.values[start + copy * length:start + (copy + 1) * length] += half
+    t_max = start + 2 * length - 1
+    stream.values[t_max + 1:t_max + 1 + length] += channel.qpsk(length, 150, case.rng)
+    case.descriptor(17, length, 2 * length + 400, expect=first_index + t_max)
+    case.descriptor(33, length, 1, expect="miss")
+    t_max = stream.burst(t_max + length + 200, half, length, 0.0)
+    case.descriptor(48, length, 3 * length, expect=first_index + t_max)
+    case.play(continuous(segment_at, count), stream.quantized())
+    case.read(bm.REG_THRESHOLD, at=segment_at + t_max + length + 300)
 
 
 def case_fill():
@@ -884,6 +921,51 @@ def case_reset_core(name="reset_core", kind="core", seed=1001, code=bm.RESET_L_C
 
 
 RESET_SCAN_AT = 24000
+REPORT_STALL_AHEAD = 1100
+
+
+def traffic_into_stall(case, half, start_cycle, stop_cycle, stall_cycle, terminals):
+    """Back-to-back bursts up to a reset, with the MAC stalled from stall_cycle
+    on. The stall's first burst ends once the egress path is full, and three
+    short ones follow, so that four burst reports wait in the report queue when
+    the reset comes. The last burst is cut in its payload."""
+    length = len(half)
+    count = stop_cycle - start_cycle
+    stall = stall_cycle - start_cycle
+    stream = channel.SampleStream(count + 2000, 18.0, case.rng)
+
+    # bursts before the stall, the last one ending 80 cycles ahead of it
+    payloads = []
+    position = 40
+    while position + 2 * length + 400 + 8 + 2 * length + 100 < stall - 80:
+        payloads.append(int(case.rng.integers(100, 400)))
+        position += 2 * length + payloads[-1] + 8
+    payloads.append(stall - 80 - position - 2 * length + 1)
+    position += 2 * length + payloads[-1] + 8
+
+    # queued reports: one burst ending after the fill, three short ones
+    payloads.append(stall + 450 - position - 2 * length + 1)
+    position += 2 * length + payloads[-1] + 8
+    for _ in range(3):
+        payloads.append(int(case.rng.integers(length + 8, length + 60)))
+        position += 2 * length + payloads[-1] + 8
+    if position + 150 > count:
+        raise bm.ModelError("%s: queued reports run into the reset" % case.name)
+    payloads.append(count - position - 2 * length + 1500)
+
+    placed = back_to_back(stream, half, 40, payloads,
+                          [fine_offset(length, case.rng) for _ in payloads])
+    for number, (start, t_max, last) in enumerate(placed):
+        case.descriptor(terminals[number % len(terminals)], payloads[number],
+                        2000 if number == 0 else 200,
+                        expect=t_max if number < len(placed) - 1 else None)
+    case.play(continuous(start_cycle, count), stream.quantized())
+
+    # reads fill the egress path, and those still waiting are lost at the reset
+    case.stall(EV_MAC_STALL, stall_cycle, stop_cycle - stall_cycle)
+    for number in range(20):
+        case.send(bm.cfg_read_packet((bm.REG_ID, bm.REG_THRESHOLD)[number % 2]),
+                  at=stall_cycle + 20, optional=True)
 
 
 def case_reset_both():
@@ -900,8 +982,8 @@ def case_reset_both():
     case.writebacks.append((reset_at + 1, (1 << 4) | 3, 0x76543210))
     half32 = setup_after(case, (1, 2, 3, 4), 1)
     case.cfg(bm.REG_ID, 0)
-    traffic_until(case, half32, max(reset_at + 500, case.mac_cursor + 100), RESET_SCAN_AT,
-                  (1, 2, 3, 4), stop_gap=False)
+    traffic_into_stall(case, half32, max(reset_at + 500, case.mac_cursor + 100), RESET_SCAN_AT,
+                       RESET_SCAN_AT - REPORT_STALL_AHEAD, (1, 2, 3, 4))
     case.reset("both", RESET_SCAN_AT, test_mode=True)
 
     case.cfg(bm.REG_THRESHOLD, 0x68, at=RESET_SCAN_AT + 1)
