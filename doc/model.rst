@@ -140,10 +140,14 @@ Runs
        bursts each.
      - R4, R9
    * - ``short_l256``
-     - 62,000
+     - 66,000
      - L = 256, 60 bursts back to back, payloads of 256 to 320. Then
        preambles at amplitudes 128 to 511, two at +-511 with P on an axis,
-       and a window that opens on 3L samples of I = Q = -512.
+       and a window that opens on 3L samples of I = Q = -512. Last, clean
+       repeated preamble halves at threshold 0xFF, so that trackings start
+       on their peak. A payload of L is the first half of the next preamble,
+       whose window fires on its first judged sample, and a window of one
+       sample follows another such burst and misses.
      - R4
    * - ``fill``
      - 8,000
@@ -187,7 +191,10 @@ Runs
      - 48,000
      - Both resets at cycle 12,000, then traffic at L = 32 with a sample in
        every cycle up to both resets again at cycle 24,000 in scan test mode,
-       then traffic at L = 32.
+       then traffic at L = 32. The MAC is stalled for the 1,100 cycles ahead
+       of the second pulse. Twenty reads fill the egress path, and four
+       bursts end behind them, so four reports wait in the report queue when
+       the pulse comes.
      - R5
    * - ``regs``
      - 6,000
@@ -196,7 +203,7 @@ Runs
        with a burst armed, pending L.
      - interface
 
-The twelve runs hold 473,000 cycles. With the present RTL in Verilator they
+The twelve runs hold 477,000 cycles. With the present RTL in Verilator they
 take about 2.5 s together, far below the 40 s budget.
 
 What each run compares
@@ -247,6 +254,9 @@ is a question for the specification owner.
   or may not reach them, and cases take write-backs before the arm.
 * The report queue of four holds every report that has not yet entered the
   egress FIFO. With the egress path full, the fifth report is dropped.
+  Reports that wait in the queue at ``rst_core_n`` are lost with it and are
+  not counted, and reads still held at the parser are dropped with the
+  ingress FIFO.
 * Samples judged before an arm are not searched. The model judges every
   sample from w0 on, which gives the same result whenever the preamble
   starts at least 8 samples after the previous payload, as in every run.
