@@ -91,8 +91,8 @@ First review
      - The two-port clock-to-DOUT was given as 5.2 ns; it is 5.3 ns at the
        slow corner.
      - Number corrected. DOUT registered beside each macro with no logic.
-     - placed and routed timing at the slow corner, SRAM read paths in the
-       run record
+     - sign-off timing at the slow corner, SRAM read paths in run record
+       r09
 
 Second review
 -------------

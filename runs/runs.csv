@@ -10,3 +10,4 @@ r07,detail_place,+0.014,0.000,,,,55466,834360,60.4,0.384,329f7fd,clean checkout;
 r08a,global_route,,,,33366,,,,,,a1ae4e4,flow and RTL with uncommitted edits; Metal5 core straps joined to the rails along their length wall off Metal2-4; global route fails
 r08b,eco,-0.729,-13.885,+0.049,2,0,,,61.9,0.464,7a36bbd,RTL with uncommitted edits; straps gone and wider margins; ECO repair_design slows the reset tree; 24-level clock tree
 r08,eco,+0.542,0.000,+0.024,0,0,64536,1004400,61.4,0.771,3ef7b82,clean checkout; first GDS; shallow clock tree; ECO had nothing to repair; own timing at slow +12% RC and fast -12% RC; sign-off slack +0.723 / hold +0.053 and layout checks pass
+r09,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,ab847f6,clean checkout; make signoff with --record; SIGNOFF PASS (29 passed); own checks pass; sign-off slack and hold at their corners
