@@ -132,6 +132,7 @@ signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) test-final-checks || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/bsync.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
