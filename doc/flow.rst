@@ -58,7 +58,14 @@ Make targets
 * ``make checks`` runs the final checks and the floorplan check on the final
   DEF, ``make layout-picture`` draws ``runs/bsync_layout.png``.
 * ``make signoff`` builds everything to GDS and the views, runs the whole
-  sign-off and then the final checks.
+  sign-off, and then the final checks, the test of the final checks, the scan
+  shift through every chain of the final netlist and the four-state reset
+  check.
+* ``make test-ci-checks`` and ``make test-final-checks`` feed the CI checks
+  and the final checks a broken input (constraints without the east output
+  delays and with an unknown port, a utilization bound of 10%) and pass only
+  when the check fails with its own message. CI runs the first, ``make
+  signoff`` the second.
 
 Outline
 -------
