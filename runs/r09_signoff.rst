@@ -99,3 +99,20 @@ What was not run
 The kit's extra DRC rules, the density rules (no metal fill is drawn; the chip
 adds it) and the stricter antenna deck of the closing notes, which looks at
 the diodes beside the SRAM pins, were not run.
+
+r10: repeat with the record compared
+------------------------------------
+
+``make signoff`` was run again from a clean checkout of commit 5bdc527, after
+the figures of r09 had been committed and three bench cases had been
+extended. The layout came out identical (the flow runs with pinned thread
+counts), and sign-off compared the recorded figures::
+
+    PASS  mutants      2 of 2 items passed, 628 s
+    PASS  rtl          7 of 7 items passed, 1026 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The final checks at the three corners, the scan shift through all eight
+chains and the four-state reset check passed again.

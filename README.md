@@ -13,19 +13,19 @@ on IHP SG13G2 at 142 MHz, with seven SRAM macros.
 
 ## Status
 
-**Signed off.** `make signoff` on a clean checkout of commit `ab847f6` built
-the block from RTL to GDS and gave `SIGNOFF PASS` (29 checks passed; frozen,
-rebuilt, levels, faults and record not applicable), and the project's own
-checks passed (run r09). A second clean run at a later commit, which also
-compares the recorded figures, is given below as r10.
+**Signed off.** `make signoff` on a clean checkout of commit `5bdc527`
+built the block from RTL to GDS and gave `SIGNOFF PASS` (30 checks passed;
+frozen, rebuilt, levels and faults not applicable), and the project's own
+checks passed (run r10). Run r09 at commit `ab847f6` gave the same layout and
+recorded the figures in `runs/signoff.csv`.
 
 The RTL is frozen at commit `f9386e3`. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run r09 (commit `ab847f6`) unless the run column says
-otherwise. Each run has a record in [runs/](runs/).
+Figures are from run r09 (commit `ab847f6`); run r10 (commit `5bdc527`)
+rebuilt the same layout and sign-off found its figures equal to them. Each run has a record in [runs/](runs/).
 
 | target | specification | measured | run |
 |---|---|---|---|
