@@ -16,18 +16,26 @@ EQCHECK := eqcheck
 EQCHECK_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-define run_eqcheck
-	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+define run_equiv
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
-		--threads $(PNR_THREADS) -o $(EQCHECK_DIR)/in/ref.v $(addprefix $(FLOW_OUT)/synth/,$(RTL_FILES)) \
-		> $(EQCHECK_DIR)/ref.log 2>&1
-	python3 scripts/drop_ports.py scan_out < $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
-	cp -r $(FLOW_OUT)/synth/stages $(EQCHECK_DIR)/in/stages
+		--threads $(PNR_THREADS) -o $(EQUIV_DIR)/in/ref.v $(addprefix $(FLOW_OUT)/synth/,$(RTL_FILES)) \
+		> $(EQUIV_DIR)/ref.log 2>&1
+	python3 scripts/drop_ports.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(FLOW_OUT)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQCHECK_LIBS)))|' \
-		-e 's|@THREADS@|$(PNR_THREADS)|' tools/eqcheck.job > $(EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+		-e 's|@THREADS@|$(PNR_THREADS)|' tools/eqcheck.job > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# TOOL CHECK
+# CI stops at once when a tool of the flow is missing.
+.PHONY: tools-check
+tools-check:
+	@for tool in signoff gatesyn laypnr poppy eqcheck verilator openroad yosys klayout; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
