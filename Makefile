@@ -23,7 +23,7 @@ export FLOW_OUT FLOW_SDC FLOW_NETLIST
 SETTINGS := $(shell sed -n 's/^\([A-Z_]*\) =.*/\1/p' flow/settings.mk)
 export $(SETTINGS)
 
-.PHONY: synth floorplan place cts route final handoff checks signoff layout-picture eqcheck-final ci-flow ci-checks eqcheck check-floorplan test-flow picture clean-flow FORCE
+.PHONY: synth floorplan place cts route final handoff checks signoff layout-picture equiv-final ci-flow ci-checks equiv check-floorplan test-flow picture clean-flow FORCE
 synth: $(FLOW_OUT)/synth/bsync.v
 floorplan: $(FLOW_OUT)/5_power.odb
 place: $(FLOW_OUT)/8_detail_place.odb
@@ -154,14 +154,14 @@ check-floorplan: $(FLOW_OUT)/7_scan_stitch.odb
 	$(call check_floorplan,7_scan_stitch)
 
 # EQUIVALENCE
-EQCHECK_DIR := $(FLOW_OUT)/eqcheck
-EQCHECK_NETLIST := $(FLOW_OUT)/7_scan_stitch.v
-eqcheck: ci-flow
-	$(run_eqcheck)
+EQUIV_DIR := $(FLOW_OUT)/equiv
+EQUIV_NETLIST := $(FLOW_OUT)/7_scan_stitch.v
+equiv: ci-flow
+	$(run_equiv)
 
 # The final netlist, fill left out, against the same RTL.
-eqcheck-final: $(FLOW_OUT)/final/bsync.gds
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_OUT)/final/bsync.v EQCHECK_DIR=$(FLOW_OUT)/eqcheck_final
+equiv-final: $(FLOW_OUT)/final/bsync.gds
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_OUT)/final/bsync.v EQUIV_DIR=$(FLOW_OUT)/equiv_final
 
 # TESTS AND PICTURE
 test-flow:

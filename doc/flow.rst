@@ -47,9 +47,9 @@ Make targets
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply, in both modes, on any miss of the floorplan check, and
   when the floorplan check's own tests fail.
-* ``make eqcheck`` proves the scan-stitched netlist equal to the RTL, with
+* ``make equiv`` proves the scan-stitched netlist equal to the RTL, with
   ``scan_en`` and ``test_mode`` held at 0 and ``scan_out`` taken off.
-  ``make eqcheck-final`` does the same for the final netlist.
+  ``make equiv-final`` does the same for the final netlist.
 * ``make test-flow`` runs the tests of the floorplan check, ``make picture``
   draws the placed layout into ``runs/bsync_placed.png``.
 * ``make cts`` and ``make route`` run through the clock tree and through

@@ -24,7 +24,7 @@ BENCH_BIN := $(BENCH_DIR)/obj/bsync_tb
 
 include tools/sim.mk
 
-.PHONY: bench bench-build bench-poppy xcheck
+.PHONY: bench bench-build bench-4state xcheck
 
 bench-build: $(BENCH_BIN)
 
@@ -54,15 +54,15 @@ bench: $(BENCH_BIN)
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
-bench-poppy:
-	mkdir -p $(BENCH_DIR)/poppy
+bench-4state:
+	mkdir -p $(BENCH_DIR)/four_state
 	@pass=0; fail=0; \
 	for t in $(BENCH_TESTS); do \
 	  $(FOUR_STATE_SIM) -DFUNCTIONAL --top bsync_tb $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
-	    +test=$$t +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/poppy/$$t.log 2>&1; \
+	    +test=$$t +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/four_state/$$t.log 2>&1; \
 	  status=$$?; \
-	  last=$$(tail -1 $(BENCH_DIR)/poppy/$$t.log); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/poppy/$$t.log; then \
+	  last=$$(tail -1 $(BENCH_DIR)/four_state/$$t.log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/four_state/$$t.log; then \
 	    pass=$$((pass + 1)); printf '%-14s PASS\n' $$t; \
 	  else \
 	    fail=$$((fail + 1)); printf '%-14s FAIL  %s\n' $$t "$$last"; \

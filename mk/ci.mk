@@ -3,7 +3,7 @@
 # closing count is printed only when all eight steps have passed.
 .PHONY: ci ci-function ci-model ci-tests
 
-ci: ci-function ci-model ci-tests xcheck ci-flow test-ci-checks eqcheck signoff-early
+ci: ci-function ci-model ci-tests xcheck ci-flow test-ci-checks equiv signoff-early
 	@echo "ci: 8 passed, 0 failed"
 
 ci-function:

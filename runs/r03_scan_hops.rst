@@ -60,7 +60,7 @@ tree, in the ``shift`` mode.
 Checks on r04
 -------------
 
-* ``make eqcheck`` proved the scan-stitched netlist equal to the RTL
+* the equivalence check proved the scan-stitched netlist equal to the RTL
   (EQUIVALENT, exit 0), with ``scan_en`` and ``test_mode`` held at 0 and the
   scan outputs taken off both designs.
 * ``make ci-flow`` passed in ``func`` and ``shift``, and

@@ -2,7 +2,7 @@ r05: committed RTL from a clean checkout
 ========================================
 
 The repository at commit d5f4770 was cloned afresh and taken through
-``make ci-flow``, ``make eqcheck`` and ``make place`` with nothing from an
+``make ci-flow``, the equivalence check and ``make place`` with nothing from an
 earlier run in ``build/``. This is the reference run of the placement
 milestone.
 
@@ -59,7 +59,7 @@ Checks
 
 * ``make ci-flow`` passed in 28 s: both modes constrained, every name
   matched, macros legal, supplies connected, 122 floorplan checks.
-* ``make eqcheck`` gave EQUIVALENT (exit 0).
+* the equivalence check gave EQUIVALENT (exit 0).
 * ``scripts/check_floorplan.py`` passed all 123 checks on the placed DEF.
 * The early sign-off run passed constrained and exceptions and failed sdc,
   only for the port budgets that ``signoff/bsync.toml`` does not state yet.

@@ -50,7 +50,7 @@ Checks
 ------
 
 * ``make place`` passed the floorplan check (123 of 123).
-* ``make eqcheck`` gave EQUIVALENT (exit 0) on the scan-stitched netlist.
+* the equivalence check gave EQUIVALENT (exit 0) on the scan-stitched netlist.
 * The early sign-off run passed constrained and exceptions. Its sdc check
   still fails only for the port budgets missing from ``signoff/bsync.toml``.
 * Not run: clock tree, timing repair, routing, hold, extraction.

@@ -51,6 +51,6 @@ Checks
 ------
 
 * ``make place`` passed the floorplan check (123 of 123).
-* ``make eqcheck`` gave EQUIVALENT (exit 0) on the scan-stitched netlist.
+* the equivalence check gave EQUIVALENT (exit 0) on the scan-stitched netlist.
 * Not run: clock tree, timing repair, routing, hold, extraction, and the
   early sign-off run (its result does not depend on the netlist's size).

@@ -123,7 +123,7 @@ Checks
   hold cells, routed 788 nets again without violations and raised hold from
   +0.024 to +0.110 ns. With a slew limit of 0.45 ns put in by hand it
   buffered 1,053 nets, and 69 pins stayed over that limit.
-* ``make eqcheck-final`` proved the final netlist of the same commit, built
+* the equivalence check of the final netlist proved the final netlist of the same commit, built
   again in the working tree with identical figures, equal to the RTL
   (EQUIVALENT, exit 0; 72,747 fill cells dropped, 1,752 diodes let off).
 * Not run on r08: drc, lvs, power and ir of sign-off.

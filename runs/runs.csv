@@ -4,7 +4,7 @@ r02,detail_place,-0.208,-0.787,,,,55604,842525,60.6,0.586,e55cddd,DL2 register s
 r03,detail_place,-0.273,-0.443,,,,55624,845751,60.4,0.605,2c00f4a,matched filter rework; RTL with uncommitted edits
 r04a,detail_place,+0.076,0.000,,,,57898,866370,60.6,0.690,b9cdd0d,correlator products split; chain without hop buffers
 r04,detail_place,+0.269,0.000,,,,57898,866370,60.7,0.832,5501613,same netlist as r04a; scan hops over 60 um buffered
-r05,detail_place,+0.210,0.000,,,,57708,864600,60.5,0.543,d5f4770,clean checkout of committed RTL; ci-flow and eqcheck pass
+r05,detail_place,+0.210,0.000,,,,57708,864600,60.5,0.543,d5f4770,clean checkout of committed RTL; ci-flow and the equivalence check pass
 r06,detail_place,+0.052,0.000,,,,58076,872486,60.3,0.631,849fab1,clean checkout; sample counter on the registered valid; worst paths now in the matched filter
 r07,detail_place,+0.014,0.000,,,,55466,834360,60.4,0.384,329f7fd,clean checkout; matched filter at 24 taps; tap group sums are the deepest paths
 r08a,global_route,,,,33366,,,,,,a1ae4e4,flow and RTL with uncommitted edits; Metal5 core straps joined to the rails along their length wall off Metal2-4; global route fails

@@ -70,10 +70,10 @@ sign-off run on the placed DEF.
 | target | what it does |
 |---|---|
 | `make bench` | the twelve bench runs in Verilator |
-| `make bench-poppy` | the same runs in the four-state simulator |
+| `make bench-4state` | the same runs in the four-state simulator |
 | `make xcheck` | no control output unknown after reset |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stage by stage |
-| `make eqcheck-final` | final netlist against the RTL |
+| `make equiv-final` | final netlist against the RTL |
 | `make scan-shift` | a pattern through every scan chain of a netlist |
 | `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC |
 | `make signoff` | the whole flow to GDS, the sign-off run and the project's own checks |
