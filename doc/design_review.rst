@@ -136,3 +136,30 @@ Second review
        burst detected near the window's end was reported as missed.
      - The window limits the firing only. Tracking always runs to its end.
      - bench ``noise``
+
+Found while building the model
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - serious
+     - With the fix of S1, a preamble after exact silence has R2 = 0 in its
+       first half, so thr x R1 x R2 is zero and the product test passes
+       there. The end of the first half would be confirmed L samples early.
+     - The energy floor holds for both halves, R1 and R2.
+     - bench ``short_l16`` (preamble after silence)
+   * - M2
+     - moderate
+     - At 16 taps and L = 16 the matched filter spans one preamble half, so
+       the end of the first half matches as well as the true peak; a burst
+       was confirmed 16 samples early.
+     - The build uses 24 taps (run record of the tap count).
+     - bench ``lchange``, ``short_l16``
