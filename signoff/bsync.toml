@@ -101,9 +101,3 @@ reason = "each domain's synchronized reset is synchronized again into the other 
 scheme = "qualified"
 from = ["u_egress_fifo.mem_q", "u_ingress_fifo.mem_q"]
 reason = "FIFO words are read only behind the synchronized packet count, so they are stable when taken"
-
-# DECKS
-# Over 10,000 cells the kit's extra rules run on one core for hours; a release
-# run leaves them out in the same way.
-[decks]
-extra_rules = false
