@@ -12,3 +12,4 @@ r08b,eco,-0.729,-13.885,+0.049,2,0,,,61.9,0.464,7a36bbd,RTL with uncommitted edi
 r08,eco,+0.542,0.000,+0.024,0,0,64536,1004400,61.4,0.771,3ef7b82,clean checkout; first GDS; shallow clock tree; ECO had nothing to repair; own timing at slow +12% RC and fast -12% RC; sign-off slack +0.723 / hold +0.053 and layout checks pass
 r09,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,ab847f6,clean checkout; make signoff with --record; SIGNOFF PASS (29 passed); own checks pass; sign-off slack and hold at their corners
 r10,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,5bdc527,clean checkout; make signoff; SIGNOFF PASS (30 passed, record compared); own checks pass; same layout figures as r09
+r11,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,e932d99,clean checkout; make signoff with the kit's extra DRC rules; SIGNOFF PASS (30 passed, record compared); own checks and their failing-input tests pass; stricter antenna deck clean on the r10 GDS

@@ -13,19 +13,20 @@ on IHP SG13G2 at 142 MHz, with seven SRAM macros.
 
 ## Status
 
-**Signed off.** `make signoff` on a clean checkout of commit `5bdc527`
-built the block from RTL to GDS and gave `SIGNOFF PASS` (30 checks passed;
-frozen, rebuilt, levels and faults not applicable), and the project's own
-checks passed (run r10). Run r09 at commit `ab847f6` gave the same layout and
-recorded the figures in `runs/signoff.csv`.
+**Signed off.** `make signoff` on a clean checkout of commit `e932d99`
+built the block from RTL to GDS and gave `SIGNOFF PASS` (30 checks passed,
+the kit's extra DRC rules included; frozen, rebuilt, levels and faults not
+applicable), and the project's own checks passed (run r11). Runs r09 (commit
+`ab847f6`, which recorded the figures in `runs/signoff.csv`) and r10 (commit
+`5bdc527`) built the same layout and also passed.
 
 The RTL is frozen at commit `f9386e3`. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run r09 (commit `ab847f6`); run r10 (commit `5bdc527`)
-rebuilt the same layout and sign-off found its figures equal to them. Each run has a record in [runs/](runs/).
+Figures are from run r09 (commit `ab847f6`); runs r10 and r11 rebuilt the
+same layout and sign-off found their figures equal to them. Each run has a record in [runs/](runs/).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,7 +48,8 @@ rebuilt the same layout and sign-off found its figures equal to them. Each run h
 | power, workload, typical | | 93.5 mW | r09 |
 | coverage | 90% lines and branches | 98.9% / 97.7% | r09 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r09 |
-| DRC, LVS, antenna, routing | clean | clean (kit's main rules) | r09 |
+| DRC, LVS, antenna, routing | clean | clean, DRC with the kit's main and extra rules | r11 |
+| stricter antenna deck (diodes beside SRAM pins) | clean | no marker | r11 |
 
 The outline follows from the frozen RTL's synthesized area at 54%
 ([doc/plan.rst](doc/plan.rst), Floorplan): 812,055 um2 of cells and 440,976
@@ -115,8 +117,12 @@ kit under `$PDK_ROOT`.
 - Metal5 straps stand only over the SRAMs. Over the cells, TopMetal1 reaches
   the rails by via stacks, because Metal5 straps on the rails walled off
   north-south routing (run r08).
-- The kit's extra DRC rules, the density rules and the stricter antenna deck
-  for the diodes beside the SRAM pins were not run.
+- The density rules were not run: the block draws no metal fill, which the
+  chip adds. The stricter antenna deck was run once by hand (r11) and is not
+  part of `make signoff`.
+- Sign-off's rtl check proves all but 440 of 23,773 compare points; those, in
+  the correlator's split products, rest on 20,000 random cycles (r11). The
+  equivalence of the final netlist with the synthesized one is a full proof.
 - Three mutants survive: two change no output (a reset of the report queue
   head, the tracker's idle span counter) and one needs a write-back to meet a
   seed read in a cycle that the specification leaves open
