@@ -73,7 +73,9 @@
    "+test=reset_core",
    "+test=reset_fab",
    "+test=reset_both",
-   "+test=regs"
+   "+test=regs",
+   "+test=reset_core_sweep",
+   "+test=reset_fab_sweep"
   ]
  },
  "spec": "doc/plan.rst",
