@@ -113,9 +113,10 @@ seed 3   ``u_seeds.g_bank[3].u_seed.u_mem``    FS           lower row, east colu
 
 * A channel between facing macros is 120 um: two halos and 40 um of rows,
   about 10 rows, for the registers that take the read data beside the pins.
-* The seed columns stand 200 um apart. That leaves 120 um of rows between
+* The seed columns stand 240 um apart. That leaves 160 um of rows between
   the halos for the south port's registers, and room on the edge for its
-  192 pins, which take 92 um on two layers at 0.96 um.
+  192 pins, which take 92 um on two layers at 0.96 um. At 200 um apart
+  global routing overflowed there by one track (see the power grid).
 * The lower seed row sits on the south edge of the core and the east column
   on its east edge.
 
@@ -141,17 +142,86 @@ Power grid
 ----------
 
 * Metal1 rails, 0.44 um, on every row.
-* TopMetal1 straps, 2.2 um, every 75.6 um, joined to the rails by via
-  stacks. They are the block's supply pins. TopMetal2 is left to the chip.
+* TopMetal1 straps, 2.2 um, in VSS-VDD pairs 5 um apart, a pair every
+  145.44 um from 13.6 um inside the core's west edge, 14 pairs in all. They
+  are the block's supply pins and reach the rails by via stacks (Via1 to
+  Via4 of 1 x 5 cuts, TopVia1 of 1 x 2). TopMetal2 is left to the chip.
 * There are no Metal5 straps over the cells. Metal5 runs east-west like the
   rails, and a strap joined to the rail under it gets a via array along its
   whole length on Metal2 to Metal4, which no north-south wire can cross. With
   straps every 90.72 um global routing overflowed on 14,000 gcell edges.
-  Between the TopMetal1 straps a rail segment of 75.6 um carries about 10 uA,
-  which drops well under a millivolt.
 * Over each SRAM, Metal5 straps of 2.0 um every 15 um cross its Metal4
   supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). The context SRAM's
   ``VDDARRAY!`` pins are only 19 um tall, which sets the pitch.
+
+Grid sizes
+~~~~~~~~~~
+
+The block draws 93.5 mW at the typical corner on the sign-off workload
+(r09), 78 mA at 1.2 V. With the same switching activity the slow corner
+(1.08 V, 125 C) draws 0.818 times the typical power (``make corner-power``,
+r11), so about 76 mW or 71 mA. The typical corner sets the currents below.
+The limits are the technology LEF's: 1 mA/um on Metal1, 2 mA/um on Metal2 to
+Metal5, 15 mA/um on TopMetal1, 0.4 mA a cut on Via1 to Via4, 1.4 mA on
+TopVia1 and 10 mA on TopVia2. We read the cut limits per cut. Read per um2
+of cut area, a Via1 cut would carry 14 uA, a tenth of what a minimum-width
+Metal1 wire may carry.
+
+We keep 1% of the 3% drop (12 mV) for the block and leave 2% to the chip's
+TopMetal2 grid, bumps and package. Half of the block's share is for static
+drop, and the other half is left for the dynamic drop, which the static
+analysis does not see.
+
+* Rails. Between two straps of its net a rail carries the current of the
+  cells beside it, so its worst current and its drop grow with the strap
+  distance, the drop with its square. With a strap of each net every 75.6 um
+  (r11) the worst rail carried 86 uA, 0.20 of its 0.44 mA limit, and the
+  worst static drop was 1.72 mV, nearly all of it along the rails. A drop of
+  6 mV allows 75.6 x (6 / 1.72)^0.5 = 141 um, and half the rail limit
+  allows about 190 um, so the drop sets the pitch.
+* Pairs. With VDD and VSS straps side by side, both rails of a row end near
+  a pair at the core's east and west edges, where the port buffers sit.
+  Fourteen pairs at 13.6 um from both edges give a pitch of 145.44 um, which
+  is 303 Metal2 tracks.
+* Via stacks. Each stack carries the current of 145 um of rail, under 0.2 mA
+  at the worst, against 2 mA for five cuts.
+* Strap width. The chip's TopVia2 (0.9 um cut, 0.5 um enclosure) needs
+  1.9 um of TopMetal1. At 2.2 um one column of TopVia2 fits with room to
+  spare. Even with the block's whole current in one strap of each net, a
+  2.2 um strap is under a fifth of its 33 mA limit.
+* Tracks. A stack's landing pads block about five tracks of Metal2 and of
+  Metal4 over the strap and beside it. With a strap of each net every
+  75.6 um that cost 7% of the north-south tracks, and with a pair every
+  145.44 um it costs 3.6%.
+* SRAMs. The pairs fall at x = 44.32 + 145.44 k um. Every SRAM has at least
+  three pairs over it (each seed column three, DL1 and DL2 five and the
+  context SRAM six), each joined to the Metal5 straps there. Two pairs
+  stand in the channel between the seed columns, where the ``eq_*`` wires
+  run north.
+* Seed channel. With the columns 200 um apart global routing overflowed in
+  that channel by one track on three gcell edges with this grid, and on one
+  edge with the r11 grid and the clock rule. At 240 um apart it has none.
+
+With these sizes sign-off's static drop is 0.27% (3.28 mV, r12) on both
+nets. ``make em-check`` reads sign-off's currents of every grid wire and via
+with their widths and cuts from the final DEF. In r12 the worst rail is at
+0.24 of its limit, the via stacks at 0.06, the Metal5 straps at 0.04 and
+TopVia1 at 0.07. The cells' own Metal1 supply pins beside the rails, held
+to the minimum width of 0.16 um, reach 0.51. The straps carry no current in
+that analysis, because sign-off feeds each net over its whole TopMetal1 pins.
+
+What the chip must supply
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* VDD and VSS on TopMetal2 straps across the block, each net at least every
+  200 um (six or more over the block's 1,213 um height), with a TopVia2 at
+  each crossing of a TopMetal1 pin of its net. A strap then carries 5.6 mA
+  at most, and between two TopMetal2 crossings its drop stays under 0.3 mV.
+  With TopMetal2 only at the block's north and south edges the drop along
+  the straps alone would be 8 mV.
+* 78 mA at the typical corner (94 mW on the sign-off workload) and about
+  71 mA at the slow corner, within 2% (24 mV) of the supply at the block's
+  TopMetal1 pins.
 
 The power step fails unless every shape of ``VDD`` and ``VSS`` is connected.
 
@@ -203,6 +273,59 @@ fast view (1.32 V, -55 C).
   50 ps of the registers' mean, so they are not taken off and hung on later.
 * ``scan_en`` gets its buffer tree from the repair of slew, capacitance and
   fanout in detailed placement, with at most 8 loads on each net.
+* The tree builder's own rule (double spacing on the upper half of the
+  levels) is turned off. Every clock net above the leaf level, that is every
+  net that drives only tree buffers and clock gates, gets ``CLOCK_2W2S``:
+  double width and double spacing on Metal3 to Metal5 (0.40 um wide, 0.42 um
+  apart), and the router keeps these nets on Metal3 to Metal5. Leaf nets keep
+  the default rule and may use Metal2. Before this change, 18 of the 261
+  ``clk_core`` nets above the leaf level and 5 of the 38 ``clk_fab`` ones
+  carried the builder's double-spacing rule, and the rest none (r11).
+
+Tree structure
+~~~~~~~~~~~~~~
+
+``make clock-report`` walks each tree from its port in the final database
+and writes ``reports/clock_tree_slow.rpt`` and ``_fast.rpt``. For r12:
+
+* ``clk_core`` enters on Metal3 at the middle of the west edge (y = 617 um),
+  between the ``dec_*`` pins. ``clk_fab`` enters on Metal4 on the north edge
+  (x = 1,037 um), in the MAC channel.
+* ``clk_core`` has 8 levels of buffers and gates and ``clk_fab`` 5. Both
+  start with two ``sg13g2_buf_16``.
+
+=====  ===========================================  =========================
+level  ``clk_core`` cells                           ``clk_fab`` cells
+=====  ===========================================  =========================
+1, 2   one ``buf_16`` each                          one ``buf_16`` each
+3      ``buf_16``, ``buf_8``                        4 ``buf_16``, 2 ``buf_8``
+4      6 ``buf_16``, ``buf_8``, 1 clock gate        2 ``buf_16``, 22 ``buf_8``,
+                                                    ``buf_2``
+5      8 ``buf_16``, 12 ``buf_8``, 10 clock gates   101 ``buf_4``, 52 ``buf_2``
+                                                    (leaf drivers)
+6      120: mostly ``buf_4`` (77) and ``buf_2``
+       (27), one clock gate
+7      752: 565 ``buf_4``, 128 ``buf_2``, 53
+       ``buf_8``, 6 ``buf_16``
+8      447: 202 ``buf_2``, 192 ``buf_4``, 53
+       ``buf_8``
+=====  ===========================================  =========================
+
+* The ``clk_core`` registers hang at level 7 (4,145) and level 8 (2,317),
+  the ``clk_fab`` ones all at level 5. The port registers are ordinary
+  leaves: 8 at level 7 and 2 at level 8 on ``clk_core``, 7 on ``clk_fab``.
+* The seven SRAMs have nine clock pins (DL1 and DL2 have two each). Seven
+  sit at level 7 and the two east seed banks at level 8, and all arrive
+  19 to 66 ps ahead of the registers' mean.
+
+=========  ======  ================  ==========  ================
+clock      corner  insertion (ns)    mean (ns)   register skew
+=========  ======  ================  ==========  ================
+clk_core   slow    1.285 to 1.420    1.355       0.134 ns
+clk_core   fast    0.500 to 0.574    0.537       0.074 ns
+clk_fab    slow    0.866 to 0.912    0.887       0.045 ns
+clk_fab    fast    0.348 to 0.364    0.358       0.016 ns
+=========  ======  ================  ==========  ================
 
 Once the tree is built, ``::clock_tree_built`` is set and the SDC is read
 again, so the port budgets count from the tree's mean arrival. Timing is
@@ -214,7 +337,8 @@ repaired once more after hold, without taking hold cells out.
 Routing
 -------
 
-* Signals and clocks are routed on Metal2 to Metal5. Metal1 carries the rails
+* Signals and leaf clock nets are routed on Metal2 to Metal5, and the clock
+  nets above the leaf level on Metal3 to Metal5. Metal1 carries the rails
   and the cell pins.
 * Global routing reduces the capacity of Metal2 by 0.65, Metal3 by 0.5 and
   Metal4 and Metal5 by 0.15, as in placement. Over the south pins between
@@ -227,8 +351,12 @@ Routing
 * Limits, setup and hold are repaired again on the global routes. Antenna
   violations are repaired with diodes at a ratio margin of 30%, and the
   router cures the rest.
-* Fill cells (``sg13g2_fill_1`` to ``_8``) are placed before detailed
-  routing. There are no decap cells, which break M1.b on this kit.
+* Decap cells (``sg13g2_decap_8`` and ``_4``) are placed before detailed
+  routing, where the static drop is largest, up to 450 pF of gate oxide
+  capacitance. Plain fill (``sg13g2_fill_1`` to ``_8``) takes the rest of the
+  free rows. The ECO takes out only the plain fill, which leaves its buffers
+  78% of the free area (r12: 8,737 ``decap_8`` and 2,980 ``decap_4`` on
+  132,600 um2, 447 pF, against 460,500 um2 of plain fill).
 
 The extraction rules hold one nominal model. The slow corner takes every
 resistance and capacitance 12% higher and the fast one 12% lower, the spread
@@ -238,7 +366,7 @@ ECO
 ---
 
 The ECO step reads the routed database with the SPEF of both corners. Where
-setup or hold slack is below 0, or a limit is broken, it removes the fill,
+setup or hold slack is below 0, or a limit is broken, it removes the plain fill,
 opens an incremental global route and repairs:
 
 * a net over its slew or capacitance limit gets an ``sg13g2_buf_8`` behind

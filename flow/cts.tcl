@@ -15,7 +15,28 @@ estimate_parasitics -placement
 # 2.9 ns at the slow corner, against 9 levels and 1.5 ns without one.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+
+# CLOCK ROUTING RULE
+# Nets above the leaf level get double width and spacing on Metal3 to Metal5,
+# the layers that the router gives them (CLOCK_LAYERS). Leaf nets keep the
+# default rule. Layers left out of a rule would get zero spacing, so every
+# layer is named.
+create_ndr -name CLOCK_2W2S -width {Metal1:Metal2 *1 Metal3:Metal5 *2 TopMetal1:TopMetal2 *1} \
+    -spacing {Metal1:Metal2 *1 Metal3:Metal5 *2 TopMetal1:TopMetal2 *1}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set drives_sink 0
+    foreach term [$net getITerms] {
+        set master [[[$term getInst] getMaster] getName]
+        if {[$term isInputSignal] && ![regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $master]} { set drives_sink 1 }
+    }
+    if {$drives_sink} continue
+    assign_ndr -ndr CLOCK_2W2S -net [$net getName]
+    incr trunk_nets
+}
+puts "cts: $trunk_nets clock nets above the leaf level get CLOCK_2W2S"
 
 # PORT BUDGETS
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@ source flow/loop_slack.tcl
 read_stage_corners 10_global_route
 
 # DETAILED ROUTE
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $::env(FLOW_OUT)/reports/detail_route_drc.rpt \
     -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
     -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1] -verbose 1

@@ -24,7 +24,9 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-    remove_fillers
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
     global_route -start_incremental
     # A net over its slew or capacitance limit gets a strong buffer behind
     # its driver. repair_design on the whole routed block also buffered

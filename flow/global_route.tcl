@@ -40,9 +40,10 @@ detailed_placement
 check_placement
 
 # ROUTING LAYERS
-# Metal1 holds the rails and the cell pins, so signals and clocks use Metal2
-# to Metal5, with the lower layers' capacity reduced as in placement.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+# Metal1 holds the rails and the cell pins, so signals and leaf clock nets
+# use Metal2 to Metal5, with the lower layers' capacity reduced as in
+# placement. Clock nets above the leaf level keep to Metal3 to Metal5.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -83,8 +84,16 @@ global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_antennas -report_file $::env(FLOW_OUT)/reports/global_route_antennas.rpt
 
+# DECOUPLING
+# Decap cells go where the static drop is largest, up to the target, and
+# plain fill takes the rest of the free rows. The ECO removes only the plain
+# fill, which leaves it room for its buffers. The capacitances are those of
+# the cells' gate oxide (2.24 nm, 15.4 fF/um2).
+analyze_power_grid -net VDD
+insert_decap -target_cap $::env(DECAP_TARGET_PF) -cells {sg13g2_decap_8 0.044 sg13g2_decap_4 0.022} -net VDD
+global_connect
+
 # FILL
-# Plain fill only: the kit's decap cells break M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect

@@ -17,9 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # are no core straps on Metal5: it runs east-west like the rails, and a strap
 # joined to the rail under it gets one via array along its whole length,
 # which closes Metal2 to Metal4 to every north-south wire along that line.
+# The straps stand in VSS-VDD pairs, so that both rails end near a pair at
+# the core's east and west edges.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitch $::env(STRAP_PAIR_PITCH) \
+    -spacing $::env(STRAP_PAIR_SPACING) -offset $::env(STRAP_OFFSET)
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID

@@ -2,10 +2,13 @@ include = "signoff/bsync.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/bsync.v"
-def = "build/flow/final/bsync.def"
-gds = "build/flow/final/bsync.gds"
+synth = "$flow/synth/bsync.v"
+def = "$flow/final/bsync.def"
+gds = "$flow/final/bsync.gds"
 
 [[mode]]
 name = "func"

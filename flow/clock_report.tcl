@@ -1,0 +1,130 @@
+source flow/libs.tcl
+
+# One corner a session, as in the final checks.
+set corner $::env(CHECK_CORNER)
+set views {slow {slow_1p08V_125C slow_1p08V_125C _slow} fast {fast_1p32V_m40C fast_1p32V_m55C _fast}}
+lassign [dict get $views $corner] cell_view macro_view spef_suffix
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+foreach master $macro_masters { read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib }
+read_db $::env(FLOW_OUT)/final/bsync.odb
+read_spef $::env(FLOW_OUT)/final/bsync$spef_suffix.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set lines {}
+proc note {line} { global lines; lappend lines $line; puts "clock_report: $line" }
+
+# PORT REGISTERS
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(clk_|rst_|scan_en$|test_mode$)}]
+set port_cells {}
+foreach pin [concat [get_fanout -from [get_ports $inputs] -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+
+proc arrival {term} {
+    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+
+proc edge_of {box} {
+    global block
+    set die [$block getDieArea]
+    set distances [list west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+        south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+    set best {}
+    foreach {side distance} $distances {
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $side $distance] }
+    }
+    lindex $best 0
+}
+
+# TREE WALK
+# Buffers, inverters and clock gates pass the clock on. Every other load is
+# a sink: a flop, an SRAM or a scan lockup cell.
+foreach clock {clk_core clk_fab} {
+    set port [$block findBTerm $clock]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set pin_layer [[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    note [format "%s root: port %s on %s, %s edge at %.2f %.2f um" $clock $clock $pin_layer [edge_of $pin_box] \
+        [expr {[$pin_box xCenter] / double($micron)}] [expr {[$pin_box yCenter] / double($micron)}]]
+
+    set queue [list [list [$port getNet] 0]]
+    set levels {}
+    set sinks {}
+    set rules {}
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net level
+        set rule [$net getNonDefaultRule]
+        set rule_name [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
+        set is_leaf 1
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $master]} {
+                set is_leaf 0
+                dict lappend levels [expr {$level + 1}] $master
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] [expr {$level + 1}]] }
+                }
+            } else {
+                set kind [expr {[[$inst getMaster] isBlock] ? "sram" : ([dict exists $port_cells [$inst getName]] ? "port" : "flop")}]
+                lappend sinks [list $kind $level [arrival $term] [$inst getName]/[[$term getMTerm] getName]]
+            }
+        }
+        dict lappend rules [expr {$is_leaf ? "leaf" : "above_leaf"}] $rule_name
+    }
+
+    dict for {level masters} $levels {
+        set counts {}
+        foreach master $masters { dict incr counts $master }
+        note [format "%s level %d: %d cells (%s)" $clock $level [llength $masters] \
+            [join [lmap {master count} [lsort -stride 2 -index 0 $counts] { string cat "$count $master" }] ", "]]
+    }
+    foreach {kind} {flop port sram} {
+        set depths {}
+        set times {}
+        foreach sink $sinks {
+            if {[lindex $sink 0] ne $kind} continue
+            dict incr depths [lindex $sink 1]
+            lappend times [lindex $sink 2]
+        }
+        if {![llength $times]} continue
+        note [format "%s %s sinks %d at levels {%s}, arrival %.3f to %.3f ns" $clock $kind [llength $times] \
+            [join [lmap {depth count} [lsort -stride 2 -integer -index 0 $depths] { string cat "$depth: $count" }] ", "] \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    set register_times [lmap sink $sinks { expr {[lindex $sink 0] ne "sram" ? [lindex $sink 2] : [continue]} }]
+    set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+    note [format "%s registers insertion %.3f to %.3f mean %.3f skew %.3f ns" $clock \
+        [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] $mean \
+        [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
+    foreach sink $sinks {
+        if {[lindex $sink 0] ne "sram"} continue
+        note [format "%s sram %s level %d arrival %.3f ns (%+.3f from the register mean)" $clock [lindex $sink 3] \
+            [lindex $sink 1] [lindex $sink 2] [expr {[lindex $sink 2] - $mean}]]
+    }
+    dict for {place names} $rules {
+        set counts {}
+        foreach name $names { dict incr counts $name }
+        note "$clock $place nets: [join [lmap {name count} $counts { string cat "$count $name" }] {, }]"
+    }
+}
+
+# NON-DEFAULT RULES
+foreach rule [$block getNonDefaultRules] {
+    set layers [lmap layer_rule [$rule getLayerRules] {
+        format "%s width %.2f spacing %.2f" [[$layer_rule getLayer] getName] \
+            [expr {[$layer_rule getWidth] / double($micron)}] [expr {[$layer_rule getSpacing] / double($micron)}]
+    }]
+    note "rule [$rule getName]: [join $layers {, }]"
+}
+
+file mkdir $::env(FLOW_OUT)/reports
+set channel [open $::env(FLOW_OUT)/reports/clock_tree_$corner.rpt w]
+puts $channel [join $lines \n]
+close $channel
