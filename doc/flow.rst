@@ -313,7 +313,9 @@ level  ``clk_core`` cells                           ``clk_fab`` cells
 
 * The ``clk_core`` registers hang at level 7 (4,145) and level 8 (2,317),
   the ``clk_fab`` ones all at level 5. The port registers are ordinary
-  leaves: 8 at level 7 and 2 at level 8 on ``clk_core``, 7 on ``clk_fab``.
+  leaves: 117 at level 7 and 213 at level 8 on ``clk_core``, all 136 at
+  level 5 on ``clk_fab``. They arrive 1.303 to 1.408 ns and 0.866 to
+  0.911 ns at the slow corner, within 0.053 ns of their clock's mean.
 * The seven SRAMs have nine clock pins (DL1 and DL2 have two each). Seven
   sit at level 7 and the two east seed banks at level 8, and all arrive
   19 to 66 ps ahead of the registers' mean.

@@ -21,7 +21,7 @@ proc note {line} { global lines; lappend lines $line; puts "clock_report: $line"
 set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(clk_|rst_|scan_en$|test_mode$)}]
 set port_cells {}
 foreach pin [concat [get_fanout -from [get_ports $inputs] -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
-    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    dict set port_cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
 }
 
 proc arrival {term} {
@@ -72,7 +72,7 @@ foreach clock {clk_core clk_fab} {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] [expr {$level + 1}]] }
                 }
             } else {
-                set kind [expr {[[$inst getMaster] isBlock] ? "sram" : ([dict exists $port_cells [$inst getName]] ? "port" : "flop")}]
+                set kind [expr {[[$inst getMaster] isBlock] ? "sram" : ([dict exists $port_cells [string map {\\ {}} [$inst getName]]] ? "port" : "flop")}]
                 lappend sinks [list $kind $level [arrival $term] [$inst getName]/[[$term getMTerm] getName]]
             }
         }
