@@ -508,7 +508,9 @@ Samples flow west to east along the long axis.
 * Macros keep N, S, FN or FS orientation and 40 um halos. No macro sits in the
   middle of the core.
 * Power: Metal1 rails, Metal5 stripes across the SRAMs' Metal4 supply pins,
-  and TopMetal1 stripes, which are the block's supply pins. Over the cells the
+  and TopMetal1 stripes in VSS-VDD pairs, which are the block's supply pins.
+  The block keeps 1% of the 3% static drop, and the stripe pitch is derived
+  from that share in the flow notes. Over the cells the
   TopMetal1 stripes reach the rails by via stacks, with no Metal5 stripe:
   Metal5 runs east-west like the rails, and a strap on every rail pair walled
   off north-south routing on Metal2 to Metal4 (run r08). Signals use Metal1 to

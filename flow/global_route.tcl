@@ -7,6 +7,8 @@ set_dont_use $late_dont_use
 # The SRAM LEFs carry no antenna values, so the router cannot see a long wire
 # that ends on an SRAM gate or starts at an SRAM output. Each SRAM input, and
 # each gate that an SRAM output drives, gets a diode of its own beside it.
+# A tied input needs none: its tie cell stands beside the pin, and a diode
+# there made the repair split the net and add a second tie cell.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_count 0
@@ -23,6 +25,8 @@ dict for {role sram} [find_macros] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         if {[$term isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
             lassign [$term getAvgXY] - x y
             add_diode $net $x $y
         } elseif {[$term isOutputSignal]} {
