@@ -36,6 +36,6 @@ space := $(empty) $(empty)
 # CI stops at once when a tool of the flow is missing.
 .PHONY: tools-check
 tools-check:
-	@for tool in signoff gatesyn laypnr poppy eqcheck verilator openroad yosys klayout; do \
+	@for tool in signoff gatesyn laypnr poppy eqcheck verilator openroad sta yosys klayout; do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
