@@ -96,19 +96,6 @@ $(FLOW_OUT)/final/bsync.gds: $(FLOW_OUT)/12_eco.odb scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $(FLOW_OUT)/final/bsync.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) --top $(DESIGN_TOP) --out $@
 
-# HAND-OFF VIEWS
-# Timing views, abstract and SDC from the final database, one session a corner.
-HANDOFF := $(FLOW_OUT)/handoff
-handoff: $(FLOW_OUT)/final/bsync.gds flow/handoff.tcl
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-		HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_OUT)/final/bsync.gds $(FLOW_OUT)/final/bsync.v $(FLOW_OUT)/final/bsync_slow.spef \
-		$(FLOW_OUT)/final/bsync_fast.spef $(HANDOFF)/
-	ls $(HANDOFF)
-
 # FINAL CHECKS
 # Clock insertion and skew, port registers against the mean arrival, clock
 # pin slew, fanout of the clock and scan_en trees, loop slack and
@@ -120,19 +107,22 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 		[ $$status -eq 0 ] || { tail -5 $(FLOW_OUT)/final_checks_$$corner.log; exit 1; }; \
 	done
 	$(call check_floorplan,final/bsync)
+	$(MAKE) clock-report
 
 # SIGN-OFF
 # From a clean checkout this builds every stage from synthesis to GDS. In a
 # used tree the content stamps redo what changed. Sign-off runs whole, and
 # the project's own checks run even where it fails: the final timing and
-# floorplan checks, the scan shift through every chain of the final netlist
-# and the four-state reset check. SIGNOFF_ARGS=--record renews the figures
+# floorplan checks, the tests of the final checks and of the hand-off
+# read-back, the scan shift through every chain of the final netlist and the
+# four-state reset check. SIGNOFF_ARGS=--record renews the figures
 # in runs/signoff.csv.
 signoff: final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) test-final-checks || status=1; \
+	$(MAKE) test-handoff-checks || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/bsync.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status

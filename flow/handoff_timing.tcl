@@ -1,0 +1,81 @@
+# CORNER VIEWS
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+set handoff_views {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+
+proc read_final_corner {corner} {
+    global kit macro_masters handoff_views
+    lassign [dict get $handoff_views $corner] cell_view macro_view
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+    foreach master $macro_masters { read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib }
+    read_db $::env(FLOW_OUT)/final/bsync.odb
+    read_spef $::env(FLOW_OUT)/final/bsync_$corner.spef
+}
+
+# VIEW CONSTRAINTS
+# func.sdc is read from a copy of constraints/ without its set_driving_cell
+# lines, whose cell would otherwise count into every arc of a view. The
+# lines left out are returned, to be run once the view is written. A line
+# named file:number in drop is left out as well.
+proc read_view_sdc {folder {drop ""}} {
+    set drivers {}
+    set dropped ""
+    file mkdir $folder/constraints
+    foreach name {func.sdc common.sdc} {
+        set source [open constraints/$name]
+        set target [open $folder/constraints/$name w]
+        set number 0
+        foreach line [split [read $source] \n] {
+            incr number
+            if {"$name:$number" eq $drop} {
+                set dropped $line
+                continue
+            }
+            if {[string match "set_driving_cell *" $line]} {
+                lappend drivers $line
+                continue
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+    }
+    if {$drop ne "" && $dropped eq ""} { error "read_view_sdc: no line $drop in constraints/" }
+    if {$drop ne ""} { puts "read_view_sdc: left out $drop: $dropped" }
+    if {![llength $drivers]} { error "read_view_sdc: constraints/common.sdc sets no driving cell" }
+
+    set ::clock_tree_built 1
+    set here [pwd]
+    cd $folder
+    read_sdc constraints/func.sdc
+    cd $here
+    file delete -force $folder
+    set_propagated_clock [all_clocks]
+    return $drivers
+}
+
+# PORT SLACKS
+# Worst setup (max) or hold (min) slack of one port bit, none where no path
+# of it is timed.
+proc port_slack {port direction delay} {
+    set object [get_ports -quiet $port]
+    if {[llength $object] != 1} { error "port_slack: no port $port" }
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths $side $object -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} { return none }
+    format %.3f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+
+# One line a port bit of the list: name, direction, setup and hold slack.
+proc write_port_slacks {port_list file} {
+    set source [open $port_list]
+    set lines [split [string trim [read $source]] \n]
+    close $source
+    if {![llength $lines]} { error "write_port_slacks: $port_list is empty" }
+    set target [open $file w]
+    foreach line $lines {
+        lassign $line port direction
+        if {$direction ni {input output}} { error "write_port_slacks: $port is $direction" }
+        puts $target "$port $direction [port_slack $port $direction max] [port_slack $port $direction min]"
+    }
+    close $target
+}
