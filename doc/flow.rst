@@ -400,20 +400,50 @@ of the technology file would count from the DEF's folder.
 
 ``make handoff`` writes into ``build/flow/handoff/``:
 
-==================================  ==============================================
-file                                contents
-==================================  ==============================================
-``bsync.gds``                       the final layout
-``bsync.lef``                       abstract, every used layer blocked
-``bsync_slow.lib``, ``_fast.lib``   timing views, each from a session of its own
-``bsync.v``                         final netlist
-``bsync_slow.spef``, ``_fast.spef`` parasitics of both corners
-``bsync.sdc``                       the constraints as timed for the views
-==================================  ==============================================
+=======================================  ===============================================
+file                                     contents
+=======================================  ===============================================
+``bsync.gds``                            the final layout
+``bsync.lef``                            abstract, every used layer blocked
+``bsync_slow.lib``, ``bsync_fast.lib``   timing views, each from a session of its own
+``bsync.v``                              final netlist
+``bsync_slow.spef``, ``bsync_fast.spef`` parasitics of both corners
+``bsync.sdc``                            the constraints as timed for the views
+``bsync_loops_slow.rpt``, ``_fast.rpt``  worst slack and path of each single-cycle loop
+``bsync_views_slow.rpt``, ``_fast.rpt``  port slacks of each view against the block
+``bsync_exceptions.rpt``                 constraints that the views leave out
+=======================================  ===============================================
 
 The views are timed without the ``set_driving_cell`` lines, whose cell would
 otherwise count into every arc. With both corners loaded, the fast view
 would take the slow clock-to-output.
+
+Every view is read back before the step passes, and its logs and working
+files go to ``checks/``:
+
+* the loop reports fail unless every register of each loop reaches the loop
+  and is reached from it by setup checks of its own clock, one period
+  apart, with no negative slack. A multicycle, a path delay or a false path
+  on a loop fails;
+* the abstract is read with the technology LEF and the kit's LEFs. Every
+  port of the final netlist must be a pin with the DEF's shapes, and the
+  macro name must clash with no kit cell;
+* the GDS is read with KLayout: top cell, the kit's layers only, the
+  outline against the abstract, and every cell named like a kit cell with
+  that cell's content;
+* each Liberty view is read by the layout tool and by OpenSTA in a wrapper
+  netlist under the functional constraints, and its port slacks are set
+  against the flat block with its SPEF;
+* each exception and case analysis of the functional constraints is left
+  out in turn, and the views and the block are timed again, which shows
+  the lines that the views leave out and the port arcs they touch.
+
+``make test-handoff-checks`` feeds each read-back a broken view (a LEF cut
+in half, a pin on another layer, a Liberty without ``dec_valid``, a changed
+kit cell in the GDS, a multicycle on the NCO loop) and passes only when each
+is refused with its own message. ``make manifest MANIFEST_RUN=NAME`` lists
+the hand-off files with their sizes and SHA-256 sums in
+``runs/handoff_manifest.csv``.
 
 Final checks
 ------------

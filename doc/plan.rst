@@ -445,20 +445,20 @@ Latency budget of the frequency correction
 The correction must reach the NCO within 21 cycles of the last preamble sample
 at the west port. Counted from the edge that captures that sample:
 
-=============================================  ======  =====
-step                                           cycles  total
-=============================================  ======  =====
+==============================================  ======  =====
+step                                            cycles  total
+==============================================  ======  =====
 DL1 and DL2 read data registered at the macros  1       1
-complex products and energies                  2       3
-differences                                    1       4
-moving sums                                    1       5
-matched filter aligned with P, detector        4       9
-new maximum captures P                         1       10
-normalize and quadrant                         1       11
-12 iterations, two per cycle                   6       17
-round and scale by 1/L                         1       18
-sum with the frequency word, queue entry       1       19
-=============================================  ======  =====
+complex products and energies                   2       3
+differences                                     1       4
+moving sums                                     1       5
+matched filter aligned with P, detector         4       9
+new maximum captures P                          1       10
+normalize and quadrant                          1       11
+12 iterations, two per cycle                    6       17
+round and scale by 1/L                          1       18
+sum with the frequency word, queue entry        1       19
+==============================================  ======  =====
 
 That leaves 2 cycles of margin. The queue entry is written for every candidate
 maximum, so the deadline does not wait on confirmation. An assertion in the
