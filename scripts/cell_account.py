@@ -179,8 +179,8 @@ def report(stages, final, source):
     footer = [
         ["total"] + [number(sum(entry["added"].values())) for entry in adding]
         + [number(sum(added_total.values())), number(sum(removed_total.values())), number(sum(final.values()))],
-        ["placed without fill and tap"] + blank + [number(placed)],
-        ["placed with fill and tap"] + blank + [number(sum(final.values()))],
+        ["placed without decap, fill and tap"] + blank + [number(placed)],
+        ["placed with decap, fill and tap"] + blank + [number(sum(final.values()))],
     ]
 
     text = [
