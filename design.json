@@ -73,9 +73,7 @@
    "+test=reset_core",
    "+test=reset_fab",
    "+test=reset_both",
-   "+test=regs",
-   "+test=reset_core_sweep",
-   "+test=reset_fab_sweep"
+   "+test=regs"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,6 +1,6 @@
 # BENCH
 BENCH_TESTS := workload gaps short_l16 short_l256 fill lchange noise backpressure \
-               reset_core reset_fab reset_both regs reset_core_sweep reset_fab_sweep
+               reset_core reset_fab reset_both regs
 BENCH_DIR := build/bench
 BENCH_PERIOD_NS ?= 7.04
 BENCH_SEED ?= 1
