@@ -28,7 +28,10 @@ preamble                            two identical halves of L samples
 L                                   16, 32, 64, 128 or 256
 matched filter taps (``MF_TAPS``)   24 (accepted range 16 to 48)
 terminals                           64
-standard cells                      about 31,000 placed (estimate)
+standard cells                      about 31,000 placed (estimate); measured
+                                    in r12: 53,843 synthesized without
+                                    buffers and ties, 64,979 placed without
+                                    decap and fill
 SRAM macros                         7
 ==================================  ==========================================
 
@@ -528,6 +531,19 @@ frozen RTL (53,843 cells without buffers and ties, 7,295 registers):
   1,213.38 um (2,338,426 um2, 53.6% full);
 * with margins of 30.72 um east and west and 15.12 um north and south the die
   is 1,988.64 x 1,243.62 um (1.599:1).
+
+The block's measured size (run r12) sets against the estimate as follows.
+
+===============================================  ===========  ============
+count                                            estimate     r12
+===============================================  ===========  ============
+synthesized cells, without buffers and ties                   53,843
+synthesized instances (1,601 buffers, 2 ties,                 55,453
+and the 7 SRAMs)
+placed cells, without decap and fill             31,000       64,979
+decap cells                                                   11,729
+fill cells                                                    63,665
+===============================================  ===========  ============
 
 The cell area is 2.7 times the first estimate. The sample path at full
 precision, its pipeline registers and the two 16-word FIFOs in flops take
