@@ -183,8 +183,8 @@ analysis does not see.
   a pair at the core's east and west edges, where the port buffers sit.
   Fourteen pairs at 13.6 um from both edges give a pitch of 145.44 um, which
   is 303 Metal2 tracks.
-* Via stacks. Each stack carries the current of 145 um of rail, under 0.2 mA
-  at the worst, against 2 mA for five cuts.
+* Via stacks. Each stack carries the current of up to 145 um of rail on
+  both sides, a few times a rail's, against 2 mA for five cuts.
 * Strap width. The chip's TopVia2 (0.9 um cut, 0.5 um enclosure) needs
   1.9 um of TopMetal1. At 2.2 um one column of TopVia2 fits with room to
   spare. Even with the block's whole current in one strap of each net, a
@@ -202,13 +202,16 @@ analysis does not see.
   that channel by one track on three gcell edges with this grid, and on one
   edge with the r11 grid and the clock rule. At 240 um apart it has none.
 
-With these sizes sign-off's static drop is 0.27% (3.28 mV, r12) on both
-nets. ``make em-check`` reads sign-off's currents of every grid wire and via
-with their widths and cuts from the final DEF. In r12 the worst rail is at
-0.24 of its limit, the via stacks at 0.06, the Metal5 straps at 0.04 and
-TopVia1 at 0.07. The cells' own Metal1 supply pins beside the rails, held
-to the minimum width of 0.16 um, reach 0.51. The straps carry no current in
-that analysis, because sign-off feeds each net over its whole TopMetal1 pins.
+With these sizes sign-off's static drop is 2.41 mV (0.20%) on ``VDD`` and
+3.27 mV (0.27%) on ``VSS`` (r12), within the block's share. ``make
+em-check`` reads sign-off's currents of every grid wire and via with their
+widths and cuts from the final DEF. In r12 the worst rail is at 0.22 of its
+limit, the via stacks at 0.05 (0.11 mA over five cuts), the Metal5 straps at
+0.04 and TopVia1 at 0.07. The cells' own Metal1 supply pins beside the
+rails, held to the minimum width of 0.16 um, reach 0.54. Read per um2 of
+cut, the via stacks would be at 1.5 times the limit, as they were at 1.2
+times in r11. The straps carry no current in that analysis, because
+sign-off feeds each net over its whole TopMetal1 pins.
 
 What the chip must supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,22 +314,22 @@ level  ``clk_core`` cells                           ``clk_fab`` cells
        ``buf_8``
 =====  ===========================================  =========================
 
-* The ``clk_core`` registers hang at level 7 (4,145) and level 8 (2,317),
+* The ``clk_core`` registers hang at level 7 (4,153) and level 8 (2,319),
   the ``clk_fab`` ones all at level 5. The port registers are ordinary
   leaves: 117 at level 7 and 213 at level 8 on ``clk_core``, all 136 at
-  level 5 on ``clk_fab``. They arrive 1.303 to 1.408 ns and 0.866 to
-  0.911 ns at the slow corner, within 0.053 ns of their clock's mean.
+  level 5 on ``clk_fab``. At the slow corner they arrive within 0.055 ns of
+  their clock's mean.
 * The seven SRAMs have nine clock pins (DL1 and DL2 have two each). Seven
   sit at level 7 and the two east seed banks at level 8, and all arrive
-  19 to 66 ps ahead of the registers' mean.
+  24 to 70 ps ahead of the registers' mean at the slow corner.
 
 =========  ======  ================  ==========  ================
 clock      corner  insertion (ns)    mean (ns)   register skew
 =========  ======  ================  ==========  ================
-clk_core   slow    1.285 to 1.420    1.355       0.134 ns
-clk_core   fast    0.500 to 0.574    0.537       0.074 ns
-clk_fab    slow    0.866 to 0.912    0.887       0.045 ns
-clk_fab    fast    0.348 to 0.364    0.358       0.016 ns
+clk_core   slow    1.284 to 1.424    1.355       0.140 ns
+clk_core   fast    0.500 to 0.573    0.537       0.073 ns
+clk_fab    slow    0.870 to 0.915    0.889       0.045 ns
+clk_fab    fast    0.349 to 0.365    0.358       0.016 ns
 =========  ======  ================  ==========  ================
 
 Once the tree is built, ``::clock_tree_built`` is set and the SDC is read
@@ -366,8 +369,8 @@ Routing
   routing, where the static drop is largest, up to 450 pF of gate oxide
   capacitance. Plain fill (``sg13g2_fill_1`` to ``_8``) takes the rest of the
   free rows. The ECO takes out only the plain fill, which leaves its buffers
-  78% of the free area (r12: 8,737 ``decap_8`` and 2,980 ``decap_4`` on
-  132,600 um2, 447 pF, against 460,500 um2 of plain fill).
+  78% of the free area (r12: 8,725 ``decap_8`` and 3,004 ``decap_4`` on
+  132,600 um2, 447 pF, against 474,600 um2 of plain fill).
 
 The extraction rules hold one nominal model. The slow corner takes every
 resistance and capacitance 12% higher and the fast one 12% lower, the spread

@@ -1,0 +1,290 @@
+BSYNC integration notes
+=======================
+
+BSYNC is handed to the chip as a flat hard block on IHP SG13G2: one macro
+``bsync`` with seven SRAM macros and about 65,000 cells inside (r12), two
+asynchronous clocks and eight scan chains. It is placed, powered, timed and
+tested as a macro, from the views below. These notes give what the chip
+needs for that. Ports, packets, registers and their ordering rules are in
+*BSYNC interface*, and the sizes behind the layout in *BSYNC implementation
+flow*.
+
+Figures marked r12 come from the layout of r12, most of them from
+``make handoff`` on it. ``make handoff`` prints them again for each layout,
+in the reports of the hand-off folder and its ``checks/`` folder.
+
+Views
+-----
+
+``make handoff`` writes every view from the final database. Each timing view
+comes from a session with that corner alone. The SRAMs' fast view is
+characterized at -55 C and the cells' at -40 C, so the fast corner mixes the
+two temperatures.
+
+========================  ====================================================  ===================================
+file                      contents                                              corner
+========================  ====================================================  ===================================
+``bsync.lef``             abstract: pins, supply pins, obstructions
+``bsync.gds``             final layout, the kit's cells and SRAMs merged in
+``bsync.v``               final netlist with scan chains, decap and fill cells
+``bsync_slow.lib``        timing view, library ``bsync_slow``                   cells and SRAMs ``slow_1p08V_125C``
+``bsync_fast.lib``        timing view, library ``bsync_fast``                   cells ``fast_1p32V_m40C``,
+                                                                                SRAMs ``fast_1p32V_m55C``
+``bsync_slow.spef``       parasitics, nominal extraction with 12% more R and C  slow
+``bsync_fast.spef``       parasitics, nominal extraction with 12% less R and C  fast
+``bsync.sdc``             functional constraints as the views were timed        slow session
+``bsync_loops_*.rpt``     single-cycle loops: slack and worst paths             slow, fast
+``bsync_views_*.rpt``     port slacks of each view against the flat block       slow, fast
+``bsync_exceptions.rpt``  constraints that the views leave out                  slow, fast
+========================  ====================================================  ===================================
+
+The timing views are for the functional mode only. There is no view of the
+shift mode and no typical-corner view.
+
+Outline and pins
+----------------
+
+The outline is 1,988.64 x 1,243.62 um (r12), the abstract's ``SIZE``, and
+the GDS boundary (``prBoundary``) equals it. The long edges face north and
+south. Every signal pin is a 0.20 x 0.72 um shape on the die edge, at
+least two tracks from the next pin of its layer: 0.96 um on Metal2 and
+Metal4, 0.84 um on Metal3 and Metal5. The pins of each side lie in the span below, counted
+from the south-west corner.
+
+=====  ============================================  ==============  ====  ==========================
+edge   ports                                         layers          pins  span (um, r12)
+=====  ============================================  ==============  ====  ==========================
+west   ``dec_valid``, ``dec_i``, ``dec_q``           Metal3, Metal5  21    y 775.3 to 788.8
+west   ``clk_core``                                  Metal3          1     y 617.4
+west   ``rst_core_n``                                Metal3          1     y 793.8
+east   ``fft_*``                                     Metal3, Metal5  62    y 425.0 to 780.4
+north  ``mac_*``                                     Metal2, Metal4  68    x 867.8 to 1,162.6
+north  ``clk_fab``                                   Metal4          1     x 1,036.8
+north  ``rst_fab_n``                                 Metal2          1     x 831.4
+south  ``eq_*``                                      Metal2, Metal4  192   x 1,352.6 to 1,531.2
+south  ``scan_in``, ``scan_out``, in chain order     Metal2          16    x 721.9 to 736.3
+south  ``scan_en``                                   Metal4          1     x 823.7
+south  ``test_mode``                                 Metal2          1     x 823.7
+=====  ============================================  ==============  ====  ==========================
+
+The hand-off check reads the abstract back with the platform's technology
+LEF and the kit's cell and SRAM LEFs. Every port of the final netlist is a
+pin of it with exactly the DEF's shapes, and the macro name clashes with no
+kit cell.
+
+Keep-outs and layers
+--------------------
+
+Inside the block, signals and clocks are routed on Metal2 to Metal5. Metal1
+carries the rails and the cell pins, Metal5 the supply straps over the
+SRAMs, and TopMetal1 the supply straps that are the block's supply pins.
+The abstract therefore blocks Metal1 to TopMetal1 over the whole outline,
+and the chip routes over the block on TopMetal2 only. The DEF holds no
+placement or routing blockage beyond the outline. The chip reaches each pin
+from outside the outline on the pin's own layer.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on TopMetal1, straps that run north to south
+over the whole core. The chip joins them from its TopMetal2 grid, with a
+TopVia2 at each crossing of a strap of the same net. The sizes, the currents
+and the share of the drop are derived in *BSYNC implementation flow*,
+sections Power grid and What the chip must supply.
+
+====================================================  ======================
+figure                                                value
+====================================================  ======================
+TopMetal1 strap width                                 2.2 um
+VSS-VDD strap pairs: pitch, gap within a pair         145.44 um, 5.0 um
+``VDD`` and ``VSS`` straps                            14 each
+current, typical corner, sign-off workload            78 mA (93.9 mW, r12)
+current, slow corner, same workload (estimate)        71 mA
+static drop inside the block, ``VDD`` / ``VSS``       2.41 / 3.27 mV (r12)
+share of the drop kept by the block                   12 mV (1% of 1.2 V)
+drop allowed from the supply to the block's pins      24 mV (2%)
+TopMetal2 straps of each net over the block, at most  200 um apart
+====================================================  ======================
+
+Metal fill and GDS merge
+------------------------
+
+The block draws no metal fill. The GDS check finds no fill layer in it. The
+chip adds the fill over the block and runs the density rules over it with
+the rest of the die. Only the kit's layers are present, and none of
+TopMetal2 or TopVia2.
+
+The kit's SRAM layouts give some cell names to different content in
+different SRAMs (98 such names in this block, r12, among them the SRAMs'
+own ``RSC_IHPSG13_*`` cells). In ``bsync.gds`` every cell named like a kit
+cell holds that cell's content, and the block's second versions carry the
+suffixes ``$1`` and ``$2``. The chip's GDS merge must keep cells of the same
+name apart, or an SRAM of the chip of another size may take this block's
+version of a shared name, or the other way round.
+
+Clocks and resets
+-----------------
+
+=============  ==============  ====================================================
+clock          period          use
+=============  ==============  ====================================================
+``clk_core``   7.04 ns         sample path, correlator, SRAMs, chains 0 to 6
+``clk_fab``    10 ns           MAC port, chain 7
+both           40 ns, shift    scan shift on both clock ports
+=============  ==============  ====================================================
+
+The two clocks are asynchronous. Only the FIFOs' Gray pointers, the words
+they qualify and the synchronized resets cross between them, inside the
+block. The chip needs no timing between the two clocks at the block.
+
+Each reset is asserted asynchronously and released on the second rising
+edge of its own clock after ``rst_*_n`` rises. It must stay low for three
+cycles of the slower clock of the mode: 30 ns in the functional mode and
+120 ns in the shift mode (*BSYNC interface*, Resets).
+
+In the functional mode ``test_mode`` and ``scan_en`` must be held at 0. The
+views are written with both held at 0 and have no arc on either pin. With
+``test_mode`` at 1 the resets bypass their synchronizers and reach
+``eq_wb_ready`` and ``mac_in_ready`` without a clock edge.
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+The views are written under the functional constraints, so they assume the
+budgets below. Each budget counts from the mean clock arrival at the
+block's registers. Every input is driven by an ``sg13g2_buf_4`` and every
+output drives 10 fF. The setup uncertainty is 0.21 ns on ``clk_core`` and
+0.30 ns on ``clk_fab``, the hold uncertainty 0.05 ns on both, and cell and
+net delays are derated by 5% either way.
+
+==================================================  =========  =================  ============
+ports                                               clock      input (ns)         output (ns)
+==================================================  =========  =================  ============
+``dec_valid``, ``dec_i``, ``dec_q``                 clk_core   0.0 to 2.5
+``fft_*``                                           clk_core                      0.0 to 2.5
+``eq_seed_ready``, ``eq_wb_valid``,                 clk_core   0.0 to 3.2
+``eq_wb_addr``, ``eq_wb_data``
+``eq_seed_valid``, ``eq_seed_data``,                clk_core                      0.0 to 3.2
+``eq_seed_beat``, ``eq_seed_tag``, ``eq_wb_ready``
+``mac_in_valid``, ``mac_in_data``,                  clk_fab    0.0 to 5.0
+``mac_out_ready``
+``mac_in_ready``, ``mac_out_valid``,                clk_fab                       0.0 to 5.0
+``mac_out_data``
+``scan_in[6:0]``, ``scan_out[6:0]``                 clk_core   0.0 to 2.112       0.0 to 2.112
+``scan_in[7]``, ``scan_out[7]``                     clk_fab    0.0 to 3.0         0.0 to 3.0
+``rst_core_n``, ``rst_fab_n``                       own clock  0.0, with a bound
+                                                               of one period
+==================================================  =========  =================  ============
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The views carry the block's clock insertion delay on ``clk_core`` and
+``clk_fab`` as clock tree paths. Clock tree synthesis of the chip should
+take them as the insertion delay of these pins, so that the block's
+registers are clocked with the chip's. The port budgets assume that.
+
+==========  ==========================  ==========================
+clock       slow (ns, r12)              fast (ns, r12)
+==========  ==========================  ==========================
+clk_core    1.16 to 1.38                0.46 to 0.56
+clk_fab     0.77 to 0.85                0.32 to 0.34
+==========  ==========================  ==========================
+
+These are the minimum and maximum paths at the fastest input slew. The
+views give a minimum period of 6.49 ns on ``clk_core`` and 6.28 ns on
+``clk_fab`` at the slow corner (r12).
+
+Views against the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each view was read back in a wrapper netlist under the functional
+constraints, by the layout tool and by OpenSTA, and its port slacks were
+set against those of the flat block with its SPEF under the same
+constraints. The views come out optimistic. The differences grow with the
+insertion delay, about a tenth of it, which fits the 5% derate either way
+that the flat block puts on its own clock tree and that a view with one
+insertion delay cannot hold. The chip should keep the differences below as
+margin at the ports. ``bsync_views_*.rpt`` gives them for each port group.
+
+======  ======  =============================  =============================
+corner  check   view minus block, layout tool  view minus block, OpenSTA
+======  ======  =============================  =============================
+slow    setup   +0.04 to +0.17 ns              +0.04 to +0.17 ns
+slow    hold    +0.03 to +0.18 ns              -0.01 to +0.21 ns
+fast    setup   +0.01 to +0.08 ns              +0.02 to +0.08 ns
+fast    hold    +0.01 to +0.09 ns              +0.00 to +0.10 ns
+======  ======  =============================  =============================
+
+The ranges, rounded outward to 0.01 ns, cover the ``dec_*``, ``eq_*``,
+``fft_*``, ``mac_*`` and ``scan_*`` bits (r12). The reset pins differ by
+much more, as the next section explains.
+
+Constraints the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes each view again with one exception or case analysis
+of the functional constraints left out, and times the flat block at every
+port bit without it. A line whose absence leaves the view unchanged is not
+in the view. Where the block's port slacks still change, a port arc lacks
+that constraint. ``bsync_exceptions.rpt`` holds the run. Both corners gave
+the same answer.
+
+===================================================  ===========  =============================
+constraint                                           in the view  port arcs affected
+===================================================  ===========  =============================
+``set_case_analysis 0`` on ``scan_en`` and           yes          none
+``test_mode``
+``set_max_delay`` of one period from ``rst_core_n``  no           ``rst_core_n``, ``rst_fab_n``
+and from ``rst_fab_n``, clock latency ignored
+``set_false_path -hold`` from ``rst_core_n`` and     yes          none
+from ``rst_fab_n``
+``set_max_delay`` of one ``clk_core`` period         no           none
+between the clocks, both ways
+``set_false_path -hold`` between the clocks          no           none
+``set_case_analysis 1`` of the shift mode            no view      none
+===================================================  ===========  =============================
+
+The crossing exceptions are left out, as the view writer warns for
+``-through`` and ``-to`` exceptions, but no port path crosses the clocks.
+The reset bounds are left out as well, although they name only a start
+point. Their arcs in the views are the recovery checks at the first stages
+of the reset synchronizers, timed against the clock. In the block the bound
+also ends on the inputs of the test-mode bypass multiplexers, which
+``test_mode`` at 0 cuts off. The block meets the bound with 4.13 ns to spare
+on ``rst_core_n`` and 8.01 ns on ``rst_fab_n`` at the slow corner (r12), and
+the views read 1.7 to 2.6 ns more. The chip must bound its own reset nets to
+these pins and must not take the views' reset arcs for the block's bound.
+
+Test
+----
+
+Scan flops, clock gates and chain order are in the final netlist. In the
+shift mode ``scan_en`` and ``test_mode`` are at 1 and both clock ports
+carry the 25 MHz shift clock. Each chain starts at ``scan_in[n]`` and ends
+at ``scan_out[n]``, on the south edge in chain order. The chains are cut
+from west to east by the clock that reaches their flops.
+
+=====  ==========  =====
+chain  clock       flops
+=====  ==========  =====
+0      clk_core    925
+1      clk_core    925
+2      clk_core    925
+3      clk_core    925
+4      clk_core    925
+5      clk_core    925
+6      clk_core    922
+7      clk_fab     823
+=====  ==========  =====
+
+The lengths are those of the scan stitch of r12, 7,295 flops in all. We
+traced each chain in the final netlist from ``scan_in[n]`` to
+``scan_out[n]`` through the scan flops' ``SCD`` inputs and ``Q`` outputs and
+the buffers between them, and found the same lengths and clocks. A load
+of all chains takes 925 shift cycles, 37.0 us at 25 MHz. In the shift mode
+the scan ports have 12 ns of the 40 ns period on each side, with a minimum
+of 0 ns.
