@@ -403,19 +403,19 @@ of the technology file would count from the DEF's folder.
 
 ``make handoff`` writes into ``build/flow/handoff/``:
 
-=======================================  ===============================================
-file                                     contents
-=======================================  ===============================================
-``bsync.gds``                            the final layout
-``bsync.lef``                            abstract, every used layer blocked
-``bsync_slow.lib``, ``bsync_fast.lib``   timing views, each from a session of its own
-``bsync.v``                              final netlist
-``bsync_slow.spef``, ``bsync_fast.spef`` parasitics of both corners
-``bsync.sdc``                            the constraints as timed for the views
-``bsync_loops_slow.rpt``, ``_fast.rpt``  worst slack and path of each single-cycle loop
-``bsync_views_slow.rpt``, ``_fast.rpt``  port slacks of each view against the block
-``bsync_exceptions.rpt``                 constraints that the views leave out
-=======================================  ===============================================
+========================================  ==============================================
+file                                      contents
+========================================  ==============================================
+``bsync.gds``                             the final layout
+``bsync.lef``                             abstract, every used layer blocked
+``bsync_slow.lib``, ``bsync_fast.lib``    timing views, each from a session of its own
+``bsync.v``                               final netlist
+``bsync_slow.spef``, ``bsync_fast.spef``  parasitics of both corners
+``bsync.sdc``                             the constraints as timed for the views
+``bsync_loops_slow.rpt``, ``_fast.rpt``   worst slack and path of each single-cycle loop
+``bsync_views_slow.rpt``, ``_fast.rpt``   port slacks of each view against the block
+``bsync_exceptions.rpt``                  constraints that the views leave out
+========================================  ==============================================
 
 The views are timed without the ``set_driving_cell`` lines, whose cell would
 otherwise count into every arc. With both corners loaded, the fast view
