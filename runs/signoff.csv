@@ -3,16 +3,16 @@ bsync,bench_cycles,100000
 bsync,bench_east_samples_per_kcycle,1000
 bsync,bench_steady_from_ns,8501
 bsync,bench_steady_to_ns,701934
-bsync,cell_area_um2,1.00436e+06
+bsync,cell_area_um2,999128
 bsync,core_area_um2,2.33843e+06
 bsync,die_area_um2,2.47311e+06
-bsync,excepted_endpoints,23122
+bsync,excepted_endpoints,23118
 bsync,exceptions,12
-bsync,hold_slack_ns,0.053235
+bsync,hold_slack_ns,0.056823
 bsync,max_delays_ns,57.04
 bsync,period_ns,7.04
-bsync,power_mw,93.5469
-bsync,setup_slack_ns,0.723389
+bsync,power_mw,93.9126
+bsync,setup_slack_ns,0.67427
 bsync,synth_cells,55446
-bsync,timed_endpoints,44916
-bsync,wire_length_um,2.85621e+06
+bsync,timed_endpoints,44914
+bsync,wire_length_um,2.82015e+06
