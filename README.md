@@ -13,43 +13,50 @@ on IHP SG13G2 at 142 MHz, with seven SRAM macros.
 
 ## Status
 
-**Signed off.** `make signoff` on a clean checkout of commit `e932d99`
-built the block from RTL to GDS and gave `SIGNOFF PASS` (30 checks passed,
-the kit's extra DRC rules included; frozen, rebuilt, levels and faults not
-applicable), and the project's own checks passed (run r11). Runs r09 (commit
-`ab847f6`, which recorded the figures in `runs/signoff.csv`) and r10 (commit
-`5bdc527`) built the same layout and also passed.
+**Signed off, release 1.0 pending its run.** `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit `ce61d87` built the
+block from RTL to GDS and gave `SIGNOFF PASS` (29 checks passed, the kit's
+extra DRC rules included; frozen, rebuilt, levels, faults and record not
+applicable), and the project's own checks passed (run r12, record in
+[runs/r12_closure.rst](runs/r12_closure.rst)). That run follows a closure
+review of the earlier layout (r09 to r11): the supply straps were sized
+anew, the clock nets above the leaf level got a double-width,
+double-spacing rule on Metal3 to Metal5, decap cells were added, and the
+hold margin and the SRAM antenna diodes were corrected.
+
+The chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
 The RTL is frozen at commit `f9386e3`. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run r09 (commit `ab847f6`); runs r10 and r11 rebuilt the
-same layout and sign-off found their figures equal to them. Each run has a record in [runs/](runs/).
+Figures are from run r12 (commit `ce61d87`). Each run has a record in
+[runs/](runs/).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, extracted | 7.04 ns, slack >= 0 | +0.723 ns | r09 |
-| hold, slow / typical / fast | >= 0 | +0.230 / +0.184 / +0.053 ns | r09 |
-| shift mode setup, slow | 40 ns | +25.9 ns | r09 |
-| NCO phase loop, no exception | met | +0.771 ns | r09 |
-| moving-sum loops, no exception | met | +0.826 ns (sum_p_re) | r09 |
-| throughput | 1000 east samples per 1,000 cycles | 1000 | r09 |
-| correction reaches the NCO | within 21 cycles | 19 cycles by design; the 21-cycle bound is an RTL assertion in every bench run | r09 |
-| west-to-east latency | 2L samples plus at most 16 cycles | 2L samples plus 15 cycles, every burst | r09 |
-| static IR drop per rail | 3% | 0.14% (1.72 mV) | r09 |
-| signals / supply layers | Metal1 to Metal5 / Metal5, TopMetal1 | Metal2 to Metal5 / Metal5 over SRAMs, TopMetal1 | r09 |
-| outline | 1.6:1, long edges north and south | die 1,988.64 x 1,243.62 um, core 1,927.20 x 1,213.38 um | r09 |
-| starting utilization | 54% | 53.6% at the floorplan, 61.8% final | r09 |
-| standard cells | about 31,000 (estimate) | 53,843 synthesized without buffers, 66,288 placed | r09 |
-| clock skew, clk_core / clk_fab, slow | | 0.151 / 0.027 ns | r09 |
-| clock insertion, clk_core / clk_fab, slow | | 1.36 / 0.91 ns mean | r09 |
-| power, workload, typical | | 93.5 mW | r09 |
-| coverage | 90% lines and branches | 98.9% / 97.7% | r09 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r09 |
-| DRC, LVS, antenna, routing | clean | clean, DRC with the kit's main and extra rules | r11 |
-| stricter antenna deck (diodes beside SRAM pins) | clean | no marker | r11 |
+| clk_core setup, slow corner, 5% OCV, extracted | 7.04 ns, slack >= 0 | +0.674 ns | r12 |
+| hold, slow / typical / fast | >= 0 | +0.178 / +0.117 / +0.057 ns | r12 |
+| shift mode setup, slow | 40 ns | +26.5 ns | r12 |
+| NCO phase loop, no exception | met | +0.742 ns | r12 |
+| moving-sum loops, no exception | met | +0.733 ns (sum_r2) | r12 |
+| throughput | 1000 east samples per 1,000 cycles | 1000 | r12 |
+| correction reaches the NCO | within 21 cycles | 19 cycles by design; the 21-cycle bound is an RTL assertion in every bench run | r12 |
+| west-to-east latency | 2L samples plus at most 16 cycles | 2L samples plus 15 cycles, every burst | r12 |
+| static IR drop per rail | 3% | 0.27% (3.27 mV, VSS), 0.20% VDD; the block keeps 1% | r12 |
+| grid current density | within the technology LEF's limits | worst rail at 0.22 of its limit | r12 |
+| signals / supply layers | Metal1 to Metal5 / Metal5, TopMetal1 | Metal2 to Metal5 / Metal5 over SRAMs, TopMetal1 | r12 |
+| outline | 1.6:1, long edges north and south; die at most 2,473,200 um2 | die 1,988.64 x 1,243.62 um (2,473,112 um2), core 1,927.20 x 1,213.38 um | r12 |
+| starting utilization | 54% | 53.6% at the floorplan, 61.6% final | r12 |
+| standard cells | about 31,000 (estimate) | 53,843 synthesized without buffers, 64,979 placed without decap and fill | r12 |
+| clock skew, clk_core / clk_fab, slow | | 0.140 / 0.045 ns | r12 |
+| clock insertion, clk_core / clk_fab, slow | | 1.355 / 0.889 ns mean | r12 |
+| power, workload, typical | | 93.9 mW | r12 |
+| coverage | 90% lines and branches | 99.5% / 98.4% | r12 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r12 |
+| DRC, LVS, antenna, routing | clean | clean, DRC with the kit's main and extra rules | r12 |
+| stricter antenna deck (diodes beside SRAM pins) | clean | no marker | r12 |
 
 The outline follows from the frozen RTL's synthesized area at 54%
 ([doc/plan.rst](doc/plan.rst), Floorplan): 812,055 um2 of cells and 440,976
@@ -71,13 +78,16 @@ sign-off run on the placed DEF.
 
 | target | what it does |
 |---|---|
-| `make bench` | the twelve bench runs in Verilator |
+| `make bench` | the twelve bench runs in Verilator, the reset sweeps included |
 | `make bench-4state` | the same runs in the four-state simulator |
 | `make xcheck` | no control output unknown after reset |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stage by stage |
 | `make equiv-final` | final netlist against the RTL |
 | `make scan-shift` | a pattern through every scan chain of a netlist |
-| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC |
+| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC, loop reports, each view read back |
+| `make checks`, `make clock-report` | final timing, clock tree, floorplan and utilization checks |
+| `make em-check`, `make cell-account` | current density of the supply grid, cells added by each stage |
+| `make manifest MANIFEST_RUN=NAME` | names, sizes and SHA-256 of the hand-off files |
 | `make signoff` | the whole flow to GDS, the sign-off run and the project's own checks |
 
 `build/` is best made a link to a folder under `/var/cache` before the first
@@ -91,7 +101,7 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off. Synthesis,
 place and route, the four-state simulator and the equivalence checker are
 the team's tools, listed with their versions and steps in
 [tools/README.rst](tools/README.rst). Besides them: Verilator, OpenROAD
-(pictures), KLayout (GDS), Python 3 with NumPy and pytest, and the IHP SG13G2
+(pictures), OpenSTA (views read back), KLayout (GDS), Python 3 with NumPy and pytest, and the IHP SG13G2
 kit under `$PDK_ROOT`.
 
 ## Documents
@@ -104,13 +114,17 @@ kit under `$PDK_ROOT`.
   that covers each
 - [doc/model.rst](doc/model.rst), [doc/verification.rst](doc/verification.rst):
   reference model and testbench
-- [doc/flow.rst](doc/flow.rst): the implementation flow
+- [doc/flow.rst](doc/flow.rst): the implementation flow, with the clock tree
+  and the power grid's derivation
+- [doc/integration.rst](doc/integration.rst): integration notes for the chip
+  team
 - [runs/](runs/): the run table and a record of each run that decided
   something
 
 ## Open items and known weaknesses
 
-- The cell count is 1.7 times the specification's estimate of 31,000. The
+- The block places 2.1 times the specification's estimate of 31,000 cells
+  (synthesis gives 1.7 times). The
   matched filter is at 24 taps, the nearest to the estimate that keeps L = 16
   unambiguous ([runs/taps.rst](runs/taps.rst)); the rest is the full-precision
   sample path, its pipelines and the two FIFOs.
@@ -118,17 +132,23 @@ kit under `$PDK_ROOT`.
   the rails by via stacks, because Metal5 straps on the rails walled off
   north-south routing (run r08).
 - The density rules were not run: the block draws no metal fill, which the
-  chip adds. The stricter antenna deck was run once by hand (r11) and is not
-  part of `make signoff`.
-- Sign-off's rtl check proves all but 440 of 23,773 compare points; those, in
-  the correlator's split products, rest on 20,000 random cycles (r11). The
+  chip adds. The stricter antenna deck is run by hand (r11, r12) and is not
+  part of `make signoff`; it was never seen to fail on a bad input.
+- Only the static drop is analysed; the effect of the 447 pF of decap on the
+  dynamic drop is not measured.
+- The current-density check reads the technology LEF's via limits per cut.
+  Read per um2 of cut area, the via stacks would be at 1.5 times their limit.
+  The kit's rule document was not read.
+- Sign-off's rtl check proves all but 442 of 23,770 compare points; those, in
+  the correlator's split products, rest on 20,000 random cycles (r12). The
   equivalence of the final netlist with the synthesized one is a full proof.
 - Three mutants survive: two change no output (a reset of the report queue
   head, the tracker's idle span counter) and one needs a write-back to meet a
   seed read in a cycle that the specification leaves open
   ([doc/verification.rst](doc/verification.rst)).
-- A reset-domain crossing between the north logic and the egress packet
-  buffer (a core reset asserted on the edge that loads a packet's last word)
-  is not checked by any tool here.
-- The hand-off Liberty views leave out `-through` and `-to` exceptions, as the
-  timing-model writer warns, so they may be tighter than the block.
+- The reset sweeps use one traffic pattern of miss reports; a report made
+  while the north side is in reset and the drop counter are not swept.
+- The hand-off Liberty views leave out the reset ports' one-period bounds and
+  the crossing exceptions. No data port arc is affected; the reset arcs read
+  1.7 to 2.6 ns more slack than the block, and the views read up to 0.21 ns
+  more port slack than the flat block ([doc/integration.rst](doc/integration.rst)).
