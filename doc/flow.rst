@@ -252,7 +252,7 @@ Scan
   test pins.
 * A chain never ends on a synchronizer's first stage (``meta_q``).
 * A hop longer than 60 um starts with a buffer beside the flop that drives
-  it, to keep the chain wire off the functional net (``runs/r03_scan_hops.rst``).
+  it, to keep the chain wire off the functional net (run r03).
 
 Clock tree
 ----------

@@ -13,16 +13,23 @@ on IHP SG13G2 at 142 MHz, with seven SRAM macros.
 
 ## Status
 
-**Signed off, release 1.0 pending its run.** `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of commit `ce61d87` built the
-block from RTL to GDS and gave `SIGNOFF PASS` (29 checks passed, the kit's
-extra DRC rules included; frozen, rebuilt, levels, faults and record not
-applicable), and the project's own checks passed (run r12, record in
-[runs/r12_closure.rst](runs/r12_closure.rst)). That run follows a closure
+**Release 1.0 is commit `ef48ea1`.** On a clean checkout of it, `make
+signoff SIGNOFF_ARGS=--release` built the block from RTL to GDS, wrote and
+read back the hand-off views, and gave `SIGNOFF PASS` with the release bars
+(30 checks passed, the record compared; frozen, rebuilt, levels and faults
+not applicable; nothing pending), and the project's own checks passed (run
+r13, [runs/r13_release.rst](runs/r13_release.rst)). The hand-off files of
+that run are listed with their sizes and SHA-256 in
+[runs/handoff_manifest.csv](runs/handoff_manifest.csv).
+
+The layout is that of run r12 ([runs/r12_closure.rst](runs/r12_closure.rst)),
+a clean-checkout `make signoff` of commit `ce61d87` that passed with the
+kit's extra DRC rules and recorded the figures below. It follows a closure
 review of the earlier layout (r09 to r11): the supply straps were sized
 anew, the clock nets above the leaf level got a double-width,
-double-spacing rule on Metal3 to Metal5, decap cells were added, and the
-hold margin and the SRAM antenna diodes were corrected.
+double-spacing rule on Metal3 to Metal5, decap cells were added, the hold
+margin and the SRAM antenna diodes were corrected, and the reset-domain
+crossing at the egress buffer is now swept by the bench.
 
 The chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
@@ -31,8 +38,9 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run r12 (commit `ce61d87`). Each run has a record in
-[runs/](runs/).
+Figures are from run r12 (commit `ce61d87`); the release run r13 (commit
+`ef48ea1`) rebuilt the same layout, and sign-off found its figures equal to
+them. Each run has a record in [runs/](runs/).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -74,7 +82,8 @@ coverage, mutants), the reference model's case check and unit tests, the
 four-state reset check, the flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan check, the
 equivalence proof of the placed netlist against the RTL, and the early
-sign-off run on the placed DEF.
+sign-off run on the placed DEF. On a clean clone with an empty `HOME`,
+`.ci/run` took 4 min 47 s (r13).
 
 | target | what it does |
 |---|---|
