@@ -370,7 +370,8 @@ Routing
   capacitance. Plain fill (``sg13g2_fill_1`` to ``_8``) takes the rest of the
   free rows. The ECO takes out only the plain fill, which leaves its buffers
   78% of the free area (r12: 8,725 ``decap_8`` and 3,004 ``decap_4`` on
-  132,600 um2, 447 pF, against 474,600 um2 of plain fill).
+  132,600 um2, 447 pF, against 474,600 um2 of plain fill). Most of it stands
+  in the south-west of the core, around the worst ``VDD`` drop.
 
 The extraction rules hold one nominal model. The slow corner takes every
 resistance and capacitance 12% higher and the fast one 12% lower, the spread

@@ -139,7 +139,11 @@ the remaining 474,600 um2, which the ECO may use for buffers. On the first
 layout with decap cells, a trial before the last two changes, sign-off's
 main deck and five of its six extra decks found no M1.b marker and no other
 (the sixth was stopped unfinished). In r12 the whole DRC check passed.
-The drop shown above is the static one; no dynamic drop was analysed.
+Most of the decap stands in the southern 250 um of the core (6,462 cells),
+4,930 of them in its western 800 um, where sign-off finds the worst ``VDD``
+drop (at x 416, y 207 um). The band from 500 to 750 um, where the logic is
+densest, holds 134. The drop shown above is the static one; no dynamic drop
+was analysed.
 
 Placed-cell account
 -------------------
