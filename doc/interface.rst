@@ -157,6 +157,9 @@ address  name            type  reset        meaning
                                             [5] tracking, [6] confirmed
 0x006    REPORT_DROPS    RO    0            [15:0] reports dropped, saturating
 0x007    SAMPLE_INDEX    RO    0            index of the next west sample
+0x008    MISSED_BURSTS   RO    0            [15:0] bursts that ended missed (report
+                                            status 1), saturating at 0xFFFF;
+                                            from release 1.1
 0x010    MF_SIGN_I_LO    RW    0            tap signs of I, taps 31:0 (1 = -1)
 0x011    MF_SIGN_I_HI    RW    0            taps 47:32
 0x012    MF_SIGN_Q_LO    RW    0            tap signs of Q, taps 31:0
@@ -167,6 +170,13 @@ address  name            type  reset        meaning
 
 Bits for taps at or above ``MF_TAPS`` are not stored and read as zero. A write
 of an L code above 4 is ignored with error code 5.
+
+MISSED_BURSTS exists from release 1.1; in release 1.0 address 0x008 is
+unmapped and reads as zero. It counts every burst that ends missed, whether
+its report is queued or dropped, so a dropped miss report counts in both
+REPORT_DROPS and MISSED_BURSTS. It stops at 0xFFFF. ``rst_core_n`` clears
+it; ``rst_fab_n`` alone does not. A write to it is answered with error code 5,
+as for the other read-only registers, and changes nothing.
 
 Requests that meet
 ------------------
@@ -199,6 +209,20 @@ for the south port, then an equalizer write-back, then MAC access.
   accepted before the read is performed.
 * The order of an equalizer write-back and a MAC write to the same word is
   free. The MAC must not write the seeds of a terminal with a burst in flight.
+
+Missed-burst count
+~~~~~~~~~~~~~~~~~~
+
+From release 1.1. A register read is performed in the one clk_core cycle in
+which the parser presents it to the registers, and takes the values that the
+registers hold in that cycle.
+
+* A burst that ends missed is counted at the end of its burst-end cycle, the
+  cycle in which its miss report is queued, or dropped when the queue is full.
+* A read of MISSED_BURSTS performed in that same cycle returns the count
+  without that miss. A read performed in any later cycle includes it.
+* A read therefore returns every miss whose burst-end cycle came before the
+  cycle in which the read is performed.
 
 Change of L and bursts
 ~~~~~~~~~~~~~~~~~~~~~~

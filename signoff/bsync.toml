@@ -1,4 +1,5 @@
-include = "signoff/bsync.limits.toml"
+# RELEASE 1.0
+include = "signoff/bsync_common.toml"
 design = "design.json"
 patience = 3
 
@@ -9,98 +10,3 @@ flow = "build/flow"
 synth = "$flow/synth/bsync.v"
 def = "$flow/final/bsync.def"
 gds = "$flow/final/bsync.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[power]
-workload = "test=workload"
-
-# SCAN PORTS AND SHIFT MODE
-# Budgets derived in the plan's section on scan port budgets. The data ports
-# keep their functional budgets in the shift mode.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 2.112]
-output_ns = [0.0, 2.112]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 12.0]
-output_ns = [0.0, 12.0]
-
-[[timing.port]]
-name = ["dec_*"]
-modes = ["shift"]
-input_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = ["fft_*"]
-modes = ["shift"]
-output_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = ["eq_*"]
-modes = ["shift"]
-input_ns = [0.0, 3.2]
-output_ns = [0.0, 3.2]
-
-[[timing.port]]
-name = ["mac_*"]
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_out is tied low in the RTL"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_egress_fifo.rd_ptr_gray_q", "u_egress_fifo.wr_packets_gray_q", "u_ingress_fifo.rd_ptr_gray_q", "u_ingress_fifo.wr_packets_gray_q"]
-reason = "Gray-coded FIFO pointers and packet counts, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_core_n"]
-to = ["u_core_reset_sync.meta_q", "u_core_reset_sync.sync_q"]
-reason = "outside reset of clk_core, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_fab_n"]
-to = ["u_fab_reset_sync.meta_q", "u_fab_reset_sync.sync_q"]
-reason = "outside reset of clk_fab, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_core_reset_sync.sync_q", "u_fab_reset_sync.sync_q"]
-reason = "each domain's synchronized reset is synchronized again into the other domain for the north logic"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_egress_fifo.mem_q", "u_ingress_fifo.mem_q"]
-reason = "FIFO words are read only behind the synchronized packet count, so they are stable when taken"
