@@ -92,9 +92,11 @@ GDS_LEFS = $(foreach lef,$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF
 	$(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef),$(call platform_copy,$(lef)))
 GDS_LAYOUTS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 
+def_to_gds = $(PYTHON_EXE) scripts/def2gds.py --def $(1) --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) --top $(DESIGN_TOP) --out $(2)
+
 $(FLOW_OUT)/final/bsync.gds: $(FLOW_OUT)/12_eco.odb scripts/def2gds.py
-	$(PYTHON_EXE) scripts/def2gds.py --def $(FLOW_OUT)/final/bsync.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
-		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) --top $(DESIGN_TOP) --out $@
+	$(call def_to_gds,$(FLOW_OUT)/final/bsync.def,$@)
 
 # FINAL CHECKS
 # Clock insertion and skew, port registers against the mean arrival, clock

@@ -29,3 +29,78 @@ $(ECO_OUT)/src.sha: FORCE
 # The same script and constraints as 1.0, on the patched copy.
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth FLOW_OUT=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)"
+
+ifneq ($(FLOW_OUT),$(ECO_FLOW))
+# PATCH NETLIST
+# The gates that the ECO adds are synthesized alone, with the script and
+# library of 1.0, and listed for the ECO stage under the register names of
+# the patched RTL's synthesis.
+ECO_PATCH_DIR := $(ECO_OUT)/patch
+ECO_PATCH_SOURCES := flow/eco/missed_bursts.sv flow/eco/missed_bursts.sdc
+ECO_PATCH_TCL := $(ECO_PATCH_DIR)/patch.tcl
+
+.PHONY: eco-patch eco-layout eco-checks eco-equiv test-eco-equiv eco-handoff eco-signoff
+
+eco-patch: $(ECO_PATCH_TCL)
+
+$(ECO_OUT)/patch.sha: eco-synth FORCE
+	@{ cat $(ECO_PATCH_SOURCES) tools/synth.tcl tools/tools.mk scripts/eco_patch.py $(ECO_FLOW)/synth/bsync.v; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_PATCH_TCL): $(ECO_OUT)/patch.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(SYNTH_RUN) $(@D) missed_bursts_patch flow/eco/missed_bursts.sdc flow/eco/missed_bursts.sv > $(ECO_OUT)/patch.log 2>&1 \
+		|| { tail -20 $(ECO_OUT)/patch.log; exit 1; }
+	python3 scripts/eco_patch.py --patch $(@D)/bsync.v --top missed_bursts_patch --design $(ECO_FLOW)/synth/bsync.v \
+		--scope u_report --prefix eco_missed_ --out $@
+
+# ECO STAGE
+# From the 1.0 final database to the 1.1 one, in a folder of its own. It
+# runs again when the 1.0 layout, the patch or the script changes content.
+ECO_FINAL := $(ECO_FLOW)/final/bsync
+ECO_STAGE_INPUTS := flow/eco_missed_bursts.tcl flow/libs.tcl flow/loop_slack.tcl flow/settings.mk constraints/*.sdc \
+	$(ECO_PATCH_TCL) $(addprefix $(FLOW_OUT)/final/bsync,.def _slow.spef _fast.spef)
+
+eco-layout: $(ECO_FINAL).gds
+
+$(ECO_OUT)/layout.sha: $(FLOW_OUT)/final/bsync.gds $(ECO_PATCH_TCL) FORCE
+	@{ cat $(ECO_STAGE_INPUTS); echo '$(STAMP_SETTINGS_ALL)'; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+STAMP_SETTINGS_ALL = $(foreach name,$(SETTINGS),$(name)=$($(name)))
+
+$(ECO_FINAL).odb: $(ECO_OUT)/layout.sha
+	rm -rf $(ECO_FLOW)/final $(ECO_FLOW)/reports && mkdir -p $(ECO_FLOW)/reports
+	cp $(FLOW_OUT)/1_floorplan.def $(ECO_FLOW)/1_floorplan.def
+	ECO_START=$(FLOW_OUT) ECO_PATCH=$(ECO_PATCH_TCL) FLOW_OUT=$(ECO_FLOW) \
+		$(PNR_RUN) flow/eco_missed_bursts.tcl > $(ECO_FLOW)/eco.log 2>&1 || { tail -20 $(ECO_FLOW)/eco.log; exit 1; }
+	@grep "^eco:\|^stage" $(ECO_FLOW)/eco.log | cut -c1-200
+
+$(ECO_FINAL).gds: $(ECO_FINAL).odb scripts/def2gds.py
+	$(call def_to_gds,$(ECO_FINAL).def,$@)
+
+# THE PROJECT'S CHECKS ON THE 1.1 LAYOUT
+# The targets of 1.0 run on the ECO folder; -o keeps them from building the
+# 1.0 flow there.
+eco_make = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) -o $(ECO_FINAL).gds
+
+eco-checks: eco-layout
+	$(eco_make) checks
+	$(eco_make) test-final-checks
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL).v SCAN_DIR=$(ECO_OUT)/scan
+	$(MAKE) --no-print-directory xcheck BENCH_RTL="$(ECO_RTL)" XCHECK_DIR=$(ECO_OUT)/xcheck
+
+# EQUIVALENCE
+# The ECO netlist against the patched RTL's synthesized netlist. The broken
+# copy reads bit 3 of the count into bit 4 of the read data and must fail.
+ECO_EQUIV_DIR := $(ECO_OUT)/equiv
+
+eco-equiv: eco-layout
+	$(call run_netlist_equiv,$(ECO_FLOW)/synth/bsync.v,$(ECO_FINAL).v,$(ECO_EQUIV_DIR))
+
+test-eco-equiv: eco-layout
+	@mkdir -p $(ECO_OUT)/bad_inputs
+	python3 scripts/eco_bad_netlist.py --netlist $(ECO_FINAL).v --out $(ECO_OUT)/bad_inputs/bsync.v
+	if $(call run_netlist_equiv,$(ECO_FLOW)/synth/bsync.v,$(ECO_OUT)/bad_inputs/bsync.v,$(ECO_OUT)/bad_inputs/equiv); then \
+		echo "test-eco-equiv: FAIL, a netlist with a swapped count bit passed"; exit 1; fi
+	@echo "test-eco-equiv: PASS, the swapped count bit failed as it must"
+endif

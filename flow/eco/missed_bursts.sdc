@@ -1,0 +1,1 @@
+create_clock -name clk -period 7.04 [get_ports clk]
