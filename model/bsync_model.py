@@ -25,6 +25,7 @@ REG_FILTER_SHIFT = 0x004
 REG_STATUS = 0x005
 REG_REPORT_DROPS = 0x006
 REG_SAMPLE_INDEX = 0x007
+REG_MISSED_BURSTS = 0x008     # release 1.1
 REG_MF_SIGN_I_LO = 0x010
 REG_MF_SIGN_I_HI = 0x011
 REG_MF_SIGN_Q_LO = 0x012
@@ -410,8 +411,9 @@ class Result:
 # TOP
 
 class Bsync:
-    def __init__(self, mf_taps=MF_TAPS, timing=None):
+    def __init__(self, mf_taps=MF_TAPS, timing=None, missed_bursts=False):
         self.mf_taps = mf_taps
+        self.missed_bursts = missed_bursts
         self.timing = timing or Timing()
         self.ctx = [None] * TERMINALS
         self.seed_banks = [[None] * 256 for _ in range(4)]
@@ -438,6 +440,7 @@ class Bsync:
         self.sign_q = 0
         self.enable = tap_mask
         self.report_drops = 0
+        self.miss_ends = []
         self.queue = deque()
         self.armed = None
         self.arm_at = None
@@ -622,6 +625,9 @@ class Bsync:
             return self.report_drops
         if address == REG_SAMPLE_INDEX:
             return to_unsigned(self.sample_index, 32)
+        if address == REG_MISSED_BURSTS and self.missed_bursts:
+            # a miss counts from the cycle after its burst end, whether its report was queued or dropped
+            return min(sum(1 for end in self.miss_ends if end < self.cycle), 0xFFFF)
         if address == REG_MF_SIGN_I_LO:
             return self.sign_i & 0xFFFFFFFF
         if address == REG_MF_SIGN_I_HI:
@@ -815,6 +821,7 @@ class Bsync:
             elif offset == descriptor.window_len - 1:
                 end_cycle = cycle + CONFIRM_LATENCY
                 self.entries.remove(burst.entry)
+                self.miss_ends.append(end_cycle)
                 self._report(end_cycle, burst_report(STATUS_MISSED, descriptor.terminal,
                                                      descriptor.sequence, 0, 0))
                 burst.state = "missed"

@@ -57,6 +57,7 @@ class Case:
         self.mac_cursor = 0
         self.expected = []
         self.sequence = 0
+        self.missed_bursts = False     # release 1.1 register in the model
 
     # north
 
@@ -1047,6 +1048,39 @@ def case_reset_fab():
     return case
 
 
+def case_noise_missed():
+    """The noise run with the missed-burst counter of release 1.1, using the
+    quiet stretch after its last burst: misses under a stalled MAC, whose
+    reports are partly dropped, a write of the read-only register and a
+    rst_fab_n pulse, each followed by reads of the count."""
+    case = case_noise_tight()
+    case.name = "noise_missed"
+    case.missed_bursts = True
+    case.read(bm.REG_MISSED_BURSTS, at=8200)
+    case.cfg(bm.REG_MISSED_BURSTS, 0xFFFFFFFF, at=8300)
+    case.read(bm.REG_MISSED_BURSTS)
+
+    # five misses and three dropped seed requests behind twenty reads
+    stall = 9000
+    case.stall(EV_SEED_STALL, stall, 3200)
+    case.stall(EV_MAC_STALL, stall, 3000)
+    for number, window in enumerate((900, 150, 150, 150, 150)):
+        case.descriptor((5, 6, 7, 8, 5)[number], 100, window, at=stall + 20, expect="miss")
+    for number in range(20):
+        case.read((bm.REG_ID, bm.REG_THRESHOLD)[number % 2])
+    case.read(bm.REG_MISSED_BURSTS, at=stall + 3600)
+    case.read(bm.REG_REPORT_DROPS)
+
+    # rst_fab_n alone keeps the count, which goes on from there
+    pulse = 13500
+    case.reset("fab", pulse)
+    case.read(bm.REG_MISSED_BURSTS, at=pulse + 300)
+    case.descriptor(6, 100, 200, at=pulse + 600, expect="miss")
+    case.read(bm.REG_MISSED_BURSTS, at=pulse + 1400)
+    case.read(bm.REG_REPORT_DROPS)
+    return case
+
+
 RUNS = {
     "workload": case_workload,
     "gaps": case_gaps,
@@ -1060,6 +1094,7 @@ RUNS = {
     "reset_fab": case_reset_fab,
     "reset_both": case_reset_both,
     "regs": case_regs,
+    "noise_missed": case_noise_missed,
 }
 
 
@@ -1111,7 +1146,7 @@ def check_bursts(case, result):
 def simulate(case):
     reference = None
     for timing in TIMING_VARIANTS:
-        model = bm.Bsync(timing=dataclasses.replace(timing))
+        model = bm.Bsync(timing=dataclasses.replace(timing), missed_bursts=case.missed_bursts)
         result = model.run(case.stimulus())
         streams = expected_streams(case, result)
         if reference is None:

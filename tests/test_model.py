@@ -365,3 +365,49 @@ def test_context_access_next_to_an_arm_is_refused():
     stimulus.packets.sort(key=lambda packet: packet.earliest)
     with pytest.raises(bm.ModelError):
         bm.Bsync().run(stimulus)
+
+
+# MISSED-BURST COUNTER
+
+def missed_stimulus():
+    """Six windows over silence, the last two of which end while the report
+    queue is full behind a stalled MAC, then rst_fab_n and rst_core_n."""
+    packets = [bm.Packet(20, bm.ctx_write_packet(3, bm.context_word(0, 0, 39797)))]
+    for subband in range(16):
+        packets.append(bm.Packet(30 + 2 * subband, bm.seed_write_packet(3, subband, subband)))
+    for number, window in enumerate((600, 100, 100, 100, 100, 100)):
+        packets.append(bm.Packet(120 + 4 * number, bm.descriptor_packet(3, number, 256, window)))
+    for at in (3500, 4300, 5300):
+        packets.append(bm.Packet(at, bm.cfg_read_packet(bm.REG_MISSED_BURSTS)))
+        packets.append(bm.Packet(at + 2, bm.cfg_read_packet(bm.REG_REPORT_DROPS)))
+    packets.append(bm.Packet(3600, bm.cfg_write_packet(bm.REG_MISSED_BURSTS, 0)))
+    return bm.Stimulus(6000, [(0, 0)] * 4000, packets, egress_stalls=[(100, 3000)],
+                       resets=[("fab", 4000, 0), ("core", 5000, 0)])
+
+
+def register_reads(result, address):
+    return [words[1] for _, words in result.reads if words[0] & 0xFFF == address]
+
+
+def test_missed_bursts_count_dropped_reports_and_survive_rst_fab_n():
+    result = bm.Bsync(missed_bursts=True).run(missed_stimulus())
+    assert [burst.state for burst in result.bursts] == ["missed"] * 6
+    assert register_reads(result, bm.REG_REPORT_DROPS) == [2, 2, 0]
+    assert register_reads(result, bm.REG_MISSED_BURSTS) == [6, 6, 0]
+    assert bm.error_report(bm.ERROR_BAD_REGISTER) in [words for _, words in result.reports]
+
+
+def test_missed_bursts_read_zero_without_the_option():
+    result = bm.Bsync().run(missed_stimulus())
+    assert register_reads(result, bm.REG_MISSED_BURSTS) == [0, 0, 0]
+
+
+def test_missed_bursts_count_from_the_cycle_after_the_end_and_saturate():
+    model = bm.Bsync(missed_bursts=True)
+    model.miss_ends = [100]
+    model.cycle = 100
+    assert model.register(bm.REG_MISSED_BURSTS) == 0
+    model.cycle = 101
+    assert model.register(bm.REG_MISSED_BURSTS) == 1
+    model.miss_ends = [0] * 0x10002
+    assert model.register(bm.REG_MISSED_BURSTS) == 0xFFFF
