@@ -154,18 +154,58 @@ Power grid
   supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). The context SRAM's
   ``VDDARRAY!`` pins are only 19 um tall, which sets the pitch.
 
+Current limits
+~~~~~~~~~~~~~~
+
+The kit gives its DC current limits in the SG13G2 Process Specification
+(Rev. 1.2, section 2.15, Maximum Current Densities). They come from the
+electromigration tests of the process qualification and are set for less
+than 0.01% failures in 11 years at 105 C (measurement note A.v). The SG13G2
+Layout Rules (Rev. 0.4) hold no current rule and list the process
+specification among their reference documents. The kit's EM Simulation
+Overview deals with electromagnetic field solvers and gives no limits.
+
+================  ======================  =====================  =========
+layer             process specification   technology LEF         cut (um)
+================  ======================  =====================  =========
+Metal1            0.36 mA up to 0.36 um,  1
+                  1 mA/um above
+Metal2 to Metal5  0.6 mA up to 0.30 um,   2
+                  2 mA/um above
+TopMetal1         15 mA/um                15
+TopMetal2         16 mA/um                16
+Via1 to Via4      0.4 mA a via            0.4                    0.19
+TopVia1           1.4 mA a via            1.4                    0.42
+TopVia2           10 mA a via             10                     0.90
+================  ======================  =====================  =========
+
+The Layout Rules fix every cut at one size (V1.a, Vn.a, TV1.a and TV2.a give
+the same minimum and maximum width), so a via array may carry its number of
+cuts times the figure for one via. The specification gives no derating for
+temperature, lifetime or array size. Apart from the flat limit on narrow
+wires, no limit depends on width.
+
+The technology LEF has one ``DCCURRENTDENSITY AVERAGE`` value a layer, the
+same in the kit's copy and in the platform copy the flow reads, with neither
+a width table nor a ``CUTAREA`` table. LEF syntax takes a cut layer's value
+in mA/um2, and read that way the LEF allows 14 uA on a Via1 cut (0.19 x
+0.19 um), 0.25 mA on a TopVia1 cut and 8.1 mA on a TopVia2 cut. Its numbers
+are exactly the specification's figures for one via, written without
+conversion, so ``make em-check`` reads them per cut by default. That reading
+rests on the specification's table and not on the LEF syntax. The LEF also
+leaves out the flat limit for narrow wires. On Metal1 under 0.36 um and
+Metal2 to Metal5 under 0.30 um its per-um figure is lower than the
+specification's, and the check, which uses the LEF, errs on the safe side
+there.
+
 Grid sizes
 ~~~~~~~~~~
 
 The block draws 93.5 mW at the typical corner on the sign-off workload
 (r09), 78 mA at 1.2 V. With the same switching activity the slow corner
 (1.08 V, 125 C) draws 0.818 times the typical power (``make corner-power``,
-r11), so about 76 mW or 71 mA. The typical corner sets the currents below.
-The limits are the technology LEF's: 1 mA/um on Metal1, 2 mA/um on Metal2 to
-Metal5, 15 mA/um on TopMetal1, 0.4 mA a cut on Via1 to Via4, 1.4 mA on
-TopVia1 and 10 mA on TopVia2. We read the cut limits per cut. Read per um2
-of cut area, a Via1 cut would carry 14 uA, a tenth of what a minimum-width
-Metal1 wire may carry.
+r11), so about 76 mW or 71 mA. The typical corner sets the currents below,
+which are held to the limits of the process specification.
 
 We keep 1% of the 3% drop (12 mV) for the block and leave 2% to the chip's
 TopMetal2 grid, bumps and package. Half of the block's share is for static
@@ -205,13 +245,29 @@ analysis does not see.
 With these sizes sign-off's static drop is 2.41 mV (0.20%) on ``VDD`` and
 3.27 mV (0.27%) on ``VSS`` (r12), within the block's share. ``make
 em-check`` reads sign-off's currents of every grid wire and via with their
-widths and cuts from the final DEF. In r12 the worst rail is at 0.22 of its
-limit, the via stacks at 0.05 (0.11 mA over five cuts), the Metal5 straps at
-0.04 and TopVia1 at 0.07. The cells' own Metal1 supply pins beside the
-rails, held to the minimum width of 0.16 um, reach 0.54. Read per um2 of
-cut, the via stacks would be at 1.5 times the limit, as they were at 1.2
-times in r11. The straps carry no current in that analysis, because
-sign-off feeds each net over its whole TopMetal1 pins.
+widths and cuts from the final DEF. The straps carry no current in that
+analysis, because sign-off feeds each net over its whole TopMetal1 pins.
+For r12, as shares of the limit:
+
+============================================  ============  =============
+carrier                                       LEF, per cut  specification
+============================================  ============  =============
+worst rail, Metal1 0.44 um                    0.22          0.22
+cells' Metal1 supply pins beside the rails    0.54          0.24
+via stacks, Via1 to Via4 (0.11 mA, 5 cuts)    0.05          0.05
+TopVia1                                       0.07          0.07
+Metal5 straps over the SRAMs                  0.04          0.04
+============================================  ============  =============
+
+The check cannot see the cells' pin shapes and holds those resistors to the
+minimum Metal1 width of 0.16 um, where the LEF allows 0.16 mA. The
+specification allows 0.36 mA on any Metal1 wire from 0.16 um up, which puts
+them at 0.24. Against the specification the worst carrier in the grid is
+therefore at about a quarter of its limit. Only the literal LEF reading per
+um2 of cut would put the via stacks over, at 1.5 times (1.2 times in r11).
+These margins hold for the specification's 11 years at 105 C. For a hotter
+or longer mission the kit gives no derating, and the limits would have to
+be obtained from the foundry.
 
 What the chip must supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~
