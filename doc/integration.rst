@@ -13,6 +13,26 @@ Figures marked r12 come from the layout of r12, most of them from
 ``make handoff`` on it. ``make handoff`` prints them again for each layout,
 in the reports of the hand-off folder and its ``checks/`` folder.
 
+Releases
+--------
+
+Two releases are handed off, and ``make handoff`` writes the views of both.
+
+=======  ===========================  ==========================================
+release  views                        change
+=======  ===========================  ==========================================
+1.0      ``build/flow/handoff/``      first release
+1.1      ``build/eco/flow/handoff/``  register MISSED_BURSTS (0x008), added to
+                                      the 1.0 layout by a functional ECO
+=======  ===========================  ==========================================
+
+Release 1.1 keeps the ports, pins, outline and every cell of 1.0 in place,
+so its LEF equals the 1.0 LEF byte for byte (``make eco-handoff`` compares
+them). Its GDS, netlist, SPEF and timing views are new. The register is read
+like the other status registers and needs nothing from the chip. A chip that
+takes 1.1 in place of 1.0 keeps its floorplan and power connections and
+takes the new timing views, netlist and GDS.
+
 Views
 -----
 

@@ -556,3 +556,111 @@ Hierarchy
 
 The block is hardened flat, as one level. There is no partition, so no flat
 timing across a hierarchy is needed.
+
+Release 1.1: missed-burst counter
+---------------------------------
+
+Release 1.1 adds the register MISSED_BURSTS (0x008, see the interface) to the
+signed-off 1.0 layout as a functional ECO. The 1.0 RTL, bench, scripts and
+database stay as they are, so make still rebuilds 1.0. The RTL change is the
+patch ``eco/rtl.patch``: a 16-bit saturating counter in ``report`` that counts
+every report of status 1 before the queue, and one more case in the read
+multiplexer of ``cfg_regs``. The ECO stage (``flow/eco_missed_bursts.tcl``)
+starts from the 1.0 final database and writes the 1.1 layout to a folder of
+its own.
+
+Logic that the change adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A synthesis of the patched RTL with the 1.0 script, set against the 1.0
+netlist (``scripts/eco_plan.py``), gives:
+
+============================  =====  =========================================
+part                          cells  kinds
+============================  =====  =========================================
+new registers                 16     dfrbpq_1 16
+their next-state logic        45     xor2 8, nor2 8, a21oi 5, nand4 5, inv 4,
+                                     nor2b 4, nand2 3, xnor2 3, and3 2, others 3
+read cone of cfg_rdata        +6     520 cells in 1.0, 526 patched, rebuilt
+whole netlist                 +76    55,453 to 55,529, with 207 fewer buffers
+============================  =====  =========================================
+
+A full resynthesis moves buffers and read logic all over the block, so the
+ECO does not take its cells from it. Release 1.0 loads zero into
+``cfg_rdata`` on a read of 0x008, so the count can be ORed into the existing
+D inputs of ``cfg_rdata[15:0]``: ``d = d_1.0 | (read of 0x008 & count)``. The
+patch (``flow/eco/missed_bursts.sv``) holds the counter and that OR, with the
+read decoded from the parser's ``state_q``, ``opcode_q`` and ``field_q``
+registers. Synthesized alone with the same script and library it has 86
+cells:
+
+=========================  =====  ============================================
+part                       cells  kinds
+=========================  =====  ============================================
+counter registers          16     sdfrbpq_1 16 (scan twins of dfrbpq_1)
+read OR                    16     a21o 16
+counter and read decode    54     inv 9, xor2 5, xnor2 4, nand4 5, a21oi 6,
+                                  nor2b 5, nand3 3, nor2 3, nor4 3, or4 3,
+                                  others 8, among them 2 buffers for the select
+=========================  =====  ============================================
+
+Placement
+~~~~~~~~~
+
+The new cells join the report logic of burst control (``rpt_valid`` and
+``rpt_code_q`` near x = 1,320 to 1,410 um, y = 650 um), the parser's
+registers (x = 1,380 to 1,400 um) and the read data register (x = 1,030 to
+1,190 um, y = 550 to 625 um). Each starts at the mean place of the 1.0 cells
+that it connects to and is legalized into free sites with every 1.0 cell
+locked. Only fill makes room: the fill cells go for the legalizer and come
+back wherever no new cell stands, and the gaps next to the new cells get new
+fill. No decap cell is taken out. The free area around the report logic is
+about 38% of the rows, so no cell needs to move far.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+* Clock. Each counter flop joins the nearest ``clk_core`` leaf that has fewer
+  than 8 sinks, within a cluster diameter (60 um) of the flop. The leaves
+  there drive 5 or 6 flops each, so no new leaf buffer is needed; one would
+  be added on the parent of the nearest leaf only if no leaf had room.
+* Reset. The flops take ``rst_core_n`` from the nets of the core reset tree
+  that reset ``report_drops`` and ``cfg_rdata``, nearest first, each under 8
+  sinks. ``rst_fab_n`` alone therefore does not clear the count.
+* Scan. The flops are scan twins, on the nearest scan enable nets with room,
+  and are stitched into the ``clk_core`` chain at the drop counter register
+  nearest to them, in the order of a walk from the flop ahead. That chain
+  grows by 16 flops, and the scan shift check runs on the final 1.1 netlist.
+
+Nets rerouted
+~~~~~~~~~~~~~
+
+Every net that gains a pin loses its wires and is routed again:
+
+* 86 new nets, the patch's own and the counter's outputs;
+* 23 register outputs that the patch reads and the 16 D nets of
+  ``cfg_rdata[15:0]``, which now feed the OR;
+* about 13 clock leaves, 7 reset nets and 10 scan enable nets;
+* the scan link that the counter flops now break.
+
+That is 156 nets. The router may move a few neighbours of these as it
+routes, which we allow for with a quarter more.
+
+ECO targets
+~~~~~~~~~~~
+
+=========================  ======  =============================================
+figure                     target  from
+=========================  ======  =============================================
+cells added                86      the patch, with no repair cell, because the
+                                   patched paths keep more than 0.8 ns of
+                                   setup slack and the new hold paths are
+                                   scan links between flops on nearby leaves
+cells moved, resized       0       every 1.0 cell is locked
+1.0 cells removed          0       only fill makes room, and sign-off's frozen
+                                   check compares no fill
+nets rerouted              195     156 nets with a new pin, and a quarter more
+=========================  ======  =============================================
+
+These stand as goals on the frozen check's figures in the ECO's sign-off
+configuration.

@@ -3,9 +3,7 @@
 # them is a patch in eco/, applied here to a copy under build/. The patched
 # RTL is synthesized on its own; the ECO stage then starts from the 1.0
 # final database and writes the 1.1 layout to its own folder.
-ECO_OUT ?= build/eco
 ECO_SRC := $(ECO_OUT)/src
-ECO_FLOW := $(ECO_OUT)/flow
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
@@ -39,7 +37,7 @@ ECO_PATCH_DIR := $(ECO_OUT)/patch
 ECO_PATCH_SOURCES := flow/eco/missed_bursts.sv flow/eco/missed_bursts.sdc
 ECO_PATCH_TCL := $(ECO_PATCH_DIR)/patch.tcl
 
-.PHONY: eco-patch eco-layout eco-checks eco-equiv test-eco-equiv eco-handoff eco-signoff
+.PHONY: eco-picture eco-patch eco-layout eco-checks eco-equiv test-eco-equiv eco-handoff eco-manifest eco-signoff handoff
 
 eco-patch: $(ECO_PATCH_TCL)
 
@@ -79,15 +77,55 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb scripts/def2gds.py
 	$(call def_to_gds,$(ECO_FINAL).def,$@)
 
 # THE PROJECT'S CHECKS ON THE 1.1 LAYOUT
-# The targets of 1.0 run on the ECO folder; -o keeps them from building the
-# 1.0 flow there.
-eco_make = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW) -o $(ECO_FINAL).gds
+# The targets of 1.0 run on the ECO folder, where no 1.0 stage can run.
+eco_make = $(MAKE) --no-print-directory FLOW_OUT=$(ECO_FLOW)
 
 eco-checks: eco-layout
 	$(eco_make) checks
 	$(eco_make) test-final-checks
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL).v SCAN_DIR=$(ECO_OUT)/scan
 	$(MAKE) --no-print-directory xcheck BENCH_RTL="$(ECO_RTL)" XCHECK_DIR=$(ECO_OUT)/xcheck
+
+# PICTURE
+# The region of the new cells, without wires and fill: counter flops in
+# green, the other new cells in yellow.
+ECO_PICTURE_AREA ?= 1120 510 1470 710
+
+eco-picture: eco-layout
+	PICTURE_DEF=$(ECO_FINAL).def PICTURE_PNG=runs/bsync_eco.png PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/eco_picture.tcl > $(ECO_OUT)/picture.log 2>&1
+
+# HAND-OFF
+# The 1.1 views come from the ECO database, with the same read-back as 1.0.
+# Ports and pins are frozen, so the 1.1 LEF must equal the 1.0 LEF; a copy
+# with one pin moved to another layer must differ.
+handoff: handoff-views eco-handoff
+
+eco-handoff: eco-layout handoff-views
+	$(eco_make) handoff-views
+	cmp $(FLOW_OUT)/handoff/bsync.lef $(ECO_FLOW)/handoff/bsync.lef
+	@awk '!done && /^ *LAYER Metal[0-9] ;$$/ { sub(/Metal[0-9]/, "TopMetal1"); done = 1 } { print }' \
+		$(ECO_FLOW)/handoff/bsync.lef > $(ECO_OUT)/bsync_bad.lef
+	@if cmp -s $(FLOW_OUT)/handoff/bsync.lef $(ECO_OUT)/bsync_bad.lef; then \
+		echo "eco-handoff: FAIL, a LEF with a pin on another layer compared equal"; exit 1; fi
+	@echo "eco-handoff: the 1.1 LEF equals the 1.0 LEF"
+
+eco-manifest:
+	$(eco_make) manifest MANIFEST=runs/handoff_manifest_1_1.csv
+
+# SIGN-OFF OF THE ECO
+# The command on the ECO configuration, then the project's checks on the
+# 1.1 layout, its equivalence and the read-back of its views.
+ECO_SIGNOFF_CONFIG := signoff/bsync_eco.toml
+
+eco-signoff: eco-layout eco-handoff
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(ECO_FLOW) -D start=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	$(MAKE) test-eco-equiv || status=1; \
+	$(eco_make) test-handoff-checks || status=1; \
+	exit $$status
 
 # EQUIVALENCE
 # The ECO netlist against the patched RTL's synthesized netlist. The broken

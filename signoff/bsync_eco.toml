@@ -21,3 +21,32 @@ gds = "$flow/final/bsync.gds"
 [frozen]
 start = "$start/final/bsync.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 adds the missed-burst counter as a functional ECO on the signed-off 1.0 layout"
+
+# The ECO takes out only fill cells to make room. Frozen compares no fill, so
+# an except that names them matches no change and fails; no decap or logic
+# cell of 1.0 is removed, and nothing is excepted.
+
+# ECO TARGETS
+# Derived in the plan (Release 1.1, ECO targets): the patch's 86 cells with
+# no repair cell, no 1.0 cell moved, resized or removed, and the 156 nets
+# that gain a pin with a quarter more for neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+max = 86
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 195
