@@ -18,6 +18,8 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 file mkdir $::env(FLOW_OUT)/reports
 write_stage_summary eco_start
+set read_ends [get_pins {u_cfg_regs.cfg_rdata*/D}]
+with_output_to_variable read_paths_before { report_checks -to $read_ends -path_delay min_max -group_path_count 32 -endpoint_path_count 1 -format end }
 
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -349,6 +351,47 @@ foreach flop $order {
 $link_term connect $previous
 puts "eco: [llength $order] flops stitched ahead of [$link_flop getName], after [[[driver_of $chain_in] getInst] getName]"
 
+# REPAIR OF THE NEW LOGIC
+# Paths through the new cells are timed with the 1.0 parasitics and
+# estimates for the nets that changed, against the flow's margins. Repair may
+# touch only the new cells and the nets that the ECO created: everything of
+# 1.0 is dont_touch.
+proc new_logic_slack {delay} {
+    global new_insts
+    set pins [get_pins -of_objects [get_cells [lmap inst $new_insts { $inst getName }]] -filter "direction==output"]
+    set path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+    if {![llength $path]} { error "eco: no $delay path through the new cells" }
+    get_property $path slack
+}
+set setup [new_logic_slack max]
+set hold [new_logic_slack min]
+puts [format "eco: new logic before routing, setup %.3f ns, hold %.3f ns" $setup $hold]
+if {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < $::env(HOLD_SLACK_MARGIN)} {
+    set new_cells [get_cells [lmap inst $new_insts { $inst getName }]]
+    set new_nets {}
+    foreach net [$block getNets] {
+        if {[string match eco_missed_* [$net getName]] || [string match "$count_register*" [$net getName]]} {
+            lappend new_nets [get_nets [$net getName]]
+        }
+    }
+    set_dont_touch [get_cells *]
+    unset_dont_touch $new_cells
+    set_dont_touch [get_nets *]
+    unset_dont_touch $new_nets
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]] && $inst ni $new_insts && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            lappend new_insts $inst
+        }
+    }
+    legalize_new
+    puts [format "eco: new logic after repair, %d cells, setup %.3f ns, hold %.3f ns" [llength $new_insts] \
+        [new_logic_slack max] [new_logic_slack min]]
+}
+
 # ROUTING
 # Every net with a new pin loses its wires and is routed again.
 set touched {}
@@ -430,6 +473,21 @@ write_def $::env(FLOW_OUT)/final/bsync.def
 write_verilog $::env(FLOW_OUT)/final/bsync.v
 extract_corners $::env(FLOW_OUT)/final/bsync
 write_stage_summary eco_missed_bursts
+
+# TIMING OF THE CHANGED PATHS
+set setup [new_logic_slack max]
+set hold [new_logic_slack min]
+puts [format "eco: new logic after routing, setup %.3f ns, hold %.3f ns" $setup $hold]
+set changed [get_pins -of_objects [get_cells [lmap inst $new_insts { $inst getName }]] -filter "direction==output"]
+with_output_to_variable setup_paths { report_checks -through $changed -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end }
+with_output_to_variable hold_paths { report_checks -through $changed -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end }
+with_output_to_variable worst_path { report_checks -through $changed -path_delay max -fields {fanout slew cap} -digits 3 }
+with_output_to_variable read_paths_after { report_checks -to $read_ends -path_delay min_max -group_path_count 32 -endpoint_path_count 1 -format end }
+set channel [open $::env(FLOW_OUT)/reports/eco_changed_paths.rpt w]
+puts $channel "THROUGH THE NEW CELLS\n$setup_paths\n$hold_paths\n$worst_path"
+puts $channel "INTO cfg_rdata IN 1.0\n$read_paths_before\nINTO cfg_rdata IN 1.1\n$read_paths_after"
+close $channel
+if {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < $::env(HOLD_SLACK_MARGIN)} { error "eco: the new logic misses its timing" }
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout slew cap} -digits 3 \
     > $::env(FLOW_OUT)/reports/eco_paths.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 \
