@@ -305,6 +305,10 @@ The lengths are those of the scan stitch of r12, 7,295 flops in all. We
 traced each chain in the final netlist from ``scan_in[n]`` to
 ``scan_out[n]`` through the scan flops' ``SCD`` inputs and ``Q`` outputs and
 the buffers between them, and found the same lengths and clocks. A load
-of all chains takes 925 shift cycles, 37.0 us at 25 MHz. In the shift mode
+of all chains takes 925 shift cycles, 37.0 us at 25 MHz.
+
+In release 1.1 the 16 counter flops sit in chain 4 ahead of the drop
+counter, so chain 4 has 941 flops and a load takes 941 shift cycles
+(37.6 us). The chain order of the other flops is that of 1.0 (r14). In the shift mode
 the scan ports have 12 ns of the 40 ns period on each side, with a minimum
 of 0 ns.
