@@ -130,3 +130,14 @@ What failed on the way
 
 Not checked here: the kit's extra DRC rules and the stricter antenna deck on
 the 1.1 GDS.
+
+Record run r15
+--------------
+
+With the working tree at commit ``2649f16``, ``signoff run
+signoff/bsync_eco.toml --record -j 8`` (24 minutes, the kit's extra DRC
+rules included) gave ``SIGNOFF PASS bsync-eco: 30 passed; not applicable:
+rebuilt, levels, faults, record`` and wrote the 17 figures of the ECO
+configuration into ``runs/signoff.csv``. The figures equal r14's: setup
++0.674 ns, hold +0.057 ns, power 94.03 mW, 55,522 synthesized cells. The rtl
+check again left 445 of 23,821 points to random cycles.

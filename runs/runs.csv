@@ -15,3 +15,5 @@ r10,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,5bdc527,clean check
 r11,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,e932d99,clean checkout; make signoff with the kit's extra DRC rules; SIGNOFF PASS (30 passed, record compared); own checks and their failing-input tests pass; stricter antenna deck clean on the r10 GDS
 r12,signoff,+0.674,0.000,+0.057,0,0,64979,999128,61.6,0.733,ce61d87,clean checkout; make signoff with --record; SIGNOFF PASS (29 passed); own checks pass; closure review: strap pairs every 145.44 um, clock rule on Metal3-5, 447 pF decap, seed gap 240 um, hold margin 0.05 ns, no diodes on tied SRAM inputs
 r13,signoff,+0.674,0.000,+0.057,0,0,64979,999128,61.6,0.733,ef48ea1,release 1.0; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, record compared, nothing pending); own checks and hand-off read-back pass; manifest written; CI 287 s
+r14,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,20690bd,release 1.1 ECO on the 1.0 final database; 86 cells added, 0 moved or removed, 175 nets rerouted; signoff on the ECO configuration: 30 passed, record failed (no row yet); own checks and ECO equivalence pass
+r15,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,2649f16,ECO configuration with --record and the extra DRC rules; SIGNOFF PASS (30 passed); wrote the bsync-eco rows of runs/signoff.csv
