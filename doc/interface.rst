@@ -205,6 +205,11 @@ for the south port, then an equalizer write-back, then MAC access.
 * A seed read returns every write-back accepted at the port before the read is
   made. A write-back that is accepted but not yet performed is forwarded to
   the read.
+* The seed reader keeps at most two beats ahead of the port. The reads for a
+  beat are made only after the beat two places before it on the south port
+  has been taken, so they return every write-back accepted at that beat's
+  rising edge or earlier. For the first beat of a request that waits behind
+  another one, that is the third beat of the request ahead.
 * A MAC read returns every MAC write of earlier packets and every write-back
   accepted before the read is performed.
 * The order of an equalizer write-back and a MAC write to the same word is

@@ -46,7 +46,10 @@ where the specification fixes them:
 * Equalizer write-backs. A write-back is taken in the cycle in which it is
   offered, because the port's skid buffer has two entries and the cases never
   offer more than three in a row. A seed read returns every write-back taken
-  before its arm, whether or not the banks have performed it yet.
+  before its arm, whether or not the banks have performed it yet. It also
+  returns a write-back taken while its request waits behind another one that
+  has had at most two ready cycles of the seed port, because the reader keeps
+  at most two beats ahead of the port.
 
 Everything else happens at a nominal cycle that only orders events: the parse
 of a packet, an arm from an empty queue, burst end, reports, seed service and
@@ -66,7 +69,7 @@ The generator also stops on cases that meet a hazard the specification leaves
 open: a MAC context access within 40 cycles of an arm read or write-back of
 the same terminal, a descriptor reaching an empty queue within 40 cycles of a
 burst end, a seed write to a terminal at or after the arm of its request and
-before the request has finished, a change of
+before the request has finished (but for the write-back above), a change of
 L within 40 cycles of a missed window, and a report next to a reset or to the
 edge of a stall.
 
@@ -174,6 +177,14 @@ Runs
        a write-back, and a write-back precedes an arm. Eight bursts back to
        back with write-backs taken in the last cycles before each arm.
      - R4
+   * - ``seed_forward``
+     - 4,600
+     - Read by ``backpressure`` after its own case. Four times two
+       descriptors of terminals 9 and 10 end as misses over silence while the
+       seed port is stalled. The port is then ready at every twentieth edge,
+       and a write-back to the first row of terminal 10, one bank each time,
+       is taken on the edge that takes beat 2 of terminal 9.
+     -
    * - ``reset_core``
      - 36,000
      - rst_core_n alone at cycle 12,000 during a burst, with read responses on

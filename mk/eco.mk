@@ -115,7 +115,8 @@ eco-manifest:
 
 # SIGN-OFF OF THE ECO
 # The command on the ECO configuration, then the project's checks on the
-# 1.1 layout, its equivalence and the read-back of its views.
+# 1.1 layout, its equivalence, the read-back of its views and the mutant
+# proofs on the patched RTL.
 ECO_SIGNOFF_CONFIG := signoff/bsync_eco.toml
 
 eco-signoff: eco-layout eco-handoff
@@ -125,6 +126,7 @@ eco-signoff: eco-layout eco-handoff
 	$(MAKE) eco-equiv || status=1; \
 	$(MAKE) test-eco-equiv || status=1; \
 	$(eco_make) test-handoff-checks || status=1; \
+	$(MAKE) formal || status=1; \
 	exit $$status
 
 # EQUIVALENCE

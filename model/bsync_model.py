@@ -507,7 +507,7 @@ class Bsync:
                 # Taken in the cycle it is offered, and forwarded to any later seed read.
                 while writebacks and writebacks[0][0] <= cycle:
                     _, address, data = writebacks.popleft()
-                    self._seed_write(address, data, cycle)
+                    self._seed_write(address, data, cycle, writeback=True)
                 self._serve_seeds(cycle)
 
             sample = stimulus.west[cycle] if cycle < len(stimulus.west) else None
@@ -694,14 +694,22 @@ class Bsync:
         return value
 
     # A request is made at its arm cycle, which burst end may have decided
-    # already. A write taken before that cycle precedes every read of it.
-    def _seed_hazard(self, terminal, cycle):
-        for request in self.seed_requests:
-            if request.terminal == terminal and request.arm_cycle <= cycle:
-                raise ModelError("seed write to terminal %d with a request outstanding" % terminal)
+    # already. A write taken before that cycle precedes every read of it. So
+    # does a write-back taken while the request waits behind another one that
+    # has had at most two ready cycles, because a beat is read only after the
+    # beat two places ahead of it has been taken.
+    def _seed_hazard(self, terminal, cycle, writeback):
+        for position, request in enumerate(self.seed_requests):
+            if request.terminal != terminal or request.arm_cycle > cycle:
+                continue
+            if writeback and position > 0:
+                ahead = self.seed_requests[position - 1]
+                if ahead.finished is None and ahead.ready_cycles <= 2:
+                    continue
+            raise ModelError("seed write to terminal %d with a request outstanding" % terminal)
 
-    def _seed_write(self, address, value, cycle):
-        self._seed_hazard(address >> 4, cycle)
+    def _seed_write(self, address, value, cycle, writeback=False):
+        self._seed_hazard(address >> 4, cycle, writeback)
         self.seed_banks[address & 3][(address >> 4) * 4 + ((address >> 2) & 3)] = value
 
     def _seed_stalled(self, cycle):

@@ -812,6 +812,38 @@ def case_regs():
     return case
 
 
+FORWARD_PAIRS = 4
+FORWARD_PERIOD = 900
+
+
+def case_seed_forward():
+    case = Case("seed_forward", 300 + FORWARD_PAIRS * FORWARD_PERIOD + 700, 1313)
+    first, second = 9, 10
+    case.terminal(first, 0, 0, 39797, at=20)
+    case.terminal(second, 0, 0, 39797)
+    samples = case.cycles - 400
+    case.play(continuous(100, samples), [(0, 0)] * samples)
+
+    # Each pair of requests waits under a stalled seed port. From the release
+    # the port is ready at every twentieth edge, so each ready edge takes one
+    # beat, and the third takes beat 2 of the first request. A write-back to
+    # the first row of the second request taken on that edge precedes its
+    # first read. Each pair writes another bank, and the next stall starts
+    # once every beat of the pair has left.
+    for pair in range(FORWARD_PAIRS):
+        stall = 300 + pair * FORWARD_PERIOD
+        release = stall + 650
+        case.stall(EV_SEED_STALL, stall, release - stall)
+        case.stall(EV_SEED_STALL, release + 1, 19)
+        case.stall(EV_SEED_STALL, release + 21, 19)
+        case.descriptor(first, 300, 64, at=stall + 250, expect="miss")
+        case.descriptor(second, 300, 64, expect="miss")
+        case.writebacks.append((release + 40, (second << 4) | pair, int(case.rng.integers(0, 1 << 32))))
+    for subband in range(FORWARD_PAIRS):
+        case.send(bm.seed_read_packet(second, subband), at=case.cycles - 500)
+    return case
+
+
 def reset_prologue(case, terminals, code, half, at):
     case.cfg(bm.REG_L_CODE, code, at=at)
     case.reference(half)
@@ -1095,6 +1127,8 @@ RUNS = {
     "reset_both": case_reset_both,
     "regs": case_regs,
     "noise_missed": case_noise_missed,
+    # read by the backpressure run once its own case is done
+    "seed_forward": case_seed_forward,
 }
 
 
