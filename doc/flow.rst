@@ -54,13 +54,17 @@ Make targets
   draws the placed layout into ``runs/bsync_placed.png``.
 * ``make cts`` and ``make route`` run through the clock tree and through
   detailed routing, ``make final`` through the ECO and the GDS.
-* ``make handoff`` writes the views for the chip into ``build/flow/handoff/``.
+* ``make handoff`` writes the views for the chip into ``build/flow/handoff/``
+  (1.0) and ``build/eco/flow/handoff/`` (1.1), reads each back, and holds the
+  1.1 LEF equal to the 1.0 LEF.
 * ``make checks`` runs the final checks and the floorplan check on the final
   DEF, ``make layout-picture`` draws ``runs/bsync_layout.png``.
 * ``make signoff`` builds everything to GDS and the views, runs the whole
   sign-off, and then the final checks, the test of the final checks, the scan
   shift through every chain of the final netlist and the four-state reset
-  check.
+  check. It then does the same for the release 1.1 ECO (``make
+  eco-signoff``), with the ECO's equivalence proof and its failing copy and
+  the mutant proofs (``make formal``).
 * ``make test-ci-checks`` and ``make test-final-checks`` feed the CI checks
   and the final checks a broken input (constraints without the east output
   delays and with an unknown port, a utilization bound of 10%) and pass only
@@ -518,3 +522,51 @@ own, the typical corner with the nominal parasitics, and fails on any miss:
 * at most 8 loads on each clock net and on each net of the ``scan_en`` tree;
 * at the slow corner, the slack of each single-cycle loop and a utilization
   of at most 70%.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is built on top of the 1.0 flow, which runs unchanged. Its files
+go to ``build/eco/``:
+
+=======================  ===================================  ==========================================
+step                     script                               writes (in ``build/eco/``)
+=======================  ===================================  ==========================================
+patched sources          ``eco/*.patch``                      ``src/rtl/``, ``src/tb/``
+patched synthesis        ``tools/synth.tcl``                  ``flow/synth/bsync.v``
+patch synthesis          ``flow/eco/missed_bursts.sv``        ``patch/bsync.v``, ``patch/patch.tcl``
+                         and ``scripts/eco_patch.py``
+ECO                      ``flow/eco_missed_bursts.tcl``       ``flow/final/bsync.odb``, ``.def``, ``.v``,
+                                                              SPEF
+GDS                      ``scripts/def2gds.py``               ``flow/final/bsync.gds``
+=======================  ===================================  ==========================================
+
+The ECO stage reads the 1.0 final database and its parasitics, adds the
+patch's cells, legalizes them with every 1.0 cell locked, joins them to
+clock, reset and scan enable nets with room and to the nearest scan chain,
+times the new logic and repairs it alone if it misses the flow's margins,
+routes every net with a new pin incrementally, puts the fill back and
+writes the layout. It stops when a 1.0 cell has moved, changed size or
+gone other than fill. The plan and the targets are in the specification
+(Release 1.1), the run in ``runs/r14_eco.rst``.
+
+Equivalence
+~~~~~~~~~~~
+
+* ``make equiv`` proves the 1.0 scan-stitched netlist equal to the RTL from
+  reset, with hints from synthesis.
+* ``make eco-equiv`` proves the ECO netlist equal to the patched RTL's
+  synthesized netlist, register by register from any state (the registers
+  of both carry the same names), with ``scan_en`` and ``test_mode`` at 0 and
+  ``scan_out`` taken off. ``make test-eco-equiv`` reads bit 3 of the count
+  into bit 4 of ``cfg_rdata`` in a copy, which must be found different.
+* Sign-off's equiv check compares each final netlist with its synthesized
+  netlist in full. Its rtl check, against the RTL, leaves the correlator's
+  split products to 20,000 random cycles: 442 of 23,770 points in 1.0 and
+  445 of 23,821 in 1.1. The check settles points with ABC's SAT under a
+  conflict limit of 3,000. On this install the count was the same in every
+  run (r12, r13, and three runs of the check alone with 8 jobs, 8 jobs and
+  ten other cores busy, and 2 jobs), whose miters were equal but for ABC's
+  time stamp. A clean-checkout run of ``fd9fec2`` on another install left
+  740 points of 1.0 to random cycles, which we take to come from another
+  build of the command or its tools there; we could not reproduce it.
