@@ -85,6 +85,7 @@ $(eval $(call stage_rules,9_cts,8_detail_place,$(FLOW_OUT)/8_detail_place.odb))
 $(eval $(call stage_rules,10_global_route,9_cts,$(FLOW_OUT)/9_cts.odb))
 $(eval $(call stage_rules,11_detail_route,10_global_route,$(FLOW_OUT)/10_global_route.odb))
 $(eval $(call stage_rules,12_eco,11_detail_route,$(FLOW_OUT)/11_detail_route.odb))
+endif
 
 # GDS
 # The kit's cell and SRAM layouts are merged in. The LEFs are those the
@@ -100,6 +101,7 @@ GDS_LAYOUTS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$
 def_to_gds = $(PYTHON_EXE) scripts/def2gds.py --def $(1) --lyt $(PLATFORM_DIR)/sg13g2.lyt \
 	$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) --top $(DESIGN_TOP) --out $(2)
 
+ifneq ($(FLOW_OUT),$(ECO_FLOW))
 $(FLOW_OUT)/final/bsync.gds: $(FLOW_OUT)/12_eco.odb scripts/def2gds.py
 	$(call def_to_gds,$(FLOW_OUT)/final/bsync.def,$@)
 else
