@@ -17,3 +17,4 @@ r12,signoff,+0.674,0.000,+0.057,0,0,64979,999128,61.6,0.733,ce61d87,clean checko
 r13,signoff,+0.674,0.000,+0.057,0,0,64979,999128,61.6,0.733,ef48ea1,release 1.0; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, record compared, nothing pending); own checks and hand-off read-back pass; manifest written; CI 287 s
 r14,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,20690bd,release 1.1 ECO on the 1.0 final database; 86 cells added, 0 moved or removed, 175 nets rerouted; signoff on the ECO configuration: 30 passed, record failed (no row yet); own checks and ECO equivalence pass
 r15,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,2649f16,ECO configuration with --record and the extra DRC rules; SIGNOFF PASS (30 passed); wrote the bsync-eco rows of runs/signoff.csv
+r16,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,eb5e365,release 1.1; clean checkout; make signoff with --release; SIGNOFF PASS on bsync (30 passed) and bsync-eco (31 passed), record compared, nothing pending; own checks on both layouts, ECO equivalence and mutant proofs pass; 1.0 hand-off equal to r13 but for GDS time stamps; manifests written
