@@ -94,5 +94,5 @@ corner +0.045 to +0.168 ns for setup and -0.004 to +0.207 ns for hold
 
 Not run: the stricter antenna deck and the kit's extra DRC rules on the 1.1
 GDS of this run (the extra rules ran in r15 on the same layout), the density
-rules, and CI on this commit (``.ci/run`` took 7 min 37 s on ``2649f16``,
-which has the same CI steps).
+rules. CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed on
+``3fb5a3c``, the commit of this record, in 8 min 8 s.

@@ -103,8 +103,7 @@ four-state reset check, the flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan check, the
 equivalence proof of the placed netlist against the RTL, and the early
 sign-off run on the placed DEF. On a clean clone with an empty `HOME`,
-`.ci/run` took 7 min 37 s on commit `2649f16`, which runs the same steps
-as the release commit. The function checks run on release 1.0 and on the
+`.ci/run` took 8 min 8 s on commit `3fb5a3c` (7 min 37 s on `2649f16`). The function checks run on release 1.0 and on the
 patched copy of release 1.1.
 
 | target | what it does |
