@@ -14,8 +14,6 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 FLOW_OUT ?= build/flow
-ECO_OUT ?= build/eco
-ECO_FLOW := $(ECO_OUT)/flow
 FLOW_SDC := constraints/func.sdc
 FLOW_SCRIPTS := flow/libs.tcl flow/loop_slack.tcl flow/settings.mk tools/tools.mk scripts/scale_spef.py
 include flow/settings.mk
@@ -70,9 +68,6 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha $(3)
 	@grep -h "^floorplan:\|^macros:\|^scan_swap:\|^scan_stitch:" $(FLOW_OUT)/$(1).log || true
 	@tail -1 $(FLOW_OUT)/reports/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).summary
 endef
-# The ECO folder holds no stage of the 1.0 flow: its layout comes from the
-# ECO stage alone (mk/eco.mk), and targets that run there only read it.
-ifneq ($(FLOW_OUT),$(ECO_FLOW))
 $(eval $(call stage_rules,1_floorplan,synth,$(FLOW_OUT)/synth/bsync.v))
 $(eval $(call stage_rules,2_macros,1_floorplan,$(FLOW_OUT)/1_floorplan.odb))
 $(eval $(call stage_rules,3_pins,2_macros,$(FLOW_OUT)/2_macros.odb))
@@ -85,7 +80,6 @@ $(eval $(call stage_rules,9_cts,8_detail_place,$(FLOW_OUT)/8_detail_place.odb))
 $(eval $(call stage_rules,10_global_route,9_cts,$(FLOW_OUT)/9_cts.odb))
 $(eval $(call stage_rules,11_detail_route,10_global_route,$(FLOW_OUT)/10_global_route.odb))
 $(eval $(call stage_rules,12_eco,11_detail_route,$(FLOW_OUT)/11_detail_route.odb))
-endif
 
 # GDS
 # The kit's cell and SRAM layouts are merged in. The LEFs are those the
@@ -101,13 +95,8 @@ GDS_LAYOUTS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$
 def_to_gds = $(PYTHON_EXE) scripts/def2gds.py --def $(1) --lyt $(PLATFORM_DIR)/sg13g2.lyt \
 	$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) --top $(DESIGN_TOP) --out $(2)
 
-ifneq ($(FLOW_OUT),$(ECO_FLOW))
 $(FLOW_OUT)/final/bsync.gds: $(FLOW_OUT)/12_eco.odb scripts/def2gds.py
 	$(call def_to_gds,$(FLOW_OUT)/final/bsync.def,$@)
-else
-$(FLOW_OUT)/final/bsync.gds:
-	@echo "no $@: the ECO stage writes it (make eco-layout)"; exit 1
-endif
 
 # FINAL CHECKS
 # Clock insertion and skew, port registers against the mean arrival, clock
@@ -128,8 +117,7 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # the project's own checks run even where it fails: the final timing and
 # floorplan checks, the tests of the final checks and of the hand-off
 # read-back, the scan shift through every chain of the final netlist and the
-# four-state reset check. The same follows for the release 1.1 ECO
-# (eco-signoff). SIGNOFF_ARGS=--record renews the figures in
+# four-state reset check. SIGNOFF_ARGS=--record renews the figures in
 # runs/signoff.csv.
 signoff: final handoff
 	status=0; \
@@ -139,7 +127,7 @@ signoff: final handoff
 	$(MAKE) test-handoff-checks || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/bsync.v || status=1; \
 	$(MAKE) xcheck || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) formal || status=1; \
 	exit $$status
 
 # CI CHECKS

@@ -6,9 +6,8 @@
 ci: ci-function ci-model ci-tests xcheck ci-flow test-ci-checks equiv signoff-early
 	@echo "ci: 8 passed, 0 failed"
 
-ci-function: eco-src
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function_eco
 
 ci-model:
 	python3 model/gen_cases.py --check

@@ -1,5 +1,5 @@
 # MUTANT PROOFS
-# Each proof is a miter of one module of the patched RTL against a copy with
+# Each proof is a miter of one module of the RTL against a copy with
 # one mutation (tests/formal/NAME.patch), from the state after a reset, with
 # every input free and the clock as an input, so that a reset may come and go
 # between clock edges. Three mutants that no bench can catch must be proved to
@@ -49,9 +49,9 @@ $(FORMAL_OUT)/trk_reset/verdict: FORMAL_FREE = u_mfilt.trk_start
 # The verdict is proved when the base case finds no counterexample and the
 # induction or pdr closes, refuted with a counterexample, else undecided.
 $(FORMAL_OUT)/%/verdict: tests/formal/%.patch tests/formal/miter.tcl tests/formal/track.sv \
-		tests/formal/report_check.sv eco-src
+		tests/formal/report_check.sv $(RTL_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)/gold
-	cp -r $(ECO_SRC)/rtl tests/formal/track.sv $(@D)/gold/
+	cp -r rtl tests/formal/track.sv $(@D)/gold/
 	cp -r $(@D)/gold $(@D)/mutant
 	patch -s -p1 -d $(@D)/mutant < $<
 	FORMAL_WORK=$(@D) FORMAL_TOP='$(FORMAL_TOP)' FORMAL_FILES='$(FORMAL_FILES)' FORMAL_PARAMS='$(FORMAL_PARAMS)' \

@@ -10,7 +10,7 @@ HANDOFF_FINAL = $(addprefix $(FLOW_OUT)/final/bsync,.odb .def .gds .v _slow.spef
 HANDOFF_KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds
 STA ?= sta
 
-.PHONY: handoff-views test-handoff-checks manifest
+.PHONY: handoff handoff-views test-handoff-checks manifest
 
 # $(1) with its output in the log $(2), whose end is shown when it fails.
 handoff_logged = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -25,6 +25,8 @@ handoff_gds_check = $(PYTHON_EXE) scripts/handoff_gds.py --gds $(1) --report $(2
 handoff_liberty_check = HANDOFF_LIB=$(1) HANDOFF_CORNER=$(2) HANDOFF_CHECKS=$(3) HANDOFF_READER=$(4) \
 	$(if $(filter sta,$(4)),$(STA) -no_splash -exit,$(PNR_RUN)) flow/handoff_liberty.tcl
 handoff_loop_check = HANDOFF_SDC=$(1) HANDOFF_CORNER=$(2) HANDOFF_REPORT=$(3) $(PNR_RUN) flow/handoff_loops.tcl
+
+handoff: handoff-views
 
 handoff-views: $(FLOW_OUT)/final/bsync.gds
 	@for file in $(HANDOFF_FINAL); do [ -f $$file ] || { echo "handoff: no $$file"; exit 1; }; done

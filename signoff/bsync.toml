@@ -1,4 +1,4 @@
-# RELEASE 1.0
+# BSYNC
 include = "signoff/bsync_common.toml"
 design = "design.json"
 patience = 3

@@ -1,6 +1,4 @@
-# SHARED BY RELEASE 1.0 AND THE 1.1 ECO
-# Everything but the design file, the files and the frozen layout: the
-# locked limits, modes, macros, port budgets, scan and crossings.
+# LIMITS, MODES, MACROS, PORT BUDGETS, SCAN AND CROSSINGS
 include = "signoff/bsync.limits.toml"
 
 [[mode]]
