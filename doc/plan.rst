@@ -291,8 +291,8 @@ Normal operation
    first cycle in which the burst is confirmed, sample e has been captured, and
    the estimate of the confirmed maximum has been produced. At burst end the
    context word is written back (unless a MAC write cancelled it) and a report
-   is queued for the MAC. The next descriptor is armed in the following cycle,
-   so a burst that starts 8 cycles after the previous one ends is found.
+   is queued for the MAC. The next descriptor is armed in the same cycle, so
+   a burst that starts 8 cycles after the previous one ends is found.
 #. **Miss.** A window whose last sample passes without a firing ends the burst
    as a miss: a miss report is queued, nothing is written back, and the
    derotator entry is removed.

@@ -10,7 +10,7 @@ HANDOFF_FINAL = $(addprefix $(FLOW_OUT)/final/bsync,.odb .def .gds .v _slow.spef
 HANDOFF_KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds
 STA ?= sta
 
-.PHONY: handoff handoff-views test-handoff-checks manifest
+.PHONY: handoff handoff-views handoff-pins test-handoff-checks manifest
 
 # $(1) with its output in the log $(2), whose end is shown when it fails.
 handoff_logged = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
@@ -26,7 +26,15 @@ handoff_liberty_check = HANDOFF_LIB=$(1) HANDOFF_CORNER=$(2) HANDOFF_CHECKS=$(3)
 	$(if $(filter sta,$(4)),$(STA) -no_splash -exit,$(PNR_RUN)) flow/handoff_liberty.tcl
 handoff_loop_check = HANDOFF_SDC=$(1) HANDOFF_CORNER=$(2) HANDOFF_REPORT=$(3) $(PNR_RUN) flow/handoff_loops.tcl
 
-handoff: handoff-views
+handoff: handoff-views handoff-pins
+
+# PINS AGAINST RELEASE 1.1
+# Names, directions, shapes and the outline must equal those of the 1.1 LEF;
+# antenna figures, which follow the wiring inside, are counted only.
+LEF_PINS_1_1 := runs/lef_pins_1_1.csv
+
+handoff-pins:
+	python3 scripts/lef_pins.py --lef $(HANDOFF)/bsync.lef --compare $(LEF_PINS_1_1) | tee $(HANDOFF_CHECKS)/lef_pins.rpt
 
 handoff-views: $(FLOW_OUT)/final/bsync.gds
 	@for file in $(HANDOFF_FINAL); do [ -f $$file ] || { echo "handoff: no $$file"; exit 1; }; done
@@ -73,7 +81,8 @@ handoff-views: $(FLOW_OUT)/final/bsync.gds
 
 # CHECKS OF THE READ-BACK
 # Each read-back gets a broken copy of its view and must refuse it with its
-# own message: a LEF cut in half, a LEF with one pin on another layer, the
+# own message: a LEF cut in half, a LEF with one pin on another layer (read
+# back and compared with the 1.1 pins), the
 # slow Liberty without dec_valid (read by both tools), a GDS whose
 # sg13g2_inv_1 has one more shape, and constraints with a multicycle on the
 # NCO phase loop.
@@ -92,6 +101,7 @@ test-handoff-checks:
 	$(PYTHON_EXE) scripts/handoff_bad_views.py --handoff $(HANDOFF) --sdc $(FLOW_SDC) --out $(HANDOFF_BAD)
 	$(call handoff_refused,bsync_truncated.lef,$(call handoff_lef_check,$(HANDOFF_BAD)/bsync_truncated.lef,$(HANDOFF_BAD)/lef_truncated.rpt,$(HANDOFF_BAD)),ODB-0292)
 	$(call handoff_refused,bsync_pin_layer.lef,$(call handoff_lef_check,$(HANDOFF_BAD)/bsync_pin_layer.lef,$(HANDOFF_BAD)/lef_pin_layer.rpt,$(HANDOFF_BAD)),handoff_lef: FAIL pin dec_valid)
+	$(call handoff_refused,bsync_pin_layer.lef_pins,python3 scripts/lef_pins.py --lef $(HANDOFF_BAD)/bsync_pin_layer.lef --compare $(LEF_PINS_1_1),lef_pins: dec_valid shapes)
 	$(call handoff_refused,bsync_slow_no_port.lib,$(call handoff_liberty_check,$(HANDOFF_BAD)/bsync_slow_no_port.lib,slow,$(HANDOFF_BAD),layout),ports wrong or missing)
 	$(call handoff_refused,bsync_slow_no_port.lib_sta,$(call handoff_liberty_check,$(HANDOFF_BAD)/bsync_slow_no_port.lib,slow,$(HANDOFF_BAD),sta),ports wrong or missing)
 	$(call handoff_refused,bsync_changed_cell.gds,$(call handoff_gds_check,$(HANDOFF_BAD)/bsync_changed_cell.gds,$(HANDOFF_BAD)/gds_changed_cell.rpt),handoff_gds: FAIL cell sg13g2_inv_1)
