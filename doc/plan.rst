@@ -557,110 +557,215 @@ Hierarchy
 The block is hardened flat, as one level. There is no partition, so no flat
 timing across a hierarchy is needed.
 
-Release 1.1: missed-burst counter
----------------------------------
+Releases
+--------
 
-Release 1.1 adds the register MISSED_BURSTS (0x008, see the interface) to the
-signed-off 1.0 layout as a functional ECO. The 1.0 RTL, bench, scripts and
-database stay as they are, so make still rebuilds 1.0. The RTL change is the
-patch ``eco/rtl.patch``: a 16-bit saturating counter in ``report`` that counts
-every report of status 1 before the queue, and one more case in the read
-multiplexer of ``cfg_regs``. The ECO stage (``flow/eco_missed_bursts.tcl``)
-starts from the 1.0 final database and writes the 1.1 layout to a folder of
-its own.
+Release 1.0 (``ef48ea1``) is the first signed-off layout. Release 1.1
+(``eb5e365``) added the register MISSED_BURSTS (0x008) to that layout as a
+functional ECO; its plan, patches and ECO script stay in that commit, from
+which both releases rebuild. The sources now hold the 1.1 function, and
+release 1.2 is a new layout of it, planned below.
 
-Logic that the change adds
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.2: power
+------------------
 
-A synthesis of the patched RTL with the 1.0 script, set against the 1.0
-netlist (``scripts/eco_plan.py``), gives:
+Release 1.2 keeps the ports, registers, packets and cycle behaviour of 1.1 at
+142 MHz, in the same outline and with the same pins, and must draw at least
+10% less on the workload: the specification's goal is 84.6 mW. Release 1.1
+draws 94.03 mW (sign-off's power check, r16, typical corner).
 
-============================  =====  =========================================
-part                          cells  kinds
-============================  =====  =========================================
-new registers                 16     dfrbpq_1 16
-their next-state logic        45     xor2 8, nor2 8, a21oi 5, nand4 5, inv 4,
-                                     nor2b 4, nand2 3, xnor2 3, and3 2, others 3
-read cone of cfg_rdata        +6     520 cells in 1.0, 526 patched, rebuilt
-whole netlist                 +76    55,453 to 55,529, with 207 fewer buffers
-============================  =====  =========================================
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
 
-A full resynthesis moves buffers and read logic all over the block, so the
-ECO does not take its cells from it. Release 1.0 loads zero into
-``cfg_rdata`` on a read of 0x008, so the count can be ORed into the existing
-D inputs of ``cfg_rdata[15:0]``: ``d = d_1.0 | (read of 0x008 & count)``. The
-patch (``flow/eco/missed_bursts.sv``) holds the counter and that OR, with the
-read decoded from the parser's ``state_q``, ``opcode_q`` and ``field_q``
-registers. Synthesized alone with the same script and library it has 86
-cells:
+Sign-off's per-instance report of 1.1 (r16), by unit and kind, in mW. Logic
+and repair cells count with the unit whose registers they feed
+(``scripts/power_units.py``). The clock tree is listed by clock.
 
-=========================  =====  ============================================
-part                       cells  kinds
-=========================  =====  ============================================
-counter registers          16     sdfrbpq_1 16 (scan twins of dfrbpq_1)
-read OR                    16     a21o 16
-counter and read decode    54     inv 9, xor2 5, xnor2 4, nand4 5, a21oi 6,
-                                  nor2b 5, nand3 3, nor2 3, nor4 3, or4 3,
-                                  others 8, among them 2 buffers for the select
-=========================  =====  ============================================
+================  =========  =============  ======  =======
+unit              registers  combinational  macros  total
+================  =========  =============  ======  =======
+mfilt             12.22      4.11                   16.33
+corr              6.58       6.17           16.86   29.61
+derot             5.90       3.92                   9.83
+detect            3.88       4.55                   8.44
+burst_ctrl        3.16       0.05                   3.21
+egress FIFO       2.76       0.01                   2.76
+ingress FIFO      2.34                              2.35
+cfo_est           1.74       0.03                   1.77
+nco               1.62       0.06                   1.68
+mac_if            1.47       0.01                   1.48
+seeds             1.28       0.03           0.01    1.31
+other units       1.36       0.13                   1.50
+clock tree                                          13.78
+total             44.30      19.07          16.87   94.03
+================  =========  =============  ======  =======
 
-Placement
-~~~~~~~~~
+The clock tree splits into 11.07 mW above the ``clk_core`` root's ungated
+leaves, 1.15 mW behind the matched filter's tap line gate (open in almost
+every cycle), 0.04 mW behind the eleven other gates and 1.53 mW on
+``clk_fab``. A flop that holds its value still draws about 4.6 uW at
+``clk_core`` (3.2 uW at ``clk_fab``), mostly in its clock pin, while each of
+the 1,047 flops behind the existing gates draws almost nothing. Registers and
+their clock are 62% of the block's power.
 
-The new cells join the report logic of burst control (``rpt_valid`` and
-``rpt_code_q`` near x = 1,320 to 1,410 um, y = 650 um), the parser's
-registers (x = 1,380 to 1,400 um) and the read data register (x = 1,030 to
-1,190 um, y = 550 to 625 um). Each starts at the mean place of the 1.0 cells
-that it connects to and is legalized into free sites with every 1.0 cell
-locked. Only fill makes room: the fill cells go for the legalizer and come
-back wherever no new cell stands, and the gaps next to the new cells get new
-fill. No decap cell is taken out. The free area around the report logic is
-about 38% of the rows, so no cell needs to move far.
+Register banks and their loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clock, reset and scan
-~~~~~~~~~~~~~~~~~~~~~
+The bench's workload run on the RTL, with line coverage, counts how often
+each register's load branch runs (``scripts/bank_activity.py``, clock edges
+100,007 on ``clk_core`` and 70,405 on ``clk_fab``). Of 7,311 flops in 328
+banks:
 
-* Clock. Each counter flop joins the nearest ``clk_core`` leaf that has fewer
-  than 8 sinks, within a cluster diameter (60 um) of the flop. The leaves
-  there drive 5 or 6 flops each, so no new leaf buffer is needed; one would
-  be added on the parent of the nearest leaf only if no leaf had room.
-* Reset. The flops take ``rst_core_n`` from the nets of the core reset tree
-  that reset ``report_drops`` and ``cfg_rdata``, nearest first, each under 8
-  sinks. ``rst_fab_n`` alone therefore does not clear the count.
-* Scan. The flops are scan twins, on the nearest scan enable nets with room,
-  and are stitched into the ``clk_core`` chain at the drop counter register
-  nearest to them, in the order of a walk from the flop ahead. That chain
-  grows by 16 flops, and the scan shift check runs on the final 1.1 netlist.
+* 3,373 flops, almost all in datapath banks, load in every cycle. The east
+  samples arrive in 99% of the workload's cycles, so the matched filter,
+  correlator, detector and derotator pipelines stay ungated.
+* 1,047 flops sit behind the twelve existing gates and load rarely.
+* 2,543 flops in 90 banks load in less than 1.3% of the cycles and are not
+  gated. They draw 12.62 mW, of which banks of 8 bits or more hold 2,403
+  flops and 11.93 mW.
+* The frequency estimator's CORDIC (348 flops, 1.74 mW) has no enable: its
+  stages load in every cycle, though it works on one maximum a burst.
 
-Nets rerouted
-~~~~~~~~~~~~~
+===============================  ========  =====  =====  ======
+bank                             clock     flops  mW     loads
+===============================  ========  =====  =====  ======
+egress FIFO words                clk_core  528    2.56   0.8%
+ingress FIFO words               clk_fab   528    2.14   0.8%
+burst_ctrl descriptor queue      clk_core  248    1.36   0.2%
+burst_ctrl burst registers       clk_core  265    1.41   0.2-1.3%
+nco queue entries and phase      clk_core  270    1.47   0.1-0.8%
+mac_if packet buffer and skids   clk_fab   259    1.18   0.2-1.0%
+seeds write-back and tags        clk_core  146    0.89   0-0.5%
+mfilt maximum and tracking       clk_core  134    0.73   1.3%
+report, cfg_regs, derot          clk_core  105    0.65   0-0.2%
+cfo_est CORDIC                   clk_core  348    1.74   100%
+===============================  ========  =====  =====  ======
 
-Every net that gains a pin loses its wires and is routed again:
+Gating
+~~~~~~
 
-* 86 new nets, the patch's own and the counter's outputs;
-* 23 register outputs that the patch reads and the 16 D nets of
-  ``cfg_rdata[15:0]``, which now feed the OR;
-* about 13 clock leaves, 7 reset nets and 10 scan enable nets;
-* the scan link that the counter flops now break.
+* Every bank of 8 bits or more in the table above gets an RTL clock gate: a
+  ``clock_gate`` instance (``sg13g2_slgcp_1``) whose enable is the bank's own
+  load condition. The register keeps its ``if`` in the RTL, so the gate only
+  removes clock edges in which the bank would hold, and the function cannot
+  change. Bits that share an enable share a gate; each FIFO word has its own
+  (``wr_push`` and the word's address). Banks under 8 bits (140 flops,
+  0.7 mW) stay ungated, because a gate draws about as much as a flop.
+* Each gate also opens while its reset is asserted, as the existing ones do,
+  so the gated registers see clock edges during reset.
+* The CORDIC's stages are gated with a busy term that covers each stage from
+  the cycle it takes a new value until the result has been taken; this is
+  only done if a proof shows that no output changes.
+* Synthesis infers no gate from the enables in this design (it was asked and
+  took none), so every gate is written in the RTL. About 85 gates are
+  expected.
+* Gates stand at the leaf level of each clock's tree: the tree builder treats
+  each gate's clock pin as a sink, and builds a subtree of its own behind the
+  gate's output (fanout 8, as for any clock net).
 
-That is 156 nets. The router may move a few neighbours of these as it
-routes, which we allow for with a quarter more.
+Memories
+~~~~~~~~
 
-ECO targets
+The two delay lines (``RM_IHPSG13_2P_256x32``) draw 8.4 mW each: they write
+one sample and read the delayed one in every cycle, and the workload brings a
+sample in 99% of the cycles. Their enables already follow the sample valid,
+so gating gains nothing there. The context, seed and ctx SRAMs are enabled
+only on access and draw under 0.01 mW together. No memory change is planned.
+
+Clock tree
+~~~~~~~~~~
+
+Of the 5,440 ungated ``clk_core`` flops, 2,060 (the CORDIC included) move
+behind gates, and 690 of the 820 on ``clk_fab``. The leaf buffers and wires
+that drive them then switch only when their gate opens. If the leaf level
+carries 60% of the tree's power, as its share of the switched capacitance
+suggests, gating saves about 2.5 mW on ``clk_core`` and 0.8 mW on
+``clk_fab``. The
+gates add short subtrees (a gate drives at most 8 loads), which switch only
+while open.
+
+The tree's buffers (``sg13g2_buf_2`` to ``_16``), the fanout of 8, the
+cluster diameter of 60 um and the skew bound of 0.15 ns stay. The double
+width and spacing rule stays on every clock net above the leaf level, as the
+closure review set it; a net that drives gates counts as above the leaf,
+since it carries the clock for every register behind them. The subtrees
+behind the gates are leaf nets and keep the default rule.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+* Enable setup. The gate's latch takes the enable before the rising edge at
+  the gate. The gate stands one subtree ahead of its registers, so its clock
+  arrives earlier than theirs by the subtree's delay, about 0.3 ns at the
+  slow corner. The enable path then has 7.04 - 0.21 (uncertainty) - 0.3 -
+  0.4 (setup of ``sg13g2_slgcp_1`` at a slow slew) = 6.1 ns. The enables are
+  decodes of pointers, states and valid bits, a few gates deep, so they meet
+  this with more than 3 ns to spare. Sign-off times them as clock gating
+  checks.
+* Placement. The gate is a cell of its registers' net, so placement puts it
+  among them. A gate more than 100 um from the centre of its registers would
+  lengthen its subtree; the clock report lists each gate's distance.
+* Test. ``scan_en`` drives the test enable of every gate, so every gated
+  register shifts in scan mode. ``scan_en`` already has a buffer tree; it
+  gains one load a gate.
+* Hold. A gated register's clock arrives through the gate and its subtree.
+  The tree builder balances it to the mean, and hold is repaired at the fast
+  corner as before, with the 0.05 ns margin.
+
+Spare cells
 ~~~~~~~~~~~
 
-=========================  ======  =============================================
-figure                     target  from
-=========================  ======  =============================================
-cells added                86      the patch, with no repair cell, because the
-                                   patched paths keep more than 0.8 ns of
-                                   setup slack and the new hold paths are
-                                   scan links between flops on nearby leaves
-cells moved, resized       0       every 1.0 cell is locked
-1.0 cells removed          0       only fill makes room, and sign-off's frozen
-                                   check compares no fill
-nets rerouted              195     156 nets with a new pin, and a quarter more
-=========================  ======  =============================================
+The next change to this block is to be made in metal only, so spare cells
+stand in the 1.2 layout. About 1% of the placed cells is usual: 65,000
+placed cells give about 650 spare cells, in islands of about ten (a scan
+flop, NAND2, NOR2, two inverters, an AO and an OA gate, a mux, a buffer, and
+the island's tie-high and tie-low cells). That gives about 64 islands. Half
+stand near the logic most likely to change, configuration (``cfg_regs``),
+report and burst control, at the centres of their placed registers; the rest
+stand on a regular grid over the rows, clear of the SRAMs and their halos.
+The cells are named ``spare_<island>_<kind>``, their inputs are tied and
+their outputs open. They are placed after global placement and legalized
+with the rest, and are kept out of repair, decap and fill (``dont_touch``,
+placed before those steps). The spare flop's clock is tied low, so it is
+no sink of the tree, and it is in no scan chain.
 
-These stand as goals on the frozen check's figures in the ECO's sign-off
-configuration.
+Decap and dynamic drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.0 and 1.1 the decap stands where the static drop is largest, mostly in
+the free south-west, while the densest band (500 to 750 um) holds 134 decap
+cells. In 1.2 the decap follows the switching current:
+
+* The workload's per-instance power is mapped onto the core in regions of
+  one strap pitch. Each region's charge per cycle drawn at the clock edge
+  (clock tree and registers, and a measured share of the combinational
+  charge) is set against the decap and the quiet cells' capacitance that it
+  holds.
+* The flow places the 450 pF of decap region by region in proportion to that
+  early charge, within the free sites that each region has. The targets are
+  a generated table made from a named sign-off run.
+* A short estimate of the droop in each region (the early charge against the
+  region's decap and what the rails and straps supply within the window)
+  runs in ``make signoff``. Its bound is the supply sag at which the
+  slow-corner setup slack would be used up, by the alpha-power law fitted to
+  the kit's slow models, less the region's static drop. It leaves out the
+  package's inductance and resonance, sharing between regions beyond the
+  grid's lumped model, glitches and the SRAMs' own current profile.
+
+Expected power and target
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =======  ========  ===========================================
+part                   1.1 mW   1.2 mW    because
+=====================  =======  ========  ===========================================
+gated banks            11.93    0.6       1% of loads kept, plus 0.4 mW for the gates
+CORDIC                 1.74     0.2       if its gating is proved
+clock tree             13.78    10.5      leaves behind gates switch only when open
+everything else        66.58    66.6      datapath, macros and small banks unchanged
+total                  94.03    77.9
+=====================  =======  ========  ===========================================
+
+The target for release 1.2 is 82.0 mW, tighter than the specification's
+84.6 mW. It leaves 4.1 mW for what the estimate cannot see: the share of the
+tree that gating really removes, buffers that repair adds behind the gates,
+and the CORDIC if its gating is not proved (1.5 mW).
