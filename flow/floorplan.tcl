@@ -52,6 +52,12 @@ if {$core_width < $north_need} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil((($core_width + 2 * $margin_x) / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
+
+# Releases after 1.0 keep its outline and pins, whatever their netlist adds.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+    puts [format "floorplan: the netlist alone would give a core of %.2f x %.2f um" $core_width $core_height]
+    lassign $::env(CORE_SIZE) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]

@@ -48,8 +48,32 @@ set test [span 60 [expr {$seed_west_left - 60}]]
 set_io_pin_constraint -region bottom:$test -pin_names [concat [ports {scan_en test_mode}] $chain_ports]
 set_io_pin_constraint -group -order -pin_names $chain_ports
 
-place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
-    -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks
+# RELEASED PINS
+# Later releases keep the pins of release 1.1: each signal pin goes back to
+# its layer and shape in the 1.1 abstract, and a port without one stops the
+# stage.
+if {$::env(PIN_TABLE) ne ""} {
+    set table [open $::env(PIN_TABLE)]
+    set placed 0
+    foreach line [split [read $table] "\n"] {
+        lassign [split $line ","] pin direction use shapes
+        if {$line eq "" || [string match "#*" $line] || $pin in {pin SIZE} || $use ne "SIGNAL"} continue
+        lassign $shapes layer x0 y0 x1 y1
+        place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    close $table
+    set ports [llength [get_ports *]]
+    puts "pins: $placed of $ports ports placed from $::env(PIN_TABLE)"
+    if {$placed != $ports} {
+        puts "pins: ERROR the table does not place every port"
+        exit 1
+    }
+} else {
+    place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
+        -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks
+}
 
 write_db $::env(FLOW_OUT)/3_pins.odb
 write_stage_summary pins

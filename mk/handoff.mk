@@ -31,7 +31,7 @@ handoff: handoff-views handoff-pins
 # PINS AGAINST RELEASE 1.1
 # Names, directions, shapes and the outline must equal those of the 1.1 LEF;
 # antenna figures, which follow the wiring inside, are counted only.
-LEF_PINS_1_1 := runs/lef_pins_1_1.csv
+LEF_PINS_1_1 := $(PIN_TABLE)
 
 handoff-pins:
 	python3 scripts/lef_pins.py --lef $(HANDOFF)/bsync.lef --compare $(LEF_PINS_1_1) | tee $(HANDOFF_CHECKS)/lef_pins.rpt

@@ -187,6 +187,10 @@ def check_outline(checks, floorplan, masters, settings):
     target = 100.0 * float(settings["CORE_UTILIZATION"])
     checks.expect(abs(utilization - target) <= 2.0, "utilization at the floorplan",
                   f"{utilization:.1f}% against {target:.0f}%")
+    if settings.get("CORE_SIZE"):
+        size = [float(value) for value in settings["CORE_SIZE"].split()]
+        checks.expect(abs(core[2] - core[0] - size[0]) < 1e-6 and abs(core[3] - core[1] - size[1]) < 1e-6,
+                      "core of the released outline", f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
     die = floorplan["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = float(settings["CORE_ASPECT"])

@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -120,12 +121,21 @@ def write_defs(lines, folder, halo=40.0):
     return floorplan, placed
 
 
+# The case's core stands for the released outline that the settings fix.
+CASE_CORE_SIZE = "1667.52 1031.94"
+
+
+def case_settings():
+    text = SETTINGS.read_text()
+    changed = re.sub(r"^CORE_SIZE = .*$", f"CORE_SIZE = {CASE_CORE_SIZE}", text, flags=re.M)
+    assert changed != text, "CORE_SIZE"
+    return changed
+
+
 def run_check(folder, lines, settings_text=None):
     floorplan, placed = write_defs(lines, folder)
-    settings = SETTINGS
-    if settings_text is not None:
-        settings = folder / "settings.mk"
-        settings.write_text(settings_text)
+    settings = folder / "settings.mk"
+    settings.write_text(case_settings() if settings_text is None else settings_text)
     return subprocess.run([sys.executable, str(CHECK), "--settings", str(settings), "--floorplan", str(floorplan),
                            "--placed", str(placed)], capture_output=True, text=True)
 
@@ -164,7 +174,14 @@ def test_broken_case_fails(tmp_path, name):
 
 
 def test_signal_layers_above_metal5_fail(tmp_path):
-    settings = SETTINGS.read_text().replace("SIGNAL_LAYERS = Metal2-Metal5", "SIGNAL_LAYERS = Metal2-TopMetal1")
+    settings = case_settings().replace("SIGNAL_LAYERS = Metal2-Metal5", "SIGNAL_LAYERS = Metal2-TopMetal1")
     result = run_check(tmp_path, CASE_LINES, settings)
     assert result.returncode == 1, result.stdout
     assert "FAIL signal layers end at Metal5" in result.stdout
+
+
+def test_core_off_the_released_outline_fails(tmp_path):
+    settings = case_settings().replace(f"CORE_SIZE = {CASE_CORE_SIZE}", "CORE_SIZE = 1667.52 1035.72")
+    result = run_check(tmp_path, CASE_LINES, settings)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL core of the released outline" in result.stdout
