@@ -163,3 +163,110 @@ Found while building the model
        was confirmed 16 samples early.
      - The build uses 24 taps (run record of the tap count).
      - bench ``lchange``, ``short_l16``
+
+Release 1.2 power review
+------------------------
+
+The power section of the plan (Release 1.2) changes the clock architecture,
+so it was reviewed in the same way, by one reader who had only the
+requirements and the plan. Cases worked through: a late enable, scan shift
+through gated banks, a reset in mid-burst, a FIFO word written in the cycle
+that its gate closes and hold at gated leaves at the fast corner, besides the
+power arithmetic, the tree rules, spare cells and decap. The reset and FIFO
+cases showed no fault. Each finding was fixed in the plan before the RTL and
+the flow changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - The bank table put the NCO's phase accumulator among rarely loaded
+       banks, because a count of load branches sees only its burst-start
+       load. Gated on that load it would stop after zeroing, and every
+       payload sample would leave with angle 0. Banks with several writers
+       are understated the same way.
+     - Registers written without an ``if`` are not gated; every bank was read
+       in the RTL. A gate's enable is the OR of every branch that writes the
+       bank, and the gated RTL is proved equal to the 1.1 RTL at the ports.
+     - ``make equiv-release``; bench ``workload``
+   * - P2
+     - moderate
+     - A gate balanced as a plain sink puts its registers later by the gate
+       and its subtree (0.56 ns slow, 0.26 ns fast for one FIFO word). A scan
+       link from a free flop into a gated group then misses hold by 0.05 ns
+       at the fast corner, and setup from gated registers loses the same.
+     - The tree builder balances each gate with its subtree's insertion
+       delay. What skew remains is timed as built: setup and hold repaired
+       in both modes at both corners, hold cells counted in the power, and
+       the clock report gives gated against free skew.
+     - sign-off slack and clocks on the first gated layout and the release
+   * - P3
+     - moderate
+     - The enable budget left out clock to Q and took the setup of
+       ``sg13g2_slgcp_1`` at a fast slew: it is 5.2 ns, not 6.1 ns. The burst
+       end and the matched filter's new maximum are 8 to 10 levels deep and
+       keep 1.5 to 2.5 ns, not more than 3 ns.
+     - Budget corrected. Sign-off's gating checks time every gate, the flow
+       reports each gate's enable slack, and no gate may stand more than
+       100 um from its registers (the clock report fails past that).
+     - sign-off slack; ``make clock-report``
+   * - P4
+     - moderate
+     - The bank table did not add up to the text (2,483 flops, 12.39 mW
+       against 2,403 and 11.93), and without the CORDIC the reserve under
+       the 82.0 mW target shrinks by 2.0 mW, not 1.5 mW. The reader also
+       held that about 2 mW of the gated banks' power is not clock power and
+       stays.
+     - Table recomputed bank by bank (2,379 flops, 11.72 mW, 78.0 mW
+       expected) and the CORDIC's fallback given as 2.0 mW. No change for
+       the last point: the 1,047 flops already behind gates draw 0.10 mW
+       together, so a gated-off flop draws only leakage.
+     - sign-off power on the first gated layout and the release
+   * - P5
+     - moderate
+     - Gated banks draw their charge in a few cycles, so a workload average
+       gives their regions 1/50 to 1/100 of their burst-end charge; the
+       delay lines (99 pC a cycle) were left out of the map, and a map from
+       1.1 has neither the gates nor the new placement.
+     - The estimate takes a burst-end cycle besides the average, the SRAMs'
+       charge is mapped, and the decap targets come from a sign-off run of
+       the gated layout. Shift opens every gate but runs at 40 ns with more
+       than 26 ns of slack.
+     - ``make droop`` in ``make signoff``; ``make test-droop``
+   * - P6
+     - minor
+     - The plan called every net behind a gate a leaf net, but a gate whose
+       output drives buffers has a net above the leaf level, driven by the
+       kit's only gate size.
+     - A leaf net is one that drives registers or macros only, so the rule
+       covers gate outputs that drive buffers, and a gate drives at most 8
+       loads.
+     - the tree stage's count of nets with the rule; sign-off electrical
+   * - P7
+     - minor
+     - The plan said that all 1,047 flops behind the existing gates load
+       rarely, but the tap line's gate is open in almost every cycle, and
+       that the CORDIC works on one maximum a burst, though each new maximum
+       of the span starts an estimate (up to L + 8 cycles in a row).
+     - Both statements corrected; the CORDIC's busy term covers back-to-back
+       maxima.
+     - ``scripts/bank_activity.py``; bench ``workload``
+   * - P8
+     - minor
+     - The kit has no OA cell, so the island mix could not be built; the
+       islands near the units most likely to change could not hold a
+       16-bit counter like the 1.1 change; a spare flop used later would be
+       on no clock net and in no chain; ``dont_touch`` does not stop a cell
+       from moving.
+     - OR-AND from ``o21ai`` and an inverter; the islands near
+       configuration, report and burst control carry two flops and an XOR;
+       the rules for a later change give the clock leaf and the chain; the
+       islands are fixed after legalization.
+     - ``make spares``; sign-off on the first gated layout

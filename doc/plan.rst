@@ -619,49 +619,80 @@ banks:
 * 3,373 flops, almost all in datapath banks, load in every cycle. The east
   samples arrive in 99% of the workload's cycles, so the matched filter,
   correlator, detector and derotator pipelines stay ungated.
-* 1,047 flops sit behind the twelve existing gates and load rarely.
-* 2,543 flops in 90 banks load in less than 1.3% of the cycles and are not
-  gated. They draw 12.62 mW, of which banks of 8 bits or more hold 2,403
-  flops and 11.93 mW.
-* The frequency estimator's CORDIC (348 flops, 1.74 mW) has no enable: its
-  stages load in every cycle, though it works on one maximum a burst.
+* 1,047 flops sit behind eleven of the existing gates, load rarely and draw
+  0.10 mW together, so a flop whose clock is gated off draws only its
+  leakage. The twelfth gate, on the matched filter's tap line (480 flops),
+  is open in almost every cycle.
+* 2,543 flops in 90 banks load in less than 1.3% of the cycles (one, the
+  matched filter's span count, in 15%) and are not gated. They draw
+  12.62 mW.
+* The frequency estimator's CORDIC (348 flops, 1.74 mW) has no enable, so
+  its stages load in every cycle. It works only while the matched filter
+  tracks: each new maximum of the L-sample span starts an estimate, so it
+  runs for up to L + 8 cycles in a row, once a burst.
 
-===============================  ========  =====  =====  ======
+A count of load branches finds the condition under which a register takes
+a value other than its own, but a register written without an ``if``
+changes in every cycle that its expression does. The NCO's phase
+accumulator is one (``phase_q``, 24 flops): the count shows it loading at
+burst start only, yet it advances on every sample. Such registers are not
+gated; each bank below was read in the RTL as well.
+
+The banks to gate are those of 8 bits or more among them, without the
+phase accumulator and the FIFO pointers:
+
+===============================  ========  =====  =====  ==========
 bank                             clock     flops  mW     loads
-===============================  ========  =====  =====  ======
+===============================  ========  =====  =====  ==========
 egress FIFO words                clk_core  528    2.56   0.8%
 ingress FIFO words               clk_fab   528    2.14   0.8%
-burst_ctrl descriptor queue      clk_core  248    1.36   0.2%
-burst_ctrl burst registers       clk_core  265    1.41   0.2-1.3%
-nco queue entries and phase      clk_core  270    1.47   0.1-0.8%
-mac_if packet buffer and skids   clk_fab   259    1.18   0.2-1.0%
-seeds write-back and tags        clk_core  146    0.89   0-0.5%
-mfilt maximum and tracking       clk_core  134    0.73   1.3%
-report, cfg_regs, derot          clk_core  105    0.65   0-0.2%
+burst_ctrl descriptor queue      clk_core  184    1.02   0.2%
+burst_ctrl burst registers       clk_core  296    1.55   0 to 1.3%
+nco queue entries                clk_core  244    1.26   0.1 to 0.8%
+mac_if packet buffer and skids   clk_fab   160    0.62   0.2 to 1.0%
+mac_if parser words              clk_core  78     0.45   0 to 0.3%
+seeds write-back and requests    clk_core  136    0.83   0 to 0.5%
+mfilt maximum and tracking       clk_core  131    0.71   1.3 to 15%
+report, cfg_regs, derot          clk_core  94     0.58   0 to 0.2%
+total                                      2,379  11.72
 cfo_est CORDIC                   clk_core  348    1.74   100%
-===============================  ========  =====  =====  ======
+===============================  ========  =====  =====  ==========
 
 Gating
 ~~~~~~
 
-* Every bank of 8 bits or more in the table above gets an RTL clock gate: a
-  ``clock_gate`` instance (``sg13g2_slgcp_1``) whose enable is the bank's own
-  load condition. The register keeps its ``if`` in the RTL, so the gate only
-  removes clock edges in which the bank would hold, and the function cannot
-  change. Bits that share an enable share a gate; each FIFO word has its own
-  (``wr_push`` and the word's address). Banks under 8 bits (140 flops,
-  0.7 mW) stay ungated, because a gate draws about as much as a flop.
+* Every bank in the table above gets an RTL clock gate: a ``clock_gate``
+  instance (``sg13g2_slgcp_1``) whose enable is the OR of every condition
+  under which the bank's next value may differ from its present one, that is
+  every branch that writes it. The register keeps its ``if`` in the RTL, so
+  the gate only removes clock edges in which the bank would hold, and the
+  function cannot change. Bits that share an enable share a gate; each FIFO
+  word has its own (``wr_push`` and the word's address). Banks under 8 bits
+  (164 flops, 0.9 mW) stay ungated, because a gate draws about as much as a
+  flop.
+* A gate whose enable leaves out a writing branch would drop a load. The
+  bench catches such a loss where an output shows it, and sign-off's mutants
+  and rtl checks run on the gated RTL. Beyond that, the gated RTL is proved
+  equal to the 1.1 RTL at the ports (``make equiv-release``), so no enable
+  can drop a load that any output could see.
 * Each gate also opens while its reset is asserted, as the existing ones do,
   so the gated registers see clock edges during reset.
-* The CORDIC's stages are gated with a busy term that covers each stage from
-  the cycle it takes a new value until the result has been taken; this is
-  only done if a proof shows that no output changes.
+* The CORDIC's stages are gated with a busy term that stays open while any
+  estimate is in flight, back-to-back maxima included, and while the result
+  is still to be taken. This is done only if a proof shows that no output
+  changes.
 * Synthesis infers no gate from the enables in this design (it was asked and
   took none), so every gate is written in the RTL. About 85 gates are
   expected.
-* Gates stand at the leaf level of each clock's tree: the tree builder treats
-  each gate's clock pin as a sink, and builds a subtree of its own behind the
-  gate's output (fanout 8, as for any clock net).
+* Gates stand at the leaf level of each clock's tree. The tree builder
+  builds a subtree behind each gate's output (fanout 8, as for any clock
+  net) and balances the gate's clock pin with the insertion delay of that
+  subtree, so the gated registers arrive near the mean and the gate itself
+  earlier by its subtree. Where the builder balances only coarsely, the
+  skew that remains is timed as it is: setup and hold are repaired in both
+  modes at both corners, and the hold cells that it adds count in the
+  power. The clock report gives each gate's subtree delay and the skew
+  between gated and free registers.
 
 Memories
 ~~~~~~~~
@@ -675,8 +706,8 @@ only on access and draw under 0.01 mW together. No memory change is planned.
 Clock tree
 ~~~~~~~~~~
 
-Of the 5,440 ungated ``clk_core`` flops, 2,060 (the CORDIC included) move
-behind gates, and 690 of the 820 on ``clk_fab``. The leaf buffers and wires
+Of the 5,440 ungated ``clk_core`` flops, 2,039 (the CORDIC included) move
+behind gates, and 688 of the 820 on ``clk_fab``. The leaf buffers and wires
 that drive them then switch only when their gate opens. If the leaf level
 carries 60% of the tree's power, as its share of the switched capacitance
 suggests, gating saves about 2.5 mW on ``clk_core`` and 0.8 mW on
@@ -687,30 +718,43 @@ while open.
 The tree's buffers (``sg13g2_buf_2`` to ``_16``), the fanout of 8, the
 cluster diameter of 60 um and the skew bound of 0.15 ns stay. The double
 width and spacing rule stays on every clock net above the leaf level, as the
-closure review set it; a net that drives gates counts as above the leaf,
-since it carries the clock for every register behind them. The subtrees
-behind the gates are leaf nets and keep the default rule.
+closure review set it. A leaf net is one that drives registers or macros
+only, so the net into a gate and a gate's output net that drives buffers get
+the rule, and a gate's output that drives its registers directly does not.
+``sg13g2_slgcp_1`` is the kit's only gate size, so a gate drives at most 8
+loads, which the tree builder takes from its small buffers.
 
 Timing of the gates
 ~~~~~~~~~~~~~~~~~~~
 
 * Enable setup. The gate's latch takes the enable before the rising edge at
   the gate. The gate stands one subtree ahead of its registers, so its clock
-  arrives earlier than theirs by the subtree's delay, about 0.3 ns at the
-  slow corner. The enable path then has 7.04 - 0.21 (uncertainty) - 0.3 -
-  0.4 (setup of ``sg13g2_slgcp_1`` at a slow slew) = 6.1 ns. The enables are
-  decodes of pointers, states and valid bits, a few gates deep, so they meet
-  this with more than 3 ns to spare. Sign-off times them as clock gating
-  checks.
+  arrives earlier than theirs by the subtree's delay: 0.3 ns for a gate that
+  drives 8 flops, up to 0.7 ns at the slow corner for two buffer levels
+  behind it. The enable path then has 7.04 - 0.21 (uncertainty) - 0.40
+  (clock to Q) - 0.7 - 0.49 (setup of ``sg13g2_slgcp_1`` at a 1.26 ns
+  enable slew) = 5.2 ns, before the 5% derate. Most enables are decodes of
+  pointers, states and valid bits, a few gates deep. The deep ones are the
+  burst end (a 32-bit modular compare of the sample index, ANDed with the
+  confirm and estimate terms, which fans out to the burst registers, the
+  queue pop and the report) and the matched filter's new maximum (a window
+  test and a 35-bit compare); these have about 8 to 10 levels and 1.5 to
+  2.5 ns of slack. Sign-off times every gate as a clock gating check, and
+  the flow's reports give each gate's enable slack. A gate whose enable
+  misses is fed from a stage earlier or left ungated.
 * Placement. The gate is a cell of its registers' net, so placement puts it
-  among them. A gate more than 100 um from the centre of its registers would
-  lengthen its subtree; the clock report lists each gate's distance.
+  among them. No gate may stand more than 100 um from the centre of its
+  registers; the clock report lists each gate's distance and fails past
+  that.
 * Test. ``scan_en`` drives the test enable of every gate, so every gated
   register shifts in scan mode. ``scan_en`` already has a buffer tree; it
   gains one load a gate.
 * Hold. A gated register's clock arrives through the gate and its subtree.
-  The tree builder balances it to the mean, and hold is repaired at the fast
-  corner as before, with the 0.05 ns margin.
+  Where that is later than the launching register's, hold shrinks: a chain
+  link from a free flop into a gated group, or a datapath register feeding
+  a gated maximum register. Hold is repaired in both modes (the shift mode's
+  scan links included) at the fast corner, with the 0.05 ns margin, and the
+  hold cells that it adds are counted.
 
 Spare cells
 ~~~~~~~~~~~
@@ -719,15 +763,21 @@ The next change to this block is to be made in metal only, so spare cells
 stand in the 1.2 layout. About 1% of the placed cells is usual: 65,000
 placed cells give about 650 spare cells, in islands of about ten (a scan
 flop, NAND2, NOR2, two inverters, an AO and an OA gate, a mux, a buffer, and
-the island's tie-high and tie-low cells). That gives about 64 islands. Half
+the island's tie-high and tie-low cells). The kit has no OA cell, so the
+OR-AND function comes from ``sg13g2_o21ai`` and an inverter, and AND-OR
+from ``sg13g2_a21oi`` or ``sg13g2_a21o``. That gives about 64 islands. Half
 stand near the logic most likely to change, configuration (``cfg_regs``),
-report and burst control, at the centres of their placed registers; the rest
-stand on a regular grid over the rows, clear of the SRAMs and their halos.
-The cells are named ``spare_<island>_<kind>``, their inputs are tied and
-their outputs open. They are placed after global placement and legalized
-with the rest, and are kept out of repair, decap and fill (``dont_touch``,
-placed before those steps). The spare flop's clock is tied low, so it is
-no sink of the tree, and it is in no scan chain.
+report and burst control, at the centres of their placed registers, and
+these carry two flops and an XOR each, since a counter or register bit (as
+in the 1.1 change) needs a flop, an XOR and a carry gate. The rest stand
+on a regular grid over the rows, clear of the SRAMs and their halos. The
+cells are named ``spare_<island>_<kind>``, their inputs are tied and their
+outputs open. They are placed after global placement, legalized and then
+fixed, so no later step moves them, and are kept out of repair, decap and
+fill. A spare flop's clock is tied low, so it is no sink of the tree, and it
+is in no scan chain: a metal change that uses one joins its clock pin to a
+leaf net with room and stitches it into the nearest chain of its clock, as
+the 1.1 change did with its counter.
 
 Decap and dynamic drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -737,13 +787,19 @@ the free south-west, while the densest band (500 to 750 um) holds 134 decap
 cells. In 1.2 the decap follows the switching current:
 
 * The workload's per-instance power is mapped onto the core in regions of
-  one strap pitch. Each region's charge per cycle drawn at the clock edge
-  (clock tree and registers, and a measured share of the combinational
-  charge) is set against the decap and the quiet cells' capacitance that it
-  holds.
+  one strap pitch, the SRAMs included. Each region's charge per cycle drawn
+  at the clock edge (clock tree and registers, and a measured share of the
+  combinational charge) is set against the decap and the quiet cells'
+  capacitance that it holds.
+* Gated banks draw their charge in the few cycles in which they load, so an
+  average over the workload understates their regions. The estimate also
+  takes a burst-end cycle, in which the gated banks of burst control, the
+  NCO queue, the report and the context write-back load together. Shift
+  mode opens every gate, but shifts at 40 ns with more than 26 ns of setup
+  slack, so it sets no bound.
 * The flow places the 450 pF of decap region by region in proportion to that
   early charge, within the free sites that each region has. The targets are
-  a generated table made from a named sign-off run.
+  a generated table made from a named sign-off run of the gated layout.
 * A short estimate of the droop in each region (the early charge against the
   region's decap and what the rails and straps supply within the window)
   runs in ``make signoff``. Its bound is the supply sag at which the
@@ -758,14 +814,15 @@ Expected power and target
 =====================  =======  ========  ===========================================
 part                   1.1 mW   1.2 mW    because
 =====================  =======  ========  ===========================================
-gated banks            11.93    0.6       1% of loads kept, plus 0.4 mW for the gates
+gated banks            11.72    0.5       1% of loads kept, plus 0.35 mW for the gates
 CORDIC                 1.74     0.2       if its gating is proved
 clock tree             13.78    10.5      leaves behind gates switch only when open
-everything else        66.58    66.6      datapath, macros and small banks unchanged
-total                  94.03    77.9
+everything else        66.79    66.8      datapath, macros and small banks unchanged
+total                  94.03    78.0
 =====================  =======  ========  ===========================================
 
 The target for release 1.2 is 82.0 mW, tighter than the specification's
-84.6 mW. It leaves 4.1 mW for what the estimate cannot see: the share of the
-tree that gating really removes, buffers that repair adds behind the gates,
-and the CORDIC if its gating is not proved (1.5 mW).
+84.6 mW. It leaves 4.0 mW for what the estimate cannot see: the share of the
+tree that gating really removes, the buffers and hold cells that the gates
+bring, and the CORDIC if its gating is not proved (1.54 mW of registers and
+about 0.42 mW of its leaves, 2.0 mW in all).
