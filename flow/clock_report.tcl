@@ -41,6 +41,9 @@ proc edge_of {box} {
     lindex $best 0
 }
 
+set gate_clock {}
+set clock_mean {}
+
 # TREE WALK
 # Buffers, inverters and clock gates pass the clock on. Every other load is
 # a sink: a flop, an SRAM or a scan lockup cell.
@@ -67,6 +70,7 @@ foreach clock {clk_core clk_fab} {
             set master [[$inst getMaster] getName]
             if {[regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $master]} {
                 set is_leaf 0
+                if {[regexp {gcp_} $master]} { dict set gate_clock [$inst getName] $clock }
                 dict lappend levels [expr {$level + 1}] $master
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] [expr {$level + 1}]] }
@@ -100,6 +104,7 @@ foreach clock {clk_core clk_fab} {
     }
     set register_times [lmap sink $sinks { expr {[lindex $sink 0] ne "sram" ? [lindex $sink 2] : [continue]} }]
     set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+    dict set clock_mean $clock $mean
     note [format "%s registers insertion %.3f to %.3f mean %.3f skew %.3f ns" $clock \
         [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] $mean \
         [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
@@ -115,6 +120,60 @@ foreach clock {clk_core clk_fab} {
     }
 }
 
+# CLOCK GATES
+# Each gate's registers, found through the buffers behind it, their centre
+# and the gate's distance from it, the delay of the subtree from the gate's
+# clock pin to the registers' mean, and the setup slack of the enable. A
+# gate more than 100 um from its registers fails the report.
+set gate_limit 100.0
+set gate_faults 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(lgcp|slgcp)_} [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set clock_in [$inst findITerm CLK]
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    set times {}
+    set xs {}
+    set ys {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set load [$term getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal]} { lappend queue [$out getNet] }
+                }
+                continue
+            }
+            lappend times [arrival $term]
+            lassign [$load getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $times]} {
+        note "gate $name drives no register"
+        incr gate_faults
+        continue
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    lassign [$inst getLocation] gate_x gate_y
+    set distance [expr {hypot($gate_x - $centre_x, $gate_y - $centre_y) / $micron}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set paths [find_timing_paths -to [get_pins $name/GATE] -path_delay max]
+    set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    set verdict [expr {$distance > $gate_limit ? "FAIL" : "ok"}]
+    if {$verdict eq "FAIL"} { incr gate_faults }
+    set clock [dict get $gate_clock $name]
+    note [format "gate %s %s registers %d distance %.1f um subtree %.3f ns from mean %+.3f ns enable slack %s %s" \
+        $name $clock [llength $times] $distance [expr {$mean - [arrival $clock_in]}] \
+        [expr {$mean - [dict get $clock_mean $clock]}] $slack $verdict]
+}
+note [format "gates: %d over %.0f um from their registers or driving none" $gate_faults $gate_limit]
+
 # NON-DEFAULT RULES
 foreach rule [$block getNonDefaultRules] {
     set layers [lmap layer_rule [$rule getLayerRules] {
@@ -128,3 +187,4 @@ file mkdir $::env(FLOW_OUT)/reports
 set channel [open $::env(FLOW_OUT)/reports/clock_tree_$corner.rpt w]
 puts $channel [join $lines \n]
 close $channel
+if {$gate_faults} { exit 1 }

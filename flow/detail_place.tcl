@@ -11,6 +11,26 @@ buffer_ports
 repair_design
 global_connect
 
+# CLOCK GATES
+# Global placement does not pull a gate toward the registers behind it, and
+# one gate stood 164 um from them. Each gate is moved to the centre of the
+# registers that its output clocks and legalized there.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(lgcp|slgcp)_} [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$term isInputSignal]} continue
+        lassign [[$term getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+
 # LEGAL PLACEMENT
 detailed_placement
 optimize_mirroring
