@@ -1,0 +1,65 @@
+# DYNAMIC DROP
+# The estimate reads a power table and the DEF of the same layout. The
+# slack and the static drop are sign-off's for r16 (VDD 2.41 mV and VSS
+# 3.27 mV together).
+DROOP_POWER ?= build/signoff/bsync/power/instances.tsv
+DROOP_DEF ?= $(FLOW_OUT)/final/bsync.def
+DROOP_SLACK_NS ?= 0.674
+DROOP_STATIC_MV ?= 5.7
+DROOP_COMB_EARLY ?= 0.25
+DROOP_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+DROOP_MAP_OPTIONS = $(addprefix --lef ,$(GDS_LEFS)) --liberty $(DROOP_LIBERTY) \
+	--clock clk_core=7.04 --clock clk_fab=10 --comb-early $(DROOP_COMB_EARLY)
+run_droop = python3 scripts/droop.py --power $(1) --def $(2) $(DROOP_MAP_OPTIONS) \
+	--slack-ns $(DROOP_SLACK_NS) --static-mv $(DROOP_STATIC_MV) $(3)
+
+.PHONY: power-map droop test-droop droop-alpha droop-share
+
+power-map:
+	@mkdir -p $(FLOW_OUT)/reports
+	python3 scripts/power_map.py --power $(DROOP_POWER) --def $(DROOP_DEF) $(DROOP_MAP_OPTIONS) \
+		--out $(FLOW_OUT)/reports/power_map.csv
+
+droop:
+	@mkdir -p $(FLOW_OUT)/reports
+	$(call run_droop,$(DROOP_POWER),$(DROOP_DEF)) | tee $(FLOW_OUT)/reports/droop.rpt
+
+# The estimate must fail on the same layout with every power figure
+# doubled, and on a power table with a line cut short.
+DROOP_BAD_DIR := $(FLOW_OUT)/bad_inputs/droop
+test-droop:
+	rm -rf $(DROOP_BAD_DIR) && mkdir -p $(DROOP_BAD_DIR)
+	awk -F'\t' -v OFS='\t' -v CONVFMT=%.17g 'NR > 1 { for (i = 3; i <= 6; i++) $$i = $$i * 2 } { print }' $(DROOP_POWER) > $(DROOP_BAD_DIR)/doubled.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 1000 { NF = 4 } { print }' $(DROOP_POWER) > $(DROOP_BAD_DIR)/cut.tsv
+	$(call run_droop,$(DROOP_BAD_DIR)/doubled.tsv,$(DROOP_DEF)) > $(DROOP_BAD_DIR)/doubled.rpt; \
+		status=$$?; tail -1 $(DROOP_BAD_DIR)/doubled.rpt; \
+		[ $$status -eq 1 ] && grep -q "^droop: FAIL" $(DROOP_BAD_DIR)/doubled.rpt \
+		|| { echo "test-droop: FAIL, the doubled power gave exit $$status"; exit 1; }
+	$(call run_droop,$(DROOP_BAD_DIR)/cut.tsv,$(DROOP_DEF)) > $(DROOP_BAD_DIR)/cut.rpt; \
+		status=$$?; tail -1 $(DROOP_BAD_DIR)/cut.rpt; \
+		[ $$status -eq 1 ] && grep -q "^droop: ERROR" $(DROOP_BAD_DIR)/cut.rpt \
+		|| { echo "test-droop: FAIL, the cut table gave exit $$status"; exit 1; }
+	@echo "test-droop: PASS, both bad inputs failed as they must"
+
+# MODEL PARAMETERS
+# Stage delay of a fan-out-of-four inverter chain at the slow corner
+# against supply, and the alpha-power law fitted to it.
+KIT_ROOT := $(PDK_ROOT)/ihp-sg13g2
+DROOP_ALPHA_DIR := $(FLOW_OUT)/droop_alpha
+droop-alpha:
+	rm -rf $(DROOP_ALPHA_DIR) && mkdir -p $(DROOP_ALPHA_DIR)
+	sed -e 's|@MODELS@|$(KIT_ROOT)/libs.tech/ngspice/models|' -e 's|@CELLS@|$(KIT_ROOT)/libs.ref/sg13g2_stdcell/spice|' \
+		-e 's|@OSDI@|$(KIT_ROOT)/libs.tech/ngspice/osdi|' scripts/alpha_power.sp > $(DROOP_ALPHA_DIR)/alpha_power.sp
+	cd $(DROOP_ALPHA_DIR) && OMP_NUM_THREADS=1 ngspice -b alpha_power.sp > alpha_power.log 2>&1
+	python3 scripts/alpha_fit.py $(DROOP_ALPHA_DIR)/alpha_power.log
+
+# Share of the combinational charge whose cells can switch within the
+# window after the clock edge, from a sign-off run's slow timing.
+DROOP_SIGNOFF_DIR ?= build/signoff/bsync
+droop-share: PNR_THREADS = 4
+droop-share:
+	@mkdir -p $(FLOW_OUT)
+	SHARE_DEF=$(DROOP_SIGNOFF_DIR)/layout/final.def SHARE_SPEF=$(DROOP_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+		SHARE_POWER=$(DROOP_SIGNOFF_DIR)/power/instances.tsv $(PNR_RUN) flow/early_share.tcl > $(FLOW_OUT)/early_share.log 2>&1 \
+		|| { tail -5 $(FLOW_OUT)/early_share.log; exit 1; }
+	grep "^early_share:" $(FLOW_OUT)/early_share.log

@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+import time
+
+import power_map
+from power_map import InputError
+
+DECAP_FF_PER_UM2 = 0.044e3 / (8 * 0.48 * 3.78)  # sg13g2_decap_8 over its own area
+
+
+# GRID
+# Each rail piece between two via stacks is fed from both ends and split at
+# its middle, and a piece past the last stack is fed from that stack alone.
+# The region's early current is spread evenly along its rails of the net.
+# The drop at the far end of a piece is that of its current through the rail
+# from the stack (the stack may stand in the next region) plus the drop of
+# the stack that feeds it. The region's resistance is the worst of these
+# drops per unit of current, plus the strap's share: a strap carries its
+# column's current between the chip's TopMetal2 crossings, fed from both.
+
+def stack_ohms(layout, vias, cut_ohms):
+    total = 0.0
+    for via in vias:
+        bottom, cut, count = layout["vias"][via]
+        if cut not in cut_ohms:
+            raise InputError(f"no resistance for cut layer {cut}")
+        total += cut_ohms[cut] / count
+    return total
+
+
+def feeds(layout, net, cut_ohms):
+    units = layout["units"]
+    stacks = {}
+    for (x, y), vias in layout["stacks"].get(net, {}).items():
+        if any(layout["vias"][via][0] == "Metal1" for via in vias):
+            stacks.setdefault(y / units, []).append((x / units, stack_ohms(layout, vias, cut_ohms)))
+    pieces = []
+    for layer, width, start, end in layout["rails"].get(net, []):
+        y = start[1] / units
+        left, right = sorted((start[0] / units, end[0] / units))
+        along = sorted(stack for stack in stacks.get(y, []) if left - 1 <= stack[0] <= right + 1)
+        if not along:
+            raise InputError(f"{net}: the rail at y {y:.2f} um from x {left:.2f} to {right:.2f} um meets no via stack")
+        bounds = [left] + [(a[0] + b[0]) / 2 for a, b in zip(along, along[1:])] + [right]
+        for (x, ohms), low, high in zip(along, bounds, bounds[1:]):
+            if low < x:
+                pieces.append((y, low, x, x, ohms, width / units))
+            if x < high:
+                pieces.append((y, x, high, x, ohms, width / units))
+    return pieces
+
+
+def region_ohms(region, pieces, sheet, hot, top):
+    inside = []
+    for y, low, high, stack_x, stack, width in pieces:
+        if not (region["y0_um"] <= y < region["y1_um"] or y == region["y1_um"] == top):
+            continue
+        a, b = max(low, region["x0_um"]), min(high, region["x1_um"])
+        if b > a:
+            inside.append((a, b, stack_x, stack, width, y))
+    length = sum(b - a for a, b, *_ in inside)
+    if not length:
+        return None
+    through = {}
+    for a, b, stack_x, stack, width, y in inside:
+        through[(stack_x, y)] = through.get((stack_x, y), 0.0) + (b - a) / length
+    worst = 0.0
+    for a, b, stack_x, stack, width, y in inside:
+        near = min(abs(a - stack_x), abs(b - stack_x))
+        share = (b - a) / length
+        rail = sheet * hot / width * share * (near + (b - a) / 2)
+        worst = max(worst, rail + stack * through[(stack_x, y)])
+    return worst
+
+
+def grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args):
+    units = layout["units"]
+    ohms = {region["region"]: 0.0 for region in regions}
+    for net in ("VDD", "VSS"):
+        rails = layout["rails"].get(net)
+        straps = layout["straps"].get(net)
+        if not rails or not straps:
+            raise InputError(f"{net}: no rails or no straps in the DEF")
+        rail_layer, strap_layer = rails[0][0], straps[0][0]
+        for layer in (rail_layer, strap_layer):
+            if layer not in sheet_ohms:
+                raise InputError(f"no sheet resistance for {layer}")
+        strap_width = min(strap[1] for strap in straps) / units
+        strap = sheet_ohms[strap_layer] * args.hot * args.crossing_um ** 2 / (8 * strap_width * pitch)
+        pieces = feeds(layout, net, cut_ohms)
+        top = max(region["y1_um"] for region in regions)
+        for region in regions:
+            rail = region_ohms(region, pieces, sheet_ohms[rail_layer], args.hot, top)
+            if rail is None:
+                if region["cells"]:
+                    raise InputError(f"{region['region']} holds {region['cells']} cells and no {net} rail")
+                continue
+            ohms[region["region"]] += rail + strap
+    return ohms
+
+
+# BOUND
+# Alpha-power law: a gate's delay goes as V / (V - Vt)^alpha. A sag x on
+# every cell of a path raises its delay by t(V - x) / t(V). The sag that
+# uses up the slack is found by bisection; the static drop is kept apart.
+
+def delay(volts, args):
+    return volts / (volts - args.vt) ** args.alpha
+
+
+def timing_sag_mv(args):
+    path = args.clock[0][1] - args.uncertainty_ns - args.slack_ns
+    ratio = 1 + args.slack_ns / path
+    low, high = 0.0, args.slow_supply - args.vt - 1e-6
+    for _ in range(60):
+        middle = (low + high) / 2
+        if delay(args.slow_supply - middle, args) / delay(args.slow_supply, args) > ratio:
+            high = middle
+        else:
+            low = middle
+    return low * 1e3, path
+
+
+# DROOP
+# One node a region: its decap and intrinsic capacitance, fed through the
+# grid's resistance from straps held at their voltage, drawing the early
+# charge evenly over the window. At the window's end it has sagged by
+# I R (1 - exp(-w / RC)).
+
+def droop_mv(charge_pc, ohms, capacitance_pf, window_ns):
+    current = charge_pc / window_ns  # mA
+    tau = ohms * capacitance_pf * 1e-3  # ns
+    if tau <= 0:
+        return current * ohms
+    return current * ohms * (1 - math.exp(-window_ns / tau))
+
+
+def needed_pf(charge_pc, ohms, window_ns, bound_mv):
+    steady = charge_pc / window_ns * ohms
+    if steady <= bound_mv:
+        return 0.0
+    return window_ns / (ohms * -math.log(1 - bound_mv / steady)) * 1e3
+
+
+# DECAP TARGETS
+# Decap goes where the early charge is against the capacitance already
+# there: each region gets k Q - C_intrinsic, within what its free area
+# holds, with k set so that the total is the flow's target. A region the
+# estimate puts over the bound gets what brings it under, as far as it fits.
+
+def decap_targets(regions, ohms, args, bound_mv):
+    fits = {region["region"]: region["free_um2"] * DECAP_FF_PER_UM2 / 1e3 for region in regions}
+
+    def share(scale, region):
+        wanted = scale * region["slow_pc"] - region["intrinsic_pf"]
+        return min(max(wanted, 0.0), fits[region["region"]])
+
+    low, high = 0.0, 1e6
+    for _ in range(100):
+        middle = (low + high) / 2
+        if sum(share(middle, region) for region in regions) > args.target_pf:
+            high = middle
+        else:
+            low = middle
+    targets = {}
+    for region in regions:
+        target = share(low, region)
+        if region["region"] in ohms and region["slow_pc"] > 0:
+            need = needed_pf(region["slow_pc"], ohms[region["region"]], args.window_ns, bound_mv) - region["intrinsic_pf"]
+            target = max(target, min(need, fits[region["region"]]))
+        targets[region["region"]] = target
+    return targets
+
+
+def write_targets(path, regions, targets, args):
+    with open(path, "w") as out:
+        out.write(f"# scripts/droop.py --targets from {args.run}: {args.power} and {args.def_file}\n")
+        out.write("region,x0_um,y0_um,x1_um,y1_um,early_pc,target_pf\n")
+        for region in regions:
+            out.write("{},{:.2f},{:.2f},{:.2f},{:.2f},{:.3f},{:.3f}\n".format(
+                region["region"], region["x0_um"], region["y0_um"], region["x1_um"], region["y1_um"],
+                region["early_pc"], targets[region["region"]]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Dynamic droop per region at the clock edge, against the timing margin.")
+    power_map.add_arguments(parser)
+    parser.add_argument("--window-ns", type=float, default=0.5, help="time over which the early charge flows")
+    parser.add_argument("--corner-power", type=float, default=0.818, help="slow corner power over typical, same activity")
+    parser.add_argument("--slow-supply", type=float, default=1.08)
+    parser.add_argument("--alpha", type=float, default=1.586)
+    parser.add_argument("--vt", type=float, default=0.542)
+    parser.add_argument("--slack-ns", type=float, required=True, help="setup slack at the slow corner")
+    parser.add_argument("--uncertainty-ns", type=float, default=0.21)
+    parser.add_argument("--static-mv", type=float, required=True, help="static drop kept apart, VDD and VSS together")
+    parser.add_argument("--crossing-um", type=float, default=200.0, help="spacing of the chip's TopMetal2 over the straps")
+    parser.add_argument("--hot", type=float, default=1.35, help="metal resistance at 125 C over the LEF's")
+    parser.add_argument("--worst", type=int, default=10)
+    parser.add_argument("--targets", help="write decap targets to this file; the verdict is then printed but sets no exit status")
+    parser.add_argument("--target-pf", type=float, default=450.0)
+    parser.add_argument("--run", default="", help="name of the run, for the targets' first line")
+    args = parser.parse_args()
+    start = time.time()
+    try:
+        regions, pitch, macros, layout, (cut_ohms, sheet_ohms) = power_map.build(args)
+        ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args)
+    except (InputError, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"droop: ERROR {error}")
+        return 1
+
+    sag_mv, path_ns = timing_sag_mv(args)
+    bound_mv = sag_mv - args.static_mv
+    sensitivity = args.alpha / (args.slow_supply - args.vt) - 1 / args.slow_supply
+    scale = args.corner_power * args.supply_v / args.slow_supply
+    print(f"droop: bound {bound_mv:.1f} mV = {sag_mv:.1f} mV sag that uses {args.slack_ns:.3f} ns of slack on a "
+          f"{path_ns:.3f} ns path ({sensitivity:.2f}% for 10 mV at {args.slow_supply:.2f} V), less {args.static_mv:.1f} mV static")
+    print(f"droop: slow corner, early charge x {scale:.3f} over {args.window_ns:.2f} ns, metal resistance x {args.hot:.2f}")
+
+    results = []
+    for region in regions:
+        region["slow_pc"] = region["early_pc"] * scale
+        if not region["cells"]:
+            continue
+        capacitance = region["decap_pf"] + region["intrinsic_pf"]
+        droop = droop_mv(region["slow_pc"], ohms[region["region"]], capacitance, args.window_ns)
+        alone = region["slow_pc"] / capacitance * 1e3 if capacitance else float("inf")
+        results.append((droop, region, capacitance, alone))
+    if not results:
+        print("droop: ERROR no region holds cells")
+        return 1
+    results.sort(key=lambda item: -item[0])
+
+    print(f"{'region':8} {'x0':>7} {'y0':>7} {'cells':>5} {'early pC':>8} {'I mA':>6} {'R ohm':>6} "
+          f"{'C pF':>6} {'tau ps':>6} {'droop mV':>8} {'Q/C mV':>7}")
+    for droop, region, capacitance, alone in results[:args.worst]:
+        resistance = ohms[region["region"]]
+        print(f"{region['region']:8} {region['x0_um']:7.1f} {region['y0_um']:7.1f} {region['cells']:5d} "
+              f"{region['slow_pc']:8.2f} {region['slow_pc'] / args.window_ns:6.2f} {resistance:6.2f} {capacitance:6.1f} "
+              f"{resistance * capacitance:6.1f} {droop:8.1f} {alone:7.0f}")
+
+    total_charge = sum(region["slow_pc"] for region in regions)
+    total_capacitance = sum(region["decap_pf"] + region["intrinsic_pf"] for region in regions)
+    print(f"droop: block {total_charge:.0f} pC early against {total_capacitance:.0f} pF, {total_charge / total_capacitance * 1e3:.0f} mV "
+          f"if nothing outside the block supplied the window (not judged); SRAMs {sum(m['early_pc'] for m in macros) * scale:.0f} pC, left out")
+
+    if args.targets:
+        targets = decap_targets(regions, ohms, args, bound_mv)
+        write_targets(args.targets, regions, targets, args)
+        print(f"droop: decap targets {sum(targets.values()):.1f} pF in {sum(1 for t in targets.values() if t > 0)} regions, {args.targets}")
+
+    worst, region, *_ = results[0]
+    over = [item for item in results if item[0] > bound_mv]
+    verdict = "FAIL" if over else "PASS"
+    print(f"droop: {verdict} worst {worst:.1f} mV in {region['region']} against {bound_mv:.1f} mV, "
+          f"{len(over)} of {len(results)} regions over, {time.time() - start:.1f} s")
+    return 1 if over and not args.targets else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
