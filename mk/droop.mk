@@ -1,17 +1,16 @@
 # DYNAMIC DROP
-# The estimate reads a power table and the DEF of the same layout. The
-# slack and the static drop are sign-off's for r16 (VDD 2.41 mV and VSS
-# 3.27 mV together).
+# The estimate reads a power table, the static drop and the DEF of the same
+# layout. The slack is sign-off's for r12 and r16.
 DROOP_POWER ?= build/signoff/bsync/power/instances.tsv
+DROOP_IR ?= $(dir $(DROOP_POWER))../ir
 DROOP_DEF ?= $(FLOW_OUT)/final/bsync.def
 DROOP_SLACK_NS ?= 0.674
-DROOP_STATIC_MV ?= 5.7
 DROOP_COMB_EARLY ?= 0.25
 DROOP_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 DROOP_MAP_OPTIONS = $(addprefix --lef ,$(GDS_LEFS)) --liberty $(DROOP_LIBERTY) \
 	--clock clk_core=7.04 --clock clk_fab=10 --comb-early $(DROOP_COMB_EARLY)
-run_droop = python3 scripts/droop.py --power $(1) --def $(2) $(DROOP_MAP_OPTIONS) \
-	--slack-ns $(DROOP_SLACK_NS) --static-mv $(DROOP_STATIC_MV) $(3)
+run_droop = python3 scripts/droop.py --power $(1) --ir $(DROOP_IR) --def $(2) $(DROOP_MAP_OPTIONS) \
+	--slack-ns $(DROOP_SLACK_NS) $(3)
 
 .PHONY: power-map droop test-droop droop-alpha droop-share
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import math
 import sys
 import time
@@ -101,10 +102,38 @@ def grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args):
     return ohms
 
 
+# STATIC DROP
+# Sign-off's static analysis gives the voltage at every cell's supply pins
+# at the typical corner. The worst VDD and VSS drop of each region are kept
+# apart from the bound, raised to the slow corner like the early current.
+
+def read_static(directory, regions, columns, rows, supply):
+    worst = {region["region"]: [0.0, 0.0] for region in regions}
+    for side, net in enumerate(("VDD", "VSS")):
+        path = f"{directory}/{net}.voltage.csv"
+        count = 0
+        with open(path, newline="") as text:
+            reader = csv.reader(text)
+            if next(reader, None) != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+                raise InputError(f"{path}: not a voltage table")
+            for line_number, fields in enumerate(reader, 2):
+                where = f"{path}:{line_number}"
+                if len(fields) != 6:
+                    raise InputError(f"{where}: {len(fields)} fields, expected 6")
+                x, y, volts = (power_map.number(field, where) for field in fields[3:6])
+                drop = (supply - volts if net == "VDD" else volts) * 1e3
+                name = regions[power_map.locate(columns, rows, x, y)]["region"]
+                worst[name][side] = max(worst[name][side], drop)
+                count += 1
+        if not count:
+            raise InputError(f"{path}: no voltages")
+    return {name: sum(drops) for name, drops in worst.items()}
+
+
 # BOUND
 # Alpha-power law: a gate's delay goes as V / (V - Vt)^alpha. A sag x on
 # every cell of a path raises its delay by t(V - x) / t(V). The sag that
-# uses up the slack is found by bisection; the static drop is kept apart.
+# uses up the slack is found by bisection.
 
 def delay(volts, args):
     return volts / (volts - args.vt) ** args.alpha
@@ -150,7 +179,7 @@ def needed_pf(charge_pc, ohms, window_ns, bound_mv):
 # holds, with k set so that the total is the flow's target. A region the
 # estimate puts over the bound gets what brings it under, as far as it fits.
 
-def decap_targets(regions, ohms, args, bound_mv):
+def decap_targets(regions, ohms, args):
     fits = {region["region"]: region["free_um2"] * DECAP_FF_PER_UM2 / 1e3 for region in regions}
 
     def share(scale, region):
@@ -167,8 +196,8 @@ def decap_targets(regions, ohms, args, bound_mv):
     targets = {}
     for region in regions:
         target = share(low, region)
-        if region["region"] in ohms and region["slow_pc"] > 0:
-            need = needed_pf(region["slow_pc"], ohms[region["region"]], args.window_ns, bound_mv) - region["intrinsic_pf"]
+        if "bound_mv" in region and region["slow_pc"] > 0:
+            need = needed_pf(region["slow_pc"], ohms[region["region"]], args.window_ns, region["bound_mv"]) - region["intrinsic_pf"]
             target = max(target, min(need, fits[region["region"]]))
         targets[region["region"]] = target
     return targets
@@ -187,6 +216,7 @@ def write_targets(path, regions, targets, args):
 def main():
     parser = argparse.ArgumentParser(description="Dynamic droop per region at the clock edge, against the timing margin.")
     power_map.add_arguments(parser)
+    parser.add_argument("--ir", required=True, help="sign-off's ir folder with VDD.voltage.csv and VSS.voltage.csv")
     parser.add_argument("--window-ns", type=float, default=0.5, help="time over which the early charge flows")
     parser.add_argument("--corner-power", type=float, default=0.818, help="slow corner power over typical, same activity")
     parser.add_argument("--slow-supply", type=float, default=1.08)
@@ -194,7 +224,6 @@ def main():
     parser.add_argument("--vt", type=float, default=0.542)
     parser.add_argument("--slack-ns", type=float, required=True, help="setup slack at the slow corner")
     parser.add_argument("--uncertainty-ns", type=float, default=0.21)
-    parser.add_argument("--static-mv", type=float, required=True, help="static drop kept apart, VDD and VSS together")
     parser.add_argument("--crossing-um", type=float, default=200.0, help="spacing of the chip's TopMetal2 over the straps")
     parser.add_argument("--hot", type=float, default=1.35, help="metal resistance at 125 C over the LEF's")
     parser.add_argument("--worst", type=int, default=10)
@@ -203,20 +232,22 @@ def main():
     parser.add_argument("--run", default="", help="name of the run, for the targets' first line")
     args = parser.parse_args()
     start = time.time()
+    scale = args.corner_power * args.supply_v / args.slow_supply
     try:
         regions, pitch, macros, layout, (cut_ohms, sheet_ohms) = power_map.build(args)
         ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args)
+        _, _, columns, rows = power_map.regions_of(layout)
+        static = read_static(args.ir, regions, columns, rows, args.supply_v)
     except (InputError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"droop: ERROR {error}")
         return 1
 
     sag_mv, path_ns = timing_sag_mv(args)
-    bound_mv = sag_mv - args.static_mv
     sensitivity = args.alpha / (args.slow_supply - args.vt) - 1 / args.slow_supply
-    scale = args.corner_power * args.supply_v / args.slow_supply
-    print(f"droop: bound {bound_mv:.1f} mV = {sag_mv:.1f} mV sag that uses {args.slack_ns:.3f} ns of slack on a "
-          f"{path_ns:.3f} ns path ({sensitivity:.2f}% for 10 mV at {args.slow_supply:.2f} V), less {args.static_mv:.1f} mV static")
-    print(f"droop: slow corner, early charge x {scale:.3f} over {args.window_ns:.2f} ns, metal resistance x {args.hot:.2f}")
+    print(f"droop: a {sag_mv:.1f} mV sag uses {args.slack_ns:.3f} ns of slack on a {path_ns:.3f} ns path "
+          f"({sensitivity:.2f}% for 10 mV at {args.slow_supply:.2f} V); each region's bound is that less its static drop")
+    print(f"droop: slow corner, charge x {scale:.3f} over {args.window_ns:.2f} ns, metal resistance x {args.hot:.2f}, "
+          f"static drop x {scale * args.hot:.2f}")
 
     results = []
     for region in regions:
@@ -226,19 +257,20 @@ def main():
         capacitance = region["decap_pf"] + region["intrinsic_pf"]
         droop = droop_mv(region["slow_pc"], ohms[region["region"]], capacitance, args.window_ns)
         alone = region["slow_pc"] / capacitance * 1e3 if capacitance else float("inf")
-        results.append((droop, region, capacitance, alone))
+        region["bound_mv"] = sag_mv - static[region["region"]] * scale * args.hot
+        results.append((droop - region["bound_mv"], droop, region, capacitance, alone))
     if not results:
         print("droop: ERROR no region holds cells")
         return 1
     results.sort(key=lambda item: -item[0])
 
-    print(f"{'region':8} {'x0':>7} {'y0':>7} {'cells':>5} {'early pC':>8} {'I mA':>6} {'R ohm':>6} "
-          f"{'C pF':>6} {'tau ps':>6} {'droop mV':>8} {'Q/C mV':>7}")
-    for droop, region, capacitance, alone in results[:args.worst]:
+    print(f"{'region':8} {'x0':>7} {'y0':>7} {'cells':>5} {'early pC':>8} {'I mA':>6} {'R ohm':>6} {'C pF':>6} "
+          f"{'tau ps':>6} {'Q/C mV':>7} {'droop mV':>8} {'bound mV':>8}")
+    for _, droop, region, capacitance, alone in results[:args.worst]:
         resistance = ohms[region["region"]]
         print(f"{region['region']:8} {region['x0_um']:7.1f} {region['y0_um']:7.1f} {region['cells']:5d} "
               f"{region['slow_pc']:8.2f} {region['slow_pc'] / args.window_ns:6.2f} {resistance:6.2f} {capacitance:6.1f} "
-              f"{resistance * capacitance:6.1f} {droop:8.1f} {alone:7.0f}")
+              f"{resistance * capacitance:6.1f} {alone:7.0f} {droop:8.1f} {region['bound_mv']:8.1f}")
 
     total_charge = sum(region["slow_pc"] for region in regions)
     total_capacitance = sum(region["decap_pf"] + region["intrinsic_pf"] for region in regions)
@@ -246,15 +278,16 @@ def main():
           f"if nothing outside the block supplied the window (not judged); SRAMs {sum(m['early_pc'] for m in macros) * scale:.0f} pC, left out")
 
     if args.targets:
-        targets = decap_targets(regions, ohms, args, bound_mv)
+        targets = decap_targets(regions, ohms, args)
         write_targets(args.targets, regions, targets, args)
         print(f"droop: decap targets {sum(targets.values()):.1f} pF in {sum(1 for t in targets.values() if t > 0)} regions, {args.targets}")
 
-    worst, region, *_ = results[0]
-    over = [item for item in results if item[0] > bound_mv]
+    margin, droop, region, *_ = results[0]
+    over = [item for item in results if item[0] > 0]
     verdict = "FAIL" if over else "PASS"
-    print(f"droop: {verdict} worst {worst:.1f} mV in {region['region']} against {bound_mv:.1f} mV, "
-          f"{len(over)} of {len(results)} regions over, {time.time() - start:.1f} s")
+    spare = f"over by {margin:.1f} mV" if over else f"{-margin:.1f} mV to spare"
+    print(f"droop: {verdict} {droop:.1f} mV in {region['region']} against its bound of {region['bound_mv']:.1f} mV "
+          f"({spare}), {len(over)} of {len(results)} regions over, {time.time() - start:.1f} s")
     return 1 if over and not args.targets else 0
 
 
