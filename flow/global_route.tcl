@@ -89,13 +89,12 @@ repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_antennas -report_file $::env(FLOW_OUT)/reports/global_route_antennas.rpt
 
 # DECOUPLING
-# Decap cells go where the static drop is largest, up to the target, and
-# plain fill takes the rest of the free rows. The ECO removes only the plain
-# fill, which leaves it room for its buffers. The capacitances are those of
-# the cells' gate oxide (2.24 nm, 15.4 fF/um2).
-analyze_power_grid -net VDD
-insert_decap -target_cap $::env(DECAP_TARGET_PF) -cells {sg13g2_decap_8 0.044 sg13g2_decap_4 0.022} -net VDD
-global_connect
+# Each region gets decap in proportion to the charge its cells draw at the
+# clock edge, as flow/decap_targets.csv gives it, and plain fill takes the
+# rest of the free rows. The ECO removes only the plain fill, which leaves
+# it room for its buffers. The capacitances are those of the cells' gate
+# oxide (2.24 nm, 15.4 fF/um2).
+source flow/decap.tcl
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -12,7 +12,7 @@ DROOP_MAP_OPTIONS = $(addprefix --lef ,$(GDS_LEFS)) --liberty $(DROOP_LIBERTY) \
 run_droop = python3 scripts/droop.py --power $(1) --ir $(DROOP_IR) --def $(2) $(DROOP_MAP_OPTIONS) \
 	--slack-ns $(DROOP_SLACK_NS) $(3)
 
-.PHONY: power-map droop test-droop droop-alpha droop-share
+.PHONY: power-map droop test-droop decap-targets droop-alpha droop-share
 
 power-map:
 	@mkdir -p $(FLOW_OUT)/reports
@@ -39,6 +39,19 @@ test-droop:
 		[ $$status -eq 1 ] && grep -q "^droop: ERROR" $(DROOP_BAD_DIR)/cut.rpt \
 		|| { echo "test-droop: FAIL, the cut table gave exit $$status"; exit 1; }
 	@echo "test-droop: PASS, both bad inputs failed as they must"
+
+# DECAP TARGETS
+# flow/decap_targets.csv is made from a named sign-off run, its power table
+# and its layout: make decap-targets DECAP_RUN=r16 DECAP_RUN_DIR=...
+DECAP_TARGET_OPTIONS = --targets $(DECAP_TARGETS) --target-pf $(DECAP_TARGET_PF) --run $(DECAP_RUN)
+decap-targets: DROOP_IR = $(DECAP_RUN_DIR)/ir
+decap-targets:
+	@[ -n "$(DECAP_RUN)" ] && [ -d "$(DECAP_RUN_DIR)" ] || { echo "decap-targets: set DECAP_RUN and DECAP_RUN_DIR"; exit 1; }
+	$(call run_droop,$(DECAP_RUN_DIR)/power/instances.tsv,$(DECAP_RUN_DIR)/layout/final.def,$(DECAP_TARGET_OPTIONS))
+
+# The decap step reads the targets, so the global route stage runs again
+# when they change.
+$(FLOW_OUT)/10_global_route.sha: STAMP_INPUTS += flow/decap.tcl $(DECAP_TARGETS)
 
 # MODEL PARAMETERS
 # Stage delay of a fan-out-of-four inverter chain at the slow corner

@@ -205,7 +205,7 @@ def decap_targets(regions, ohms, args):
 
 def write_targets(path, regions, targets, args):
     with open(path, "w") as out:
-        out.write(f"# scripts/droop.py --targets from {args.run}: {args.power} and {args.def_file}\n")
+        out.write(f"# made by scripts/droop.py --targets (make decap-targets) from run {args.run}: {args.power} and {args.def_file}\n")
         out.write("region,x0_um,y0_um,x1_um,y1_um,early_pc,target_pf\n")
         for region in regions:
             out.write("{},{:.2f},{:.2f},{:.2f},{:.2f},{:.3f},{:.3f}\n".format(
