@@ -65,6 +65,10 @@ Make targets
   check. It then does the same for the release 1.1 ECO (``make
   eco-signoff``), with the ECO's equivalence proof and its failing copy and
   the mutant proofs (``make formal``).
+* ``make droop`` estimates the dynamic drop of each region of the final
+  layout at the clock edge and fails over the bound, ``make test-droop``
+  feeds it bad inputs, and ``make decap-targets`` writes the decap of each
+  region from a named sign-off run (Decap and dynamic drop).
 * ``make test-ci-checks`` and ``make test-final-checks`` feed the CI checks
   and the final checks a broken input (constraints without the east output
   delays and with an unknown port, a utilization bound of 10%) and pass only
@@ -288,6 +292,156 @@ What the chip must supply
 
 The power step fails unless every shape of ``VDD`` and ``VSS`` is connected.
 
+Decap and dynamic drop
+----------------------
+
+At each rising edge of ``clk_core`` the clock tree and the registers draw
+their charge within a few hundred picoseconds. We estimate the sag this
+causes in each region of the core, place the decap by the same charge, and
+hold the estimate to the sag that the slow-corner setup slack tolerates.
+
+Regions and charge
+~~~~~~~~~~~~~~~~~~
+
+``scripts/power_map.py`` maps sign-off's power table (typical corner, the
+sign-off workload) onto the core by the placed DEF. A region is a strap
+pitch square (145.44 um) whose column is centred on a strap pair, so that it
+holds one ``VDD`` and one ``VSS`` strap. The core has 14 columns and 9 rows
+of them, and 109 of the 126 hold cells. Per region the script gives the
+current, the charge a ``clk_core`` cycle, the early charge, the decap and
+the intrinsic capacitance.
+
+* Clock tree cells and registers count all of their switching charge, since
+  their outputs rise at the edge, and half of their internal charge, since
+  the kit's Liberty gives a register's clock pin the same energy on both
+  edges. ``clk_fab`` cells count over its 10 ns period, with both clocks'
+  edges taken to coincide.
+* Combinational cells count 25%. On r16, 23% of the combinational charge is
+  in cells whose earliest output change falls within 0.5 ns of the mean leaf
+  arrival at the slow corner (``make droop-share``). Counting such a cell's
+  whole charge is an upper bound.
+* The window is 0.5 ns, from the leaf edge until the registers' outputs have
+  switched (``sg13g2_sdfrbpq_1``: 0.44 to 0.47 ns at 23 fF, slow Liberty).
+* Decap counts its gate oxide (0.044 pF a ``decap_8``). Half the input pin
+  capacitance of every cell off the clock tree counts as intrinsic, because
+  a quiet net holds its loads' gates against a rail through its driver
+  (254 pF on r16). Wires and wells are not counted.
+* The SRAMs draw from their own Metal5 straps and are left out of the
+  regions (45 pC at the edge on r16).
+* The early charge is taken to the slow corner by 0.818 (Grid sizes) times
+  1.2 / 1.08, that is by 0.909.
+
+Model
+~~~~~
+
+``scripts/droop.py`` treats a region as one node with its decap and
+intrinsic capacitance C, fed through a resistance R from straps that hold
+their voltage, and drawing its early charge Q evenly over the window w. At
+the end of the window the node has sagged by (Q / w) R (1 - exp(-w / RC)).
+R is that of ``VDD`` and ``VSS`` in series, each from the DEF:
+
+* rails, with the region's current spread evenly along them. A piece
+  between two via stacks is fed from both ends, a piece past the last stack
+  from that one. The worst piece, with its rail back to the stack and the
+  stack's drop for all the pieces it feeds, sets the region's figure;
+* via stacks of 18 ohm (Via1 to Via4 at 20 ohm a cut, five cuts each, and
+  TopVia1 at 4 ohm, two cuts). These are the technology LEF's values and the
+  maxima of the SG13G2 Process Specification (Rev. 1.2, section 2.14);
+* straps carrying their column's current between the chip's TopMetal2
+  crossings, 200 um apart and fed from both;
+* rails and straps raised by 1.35 for 125 C (section 2.13 gives 3,400 to
+  3,800 ppm/K). The vias have no coefficient there and stay at their maximum.
+
+A full region comes to about 3.5 ohm, half of it in the via stacks. The
+strips of two or three rows beside DL1 and DL2 reach 18 to 22 ohm. RC is at
+most 0.1 ns on r16 against the 0.5 ns window, so the grid supplies nearly all
+of the early charge and the sag is close to (Q / w) R. For RC to match the
+window a full region would need about 140 pF, and its free sites hold 25 pF.
+
+Bound
+~~~~~
+
+By the alpha-power law a gate's delay goes as V / (V - Vt)^alpha. ``make
+droop-alpha`` runs a fan-out-of-four chain of ``sg13g2_inv_1`` on the kit's
+slow models (``mos_ss``, 125 C) in ngspice from 0.96 to 1.35 V. The law fits
+every stage delay within 0.1% with Vt = 0.542 V and alpha = 1.586, so the
+delay rises 2.02% for 10 mV less supply at 1.08 V. From 1.08 to 1.35 V the
+law gives a delay ratio of 0.655, and the slow Liberty gives 0.66 for the
+clock to output of ``sg13g2_sdfrbpq_1`` and 0.68 to 0.74 for ``nand2_1`` and
+``inv_1``. The fit is on the steep side, which makes the bound smaller.
+
+The worst setup path has about 7.04 - 0.21 - 0.674 = 6.156 ns of delay. A
+sag x on all of it uses up the 0.674 ns of slack when t(1.08 - x) / t(1.08)
+= 1 + 0.674 / 6.156, that is at x = 48.5 mV. Each region keeps its own static
+drop apart, the worst ``VDD`` and ``VSS`` drop of sign-off's voltage tables in
+the region raised by 0.909 x 1.35. The bounds on r16 lie between 42.3 and
+48.4 mV. Taking the sag over the whole path is on the safe side, because the
+early current lasts 0.5 ns of the cycle. The 6 mV that Grid sizes keeps for
+the dynamic drop is a budget for the grid, and the estimates here are well
+over it.
+
+Decap by region
+~~~~~~~~~~~~~~~
+
+``make decap-targets DECAP_RUN=NAME DECAP_RUN_DIR=DIR`` writes
+``flow/decap_targets.csv`` from a sign-off run, with the script and the run
+on its first line. Each region gets k Q - C_intrinsic within what its free
+sites hold, and k makes the total ``DECAP_TARGET_PF`` (450 pF). A region over
+its bound would get what brings it under, as far as it fits. None is on r16,
+so the total stays at 450 pF, in 96 regions.
+
+``flow/decap.tcl`` replaces ``insert_decap`` in the global route step. It
+cuts each gap in the rows into ``decap_8`` slots and one ``decap_4``, takes
+each region's slots evenly row by row up to its target, and connects the
+supplies. No placed cell moves, ``spare_*`` cells included. Plain fill takes
+the rest and ``check_placement`` must pass. Regions whose gaps are too short
+for their target are printed. The step runs again when the targets change.
+
+Results
+~~~~~~~
+
+=====================================  =======  ======  =====  =====  ====
+layout and power                       decap    worst   droop  bound  over
+                                       (pF)     region  (mV)   (mV)
+=====================================  =======  ======  =====  =====  ====
+r16 sign-off                           450.0    c03r05  39.0   44.8   0
+r16, decap taken out of the DEF        0        c03r05  39.0   44.8   0
+r16, every power figure doubled        450.0    c03r05  78.0   44.8   27
+flow at ``cc44205``, ``insert_decap``  450.0    c01r06  40.0   42.5   0
+flow with ``flow/decap.tcl``           447.9    c01r06  40.0   42.4   0
+=====================================  =======  ======  =====  =====  ====
+
+The flow rows are ``make final`` with their own sign-off power and drop
+(``--only power,ir``). On the layout with ``flow/decap.tcl`` sign-off's DRC
+passes as well, the flow's slow-corner WNS is 0.431 ns against 0.434 ns, and
+the rest of sign-off was not run. Taking the decap out or moving it to the charge
+leaves the estimate as it was, because the grid and not the decap carries
+the window. In c01r02 the capacitance rose from 2.3 to 17.0 pF and the sag
+stayed at 37.2 mV. More cuts in the rail via stacks, straps closer together
+or fewer registers in the strips beside the SRAMs would lower it. The block
+as a whole draws 214 pC at the edge against 704 pF of its own, about 0.3 V
+if nothing outside supplied the window, so the chip's decap, grid and
+package must carry it. ``make droop`` prints that figure without judging it.
+
+``make droop`` reads ``build/signoff/bsync/power/instances.tsv``, the ``ir``
+folder beside it and ``build/flow/final/bsync.def`` (``DROOP_POWER``,
+``DROOP_IR``, ``DROOP_DEF``) and takes about 5 s. It prints the ten worst
+regions and fails when a region is over its bound or an input is missing or
+unreadable. ``make test-droop`` must see it fail on the same layout with
+every power figure doubled, and on a power table with line 1000 cut short.
+
+The model leaves out:
+
+* package and bump inductance, the chip's grid and decap, and their
+  resonance with the block's capacitance;
+* sharing between regions, whose currents through a common stack are not
+  added;
+* the current's shape in the window. The clock pins draw within about 0.1 ns
+  of the edge, a higher peak than the model's, though one that slows only a
+  part of a path;
+* glitches, since sign-off's activity comes from a run without cell delays;
+* the SRAMs' current profile and decoupling, and wire and well capacitance.
+
 Placement
 ---------
 
@@ -426,12 +580,14 @@ Routing
   violations are repaired with diodes at a ratio margin of 30%, and the
   router cures the rest.
 * Decap cells (``sg13g2_decap_8`` and ``_4``) are placed before detailed
-  routing, where the static drop is largest, up to 450 pF of gate oxide
-  capacitance. Plain fill (``sg13g2_fill_1`` to ``_8``) takes the rest of the
-  free rows. The ECO takes out only the plain fill, which leaves its buffers
-  78% of the free area (r12: 8,725 ``decap_8`` and 3,004 ``decap_4`` on
-  132,600 um2, 447 pF, against 474,600 um2 of plain fill). Most of it stands
-  in the south-west of the core, around the worst ``VDD`` drop.
+  routing, region by region by the charge drawn at the clock edge (Decap and
+  dynamic drop), up to 450 pF of gate oxide capacitance. Plain fill
+  (``sg13g2_fill_1`` to ``_8``) takes the rest of the free rows. The ECO
+  takes out only the plain fill, which leaves its buffers 78% of the free
+  area. With the r16 targets ``flow/decap.tcl`` places 7,780 ``decap_8`` and
+  4,801 ``decap_4``, 447.9 pF. Before it, ``insert_decap`` put the decap
+  where the static drop is largest, most of it in the south-west of the core
+  (r12: 8,725 ``decap_8`` and 3,004 ``decap_4``, 447 pF).
 
 The extraction rules hold one nominal model. The slow corner takes every
 resistance and capacitance 12% higher and the fast one 12% lower, the spread
