@@ -77,3 +77,64 @@ bank-activity: $(ACTIVITY_COVERAGE) $(ACTIVITY_TREE) scripts/bank_activity.py
 	  --power $(POWER_TABLE) --csv $(POWER_DIR)/banks.csv --table $(POWER_DIR)/banks.txt --rows 40 \
 	  > $(POWER_DIR)/banks.log 2>&1 || { cat $(POWER_DIR)/banks.log; exit 1; }
 	cat $(POWER_DIR)/banks.txt
+
+# STAGE POWER
+# Sign-off's power check runs only on a final layout. For any stage the bench
+# runs the workload on the stage's netlist with zero-delay models written from
+# the Liberty functions, and each net's toggles and duty go on its driver. On
+# the 1.1 layout this came within 0.5% of sign-off's total. ACTIVITY=rtl puts
+# the RTL run's toggles on the register, macro and gate outputs alone and
+# propagates them, which is quicker and came to twice sign-off's total. The
+# stage must have been built; this target starts none.
+.PHONY: power-stage gate-activity
+
+STAGE ?= final
+ACTIVITY ?= gate
+POWER_FINAL ?= $(FLOW_OUT)/final
+POWER_NAME = $(STAGE)$(if $(filter rtl,$(ACTIVITY)),_rtl)
+GATE_DIR = $(ACTIVITY_DIR)/gate_$(STAGE)
+GATE_MODELS = $(filter-out %/sg13g2_udp.v %/sg13g2_stdcell.v,$(KIT_MODELS))
+GATE_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+stage_netlist = $(if $(filter synth,$(1)),$(FLOW_OUT)/synth/bsync.v,$(if $(filter place,$(1)),$(FLOW_OUT)/8_detail_place.v,$(if $(filter final,$(1)),$(POWER_FINAL)/bsync.v)))
+stage_input = $(if $(filter synth,$(1)),$(FLOW_OUT)/synth/bsync.v,$(if $(filter place,$(1)),$(FLOW_OUT)/8_detail_place.def,$(if $(filter final,$(1)),$(POWER_FINAL)/bsync.def)))
+STAGE_NETLIST = $(call stage_netlist,$(STAGE))
+
+# The design's own nets, those with a leading underscore too, are traced to
+# a SAIF file over the whole run by a module bound into the bench, which must
+# pass on the netlist. The run is redone when the netlist differs from the
+# one its counts came from.
+gate-activity:
+	rm -f $(GATE_DIR)/netlist.sha && mkdir -p $(GATE_DIR)
+	python3 scripts/cell_models.py --liberty $(GATE_LIBERTY) --netlist $(STAGE_NETLIST) \
+	  $(addprefix --skip ,$(SRAM_MASTERS)) --out $(GATE_DIR)/cells.v
+	printf '%s\n' 'module saif_dump;' '  initial begin' '    $$dumpfile("$(GATE_DIR)/nets.saif");' \
+	  '    $$dumpvars(1, bsync_tb.dut);' '  end' 'endmodule' 'bind bsync_tb saif_dump u_saif_dump ();' > $(GATE_DIR)/saif_dump.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --trace-saif --trace-underscore \
+	  --top-module bsync_tb --build-jobs $(BENCH_JOBS) -Mdir $(GATE_DIR)/obj -o bsync_tb \
+	  $(GATE_MODELS) $(GATE_DIR)/cells.v $(STAGE_NETLIST) $(BENCH_FILES) $(GATE_DIR)/saif_dump.sv \
+	  > $(GATE_DIR)/build.log 2>&1 || { tail -20 $(GATE_DIR)/build.log; exit 1; }
+	rm -f $(GATE_DIR)/nets.saif
+	$(GATE_DIR)/obj/bsync_tb +test=workload +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(GATE_DIR)/workload.log 2>&1
+	grep -qx "BENCH PASS" $(GATE_DIR)/workload.log || { tail -5 $(GATE_DIR)/workload.log; exit 1; }
+	python3 scripts/net_toggles.py --saif $(GATE_DIR)/nets.saif --clock clk_core --clock clk_fab --out $(GATE_DIR)/nets.tsv
+	sha256sum < $(STAGE_NETLIST) > $(GATE_DIR)/netlist.sha
+
+# The layout tool gives a register's clock pin half the internal power that
+# OpenROAD and sign-off give, so OpenROAD reports stage power.
+STAGE_POWER_RUN := openroad -exit -no_splash -threads 4
+
+power-stage: $(if $(filter rtl,$(ACTIVITY)),$(ACTIVITY_TOGGLES))
+	@[ -n "$(call stage_input,$(STAGE))" ] || { echo "power-stage: STAGE must be synth, place or final"; exit 1; }
+	@[ -n "$(filter gate rtl,$(ACTIVITY))" ] || { echo "power-stage: ACTIVITY must be gate or rtl"; exit 1; }
+	@for file in $(call stage_input,$(STAGE)) $(STAGE_NETLIST); do \
+	  [ -f $$file ] || { echo "power-stage: no $$file"; exit 1; }; done
+	$(if $(filter gate,$(ACTIVITY)),sha256sum < $(STAGE_NETLIST) | cmp -s - $(GATE_DIR)/netlist.sha \
+	  || $(MAKE) --no-print-directory gate-activity STAGE=$(STAGE) POWER_FINAL=$(POWER_FINAL))
+	mkdir -p $(POWER_DIR)
+	POWER_STAGE=$(STAGE) POWER_FINAL=$(POWER_FINAL) POWER_ACTIVITY=$(ACTIVITY) POWER_OUT=$(POWER_DIR) POWER_NAME=$(POWER_NAME) \
+	  POWER_TOGGLES=$(if $(filter gate,$(ACTIVITY)),$(GATE_DIR)/nets.tsv,$(ACTIVITY_TOGGLES)) \
+	  $(STAGE_POWER_RUN) flow/stage_power.tcl > $(POWER_DIR)/$(POWER_NAME).log 2>&1 || { tail -20 $(POWER_DIR)/$(POWER_NAME).log; exit 1; }
+	grep "^stage_power:" $(POWER_DIR)/$(POWER_NAME).log
+	python3 scripts/power_units.py --power $(POWER_DIR)/$(POWER_NAME).tsv --netlist $(POWER_DIR)/$(POWER_NAME).v \
+	  --csv $(POWER_DIR)/$(POWER_NAME).csv --table $(POWER_DIR)/$(POWER_NAME).txt > /dev/null
+	tail -n +3 $(POWER_DIR)/$(POWER_NAME).txt
