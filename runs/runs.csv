@@ -18,3 +18,4 @@ r13,signoff,+0.674,0.000,+0.057,0,0,64979,999128,61.6,0.733,ef48ea1,release 1.0;
 r14,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,20690bd,release 1.1 ECO on the 1.0 final database; 86 cells added, 0 moved or removed, 175 nets rerouted; signoff on the ECO configuration: 30 passed, record failed (no row yet); own checks and ECO equivalence pass
 r15,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,2649f16,ECO configuration with --record and the extra DRC rules; SIGNOFF PASS (30 passed); wrote the bsync-eco rows of runs/signoff.csv
 r16,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,eb5e365,release 1.1; clean checkout; make signoff with --release; SIGNOFF PASS on bsync (30 passed) and bsync-eco (31 passed), record compared, nothing pending; own checks on both layouts, ECO equivalence and mutant proofs pass; 1.0 hand-off equal to r13 but for GDS time stamps; manifests written
+r17,signoff,+0.585,0.000,+0.052,0,0,65532,1002400,61.5,,cc44205,folded 1.1 sources on the flow; SIGNOFF FAIL on goals (die 2.4824e6 over its goal; power 94.97 mW over 84.6) and record (excepted endpoints); outline and pins then fixed to 1.1's
