@@ -8,7 +8,7 @@ import time
 
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 DECAP_PF = {"sg13g2_decap_8": 0.044, "sg13g2_decap_4": 0.022}  # gate oxide, 2.24 nm at 15.4 fF/um2
-REGISTER = re.compile(r"sg13g2_(s?df|dl)")
+REGISTER = re.compile(r"sg13g2_(s?df|dl[hl])")  # dlygate cells are buffers
 FILL = re.compile(r"sg13g2_fill_")
 REGION_COLUMNS = ["region", "x0_um", "y0_um", "x1_um", "y1_um", "cells", "current_ma", "charge_pc", "early_pc",
                   "decap_pf", "intrinsic_pf", "free_um2"]
