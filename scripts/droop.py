@@ -20,6 +20,9 @@ DECAP_FF_PER_UM2 = 0.044e3 / (8 * 0.48 * 3.78)  # sg13g2_decap_8 over its own ar
 # the stack that feeds it. The region's resistance is the worst of these
 # drops per unit of current, plus the strap's share: a strap carries its
 # column's current between the chip's TopMetal2 crossings, fed from both.
+# An SRAM draws through its own Metal5 straps, so its share of a region's
+# charge passes the strap but not the rails. A region wholly under an SRAM
+# has no rails.
 
 def stack_ohms(layout, vias, cut_ohms):
     total = 0.0
@@ -78,7 +81,7 @@ def region_ohms(region, pieces, sheet, hot, top):
 
 def grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args):
     units = layout["units"]
-    ohms = {region["region"]: 0.0 for region in regions}
+    ohms = {region["region"]: [0.0, 0.0] for region in regions}  # rails and stacks, strap
     for net in ("VDD", "VSS"):
         rails = layout["rails"].get(net)
         straps = layout["straps"].get(net)
@@ -94,11 +97,10 @@ def grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args):
         top = max(region["y1_um"] for region in regions)
         for region in regions:
             rail = region_ohms(region, pieces, sheet_ohms[rail_layer], args.hot, top)
-            if rail is None:
-                if region["cells"]:
-                    raise InputError(f"{region['region']} holds {region['cells']} cells and no {net} rail")
-                continue
-            ohms[region["region"]] += rail + strap
+            if rail is None and region["cells"]:
+                raise InputError(f"{region['region']} holds {region['cells']} cells and no {net} rail")
+            ohms[region["region"]][0] += rail or 0.0
+            ohms[region["region"]][1] += strap
     return ohms
 
 
@@ -156,21 +158,25 @@ def timing_sag_mv(args):
 # One node a region: its decap and intrinsic capacitance, fed through the
 # grid's resistance from straps held at their voltage, drawing the early
 # charge evenly over the window. At the window's end it has sagged by
-# I R (1 - exp(-w / RC)).
+# I R (1 - exp(-w / RC)), where the SRAMs' current passes the strap only.
 
-def droop_mv(charge_pc, ohms, capacitance_pf, window_ns):
-    current = charge_pc / window_ns  # mA
-    tau = ohms * capacitance_pf * 1e-3  # ns
+def steady_mv(cells_pc, total_pc, grid, window_ns):
+    return (cells_pc * grid[0] + total_pc * grid[1]) / window_ns
+
+
+def droop_mv(cells_pc, total_pc, grid, capacitance_pf, window_ns):
+    tau = sum(grid) * capacitance_pf * 1e-3  # ns
+    steady = steady_mv(cells_pc, total_pc, grid, window_ns)
     if tau <= 0:
-        return current * ohms
-    return current * ohms * (1 - math.exp(-window_ns / tau))
+        return steady
+    return steady * (1 - math.exp(-window_ns / tau))
 
 
-def needed_pf(charge_pc, ohms, window_ns, bound_mv):
-    steady = charge_pc / window_ns * ohms
+def needed_pf(cells_pc, total_pc, grid, window_ns, bound_mv):
+    steady = steady_mv(cells_pc, total_pc, grid, window_ns)
     if steady <= bound_mv:
         return 0.0
-    return window_ns / (ohms * -math.log(1 - bound_mv / steady)) * 1e3
+    return window_ns / (sum(grid) * -math.log(1 - bound_mv / steady)) * 1e3
 
 
 # DECAP TARGETS
@@ -197,7 +203,8 @@ def decap_targets(regions, ohms, args):
     for region in regions:
         target = share(low, region)
         if "bound_mv" in region and region["slow_pc"] > 0:
-            need = needed_pf(region["slow_pc"], ohms[region["region"]], args.window_ns, region["bound_mv"]) - region["intrinsic_pf"]
+            need = needed_pf(region["cells_pc"], region["slow_pc"], ohms[region["region"]], args.window_ns,
+                             region["bound_mv"]) - region["intrinsic_pf"]
             target = max(target, min(need, fits[region["region"]]))
         targets[region["region"]] = target
     return targets
@@ -252,10 +259,11 @@ def main():
     results = []
     for region in regions:
         region["slow_pc"] = region["early_pc"] * scale
-        if not region["cells"]:
+        region["cells_pc"] = (region["early_pc"] - region["sram_pc"]) * scale
+        if not region["cells"] and not region["early_pc"]:
             continue
         capacitance = region["decap_pf"] + region["intrinsic_pf"]
-        droop = droop_mv(region["slow_pc"], ohms[region["region"]], capacitance, args.window_ns)
+        droop = droop_mv(region["cells_pc"], region["slow_pc"], ohms[region["region"]], capacitance, args.window_ns)
         alone = region["slow_pc"] / capacitance * 1e3 if capacitance else float("inf")
         region["bound_mv"] = sag_mv - static[region["region"]] * scale * args.hot
         results.append((droop - region["bound_mv"], droop, region, capacitance, alone))
@@ -264,18 +272,18 @@ def main():
         return 1
     results.sort(key=lambda item: -item[0])
 
-    print(f"{'region':8} {'x0':>7} {'y0':>7} {'cells':>5} {'early pC':>8} {'I mA':>6} {'R ohm':>6} {'C pF':>6} "
+    print(f"{'region':8} {'x0':>7} {'y0':>7} {'cells':>5} {'SRAM pC':>7} {'early pC':>8} {'I mA':>6} {'R ohm':>6} {'C pF':>6} "
           f"{'tau ps':>6} {'Q/C mV':>7} {'droop mV':>8} {'bound mV':>8}")
     for _, droop, region, capacitance, alone in results[:args.worst]:
-        resistance = ohms[region["region"]]
-        print(f"{region['region']:8} {region['x0_um']:7.1f} {region['y0_um']:7.1f} {region['cells']:5d} "
+        resistance = sum(ohms[region["region"]])
+        print(f"{region['region']:8} {region['x0_um']:7.1f} {region['y0_um']:7.1f} {region['cells']:5d} {region['sram_pc'] * scale:7.2f} "
               f"{region['slow_pc']:8.2f} {region['slow_pc'] / args.window_ns:6.2f} {resistance:6.2f} {capacitance:6.1f} "
               f"{resistance * capacitance:6.1f} {alone:7.0f} {droop:8.1f} {region['bound_mv']:8.1f}")
 
     total_charge = sum(region["slow_pc"] for region in regions)
     total_capacitance = sum(region["decap_pf"] + region["intrinsic_pf"] for region in regions)
     print(f"droop: block {total_charge:.0f} pC early against {total_capacitance:.0f} pF, {total_charge / total_capacitance * 1e3:.0f} mV "
-          f"if nothing outside the block supplied the window (not judged); SRAMs {sum(m['early_pc'] for m in macros) * scale:.0f} pC, left out")
+          f"if nothing outside the block supplied the window (not judged); SRAMs {sum(m['early_pc'] for m in macros) * scale:.0f} pC of it")
 
     if args.targets:
         targets = decap_targets(regions, ohms, args)

@@ -11,7 +11,7 @@ DECAP_PF = {"sg13g2_decap_8": 0.044, "sg13g2_decap_4": 0.022}  # gate oxide, 2.2
 REGISTER = re.compile(r"sg13g2_(s?df|dl[hl])")  # dlygate cells are buffers
 FILL = re.compile(r"sg13g2_fill_")
 REGION_COLUMNS = ["region", "x0_um", "y0_um", "x1_um", "y1_um", "cells", "current_ma", "charge_pc", "early_pc",
-                  "decap_pf", "intrinsic_pf", "free_um2"]
+                  "sram_pc", "decap_pf", "intrinsic_pf", "free_um2"]
 
 
 class InputError(Exception):
@@ -283,6 +283,7 @@ def read_power(path):
 #   edges of both clocks are taken to coincide, as they can;
 # - combinational cells: the share --comb-early of their dynamic charge;
 # - leakage: none.
+# An SRAM's charge goes to the regions it covers, by their share of its area.
 # Half the input pin capacitance of every cell off the clock tree counts as
 # intrinsic decoupling: a quiet net holds its loads' gates against one rail
 # through its driver.
@@ -330,8 +331,10 @@ def map_power(layout, power, sizes, input_caps, args):
         else:
             early = dynamic * args.comb_early
         if master not in input_caps:
-            macros.append({"name": name, "master": master, "current_ma": total / args.supply_v * 1e3,
-                           "charge_pc": total * to_charge, "early_pc": early * to_charge})
+            macro = {"name": name, "master": master, "current_ma": total / args.supply_v * 1e3,
+                     "charge_pc": total * to_charge, "early_pc": early * to_charge}
+            macros.append(macro)
+            spread(regions, (x / units, y / units, x / units + width, y / units + height), macro)
             continue
         region = regions[locate(columns, rows, centre_x, centre_y)]
         region["cells"] += 1
@@ -341,6 +344,22 @@ def map_power(layout, power, sizes, input_caps, args):
         if not clocked:
             region["intrinsic_pf"] += input_caps[master] / 2
     return regions, pitch, macros
+
+
+def spread(regions, box, macro):
+    overlaps = []
+    for region in regions:
+        width = min(box[2], region["x1_um"]) - max(box[0], region["x0_um"])
+        height = min(box[3], region["y1_um"]) - max(box[1], region["y0_um"])
+        if width > 0 and height > 0:
+            overlaps.append((region, width * height))
+    if not overlaps:
+        raise InputError(f"{macro['name']} lies outside the core")
+    area = sum(overlap for _, overlap in overlaps)
+    for region, overlap in overlaps:
+        for key in ("current_ma", "charge_pc", "early_pc"):
+            region[key] += macro[key] * overlap / area
+        region["sram_pc"] += macro["early_pc"] * overlap / area
 
 
 def build(args):
@@ -394,11 +413,11 @@ def main():
     write_regions(args.out, regions)
     used = [region for region in regions if region["cells"]]
     print(f"power_map: {len(used)} of {len(regions)} regions of {pitch:.2f} um hold cells")
-    print("power_map: cells {:.2f} mA, {:.1f} pC a cycle, {:.1f} pC early; decap {:.1f} pF, intrinsic {:.1f} pF".format(
+    print("power_map: {:.2f} mA, {:.1f} pC a cycle, {:.1f} pC early; decap {:.1f} pF, intrinsic {:.1f} pF".format(
         sum(r["current_ma"] for r in regions), sum(r["charge_pc"] for r in regions), sum(r["early_pc"] for r in regions),
         sum(r["decap_pf"] for r in regions), sum(r["intrinsic_pf"] for r in regions)))
-    print("power_map: SRAMs {:.2f} mA, {:.1f} pC a cycle, left out of the regions".format(
-        sum(m["current_ma"] for m in macros), sum(m["charge_pc"] for m in macros)))
+    print("power_map: of which SRAMs {:.2f} mA, {:.1f} pC a cycle, {:.1f} pC early, in the regions they cover".format(
+        sum(m["current_ma"] for m in macros), sum(m["charge_pc"] for m in macros), sum(m["early_pc"] for m in macros)))
     print(f"power_map: {args.out} written in {time.time() - start:.1f} s")
     return 0
 
