@@ -9,6 +9,7 @@ import power_map
 from power_map import InputError
 
 DECAP_FF_PER_UM2 = 0.044e3 / (8 * 0.48 * 3.78)  # sg13g2_decap_8 over its own area
+SCENARIOS = (("workload average", "early_pc"), ("gates open", "open_pc"))
 
 
 # GRID
@@ -180,16 +181,16 @@ def needed_pf(cells_pc, total_pc, grid, window_ns, bound_mv):
 
 
 # DECAP TARGETS
-# Decap goes where the early charge is against the capacitance already
-# there: each region gets k Q - C_intrinsic, within what its free area
-# holds, with k set so that the total is the flow's target. A region the
+# Decap goes where the gates-open early charge is against the capacitance
+# already there: each region gets k Q - C_intrinsic, within what its free
+# area holds, with k set so that the total is the flow's target. A region the
 # estimate puts over the bound gets what brings it under, as far as it fits.
 
-def decap_targets(regions, ohms, args):
+def decap_targets(regions, ohms, scale, args):
     fits = {region["region"]: region["free_um2"] * DECAP_FF_PER_UM2 / 1e3 for region in regions}
 
-    def share(scale, region):
-        wanted = scale * region["slow_pc"] - region["intrinsic_pf"]
+    def share(k, region):
+        wanted = k * region["open_pc"] * scale - region["intrinsic_pf"]
         return min(max(wanted, 0.0), fits[region["region"]])
 
     low, high = 0.0, 1e6
@@ -202,8 +203,9 @@ def decap_targets(regions, ohms, args):
     targets = {}
     for region in regions:
         target = share(low, region)
-        if "bound_mv" in region and region["slow_pc"] > 0:
-            need = needed_pf(region["cells_pc"], region["slow_pc"], ohms[region["region"]], args.window_ns,
+        if "bound_mv" in region and region["open_pc"] > 0:
+            total = region["open_pc"] * scale
+            need = needed_pf(total - region["sram_pc"] * scale, total, ohms[region["region"]], args.window_ns,
                              region["bound_mv"]) - region["intrinsic_pf"]
             target = max(target, min(need, fits[region["region"]]))
         targets[region["region"]] = target
@@ -217,7 +219,7 @@ def write_targets(path, regions, targets, args):
         for region in regions:
             out.write("{},{:.2f},{:.2f},{:.2f},{:.2f},{:.3f},{:.3f}\n".format(
                 region["region"], region["x0_um"], region["y0_um"], region["x1_um"], region["y1_um"],
-                region["early_pc"], targets[region["region"]]))
+                region["open_pc"], targets[region["region"]]))
 
 
 def main():
@@ -241,7 +243,7 @@ def main():
     start = time.time()
     scale = args.corner_power * args.supply_v / args.slow_supply
     try:
-        regions, pitch, macros, layout, (cut_ohms, sheet_ohms) = power_map.build(args)
+        regions, pitch, macros, opened, layout, (cut_ohms, sheet_ohms) = power_map.build(args)
         ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args)
         _, _, columns, rows = power_map.regions_of(layout)
         static = read_static(args.ir, regions, columns, rows, args.supply_v)
@@ -258,44 +260,52 @@ def main():
 
     results = []
     for region in regions:
-        region["slow_pc"] = region["early_pc"] * scale
-        region["cells_pc"] = (region["early_pc"] - region["sram_pc"]) * scale
         if not region["cells"] and not region["early_pc"]:
             continue
         capacitance = region["decap_pf"] + region["intrinsic_pf"]
-        droop = droop_mv(region["cells_pc"], region["slow_pc"], ohms[region["region"]], capacitance, args.window_ns)
-        alone = region["slow_pc"] / capacitance * 1e3 if capacitance else float("inf")
         region["bound_mv"] = sag_mv - static[region["region"]] * scale * args.hot
-        results.append((droop - region["bound_mv"], droop, region, capacitance, alone))
+        droops = []
+        for _, key in SCENARIOS:
+            total = region[key] * scale
+            droops.append(droop_mv(total - region["sram_pc"] * scale, total, ohms[region["region"]], capacitance, args.window_ns))
+        results.append((max(droops) - region["bound_mv"], droops, region, capacitance))
     if not results:
         print("droop: ERROR no region holds cells")
         return 1
     results.sort(key=lambda item: -item[0])
 
-    print(f"{'region':8} {'x0':>7} {'y0':>7} {'cells':>5} {'SRAM pC':>7} {'early pC':>8} {'I mA':>6} {'R ohm':>6} {'C pF':>6} "
-          f"{'tau ps':>6} {'Q/C mV':>7} {'droop mV':>8} {'bound mV':>8}")
-    for _, droop, region, capacitance, alone in results[:args.worst]:
+    print(f"{'region':8} {'x0':>7} {'y0':>7} {'cells':>5} {'SRAM pC':>7} {'avg pC':>7} {'open pC':>7} {'R ohm':>6} {'C pF':>6} "
+          f"{'tau ps':>6} {'avg mV':>7} {'open mV':>7} {'bound mV':>8}")
+    for _, droops, region, capacitance in results[:args.worst]:
         resistance = sum(ohms[region["region"]])
         print(f"{region['region']:8} {region['x0_um']:7.1f} {region['y0_um']:7.1f} {region['cells']:5d} {region['sram_pc'] * scale:7.2f} "
-              f"{region['slow_pc']:8.2f} {region['slow_pc'] / args.window_ns:6.2f} {resistance:6.2f} {capacitance:6.1f} "
-              f"{resistance * capacitance:6.1f} {alone:7.0f} {droop:8.1f} {region['bound_mv']:8.1f}")
+              f"{region['early_pc'] * scale:7.2f} {region['open_pc'] * scale:7.2f} {resistance:6.2f} {capacitance:6.1f} "
+              f"{resistance * capacitance:6.1f} {droops[0]:7.1f} {droops[1]:7.1f} {region['bound_mv']:8.1f}")
 
-    total_charge = sum(region["slow_pc"] for region in regions)
+    for index, (name, key) in enumerate(SCENARIOS):
+        worst = max(results, key=lambda item: item[1][index] - item[2]["bound_mv"])
+        over = sum(1 for item in results if item[1][index] > item[2]["bound_mv"])
+        print(f"droop: {name}, {sum(region[key] for region in regions) * scale:.0f} pC early, worst {worst[1][index]:.1f} mV "
+              f"in {worst[2]['region']} against {worst[2]['bound_mv']:.1f} mV, {over} regions over")
+    print("droop: gates open raises " + ", ".join(f"{count} of {total} {kind} to {median * 1e3:.1f} fC"
+                                                  for kind, (count, total, median) in opened.items()))
+
+    total_charge = sum(region["early_pc"] for region in regions) * scale
     total_capacitance = sum(region["decap_pf"] + region["intrinsic_pf"] for region in regions)
     print(f"droop: block {total_charge:.0f} pC early against {total_capacitance:.0f} pF, {total_charge / total_capacitance * 1e3:.0f} mV "
           f"if nothing outside the block supplied the window (not judged); SRAMs {sum(m['early_pc'] for m in macros) * scale:.0f} pC of it")
 
     if args.targets:
-        targets = decap_targets(regions, ohms, args)
+        targets = decap_targets(regions, ohms, scale, args)
         write_targets(args.targets, regions, targets, args)
         print(f"droop: decap targets {sum(targets.values()):.1f} pF in {sum(1 for t in targets.values() if t > 0)} regions, {args.targets}")
 
-    margin, droop, region, *_ = results[0]
+    margin, droops, region, _ = results[0]
     over = [item for item in results if item[0] > 0]
     verdict = "FAIL" if over else "PASS"
     spare = f"over by {margin:.1f} mV" if over else f"{-margin:.1f} mV to spare"
-    print(f"droop: {verdict} {droop:.1f} mV in {region['region']} against its bound of {region['bound_mv']:.1f} mV "
-          f"({spare}), {len(over)} of {len(results)} regions over, {time.time() - start:.1f} s")
+    print(f"droop: {verdict} {max(droops):.1f} mV in {region['region']} against its bound of {region['bound_mv']:.1f} mV "
+          f"({spare}), {len(over)} of {len(results)} regions over in the worse scenario, {time.time() - start:.1f} s")
     return 1 if over and not args.targets else 0
 
 

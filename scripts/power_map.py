@@ -3,6 +3,7 @@ import argparse
 import csv
 import math
 import re
+import statistics
 import sys
 import time
 
@@ -10,8 +11,9 @@ POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "
 DECAP_PF = {"sg13g2_decap_8": 0.044, "sg13g2_decap_4": 0.022}  # gate oxide, 2.24 nm at 15.4 fF/um2
 REGISTER = re.compile(r"sg13g2_(s?df|dl[hl])")  # dlygate cells are buffers
 FILL = re.compile(r"sg13g2_fill_")
+OPEN_BELOW = 0.2  # share of its kind's median under which a cell is taken as gated
 REGION_COLUMNS = ["region", "x0_um", "y0_um", "x1_um", "y1_um", "cells", "current_ma", "charge_pc", "early_pc",
-                  "sram_pc", "decap_pf", "intrinsic_pf", "free_um2"]
+                  "open_pc", "sram_pc", "decap_pf", "intrinsic_pf", "free_um2"]
 
 
 class InputError(Exception):
@@ -287,6 +289,12 @@ def read_power(path):
 # Half the input pin capacitance of every cell off the clock tree counts as
 # intrinsic decoupling: a quiet net holds its loads' gates against one rail
 # through its driver.
+#
+# GATES OPEN
+# The workload average understates gated banks, which draw their charge only
+# in the cycles they load. A second figure, open_pc, raises every register
+# and clock tree cell whose early charge is under OPEN_BELOW of its kind's
+# median to that median, as if every gate opened in the same cycle.
 
 def map_power(layout, power, sizes, input_caps, args):
     units = layout["units"]
@@ -295,6 +303,7 @@ def map_power(layout, power, sizes, input_caps, args):
         region.update({key: 0.0 for key in REGION_COLUMNS[5:]})
         region["cells"] = 0
     macros = []
+    kinds = {"registers": [], "clock tree cells": []}
     unknown = [name for name in power if name not in layout["components"]
                and not FILL.match(power[name][0]) and power[name][0] not in DECAP_PF]
     missing = [name for name, (master, *_) in layout["components"].items() if name not in power
@@ -343,7 +352,21 @@ def map_power(layout, power, sizes, input_caps, args):
         region["early_pc"] += early * to_charge
         if not clocked:
             region["intrinsic_pf"] += input_caps[master] / 2
-    return regions, pitch, macros
+        if clocked or register:
+            kinds["registers" if register else "clock tree cells"].append((region, early * to_charge))
+
+    opened = {}
+    for kind, cells in kinds.items():
+        if not cells:
+            raise InputError(f"no {kind} in the layout")
+        median = statistics.median(charge for _, charge in cells)
+        raised = [(region, charge) for region, charge in cells if charge < OPEN_BELOW * median]
+        for region, charge in raised:
+            region["open_pc"] += median - charge
+        opened[kind] = (len(raised), len(cells), median)
+    for region in regions:
+        region["open_pc"] += region["early_pc"]
+    return regions, pitch, macros, opened
 
 
 def spread(regions, box, macro):
@@ -367,8 +390,8 @@ def build(args):
     input_caps = read_liberty(args.liberty)
     power = read_power(args.power)
     layout = read_def(args.def_file)
-    regions, pitch, macros = map_power(layout, power, sizes, input_caps, args)
-    return regions, pitch, macros, layout, (cut_ohms, sheet_ohms)
+    regions, pitch, macros, opened = map_power(layout, power, sizes, input_caps, args)
+    return regions, pitch, macros, opened, layout, (cut_ohms, sheet_ohms)
 
 
 def clock_period(text):
@@ -406,7 +429,7 @@ def main():
     args = parser.parse_args()
     start = time.time()
     try:
-        regions, pitch, macros, _, _ = build(args)
+        regions, pitch, macros, opened, _, _ = build(args)
     except (InputError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"power_map: ERROR {error}")
         return 1
@@ -418,6 +441,8 @@ def main():
         sum(r["decap_pf"] for r in regions), sum(r["intrinsic_pf"] for r in regions)))
     print("power_map: of which SRAMs {:.2f} mA, {:.1f} pC a cycle, {:.1f} pC early, in the regions they cover".format(
         sum(m["current_ma"] for m in macros), sum(m["charge_pc"] for m in macros), sum(m["early_pc"] for m in macros)))
+    print(f"power_map: gates open, {sum(r['open_pc'] for r in regions):.1f} pC early; " + ", ".join(
+        f"{count} of {total} {kind} raised to {median * 1e3:.2f} fC" for kind, (count, total, median) in opened.items()))
     print(f"power_map: {args.out} written in {time.time() - start:.1f} s")
     return 0
 
