@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import math
+import re
 import sys
 import time
 
@@ -134,25 +136,54 @@ def read_static(directory, regions, columns, rows, supply):
 
 
 # BOUND
-# Alpha-power law: a gate's delay goes as V / (V - Vt)^alpha. A sag x on
-# every cell of a path raises its delay by t(V - x) / t(V). The sag that
-# uses up the slack is found by bisection.
+# Alpha-power law: a gate's delay goes as V / (V - Vt)^alpha, so a sag x
+# raises it by t(V - x) / t(V). The sag lasts for the window, so it slows
+# the whole clock path to a launching register in the region and the data
+# path within the window, while the capturing register's clock is taken as
+# unslowed. The bound is the x at which (insertion + window) times
+# (t(V - x) / t(V) - 1) equals the setup slack. For hold at the fast corner
+# the capturing register's insertion alone is slowed.
 
 def delay(volts, args):
     return volts / (volts - args.vt) ** args.alpha
 
 
-def timing_sag_mv(args):
-    path = args.clock[0][1] - args.uncertainty_ns - args.slack_ns
-    ratio = 1 + args.slack_ns / path
-    low, high = 0.0, args.slow_supply - args.vt - 1e-6
+def sag_mv(slack_ns, slowed_ns, supply, args):
+    ratio = 1 + slack_ns / slowed_ns
+    low, high = 0.0, supply - args.vt - 1e-6
     for _ in range(60):
         middle = (low + high) / 2
-        if delay(args.slow_supply - middle, args) / delay(args.slow_supply, args) > ratio:
+        if delay(supply - middle, args) / delay(supply, args) > ratio:
             high = middle
         else:
             low = middle
-    return low * 1e3, path
+    return low * 1e3
+
+
+def corner_supply(corner):
+    match = re.search(r"_(\d+)p(\d+)V_", f"_{corner}_")
+    if not match:
+        raise InputError(f"corner {corner} names no supply")
+    return float(f"{match.group(1)}.{match.group(2)}")
+
+
+def read_figures(path, clock, args):
+    with open(path) as text:
+        figures = json.load(text).get("figures")
+    if not isinstance(figures, dict):
+        raise InputError(f"{path}: no figures")
+    names = {"setup_ns": f"setup_slack_func_{args.slow_corner}_ns",
+             "slow_insertion_ns": f"clock_arrival_{clock}_func_{args.slow_corner}_ns",
+             "hold_ns": f"hold_slack_func_{args.fast_corner}_ns",
+             "fast_insertion_ns": f"clock_arrival_{clock}_func_{args.fast_corner}_ns"}
+    values = {}
+    for key, name in names.items():
+        if name not in figures:
+            raise InputError(f"{path}: no figure {name}")
+        values[key] = power_map.number(str(figures[name]), f"{path}: {name}")
+    if values["slow_insertion_ns"] <= 0 or values["fast_insertion_ns"] <= 0:
+        raise InputError(f"{path}: clock insertion of {clock} is not positive")
+    return values
 
 
 # DROOP
@@ -228,11 +259,11 @@ def main():
     parser.add_argument("--ir", required=True, help="sign-off's ir folder with VDD.voltage.csv and VSS.voltage.csv")
     parser.add_argument("--window-ns", type=float, default=0.5, help="time over which the early charge flows")
     parser.add_argument("--corner-power", type=float, default=0.818, help="slow corner power over typical, same activity")
-    parser.add_argument("--slow-supply", type=float, default=1.08)
+    parser.add_argument("--report", required=True, help="sign-off's report.json, for the slack and clock insertion figures")
+    parser.add_argument("--slow-corner", default="slow_1p08V_125C", help="corner of the setup bound")
+    parser.add_argument("--fast-corner", default="fast_1p32V_m40C", help="corner of the hold figure")
     parser.add_argument("--alpha", type=float, default=1.586)
     parser.add_argument("--vt", type=float, default=0.542)
-    parser.add_argument("--slack-ns", type=float, required=True, help="setup slack at the slow corner")
-    parser.add_argument("--uncertainty-ns", type=float, default=0.21)
     parser.add_argument("--crossing-um", type=float, default=200.0, help="spacing of the chip's TopMetal2 over the straps")
     parser.add_argument("--hot", type=float, default=1.35, help="metal resistance at 125 C over the LEF's")
     parser.add_argument("--worst", type=int, default=10)
@@ -241,8 +272,9 @@ def main():
     parser.add_argument("--run", default="", help="name of the run, for the targets' first line")
     args = parser.parse_args()
     start = time.time()
-    scale = args.corner_power * args.supply_v / args.slow_supply
     try:
+        slow_supply, fast_supply = corner_supply(args.slow_corner), corner_supply(args.fast_corner)
+        figures = read_figures(args.report, args.clock[0][0], args)
         regions, pitch, macros, opened, layout, (cut_ohms, sheet_ohms) = power_map.build(args)
         ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args)
         _, _, columns, rows = power_map.regions_of(layout)
@@ -251,10 +283,13 @@ def main():
         print(f"droop: ERROR {error}")
         return 1
 
-    sag_mv, path_ns = timing_sag_mv(args)
-    sensitivity = args.alpha / (args.slow_supply - args.vt) - 1 / args.slow_supply
-    print(f"droop: a {sag_mv:.1f} mV sag uses {args.slack_ns:.3f} ns of slack on a {path_ns:.3f} ns path "
-          f"({sensitivity:.2f}% for 10 mV at {args.slow_supply:.2f} V); each region's bound is that less its static drop")
+    scale = args.corner_power * args.supply_v / slow_supply
+    slowed_ns = figures["slow_insertion_ns"] + args.window_ns
+    setup_mv = sag_mv(figures["setup_ns"], slowed_ns, slow_supply, args)
+    sensitivity = args.alpha / (slow_supply - args.vt) - 1 / slow_supply
+    print(f"droop: a {setup_mv:.1f} mV sag uses the {figures['setup_ns']:.3f} ns setup slack of {args.slow_corner} over "
+          f"{figures['slow_insertion_ns']:.3f} ns of {args.clock[0][0]} insertion and the window ({sensitivity:.2f}% for 10 mV); "
+          f"each region's bound is that less its static drop")
     print(f"droop: slow corner, charge x {scale:.3f} over {args.window_ns:.2f} ns, metal resistance x {args.hot:.2f}, "
           f"static drop x {scale * args.hot:.2f}")
 
@@ -263,7 +298,7 @@ def main():
         if not region["cells"] and not region["early_pc"]:
             continue
         capacitance = region["decap_pf"] + region["intrinsic_pf"]
-        region["bound_mv"] = sag_mv - static[region["region"]] * scale * args.hot
+        region["bound_mv"] = setup_mv - static[region["region"]] * scale * args.hot
         droops = []
         for _, key in SCENARIOS:
             total = region[key] * scale
@@ -294,6 +329,12 @@ def main():
     total_capacitance = sum(region["decap_pf"] + region["intrinsic_pf"] for region in regions)
     print(f"droop: block {total_charge:.0f} pC early against {total_capacitance:.0f} pF, {total_charge / total_capacitance * 1e3:.0f} mV "
           f"if nothing outside the block supplied the window (not judged); SRAMs {sum(m['early_pc'] for m in macros) * scale:.0f} pC of it")
+
+    hold_mv = sag_mv(figures["hold_ns"], figures["fast_insertion_ns"], fast_supply, args)
+    fast_mv = max(max(droops) for _, droops, _, _ in results) * fast_supply / args.supply_v / scale
+    print(f"droop: hold at {args.fast_corner}, not judged: a {hold_mv:.1f} mV sag uses the {figures['hold_ns']:.3f} ns slack "
+          f"over {figures['fast_insertion_ns']:.3f} ns of insertion, and the worst region sags about {fast_mv:.0f} mV "
+          f"with its charge at {fast_supply:.2f} V")
 
     if args.targets:
         targets = decap_targets(regions, ohms, scale, args)
