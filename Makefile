@@ -117,8 +117,9 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # used tree the content stamps redo what changed. Sign-off runs whole, and
 # the project's own checks run even where it fails: the final timing and
 # floorplan checks, the tests of the final checks and of the hand-off
-# read-back, the scan shift through every chain of the final netlist and the
-# four-state reset check. SIGNOFF_ARGS=--record renews the figures in
+# read-back, the scan shift through every chain of the final netlist, the
+# four-state reset check, and the droop estimate on sign-off's power and
+# drop with its test. SIGNOFF_ARGS=--record renews the figures in
 # runs/signoff.csv.
 signoff: final handoff
 	status=0; \
@@ -129,6 +130,8 @@ signoff: final handoff
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/bsync.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) formal || status=1; \
+	$(MAKE) droop || status=1; \
+	$(MAKE) test-droop || status=1; \
 	exit $$status
 
 # CI CHECKS

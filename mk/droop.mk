@@ -1,16 +1,19 @@
 # DYNAMIC DROP
-# The estimate reads a power table, the static drop and the DEF of the same
-# layout, and the slack and clock insertion of its report.
-DROOP_POWER ?= build/signoff/bsync/power/instances.tsv
-DROOP_IR ?= $(dir $(DROOP_POWER))../ir
-DROOP_REPORT ?= $(dir $(DROOP_POWER))../report.json
-DROOP_DEF ?= $(FLOW_OUT)/final/bsync.def
+# Every input comes from one sign-off run: its power table, static drop,
+# report and DEF. An older run without a layout folder takes the flow's DEF.
+DROOP_SIGNOFF_DIR ?= build/signoff/bsync
+DROOP_POWER = $(DROOP_SIGNOFF_DIR)/power/instances.tsv
+DROOP_IR = $(DROOP_SIGNOFF_DIR)/ir
+DROOP_REPORT = $(DROOP_SIGNOFF_DIR)/report.json
+DROOP_DEF = $(firstword $(wildcard $(DROOP_SIGNOFF_DIR)/layout/final.def) $(FLOW_OUT)/final/bsync.def)
 DROOP_COMB_EARLY ?= 0.25
+DROOP_SLOW_CORNER := slow_1p08V_125C
+DROOP_SLACK_FIGURE = setup_slack_func_$(DROOP_SLOW_CORNER)_ns
 DROOP_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 DROOP_MAP_OPTIONS = $(addprefix --lef ,$(GDS_LEFS)) --liberty $(DROOP_LIBERTY) \
 	--clock clk_core=7.04 --clock clk_fab=10 --comb-early $(DROOP_COMB_EARLY)
-run_droop = python3 scripts/droop.py --power $(1) --ir $(DROOP_IR) --def $(2) $(DROOP_MAP_OPTIONS) \
-	--report $(DROOP_REPORT) $(3)
+run_droop = python3 scripts/droop.py --power $(1) --report $(2) --ir $(DROOP_IR) --def $(DROOP_DEF) \
+	--slow-corner $(DROOP_SLOW_CORNER) $(DROOP_MAP_OPTIONS) $(3)
 
 .PHONY: power-map droop test-droop decap-targets droop-alpha droop-share
 
@@ -21,35 +24,40 @@ power-map:
 
 droop:
 	@mkdir -p $(FLOW_OUT)/reports
-	$(call run_droop,$(DROOP_POWER),$(DROOP_DEF)) | tee $(FLOW_OUT)/reports/droop.rpt
+	$(call run_droop,$(DROOP_POWER),$(DROOP_REPORT)) | tee $(FLOW_OUT)/reports/droop.rpt
 
 # The estimate must fail on the same layout with every power figure four
-# times as large, and on a power table with a line cut short. Doubled power
-# stays under the bound on r16 and r17.
+# times as large, on a power table with a line cut short, and on a report
+# without the setup slack. Doubled power stays under the bound on r16 and
+# r17.
 DROOP_BAD_DIR := $(FLOW_OUT)/bad_inputs/droop
 test-droop:
 	rm -rf $(DROOP_BAD_DIR) && mkdir -p $(DROOP_BAD_DIR)
 	awk -F'\t' -v OFS='\t' -v CONVFMT=%.17g 'NR > 1 { for (i = 3; i <= 6; i++) $$i = $$i * 4 } { print }' $(DROOP_POWER) > $(DROOP_BAD_DIR)/raised.tsv
 	awk -F'\t' -v OFS='\t' 'NR == 1000 { NF = 4 } { print }' $(DROOP_POWER) > $(DROOP_BAD_DIR)/cut.tsv
-	$(call run_droop,$(DROOP_BAD_DIR)/raised.tsv,$(DROOP_DEF)) > $(DROOP_BAD_DIR)/raised.rpt; \
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"][sys.argv[2]]; \
+		json.dump(report, open(sys.argv[3], "w"))' $(DROOP_REPORT) $(DROOP_SLACK_FIGURE) $(DROOP_BAD_DIR)/report.json
+	$(call run_droop,$(DROOP_BAD_DIR)/raised.tsv,$(DROOP_REPORT)) > $(DROOP_BAD_DIR)/raised.rpt; \
 		status=$$?; tail -1 $(DROOP_BAD_DIR)/raised.rpt; \
 		[ $$status -eq 1 ] && grep -q "^droop: FAIL" $(DROOP_BAD_DIR)/raised.rpt \
 		|| { echo "test-droop: FAIL, the raised power gave exit $$status"; exit 1; }
-	$(call run_droop,$(DROOP_BAD_DIR)/cut.tsv,$(DROOP_DEF)) > $(DROOP_BAD_DIR)/cut.rpt; \
+	$(call run_droop,$(DROOP_BAD_DIR)/cut.tsv,$(DROOP_REPORT)) > $(DROOP_BAD_DIR)/cut.rpt; \
 		status=$$?; tail -1 $(DROOP_BAD_DIR)/cut.rpt; \
 		[ $$status -eq 1 ] && grep -q "^droop: ERROR" $(DROOP_BAD_DIR)/cut.rpt \
 		|| { echo "test-droop: FAIL, the cut table gave exit $$status"; exit 1; }
-	@echo "test-droop: PASS, both bad inputs failed as they must"
+	$(call run_droop,$(DROOP_POWER),$(DROOP_BAD_DIR)/report.json) > $(DROOP_BAD_DIR)/report.rpt; \
+		status=$$?; tail -1 $(DROOP_BAD_DIR)/report.rpt; \
+		[ $$status -eq 1 ] && grep -q "^droop: ERROR.*$(DROOP_SLACK_FIGURE)" $(DROOP_BAD_DIR)/report.rpt \
+		|| { echo "test-droop: FAIL, the report without its slack gave exit $$status"; exit 1; }
+	@echo "test-droop: PASS, all three bad inputs failed as they must"
 
 # DECAP TARGETS
-# flow/decap_targets.csv is made from a named sign-off run, its power table
-# and its layout: make decap-targets DECAP_RUN=r16 DECAP_RUN_DIR=...
+# flow/decap_targets.csv is made from a named sign-off run:
+# make decap-targets DECAP_RUN=r17 DROOP_SIGNOFF_DIR=...
 DECAP_TARGET_OPTIONS = --targets $(DECAP_TARGETS) --target-pf $(DECAP_TARGET_PF) --run $(DECAP_RUN)
-decap-targets: DROOP_IR = $(DECAP_RUN_DIR)/ir
-decap-targets: DROOP_REPORT = $(DECAP_RUN_DIR)/report.json
 decap-targets:
-	@[ -n "$(DECAP_RUN)" ] && [ -d "$(DECAP_RUN_DIR)" ] || { echo "decap-targets: set DECAP_RUN and DECAP_RUN_DIR"; exit 1; }
-	$(call run_droop,$(DECAP_RUN_DIR)/power/instances.tsv,$(DECAP_RUN_DIR)/layout/final.def,$(DECAP_TARGET_OPTIONS))
+	@[ -n "$(DECAP_RUN)" ] && [ -d "$(DROOP_SIGNOFF_DIR)" ] || { echo "decap-targets: set DECAP_RUN and DROOP_SIGNOFF_DIR"; exit 1; }
+	$(call run_droop,$(DROOP_POWER),$(DROOP_REPORT),$(DECAP_TARGET_OPTIONS))
 
 # The decap step reads the targets, so the global route stage runs again
 # when they change.
@@ -69,7 +77,6 @@ droop-alpha:
 
 # Share of the combinational charge whose cells can switch within the
 # window after the clock edge, from a sign-off run's slow timing.
-DROOP_SIGNOFF_DIR ?= build/signoff/bsync
 droop-share: PNR_THREADS = 4
 droop-share:
 	@mkdir -p $(FLOW_OUT)
