@@ -61,14 +61,14 @@ Make targets
   DEF, ``make layout-picture`` draws ``runs/bsync_layout.png``.
 * ``make signoff`` builds everything to GDS and the views, runs the whole
   sign-off, and then the final checks, the test of the final checks, the scan
-  shift through every chain of the final netlist and the four-state reset
-  check. It then does the same for the release 1.1 ECO (``make
-  eco-signoff``), with the ECO's equivalence proof and its failing copy and
-  the mutant proofs (``make formal``).
-* ``make droop`` estimates the dynamic drop of each region of the final
-  layout at the clock edge and fails over the bound, ``make test-droop``
-  feeds it bad inputs, and ``make decap-targets`` writes the decap of each
-  region from a named sign-off run (Decap and dynamic drop).
+  shift through every chain of the final netlist, the four-state reset
+  check and the droop estimate with its test. It then does the same for the
+  release 1.1 ECO (``make eco-signoff``), with the ECO's equivalence proof
+  and its failing copy and the mutant proofs (``make formal``).
+* ``make droop`` estimates the dynamic drop of each region of a sign-off
+  run's layout at the clock edge and fails over the bound, ``make
+  test-droop`` feeds it bad inputs, and ``make decap-targets`` writes the
+  decap of each region from a named sign-off run (Decap and dynamic drop).
 * ``make test-ci-checks`` and ``make test-final-checks`` feed the CI checks
   and the final checks a broken input (constraints without the east output
   delays and with an unknown port, a utilization bound of 10%) and pass only
@@ -307,29 +307,50 @@ Regions and charge
 sign-off workload) onto the core by the placed DEF. A region is a strap
 pitch square (145.44 um) whose column is centred on a strap pair, so that it
 holds one ``VDD`` and one ``VSS`` strap. The core has 14 columns and 9 rows
-of them, and 109 of the 126 hold cells. Per region the script gives the
-current, the charge a ``clk_core`` cycle, the early charge, the decap and
-the intrinsic capacitance.
+of them. Per region the script gives the current, the charge a ``clk_core``
+cycle, the early charge in both scenarios below, the SRAMs' part of it, the
+decap and the intrinsic capacitance.
 
-* Clock tree cells and registers count all of their switching charge, since
-  their outputs rise at the edge, and half of their internal charge, since
-  the kit's Liberty gives a register's clock pin the same energy on both
-  edges. ``clk_fab`` cells count over its 10 ns period, with both clocks'
-  edges taken to coincide.
-* Combinational cells count 25%. On r16, 23% of the combinational charge is
-  in cells whose earliest output change falls within 0.5 ns of the mean leaf
-  arrival at the slow corner (``make droop-share``). Counting such a cell's
-  whole charge is an upper bound.
+* Clock tree cells and registers (flops and latches) count all of their
+  switching charge, since their outputs rise at the edge, and half of their
+  internal charge, since the kit's Liberty gives a register's clock pin the
+  same energy on both edges. ``clk_fab`` cells count over its 10 ns period,
+  with both clocks' edges taken to coincide.
+* Combinational cells count 25%, delay cells (``sg13g2_dlygate4sd*``)
+  included. On r16, 23% of the combinational charge is in cells whose
+  earliest output change falls within 0.5 ns of the mean leaf arrival at the
+  slow corner (``make droop-share``). Counting such a cell's whole charge is
+  an upper bound.
 * The window is 0.5 ns, from the leaf edge until the registers' outputs have
   switched (``sg13g2_sdfrbpq_1``: 0.44 to 0.47 ns at 23 fF, slow Liberty).
+* Each SRAM's early charge goes to the regions it covers, in proportion to
+  the area of overlap (49.6 pC at the typical corner on r16 and r17).
 * Decap counts its gate oxide (0.044 pF a ``decap_8``). Half the input pin
   capacitance of every cell off the clock tree counts as intrinsic, because
   a quiet net holds its loads' gates against a rail through its driver
   (254 pF on r16). Wires and wells are not counted.
-* The SRAMs draw from their own Metal5 straps and are left out of the
-  regions (45 pC at the edge on r16).
 * The early charge is taken to the slow corner by 0.818 (Grid sizes) times
   1.2 / 1.08, that is by 0.909.
+
+Scenarios
+~~~~~~~~~
+
+A gated bank draws its charge only in the cycles in which it loads, so the
+workload average gives its region a small fraction of what it draws at the
+end of a burst. Besides the average, the estimate takes a gates-open case.
+Every register and every clock tree cell whose early charge is under 20% of
+the median of its kind is raised to that median, as if every gate opened
+in the same cycle. That is a superset of the burst-end cycle. Shift mode
+opens every gate too, but it runs at 40 ns with more than 26 ns of setup
+slack, so it sets no bound.
+
+On r16, 1,014 of 7,311 registers are raised to 17.9 fC and 310 of 1,547
+tree cells to 46.2 fC, and the block's early charge at the slow corner goes
+from 259 to 288 pC. The raised cells are mostly the registers behind the
+1.1 clock gates and the buffers of their subtrees. They lie away from the
+worst regions, so the worst figures do not change, but some regions rise a
+long way (c10r05 from 4.7 to 29.9 mV). Each region is judged on the worse
+of the two cases.
 
 Model
 ~~~~~
@@ -352,10 +373,15 @@ R is that of ``VDD`` and ``VSS`` in series, each from the DEF:
 * rails and straps raised by 1.35 for 125 C (section 2.13 gives 3,400 to
   3,800 ppm/K). The vias have no coefficient there and stay at their maximum.
 
+An SRAM draws through its own Metal5 straps, so its share of a region's
+charge passes the region's TopMetal1 straps but not its rails and via
+stacks. A region wholly under an SRAM has no rails and sees the strap alone.
+
 A full region comes to about 3.5 ohm, half of it in the via stacks. The
-strips of two or three rows beside DL1 and DL2 reach 18 to 22 ohm. RC is at
-most 0.1 ns on r16 against the 0.5 ns window, so the grid supplies nearly all
-of the early charge and the sag is close to (Q / w) R. For RC to match the
+strips of two or three rows beside DL1 and DL2 reach 18 to 22 ohm, and they
+also carry the edge of the SRAM above or below. RC is at most 0.10 ns on
+r16 and r17 against the 0.5 ns window, so the grid supplies nearly all of
+the early charge and the sag is close to (Q / w) R. For RC to match the
 window a full region would need about 140 pF, and its free sites hold 25 pF.
 
 Bound
@@ -370,25 +396,64 @@ law gives a delay ratio of 0.655, and the slow Liberty gives 0.66 for the
 clock to output of ``sg13g2_sdfrbpq_1`` and 0.68 to 0.74 for ``nand2_1`` and
 ``inv_1``. The fit is on the steep side, which makes the bound smaller.
 
-The worst setup path has about 7.04 - 0.21 - 0.674 = 6.156 ns of delay. A
-sag x on all of it uses up the 0.674 ns of slack when t(1.08 - x) / t(1.08)
-= 1 + 0.674 / 6.156, that is at x = 48.5 mV. Each region keeps its own static
-drop apart, the worst ``VDD`` and ``VSS`` drop of sign-off's voltage tables in
-the region raised by 0.909 x 1.35. The bounds on r16 lie between 42.3 and
-48.4 mV. Taking the sag over the whole path is on the safe side, because the
-early current lasts 0.5 ns of the cycle. The 6 mV that Grid sizes keeps for
-the dynamic drop is a budget for the grid, and the estimates here are well
-over it.
+The sag lasts only for the window. In the worst case it slows the whole
+clock path to a launching register in the region and the data path within
+the window, while the capturing register's clock is not slowed. The bound x
+is therefore the sag at which
+
+  (T_ins + w) (t(V - x) / t(V) - 1) = S
+
+where V = 1.08 V, T_ins is the mean ``clk_core`` register insertion and S
+the setup slack, both at the slow corner and in the functional mode. Both
+come from the sign-off run's ``report.json``
+(``clock_arrival_clk_core_func_slow_1p08V_125C_ns`` and
+``setup_slack_func_slow_1p08V_125C_ns``), and a missing figure is an error.
+The clock uncertainty is already inside S.
+
+=====  ===========  =========  =========  ================
+run    T_ins (ns)   S (ns)     x (mV)     region bounds (mV)
+=====  ===========  =========  =========  ================
+r16    1.356        0.674      129.8      123.6 to 129.8
+r17    1.374        0.585      116.0      109.5 to 116.0
+=====  ===========  =========  =========  ================
+
+Each region keeps its own static drop apart, the worst ``VDD`` and ``VSS``
+drop of sign-off's voltage tables in the region raised by 0.909 x 1.35. The
+first estimate took the sag over the whole 6.16 ns path, which gave 48.5 mV
+on r16. The 6 mV that Grid sizes keeps for the dynamic drop is a budget for
+the grid, and the estimates here are well over it.
+
+The bound leaves out hold at the fast corner. A region that sags while its
+registers capture delays their clock, and a launching register elsewhere
+does not see it. By the same method the sag that uses up the hold slack
+solves T_ins (t(1.32 - x) / t(1.32) - 1) = S_hold with the fast corner's
+insertion and ``hold_slack_func_fast_1p32V_m40C_ns``. That gives 67.8 mV on
+r16 (0.590 ns, 0.057 ns) and 61.5 mV on r17 (0.607 ns, 0.052 ns). With its
+charge taken at 1.32 V instead of 1.2 V, and the same window and hot grid,
+the worst region would sag about 51 mV on r16 and 54 mV on r17. ``make
+droop`` prints these figures and does not judge them, for three reasons:
+
+* the fast corner's power was not measured (``make corner-power`` covers the
+  typical and slow corners only);
+* the registers switch faster there, so the window is shorter and the
+  current higher;
+* the law was fitted to the slow models.
+
+The margin is thin, so hold is likely the tighter limit. It should be
+judged once the fast corner's charge and window are known.
 
 Decap by region
 ~~~~~~~~~~~~~~~
 
-``make decap-targets DECAP_RUN=NAME DECAP_RUN_DIR=DIR`` writes
+``make decap-targets DECAP_RUN=NAME DROOP_SIGNOFF_DIR=DIR`` writes
 ``flow/decap_targets.csv`` from a sign-off run, with the script and the run
 on its first line. Each region gets k Q - C_intrinsic within what its free
-sites hold, and k makes the total ``DECAP_TARGET_PF`` (450 pF). A region over
-its bound would get what brings it under, as far as it fits. None is on r16,
-so the total stays at 450 pF, in 96 regions.
+sites hold, with Q the gates-open charge, SRAMs included, and k makes the
+total ``DECAP_TARGET_PF`` (450 pF). The ``early_pc`` column holds that Q. A
+region over its bound would get what brings it under, as far as it fits.
+The targets in the tree are still those of the first estimate on r16. They
+will be made again from a sign-off run of the gated layout. On r17 the
+command gives 450 pF in 104 regions, into a file outside the tree.
 
 ``flow/decap.tcl`` replaces ``insert_decap`` in the global route step. It
 cuts each gap in the rows into ``decap_8`` slots and one ``decap_4``, takes
@@ -396,39 +461,53 @@ each region's slots evenly row by row up to its target, and connects the
 supplies. No placed cell moves, ``spare_*`` cells included. Plain fill takes
 the rest and ``check_placement`` must pass. Regions whose gaps are too short
 for their target are printed. The step runs again when the targets change.
+On the flow's layout with ``flow/decap.tcl`` (447.9 pF) sign-off's DRC
+passed and the flow's slow-corner WNS was 0.431 ns, against 0.434 ns with
+``insert_decap`` at ``cc44205``. The rest of sign-off was not run on it.
 
 Results
 ~~~~~~~
 
-=====================================  =======  ======  =====  =====  ====
-layout and power                       decap    worst   droop  bound  over
-                                       (pF)     region  (mV)   (mV)
-=====================================  =======  ======  =====  =====  ====
-r16 sign-off                           450.0    c03r05  39.0   44.8   0
-r16, decap taken out of the DEF        0        c03r05  39.0   44.8   0
-r16, every power figure doubled        450.0    c03r05  78.0   44.8   27
-flow at ``cc44205``, ``insert_decap``  450.0    c01r06  40.0   42.5   0
-flow with ``flow/decap.tcl``           447.9    c01r06  40.0   42.4   0
-=====================================  =======  ======  =====  =====  ====
+Both runs are sign-off's own power and drop. r16 is the 1.1 release and r17
+is the folded 1.1 sources on the 1.2 flow. Both have the twelve clock gates
+of 1.1. The first estimate's rows for the flow's own layouts were not run
+again with this model.
 
-The flow rows are ``make final`` with their own sign-off power and drop
-(``--only power,ir``). On the layout with ``flow/decap.tcl`` sign-off's DRC
-passes as well, the flow's slow-corner WNS is 0.431 ns against 0.434 ns, and
-the rest of sign-off was not run. Taking the decap out or moving it to the charge
-leaves the estimate as it was, because the grid and not the decap carries
-the window. In c01r02 the capacitance rose from 2.3 to 17.0 pF and the sag
-stayed at 37.2 mV. More cuts in the rail via stacks, straps closer together
-or fewer registers in the strips beside the SRAMs would lower it. The block
-as a whole draws 214 pC at the edge against 704 pF of its own, about 0.3 V
-if nothing outside supplied the window, so the chip's decap, grid and
-package must carry it. ``make droop`` prints that figure without judging it.
+===============================  ======  ======  =======  =========  =====  ====
+layout and power                 decap   worst   average  gates      bound  over
+                                 (pF)    region  (mV)     open (mV)  (mV)
+===============================  ======  ======  =======  =========  =====  ====
+r16                              450.0   c03r05  42.2     42.2       126.2  0
+r16, decap taken out of the DEF  0       c03r05  42.2     42.2       126.2  0
+r16, every power figure x 4      450.0   c03r05  168.9    168.9      126.2  9
+r17                              450.0   c01r06  43.7     43.7       110.0  0
+r17, every power figure x 4      450.0   c01r07  177.7    177.7      111.5  14
+===============================  ======  ======  =======  =========  =====  ====
 
-``make droop`` reads ``build/signoff/bsync/power/instances.tsv``, the ``ir``
-folder beside it and ``build/flow/final/bsync.def`` (``DROOP_POWER``,
-``DROOP_IR``, ``DROOP_DEF``) and takes about 5 s. It prints the ten worst
-regions and fails when a region is over its bound or an input is missing or
-unreadable. ``make test-droop`` must see it fail on the same layout with
-every power figure doubled, and on a power table with line 1000 cut short.
+The worst regions on both runs lie in the channel between DL1 and DL2 and
+just under DL2 (c03r05), where the rails are short and the SRAMs' charge
+adds to the strap. The SRAM charge raised c03r05 on r16 from 39.0 to
+42.2 mV. Taking the decap out leaves the estimate as it was, because the
+grid and not the decap carries the window. More cuts in the rail via
+stacks, straps closer together or fewer registers in the strips beside the
+SRAMs would lower it. With four times the power 9 regions (r16) and 14
+regions (r17) are over, one and two more than with the average alone. The
+block as a whole draws 259 pC at the edge on r16 against 704 pF of its own,
+about 0.37 V if nothing outside supplied the window, so the chip's decap,
+grid and package must carry it. ``make droop`` prints that figure without
+judging it.
+
+``make droop`` reads one sign-off run folder, ``DROOP_SIGNOFF_DIR``
+(default ``build/signoff/bsync``): its ``power/instances.tsv``, its ``ir``
+folder, its ``report.json`` and its ``layout/final.def``, or
+``build/flow/final/bsync.def`` when the run has no layout folder. It takes
+about 5 s, prints the ten worst regions in both cases and the hold figure,
+and fails when a region is over its bound in either case or an input or a
+report figure is missing or unreadable. ``make test-droop`` must see it
+fail on the same run with every power figure four times as large, on a
+power table with line 1000 cut short, and on a ``report.json`` without the
+setup slack (an ``ERROR``). Twice the power stays under the bound on r16 and
+r17. ``make signoff`` runs both.
 
 The model leaves out:
 
@@ -440,7 +519,9 @@ The model leaves out:
   of the edge, a higher peak than the model's, though one that slows only a
   part of a path;
 * glitches, since sign-off's activity comes from a run without cell delays;
-* the SRAMs' current profile and decoupling, and wire and well capacitance.
+* the SRAMs' own Metal5 straps and stacks, current profile and decoupling,
+  and wire and well capacitance;
+* hold at the fast corner, which is printed but not judged (Bound).
 
 Placement
 ---------
