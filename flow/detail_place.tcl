@@ -2,6 +2,11 @@ source flow/libs.tcl
 source flow/loop_slack.tcl
 read_stage 7_scan_stitch
 
+# SPARE CELLS
+# Added behind the stitch, which would take the spare flop into a chain, and
+# ahead of legalization, which places them.
+source flow/spares.tcl
+
 # ELECTRICAL REPAIR
 # A buffer at every port, then fan-out, slew and capacitance, which also gives
 # scan_en its buffer tree.

@@ -30,6 +30,14 @@ SCAN_CHAINS_FAB = 1
 SCAN_COLUMN_FLOPS = 100
 SCAN_HOP_BUFFER_UM = 60
 
+# SPARE CELLS
+SPARE_ISLANDS = 44
+SPARE_UNITS = u_cfg_regs u_report u_burst_ctrl
+SPARE_UNIT_ISLANDS = 5
+SPARE_UNIT_RADIUS = 60
+SPARE_CLEARANCE = 20
+SPARE_MIX = flop sg13g2_sdfrbpq_1 inv1a sg13g2_inv_1 inv1b sg13g2_inv_1 inv4 sg13g2_inv_4 nand2a sg13g2_nand2_1 nand2b sg13g2_nand2_1 nor2a sg13g2_nor2_1 nor2b sg13g2_nor2_1 ao21 sg13g2_a21oi_1 oa21 sg13g2_o21ai_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 buf4 sg13g2_buf_4
+
 # CLOCK TREE
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
