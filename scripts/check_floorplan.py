@@ -407,6 +407,9 @@ def check_chains(checks, design, masters, settings):
         return found
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
+    # Spare flops wait unstitched for a metal-only change.
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spare_flops
     count = int(settings["SCAN_CHAINS_CORE"]) + int(settings["SCAN_CHAINS_FAB"])
     clocks = ["clk_core"] * int(settings["SCAN_CHAINS_CORE"]) + ["clk_fab"] * int(settings["SCAN_CHAINS_FAB"])
     stitched = set()
@@ -436,6 +439,8 @@ def check_chains(checks, design, masters, settings):
         stitched.update(members)
     missing = scan_flops - stitched
     checks.expect(not missing, "every scan flop on a chain", f"{len(missing)} left, such as {sorted(missing)[:3]}")
+    spares_on_chains = spare_flops & stitched
+    checks.expect(not spares_on_chains, "no spare flop on a chain", ", ".join(sorted(spares_on_chains)[:3]))
     checks.expect(scan_flops and not any(c["master"].startswith(("sg13g2_dfrbp", "sg13g2_dfrbpq"))
                                          for c in components.values()), "every flop is a scan flop")
 

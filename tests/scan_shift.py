@@ -76,7 +76,7 @@ def scan_loads(instances):
     loads = {}
     for cell, name, pins in instances:
         if cell.startswith("sg13g2_sdf"):
-            loads.setdefault(pins.get("SCD"), []).append(("flop", name, pins["Q"], 0))
+            loads.setdefault(pins.get("SCD"), []).append(("flop", name, pins.get("Q"), 0))
             continue
         for prefix, output, inverts in LINK_CELLS:
             if cell.startswith(prefix) and "A" in pins and output in pins:
@@ -291,8 +291,12 @@ def main():
             raise ScanError("no netlist %s" % arguments.netlist)
         instances, aliases = read_netlist(arguments.netlist)
         lengths, parities = trace_chains(instances, aliases)
-        total = sum(1 for cell, _, _ in instances if cell.startswith("sg13g2_sdf"))
-        print("scan_shift: %s, %d scan flops, chains %s, inverted %s" % (arguments.netlist, total, lengths, parities))
+        # Spare flops stand off the chains until a metal-only change uses them.
+        flops = [name for cell, name, _ in instances if cell.startswith("sg13g2_sdf")]
+        spares = sum(1 for name in flops if name.startswith("spare_"))
+        total = len(flops) - spares
+        print("scan_shift: %s, %d scan flops and %d spare flops, chains %s, inverted %s"
+              % (arguments.netlist, total, spares, lengths, parities))
         if sum(lengths) != total:
             raise ScanError("chains hold %d of the %d scan flops" % (sum(lengths), total))
 

@@ -185,3 +185,38 @@ def test_core_off_the_released_outline_fails(tmp_path):
     result = run_check(tmp_path, CASE_LINES, settings)
     assert result.returncode == 1, result.stdout
     assert "FAIL core of the released outline" in result.stdout
+
+
+def add_flop(folder, name):
+    """Rewrite the placed DEF with one more scan flop, off every chain, beside the first one."""
+    placed = folder / "placed.def"
+    lines = placed.read_text().splitlines()
+    first = next(line for line in lines if line.startswith("- chain0_flop0 "))
+    lines.insert(lines.index(first) + 1, first.replace("chain0_flop0", name))
+    placed.write_text("\n".join(lines) + "\n")
+
+
+@pytest.mark.parametrize("name, failure", [("spare_g00_flop", None), ("lost_flop", "every scan flop on a chain")])
+def test_flop_off_the_chains(tmp_path, name, failure):
+    floorplan, placed = write_defs(CASE_LINES, tmp_path)
+    add_flop(tmp_path, name)
+    settings = tmp_path / "settings.mk"
+    settings.write_text(case_settings())
+    result = subprocess.run([sys.executable, str(CHECK), "--settings", str(settings), "--floorplan", str(floorplan),
+                             "--placed", str(placed)], capture_output=True, text=True)
+    if failure is None:
+        assert result.returncode == 0, result.stdout
+    else:
+        assert result.returncode == 1, result.stdout
+        assert f"FAIL {failure}" in result.stdout
+
+
+def test_spare_flop_on_a_chain_fails(tmp_path):
+    floorplan, placed = write_defs(CASE_LINES, tmp_path)
+    placed.write_text(re.sub(r"\bchain0_flop1\b", "spare_g00_flop", placed.read_text()))
+    settings = tmp_path / "settings.mk"
+    settings.write_text(case_settings())
+    result = subprocess.run([sys.executable, str(CHECK), "--settings", str(settings), "--floorplan", str(floorplan),
+                             "--placed", str(placed)], capture_output=True, text=True)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL no spare flop on a chain" in result.stdout
