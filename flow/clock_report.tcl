@@ -46,7 +46,8 @@ set clock_mean {}
 
 # TREE WALK
 # Buffers, inverters and clock gates pass the clock on. Every other load is
-# a sink: a flop, an SRAM or a scan lockup cell.
+# a sink: a flop, an SRAM or a scan lockup cell. An antenna diode is none,
+# although antenna repair may put one on the root net.
 foreach clock {clk_core clk_fab} {
     set port [$block findBTerm $clock]
     set pin_box [[lindex [$port getBPins] 0] getBBox]
@@ -75,7 +76,7 @@ foreach clock {clk_core clk_fab} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] [expr {$level + 1}]] }
                 }
-            } else {
+            } elseif {![string match sg13g2_antenna* $master]} {
                 set kind [expr {[[$inst getMaster] isBlock] ? "sram" : ([dict exists $port_cells [string map {\\ {}} [$inst getName]]] ? "port" : "flop")}]
                 lappend sinks [list $kind $level [arrival $term] [$inst getName]/[[$term getMTerm] getName]]
             }
