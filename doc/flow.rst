@@ -22,6 +22,7 @@ power grid          ``flow/power.tcl``         ``5_power.odb``
 global placement    ``flow/global_place.tcl``  ``6_global_place.odb``, ``.def``
 scan stitch         ``flow/scan_stitch.tcl``   ``7_scan_stitch.odb``, ``.def``, ``.v``
 detailed placement  ``flow/detail_place.tcl``  ``8_detail_place.odb``, ``.def``, ``.v``
+                    ``flow/spares.tcl``
 clock tree          ``flow/cts.tcl``           ``9_cts.odb``, ``.def``
 global route        ``flow/global_route.tcl``  ``10_global_route.odb``
 detailed route      ``flow/detail_route.tcl``  ``11_detail_route.odb``, ``.def``, SPEF

@@ -312,3 +312,106 @@ counter, so chain 4 has 941 flops and a load takes 941 shift cycles
 (37.6 us). The chain order of the other flops is that of 1.0 (r14). In the shift mode
 the scan ports have 12 ns of the 40 ns period on each side, with a minimum
 of 0 ns.
+
+Spare cells
+-----------
+
+The block carries 660 spare cells for a later metal-only change. They stand
+in 44 islands of 15 cells and take 8,542 um2, 0.9% of the cell area. The
+islands were added ahead of detailed placement and legalized with the logic,
+so the clock tree, decap and fill were built around them. Each island holds
+the cells below.
+
+========================  ===================================  =====  =============================
+kind                      cell                                 count  inputs
+========================  ===================================  =====  =============================
+``flop``                  ``sg13g2_sdfrbpq_1``                 1      ``CLK`` on a clock leaf,
+                                                                      the others low
+``inv1a``, ``inv1b``      ``sg13g2_inv_1``                     2      high
+``inv4``                  ``sg13g2_inv_4``                     1      high
+``nand2a``, ``nand2b``    ``sg13g2_nand2_1``                   2      high
+``nor2a``, ``nor2b``      ``sg13g2_nor2_1``                    2      low
+``ao21``                  ``sg13g2_a21oi_1``                   1      high
+``oa21``                  ``sg13g2_o21ai_1``                   1      high
+``xnor2``                 ``sg13g2_xnor2_1``                   1      low
+``mux2``                  ``sg13g2_mux2_1``                    1      low
+``buf4``                  ``sg13g2_buf_4``                     1      low
+``tiehi``, ``tielo``      ``sg13g2_tiehi``, ``sg13g2_tielo``   2
+========================  ===================================  =====  =============================
+
+Every output is open. The island's ``tiehi`` drives 13 inputs on the net
+``spare_<island>_hi`` and its ``tielo`` 14 inputs on ``spare_<island>_lo``.
+The spare flop is held in reset and is on no scan chain. Its clock pin is on
+a leaf of the clock that reaches the nearest functional flop, so 41 spare
+flops are clocked by ``clk_core`` and 3 by ``clk_fab``. A leaf net carries
+up to 8 sinks, the kit's fanout limit, and some leaves are full. A flop
+joined to a leaf in metal could need a new clock buffer and would be off
+the tree's balance, so the spare flop has its own balanced place instead.
+The spare cells are in the hand-off netlist and GDS and have no path to a
+port.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The layout of the commit before the spares had 65,532 placed cells
+without decap and fill, by sign-off's count. One percent of that is 655 cells, or 44 islands
+of 15.
+
+* 15 islands serve the units most likely to change. Five stand around the
+  centroid of the flops of each of ``u_cfg_regs``, ``u_report`` and
+  ``u_burst_ctrl``, one at the centroid and four 60 um east, north, west
+  and south of it. These units hold 1,167 of the 7,311 flops and get a
+  third of the islands.
+* The other 29 stand on a grid of 10 columns and 6 rows over the core, at
+  least 60 um from a unit island. No island point lies within 60 um of an
+  SRAM (its 40 um halo and 20 um more) or in the channel between two SRAMs
+  that face each other, where their pin registers sit.
+
+The legalized cells of one island lie within 42 x 23 um. The island points
+and the settings behind them are printed by the detailed placement step
+and kept in ``flow/settings.mk``.
+
+Finding them
+~~~~~~~~~~~~
+
+Every spare cell is named ``spare_<island>_<kind>``. The islands are
+``cfg0`` to ``cfg4``, ``report0`` to ``report4``, ``burst0`` to ``burst4``
+(index 0 at the centroid) and ``g00`` to ``g28``, numbered row by row from
+the south-west. ``make spares`` writes ``build/flow/reports/spares.csv``
+from the final DEF, one line per cell.
+
+==========  ======================================================
+column      contents
+==========  ======================================================
+``name``    instance name
+``cell``    kit cell
+``x``       origin in um
+``y``       origin in um
+``island``  island name
+``state``   ``free`` with the output open, ``used`` once it drives a net
+==========  ======================================================
+
+The same script fails when an island lacks one of its cells, when a cell
+has another master, or when an input of a free cell is not on its island's
+tie net (the flop's clock aside). ``make spares`` then runs it on a copy of
+the DEF with one spare cell removed and one input untied, which must fail.
+
+Using them in a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change takes the nearest free island cells of the kinds it needs from
+``spares.csv``. In the metal and via layers, an input is cut from its tie
+net and joined to the new logic, and the open output is joined to its
+loads. No cell moves, so the base layers stay as they are. A spare flop
+needs its data and reset inputs rewired (``RESET_B`` to the reset of its
+clock's domain). To join a scan chain, its ``SCD`` takes the previous link,
+its ``SCE`` goes to ``scan_en`` and its ``Q`` feeds the next flop's
+``SCD``. Left off the chains, its ``SCE`` stays low and scan does not test
+it. A tie cell may be left with no load, and the unused cells of the island
+keep their ties. After the change ``make spares`` lists the cells it took
+as ``used`` and still checks the free ones.
+
+The flow marks every spare cell but the flop and both tie nets
+``dont_touch``, so no repair resizes, buffers or removes them. The
+detailed placement check and the scan shift test leave the spare flops out
+of the chain count, and fail if one of them sits on a chain.
