@@ -37,9 +37,14 @@ foreach inst [$block getInsts] {
 }
 
 # LEGAL PLACEMENT
+# Spare cells are fixed once legal, so that no later legalization moves
+# them.
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIXED }
+}
 estimate_parasitics -placement
 
 write_db $::env(FLOW_OUT)/8_detail_place.odb

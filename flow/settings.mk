@@ -37,6 +37,7 @@ SPARE_UNIT_ISLANDS = 5
 SPARE_UNIT_RADIUS = 60
 SPARE_CLEARANCE = 20
 SPARE_MIX = flop sg13g2_sdfrbpq_1 inv1a sg13g2_inv_1 inv1b sg13g2_inv_1 inv4 sg13g2_inv_4 nand2a sg13g2_nand2_1 nand2b sg13g2_nand2_1 nor2a sg13g2_nor2_1 nor2b sg13g2_nor2_1 ao21 sg13g2_a21oi_1 oa21 sg13g2_o21ai_1 xnor2 sg13g2_xnor2_1 mux2 sg13g2_mux2_1 buf4 sg13g2_buf_4
+SPARE_UNIT_EXTRA = flop2 sg13g2_sdfrbpq_1
 
 # CLOCK TREE
 CTS_CLUSTER_SIZE = 8

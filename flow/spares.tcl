@@ -176,7 +176,9 @@ foreach island $islands {
     lappend spare_nets $high $low
     set cells [list $tie_high $tie_low]
 
-    foreach {kind master_name} $::env(SPARE_MIX) {
+    set mix $::env(SPARE_MIX)
+    if {[lsearch -index 0 $unit_islands $tag] >= 0} { lappend mix {*}$::env(SPARE_UNIT_EXTRA) }
+    foreach {kind master_name} $mix {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} { error "spares: no cell $master_name in the kit" }
         set inst [odb::dbInst_create $block $master spare_${tag}_$kind]

@@ -12,8 +12,12 @@ TIES = {"tiehi": "sg13g2_tiehi", "tielo": "sg13g2_tielo"}
 NAME = re.compile(r"spare_([A-Za-z0-9]+)_([A-Za-z0-9]+)$")
 
 
-def expected_mix(settings):
+def expected_mix(settings, island=None):
+    """Kinds and cells of an island; the islands at the units carry the extra cells too."""
     words = settings["SPARE_MIX"].split()
+    tags = [unit[2:].split("_")[0] for unit in settings["SPARE_UNITS"].split()]
+    if island is None or any(re.fullmatch(rf"{tag}\d+", island) for tag in tags):
+        words += settings.get("SPARE_UNIT_EXTRA", "").split()
     mix = dict(zip(words[0::2], words[1::2]))
     mix.update(TIES)
     return mix
@@ -72,7 +76,7 @@ def main():
     used = 0
     for island in sorted(islands):
         cells = islands[island]
-        for kind, master in mix.items():
+        for kind, master in expected_mix(settings, island).items():
             name = cells.get(kind)
             if name is None:
                 failures.append(f"island {island} lacks its {kind} ({master})")
@@ -81,8 +85,8 @@ def main():
             if component["master"] != master:
                 failures.append(f"{name} is {component['master']}, not {master}")
                 continue
-            if component["status"] not in ("PLACED", "FIXED"):
-                failures.append(f"{name} is not placed")
+            if component["status"] != "FIXED":
+                failures.append(f"{name} is not fixed")
                 continue
             pins = masters.get(master, {}).get("pins", {})
             inputs = [pin for pin, way in pins.items() if way == "INPUT"]
