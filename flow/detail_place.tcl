@@ -43,7 +43,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIXED }
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 estimate_parasitics -placement
 
