@@ -17,6 +17,30 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
+# SRAM CLOCK PINS
+# An SRAM's read data reaches its register only at the end of the cycle,
+# so its clock pin should not arrive after the registers' mean. Behind the
+# clock gates the tree builder left the delay lines' read clocks 0.1 ns
+# late. Each SRAM clock pin moves to the net one level above its leaf
+# where that net has room under the fanout limit, which brings it about a
+# buffer delay earlier; the SRAM inputs keep several ns of setup slack.
+set moved_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+        set leaf [$term getNet]
+        if {![$term isInputSignal] || $leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} continue
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {$parent eq "NULL" || [llength [$parent getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
+        $term disconnect
+        $term connect $parent
+        incr moved_pins
+    }
+}
+puts "cts: $moved_pins SRAM clock pins moved one level up the tree"
+
 # CLOCK ROUTING RULE
 # Nets above the leaf level get double width and spacing on Metal3 to Metal5,
 # the layers that the router gives them (CLOCK_LAYERS). Leaf nets keep the
