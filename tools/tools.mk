@@ -32,13 +32,16 @@ endef
 # Liberty as the reference. Both lose scan_out. Their registers carry the
 # same names, so they are paired one to one, register by register from any
 # state, and neither hints nor a reset are needed.
-# $(1) reference netlist, $(2) netlist under test, $(3) folder.
+# $(1) reference netlist, $(2) netlist under test, $(3) folder, $(4) more
+# lines for the job, such as the gate rule below.
+EQUIV_GATES_AS_ENABLES := clock_gates: as_enables
 run_netlist_equiv = rm -rf $(3) && mkdir -p $(3)/in && \
 	$(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 		--threads $(PNR_THREADS) -o $(3)/in/ref.v $(1) > $(3)/ref.log 2>&1 && \
 	python3 scripts/drop_ports.py scan_out < $(2) > $(3)/in/net.v && \
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQCHECK_LIBS)))|' \
 		-e 's|@THREADS@|$(PNR_THREADS)|' -e '/^hints:/d' -e '/^reset/d' -e 's/^mode: .*/registers: paired/' -e 's/^golden_x: .*/golden_x: free/' tools/eqcheck.job > $(3)/job.yaml && \
+	$(if $(4),echo '$(4)' >> $(3)/job.yaml &&) \
 	( cd $$(realpath $(3)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		grep -o "Verdict: [A-Z]* (exit [0-9]*)" eqcheck.log || tail -3 eqcheck.log; exit $$status )
 comma := ,
