@@ -131,6 +131,8 @@ signoff: final handoff
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/bsync.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) formal || status=1; \
+	$(MAKE) equiv-release || status=1; \
+	$(MAKE) test-equiv-release || status=1; \
 	$(MAKE) spares || status=1; \
 	$(MAKE) droop || status=1; \
 	$(MAKE) test-droop || status=1; \
