@@ -55,17 +55,17 @@ Make targets
   draws the placed layout into ``runs/bsync_placed.png``.
 * ``make cts`` and ``make route`` run through the clock tree and through
   detailed routing, ``make final`` through the ECO and the GDS.
-* ``make handoff`` writes the views for the chip into ``build/flow/handoff/``
-  (1.0) and ``build/eco/flow/handoff/`` (1.1), reads each back, and holds the
-  1.1 LEF equal to the 1.0 LEF.
+* ``make handoff`` writes the views for the chip into ``build/flow/handoff/``,
+  reads each back, and holds the LEF's pins and outline equal to those of the
+  1.1 LEF (``flow/pins_release_1_1.csv``).
 * ``make checks`` runs the final checks and the floorplan check on the final
   DEF, ``make layout-picture`` draws ``runs/bsync_layout.png``.
 * ``make signoff`` builds everything to GDS and the views, runs the whole
   sign-off, and then the final checks, the test of the final checks, the scan
   shift through every chain of the final netlist, the four-state reset
-  check and the droop estimate with its test. It then does the same for the
-  release 1.1 ECO (``make eco-signoff``), with the ECO's equivalence proof
-  and its failing copy and the mutant proofs (``make formal``).
+  check, the mutant and unit proofs (``make formal``), the equivalence with
+  release 1.1 and its failing copy, the spare cell list and the droop
+  estimate with its test.
 * ``make droop`` estimates the dynamic drop of each region of a sign-off
   run's layout at the clock edge and fails over the bound, ``make
   test-droop`` feeds it bad inputs, and ``make decap-targets`` writes the
@@ -95,6 +95,12 @@ stand on the west edge of the core and the seed banks on the east, and
 north-south wires past them can only use the margin. At 32 tracks the margin
 beside DL2 overflowed in global routing by one track over 140 um, with the
 sample registers' nets to the delay lines.
+
+Later releases keep this outline. ``CORE_SIZE`` fixes the core at 1,927.20 x
+1,213.38 um, the core of 1.0 and 1.1, and the step prints the core that the
+netlist alone would give (1,928.64 x 1,217.16 um for the 1.1 sources, whose
+die would have exceeded the specification's area; run r17). The floorplan
+check holds the core to the setting.
 
 The north edge must hold DL1 (702.83 um), the context SRAM (784.48 um) and
 the MAC channel between them, which is two halos and at least 100 um of rows
@@ -146,6 +152,12 @@ south  ``eq_*``                                  between the seed columns
 south  ``scan_*``, ``test_mode``                 west of the seed banks, chain
                                                  ports in chain order
 =====  ========================================  ================================
+
+Release 1.2 keeps the pins of 1.1. The pin step places each signal pin on
+the layer and shape that the 1.1 abstract gives it, from a table generated
+from the LEF of run r16 (``flow/pins_release_1_1.csv``), and stops if a port
+has none. The regions above made those places; placed afresh for the 1.1
+netlist, they moved (run r17).
 
 Power grid
 ----------
@@ -532,7 +544,9 @@ of 0.60. Signals may use Metal2 to Metal5. The router's capacity is reduced
 by 0.65 on Metal2, 0.5 on Metal3 and 0.15 above, because a crowded Metal2
 slows detailed routing on this kit. Detailed placement adds a buffer at each
 data port and repairs slew, capacitance and fan-out, which also builds the
-``scan_en`` tree. No timing repair runs before the clock tree.
+``scan_en`` tree. No timing repair runs before the clock tree. The spare
+cells are added before this step (``flow/spares.tcl``, see the integration
+notes) and fixed once legal.
 
 Scan
 ----
@@ -568,8 +582,19 @@ fast view (1.32 V, -55 C).
   and 2.9 ns of insertion delay at the slow corner, against 9 levels and
   1.5 ns without one. On a tree that deep the 5% derates on the parts that
   launch and capture do not share cost about 0.3 ns of setup.
-* The SRAM clock pins sit on the register tree: their arrival lies within
-  50 ps of the registers' mean, so they are not taken off and hung on later.
+* The SRAM clock pins sit on the register tree. With the gates of 1.2 the
+  builder left the delay lines' read clocks 0.1 ns after the registers' mean,
+  and their read paths became the worst (sign-off +0.193 ns). After the
+  tree is built, each SRAM clock pin moves to the net one level above its
+  leaf where that net drives fewer than 8 loads, about a buffer delay
+  earlier; sign-off's setup slack then rose to +0.385 ns (r18). The SRAM
+  inputs keep several ns of setup slack.
+* Clock gates are leaves of the tree like registers, and the builder builds
+  a subtree behind each. Global placement does not pull a gate toward the
+  registers behind it, so detailed placement starts each gate at their
+  centre. ``make clock-report`` lists each gate with its distance from its
+  registers (at most 100 um), its subtree delay, its registers' offset from
+  the clock's mean and its enable slack.
 * ``scan_en`` gets its buffer tree from the repair of slew, capacitance and
   fanout in detailed placement, with at most 8 loads on each net.
 * The tree builder's own rule (double spacing on the upper half of the
@@ -761,50 +786,33 @@ own, the typical corner with the nominal parasitics, and fails on any miss:
 * at the slow corner, the slack of each single-cycle loop and a utilization
   of at most 70%.
 
-Release 1.1 ECO
----------------
+Releases and equivalence
+------------------------
 
-Release 1.1 is built on top of the 1.0 flow, which runs unchanged. Its files
-go to ``build/eco/``:
+Release 1.1 was built as an ECO on the 1.0 database. Its patches, stage and
+sign-off configuration stay in its release commit (``eb5e365``), which
+rebuilds both 1.0 and 1.1; the run is ``runs/r14_eco.rst``. The sources now
+hold the 1.1 function, and the flow above builds release 1.2 from them in
+the released outline and with the released pins.
 
-=======================  ===================================  ==========================================
-step                     script                               writes (in ``build/eco/``)
-=======================  ===================================  ==========================================
-patched sources          ``eco/*.patch``                      ``src/rtl/``, ``src/tb/``
-patched synthesis        ``tools/synth.tcl``                  ``flow/synth/bsync.v``
-patch synthesis          ``flow/eco/missed_bursts.sv``        ``patch/bsync.v``, ``patch/patch.tcl``
-                         and ``scripts/eco_patch.py``
-ECO                      ``flow/eco_missed_bursts.tcl``       ``flow/final/bsync.odb``, ``.def``, ``.v``,
-                                                              SPEF
-GDS                      ``scripts/def2gds.py``               ``flow/final/bsync.gds``
-=======================  ===================================  ==========================================
-
-The ECO stage reads the 1.0 final database and its parasitics, adds the
-patch's cells, legalizes them with every 1.0 cell locked, joins them to
-clock, reset and scan enable nets with room and to the nearest scan chain,
-times the new logic and repairs it alone if it misses the flow's margins,
-routes every net with a new pin incrementally, puts the fill back and
-writes the layout. It stops when a 1.0 cell has moved, changed size or
-gone other than fill. The plan and the targets are in the specification
-(Release 1.1), the run in ``runs/r14_eco.rst``.
-
-Equivalence
-~~~~~~~~~~~
-
-* ``make equiv`` proves the 1.0 scan-stitched netlist equal to the RTL from
+* ``make equiv`` proves the scan-stitched netlist equal to the RTL from
   reset, with hints from synthesis.
-* ``make eco-equiv`` proves the ECO netlist equal to the patched RTL's
-  synthesized netlist, register by register from any state (the registers
-  of both carry the same names), with ``scan_en`` and ``test_mode`` at 0 and
-  ``scan_out`` taken off. ``make test-eco-equiv`` reads bit 3 of the count
-  into bit 4 of ``cfg_rdata`` in a copy, which must be found different.
-* Sign-off's equiv check compares each final netlist with its synthesized
+* ``make equiv-release`` synthesizes the 1.1 sources from the history
+  (commit ``cc44205``) and proves the synthesized netlist equal to theirs,
+  register by register from any state, with a library clock gate taken as
+  the enable of its registers. The CORDIC and context units take their 1.2
+  sources on the 1.1 side, because their registers load differently, and
+  ``make formal`` proves each equal to its 1.1 source at its outputs.
+  ``make test-equiv-release`` feeds it a copy in which one FIFO bit loads
+  its neighbour's data, which must fail.
+* Sign-off's equiv check compares the final netlist with the synthesized
   netlist in full. Its rtl check, against the RTL, leaves the correlator's
-  split products to 20,000 random cycles: 442 of 23,770 points in 1.0 and
-  445 of 23,821 in 1.1. The check settles points with ABC's SAT under a
-  conflict limit of 3,000. On this install the count was the same in every
-  run (r12, r13, and three runs of the check alone with 8 jobs, 8 jobs and
-  ten other cores busy, and 2 jobs), whose miters were equal but for ABC's
-  time stamp. A clean-checkout run of ``fd9fec2`` on another install left
-  740 points of 1.0 to random cycles, which we take to come from another
-  build of the command or its tools there; we could not reproduce it.
+  split products to 20,000 random cycles (442 of 23,770 points in 1.0, 445
+  of 23,821 in 1.1). The check settles points with ABC under a conflict
+  limit of 3,000 and a time limit, six minutes for the second step at the
+  sign-off configuration's former patience of 3. That step took 3.5 min in
+  r16 and 5.6 min in 1.1's check. In a clean-checkout run of ``c8b8f31`` on
+  a busy machine it did not end in time, its ABC log was empty and the 1.0
+  check left 740 points to random cycles. The count therefore depends on the
+  load of the machine, not on the build of the command. The configuration's
+  patience is now 6, which gives that step 12 minutes.
