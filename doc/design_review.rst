@@ -266,7 +266,9 @@ the flow changed.
        on no clock net and in no chain; ``dont_touch`` does not stop a cell
        from moving.
      - OR-AND from ``o21ai`` and an inverter; the islands near
-       configuration, report and burst control carry two flops and an XOR;
-       the rules for a later change give the clock leaf and the chain; the
-       islands are fixed after legalization.
+       configuration, report and burst control carry two flops and an XNOR;
+       the islands are fixed after legalization. The spare flops were then
+       put on balanced clock leaves rather than tied low, because 49 leaves
+       of the layout already carry 8 sinks, so a later change need only
+       release the reset and stitch the flop into a chain.
      - ``make spares``; sign-off on the first gated layout

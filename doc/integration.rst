@@ -316,8 +316,10 @@ of 0 ns.
 Spare cells
 -----------
 
-The block carries 660 spare cells for a later metal-only change. They stand
-in 44 islands of 15 cells and take 8,542 um2, 0.9% of the cell area. The
+The block carries 675 spare cells for a later metal-only change. They stand
+in 44 islands of 15 cells, and the 15 islands at the units most likely to
+change carry a second flop (``flop2``). They take about 8,700 um2, 0.9% of
+the cell area. The
 islands were added ahead of detailed placement and legalized with the logic,
 so the clock tree, decap and fill were built around them. Each island holds
 the cells below.
@@ -325,7 +327,7 @@ the cells below.
 ========================  ===================================  =====  =============================
 kind                      cell                                 count  inputs
 ========================  ===================================  =====  =============================
-``flop``                  ``sg13g2_sdfrbpq_1``                 1      ``CLK`` on a clock leaf,
+``flop`` (``flop2``)      ``sg13g2_sdfrbpq_1``                 1 (2)  ``CLK`` on a clock leaf,
                                                                       the others low
 ``inv1a``, ``inv1b``      ``sg13g2_inv_1``                     2      high
 ``inv4``                  ``sg13g2_inv_4``                     1      high
@@ -341,7 +343,7 @@ kind                      cell                                 count  inputs
 
 Every output is open. The island's ``tiehi`` drives 13 inputs on the net
 ``spare_<island>_hi`` and its ``tielo`` 14 inputs on ``spare_<island>_lo``.
-The spare flop is held in reset and is on no scan chain. Its clock pin is on
+The spare flops are held in reset and are on no scan chain. Its clock pin is on
 a leaf of the clock that reaches the nearest functional flop, so 41 spare
 flops are clocked by ``clk_core`` and 3 by ``clk_fab``. A leaf net carries
 up to 8 sinks, the kit's fanout limit, and some leaves are full. A flop
@@ -355,7 +357,9 @@ Count and placement
 
 The layout of the commit before the spares had 65,532 placed cells
 without decap and fill, by sign-off's count. One percent of that is 655 cells, or 44 islands
-of 15.
+of 15, and the second flop at the unit islands lets a 16-bit register such
+as the 1.1 counter take a flop, an XNOR and a carry gate from each of 15
+islands near its unit, plus one more.
 
 * 15 islands serve the units most likely to change. Five stand around the
   centroid of the flops of each of ``u_cfg_regs``, ``u_report`` and

@@ -760,24 +760,26 @@ Spare cells
 ~~~~~~~~~~~
 
 The next change to this block is to be made in metal only, so spare cells
-stand in the 1.2 layout. About 1% of the placed cells is usual: 65,000
-placed cells give about 650 spare cells, in islands of about ten (a scan
-flop, NAND2, NOR2, two inverters, an AO and an OA gate, a mux, a buffer, and
-the island's tie-high and tie-low cells). The kit has no OA cell, so the
-OR-AND function comes from ``sg13g2_o21ai`` and an inverter, and AND-OR
-from ``sg13g2_a21oi`` or ``sg13g2_a21o``. That gives about 64 islands. Half
-stand near the logic most likely to change, configuration (``cfg_regs``),
-report and burst control, at the centres of their placed registers, and
-these carry two flops and an XOR each, since a counter or register bit (as
-in the 1.1 change) needs a flop, an XOR and a carry gate. The rest stand
-on a regular grid over the rows, clear of the SRAMs and their halos. The
+stand in the 1.2 layout. About 1% of the placed cells is usual: 65,532
+placed cells give about 655 spare cells, or 44 islands of 15 (a scan flop,
+three inverters, two NAND2, two NOR2, an AND-OR and an OR-AND gate, an XNOR,
+a mux, a buffer, and the island's tie-high and tie-low cells). The kit has
+no OA cell, so the OR-AND function comes from ``sg13g2_o21ai`` and AND-OR
+from ``sg13g2_a21oi``, each with an inverter of the island. A third of the
+islands (15) stand near the logic most likely to change, configuration
+(``cfg_regs``), report and burst control, five around the centre of each
+unit's registers, and these carry a second flop, since a counter or
+register bit (as in the 1.1 change) needs a flop, an XNOR and a carry gate.
+The rest stand on a regular grid over the rows, clear of the SRAMs and their halos. The
 cells are named ``spare_<island>_<kind>``, their inputs are tied and their
 outputs open. They are placed after global placement, legalized and then
 fixed, so no later step moves them, and are kept out of repair, decap and
-fill. A spare flop's clock is tied low, so it is no sink of the tree, and it
-is in no scan chain: a metal change that uses one joins its clock pin to a
-leaf net with room and stitches it into the nearest chain of its clock, as
-the 1.1 change did with its counter.
+fill. A spare flop is held in reset and is in no scan chain, and its clock
+pin sits on a balanced leaf of the clock of the nearest flop: many leaves
+already carry the 8 sinks that the kit allows, so a flop joined to a leaf
+in metal could need a new buffer and would be off the tree's balance. A
+metal change that uses one releases its reset and stitches it into the
+nearest chain of its clock, as the 1.1 change did with its counter.
 
 Decap and dynamic drop
 ~~~~~~~~~~~~~~~~~~~~~~
