@@ -655,7 +655,7 @@ clk_fab    fast    0.349 to 0.365    0.358       0.016 ns
 
 Once the tree is built, ``::clock_tree_built`` is set and the SDC is read
 again, so the port budgets count from the tree's mean arrival. Timing is
-then repaired: limits, setup with 0.05 ns in hand and hold with 0.05 ns.
+then repaired: limits, setup with 0.05 ns in hand and hold with 0.1 ns.
 Hold cells are weak and are at times placed on the far side of an SRAM, so
 limits and setup are repaired once more after hold, without taking hold cells
 out.
@@ -665,9 +665,11 @@ hold repair 75 endpoints miss hold, 74 of them SRAM inputs, and 130 more lie
 within 0.1 ns, 69 of these on port paths. On the worst endpoints the flow's
 final hold slack lies 6 to 30 ps below sign-off's, and nowhere more than
 18 ps above it. A margin of 0.1 ns gave 401 hold cells and 0.074 ns at
-sign-off; 0.05 ns gave 273 and 0.057 ns. The 128 cells that the larger
-margin adds are not needed for sign-off, and 0.05 ns keeps more than twice
-the flow's largest optimism in hand.
+sign-off; 0.05 ns gave 273 and 0.057 ns. Release 1.0 took 0.05 ns. Release
+1.2 takes 0.1 ns again: on its first gated layout (r18) sign-off's hold
+slack was 0.036 ns, and the droop estimate's figure at the fast corner, which
+it does not judge, has the worst region sag about 57 mV where 38.6 mV would
+use that slack up.
 
 Routing
 -------

@@ -294,7 +294,8 @@ def read_power(path):
 # The workload average understates gated banks, which draw their charge only
 # in the cycles they load. A second figure, open_pc, raises every register
 # and clock tree cell whose early charge is under OPEN_BELOW of its kind's
-# median to that median, as if every gate opened in the same cycle.
+# median (of the cells that are not gated) to that median, as if every gate
+# opened in the same cycle.
 
 def map_power(layout, power, sizes, input_caps, args):
     units = layout["units"]
@@ -359,7 +360,12 @@ def map_power(layout, power, sizes, input_caps, args):
     for kind, cells in kinds.items():
         if not cells:
             raise InputError(f"no {kind} in the layout")
-        median = statistics.median(charge for _, charge in cells)
+        # More than half of the registers may sit behind closed gates, so the
+        # reference is the median of those that draw at least OPEN_BELOW of
+        # the kind's 90th percentile.
+        charges = sorted(charge for _, charge in cells)
+        top = charges[int(0.9 * (len(charges) - 1))]
+        median = statistics.median(charge for charge in charges if charge >= OPEN_BELOW * top)
         raised = [(region, charge) for region, charge in cells if charge < OPEN_BELOW * median]
         for region, charge in raised:
             region["open_pc"] += median - charge
