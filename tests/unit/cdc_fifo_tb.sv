@@ -7,6 +7,7 @@ module cdc_fifo_tb;
   logic        rst_wr_pin_n = 1'b0;
   logic        rst_rd_pin_n = 1'b0;
   logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   real         wr_half_ns = 5.0;
   real         rd_half_ns = 3.52;
   int          seed = 1;

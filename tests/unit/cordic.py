@@ -1,7 +1,7 @@
 import random
 import sys
 
-from common import Checker, BUILD, rtl, simulate, write_hex, signed
+from common import Checker, BUILD, STAND_INS, rtl, simulate, write_hex, signed
 from bsync_model import frequency_estimate, derotate, length_of_code
 
 EST_CASES = 4000
@@ -53,7 +53,7 @@ def run(seed):
     write_hex(BUILD + "/cordic_rot.hex",
               [(s << 63) | (g << 47) | (v << 46) | (p << 22) | ((i & 0x3FF) << 10) | (q & 0x3FF)
                for s, g, v, p, i, q in rot], 64)
-    lines = simulate("tb_cordic", rtl("cfo_est", "derot") + ["tests/unit/tb_cordic.sv"])
+    lines = simulate("tb_cordic", ["tests/unit/kit.vlt"] + rtl("cfo_est", "clock_gate", "derot") + STAND_INS + ["tests/unit/tb_cordic.sv"])
     check = Checker("cordic seed %d" % seed)
 
     got = [tuple(int(x) for x in line.split()[1:]) for line in lines if line.startswith("F ")]

@@ -119,19 +119,20 @@ module north_tb #(
 
   // UNITS UNDER TEST
   cdc_fifo #(.WIDTH(32), .DEPTH(16)) u_ingress_fifo (
-    .wr_clk(clk_fab), .wr_rst_n(north_fab_rst_n), .wr_valid(ing_wr_valid), .wr_ready(ing_wr_ready),
+    .wr_clk(clk_fab), .wr_rst_n(north_fab_rst_n), .scan_en, .wr_valid(ing_wr_valid), .wr_ready(ing_wr_ready),
     .wr_data(ing_wr_data), .wr_last(ing_wr_last),
     .rd_clk(clk_core), .rd_rst_n(north_core_rst_n), .rd_valid(ing_rd_valid), .rd_ready(ing_rd_ready),
     .rd_data(ing_rd_data), .rd_last(ing_rd_last));
 
   cdc_fifo #(.WIDTH(32), .DEPTH(16)) u_egress_fifo (
-    .wr_clk(clk_core), .wr_rst_n(north_core_rst_n), .wr_valid(egr_wr_valid), .wr_ready(egr_wr_ready),
+    .wr_clk(clk_core), .wr_rst_n(north_core_rst_n), .scan_en, .wr_valid(egr_wr_valid), .wr_ready(egr_wr_ready),
     .wr_data(egr_wr_data), .wr_last(egr_wr_last),
     .rd_clk(clk_fab), .rd_rst_n(north_fab_rst_n), .rd_valid(egr_rd_valid), .rd_ready(egr_rd_ready),
     .rd_data(egr_rd_data), .rd_last(egr_rd_last));
 
   mac_if u_mac_if (
     .clk(clk_core), .rst_n(north_core_rst_n), .clk_fab(clk_fab), .fab_rst_n(north_fab_rst_n), .egress_rst_n(fab_rst_n),
+    .scan_en,
     .mac_in_valid, .mac_in_ready, .mac_in_data, .mac_out_valid, .mac_out_ready, .mac_out_data,
     .ing_wr_valid, .ing_wr_ready, .ing_wr_data, .ing_wr_last, .ing_rd_valid, .ing_rd_ready, .ing_rd_data, .ing_rd_last,
     .egr_rd_valid, .egr_rd_ready, .egr_rd_data, .egr_rd_last,
@@ -154,7 +155,7 @@ module north_tb #(
     .err_valid(cfg_err_valid), .err_code(cfg_err_code), .err_terminal(cfg_err_terminal), .err_seq(cfg_err_seq));
 
   ctx u_ctx (
-    .clk(clk_core), .rst_n(core_rst_n),
+    .clk(clk_core), .rst_n(core_rst_n), .scan_en,
     .ctx_rd_req, .ctx_rd_terminal, .ctx_rd_valid, .ctx_rd_data,
     .ctx_wr_req, .ctx_wr_terminal, .ctx_wr_data, .mac_ctx_write, .mac_ctx_write_terminal,
     .mac_req(mac_ctx_req), .mac_write(mac_ctx_we), .mac_terminal(mac_ctx_terminal), .mac_wdata(mac_ctx_wdata),

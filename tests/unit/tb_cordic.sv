@@ -27,6 +27,7 @@ module tb_cordic;
   cfo_est u_cfo_est (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .max_valid (max_valid),
     .max_p_re  (max_p_re),
     .max_p_im  (max_p_im),
