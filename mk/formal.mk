@@ -6,8 +6,8 @@
 # change no output, and three that change an output must be refuted with a
 # counterexample, which shows that each proof can fail.
 FORMAL_OUT := build/formal
-FORMAL_PROVED := head_reset span_miss trk_reset
-FORMAL_REFUTED := count_reset span_start trk_stuck
+FORMAL_PROVED := head_reset span_miss trk_reset ctx_gate cordic_hold
+FORMAL_REFUTED := count_reset span_start trk_stuck ctx_fresh cordic_settle
 FORMAL_CPU_S := 1800
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROVED) $(FORMAL_REFUTED))
@@ -45,9 +45,55 @@ $(FORMAL_OUT)/trk_reset/verdict $(FORMAL_OUT)/trk_stuck/verdict: FORMAL_EXPOSE =
 $(FORMAL_OUT)/trk_reset/verdict $(FORMAL_OUT)/trk_stuck/verdict: FORMAL_ENGINE = bmc3 -F 10; ind -F 4
 $(FORMAL_OUT)/trk_reset/verdict: FORMAL_FREE = u_mfilt.trk_start
 
+# ESTIMATOR CLOCK GATES
+# A hold proof reads one copy of the RTL with clock gates that pass every
+# edge, and proves that in every state reached the registers behind a closed
+# gate would load only what they hold. The gates then change no register, so
+# no output. The estimator's registers hold still between two estimates only
+# because the matched filter changes P together with max_valid, so the check
+# module feeds the estimator from a register bank that loads as the matched
+# filter's does. The same proof fails for stages that miss the loads that
+# settle the pipeline after a reset.
+HOLD_PROOFS := cordic_hold cordic_settle
+$(FORMAL_OUT)/cordic_settle/verdict: tests/formal/cordic_settle.patch
+$(FORMAL_OUT)/cordic_settle/verdict: HOLD_PATCH = tests/formal/cordic_settle.patch
+$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_TOP = cfo_est
+$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_FILES = rtl/cfo_est.sv
+$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_RESETS = -resetn rst_n
+$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_CHECK = tests/formal/estimate_hold.sv
+$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_EXPOSE = w:quad_valid w:quad_stamp w:quad_x w:quad_y w:quad_half \
+	w:x_norm w:y_norm w:settle_q w:v_q w:t_q w:x_q w:y_q w:z_q w:u_quad_gate.enable w:g_vector*u_gate.enable \
+	w:g_vector*cur_t w:g_vector*next_x w:g_vector*next_y w:g_vector*next_z
+$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_ENGINE = bmc3 -F 4; ind -F 2
+
+# CONTEXT READ DATA
+# The read data register loads only after a read and once after a reset,
+# which is enough because the kit's model changes its output only on a read.
+# The miter holds that model, which starts with its words at zero and keeps
+# them through a reset of the block. It compares the outputs with the ungated
+# register, and with one that misses the load after the reset.
+CONTEXT_PROOFS := $(FORMAL_OUT)/ctx_gate/verdict $(FORMAL_OUT)/ctx_fresh/verdict
+$(CONTEXT_PROOFS): FORMAL_TOP = ctx
+$(CONTEXT_PROOFS): FORMAL_FILES = rtl/ctx.sv rtl/sram_sp_64x64.sv rtl/clock_gate.sv \
+	$(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$(CONTEXT_PROOFS): FORMAL_PARAMS = -DFUNCTIONAL --top RM_IHPSG13_1P_64x64_c2_bm_bist
+$(CONTEXT_PROOFS): FORMAL_RESETS = -resetn rst_n
+$(CONTEXT_PROOFS): FORMAL_ENGINE = pdr
+
 # RUNS
 # The verdict is proved when the base case finds no counterexample and the
 # induction or pdr closes, refuted with a counterexample, else undecided.
+define formal_verdict
+	start=$$(date +%s); \
+	prlimit --cpu=$(FORMAL_CPU_S) yosys-abc -c "read_aiger $(1); orpos; &get; &lcorr; &scl; &scorr; &put; \
+		print_stats; $(FORMAL_ENGINE)" > $(@D)/abc.log 2>&1; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if grep -q 'was asserted in frame' $(@D)/abc.log; then verdict=refuted; \
+	elif grep -q '^Property proved\|^Networks are equivalent' $(@D)/abc.log; then verdict=proved; \
+	else verdict=undecided; fi; \
+	echo "$* $$verdict in $$seconds s" | tee $@
+endef
+
 $(FORMAL_OUT)/%/verdict: tests/formal/%.patch tests/formal/miter.tcl tests/formal/track.sv \
 		tests/formal/report_check.sv $(RTL_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)/gold
@@ -57,14 +103,17 @@ $(FORMAL_OUT)/%/verdict: tests/formal/%.patch tests/formal/miter.tcl tests/forma
 	FORMAL_WORK=$(@D) FORMAL_TOP='$(FORMAL_TOP)' FORMAL_FILES='$(FORMAL_FILES)' FORMAL_PARAMS='$(FORMAL_PARAMS)' \
 	FORMAL_RESETS='$(FORMAL_RESETS)' FORMAL_CHECK='$(FORMAL_CHECK)' FORMAL_EXPOSE='$(FORMAL_EXPOSE)' \
 	FORMAL_FREE='$(FORMAL_FREE)' yosys -c tests/formal/miter.tcl > $(@D)/miter.log 2>&1
-	start=$$(date +%s); \
-	prlimit --cpu=$(FORMAL_CPU_S) yosys-abc -c "read_aiger $(@D)/miter.aig; orpos; &get; &lcorr; &scl; &scorr; &put; \
-		print_stats; $(FORMAL_ENGINE)" > $(@D)/abc.log 2>&1; \
-	seconds=$$(( $$(date +%s) - start )); \
-	if grep -q 'was asserted in frame' $(@D)/abc.log; then verdict=refuted; \
-	elif grep -q '^Property proved\|^Networks are equivalent' $(@D)/abc.log; then verdict=proved; \
-	else verdict=undecided; fi; \
-	echo "$* $$verdict in $$seconds s" | tee $@
+	$(call formal_verdict,$(@D)/miter.aig)
+
+$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): $(FORMAL_OUT)/%/verdict: tests/formal/hold.tcl \
+		tests/formal/clock_gate_open.sv tests/formal/estimate_hold.sv $(RTL_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)/design
+	cp -r rtl $(@D)/design/
+	$(if $(HOLD_PATCH),patch -s -p1 -d $(@D)/design < $(HOLD_PATCH))
+	FORMAL_WORK=$(@D) FORMAL_TOP='$(FORMAL_TOP)' FORMAL_FILES='$(FORMAL_FILES)' FORMAL_PARAMS='$(FORMAL_PARAMS)' \
+	FORMAL_RESETS='$(FORMAL_RESETS)' FORMAL_CHECK='$(FORMAL_CHECK)' FORMAL_EXPOSE='$(FORMAL_EXPOSE)' \
+	yosys -c tests/formal/hold.tcl > $(@D)/hold.log 2>&1
+	$(call formal_verdict,$(@D)/hold.aig)
 
 formal-%: $(FORMAL_OUT)/%/verdict
 	@true

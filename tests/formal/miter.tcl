@@ -11,11 +11,16 @@ proc load {name} {
   global top work env
   set files {}
   foreach file $env(FORMAL_FILES) {
-    lappend files $work/$name/$file
+    if {[file pathtype $file] eq "absolute"} {
+      lappend files $file
+    } else {
+      lappend files $work/$name/$file
+    }
   }
   yosys read_slang --top $top {*}$env(FORMAL_PARAMS) {*}$files tests/unit/models/sg13g2_slgcp_1.sv
   yosys hierarchy -top $top
   yosys proc
+  yosys memory
   yosys flatten
   yosys sim {*}$env(FORMAL_RESETS) -n 1 -w
   yosys setattr -set init 1'b0 w:*enable_latch
