@@ -16,22 +16,30 @@ in the reports of the hand-off folder and its ``checks/`` folder.
 Releases
 --------
 
-Two releases are handed off, and ``make handoff`` writes the views of both.
+=======  ===========  ==================================================
+release  commit       change
+=======  ===========  ==================================================
+1.0      ``ef48ea1``  first release
+1.1      ``eb5e365``  register MISSED_BURSTS (0x008), added to the 1.0
+                      layout by a functional ECO
+1.2      (this one)   the 1.1 function in a new layout with clock gates,
+                      spare cells and decap placed by switching current
+=======  ===========  ==================================================
 
-=======  ===========================  ==========================================
-release  views                        change
-=======  ===========================  ==========================================
-1.0      ``build/flow/handoff/``      first release
-1.1      ``build/eco/flow/handoff/``  register MISSED_BURSTS (0x008), added to
-                                      the 1.0 layout by a functional ECO
-=======  ===========================  ==========================================
+Each release rebuilds from its commit with ``make signoff``. ``make
+handoff`` writes the views of the checkout's own release into
+``build/flow/handoff/``.
 
-Release 1.1 keeps the ports, pins, outline and every cell of 1.0 in place,
-so its LEF equals the 1.0 LEF byte for byte (``make eco-handoff`` compares
-them). Its GDS, netlist, SPEF and timing views are new. The register is read
-like the other status registers and needs nothing from the chip. A chip that
-takes 1.1 in place of 1.0 keeps its floorplan and power connections and
-takes the new timing views, netlist and GDS.
+Release 1.2 keeps the ports, the registers, the packets and the cycle
+behaviour of 1.1 at its ports, at 142 MHz, in the same outline. Its pins
+are those of 1.1, placed from a table read from the 1.1 abstract, and its
+LEF has the pins, directions, shapes and size of 1.1 (``make handoff``
+compares them and fails on any difference). The LEF differs from 1.1's only
+in the antenna figures of the pins, which follow the wiring inside the
+block. Its GDS, netlist, SPEF and timing views are new. A chip that takes
+1.2 in place of 1.1 keeps its floorplan and power connections and takes the
+new views, netlist and GDS. The block draws less current (Power below) and
+its clock insertion delay is longer (Clock insertion below).
 
 Views
 -----
