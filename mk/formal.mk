@@ -26,8 +26,12 @@ $(FORMAL_OUT)/head_reset/verdict: FORMAL_FREE = head_q
 $(FORMAL_OUT)/count_reset/verdict: FORMAL_FREE = count_q
 
 # MATCHED FILTER SPAN COUNTER
+# The matched filter's gates only take away edges in which their registers
+# hold (make equiv-release pairs every one of them with the ungated 1.1
+# register), so both copies take gates that pass every edge. With the latch
+# model the pdr run had not closed after 30 min of CPU.
 $(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_TOP = mfilt
-$(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_FILES = rtl/mfilt.sv rtl/clock_gate.sv
+$(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_FILES = rtl/mfilt.sv clock_gate_open.sv
 $(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_PARAMS = -G MF_TAPS=24
 $(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_RESETS = -resetn rst_n
 $(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_ENGINE = pdr
@@ -95,9 +99,9 @@ define formal_verdict
 endef
 
 $(FORMAL_OUT)/%/verdict: tests/formal/%.patch tests/formal/miter.tcl tests/formal/track.sv \
-		tests/formal/report_check.sv $(RTL_FILES)
+		tests/formal/report_check.sv tests/formal/clock_gate_open.sv $(RTL_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)/gold
-	cp -r rtl tests/formal/track.sv $(@D)/gold/
+	cp -r rtl tests/formal/track.sv tests/formal/clock_gate_open.sv $(@D)/gold/
 	cp -r $(@D)/gold $(@D)/mutant
 	patch -s -p1 -d $(@D)/mutant < $<
 	FORMAL_WORK=$(@D) FORMAL_TOP='$(FORMAL_TOP)' FORMAL_FILES='$(FORMAL_FILES)' FORMAL_PARAMS='$(FORMAL_PARAMS)' \
@@ -115,7 +119,7 @@ $(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): $(FORMAL_OUT)/%/verdict: tests/formal/
 	yosys -c tests/formal/hold.tcl > $(@D)/hold.log 2>&1
 	$(call formal_verdict,$(@D)/hold.aig)
 
-formal-%: $(FORMAL_OUT)/%/verdict
+$(addprefix formal-,$(FORMAL_PROVED) $(FORMAL_REFUTED)): formal-%: $(FORMAL_OUT)/%/verdict
 	@true
 
 formal: $(foreach name,$(FORMAL_PROVED) $(FORMAL_REFUTED),$(FORMAL_OUT)/$(name)/verdict)
