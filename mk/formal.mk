@@ -1,10 +1,12 @@
-# MUTANT PROOFS
-# Each proof is a miter of one module of the RTL against a copy with
-# one mutation (tests/formal/NAME.patch), from the state after a reset, with
-# every input free and the clock as an input, so that a reset may come and go
-# between clock edges. Three mutants that no bench can catch must be proved to
-# change no output, and three that change an output must be refuted with a
-# counterexample, which shows that each proof can fail.
+# MUTANT AND CLOCK GATE PROOFS
+# A miter compares one module of the RTL with a copy that has one change
+# (tests/formal/NAME.patch), from the state after a reset, with every input
+# free and the clock as an input, so that a reset may come and go between
+# clock edges. Three mutants that no bench can catch must be proved to change
+# no output, and three that change an output must be refuted with a
+# counterexample, which shows that each proof can fail. The clock gates whose
+# closing rests on more than their register's own enable have a proof each,
+# and a bad copy that the same proof must refute.
 FORMAL_OUT := build/formal
 FORMAL_PROVED := head_reset span_miss trk_reset ctx_gate cordic_hold
 FORMAL_REFUTED := count_reset span_start trk_stuck ctx_fresh cordic_settle
@@ -26,12 +28,8 @@ $(FORMAL_OUT)/head_reset/verdict: FORMAL_FREE = head_q
 $(FORMAL_OUT)/count_reset/verdict: FORMAL_FREE = count_q
 
 # MATCHED FILTER SPAN COUNTER
-# The matched filter's gates only take away edges in which their registers
-# hold (make equiv-release pairs every one of them with the ungated 1.1
-# register), so both copies take gates that pass every edge. With the latch
-# model the pdr run had not closed after 30 min of CPU.
 $(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_TOP = mfilt
-$(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_FILES = rtl/mfilt.sv clock_gate_open.sv
+$(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_FILES = rtl/mfilt.sv rtl/clock_gate.sv
 $(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_PARAMS = -G MF_TAPS=24
 $(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_RESETS = -resetn rst_n
 $(FORMAL_OUT)/span_miss/verdict $(FORMAL_OUT)/span_start/verdict: FORMAL_ENGINE = pdr
@@ -99,9 +97,9 @@ define formal_verdict
 endef
 
 $(FORMAL_OUT)/%/verdict: tests/formal/%.patch tests/formal/miter.tcl tests/formal/track.sv \
-		tests/formal/report_check.sv tests/formal/clock_gate_open.sv $(RTL_FILES)
+		tests/formal/report_check.sv $(RTL_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)/gold
-	cp -r rtl tests/formal/track.sv tests/formal/clock_gate_open.sv $(@D)/gold/
+	cp -r rtl tests/formal/track.sv $(@D)/gold/
 	cp -r $(@D)/gold $(@D)/mutant
 	patch -s -p1 -d $(@D)/mutant < $<
 	FORMAL_WORK=$(@D) FORMAL_TOP='$(FORMAL_TOP)' FORMAL_FILES='$(FORMAL_FILES)' FORMAL_PARAMS='$(FORMAL_PARAMS)' \

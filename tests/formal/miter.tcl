@@ -6,7 +6,8 @@ set work $env(FORMAL_WORK)
 # names. The registers start at their reset values and the clock gates'
 # latches at 0, so the miter starts from the state after a reset. A register
 # that the mutation left without a reset keeps no value in the reset and
-# starts free.
+# starts free. A file named by an absolute path, such as a kit's memory model,
+# is read as it stands, and memories become registers.
 proc load {name} {
   global top work env
   set files {}
@@ -20,7 +21,8 @@ proc load {name} {
   yosys read_slang --top $top {*}$env(FORMAL_PARAMS) {*}$files tests/unit/models/sg13g2_slgcp_1.sv
   yosys hierarchy -top $top
   yosys proc
-  yosys memory
+  yosys memory_collect
+  yosys memory_map
   yosys flatten
   yosys sim {*}$env(FORMAL_RESETS) -n 1 -w
   yosys setattr -set init 1'b0 w:*enable_latch
