@@ -37,6 +37,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         $term disconnect
         $term connect $parent
         incr moved_pins
+
+        # The parent net is longer than a leaf, so its driver takes the
+        # largest buffer, which keeps the SRAM's clock slew under 150 ps.
+        set parent_driver [[$parent getFirstOutput] getInst]
+        if {[regexp {^sg13g2_buf_} [[$parent_driver getMaster] getName]]} {
+            $parent_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        }
     }
 }
 puts "cts: $moved_pins SRAM clock pins moved one level up the tree"
