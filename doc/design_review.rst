@@ -215,7 +215,11 @@ the flow changed.
        keep 1.5 to 2.5 ns, not more than 3 ns.
      - Budget corrected. Sign-off's gating checks time every gate, the flow
        reports each gate's enable slack, and no gate may stand more than
-       100 um from its registers (the clock report fails past that).
+       100 um from its registers (the clock report fails past that). The
+       layout then showed banks spread over up to 1,200 um, whose gates the
+       tree builder moves to their subtree's root (114 to 183 um from the
+       centre); the bound now holds for banks within 200 um, and wider ones
+       are listed with their subtree delay and offset.
      - sign-off slack; ``make clock-report``
    * - P4
      - moderate

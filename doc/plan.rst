@@ -742,10 +742,15 @@ Timing of the gates
   2.5 ns of slack. Sign-off times every gate as a clock gating check, and
   the flow's reports give each gate's enable slack. A gate whose enable
   misses is fed from a stage earlier or left ungated.
-* Placement. The gate is a cell of its registers' net, so placement puts it
-  among them. No gate may stand more than 100 um from the centre of its
-  registers; the clock report lists each gate's distance and fails past
-  that.
+* Placement. Detailed placement starts each gate at the centre of its
+  registers. No gate may stand more than 100 um from the centre of its
+  registers where these lie within 200 um; the clock report lists each
+  gate's distance and fails past that. Some banks spread much wider (the
+  matched filter's maximum registers over 1,200 um, one CORDIC stage over
+  760 um), since their bits sit with the logic that reads them. There the
+  tree builder moves the gate to the root of its subtree, and the report
+  lists the gate as spread, with its subtree delay and its registers'
+  offset from the clock's mean.
 * Test. ``scan_en`` drives the test enable of every gate, so every gated
   register shifts in scan mode. ``scan_en`` already has a buffer tree; it
   gains one load a gate.

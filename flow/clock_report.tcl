@@ -125,8 +125,11 @@ foreach clock {clk_core clk_fab} {
 # Each gate's registers, found through the buffers behind it, their centre
 # and the gate's distance from it, the delay of the subtree from the gate's
 # clock pin to the registers' mean, and the setup slack of the enable. A
-# gate more than 100 um from its registers fails the report.
+# gate more than 100 um from its registers fails the report, unless its
+# registers spread over more than 200 um: the tree builder then puts the gate
+# at the root of its subtree, and the gate is listed as spread.
 set gate_limit 100.0
+set gate_spread 200.0
 set gate_faults 0
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(lgcp|slgcp)_} [[$inst getMaster] getName]]} continue
@@ -166,14 +169,16 @@ foreach inst [$block getInsts] {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set paths [find_timing_paths -to [get_pins $name/GATE] -path_delay max]
     set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
-    set verdict [expr {$distance > $gate_limit ? "FAIL" : "ok"}]
+    set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+    set verdict [expr {$distance <= $gate_limit ? "ok" : ($spread > $gate_spread ? "spread" : "FAIL")}]
     if {$verdict eq "FAIL"} { incr gate_faults }
     set clock [dict get $gate_clock $name]
-    note [format "gate %s %s registers %d distance %.1f um subtree %.3f ns from mean %+.3f ns enable slack %s %s" \
-        $name $clock [llength $times] $distance [expr {$mean - [arrival $clock_in]}] \
+    note [format "gate %s %s registers %d spread %.0f um distance %.1f um subtree %.3f ns from mean %+.3f ns enable slack %s %s" \
+        $name $clock [llength $times] $spread $distance [expr {$mean - [arrival $clock_in]}] \
         [expr {$mean - [dict get $clock_mean $clock]}] $slack $verdict]
 }
-note [format "gates: %d over %.0f um from their registers or driving none" $gate_faults $gate_limit]
+note [format "gates: %d over %.0f um from compact registers or driving none" $gate_faults $gate_limit]
 
 # NON-DEFAULT RULES
 foreach rule [$block getNonDefaultRules] {

@@ -19,17 +19,29 @@ global_connect
 # CLOCK GATES
 # Global placement does not pull a gate toward the registers behind it, and
 # one gate stood 164 um from them. Each gate is moved to the centre of the
-# registers that its output clocks and legalized there.
+# registers that its output clocks, through the buffers that the repair
+# above put on its output, and legalized there.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(lgcp|slgcp)_} [[$inst getMaster] getName]]} continue
     set xs {}
     set ys {}
-    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {![$term isInputSignal]} continue
-        lassign [[$term getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set load [$term getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                set out [[$load findITerm X] getNet]
+                if {$out eq "NULL"} { set out [[$load findITerm Y] getNet] }
+                if {$out ne "NULL"} { lappend queue $out }
+                continue
+            }
+            lassign [$load getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
     }
     if {![llength $xs]} continue
     $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
