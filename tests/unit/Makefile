@@ -12,7 +12,7 @@ SRAM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
+SIM := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
 include $(ROOT)/tools/sim.mk
 
