@@ -540,6 +540,7 @@ module north_tb #(
   bit wb_traffic = 1'b0;
   int wb_focus_terminal = 0;
   int wb_focus_count = 0;                // write-backs aimed at a terminal being read
+  int wb_stream_count = 0;               // write-backs offered in every cycle
 
   // The words of each bank read are taken at the edge that makes the read.
   // Every write-back accepted before that edge must be in the beat. One
@@ -578,10 +579,62 @@ module north_tb #(
       eq_wb_addr  <= 10'(wb_focus_terminal * 16 + $urandom_range(0, 7));
       eq_wb_data  <= $urandom;
       wb_focus_count--;
+    end else if (!(eq_wb_valid && !eq_wb_ready) && wb_stream_count != 0) begin
+      eq_wb_valid <= 1'b1;
+      eq_wb_addr  <= 10'((48 + $urandom_range(0, 15)) * 16 + $urandom_range(0, 15));
+      eq_wb_data  <= $urandom;
+      wb_stream_count--;
     end else if (!(eq_wb_valid && !eq_wb_ready) && wb_traffic && $urandom_range(0, 1) == 0) begin
       eq_wb_valid <= 1'b1;
       eq_wb_addr  <= 10'((48 + $urandom_range(0, 15)) * 16 + $urandom_range(0, 15));
       eq_wb_data  <= $urandom;
+    end
+  end
+
+  // WRITE-BACKS AT THE BANKS
+  // Every accepted write-back must be written to its bank, in acceptance
+  // order and with its own address and data. The banks take one access a
+  // cycle, and a bank write while the buffer performs is the write-back.
+  logic [3:0]  bank_write;
+  logic [7:0]  bank_row [4];
+  logic [31:0] bank_din [4];
+
+  for (genvar j = 0; j < 4; j++) begin : g_bank_watch
+    assign bank_write[j] = u_seeds.g_bank[j].u_seed.men && u_seeds.g_bank[j].u_seed.wen;
+    assign bank_row[j]   = u_seeds.g_bank[j].u_seed.addr;
+    assign bank_din[j]   = u_seeds.g_bank[j].u_seed.din;
+  end
+
+  logic [41:0] wb_accepted [$];          // {address, data} in acceptance order
+  int          wb_written = 0;
+  int          wb_skid_full_cycles = 0;  // valid high against a full buffer
+
+  always @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      wb_accepted.delete();
+    end else begin
+      if (u_seeds.perform) begin
+        checks++;
+        if ($countones(bank_write) != 1) begin
+          fail($sformatf("seed write-back performed with bank writes %b", bank_write));
+        end else if (wb_accepted.size() == 0) begin
+          fail("seed write-back written but never accepted");
+        end else begin
+          logic [41:0] want;
+          logic [41:0] got;
+          want = wb_accepted.pop_front();
+          for (int j = 0; j < 4; j++) begin
+            if (bank_write[j]) got = {bank_row[j], 2'(j), bank_din[j]};
+          end
+          if (got !== want) begin
+            fail($sformatf("seed write-back %0d written as %h at %h, expected %h at %h",
+                           wb_written, got[31:0], got[41:32], want[31:0], want[41:32]));
+          end
+        end
+        wb_written++;
+      end
+      if (eq_wb_valid && eq_wb_ready) wb_accepted.push_back({eq_wb_addr, eq_wb_data});
+      if (eq_wb_valid && !eq_wb_ready) wb_skid_full_cycles++;
     end
   end
 
@@ -934,6 +987,32 @@ module north_tb #(
     if (seed_errors - errors_before != 2) fail($sformatf("%0d seed requests dropped, expected 2", seed_errors - errors_before));
   endtask
 
+  // Write-backs come in every cycle while the reader serves requests. A
+  // bank read holds the buffered write-back for that cycle, so the next one
+  // waits in the skid, and the port must see ready fall.
+  task automatic seed_writeback_skid();
+    int full_before;
+    int written_before;
+    full_before    = wb_skid_full_cycles;
+    written_before = wb_written;
+    wb_stream_count = 150;
+    for (int i = 0; i < 8; i++) begin
+      while (seed_pending.size() >= 2) @(posedge clk_core);
+      request_seeds(48 + i);
+    end
+    wait (wb_stream_count == 0);
+    wait_idle(4000);
+    checks++;
+    if (wb_skid_full_cycles - full_before < 16) begin
+      fail($sformatf("write-back skid full in %0d cycles, expected at least 16", wb_skid_full_cycles - full_before));
+    end
+    checks++;
+    if (wb_written - written_before < 150 || wb_accepted.size() != 0) begin
+      fail($sformatf("%0d write-backs written for 150 streamed, %0d accepted and not written",
+                     wb_written - written_before, wb_accepted.size()));
+    end
+  endtask
+
   // Reports beyond the queue and the FIFO are dropped and counted.
   task automatic report_drops_counted(input int reports);
     int seen_before;
@@ -1027,6 +1106,7 @@ module north_tb #(
     ingress_reset(1'b1, 1'b1);
     random_traffic(300);
     seed_queue_full();
+    seed_writeback_skid();
     report_drops_counted(14);
     random_traffic(300);
     report_drops_saturate();
@@ -1038,7 +1118,10 @@ module north_tb #(
     if (seed_pending.size() != 0) fail($sformatf("%0d seed requests never served", seed_pending.size()));
     checks++;
     if (seed_dropped.size() != 0) fail($sformatf("%0d seed requests skipped without an error report", seed_dropped.size()));
+    checks++;
+    if (wb_accepted.size() != 0) fail($sformatf("%0d seed write-backs accepted and never written", wb_accepted.size()));
     $display("%0d packets received, %0d seed requests served, %0d dropped, %0d checks", rx_packets, seed_served, seed_errors, checks);
+    $display("%0d seed write-backs written, %0d cycles of write-back valid against a full skid", wb_written, wb_skid_full_cycles);
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
