@@ -912,6 +912,7 @@ module north_tb #(
   // The second response is held whole behind the first, not yet offered,
   // when the reset comes. It must wait for the release.
   task automatic egress_through_core_reset();
+    int packets_before;
     ready_percent = 0;
     repeat (4) @(posedge clk_fab);
     for (int t = 3; t < 5; t++) begin
@@ -936,7 +937,16 @@ module north_tb #(
     #1ns;
     checks++;
     if (!mac_out_valid) fail("egress packet dropped by rst_core_n after its first word");
+    packets_before = rx_packets;
     ready_percent = 100;
+
+    // With the MAC ready, the started packet ends well inside the reset.
+    @(posedge rst_core_n);
+    checks++;
+    if (rx_packets != packets_before + 1 || rx_words.size() != 0) begin
+      fail($sformatf("egress packet not finished during rst_core_n, %0d of its 3 words received at the release",
+                     rx_packets > packets_before ? 3 : rx_words.size()));
+    end
     reset_register_model();
     wait_idle(4000);
     ready_percent = 60;
