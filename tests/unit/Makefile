@@ -1,6 +1,7 @@
 # Unit testbenches of the north interface, memories and synchronizers.
 # Run from this folder: make (all), make lint, make north SEEDS="1 2 3",
-# make four_state for the same benches in the four-state simulator.
+# make four_state for the same benches in the four-state simulator,
+# make survivors for the mutants that the top-level bench lets through.
 
 ROOT := ../..
 BUILD := $(ROOT)/build/unit
@@ -21,7 +22,7 @@ NORTH_RTL := $(FIFO_RTL) $(addprefix $(ROOT)/rtl/,mac_if.sv skid_buffer.sv egres
              packet_parser.sv cfg_regs.sv ctx.sv seeds.sv report.sv \
              sram_sp_64x64.sv sram_sp_256x32.sv) $(SRAM_MODELS)
 
-.PHONY: all lint cdc_fifo north north_taps four_state
+.PHONY: all lint cdc_fifo north north_taps four_state survivors
 
 all: lint cdc_fifo north north_taps
 
@@ -85,3 +86,39 @@ four_state:
 	    case "$$last" in *" 0 failed") ;; *) fail=1 ;; esac; \
 	  done; \
 	done; [ $$fail -eq 0 ]
+
+# MUTANT SURVIVORS
+# Sign-off's mutant draw leaves these two alive on the top-level bench. Each
+# patch is applied to a copy of the RTL, and the north bench must fail on it
+# with the check aimed at that mutant. A patch that no longer applies, a
+# build error or a run without a result fails the target.
+SURVIVORS := wb_skid_clock egress_word_wait
+aimed_wb_skid_clock := seed write-back
+aimed_egress_word_wait := egress packet not finished during rst_core_n
+
+$(SURVIVORS:%=$(BUILD)/mutant_%/tb): $(BUILD)/mutant_%/tb: mutants/%.patch north_tb.sv $(NORTH_RTL)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(ROOT)/rtl $(@D)/
+	patch -s -p1 -d $(@D) < $<
+	$(SIM) --top-module north_tb -Mdir $(@D) -o tb north_tb.sv $(subst $(ROOT)/rtl/,$(@D)/rtl/,$(NORTH_RTL)) \
+	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+survivors: $(SURVIVORS:%=$(BUILD)/mutant_%/tb)
+	@fail=0; for m in $(SURVIVORS); do \
+	  case $$m in \
+	    wb_skid_clock) aimed='$(aimed_wb_skid_clock)' ;; \
+	    egress_word_wait) aimed='$(aimed_egress_word_wait)' ;; \
+	  esac; \
+	  for s in $(SEEDS); do \
+	    log=$(BUILD)/mutant_$${m}_$$s.out; \
+	    $(BUILD)/mutant_$$m/tb +seed=$$s > $$log 2>&1; \
+	    last=$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log | tail -1); \
+	    first=$$(grep -F -m1 ": $$aimed" $$log); \
+	    echo "mutant $$m seed $$s: $${last:-no result}"; \
+	    echo "  $${first:-the aimed check did not fail}"; \
+	    case "$$last" in ""|*" 0 failed") fail=1 ;; esac; \
+	    [ -n "$$first" ] || fail=1; \
+	  done; \
+	done; \
+	if [ $$fail -eq 0 ]; then echo "survivors: PASS, the bench fails on every mutant"; \
+	else echo "survivors: FAIL, a mutant passed or gave no result"; exit 1; fi
