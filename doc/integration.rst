@@ -9,8 +9,9 @@ needs for that. Ports, packets, registers and their ordering rules are in
 *BSYNC interface*, and the sizes behind the layout in *BSYNC implementation
 flow*.
 
-Figures marked r12 come from the layout of r12, most of them from
-``make handoff`` on it. ``make handoff`` prints them again for each layout,
+Figures marked r12 come from the 1.0 layout of r12, most of them from
+``make handoff`` on it, and were not measured again on 1.2 unless a table
+says 1.2. ``make handoff`` prints them again for each layout,
 in the reports of the hand-off folder and its ``checks/`` folder.
 
 Releases
@@ -126,8 +127,8 @@ figure                                                value
 TopMetal1 strap width                                 2.2 um
 VSS-VDD strap pairs: pitch, gap within a pair         145.44 um, 5.0 um
 ``VDD`` and ``VSS`` straps                            14 each
-current, typical corner, sign-off workload            78 mA (93.9 mW, r12)
-current, slow corner, same workload (estimate)        71 mA
+current, typical corner, sign-off workload            64 mA (76.5 mW, 1.2)
+current, slow corner, same workload (estimate)        58 mA
 static drop inside the block, ``VDD`` / ``VSS``       2.41 / 3.27 mV (r12)
 share of the drop kept by the block                   12 mV (1% of 1.2 V)
 drop allowed from the supply to the block's pins      24 mV (2%)
@@ -216,15 +217,17 @@ take them as the insertion delay of these pins, so that the block's
 registers are clocked with the chip's. The port budgets assume that.
 
 ==========  ==========================  ==========================
-clock       slow (ns, r12)              fast (ns, r12)
+clock       slow (ns, 1.2)              fast (ns, 1.2)
 ==========  ==========================  ==========================
-clk_core    1.16 to 1.38                0.46 to 0.56
-clk_fab     0.77 to 0.85                0.32 to 0.34
+clk_core    1.44 to 1.69                0.56 to 0.65
+clk_fab     1.05 to 1.13                0.43 to 0.46
 ==========  ==========================  ==========================
 
-These are the minimum and maximum paths at the fastest input slew. The
-views give a minimum period of 6.49 ns on ``clk_core`` and 6.28 ns on
-``clk_fab`` at the slow corner (r12).
+These are the registers' arrivals in the final layout of 1.2 (``make
+clock-report``); they are 0.2 to 0.3 ns later than in 1.1, because the
+gated registers sit behind a gate and its subtree. The views carry them.
+The 1.0 views gave a minimum period of 6.49 ns on ``clk_core`` and 6.28 ns
+on ``clk_fab`` at the slow corner (r12); those of 1.2 were not read for it.
 
 Views against the block
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,27 +302,25 @@ from west to east by the clock that reaches their flops.
 =====  ==========  =====
 chain  clock       flops
 =====  ==========  =====
-0      clk_core    925
-1      clk_core    925
-2      clk_core    925
-3      clk_core    925
-4      clk_core    925
-5      clk_core    925
-6      clk_core    922
+0      clk_core    928
+1      clk_core    928
+2      clk_core    928
+3      clk_core    928
+4      clk_core    928
+5      clk_core    928
+6      clk_core    924
 7      clk_fab     823
 =====  ==========  =====
 
-The lengths are those of the scan stitch of r12, 7,295 flops in all. We
-traced each chain in the final netlist from ``scan_in[n]`` to
-``scan_out[n]`` through the scan flops' ``SCD`` inputs and ``Q`` outputs and
-the buffers between them, and found the same lengths and clocks. A load
-of all chains takes 925 shift cycles, 37.0 us at 25 MHz.
+The lengths are those of the scan stitch of release 1.2, 7,315 flops in
+all; the 59 spare flops are on no chain. ``make scan-shift`` traces each
+chain in the final netlist from ``scan_in[n]`` to ``scan_out[n]`` through
+the scan flops' ``SCD`` inputs and ``Q`` outputs and the buffers between
+them. A load of all chains takes 928 shift cycles, 37.1 us at 25 MHz. Every
+clock gate opens while ``scan_en`` is high, so every gated register shifts.
 
-In release 1.1 the 16 counter flops sit in chain 4 ahead of the drop
-counter, so chain 4 has 941 flops and a load takes 941 shift cycles
-(37.6 us). The chain order of the other flops is that of 1.0 (r14). In the shift mode
-the scan ports have 12 ns of the 40 ns period on each side, with a minimum
-of 0 ns.
+In the shift mode the scan ports have 12 ns of the 40 ns period on each
+side, with a minimum of 0 ns.
 
 Spare cells
 -----------
