@@ -20,3 +20,4 @@ r15,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,2649f16,ECO configu
 r16,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,eb5e365,release 1.1; clean checkout; make signoff with --release; SIGNOFF PASS on bsync (30 passed) and bsync-eco (31 passed), record compared, nothing pending; own checks on both layouts, ECO equivalence and mutant proofs pass; 1.0 hand-off equal to r13 but for GDS time stamps; manifests written
 r17,signoff,+0.585,0.000,+0.052,0,0,65532,1002400,61.5,,cc44205,folded 1.1 sources on the flow; SIGNOFF FAIL on goals (die 2.4824e6 over its goal; power 94.97 mW over 84.6) and record (excepted endpoints); outline and pins then fixed to 1.1's
 r18,signoff,+0.385,0.000,+0.036,0,0,66465,1021935,62.6,0.632,8917eb2,first gated layout (RTL of the gating work before its commit; same bytes as 8917eb2); 76.51 mW; SIGNOFF FAIL on record only (29 passed)
+r20,signoff,+0.443,0.000,+0.071,0,0,,1024900,,0.663,6719c9f,record run on the gated layout with the SRAM clock pins on buffer_16 parents; SIGNOFF PASS (29 passed) with --record, runs/signoff.csv renewed; 76.54 mW
