@@ -109,7 +109,7 @@ gate-activity:
 	  $(addprefix --skip ,$(SRAM_MASTERS)) --out $(GATE_DIR)/cells.v
 	printf '%s\n' 'module saif_dump;' '  initial begin' '    $$dumpfile("$(GATE_DIR)/nets.saif");' \
 	  '    $$dumpvars(1, bsync_tb.dut);' '  end' 'endmodule' 'bind bsync_tb saif_dump u_saif_dump ();' > $(GATE_DIR)/saif_dump.sv
-	verilator --binary --timing -fno-localize -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --trace-saif --trace-underscore \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --trace-saif --trace-underscore \
 	  --top-module bsync_tb --build-jobs $(BENCH_JOBS) -Mdir $(GATE_DIR)/obj -o bsync_tb \
 	  $(GATE_MODELS) $(GATE_DIR)/cells.v $(STAGE_NETLIST) $(BENCH_FILES) $(GATE_DIR)/saif_dump.sv \
 	  > $(GATE_DIR)/build.log 2>&1 || { tail -20 $(GATE_DIR)/build.log; exit 1; }
