@@ -464,9 +464,9 @@ on its first line. Each region gets k Q - C_intrinsic within what its free
 sites hold, with Q the gates-open charge, SRAMs included, and k makes the
 total ``DECAP_TARGET_PF`` (450 pF). The ``early_pc`` column holds that Q. A
 region over its bound would get what brings it under, as far as it fits.
-The targets in the tree are still those of the first estimate on r16. They
-will be made again from a sign-off run of the gated layout. On r17 the
-command gives 450 pF in 104 regions, into a file outside the tree.
+The targets in the tree come from r18, the first gated layout, and give
+450 pF in 103 regions; the first estimate's targets, from r16, are
+replaced.
 
 ``flow/decap.tcl`` replaces ``insert_decap`` in the global route step. It
 cuts each gap in the rows into ``decap_8`` slots and one ``decap_4``, takes
@@ -693,8 +693,8 @@ Routing
   dynamic drop), up to 450 pF of gate oxide capacitance. Plain fill
   (``sg13g2_fill_1`` to ``_8``) takes the rest of the free rows. The ECO
   takes out only the plain fill, which leaves its buffers 78% of the free
-  area. With the r16 targets ``flow/decap.tcl`` places 7,780 ``decap_8`` and
-  4,801 ``decap_4``, 447.9 pF. Before it, ``insert_decap`` put the decap
+  area. With the r18 targets ``flow/decap.tcl`` places 7,686 ``decap_8`` and
+  4,864 ``decap_4``, 445.2 pF, in the layout of release 1.2. Before it, ``insert_decap`` put the decap
   where the static drop is largest, most of it in the south-west of the core
   (r12: 8,725 ``decap_8`` and 3,004 ``decap_4``, 447 pF).
 
