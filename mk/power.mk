@@ -102,14 +102,16 @@ STAGE_NETLIST = $(call stage_netlist,$(STAGE))
 # The design's own nets, those with a leading underscore too, are traced to
 # a SAIF file over the whole run by a module bound into the bench, which must
 # pass on the netlist. The run is redone when the netlist differs from the
-# one its counts came from.
+# one its counts came from. The netlist is built by GATE_VERILATE, which
+# tools/sim.mk sets: Verilator 5.046 stops on the gated netlists of release
+# 1.2 with an internal error in its localize pass.
 gate-activity:
 	rm -f $(GATE_DIR)/netlist.sha && mkdir -p $(GATE_DIR)
 	python3 scripts/cell_models.py --liberty $(GATE_LIBERTY) --netlist $(STAGE_NETLIST) \
 	  $(addprefix --skip ,$(SRAM_MASTERS)) --out $(GATE_DIR)/cells.v
 	printf '%s\n' 'module saif_dump;' '  initial begin' '    $$dumpfile("$(GATE_DIR)/nets.saif");' \
 	  '    $$dumpvars(1, bsync_tb.dut);' '  end' 'endmodule' 'bind bsync_tb saif_dump u_saif_dump ();' > $(GATE_DIR)/saif_dump.sv
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --trace-saif --trace-underscore \
+	$(GATE_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --trace-saif --trace-underscore \
 	  --top-module bsync_tb --build-jobs $(BENCH_JOBS) -Mdir $(GATE_DIR)/obj -o bsync_tb \
 	  $(GATE_MODELS) $(GATE_DIR)/cells.v $(STAGE_NETLIST) $(BENCH_FILES) $(GATE_DIR)/saif_dump.sv \
 	  > $(GATE_DIR)/build.log 2>&1 || { tail -20 $(GATE_DIR)/build.log; exit 1; }
