@@ -119,9 +119,9 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # the project's own checks run even where it fails: the final timing and
 # floorplan checks, the tests of the final checks and of the hand-off
 # read-back, the scan shift through every chain of the final netlist, the
-# four-state reset check, and the droop estimate on sign-off's power and
-# drop with its test. SIGNOFF_ARGS=--record renews the figures in
-# runs/signoff.csv.
+# four-state reset check, the droop estimate on sign-off's power and drop
+# with its test, and the stricter antenna deck on the final GDS with its
+# test. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -137,6 +137,8 @@ signoff: final handoff
 	$(MAKE) -C tests/unit north survivors || status=1; \
 	$(MAKE) droop || status=1; \
 	$(MAKE) test-droop || status=1; \
+	$(MAKE) antenna-strict || status=1; \
+	$(MAKE) test-antenna-strict || status=1; \
 	exit $$status
 
 # CI CHECKS
