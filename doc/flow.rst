@@ -268,17 +268,24 @@ With these sizes sign-off's static drop is 2.41 mV (0.20%) on ``VDD`` and
 em-check`` reads sign-off's currents of every grid wire and via with their
 widths and cuts from the final DEF. The straps carry no current in that
 analysis, because sign-off feeds each net over its whole TopMetal1 pins.
-For r12, as shares of the limit:
+For r12 (1.0) and r21 (1.2, ``make em-check`` run by hand on the release
+run's layout and sign-off currents), as shares of the limit:
 
-============================================  ============  =============
-carrier                                       LEF, per cut  specification
-============================================  ============  =============
-worst rail, Metal1 0.44 um                    0.22          0.22
-cells' Metal1 supply pins beside the rails    0.54          0.24
-via stacks, Via1 to Via4 (0.11 mA, 5 cuts)    0.05          0.05
-TopVia1                                       0.07          0.07
-Metal5 straps over the SRAMs                  0.04          0.04
-============================================  ============  =============
+============================================  ============  =============  ============  =============
+carrier                                       r12, LEF      r12,           r21, LEF      r21,
+                                              per cut       specification  per cut       specification
+============================================  ============  =============  ============  =============
+worst rail, Metal1 0.44 um                    0.22          0.22           0.26          0.26
+cells' Metal1 supply pins beside the rails    0.54          0.24           0.66          0.29
+via stacks, Via1 to Via4 (5 cuts)             0.05          0.05           0.06          0.06
+TopVia1                                       0.07          0.07           0.07          0.07
+Metal5 straps over the SRAMs                  0.04          0.04           0.04          0.04
+============================================  ============  =============  ============  =============
+
+In r21 the worst cell pin carries 0.105 mA (VSS at 913.58, 801.55) and the
+worst rail 0.113 mA: the block draws less in all, but the gated layout puts
+more of its current through fewer places. ``make test-em-check`` failed on
+both of its bad inputs there too.
 
 The check cannot see the cells' pin shapes and holds those resistors to the
 minimum Metal1 width of 0.16 um, where the LEF allows 0.16 mA. The
@@ -428,6 +435,7 @@ run    T_ins (ns)   S (ns)     x (mV)     region bounds (mV)
 =====  ===========  =========  =========  ================
 r16    1.356        0.674      129.8      123.6 to 129.8
 r17    1.374        0.585      116.0      109.5 to 116.0
+r21    1.561        0.443      86.5       81.3 to 86.5
 =====  ===========  =========  =========  ================
 
 Each region keeps its own static drop apart, the worst ``VDD`` and ``VSS``
@@ -443,7 +451,9 @@ solves T_ins (t(1.32 - x) / t(1.32) - 1) = S_hold with the fast corner's
 insertion and ``hold_slack_func_fast_1p32V_m40C_ns``. That gives 67.8 mV on
 r16 (0.590 ns, 0.057 ns) and 61.5 mV on r17 (0.607 ns, 0.052 ns). With its
 charge taken at 1.32 V instead of 1.2 V, and the same window and hot grid,
-the worst region would sag about 51 mV on r16 and 54 mV on r17. ``make
+the worst region would sag about 51 mV on r16 and 54 mV on r17. On r21,
+the 1.2 release run, a sag of 73.5 mV uses the 0.071 ns of hold slack over
+0.673 ns of insertion, and the worst region would sag about 57 mV. ``make
 droop`` prints these figures and does not judge them, for three reasons:
 
 * the fast corner's power was not measured (``make corner-power`` covers the
@@ -481,10 +491,12 @@ passed and the flow's slow-corner WNS was 0.431 ns, against 0.434 ns with
 Results
 ~~~~~~~
 
-Both runs are sign-off's own power and drop. r16 is the 1.1 release and r17
-is the folded 1.1 sources on the 1.2 flow. Both have the twelve clock gates
-of 1.1. The first estimate's rows for the flow's own layouts were not run
-again with this model.
+All runs are sign-off's own power and drop. r16 is the 1.1 release and r17
+is the folded 1.1 sources on the 1.2 flow; both have the twelve clock gates
+of 1.1. r21 is the 1.2 release run, with 82 gates and the decap placed by
+the r18 targets; its rows come from the ``make droop`` and ``make
+test-droop`` that ``make signoff`` ran. The first estimate's rows for the
+flow's own layouts were not run again with this model.
 
 ===============================  ======  ======  =======  =========  =====  ====
 layout and power                 decap   worst   average  gates      bound  over
@@ -495,6 +507,8 @@ r16, decap taken out of the DEF  0       c03r05  42.2     42.2       126.2  0
 r16, every power figure x 4      450.0   c03r05  168.9    168.9      126.2  9
 r17                              450.0   c01r06  43.7     43.7       110.0  0
 r17, every power figure x 4      450.0   c01r07  177.7    177.7      111.5  14
+r21                              445.2   c04r05  46.7     47.2       81.3   0
+r21, every power figure x 4      445.2   c04r05           188.9      81.3   81
 ===============================  ======  ======  =======  =========  =====  ====
 
 The worst regions on both runs lie in the channel between DL1 and DL2 and
@@ -508,7 +522,11 @@ regions (r17) are over, one and two more than with the average alone. The
 block as a whole draws 259 pC at the edge on r16 against 704 pF of its own,
 about 0.37 V if nothing outside supplied the window, so the chip's decap,
 grid and package must carry it. ``make droop`` prints that figure without
-judging it.
+judging it. On r21 the gated block draws 201 pC at the edge against 702 pF
+of its own (286 mV by the same reckoning), and its worst region, c04r05,
+sags 47.2 mV with every gate open against a bound of 81.3 mV: the bound
+fell with the setup slack, from 126.2 mV on r16, while the worst sag rose
+by 5 mV.
 
 ``make droop`` reads one sign-off run folder, ``DROOP_SIGNOFF_DIR``
 (default ``build/signoff/bsync``): its ``power/instances.tsv``, its ``ir``
@@ -688,6 +706,17 @@ Routing
 * Limits, setup and hold are repaired again on the global routes. Antenna
   violations are repaired with diodes at a ratio margin of 30%, and the
   router cures the rest.
+* The kit's antenna deck, which sign-off runs, counts a driver that only a
+  higher metal joins as protection, so it passes most nets whose only diode
+  stands beside an SRAM pin. ``make antenna-strict`` runs a copy of it, made
+  at run time in the build folder, that takes this credit away and counts
+  only a diode of more than 0.16 um2 on the net. It fails on any marker, on
+  a report that is missing or declares no rule, and on a kit deck that the
+  edit no longer matches. ``make test-antenna-strict`` must see it mark an
+  inverter whose input carries a 1 mm Metal1 strip (14 markers, Ant.b on
+  every layer from Metal1 up). ``make signoff`` runs both. On the GDS of the
+  1.2 release run (r21) it ran every rule from Ant.a to Ant.i in 15 min and
+  reported no marker.
 * Decap cells (``sg13g2_decap_8`` and ``_4``) are placed before detailed
   routing, region by region by the charge drawn at the clock edge (Decap and
   dynamic drop), up to 450 pF of gate oxide capacitance. Plain fill

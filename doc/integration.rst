@@ -70,6 +70,15 @@ file                      contents                                              
 The timing views are for the functional mode only. There is no view of the
 shift mode and no typical-corner view.
 
+The views' version is that of the release whose checkout wrote them. Those
+of release 1.2 were written by ``make handoff`` in its release run (r21) and
+are listed with their sizes and SHA-256 in
+``runs/handoff_manifest_1_2.csv``; those of 1.1 and 1.0 are in
+``runs/handoff_manifest_1_1.csv`` and ``runs/handoff_manifest.csv``. The
+library names (``bsync_slow``, ``bsync_fast``), the cell name ``bsync`` and
+the file names are the same in every release, so the 1.2 files replace the
+1.1 files one for one; the manifest tells them apart.
+
 Outline and pins
 ----------------
 
