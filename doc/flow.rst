@@ -285,7 +285,9 @@ Metal5 straps over the SRAMs                  0.04          0.04           0.04 
 In r21 the worst cell pin carries 0.105 mA (VSS at 913.58, 801.55) and the
 worst rail 0.113 mA: the block draws less in all, but the gated layout puts
 more of its current through fewer places. ``make test-em-check`` failed on
-both of its bad inputs there too.
+both of its bad inputs there too. Read per um2 of cut
+(``EM_VIA_LIMIT=per-area``), the via stacks of r21 would be at 1.66 times
+their limit.
 
 The check cannot see the cells' pin shapes and holds those resistors to the
 minimum Metal1 width of 0.16 um, where the LEF allows 0.16 mA. The
