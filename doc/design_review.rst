@@ -206,7 +206,8 @@ the flow changed.
        delay. What skew remains is timed as built: setup and hold repaired
        in both modes at both corners, hold cells counted in the power, and
        the clock report gives gated against free skew.
-     - sign-off slack and clocks on the first gated layout and the release
+     - sign-off slack and clocks on the first gated layout (r18) and the
+       release (r22)
    * - P3
      - moderate
      - The enable budget left out clock to Q and took the setup of
@@ -232,7 +233,8 @@ the flow changed.
        expected) and the CORDIC's fallback given as 2.0 mW. No change for
        the last point: the 1,047 flops already behind gates draw 0.10 mW
        together, so a gated-off flop draws only leakage.
-     - sign-off power on the first gated layout and the release
+     - sign-off power on the first gated layout (r18) and the release
+       (r22, 76.54 mW)
    * - P5
      - moderate
      - Gated banks draw their charge in a few cycles, so a workload average
@@ -243,7 +245,8 @@ the flow changed.
        charge is mapped, and the decap targets come from a sign-off run of
        the gated layout. Shift opens every gate but runs at 40 ns with more
        than 26 ns of slack.
-     - ``make droop`` in ``make signoff``; ``make test-droop``
+     - ``make droop`` in ``make signoff``; ``make test-droop`` (r22:
+       47.2 mV against 81.3 mV)
    * - P6
      - minor
      - The plan called every net behind a gate a leaf net, but a gate whose
@@ -275,4 +278,5 @@ the flow changed.
        put on balanced clock leaves rather than tied low, because 49 leaves
        of the layout already carry 8 sinks, so a later change need only
        release the reset and stitch the flop into a chain.
-     - ``make spares``; sign-off on the first gated layout
+     - ``make spares``; sign-off on the first gated layout (r18) and the
+       release (r22)

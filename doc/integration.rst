@@ -23,7 +23,7 @@ release  commit       change
 1.0      ``ef48ea1``  first release
 1.1      ``eb5e365``  register MISSED_BURSTS (0x008), added to the 1.0
                       layout by a functional ECO
-1.2      (this one)   the 1.1 function in a new layout with clock gates,
+1.2      ``2df4e1c``  the 1.1 function in a new layout with clock gates,
                       spare cells and decap placed by switching current
 =======  ===========  ==================================================
 
@@ -71,7 +71,7 @@ The timing views are for the functional mode only. There is no view of the
 shift mode and no typical-corner view.
 
 The views' version is that of the release whose checkout wrote them. Those
-of release 1.2 were written by ``make handoff`` in its release run (r21) and
+of release 1.2 were written by ``make handoff`` in its release run (r22) and
 are listed with their sizes and SHA-256 in
 ``runs/handoff_manifest_1_2.csv``; those of 1.1 and 1.0 are in
 ``runs/handoff_manifest_1_1.csv`` and ``runs/handoff_manifest.csv``. The

@@ -13,83 +13,101 @@ on IHP SG13G2 at 142 MHz, with seven SRAM macros.
 
 ## Status
 
-**Release 1.1 is commit `eb5e365`.** It adds the register MISSED_BURSTS
-(0x008, the number of bursts that ended missed, saturating at 0xFFFF) to the
-signed-off 1.0 layout as a functional ECO. On a clean checkout of it, `make
-signoff SIGNOFF_ARGS=--release` rebuilt release 1.0 from RTL to GDS, ran the
-ECO on its final database, wrote and read back the views of both releases,
-and gave `SIGNOFF PASS` with the release bars on both configurations
-(`signoff/bsync.toml` and `signoff/bsync_eco.toml`, nothing pending), and
-the project's own checks passed on both layouts (run r16,
-[runs/r16_release_1_1.rst](runs/r16_release_1_1.rst)). The hand-off files
-are listed in [runs/handoff_manifest_1_1.csv](runs/handoff_manifest_1_1.csv)
-(1.1) and [runs/handoff_manifest.csv](runs/handoff_manifest.csv) (1.0).
+**Release 1.2 is commit `2df4e1c`.** It is a new layout of release 1.1's
+function (the same ports, registers, packets and cycle behaviour at the
+ports, at 142 MHz, in the same outline and with the same pins) that draws
+18.6% less power: 76.54 mW on the sign-off workload at the typical corner,
+against 94.03 mW for 1.1 and the specification's goal of at most 84.6 mW.
+It puts 82 clock gates in the RTL, 675 spare cells in 44 islands for a
+later metal-only change, and its decap where the charge drawn at the clock
+edge is largest. On a clean checkout of it, `make signoff
+SIGNOFF_ARGS=--release` built the block from RTL to GDS, wrote and read
+back the hand-off views, and gave `SIGNOFF PASS` with the release bars (30
+passed, record compared, nothing pending); the project's own checks passed
+after it, the droop estimate and the stricter antenna deck included (run
+r22, [runs/r22_release_1_2.rst](runs/r22_release_1_2.rst)). The hand-off
+files are listed in
+[runs/handoff_manifest_1_2.csv](runs/handoff_manifest_1_2.csv).
 
-**Release 1.0 is commit `ef48ea1`** (run r13,
-[runs/r13_release.rst](runs/r13_release.rst)). Its RTL and testbench are
-locked, and its scripts are unchanged in effect, so `make` still rebuilds
-it: in r16 the 1.0 layout was built again from the release 1.1 checkout and
-its sign-off figures equal those of r12 and r13.
-
-The ECO is planned in [doc/plan.rst](doc/plan.rst) (Release 1.1) and
-recorded in [runs/r14_eco.rst](runs/r14_eco.rst). The RTL and bench changes
-are patches in [eco/](eco/), which make applies to a copy under `build/eco/`.
-The ECO stage (`flow/eco_missed_bursts.tcl`) starts from the 1.0 final
-database, adds the counter's 86 cells into free sites without moving a 1.0
-cell, joins them to clock leaves, reset and scan enable nets with room and
-to the nearest scan chain, routes the changed nets and refills. The new
-cells are drawn in [runs/bsync_eco.png](runs/bsync_eco.png).
-
-| ECO figure (r16 unless named) | target | result |
+| power, mW (sign-off, typical corner, workload) | 1.1 (r16) | 1.2 (r22) |
 |---|---|---|
-| cells added | 86 | 86 |
-| 1.0 cells moved / resized / removed | 0 / 0 / 0 | 0 / 0 / 0 (176 fill cells made room) |
-| nets rerouted | at most 195 | 175 |
-| setup slack, slow, before / after | >= 0 | +0.674 / +0.674 ns |
-| hold slack, slow / typical / fast, before / after | >= 0 | +0.178 / +0.117 / +0.057 and +0.178 / +0.117 / +0.057 ns |
-| changed read paths into `cfg_rdata[15:0]`, setup, before / after (flow, r14) | | +1.22 / +0.89 ns |
-| new paths, setup / hold (flow, r14) | | +1.68 / +0.17 ns |
-| NCO loop, worst moving sum (loop reports) | met | +0.742 / +0.733 ns, as in 1.0 |
-| LEF | equal to 1.0 | equal byte for byte |
+| registers | 44.30 | 30.91 |
+| clock tree | 13.78 | 9.73 |
+| combinational | 19.07 | 19.03 |
+| macros (the two delay lines 8.4 each) | 16.87 | 16.87 |
+| total | 94.03 | 76.54 |
 
-The chip team's notes are in [doc/integration.rst](doc/integration.rst).
+Where the power went and why, bank by bank, is the plan's section Release
+1.2: power ([doc/plan.rst](doc/plan.rst)), reviewed in
+[doc/design_review.rst](doc/design_review.rst) (P1 to P8); the analysis of
+1.1 is [runs/r17_power_analysis.rst](runs/r17_power_analysis.rst) and the
+first gated layout [runs/r18_first_gated_layout.rst](runs/r18_first_gated_layout.rst).
+
+**Release 1.1 is commit `eb5e365`** (run r16,
+[runs/r16_release_1_1.rst](runs/r16_release_1_1.rst)). It added the
+register MISSED_BURSTS (0x008) to the 1.0 layout as a functional ECO. Its
+sources are folded into `rtl/` and `tb/` of 1.2, and its ECO configuration,
+patches and stage have left HEAD. **Release 1.0 is commit `ef48ea1`** (run
+r13, [runs/r13_release.rst](runs/r13_release.rst)). Each older release
+rebuilds from its own commit, in a clean clone with `build/` linked to a
+folder of its own:
+
+    git clone REPO bsync-1.1 && cd bsync-1.1 && git checkout eb5e365
+    make signoff SIGNOFF_ARGS=--release     # 1.0 layout, the 1.1 ECO, both sign-offs
+
+and the same with `ef48ea1` for 1.0 alone. Nothing at HEAD is read by
+those builds. Their figures stand in the run records and in
+[runs/runs.csv](runs/runs.csv); the table below keeps them beside 1.2's.
 
 ## Targets and results
 
-Figures are from run r12 (commit `ce61d87`), the layout of release 1.0; the
-release run r13 (commit `ef48ea1`) rebuilt the same layout, and sign-off
-found its figures equal to them. Release 1.1 keeps these figures but where
-the table says otherwise (r14, r16). Each run has a record in
-[runs/](runs/).
+Release 1.2's figures are from its release run r22 (commit `2df4e1c`); r20
+and r21 built the same layout, and sign-off found the same figures. The 1.0
+and 1.1 figures are from r12 (commit `ce61d87`, the 1.0 layout, rebuilt
+equal in r13) and r14 to r16 (1.1). Each run has a record in
+[runs/](runs/). The current density, the stage power and the drc check with
+the kit's extra rules were measured on the files of r21, whose layout is
+r22's.
 
-| target | specification | measured | run |
+| target | specification | 1.2 (r22) | 1.0 / 1.1 (r12, r16) |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, extracted | 7.04 ns, slack >= 0 | +0.674 ns | r12 |
-| hold, slow / typical / fast | >= 0 | +0.178 / +0.117 / +0.057 ns | r12 |
-| shift mode setup, slow | 40 ns | +26.5 ns | r12 |
-| NCO phase loop, no exception | met | +0.742 ns | r12 |
-| moving-sum loops, no exception | met | +0.733 ns (sum_r2) | r12 |
-| throughput | 1000 east samples per 1,000 cycles | 1000 | r12 |
-| correction reaches the NCO | within 21 cycles | 19 cycles by design; the 21-cycle bound is an RTL assertion in every bench run | r12 |
-| west-to-east latency | 2L samples plus at most 16 cycles | 2L samples plus 15 cycles, every burst | r12 |
-| static IR drop per rail | 3% | 0.27% (3.27 mV, VSS), 0.20% VDD; the block keeps 1% | r12 |
-| grid current density | within the technology LEF's limits | worst rail at 0.22 of its limit | r12 |
-| signals / supply layers | Metal1 to Metal5 / Metal5, TopMetal1 | Metal2 to Metal5 / Metal5 over SRAMs, TopMetal1 | r12 |
-| outline | 1.6:1, long edges north and south; die at most 2,473,200 um2 | die 1,988.64 x 1,243.62 um (2,473,112 um2), core 1,927.20 x 1,213.38 um | r12 |
-| starting utilization | 54% | 53.6% at the floorplan, 61.6% final | r12 |
-| standard cells | about 31,000 (estimate) | 53,843 synthesized without buffers, 64,979 placed without decap and fill | r12 |
-| clock skew, clk_core / clk_fab, slow | | 0.140 / 0.045 ns | r12 |
-| clock insertion, clk_core / clk_fab, slow | | 1.355 / 0.889 ns mean | r12 |
-| power, workload, typical | | 93.9 mW; 94.0 mW in 1.1 | r12, r14 |
-| coverage | 90% lines and branches | 99.5% / 98.4%; 99.5% / 98.8% in 1.1 | r12, r16 |
-| mutants | 26 of 30, 14 of 20 in control | 1.0: 29 of 30 in r12, 28 or 29 of 30 in later runs, 18 of 20; 1.1: 30 of 30, 19 of 20, the survivor and two more proved to change no output | r12, r16 |
-| DRC, LVS, antenna, routing | clean | clean, DRC with the kit's main and extra rules | r12 |
-| stricter antenna deck (diodes beside SRAM pins) | clean | no marker | r12 |
+| clk_core setup, slow corner, 5% OCV, extracted | 7.04 ns, slack >= 0 | +0.443 ns | +0.674 ns |
+| hold, slow / typical / fast | >= 0 | +0.334 / +0.184 / +0.071 ns | +0.178 / +0.117 / +0.057 ns |
+| shift mode setup, slow | 40 ns | +26.19 ns | +26.5 ns |
+| NCO phase loop, no exception | met | +0.663 ns | +0.742 ns |
+| moving-sum loops, no exception | met | +0.841 ns (sum_r1) | +0.733 ns (sum_r2) |
+| throughput | 1000 east samples per 1,000 cycles | 1000 | 1000 |
+| correction reaches the NCO | within 21 cycles | 19 cycles by design; the bound is an RTL assertion in every bench run | the same |
+| west-to-east latency | 2L samples plus at most 16 cycles | 2L samples plus 15 cycles, every burst | the same |
+| power, workload, typical | goal at most 84.6 mW (plan target 82.0) | 76.54 mW | 93.9 / 94.0 mW |
+| static IR drop per rail | 3% | 0.28% (3.39 mV); the block keeps 1% | 0.27% (3.27 mV) |
+| dynamic droop, worst region (estimate) | within the setup margin at 1.08 V | 47.2 mV against 81.3 mV | not estimated (42.2 mV of 126.2 mV by the later model on r16) |
+| grid current density | within the technology LEF's limits | worst carrier at 0.66 of the LEF's figure, 0.29 of the specification's | 0.54, 0.24 |
+| signals / supply layers | Metal1 to Metal5 / Metal5, TopMetal1 | Metal2 to Metal5 / Metal5 over SRAMs, TopMetal1 | the same |
+| outline | 1.6:1, long edges north and south; die at most 2,473,200 um2 | die 1,988.64 x 1,243.62 um (2,473,112 um2), core 1,927.20 x 1,213.38 um; pins equal to 1.1's | the same |
+| starting utilization | 54% | 62.7% final | 53.6% at the floorplan, 61.6% final |
+| standard cells | about 31,000 (estimate) | 56,120 synthesized, 66,687 placed without decap and fill | 53,843 and 64,979 (1.0) |
+| clock gates / clock tree cells | | 82 / 2,412 | 12 / 1,547 (1.1) |
+| clock skew, clk_core / clk_fab, slow | | 0.250 / 0.080 ns (final checks; 0.197 ns by sign-off) | 0.140 / 0.045 ns |
+| clock insertion, clk_core / clk_fab, slow | | 1.576 / 1.114 ns mean | 1.355 / 0.889 ns mean |
+| spare cells | about 1% of placed cells | 675 in 44 islands | none |
+| coverage | 90% lines and branches | 99.5% / 95.2% | 99.5% / 98.4%; 99.5% / 98.8% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 18 of 20; 30 of 30, 19 of 20 |
+| DRC, LVS, antenna, routing | clean | clean; DRC with the kit's extra rules run alone on the same layout | clean |
+| stricter antenna deck (diodes beside SRAM pins) | clean | no marker (`make antenna-strict` in `make signoff`) | no marker (by hand, r12) |
 
-The outline follows from the frozen RTL's synthesized area at 54%
+Stage power of 1.2 (OpenROAD's `report_power` on the workload's gate-level
+activity, `make power-stage`): 65.30 mW after synthesis (no clock tree, no
+scan), 66.46 mW after placement and 76.74 mW on the final layout, against
+sign-off's 76.54 mW; by unit in the release record.
+
+The outline follows from the 1.0 RTL's synthesized area at 54%
 ([doc/plan.rst](doc/plan.rst), Floorplan): 812,055 um2 of cells and 440,976
 um2 of macros give a core of 2,320,428 um2, 1,926.8 um wide at 1.6:1, which
-rounds to whole sites and rows.
+rounds to whole sites and rows. 1.2 takes that released core
+(`CORE_SIZE`) and 1.1's pins from a table of the 1.1 abstract, since its
+own netlist would have sized the core one site column and one row larger
+(r17).
 
 ## Building and testing
 
@@ -103,26 +121,29 @@ four-state reset check, the flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan check, the
 equivalence proof of the placed netlist against the RTL, and the early
 sign-off run on the placed DEF. On a clean clone with an empty `HOME`,
-`.ci/run` took 8 min 8 s on commit `3fb5a3c` (7 min 37 s on `2649f16`). The function checks run on release 1.0 and on the
-patched copy of release 1.1.
+`.ci/run` took 7 min 5 s on commit `2df4e1c` (`ci: 8 passed`), with a release run busy beside it.
 
 | target | what it does |
 |---|---|
 | `make bench` | the twelve bench runs in Verilator, the reset sweeps included |
 | `make bench-4state` | the same runs in the four-state simulator |
 | `make xcheck` | no control output unknown after reset |
+| `make -C tests/unit` | unit benches of the north interface, memories and synchronizers; `survivors` applies the two surviving mutants to copies of the RTL and must see the north bench fail |
+| `make formal` | ten proofs: mutants and clock gates that change no output, each with a twin that must fail |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stage by stage |
 | `make equiv-final` | final netlist against the RTL |
+| `make equiv-release`, `test-equiv-release` | the 1.2 netlist against the synthesized 1.1 sources, register by register, with each clock gate as its registers' enable; a copy with one FIFO bit swapped must fail (needs the git history, for the 1.1 sources as folded in at `cc44205`) |
 | `make scan-shift` | a pattern through every scan chain of a netlist |
-| `make handoff` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC, loop reports, each view read back, for 1.0 (`build/flow/handoff`) and 1.1 (`build/eco/flow/handoff`) |
-| `make eco-src`, `eco-synth` | the patched copy of the RTL and bench under `build/eco/src`, and its synthesis |
-| `make eco-layout` | the release 1.1 ECO on the 1.0 final database, to `build/eco/flow/final` |
-| `make eco-checks`, `eco-equiv` | the project's checks on the 1.1 layout; the ECO netlist against the patched RTL's synthesis |
-| `make eco-signoff` | sign-off of the ECO configuration and the project's checks on the 1.1 layout |
-| `make checks`, `make clock-report` | final timing, clock tree, floorplan and utilization checks |
+| `make spares` | lists the spare cells of the final DEF and checks each island's mix and ties; a damaged copy must fail |
+| `make handoff`, `handoff-pins` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC, loop reports, each view read back; the LEF's pins against 1.1's |
+| `make checks`, `make clock-report` | final timing, clock tree and gates, floorplan and utilization checks |
+| `make droop`, `test-droop` | the dynamic droop estimate of each region on a sign-off run, and its three bad inputs |
+| `make antenna-strict`, `test-antenna-strict` | the kit's antenna deck without the credit for a driver joined only in a higher metal, on the final GDS, and on a GDS that must fail |
 | `make em-check`, `make cell-account` | current density of the supply grid, cells added by each stage |
-| `make manifest MANIFEST_RUN=NAME` | names, sizes and SHA-256 of the hand-off files |
-| `make signoff` | the whole flow to GDS, the ECO, the sign-off runs of both releases and the project's own checks |
+| `make power-units`, `bank-activity`, `power-stage STAGE=...` | power by unit and kind from a sign-off run, each register bank's load share on the workload, and stage power after synthesis, placement or on the final layout |
+| `make decap-targets` | the decap of each region from a named sign-off run (`flow/decap_targets.csv`) |
+| `make manifest MANIFEST_RUN=NAME MANIFEST=FILE` | names, sizes and SHA-256 of the hand-off files |
+| `make signoff` | the whole flow to GDS, the hand-off, sign-off and the project's own checks |
 
 `build/` is best made a link to a folder under `/var/cache` before the first
 run; make creates it otherwise. Each stage reruns only when the content of
@@ -134,97 +155,127 @@ The project needs the installed sign-off command `signoff`, which is the
 project's sign-off; only `SIGNOFF PASS` counts as signed off. Synthesis,
 place and route, the four-state simulator and the equivalence checker are
 the team's tools, listed with their versions and steps in
-[tools/README.rst](tools/README.rst). Besides them: Verilator, OpenROAD
-(pictures), OpenSTA (views read back), KLayout (GDS), Yosys with its ABC
-(mutant proofs), Python 3 with NumPy and pytest, and the IHP SG13G2 kit
-under `$PDK_ROOT`.
+[tools/README.rst](tools/README.rst); the simulator's Verilator-compatible
+build also runs the gate-level workload for stage power. Besides them:
+Verilator, OpenROAD (pictures, stage power), OpenSTA (views read back),
+KLayout (GDS, the stricter antenna deck), Yosys with its ABC (proofs),
+ngspice (the droop bound's fit), Python 3 with NumPy and pytest,
+and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking
-  and derived sizes
+- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking,
+  derived sizes and the power plan of 1.2
 - [doc/interface.rst](doc/interface.rst): ports, packets, registers, ordering
-  and resets, with MISSED_BURSTS from release 1.1
+  and resets
 - [doc/design_review.rst](doc/design_review.rst): review findings and the run
-  that covers each
+  or test that covers each
 - [doc/model.rst](doc/model.rst), [doc/verification.rst](doc/verification.rst):
-  reference model and testbench
-- [doc/flow.rst](doc/flow.rst): the implementation flow, with the clock tree
-  and the power grid's derivation
+  reference model, testbench, proofs and mutants
+- [doc/flow.rst](doc/flow.rst): the implementation flow, with the clock tree,
+  the power grid's derivation, decap and the droop estimate
 - [doc/integration.rst](doc/integration.rst): integration notes for the chip
-  team
-- [eco/](eco/): the RTL and bench patches of release 1.1
+  team, with the views, power and spare cells
 - [runs/](runs/): the run table and a record of each run that decided
   something
 
 ## Open items and known weaknesses
 
-- The block places 2.1 times the specification's estimate of 31,000 cells
-  (synthesis gives 1.7 times). The
-  matched filter is at 24 taps, the nearest to the estimate that keeps L = 16
-  unambiguous ([runs/taps.rst](runs/taps.rst)); the rest is the full-precision
-  sample path, its pipelines and the two FIFOs.
+Nothing is pending in `signoff/pending`, and no locked limit misstates the
+requirements. What follows is left open, estimated or weak, for 1.2 unless
+it says otherwise.
+
+- The block places 2.2 times the specification's estimate of 31,000 cells
+  (66,687 in r22; synthesis gives 1.8 times). The matched filter is at
+  24 taps, the nearest to the estimate that keeps L = 16 unambiguous
+  ([runs/taps.rst](runs/taps.rst)); the rest is the full-precision sample
+  path, its pipelines and the two FIFOs.
+- The dynamic drop is estimated, not analysed. `make droop` takes the
+  charge that each region's cells draw in the first 0.5 ns after the
+  `clk_core` edge (from sign-off's per-instance power) against the region's
+  decap and a lumped model of its rails, via stacks and straps, in the
+  workload's average and with every gate open. In r22 the worst region
+  sags 47.2 mV against its bound of 81.3 mV, the sag that would use up the
+  slow corner's setup slack at 1.08 V by an alpha-power fit to the kit's
+  slow models ([doc/flow.rst](doc/flow.rst), Decap and dynamic drop). It
+  leaves out the package's inductance and resonance, sharing between
+  regions beyond the lumped model, glitches, the SRAMs' own current profile
+  and the time profile within the window. Its slow-corner charge takes the
+  slow-to-typical power ratio 0.818 from the layout tool's power report,
+  which gives a register's clock pin half the power that sign-off gives;
+  the ratio was not measured with sign-off's figures. Hold at the fast
+  corner is printed and not judged: a sag of 73.5 mV would use up the
+  0.071 ns of hold slack, and the worst region would sag about 57 mV, but
+  the fast corner's power and window were not measured.
 - Metal5 straps stand only over the SRAMs. Over the cells, TopMetal1 reaches
   the rails by via stacks, because Metal5 straps on the rails walled off
   north-south routing (run r08).
 - The density rules were not run: the block draws no metal fill, which the
-  chip adds. The stricter antenna deck is run by hand (r11, r12) and is not
-  part of `make signoff`; it was never seen to fail on a bad input, and it
-  was not run on the 1.1 GDS.
-- Only the static drop is analysed; the effect of the 447 pF of decap on the
-  dynamic drop is not measured.
+  chip adds. At a release sign-off leaves out the kit's extra DRC rules for
+  a design of over 10,000 cells; they were run alone on the same layout
+  (sign-off's drc check on r21's files) and passed in 23 min.
 - The current-density check reads the technology LEF's via limits per cut,
   as the SG13G2 Process Specification (Rev. 1.2, section 2.15) gives them:
   mA a via, for 11 years at 105 C. The LEF holds those figures unconverted
   where its syntax means mA/um2; only that literal reading would put the via
-  stacks at 1.5 times their limit. Against the specification the grid's worst
-  carrier is at 0.24 of its limit (r12), and the kit gives no derating above
-  105 C ([doc/flow.rst](doc/flow.rst), Power grid).
-- Sign-off's rtl check proves all but 442 of 23,770 compare points of 1.0
-  (445 of 23,821 of 1.1); those, in the correlator's split products, rest on
-  20,000 random cycles. On this install the count did not vary: 442 in r12,
-  r13 and three runs of the check alone (8 jobs, 8 jobs with ten other cores
-  busy, 2 jobs), whose miters were equal but for ABC's time stamp and whose
-  lists of points were identical. The check settles each point with ABC's
-  SAT under a conflict limit of 3,000, which gives the same answer for the
-  same miter and tools. The 740 points of a clean-checkout run of `fd9fec2`
-  on another install therefore point to another build of the command or its
-  tools there; we could not reproduce them. The equivalence of each final
-  netlist with its synthesized netlist is a full proof.
-- Mutants. The full draw of release 1.0 caught 29 of 30 in r12, r13 and
-  later runs here, and 28 of 30 in a clean-checkout run of `fd9fec2` on
-  another install. The difference is the mutant without its `trk_start`
-  reset, which no bench can catch: `make formal` proves that it changes no
-  output, and sign-off replaces it only when its own equivalence proof ends
-  within its time limit. That cause is inferred from the proof times of our
-  runs (6 to 15 s against a limit of 20 s); the other run's logs were not
-  available. So no bench catches it in every run; the proof stands in. The
-  patched bench of 1.1 catches the seed forward mutant in all four banks.
-  Two control mutants remain survivors in sign-off's count, the report queue
-  head without its reset and bit 6 of the idle span counter; `make formal`
-  proves that neither changes an output, and refutes a mutation of each that
-  does. The proofs run on single modules with the unit tests' latch model of
-  the kit's clock gate, and take undefined bits as 0.
+  stacks over their limit, at 1.66 times in 1.2 (1.5 in 1.0). Against the specification the grid's worst
+  carrier is at 0.29 of its limit in 1.2 (a cell's Metal1 supply pin,
+  `make em-check` by hand on the r21 layout, the same as r22's; it is not part of
+  `make signoff`), and the kit gives no derating above 105 C
+  ([doc/flow.rst](doc/flow.rst), Power grid).
+- Sign-off's rtl check proves all but 450 of 23,818 compare points of 1.2
+  (r22; 442 of 23,770 in 1.0 and 445 of 23,821 in 1.1); those, in the
+  correlator's split products, rest on 20,000 random cycles. The
+  equivalence of the placed and final netlists with the RTL is a full
+  proof. The count also depends on whether the check's second ABC step ends
+  within its time limit: in a clean-checkout run of `c8b8f31` the 1.0
+  check's step had not ended, with other checks busy, and left 740 points
+  to random cycles, where the 1.1 check's step ended after 5 min 37 s. The
+  earlier README blamed another build of the command or its tools, which
+  was wrong. `patience = 6` now gives that step 12 minutes.
+- Mutants: sign-off caught 28 of 30 and 19 of 20 in control. Survivors 15
+  (the seed write-back skid gate's clock stuck at 0) and 18 (the egress
+  buffer's later words waiting for an idle port) change outputs that the
+  locked bench does not reach; they stay as misses of the bench, and `make
+  -C tests/unit survivors`, in `make signoff`, sees the north unit bench
+  fail on each. Control survivor 90 (`u_report.head_q` without reset) is
+  proved to change no output by `make formal`. Mutants that sign-off sets
+  aside by rule are redrawn by it and not proved here.
+- Branch coverage is 95.2% (99.5% of lines), against 98.8% in 1.1. Of the
+  29 uncovered branches, 26 are a gated register's own hold branch, which
+  no clock edge reaches because the gate passes no edge when the register
+  would hold; two are case defaults; one is forwarding from the seed
+  write-back skid (`seeds.sv`), which the locked bench never fills (the
+  north unit bench does).
+- The CORDIC's hold proof (`cordic_hold`) assumes what the matched filter
+  does: its maximum changes only together with `max_valid`. That
+  assumption is not proved on the matched filter.
+- `make equiv-release` needs the git history (it synthesizes the 1.1
+  sources as folded in at `cc44205`), so it runs in `make signoff` and not
+  in CI.
+- Three clock gates whose registers spread over 364 to 1,201 um stand 114
+  to 183 um from their registers, over the clock report's 100 um rule for
+  gates with registers within 200 um; the report lists them as spread, with
+  their subtree delay and offset, all within 0.1 ns of the clock's mean
+  ([doc/design_review.rst](doc/design_review.rst), P3).
+- The 59 spare flops sit on clock leaves so that a metal-only change needs
+  no new clock buffer; they draw about 0.35 mW.
+- Stage power uses the simulator's Verilator-compatible build for the
+  gate-level workload runs, because Verilator 5.046 stops with an internal
+  error on the gated netlists ([tools/README.rst](tools/README.rst)). Its
+  final-layout figure is within 0.3% of sign-off's.
 - Seed forwarding is placed on purpose only for the first row of a request
   that waits behind another, from the write register; forwarding from the
-  second write-back register and to later rows is reached only where traffic
-  meets it, and one forwarding branch (`seeds.sv` line 277) is not covered.
+  skid and to later rows is reached only where traffic meets it.
 - The reset sweeps use one traffic pattern of miss reports; a report made
   while the north side is in reset is not swept. The MISSED_BURSTS sweep
   over the burst-end cycle uses one read position and one terminal.
 - The hand-off Liberty views leave out the reset ports' one-period bounds and
-  the crossing exceptions. No data port arc is affected; the reset arcs read
-  1.7 to 2.6 ns more slack than the block, and the views read up to 0.21 ns
-  more port slack than the flat block
+  the crossing exceptions. No data port arc is affected; the views read up
+  to 0.39 ns more port slack than the flat block in r22
   ([doc/integration.rst](doc/integration.rst)).
-- The ECO takes out fill only, and sign-off's frozen check compares no fill,
-  so the 176 fill cells that made room are counted by the ECO stage
-  (`reports/eco_removed.txt`) and not by sign-off; an except that names them
-  fails as matching no change.
 - The reference model puts the burst end of a miss 2 cycles ahead of the
   design (it calls that cycle nominal), and performs a register read once the
   egress path has room where the design reads when the parser presents it.
-  The plan says that the next descriptor is armed in the cycle after the
-  report is queued; the design arms it in the same cycle. The count rule of
-  MISSED_BURSTS is stated against the cycle in which the miss report is
-  queued or dropped, which the bench marks by REPORT_DROPS.
+  The count rule of MISSED_BURSTS is stated against the cycle in which the
+  miss report is queued or dropped, which the bench marks by REPORT_DROPS.
