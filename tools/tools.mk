@@ -44,6 +44,10 @@ run_netlist_equiv = rm -rf $(3) && mkdir -p $(3)/in && \
 	$(if $(4),echo '$(4)' >> $(3)/job.yaml &&) \
 	( cd $$(realpath $(3)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		grep -o "Verdict: [A-Z]* (exit [0-9]*)" eqcheck.log || tail -3 eqcheck.log; exit $$status )
+# netlist_equiv_differs(folder,register): the run of run_netlist_equiv in
+# the folder ended with a verdict of not equivalent, or with one that names
+# the register's data as different.
+netlist_equiv_differs = grep -q "Verdict: NOT-EQUIVALENT\|Verdict: .*$(2).* differs" $(1)/eqcheck.log
 comma := ,
 empty :=
 space := $(empty) $(empty)
