@@ -38,6 +38,6 @@ test-equiv-release: $(RELEASE_1_1_DIR)/flow/synth/bsync.v $(FLOW_OUT)/synth/bsyn
 	! cmp -s $(RELEASE_BAD_NETLIST) $(FLOW_OUT)/synth/bsync.v
 	if $(call run_netlist_equiv,$(RELEASE_1_1_DIR)/flow/synth/bsync.v,$(RELEASE_BAD_NETLIST),$(RELEASE_EQUIV_DIR)_bad/run,$(EQUIV_GATES_AS_ENABLES)); then \
 		echo "test-equiv-release: FAIL, the swapped copy passed"; exit 1; fi
-	grep -q "Verdict: NOT-EQUIVALENT\|Verdict: .*mem_q\[3\]\[4\].* differs" $(RELEASE_EQUIV_DIR)_bad/run/eqcheck.log \
+	$(call netlist_equiv_differs,$(RELEASE_EQUIV_DIR)_bad/run,mem_q\[3\]\[4\]) \
 		|| { echo "test-equiv-release: FAIL, the swapped copy was not found different"; exit 1; }
 	@echo "test-equiv-release: PASS, the swapped copy is found different"
