@@ -155,9 +155,9 @@ address  name            type  reset        meaning
 0x004    FILTER_SHIFT    RW    2            [2:0] k of the offset filter
 0x005    STATUS          RO    0            [2:0] descriptors queued, [4] burst armed,
                                             [5] tracking, [6] confirmed
-0x006    REPORT_DROPS    RO    0            [15:0] reports dropped, saturating
+0x006    REPORT_DROPS    RC    0            [15:0] reports dropped, saturating
 0x007    SAMPLE_INDEX    RO    0            index of the next west sample
-0x008    MISSED_BURSTS   RO    0            [15:0] bursts that ended missed (report
+0x008    MISSED_BURSTS   RC    0            [15:0] bursts that ended missed (report
                                             status 1), saturating at 0xFFFF;
                                             from release 1.1
 0x010    MF_SIGN_I_LO    RW    0            tap signs of I, taps 31:0 (1 = -1)
@@ -168,15 +168,22 @@ address  name            type  reset        meaning
 0x015    MF_ENABLE_HI    RW    all ones     taps 47:32
 =======  ==============  ====  ===========  ==========================================
 
-Bits for taps at or above ``MF_TAPS`` are not stored and read as zero. A write
-of an L code above 4 is ignored with error code 5.
+RC registers are read-only up to release 1.2, and a write clears them from
+release 1.3. Bits for taps at or above ``MF_TAPS`` are not stored and read
+as zero. A write of an L code above 4 is ignored with error code 5.
 
 MISSED_BURSTS exists from release 1.1; in release 1.0 address 0x008 is
 unmapped and reads as zero. It counts every burst that ends missed, whether
 its report is queued or dropped, so a dropped miss report counts in both
 REPORT_DROPS and MISSED_BURSTS. It stops at 0xFFFF. ``rst_core_n`` clears
-it; ``rst_fab_n`` alone does not. A write to it is answered with error code 5,
-as for the other read-only registers, and changes nothing.
+it; ``rst_fab_n`` alone does not.
+
+In releases 1.0 to 1.2 a write to REPORT_DROPS, and from release 1.1 a write
+to MISSED_BURSTS, is answered with error code 5, as for the other read-only
+registers, and changes nothing. From release 1.3 a write of any value to
+either of them clears that counter and sends no error report (see
+`Event counter clears`_). A write to ID, STATUS or SAMPLE_INDEX, or to an
+unmapped address, is still answered with error code 5 and changes nothing.
 
 Requests that meet
 ------------------
@@ -228,6 +235,53 @@ registers hold in that cycle.
   without that miss. A read performed in any later cycle includes it.
 * A read therefore returns every miss whose burst-end cycle came before the
   cycle in which the read is performed.
+
+Event counter clears
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3. A register write is performed in the one clk_core cycle in
+which the parser presents it to the registers, as a read is: the write cycle.
+A write of any value to REPORT_DROPS (0x006) or MISSED_BURSTS (0x008) clears
+that counter, and the other counter is untouched. The written value is
+ignored.
+
+* The clear takes effect in the cycle after the write cycle, the clear
+  cycle: at its end the counter holds the events of the clear cycle alone,
+  counted from zero. Events of the write cycle and of every cycle before it
+  are cleared, and events of later cycles count as usual.
+* No event is lost at a clear. A burst whose burst-end cycle is the clear
+  cycle and that ends missed leaves MISSED_BURSTS at 1, and reports dropped
+  in the clear cycle (up to five) leave REPORT_DROPS at their number.
+* A read performed in the clear cycle returns the count before the clear.
+  A read performed later returns the count from zero with the events of
+  every cycle from the clear cycle up to the cycle before the read, as in
+  `Missed-burst count`_. After a write the parser takes the next packet's
+  header in the clear cycle at the earliest, so the read of the next packet
+  is performed in the cycle after the clear cycle or later.
+* A counter at 0xFFFF is cleared like any other value. The events of the
+  clear cycle then count from zero, so a miss in the clear cycle leaves
+  MISSED_BURSTS at 1, although a miss in a cycle in which the count stands
+  at 0xFFFF and no clear takes effect is not counted.
+* Two writes to the same counter in consecutive packets clear it twice.
+  A clear sends no error report, so it can drop no report of its own. An
+  error report dropped in the clear cycle counts in REPORT_DROPS as one of
+  that cycle's drops.
+* A write is performed if the parser presents it at the clock edge that
+  ends the write cycle. If ``rst_fab_n`` is asserted within the write cycle,
+  before that edge, the write is not performed and the counter keeps its
+  count; if after, it is cleared. Either outcome is correct, and the MAC
+  repeats a clear that the reset may have cut.
+* ``rst_core_n`` clears both counters while it is asserted, and no write is
+  performed then. A pending clear whose write cycle came just before
+  ``rst_core_n`` is asserted is lost, which leaves the counter cleared by
+  the reset anyway. A write whose packet is still in the ingress FIFO or the
+  parser when ``rst_core_n`` or ``rst_fab_n`` is asserted is lost with the
+  packet and clears nothing. ``rst_fab_n`` alone does not touch the
+  counters or a clear that has been performed; reports dropped while the
+  north side is in reset count as usual.
+
+In releases 1.1 and 1.2 the rules of `Missed-burst count`_ hold with no
+clear, and a write to either counter is answered with error code 5.
 
 Change of L and bursts
 ~~~~~~~~~~~~~~~~~~~~~~

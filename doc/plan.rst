@@ -833,3 +833,154 @@ The target for release 1.2 is 82.0 mW, tighter than the specification's
 tree that gating really removes, the buffers and hold cells that the gates
 bring, and the CORDIC if its gating is not proved (1.54 mW of registers and
 about 0.42 mW of its leaves, 2.0 mW in all).
+
+Release 1.3: counter clears
+---------------------------
+
+Release 1.3 lets the MAC clear REPORT_DROPS and MISSED_BURSTS with a write
+of any value, as `Event counter clears` in :doc:`interface` gives it. The
+base layers of release 1.2 (``2df4e1c``, run r22) are frozen, so the change
+is made in metal and vias alone, from the spare cells that 1.2 placed for
+it. The 1.2 layout keeps rebuilding from the same sources, and the ECO stage
+starts from it.
+
+Logic
+~~~~~
+
+* The configuration registers register two strobes, a write to 0x006 and a
+  write to 0x008, in the cycle after the write (``drops_clear_q``,
+  ``missed_clear_q``). A write to either address is writable, so the error
+  register stays low; every other read-only address still gives code 5.
+* Each counter counts from a base that is zero while its strobe is high and
+  the count otherwise. The drops of the clear cycle are added to zero, and
+  a miss of the clear cycle counts from zero, so the counter ends that cycle
+  at the events of the cycle alone. Saturation is tested on the base, so a
+  miss in the clear cycle counts even if the count stood at 0xFFFF.
+* Each counter's clock gate also opens on its strobe.
+
+The strobes are registered for timing. A decoded write reaches the counters
+about 2.5 ns after the clock at the slow corner, and the counters' own
+next-state logic from a count bit to its flop takes 3.4 to 4.8 ns; in 1.2
+those paths have 2.2 to 3.6 ns of slack. A strobe that starts at a flop
+arrives with the count bits, so only the mask and its wire are added.
+
+Gates
+~~~~~
+
+The 1.2 netlist maps the change onto spare cells as follows
+(``scripts/eco_clears.py``). It finds the nets that it joins by function: a
+random simulation of the 1.2 netlist, with the parser's registers drawn
+towards configuration writes, gives each net a signature, and the write
+strobe and the two address decodes are the nets whose signature equals that
+function. Among equal nets it takes the nearest one that has no wire on a
+held layer and room for one more load (fanout 8).
+
+=============================  ==================================================  =====
+function                       gates                                               cells
+=============================  ==================================================  =====
+decoded writes                 write AND address, each a MUX2 (select = write,     2
+                               or the inverted address)
+clear strobes                  the spare flop of an island, D from the decode,     2
+                               reset from a counter's reset net, joined to the
+                               scan chain after a flop of ``clk_core``
+root buffers                   BUF beside each flop                                2
+error report                   OR of the decoded writes into one input of the      4
+                               error driver's AND-OR term, as INV(NOR) twice
+clock gate enables             enable OR strobe, as INV(NOR), on the gate's pin    4
+masked count bits              per bit, as below                                   about 55
+island clears                  per island a BUF of the strobe, and an INV where    about 14
+                               a mask needs the inverse
+=============================  ==================================================  =====
+
+A count bit Q feeds the counter's next-state logic, the register read mux
+and the scan chain. Only its loads in the counter's own logic move, to the
+masked bit m = Q AND NOT clear, or, where they sit behind an inverter on Q,
+to NOT m. The read mux and the chain keep Q. The cheapest form that the
+island holds is taken:
+
+* NOT m alone: NAND2(Q, NOT clear).
+* m alone: NOR2(NOT Q, clear) where an inverter on Q exists, else a MUX2
+  (Q, 0, select clear), else INV then NOR2.
+* both: NAND2(Q, NOT clear) and NOR2(NOT Q, clear), or NAND2 then INV.
+
+Each bit goes whole into one island, and an island serves one counter, so
+each island needs one buffered strobe. The islands are filled from the
+nearest, the missed-burst bits and the drops bits taken in turn from the
+top bit down. The full list, with each cell's kind, island and distance
+from the cells it joins, is generated with the layout
+(``build/eco/flow/reports/eco_spares_used.csv``) and committed with the
+release record.
+
+Where an island lacks a kind, the function moves to another spare kind:
+
+==========  ===============================================================
+function    spare cells that take it
+==========  ===============================================================
+INV         ``inv_1``, ``inv_4``, ``xnor2`` (B tied low), ``nand2`` (B tied
+            high), ``nor2`` (B tied low), ``o21ai`` (on B1, A1 and A2 tied
+            high)
+NAND2       ``nand2``, ``o21ai`` (A1 and A2 joined, on B1)
+NOR2        ``nor2``, ``a21oi`` (A2 tied high), ``o21ai`` (B1 tied high)
+MUX2        ``mux2``
+BUF         ``buf_4``
+==========  ===============================================================
+
+Each island keeps its ``buf_4`` and ``inv_4`` for its own strobe. The
+island of a flop has no buffer left, so its masks hang on the root buffer
+and on the flop itself within their fanout. Spare flops that the change
+does not use stay as they are: held in reset, out of the chains, on their
+leaves.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup. A strobe leaves its flop, passes the root buffer, the island's
+  buffer and a mask (about 1.0 ns and up to 400 um of wire), then the
+  counter's logic. Compared with the 1.2 paths from the count bits, which
+  have 2.2 ns of slack and more, it adds about 1.0 ns. The decoded write
+  into a strobe flop is the parser's decode and one MUX2, with over 3 ns
+  to spare.
+* Hold. Every new path from a flop passes at least two of the new cells
+  and the counter's logic, or into a strobe flop the decode; the shortest
+  is the scan link into and out of each strobe flop. The links are joined
+  to flops of ``clk_core`` nearby, on leaves of the balanced tree.
+* Clock gates. The enable gains an INV(NOR) pair; in 1.2 the two enables
+  have 1.7 and 2.9 ns of slack.
+
+The figures at both corners come from sign-off on the ECO layout and are
+in the release record.
+
+Masks
+~~~~~
+
+The spare pins lie on Metal1, and the ECO routes its new nets on Metal2 and
+Metal3. Moving a load off a net reroutes that net whole, and 14 of the
+nets whose pins change had Metal4 wires in 1.2 (count bits that reach the
+read mux, and nets of the decode), so Metal4 and Via3 change with them.
+No net whose pins change has a wire on Via4 or above: the script chooses
+its nets so. Nets with a wire on a held layer are fixed for the router,
+except those that pass over an island in use, whose low wires may have to
+make way into a spare pin.
+
+==========================================  =================================
+masks that change                           Metal1, Via1, Metal2, Via2,
+                                            Metal3, Via3, Metal4
+masks held                                  Via4, Metal5, TopVia1, TopMetal1
+                                            (TopVia2 and TopMetal2 carry
+                                            nothing of the block)
+base layers                                 every mask below Metal1, held
+==========================================  =================================
+
+Holding Metal4 as well would need an existing net's wire to be cut back
+from a pin that it loses, and kept elsewhere; the router rewires a net
+whole.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO configuration's goals are cells added, removed, moved and resized
+at 0, and at most 200 nets rerouted: about 160 nets whose pins change (new
+nets, the count bits and their inverters, the tie nets of the islands in
+use, and the decode and enable nets), and up to 40 neighbours that the
+router shifts on the free layers. The locked limits, power included, hold
+as for 1.2.

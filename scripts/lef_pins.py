@@ -73,6 +73,7 @@ def main():
     action.add_argument("--write", metavar="CSV")
     action.add_argument("--compare", metavar="CSV")
     parser.add_argument("--source", default="the LEF named on the command line")
+    parser.add_argument("--antenna-out", metavar="CSV", help="pins whose antenna figures differ, both figures")
     args = parser.parse_args()
 
     pins = read_lef(args.lef)
@@ -95,6 +96,12 @@ def main():
             antenna.append(name)
     for fault in faults:
         print(f"lef_pins: {fault}")
+    if args.antenna_out:
+        with open(args.antenna_out, "w", newline="") as stream:
+            table = csv.writer(stream)
+            table.writerow(["pin", "reference", "lef"])
+            for name in antenna:
+                table.writerow([name, reference[name]["antenna"], pins[name]["antenna"]])
     print(f"lef_pins: {len(pins) - 1} pins, {len(faults)} differ in name, direction, use, shape or outline, "
           f"{len(antenna)} differ in antenna figures only")
     sys.exit(1 if faults else 0)
