@@ -168,7 +168,8 @@ ci-checks: $(FLOW_OUT)/7_scan_stitch.odb
 
 # A placed DEF, with its chains, against the floorplan DEF.
 check_floorplan = python3 scripts/check_floorplan.py --settings flow/settings.mk \
-	--floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/$(1).def
+	--floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/$(1).def \
+	$(if $(wildcard $(FLOW_OUT)/reports/eco_spares_used.csv),--used-spares $(FLOW_OUT)/reports/eco_spares_used.csv)
 check-floorplan: $(FLOW_OUT)/7_scan_stitch.odb
 	$(call check_floorplan,7_scan_stitch)
 

@@ -280,3 +280,146 @@ the flow changed.
        release the reset and stitch the flop into a chain.
      - ``make spares``; sign-off on the first gated layout (r18) and the
        release (r22)
+
+Release 1.3 review
+------------------
+
+The plan's section on release 1.3 (the counter clears as a metal-only ECO)
+and the interface rules it refers to were read by one reader who had only
+the requirements, the plan and the interface. The reader worked the cases
+that the release asked for (a clear in the cycle of a miss, drops at
+saturation, a write to 0x007, the spare flops left as they are, hold on the
+new short paths at the fast corner, a spare taken twice) and found the
+items below. Each was fixed in the plan, the interface or the ECO script
+before the release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - The strobe flop was chosen by distance only. On a gated leaf the
+       strobe misses the write or stays high until the gate opens, clearing
+       the counter in every cycle between; on a ``clk_fab`` leaf the decode
+       crosses clocks.
+     - The script takes a spare flop only if its clock pin is reached from
+       the ``clk_core`` port through buffers alone, one flop an island.
+     - ``scripts/eco_clears.py``; sign-off crossings and clocks on the 1.3
+       layout; bench ``regs`` (1.3 patch)
+   * - C2
+     - serious
+     - The write strobe and the address decodes were chosen by a simulation
+       signature with no proof, so a net that also fires for a descriptor
+       or a write to 0x016 could clear a counter.
+     - The signature only proposes a net; each strobe flop's next state is
+       the decoded write, which sign-off's equiv and rtl checks prove
+       against the patched RTL register by register.
+     - sign-off equiv and rtl on the 1.3 layout; ``make eco-equiv`` and
+       ``make test-eco-equiv``
+   * - C3
+     - serious
+     - The plan named no 1.3 RTL and no proof of the ECO netlist, and its
+       mask rules left out loads behind a buffer or shared with the read
+       mux, so one load left on Q would keep 0xFFFF after a clear.
+     - The RTL is a patch in ``eco/``; the plan names the proofs; the
+       script stops on a load that feeds both the counter and the read
+       mux, or sits behind a buffer. The flops have no inverted output.
+     - sign-off equiv, rtl, bench, coverage and mutants on the patched
+       sources
+   * - C4
+     - moderate
+     - The error report's change was given as a gate position, and an OR
+       into a monotone AND-OR term suppresses code 5 only on the right
+       input.
+     - The plan gives the function (code 5 unless the write is to 0x006 or
+       0x008, decided in the write cycle as in 1.2) and the script picks
+       the input by simulating the driver's function; the proofs decide.
+     - sign-off equiv and rtl; bench ``regs`` (1.3 patch)
+   * - C5
+     - moderate
+     - The interface said the first read after a clear includes the events
+       of the cycle after the clear cycle, which the read-timing rule of
+       the missed-burst count contradicts.
+     - The text now gives the events from the clear cycle up to the cycle
+       before the read, and states the parser timing it relies on.
+     - bench ``noise`` and ``regs`` (1.3 patch)
+   * - C6
+     - moderate
+     - The hold argument did not hold for masks on the strobe flop's own
+       output into a late gated counter flop, for the scan links of the
+       strobe flops, or for rerouted count bits that carry scan links.
+     - The plan names these paths and the repair (a spare buffer or
+       inverter pair as a delay); sign-off times them.
+     - sign-off slack, hold in func and shift at the fast corner on the 1.3
+       layout; ``make scan-shift`` on the 1.3 netlist
+   * - C7
+     - moderate
+     - Nothing stopped one spare cell being taken twice, or both strobe
+       flops from one island sharing its only buffer.
+     - One free list from which each cell leaves when taken, one strobe
+       flop an island, ``buf_4`` and ``inv_4`` kept for each island's
+       strobe, and a check that no cell is listed twice or drives two nets.
+     - ``scripts/eco_clears.py``; ``make spares-eco``; sign-off lvs
+   * - C8
+     - minor
+     - The plan did not give the tie level of each spare input, which the
+       substitution table relies on.
+     - The plan gives the 1.2 tie levels and which tied input each form
+       keeps; the list of cells in use names them (``tied:PIN``).
+     - ``make spares-eco``; sign-off equiv
+   * - C9
+     - moderate
+     - The strobe flop's scan enable, the place it joins a chain, the chain
+       lengths and its reset timing were not given.
+     - Scan enable from a ``scan_en`` net with room, a join after a flop of
+       ``clk_core`` whose output feeds one scan input (never a chain end),
+       chain lengths in the integration notes, reset from a counter's
+       reset net with recovery and removal timed by sign-off; every net
+       whose pins change is checked for wires on a held layer.
+     - ``make scan-shift`` on the 1.3 netlist; sign-off slack (recovery,
+       removal); ``scripts/eco_clears.py``
+   * - C10
+     - serious
+     - Nothing checked that the rebuilt 1.2 equals r22, or that the held
+       masks were unchanged after the ECO, and metal fill was not
+       addressed.
+     - ``make baseline-1-2`` compares the rebuilt hand-off with the 1.2
+       manifest before the ECO reads it; sign-off's frozen check and a
+       layer-by-layer GDS compare hold the masks after it. The block has
+       no metal fill.
+     - ``make baseline-1-2``, ``make test-baseline-1-2``, ``make
+       mask-compare``, ``make test-mask-compare``; sign-off frozen
+   * - C11
+     - moderate
+     - Clock leaf wires over an island in use could be moved by the router,
+       and no check compared clock arrivals with 1.2.
+     - Clock nets are always fixed for the router; ``make eco-clocks``
+       compares every register's clock arrival with 1.2 at both corners.
+     - ``make eco-clocks``; sign-off clocks
+   * - C12
+     - minor
+     - The outcome of ``rst_fab_n`` asserted within the write cycle was not
+       given.
+     - The interface states that the write is then either performed or
+       not, both correct, and that the MAC repeats the clear.
+     - bench ``reset_fab`` (1.3 patch)
+   * - C13
+     - minor
+     - The register table still gave the counters as read-only, which the
+       error code's rule reads as code 5, and one plan sentence did not
+       parse.
+     - Type RC with a note under the table; the sentence reworded.
+     - bench ``regs`` (1.3 patch)
+   * - C14
+     - minor
+     - The number of islands and the wire distances were not derived from
+       the 1.2 netlist.
+     - The plan gives the figures of the r22 netlist (82 cells in 9
+       islands, masks up to 390 um from their loads).
+     - the list of cells in use in the release record

@@ -564,7 +564,9 @@ Release 1.0 (``ef48ea1``) is the first signed-off layout. Release 1.1
 (``eb5e365``) added the register MISSED_BURSTS (0x008) to that layout as a
 functional ECO; its plan, patches and ECO script stay in that commit, from
 which both releases rebuild. The sources now hold the 1.1 function, and
-release 1.2 is a new layout of it, planned below.
+release 1.2 (``2df4e1c``) is a new layout of it, planned below. Release 1.3
+changes two registers of 1.2 in metal only, from its spare cells; its RTL
+is a patch on the 1.2 sources, planned last.
 
 Release 1.2: power
 ------------------
@@ -841,16 +843,21 @@ Release 1.3 lets the MAC clear REPORT_DROPS and MISSED_BURSTS with a write
 of any value, as `Event counter clears` in :doc:`interface` gives it. The
 base layers of release 1.2 (``2df4e1c``, run r22) are frozen, so the change
 is made in metal and vias alone, from the spare cells that 1.2 placed for
-it. The 1.2 layout keeps rebuilding from the same sources, and the ECO stage
-starts from it.
+it. The 1.2 layout keeps rebuilding from the same sources. Before the ECO
+stage reads it, its hand-off files must equal the 1.2 manifest, every file
+byte for byte and the GDS but for its time stamps.
 
 Logic
 ~~~~~
 
+The change is an RTL patch in ``eco/``, applied by make to a copy of the 1.2
+sources:
+
 * The configuration registers register two strobes, a write to 0x006 and a
-  write to 0x008, in the cycle after the write (``drops_clear_q``,
-  ``missed_clear_q``). A write to either address is writable, so the error
-  register stays low; every other read-only address still gives code 5.
+  write to 0x008 (``drops_clear_q``, ``missed_clear_q``), so each is high in
+  the cycle after the write. A write to either address is accepted, so no
+  error is reported. The error register is decided in the write cycle, as
+  in 1.2, and every other read-only or unmapped address still gives code 5.
 * Each counter counts from a base that is zero while its strobe is high and
   the count otherwise. The drops of the clear cycle are added to zero, and
   a miss of the clear cycle counts from zero, so the counter ends that cycle
@@ -859,91 +866,119 @@ Logic
 * Each counter's clock gate also opens on its strobe.
 
 The strobes are registered for timing. A decoded write reaches the counters
-about 2.5 ns after the clock at the slow corner, and the counters' own
-next-state logic from a count bit to its flop takes 3.4 to 4.8 ns; in 1.2
-those paths have 2.2 to 3.6 ns of slack. A strobe that starts at a flop
-arrives with the count bits, so only the mask and its wire are added.
+about 2.5 ns after the clock at the slow corner, while the count bits
+arrive 0.5 ns after it, and in 1.2 the paths from the count bits through
+the counters' next-state logic have 2.2 to 3.6 ns of slack. A strobe that
+starts at a flop arrives with the count bits, so only the mask and its wire
+are added.
+
+Sign-off proves the ECO netlist equal to the patched RTL's own synthesis,
+register by register (equiv), and to the patched RTL (rtl); ``make
+eco-equiv`` repeats the first with the team's checker, and ``make
+test-eco-equiv`` sees it fail on a copy with one counter load moved to the
+next bit.
 
 Gates
 ~~~~~
 
-The 1.2 netlist maps the change onto spare cells as follows
-(``scripts/eco_clears.py``). It finds the nets that it joins by function: a
-random simulation of the 1.2 netlist, with the parser's registers drawn
-towards configuration writes, gives each net a signature, and the write
-strobe and the two address decodes are the nets whose signature equals that
-function. Among equal nets it takes the nearest one that has no wire on a
-held layer and room for one more load (fanout 8).
+The 1.2 netlist maps the change onto spare cells (``scripts/eco_clears.py``).
+It finds the nets that it joins by function: a random simulation of the 1.2
+netlist, with the parser's registers drawn towards configuration writes,
+gives each net a signature, and the write strobe and the two address
+decodes are the nets whose signature equals that function. Among equal nets
+it takes the nearest that has no wire on a held layer and room for one more
+load (fanout 8). The signature only finds a candidate; the equivalence
+proofs above decide, since each strobe flop's next state is the decoded
+write.
+
+The cells are taken in this order, and a cell that is taken leaves the
+free list, so none is taken twice:
 
 =============================  ==================================================  =====
 function                       gates                                               cells
 =============================  ==================================================  =====
 decoded writes                 write AND address, each a MUX2 (select = write,     2
                                or the inverted address)
-clear strobes                  the spare flop of an island, D from the decode,     2
-                               reset from a counter's reset net, joined to the
-                               scan chain after a flop of ``clk_core``
-root buffers                   BUF beside each flop                                2
-error report                   OR of the decoded writes into one input of the      4
-                               error driver's AND-OR term, as INV(NOR) twice
+clear strobes                  a spare flop whose clock pin is reached from the    2
+                               ``clk_core`` port through buffers alone, one a
+                               island. D from the decode, reset from a counter's
+                               reset net, scan enable from a ``scan_en`` net,
+                               and joined to a chain after a flop of
+                               ``clk_core`` whose output feeds one scan input
+                               (never a chain end)
+root buffers                   a BUF in each strobe's island                       2
+error report                   OR of the decoded writes into the input of the      4
+                               error driver that is low at both addresses while
+                               its AND partner is high, as INV(NOR) twice
 clock gate enables             enable OR strobe, as INV(NOR), on the gate's pin    4
-masked count bits              per bit, as below                                   about 55
-island clears                  per island a BUF of the strobe, and an INV where    about 14
+masked count bits              per bit, as below                                   53
+island strobes                 per island a BUF of the strobe, and an INV where    15
                                a mask needs the inverse
 =============================  ==================================================  =====
 
 A count bit Q feeds the counter's next-state logic, the register read mux
-and the scan chain. Only its loads in the counter's own logic move, to the
-masked bit m = Q AND NOT clear, or, where they sit behind an inverter on Q,
-to NOT m. The read mux and the chain keep Q. The cheapest form that the
-island holds is taken:
+and the scan chain (the flops have no inverted output). Only its loads in
+the counter's own logic move, to the masked bit m = Q AND NOT clear, or,
+where they sit behind an inverter on Q, to NOT m. The read mux and the
+chain keep Q. The script stops on a load that it can't place: one behind a
+buffer, or one that feeds both the counter and the read mux. The cheapest
+form that the island holds is taken:
 
 * NOT m alone: NAND2(Q, NOT clear).
 * m alone: NOR2(NOT Q, clear) where an inverter on Q exists, else a MUX2
-  (Q, 0, select clear), else INV then NOR2.
+  (Q, 0, select clear) within 120 um, else INV then NOR2, or NAND2 then INV.
 * both: NAND2(Q, NOT clear) and NOR2(NOT Q, clear), or NAND2 then INV.
 
 Each bit goes whole into one island, and an island serves one counter, so
-each island needs one buffered strobe. The islands are filled from the
-nearest, the missed-burst bits and the drops bits taken in turn from the
-top bit down. The full list, with each cell's kind, island and distance
-from the cells it joins, is generated with the layout
-(``build/eco/flow/reports/eco_spares_used.csv``) and committed with the
-release record.
+each island needs one buffered strobe. Bits are placed from the top bit
+down, the two counters in turn, each where the cells' distance to the
+bit's loads, plus 80 um for each cell and for a new island's strobe, is
+least. On the r22 netlist this gives 82 cells in 9 islands: the five near
+configuration (within 260 um of the counters), one of the grid (g18, 300 um
+north) and three near burst control (250 to 390 um east). The generated
+list, with each cell's kind, island and distance from the cells it joins,
+is committed with the release record.
 
-Where an island lacks a kind, the function moves to another spare kind:
+The spare inputs are tied in 1.2 as the spare placement gave them: inputs
+of ``inv``, ``nand2``, ``a21oi`` and ``o21ai`` high, all others low. Where
+an island lacks a kind, the function moves to another kind whose tied
+inputs then keep the level the function needs:
 
 ==========  ===============================================================
 function    spare cells that take it
 ==========  ===============================================================
-INV         ``inv_1``, ``inv_4``, ``xnor2`` (B tied low), ``nand2`` (B tied
-            high), ``nor2`` (B tied low), ``o21ai`` (on B1, A1 and A2 tied
-            high)
+INV         ``inv_1``, ``xnor2`` (B stays low), ``nand2`` (B stays high),
+            ``nor2`` (B stays low), ``o21ai`` (on B1, A1 and A2 stay high);
+            ``inv_4`` only for an island's inverted strobe
 NAND2       ``nand2``, ``o21ai`` (A1 and A2 joined, on B1)
-NOR2        ``nor2``, ``a21oi`` (A2 tied high), ``o21ai`` (B1 tied high)
-MUX2        ``mux2``
-BUF         ``buf_4``
+NOR2        ``nor2``, ``a21oi`` (A2 stays high), ``o21ai`` (B1 stays high)
+MUX2        ``mux2`` (the unselected input stays low)
+BUF         ``buf_4``, kept for an island's strobe
 ==========  ===============================================================
 
-Each island keeps its ``buf_4`` and ``inv_4`` for its own strobe. The
-island of a flop has no buffer left, so its masks hang on the root buffer
-and on the flop itself within their fanout. Spare flops that the change
-does not use stay as they are: held in reset, out of the chains, on their
-leaves.
+The island of a strobe flop has no buffer left, so its masks hang on the
+root buffer and on the flop itself within their fanout. Spare flops that the
+change does not use stay as they are: held in reset, out of the chains, on
+their leaves. ``make spares-eco`` lists the cells in use and checks every
+free one as before.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Setup. A strobe leaves its flop, passes the root buffer, the island's
-  buffer and a mask (about 1.0 ns and up to 400 um of wire), then the
-  counter's logic. Compared with the 1.2 paths from the count bits, which
-  have 2.2 ns of slack and more, it adds about 1.0 ns. The decoded write
-  into a strobe flop is the parser's decode and one MUX2, with over 3 ns
-  to spare.
-* Hold. Every new path from a flop passes at least two of the new cells
-  and the counter's logic, or into a strobe flop the decode; the shortest
-  is the scan link into and out of each strobe flop. The links are joined
-  to flops of ``clk_core`` nearby, on leaves of the balanced tree.
+  buffer and a mask (about 1.0 ns with up to 400 um of wire), then the
+  counter's logic. Against the 1.2 paths from the count bits, which have
+  2.2 ns of slack and more, it adds about 1.0 ns. The decoded write into a
+  strobe flop is the parser's decode and one MUX2, with over 3 ns to spare.
+* Hold. The shortest new paths are the scan links into and out of each
+  strobe flop in shift mode (one wire each), the masks on a strobe flop's
+  own output (one cell, then the counter's logic into a gated counter
+  flop, whose clock comes late through its gate), and the rerouted count
+  bits, which also carry scan links. No cell can be added, so a hold miss
+  would be mended with a spare buffer or an inverter pair as a delay.
+  Sign-off times hold in both modes at the fast corner.
+* Resets. The strobe flops load a counter's reset net; recovery and
+  removal are timed by sign-off.
 * Clock gates. The enable gains an INV(NOR) pair; in 1.2 the two enables
   have 1.7 and 2.9 ns of slack.
 
@@ -957,10 +992,11 @@ The spare pins lie on Metal1, and the ECO routes its new nets on Metal2 and
 Metal3. Moving a load off a net reroutes that net whole, and 14 of the
 nets whose pins change had Metal4 wires in 1.2 (count bits that reach the
 read mux, and nets of the decode), so Metal4 and Via3 change with them.
-No net whose pins change has a wire on Via4 or above: the script chooses
-its nets so. Nets with a wire on a held layer are fixed for the router,
-except those that pass over an island in use, whose low wires may have to
-make way into a spare pin.
+No net whose pins change may have a wire on Via4 or above: the script
+chooses its nets so and stops otherwise. Clock nets, and nets with a wire
+on a held layer, are fixed for the router, except the latter where they
+pass over an island in use, whose low wires may have to make way into a
+spare pin.
 
 ==========================================  =================================
 masks that change                           Metal1, Via1, Metal2, Via2,
@@ -972,15 +1008,19 @@ base layers                                 every mask below Metal1, held
 ==========================================  =================================
 
 Holding Metal4 as well would need an existing net's wire to be cut back
-from a pin that it loses, and kept elsewhere; the router rewires a net
-whole.
+from a pin that it loses and kept elsewhere, and the router rewires a net
+whole. The block has no metal fill, so no fill step can touch a held
+layer. Three checks hold the masks: sign-off's frozen check (base layers,
+pins, outline, clock tree and the held layers, each against the 1.2 DEF),
+the route compare of every net against 1.2 (``scripts/eco_routes.py``), and
+a layer-by-layer compare of the 1.3 GDS against the 1.2 GDS.
 
 ECO targets
 ~~~~~~~~~~~
 
 The ECO configuration's goals are cells added, removed, moved and resized
-at 0, and at most 200 nets rerouted: about 160 nets whose pins change (new
-nets, the count bits and their inverters, the tie nets of the islands in
-use, and the decode and enable nets), and up to 40 neighbours that the
-router shifts on the free layers. The locked limits, power included, hold
-as for 1.2.
+at 0, and at most 200 nets rerouted: 158 nets whose pins change on the r22
+netlist (new nets, the count bits and their inverters, the tie nets of the
+islands in use, the decode, enable and chain nets) and up to 40 neighbours
+that the router shifts on the free layers. The locked limits, power
+included, hold as for 1.2.

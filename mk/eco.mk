@@ -115,7 +115,29 @@ eco-checks: eco-layout
 	$(MAKE) --no-print-directory mask-compare MASK_BEFORE=$(FLOW_OUT)/final/bsync.gds MASK_AFTER=$(ECO_FINAL).gds \
 		MASK_HELD="$(ECO_HELD)" MASK_REPORT=$(ECO_REPORTS)/masks.csv
 	$(MAKE) --no-print-directory spares-eco
+	$(MAKE) --no-print-directory eco-clocks
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_FINAL).gds ANTENNA_DIR=$(ECO_OUT)/antenna
+
+# CLOCK ARRIVALS
+# Clock nets are fixed for the router, so every register's clock arrives as
+# in 1.2 but for the coupling of new wires beside clock wires: at most
+# 15 ps at either corner. A copy with one arrival 50 ps late must fail.
+ECO_CLOCK_BOUND_NS := 0.015
+clock_arrivals = ARRIVAL_BASE=$(1)/final/bsync ARRIVAL_CSV=$(1)/reports/clock_arrivals.csv \
+	$(PNR_RUN) flow/clock_arrivals.tcl > $(1)/reports/clock_arrivals.log 2>&1 || { tail -5 $(1)/reports/clock_arrivals.log; exit 1; }
+
+.PHONY: eco-clocks
+eco-clocks: eco-layout
+	@mkdir -p $(FLOW_OUT)/reports $(ECO_OUT)/bad_inputs
+	$(call clock_arrivals,$(FLOW_OUT))
+	$(call clock_arrivals,$(ECO_FLOW))
+	python3 scripts/clock_compare.py --before $(FLOW_OUT)/reports/clock_arrivals.csv \
+		--after $(ECO_FLOW)/reports/clock_arrivals.csv --bound-ns $(ECO_CLOCK_BOUND_NS) | tee $(ECO_REPORTS)/clock_compare.rpt
+	awk -F, -v OFS=, 'NR == 2 { $$2 = $$2 + 0.050 } { print }' $(ECO_FLOW)/reports/clock_arrivals.csv > $(ECO_OUT)/bad_inputs/clock_arrivals.csv
+	if python3 scripts/clock_compare.py --before $(FLOW_OUT)/reports/clock_arrivals.csv \
+		--after $(ECO_OUT)/bad_inputs/clock_arrivals.csv --bound-ns $(ECO_CLOCK_BOUND_NS) > $(ECO_OUT)/bad_inputs/clock_compare.log; then \
+		echo "eco-clocks: FAIL, an arrival 50 ps late passed"; exit 1; fi
+	@echo "eco-clocks: a copy with one arrival 50 ps late failed as it must"
 
 # EQUIVALENCE
 # The 1.3 netlist against the patched RTL's synthesized netlist. The broken

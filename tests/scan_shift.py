@@ -291,12 +291,15 @@ def main():
             raise ScanError("no netlist %s" % arguments.netlist)
         instances, aliases = read_netlist(arguments.netlist)
         lengths, parities = trace_chains(instances, aliases)
-        # Spare flops stand off the chains until a metal-only change uses them.
-        flops = [name for cell, name, _ in instances if cell.startswith("sg13g2_sdf")]
+        # Spare flops stand off the chains, their scan enable on the island's
+        # tie, until a metal-only change uses them and joins them to a chain.
+        flops = {name: pins for cell, name, pins in instances if cell.startswith("sg13g2_sdf")}
+        idle = sum(1 for name, pins in flops.items()
+                   if name.startswith("spare_") and re.fullmatch(r"spare_\w+_(hi|lo)", net_name(pins.get("SCE", ""))))
         spares = sum(1 for name in flops if name.startswith("spare_"))
-        total = len(flops) - spares
-        print("scan_shift: %s, %d scan flops and %d spare flops, chains %s, inverted %s"
-              % (arguments.netlist, total, spares, lengths, parities))
+        total = len(flops) - idle
+        print("scan_shift: %s, %d scan flops (%d of them spare flops in use) and %d idle spare flops, chains %s, "
+              "inverted %s" % (arguments.netlist, total, spares - idle, idle, lengths, parities))
         if sum(lengths) != total:
             raise ScanError("chains hold %d of the %d scan flops" % (sum(lengths), total))
 
