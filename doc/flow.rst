@@ -837,7 +837,11 @@ the released outline and with the released pins.
   sources on the 1.1 side, because their registers load differently, and
   ``make formal`` proves each equal to its 1.1 source at its outputs.
   ``make test-equiv-release`` feeds it a copy in which one FIFO bit loads
-  its neighbour's data, which must fail.
+  its neighbour's data, which must fail. The check does not call that copy
+  not equivalent. Its verdict is inconclusive, since the clock gate cells
+  have no partner by name, and it names ``u_egress_fifo.mem_q[3][4]`` as
+  the one point that differs. The test accepts that verdict when it names
+  that bit.
 * Sign-off's equiv check compares the final netlist with the synthesized
   netlist in full. Its rtl check, against the RTL, leaves the correlator's
   split products to 20,000 random cycles (442 of 23,770 points in 1.0, 445

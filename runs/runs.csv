@@ -20,6 +20,7 @@ r15,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,2649f16,ECO configu
 r16,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,eb5e365,release 1.1; clean checkout; make signoff with --release; SIGNOFF PASS on bsync (30 passed) and bsync-eco (31 passed), record compared, nothing pending; own checks on both layouts, ECO equivalence and mutant proofs pass; 1.0 hand-off equal to r13 but for GDS time stamps; manifests written
 r17,signoff,+0.585,0.000,+0.052,0,0,65532,1002400,61.5,,cc44205,folded 1.1 sources on the flow; SIGNOFF FAIL on goals (die 2.4824e6 over its goal; power 94.97 mW over 84.6) and record (excepted endpoints); outline and pins then fixed to 1.1's
 r18,signoff,+0.385,0.000,+0.036,0,0,66465,1021935,62.6,0.632,8917eb2,first gated layout (RTL of the gating work before its commit; same bytes as 8917eb2); 76.51 mW; SIGNOFF FAIL on record only (29 passed)
-r20,signoff,+0.443,0.000,+0.071,0,0,,1024900,,0.663,6719c9f,record run on the gated layout with the SRAM clock pins on buffer_16 parents; SIGNOFF PASS (29 passed) with --record, runs/signoff.csv renewed; 76.54 mW
+r19,,,,,,,,,,,,not recorded; no run record, row of this table or commit message in the history names r19, so its stage and figures are unknown
+r20,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,6719c9f,record run on the gated layout with the SRAM clock pins on buffer_16 parents; SIGNOFF PASS (29 passed) with --record, runs/signoff.csv renewed; 76.54 mW; placed cells and utilization from the record of r21 and r22 (release 1.2, its closure table), which finds every sign-off figure of r20 to r22 equal to the last digit; area as those records give it (the row first carried 1024900, a rounding of 1.02487e+06)
 r21,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,1c03660,first release 1.2 run; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, record compared, nothing pending); own checks pass incl. droop (47.2 of 81.3 mV); layout equal to r20; 76.54 mW; then by hand: manifest, stage power, em-check, stricter antenna deck (no marker), drc with extra rules (pass)
 r22,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,2df4e1c,release 1.2; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, record compared, nothing pending); own checks pass incl. droop (47.2 of 81.3 mV) and the stricter antenna deck (no marker); figures equal to r20 and r21; 76.54 mW; manifest written; CI 7 min 5 s

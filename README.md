@@ -132,9 +132,12 @@ sign-off run on the placed DEF. On a clean clone with an empty `HOME`,
 | `make formal` | ten proofs: mutants and clock gates that change no output, each with a twin that must fail |
 | `make synth`, `place`, `cts`, `route`, `final` | the flow stage by stage |
 | `make equiv-final` | final netlist against the RTL |
-| `make equiv-release`, `test-equiv-release` | the 1.2 netlist against the synthesized 1.1 sources, register by register, with each clock gate as its registers' enable; a copy with one FIFO bit swapped must fail (needs the git history, for the 1.1 sources as folded in at `cc44205`) |
+| `make equiv-release`, `test-equiv-release` | the 1.2 netlist against the synthesized 1.1 sources, register by register, with each clock gate as its registers' enable; a copy with one FIFO bit swapped must fail. Its verdict is inconclusive, since the clock gate cells have no partner by name, and it names `u_egress_fifo.mem_q[3][4]` as the point that differs, which the test accepts. Both need the git history, for the 1.1 sources as folded in at `cc44205` |
 | `make scan-shift` | a pattern through every scan chain of a netlist |
 | `make spares` | lists the spare cells of the final DEF and checks each island's mix and ties; a damaged copy must fail |
+| `make spares-eco`, `test-spares-eco` | the spare cells of the 1.3 DEF with the ECO's list of used cells, each used cell off its ties but for the pins its role keeps tied; copies with a free cell untied, a used cell left out of the list and a tied cell listed must fail |
+| `make baseline-1-2`, `test-baseline-1-2` | the hand-off views rebuilt from the 1.2 layout against the 1.2 manifest, byte for byte, the GDS with r22's time stamps; copies with one LEF byte, one GDS byte or the GDS time changed must fail |
+| `make mask-compare`, `test-mask-compare` | the 1.3 GDS against 1.2's, layer by layer; a held layer (`MASK_HELD`) or a base layer that differs fails; copies of the 1.2 GDS with a Metal4 or an Activ rectangle must fail, one with a Metal2 rectangle passes with Metal2 listed |
 | `make handoff`, `handoff-pins` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC, loop reports, each view read back; the LEF's pins against 1.1's |
 | `make checks`, `make clock-report` | final timing, clock tree and gates, floorplan and utilization checks |
 | `make droop`, `test-droop` | the dynamic droop estimate of each region on a sign-off run, and its three bad inputs |
