@@ -47,6 +47,9 @@ ifneq ($(FLOW_OUT),$(ECO_FLOW))
 # cells' functions are read from the typical Liberty.
 ECO_LAYERS := Metal2-Metal3
 ECO_HELD := Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+# New vias land on the cells' own Metal1 pins, so the Metal1 mask is held
+# too: the GDS compare requires it unchanged.
+ECO_MASKS_HELD := Metal1 $(ECO_HELD)
 ECO_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_FINAL := $(ECO_FLOW)/final/bsync
 ECO_REPORTS := $(ECO_FLOW)/reports
@@ -113,7 +116,7 @@ eco-checks: eco-layout
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL).v SCAN_DIR=$(ECO_OUT)/scan
 	$(MAKE) --no-print-directory xcheck BENCH_RTL="$(ECO_RTL)" XCHECK_DIR=$(ECO_OUT)/xcheck
 	$(MAKE) --no-print-directory mask-compare MASK_BEFORE=$(FLOW_OUT)/final/bsync.gds MASK_AFTER=$(ECO_FINAL).gds \
-		MASK_HELD="$(ECO_HELD)" MASK_REPORT=$(ECO_REPORTS)/masks.csv
+		MASK_HELD="$(ECO_MASKS_HELD)" MASK_REPORT=$(ECO_REPORTS)/masks.csv
 	$(MAKE) --no-print-directory spares-eco
 	$(MAKE) --no-print-directory eco-clocks
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_FINAL).gds ANTENNA_DIR=$(ECO_OUT)/antenna

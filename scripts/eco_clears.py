@@ -833,7 +833,11 @@ def main():
         lines.append(f"[$block findInst {{{gate['spare']}}}] setDoNotTouch 0")
         changed |= {f"spare_{island}_hi", f"spare_{island}_lo"}
         for pin, net in zip(gate["pins"], gate["inputs"]):
-            net = f"spare_{island}_{net}" if net in ("hi", "lo") else net
+            if net in ("hi", "lo"):
+                if design.net(gate["spare"], pin) != f"spare_{island}_{net}":
+                    print(f"eco_clears: ERROR {gate['spare']}/{pin} is not tied {net} in 1.2")
+                    return 1
+                continue
             for single in (pin if isinstance(pin, tuple) else (pin,)):
                 lines.append(f"eco_pin {{{gate['spare']}}} {single} {{{net}}}")
             changed.add(net)
@@ -875,7 +879,8 @@ def main():
         table.writerow(["instance", "master", "island", "role", "function", "output", "x", "y", "anchor_um"])
         for gate in placed:
             x, y = design.place[gate["spare"]]
-            tied = "".join(f" tied:{pin}" for pin in gate["ties"])
+            kept = list(gate["ties"]) + [pin for pin, net in zip(gate["pins"], gate["inputs"]) if net in ("hi", "lo")]
+            tied = "".join(f" tied:{pin}" for pin in kept)
             distance = abs(x - gate["anchor"][0]) + abs(y - gate["anchor"][1])
             table.writerow([gate["spare"], gate["master"], gate["island"], (gate["role"] + tied).strip(),
                             gate["name"], gate["output"], f"{x:.2f}", f"{y:.2f}", f"{distance:.1f}"])
