@@ -989,7 +989,7 @@ Masks
 ~~~~~
 
 The spare pins lie on Metal1, and the ECO routes its new nets on Metal2 and
-Metal3. Moving a load off a net reroutes that net whole, and 14 of the
+Metal3, reaching the pins by Via1. Moving a load off a net reroutes that net whole, and 14 of the
 nets whose pins change had Metal4 wires in 1.2 (count bits that reach the
 read mux, and nets of the decode), so Metal4 and Via3 change with them.
 No net whose pins change may have a wire on Via4 or above: the script
@@ -999,13 +999,18 @@ pass over an island in use, whose low wires may have to make way into a
 spare pin.
 
 ==========================================  =================================
-masks that change                           Metal1, Via1, Metal2, Via2,
-                                            Metal3, Via3, Metal4
-masks held                                  Via4, Metal5, TopVia1, TopMetal1
-                                            (TopVia2 and TopMetal2 carry
-                                            nothing of the block)
+masks that change                           Via1, Metal2, Via2, Metal3,
+                                            Via3, Metal4
+masks held                                  Metal1, Via4, Metal5, TopVia1,
+                                            TopMetal1 (TopVia2 and TopMetal2
+                                            carry nothing of the block)
 base layers                                 every mask below Metal1, held
 ==========================================  =================================
+
+Metal1 is held although the router's Metal1 statements change: a new via
+lands on a cell's own Metal1 pin, and the router's Metal1 patches there lie
+within the pin, so the Metal1 mask (the union of its shapes) stays as it
+was. The GDS compare holds it.
 
 Holding Metal4 as well would need an existing net's wire to be cut back
 from a pin that it loses and kept elsewhere, and the router rewires a net
