@@ -25,6 +25,9 @@ release  commit       change
                       layout by a functional ECO
 1.2      ``2df4e1c``  the 1.1 function in a new layout with clock gates,
                       spare cells and decap placed by switching current
+1.3      see below    a write clears REPORT_DROPS or MISSED_BURSTS; a
+                      metal-only ECO on the 1.2 layout from its spare
+                      cells
 =======  ===========  ==================================================
 
 Each release rebuilds from its commit with ``make signoff``. ``make
@@ -41,6 +44,21 @@ block. Its GDS, netlist, SPEF and timing views are new. A chip that takes
 1.2 in place of 1.1 keeps its floorplan and power connections and takes the
 new views, netlist and GDS. The block draws less current (Power below) and
 its clock insertion delay is longer (Clock insertion below).
+
+Release 1.3 is the 1.2 layout with its metal changed. A write of any value
+to REPORT_DROPS (0x006) or MISSED_BURSTS (0x008) now clears that counter,
+in the cycle after the write, and sends no error report; a write to any
+other read-only or unmapped register is still answered with error code 5
+(*BSYNC interface*, section Event counter clears). Everything else at the
+ports is as in 1.2. The outline, pins, base layers and every cell's place
+are those of 1.2, and so are Metal1, Via4, Metal5, TopVia1 and TopMetal1
+(``make eco-checks`` compares the GDS layer by layer). The six masks that
+change are Via1, Metal2, Via2, Metal3, Via3 and Metal4. The LEF's 367 pins
+equal those of 1.2, antenna figures included, since no net of a port was
+rewired. A chip that takes 1.3 in place of 1.2 keeps its floorplan, power
+and mask set below Via1 and takes the new netlist, GDS, SPEF and timing
+views. The 1.3 views come from the ECO database: ``make handoff`` writes
+them into ``build/eco/flow/handoff/`` beside the 1.2 views.
 
 Views
 -----
@@ -322,7 +340,9 @@ chain  clock       flops
 =====  ==========  =====
 
 The lengths are those of the scan stitch of release 1.2, 7,315 flops in
-all; the 59 spare flops are on no chain. ``make scan-shift`` traces each
+all; the 59 spare flops are on no chain. In release 1.3 the two spare flops
+that hold the counters' clear strobes join chain 3, which then holds 930
+flops (7,317 in all), and 57 spare flops stay off the chains. ``make scan-shift`` traces each
 chain in the final netlist from ``scan_in[n]`` to ``scan_out[n]`` through
 the scan flops' ``SCD`` inputs and ``Q`` outputs and the buffers between
 them. A load of all chains takes 928 shift cycles, 37.1 us at 25 MHz. Every
@@ -435,5 +455,34 @@ as ``used`` and still checks the free ones.
 
 The flow marks every spare cell but the flop and both tie nets
 ``dont_touch``, so no repair resizes, buffers or removes them. The
-detailed placement check and the scan shift test leave the spare flops out
-of the chain count, and fail if one of them sits on a chain.
+detailed placement check and the scan shift test leave the idle spare flops
+out of the chain count, and fail if one of them sits on a chain; a spare
+flop that a change uses (listed by ``make spares-eco``) counts as a scan
+flop and must be on a chain.
+
+Cells used by release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 takes 82 of the 675 spare cells, in nine islands, and leaves
+the other 35 islands as they were. ``build/eco/flow/reports/spares.csv``
+(``make spares-eco``) lists each cell with its state, its role and its
+nets, and the release record keeps the list of cells in use.
+
+======  ====  ====  ===============================================================
+island  used  left  what the change took
+======  ====  ====  ===============================================================
+cfg1    13    3     the REPORT_DROPS strobe flop and its root buffer, its decode,
+                    the error report's gates, masks of REPORT_DROPS
+cfg4    12    4     the MISSED_BURSTS strobe flop and its root buffer, its decode,
+                    both clock gate enables, masks of REPORT_DROPS
+cfg0    11    5     masks of MISSED_BURSTS and the island's strobe buffers
+cfg3    11    5     masks of MISSED_BURSTS and the island's strobe buffers
+cfg2    10    6     masks of REPORT_DROPS and the island's strobe buffers
+g18     11    4     masks of MISSED_BURSTS and the island's strobe buffers
+burst4  7     9     masks of REPORT_DROPS and the island's strobe buffers
+burst3  5     11    masks of REPORT_DROPS and the island's strobe buffers
+burst0  2     14    one mask of MISSED_BURSTS and its strobe buffer
+======  ====  ====  ===============================================================
+
+The left column counts the island's tie cells too. The report islands, the
+other three burst islands and 28 of the 29 grid islands are untouched.
