@@ -197,7 +197,7 @@ eco-picture: eco-layout
 # SIGN-OFF OF THE ECO
 # The command on the ECO configuration, then the project's checks on the
 # 1.3 layout, its equivalence and the read-back of its views.
-eco-signoff: eco-layout eco-handoff
+eco-signoff: eco-layout eco-synth eco-handoff
 	status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(ECO_FLOW) -D start=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \

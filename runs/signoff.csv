@@ -20,16 +20,16 @@ bsync-eco,bench_cycles,100000
 bsync-eco,bench_east_samples_per_kcycle,1000
 bsync-eco,bench_steady_from_ns,8501
 bsync-eco,bench_steady_to_ns,701934
-bsync-eco,cell_area_um2,1.00087e+06
+bsync-eco,cell_area_um2,1.02487e+06
 bsync-eco,core_area_um2,2.33843e+06
 bsync-eco,die_area_um2,2.47311e+06
-bsync-eco,excepted_endpoints,23150
+bsync-eco,excepted_endpoints,23446
 bsync-eco,exceptions,12
-bsync-eco,hold_slack_ns,0.056823
+bsync-eco,hold_slack_ns,0.070801
 bsync-eco,max_delays_ns,57.04
 bsync-eco,period_ns,7.04
-bsync-eco,power_mw,94.0279
-bsync-eco,setup_slack_ns,0.67427
-bsync-eco,synth_cells,55522
-bsync-eco,timed_endpoints,45010
-bsync-eco,wire_length_um,2.82995e+06
+bsync-eco,power_mw,76.5455
+bsync-eco,setup_slack_ns,0.442538
+bsync-eco,synth_cells,56124
+bsync-eco,timed_endpoints,45184
+bsync-eco,wire_length_um,3.00507e+06
