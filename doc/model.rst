@@ -238,6 +238,54 @@ then five descriptors with windows over noise give five misses and three
 dropped seed requests (error 3). Four of these eight reports wait in the
 report queue, four are dropped, and ``REPORT_DROPS`` reads 4 afterwards.
 
+Event counter clears (release 1.3)
+----------------------------------
+
+From release 1.3 a write of any value to REPORT_DROPS or MISSED_BURSTS clears
+that counter (*BSYNC interface*, Event counter clears). The model follows when
+it is built with ``Bsync(missed_bursts=True, counter_clears=True)``. The clear
+needs the missed-burst counter of release 1.1, and the model refuses it alone.
+
+=================  ==========================  ==========================
+write of           without ``counter_clears``  with ``counter_clears``
+=================  ==========================  ==========================
+0x006, 0x008       error code 5, no change     clears that counter, no
+                                               error report
+0x000, 0x005,      error code 5, no change     error code 5, no change
+0x007, unmapped
+=================  ==========================  ==========================
+
+The model keeps the cycle of every dropped report and of every burst end of a
+miss, and the write cycle of the last clear of each counter. A read returns
+the events from that write cycle on, so the events of the write cycle itself
+count from zero, and the count stops at 0xFFFF as before. ``rst_core_n``
+clears both lists. Without the option no clear is recorded, and both counters
+read as in release 1.2.
+
+The write cycle is the nominal parse cycle of the packet, as for every other
+request. In both cases every clear lies more than 1,200 cycles from any miss
+or drop under all three timing sets, so no timing can move an event across a
+clear. Two cases are built with the option.
+
+================  =========================================================
+case              content
+================  =========================================================
+``noise_clear``   ``noise_missed`` with the clears. Its write of 0x008 now
+                  clears the count of 1. After the stall a write of 0x006
+                  clears the four drops and leaves the five misses, a write
+                  of 0x007 is still answered with code 5, and a clear of
+                  0x008 400 cycles ahead of the ``rst_fab_n`` pulse holds
+                  through it
+``regs_clear``    ``regs`` with the clears. Its writes of 0x006 and 0x008
+                  give no error report, and two more clears with a burst
+                  armed and a write of L pending leave STATUS, L_CODE and
+                  the other registers as they were
+================  =========================================================
+
+The 1.2 cases, ``noise_missed`` and ``regs`` among them, are unchanged and
+still built without the option. ``tests/test_model.py`` checks both settings
+on one stimulus and the count of a clear's own cycle, also from 0xFFFF.
+
 Readings of the specification
 -----------------------------
 

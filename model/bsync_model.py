@@ -411,9 +411,12 @@ class Result:
 # TOP
 
 class Bsync:
-    def __init__(self, mf_taps=MF_TAPS, timing=None, missed_bursts=False):
+    def __init__(self, mf_taps=MF_TAPS, timing=None, missed_bursts=False, counter_clears=False):
+        if counter_clears and not missed_bursts:
+            raise ValueError("counter clears need the missed-burst counter")
         self.mf_taps = mf_taps
         self.missed_bursts = missed_bursts
+        self.counter_clears = counter_clears
         self.timing = timing or Timing()
         self.ctx = [None] * TERMINALS
         self.seed_banks = [[None] * 256 for _ in range(4)]
@@ -439,8 +442,10 @@ class Bsync:
         self.sign_i = 0
         self.sign_q = 0
         self.enable = tap_mask
-        self.report_drops = 0
+        self.drop_cycles = []
+        self.drops_from = -10**9
         self.miss_ends = []
+        self.misses_from = -10**9
         self.queue = deque()
         self.armed = None
         self.arm_at = None
@@ -598,6 +603,10 @@ class Bsync:
             self.enable = (self.enable & ~0xFFFFFFFF | value) & tap_mask
         elif address == REG_MF_ENABLE_HI:
             self.enable = (self.enable & 0xFFFFFFFF | (value & 0xFFFF) << 32) & tap_mask
+        elif address == REG_REPORT_DROPS and self.counter_clears:
+            self.drops_from = cycle
+        elif address == REG_MISSED_BURSTS and self.counter_clears:
+            self.misses_from = cycle
         else:
             self._report(cycle, error_report(ERROR_BAD_REGISTER))
 
@@ -622,12 +631,12 @@ class Bsync:
                 value |= {"search": 0, "track": 1 << 5, "confirmed": 1 << 6}[self.armed.state]
             return value
         if address == REG_REPORT_DROPS:
-            return self.report_drops
+            return min(sum(1 for drop in self.drop_cycles if drop >= self.drops_from), 0xFFFF)
         if address == REG_SAMPLE_INDEX:
             return to_unsigned(self.sample_index, 32)
         if address == REG_MISSED_BURSTS and self.missed_bursts:
             # a miss counts from the cycle after its burst end, whether its report was queued or dropped
-            return min(sum(1 for end in self.miss_ends if end < self.cycle), 0xFFFF)
+            return min(sum(1 for end in self.miss_ends if self.misses_from <= end < self.cycle), 0xFFFF)
         if address == REG_MF_SIGN_I_LO:
             return self.sign_i & 0xFFFFFFFF
         if address == REG_MF_SIGN_I_HI:
@@ -762,7 +771,7 @@ class Bsync:
         self._drain_reports(cycle)
         if self._egress_blocked(cycle):
             if len(self.report_queue) >= REPORT_DEPTH:
-                self.report_drops = min(self.report_drops + 1, 0xFFFF)
+                self.drop_cycles.append(cycle)
                 self.result.drops += 1
                 return
             self.report_queue.append((cycle, words))

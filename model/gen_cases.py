@@ -58,6 +58,7 @@ class Case:
         self.expected = []
         self.sequence = 0
         self.missed_bursts = False     # release 1.1 register in the model
+        self.counter_clears = False    # release 1.3 clears of both event counters
 
     # north
 
@@ -735,8 +736,10 @@ def case_backpressure():
     return case
 
 
-def case_regs():
-    case = Case("regs", 6000, 909)
+def case_regs(clears=False):
+    case = Case("regs_clear" if clears else "regs", 6000, 909)
+    case.missed_bursts = clears
+    case.counter_clears = clears
     registers = (bm.REG_ID, bm.REG_L_CODE, bm.REG_THRESHOLD, bm.REG_ENERGY_FLOOR,
                  bm.REG_FILTER_SHIFT, bm.REG_STATUS, bm.REG_REPORT_DROPS, bm.REG_SAMPLE_INDEX,
                  bm.REG_MF_SIGN_I_LO, bm.REG_MF_SIGN_I_HI, bm.REG_MF_SIGN_Q_LO,
@@ -759,7 +762,8 @@ def case_regs():
         case.cfg(address, value)
         case.read(address)
 
-    # read-only, unmapped and out-of-range writes
+    # read-only, unmapped and out-of-range writes; from release 1.3 the writes
+    # of REPORT_DROPS and MISSED_BURSTS clear them instead
     for address in (bm.REG_ID, bm.REG_STATUS, bm.REG_REPORT_DROPS, bm.REG_SAMPLE_INDEX,
                     0x008, 0x020, 0xFFF):
         case.cfg(address, 0xFFFFFFFF)
@@ -809,6 +813,14 @@ def case_regs():
     case.read(bm.REG_L_CODE)
     case.read(bm.REG_REPORT_DROPS)
     case.read(bm.REG_STATUS)
+
+    # clears with a burst armed and a write of L pending leave the rest as it was
+    if clears:
+        case.cfg(bm.REG_MISSED_BURSTS, 0)
+        case.cfg(bm.REG_REPORT_DROPS, 0x80000000)
+        for address in (bm.REG_STATUS, bm.REG_L_CODE, bm.REG_THRESHOLD, bm.REG_MISSED_BURSTS,
+                        bm.REG_REPORT_DROPS, bm.REG_MF_SIGN_I_LO):
+            case.read(address)
     return case
 
 
@@ -1080,14 +1092,17 @@ def case_reset_fab():
     return case
 
 
-def case_noise_missed():
+def case_noise_missed(clears=False):
     """The noise run with the missed-burst counter of release 1.1, using the
     quiet stretch after its last burst: misses under a stalled MAC, whose
     reports are partly dropped, a write of the read-only register and a
-    rst_fab_n pulse, each followed by reads of the count."""
+    rst_fab_n pulse, each followed by reads of the count. With clears, the
+    same traffic under release 1.3: the write clears the count, and two more
+    clears follow the stall and come ahead of the pulse."""
     case = case_noise_tight()
-    case.name = "noise_missed"
+    case.name = "noise_clear" if clears else "noise_missed"
     case.missed_bursts = True
+    case.counter_clears = clears
     case.read(bm.REG_MISSED_BURSTS, at=8200)
     case.cfg(bm.REG_MISSED_BURSTS, 0xFFFFFFFF, at=8300)
     case.read(bm.REG_MISSED_BURSTS)
@@ -1103,8 +1118,19 @@ def case_noise_missed():
     case.read(bm.REG_MISSED_BURSTS, at=stall + 3600)
     case.read(bm.REG_REPORT_DROPS)
 
-    # rst_fab_n alone keeps the count, which goes on from there
+    # the drops cleared, the misses kept, then the misses cleared before rst_fab_n
     pulse = 13500
+    if clears:
+        case.cfg(bm.REG_REPORT_DROPS, 0x5A5A5A5A, at=stall + 3800)
+        case.read(bm.REG_REPORT_DROPS)
+        case.read(bm.REG_MISSED_BURSTS)
+        case.cfg(bm.REG_SAMPLE_INDEX, 0)
+        case.read(bm.REG_MISSED_BURSTS)
+        case.read(bm.REG_REPORT_DROPS)
+        case.cfg(bm.REG_MISSED_BURSTS, 0x00000001, at=pulse - 400)
+        case.read(bm.REG_MISSED_BURSTS)
+
+    # rst_fab_n alone keeps the count, which goes on from there
     case.reset("fab", pulse)
     case.read(bm.REG_MISSED_BURSTS, at=pulse + 300)
     case.descriptor(6, 100, 200, at=pulse + 600, expect="miss")
@@ -1127,6 +1153,8 @@ RUNS = {
     "reset_both": case_reset_both,
     "regs": case_regs,
     "noise_missed": case_noise_missed,
+    "noise_clear": lambda: case_noise_missed(clears=True),
+    "regs_clear": lambda: case_regs(clears=True),
     # read by the backpressure run once its own case is done
     "seed_forward": case_seed_forward,
 }
@@ -1180,7 +1208,8 @@ def check_bursts(case, result):
 def simulate(case):
     reference = None
     for timing in TIMING_VARIANTS:
-        model = bm.Bsync(timing=dataclasses.replace(timing), missed_bursts=case.missed_bursts)
+        model = bm.Bsync(timing=dataclasses.replace(timing), missed_bursts=case.missed_bursts,
+                         counter_clears=case.counter_clears)
         result = model.run(case.stimulus())
         streams = expected_streams(case, result)
         if reference is None:

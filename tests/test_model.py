@@ -411,3 +411,71 @@ def test_missed_bursts_count_from_the_cycle_after_the_end_and_saturate():
     assert model.register(bm.REG_MISSED_BURSTS) == 1
     model.miss_ends = [0] * 0x10002
     assert model.register(bm.REG_MISSED_BURSTS) == 0xFFFF
+
+
+# EVENT COUNTER CLEARS
+
+def clear_stimulus():
+    """The missed-burst stimulus with a clear of each counter between the
+    reads at 3500 and 4300, a write of SAMPLE_INDEX beside them, and a clear
+    of MISSED_BURSTS ahead of rst_fab_n that is followed by one more miss."""
+    stimulus = missed_stimulus()
+    stimulus.packets.append(bm.Packet(3610, bm.cfg_write_packet(bm.REG_REPORT_DROPS, 0xFFFFFFFF)))
+    stimulus.packets.append(bm.Packet(3620, bm.cfg_write_packet(bm.REG_SAMPLE_INDEX, 0)))
+    stimulus.packets.append(bm.Packet(3700, bm.descriptor_packet(3, 6, 256, 100)))
+    stimulus.packets.append(bm.Packet(3900, bm.cfg_read_packet(bm.REG_MISSED_BURSTS)))
+    stimulus.packets.sort(key=lambda packet: packet.earliest)
+    return stimulus
+
+
+def error_reports(result, code):
+    return sum(1 for _, words in result.reports if words == bm.error_report(code))
+
+
+def test_clears_need_the_missed_burst_counter():
+    with pytest.raises(ValueError):
+        bm.Bsync(counter_clears=True)
+
+
+def test_writes_clear_each_counter_alone_without_an_error_report():
+    result = bm.Bsync(missed_bursts=True, counter_clears=True).run(clear_stimulus())
+    assert [burst.state for burst in result.bursts] == ["missed"] * 7
+    assert register_reads(result, bm.REG_MISSED_BURSTS) == [6, 1, 1, 0]
+    assert register_reads(result, bm.REG_REPORT_DROPS) == [2, 0, 0]
+    assert error_reports(result, bm.ERROR_BAD_REGISTER) == 1
+
+
+def test_without_clears_the_writes_are_answered_with_code_5():
+    result = bm.Bsync(missed_bursts=True).run(clear_stimulus())
+    assert register_reads(result, bm.REG_MISSED_BURSTS) == [6, 7, 7, 0]
+    assert register_reads(result, bm.REG_REPORT_DROPS) == [2, 2, 0]
+    assert error_reports(result, bm.ERROR_BAD_REGISTER) == 3
+
+
+def test_a_clear_keeps_the_events_of_its_own_cycle():
+    model = bm.Bsync(missed_bursts=True, counter_clears=True)
+    model.miss_ends = [99, 100, 101]
+    model.drop_cycles = [99, 99, 100, 100, 100, 101]
+    model._cfg_write(100, bm.REG_MISSED_BURSTS, 0x1234)
+    model._cfg_write(100, bm.REG_REPORT_DROPS, 0)
+    model.cycle = 101
+    assert model.register(bm.REG_MISSED_BURSTS) == 1
+    assert model.register(bm.REG_REPORT_DROPS) == 4
+    model.cycle = 102
+    assert model.register(bm.REG_MISSED_BURSTS) == 2
+    assert not model.result.reports
+
+
+def test_a_clear_at_saturation_counts_from_zero():
+    model = bm.Bsync(missed_bursts=True, counter_clears=True)
+    model.miss_ends = [50] * 0x10001 + [200]
+    model.drop_cycles = [50] * 0x10001 + [200, 200]
+    model.cycle = 200
+    assert model.register(bm.REG_MISSED_BURSTS) == 0xFFFF
+    assert model.register(bm.REG_REPORT_DROPS) == 0xFFFF
+    model._cfg_write(200, bm.REG_MISSED_BURSTS, 0)
+    model._cfg_write(200, bm.REG_REPORT_DROPS, 0)
+    model.cycle = 201
+    assert model.register(bm.REG_MISSED_BURSTS) == 1
+    assert model.register(bm.REG_REPORT_DROPS) == 2
+
