@@ -256,9 +256,12 @@ write of           without ``counter_clears``  with ``counter_clears``
 =================  ==========================  ==========================
 
 The model keeps the cycle of every dropped report and of every burst end of a
-miss, and the write cycle of the last clear of each counter. A read returns
-the events from that write cycle on, so the events of the write cycle itself
-count from zero, and the count stops at 0xFFFF as before. ``rst_core_n``
+miss, and the clear cycle of the last clear of each counter, the cycle after
+its write. A read returns the events from that clear cycle on, so the events
+of the write cycle are cleared and those of the clear cycle count from zero,
+and the count stops at 0xFFFF as before. A first model counted from the
+write cycle, a cycle early; ``tests/test_model.py`` failed on it once its
+tests followed the interface. ``rst_core_n``
 clears both lists. Without the option no clear is recorded, and both counters
 read as in release 1.2.
 

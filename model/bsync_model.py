@@ -604,9 +604,9 @@ class Bsync:
         elif address == REG_MF_ENABLE_HI:
             self.enable = (self.enable & 0xFFFFFFFF | (value & 0xFFFF) << 32) & tap_mask
         elif address == REG_REPORT_DROPS and self.counter_clears:
-            self.drops_from = cycle
+            self.drops_from = cycle + 1
         elif address == REG_MISSED_BURSTS and self.counter_clears:
-            self.misses_from = cycle
+            self.misses_from = cycle + 1
         else:
             self._report(cycle, error_report(ERROR_BAD_REGISTER))
 

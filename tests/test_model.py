@@ -453,29 +453,29 @@ def test_without_clears_the_writes_are_answered_with_code_5():
 
 
 def test_a_clear_keeps_the_events_of_its_own_cycle():
+    # written in cycle 100, cleared in cycle 101: the clear cycle's events count
     model = bm.Bsync(missed_bursts=True, counter_clears=True)
-    model.miss_ends = [99, 100, 101]
-    model.drop_cycles = [99, 99, 100, 100, 100, 101]
+    model.miss_ends = [99, 100, 101, 102]
+    model.drop_cycles = [99, 100, 100, 101, 101, 101]
     model._cfg_write(100, bm.REG_MISSED_BURSTS, 0x1234)
     model._cfg_write(100, bm.REG_REPORT_DROPS, 0)
-    model.cycle = 101
-    assert model.register(bm.REG_MISSED_BURSTS) == 1
-    assert model.register(bm.REG_REPORT_DROPS) == 4
     model.cycle = 102
+    assert model.register(bm.REG_MISSED_BURSTS) == 1
+    assert model.register(bm.REG_REPORT_DROPS) == 3
+    model.cycle = 103
     assert model.register(bm.REG_MISSED_BURSTS) == 2
     assert not model.result.reports
 
 
 def test_a_clear_at_saturation_counts_from_zero():
     model = bm.Bsync(missed_bursts=True, counter_clears=True)
-    model.miss_ends = [50] * 0x10001 + [200]
-    model.drop_cycles = [50] * 0x10001 + [200, 200]
+    model.miss_ends = [50] * 0x10001 + [201]
+    model.drop_cycles = [50] * 0x10001 + [201, 201]
     model.cycle = 200
     assert model.register(bm.REG_MISSED_BURSTS) == 0xFFFF
     assert model.register(bm.REG_REPORT_DROPS) == 0xFFFF
     model._cfg_write(200, bm.REG_MISSED_BURSTS, 0)
     model._cfg_write(200, bm.REG_REPORT_DROPS, 0)
-    model.cycle = 201
+    model.cycle = 202
     assert model.register(bm.REG_MISSED_BURSTS) == 1
     assert model.register(bm.REG_REPORT_DROPS) == 2
-
