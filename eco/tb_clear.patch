@@ -98,10 +98,10 @@ What changes against the 1.2 bench:
    endtask
  
 +  // EVENT COUNTER CLEARS
-+  // Release 1.3. A write of any value to REPORT_DROPS or MISSED_BURSTS clears that counter, and the events
-+  // of the write cycle count from zero. After the end sweep the regs run sweeps a clear over the end of a
-+  // miss, pulses each reset next to a clear, and then clears both counters at the limit, at mid-count and
-+  // at zero.
++  // Release 1.3. A write of any value to REPORT_DROPS or MISSED_BURSTS clears that counter in the clear
++  // cycle, the cycle after the write, whose events count from zero. After the end sweep the regs run
++  // sweeps a clear over the end of a miss, pulses each reset next to a clear, and then clears both
++  // counters at the limit, at mid-count and at zero.
 +  localparam logic [31:0] WRITE_HEADER    = 32'h2100_0000;    // cfg write, address in bits 11:0
 +  localparam logic [11:0] ADDR_ID         = 12'h000;
 +  localparam logic [11:0] ADDR_THRESHOLD  = 12'h002;
@@ -113,7 +113,7 @@ What changes against the 1.2 bench:
 +  localparam logic [31:0] LAST_LENGTHS    = 32'h0258_0100;    // window 600, payload 256
 +  localparam int  LAST_WINDOW   = 600;
 +  localparam int  CLEAR_KINDS   = 5;
-+  localparam int  CLEAR_WINDOWS = 12;         // three below the write cycle to six past the read's cycle
++  localparam int  CLEAR_WINDOWS = 12;         // three below the clear cycle to six past the read's cycle
 +  localparam int  IDLE_SAMPLES  = 1 << 30;    // sample_from that keeps the west port idle
 +  localparam int  COUNTS_AT     = 320;
 +  localparam int  CLEAR_AT      = 480;
@@ -129,7 +129,7 @@ What changes against the 1.2 bench:
 +  localparam int  CUT    = 1;
 +  localparam int  SENT   = 2;
 +
-+  int clear_window = -1;                     // first window whose miss ends in the write cycle or later
++  int clear_window = -1;                     // first window whose miss ends in the clear cycle or later
 +  int clear_read_step = -1;                  // window whose miss ends in the read's cycle
 +  int clear_drop_steps [$];                  // window at which the read stops seeing each drop
 +  int clear_reach = -1;                      // SAMPLE_INDEX that the read after the write returns
@@ -229,8 +229,8 @@ What changes against the 1.2 bench:
 +  // CLEAR IN THE CYCLE OF A MISS
 +  // The write and the read after it stay fixed while the miss moves by a cycle per window. After a write of
 +  // THRESHOLD the read steps down once for each drop as that drop reaches the read's cycle. After a clear
-+  // the read keeps only the events from the write cycle up to its own, so the first window that keeps the
-+  // miss is the one whose miss ends in the write cycle.
++  // the read keeps only the events from the clear cycle up to its own, so the first window that keeps the
++  // miss is the one whose miss ends in the clear cycle.
 +  task automatic clear_sweep();
 +    logic [31:0] value;
 +    int first;
@@ -297,10 +297,10 @@ What changes against the 1.2 bench:
 +      return;
 +    end
 +
-+    // the write cycle
++    // the clear cycle, the first window that either MAC setting keeps
 +    from = -1;
 +    for (int w = 0; w < CLEAR_WINDOWS && from < 0; w++)
-+      if (values[2][w] != 0)
++      if (values[2][w] != 0 || values[3][w] != 0)
 +        from = first + w;
 +    if (from <= first || from >= read_step) begin
 +      mismatch("MISSED_BURSTS", $sformatf("the clear keeps the miss from window %0d, the sweep runs from %0d and the read steps at %0d",
@@ -311,13 +311,13 @@ What changes against the 1.2 bench:
 +      for (int w = 0; w < CLEAR_WINDOWS; w++) begin
 +        expected = kept(first + w, from, read_step, k == 4 ? drop_steps : miss_steps);
 +        if (values[k][w] != expected)
-+          mismatch(names[k], $sformatf("window %0d: %0d, expected %0d with the write cycle at window %0d",
++          mismatch(names[k], $sformatf("window %0d: %0d, expected %0d with the clear cycle at window %0d",
 +                   first + w, values[k][w], expected, from));
 +      end
 +    clear_window = from;
 +    clear_read_step = read_step;
 +    clear_drop_steps = drop_steps;
-+    $display("clear sweep: the miss ends in the write cycle at window %0d and in the read's cycle at %0d, REPORT_DROPS steps at%s",
++    $display("clear sweep: the miss ends in the clear cycle at window %0d and in the read's cycle at %0d, REPORT_DROPS steps at%s",
 +             from, read_step, steps_text(drop_steps));
 +  endtask
 +
@@ -524,7 +524,7 @@ What changes against the 1.2 bench:
 +  endtask
 +
 +  // CLEARS AT THE LIMIT
-+  // Each clear is aimed at the write cycle that the clear sweep found. A first trial shows that the read
++  // Each clear is aimed at the clear cycle that the clear sweep found. A first trial shows that the read
 +  // after the write lands where it did in the sweep. Each trial's last window ends as a miss before the next.
 +  task automatic saturated_clears();
 +    logic [31:0] start;
@@ -542,7 +542,7 @@ What changes against the 1.2 bench:
 +    repeat (LAST_WINDOW + MISS_SETTLE) @(posedge clk_core);
 +    check_missed(COUNT_LIMIT, "at the limit before its clear");
 +
-+    // a miss in the write cycle
++    // a miss in the clear cycle
 +    clear_trial(ADDR_MISSED, ADDR_MISSED, clear_window, 1'b1, 1'b1, value);
 +    $display("counter: MISSED_BURSTS %0d after a clear at the limit in the cycle of a miss, expected 1", value);
 +    if (value !== 1)
@@ -553,7 +553,7 @@ What changes against the 1.2 bench:
 +    if (value !== COUNT_LIMIT)
 +      mismatch("REPORT_DROPS", $sformatf("%0d after the clear of MISSED_BURSTS, not %0d", value, COUNT_LIMIT));
 +
-+    // a dropped report in the write cycle
++    // a dropped report in the clear cycle
 +    expected = kept(clear_window, clear_window, clear_read_step, clear_drop_steps);
 +    clear_trial(ADDR_DROPS, ADDR_DROPS, clear_window, 1'b1, 1'b1, value);
 +    $display("counter: REPORT_DROPS %0d after a clear at the limit in the cycle of a dropped report, expected %0d",
@@ -619,7 +619,7 @@ What changes against the 1.2 bench:
      $display("summary %s counter: %0d trials of the end sweep, %0d miss reports taken in all",
 -             test_name, counter_trials, miss_reports);
 +             test_name, counter_trials - clear_trials - reset_trials, miss_reports);
-+    $display("summary %s clears: %0d trials of the clear sweep, %0d next to a reset, write cycle at window %0d, read at %0d",
++    $display("summary %s clears: %0d trials of the clear sweep, %0d next to a reset, clear cycle at window %0d, read at %0d",
 +             test_name, clear_trials, reset_trials, clear_window, clear_read_step);
    endtask
  
