@@ -357,7 +357,8 @@ before the release runs.
      - The plan names these paths and the repair (a spare buffer or
        inverter pair as a delay); sign-off times them.
      - sign-off slack, hold in func and shift at the fast corner on the 1.3
-       layout; ``make scan-shift`` on the 1.3 netlist
+       layout; ``make eco-paths`` (the worst hold through the rewired
+       nets); ``make scan-shift`` on the 1.3 netlist
    * - C7
      - moderate
      - Nothing stopped one spare cell being taken twice, or both strobe

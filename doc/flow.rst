@@ -882,7 +882,9 @@ section Release 1.3; the steps are in ``mk/eco.mk``.
    wires of every net with 1.2's and fails if one changed on Via4 or above.
 
 The stage takes under two minutes. ``make eco-checks`` then runs the 1.2
-checks on the ECO folder and the compares of masks, spare cells and clock
-arrivals; ``make eco-signoff`` runs sign-off's ECO configuration
+checks on the ECO folder, the compares of masks, spare cells and clock
+arrivals, and the worst setup and hold through the rewired nets in each
+mode at the slow and fast corners (``make eco-paths``, which fails on a
+negative slack or a missing figure); ``make eco-signoff`` runs sign-off's ECO configuration
 (``signoff/bsync_eco.toml``), whose frozen check starts from the 1.2 final
 DEF.

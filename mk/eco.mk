@@ -119,6 +119,7 @@ eco-checks: eco-layout
 		MASK_HELD="$(ECO_MASKS_HELD)" MASK_REPORT=$(ECO_REPORTS)/masks.csv
 	$(MAKE) --no-print-directory spares-eco
 	$(MAKE) --no-print-directory eco-clocks
+	$(MAKE) --no-print-directory eco-paths
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ECO_FINAL).gds ANTENNA_DIR=$(ECO_OUT)/antenna
 
 # CLOCK ARRIVALS
@@ -141,6 +142,30 @@ eco-clocks: eco-layout
 		--after $(ECO_OUT)/bad_inputs/clock_arrivals.csv --bound-ns $(ECO_CLOCK_BOUND_NS) > $(ECO_OUT)/bad_inputs/clock_compare.log; then \
 		echo "eco-clocks: FAIL, an arrival 50 ps late passed"; exit 1; fi
 	@echo "eco-clocks: a copy with one arrival 50 ps late failed as it must"
+
+# NEW PATHS
+# Worst setup and hold through the nets that the ECO rewired, in each mode at
+# the slow and fast corners, one corner a session as sign-off times them.
+# Copies of the logs with a hold slack of -10 ps and with a figure missing
+# must fail.
+ECO_PATHS_DIR := $(ECO_OUT)/paths
+
+.PHONY: eco-paths
+eco-paths: eco-layout
+	@rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)/bad
+	for mode in func shift; do for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc ECO_NETS=$(ECO_EDITS)/changed_nets.txt FLOW_OUT=$(ECO_FLOW) \
+			$(PNR_RUN) flow/eco_paths.tcl > $(ECO_PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(ECO_PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/eco_paths.py $(ECO_PATHS_DIR)/*.log | tee $(ECO_REPORTS)/eco_paths.rpt
+	cp $(ECO_PATHS_DIR)/*.log $(ECO_PATHS_DIR)/bad/
+	sed -i 's/\(hold worst slack through the changed nets\) .*/\1 -0.010/' $(ECO_PATHS_DIR)/bad/func_fast.log
+	if python3 scripts/eco_paths.py $(ECO_PATHS_DIR)/bad/*.log > $(ECO_PATHS_DIR)/bad/negative.rpt; then \
+		echo "eco-paths: FAIL, a hold slack of -10 ps passed"; exit 1; fi
+	if python3 scripts/eco_paths.py $$(ls $(ECO_PATHS_DIR)/*.log | grep -v func_slow) > $(ECO_PATHS_DIR)/bad/missing.rpt; then \
+		echo "eco-paths: FAIL, a copy without the slow func figures passed"; exit 1; fi
+	@echo "eco-paths: copies with a hold slack of -10 ps and with a figure missing failed as they must"
 
 # EQUIVALENCE
 # The 1.3 netlist against the patched RTL's synthesized netlist. The broken
