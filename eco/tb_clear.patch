@@ -10,6 +10,12 @@ What changes against the 1.2 bench:
   counters are then cleared at the limit, at mid-count and at zero without an error report.
 - New checks after the end sweep: a clear swept over the end of a miss, and clears next to rst_fab_n and
   rst_core_n pulses swept over the clear's way to the registers.
+- The clear cycle is placed at the ports on its own: rst_fab_n pulses find the write cycle, SAMPLE_INDEX
+  gives the read's cycle, and the first window that the sweep keeps must end in the cycle after the write.
+  A clear a cycle early or late fails.
+- Two writes in consecutive packets, to the same counter and to each counter in both orders, swept over
+  the end of a miss and the drops near it. Each pair must leave both counts as the same pair with a write
+  of THRESHOLD in place of the other write leaves them.
 - read_register and wait_sent step on clk_fab edges instead of waiting on an expression, so the regs run
   keeps the time it took in 1.2.
 - The counter watchdog grows from 8 ms to 12 ms of simulated time.
@@ -93,7 +99,7 @@ What changes against the 1.2 bench:
      counter_pulse(1'b1);
      counter_misses = 0;
      check_missed(0, "after rst_core_n alone");
-@@ -666,6 +669,512 @@
+@@ -666,6 +669,705 @@
      check_missed(1, "after a miss following rst_core_n");
    endtask
  
@@ -125,6 +131,19 @@ What changes against the 1.2 bench:
 +  localparam int  FINAL_AT      = 1000;
 +  localparam int  PULSE_EARLY   = 2;          // cycles ahead of the clear's header
 +  localparam int  PULSE_LATE    = 12;         // cycles after its last word
++  localparam int  EDGE_PULSES   = 8;          // pulses up to the cycle before the read
++  localparam int  EDGE_READ_AT  = 700;        // after the pulses, before the last window ends
++  localparam int  PAIR_WINDOWS  = 8;          // from a cycle before the first clear cycle
++  localparam int  PAIR_KINDS    = 9;
++  localparam int  NONE = 0;                   // pairs of writes, T for THRESHOLD, M and D for the clears
++  localparam int  MM = 1;
++  localparam int  TM = 2;
++  localparam int  MT = 3;
++  localparam int  DD = 4;
++  localparam int  TD = 5;
++  localparam int  DT = 6;
++  localparam int  MD = 7;
++  localparam int  DM = 8;
 +  localparam int  UNSENT = 0;
 +  localparam int  CUT    = 1;
 +  localparam int  SENT   = 2;
@@ -136,6 +155,10 @@ What changes against the 1.2 bench:
 +  int clear_trials = 0;
 +  int reset_trials = 0;
 +  int clear_packet = -1;                     // feed entry of the clear in a reset trial
++  int clear_cycle = -1;                      // clear cycle of the sweep's write, from rst_fab_n pulses
++  int read_cycle = -1;                       // cycle of the read after it, from SAMPLE_INDEX
++  int edge_trials = 0;
++  int pair_trials = 0;
 +
 +  // The fork outlives the task, so it works on copies of the argument and of the trial number. Waits
 +  // in this part step on clk_core edges, because the simulator tests a wait's expression at every change
@@ -212,6 +235,12 @@ What changes against the 1.2 bench:
 +      counter_restart();
 +    counter_trials++;
 +    clear_trials++;
++    clear_traffic(window, stalled);
++    send(PROBE_AT, 2, WRITE_HEADER | 32'(written), written_value(written, window));
++    read_register(address, PROBE_AT, value);
++  endtask
++
++  task automatic clear_traffic(int window, bit stalled);
 +    sample_from = SAMPLES_FROM;
 +    mac_taking = !stalled;
 +    eq_seed_ready = 1'b0;
@@ -221,10 +250,11 @@ What changes against the 1.2 bench:
 +    send(ARM_AT, 2, MISS_HEADER, LAST_LENGTHS);
 +    if (stalled)
 +      stall_mac(STALL_UNTIL);
-+    send(PROBE_AT, 2, WRITE_HEADER | 32'(written),
-+         written == ADDR_THRESHOLD ? THRESHOLD_VALUE : {16'(window), 16'h5a5a});
-+    read_register(address, PROBE_AT, value);
 +  endtask
++
++  function automatic logic [31:0] written_value(logic [11:0] written, int window);
++    return written == ADDR_THRESHOLD ? THRESHOLD_VALUE : {16'(window), 16'h5a5a};
++  endfunction
 +
 +  // CLEAR IN THE CYCLE OF A MISS
 +  // The write and the read after it stay fixed while the miss moves by a cycle per window. After a write of
@@ -319,6 +349,175 @@ What changes against the 1.2 bench:
 +    clear_drop_steps = drop_steps;
 +    $display("clear sweep: the miss ends in the clear cycle at window %0d and in the read's cycle at %0d, REPORT_DROPS steps at%s",
 +             from, read_step, steps_text(drop_steps));
++  endtask
++
++  // THE CLEAR CYCLE AT THE PORTS
++  // The sweep places the clear only relative to the read, so a clear a cycle early would pass it. A
++  // rst_fab_n pulse within the write cycle cuts the write and a later one does not, which places the
++  // write cycle, and SAMPLE_INDEX places the read's cycle, as a sample is taken in every cycle.
++  task automatic edge_trial(int pulse, output logic [31:0] missed, output int fate);
++    clear_packet = -1;
++    counter_restart();
++    counter_trials++;
++    edge_trials++;
++    clear_traffic(1, 1'b0);
++    send(PROBE_AT, 2, WRITE_HEADER | 32'(ADDR_MISSED), written_value(ADDR_MISSED, 1));
++    clear_packet = feed_count - 1;
++    send(PROBE_AT, 1, 32'h3000_0000 | 32'(ADDR_MISSED));
++    fate = -1;
++    if (pulse >= 0) begin
++      if (count_cycle >= pulse - 1) begin
++        finish_run($sformatf("clear cycle: the pulse at cycle %0d comes too early to place", pulse));
++        return;
++      end
++      wait_cycle(pulse - 1);
++      fate = clear_fate();
++      trial_pulse(1'b0);
++    end
++    wait_cycle(EDGE_READ_AT);
++    read_register(ADDR_MISSED, count_cycle, missed);
++  endtask
++
++  task automatic clear_edge();
++    logic [31:0] missed;
++    logic [31:0] cleared;
++    int fate;
++    int expected;
++    bit performed;
++    bit cut;
++    if (clear_window < 0)
++      return;
++    read_cycle = SAMPLES_FROM + clear_reach;
++    edge_trial(-1, cleared, fate);
++    // pulses
++    clear_cycle = -1;
++    cut = 1'b0;
++    for (int pulse = read_cycle - EDGE_PULSES; pulse < read_cycle && !finishing; pulse++) begin
++      edge_trial(pulse, missed, fate);
++      performed = missed == cleared;
++      $display("clear cycle: pulse at cycle %0d, clear %s, MISSED_BURSTS %0d, %0d with no pulse, %s", pulse,
++               pick(fate == UNSENT, "not sent", pick(fate == CUT, "cut", "sent")), missed, cleared,
++               pick(performed, "cleared", "not cleared"));
++      if (fate != SENT)
++        continue;
++      if (!performed && missed != cleared + FILL_MISSES + 1)
++        mismatch("MISSED_BURSTS", $sformatf("clear cycle: pulse at cycle %0d leaves %0d, neither %0d cleared nor %0d kept",
++                 pulse, missed, cleared, cleared + FILL_MISSES + 1));
++      else if (performed && clear_cycle < 0)
++        clear_cycle = pulse;
++      else if (!performed && clear_cycle >= 0)
++        mismatch("MISSED_BURSTS", $sformatf("clear cycle: the pulse at cycle %0d cuts the clear, one at cycle %0d did not",
++                 pulse, clear_cycle));
++      if (!performed)
++        cut = 1'b1;
++    end
++    if (finishing)
++      return;
++    if (clear_cycle < 0 || !cut) begin
++      mismatch("MISSED_BURSTS", $sformatf("clear cycle: no pulse from cycle %0d to %0d parts a cut write from a performed one",
++               read_cycle - EDGE_PULSES, read_cycle - 1));
++      return;
++    end
++    // first window kept
++    expected = clear_read_step - (read_cycle - clear_cycle);
++    $display("clear cycle: the write cycle ends before cycle %0d, the read is performed in cycle %0d, so the first window kept is %0d; the sweep keeps from %0d",
++             clear_cycle, read_cycle, expected, clear_window);
++    if (clear_window != expected)
++      mismatch("MISSED_BURSTS", $sformatf("the clear keeps the miss from window %0d, the cycle after the write is window %0d",
++               clear_window, expected));
++  endtask
++
++  // CLEARS IN CONSECUTIVE PACKETS
++  // Each pair is held against the same pair with THRESHOLD in place of the other write. The windows
++  // run from before the first clear cycle to the reads, so a lost second clear keeps an event.
++  task automatic pair_trial(logic [11:0] first_written, logic [11:0] second_written, int window,
++                            output logic [31:0] missed, output logic [31:0] drops);
++    counter_restart();
++    counter_trials++;
++    pair_trials++;
++    clear_traffic(window, 1'b1);
++    send(PROBE_AT, 2, WRITE_HEADER | 32'(first_written), written_value(first_written, window));
++    send(PROBE_AT, 2, WRITE_HEADER | 32'(second_written), written_value(second_written, window) ^ 32'h0001_0000);
++    read_register(ADDR_MISSED, PROBE_AT, missed);
++    read_register(ADDR_DROPS, PROBE_AT, drops);
++  endtask
++
++  function automatic string written_name(logic [11:0] written);
++    return written == ADDR_THRESHOLD ? "THRESHOLD" : counter_name(written);
++  endfunction
++
++  task automatic consecutive_clears();
++    logic [11:0] firsts [PAIR_KINDS];
++    logic [11:0] seconds [PAIR_KINDS];
++    logic [31:0] missed [PAIR_KINDS][PAIR_WINDOWS];
++    logic [31:0] drops [PAIR_KINDS][PAIR_WINDOWS];
++    string names [PAIR_KINDS];
++    int first;
++    bit between_missed;
++    bit between_drops;
++    bit kept_missed;
++    bit kept_drops;
++    if (clear_window < 0)
++      return;
++    firsts  = '{ADDR_THRESHOLD, ADDR_MISSED, ADDR_THRESHOLD, ADDR_MISSED, ADDR_DROPS, ADDR_THRESHOLD,
++                ADDR_DROPS, ADDR_MISSED, ADDR_DROPS};
++    seconds = '{ADDR_THRESHOLD, ADDR_MISSED, ADDR_MISSED, ADDR_THRESHOLD, ADDR_DROPS, ADDR_DROPS,
++                ADDR_THRESHOLD, ADDR_DROPS, ADDR_MISSED};
++    foreach (names[k])
++      names[k] = $sformatf("%s then %s", written_name(firsts[k]), written_name(seconds[k]));
++    // trials
++    first = clear_window - 1;
++    for (int w = 0; w < PAIR_WINDOWS && !finishing; w++)
++      for (int k = 0; k < PAIR_KINDS; k++) begin
++        pair_trial(firsts[k], seconds[k], first + w, missed[k][w], drops[k][w]);
++        $display("pair window %0d: %s, MISSED_BURSTS %0d, REPORT_DROPS %0d", first + w, names[k], missed[k][w],
++                 drops[k][w]);
++      end
++    if (finishing)
++      return;
++
++    // second clear alone, other counter untouched
++    between_missed = 1'b0;
++    between_drops = 1'b0;
++    for (int w = 0; w < PAIR_WINDOWS; w++) begin
++      pair_check("MISSED_BURSTS", names[MM], names[TM], first + w, missed[MM][w], missed[TM][w]);
++      pair_check("REPORT_DROPS", names[MM], names[NONE], first + w, drops[MM][w], drops[NONE][w]);
++      pair_check("REPORT_DROPS", names[DD], names[TD], first + w, drops[DD][w], drops[TD][w]);
++      pair_check("MISSED_BURSTS", names[DD], names[NONE], first + w, missed[DD][w], missed[NONE][w]);
++      pair_check("MISSED_BURSTS", names[MD], names[MT], first + w, missed[MD][w], missed[MT][w]);
++      pair_check("REPORT_DROPS", names[MD], names[TD], first + w, drops[MD][w], drops[TD][w]);
++      pair_check("MISSED_BURSTS", names[DM], names[TM], first + w, missed[DM][w], missed[TM][w]);
++      pair_check("REPORT_DROPS", names[DM], names[DT], first + w, drops[DM][w], drops[DT][w]);
++      pair_check("MISSED_BURSTS", names[TD], names[NONE], first + w, missed[TD][w], missed[NONE][w]);
++      pair_check("REPORT_DROPS", names[TM], names[NONE], first + w, drops[TM][w], drops[NONE][w]);
++      if (missed[MT][w] > missed[TM][w])
++        between_missed = 1'b1;
++      if (drops[DT][w] > drops[TD][w])
++        between_drops = 1'b1;
++    end
++
++    // windows reach between the clears
++    if (!between_missed || !between_drops)
++      mismatch("MISSED_BURSTS", $sformatf("pair windows %0d to %0d put no event between two clears (MISSED_BURSTS %0d, REPORT_DROPS %0d)",
++               first, first + PAIR_WINDOWS - 1, between_missed, between_drops));
++    kept_missed = 1'b0;
++    kept_drops = 1'b0;
++    for (int w = 0; w < PAIR_WINDOWS; w++) begin
++      kept_missed |= missed[TM][w] != 0;
++      kept_drops |= drops[TD][w] != 0;
++    end
++    if (missed[TM][0] != 0 || drops[TD][0] != 0 || !kept_missed || !kept_drops)
++      mismatch("MISSED_BURSTS", $sformatf("pair windows %0d to %0d do not reach from before the first clear to the read",
++               first, first + PAIR_WINDOWS - 1));
++    $display("pair clears: windows %0d to %0d, %0d trials, an event between the two clears %s",
++             first, first + PAIR_WINDOWS - 1, pair_trials, pick(between_missed && between_drops, "in both counters", "missing"));
++  endtask
++
++  task automatic pair_check(string name, string kind, string reference, int window, logic [31:0] value,
++                            logic [31:0] expected);
++    if (value !== expected)
++      mismatch(name, $sformatf("pair window %0d: %0d after %s, %0d after %s", window, value, kind, expected,
++               reference));
 +  endtask
 +
 +  // CLEARS NEXT TO A RESET
@@ -606,11 +805,15 @@ What changes against the 1.2 bench:
    task automatic counter_pulse(bit core);
      @(negedge clk_core);
      reset_edge_time = $realtime;
-@@ -694,10 +1203,16 @@
+@@ -694,10 +1396,22 @@
      counting = 1'b1;
      end_sweep();
      if (!finishing)
 +      clear_sweep();
++    if (!finishing)
++      clear_edge();
++    if (!finishing)
++      consecutive_clears();
 +    if (!finishing)
 +      clear_resets();
 +    if (!finishing)
@@ -618,9 +821,11 @@ What changes against the 1.2 bench:
      counting = 1'b0;
      $display("summary %s counter: %0d trials of the end sweep, %0d miss reports taken in all",
 -             test_name, counter_trials, miss_reports);
-+             test_name, counter_trials - clear_trials - reset_trials, miss_reports);
++             test_name, counter_trials - clear_trials - reset_trials - edge_trials - pair_trials, miss_reports);
 +    $display("summary %s clears: %0d trials of the clear sweep, %0d next to a reset, clear cycle at window %0d, read at %0d",
 +             test_name, clear_trials, reset_trials, clear_window, clear_read_step);
++    $display("summary %s clears: %0d pulses to find the clear cycle (%0d, read in %0d), %0d trials of clears in consecutive packets",
++             test_name, edge_trials, clear_cycle, read_cycle, pair_trials);
    endtask
  
    always @(posedge clk_core) begin
