@@ -11,16 +11,19 @@ r08a,global_route,,,,33366,,,,,,a1ae4e4,flow and RTL with uncommitted edits; Met
 r08b,eco,-0.729,-13.885,+0.049,2,0,,,61.9,0.464,7a36bbd,RTL with uncommitted edits; straps gone and wider margins; ECO repair_design slows the reset tree; 24-level clock tree
 r08,eco,+0.542,0.000,+0.024,0,0,64536,1004400,61.4,0.771,3ef7b82,clean checkout; first GDS; shallow clock tree; ECO had nothing to repair; own timing at slow +12% RC and fast -12% RC; sign-off slack +0.723 / hold +0.053 and layout checks pass
 r09,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,ab847f6,clean checkout; make signoff with --record; SIGNOFF PASS (29 passed); own checks pass; sign-off slack and hold at their corners
-r10,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,5bdc527,clean checkout; make signoff; SIGNOFF PASS (30 passed, record compared); own checks pass; same layout figures as r09
-r11,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,e932d99,clean checkout; make signoff with the kit's extra DRC rules; SIGNOFF PASS (30 passed, record compared); own checks and their failing-input tests pass; stricter antenna deck clean on the r10 GDS
-r12,signoff,+0.674,0.000,+0.057,0,0,64979,999128,61.6,0.733,ce61d87,clean checkout; make signoff with --record; SIGNOFF PASS (29 passed); own checks pass; closure review: strap pairs every 145.44 um, clock rule on Metal3-5, 447 pF decap, seed gap 240 um, hold margin 0.05 ns, no diodes on tied SRAM inputs
-r13,signoff,+0.674,0.000,+0.057,0,0,64979,999128,61.6,0.733,ef48ea1,release 1.0; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, record compared, nothing pending); own checks and hand-off read-back pass; manifest written; CI 287 s
-r14,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,20690bd,release 1.1 ECO on the 1.0 final database; 86 cells added, 0 moved or removed, 175 nets rerouted; signoff on the ECO configuration: 30 passed, record failed (no row yet); own checks and ECO equivalence pass
+r10,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,5bdc527,"clean checkout; make signoff; SIGNOFF PASS (30 passed, record compared); own checks pass; same layout figures as r09"
+r11,signoff,+0.723,0.000,+0.053,0,0,66288,1004356,61.8,0.771,e932d99,"clean checkout; make signoff with the kit's extra DRC rules; SIGNOFF PASS (30 passed, record compared); own checks and their failing-input tests pass; stricter antenna deck clean on the r10 GDS"
+r12,signoff,+0.674,0.000,+0.057,0,0,64979,999128,61.6,0.733,ce61d87,"clean checkout; make signoff with --record; SIGNOFF PASS (29 passed); own checks pass; closure review: strap pairs every 145.44 um, clock rule on Metal3-5, 447 pF decap, seed gap 240 um, hold margin 0.05 ns, no diodes on tied SRAM inputs"
+r13,signoff,+0.674,0.000,+0.057,0,0,64979,999128,61.6,0.733,ef48ea1,"release 1.0; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, record compared, nothing pending); own checks and hand-off read-back pass; manifest written; CI 287 s"
+r14,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,20690bd,"release 1.1 ECO on the 1.0 final database; 86 cells added, 0 moved or removed, 175 nets rerouted; signoff on the ECO configuration: 30 passed, record failed (no row yet); own checks and ECO equivalence pass"
 r15,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,2649f16,ECO configuration with --record and the extra DRC rules; SIGNOFF PASS (30 passed); wrote the bsync-eco rows of runs/signoff.csv
-r16,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,eb5e365,release 1.1; clean checkout; make signoff with --release; SIGNOFF PASS on bsync (30 passed) and bsync-eco (31 passed), record compared, nothing pending; own checks on both layouts, ECO equivalence and mutant proofs pass; 1.0 hand-off equal to r13 but for GDS time stamps; manifests written
+r16,signoff,+0.674,0.000,+0.057,0,0,65065,1000870,61.5,0.733,eb5e365,"release 1.1; clean checkout; make signoff with --release; SIGNOFF PASS on bsync (30 passed) and bsync-eco (31 passed), record compared, nothing pending; own checks on both layouts, ECO equivalence and mutant proofs pass; 1.0 hand-off equal to r13 but for GDS time stamps; manifests written"
 r17,signoff,+0.585,0.000,+0.052,0,0,65532,1002400,61.5,,cc44205,folded 1.1 sources on the flow; SIGNOFF FAIL on goals (die 2.4824e6 over its goal; power 94.97 mW over 84.6) and record (excepted endpoints); outline and pins then fixed to 1.1's
 r18,signoff,+0.385,0.000,+0.036,0,0,66465,1021935,62.6,0.632,8917eb2,first gated layout (RTL of the gating work before its commit; same bytes as 8917eb2); 76.51 mW; SIGNOFF FAIL on record only (29 passed)
-r19,,,,,,,,,,,,not recorded; no run record, row of this table or commit message in the history names r19, so its stage and figures are unknown
-r20,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,6719c9f,record run on the gated layout with the SRAM clock pins on buffer_16 parents; SIGNOFF PASS (29 passed) with --record, runs/signoff.csv renewed; 76.54 mW; placed cells and utilization from the record of r21 and r22 (release 1.2, its closure table), which finds every sign-off figure of r20 to r22 equal to the last digit; area as those records give it (the row first carried 1024900, a rounding of 1.02487e+06)
-r21,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,1c03660,first release 1.2 run; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, record compared, nothing pending); own checks pass incl. droop (47.2 of 81.3 mV); layout equal to r20; 76.54 mW; then by hand: manifest, stage power, em-check, stricter antenna deck (no marker), drc with extra rules (pass)
-r22,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,2df4e1c,release 1.2; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, record compared, nothing pending); own checks pass incl. droop (47.2 of 81.3 mV) and the stricter antenna deck (no marker); figures equal to r20 and r21; 76.54 mW; manifest written; CI 7 min 5 s
+r19,,,,,,,,,,,,"not recorded; no run record, row of this table or commit message in the history names r19, so its stage and figures are unknown"
+r20,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,6719c9f,"record run on the gated layout with the SRAM clock pins on buffer_16 parents; SIGNOFF PASS (29 passed) with --record, runs/signoff.csv renewed; 76.54 mW; placed cells and utilization from the record of r21 and r22 (release 1.2, its closure table), which finds every sign-off figure of r20 to r22 equal to the last digit; area as those records give it (the row first carried 1024900, a rounding of 1.02487e+06)"
+r21,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,1c03660,"first release 1.2 run; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, record compared, nothing pending); own checks pass incl. droop (47.2 of 81.3 mV); layout equal to r20; 76.54 mW; then by hand: manifest, stage power, em-check, stricter antenna deck (no marker), drc with extra rules (pass)"
+r22,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,2df4e1c,"release 1.2; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, record compared, nothing pending); own checks pass incl. droop (47.2 of 81.3 mV) and the stricter antenna deck (no marker); figures equal to r20 and r21; 76.54 mW; manifest written; CI 7 min 5 s"
+r23,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,,d595944,"first 1.3 ECO layout (83 spare cells in 10 islands; 182 nets rerouted); ECO configuration with --only on the logic timing layout decks and goals groups; SIGNOFF FAIL on goals only (the bench's throughput was not measured since the bench was left out); every layout, timing and deck check passed; loops not run"
+r24,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,1e0e2e7,"record run of the ECO configuration on the reviewed 1.3 layout (82 spare cells in 9 islands; 177 nets rerouted), with the bench patch of a4b2d76 applied; SIGNOFF PASS (30 passed) with --record; bsync-eco rows of runs/signoff.csv; 76.55 mW; not a clean checkout"
+r25,,,,,,,,,,,a4b2d76,"release 1.3 attempt on a clean checkout; the 1.2 part gave SIGNOFF PASS (29 passed; the lock check not applicable, since the clone stood apart from the locked files) and its project checks passed; the machine was shut down during the ECO configuration's sign-off, so it has no verdict, and its log was lost with the machine; no figure is taken from it"
