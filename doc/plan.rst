@@ -1014,7 +1014,16 @@ was. The GDS compare holds it.
 
 Holding Metal4 as well would need an existing net's wire to be cut back
 from a pin that it loses and kept elsewhere, and the router rewires a net
-whole. The block has no metal fill, so no fill step can touch a held
+whole. Of the 32 count bits, 9 have Metal4 wires on Q in 1.2, and none has
+one on D. Masking on the D side instead (each counter flop's D takes the
+events of its own cycle while the clear is high) would keep the Q nets,
+but it needs those events as nets of their own, a miss without the
+saturation term and the three-bit sum of drops, which the 1.2 netlist may
+hold only inside the counters' next-state logic. Moving the masks to D
+would also have to keep the tie nets of the islands in use and the old
+inverters on Q off Metal4, and keep the neighbours that the router shifts
+below it. We have not tried it for 1.3; it is the way to hold Metal4 and
+Via3 in a later change. The block has no metal fill, so no fill step can touch a held
 layer. Three checks hold the masks: sign-off's frozen check (base layers,
 pins, outline, clock tree and the held layers, each against the 1.2 DEF),
 the route compare of every net against 1.2 (``scripts/eco_routes.py``), and
