@@ -25,7 +25,7 @@ release  commit       change
                       layout by a functional ECO
 1.2      ``2df4e1c``  the 1.1 function in a new layout with clock gates,
                       spare cells and decap placed by switching current
-1.3      see below    a write clears REPORT_DROPS or MISSED_BURSTS; a
+1.3      ``c4dad5e``  a write clears REPORT_DROPS or MISSED_BURSTS; a
                       metal-only ECO on the 1.2 layout from its spare
                       cells
 =======  ===========  ==================================================
@@ -466,7 +466,9 @@ Cells used by release 1.3
 Release 1.3 takes 82 of the 675 spare cells, in nine islands, and leaves
 the other 35 islands as they were. ``build/eco/flow/reports/spares.csv``
 (``make spares-eco``) lists each cell with its state, its role and its
-nets, and the release record keeps the list of cells in use.
+nets, and ``runs/spares_used_1_3.csv`` keeps the list of cells in use from
+the release run (r27), with each cell's role and its distance from the cells
+it joins.
 
 ======  ====  ====  ===============================================================
 island  used  left  what the change took

@@ -876,7 +876,10 @@ Sign-off proves the ECO netlist equal to the patched RTL's own synthesis,
 register by register (equiv), and to the patched RTL (rtl); ``make
 eco-equiv`` repeats the first with the team's checker, and ``make
 test-eco-equiv`` sees it fail on a copy with one counter load moved to the
-next bit.
+next bit. On that copy the checker's verdict is inconclusive, since
+registers remain that no name pairs (the clock gate cells), and it names
+the data of ``u_report.missed_bursts[6]`` as different. The test accepts
+that verdict only with the missed-burst counter named.
 
 Gates
 ~~~~~
@@ -937,7 +940,7 @@ least. On the r22 netlist this gives 82 cells in 9 islands: the five near
 configuration (within 260 um of the counters), one of the grid (g18, 300 um
 north) and three near burst control (250 to 390 um east). The generated
 list, with each cell's kind, island and distance from the cells it joins,
-is committed with the release record.
+is committed with the release record (``runs/spares_used_1_3.csv``).
 
 The spare inputs are tied in 1.2 as the spare placement gave them: inputs
 of ``inv``, ``nand2``, ``a21oi`` and ``o21ai`` high, all others low. Where

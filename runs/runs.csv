@@ -27,3 +27,5 @@ r22,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,2df4e1c,"release 1.
 r23,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,,d595944,"first 1.3 ECO layout (83 spare cells in 10 islands; 182 nets rerouted); ECO configuration with --only on the logic timing layout decks and goals groups; SIGNOFF FAIL on goals only (the bench's throughput was not measured since the bench was left out); every layout, timing and deck check passed; loops not run"
 r24,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,1e0e2e7,"record run of the ECO configuration on the reviewed 1.3 layout (82 spare cells in 9 islands; 177 nets rerouted), with the bench patch of a4b2d76 applied; SIGNOFF PASS (30 passed) with --record; bsync-eco rows of runs/signoff.csv; 76.55 mW; not a clean checkout"
 r25,,,,,,,,,,,a4b2d76,"release 1.3 attempt on a clean checkout; the 1.2 part gave SIGNOFF PASS (29 passed; the lock check not applicable, since the clone stood apart from the locked files) and its project checks passed; the machine was shut down during the ECO configuration's sign-off, so it has no verdict, and its log was lost with the machine; no figure is taken from it"
+r26,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,9fcbd67,make signoff in the working tree on a new machine; 9fcbd67 with eco-paths (fdbb4cd) and the bench patch of c4dad5e taken in before the ECO part; SIGNOFF PASS on bsync (30 passed) and bsync-eco (31 passed); every project check passed on both layouts; 1.3 hand-off equal to r27's but for the GDS; 112 min 33 s
+r27,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,c4dad5e,"release 1.3; clean checkout; make signoff with --release; SIGNOFF PASS on bsync (30 passed) and bsync-eco (31 passed), lock checked, record compared, nothing pending; 1.2 hand-off equal to its manifest; project checks pass on both layouts; 82 spare cells, 177 nets rerouted, 6 masks changed; 76.55 mW; manifest 1.3 written; 94 min 22 s"

@@ -13,35 +13,42 @@ on IHP SG13G2 at 142 MHz, with seven SRAM macros.
 
 ## Status
 
-**Release 1.2 is commit `2df4e1c`.** It is a new layout of release 1.1's
-function (the same ports, registers, packets and cycle behaviour at the
-ports, at 142 MHz, in the same outline and with the same pins) that draws
-18.6% less power: 76.54 mW on the sign-off workload at the typical corner,
-against 94.03 mW for 1.1 and the specification's goal of at most 84.6 mW.
-It puts 82 clock gates in the RTL, 675 spare cells in 44 islands for a
-later metal-only change, and its decap where the charge drawn at the clock
-edge is largest. On a clean checkout of it, `make signoff
-SIGNOFF_ARGS=--release` built the block from RTL to GDS, wrote and read
-back the hand-off views, and gave `SIGNOFF PASS` with the release bars (30
-passed, record compared, nothing pending); the project's own checks passed
-after it, the droop estimate and the stricter antenna deck included (run
-r22, [runs/r22_release_1_2.rst](runs/r22_release_1_2.rst)). The hand-off
+**Release 1.3 is commit `c4dad5e`.** A write of any value to REPORT_DROPS
+(0x006) or MISSED_BURSTS (0x008) now clears that counter, in the cycle
+after the write, with no error report and without losing the events of that
+cycle ([doc/interface.rst](doc/interface.rst), Event counter clears). The
+change is a metal-only ECO on the release 1.2 layout: a scripted stage
+(`make eco-layout`, [mk/eco.mk](mk/eco.mk)) takes 82 of 1.2's spare cells
+in 9 islands, rewires them in Via1 to Metal4 and moves, adds, removes or
+resizes no cell. Metal1, Via4, Metal5, TopVia1, TopMetal1 and every base
+layer are those of 1.2. The RTL and bench changes are patches in
+[eco/](eco/) that make applies to copies; `rtl/` and `tb/` stay the 1.2
+sources, and the 1.2 layout rebuilds from them and must equal release 1.2
+before the ECO reads it. On a clean checkout of `c4dad5e`, `make signoff
+SIGNOFF_ARGS=--release` built 1.2 from RTL to GDS and 1.3 from it, and gave
+`SIGNOFF PASS` on both configurations with the release bars (30 and 31
+passed, lock checked, record compared, nothing pending); the project's
+checks passed on both layouts (run r27, 94 min,
+[runs/r27_release_1_3.rst](runs/r27_release_1_3.rst)). An earlier try on
+`a4b2d76` (r25) was cut off with its machine and has no verdict. The 1.3 hand-off
 files are listed in
-[runs/handoff_manifest_1_2.csv](runs/handoff_manifest_1_2.csv).
+[runs/handoff_manifest_1_3.csv](runs/handoff_manifest_1_3.csv).
 
-| power, mW (sign-off, typical corner, workload) | 1.1 (r16) | 1.2 (r22) |
-|---|---|---|
-| registers | 44.30 | 30.91 |
-| clock tree | 13.78 | 9.73 |
-| combinational | 19.07 | 19.03 |
-| macros (the two delay lines 8.4 each) | 16.87 | 16.87 |
-| total | 94.03 | 76.54 |
+![the 1.3 change: spare cells in use, the counters and the new nets](runs/bsync_eco_1_3.png)
 
-Where the power went and why, bank by bank, is the plan's section Release
-1.2: power ([doc/plan.rst](doc/plan.rst)), reviewed in
-[doc/design_review.rst](doc/design_review.rst) (P1 to P8); the analysis of
-1.1 is [runs/r17_power_analysis.rst](runs/r17_power_analysis.rst) and the
-first gated layout [runs/r18_first_gated_layout.rst](runs/r18_first_gated_layout.rst).
+The plan of the change, its gates, spare cells, timing and masks is the
+plan's section Release 1.3 ([doc/plan.rst](doc/plan.rst)), reviewed in
+[doc/design_review.rst](doc/design_review.rst) (C1 to C14). Integration
+notes for 1.3 are in [doc/integration.rst](doc/integration.rst).
+
+**Release 1.2 is commit `2df4e1c`** (run r22,
+[runs/r22_release_1_2.rst](runs/r22_release_1_2.rst)). It is a new layout
+of release 1.1's function that draws 18.6% less power: 76.54 mW on the
+sign-off workload at the typical corner, against 94.03 mW for 1.1, with 82
+clock gates in the RTL, 675 spare cells in 44 islands and decap placed by
+the charge drawn at the clock edge. Its layout is the base of 1.3 and is
+built by every `make signoff` at HEAD; it also rebuilds from its own
+commit.
 
 **Release 1.1 is commit `eb5e365`** (run r16,
 [runs/r16_release_1_1.rst](runs/r16_release_1_1.rst)). It added the
@@ -55,46 +62,53 @@ folder of its own:
     git clone REPO bsync-1.1 && cd bsync-1.1 && git checkout eb5e365
     make signoff SIGNOFF_ARGS=--release     # 1.0 layout, the 1.1 ECO, both sign-offs
 
-and the same with `ef48ea1` for 1.0 alone. Nothing at HEAD is read by
-those builds. Their figures stand in the run records and in
-[runs/runs.csv](runs/runs.csv); the table below keeps them beside 1.2's.
+and the same with `2df4e1c` for 1.2 alone and `ef48ea1` for 1.0 alone. At
+HEAD, `make signoff` builds the 1.2 layout and the 1.3 ECO on it. Nothing
+at HEAD is read by the older builds. Their figures stand in the run records
+and in [runs/runs.csv](runs/runs.csv); the table below keeps them beside
+1.3's.
 
 ## Targets and results
 
-Release 1.2's figures are from its release run r22 (commit `2df4e1c`); r20
-and r21 built the same layout, and sign-off found the same figures. The 1.0
-and 1.1 figures are from r12 (commit `ce61d87`, the 1.0 layout, rebuilt
-equal in r13) and r14 to r16 (1.1). Each run has a record in
-[runs/](runs/). The current density, the stage power and the drc check with
-the kit's extra rules were measured on the files of r21, whose layout is
-r22's.
+Release 1.3's figures are from its release run r27 (commit `c4dad5e`);
+r24 and r26 built the same 1.3 layout, and sign-off found the same
+figures. Release 1.2's are from r22 (commit `2df4e1c`), and r27 rebuilt
+that layout equal to it. The 1.0 and 1.1 figures are from r12 (commit
+`ce61d87`, the 1.0 layout, rebuilt equal in r13) and r14 to r16 (1.1).
+Each run has a record in [runs/](runs/). The current density, the stage
+power and the drc check with the kit's extra rules were measured on the
+files of r21, whose layout is r22's; on 1.3 only the extra rules were run
+(r24).
 
-| target | specification | 1.2 (r22) | 1.0 / 1.1 (r12, r16) |
-|---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, extracted | 7.04 ns, slack >= 0 | +0.443 ns | +0.674 ns |
-| hold, slow / typical / fast | >= 0 | +0.334 / +0.184 / +0.071 ns | +0.178 / +0.117 / +0.057 ns |
-| shift mode setup, slow | 40 ns | +26.19 ns | +26.5 ns |
-| NCO phase loop, no exception | met | +0.663 ns | +0.742 ns |
-| moving-sum loops, no exception | met | +0.841 ns (sum_r1) | +0.733 ns (sum_r2) |
-| throughput | 1000 east samples per 1,000 cycles | 1000 | 1000 |
-| correction reaches the NCO | within 21 cycles | 19 cycles by design; the bound is an RTL assertion in every bench run | the same |
-| west-to-east latency | 2L samples plus at most 16 cycles | 2L samples plus 15 cycles, every burst | the same |
-| power, workload, typical | goal at most 84.6 mW (plan target 82.0) | 76.54 mW | 93.9 / 94.0 mW |
-| static IR drop per rail | 3% | 0.28% (3.39 mV); the block keeps 1% | 0.27% (3.27 mV) |
-| dynamic droop, worst region (estimate) | within the setup margin at 1.08 V | 47.2 mV against 81.3 mV | not estimated (42.2 mV of 126.2 mV by the later model on r16) |
-| grid current density | within the technology LEF's limits | worst carrier at 0.66 of the LEF's figure, 0.29 of the specification's | 0.54, 0.24 |
-| signals / supply layers | Metal1 to Metal5 / Metal5, TopMetal1 | Metal2 to Metal5 / Metal5 over SRAMs, TopMetal1 | the same |
-| outline | 1.6:1, long edges north and south; die at most 2,473,200 um2 | die 1,988.64 x 1,243.62 um (2,473,112 um2), core 1,927.20 x 1,213.38 um; pins equal to 1.1's | the same |
-| starting utilization | 54% | 62.7% final | 53.6% at the floorplan, 61.6% final |
-| standard cells | about 31,000 (estimate) | 56,120 synthesized, 66,687 placed without decap and fill | 53,843 and 64,979 (1.0) |
-| clock gates / clock tree cells | | 82 / 2,412 | 12 / 1,547 (1.1) |
-| clock skew, clk_core / clk_fab, slow | | 0.250 / 0.080 ns (final checks; 0.197 ns by sign-off) | 0.140 / 0.045 ns |
-| clock insertion, clk_core / clk_fab, slow | | 1.576 / 1.114 ns mean | 1.355 / 0.889 ns mean |
-| spare cells | about 1% of placed cells | 675 in 44 islands | none |
-| coverage | 90% lines and branches | 99.5% / 95.2% | 99.5% / 98.4%; 99.5% / 98.8% |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 18 of 20; 30 of 30, 19 of 20 |
-| DRC, LVS, antenna, routing | clean | clean; DRC with the kit's extra rules run alone on the same layout | clean |
-| stricter antenna deck (diodes beside SRAM pins) | clean | no marker (`make antenna-strict` in `make signoff`) | no marker (by hand, r12) |
+| target | specification | 1.3 (r27) | 1.2 (r22) | 1.0 / 1.1 (r12, r16) |
+|---|---|---|---|---|
+| clk_core setup, slow corner, 5% OCV, extracted | 7.04 ns, slack >= 0 | +0.443 ns | +0.443 ns | +0.674 ns |
+| hold, slow / typical / fast | >= 0 | +0.334 / +0.184 / +0.071 ns | +0.334 / +0.184 / +0.071 ns | +0.178 / +0.117 / +0.057 ns |
+| shift mode setup, slow | 40 ns | +26.19 ns | +26.19 ns | +26.5 ns |
+| NCO phase loop, no exception | met | +0.663 ns | +0.663 ns | +0.742 ns |
+| moving-sum loops, no exception | met | +0.841 ns (sum_r1) | +0.841 ns (sum_r1) | +0.733 ns (sum_r2) |
+| throughput | 1000 east samples per 1,000 cycles | 1000 | 1000 | 1000 |
+| correction reaches the NCO | within 21 cycles | 19 cycles by design; the bound is an RTL assertion in every bench run | the same | the same |
+| west-to-east latency | 2L samples plus at most 16 cycles | 2L samples plus 15 cycles, every burst | the same | the same |
+| power, workload, typical | goal at most 84.6 mW (plan target 82.0) | 76.55 mW | 76.54 mW | 93.9 / 94.0 mW |
+| static IR drop per rail | 3% | 0.28% (3.39 mV); the block keeps 1% | 0.28% (3.39 mV) | 0.27% (3.27 mV) |
+| dynamic droop, worst region (estimate) | within the setup margin at 1.08 V | 47.2 mV against 81.3 mV | 47.2 mV against 81.3 mV | not estimated (42.2 mV of 126.2 mV by the later model on r16) |
+| grid current density | within the technology LEF's limits | not run (the grid of 1.2) | worst carrier at 0.66 of the LEF's figure, 0.29 of the specification's | 0.54, 0.24 |
+| signals / supply layers | Metal1 to Metal5 / Metal5, TopMetal1 | Metal2 to Metal5 / Metal5 over SRAMs, TopMetal1 | the same | the same |
+| outline | 1.6:1, long edges north and south; die at most 2,473,200 um2 | as 1.2; pins and LEF equal to 1.2's | die 1,988.64 x 1,243.62 um (2,473,112 um2), core 1,927.20 x 1,213.38 um; pins equal to 1.1's | the same |
+| starting utilization | 54% | 62.7% final | 62.7% final | 53.6% at the floorplan, 61.6% final |
+| standard cells | about 31,000 (estimate) | 66,687 placed, as 1.2 | 56,120 synthesized, 66,687 placed without decap and fill | 53,843 and 64,979 (1.0) |
+| ECO: cells added, removed, moved, resized | 0 each (1.3 goals) | 0, 0, 0, 0 | | |
+| ECO: nets rerouted | at most 200 (1.3 goal, from the plan) | 177 (157 with changed pins, 20 neighbours) | | |
+| ECO: masks | Metal5, TopVia1, TopMetal1 held | Via1 to Metal4 change (6); Metal1, Via4 and up and every base layer held | | |
+| clock gates / clock tree cells | | 82 / 2,412 | 82 / 2,412 | 12 / 1,547 (1.1) |
+| clock skew, clk_core / clk_fab, slow | | 0.250 / 0.080 ns (0.197 ns by sign-off); every arrival within 9.1 ps of 1.2's | 0.250 / 0.080 ns (final checks; 0.197 ns by sign-off) | 0.140 / 0.045 ns |
+| clock insertion, clk_core / clk_fab, slow | | 1.576 / 1.114 ns mean | 1.576 / 1.114 ns mean | 1.355 / 0.889 ns mean |
+| spare cells | about 1% of placed cells | 82 of 675 used, in 9 of 44 islands | 675 in 44 islands | none |
+| coverage | 90% lines and branches | 99.5% / 95.3% (patched RTL and bench) | 99.5% / 95.2% | 99.5% / 98.4%; 99.5% / 98.8% |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 29 of 30, 18 of 20; 30 of 30, 19 of 20 |
+| DRC, LVS, antenna, routing | clean | clean; DRC with the kit's extra rules in r24, on the same stage and inputs | clean; DRC with the kit's extra rules run alone on the same layout | clean |
+| stricter antenna deck (diodes beside SRAM pins) | clean | no marker | no marker (`make antenna-strict` in `make signoff`) | no marker (by hand, r12) |
 
 Stage power of 1.2 (OpenROAD's `report_power` on the workload's gate-level
 activity, `make power-stage`): 65.30 mW after synthesis (no clock tree, no
@@ -116,7 +130,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants), the reference model's case check and unit tests, the
+coverage, mutants), the ECO configuration's lock, design and bench on the
+patched sources, the reference model's case check and unit tests, the
 four-state reset check, the flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan check, the
 equivalence proof of the placed netlist against the RTL, and the early
@@ -146,7 +161,13 @@ sign-off run on the placed DEF. On a clean clone with an empty `HOME`,
 | `make power-units`, `bank-activity`, `power-stage STAGE=...` | power by unit and kind from a sign-off run, each register bank's load share on the workload, and stage power after synthesis, placement or on the final layout |
 | `make decap-targets` | the decap of each region from a named sign-off run (`flow/decap_targets.csv`) |
 | `make manifest MANIFEST_RUN=NAME MANIFEST=FILE` | names, sizes and SHA-256 of the hand-off files |
-| `make signoff` | the whole flow to GDS, the hand-off, sign-off and the project's own checks |
+| `make eco-src`, `eco-synth` | the 1.2 sources with the patches of `eco/` applied, under `build/eco/src`, and their synthesis |
+| `make eco-layout` | the 1.3 ECO stage on the 1.2 final database (`scripts/eco_clears.py` maps the change onto spare cells, `flow/eco_clears.tcl` rewires and routes), after `make baseline-1-2`; the route compare of every net fails on a held layer |
+| `make eco-checks` | on the 1.3 layout: final checks, scan shift, xcheck on the patched RTL, the GDS mask compare, the spare cells, the clock arrivals against 1.2, the worst setup and hold through the rewired nets (`eco-paths`) and the stricter antenna deck |
+| `make eco-equiv`, `test-eco-equiv` | the 1.3 netlist against the patched RTL's synthesis; a copy with one counter load on the neighbouring bit must fail. Its verdict is inconclusive (registers that no name pairs) and names the data of `u_report.missed_bursts[6]` as different, which the test accepts |
+| `make eco-handoff`, `eco-droop`, `eco-unit`, `eco-picture`, `eco-manifest` | the 1.3 views read back with their LEF's pins against 1.2's, the droop estimate on the ECO sign-off run, the unit benches on the patched sources, the picture and the 1.3 manifest |
+| `make eco-signoff` | sign-off of the ECO configuration and the checks above |
+| `make signoff` | the whole flow to GDS, the hand-off, sign-off and the project's own checks, for 1.2 and then for the 1.3 ECO |
 
 `build/` is best made a link to a folder under `/var/cache` before the first
 run; make creates it otherwise. Each stage reruns only when the content of
@@ -185,8 +206,50 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 ## Open items and known weaknesses
 
 Nothing is pending in `signoff/pending`, and no locked limit misstates the
-requirements. What follows is left open, estimated or weak, for 1.2 unless
-it says otherwise.
+requirements. What follows is left open, estimated or weak. Items of 1.3
+come first; the rest hold for the 1.2 layout, which 1.3 keeps, unless they
+say otherwise.
+
+- 1.3 changes six masks, Via1 to Metal4. Metal4 and Via3 change because 14
+  of the nets whose pins the ECO moves had Metal4 wires in 1.2, and the
+  router rewires a net whole; holding them would need a net's wire cut back
+  from a pin it loses, which the stage does not do. Masking the counters on
+  the D side, which keeps the Q nets, could hold them; it was not tried
+  for 1.3 ([doc/plan.rst](doc/plan.rst), Release 1.3, Masks).
+- The router shifted the wires of 20 neighbouring nets to reach spare pins
+  (Metal1 to Metal4 only, listed in the route compare), so 177 nets were
+  rerouted where 157 changed pins. Only nets with no wire on a held layer,
+  or that pass over an island in use, were free to move; clock nets were
+  fixed. The wire length grew by 19.3 mm (0.65%).
+- Four inverters of 1.2 that fed only a count bit's next-state logic now
+  drive no load, and the spare cells that 1.3 did not use keep their ties.
+  The two strobe flops joined chain 3, which holds 930 flops.
+- Masks of REPORT_DROPS and MISSED_BURSTS stand in islands up to 390 um
+  from the loads they drive (the near islands hold 60 cells). The block's
+  worst setup slack stays that of 1.2; the worst paths through the rewired
+  nets have +0.585 ns of setup at the slow corner and +0.146 ns of hold at
+  the fast corner (r27, `make eco-paths`).
+- The bench checks the clears against the interface on the RTL, and
+  sign-off's gatesim check runs the same twelve runs on the 1.3 final
+  netlist without delays. The review asked for bench cases of descriptors,
+  context and seed writes whose fields equal 0x006 or 0x008; they are not
+  in the bench, and only the equivalence proofs cover that decode.
+- The bench cannot put more than one drop in the clear cycle, since the
+  interface gives no traffic a way to reach it with more, so a clear cycle
+  with several drops is not checked, in the unit bench either. The check
+  that places the clear cycle at the ports was seen to fail on a clear one
+  cycle early; a clear one cycle late fails other checks first, so that
+  check was not seen to fail on it. The check of clears in consecutive
+  packets compares against the same pair with a THRESHOLD write, not
+  against absolute counts. A report produced while `rst_fab_n` is asserted
+  is not swept ([doc/verification.rst](doc/verification.rst)).
+- The mutated RTL copies behind these statements (twenty single changes,
+  then three for the new checks) were built and run by hand with scratch
+  scripts that are not kept.
+- The current-density check and stage power were not run on 1.3; its grid
+  is that of 1.2, and it adds no cell.
+- The first 1.3 release try (r25, on `a4b2d76`) was cut off with its
+  machine and left no verdict or log; r27 is the release run.
 
 - The block places 2.2 times the specification's estimate of 31,000 cells
   (66,687 in r22; synthesis gives 1.8 times). The matched filter is at
