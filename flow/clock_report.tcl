@@ -1,13 +1,7 @@
 source flow/libs.tcl
 
-# One corner a session, as in the final checks.
 set corner $::env(CHECK_CORNER)
-set views {slow {slow_1p08V_125C slow_1p08V_125C _slow} fast {fast_1p32V_m40C fast_1p32V_m55C _fast}}
-lassign [dict get $views $corner] cell_view macro_view spef_suffix
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
-foreach master $macro_masters { read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib }
-read_db $::env(FLOW_OUT)/final/bsync.odb
-read_spef $::env(FLOW_OUT)/final/bsync$spef_suffix.spef
+read_final_corner $corner
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

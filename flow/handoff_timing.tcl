@@ -2,15 +2,6 @@
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
 set handoff_views {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 
-proc read_final_corner {corner} {
-    global kit macro_masters handoff_views
-    lassign [dict get $handoff_views $corner] cell_view macro_view
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
-    foreach master $macro_masters { read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib }
-    read_db $::env(FLOW_OUT)/final/bsync.odb
-    read_spef $::env(FLOW_OUT)/final/bsync_$corner.spef
-}
-
 # VIEW CONSTRAINTS
 # func.sdc is read from a copy of constraints/ without its set_driving_cell
 # lines, whose cell would otherwise count into every arc of a view. The

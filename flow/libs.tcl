@@ -109,5 +109,24 @@ proc read_stage_corners {name {parasitics placement}} {
     set_propagated_clock [all_clocks]
 }
 
+# FINAL DATABASE AT ONE CORNER
+# One corner a session, as sign-off times them. The typical corner takes the
+# nominal parasitics. The SRAMs' fast view is characterized at -55 C, the
+# cells' at -40 C.
+set final_views {
+    slow {slow_1p08V_125C slow_1p08V_125C _slow}
+    typ {typ_1p20V_25C typ_1p20V_25C ""}
+    fast {fast_1p32V_m40C fast_1p32V_m55C _fast}
+}
+
+proc read_final_corner {corner} {
+    global kit macro_masters final_views
+    lassign [dict get $final_views $corner] cell_view macro_view spef_suffix
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
+    foreach master $macro_masters { read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib }
+    read_db $::env(FLOW_OUT)/final/bsync.odb
+    read_spef $::env(FLOW_OUT)/final/bsync$spef_suffix.spef
+}
+
 # Delay cells are free again from the clock tree on, for hold repair.
 set late_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap* sg13g2_fill* sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll*}

@@ -34,12 +34,12 @@ checks passed on both layouts (run r27, 94 min,
 files are listed in
 [runs/handoff_manifest_1_3.csv](runs/handoff_manifest_1_3.csv).
 
-![the 1.3 change: spare cells in use, the counters and the new nets](runs/bsync_eco_1_3.png)
-
 The plan of the change, its gates, spare cells, timing and masks is the
 plan's section Release 1.3 ([doc/plan.rst](doc/plan.rst)), reviewed in
 [doc/design_review.rst](doc/design_review.rst) (C1 to C14). Integration
-notes for 1.3 are in [doc/integration.rst](doc/integration.rst).
+notes for 1.3 are in [doc/integration.rst](doc/integration.rst), and
+[runs/bsync_eco_1_3.png](runs/bsync_eco_1_3.png) shows the spare cells in
+use, the counters and the new nets.
 
 **Release 1.2 is commit `2df4e1c`** (run r22,
 [runs/r22_release_1_2.rst](runs/r22_release_1_2.rst)). It is a new layout
