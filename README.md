@@ -136,7 +136,7 @@ four-state reset check, the flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan check, the
 equivalence proof of the placed netlist against the RTL, and the early
 sign-off run on the placed DEF. On a clean clone with an empty `HOME`,
-`.ci/run` took 8 min 32 s on commit `0492faf` (`ci: 9 passed`).
+`.ci/run` took 7 min 13 s on commit `f1fd77e` (`ci: 9 passed`).
 
 | target | what it does |
 |---|---|
