@@ -52,7 +52,7 @@ No item is pending. The project's checks that followed all passed:
     scan_shift: PASS, the cut copy failed on chain 3 as it must (100 s)
     xcheck undriven  PASS (fail as expected)
     formal: 10 passed, 0 failed
-    Verdict: EQUIVALENT (exit 0)                       (equiv-release)
+    equiv-release: equivalent (the checker's verdict)
     test-equiv-release: PASS, the swapped copy is found different
     list_spares: 44 islands, 675 cells, 0 used, 0 failures
     survivors: PASS, the bench fails on every mutant

@@ -74,7 +74,7 @@ The project's checks on the 1.3 layout::
     clock_compare: 7392 clock pins, largest shift +9.12 ps (u_cfg_regs.cfg_rdata[3]..., slow), 0 past 15.0 ps
     eco_paths: PASS, 0 of 8 figures missing or under +0.000 ns
     antenna_markers: PASS 0 markers over 31 rule categories in build/eco/antenna/final.lyrdb
-    Verdict: EQUIVALENT (exit 0)                                   (eco-equiv)
+    eco-equiv: equivalent, register by register (the checker's verdict)
     test-eco-equiv: PASS, the crossed counter bit failed as it must
     lef_pins: 367 pins, 0 differ in name, direction, use, shape or outline, 0 differ in antenna figures only
     test-handoff-checks: PASS, every read-back refused its broken input
@@ -84,7 +84,7 @@ The project's checks on the 1.3 layout::
     survivors: PASS, the bench fails on every mutant
 
 On the broken netlist of ``test-eco-equiv`` the checker's verdict is
-inconclusive (exit 2), since registers remain that no name pairs, and it
+inconclusive, since registers remain that no name pairs, and it
 names the data of ``u_report.missed_bursts[6]`` as different, which the
 test requires. The 1.2 part's checks passed as in r22: final and floorplan
 checks, scan shift, xcheck, ten proofs, ``equiv-release`` and its test,
