@@ -14,8 +14,6 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 FLOW_OUT ?= build/flow
-ECO_OUT ?= build/eco
-ECO_FLOW := $(ECO_OUT)/flow
 FLOW_SDC := constraints/func.sdc
 FLOW_SCRIPTS := flow/libs.tcl flow/loop_slack.tcl flow/settings.mk tools/tools.mk scripts/scale_spef.py
 include flow/settings.mk
@@ -46,7 +44,7 @@ $(FLOW_OUT)/%.sha: FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_OUT)/synth.sha: STAMP_INPUTS = $(RTL_FILES) constraints/*.sdc tools/synth.tcl tools/tools.mk
-$(FLOW_OUT)/synth.sha: STAMP_SETTINGS = $(DESIGN_TOP) $(RTL_FILES)
+$(FLOW_OUT)/synth.sha: STAMP_SETTINGS = $(DESIGN_TOP) $(RTL_FILES) $(SYNTH_EFFORT) $(SYNTH_SETUP_MARGIN)
 
 # SYNTHESIS
 # The RTL is copied first, so that the equivalence check reads what synthesis read.
@@ -70,9 +68,6 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha $(3)
 	@grep -h "^floorplan:\|^macros:\|^scan_swap:\|^scan_stitch:" $(FLOW_OUT)/$(1).log || true
 	@tail -1 $(FLOW_OUT)/reports/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).summary
 endef
-# The ECO folder holds no stage of the 1.2 flow: its layout comes from the
-# ECO stage alone (mk/eco.mk), and targets that run there only read it.
-ifneq ($(FLOW_OUT),$(ECO_FLOW))
 $(eval $(call stage_rules,1_floorplan,synth,$(FLOW_OUT)/synth/bsync.v))
 $(eval $(call stage_rules,2_macros,1_floorplan,$(FLOW_OUT)/1_floorplan.odb))
 $(eval $(call stage_rules,3_pins,2_macros,$(FLOW_OUT)/2_macros.odb))
@@ -85,7 +80,6 @@ $(eval $(call stage_rules,9_cts,8_detail_place,$(FLOW_OUT)/8_detail_place.odb))
 $(eval $(call stage_rules,10_global_route,9_cts,$(FLOW_OUT)/9_cts.odb))
 $(eval $(call stage_rules,11_detail_route,10_global_route,$(FLOW_OUT)/10_global_route.odb))
 $(eval $(call stage_rules,12_eco,11_detail_route,$(FLOW_OUT)/11_detail_route.odb))
-endif
 $(FLOW_OUT)/3_pins.sha: STAMP_INPUTS += $(PIN_TABLE)
 $(FLOW_OUT)/8_detail_place.sha: STAMP_INPUTS += flow/spares.tcl
 
@@ -103,13 +97,8 @@ GDS_LAYOUTS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$
 def_to_gds = $(PYTHON_EXE) scripts/def2gds.py --def $(1) --lyt $(PLATFORM_DIR)/sg13g2.lyt \
 	$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) --top $(DESIGN_TOP) --out $(2)
 
-ifneq ($(FLOW_OUT),$(ECO_FLOW))
 $(FLOW_OUT)/final/bsync.gds: $(FLOW_OUT)/12_eco.odb scripts/def2gds.py
 	$(call def_to_gds,$(FLOW_OUT)/final/bsync.def,$@)
-else
-$(FLOW_OUT)/final/bsync.gds:
-	@echo "no $@: the ECO stage writes it (make eco-layout)"; exit 1
-endif
 
 # FINAL CHECKS
 # Clock insertion and skew, port registers against the mean arrival, clock
@@ -132,9 +121,7 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # read-back, the scan shift through every chain of the final netlist, the
 # four-state reset check, the droop estimate on sign-off's power and drop
 # with its test, and the stricter antenna deck on the final GDS with its
-# test. Then the same for the release 1.3 ECO on that layout (eco-signoff,
-# mk/eco.mk), and the unit benches on the patched sources.
-# SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
+# test. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -152,8 +139,6 @@ signoff: final handoff
 	$(MAKE) test-droop || status=1; \
 	$(MAKE) antenna-strict || status=1; \
 	$(MAKE) test-antenna-strict || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco-unit || status=1; \
 	exit $$status
 
 # CI CHECKS
@@ -168,8 +153,7 @@ ci-checks: $(FLOW_OUT)/7_scan_stitch.odb
 
 # A placed DEF, with its chains, against the floorplan DEF.
 check_floorplan = python3 scripts/check_floorplan.py --settings flow/settings.mk \
-	--floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/$(1).def \
-	$(if $(wildcard $(FLOW_OUT)/reports/eco_spares_used.csv),--used-spares $(FLOW_OUT)/reports/eco_spares_used.csv)
+	--floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/$(1).def
 check-floorplan: $(FLOW_OUT)/7_scan_stitch.odb
 	$(call check_floorplan,7_scan_stitch)
 

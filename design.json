@@ -30,8 +30,8 @@
  "clocks": [
   {
    "port": "clk_core",
-   "period_ns": 7.04,
-   "target_ns": 7.04
+   "period_ns": 6.25,
+   "target_ns": 6.25
   },
   {
    "port": "clk_fab",

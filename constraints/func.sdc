@@ -1,5 +1,5 @@
 # CLOCKS
-set core_period 7.04
+set core_period 6.25
 set fab_period 10.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fab -period $fab_period [get_ports clk_fab]

@@ -291,7 +291,9 @@ that the release asked for (a clear in the cycle of a miss, drops at
 saturation, a write to 0x007, the spare flops left as they are, hold on the
 new short paths at the fast corner, a spare taken twice) and found the
 items below. Each was fixed in the plan, the interface or the ECO script
-before the release runs.
+before the release runs. The ECO's patches, scripts and make targets named
+below are those of the release commit ``c4dad5e``. They left HEAD with the
+ECO stage.
 
 .. list-table::
    :header-rows: 1

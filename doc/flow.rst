@@ -824,9 +824,13 @@ Releases and equivalence
 
 Release 1.1 was built as an ECO on the 1.0 database. Its patches, stage and
 sign-off configuration stay in its release commit (``eb5e365``), which
-rebuilds both 1.0 and 1.1; the run is ``runs/r14_eco.rst``. The sources now
-hold the 1.1 function, and the flow above builds release 1.2 from them in
-the released outline and with the released pins.
+rebuilds both 1.0 and 1.1; the run is ``runs/r14_eco.rst``. Release 1.3 was
+a metal-only ECO on the 1.2 layout, made from its spare cells. Its patches,
+stage, checks and sign-off configuration likewise stay in its release
+commit (``c4dad5e``), which rebuilds both 1.2 and 1.3; the release run is
+``runs/r27_release_1_3.rst``. The sources now hold the 1.3 function, and
+the flow above builds release 1.4 from them, in the released outline and
+with the released pins, at a clk_core period of 6.25 ns.
 
 * ``make equiv`` proves the scan-stitched netlist equal to the RTL from
   reset, with hints from synthesis.
@@ -853,38 +857,3 @@ the released outline and with the released pins.
   check left 740 points to random cycles. The count therefore depends on the
   load of the machine, not on the build of the command. The configuration's
   patience is now 6, which gives that step 12 minutes.
-
-Release 1.3: the metal-only ECO
--------------------------------
-
-Release 1.3 is built on the 1.2 layout by one scripted stage, after the
-1.2 flow above. Its plan (gates, spare cells, timing, masks) is the plan's
-section Release 1.3; the steps are in ``mk/eco.mk``.
-
-#. ``make eco-src`` applies the patches of ``eco/`` to a copy of ``rtl/``,
-   ``tb/`` and the unit benches under ``build/eco/src``; ``make eco-synth``
-   synthesizes the patched RTL with the 1.2 script, as the reference of the
-   equivalence checks.
-#. ``make baseline-1-2`` compares the hand-off of the 1.2 layout rebuilt at
-   HEAD with the 1.2 manifest, every file byte for byte and the GDS with
-   r22's time stamps, and stops the ECO on a difference.
-#. ``scripts/eco_clears.py`` reads the 1.2 final netlist and DEF, finds the
-   nets it joins by their function, maps the change onto free spare cells
-   and writes the edits, the nets whose pins change, the nets that the
-   router must leave alone and the list of cells in use.
-#. ``flow/eco_clears.tcl`` reads the 1.2 final database and its SPEF,
-   rewires the pins, removes the wires of the changed nets, holds them to
-   Metal2 and Metal3 (a hook in ``tools/``), makes the held nets special,
-   and routes globally and in detail, incrementally. It fails if a cell was
-   added, moved, resized or removed, and writes the final database, DEF,
-   netlist and parasitics.
-#. The GDS is merged as for 1.2, and ``scripts/eco_routes.py`` compares the
-   wires of every net with 1.2's and fails if one changed on Via4 or above.
-
-The stage takes under two minutes. ``make eco-checks`` then runs the 1.2
-checks on the ECO folder, the compares of masks, spare cells and clock
-arrivals, and the worst setup and hold through the rewired nets in each
-mode at the slow and fast corners (``make eco-paths``, which fails on a
-negative slack or a missing figure); ``make eco-signoff`` runs sign-off's ECO configuration
-(``signoff/bsync_eco.toml``), whose frozen check starts from the 1.2 final
-DEF.

@@ -52,13 +52,14 @@ other read-only or unmapped register is still answered with error code 5
 (*BSYNC interface*, section Event counter clears). Everything else at the
 ports is as in 1.2. The outline, pins, base layers and every cell's place
 are those of 1.2, and so are Metal1, Via4, Metal5, TopVia1 and TopMetal1
-(``make eco-checks`` compares the GDS layer by layer). The six masks that
+(the release run compared the GDS layer by layer). The six masks that
 change are Via1, Metal2, Via2, Metal3, Via3 and Metal4. The LEF's 367 pins
 equal those of 1.2, antenna figures included, since no net of a port was
 rewired. A chip that takes 1.3 in place of 1.2 keeps its floorplan, power
 and mask set below Via1 and takes the new netlist, GDS, SPEF and timing
-views. The 1.3 views come from the ECO database: ``make handoff`` writes
-them into ``build/eco/flow/handoff/`` beside the 1.2 views.
+views. The 1.3 views came from the ECO database. In a checkout of
+``c4dad5e``, ``make handoff`` writes them into ``build/eco/flow/handoff/``
+beside the 1.2 views.
 
 Views
 -----
@@ -229,7 +230,7 @@ ports                                               clock      input (ns)       
 ``mac_out_ready``
 ``mac_in_ready``, ``mac_out_valid``,                clk_fab                       0.0 to 5.0
 ``mac_out_data``
-``scan_in[6:0]``, ``scan_out[6:0]``                 clk_core   0.0 to 2.112       0.0 to 2.112
+``scan_in[6:0]``, ``scan_out[6:0]``                 clk_core   0.0 to 1.875       0.0 to 1.875
 ``scan_in[7]``, ``scan_out[7]``                     clk_fab    0.0 to 3.0         0.0 to 3.0
 ``rst_core_n``, ``rst_fab_n``                       own clock  0.0, with a bound
                                                                of one period
@@ -456,19 +457,19 @@ as ``used`` and still checks the free ones.
 The flow marks every spare cell but the flop and both tie nets
 ``dont_touch``, so no repair resizes, buffers or removes them. The
 detailed placement check and the scan shift test leave the idle spare flops
-out of the chain count, and fail if one of them sits on a chain; a spare
-flop that a change uses (listed by ``make spares-eco``) counts as a scan
-flop and must be on a chain.
+out of the chain count, and fail if one of them sits on a chain. The scan
+shift test counts a spare flop whose ``SCE`` has left its tie as a scan
+flop, which must then be on a chain.
 
 Cells used by release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 takes 82 of the 675 spare cells, in nine islands, and leaves
-the other 35 islands as they were. ``build/eco/flow/reports/spares.csv``
-(``make spares-eco``) lists each cell with its state, its role and its
-nets, and ``runs/spares_used_1_3.csv`` keeps the list of cells in use from
-the release run (r27), with each cell's role and its distance from the cells
-it joins.
+the other 35 islands as they were. ``runs/spares_used_1_3.csv`` keeps the
+list of cells in use from the release run (r27), with each cell's role and
+its distance from the cells it joins. In a checkout of ``c4dad5e``, ``make
+spares-eco`` lists each cell with its state, its role and its nets in
+``build/eco/flow/reports/spares.csv``.
 
 ======  ====  ====  ===============================================================
 island  used  left  what the change took

@@ -2,7 +2,7 @@
 BENCH_TESTS := workload gaps short_l16 short_l256 fill lchange noise backpressure \
                reset_core reset_fab reset_both regs
 BENCH_DIR := build/bench
-BENCH_PERIOD_NS ?= 7.04
+BENCH_PERIOD_NS ?= 6.25
 BENCH_SEED ?= 1
 BENCH_JOBS ?= 4
 

@@ -1,18 +1,13 @@
 # CONTINUOUS INTEGRATION
 # One target for every landing. Each step stops the run when it fails, so the
-# closing count is printed only when all nine steps have passed.
-.PHONY: ci ci-function ci-function-eco ci-model ci-tests
+# closing count is printed only when all eight steps have passed.
+.PHONY: ci ci-function ci-model ci-tests
 
-ci: ci-function ci-function-eco ci-model ci-tests xcheck ci-flow test-ci-checks equiv signoff-early
-	@echo "ci: 9 passed, 0 failed"
+ci: ci-function ci-model ci-tests xcheck ci-flow test-ci-checks equiv signoff-early
+	@echo "ci: 8 passed, 0 failed"
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
-
-# Release 1.3: the lock, design and bench of the ECO configuration on the
-# patched sources.
-ci-function-eco: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_eco
 
 ci-model:
 	python3 model/gen_cases.py --check

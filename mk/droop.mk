@@ -10,8 +10,11 @@ DROOP_COMB_EARLY ?= 0.25
 DROOP_SLOW_CORNER := slow_1p08V_125C
 DROOP_SLACK_FIGURE = setup_slack_func_$(DROOP_SLOW_CORNER)_ns
 DROOP_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# The clock periods come from design.json. Its first clock, clk_core, is the
+# reference that droop.py times the window against.
+DROOP_CLOCKS := $(shell python3 -c 'import json; print(" ".join("--clock %s=%s" % (clock["port"], clock["period_ns"]) for clock in json.load(open("design.json"))["clocks"]))')
 DROOP_MAP_OPTIONS = $(addprefix --lef ,$(GDS_LEFS)) --liberty $(DROOP_LIBERTY) \
-	--clock clk_core=7.04 --clock clk_fab=10 --comb-early $(DROOP_COMB_EARLY)
+	$(DROOP_CLOCKS) --comb-early $(DROOP_COMB_EARLY)
 run_droop = python3 scripts/droop.py --power $(1) --report $(2) --ir $(DROOP_IR) --def $(DROOP_DEF) \
 	--slow-corner $(DROOP_SLOW_CORNER) $(DROOP_MAP_OPTIONS) $(3)
 

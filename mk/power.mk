@@ -1,9 +1,9 @@
 POWER_DIR := build/power
 
 # SIGN-OFF TABLE
-# The power table and final netlist of a sign-off run, the release 1.1 run
+# The power table and final netlist of a sign-off run, this tree's own
 # unless POWER_FROM names another.
-POWER_FROM ?= /var/cache/bsync-rel16/signoff/bsync-eco
+POWER_FROM ?= build/signoff/bsync
 POWER_TABLE ?= $(POWER_FROM)/power/instances.tsv
 POWER_NETLIST ?= $(POWER_FROM)/layout/final.v
 

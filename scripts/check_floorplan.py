@@ -5,7 +5,6 @@ Usage: check_floorplan.py --settings flow/settings.mk --floorplan F.def --placed
 Exits 1 and lists every miss, or prints one line per check that passed.
 """
 import argparse
-import csv
 import os
 import re
 import sys
@@ -360,7 +359,7 @@ def check_layers(checks, design, settings):
     checks.expect(not wires, "signal wires at most on Metal5", " ".join(sorted(wires)))
 
 
-def check_chains(checks, design, masters, settings, used_spares=frozenset()):
+def check_chains(checks, design, masters, settings):
     components = design["components"]
     loads, drivers = {}, {}
     pin_of = {}
@@ -408,9 +407,8 @@ def check_chains(checks, design, masters, settings, used_spares=frozenset()):
         return found
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
-    # Spare flops wait unstitched for a metal-only change; those that a
-    # change uses are joined to a chain like any scan flop.
-    spare_flops = {name for name in scan_flops if name.startswith("spare_")} - set(used_spares)
+    # Spare flops wait unstitched for a metal-only change.
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
     scan_flops -= spare_flops
     count = int(settings["SCAN_CHAINS_CORE"]) + int(settings["SCAN_CHAINS_FAB"])
     clocks = ["clk_core"] * int(settings["SCAN_CHAINS_CORE"]) + ["clk_fab"] * int(settings["SCAN_CHAINS_FAB"])
@@ -453,7 +451,6 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", action="append")
-    parser.add_argument("--used-spares", help="CSV of the spare cells that a metal-only change uses")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -467,14 +464,7 @@ def main():
     check_keepouts(checks, placed, masters, settings)
     check_pins(checks, placed, masters, pitches, settings)
     check_layers(checks, placed, settings)
-    used = set()
-    if args.used_spares:
-        with open(args.used_spares, newline="") as source:
-            used = {row["instance"] for row in csv.DictReader(source)}
-        if not used:
-            print(f"check_floorplan: FAIL {args.used_spares} lists no spare cell")
-            return 1
-    check_chains(checks, placed, masters, settings, used)
+    check_chains(checks, placed, masters, settings)
 
     for failure in checks.failures:
         print(f"check_floorplan: FAIL {failure}")

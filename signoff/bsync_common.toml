@@ -27,8 +27,8 @@ workload = "test=workload"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 2.112]
-output_ns = [0.0, 2.112]
+input_ns = [0.0, 1.875]
+output_ns = [0.0, 1.875]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

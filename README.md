@@ -17,14 +17,14 @@ on IHP SG13G2 at 142 MHz, with seven SRAM macros.
 (0x006) or MISSED_BURSTS (0x008) now clears that counter, in the cycle
 after the write, with no error report and without losing the events of that
 cycle ([doc/interface.rst](doc/interface.rst), Event counter clears). The
-change is a metal-only ECO on the release 1.2 layout: a scripted stage
-(`make eco-layout`, [mk/eco.mk](mk/eco.mk)) takes 82 of 1.2's spare cells
-in 9 islands, rewires them in Via1 to Metal4 and moves, adds, removes or
-resizes no cell. Metal1, Via4, Metal5, TopVia1, TopMetal1 and every base
-layer are those of 1.2. The RTL and bench changes are patches in
-[eco/](eco/) that make applies to copies; `rtl/` and `tb/` stay the 1.2
-sources, and the 1.2 layout rebuilds from them and must equal release 1.2
-before the ECO reads it. On a clean checkout of `c4dad5e`, `make signoff
+change was a metal-only ECO on the release 1.2 layout: a scripted stage
+took 82 of 1.2's spare cells in 9 islands, rewired them in Via1 to Metal4
+and moved, added, removed or resized no cell. Metal1, Via4, Metal5,
+TopVia1, TopMetal1 and every base layer are those of 1.2. In that commit
+the RTL and bench changes were patches that make applied to copies of the
+1.2 sources. They are now folded into `rtl/`, `tb/` and the north unit
+bench, and the ECO configuration, patches, stage and checks have left
+HEAD. On a clean checkout of `c4dad5e`, `make signoff
 SIGNOFF_ARGS=--release` built 1.2 from RTL to GDS and 1.3 from it, and gave
 `SIGNOFF PASS` on both configurations with the release bars (30 and 31
 passed, lock checked, record compared, nothing pending); the project's
@@ -46,9 +46,8 @@ use, the counters and the new nets.
 of release 1.1's function that draws 18.6% less power: 76.54 mW on the
 sign-off workload at the typical corner, against 94.03 mW for 1.1, with 82
 clock gates in the RTL, 675 spare cells in 44 islands and decap placed by
-the charge drawn at the clock edge. Its layout is the base of 1.3 and is
-built by every `make signoff` at HEAD; it also rebuilds from its own
-commit.
+the charge drawn at the clock edge. Its layout is the base of 1.3 and
+rebuilds from its own commit.
 
 **Release 1.1 is commit `eb5e365`** (run r16,
 [runs/r16_release_1_1.rst](runs/r16_release_1_1.rst)). It added the
@@ -57,16 +56,18 @@ sources are folded into `rtl/` and `tb/` of 1.2, and its ECO configuration,
 patches and stage have left HEAD. **Release 1.0 is commit `ef48ea1`** (run
 r13, [runs/r13_release.rst](runs/r13_release.rst)). Each older release
 rebuilds from its own commit, in a clean clone with `build/` linked to a
-folder of its own:
+folder of its own. The clone must stand apart from this tree's locked
+files, because the lock now holds the limits and bench of 1.4:
 
-    git clone REPO bsync-1.1 && cd bsync-1.1 && git checkout eb5e365
-    make signoff SIGNOFF_ARGS=--release     # 1.0 layout, the 1.1 ECO, both sign-offs
+    git clone REPO bsync-1.3 && cd bsync-1.3 && git checkout c4dad5e
+    make signoff SIGNOFF_ARGS=--release     # 1.2 layout, the 1.3 ECO, both sign-offs
 
-and the same with `2df4e1c` for 1.2 alone and `ef48ea1` for 1.0 alone. At
-HEAD, `make signoff` builds the 1.2 layout and the 1.3 ECO on it. Nothing
-at HEAD is read by the older builds. Their figures stand in the run records
-and in [runs/runs.csv](runs/runs.csv); the table below keeps them beside
-1.3's.
+and the same with `2df4e1c` for 1.2 alone, `eb5e365` for the 1.0 layout
+with the 1.1 ECO and both sign-offs, and `ef48ea1` for 1.0 alone. At HEAD,
+`make signoff` builds release 1.4 from the RTL, with a clk_core period of
+6.25 ns. Nothing at HEAD is read by the older builds. Their figures stand
+in the run records and in [runs/runs.csv](runs/runs.csv); the table below
+keeps them beside 1.3's.
 
 ## Targets and results
 
@@ -130,8 +131,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants), the ECO configuration's lock, design and bench on the
-patched sources, the reference model's case check and unit tests, the
+coverage, mutants), the reference model's case check and unit tests, the
 four-state reset check, the flow through global placement with its
 constraint, macro and supply checks, the floorplan and scan check, the
 equivalence proof of the placed netlist against the RTL, and the early
@@ -150,9 +150,6 @@ sign-off run on the placed DEF. On a clean clone with an empty `HOME`,
 | `make equiv-release`, `test-equiv-release` | the 1.2 netlist against the synthesized 1.1 sources, register by register, with each clock gate as its registers' enable; a copy with one FIFO bit swapped must fail. Its verdict is inconclusive, since the clock gate cells have no partner by name, and it names `u_egress_fifo.mem_q[3][4]` as the point that differs, which the test accepts. Both need the git history, for the 1.1 sources as folded in at `cc44205` |
 | `make scan-shift` | a pattern through every scan chain of a netlist |
 | `make spares` | lists the spare cells of the final DEF and checks each island's mix and ties; a damaged copy must fail |
-| `make spares-eco`, `test-spares-eco` | the spare cells of the 1.3 DEF with the ECO's list of used cells, each used cell off its ties but for the pins its role keeps tied; copies with a free cell untied, a used cell left out of the list and a tied cell listed must fail |
-| `make baseline-1-2`, `test-baseline-1-2` | the hand-off views rebuilt from the 1.2 layout against the 1.2 manifest, byte for byte, the GDS with r22's time stamps; copies with one LEF byte, one GDS byte or the GDS time changed must fail |
-| `make mask-compare`, `test-mask-compare` | the 1.3 GDS against 1.2's, layer by layer; a held layer (`MASK_HELD`) or a base layer that differs fails; copies of the 1.2 GDS with a Metal4 or an Activ rectangle must fail, one with a Metal2 rectangle passes with Metal2 listed |
 | `make handoff`, `handoff-pins` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC, loop reports, each view read back; the LEF's pins against 1.1's |
 | `make checks`, `make clock-report` | final timing, clock tree and gates, floorplan and utilization checks |
 | `make droop`, `test-droop` | the dynamic droop estimate of each region on a sign-off run, and its three bad inputs |
@@ -161,13 +158,7 @@ sign-off run on the placed DEF. On a clean clone with an empty `HOME`,
 | `make power-units`, `bank-activity`, `power-stage STAGE=...` | power by unit and kind from a sign-off run, each register bank's load share on the workload, and stage power after synthesis, placement or on the final layout |
 | `make decap-targets` | the decap of each region from a named sign-off run (`flow/decap_targets.csv`) |
 | `make manifest MANIFEST_RUN=NAME MANIFEST=FILE` | names, sizes and SHA-256 of the hand-off files |
-| `make eco-src`, `eco-synth` | the 1.2 sources with the patches of `eco/` applied, under `build/eco/src`, and their synthesis |
-| `make eco-layout` | the 1.3 ECO stage on the 1.2 final database (`scripts/eco_clears.py` maps the change onto spare cells, `flow/eco_clears.tcl` rewires and routes), after `make baseline-1-2`; the route compare of every net fails on a held layer |
-| `make eco-checks` | on the 1.3 layout: final checks, scan shift, xcheck on the patched RTL, the GDS mask compare, the spare cells, the clock arrivals against 1.2, the worst setup and hold through the rewired nets (`eco-paths`) and the stricter antenna deck |
-| `make eco-equiv`, `test-eco-equiv` | the 1.3 netlist against the patched RTL's synthesis; a copy with one counter load on the neighbouring bit must fail. Its verdict is inconclusive (registers that no name pairs) and names the data of `u_report.missed_bursts[6]` as different, which the test accepts |
-| `make eco-handoff`, `eco-droop`, `eco-unit`, `eco-picture`, `eco-manifest` | the 1.3 views read back with their LEF's pins against 1.2's, the droop estimate on the ECO sign-off run, the unit benches on the patched sources, the picture and the 1.3 manifest |
-| `make eco-signoff` | sign-off of the ECO configuration and the checks above |
-| `make signoff` | the whole flow to GDS, the hand-off, sign-off and the project's own checks, for 1.2 and then for the 1.3 ECO |
+| `make signoff` | the whole flow to GDS, the hand-off, sign-off and the project's own checks |
 
 `build/` is best made a link to a folder under `/var/cache` before the first
 run; make creates it otherwise. Each stage reruns only when the content of
@@ -228,7 +219,7 @@ say otherwise.
   from the loads they drive (the near islands hold 60 cells). The block's
   worst setup slack stays that of 1.2; the worst paths through the rewired
   nets have +0.585 ns of setup at the slow corner and +0.146 ns of hold at
-  the fast corner (r27, `make eco-paths`).
+  the fast corner (r27, `make eco-paths` at `c4dad5e`).
 - The bench checks the clears against the interface on the RTL, and
   sign-off's gatesim check runs the same twelve runs on the 1.3 final
   netlist without delays. The review asked for bench cases of descriptors,
