@@ -19,34 +19,33 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 
 # SRAM CLOCK PINS
 # An SRAM's read data reaches its register only at the end of the cycle,
-# so its clock pin should not arrive after the registers' mean. Behind the
-# clock gates the tree builder left the delay lines' read clocks 0.1 ns
-# late. Each SRAM clock pin moves to the net one level above its leaf
-# where that net has room under the fanout limit, which brings it about a
-# buffer delay earlier; the SRAM inputs keep several ns of setup slack.
-set moved_pins 0
+# while its address and write data have over 1 ns to spare. Each SRAM clock
+# pin climbs SRAM_CLOCK_LEVELS nets up the tree, through buffers only and
+# while the net above has room under the fanout limit, which brings it a
+# buffer delay earlier a level. The net's driver takes the largest buffer,
+# since the net is longer than a leaf, to keep the SRAM's clock slew under
+# 150 ps.
+set moved_levels 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach term [$inst getITerms] {
-        set leaf [$term getNet]
-        if {![$term isInputSignal] || $leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} continue
-        set driver [$leaf getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
-        set parent [[[$driver getInst] findITerm A] getNet]
-        if {$parent eq "NULL" || [llength [$parent getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
-        $term disconnect
-        $term connect $parent
-        incr moved_pins
-
-        # The parent net is longer than a leaf, so its driver takes the
-        # largest buffer, which keeps the SRAM's clock slew under 150 ps.
-        set parent_driver [[$parent getFirstOutput] getInst]
-        if {[regexp {^sg13g2_buf_} [[$parent_driver getMaster] getName]]} {
-            $parent_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "CLOCK"} continue
+        for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+            set driver [[$term getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+            set parent [[[$driver getInst] findITerm A] getNet]
+            if {$parent eq "NULL" || [llength [$parent getITerms]] > $::env(CTS_CLUSTER_SIZE)} break
+            $term disconnect
+            $term connect $parent
+            incr moved_levels
+            set parent_driver [[$parent getFirstOutput] getInst]
+            if {[regexp {^sg13g2_buf_} [[$parent_driver getMaster] getName]]} {
+                $parent_driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+            }
         }
     }
 }
-puts "cts: $moved_pins SRAM clock pins moved one level up the tree"
+puts "cts: SRAM clock pins moved $moved_levels levels up the tree in all"
 
 # CLOCK ROUTING RULE
 # Nets above the leaf level get double width and spacing on Metal3 to Metal5,
