@@ -43,8 +43,15 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# SYNTHESIS MARGIN
+# The estimate met 6.25 ns with 0.09 ns to spare and then stopped improving
+# the deep paths, which the tree's skew and the routing later took back. The
+# setup uncertainty of clk_core is raised by SYNTH_SETUP_MARGIN for synthesis
+# alone.
+set_clock_uncertainty -setup [expr {0.21 + $::env(SYNTH_SETUP_MARGIN)}] [get_clocks clk_core]
+
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 report_results
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
