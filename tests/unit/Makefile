@@ -1,7 +1,7 @@
 # Unit testbenches of the north interface, memories and synchronizers.
 # Run from this folder: make (all), make lint, make north SEEDS="1 2 3",
 # make four_state for the same benches in the four-state simulator,
-# make survivors for the mutants that the top-level bench lets through.
+# make survivors for the mutants that the north bench must fail on.
 
 ROOT := ../..
 BUILD := $(ROOT)/build/unit
@@ -88,27 +88,30 @@ four_state:
 	done; [ $$fail -eq 0 ]
 
 # MUTANT SURVIVORS
-# Sign-off's mutant draw leaves these two alive on the top-level bench. Each
-# patch is applied to a copy of the RTL, and the north bench must fail on it
-# with the check aimed at that mutant. A patch that no longer applies, a
-# build error or a run without a result fails the target.
+# Sign-off's mutant draw leaves the two survivors alive on the top-level
+# bench. The clear mutants move the counter clear of release 1.3 from the
+# cycle after the write to the cycle after that (late) or into the write
+# cycle (early). Each patch is applied to a copy of the RTL, and the north
+# bench must fail on it with the check aimed at that mutant. A patch that no
+# longer applies, a build error or a run without a result fails the target.
 SURVIVORS := wb_skid_clock egress_word_wait
+CLEAR_MUTANTS := clear_late clear_early
+MUTANTS := $(SURVIVORS) $(CLEAR_MUTANTS)
 aimed_wb_skid_clock := seed write-back
 aimed_egress_word_wait := egress packet not finished during rst_core_n
+aimed_clear_late := clear cycle
+aimed_clear_early := clear cycle
 
-$(SURVIVORS:%=$(BUILD)/mutant_%/tb): $(BUILD)/mutant_%/tb: mutants/%.patch north_tb.sv $(NORTH_RTL)
+$(MUTANTS:%=$(BUILD)/mutant_%/tb): $(BUILD)/mutant_%/tb: mutants/%.patch north_tb.sv $(NORTH_RTL)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r $(ROOT)/rtl $(@D)/
 	patch -s -p1 -d $(@D) < $<
 	$(SIM) --top-module north_tb -Mdir $(@D) -o tb north_tb.sv $(subst $(ROOT)/rtl/,$(@D)/rtl/,$(NORTH_RTL)) \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
-survivors: $(SURVIVORS:%=$(BUILD)/mutant_%/tb)
-	@fail=0; for m in $(SURVIVORS); do \
-	  case $$m in \
-	    wb_skid_clock) aimed='$(aimed_wb_skid_clock)' ;; \
-	    egress_word_wait) aimed='$(aimed_egress_word_wait)' ;; \
-	  esac; \
+survivors: $(MUTANTS:%=$(BUILD)/mutant_%/tb)
+	@fail=0; for entry in $(foreach m,$(MUTANTS),'$(m):$(aimed_$(m))'); do \
+	  m=$${entry%%:*}; aimed=$${entry#*:}; \
 	  for s in $(SEEDS); do \
 	    log=$(BUILD)/mutant_$${m}_$$s.out; \
 	    $(BUILD)/mutant_$$m/tb +seed=$$s > $$log 2>&1; \

@@ -182,6 +182,48 @@ module north_tb #(
     .fifo_valid(egr_wr_valid), .fifo_ready(egr_wr_ready), .fifo_data(egr_wr_data), .fifo_last(egr_wr_last),
     .report_drops, .drops_clear, .missed_clear);
 
+  // COUNTER PAIR
+  // A second set of registers and report unit, with every input driven by
+  // the bench, so that writes, reads and all five report sources land in
+  // chosen cycles. Above, the parser picks the write cycle and three of the
+  // sources are other units.
+  logic        counter_rst_n = 1'b0;
+  logic        counter_req = 1'b0;
+  logic        counter_write = 1'b0;
+  logic [11:0] counter_addr = '0;
+  logic [31:0] counter_wdata = '0;
+  logic [31:0] counter_rdata;
+  logic [4:0]  counter_sources = '0;     // burst report, errors 1, 3, 4 and 5
+  logic [3:0]  counter_status = '0;
+  logic [15:0] counter_drops, counter_missed;
+  logic        counter_drops_clear, counter_missed_clear;
+  logic        counter_error;
+
+  cfg_regs #(.MF_TAPS(MF_TAPS)) u_counter_regs (
+    .clk(clk_core), .rst_n(counter_rst_n), .scan_en,
+    .cfg_req(counter_req), .cfg_write(counter_write), .cfg_addr(counter_addr), .cfg_wdata(counter_wdata),
+    .cfg_rdata(counter_rdata),
+    .l_write(), .l_write_code(), .l_code(3'd4), .l_pending(1'b0), .l_pending_code(3'd0),
+    .thr(), .energy_floor(), .filter_shift(), .mf_sign_i(), .mf_sign_q(), .mf_enable(),
+    .sample_index(32'd0), .status_queued(3'd0), .status_armed(1'b0), .status_tracking(1'b0),
+    .status_confirmed(1'b0), .report_drops(counter_drops), .missed_bursts(counter_missed),
+    .drops_clear(counter_drops_clear), .missed_clear(counter_missed_clear),
+    .err_valid(counter_error), .err_code(), .err_terminal(), .err_seq());
+
+  // The framer is never given FIFO room, so nothing leaves the queue.
+  report u_counter_report (
+    .clk(clk_core), .rst_n(counter_rst_n), .north_rst_n(counter_rst_n), .scan_en,
+    .rpt_valid(counter_sources[0]), .rpt_status(counter_status), .rpt_terminal(6'd9), .rpt_seq(8'd9),
+    .rpt_tmax(32'd0), .rpt_fest(24'd0),
+    .burst_err_valid(counter_sources[1]), .burst_err_code(4'd1), .burst_err_terminal(6'd9), .burst_err_seq(8'd9),
+    .seed_err_valid(counter_sources[2]), .seed_err_code(4'd3), .seed_err_terminal(6'd9), .seed_err_seq(8'd9),
+    .mac_err_valid(counter_sources[3]), .mac_err_code(4'd4), .mac_err_terminal(6'd0), .mac_err_seq(8'd0),
+    .cfg_err_valid(counter_sources[4]), .cfg_err_code(4'd5), .cfg_err_terminal(6'd0), .cfg_err_seq(8'd0),
+    .resp_valid(1'b0), .resp_ready(), .resp_header(32'd0), .resp_len(2'd0), .resp_word0(32'd0), .resp_word1(32'd0),
+    .fifo_valid(), .fifo_ready(1'b0), .fifo_data(), .fifo_last(),
+    .report_drops(counter_drops), .missed_bursts(counter_missed),
+    .drops_clear(counter_drops_clear), .missed_clear(counter_missed_clear));
+
   // CHECK BOOKKEEPING
   int errors = 0;
   int checks = 0;
@@ -1077,6 +1119,141 @@ module north_tb #(
     wait_idle(4000);
   endtask
 
+  // CLEAR CYCLE
+  // The counters of the pair are modelled from the interface rules alone: a
+  // queue of four that nothing leaves, counts that stop at 0xFFFF, and a
+  // clear that takes effect in the cycle after its write, where the count
+  // starts again from zero with the events of that cycle.
+  typedef enum {IDLE, READ, WRITE} access_t;
+
+  int    model_queued = 0;
+  int    model_drops = 0;
+  int    model_missed = 0;
+  bit    drops_clear_due = 1'b0;         // the next cycle is a clear cycle
+  bit    missed_clear_due = 1'b0;
+  bit    counter_read_open = 1'b0;
+  int    counter_read_expect = 0;
+  string counter_read_name = "";
+
+  function automatic int saturated(input int count);
+    return count > 'hffff ? 'hffff : count;
+  endfunction
+
+  task automatic counter_reset();
+    @(negedge clk_core);
+    counter_rst_n   = 1'b0;
+    counter_req     = 1'b0;
+    counter_write   = 1'b0;
+    counter_sources = '0;
+    repeat (2) @(negedge clk_core);
+    counter_rst_n     = 1'b1;
+    model_queued      = 0;
+    model_drops       = 0;
+    model_missed      = 0;
+    drops_clear_due   = 1'b0;
+    missed_clear_due  = 1'b0;
+    counter_read_open = 1'b0;
+  endtask
+
+  // One cycle of the pair. A read is checked in the next cycle against want,
+  // or against the model when want is negative.
+  task automatic counter_cycle(input logic [4:0] sources, input bit miss, input access_t access,
+                               input logic [11:0] address, input int want, input string name);
+    int reports;
+    int dropped;
+    @(negedge clk_core);
+    if (counter_read_open) begin
+      checks++;
+      if (counter_rdata !== 32'(counter_read_expect)) begin
+        fail($sformatf("clear cycle, %s: %h, expected %h", counter_read_name, counter_rdata, counter_read_expect));
+      end
+      counter_read_open = 1'b0;
+    end
+    if (drops_clear_due || missed_clear_due) begin
+      checks++;
+      if (counter_error) fail("clear cycle, error report of code 5 for a counter write");
+    end
+
+    counter_sources = sources;
+    counter_status  = miss ? 4'd1 : 4'(2 * $urandom_range(0, 1));
+    counter_req     = access != IDLE;
+    counter_write   = access == WRITE;
+    counter_addr    = address;
+    counter_wdata   = $urandom;
+    if (access == READ) begin
+      counter_read_open   = 1'b1;
+      counter_read_expect = want >= 0 ? want : address == 12'h006 ? model_drops : model_missed;
+      counter_read_name   = name;
+    end
+
+    // Counts at the end of the cycle
+    reports          = $countones(sources);
+    dropped          = reports > 4 - model_queued ? reports - (4 - model_queued) : 0;
+    model_queued     = model_queued + reports - dropped;
+    model_drops      = saturated((drops_clear_due ? 0 : model_drops) + dropped);
+    model_missed     = saturated((missed_clear_due ? 0 : model_missed) + int'(sources[0] && miss));
+    drops_clear_due  = access == WRITE && address == 12'h006;
+    missed_clear_due = access == WRITE && address == 12'h008;
+  endtask
+
+  // A clear whose clear cycle drops clear_drops reports, the miss report
+  // among them, with drops and a miss in the write cycle as well. The
+  // counter stands mid-count or at 0xFFFF before the write.
+  task automatic clear_cycle_trial(input logic [11:0] address, input int clear_drops, input bit at_limit);
+    string       name;
+    string       other_name;
+    string       start;
+    logic [11:0] other;
+    logic [4:0]  clear_sources;
+    int          clear_count;
+    name       = "REPORT_DROPS";
+    other_name = "MISSED_BURSTS";
+    other      = 12'h008;
+    start      = "mid-count";
+    if (address == 12'h008) begin
+      name       = "MISSED_BURSTS";
+      other_name = "REPORT_DROPS";
+      other      = 12'h006;
+    end
+    if (at_limit) start = "from 0xFFFF";
+    counter_reset();
+
+    // Full queue and a count before the write
+    counter_cycle(5'b11111, 1'b1, IDLE, 12'h000, -1, "");
+    if (at_limit) begin
+      while ((address == 12'h006 ? model_drops : model_missed) != 'hffff) begin
+        counter_cycle(5'b11111, 1'b1, IDLE, 12'h000, -1, "");
+      end
+    end else begin
+      repeat ($urandom_range(2, 40)) counter_cycle(5'($urandom), 1'($urandom), IDLE, 12'h000, -1, "");
+    end
+    counter_cycle(5'b00001, 1'b1, READ, address, -1, $sformatf("%s before the write", name));
+
+    // The queue is full, so every report of the clear cycle is dropped, and
+    // the burst report among them is the one miss of that cycle.
+    clear_sources = 5'b00001;
+    while ($countones(clear_sources) < clear_drops) clear_sources[$urandom_range(1, 4)] = 1'b1;
+    clear_count = address == 12'h006 ? clear_drops : 1;
+
+    // Write, clear cycle and the cycles after it
+    counter_cycle(5'($urandom) | 5'b00001, 1'b1, WRITE, address, -1, "");
+    counter_cycle(clear_sources, 1'b1, READ, address, -1, $sformatf("%s read in the clear cycle", name));
+    counter_cycle(5'($urandom), 1'($urandom), READ, address, clear_count,
+                  $sformatf("%s read after %0d drops and a miss in the clear cycle, %s", name, clear_drops, start));
+    counter_cycle(5'($urandom), 1'($urandom), READ, other, -1, $sformatf("%s at a clear of %s", other_name, name));
+    counter_cycle(5'd0, 1'b0, READ, address, -1, $sformatf("%s three cycles after the clear cycle", name));
+    counter_cycle(5'd0, 1'b0, IDLE, 12'h000, -1, "");
+  endtask
+
+  task automatic clear_cycle_events();
+    for (int drops = 2; drops <= 5; drops++) begin
+      clear_cycle_trial(12'h006, drops, 1'b0);
+      clear_cycle_trial(12'h008, drops, 1'b0);
+    end
+    clear_cycle_trial(12'h006, 5, 1'b1);
+    clear_cycle_trial(12'h008, 5, 1'b1);
+  endtask
+
   initial begin
     int seed;
     seed = 1;
@@ -1121,6 +1298,7 @@ module north_tb #(
     report_drops_counted(14);
     random_traffic(300);
     report_drops_saturate();
+    clear_cycle_events();
 
     repeat (200) @(posedge clk_core);
     checks++;
