@@ -19,7 +19,8 @@ Main figures
 ==================================  ==========================================
 item                                value
 ==================================  ==========================================
-main clock ``clk_core``             142 MHz (7.04 ns), sample-rate PLL
+main clock ``clk_core``             160 MHz (6.25 ns) from release 1.4,
+                                    142 MHz (7.04 ns) before; sample-rate PLL
 MAC clock ``clk_fab``               100 MHz (10 ns), asynchronous
 scan shift                          25 MHz (40 ns) on both clock ports
 input sample rate                   at most one sample a cycle (128 MS/s)
@@ -380,7 +381,7 @@ Clocks, resets and modes
 ========  =========  ====================  =======================================
 clock     period     source                what runs on it
 ========  =========  ====================  =======================================
-clk_core  7.04 ns    sample-rate PLL       all but the MAC side of the north port
+clk_core  6.25 ns    sample-rate PLL       all but the MAC side of the north port
 clk_fab   10 ns      MAC, asynchronous     MAC port registers, FIFO write side of
                                            ingress, read side of egress, egress
                                            packet buffer
@@ -430,7 +431,8 @@ scan ports is repaired inside the block.
 In ``func`` the chains carry nothing, but ``scan_out`` follows the last flop
 of each chain and must still be timed. The same 30% gives 2.1 ns on
 ``clk_core`` and 3.0 ns on ``clk_fab``, which is less than the other ports on
-those clocks take, so it adds no new limit. ``scan_en`` and ``test_mode`` are
+those clocks take, so it adds no new limit. From release 1.4 the ``clk_core``
+figure is 1.875 ns (30% of 6.25 ns). ``scan_en`` and ``test_mode`` are
 held by case analysis in both modes and need no budget.
 
 ============================  ========  =====  ===========  ============
@@ -438,7 +440,7 @@ ports                         clock     mode   input (ns)   output (ns)
 ============================  ========  =====  ===========  ============
 scan_in[6:0], scan_out[6:0]   clk_core  shift  0.0 to 12.0  0.0 to 12.0
 scan_in[7], scan_out[7]       clk_fab   shift  0.0 to 12.0  0.0 to 12.0
-scan_in[6:0], scan_out[6:0]   clk_core  func   0.0 to 2.1   0.0 to 2.1
+scan_in[6:0], scan_out[6:0]   clk_core  func   0.0 to 1.875 0.0 to 1.875
 scan_in[7], scan_out[7]       clk_fab   func   0.0 to 3.0   0.0 to 3.0
 ============================  ========  =====  ===========  ============
 
@@ -563,10 +565,11 @@ Releases
 Release 1.0 (``ef48ea1``) is the first signed-off layout. Release 1.1
 (``eb5e365``) added the register MISSED_BURSTS (0x008) to that layout as a
 functional ECO; its plan, patches and ECO script stay in that commit, from
-which both releases rebuild. The sources now hold the 1.1 function, and
-release 1.2 (``2df4e1c``) is a new layout of it, planned below. Release 1.3
-changes two registers of 1.2 in metal only, from its spare cells; its RTL
-is a patch on the 1.2 sources, planned last.
+which both releases rebuild. Release 1.2 (``2df4e1c``) is a new layout of
+the 1.1 function, planned below. Release 1.3 (``c4dad5e``) changed two
+registers of 1.2 in metal only, from its spare cells; its patches, ECO stage
+and checks stay in that commit. The sources now hold the 1.3 function, and
+release 1.4 is a new layout of it at 160 MHz, planned last.
 
 Release 1.2: power
 ------------------
@@ -839,6 +842,9 @@ about 0.42 mW of its leaves, 2.0 mW in all).
 Release 1.3: counter clears
 ---------------------------
 
+This section is the plan as release 1.3 was built. The make targets and
+scripts that it names are those of ``c4dad5e``.
+
 Release 1.3 lets the MAC clear REPORT_DROPS and MISSED_BURSTS with a write
 of any value, as `Event counter clears` in :doc:`interface` gives it. The
 base layers of release 1.2 (``2df4e1c``, run r22) are frozen, so the change
@@ -850,8 +856,8 @@ byte for byte and the GDS but for its time stamps.
 Logic
 ~~~~~
 
-The change is an RTL patch in ``eco/``, applied by make to a copy of the 1.2
-sources:
+The change was an RTL patch on the 1.2 sources (``eco/`` in ``c4dad5e``),
+and is part of the sources from release 1.4:
 
 * The configuration registers register two strobes, a write to 0x006 and a
   write to 0x008 (``drops_clear_q``, ``missed_clear_q``), so each is high in
@@ -1041,3 +1047,178 @@ netlist (new nets, the count bits and their inverters, the tie nets of the
 islands in use, the decode, enable and chain nets) and up to 40 neighbours
 that the router shifts on the free layers. The locked limits, power
 included, hold as for 1.2.
+
+Release 1.4: 160 MHz
+--------------------
+
+Release 1.4 is a second speed grade of the 1.3 function: ``clk_core`` at
+160 MHz (6.25 ns) in ``func``, with the ports, registers, packets, cycle
+behaviour, pins and outline of 1.3, so that the chip can take either grade
+without a change at the block's edge. It is a new layout from the RTL. A
+layout that closes at 6.25 ns also closes at 7.04 ns, so one layout serves
+both grades. ``clk_fab``, the shift mode, the uncertainties, the port
+budgets and the derates stay as they are. The specification's limits are
+94.0 mW at 160 MHz (what 1.1 drew at 142 MHz) and the 1.2 goal of 84.6 mW
+at 142 MHz, which the project's own power script judges on the same layout.
+
+Trial at 6.25 ns
+~~~~~~~~~~~~~~~~
+
+Before any RTL change we took the folded 1.3 RTL through the 1.2 floorplan
+and flow at 6.25 ns, with scan flops, clock gates, OCV and uncertainty as
+the flow sets them (run r28). The worst setup slack of each class of path at
+the slow corner (``flow/path_classes.tcl``) was:
+
+=================================  =========  =========  ========  ==============================================
+class                              placed     tree       routed    worst path after routing
+=================================  =========  =========  ========  ==============================================
+NCO loop                           +0.516     +0.359     +0.351    ``phase_q`` to ``phase_q[23]``
+moving sums (worst of four)        +0.707     +0.644     +0.726    ``sum_r2_q``
+SRAM reads, DL1 / DL2              +0.148     +0.190     +0.168    DL2 ``B_DOUT`` to ``dl2_q``
+SRAM reads, context / seeds        +0.124     +0.210     +0.357    context ``A_DOUT`` to ``dout_q``
+SRAM writes (worst)                +1.114     +0.735     +0.933    seed bank 1 ``A_WEN``
+west inputs (2.5 ns outside)       -0.088     +1.032     +0.882    ``dec_valid``
+east outputs (2.5 ns)              +2.624     +2.455     +2.510
+south inputs and outputs (3.2 ns)  +0.250     +0.254     +0.359    ``eq_seed_ready`` to the seed output gate
+north ports (5.0 ns, ``clk_fab``)  +2.887     +2.898     +2.836
+scan ports (1.875 ns)              +2.365     +2.125     +2.457
+clock gate enables                 +0.929     +0.254     +0.228    ``burst_ctrl.offset_q`` to the write gate
+``detect``                         +0.108     +0.184     +0.061    ``r2_q`` to ``prod_hi_q``
+``corr``                           +0.140     +0.190     +0.081    ``dl2_q`` to ``old_re_hi_q``
+``cfo_est``                        -0.209     +0.247     +0.103    CORDIC stage 4, ``y_q[3]`` to ``x_q[4]``
+``derot``                          +0.167     +0.233     +0.137    quadrant to the first rotation
+``burst_ctrl``                     +0.433     +0.286     +0.170    ``offset_q`` to ``ctx_wr_data``
+``mfilt``                          +0.232     +0.259     +0.170    ``y_im_q`` to ``metric_next_q``
+``seeds``, ``ctx``, ``nco``        +0.263     +0.210     +0.351
+north units (``mac_if`` and on)    +0.573     +0.424     +0.567
+=================================  =========  =========  ========  ==============================================
+
+Placement times ideal clocks. From the tree on the clocks are propagated,
+with placement parasitics and then the flow's extraction. The trial met
+6.25 ns after routing by +0.061 ns, with the droop bound that this leaves
+(about 11 mV) far below the 1.3 droop of 47 mV. The paths fall into three
+groups:
+
+* SRAM reads, which have a floor set by the macros.
+* Deep datapath stages in ``detect``, ``corr``, ``cfo_est``, ``derot`` and
+  ``mfilt``. Synthesis judged 6.25 ns met with 0.09 ns to spare by its own
+  estimate of the layout, and stopped improving them there.
+* Control with wide fan-in in ``burst_ctrl``, into the context write data
+  and the write gate's enable.
+
+No path is long for its wire alone, so the floorplan stands (see below).
+
+SRAM read floor
+~~~~~~~~~~~~~~~
+
+The slow Liberty gives 5.25 to 5.39 ns from clock to ``DOUT`` for the
+two-port macro and 5.13 to 5.29 ns for the single-port ones, over their load
+range. With the 5% late derate, 0.21 ns of uncertainty and the scan flop's
+setup of 0.32 ns, a read whose clock arrives with its register's leaves
+about 0.2 ns for wire and skew. In r28 the DL2 read into ``dl2_q`` took
+5.61 ns from the clock pin with 0.1 ns of slew, and the register's clock
+arrived 0.01 ns after the macro's.
+
+* Every ``DOUT`` already goes straight into a register beside its macro:
+  ``dl1_q`` and ``dl2_q`` in the channel between the delay lines, and
+  ``east_q`` there too; ``u_ctx.dout_q`` under the context SRAM; the four
+  ``u_seeds.dout_q`` banks in the seed channel. These stay.
+* The lever is the SRAM clock. The macros' inputs (address, write data and
+  enables) had 0.7 to 2.6 ns of setup slack in r28, so each SRAM clock pin
+  is moved three nets up the tree after the tree is built, through buffers
+  only and while the net above has room under the fanout limit. At the slow
+  corner that brings each macro's clock about 0.4 ns ahead of its read
+  registers. We take 0.30 ns of early clock as the least that a read path
+  needs for a slack of +0.3 ns.
+* Hold on the SRAM paths with early clocks. A read launches early and is
+  captured late, but the fast Liberty's clock to ``DOUT`` is 1.91 ns, far
+  above any skew in the tree. A write launches late and is captured early,
+  which only widens its hold margin.
+
+Latency account
+~~~~~~~~~~~~~~~
+
+The frequency correction reaches the NCO in 19 of its 21 cycles, and west
+to east takes 2L+15 cycles of the 2L+16 that the interface allows. Neither
+changes in 1.4: the RTL changes below add no stage to either path. A delay
+line read could be issued one cycle early, with its data registered
+without adding latency, but the early SRAM clock makes that unnecessary.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan of 1.2 stays: the outline and pins must be those of 1.3, and
+no path in the trial is long for its wire. The worst wire-heavy paths are
+the matched filter's tap coefficients, which come from the configuration
+registers near the north edge, and the south port's ready input into the
+seed output gate; both are handled in the RTL and the constraints as they
+are. Macros keep their places, the seed channel and the delay-line channel
+keep their registers, and the units keep their regions.
+
+Clock tree
+~~~~~~~~~~
+
+In 1.2 the ``clk_core`` registers' insertion was 1.576 ns on average with
+0.250 ns of skew at the slow corner; in r28 it was 1.476 ns with 0.218 ns.
+Insertion costs the 5% OCV derates on every path's non-common clock, about
+0.1 ns on the deepest, and sets the droop bound, which counts the whole
+clock path to a launching register. For 1.4 we set these targets at the
+slow corner: mean insertion at most 1.5 ns, skew between registers at most
+0.25 ns, every SRAM clock pin at least 0.3 ns ahead of the register mean,
+and clock pin slew within 150 ps at the typical corner. The tree builder's
+settings stay (fanout 8, 60 um clusters, the 0.15 ns skew bound, no buffer
+distance, which keeps the tree at 9 levels), and the SRAM pins move up as
+above. ``make clock-report`` gives each figure from the final layout.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis is given 0.4 ns more setup uncertainty on ``clk_core`` than the
+constraints, so that it keeps working on the deep stages that its estimate
+would otherwise call met. On the trial's RTL that took the routed worst
+slack from +0.06 to +0.22 ns, and with the SRAM clocks moved up to
++0.33 ns (runs t4 and t6 in the run table). A margin of 0.7 ns gave
++0.02 ns, and the higher effort setting with 0.3 ns gave +0.05 ns, so 0.4 ns
+stays.
+
+RTL
+~~~
+
+The paths that the trial gives are fixed at their cause in the RTL, with no
+change of any cycle at the ports and no stage added to the two latency
+paths above. The changes are listed in the section of each unit's RTL and
+in the release record with their slack before and after.
+
+Power
+~~~~~
+
+The 1.3 layout drew 76.55 mW at 142 MHz (r27). Switching and internal power
+scale with the clock, and leakage is 0.02 mW, so the same layout would draw
+about 86.3 mW at 160 MHz. The synthesis margin adds about 1% of cell area.
+We expect 86 to 88 mW at 160 MHz against the limit of 94.0 mW, and 77 to
+79 mW at 142 MHz against 84.6 mW. The 142 MHz figure comes from ``make
+power-grade``: the final netlist runs the workload at 7.04 ns in the
+simulator, and the final layout is timed at 7.04 ns with that activity.
+
+Droop
+~~~~~
+
+The droop estimate keeps its model. Its bound is the sag at which the
+slow-corner setup slack is used up over the insertion and the window, less
+each region's static drop, so it shrinks with the slack. The 1.3 layout
+had 0.443 ns of slack and a bound of 81.3 mV; at 6.25 ns a bound of 60 mV
+needs about 0.33 ns. The worst regions lie beside DL1 and DL2, where the
+SRAM reads end, and the window's charge per cycle does not grow with the
+clock. We expect a droop of 45 to 55 mV, and meet the bound with the
+slack that the SRAM clocks and the synthesis margin give, on the 1.2 grid
+(Metal1 rails, TopMetal1 pairs at 145.44 um, Metal5 straps over the SRAMs)
+and the 1.2 decap (450 pF by switching current). If the bound were missed
+we would add decap beside the delay lines first, then Metal5 straps over
+the logic there.
+
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+The 44 spare islands of 1.2 carry over in the same places, about 1% of the
+placed cells, with the same mix. The decap targets stay those of the gated
+layout (r17), since the floorplan and the units' regions are unchanged.

@@ -140,3 +140,33 @@ power-stage: $(if $(filter rtl,$(ACTIVITY)),$(ACTIVITY_TOGGLES))
 	python3 scripts/power_units.py --power $(POWER_DIR)/$(POWER_NAME).tsv --netlist $(POWER_DIR)/$(POWER_NAME).v \
 	  --csv $(POWER_DIR)/$(POWER_NAME).csv --table $(POWER_DIR)/$(POWER_NAME).txt > /dev/null
 	tail -n +3 $(POWER_DIR)/$(POWER_NAME).txt
+
+# POWER AT 142 MHZ
+# The layout serves both speed grades. Its power at the slower grade comes
+# from the same final layout, with the workload simulated and clk_core timed
+# at 7.04 ns, and must stay within the 1.2 goal.
+GRADE_PERIOD_NS := 7.04
+GRADE_LIMIT_MW ?= 84.6
+GRADE_DIR := build/power_grade
+GRADE_LOG = $(GRADE_DIR)/final.log
+.PHONY: power-grade test-power-grade
+power-grade:
+	mkdir -p $(GRADE_DIR)
+	sed 's/^set core_period .*/set core_period $(GRADE_PERIOD_NS)/' constraints/func.sdc > $(GRADE_DIR)/func.sdc
+	grep -qx "set core_period $(GRADE_PERIOD_NS)" $(GRADE_DIR)/func.sdc || { echo "power-grade: no core_period in constraints/func.sdc"; exit 1; }
+	$(MAKE) --no-print-directory power-stage STAGE=final ACTIVITY=gate BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  FLOW_SDC=$(GRADE_DIR)/func.sdc ACTIVITY_DIR=$(GRADE_DIR)/activity POWER_DIR=$(GRADE_DIR)
+	@$(call grade_verdict,$(GRADE_LOG),$(GRADE_LIMIT_MW))
+
+grade_verdict = awk -v limit=$(2) '/^stage_power: final total/ { total = $$4; found = 1 } \
+	END { if (!found) { print "power-grade: FAIL, no total in $(1)"; exit 1 } \
+	  verdict = total <= limit ? "PASS" : "FAIL"; \
+	  printf "power-grade: %s %.2f mW at $(GRADE_PERIOD_NS) ns against %.1f mW\n", verdict, total, limit; exit verdict != "PASS" }' $(1)
+
+# The verdict must fail on a limit below the figure and on a log without it.
+test-power-grade:
+	@[ -f $(GRADE_LOG) ] || { echo "test-power-grade: no $(GRADE_LOG), run make power-grade"; exit 1; }
+	@! $(call grade_verdict,$(GRADE_LOG),1.0) || { echo "test-power-grade: FAIL, 1 mW passed"; exit 1; }
+	@grep -v "^stage_power: final total" $(GRADE_LOG) > $(GRADE_DIR)/cut.log
+	@! $(call grade_verdict,$(GRADE_DIR)/cut.log,$(GRADE_LIMIT_MW)) || { echo "test-power-grade: FAIL, a log without its total passed"; exit 1; }
+	@echo "test-power-grade: PASS, the low limit and the cut log failed as they must"
