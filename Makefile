@@ -121,11 +121,15 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # read-back, the scan shift through every chain of the final netlist, the
 # four-state reset check, the droop estimate on sign-off's power and drop
 # with its test, and the stricter antenna deck on the final GDS with its
-# test. SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
+# test, the current density of the grid with its test, and the power of the
+# final layout by the project's own script at 160 and at 142 MHz, the
+# latter against the 1.2 goal. SIGNOFF_ARGS=--record renews the figures in
+# runs/signoff.csv.
 signoff: final handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) test-clock-report || status=1; \
 	$(MAKE) test-final-checks || status=1; \
 	$(MAKE) test-handoff-checks || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/bsync.v || status=1; \
@@ -139,6 +143,11 @@ signoff: final handoff
 	$(MAKE) test-droop || status=1; \
 	$(MAKE) antenna-strict || status=1; \
 	$(MAKE) test-antenna-strict || status=1; \
+	$(MAKE) em-check || status=1; \
+	$(MAKE) test-em-check || status=1; \
+	$(MAKE) power-stage STAGE=final ACTIVITY=gate || status=1; \
+	$(MAKE) power-grade || status=1; \
+	$(MAKE) test-power-grade || status=1; \
 	exit $$status
 
 # CI CHECKS

@@ -11,6 +11,23 @@ set micron [$block getDbUnitsPerMicron]
 set lines {}
 proc note {line} { global lines; lappend lines $line; puts "clock_report: $line" }
 
+# TARGETS AT THE SLOW CORNER
+# Mean insertion and skew of the clk_core registers, and the lead of each
+# SRAM clock pin over the registers' mean.
+set target_faults {}
+
+# A port that is read has DOUT pins that drive a load.
+proc read_port {pin_name} {
+    set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} { error "clock_report: no instance [file dirname $pin_name]" }
+    set port [string index [file tail $pin_name] 0]
+    foreach term [$inst getITerms] {
+        if {![string match ${port}_DOUT* [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} continue
+        if {[llength [[$term getNet] getITerms]] > 1} { return 1 }
+    }
+    return 0
+}
+
 # PORT REGISTERS
 set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(clk_|rst_|scan_en$|test_mode$)}]
 set port_cells {}
@@ -103,10 +120,19 @@ foreach clock {clk_core clk_fab} {
     note [format "%s registers insertion %.3f to %.3f mean %.3f skew %.3f ns" $clock \
         [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] $mean \
         [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
+    set skew [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
+    if {$clock eq "clk_core" && $corner eq "slow"} {
+        if {$mean > $::env(CLOCK_INSERTION_MAX)} { lappend target_faults "$clock mean insertion $mean ns" }
+        if {$skew > $::env(CLOCK_SKEW_MAX)} { lappend target_faults "$clock skew $skew ns" }
+    }
     foreach sink $sinks {
         if {[lindex $sink 0] ne "sram"} continue
+        set lead [expr {$mean - [lindex $sink 2]}]
         note [format "%s sram %s level %d arrival %.3f ns (%+.3f from the register mean)" $clock [lindex $sink 3] \
-            [lindex $sink 1] [lindex $sink 2] [expr {[lindex $sink 2] - $mean}]]
+            [lindex $sink 1] [lindex $sink 2] [expr {-$lead}]]
+        if {$corner eq "slow" && [read_port [lindex $sink 3]] && $lead < $::env(SRAM_CLOCK_LEAD)} {
+            lappend target_faults "[lindex $sink 3] only $lead ns early"
+        }
     }
     dict for {place names} $rules {
         set counts {}
@@ -183,8 +209,10 @@ foreach rule [$block getNonDefaultRules] {
     note "rule [$rule getName]: [join $layers {, }]"
 }
 
-file mkdir $::env(FLOW_OUT)/reports
-set channel [open $::env(FLOW_OUT)/reports/clock_tree_$corner.rpt w]
+set report_dir [expr {[info exists ::env(CLOCK_REPORT_DIR)] ? $::env(CLOCK_REPORT_DIR) : "$::env(FLOW_OUT)/reports"}]
+file mkdir $report_dir
+set channel [open $report_dir/clock_tree_$corner.rpt w]
 puts $channel [join $lines \n]
 close $channel
-if {$gate_faults} { exit 1 }
+foreach fault $target_faults { puts "clock_report: FAIL $fault" }
+if {$gate_faults || [llength $target_faults]} { exit 1 }

@@ -19,8 +19,9 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 
 # SRAM CLOCK PINS
 # An SRAM's read data reaches its register only at the end of the cycle,
-# while its address and write data have over 1 ns to spare. Each SRAM clock
-# pin climbs SRAM_CLOCK_LEVELS nets up the tree, through buffers only and
+# while its address and write data have over 1 ns to spare. The clock pin of
+# each SRAM port that is read (its DOUT pins drive a load, so the delay
+# lines' write ports stay) climbs SRAM_CLOCK_LEVELS nets up the tree, through buffers only and
 # while the net above has room under the fanout limit, which brings it a
 # buffer delay earlier a level. The net's driver takes the largest buffer,
 # since the net is longer than a leaf, to keep the SRAM's clock slew under
@@ -30,6 +31,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach term [$inst getITerms] {
         if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "CLOCK"} continue
+        set port [string index [[$term getMTerm] getName] 0]
+        set reads 0
+        foreach out [$inst getITerms] {
+            if {![string match ${port}_DOUT* [[$out getMTerm] getName]] || [$out getNet] eq "NULL"} continue
+            if {[llength [[$out getNet] getITerms]] > 1} { set reads 1 }
+        }
+        if {!$reads} continue
         for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
             set driver [[$term getNet] getFirstOutput]
             if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break

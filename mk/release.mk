@@ -1,34 +1,32 @@
-# EQUIVALENCE WITH RELEASE 1.1
-# The sources of release 1.1, as folded in (RELEASE_1_1), are synthesized
+# EQUIVALENCE WITH RELEASE 1.3
+# The sources of release 1.3, as folded in (RELEASE_1_3), are synthesized
 # with their own script into a folder of their own, and the synthesized
-# netlist of these sources must equal theirs register by register. The
-# clock gates of 1.2 only take away clock edges in which a register holds,
-# so a paired proof covers every gated bank. The units whose registers 1.2
-# loads differently (RELEASE_OWN_UNITS) have no partners there: the 1.1
-# side takes their 1.2 sources, and make formal proves each of them equal
-# to its 1.1 source at its outputs from reset.
-RELEASE_1_1 := cc44205
-RELEASE_OWN_UNITS := rtl/cfo_est.sv rtl/ctx.sv
-RELEASE_1_1_DIR := build/release_1_1
+# netlist of these sources must equal theirs register by register. Units
+# whose registers 1.4 loads differently (RELEASE_OWN_UNITS) have no
+# partners there: the 1.3 side takes their 1.4 sources, and each has a proof
+# of its own against its 1.3 source.
+RELEASE_1_3 := 5bc4f35
+RELEASE_OWN_UNITS :=
+RELEASE_1_3_DIR := build/release_1_3
 RELEASE_EQUIV_DIR := build/equiv_release
 
 .PHONY: equiv-release
 
-$(RELEASE_1_1_DIR)/flow/synth/bsync.v: $(RELEASE_OWN_UNITS)
-	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)/src
-	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)/src
-	cp $(RELEASE_OWN_UNITS) $(RELEASE_1_1_DIR)/src/rtl/
-	$(MAKE) -C $(RELEASE_1_1_DIR)/src synth FLOW_OUT=$(abspath $(RELEASE_1_1_DIR))/flow
+$(RELEASE_1_3_DIR)/flow/synth/bsync.v: $(RELEASE_OWN_UNITS)
+	rm -rf $(RELEASE_1_3_DIR) && mkdir -p $(RELEASE_1_3_DIR)/src
+	git archive $(RELEASE_1_3) | tar -x -C $(RELEASE_1_3_DIR)/src
+	$(if $(RELEASE_OWN_UNITS),cp $(RELEASE_OWN_UNITS) $(RELEASE_1_3_DIR)/src/rtl/)
+	$(MAKE) -C $(RELEASE_1_3_DIR)/src synth FLOW_OUT=$(abspath $(RELEASE_1_3_DIR))/flow
 
-equiv-release: $(RELEASE_1_1_DIR)/flow/synth/bsync.v $(FLOW_OUT)/synth/bsync.v
-	$(call run_netlist_equiv,$(RELEASE_1_1_DIR)/flow/synth/bsync.v,$(FLOW_OUT)/synth/bsync.v,$(RELEASE_EQUIV_DIR),$(EQUIV_GATES_AS_ENABLES))
+equiv-release: $(RELEASE_1_3_DIR)/flow/synth/bsync.v $(FLOW_OUT)/synth/bsync.v
+	$(call run_netlist_equiv,$(RELEASE_1_3_DIR)/flow/synth/bsync.v,$(FLOW_OUT)/synth/bsync.v,$(RELEASE_EQUIV_DIR),$(EQUIV_GATES_AS_ENABLES))
 
 # A copy of the netlist whose FIFO word bit 3.4 loads the data of bit 3.5
 # must fail, with that bit named as the one that differs.
 RELEASE_BAD_NETLIST := $(RELEASE_EQUIV_DIR)_bad/net_swapped.v
 
 .PHONY: test-equiv-release
-test-equiv-release: $(RELEASE_1_1_DIR)/flow/synth/bsync.v $(FLOW_OUT)/synth/bsync.v
+test-equiv-release: $(RELEASE_1_3_DIR)/flow/synth/bsync.v $(FLOW_OUT)/synth/bsync.v
 	mkdir -p $(dir $(RELEASE_BAD_NETLIST))
 	awk 'FNR == NR { if (seen && /\.D\(/) { match($$0, /\.D\([^)]*\)/); data = substr($$0, RSTART, RLENGTH); seen = 0 } \
 		if (index($$0, "u_egress_fifo.mem_q[3][5]$$")) seen = 1; next } \
@@ -36,7 +34,7 @@ test-equiv-release: $(RELEASE_1_1_DIR)/flow/synth/bsync.v $(FLOW_OUT)/synth/bsyn
 		change && /\.D\(/ { sub(/\.D\([^)]*\)/, data); change = 0 } { print }' \
 		$(FLOW_OUT)/synth/bsync.v $(FLOW_OUT)/synth/bsync.v > $(RELEASE_BAD_NETLIST)
 	! cmp -s $(RELEASE_BAD_NETLIST) $(FLOW_OUT)/synth/bsync.v
-	if $(call run_netlist_equiv,$(RELEASE_1_1_DIR)/flow/synth/bsync.v,$(RELEASE_BAD_NETLIST),$(RELEASE_EQUIV_DIR)_bad/run,$(EQUIV_GATES_AS_ENABLES)); then \
+	if $(call run_netlist_equiv,$(RELEASE_1_3_DIR)/flow/synth/bsync.v,$(RELEASE_BAD_NETLIST),$(RELEASE_EQUIV_DIR)_bad/run,$(EQUIV_GATES_AS_ENABLES)); then \
 		echo "test-equiv-release: FAIL, the swapped copy passed"; exit 1; fi
 	$(call netlist_equiv_differs,$(RELEASE_EQUIV_DIR)_bad/run,mem_q\[3\]\[4\]) \
 		|| { echo "test-equiv-release: FAIL, the swapped copy was not found different"; exit 1; }
