@@ -29,3 +29,11 @@ r24,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,1e0e2e7,"record run
 r25,,,,,,,,,,,a4b2d76,"release 1.3 attempt on a clean checkout; the 1.2 part gave SIGNOFF PASS (29 passed; the lock check not applicable, since the clone stood apart from the locked files) and its project checks passed; the machine was shut down during the ECO configuration's sign-off, so it has no verdict, and its log was lost with the machine; no figure is taken from it"
 r26,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,9fcbd67,make signoff in the working tree on a new machine; 9fcbd67 with eco-paths (fdbb4cd) and the bench patch of c4dad5e taken in before the ECO part; SIGNOFF PASS on bsync (30 passed) and bsync-eco (31 passed); every project check passed on both layouts; 1.3 hand-off equal to r27's but for the GDS; 112 min 33 s
 r27,signoff,+0.443,0.000,+0.071,0,0,66687,1024867,62.7,0.663,c4dad5e,"release 1.3; clean checkout; make signoff with --release; SIGNOFF PASS on bsync (30 passed) and bsync-eco (31 passed), lock checked, record compared, nothing pending; 1.2 hand-off equal to its manifest; project checks pass on both layouts; 82 spare cells, 177 nets rerouted, 6 masks changed; 76.55 mW; manifest 1.3 written; 94 min 22 s"
+r28,detail_route,+0.061,0.000,+0.058,0,0,,,62.8,0.351,5bc4f35,"trial of release 1.4: the folded 1.3 RTL at 6.25 ns on the 1.2 floorplan and flow, run before the fold was committed; placement -0.209 ns (CORDIC stage 4, dec_valid), tree +0.184, routed +0.061 by the flow's extraction; worst paths by class in runs/r28_trial_1_4.rst"
+r29,detail_route,+0.105,0.000,+0.059,0,0,,,,0.351,5bc4f35,"r28 with 0.35 ns of setup margin in timing repair; tree +0.188 ns, no gain, since repair cannot shorten the deep stages"
+r30,detail_route,+0.052,0.000,+0.061,0,0,,,,0.646,5bc4f35,"r28 synthesized at high effort with 0.3 ns more setup uncertainty; not taken"
+r31,detail_route,+0.224,0.000,+0.056,0,0,,,,0.444,5bc4f35,"r28 synthesized with 0.4 ns more setup uncertainty on clk_core; taken (c753977)"
+r32,cts,+0.045,0.000,+0.099,,,,,,0.414,5bc4f35,"SRAM clock pins given a negative latency for the tree builder to build as skew; the tree ignored it (same latencies as r28), and without the one-level move the tree fell to +0.045 ns; not taken"
+r33,detail_route,+0.326,0.000,+0.086,0,0,,,63.0,0.501,06ad6dc,"r31 with the SRAM clock pins three nets up the tree; SRAM reads +0.53 ns; sign-off's slack, clocks, electrical, power and ir checks passed: setup +0.558 ns slow, hold +0.090 ns fast, 86.06 mW, IR 0.27%; droop 53.3 of 107.2 mV; 142 MHz power 76.92 mW (make power-grade); current density 0.741 of the limit"
+r34,detail_route,+0.015,0.000,+0.053,0,0,,,,0.734,5bc4f35,"r28 synthesized with 0.7 ns more setup uncertainty; not taken"
+r35,detail_route,+0.254,0.000,+0.069,0,0,,,,0.489,fc29b8d,"r33 with the tree's skew bound at 0.10 ns; insertion 1.664 ns mean and skew 0.244 ns at the slow corner, both worse than r33 (1.447 and 0.258); not taken"
