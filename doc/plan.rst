@@ -486,8 +486,9 @@ u_seed0..3  RM_IHPSG13_1P_256x32_c2_bm_bist   equalizer seeds, one bank each  si
 ==========  ================================  ==============================  ===========
 
 * Clock-to-DOUT is 5.3 ns (two-port) and 5.2 ns (single-port) at the slow
-  corner, which leaves about 0.8 ns after OCV, uncertainty and setup. Every
-  DOUT goes straight into a register beside its macro.
+  corner, which left about 0.8 ns at 7.04 ns after OCV, uncertainty and
+  setup, and leaves about 0.1 ns at 6.25 ns (Release 1.4, SRAM read floor).
+  Every DOUT goes straight into a register beside its macro.
 * A_DLY and B_DLY are tied to 1 and the BIST inputs are tied off, in the
   wrappers. The wrappers are the only places that name kit cells or macros.
 
@@ -1113,23 +1114,32 @@ SRAM read floor
 
 The slow Liberty gives 5.25 to 5.39 ns from clock to ``DOUT`` for the
 two-port macro and 5.13 to 5.29 ns for the single-port ones, over their load
-range. With the 5% late derate, 0.21 ns of uncertainty and the scan flop's
-setup of 0.32 ns, a read whose clock arrives with its register's leaves
-about 0.2 ns for wire and skew. In r28 the DL2 read into ``dl2_q`` took
-5.61 ns from the clock pin with 0.1 ns of slew, and the register's clock
-arrived 0.01 ns after the macro's.
+range. With the 5% late derate the two-port read takes 5.66 ns at full load.
+The period less 0.21 ns of uncertainty and the scan flop's setup of 0.32 ns,
+plus the 0.05 ns that the common clock path gives back, leaves 5.77 ns, so a
+read whose clock arrives with its register's has about 0.1 ns for wire and
+skew. In r28 the DL2 read into ``dl2_q`` took 5.61 ns from the clock pin
+with 0.1 ns of slew, its register's clock arrived 9 ps after the macro's,
+and the path met by 0.168 ns.
 
 * Every ``DOUT`` already goes straight into a register beside its macro:
   ``dl1_q`` and ``dl2_q`` in the channel between the delay lines, and
   ``east_q`` there too; ``u_ctx.dout_q`` under the context SRAM; the four
   ``u_seeds.dout_q`` banks in the seed channel. These stay.
 * The lever is the SRAM clock. The macros' inputs (address, write data and
-  enables) had 0.7 to 2.6 ns of setup slack in r28, so each SRAM clock pin
-  is moved three nets up the tree after the tree is built, through buffers
-  only and while the net above has room under the fanout limit. At the slow
-  corner that brings each macro's clock about 0.4 ns ahead of its read
-  registers. We take 0.30 ns of early clock as the least that a read path
-  needs for a slack of +0.3 ns.
+  enables) had 0.7 to 2.6 ns of setup slack in r28. After the tree is built
+  the clock pin of each port that is read moves three nets up the tree,
+  through buffers only and while the net above has room under the fanout
+  limit, and the driver of that net becomes the largest buffer, for the
+  longer wire. The delay lines' write clocks (``A_CLK``) gain nothing and
+  stay on their leaves. The tree stage then repairs setup and hold, and
+  legalizes, with the pins in their new places.
+* Targets at the slow corner: each read clock pin at least 0.3 ns ahead of
+  the ``clk_core`` register mean (the clock report fails otherwise), each
+  read path's slack at least +0.3 ns, and each macro's input setup slack at
+  least +0.5 ns, which bounds the advance from above (both by class in
+  ``flow/path_classes.tcl``). Where a net above has no room the pin stops
+  lower, and the clock report shows it.
 * Hold on the SRAM paths with early clocks. A read launches early and is
   captured late, but the fast Liberty's clock to ``DOUT`` is 1.91 ns, far
   above any skew in the tree. A write launches late and is captured early,
@@ -1138,11 +1148,14 @@ arrived 0.01 ns after the macro's.
 Latency account
 ~~~~~~~~~~~~~~~
 
-The frequency correction reaches the NCO in 19 of its 21 cycles, and west
-to east takes 2L+15 cycles of the 2L+16 that the interface allows. Neither
-changes in 1.4: the RTL changes below add no stage to either path. A delay
-line read could be issued one cycle early, with its data registered
-without adding latency, but the early SRAM clock makes that unnecessary.
+The frequency correction reaches the NCO in 19 of its 21 cycles, and a
+sample leaves east 15 cycles after sample n + 2L is captured, against the
+16 that the specification allows. Neither changes in 1.4: the RTL changes
+below add no stage to either path, and the RTL's assertion of the 21-cycle
+bound runs in every bench run, the gaps run with its random idle cycles
+included. A delay line read could be issued one cycle early, with its data
+registered without adding latency, but the early SRAM clock makes that
+unnecessary.
 
 Floorplan
 ~~~~~~~~~
@@ -1163,12 +1176,29 @@ In 1.2 the ``clk_core`` registers' insertion was 1.576 ns on average with
 Insertion costs the 5% OCV derates on every path's non-common clock, about
 0.1 ns on the deepest, and sets the droop bound, which counts the whole
 clock path to a launching register. For 1.4 we set these targets at the
-slow corner: mean insertion at most 1.5 ns, skew between registers at most
-0.25 ns, every SRAM clock pin at least 0.3 ns ahead of the register mean,
-and clock pin slew within 150 ps at the typical corner. The tree builder's
-settings stay (fanout 8, 60 um clusters, the 0.15 ns skew bound, no buffer
-distance, which keeps the tree at 9 levels), and the SRAM pins move up as
-above. ``make clock-report`` gives each figure from the final layout.
+slow corner, over the clock pins of every ``clk_core`` register, gated ones
+included and the SRAMs apart: mean insertion at most 1.5 ns, skew at most
+0.30 ns, and every read SRAM clock pin at least 0.3 ns ahead of the
+register mean. ``make clock-report`` fails on a miss (``make
+test-clock-report`` sees it fail on tight limits). Sign-off judges clock
+pin slew at the typical corner (150 ps) and Liberty's slew limits at every
+corner. The tree builder's settings stay (fanout 8, 60 um clusters, the
+0.15 ns skew bound, no buffer distance, which keeps the tree at 9 levels).
+With the SRAM pins moved, r33 gave 1.447 ns and 0.258 ns; a skew bound of
+0.10 ns made the tree deeper and no tighter (r35), so 0.30 ns is the
+target, against 0.250 ns in 1.2.
+
+Clock gate enables and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 6.25 ns the enable budget of the 1.2 gates is 6.25 - 0.21 - 0.40 - 0.7 -
+0.49 = 4.45 ns before the derate, 0.8 ns less than at 7.04 ns. In r28 the
+worst enable, the context write gate of burst control, met by +0.228 ns
+after routing. Synthesis times the enables with ideal clocks, so its margin
+does not see the gate's early clock; the enables are fixed in the RTL where
+they are long. Hold is repaired at the fast corner with a 0.1 ns margin in
+both modes, and sign-off times it at the slow, typical and fast corners in
+both modes.
 
 Synthesis
 ~~~~~~~~~
@@ -1196,29 +1226,65 @@ The 1.3 layout drew 76.55 mW at 142 MHz (r27). Switching and internal power
 scale with the clock, and leakage is 0.02 mW, so the same layout would draw
 about 86.3 mW at 160 MHz. The synthesis margin adds about 1% of cell area.
 We expect 86 to 88 mW at 160 MHz against the limit of 94.0 mW, and 77 to
-79 mW at 142 MHz against 84.6 mW. The 142 MHz figure comes from ``make
-power-grade``: the final netlist runs the workload at 7.04 ns in the
-simulator, and the final layout is timed at 7.04 ns with that activity.
+79 mW at 142 MHz against 84.6 mW.
+
+Both figures use the bench's workload, which brings a sample in 99% of the
+cycles at either period, so the activity per cycle is the same at both
+grades; a real 128 MS/s input would fill 80% of the cycles at 160 MHz and
+draw less. Sign-off's power check runs the workload at the signed-off
+period (6.25 ns) at the typical corner with the extracted parasitics. The
+142 MHz figure comes from ``make power-grade``: the final netlist runs the
+same workload at 7.04 ns in the simulator, and the final layout is timed
+with that activity at the typical corner, with the final parasitics and
+the functional constraints at 7.04 ns. It fails ``make signoff`` above
+84.6 mW (``make test-power-grade`` sees the verdict fail). The same script
+at 6.25 ns cross-checks sign-off's figure (86.54 against 86.06 mW on r33).
 
 Droop
 ~~~~~
 
-The droop estimate keeps its model. Its bound is the sag at which the
-slow-corner setup slack is used up over the insertion and the window, less
-each region's static drop, so it shrinks with the slack. The 1.3 layout
-had 0.443 ns of slack and a bound of 81.3 mV; at 6.25 ns a bound of 60 mV
-needs about 0.33 ns. The worst regions lie beside DL1 and DL2, where the
+The droop estimate keeps its model. Its bound is the sag at which
+sign-off's slow-corner setup slack is used up over the insertion and the
+window, less each region's static drop, so it shrinks with the slack. The
+1.3 layout had 0.443 ns of slack and a bound of 81.3 mV; at 6.25 ns a bound
+of 60 mV needs about 0.33 ns. Sign-off's slack has stood above the flow's
+estimate on the same layout (by 0.07 ns in 1.2 and 0.23 ns in r33), and on
+r33 the bound was 107.2 mV against a droop of 53.3 mV. The worst regions lie beside DL1 and DL2, where the
 SRAM reads end, and the window's charge per cycle does not grow with the
 clock. We expect a droop of 45 to 55 mV, and meet the bound with the
 slack that the SRAM clocks and the synthesis margin give, on the 1.2 grid
 (Metal1 rails, TopMetal1 pairs at 145.44 um, Metal5 straps over the SRAMs)
-and the 1.2 decap (450 pF by switching current). If the bound were missed
-we would add decap beside the delay lines first, then Metal5 straps over
-the logic there.
+and 450 pF of decap by switching current. The static drop was 0.27% on r33
+(0.28% in 1.3), far inside the 1% that the grid was sized for. If the bound
+were missed we would add decap beside the delay lines first, then Metal5
+straps over the logic there.
+
+The model lumps an SRAM's charge with its region's early charge and applies
+the alpha-power law, fitted to the standard cells, to the whole read path,
+of which the macro's access is 5.3 of 5.6 ns. The SRAM's own current profile
+and the access time's own voltage dependence are not modelled, so the
+figures of the regions beside the delay lines are estimates.
 
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~
 
 The 44 spare islands of 1.2 carry over in the same places, about 1% of the
-placed cells, with the same mix. The decap targets stay those of the gated
-layout (r17), since the floorplan and the units' regions are unchanged.
+placed cells, with the same mix. The decap targets were made again from
+sign-off's power table of r33, the first layout at 160 MHz
+(``make decap-targets``), in the same regions as before.
+
+Synchronizers and the chip's view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_core`` synchronizers' first stage now has about 6.25 - 0.40 -
+0.32 - 0.21 = 5.3 ns to resolve at the slow corner, 0.8 ns less than at
+7.04 ns. The kit gives no resolution time constant; at any value under
+0.2 ns the exponent of the failure rate stays above 26.
+
+The chip sees the block's clock through the timing views: the mean
+``clk_core`` insertion changes from 1.576 ns (1.2) to the figure of the 1.4
+layout, which the views and the integration notes give. The hand-off
+carries the functional constraints at both periods (``bsync.sdc`` at
+6.25 ns, ``bsync_7p04.sdc`` at 7.04 ns), and ``make handoff`` times the
+final layout at 7.04 ns at both corners as well. The Liberty views hold
+arcs and checks, not the period, so one pair serves both grades.

@@ -51,6 +51,18 @@ handoff-views: $(FLOW_OUT)/final/bsync.gds
 		grep "^handoff_loops: " $(HANDOFF_CHECKS)/loops_$$corner.log; \
 	done
 
+# THE 142 MHZ GRADE
+# The same layout under the functional constraints with clk_core at 7.04 ns,
+# which the hand-off carries beside those of 6.25 ns.
+	sed 's/^set core_period .*/set core_period $(GRADE_PERIOD_NS)/' $(FLOW_SDC) > $(HANDOFF_CHECKS)/func_7p04.sdc
+	grep -qx "set core_period $(GRADE_PERIOD_NS)" $(HANDOFF_CHECKS)/func_7p04.sdc || { echo "handoff: no core_period in $(FLOW_SDC)"; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call handoff_logged,GRADE_CORNER=$$corner GRADE_SDC=$(HANDOFF_CHECKS)/func_7p04.sdc GRADE_PERIOD_NS=$(GRADE_PERIOD_NS) \
+			GRADE_SDC_OUT=$(HANDOFF)/bsync_7p04.sdc \
+			GRADE_REPORT=$(HANDOFF)/bsync_timing_7p04_$$corner.rpt $(PNR_RUN) flow/grade_timing.tcl,$(HANDOFF_CHECKS)/grade_$$corner.log); \
+		grep "^grade_timing: " $(HANDOFF_CHECKS)/grade_$$corner.log; \
+	done
+
 # ABSTRACT AND LAYOUT
 	$(call handoff_logged,$(call handoff_lef_check,$(HANDOFF)/bsync.lef,$(HANDOFF_CHECKS)/lef.rpt,$(HANDOFF_CHECKS)),$(HANDOFF_CHECKS)/lef.log)
 	grep "^handoff_lef: " $(HANDOFF_CHECKS)/lef.log
@@ -84,8 +96,9 @@ handoff-views: $(FLOW_OUT)/final/bsync.gds
 # own message: a LEF cut in half, a LEF with one pin on another layer (read
 # back and compared with the 1.1 pins), the
 # slow Liberty without dec_valid (read by both tools), a GDS whose
-# sg13g2_inv_1 has one more shape, and constraints with a multicycle on the
-# NCO phase loop.
+# sg13g2_inv_1 has one more shape, constraints with a multicycle on the
+# NCO phase loop, and for the 142 MHz timing a period of 3 ns and the
+# 6.25 ns constraints named as 7.04 ns.
 HANDOFF_BAD = $(HANDOFF_CHECKS)/bad
 
 # $(1) the broken input, $(2) the check, $(3) the message its log must hold.
@@ -106,6 +119,11 @@ test-handoff-checks:
 	$(call handoff_refused,bsync_slow_no_port.lib_sta,$(call handoff_liberty_check,$(HANDOFF_BAD)/bsync_slow_no_port.lib,slow,$(HANDOFF_BAD),sta),ports wrong or missing)
 	$(call handoff_refused,bsync_changed_cell.gds,$(call handoff_gds_check,$(HANDOFF_BAD)/bsync_changed_cell.gds,$(HANDOFF_BAD)/gds_changed_cell.rpt),handoff_gds: FAIL cell sg13g2_inv_1)
 	$(call handoff_refused,func_multicycle.sdc,$(call handoff_loop_check,$(HANDOFF_BAD)/func_multicycle.sdc,slow,$(HANDOFF_BAD)/loops_multicycle.rpt),handoff_loops: FAIL nco_phase)
+	sed 's/^set core_period .*/set core_period 3.0/' $(FLOW_SDC) > $(HANDOFF_BAD)/func_3p0.sdc
+	$(call handoff_refused,func_3p0.sdc,GRADE_CORNER=slow GRADE_SDC=$(HANDOFF_BAD)/func_3p0.sdc GRADE_PERIOD_NS=3.0 \
+		GRADE_SDC_OUT=$(HANDOFF_BAD)/bsync_3p0.sdc GRADE_REPORT=$(HANDOFF_BAD)/timing_3p0.rpt $(PNR_RUN) flow/grade_timing.tcl,grade_timing: FAIL negative slack)
+	$(call handoff_refused,func_6p25_as_7p04.sdc,GRADE_CORNER=slow GRADE_SDC=$(FLOW_SDC) GRADE_PERIOD_NS=$(GRADE_PERIOD_NS) \
+		GRADE_SDC_OUT=$(HANDOFF_BAD)/bsync_wrong.sdc GRADE_REPORT=$(HANDOFF_BAD)/timing_wrong.rpt $(PNR_RUN) flow/grade_timing.tcl,grade_timing: FAIL clk_core is)
 	@echo "test-handoff-checks: PASS, every read-back refused its broken input"
 
 # MANIFEST
