@@ -1214,10 +1214,46 @@ stays.
 RTL
 ~~~
 
-The paths that the trial gives are fixed at their cause in the RTL, with no
-change of any cycle at the ports and no stage added to the two latency
-paths above. The changes are listed in the section of each unit's RTL and
-in the release record with their slack before and after.
+The paths that the trial gives are fixed at their cause in the RTL. No
+stage is added to the two latency paths above, and no cycle that the
+interface gives changes.
+
+=============  ==============================================================
+unit           change
+=============  ==============================================================
+``nco``        The 24-bit phase add is split into two 12-bit halves; the
+               upper half is formed for both carries and picked by the lower
+               half's carry. The loop stays one register to itself, with no
+               exception.
+``burst_ctrl`` The context write data no longer compares 64 bits to decide
+               whether it changed. It loads in the cycle after an estimate,
+               a context load or a change of the filter shift
+               (``write_stale_q``, ``write_shift_q``), which also takes that
+               compare out of the write gate's enable.
+``derot``      The terminal's gain is loaded while the first payload sample
+               is in the last rotation stage, so the gain multiplies start
+               from registers (``gain_x_q``, ``gain_y_q``) rather than from
+               the start-of-burst mux.
+``corr``       Registers with high fanout are duplicated: the energy
+               operands (``s1_energy_i``, ``s1_energy_q``), the outgoing
+               product's DL2 word (``dl2_prod_q``), the energy masks
+               (``s2_e1_on``, ``s2_e2_on``) and the energy clear
+               (``clear_r_q``).
+``detect``     The threshold product is four 18 x 14 products, with a copy
+               of the upper R2 bits (``r2_upper_q``), and the threshold and
+               energy floor are registered in the detector (``thr_q``,
+               ``floor_q``), so a write of THRESHOLD or ENERGY_FLOOR reaches
+               the detector one cycle later. The interface gives no cycle
+               for that, and the model applies such writes at the packet.
+=============  ==============================================================
+
+The CORDIC stage in ``cfo_est`` and the matched filter's tap reference were
+tried too. Forming both directions of an iteration was folded back into one
+adder by synthesis and gained nothing, so the estimator is unchanged. Tap
+signs decoded into local registers met the path (+0.58 ns), but the formal
+proof that must refute the span mutant then stayed undecided after 1,800 s,
+so the matched filter is unchanged as well. The figures before and after
+are in the release record.
 
 Power
 ~~~~~
