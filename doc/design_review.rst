@@ -426,3 +426,164 @@ ECO stage.
      - The plan gives the figures of the r22 netlist (82 cells in 9
        islands, masks up to 390 um from their loads).
      - the list of cells in use in the release record
+
+Release 1.4 review
+------------------
+
+The plan's section Release 1.4 was reviewed before the RTL and the flow
+changed for it, by a reader who had only the requirements, the interface
+and the plan. Cases worked through: an SRAM read at the slow corner, the
+NCO loop behind its burst-load mux, a burst 8 cycles after the last, scan
+shift at 25 MHz, hold at the fast corner on SRAM paths with early clocks,
+and power at both grades. The burst 8 cycles after the last, scan shift
+and SRAM hold closed as written. The first reading's report ended after its
+eleventh finding, so a second reading, told of D1 to D11, looked for the
+rest (D12 to D17). Each finding was answered in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - moderate
+     - The early SRAM clock had no upper bound and no reference but the
+       register mean, and moved the delay lines' write clocks, which gain
+       nothing.
+     - Only read ports move. Targets: read clock at least 0.3 ns ahead of
+       the mean, read slack at least +0.3 ns, macro input setup slack at
+       least +0.5 ns as the upper bound.
+     - ``make clock-report``, ``make test-clock-report``; path classes in
+       the release record
+   * - D2
+     - moderate
+     - Moving a clock pin onto an upper net after the tree loads that net,
+       slows the pin's slew, and had no fallback or repair after it.
+     - The net's driver becomes the largest buffer, the tree stage repairs
+       setup and hold after the move, and a pin that finds no room stops
+       lower and fails the clock report.
+     - sign-off clocks and electrical; ``make clock-report``
+   * - D3
+     - serious
+     - A read slack of +0.30 ns gives a droop bound of about 55 mV, the top
+       of the expected droop; the alpha-power fit does not cover the
+       macro's access time.
+     - The bound takes sign-off's slack, which stood 0.23 ns above the
+       flow's on r33 (bound 107.2 mV, droop 53.3 mV). The SRAM limits of
+       the model are stated, and those regions' figures marked estimates.
+     - ``make droop``, ``make test-droop``
+   * - D4
+     - moderate
+     - The clock slew target was stated at the typical corner only.
+     - Sign-off judges clock pin slew at the typical corner (the
+       specification's rule) and Liberty's slew limits at every corner;
+       the plan says so.
+     - sign-off clocks and electrical
+   * - D5
+     - moderate
+     - Hold was stated only at the fast corner.
+     - Hold is repaired at the fast corner with a 0.1 ns margin in both
+       modes and judged at the slow, typical and fast corners in both.
+     - sign-off slack
+   * - D6
+     - moderate
+     - The latency account wrote 2L+15 cycles, which mixes samples and
+       cycles, and did not say how it holds with idle cycles in the input.
+     - The account gives 15 cycles after sample n + 2L is captured, and
+       the RTL's assertion of the 21-cycle bound runs in every bench run,
+       the gaps run included.
+     - bench ``gaps``, ``workload``
+   * - D7
+     - moderate
+     - The RTL changes were not listed, and "no change of any cycle at the
+       ports" is weaker than the interface, which fixes internal cycles too.
+     - The plan lists each change by unit (Release 1.4, RTL), and no stage
+       is added. The rest of the block is proved equal to 1.3 register by
+       register, and ``nco``, ``burst_ctrl`` and ``corr`` are proved equal
+       to their 1.3 sources at their ports from a reset. ``derot`` equals
+       1.3 only while its gain input holds, and ``detect`` takes a threshold
+       write one cycle later by design, so these two rest on the benches.
+     - ``make equiv-release``, ``make equiv-units`` and their tests; bench,
+       all runs; unit ``context_write``
+   * - D8
+     - moderate
+     - The power method was undefined: the workload's density, the bench
+       period, the corner and the pass figure at each grade.
+     - Both grades run the same workload (a sample in 99% of cycles) at
+       their own period at the typical corner with the final parasitics;
+       ``make power-grade`` fails ``make signoff`` above 84.6 mW, and the
+       same script at 6.25 ns cross-checks sign-off's figure.
+     - sign-off power; ``make power-grade``, ``make test-power-grade``
+   * - D9
+     - moderate
+     - The tap coefficients from the configuration registers to the
+       matched filter were said to be handled "in the constraints", which
+       could hide an exception.
+     - The tap coefficients stay a normal single-cycle path with no
+       exception; a local decode was tried and left out (plan, RTL). The
+       interface now says that tap, threshold and floor writes are not held
+       back for bursts in flight, and that the MAC writes them while no
+       burst is scheduled.
+     - sign-off exceptions and slack
+   * - D10
+     - moderate
+     - No figure was given for the synchronizers at 6.25 ns.
+     - The plan gives the resolution time (about 5.3 ns at the slow
+       corner) and the bound on the failure rate's exponent; the kit has no
+       time constant to give more.
+     - sign-off crossings
+   * - D11
+     - moderate
+     - The block's clock insertion changes, and the chip sees it.
+     - The timing views carry the 1.4 insertion, and the integration notes
+       give it beside 1.2's.
+     - ``make handoff`` view read-back
+   * - D12
+     - serious
+     - The clock gate enables had no budget at 6.25 ns, and synthesis
+       times them with ideal clocks, so its margin misses the gate's early
+       clock.
+     - The plan gives the budget (4.45 ns); long enables are fixed in the
+       RTL, and sign-off times every gating check.
+     - sign-off slack (gating); path classes
+   * - D13
+     - serious
+     - The droop model cannot see the SRAMs' current profile, and the
+       decap targets came from a 142 MHz layout.
+     - The decap targets were made again from r33 at 160 MHz; the SRAM
+       limits of the model are stated and the regions beside the delay
+       lines marked as estimates. Not modelled further.
+     - ``make droop``; ``make decap-targets``
+   * - D14
+     - moderate
+     - Static drop was not rechecked at 160 MHz on the 1.2 grid.
+     - Measured on r33: 0.27% (0.28% in 1.3), against the 1% share and the
+       3% limit.
+     - sign-off ir
+   * - D15
+     - moderate
+     - The read floor's figures disagreed with each other and with r28,
+       and the memories section kept the 7.04 ns figure.
+     - The floor is derived at full load with the common-path credit
+       (about 0.1 ns) and reconciled with r28's path; the memories section
+       gives both periods.
+     - path classes in r28 and the release record
+   * - D16
+     - minor
+     - Nothing checked the clock tree targets, and the skew target was
+       not defined.
+     - Skew is over every ``clk_core`` register's clock pin, gated ones
+       included; the clock report fails on each target, and a miss fails
+       ``make signoff``.
+     - ``make clock-report``, ``make test-clock-report``
+   * - D17
+     - minor
+     - The constraints of the 142 MHz grade were never timed against the
+       layout or handed off.
+     - ``make handoff`` writes ``bsync_7p04.sdc`` and times the final layout
+       at 7.04 ns at both corners, and fails on negative slack.
+     - ``make handoff``, ``make test-handoff-checks``

@@ -290,6 +290,16 @@ A write of L while bursts are queued or armed is held pending; bursts accepted
 before it finish with the old L, and later ones wait for the new L, as given in
 :doc:`plan`. A read of L_CODE shows the pending write.
 
+Detector and matched-filter settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of THRESHOLD, ENERGY_FLOOR, MF_SIGN_* or MF_ENABLE_* is not held
+back for bursts in flight. It reaches the sums and the compare a few cycles
+after the write cycle, and the samples in the filter at that moment are
+judged with a mix of the old and new settings. The MAC writes these
+registers while no burst is scheduled. From release 1.4 a write of
+THRESHOLD or ENERGY_FLOOR reaches the detector one cycle later than before.
+
 Resets
 ------
 
