@@ -62,19 +62,3 @@ tools-check:
 	@for tool in signoff gatesyn laypnr poppy eqcheck verilator openroad sta yosys klayout; do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
-
-# UNIT AGAINST AN EARLIER RELEASE
-# One unit's sources of two releases, each synthesized alone, proved equal at
-# the unit's ports from a reset of two clock ticks, with registers free, so
-# that duplicated or moved registers need no partner.
-# $(1) unit, $(2) folder of the earlier sources, $(3) folder of the later
-# sources, $(4) work folder.
-run_unit_equiv = rm -rf $(4) && mkdir -p $(4)/in && \
-	$(GATESYN) --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS)) --threads $(PNR_THREADS) --same-polarity \
-		-o $(4)/in/old.v $(2)/*.sv > $(4)/old.log 2>&1 && \
-	$(GATESYN) --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS)) --threads $(PNR_THREADS) --same-polarity \
-		-o $(4)/in/new.v $(3)/*.sv > $(4)/new.log 2>&1 && \
-	( cd $$(realpath $(4)) && $(EQCHECK) in/old.v in/new.v --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS)) \
-		--mode reset --clock clk --reset rst_n=0 --reset-cycles 2 $$(grep -q scan_en in/new.v && echo --const scan_en=0) \
-		--threads $(PNR_THREADS) --wall 900 > eqcheck.log 2>&1; status=$$?; \
-		echo "$(1): $$(grep -m1 -o "^[A-Z-]* (mode reset)" eqcheck.log || tail -1 eqcheck.log)"; exit $$status )

@@ -1,6 +1,5 @@
 import sys
 
-import context_write
 import core
 import cordic
 import sample_path
@@ -9,7 +8,6 @@ RUNS = (
     [("sample path, seed %d, %d taps" % (seed, taps), sample_path.run, (seed, taps))
      for seed in (1, 2, sample_path.FULL_SCALE_SEED) for taps in (16, 32, 48)]
     + [("estimator and derotator, seed %d" % seed, cordic.run, (seed,)) for seed in (1, 2)]
-    + [("context write data, seed %d" % seed, context_write.run, (seed,)) for seed in (1, 2)]
     + [("core, %d taps, L codes %d and %d" % args, core.run, (1,) + args)
        for args in ((32, 0, 1), (48, 1, 0), (16, 2, 0), (32, 4, 3), (48, 3, 4))]
 )
