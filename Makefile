@@ -137,10 +137,8 @@ signoff: final handoff
 	$(MAKE) formal || status=1; \
 	$(MAKE) equiv-release || status=1; \
 	$(MAKE) test-equiv-release || status=1; \
-	$(MAKE) equiv-units || status=1; \
-	$(MAKE) test-equiv-units || status=1; \
 	$(MAKE) spares || status=1; \
-	$(MAKE) -C tests/unit north survivors context_write || status=1; \
+	$(MAKE) -C tests/unit north survivors || status=1; \
 	$(MAKE) droop || status=1; \
 	$(MAKE) test-droop || status=1; \
 	$(MAKE) antenna-strict || status=1; \

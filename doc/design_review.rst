@@ -501,14 +501,11 @@ rest (D12 to D17). Each finding was answered in the plan.
      - moderate
      - The RTL changes were not listed, and "no change of any cycle at the
        ports" is weaker than the interface, which fixes internal cycles too.
-     - The plan lists each change by unit (Release 1.4, RTL), and no stage
-       is added. The rest of the block is proved equal to 1.3 register by
-       register, and ``nco``, ``burst_ctrl`` and ``corr`` are proved equal
-       to their 1.3 sources at their ports from a reset. ``derot`` equals
-       1.3 only while its gain input holds, and ``detect`` takes a threshold
-       write one cycle later by design, so these two rest on the benches.
-     - ``make equiv-release``, ``make equiv-units`` and their tests; bench,
-       all runs; unit ``context_write``
+     - The plan lists each change tried by unit and its result in
+       sign-off. The changes lowered sign-off's slack (a tenth tree level,
+       a loaded DL2 output) and were not kept, so the 1.4 RTL is the 1.3
+       RTL, proved equal to it register by register.
+     - ``make equiv-release``, ``make test-equiv-release``; runs r36 to r38
    * - D8
      - moderate
      - The power method was undefined: the workload's density, the bench
@@ -547,8 +544,8 @@ rest (D12 to D17). Each finding was answered in the plan.
      - The clock gate enables had no budget at 6.25 ns, and synthesis
        times them with ideal clocks, so its margin misses the gate's early
        clock.
-     - The plan gives the budget (4.45 ns); long enables are fixed in the
-       RTL, and sign-off times every gating check.
+     - The plan gives the budget (4.45 ns) and the enables' slack after
+       routing; sign-off times every gating check.
      - sign-off slack (gating); path classes
    * - D13
      - serious

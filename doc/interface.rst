@@ -297,8 +297,7 @@ A write of THRESHOLD, ENERGY_FLOOR, MF_SIGN_* or MF_ENABLE_* is not held
 back for bursts in flight. It reaches the sums and the compare a few cycles
 after the write cycle, and the samples in the filter at that moment are
 judged with a mix of the old and new settings. The MAC writes these
-registers while no burst is scheduled. From release 1.4 a write of
-THRESHOLD or ENERGY_FLOOR reaches the detector one cycle later than before.
+registers while no burst is scheduled.
 
 Resets
 ------

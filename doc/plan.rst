@@ -1150,8 +1150,8 @@ Latency account
 
 The frequency correction reaches the NCO in 19 of its 21 cycles, and a
 sample leaves east 15 cycles after sample n + 2L is captured, against the
-16 that the specification allows. Neither changes in 1.4: the RTL changes
-below add no stage to either path, and the RTL's assertion of the 21-cycle
+16 that the specification allows. Neither changes in 1.4, whose RTL is
+that of 1.3 (see RTL below), and the RTL's assertion of the 21-cycle
 bound runs in every bench run, the gaps run with its random idle cycles
 included. A delay line read could be issued one cycle early, with its data
 registered without adding latency, but the early SRAM clock makes that
@@ -1195,8 +1195,9 @@ At 6.25 ns the enable budget of the 1.2 gates is 6.25 - 0.21 - 0.40 - 0.7 -
 0.49 = 4.45 ns before the derate, 0.8 ns less than at 7.04 ns. In r28 the
 worst enable, the context write gate of burst control, met by +0.228 ns
 after routing. Synthesis times the enables with ideal clocks, so its margin
-does not see the gate's early clock; the enables are fixed in the RTL where
-they are long. Hold is repaired at the fast corner with a 0.1 ns margin in
+does not see the gate's early clock. With the SRAM clocks moved the worst
+enable met by +0.427 ns in r33; taking the write gate's compare out in the
+RTL (below) raised it, but the change was not kept. Hold is repaired at the fast corner with a 0.1 ns margin in
 both modes, and sign-off times it at the slow, typical and fast corners in
 both modes.
 
@@ -1214,46 +1215,41 @@ stays.
 RTL
 ~~~
 
-The paths that the trial gives are fixed at their cause in the RTL. No
-stage is added to the two latency paths above, and no cycle that the
-interface gives changes.
+The paths that the trial gives were reworked at their cause in the RTL,
+with no stage added to either latency path and no cycle of the interface
+changed, and the rework was judged by sign-off on the routed layout:
 
 =============  ==============================================================
-unit           change
+unit           change tried
 =============  ==============================================================
-``nco``        The 24-bit phase add is split into two 12-bit halves; the
-               upper half is formed for both carries and picked by the lower
-               half's carry. The loop stays one register to itself, with no
-               exception.
-``burst_ctrl`` The context write data no longer compares 64 bits to decide
-               whether it changed. It loads in the cycle after an estimate,
-               a context load or a change of the filter shift
-               (``write_stale_q``, ``write_shift_q``), which also takes that
-               compare out of the write gate's enable.
-``derot``      The terminal's gain is loaded while the first payload sample
-               is in the last rotation stage, so the gain multiplies start
-               from registers (``gain_x_q``, ``gain_y_q``) rather than from
-               the start-of-burst mux.
-``corr``       Registers with high fanout are duplicated: the energy
-               operands (``s1_energy_i``, ``s1_energy_q``), the outgoing
-               product's DL2 word (``dl2_prod_q``), the energy masks
-               (``s2_e1_on``, ``s2_e2_on``) and the energy clear
-               (``clear_r_q``).
-``detect``     The threshold product is four 18 x 14 products, with a copy
-               of the upper R2 bits (``r2_upper_q``), and the threshold and
-               energy floor are registered in the detector (``thr_q``,
-               ``floor_q``), so a write of THRESHOLD or ENERGY_FLOOR reaches
-               the detector one cycle later. The interface gives no cycle
-               for that, and the model applies such writes at the packet.
+``nco``        The 24-bit phase add in two 12-bit halves, the upper half
+               formed for both carries and picked by the lower carry. The
+               loop stays one register to itself.
+``burst_ctrl`` The context write data loaded in the cycle after an
+               estimate, a context load or a filter shift change, in place
+               of a 64-bit compare, which also leaves the write gate's
+               enable.
+``derot``      The gain loaded two stages earlier, so the gain multiplies
+               start from registers.
+``corr``       Duplicates of the high-fanout registers (energy operands,
+               masks and clear, and a third register on the DL2 word).
+``detect``     The threshold product in four parts from local copies of
+               the threshold, the floor and the upper R2 bits.
 =============  ==============================================================
 
-The CORDIC stage in ``cfo_est`` and the matched filter's tap reference were
-tried too. Forming both directions of an iteration was folded back into one
-adder by synthesis and gained nothing, so the estimator is unchanged. Tap
-signs decoded into local registers met the path (+0.58 ns), but the formal
-proof that must refute the span mutant then stayed undecided after 1,800 s,
-so the matched filter is unchanged as well. The figures before and after
-are in the release record.
+The flow's estimate rose from +0.326 to +0.351 ns and the NCO loop from
++0.50 to +1.05 ns, but sign-off gave +0.462 ns against +0.558 ns for the
+unchanged RTL, and 88.04 against 86.06 mW (r36). The third DL2 register
+loaded the macro's outputs and made the DL2 read the worst path; without
+it sign-off gave +0.528 ns (r37). The 155 added registers took the
+``clk_core`` tree from 9 to 10 levels and its mean insertion from 1.45 to
+1.70 ns, which costs every path its OCV share and fails the clock tree
+targets below; with only the NCO and burst control changes the mean
+insertion stayed at 1.70 ns and the skew rose to 0.31 ns (r38). The CORDIC stage and the matched
+filter's tap reference were tried as well and gained nothing that held.
+So the 1.4 RTL is the 1.3 RTL: the trial's paths are closed by the
+synthesis margin and the early SRAM clocks, with the NCO loop at about
++0.5 ns.
 
 Power
 ~~~~~

@@ -14,4 +14,3 @@ ci-model:
 
 ci-tests:
 	python3 -m pytest -q tests/test_model.py tests/test_check_floorplan.py
-	$(MAKE) -C tests/unit context_write

@@ -22,9 +22,9 @@ NORTH_RTL := $(FIFO_RTL) $(addprefix $(ROOT)/rtl/,mac_if.sv skid_buffer.sv egres
              packet_parser.sv cfg_regs.sv ctx.sv seeds.sv report.sv \
              sram_sp_64x64.sv sram_sp_256x32.sv) $(SRAM_MODELS)
 
-.PHONY: all lint cdc_fifo north north_taps four_state survivors context_write
+.PHONY: all lint cdc_fifo north north_taps four_state survivors
 
-all: lint cdc_fifo north north_taps context_write
+all: lint cdc_fifo north north_taps
 
 # LINT OF THE TOP
 lint:
@@ -125,9 +125,3 @@ survivors: $(MUTANTS:%=$(BUILD)/mutant_%/tb)
 	done; \
 	if [ $$fail -eq 0 ]; then echo "survivors: PASS, the bench fails on every mutant"; \
 	else echo "survivors: FAIL, a mutant passed or gave no result"; exit 1; fi
-
-# CONTEXT WRITE DATA
-# Burst control's write-back register against its rule, cycle by cycle; the
-# top-level bench never ends a burst right after its last estimate.
-context_write:
-	python3 context_write.py $(SEEDS)
