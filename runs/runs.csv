@@ -37,3 +37,7 @@ r32,cts,+0.045,0.000,+0.099,,,,,,0.414,5bc4f35,"SRAM clock pins given a negative
 r33,detail_route,+0.326,0.000,+0.086,0,0,,,63.0,0.501,06ad6dc,"r31 with the SRAM clock pins three nets up the tree; SRAM reads +0.53 ns; sign-off's slack, clocks, electrical, power and ir checks passed: setup +0.558 ns slow, hold +0.090 ns fast, 86.06 mW, IR 0.27%; droop 53.3 of 107.2 mV; 142 MHz power 76.92 mW (make power-grade); current density 0.741 of the limit"
 r34,detail_route,+0.015,0.000,+0.053,0,0,,,,0.734,5bc4f35,"r28 synthesized with 0.7 ns more setup uncertainty; not taken"
 r35,detail_route,+0.254,0.000,+0.069,0,0,,,,0.489,fc29b8d,"r33 with the tree's skew bound at 0.10 ns; insertion 1.664 ns mean and skew 0.244 ns at the slow corner, both worse than r33 (1.447 and 0.258); not taken"
+r36,signoff,+0.462,0.000,+0.040,0,0,,1045720,,1.054,fc387fe,"the RTL changes of fc387fe (NCO carry select, context write data, derotator gain, correlator and detector duplicates), sign-off's timing, power and drop checks only; flow estimate +0.351 ns; worst path the DL2 read into east_q, whose macro output now fed three registers; 88.04 mW; not taken"
+r37,signoff,+0.528,,+0.066,0,0,,,,1.053,fc387fe,"r36 without the third DL2 register; sign-off's slack check only (the run was stopped after it); the clk_core tree had 10 levels and 1.705 ns of mean insertion with 0.307 ns of skew, over the clock targets; not taken"
+r38,detail_route,+0.140,0.000,+0.032,0,0,,,,1.186,fc387fe,"only the NCO and burst control changes kept; mean insertion 1.702 ns and skew 0.309 ns, over the clock targets; not taken"
+r39,signoff,+0.568,0.000,+0.084,0,0,,1036600,,0.491,a094a09,"the 1.3 RTL with the flow of 1.4 (synthesis margin, read SRAM clocks three nets up, decap from r33); record run of sign-off's timing, power, drop, placement, routing and bench checks (--record); flow estimate +0.416 ns; 86.13 mW; IR 0.26%; droop 53.3 of 108.7 mV; insertion 1.446 ns, skew 0.252 ns"
