@@ -596,8 +596,9 @@ fast view (1.32 V, -55 C).
   fanout limit of 8 holds on clock nets too. The tree is built from
   ``sg13g2_buf_2`` to ``sg13g2_buf_16``.
 * Skew is bounded to 0.15 ns, so that the tree spends no skew on timing. Port
-  registers must stay within 0.3 ns of the mean arrival (2% of 7.04 ns is
-  less), and the bound leaves half of that for routing.
+  registers must stay within 0.3 ns of the mean arrival (2% of 6.25 ns is
+  less), and the bound leaves half of that for routing. A bound of 0.10 ns
+  made the tree deeper and no tighter at 6.25 ns (r35).
 * No buffer distance is set. At 200 um the ``clk_core`` tree had 24 levels
   and 2.9 ns of insertion delay at the slow corner, against 9 levels and
   1.5 ns without one. On a tree that deep the 5% derates on the parts that
@@ -607,8 +608,17 @@ fast view (1.32 V, -55 C).
   and their read paths became the worst (sign-off +0.193 ns). After the
   tree is built, each SRAM clock pin moves to the net one level above its
   leaf where that net drives fewer than 8 loads, about a buffer delay
-  earlier; sign-off's setup slack then rose to +0.385 ns (r18). The SRAM
-  inputs keep several ns of setup slack.
+  earlier; sign-off's setup slack then rose to +0.385 ns (r18). At 6.25 ns
+  the pin of each SRAM port that is read climbs three nets
+  (``SRAM_CLOCK_LEVELS``), which brings it 0.5 to 0.6 ns ahead of the
+  registers' mean, and the DL2 read rose from +0.17 to +0.53 ns in the
+  flow's estimate (r28, r33). The delay lines' write clocks stay on their
+  leaves. The SRAM inputs keep more than 0.5 ns of setup slack.
+* ``make clock-report`` fails at the slow corner when the ``clk_core``
+  registers' mean insertion exceeds 1.5 ns, their skew 0.30 ns, or a read
+  SRAM clock pin stands less than 0.3 ns ahead of their mean (``CLOCK TREE``
+  in ``flow/settings.mk``); ``make test-clock-report`` sees it fail on
+  tight limits.
 * Clock gates are leaves of the tree like registers, and the builder builds
   a subtree behind each. Global placement does not pull a gate toward the
   registers behind it, so detailed placement starts each gate at their
@@ -819,6 +829,25 @@ own, the typical corner with the nominal parasitics, and fails on any miss:
 * at the slow corner, the slack of each single-cycle loop and a utilization
   of at most 70%.
 
+Release 1.4 at 6.25 ns
+----------------------
+
+* Synthesis runs with 0.4 ns more setup uncertainty on ``clk_core`` than the
+  constraints (``SYNTH_SETUP_MARGIN`` in the tool include), because at
+  6.25 ns its own estimate called the clock met with 0.09 ns to spare and
+  stopped improving the deep stages (r28, r31).
+* ``flow/path_classes.tcl`` writes the worst setup slack of each class of
+  path for any stage: the loops, each SRAM's reads and writes, each edge's
+  ports, the clock gate enables and each unit's register paths.
+* ``make power-grade`` gives the power of the final layout at 142 MHz, with
+  the workload simulated and the clock timed at 7.04 ns, and fails above
+  the 1.2 goal of 84.6 mW; ``make test-power-grade`` sees its verdict fail.
+  ``make power-stage`` gives the same at 6.25 ns, beside sign-off's figure.
+* ``make handoff`` also times the final layout under the constraints at
+  7.04 ns, at both corners, and writes them as ``bsync_7p04.sdc``.
+* The decap targets come from sign-off's power table of r33, the first
+  layout at 6.25 ns with the synthesis margin and the early SRAM clocks.
+
 Releases and equivalence
 ------------------------
 
@@ -834,12 +863,11 @@ with the released pins, at a clk_core period of 6.25 ns.
 
 * ``make equiv`` proves the scan-stitched netlist equal to the RTL from
   reset, with hints from synthesis.
-* ``make equiv-release`` synthesizes the 1.1 sources from the history
-  (commit ``cc44205``) and proves the synthesized netlist equal to theirs,
-  register by register from any state, with a library clock gate taken as
-  the enable of its registers. The CORDIC and context units take their 1.2
-  sources on the 1.1 side, because their registers load differently, and
-  ``make formal`` proves each equal to its 1.1 source at its outputs.
+* ``make equiv-release`` synthesizes the 1.3 sources from the history
+  (commit ``5bc4f35``, where they were folded in) and proves the
+  synthesized netlist equal to theirs, register by register from any
+  state, with a library clock gate taken as the enable of its registers.
+  In release 1.2 the same check compared with the 1.1 sources (``cc44205``).
   ``make test-equiv-release`` feeds it a copy in which one FIFO bit loads
   its neighbour's data, which must fail. The check does not call that copy
   not equivalent. Its verdict is inconclusive, since the clock gate cells

@@ -1302,7 +1302,8 @@ Spare cells and decap
 
 The 44 spare islands of 1.2 carry over in the same places, about 1% of the
 placed cells, with the same mix. The decap targets were made again from
-sign-off's power table of r33, the first layout at 160 MHz
+sign-off's power table of r33, the first layout at 160 MHz with both
+flow changes
 (``make decap-targets``), in the same regions as before.
 
 Synchronizers and the chip's view
