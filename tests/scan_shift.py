@@ -67,9 +67,10 @@ def read_netlist(path):
 
 
 # Single-input cells that the flow may put on a chain link: hop and hold
-# buffers, delay cells and inverters.
+# buffers, delay cells and inverters. At 6.25 ns a heavily loaded Q can
+# reach its next flop through seven inverters of a repair tree.
 LINK_CELLS = (("sg13g2_buf_", "X", 0), ("sg13g2_dlygate", "X", 0), ("sg13g2_inv_", "Y", 1))
-LINK_DEPTH = 6
+LINK_DEPTH = 12
 
 
 def scan_loads(instances):

@@ -25,6 +25,7 @@
     .resp_len (resp_len), .resp_word0 (resp_word0), .resp_word1 (resp_word1), \
     .fifo_valid (copy``_fifo_valid), .fifo_ready (fifo_ready), .fifo_data (copy``_fifo_data), \
     .fifo_last (copy``_fifo_last), .report_drops (copy``_report_drops), .missed_bursts (copy``_missed_bursts), \
+    .drops_clear (drops_clear), .missed_clear (missed_clear), \
     .head_q (copy``_head), .count_q (copy``_count), .north_up_q (copy``_north_up), .active_q (copy``_active), \
     .from_resp_q (copy``_from_resp), .index_q (copy``_index), .resp_seen_q (copy``_resp_seen), \
     .ahead_q (copy``_ahead), \
@@ -57,7 +58,9 @@ module report_check (
   input wire [1:0]  resp_len,
   input wire [31:0] resp_word0,
   input wire [31:0] resp_word1,
-  input wire        fifo_ready
+  input wire        fifo_ready,
+  input wire        drops_clear,
+  input wire        missed_clear
 );
 
   `REPORT_COPY(gold)
