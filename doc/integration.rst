@@ -28,6 +28,8 @@ release  commit       change
 1.3      ``c4dad5e``  a write clears REPORT_DROPS or MISSED_BURSTS; a
                       metal-only ECO on the 1.2 layout from its spare
                       cells
+1.4      ``fcf4729``  the 1.3 function at 160 MHz (``clk_core`` 6.25 ns)
+                      in a new layout, which also serves 142 MHz
 =======  ===========  ==================================================
 
 Each release rebuilds from its commit with ``make signoff``. ``make
@@ -61,6 +63,26 @@ views. The 1.3 views came from the ECO database. In a checkout of
 ``c4dad5e``, ``make handoff`` writes them into ``build/eco/flow/handoff/``
 beside the 1.2 views.
 
+Release 1.4 is a speed grade: the 1.3 function with ``clk_core`` at
+160 MHz (6.25 ns), in a new layout built from the RTL, which is that of
+1.3. The same layout serves the 142 MHz grade, so a chip takes either grade
+with the same block. The outline, the pins and their shapes are those of
+1.3 (``make handoff`` compares the LEF's pins and fails on a difference);
+the LEF differs from 1.3's in the antenna figures of 352 of its 367 pins,
+which follow the new wiring inside. The GDS, netlist, SPEF and timing views
+are new, and so is every mask. For the chip:
+
+* Timing: the views are timed from the 1.4 layout at both corners. The
+  constraints come at both periods, ``bsync.sdc`` at 6.25 ns and
+  ``bsync_7p04.sdc`` at 7.04 ns, and ``make handoff`` times the layout at
+  7.04 ns at both corners too (``bsync_timing_7p04_*.rpt``). The port
+  budgets are those of 1.3 but for ``scan_in[6:0]`` and ``scan_out[6:0]``
+  in the functional mode, which get 30% of the period on either grade.
+* Clock: the mean ``clk_core`` insertion is shorter than in 1.2 and 1.3
+  (Clock insertion below).
+* Power: 86.1 mW at 160 MHz and 77.0 mW at 142 MHz on the sign-off
+  workload (Power below).
+
 Views
 -----
 
@@ -81,6 +103,8 @@ file                      contents                                              
 ``bsync_slow.spef``       parasitics, nominal extraction with 12% more R and C  slow
 ``bsync_fast.spef``       parasitics, nominal extraction with 12% less R and C  fast
 ``bsync.sdc``             functional constraints as the views were timed        slow session
+``bsync_7p04.sdc``        the same at the 142 MHz grade (from release 1.4)      slow session
+``bsync_timing_7p04_*``   worst setup, hold and loop slack at 7.04 ns           slow, fast
 ``bsync_loops_*.rpt``     single-cycle loops: slack and worst paths             slow, fast
 ``bsync_views_*.rpt``     port slacks of each view against the flat block       slow, fast
 ``bsync_exceptions.rpt``  constraints that the views leave out                  slow, fast
@@ -90,8 +114,11 @@ The timing views are for the functional mode only. There is no view of the
 shift mode and no typical-corner view.
 
 The views' version is that of the release whose checkout wrote them. Those
-of release 1.2 were written by ``make handoff`` in its release run (r22) and
-are listed with their sizes and SHA-256 in
+of release 1.4 were written by ``make handoff`` in its release run (r40)
+and are listed with their sizes and SHA-256 in
+``runs/handoff_manifest_1_4.csv``, those of 1.3 in
+``runs/handoff_manifest_1_3.csv``. Those of release 1.2 were written by
+``make handoff`` in its release run (r22) and are listed in
 ``runs/handoff_manifest_1_2.csv``; those of 1.1 and 1.0 are in
 ``runs/handoff_manifest_1_1.csv`` and ``runs/handoff_manifest.csv``. The
 library names (``bsync_slow``, ``bsync_fast``), the cell name ``bsync`` and
@@ -155,7 +182,8 @@ figure                                                value
 TopMetal1 strap width                                 2.2 um
 VSS-VDD strap pairs: pitch, gap within a pair         145.44 um, 5.0 um
 ``VDD`` and ``VSS`` straps                            14 each
-current, typical corner, sign-off workload            64 mA (76.5 mW, 1.2)
+current, typical corner, sign-off workload, 160 MHz   72 mA (86.1 mW, 1.4)
+current, typical corner, sign-off workload, 142 MHz   64 mA (77.0 mW, 1.4)
 current, slow corner, same workload (estimate)        58 mA
 static drop inside the block, ``VDD`` / ``VSS``       2.41 / 3.27 mV (r12)
 share of the drop kept by the block                   12 mV (1% of 1.2 V)
@@ -244,16 +272,19 @@ The views carry the block's clock insertion delay on ``clk_core`` and
 take them as the insertion delay of these pins, so that the block's
 registers are clocked with the chip's. The port budgets assume that.
 
-==========  ==========================  ==========================
-clock       slow (ns, 1.2)              fast (ns, 1.2)
-==========  ==========================  ==========================
-clk_core    1.44 to 1.69                0.56 to 0.65
-clk_fab     1.05 to 1.13                0.43 to 0.46
-==========  ==========================  ==========================
+==========  ==================  ==================  ==================  ==================
+clock       slow (ns, 1.4)      fast (ns, 1.4)      slow (ns, 1.2)      fast (ns, 1.2)
+==========  ==================  ==================  ==================  ==================
+clk_core    1.27 to 1.52        0.52 to 0.61        1.44 to 1.69        0.56 to 0.65
+clk_fab     0.93 to 0.99        0.37 to 0.40        1.05 to 1.13        0.43 to 0.46
+==========  ==================  ==================  ==================  ==================
 
-These are the registers' arrivals in the final layout of 1.2 (``make
-clock-report``); they are 0.2 to 0.3 ns later than in 1.1, because the
-gated registers sit behind a gate and its subtree. The views carry them.
+These are the registers' arrivals in the final layouts (``make
+clock-report``); those of 1.2 were 0.2 to 0.3 ns later than in 1.1,
+because the gated registers sit behind a gate and its subtree, and those
+of 1.4 are 0.13 to 0.17 ns earlier than 1.2's. In 1.4 the clock pins of the
+SRAM ports that are read arrive 0.5 to 0.6 ns ahead of the registers'
+mean. The views carry them.
 The 1.0 views gave a minimum period of 6.49 ns on ``clk_core`` and 6.28 ns
 on ``clk_fab`` at the slow corner (r12); those of 1.2 were not read for it.
 
