@@ -303,15 +303,17 @@ margin at the ports. ``bsync_views_*.rpt`` gives them for each port group.
 ======  ======  =============================  =============================
 corner  check   view minus block, layout tool  view minus block, OpenSTA
 ======  ======  =============================  =============================
-slow    setup   +0.04 to +0.17 ns              +0.04 to +0.17 ns
-slow    hold    +0.03 to +0.18 ns              -0.01 to +0.21 ns
-fast    setup   +0.01 to +0.08 ns              +0.02 to +0.08 ns
-fast    hold    +0.01 to +0.09 ns              +0.00 to +0.10 ns
+slow    setup   +0.07 to +0.69 ns              +0.06 to +0.66 ns
+slow    hold    +0.07 to +0.65 ns              +0.03 to +0.62 ns
+fast    setup   +0.03 to +0.28 ns              +0.04 to +0.27 ns
+fast    hold    +0.04 to +0.26 ns              +0.03 to +0.25 ns
 ======  ======  =============================  =============================
 
 The ranges, rounded outward to 0.01 ns, cover the ``dec_*``, ``eq_*``,
-``fft_*``, ``mac_*`` and ``scan_*`` bits (r12). The reset pins differ by
-much more, as the next section explains.
+``fft_*``, ``mac_*`` and ``scan_*`` bits of release 1.4 (r41); in 1.0 (r12)
+they were at most +0.21 ns, and in 1.2 at most +0.39 ns. The reset pins
+differ by much more, as the next section explains. The widest differences
+of 1.4 were not traced to their ports for this release.
 
 Constraints the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
