@@ -869,11 +869,11 @@ with the released pins, at a clk_core period of 6.25 ns.
   state, with a library clock gate taken as the enable of its registers.
   In release 1.2 the same check compared with the 1.1 sources (``cc44205``).
   ``make test-equiv-release`` feeds it a copy in which one FIFO bit loads
-  its neighbour's data, which must fail. The check does not call that copy
-  not equivalent. Its verdict is inconclusive, since the clock gate cells
-  have no partner by name, and it names ``u_egress_fifo.mem_q[3][4]`` as
-  the one point that differs. The test accepts that verdict when it names
-  that bit.
+  its neighbour's data, which must fail. Against the 1.3 sources the check
+  finds that copy not equivalent (r41). Against the 1.1 sources its verdict
+  was inconclusive, since the clock gate cells had no partner by name, and
+  it named ``u_egress_fifo.mem_q[3][4]`` as the one point that differs;
+  the test accepts that verdict too when it names that bit.
 * Sign-off's equiv check compares the final netlist with the synthesized
   netlist in full. Its rtl check, against the RTL, leaves the correlator's
   split products to 20,000 random cycles (442 of 23,770 points in 1.0, 445
