@@ -127,7 +127,7 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # runs/signoff.csv.
 signoff: final handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) test-clock-report || status=1; \
 	$(MAKE) test-final-checks || status=1; \

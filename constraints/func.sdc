@@ -1,13 +1,6 @@
-# CLOCKS
+# CLOCK PERIODS
+# The 160 MHz grade.
 set core_period 6.25
 set fab_period 10.0
-create_clock -name clk_core -period $core_period [get_ports clk_core]
-create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
 
-# CASE ANALYSIS
-# Functional operation holds scan shift off, so the scan muxes pass data.
-set_case_analysis 0 [get_ports scan_en]
-# Functional operation releases every register through its reset synchronizer.
-set_case_analysis 0 [get_ports test_mode]
-
-source constraints/common.sdc
+source constraints/func_mode.sdc

@@ -11,8 +11,9 @@ proc read_view_sdc {folder {drop ""}} {
     set drivers {}
     set dropped ""
     file mkdir $folder/constraints
-    foreach name {func.sdc common.sdc} {
-        set source [open constraints/$name]
+    foreach path [glob constraints/*.sdc] {
+        set name [file tail $path]
+        set source [open $path]
         set target [open $folder/constraints/$name w]
         set number 0
         foreach line [split [read $source] \n] {

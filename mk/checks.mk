@@ -11,7 +11,8 @@ test-ci-checks: $(FLOW_OUT)/7_scan_stitch.odb
 	mkdir -p $(BAD_DIR)
 	grep -v 'east_out$$' constraints/common.sdc > $(BAD_DIR)/common.sdc
 	echo 'set_input_delay 1.0 -clock clk_core [get_ports no_such_port]' >> $(BAD_DIR)/common.sdc
-	sed 's|constraints/common.sdc|$(BAD_DIR)/common.sdc|' constraints/func.sdc > $(BAD_DIR)/func.sdc
+	sed 's|constraints/common.sdc|$(BAD_DIR)/common.sdc|' constraints/func_mode.sdc > $(BAD_DIR)/func_mode.sdc
+	sed 's|constraints/func_mode.sdc|$(BAD_DIR)/func_mode.sdc|' constraints/func.sdc > $(BAD_DIR)/func.sdc
 	if CHECK_STAGE=7_scan_stitch CHECK_SDC=$(BAD_DIR)/func.sdc $(PNR_RUN) flow/ci_checks.tcl > $(BAD_DIR)/ci_checks.log 2>&1; then \
 		echo "test-ci-checks: FAIL, broken constraints passed"; exit 1; fi
 	grep -q 'ci_checks: check_setup' $(BAD_DIR)/ci_checks.log || { echo "test-ci-checks: FAIL, no unconstrained endpoint reported"; exit 1; }

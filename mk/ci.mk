@@ -6,8 +6,9 @@
 ci: ci-function ci-model ci-tests xcheck ci-flow test-ci-checks equiv signoff-early
 	@echo "ci: 8 passed, 0 failed"
 
-ci-function:
+ci-function: check-design-grade
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function_142
 
 ci-model:
 	python3 model/gen_cases.py --check

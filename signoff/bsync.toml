@@ -1,16 +1,21 @@
-# BSYNC
-include = "signoff/bsync_common.toml"
+# BSYNC AT 160 MHZ
+include = ["signoff/bsync.limits.toml", "signoff/bsync_common.toml"]
 design = "design.json"
-# The rtl check's second ABC step (conflict limit 3,000) took 3.5 min in
-# r16 and 5.6 min in 1.1's check; a busy machine ran past the 6 min that
-# patience 3 gives it, and its points then fell to random cycles. Six
-# gives that step 12 min.
-patience = 6
 
-[vars]
-flow = "build/flow"
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
 
-[files]
-synth = "$flow/synth/bsync.v"
-def = "$flow/final/bsync.def"
-gds = "$flow/final/bsync.gds"
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN PORT BUDGETS IN FUNCTIONAL MODE
+# 30% of the clk_core period, as derived in the plan's section on scan port
+# budgets.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.875]
+output_ns = [0.0, 1.875]

@@ -1,13 +1,19 @@
-# LIMITS, MODES, MACROS, PORT BUDGETS, SCAN AND CROSSINGS
-include = "signoff/bsync.limits.toml"
+# SETTINGS OF BOTH GRADES
+# The 160 and 142 MHz configurations sign off one layout and include this
+# file beside their own limits.
+# The rtl check's second ABC step (conflict limit 3,000) took 3.5 min in
+# r16 and 5.6 min in 1.1's check; a busy machine ran past the 6 min that
+# patience 3 gives it, and its points then fell to random cycles. Six
+# gives that step 12 min.
+patience = 6
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+[vars]
+flow = "build/flow"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+[files]
+synth = "$flow/synth/bsync.v"
+def = "$flow/final/bsync.def"
+gds = "$flow/final/bsync.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -21,15 +27,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [power]
 workload = "test=workload"
 
-# SCAN PORTS AND SHIFT MODE
-# Budgets derived in the plan's section on scan port budgets. The data ports
-# keep their functional budgets in the shift mode.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 1.875]
-output_ns = [0.0, 1.875]
-
+# SHIFT MODE PORT BUDGETS
+# Derived in the plan's section on scan port budgets. The data ports keep
+# their functional budgets in the shift mode.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
