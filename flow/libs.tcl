@@ -110,9 +110,11 @@ proc read_stage_corners {name {parasitics placement}} {
 }
 
 # FINAL DATABASE AT ONE CORNER
-# One corner a session, as sign-off times them. The typical corner takes the
-# nominal parasitics. The SRAMs' fast view is characterized at -55 C, the
-# cells' at -40 C.
+# One corner a session, as sign-off times them. The parasitics are those of
+# final_rc/, extracted again at the kit's via resistance, since the stages'
+# databases carry a tenth of it. The typical corner takes the nominal
+# parasitics. The SRAMs' fast view is characterized at -55 C, the cells' at
+# -40 C.
 set final_views {
     slow {slow_1p08V_125C slow_1p08V_125C _slow}
     typ {typ_1p20V_25C typ_1p20V_25C ""}
@@ -125,7 +127,7 @@ proc read_final_corner {corner} {
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
     foreach master $macro_masters { read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib }
     read_db $::env(FLOW_OUT)/final/bsync.odb
-    read_spef $::env(FLOW_OUT)/final/bsync$spef_suffix.spef
+    read_spef $::env(FLOW_OUT)/final_rc/bsync$spef_suffix.spef
 }
 
 # Delay cells are free again from the clock tree on, for hold repair.

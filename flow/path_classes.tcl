@@ -7,11 +7,24 @@
 # with placement parasitics, or with the stage's extracted ones where
 # PATHS_SPEF names them. A class that matches no path is written "none",
 # and a class that matches no pin at all stops the script.
+#
+# PATHS_STAGE=final reads the final layout at one corner (PATHS_CORNER) as
+# the final checks read it, and PATHS_DELAY=min gives the worst hold slack in place of setup. That report
+# is reports/final_CORNER_DELAY.classes.
 source flow/libs.tcl
 source flow/loop_slack.tcl
 set stage $::env(PATHS_STAGE)
-set index [lindex [split $stage _] 0]
-if {$index >= 9} {
+set delay [expr {[info exists ::env(PATHS_DELAY)] ? $::env(PATHS_DELAY) : "max"}]
+if {$delay ni {max min}} { error "path_classes: PATHS_DELAY is max or min, not $delay" }
+set report $::env(FLOW_OUT)/reports/$stage.classes
+if {$stage eq "final"} {
+    set corner $::env(PATHS_CORNER)
+    read_final_corner $corner
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    set report $::env(FLOW_OUT)/reports/final_${corner}_$delay.classes
+} elseif {[lindex [split $stage _] 0] >= 9} {
     if {[info exists ::env(PATHS_SPEF)]} {
         read_stage_corners $stage [list slow $::env(PATHS_SPEF)_slow.spef fast $::env(PATHS_SPEF)_fast.spef]
     } else {
@@ -31,10 +44,10 @@ proc cells_of {pattern} { need cells $pattern [get_cells -quiet $pattern] }
 proc ports_of {pattern} { need ports $pattern [get_ports -quiet $pattern] }
 
 # One line a class: name, worst slack, and the worst path's ends.
-set out [open $::env(FLOW_OUT)/reports/$stage.classes w]
+set out [open $report w]
 proc class {name args} {
-    global out
-    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
+    global out delay
+    set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
         set line [format "%-28s %8s" $name none]
     } else {
