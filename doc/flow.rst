@@ -317,10 +317,11 @@ The power step fails unless every shape of ``VDD`` and ``VSS`` is connected.
 Decap and dynamic drop
 ----------------------
 
-At each rising edge of ``clk_core`` the clock tree and the registers draw
-their charge within a few hundred picoseconds. We estimate the sag this
-causes in each region of the core, place the decap by the same charge, and
-hold the estimate to the sag that the slow-corner setup slack tolerates.
+At each rising edge of ``clk_core`` the clock tree, the registers and the
+SRAMs draw their charge within a few hundred picoseconds. We estimate the sag
+this causes in each region of the core, place the decap by the same charge,
+and hold the estimate to the sag that the setup slack tolerates at the slow
+corner and the hold slack at the fast corner.
 
 Regions and charge
 ~~~~~~~~~~~~~~~~~~
@@ -343,16 +344,97 @@ decap and the intrinsic capacitance.
   earliest output change falls within 0.5 ns of the mean leaf arrival at the
   slow corner (``make droop-share``). Counting such a cell's whole charge is
   an upper bound.
-* The window is 0.5 ns, from the leaf edge until the registers' outputs have
-  switched (``sg13g2_sdfrbpq_1``: 0.44 to 0.47 ns at 23 fF, slow Liberty).
-* Each SRAM's early charge goes to the regions it covers, in proportion to
-  the area of overlap (49.6 pC at the typical corner on r16 and r17).
+* The window is 0.5 ns at the slow corner, from the leaf edge until the
+  registers' outputs have switched (``sg13g2_sdfrbpq_1``: 0.44 to 0.47 ns at
+  23 fF, slow Liberty). On r41 the 90th percentile of the clock to output of
+  the 6,549 ``clk_core`` registers on the layout is 0.506 ns at that corner.
+* Each SRAM's early charge is its access charge from its Liberty views at the
+  workload's access rates (SRAM charge), spread over the regions it covers
+  in proportion to the area of overlap.
 * Decap counts its gate oxide (0.044 pF a ``decap_8``). Half the input pin
   capacitance of every cell off the clock tree counts as intrinsic, because
   a quiet net holds its loads' gates against a rail through its driver
   (254 pF on r16). Wires and wells are not counted.
-* The early charge is taken to the slow corner by 0.818 (Grid sizes) times
-  1.2 / 1.08, that is by 0.909.
+* The cells' early charge is taken to the slow corner by 0.818 (Grid sizes)
+  times 1.2 / 1.08, that is by 0.909. The fast corner has its own power
+  table (Fast corner).
+
+SRAM charge
+~~~~~~~~~~~
+
+Up to release 1.4 the map took an SRAM as a clock tree cell, since its clock
+pins are on the clock net. It counted the switching of its outputs and half
+of the internal power that sign-off's table gives it. Both parts fall short:
+
+* the views put the whole access energy on the rising edge of the port's
+  clock (``fall_power`` is 0), so half of it was left out;
+* the clock pins' energy is given by the state of ``MEN``, ``WEN`` and
+  ``REN`` (``when`` conditions), and the power analysis takes the three
+  pins as independent. For the delay lines, whose enables are high in
+  99.1% of the cycles, that hardly matters. For the context and seed SRAMs,
+  which are enabled in under 1% of the cycles, the product of three small
+  duties gives the table 0.027 pC a cycle for the context SRAM and 0.008 pC
+  for a seed bank, against 0.203 and 0.213 pC at their real access rates.
+
+``scripts/sram_charge.py`` (``make sram-charge``) reads each macro's clock
+pins' internal energy by state from the kit's views, at every corner, and
+divides it by the view's supply. The two macros of 256 x 32
+(``RM_IHPSG13_2P_256x32_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``)
+have the same figures per port, and the context SRAM is
+``RM_IHPSG13_1P_64x64_c2_bm_bist``.
+
+========================  ========  =====  =====  =========
+macro                     corner    write  read   write and
+                                    (pC)   (pC)   read (pC)
+========================  ========  =====  =====  =========
+256 x 32, 1P and 2P port  typical   27.87  21.67  31.44
+256 x 32, 1P and 2P port  slow      25.93  20.33  28.11
+256 x 32, 1P and 2P port  fast      31.25  25.78  35.25
+64 x 64, 1P               typical   42.08  32.54  47.34
+64 x 64, 1P               slow      38.51  30.52  43.55
+64 x 64, 1P               fast      48.56  35.84  55.14
+========================  ========  =====  =====  =========
+
+The kit's fast SRAM views are characterized at -55 C, the cells' at -40 C.
+A clock edge with the port disabled draws at most 1.3 pJ, and only while
+``WEN`` or ``REN`` is high, which the workload never has. The other input
+pins (address, data, mask, enables) add their own energy per edge at their
+toggle rates, 0.72 pC a cycle on port A of a delay line at the typical
+corner.
+
+The access rates come from sign-off's activity of the workload
+(``activity/activity.tcl``), which gives each pin's toggle rate and duty.
+Every enable changes once a cycle after the edge of its port's clock, so its
+duty is the share of cycles in which it is high. Writes and reads are taken
+to overlap no more than their duties force, which gives the most charge,
+because a write with a read draws less than the two apart.
+
+============  ====  ==============  ============  ============  ============
+SRAM          port  writes a cycle  reads a       typical       sign-off's
+                                    cycle         (pC a cycle)  table (pC a
+                                                                cycle)
+============  ====  ==============  ============  ============  ============
+DL1           A     0.9909          0             28.34         49.42 (both
+                                                                ports)
+DL1           B     0               0.9909        21.48
+DL2           A     0.9909          0             28.34         49.46 (both
+                                                                ports)
+DL2           B     0               0.9909        21.48
+ctx           A     0.00241         0.00236       0.203         0.027
+seed 0 to 3   A     0.00024         0.00940       0.213 each    0.008 each
+============  ====  ==============  ============  ============  ============
+
+In the gates-open scenario every port that the workload uses makes its
+largest access in the same cycle: 28.6 pC and 21.7 pC on the delay lines'
+ports, 42.1 pC for the context SRAM and 27.9 pC for a seed bank at the
+typical corner. In the workload average the delay lines draw 99.6 of the
+100.7 pC a cycle of the seven SRAMs at the typical corner, and in the
+gates-open case the context and seed SRAMs add 154 pC in the regions they
+cover.
+
+All of the access charge is put in the window after the edge, which is an
+upper bound. The read data of a macro appears 3.0 ns after the edge at the
+typical corner, so its current is spread over more than the window.
 
 Scenarios
 ~~~~~~~~~
@@ -362,9 +444,9 @@ workload average gives its region a small fraction of what it draws at the
 end of a burst. Besides the average, the estimate takes a gates-open case.
 Every register and every clock tree cell whose early charge is under 20% of
 the median of its kind is raised to that median, as if every gate opened
-in the same cycle. That is a superset of the burst-end cycle. Shift mode
-opens every gate too, but it runs at 40 ns with more than 26 ns of setup
-slack, so it sets no bound.
+in the same cycle, and every SRAM port makes its largest access. That is a
+superset of the burst-end cycle. Shift mode opens every gate too, but it
+runs at 40 ns with more than 26 ns of setup slack, so it sets no bound.
 
 On r16, 1,014 of 7,311 registers are raised to 17.9 fC and 310 of 1,547
 tree cells to 46.2 fC, and the block's early charge at the slow corner goes
@@ -392,8 +474,10 @@ R is that of ``VDD`` and ``VSS`` in series, each from the DEF:
   maxima of the SG13G2 Process Specification (Rev. 1.2, section 2.14);
 * straps carrying their column's current between the chip's TopMetal2
   crossings, 200 um apart and fed from both;
-* rails and straps raised by 1.35 for 125 C (section 2.13 gives 3,400 to
-  3,800 ppm/K). The vias have no coefficient there and stay at their maximum.
+* rails and straps raised by 1.35 for 125 C at the slow corner (section 2.13
+  gives 3,400 to 3,800 ppm/K). At the fast corner they keep the LEF's
+  values, although at -40 C the metal is about 20% lower. The vias have no
+  coefficient there and stay at their maximum.
 
 An SRAM draws through its own Metal5 straps, so its share of a region's
 charge passes the region's TopMetal1 straps but not its rails and via
@@ -406,6 +490,25 @@ r16 and r17 against the 0.5 ns window, so the grid supplies nearly all of
 the early charge and the sag is close to (Q / w) R. For RC to match the
 window a full region would need about 140 pF, and its free sites hold 25 pF.
 
+Fast corner
+~~~~~~~~~~~
+
+``make droop-power`` runs ``flow/droop_power.tcl`` in OpenROAD on the
+sign-off run's DEF and fast parasitics (``fast_1p32V_m40C.spef``), with the
+fast views of the cells and SRAMs, sign-off's activity pin by pin and
+``constraints/func.sdc``. It writes a power table in the form of sign-off's
+and the clock to output of every ``clk_core`` register at that corner. The
+same script at the typical corner gives 85.94 mW on r41 against the
+86.13 mW of sign-off's table. The layout tool gives 76.2 mW there, because
+it gives a register's clock pin half the internal power (as for stage
+power), so the script runs in OpenROAD.
+
+On r41 the fast corner draws 106.2 mW, that is 80.5 mA against 71.8 mA at
+the typical corner. The window is the 90th percentile of the registers'
+clock to output, the figure that gives the 0.5 ns at the slow corner:
+0.199 ns (median 0.161 ns). Each region's static drop is taken to the fast
+corner by the ratio of the currents, 1.12.
+
 Bound
 ~~~~~
 
@@ -417,11 +520,15 @@ delay rises 2.02% for 10 mV less supply at 1.08 V. From 1.08 to 1.35 V the
 law gives a delay ratio of 0.655, and the slow Liberty gives 0.66 for the
 clock to output of ``sg13g2_sdfrbpq_1`` and 0.68 to 0.74 for ``nand2_1`` and
 ``inv_1``. The fit is on the steep side, which makes the bound smaller.
+``make droop-alpha-fast`` runs the same chain on the fast models
+(``mos_ff``, -40 C) from 1.14 to 1.50 V. The law fits within 0.04% with
+Vt = 0.587 V and alpha = 1.521, and the delay rises 1.32% for 10 mV less
+supply at 1.32 V (the slow fit would give 1.28%).
 
 The sag lasts only for the window. In the worst case it slows the whole
 clock path to a launching register in the region and the data path within
-the window, while the capturing register's clock is not slowed. The bound x
-is therefore the sag at which
+the window, while the capturing register's clock is not slowed. The setup
+bound x is therefore the sag at which
 
   (T_ins + w) (t(V - x) / t(V) - 1) = S
 
@@ -432,40 +539,39 @@ come from the sign-off run's ``report.json``
 ``setup_slack_func_slow_1p08V_125C_ns``), and a missing figure is an error.
 The clock uncertainty is already inside S.
 
-=====  ===========  =========  =========  ================
-run    T_ins (ns)   S (ns)     x (mV)     region bounds (mV)
-=====  ===========  =========  =========  ================
-r16    1.356        0.674      129.8      123.6 to 129.8
-r17    1.374        0.585      116.0      109.5 to 116.0
-r21    1.561        0.443      86.5       81.3 to 86.5
-=====  ===========  =========  =========  ================
+Hold is the mirror case. A region that sags while its registers capture
+delays their clock, and a launching register in another region does not see
+it. Its data path is not slowed, so the capturing register's insertion alone
+counts, and the hold bound x solves
+
+  T_ins (t(V - x) / t(V) - 1) = S_hold
+
+with V = 1.32 V, the fast fit, and T_ins and S_hold at the fast corner
+(``clock_arrival_clk_core_func_fast_1p32V_m40C_ns`` and
+``hold_slack_func_fast_1p32V_m40C_ns``). A launching register in the same
+region would be slowed too, which helps hold, so it is left out.
+
+=====  ======  ===========  =========  =========  ================
+run    corner  T_ins (ns)   S (ns)     x (mV)     region bounds (mV)
+=====  ======  ===========  =========  =========  ================
+r16    slow    1.356        0.674      129.8      123.6 to 129.8
+r17    slow    1.374        0.585      116.0      109.5 to 116.0
+r21    slow    1.561        0.443      86.5       81.3 to 86.5
+r41    slow    1.441        0.568      110.5      103.8 to 110.5
+r41    fast    0.620        0.084      89.3       83.2 to 89.3
+=====  ======  ===========  =========  =========  ================
 
 Each region keeps its own static drop apart, the worst ``VDD`` and ``VSS``
-drop of sign-off's voltage tables in the region raised by 0.909 x 1.35. The
-first estimate took the sag over the whole 6.16 ns path, which gave 48.5 mV
-on r16. The 6 mV that Grid sizes keeps for the dynamic drop is a budget for
-the grid, and the estimates here are well over it.
+drop of sign-off's voltage tables in the region, raised by 0.909 x 1.35 at
+the slow corner and by 1.12 at the fast one. The first estimate took the sag
+over the whole 6.16 ns path, which gave 48.5 mV on r16. The 6 mV that Grid
+sizes keeps for the dynamic drop is a budget for the grid, and the estimates
+here are well over it.
 
-The bound leaves out hold at the fast corner. A region that sags while its
-registers capture delays their clock, and a launching register elsewhere
-does not see it. By the same method the sag that uses up the hold slack
-solves T_ins (t(1.32 - x) / t(1.32) - 1) = S_hold with the fast corner's
-insertion and ``hold_slack_func_fast_1p32V_m40C_ns``. That gives 67.8 mV on
-r16 (0.590 ns, 0.057 ns) and 61.5 mV on r17 (0.607 ns, 0.052 ns). With its
-charge taken at 1.32 V instead of 1.2 V, and the same window and hot grid,
-the worst region would sag about 51 mV on r16 and 54 mV on r17. On r21,
-the 1.2 release run, a sag of 73.5 mV uses the 0.071 ns of hold slack over
-0.673 ns of insertion, and the worst region would sag about 57 mV. ``make
-droop`` prints these figures and does not judge them, for three reasons:
-
-* the fast corner's power was not measured (``make corner-power`` covers the
-  typical and slow corners only);
-* the registers switch faster there, so the window is shorter and the
-  current higher;
-* the law was fitted to the slow models.
-
-The margin is thin, so hold is likely the tighter limit. It should be
-judged once the fast corner's charge and window are known.
+Up to release 1.4 the hold figure was printed and not judged. It took the
+slow fit, the typical charge raised to 1.32 V, the slow window and the hot
+grid: 67.8 mV of bound on r16, 61.5 mV on r17 and 92.1 mV on r41, against a
+worst region of about 51, 54 and 64 mV.
 
 Decap by region
 ~~~~~~~~~~~~~~~
@@ -473,12 +579,14 @@ Decap by region
 ``make decap-targets DECAP_RUN=NAME DROOP_SIGNOFF_DIR=DIR`` writes
 ``flow/decap_targets.csv`` from a sign-off run, with the script and the run
 on its first line. Each region gets k Q - C_intrinsic within what its free
-sites hold, with Q the gates-open charge, SRAMs included, and k makes the
-total ``DECAP_TARGET_PF`` (450 pF). The ``early_pc`` column holds that Q. A
-region over its bound would get what brings it under, as far as it fits.
-The targets in the tree come from r18, the first gated layout, and give
-450 pF in 103 regions; the first estimate's targets, from r16, are
-replaced.
+sites hold, with Q the gates-open charge at the slow corner, SRAMs included,
+and k makes the total ``DECAP_TARGET_PF`` (450 pF). The ``early_pc`` column
+holds that Q. A region over its slow bound would get what brings it under,
+as far as it fits. The targets in the tree come from r18, the first gated
+layout, and give 450 pF in 103 regions; the first estimate's targets, from
+r16, are replaced. They were made with the SRAM charge of the power table,
+and the estimate's SRAM charge now differs, so a new run of ``make
+decap-targets`` would change them, and with them the layout.
 
 ``flow/decap.tcl`` replaces ``insert_decap`` in the global route step. It
 cuts each gap in the rows into ``decap_8`` slots and one ``decap_4``, takes
@@ -498,7 +606,8 @@ is the folded 1.1 sources on the 1.2 flow; both have the twelve clock gates
 of 1.1. r21 is the 1.2 release run, with 82 gates and the decap placed by
 the r18 targets; its rows come from the ``make droop`` and ``make
 test-droop`` that ``make signoff`` ran. The first estimate's rows for the
-flow's own layouts were not run again with this model.
+flow's own layouts were not run again with this model. The rows up to r21
+are from the estimate without the SRAMs' Liberty charge.
 
 ===============================  ======  ======  =======  =========  =====  ====
 layout and power                 decap   worst   average  gates      bound  over
@@ -513,7 +622,7 @@ r21                              445.2   c04r05  46.7     47.2       81.3   0
 r21, every power figure x 4      445.2   c04r05           188.9      81.3   81
 ===============================  ======  ======  =======  =========  =====  ====
 
-The worst regions on both runs lie in the channel between DL1 and DL2 and
+The worst regions on these runs lie in the channel between DL1 and DL2 and
 just under DL2 (c03r05), where the rails are short and the SRAMs' charge
 adds to the strap. The SRAM charge raised c03r05 on r16 from 39.0 to
 42.2 mV. Taking the decap out leaves the estimate as it was, because the
@@ -530,17 +639,61 @@ sags 47.2 mV with every gate open against a bound of 81.3 mV: the bound
 fell with the setup slack, from 126.2 mV on r16, while the worst sag rose
 by 5 mV.
 
+Release 1.4 (r41) was run again with the SRAM charge of the views and the
+fast corner, on r41's layout and sign-off files (``DROOP_SIGNOFF_DIR`` set
+to that run's folder). The worst region of each corner, in the worse
+scenario, against its own bound:
+
+===================  ==========  ======  =======  =========  =====  ======  ====  =======
+estimate             corner      worst   average  gates      bound  SRAMs'  over  verdict
+                                 region  (mV)     open (mV)  (mV)   share
+===================  ==========  ======  =======  =========  =====  ======  ====  =======
+1.4 (r41's record)   slow        c11r05  4.0      53.3       108.7  0%      0     PASS
+1.4 (r41's record)   fast        none    none     about 64   92.1   none    none  none
+SRAMs from views     slow        c02r07  51.1     51.2       104.3  21%     0     PASS
+SRAMs from views     fast        c11r05  10.3     140.6      87.7   0%      36    FAIL
+===================  ==========  ======  =======  =========  =====  ======  ====  =======
+
+* At the slow corner the strips beside DL1 (c01r07, c02r07) rise from 44.0
+  and 45.4 mV to 49.7 and 51.2 mV, and c02r07 becomes the region with the
+  least margin, 53.2 mV to spare. c11r05, with no SRAM, keeps 53.3 mV. The
+  SRAMs draw 94 pC of the block's 250 pC at the edge (45 of 200 pC before).
+  The SRAMs' share of the sag in the strips beside the delay lines is 15% to
+  27%, because their charge passes the strap only, and the strips' own
+  cells through 18 to 22 ohm of rail carry the rest.
+* At the fast corner the same charge flows in 0.199 ns instead of 0.5 ns
+  and the bound is 89.3 mV, less the static drop. The worst region with
+  every gate open is c11r05, gated registers in the east of the core with
+  no SRAM, at 140.6 mV against 87.7 mV, and 36 of 126 regions are over. In
+  the workload average 7 regions are over, the worst c02r07 at 132.5 mV
+  against 83.7 mV, where the SRAMs give 19% of the sag.
+
+Taken at its word, the estimate says that a cycle in which the gated banks
+open together can delay a capturing clock by more than the 0.084 ns of hold
+slack at the fast corner. It is a bound built from upper bounds (below), and
+the sag goes about as 1 / w. With the same charge a window of 0.35 ns would
+pass (81.6 mV against 87.7 mV) and 0.32 ns would not, and the fast timing
+gives 0.199 ns. ``make droop`` therefore fails on r41's layout.
+
 ``make droop`` reads one sign-off run folder, ``DROOP_SIGNOFF_DIR``
 (default ``build/signoff/bsync``): its ``power/instances.tsv``, its ``ir``
-folder, its ``report.json`` and its ``layout/final.def``, or
-``build/flow/final/bsync.def`` when the run has no layout folder. It takes
-about 5 s, prints the ten worst regions in both cases and the hold figure,
-and fails when a region is over its bound in either case or an input or a
-report figure is missing or unreadable. ``make test-droop`` must see it
-fail on the same run with every power figure four times as large, on a
-power table with line 1000 cut short, and on a ``report.json`` without the
-setup slack (an ``ERROR``). Twice the power stays under the bound on r16 and
-r17. ``make signoff`` runs both.
+folder, its ``report.json``, its ``activity/activity.tcl``, its fast
+parasitics and its ``layout/final.def``, or ``build/flow/final/bsync.def``
+when the run has no layout folder. It first makes the SRAM charge table and
+the fast power table and timing in ``build/flow/droop/`` when the run or
+their scripts have changed (about 1.5 min with 4 threads), and then takes
+about 6 s. It prints the ten worst regions of each corner, and fails when a
+region is over its bound at either corner in either case (a line beginning
+``droop: FAIL`` with the corner's name), or when an input or a report figure
+is missing or unreadable (``droop: ERROR``). ``make test-droop`` must see it
+fail at the slow corner with every power figure four times as large and
+with every SRAM charge eight times as large, at the fast corner with every
+fast power figure four times as large, and with an ``ERROR`` on a power
+table with line 1000 cut short and on a ``report.json`` without the setup
+or without the hold slack. Twice the power stays under the slow bound on
+r16 and r17. On r41 the fast corner fails without any change, so the fast
+bad input does not tell a working verdict from a broken one there. ``make
+signoff`` runs both.
 
 The model leaves out:
 
@@ -550,11 +703,20 @@ The model leaves out:
   added;
 * the current's shape in the window. The clock pins draw within about 0.1 ns
   of the edge, a higher peak than the model's, though one that slows only a
-  part of a path;
+  part of a path. The SRAMs' access current is spread over the access, whose
+  read data appears 3.0 ns after the edge at the typical corner, and is all
+  put in the window;
+* the order of events at the edge. The registers' own charge flows after
+  their clock has arrived, so it cannot delay that edge at a capturing
+  register; the setup and hold bounds take the sag as present while the
+  clock passes;
+* the block's worst slack, which is taken for every region, instead of the
+  slack of the paths that start or end there;
 * glitches, since sign-off's activity comes from a run without cell delays;
-* the SRAMs' own Metal5 straps and stacks, current profile and decoupling,
-  and wire and well capacitance;
-* hold at the fast corner, which is printed but not judged (Bound).
+* the SRAMs' own Metal5 straps and stacks and decoupling, and wire and well
+  capacitance;
+* the 142 MHz grade, whose setup bound is looser at 7.04 ns and whose hold
+  bound is the same.
 
 Placement
 ---------
@@ -775,12 +937,15 @@ file                                      contents
 ========================================  ==============================================
 ``bsync.gds``                             the final layout
 ``bsync.lef``                             abstract, every used layer blocked
-``bsync_slow.lib``, ``bsync_fast.lib``    timing views, each from a session of its own
+``bsync_slow.lib``, ``bsync_fast.lib``    timing views, each from a session of its own,
+                                          with the margins that bound the block
 ``bsync.v``                               final netlist
 ``bsync_slow.spef``, ``bsync_fast.spef``  parasitics of both corners
 ``bsync.sdc``                             the constraints as timed for the views
 ``bsync_loops_slow.rpt``, ``_fast.rpt``   worst slack and path of each single-cycle loop
 ``bsync_views_slow.rpt``, ``_fast.rpt``   port slacks of each view against the block
+``bsync_views_weak_*.rpt``                the same with weak drive and heavy load
+``bsync_margins_*.rpt``                   margin of each clock, direction and check
 ``bsync_exceptions.rpt``                  constraints that the views leave out
 ========================================  ==============================================
 
@@ -803,17 +968,152 @@ files go to ``checks/``:
   that cell's content;
 * each Liberty view is read by the layout tool and by OpenSTA in a wrapper
   netlist under the functional constraints, and its port slacks are set
-  against the flat block with its SPEF;
+  against the flat block with its SPEF. The view as written stays in
+  ``checks/unbounded/``. ``scripts/handoff_bound.py`` adds to its arcs the
+  worst difference of each clock, direction and check, and the hand-off
+  view is read back again. It must read no more slack than the block at
+  any timed bit and no more than 0.15 ns less, both with the constraints'
+  drive and load and with ``sg13g2_buf_1`` on every data input and 50 fF on
+  every output;
 * each exception and case analysis of the functional constraints is left
   out in turn, and the views and the block are timed again, which shows
   the lines that the views leave out and the port arcs they touch.
 
 ``make test-handoff-checks`` feeds each read-back a broken view (a LEF cut
-in half, a pin on another layer, a Liberty without ``dec_valid``, a changed
-kit cell in the GDS, a multicycle on the NCO loop) and passes only when each
-is refused with its own message. ``make manifest MANIFEST_RUN=NAME`` lists
+in half, a pin on another layer, a Liberty without ``dec_valid``, the slow
+view without its margins and with them added twice, a changed kit cell in
+the GDS, a multicycle on the NCO loop) and passes only when each is refused
+with its own message. ``make manifest MANIFEST_RUN=NAME`` lists
 the hand-off files with their sizes and SHA-256 sums in
 ``runs/handoff_manifest.csv``.
+
+Timing correlation
+------------------
+
+Sign-off times the final layout in a session of its own, and the flow's
+timer (the ECO's summary, the final checks, ``flow/path_classes.tcl``) reads
+the same layout with other inputs. On r41's layout the ECO reported a worst
+setup slack of +0.416 ns and sign-off +0.568 ns. To find where the two part,
+``make timing-correlation`` times the same paths (same startpoint and
+endpoint) in both settings: the worst path of each class at the slow corner
+for setup and at the fast corner for hold, and sign-off's eight worst
+endpoints of each, one per register bus. It then changes one input at a
+time from the flow's setting to sign-off's, so that the difference splits
+by cause. Both settings run in the layout tool, and on every register and
+SRAM path that sign-off reports, the sign-off setting gives sign-off's own
+slack within 4 ps (r41).
+
+The two settings differ in these inputs:
+
+=====================  =====================================  =====================================
+input                  flow                                   sign-off
+=====================  =====================================  =====================================
+cells' Liberty         the kit's views (revision 0.1.4)       the OpenROAD platform's copy (0.1.3)
+SRAMs' Liberty         the kit's views                        the same content
+via cut resistance     2 ohm on Via1 to Via4, 0.4 and 0.22    the technology LEF: 20 ohm, 4.0 and
+                       ohm on TopVia1 and TopVia2             2.2 ohm, 22 ohm on Cont
+corner scaling         R and C by 1.12 (slow), 0.88 (fast)    C alone, R stays nominal
+extractor              the layout tool's                      OpenROAD's, same rules file
+=====================  =====================================  =====================================
+
+The constraints, derates (5% early and late), uncertainty, slew handling
+and CRPR are the same in both. The via resistance of the flow comes from
+the platform's RC script, which every stage sources. Its ``set_layer_rc
+-via`` values are a tenth of the kit's, and the databases keep them, so the
+ECO's SPEF holds them too. On the nets of the worst paths sign-off's
+resistance is 1.4 to 6 times the ECO's at the slow corner and 2.3 to 8 times
+at the fast one, while the capacitance agrees within 12%.
+
+In the tables below a positive figure is slack that the flow reads and
+sign-off does not. The flow column is the ECO's own SPEF, as the stages'
+repair read it. The steps are the via resistance, the cells' Liberty, the corner
+scaling of R, and the rest of the extraction. The SRAM views add nothing,
+and the constraints as sign-off held them add nothing except on output
+ports (``out_south``, -0.065 ns).
+
+Setup at the slow corner, on r41's layout:
+
+========================  ======  ========  ======  ======  ======  =======  =======
+class                     flow    sign-off  diff    vias    cells   R scale  extract
+========================  ======  ========  ======  ======  ======  =======  =======
+``unit_u_mfilt``          0.416   0.765     -0.349  +0.008  -0.282  -0.001   -0.073
+``unit_u_corr``           0.447   0.786     -0.339  +0.009  -0.261  -0.002   -0.085
+``unit_u_cfo_est``        0.465   0.723     -0.258  +0.028  -0.211  -0.006   -0.069
+``unit_u_detect``         0.470   0.730     -0.260  +0.006  -0.219  -0.003   -0.044
+``unit_u_burst_ctrl``     0.491   0.795     -0.304  +0.028  -0.249  -0.004   -0.078
+``loop_nco_phase``        0.491   0.833     -0.341  +0.001  -0.242  -0.000   -0.099
+``loop_corr_sum_p_re``    0.835   1.161     -0.326  +0.005  -0.258  -0.001   -0.071
+``sram_read_dl2``         0.568   0.564     +0.004  +0.018  -0.020  -0.005   +0.011
+``sram_read_ctx``         0.712   0.714     -0.002  -0.007  -0.025  +0.001   +0.030
+``sram_write_seed2``      0.613   0.700     -0.087  +0.024  -0.101  -0.002   -0.007
+``in_south``              0.513   0.633     -0.120  +0.019  -0.101  -0.004   -0.035
+``clock_gate_enable``     0.558   0.792     -0.234  +0.026  -0.177  -0.004   -0.079
+========================  ======  ========  ======  ======  ======  =======  =======
+
+Hold at the fast corner, on r41's layout:
+
+========================  ======  ========  ======  ======  ======  =======  =======
+class                     flow    sign-off  diff    vias    cells   R scale  extract
+========================  ======  ========  ======  ======  ======  =======  =======
+``sram_write_ctx``        0.081   0.083     -0.002  +0.011  -0.023  +0.002   +0.008
+``sram_write_dl2``        0.088   0.096     -0.007  -0.001  -0.009  -0.000   +0.002
+``sram_write_dl1`` (a)    0.121   0.097     +0.024  +0.024  -0.023  +0.006   +0.017
+``unit_u_mfilt``          0.089   0.110     -0.020  +0.004  -0.019  -0.001   -0.004
+``unit_u_burst_ctrl``     0.102   0.113     -0.011  -0.000  -0.015  -0.000   +0.004
+``unit_u_sample_in``      0.127   0.110     +0.017  +0.020  -0.019  +0.004   +0.011
+``loop_corr_sum_p_re``    0.160   0.160     +0.000  +0.008  -0.018  +0.002   +0.008
+``clock_gate_enable``     0.293   0.274     +0.020  +0.018  -0.019  +0.004   +0.017
+``in_north``              0.093   0.119     -0.025  -0.004  -0.021  -0.001   +0.001
+========================  ======  ========  ======  ======  ======  =======  =======
+
+(a) Sign-off's fourth worst hold endpoint, ``u_corr.u_dl1.u_mem/A_DIN[12]``
+from ``u_sample_in.smp_i[2]``, which is not the worst of its class.
+
+The gap in setup is the cells' Liberty. The kit's newer views are slower,
+by 0.24 to 0.28 ns on the deep register paths, and the rest of the
+extraction adds up to 0.10 ns of pessimism there. Both make the flow
+pessimistic, and on the SRAM reads, which have little logic, they nearly
+cancel. The via resistance works the other way. It delays the clock tree
+and the long nets in sign-off, and the flow misses that by up to 0.041 ns in
+setup and 0.024 ns in hold. On hold paths into the SRAMs and clock gates
+the ECO's SPEF reads up to 0.024 ns more slack than sign-off, on six of the
+55 paths at the fast corner, and on one setup path (``signoff_3``, a
+``dl1`` read) 0.012 ns.
+
+We mend this in the flow's reading of the final layout. After the ECO the
+final layout is extracted again with each cut layer's resistance from the
+technology LEF (``flow/final_extract.tcl``, into ``final_rc/``), with the
+flow's own corner scaling. ``read_final_corner`` reads those parasitics, so
+the final checks, the clock report, ``flow/path_classes.tcl`` at
+``PATHS_STAGE=final``, the timing at 7.04 ns and the hand-off views and
+their flat-block timing all use them, and the hand-off's SPEF files are
+these. With that reading the flow is within +0.005 ns of sign-off on all
+110 paths (r41's layout), and more pessimistic on nearly all. The mean
+``clk_core`` insertion at the slow corner reads 1.495 ns in the clock report
+on this extraction, against 1.446 ns on the ECO's SPEF and 1.441 ns by
+sign-off, because the kit's newer cell views are slower. The stages still
+repair on the platform's via resistance. Giving them the kit's would change
+the layout, which release 1.4.1 keeps, so that is left for a release that
+may move it.
+
+``make timing-correlation`` reads sign-off's run from
+``CORRELATION_SIGNOFF_DIR`` (default ``build/signoff/bsync``) and the final
+layout from ``FLOW_OUT``, writes the table and the net-by-net resistance and
+capacitance of each path into ``correlation/``, and fails where the flow
+reads more than 0.010 ns more slack than sign-off. The same bound applies
+between sign-off's own slack and its setting in the layout tool, so a
+setting that no longer matches sign-off fails too. The tolerance is above
+that agreement (4 ps) and well below the repair margins of 0.05 ns for setup
+and 0.1 ns for hold. ``make test-timing-correlation`` runs it again on the
+flow's parasitics with 30% less capacitance, which must fail (r41: +0.796
+ns).
+
+Two things are not explained. On paths to output ports, sign-off reports
+0.03 to 0.11 ns more slack than its own inputs give in the layout tool, so
+these paths are left out of that agreement. The flow is pessimistic on them.
+The rest of the extraction differs by -0.10 to +0.03 ns per path, and we
+have not split it further between the two extractors' treatment of
+coupling and of wire segments.
 
 Final checks
 ------------

@@ -8,6 +8,7 @@ import sys
 import time
 
 import power_map
+import sram_charge
 from power_map import InputError
 
 DECAP_FF_PER_UM2 = 0.044e3 / (8 * 0.48 * 3.78)  # sg13g2_decap_8 over its own area
@@ -82,7 +83,7 @@ def region_ohms(region, pieces, sheet, hot, top):
     return worst
 
 
-def grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args):
+def grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, metal, args):
     units = layout["units"]
     ohms = {region["region"]: [0.0, 0.0] for region in regions}  # rails and stacks, strap
     for net in ("VDD", "VSS"):
@@ -95,11 +96,11 @@ def grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args):
             if layer not in sheet_ohms:
                 raise InputError(f"no sheet resistance for {layer}")
         strap_width = min(strap[1] for strap in straps) / units
-        strap = sheet_ohms[strap_layer] * args.hot * args.crossing_um ** 2 / (8 * strap_width * pitch)
+        strap = sheet_ohms[strap_layer] * metal * args.crossing_um ** 2 / (8 * strap_width * pitch)
         pieces = feeds(layout, net, cut_ohms)
         top = max(region["y1_um"] for region in regions)
         for region in regions:
-            rail = region_ohms(region, pieces, sheet_ohms[rail_layer], args.hot, top)
+            rail = region_ohms(region, pieces, sheet_ohms[rail_layer], metal, top)
             if rail is None and region["cells"]:
                 raise InputError(f"{region['region']} holds {region['cells']} cells and no {net} rail")
             ohms[region["region"]][0] += rail or 0.0
@@ -142,18 +143,25 @@ def read_static(directory, regions, columns, rows, supply):
 # path within the window, while the capturing register's clock is taken as
 # unslowed. The bound is the x at which (insertion + window) times
 # (t(V - x) / t(V) - 1) equals the setup slack. For hold at the fast corner
-# the capturing register's insertion alone is slowed.
+# the capturing register's insertion alone is slowed, by the law fitted to
+# the fast models.
 
-def delay(volts, args):
-    return volts / (volts - args.vt) ** args.alpha
+def delay(volts, law):
+    vt, alpha = law
+    return volts / (volts - vt) ** alpha
 
 
-def sag_mv(slack_ns, slowed_ns, supply, args):
+def sensitivity(supply, law):
+    vt, alpha = law
+    return alpha / (supply - vt) - 1 / supply
+
+
+def sag_mv(slack_ns, slowed_ns, supply, law):
     ratio = 1 + slack_ns / slowed_ns
-    low, high = 0.0, supply - args.vt - 1e-6
+    low, high = 0.0, supply - law[0] - 1e-6
     for _ in range(60):
         middle = (low + high) / 2
-        if delay(supply - middle, args) / delay(supply, args) > ratio:
+        if delay(supply - middle, law) / delay(supply, law) > ratio:
             high = middle
         else:
             low = middle
@@ -211,17 +219,122 @@ def needed_pf(cells_pc, total_pc, grid, window_ns, bound_mv):
     return window_ns / (sum(grid) * -math.log(1 - bound_mv / steady)) * 1e3
 
 
+# CHARGE BY CORNER
+# The cells' early charge comes from a power table, taken to the corner by
+# its scale. An SRAM's comes from the charge table of its Liberty views at
+# the workload's access rates, which replaces what the power table gives it,
+# plus the switching of its outputs. Both are spread over the regions it
+# covers by area.
+
+def corner_charges(regions, macros, sram, scale, corner):
+    charges = {}
+    for region in regions:
+        charges[region["region"]] = {"cells": [(region[key] - region["sram_pc"]) * scale for _, key in SCENARIOS],
+                                     "sram": [0.0, 0.0]}
+    names = {macro["name"] for macro in macros}
+    if set(sram) != names:
+        raise InputError(f"the SRAM charge table at {corner} and the layout differ: {sorted(set(sram) ^ names)[:3]}")
+    for macro in macros:
+        own = [sram[macro["name"]]["average_pc"], sram[macro["name"]]["open_pc"]]
+        own = [charge + macro["switching_pc"] * scale for charge in own]
+        for region, share in power_map.overlaps(regions, macro["box"], macro["name"]):
+            for index, charge in enumerate(own):
+                charges[region["region"]]["sram"][index] += charge * share
+    return charges
+
+
+def sram_table(path, corner):
+    table = sram_charge.read_table(path)
+    key = corner.split("_")[0]
+    if key not in table:
+        raise InputError(f"{path}: no rows for the {key} corner")
+    return table[key]
+
+
+def evaluate(regions, charges, ohms, static, static_scale, window_ns, bound_mv):
+    results = []
+    for region in regions:
+        charge = charges[region["region"]]
+        if not region["cells"] and not any(charge["sram"]):
+            continue
+        capacitance = region["decap_pf"] + region["intrinsic_pf"]
+        bound = bound_mv - static[region["region"]] * static_scale
+        grid = ohms[region["region"]]
+        droops = [droop_mv(cells, cells + sram, grid, capacitance, window_ns)
+                  for cells, sram in zip(charge["cells"], charge["sram"])]
+        worse = max(range(len(droops)), key=lambda index: droops[index])
+        cells, sram = charge["cells"][worse], charge["sram"][worse]
+        share = sram * grid[1] / (cells * sum(grid) + sram * grid[1]) if cells + sram > 0 else 0.0
+        results.append({"margin": max(droops) - bound, "droops": droops, "region": region, "bound_mv": bound,
+                        "capacitance": capacitance, "charge": charge, "sram_share": share})
+    if not results:
+        raise InputError("no region holds cells")
+    results.sort(key=lambda item: -item["margin"])
+    return results
+
+
+def report(corner, check, results, ohms, worst):
+    print(f"{'region':8} {'x0':>7} {'y0':>7} {'cells':>5} {'cell pC':>7} {'open pC':>7} {'SRAM pC':>7} {'R ohm':>6} "
+          f"{'C pF':>6} {'tau ps':>6} {'avg mV':>7} {'open mV':>7} {'bound mV':>8} {'SRAM %':>6}")
+    for item in results[:worst]:
+        region, charge = item["region"], item["charge"]
+        resistance = sum(ohms[region["region"]])
+        print(f"{region['region']:8} {region['x0_um']:7.1f} {region['y0_um']:7.1f} {region['cells']:5d} "
+              f"{charge['cells'][0]:7.2f} {charge['cells'][1]:7.2f} {max(charge['sram']):7.2f} {resistance:6.2f} "
+              f"{item['capacitance']:6.1f} {resistance * item['capacitance']:6.1f} {item['droops'][0]:7.1f} "
+              f"{item['droops'][1]:7.1f} {item['bound_mv']:8.1f} {item['sram_share'] * 100:6.0f}")
+    for index, (name, _) in enumerate(SCENARIOS):
+        worst_item = max(results, key=lambda item: item["droops"][index] - item["bound_mv"])
+        over = sum(1 for item in results if item["droops"][index] > item["bound_mv"])
+        early = sum(sum(item["charge"][part][index] for part in ("cells", "sram")) for item in results)
+        print(f"droop: {corner} {check}, {name}, {early:.0f} pC early, worst {worst_item['droops'][index]:.1f} mV "
+              f"in {worst_item['region']['region']} against {worst_item['bound_mv']:.1f} mV, {over} regions over")
+
+
+def verdict(corner, check, results, elapsed):
+    item = results[0]
+    over = [result for result in results if result["margin"] > 0]
+    spare = f"over by {item['margin']:.1f} mV" if over else f"{-item['margin']:.1f} mV to spare"
+    print(f"droop: {'FAIL' if over else 'PASS'} {corner} ({check}) {max(item['droops']):.1f} mV in "
+          f"{item['region']['region']} against its bound of {item['bound_mv']:.1f} mV ({spare}, SRAMs "
+          f"{item['sram_share'] * 100:.0f}% of it), {len(over)} of {len(results)} regions over in the worse scenario, "
+          f"{elapsed:.1f} s")
+    return bool(over)
+
+
+def read_timing(path, figure):
+    values = {}
+    with open(path) as text:
+        if text.readline().rstrip("\n") != "figure\tvalue":
+            raise InputError(f"{path}: not a timing table")
+        for line_number, line in enumerate(text, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                raise InputError(f"{path}:{line_number}: {len(fields)} fields, expected 2")
+            values[fields[0]] = power_map.number(fields[1], f"{path}:{line_number}")
+    if figure not in values:
+        raise InputError(f"{path}: no figure {figure}")
+    if values[figure] <= 0:
+        raise InputError(f"{path}: {figure} is not positive")
+    return values[figure]
+
+
 # DECAP TARGETS
 # Decap goes where the gates-open early charge is against the capacitance
 # already there: each region gets k Q - C_intrinsic, within what its free
 # area holds, with k set so that the total is the flow's target. A region the
 # estimate puts over the bound gets what brings it under, as far as it fits.
 
-def decap_targets(regions, ohms, scale, args):
+def decap_targets(regions, charges, results, ohms, args):
     fits = {region["region"]: region["free_um2"] * DECAP_FF_PER_UM2 / 1e3 for region in regions}
+    bounds = {item["region"]["region"]: item["bound_mv"] for item in results}
+
+    def opened(region):
+        charge = charges[region["region"]]
+        return charge["cells"][1], charge["cells"][1] + charge["sram"][1]
 
     def share(k, region):
-        wanted = k * region["open_pc"] * scale - region["intrinsic_pf"]
+        wanted = k * opened(region)[1] - region["intrinsic_pf"]
         return min(max(wanted, 0.0), fits[region["region"]])
 
     low, high = 0.0, 1e6
@@ -234,120 +347,129 @@ def decap_targets(regions, ohms, scale, args):
     targets = {}
     for region in regions:
         target = share(low, region)
-        if "bound_mv" in region and region["open_pc"] > 0:
-            total = region["open_pc"] * scale
-            need = needed_pf(total - region["sram_pc"] * scale, total, ohms[region["region"]], args.window_ns,
-                             region["bound_mv"]) - region["intrinsic_pf"]
+        cells, total = opened(region)
+        if region["region"] in bounds and total > 0:
+            need = needed_pf(cells, total, ohms[region["region"]], args.window_ns, bounds[region["region"]]) \
+                - region["intrinsic_pf"]
             target = max(target, min(need, fits[region["region"]]))
         targets[region["region"]] = target
     return targets
 
 
-def write_targets(path, regions, targets, args):
+def write_targets(path, regions, charges, targets, args):
     with open(path, "w") as out:
         out.write(f"# made by scripts/droop.py --targets (make decap-targets) from run {args.run}: {args.power} and {args.def_file}\n")
         out.write("region,x0_um,y0_um,x1_um,y1_um,early_pc,target_pf\n")
         for region in regions:
+            charge = charges[region["region"]]
             out.write("{},{:.2f},{:.2f},{:.2f},{:.2f},{:.3f},{:.3f}\n".format(
                 region["region"], region["x0_um"], region["y0_um"], region["x1_um"], region["y1_um"],
-                region["open_pc"], targets[region["region"]]))
+                charge["cells"][1] + charge["sram"][1], targets[region["region"]]))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Dynamic droop per region at the clock edge, against the timing margin.")
     power_map.add_arguments(parser)
     parser.add_argument("--ir", required=True, help="sign-off's ir folder with VDD.voltage.csv and VSS.voltage.csv")
-    parser.add_argument("--window-ns", type=float, default=0.5, help="time over which the early charge flows")
+    parser.add_argument("--window-ns", type=float, default=0.5, help="time over which the early charge flows, slow corner")
     parser.add_argument("--corner-power", type=float, default=0.818, help="slow corner power over typical, same activity")
     parser.add_argument("--report", required=True, help="sign-off's report.json, for the slack and clock insertion figures")
+    parser.add_argument("--sram-charge", required=True, help="SRAM charge table of scripts/sram_charge.py")
+    parser.add_argument("--fast-power", required=True, help="power table of the same layout and workload at the fast corner")
+    parser.add_argument("--fast-timing", required=True, help="figures of the fast corner's timing (flow/droop_power.tcl)")
+    parser.add_argument("--fast-window", default="clock_to_output_p90_ns", help="figure of --fast-timing taken as the window")
     parser.add_argument("--slow-corner", default="slow_1p08V_125C", help="corner of the setup bound")
-    parser.add_argument("--fast-corner", default="fast_1p32V_m40C", help="corner of the hold figure")
-    parser.add_argument("--alpha", type=float, default=1.586)
+    parser.add_argument("--fast-corner", default="fast_1p32V_m40C", help="corner of the hold bound")
+    parser.add_argument("--alpha", type=float, default=1.586, help="alpha-power law of the slow models")
     parser.add_argument("--vt", type=float, default=0.542)
+    parser.add_argument("--fast-alpha", type=float, default=1.521, help="alpha-power law of the fast models")
+    parser.add_argument("--fast-vt", type=float, default=0.587)
     parser.add_argument("--crossing-um", type=float, default=200.0, help="spacing of the chip's TopMetal2 over the straps")
     parser.add_argument("--hot", type=float, default=1.35, help="metal resistance at 125 C over the LEF's")
+    parser.add_argument("--cold", type=float, default=1.0, help="metal resistance at the fast corner over the LEF's")
     parser.add_argument("--worst", type=int, default=10)
     parser.add_argument("--targets", help="write decap targets to this file; the verdict is then printed but sets no exit status")
     parser.add_argument("--target-pf", type=float, default=450.0)
     parser.add_argument("--run", default="", help="name of the run, for the targets' first line")
     args = parser.parse_args()
     start = time.time()
+    clock = args.clock[0][0]
     try:
         slow_supply, fast_supply = corner_supply(args.slow_corner), corner_supply(args.fast_corner)
-        figures = read_figures(args.report, args.clock[0][0], args)
-        regions, pitch, macros, opened, layout, (cut_ohms, sheet_ohms) = power_map.build(args)
-        ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args)
+        figures = read_figures(args.report, clock, args)
+        sizes, cut_ohms, sheet_ohms = power_map.read_lef(args.lef)
+        input_caps = power_map.read_liberty(args.liberty)
+        layout = power_map.read_def(args.def_file)
+        regions, pitch, macros, opened = power_map.map_power(layout, power_map.read_power(args.power), sizes, input_caps, args)
+        hot_ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args.hot, args)
+        cold_ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args.cold, args)
         _, _, columns, rows = power_map.regions_of(layout)
         static = read_static(args.ir, regions, columns, rows, args.supply_v)
+
+        scale = args.corner_power * args.supply_v / slow_supply
+        slow_charges = corner_charges(regions, macros, sram_table(args.sram_charge, args.slow_corner), scale, args.slow_corner)
+
+        fast_args = argparse.Namespace(**{**vars(args), "supply_v": fast_supply})
+        fast_power = power_map.read_power(args.fast_power)
+        fast_regions, _, fast_macros, fast_opened = power_map.map_power(layout, fast_power, sizes, input_caps, fast_args)
+        fast_charges = corner_charges(fast_regions, fast_macros, sram_table(args.sram_charge, args.fast_corner), 1.0,
+                                      args.fast_corner)
+        fast_window = read_timing(args.fast_timing, args.fast_window)
+        typical_ma = sum(region["current_ma"] for region in regions)
+        fast_ma = sum(region["current_ma"] for region in fast_regions)
     except (InputError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"droop: ERROR {error}")
         return 1
 
-    scale = args.corner_power * args.supply_v / slow_supply
+    # SLOW CORNER, SETUP
+    slow_law = (args.vt, args.alpha)
     slowed_ns = figures["slow_insertion_ns"] + args.window_ns
-    setup_mv = sag_mv(figures["setup_ns"], slowed_ns, slow_supply, args)
-    sensitivity = args.alpha / (slow_supply - args.vt) - 1 / slow_supply
-    print(f"droop: a {setup_mv:.1f} mV sag uses the {figures['setup_ns']:.3f} ns setup slack of {args.slow_corner} over "
-          f"{figures['slow_insertion_ns']:.3f} ns of {args.clock[0][0]} insertion and the window ({sensitivity:.2f}% for 10 mV); "
-          f"each region's bound is that less its static drop")
-    print(f"droop: slow corner, charge x {scale:.3f} over {args.window_ns:.2f} ns, metal resistance x {args.hot:.2f}, "
-          f"static drop x {scale * args.hot:.2f}")
-
-    results = []
-    for region in regions:
-        if not region["cells"] and not region["early_pc"]:
-            continue
-        capacitance = region["decap_pf"] + region["intrinsic_pf"]
-        region["bound_mv"] = setup_mv - static[region["region"]] * scale * args.hot
-        droops = []
-        for _, key in SCENARIOS:
-            total = region[key] * scale
-            droops.append(droop_mv(total - region["sram_pc"] * scale, total, ohms[region["region"]], capacitance, args.window_ns))
-        results.append((max(droops) - region["bound_mv"], droops, region, capacitance))
-    if not results:
-        print("droop: ERROR no region holds cells")
-        return 1
-    results.sort(key=lambda item: -item[0])
-
-    print(f"{'region':8} {'x0':>7} {'y0':>7} {'cells':>5} {'SRAM pC':>7} {'avg pC':>7} {'open pC':>7} {'R ohm':>6} {'C pF':>6} "
-          f"{'tau ps':>6} {'avg mV':>7} {'open mV':>7} {'bound mV':>8}")
-    for _, droops, region, capacitance in results[:args.worst]:
-        resistance = sum(ohms[region["region"]])
-        print(f"{region['region']:8} {region['x0_um']:7.1f} {region['y0_um']:7.1f} {region['cells']:5d} {region['sram_pc'] * scale:7.2f} "
-              f"{region['early_pc'] * scale:7.2f} {region['open_pc'] * scale:7.2f} {resistance:6.2f} {capacitance:6.1f} "
-              f"{resistance * capacitance:6.1f} {droops[0]:7.1f} {droops[1]:7.1f} {region['bound_mv']:8.1f}")
-
-    for index, (name, key) in enumerate(SCENARIOS):
-        worst = max(results, key=lambda item: item[1][index] - item[2]["bound_mv"])
-        over = sum(1 for item in results if item[1][index] > item[2]["bound_mv"])
-        print(f"droop: {name}, {sum(region[key] for region in regions) * scale:.0f} pC early, worst {worst[1][index]:.1f} mV "
-              f"in {worst[2]['region']} against {worst[2]['bound_mv']:.1f} mV, {over} regions over")
-    print("droop: gates open raises " + ", ".join(f"{count} of {total} {kind} to {median * 1e3:.1f} fC"
-                                                  for kind, (count, total, median) in opened.items()))
-
-    total_charge = sum(region["early_pc"] for region in regions) * scale
+    setup_mv = sag_mv(figures["setup_ns"], slowed_ns, slow_supply, slow_law)
+    print(f"droop: {args.slow_corner} (setup): a {setup_mv:.1f} mV sag uses the {figures['setup_ns']:.3f} ns setup slack over "
+          f"{figures['slow_insertion_ns']:.3f} ns of {clock} insertion and the window ({sensitivity(slow_supply, slow_law):.2f}% "
+          f"for 10 mV); each region's bound is that less its static drop")
+    print(f"droop: {args.slow_corner}, cell charge x {scale:.3f} of the typical table, SRAM charge of the slow views, "
+          f"over {args.window_ns:.2f} ns, metal resistance x {args.hot:.2f}, static drop x {scale * args.hot:.2f}")
+    slow_results = evaluate(regions, slow_charges, hot_ohms, static, scale * args.hot, args.window_ns, setup_mv)
+    report(args.slow_corner, "setup", slow_results, hot_ohms, args.worst)
+    print(f"droop: {args.slow_corner}, gates open raises " + ", ".join(
+        f"{count} of {total} {kind} to {median * 1e3:.1f} fC" for kind, (count, total, median) in opened.items()))
+    total_charge = sum(charge["cells"][0] + charge["sram"][0] for charge in slow_charges.values())
+    sram_charge_pc = sum(charge["sram"][0] for charge in slow_charges.values())
     total_capacitance = sum(region["decap_pf"] + region["intrinsic_pf"] for region in regions)
-    print(f"droop: block {total_charge:.0f} pC early against {total_capacitance:.0f} pF, {total_charge / total_capacitance * 1e3:.0f} mV "
-          f"if nothing outside the block supplied the window (not judged); SRAMs {sum(m['early_pc'] for m in macros) * scale:.0f} pC of it")
+    print(f"droop: block {total_charge:.0f} pC early against {total_capacitance:.0f} pF, "
+          f"{total_charge / total_capacitance * 1e3:.0f} mV if nothing outside the block supplied the window (not judged); "
+          f"SRAMs {sram_charge_pc:.0f} pC of it")
 
-    hold_mv = sag_mv(figures["hold_ns"], figures["fast_insertion_ns"], fast_supply, args)
-    fast_mv = max(max(droops) for _, droops, _, _ in results) * fast_supply / args.supply_v / scale
-    print(f"droop: hold at {args.fast_corner}, not judged: a {hold_mv:.1f} mV sag uses the {figures['hold_ns']:.3f} ns slack "
-          f"over {figures['fast_insertion_ns']:.3f} ns of insertion, and the worst region sags about {fast_mv:.0f} mV "
-          f"with its charge at {fast_supply:.2f} V")
+    # FAST CORNER, HOLD
+    fast_law = (args.fast_vt, args.fast_alpha)
+    hold_mv = sag_mv(figures["hold_ns"], figures["fast_insertion_ns"], fast_supply, fast_law)
+    fast_static = fast_ma / typical_ma * args.cold
+    print(f"droop: {args.fast_corner} (hold): a {hold_mv:.1f} mV sag uses the {figures['hold_ns']:.3f} ns hold slack over "
+          f"{figures['fast_insertion_ns']:.3f} ns of {clock} insertion ({sensitivity(fast_supply, fast_law):.2f}% for 10 mV); "
+          f"each region's bound is that less its static drop")
+    print(f"droop: {args.fast_corner}, charge of the fast table ({fast_ma:.1f} mA against {typical_ma:.1f} mA typical) and "
+          f"the fast SRAM views, over {fast_window:.3f} ns ({args.fast_window}), metal resistance x {args.cold:.2f}, "
+          f"static drop x {fast_static:.2f}")
+    fast_results = evaluate(fast_regions, fast_charges, cold_ohms, static, fast_static, fast_window, hold_mv)
+    report(args.fast_corner, "hold", fast_results, cold_ohms, args.worst)
+    print(f"droop: {args.fast_corner}, gates open raises " + ", ".join(
+        f"{count} of {total} {kind} to {median * 1e3:.1f} fC" for kind, (count, total, median) in fast_opened.items()))
 
     if args.targets:
-        targets = decap_targets(regions, ohms, scale, args)
-        write_targets(args.targets, regions, targets, args)
+        targets = decap_targets(regions, slow_charges, slow_results, hot_ohms, args)
+        write_targets(args.targets, regions, slow_charges, targets, args)
         print(f"droop: decap targets {sum(targets.values()):.1f} pF in {sum(1 for t in targets.values() if t > 0)} regions, {args.targets}")
 
-    margin, droops, region, _ = results[0]
-    over = [item for item in results if item[0] > 0]
-    verdict = "FAIL" if over else "PASS"
-    spare = f"over by {margin:.1f} mV" if over else f"{-margin:.1f} mV to spare"
-    print(f"droop: {verdict} {max(droops):.1f} mV in {region['region']} against its bound of {region['bound_mv']:.1f} mV "
-          f"({spare}), {len(over)} of {len(results)} regions over in the worse scenario, {time.time() - start:.1f} s")
-    return 1 if over and not args.targets else 0
+    elapsed = time.time() - start
+    failed = [corner for corner, check, results in ((args.slow_corner, "setup", slow_results),
+                                                     (args.fast_corner, "hold", fast_results))
+              if verdict(corner, check, results, elapsed)]
+    if failed:
+        print(f"droop: FAIL at {' and '.join(failed)}")
+    else:
+        print("droop: PASS at both corners")
+    return 1 if failed and not args.targets else 0
 
 
 if __name__ == "__main__":

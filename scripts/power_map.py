@@ -342,9 +342,10 @@ def map_power(layout, power, sizes, input_caps, args):
             early = dynamic * args.comb_early
         if master not in input_caps:
             macro = {"name": name, "master": master, "current_ma": total / args.supply_v * 1e3,
-                     "charge_pc": total * to_charge, "early_pc": early * to_charge}
+                     "charge_pc": total * to_charge, "early_pc": early * to_charge, "switching_pc": switching * to_charge,
+                     "box": (x / units, y / units, x / units + width, y / units + height)}
             macros.append(macro)
-            spread(regions, (x / units, y / units, x / units + width, y / units + height), macro)
+            spread(regions, macro["box"], macro)
             continue
         region = regions[locate(columns, rows, centre_x, centre_y)]
         region["cells"] += 1
@@ -375,20 +376,24 @@ def map_power(layout, power, sizes, input_caps, args):
     return regions, pitch, macros, opened
 
 
-def spread(regions, box, macro):
-    overlaps = []
+def overlaps(regions, box, name):
+    shares = []
     for region in regions:
         width = min(box[2], region["x1_um"]) - max(box[0], region["x0_um"])
         height = min(box[3], region["y1_um"]) - max(box[1], region["y0_um"])
         if width > 0 and height > 0:
-            overlaps.append((region, width * height))
-    if not overlaps:
-        raise InputError(f"{macro['name']} lies outside the core")
-    area = sum(overlap for _, overlap in overlaps)
-    for region, overlap in overlaps:
+            shares.append((region, width * height))
+    if not shares:
+        raise InputError(f"{name} lies outside the core")
+    area = sum(overlap for _, overlap in shares)
+    return [(region, overlap / area) for region, overlap in shares]
+
+
+def spread(regions, box, macro):
+    for region, share in overlaps(regions, box, macro["name"]):
         for key in ("current_ma", "charge_pc", "early_pc"):
-            region[key] += macro[key] * overlap / area
-        region["sram_pc"] += macro["early_pc"] * overlap / area
+            region[key] += macro[key] * share
+        region["sram_pc"] += macro["early_pc"] * share
 
 
 def build(args):
