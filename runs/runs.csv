@@ -43,3 +43,5 @@ r38,detail_route,+0.140,0.000,+0.032,0,0,,,,1.186,fc387fe,"only the NCO and burs
 r39,signoff,+0.568,0.000,+0.084,0,0,,1036600,,0.491,a094a09,"the 1.3 RTL with the flow of 1.4 (synthesis margin, read SRAM clocks three nets up, decap from r33); record run of sign-off's timing, power, drop, placement, routing and bench checks (--record); flow estimate +0.416 ns; 86.13 mW; IR 0.26%; droop 53.3 of 108.7 mV; insertion 1.446 ns, skew 0.252 ns"
 r40,signoff,+0.568,0.000,+0.084,0,0,68154,1036607,63.2,0.491,fcf4729,"first release 1.4 attempt; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, lock checked, record compared, nothing pending); two project checks failed on faults of their own (scan shift check's link depth, the report proof's undriven clear inputs); 86.13 mW, 76.99 mW at 142 MHz; 73 min 13 s"
 r41,signoff,+0.568,0.000,+0.084,0,0,68154,1036607,63.2,0.491,08f1d2c,"release 1.4; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, lock checked, record compared, nothing pending); every project check passed; sign-off figures equal r40's and r39's, hand-off equal to r40's but for the GDS; 86.13 mW at 160 MHz, 76.99 mW at 142 MHz; droop 53.3 of 108.7 mV; manifest 1.4 written; 75 min 52 s"
+r42,signoff,,,,,0,,,,,713d1db,"sign-off's drc check alone without the release bar on r41's final GDS and DEF: the kit's extra rules, 862 rules, no marker, 28 min 9 s"
+r43,signoff,+1.358,0.000,+0.084,0,0,,1036610,,,3b86247,"first sign-off of bsync_142 (clk_core 7.04 ns) on the working tree's rebuild of the 1.4 layout (DEF byte-equal to r41's), with --record and without the release bar: SIGNOFF PASS (29 passed), the extra DRC rules included; 76.56 mW against 84.6; 45 min on 4 threads"

@@ -16,3 +16,20 @@ bsync,setup_slack_ns,0.567888
 bsync,synth_cells,58080
 bsync,timed_endpoints,45186
 bsync,wire_length_um,2.94616e+06
+bsync_142,bench_cycles,100000
+bsync_142,bench_east_samples_per_kcycle,1000
+bsync_142,bench_steady_from_ns,8501
+bsync_142,bench_steady_to_ns,701934
+bsync_142,cell_area_um2,1.03661e+06
+bsync_142,core_area_um2,2.33843e+06
+bsync_142,die_area_um2,2.47311e+06
+bsync_142,excepted_endpoints,23450
+bsync_142,exceptions,12
+bsync_142,hold_slack_ns,0.084375
+bsync_142,max_delays_ns,57.04
+bsync_142,period_ns,7.04
+bsync_142,power_mw,76.5561
+bsync_142,setup_slack_ns,1.35789
+bsync_142,synth_cells,58080
+bsync_142,timed_endpoints,45186
+bsync_142,wire_length_um,2.94616e+06
