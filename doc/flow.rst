@@ -940,12 +940,11 @@ file                                      contents
 ``bsync_slow.lib``, ``bsync_fast.lib``    timing views, each from a session of its own,
                                           with the margins that bound the block
 ``bsync.v``                               final netlist
-``bsync_slow.spef``, ``bsync_fast.spef``  parasitics of both corners
+``bsync_slow.spef``, ``bsync_fast.spef``  parasitics of both corners, from ``final_rc/``
 ``bsync.sdc``                             the constraints as timed for the views
 ``bsync_loops_slow.rpt``, ``_fast.rpt``   worst slack and path of each single-cycle loop
 ``bsync_views_slow.rpt``, ``_fast.rpt``   port slacks of each view against the block
-``bsync_views_weak_*.rpt``                the same with weak drive and heavy load
-``bsync_margins_*.rpt``                   margin of each clock, direction and check
+``bsync_margins_*.rpt``                   margin of each port bit and check
 ``bsync_exceptions.rpt``                  constraints that the views leave out
 ========================================  ==============================================
 
@@ -966,24 +965,29 @@ files go to ``checks/``:
 * the GDS is read with KLayout: top cell, the kit's layers only, the
   outline against the abstract, and every cell named like a kit cell with
   that cell's content;
-* each Liberty view is read by the layout tool and by OpenSTA in a wrapper
-  netlist under the functional constraints, and its port slacks are set
-  against the flat block with its SPEF. The view as written stays in
-  ``checks/unbounded/``. ``scripts/handoff_bound.py`` adds to its arcs the
-  worst difference of each clock, direction and check, and the hand-off
-  view is read back again. It must read no more slack than the block at
-  any timed bit and no more than 0.15 ns less, both with the constraints'
-  drive and load and with ``sg13g2_buf_1`` on every data input and 50 fF on
-  every output;
-* each exception and case analysis of the functional constraints is left
-  out in turn, and the views and the block are timed again, which shows
-  the lines that the views leave out and the port arcs they touch.
+* the view as written stays in ``checks/unbounded/``.
+  ``scripts/handoff_clock_tree.py`` sets its clock tree paths to the flat
+  block's mean register arrival (``checks/mean/``). That view is read by
+  the layout tool and by OpenSTA in a wrapper netlist under ``func.sdc``
+  and ``func_7p04.sdc``, with ideal and with propagated clocks, with the
+  constraints' drive and load and with ``sg13g2_buf_1`` on every data input
+  and 50 fF on every output, and its port slacks are set against the flat
+  block with its SPEF under the same constraints. ``scripts/handoff_bound.py``
+  adds to its arcs the worst difference of each port bit and check, and the
+  hand-off view is read back again under the same 16 conditions. It must
+  read no more than 0.01 ns (``HANDOFF_BOUND``) above the block at any
+  timed bit and no more than 0.20 ns below it at a data or scan bit;
+* each exception, case analysis and clock uncertainty of the functional
+  constraints is left out in turn, and the views and the block are timed
+  again, which shows the lines that the views leave out and the port arcs
+  they touch. A clock uncertainty in any data or reset arc fails.
 
 ``make test-handoff-checks`` feeds each read-back a broken view (a LEF cut
 in half, a pin on another layer, a Liberty without ``dec_valid``, the slow
-view without its margins and with them added twice, a changed kit cell in
-the GDS, a multicycle on the NCO loop) and passes only when each is refused
-with its own message. ``make manifest MANIFEST_RUN=NAME`` lists
+view as written, with its margins added twice and with the setup constraint
+of ``dec_valid`` 0.05 ns lower, a view that moves with the clock
+uncertainty, a changed kit cell in the GDS, a multicycle on the NCO loop)
+and passes only when each is refused with its own message. ``make manifest MANIFEST_RUN=NAME`` lists
 the hand-off files with their sizes and SHA-256 sums in
 ``runs/handoff_manifest.csv``.
 

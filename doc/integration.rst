@@ -28,8 +28,11 @@ release  commit       change
 1.3      ``c4dad5e``  a write clears REPORT_DROPS or MISSED_BURSTS; a
                       metal-only ECO on the 1.2 layout from its spare
                       cells
-1.4      ``fcf4729``  the 1.3 function at 160 MHz (``clk_core`` 6.25 ns)
+1.4      ``08f1d2c``  the 1.3 function at 160 MHz (``clk_core`` 6.25 ns)
                       in a new layout, which also serves 142 MHz
+1.4.1    @@COMMIT@@   the 1.4 layout with timing views that bound the
+                      flat block and parasitics at the kit's via
+                      resistance
 =======  ===========  ==================================================
 
 Each release rebuilds from its commit with ``make signoff``. ``make
@@ -83,6 +86,25 @@ are new, and so is every mask. For the chip:
 * Power: 86.1 mW at 160 MHz and 77.0 mW at 142 MHz on the sign-off
   workload (Power below).
 
+Release 1.4.1 is the 1.4 layout, unchanged: its DEF equals that of the 1.4
+release run and its GDS does too but for time stamps. It corrects the
+hand-off. For the chip:
+
+* Timing views: their clock tree paths give the block's mean register
+  arrival, and margins make them read no more port slack than the flat
+  block at either grade, before the chip's tree and after it (Views against
+  the block). The chip sets the cell delay derate of the block's instance
+  to 1.0 and applies its own clock uncertainty once.
+* Parasitics: ``bsync_slow.spef`` and ``bsync_fast.spef`` come from the
+  final layout extracted again with the technology LEF's via resistance,
+  ten times what the layout's stages used. Flat timing with them is within
+  0.005 ns of sign-off on 110 worst paths (*BSYNC implementation flow*,
+  Timing correlation), where the 1.4 files read up to 0.024 ns more hold
+  slack.
+* GDS, LEF, netlist and constraints: @@SAME@@
+* The 142 MHz grade is signed off by a configuration of its own with its
+  own constraints, ``bsync_7p04.sdc`` as before.
+
 Views
 -----
 
@@ -100,23 +122,31 @@ file                      contents                                              
 ``bsync_slow.lib``        timing view, library ``bsync_slow``                   cells and SRAMs ``slow_1p08V_125C``
 ``bsync_fast.lib``        timing view, library ``bsync_fast``                   cells ``fast_1p32V_m40C``,
                                                                                 SRAMs ``fast_1p32V_m55C``
-``bsync_slow.spef``       parasitics, nominal extraction with 12% more R and C  slow
-``bsync_fast.spef``       parasitics, nominal extraction with 12% less R and C  fast
+``bsync_slow.spef``       parasitics, 12% more R and C, kit's via resistance    slow
+``bsync_fast.spef``       parasitics, 12% less R and C, kit's via resistance    fast
 ``bsync.sdc``             functional constraints as the views were timed        slow session
 ``bsync_7p04.sdc``        the same at the 142 MHz grade (from release 1.4)      slow session
 ``bsync_timing_7p04_*``   worst setup, hold and loop slack at 7.04 ns           slow, fast
 ``bsync_loops_*.rpt``     single-cycle loops: slack and worst paths             slow, fast
 ``bsync_views_*.rpt``     port slacks of each view against the flat block       slow, fast
+``bsync_margins_*.rpt``   margin of each port bit that the timing views carry   slow, fast
 ``bsync_exceptions.rpt``  constraints that the views leave out                  slow, fast
 ========================  ====================================================  ===================================
 
 The timing views are for the functional mode only. There is no view of the
-shift mode and no typical-corner view.
+shift mode and no typical-corner view. From version 1.4.1 on, each timing
+view carries clock tree paths at the block's mean clock arrival and margins
+that make it read no more port slack than the flat block (Views against the
+block below). The views of releases 1.0 to 1.4 carry neither. Version 1.4.1
+is the 1.4 layout with these views and with its parasitics extracted again
+at the kit's via resistance, with which the views were timed.
 
 The views' version is that of the release whose checkout wrote them. Those
-of release 1.4 were written by ``make handoff`` in its release run (r40)
-and are listed with their sizes and SHA-256 in
-``runs/handoff_manifest_1_4.csv``, those of 1.3 in
+of release 1.4.1 were written by ``make handoff`` in its release run
+(@@RUN@@) and are listed with their sizes and SHA-256 in
+``runs/handoff_manifest_1_4_1.csv``, which marks each file as the same as
+in 1.4 or changed. Those of release 1.4 were written in its release run
+(r41) and are listed in ``runs/handoff_manifest_1_4.csv``, those of 1.3 in
 ``runs/handoff_manifest_1_3.csv``. Those of release 1.2 were written by
 ``make handoff`` in its release run (r22) and are listed in
 ``runs/handoff_manifest_1_2.csv``; those of 1.1 and 1.0 are in
@@ -267,10 +297,12 @@ ports                                               clock      input (ns)       
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The views carry the block's clock insertion delay on ``clk_core`` and
-``clk_fab`` as clock tree paths. Clock tree synthesis of the chip should
-take them as the insertion delay of these pins, so that the block's
-registers are clocked with the chip's. The port budgets assume that.
+From version 1.4.1 on, the views carry the block's mean clock arrival at
+its registers on ``clk_core`` and ``clk_fab`` as both clock tree paths
+(Views against the block). Clock tree synthesis of the chip should take it
+as the insertion delay of these pins, so that the block's registers are
+clocked with the chip's. The port budgets assume that. The earlier views
+carry the earliest and the latest arrival inside the block instead.
 
 ==========  ==================  ==================  ==================  ==================
 clock       slow (ns, 1.4)      fast (ns, 1.4)      slow (ns, 1.2)      fast (ns, 1.2)
@@ -291,39 +323,174 @@ on ``clk_fab`` at the slow corner (r12); those of 1.2 were not read for it.
 Views against the block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each view was read back in a wrapper netlist under the functional
-constraints, by the layout tool and by OpenSTA, and its port slacks were
-set against those of the flat block with its SPEF under the same
-constraints. The views come out optimistic. The differences grow with the
-insertion delay, about a tenth of it, which fits the 5% derate either way
-that the flat block puts on its own clock tree and that a view with one
-insertion delay cannot hold. The chip should keep the differences below as
-margin at the ports. ``bsync_views_*.rpt`` gives them for each port group.
+Each view is read back in a wrapper netlist by the layout tool and by
+OpenSTA, under the functional constraints of both grades (``func.sdc`` at
+6.25 ns and ``func_7p04.sdc`` at 7.04 ns), and its port slacks are set
+against those of the flat block with its SPEF under the same constraints.
+The flat block's budgets count from the register nearest the mean clock
+arrival. The view writer instead gives each clock pin a minimum and a
+maximum clock tree path, the earliest and the latest clock arrival inside
+the block. For ``clk_core`` at the slow corner these were 0.79 and 1.48 ns
+in r41, the earliest set by the SRAM read clocks that run 0.5 ns ahead of
+the registers, against a mean of 1.446 ns. A chip with ideal clocks places
+the block's registers at the shorter path for a setup capture and a hold
+launch, and at the longer one for a setup launch and a hold capture. The
+views of releases 1.0 to 1.4 therefore read up to 0.69 ns more slack than
+the block, mostly for setup at the inputs and hold at the outputs.
 
-======  ======  =============================  =============================
-corner  check   view minus block, layout tool  view minus block, OpenSTA
-======  ======  =============================  =============================
-slow    setup   +0.07 to +0.69 ns              +0.06 to +0.66 ns
-slow    hold    +0.07 to +0.65 ns              +0.03 to +0.62 ns
-fast    setup   +0.03 to +0.28 ns              +0.04 to +0.27 ns
-fast    hold    +0.04 to +0.26 ns              +0.03 to +0.25 ns
-======  ======  =============================  =============================
+``make handoff`` removes the cause before it adds any margin:
 
-The ranges, rounded outward to 0.01 ns, cover the ``dec_*``, ``eq_*``,
-``fft_*``, ``mac_*`` and ``scan_*`` bits of release 1.4 (r41); in 1.0 (r12)
-they were at most +0.21 ns, and in 1.2 at most +0.39 ns. The reset pins
-differ by much more, as the next section explains. The widest differences
-of 1.4 were not traced to their ports for this release.
+* Both clock tree paths of each clock pin are set to the flat block's mean
+  register arrival at that corner, at the rising transition that the clock
+  port sees with the budgets' driver. Each table is shifted as a whole, so
+  its slope over transition stays as written.
+* The views are then read under 16 conditions at each corner: both readers,
+  both grades, ideal and propagated clocks, and two drive conditions (the
+  budgets' ``sg13g2_buf_4`` and 10 fF, or an ``sg13g2_buf_1`` on every data
+  and reset input with 50 fF on every output, the clock ports driven as
+  before).
+* Each port bit gets its own margin for setup and for hold, the worst view
+  minus block over the 16 readings plus 0.01 ns, rounded up to 0.01 ns. A
+  setup margin is added to the input's setup constraint or to the output's
+  late clock-to-output arc, a hold margin to the input's hold constraint or
+  taken from the output's early clock-to-output arc.
+* The bounded view is read again under all 16 conditions. ``make handoff``
+  fails if any timed bit reads more than 0.01 ns above the block, or a data
+  or scan bit more than 0.20 ns below it.
+
+=========  ==========================  ===============  ===============
+clock      arrival                     slow (ns)        fast (ns)
+=========  ==========================  ===============  ===============
+clk_core   mean, as the tree paths     1.495            0.612
+clk_core   reference register, early   1.402            0.568
+clk_core   reference register, late    1.587            0.656
+clk_fab    mean, as the tree paths     0.977            0.401
+clk_fab    reference register, early   0.914            0.372
+clk_fab    reference register, late    1.040            0.430
+=========  ==========================  ===============  ===============
+
+These figures are from r41's layout with the parasitics of ``final_rc/``
+(Views), and ``make handoff`` writes them again in ``checks/flat_*.clocks``
+for each layout.
+
+How the chip times the views
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Before its clock tree is built the chip times the block with ideal clocks.
+The view then places the block's registers at the tree-path value above.
+Once its tree is built the chip times with propagated clocks, the tree
+paths play no part, and the arcs count from the block's clock pin. The
+chip's clock tree must balance each of the block's clock pins to the
+tree-path value, so that the pin is clocked that much ahead of the chip's
+own registers. ``make handoff`` stands in for that tree by keeping the pin at
+the clock edge and moving the budgets instead: an input's maximum delay by
+the reference register's late arrival and its minimum delay by the early
+one, an output's maximum delay back by the early arrival and its minimum
+delay back by the late one.
+
+The arcs with their margins hold the block's own clock insertion and its
+own on-chip variation, as the flat block is timed with 5% derates on cells
+and nets. The chip must not derate them again. It must set the cell delay derate of the
+block's instance to 1.0 after reading its constraints, as ``make handoff``
+does for the instance ``u_block`` of its wrapper:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_block]
+
+All margins were derived that way. The view writer leaves the derate out of
+the clock-to-output arcs, so the output margins carry it. That part was 0.10
+to 0.17 ns of the slow outputs' setup margins in a single OpenSTA run with
+ideal clocks on r41's layout, which ``make handoff`` does not repeat.
+
+No clock uncertainty is in the arcs, and the chip applies its own once.
+``make handoff`` leaves out each ``set_clock_uncertainty`` line in turn and
+writes the views again. No data or reset arc changes, and ``make handoff``
+fails if one does. Only the clock pins' minimum period holds the block's
+setup uncertainty (5.84 ns with it and 5.63 ns without it for ``clk_core``
+at the slow corner), because the block's internal paths were closed with
+it.
+
+Remaining pessimism
+^^^^^^^^^^^^^^^^^^^
+
+The bounded views read no more slack than the block at any of the 720
+timed checks of the 365 port bits under any of the 16 conditions, and at
+least 0.01 ns less at every data and scan check. The table gives the
+lowest difference (view minus block, ns, rounded down) of each port group
+with ideal and with propagated clocks. Both grades gave the same figures.
+
+======  ===  ===============  ===============  ===============  ===============
+group   dir  slow setup       slow hold        fast setup       fast hold
+======  ===  ===============  ===============  ===============  ===============
+dec_*   in   -0.06 / -0.09    -0.06 / -0.19    -0.03 / -0.05    -0.03 / -0.09
+eq_*    in   -0.06 / -0.09    -0.06 / -0.19    -0.03 / -0.05    -0.03 / -0.09
+eq_*    out  -0.07 / -0.19    -0.07 / -0.10    -0.04 / -0.10    -0.04 / -0.06
+fft_*   out  -0.07 / -0.19    -0.06 / -0.10    -0.04 / -0.10    -0.04 / -0.06
+mac_*   in   -0.06 / -0.05    -0.06 / -0.17    -0.03 / -0.03    -0.03 / -0.08
+mac_*   out  -0.07 / -0.17    -0.07 / -0.06    -0.04 / -0.08    -0.04 / -0.04
+scan_*  in   -0.06 / -0.09    -0.06 / -0.19    -0.03 / -0.05    -0.03 / -0.09
+scan_*  out  -0.07 / -0.19    -0.07 / -0.10    -0.04 / -0.10    -0.04 / -0.06
+======  ===  ===============  ===============  ===============  ===============
+
+The pessimism has two causes. With ideal clocks the view places the
+registers at the mean arrival, while the flat block launches and captures
+its budgets at the reference register's early or late arrival. The two
+clock modes therefore read up to 0.17 ns apart, most of all for hold at the
+inputs and setup at the outputs, and one set of arcs must bound both. The
+rest is the margins' guard and rounding (0.01 to 0.02 ns) and the spread of
+the readers and drive conditions. We could not bound both modes within
+0.15 ns. The margins take the worst of both, so a chip after its tree sees
+up to 0.19 ns of pessimism at the slow corner, and a chip before it up to
+0.07 ns. ``bsync_views_*.rpt`` gives the differences for each port group and
+``bsync_margins_*.rpt`` the margin of each bit with the reading that set it.
+``make test-handoff-checks`` sees the bound refuse the slow view as written,
+with its margins added twice, and with the setup constraint of
+``dec_valid`` 0.05 ns lower.
+
+======  ======  ===============================  ===============================
+corner  check   before, r41 (1.4 views)          after, r41's layout (1.4.1 views)
+======  ======  ===============================  ===============================
+slow    setup   +0.06 to +0.69 ns                -0.19 to -0.01 ns
+slow    hold    +0.03 to +0.65 ns                -0.19 to -0.01 ns
+fast    setup   +0.03 to +0.28 ns                -0.10 to -0.01 ns
+fast    hold    +0.03 to +0.26 ns                -0.09 to -0.01 ns
+======  ======  ===============================  ===============================
+
+Both columns cover the ``dec_*``, ``eq_*``, ``fft_*``, ``mac_*`` and ``scan_*``
+bits and both readers, rounded outward to 0.01 ns. The before column is the
+1.4 views read with ideal clocks under ``func.sdc``, its derates on every
+cell (r41). In 1.0 (r12) they
+were at most +0.21 ns, and in 1.2 at most +0.39 ns. The after column covers
+all 16 conditions. A chip that still uses the views of 1.0 to 1.4 should
+keep the before figures as margin at the ports.
+
+The bound has limits that the chip must respect:
+
+* The clock ports must be driven at least as strongly as the budgets assume.
+  With an ``sg13g2_buf_1`` on ``clk_core`` and ``clk_fab`` as well, views
+  with margins but with the clock tree paths as written read up to 0.07 ns
+  more than the block at data ports and 0.15 ns at the reset ports at the
+  slow corner, in a single run on r41's layout. This was not measured on
+  the 1.4.1 views.
+* The reset ports are held to the bound as well, but their arcs are
+  recovery checks against the clock while the block bounds them by one
+  period from the pin (next section). Their margins are 2.95 ns on
+  ``rst_core_n`` and 1.88 ns on ``rst_fab_n`` at the slow corner, so after
+  the chip's tree the views read 1.0 to 1.6 ns below the block there. The
+  chip must still bound its reset nets itself.
 
 Constraints the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` writes each view again with one exception or case analysis
-of the functional constraints left out, and times the flat block at every
-port bit without it. A line whose absence leaves the view unchanged is not
-in the view. Where the block's port slacks still change, a port arc lacks
-that constraint. ``bsync_exceptions.rpt`` holds the run. Both corners gave
-the same answer.
+``make handoff`` writes each view again with one exception, case analysis
+or clock uncertainty of the functional constraints left out, and times the
+flat block at every port bit without it. A line whose absence leaves the
+view as written (before its margins) unchanged is not in the view. Where
+the block's port slacks still change, a port arc lacks that constraint,
+except for the clock uncertainty, which the chip applies itself.
+``bsync_exceptions.rpt`` holds the run. Both corners gave the same answer.
 
 ===================================================  ===========  =============================
 constraint                                           in the view  port arcs affected
@@ -337,6 +504,8 @@ from ``rst_fab_n``
 ``set_max_delay`` of one ``clk_core`` period         no           none
 between the clocks, both ways
 ``set_false_path -hold`` between the clocks          no           none
+``set_clock_uncertainty``, setup and hold, both      no           none
+clocks (in the clock pins' minimum period only)
 ``set_case_analysis 1`` of the shift mode            no view      none
 ===================================================  ===========  =============================
 
@@ -346,10 +515,12 @@ The reset bounds are left out as well, although they name only a start
 point. Their arcs in the views are the recovery checks at the first stages
 of the reset synchronizers, timed against the clock. In the block the bound
 also ends on the inputs of the test-mode bypass multiplexers, which
-``test_mode`` at 0 cuts off. The block meets the bound with 4.13 ns to spare
-on ``rst_core_n`` and 8.01 ns on ``rst_fab_n`` at the slow corner (r12), and
-the views read 1.7 to 2.6 ns more. The chip must bound its own reset nets to
-these pins and must not take the views' reset arcs for the block's bound.
+``test_mode`` at 0 cuts off. The block meets the bound with 3.40 ns to spare
+on ``rst_core_n`` and 8.04 ns on ``rst_fab_n`` at the slow corner (r41), and
+the views as written read 2.84 and 1.83 ns more. The margins of the reset
+ports take that out of the views, but their arcs are still recovery checks
+against the clock. The chip must bound its own reset nets to these pins and
+must not take the views' reset arcs for the block's bound.
 
 Test
 ----

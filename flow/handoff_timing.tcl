@@ -3,11 +3,11 @@
 set handoff_views {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 
 # VIEW CONSTRAINTS
-# func.sdc is read from a copy of constraints/ without its set_driving_cell
-# lines, whose cell would otherwise count into every arc of a view. The
-# lines left out are returned, to be run once the view is written. A line
-# named file:number in drop is left out as well.
-proc read_view_sdc {folder {drop ""}} {
+# The mode's SDC (func.sdc unless named) is read from a copy of constraints/
+# without its set_driving_cell lines, whose cell would otherwise count into
+# every arc of a view. The lines left out are returned, to be run once the
+# view is written. A line named file:number in drop is left out as well.
+proc read_view_sdc {folder {drop ""} {sdc func.sdc}} {
     set drivers {}
     set dropped ""
     file mkdir $folder/constraints
@@ -38,7 +38,7 @@ proc read_view_sdc {folder {drop ""}} {
     set ::clock_tree_built 1
     set here [pwd]
     cd $folder
-    read_sdc constraints/func.sdc
+    read_sdc constraints/$sdc
     cd $here
     file delete -force $folder
     set_propagated_clock [all_clocks]

@@ -14,4 +14,4 @@ ci-model:
 	python3 model/gen_cases.py --check
 
 ci-tests:
-	python3 -m pytest -q tests/test_model.py tests/test_check_floorplan.py
+	python3 -m pytest -q tests/test_model.py tests/test_check_floorplan.py tests/test_handoff_bound.py

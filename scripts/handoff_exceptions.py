@@ -1,4 +1,4 @@
-"""Exceptions and case analysis of the constraints, and what leaving each out changes in the view and in the flat block."""
+"""Exceptions, case analysis and clock uncertainty of the constraints, and what leaving each out changes in the view and in the flat block."""
 
 import argparse
 import os
@@ -7,27 +7,28 @@ import sys
 
 COMMANDS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_clock_groups",
             "set_disable_timing", "set_case_analysis")
+OUTSIDE = ("set_clock_uncertainty",)  # the chip applies its own, so no arc may hold it
 
 
 def constraint_lines(paths):
-    """(file:line, text) of every exception or case analysis in the files."""
+    """(file:line, text) of every exception, case analysis or clock uncertainty in the files."""
     found = []
     for path in paths:
         with open(path) as sdc:
             for number, line in enumerate(sdc, 1):
-                if line.split() and line.split()[0] in COMMANDS:
+                if line.split() and line.split()[0] in COMMANDS + OUTSIDE:
                     found.append((f"{os.path.basename(path)}:{number}", line.strip()))
     return found
 
 
 def read_by_mode(mode_sdc):
-    """The constraint files that a mode's SDC reads: itself and those it sources."""
+    """The constraint files that a mode's SDC reads: itself and those it sources, at any depth."""
     files = [mode_sdc]
     with open(mode_sdc) as sdc:
         for line in sdc:
             found = re.match(r"\s*source\s+(constraints/\S+)", line)
-            if found:
-                files.append(found.group(1))
+            if found and found.group(1) not in files:
+                files += [path for path in read_by_mode(found.group(1)) if path not in files]
     return files
 
 
@@ -92,11 +93,13 @@ def main():
         return
 
     checks = args.checks
-    lines = [f"Each exception and case analysis that {args.mode_sdc} reads is left out in turn. The view is written again",
-             "and compared pin by pin with the hand-off view; the flat block is timed at every port bit again.",
+    lines = [f"Each exception, case analysis and clock uncertainty that {args.mode_sdc} reads is left out in turn. The view is",
+             "written again and compared pin by pin with the hand-off view; the flat block is timed at every port bit again.",
              "A line whose absence leaves the view unchanged is not in the view. Where it still changes the",
-             "block's port slacks, the view misses a port arc's constraint.", ""]
+             "block's port slacks, the view misses a port arc's constraint. A clock uncertainty must be in no arc",
+             "of a data or reset pin, since the chip applies its own.", ""]
     affected = []
+    inside = []
     for corner in args.corner:
         view = pin_groups(os.path.join(args.handoff, f"bsync_{corner}.lib"))
         block = port_slacks(os.path.join(checks, f"flat_{corner}.ports"))
@@ -117,7 +120,13 @@ def main():
             lines += [f"{where}  {text}",
                       f"    in the view: {in_view}" + (f" (pins {' '.join(pins[:8])}{' ...' if len(pins) > 8 else ''})" if pins else ""),
                       f"    block port slacks without it: {'; '.join(ports[:6]) + (' ...' if len(ports) > 6 else '') if ports else 'unchanged'}"]
-            if not pins and ports:
+            if text.split()[0] in OUTSIDE:
+                # The clock pins' minimum period keeps the block's own uncertainty, as its internal paths were closed with it.
+                arcs = [pin for pin in pins if "clock : true;" not in view.get(pin, dropped_view.get(pin, ""))]
+                lines.append(f"    port arcs affected: {'FAIL, ' + ' '.join(arcs[:8]) if arcs else 'none, the chip applies its own'}")
+                if arcs:
+                    inside.append(f"{corner} {where}")
+            elif not pins and ports:
                 lines.append(f"    port arcs affected: {' '.join(sorted({entry.split()[0] for entry in ports}))}")
                 affected.append(f"{corner} {where}")
             else:
@@ -128,9 +137,13 @@ def main():
     if others:
         lines.append(f"Read by other modes only, so in no view: {'; '.join(f'{where} {text}' for where, text in others)}")
     lines.append(f"Left out of the views with port arcs affected: {', '.join(affected) if affected else 'none'}")
+    if inside:
+        lines.append(f"FAIL clock uncertainty in the views: {', '.join(inside)}")
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"handoff_exceptions: {lines[-1]}")
+    if inside:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
