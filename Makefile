@@ -123,16 +123,17 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 
 # SIGN-OFF
 # From a clean checkout this builds every stage from synthesis to GDS. In a
-# used tree the content stamps redo what changed. Sign-off runs whole, and
-# the project's own checks run even where it fails: the final timing and
-# floorplan checks, the tests of the final checks and of the hand-off
-# read-back, the scan shift through every chain of the final netlist, the
-# four-state reset check, the droop estimate on sign-off's power and drop
-# with its test, and the stricter antenna deck on the final GDS with its
-# test, the current density of the grid with its test, and the power of the
-# final layout by the project's own script at 160 and at 142 MHz, the
-# latter against the 1.2 goal. SIGNOFF_ARGS=--record renews the figures in
-# runs/signoff.csv.
+# used tree the content stamps redo what changed. Both configurations sign
+# off the one layout, side by side, and the project's own checks run even
+# where they fail: the final timing and floorplan checks, the tests of the
+# final checks and of the hand-off read-back, the scan shift through every
+# chain of the final netlist, the four-state reset check, the droop estimate
+# on sign-off's power and drop with its test, the timing correlation of the
+# flow with sign-off and its test, the stricter antenna deck on the final
+# GDS with its test, the current density of the grid with its test, and the
+# power of the final layout by the project's own script at 160 and at
+# 142 MHz, kept as cross-checks of sign-off's. SIGNOFF_ARGS=--record renews
+# the figures in runs/signoff.csv.
 signoff: final handoff
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
@@ -149,6 +150,8 @@ signoff: final handoff
 	$(MAKE) -C tests/unit north survivors || status=1; \
 	$(MAKE) droop || status=1; \
 	$(MAKE) test-droop || status=1; \
+	$(MAKE) timing-correlation || status=1; \
+	$(MAKE) test-timing-correlation || status=1; \
 	$(MAKE) antenna-strict || status=1; \
 	$(MAKE) test-antenna-strict || status=1; \
 	$(MAKE) em-check || status=1; \

@@ -142,20 +142,21 @@ power-stage: $(if $(filter rtl,$(ACTIVITY)),$(ACTIVITY_TOGGLES))
 	tail -n +3 $(POWER_DIR)/$(POWER_NAME).txt
 
 # POWER AT 142 MHZ
-# The layout serves both speed grades. Its power at the slower grade comes
-# from the same final layout, with the workload simulated and clk_core timed
-# at 7.04 ns, and must stay within the 1.2 goal.
+# The layout serves both speed grades, and sign-off's bsync_142 gives the
+# power of the slower one. This script's figure, from the same final layout
+# with the workload simulated and clk_core timed at 7.04 ns, is kept as a
+# cross-check against the same limit.
 GRADE_PERIOD_NS := 7.04
+GRADE_SDC := constraints/func_7p04.sdc
 GRADE_LIMIT_MW ?= 84.6
 GRADE_DIR := build/power_grade
 GRADE_LOG = $(GRADE_DIR)/final.log
 .PHONY: power-grade test-power-grade
 power-grade:
 	mkdir -p $(GRADE_DIR)
-	sed 's/^set core_period .*/set core_period $(GRADE_PERIOD_NS)/' constraints/func.sdc > $(GRADE_DIR)/func.sdc
-	grep -qx "set core_period $(GRADE_PERIOD_NS)" $(GRADE_DIR)/func.sdc || { echo "power-grade: no core_period in constraints/func.sdc"; exit 1; }
+	grep -qx "set core_period $(GRADE_PERIOD_NS)" $(GRADE_SDC) || { echo "power-grade: $(GRADE_SDC) does not set core_period $(GRADE_PERIOD_NS)"; exit 1; }
 	$(MAKE) --no-print-directory power-stage STAGE=final ACTIVITY=gate BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) \
-	  FLOW_SDC=$(GRADE_DIR)/func.sdc ACTIVITY_DIR=$(GRADE_DIR)/activity POWER_DIR=$(GRADE_DIR)
+	  FLOW_SDC=$(GRADE_SDC) ACTIVITY_DIR=$(GRADE_DIR)/activity POWER_DIR=$(GRADE_DIR)
 	@$(call grade_verdict,$(GRADE_LOG),$(GRADE_LIMIT_MW))
 
 grade_verdict = awk -v limit=$(2) '/^stage_power: final total/ { total = $$4; found = 1 } \
