@@ -30,7 +30,7 @@ release  commit       change
                       cells
 1.4      ``08f1d2c``  the 1.3 function at 160 MHz (``clk_core`` 6.25 ns)
                       in a new layout, which also serves 142 MHz
-1.4.1    @@COMMIT@@   the 1.4 layout with timing views that bound the
+1.4.1    (release)    the 1.4 layout with timing views that bound the
                       flat block and parasitics at the kit's via
                       resistance
 =======  ===========  ==================================================
@@ -101,7 +101,10 @@ hand-off. For the chip:
   0.005 ns of sign-off on 110 worst paths (*BSYNC implementation flow*,
   Timing correlation), where the 1.4 files read up to 0.024 ns more hold
   slack.
-* GDS, LEF, netlist and constraints: @@SAME@@
+* GDS, LEF and netlist: as in 1.4, the GDS but for its dates. The
+  constraints written beside the views (``bsync.sdc``, ``bsync_7p04.sdc``)
+  name other reference registers for the port budgets, because the new
+  parasitics move the registers' clock arrivals.
 * The 142 MHz grade is signed off by a configuration of its own with its
   own constraints, ``bsync_7p04.sdc`` as before.
 
@@ -143,7 +146,7 @@ at the kit's via resistance, with which the views were timed.
 
 The views' version is that of the release whose checkout wrote them. Those
 of release 1.4.1 were written by ``make handoff`` in its release run
-(@@RUN@@) and are listed with their sizes and SHA-256 in
+and are listed with their sizes and SHA-256 in
 ``runs/handoff_manifest_1_4_1.csv``, which marks each file as the same as
 in 1.4 or changed. Those of release 1.4 were written in its release run
 (r41) and are listed in ``runs/handoff_manifest_1_4.csv``, those of 1.3 in
@@ -213,7 +216,7 @@ TopMetal1 strap width                                 2.2 um
 VSS-VDD strap pairs: pitch, gap within a pair         145.44 um, 5.0 um
 ``VDD`` and ``VSS`` straps                            14 each
 current, typical corner, sign-off workload, 160 MHz   72 mA (86.1 mW, 1.4)
-current, typical corner, sign-off workload, 142 MHz   64 mA (77.0 mW, 1.4)
+current, typical corner, sign-off workload, 142 MHz   64 mA (76.6 mW, 1.4.1)
 current, slow corner, same workload (estimate)        58 mA
 static drop inside the block, ``VDD`` / ``VSS``       2.41 / 3.27 mV (r12)
 share of the drop kept by the block                   12 mV (1% of 1.2 V)
@@ -240,13 +243,13 @@ version of a shared name, or the other way round.
 Clocks and resets
 -----------------
 
-=============  ==============  ====================================================
-clock          period          use
-=============  ==============  ====================================================
-``clk_core``   7.04 ns         sample path, correlator, SRAMs, chains 0 to 6
-``clk_fab``    10 ns           MAC port, chain 7
-both           40 ns, shift    scan shift on both clock ports
-=============  ==============  ====================================================
+=============  ================  ====================================================
+clock          period            use
+=============  ================  ====================================================
+``clk_core``   6.25 or 7.04 ns   sample path, correlator, SRAMs, chains 0 to 6
+``clk_fab``    10 ns             MAC port, chain 7
+both           40 ns, shift      scan shift on both clock ports
+=============  ================  ====================================================
 
 The two clocks are asynchronous. Only the FIFOs' Gray pointers, the words
 they qualify and the synchronized resets cross between them, inside the
@@ -288,11 +291,14 @@ ports                                               clock      input (ns)       
 ``mac_out_ready``
 ``mac_in_ready``, ``mac_out_valid``,                clk_fab                       0.0 to 5.0
 ``mac_out_data``
-``scan_in[6:0]``, ``scan_out[6:0]``                 clk_core   0.0 to 1.875       0.0 to 1.875
+``scan_in[6:0]``, ``scan_out[6:0]``                 clk_core   0.0 to 1.875 (a)   0.0 to 1.875 (a)
 ``scan_in[7]``, ``scan_out[7]``                     clk_fab    0.0 to 3.0         0.0 to 3.0
 ``rst_core_n``, ``rst_fab_n``                       own clock  0.0, with a bound
                                                                of one period
 ==================================================  =========  =================  ============
+
+(a) 30% of the ``clk_core`` period: 1.875 ns at 6.25 ns and 2.112 ns at
+7.04 ns.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
