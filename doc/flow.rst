@@ -60,16 +60,29 @@ Make targets
   1.1 LEF (``flow/pins_release_1_1.csv``).
 * ``make checks`` runs the final checks and the floorplan check on the final
   DEF, ``make layout-picture`` draws ``runs/bsync_layout.png``.
-* ``make signoff`` builds everything to GDS and the views, runs the whole
-  sign-off, and then the final checks, the test of the final checks, the scan
-  shift through every chain of the final netlist, the four-state reset
-  check, the mutant and unit proofs (``make formal``), the equivalence with
-  release 1.1 and its failing copy, the spare cell list and the droop
-  estimate with its test.
+* ``make signoff`` builds everything to GDS and the views, runs both
+  sign-off configurations side by side (``make signoff-runs``: ``bsync`` at
+  6.25 ns and ``bsync_142`` at 7.04 ns, each logged in
+  ``build/signoff_logs/``), and then the project's checks: the final checks
+  and their test, the scan shift through every chain of the final netlist,
+  the four-state reset check, the mutant and unit proofs (``make formal``),
+  the equivalence with release 1.3 and its failing copy, the spare cell
+  list, the droop estimate, the timing correlation, the stricter antenna
+  deck and the current density, each with its test, and the power at both
+  grades by the project's own script.
+* ``make design-grade`` writes ``design_142.json``, the design file of the
+  142 MHz configuration, from ``design.json``, and ``make
+  check-design-grade`` (in CI) fails when the committed copy differs.
 * ``make droop`` estimates the dynamic drop of each region of a sign-off
-  run's layout at the clock edge and fails over the bound, ``make
-  test-droop`` feeds it bad inputs, and ``make decap-targets`` writes the
-  decap of each region from a named sign-off run (Decap and dynamic drop).
+  run's layout at the clock edge at the slow and the fast corner and fails
+  over either bound, ``make test-droop`` feeds it bad inputs, ``make
+  sram-charge`` and ``make droop-power`` make its SRAM and fast-corner
+  tables, and ``make decap-targets`` writes the decap of each region from a
+  named sign-off run (Decap and dynamic drop).
+* ``make timing-correlation`` times the same worst paths in the flow's
+  setting and in sign-off's and fails where the flow reads more slack,
+  ``make test-timing-correlation`` feeds it parasitics with less
+  capacitance (Timing correlation).
 * ``make test-ci-checks`` and ``make test-final-checks`` feed the CI checks
   and the final checks a broken input (constraints without the east output
   delays and with an unknown port, a utilization bound of 10%) and pass only
