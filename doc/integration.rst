@@ -30,7 +30,7 @@ release  commit       change
                       cells
 1.4      ``08f1d2c``  the 1.3 function at 160 MHz (``clk_core`` 6.25 ns)
                       in a new layout, which also serves 142 MHz
-1.4.1    (release)    the 1.4 layout with timing views that bound the
+1.4.1    ``9225ab1``  the 1.4 layout with timing views that bound the
                       flat block and parasitics at the kit's via
                       resistance
 =======  ===========  ==================================================
@@ -146,7 +146,7 @@ at the kit's via resistance, with which the views were timed.
 
 The views' version is that of the release whose checkout wrote them. Those
 of release 1.4.1 were written by ``make handoff`` in its release run
-and are listed with their sizes and SHA-256 in
+(r44) and are listed with their sizes and SHA-256 in
 ``runs/handoff_manifest_1_4_1.csv``, which marks each file as the same as
 in 1.4 or changed. Those of release 1.4 were written in its release run
 (r41) and are listed in ``runs/handoff_manifest_1_4.csv``, those of 1.3 in

@@ -209,9 +209,11 @@ test-handoff-checks:
 	@echo "test-handoff-checks: PASS, every read-back refused its broken input"
 
 # MANIFEST
-# MANIFEST_RUN names the run whose hand-off folder is listed.
+# MANIFEST_RUN names the run whose hand-off folder is listed, and
+# MANIFEST_COMPARE an earlier release's manifest to mark the files against.
 MANIFEST ?= runs/handoff_manifest.csv
 
 manifest:
 	@[ -n "$(MANIFEST_RUN)" ] || { echo "manifest: name the run with MANIFEST_RUN=..."; exit 1; }
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run $(MANIFEST_RUN) --out $(MANIFEST)
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run $(MANIFEST_RUN) --out $(MANIFEST) \
+		$(if $(MANIFEST_COMPARE),--compare $(MANIFEST_COMPARE))

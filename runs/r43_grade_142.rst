@@ -30,15 +30,16 @@ other work, in 45 min:
 Without the release bar the drc check also ran the kit's extra rules, on a
 GDS rebuilt from the same database, and found nothing, as in r42.
 
-========================================  ==========================  ===========================
-figure                                    flow's scripts, r41         sign-off, r43
-========================================  ==========================  ===========================
-setup slack, slow / typical / fast (ns)   +1.206 / none / +2.693      +1.358 / +2.260 / +2.734
-hold slack, slow / typical / fast (ns)    +0.264 / none / +0.081      +0.281 / +0.164 / +0.084
-power on the workload (mW)                76.99 (``make power-grade``)  76.56 (limit 84.6)
-static IR drop                            none                        0.23% (2.76 mV)
-bench                                     none                        16 of 16, 1000 samples per 1,000 cycles
-========================================  ==========================  ===========================
+========================================  ==============================  ===========================
+figure                                    flow's scripts, r41             sign-off, r43
+========================================  ==============================  ===========================
+setup slack, slow / typical / fast (ns)   +1.206 / none / +2.693          +1.358 / +2.260 / +2.734
+hold slack, slow / typical / fast (ns)    +0.264 / none / +0.081          +0.281 / +0.164 / +0.084
+power on the workload (mW)                76.99 (``make power-grade``)    76.56 (limit 84.6)
+static IR drop                            none                            0.23% (2.76 mV)
+bench                                     none                            16 of 16, 1000 samples per
+                                                                          1,000 cycles
+========================================  ==============================  ===========================
 
 The flow's scripts stay as cross-checks. The flow read 0.15 ns less setup
 slack than sign-off, as at 6.25 ns, because it takes the kit's newer and

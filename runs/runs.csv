@@ -45,3 +45,4 @@ r40,signoff,+0.568,0.000,+0.084,0,0,68154,1036607,63.2,0.491,fcf4729,"first rele
 r41,signoff,+0.568,0.000,+0.084,0,0,68154,1036607,63.2,0.491,08f1d2c,"release 1.4; clean checkout; make signoff with --release; SIGNOFF PASS (30 passed, lock checked, record compared, nothing pending); every project check passed; sign-off figures equal r40's and r39's, hand-off equal to r40's but for the GDS; 86.13 mW at 160 MHz, 76.99 mW at 142 MHz; droop 53.3 of 108.7 mV; manifest 1.4 written; 75 min 52 s"
 r42,signoff,,,,,0,,,,,713d1db,"sign-off's drc check alone without the release bar on r41's final GDS and DEF: the kit's extra rules, 862 rules, no marker, 28 min 9 s"
 r43,signoff,+1.358,0.000,+0.084,0,0,,1036610,,,3b86247,"first sign-off of bsync_142 (clk_core 7.04 ns) on the working tree's rebuild of the 1.4 layout (DEF byte-equal to r41's), with --record and without the release bar: SIGNOFF PASS (29 passed), the extra DRC rules included; 76.56 mW against 84.6; 45 min on 4 threads"
+r44,signoff,+0.568,0.000,+0.084,0,0,68154,1036607,63.2,0.491,9225ab1,"release 1.4.1; clean checkout; make signoff with --release; SIGNOFF PASS on bsync and on bsync_142 (30 passed each, lock checked, record compared); the layout of r41 (DEF and netlist byte-equal, GDS equal but for dates); views bounded by the flat block (-0.19 to -0.01 ns slow); every project check passed but the droop estimate's fast verdict (140.6 of 87.7 mV), listed in signoff/pending; 76.56 mW at 142 MHz by sign-off; manifest 1.4.1 written; 69 min 3 s"

@@ -1,0 +1,455 @@
+BSYNC releases
+==============
+
+BSYNC is released as a flat hard block. Each release is one commit, which a
+clean checkout builds from the RTL to the GDS and signs off with ``make
+signoff SIGNOFF_ARGS=--release``. Its run record in ``runs/`` gives the
+verdicts, and its hand-off manifest lists the files the chip receives.
+
+=======  ===========  =====  ====================================================
+release  commit       run    change
+=======  ===========  =====  ====================================================
+1.4.1    ``9225ab1``  r44    hand-off corrections of 1.4 on its layout: timing
+                             views that bound the flat block, the 142 MHz grade
+                             signed off, final parasitics at the kit's via
+                             resistance, droop with the SRAMs' charge and a
+                             fast-corner verdict
+1.4      ``08f1d2c``  r41    the 1.3 function at 160 MHz in a new layout, which
+                             also serves 142 MHz
+1.3      ``c4dad5e``  r27    a write clears REPORT_DROPS or MISSED_BURSTS, as a
+                             metal-only ECO on the 1.2 layout
+1.2      ``2df4e1c``  r22    the 1.1 function in a new layout with clock gates,
+                             spare cells and decap, 18.6% less power
+1.1      ``eb5e365``  r16    register MISSED_BURSTS as a functional ECO on the
+                             1.0 layout
+1.0      ``ef48ea1``  r13    first release
+=======  ===========  =====  ====================================================
+
+Rebuilding a release
+--------------------
+
+HEAD builds the newest release. Each older release rebuilds from its own
+commit, in a clean clone with ``build/`` linked to a folder of its own. The
+clone must stand apart from this tree's locked files, because the lock now
+holds the limits and bench of 1.4.1, the limits of the 142 MHz
+configuration among them, which no older checkout has:
+
+::
+
+    git clone REPO bsync-1.3 && cd bsync-1.3 && git checkout c4dad5e
+    make signoff SIGNOFF_ARGS=--release     # 1.2 layout, the 1.3 ECO, both sign-offs
+
+The same holds with ``08f1d2c`` for 1.4, ``2df4e1c`` for 1.2 alone,
+``eb5e365`` for the 1.0 layout with the 1.1 ECO and both sign-offs, and
+``ef48ea1`` for 1.0 alone. At HEAD, ``make signoff`` builds release 1.4.1
+from the RTL and signs it off at 160 and at 142 MHz. Nothing at HEAD is
+read by the older builds. Their figures stand in the run records and in
+``runs/runs.csv``, and the table under Figures of 1.4 and earlier releases
+keeps those of 1.4, 1.3 and 1.2.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit ``9225ab1``. It keeps the RTL and the layout of
+1.4 and corrects its hand-off. On a clean checkout, ``make signoff
+SIGNOFF_ARGS=--release`` (run r44) rebuilt the layout, whose DEF equals
+r41's and whose GDS equals it but for time stamps, wrote and read back the
+hand-off, and signed off both grades. ``bsync`` at 160 MHz and
+``bsync_142`` at 142 MHz each gave ``SIGNOFF PASS`` with 30 checks passed,
+the lock checked, the record compared and nothing of sign-off's pending.
+Every project check passed but the droop estimate's fast-corner verdict,
+which fails on this layout as on 1.4's and stands in ``signoff/pending``.
+
+* Timing views. The views' clock tree paths gave the earliest and the latest
+  clock arrival inside the block (0.79 and 1.48 ns for ``clk_core`` at the
+  slow corner of r41, the earliest set by the SRAM read clocks), where the
+  port budgets count from the mean register arrival. A chip timing with
+  ideal clocks therefore read up to 0.69 ns more setup slack and 0.65 ns
+  more hold slack than the flat block. ``make handoff`` now sets both tree
+  paths to the mean arrival, reads each view under 16 conditions a corner
+  (both readers, both grades, ideal and propagated clocks, two drives),
+  folds a margin per port bit into its arcs, and reads it again. It fails
+  on any bit more than 0.01 ns over the block. The 1.4.1 views read 0.01 to
+  0.19 ns less than the block at the slow corner and 0.01 to 0.10 ns less
+  at the fast one (*BSYNC integration notes*, Views against the block).
+* The 142 MHz grade is signed off by the configuration ``bsync_142``, which
+  includes its own locked limits, with ``design_142.json`` for the bench's
+  period, ``constraints/func_7p04.sdc`` and scan port budgets of 2.112 ns.
+  ``signoff/bsync_common.toml`` holds what both configurations share. It
+  passed first in r43 (setup +1.358 ns, 76.56 mW). ``make power-grade`` and
+  the 7.04 ns timing of ``make handoff`` stay as cross-checks.
+* The kit's extra DRC rules ran on the 1.4 layout (r42, 862 rules in
+  28 min) and in r43, and found nothing, so the layout stays. The density
+  rules are not run, since the chip adds the fill.
+* Droop. The estimate now takes each SRAM's access charge from its Liberty
+  at the workload's access rates, and judges the fast corner against the
+  hold slack with the fast corner's own power (106.2 mW) and window
+  (0.199 ns). At the slow corner the worst region sags 51.2 mV against its
+  bound of 104.3 mV (53.3 of 108.7 mV in r41). At the fast corner it sags
+  140.6 mV against 87.7 mV, 36 of 126 regions over with every gate open
+  (about 64 of 92.1 mV in r41, not judged), so ``make droop`` fails. The
+  miss stands in ``signoff/pending``.
+* Timing correlation. The flow's 0.15 ns of setup pessimism against
+  sign-off is the kit's newer cell views. The flow's via resistance, a
+  tenth of the technology LEF's, made the ECO's SPEF read up to 0.024 ns
+  more hold slack than sign-off. The final layout is now extracted again at
+  the LEF's via resistance for the final checks and the hand-off, within
+  0.005 ns of sign-off on 110 worst paths (*BSYNC implementation flow*,
+  Timing correlation). The hand-off's SPEF files are these.
+
+The hand-off files are listed, each marked as the same as in 1.4 or
+changed, in ``runs/handoff_manifest_1_4_1.csv``. The GDS, LEF and netlist
+are those of 1.4. The timing views, the SPEF files and the constraints
+written beside the views changed. The release record gives the figures
+before and after (run record r44).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``08f1d2c``. It is a second speed grade of the 1.3
+function: ``clk_core`` at 160 MHz (6.25 ns), in a new layout built from the
+RTL, with the outline and pins of 1.3, so that the chip can take either
+grade with no change at the block's edge. The same layout serves 142 MHz.
+The RTL is that of 1.3; the paths that 6.25 ns made long are closed by a
+synthesis margin on ``clk_core`` and by clocking the SRAMs' read ports
+0.5 ns ahead of their registers (*BSYNC block specification*, Release
+1.4). On a clean checkout of ``08f1d2c``, ``make signoff
+SIGNOFF_ARGS=--release`` gave ``SIGNOFF PASS`` (30 passed, lock checked,
+record compared, nothing pending) and the project's checks passed (run
+r41, run record r41). The first
+release run, r40 on ``fcf4729``, gave ``SIGNOFF PASS`` too, but two project
+checks failed on faults of their own, which ``08f1d2c`` mends. The 1.4
+hand-off files are listed in
+runs/handoff_manifest_1_4.csv. CI passed
+on a clean clone of ``08f1d2c`` with an empty ``HOME`` (``ci: 8 passed``,
+7 min 39 s).
+
+The plan of 1.4, with the trial at 6.25 ns on the 1.2 flow (r28), the SRAM
+read floor, the clock targets, power at both grades and the droop bound, is
+reviewed in *Design review* (D1 to D17).
+RTL changes for timing were tried and not kept, since sign-off found them
+worse (runs r36 to r38). Integration notes for 1.4, with the timing views,
+the constraints of both grades and the power at each, are in
+*BSYNC integration notes*.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``c4dad5e``. A write of any value to REPORT_DROPS
+(0x006) or MISSED_BURSTS (0x008) now clears that counter, in the cycle
+after the write, with no error report and without losing the events of that
+cycle (*BSYNC interface*, Event counter clears). The
+change was a metal-only ECO on the release 1.2 layout: a scripted stage
+took 82 of 1.2's spare cells in 9 islands, rewired them in Via1 to Metal4
+and moved, added, removed or resized no cell. Metal1, Via4, Metal5,
+TopVia1, TopMetal1 and every base layer are those of 1.2. In that commit
+the RTL and bench changes were patches that make applied to copies of the
+1.2 sources. They are now folded into ``rtl/``, ``tb/`` and the north unit
+bench, and the ECO configuration, patches, stage and checks have left
+HEAD. On a clean checkout of ``c4dad5e``, ``make signoff
+SIGNOFF_ARGS=--release`` built 1.2 from RTL to GDS and 1.3 from it, and gave
+``SIGNOFF PASS`` on both configurations with the release bars (30 and 31
+passed, lock checked, record compared, nothing pending); the project's
+checks passed on both layouts (run r27, 94 min,
+run record r27). An earlier try on
+``a4b2d76`` (r25) was cut off with its machine and has no verdict. The 1.3 hand-off
+files are listed in
+runs/handoff_manifest_1_3.csv.
+
+The plan of the change, its gates, spare cells, timing and masks is the
+section Release 1.3 of *BSYNC block specification*, reviewed in
+*Design review* (C1 to C14). Integration
+notes for 1.3 are in *BSYNC integration notes*, and
+runs/bsync_eco_1_3.png shows the spare cells in
+use, the counters and the new nets.
+
+Releases 1.2, 1.1 and 1.0
+-------------------------
+
+Release 1.2 is commit ``2df4e1c`` (run r22,
+run record r22). It is a new layout
+of release 1.1's function that draws 18.6% less power: 76.54 mW on the
+sign-off workload at the typical corner, against 94.03 mW for 1.1, with 82
+clock gates in the RTL, 675 spare cells in 44 islands and decap placed by
+the charge drawn at the clock edge. Its layout is the base of 1.3 and
+rebuilds from its own commit.
+
+Release 1.1 is commit ``eb5e365`` (run r16,
+run record r16). It added the
+register MISSED_BURSTS (0x008) to the 1.0 layout as a functional ECO. Its
+sources are folded into ``rtl/`` and ``tb/`` of 1.2, and its ECO configuration,
+patches and stage have left HEAD.
+
+Release 1.0 is commit ``ef48ea1`` (run
+r13, run record r13).
+
+Figures of 1.4 and earlier releases
+-----------------------------------
+
+Release 1.4's figures are from its release run r41 (commit ``08f1d2c``),
+whose layout and sign-off figures equal those of r40 and of the record run
+r39. Release 1.3's are from r27 (commit ``c4dad5e``) and 1.2's from r22
+(commit ``2df4e1c``). 1.0 and 1.1 are in their run records (r12 to r16).
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 22 18 22 19 19
+
+   "target", "specification", "1.4 (r41)", "1.3 (r27)", "1.2 (r22)"
+   "clk_core setup, slow corner, 5% OCV, extracted", "6.25 ns from 1.4 (7.04 ns before), slack >= 0", "+0.568 ns", "+0.443 ns at 7.04 ns", "+0.443 ns at 7.04 ns"
+   "setup, typical / fast", ">= 0", "+1.470 / +1.943 ns", "+2.024 / +2.615 ns", "the same"
+   "hold, slow / typical / fast, func and shift", ">= 0", "+0.281 / +0.164 / +0.084 ns", "+0.334 / +0.184 / +0.071 ns", "the same"
+   "shift mode setup, slow / typical / fast", "40 ns", "+26.20 / +26.81 / +27.15 ns", "+26.19 / +26.84 / +27.21 ns", "the same"
+   "the same layout at 7.04 ns, setup slow / hold fast (flow's timer)", ">= 0", "+1.206 / +0.081 ns (``make handoff``)", "", ""
+   "NCO phase loop, no exception", "met", "+0.491 ns", "+0.663 ns", "+0.663 ns"
+   "moving-sum loops, no exception", "met", "+0.835 ns (sum_p_re)", "+0.841 ns (sum_r1)", "+0.841 ns (sum_r1)"
+   "SRAM reads, worst (flow's extraction)", "met", "+0.560 ns (DL2), writes at least +0.613 ns; read clocks 0.5 to 0.6 ns ahead", "", ""
+   "throughput", "1000 east samples per 1,000 cycles", "1000", "1000", "1000"
+   "correction reaches the NCO", "within 21 cycles", "19 cycles by design; the bound is an RTL assertion in every bench run", "the same", "the same"
+   "west-to-east latency", "2L samples plus at most 16 cycles", "2L samples plus 15 cycles, every burst", "the same", "the same"
+   "power, workload, typical", "at most 94.0 mW at 160 MHz; at most 84.6 mW at 142 MHz", "86.13 mW at 160 MHz; 76.99 mW at 142 MHz (``make power-grade``)", "76.55 mW at 142 MHz", "76.54 mW"
+   "static IR drop per rail", "3%", "0.26% (3.11 mV)", "0.28% (3.39 mV)", "0.28% (3.39 mV)"
+   "dynamic droop, worst region (estimate)", "within the setup margin at 1.08 V", "53.3 mV against 108.7 mV", "47.2 mV against 81.3 mV", "47.2 mV against 81.3 mV"
+   "grid current density", "within the technology LEF's limits", "worst carrier at 0.81 of the LEF's figure", "not run", "0.66 of the LEF's figure"
+   "signals / supply layers", "Metal1 to Metal5 / Metal5, TopMetal1", "Metal2 to Metal5 / Metal5 over SRAMs, TopMetal1", "the same", "the same"
+   "outline", "1.6:1, long edges north and south; die at most 2,473,200 um2", "1,988.64 x 1,243.62 um (2,473,112 um2); pins equal to 1.3's, LEF antenna figures new", "as 1.2", "the same"
+   "utilization, final", "54% at the start", "63.2%", "62.7%", "62.7%"
+   "standard cells", "about 31,000 (estimate)", "58,080 synthesized, 68,154 placed without decap and fill", "66,687 placed", "56,120 synthesized, 66,687 placed"
+   "clock gates / clock tree cells", "", "82 / 2,416", "82 / 2,412", "82 / 2,412"
+   "clock insertion and skew, clk_core, slow", "insertion at most 1.5 ns, skew at most 0.30 ns (plan)", "1.446 ns mean, skew 0.252 ns (0.242 ns by sign-off)", "1.576 ns, 0.250 ns", "the same"
+   "spare cells", "about 1% of placed cells", "675 in 44 islands, none used", "82 of 675 used", "675 in 44 islands"
+   "wire length / vias", "", "2.946 m / 489,224", "3.005 m / 480,677", "2.986 m / 479,851"
+   "coverage", "90% lines and branches", "99.5% / 95.3%", "99.5% / 95.3%", "99.5% / 95.2%"
+   "mutants", "26 of 30, 14 of 20 in control", "28 of 30, 19 of 20", "28 of 30, 19 of 20", "28 of 30, 19 of 20"
+   "DRC, LVS, antenna, routing", "clean", "clean", "clean", "clean"
+   "stricter antenna deck (diodes beside SRAM pins)", "clean", "no marker", "no marker", "no marker"
+
+
+Stage power of 1.4 on the final layout (OpenROAD's ``report_power`` on the
+workload's gate-level activity, ``make power-stage``, in r41): 86.62 mW at
+6.25 ns against sign-off's 86.13 mW, and 76.99 mW at 7.04 ns (``make
+power-grade``). Stage power of 1.2: 65.30 mW after synthesis (no clock tree,
+no scan), 66.46 mW after placement and 76.74 mW on the final layout, against
+sign-off's 76.54 mW.
+
+The outline follows from the 1.0 RTL's synthesized area at 54%
+(*BSYNC block specification*, Floorplan): 812,055 um2 of cells and 440,976
+um2 of macros give a core of 2,320,428 um2, 1,926.8 um wide at 1.6:1, which
+rounds to whole sites and rows. 1.2 takes that released core
+(``CORE_SIZE``) and 1.1's pins from a table of the 1.1 abstract, since its
+own netlist would have sized the core one site column and one row larger
+(r17).
+
+
+
+Open items and known weaknesses
+-------------------------------
+
+These are the items that stand at release 1.4.1, new ones first.
+``signoff/pending`` holds one project row, the droop estimate's fast-corner
+verdict. No locked limit misstates the requirements.
+
+- The droop estimate fails at the fast corner on the 1.4 layout, which
+  1.4.1 keeps: with every gate open the worst region (c11r05) sags 140.6 mV
+  against its hold bound of 87.7 mV, and 36 of 126 regions are over. In the
+  workload average 7 regions are over, the worst c02r07 at 132.5 mV against
+  83.7 mV. The estimate is built from upper bounds (charge spread evenly
+  over a 0.199 ns window, every gate open in one cycle, all SRAM access in
+  the window, the block's worst hold slack for every region, the sag taken
+  as present while the capturing clock passes), and with the same charge a
+  window of 0.35 ns would pass. A layout that may move can take new decap
+  targets that count the SRAMs' charge and the fast window.
+- The slow-corner droop bound still takes the block's worst setup slack
+  for every region, and the estimate's slow charge still uses the ratio
+  0.818 where the fast-corner script measured 0.829.
+- The stages of the flow repair on the platform's via resistance, a tenth
+  of the technology LEF's, so the ECO's own SPEF reads up to 0.024 ns more
+  hold slack than sign-off on some paths into the SRAMs and clock gates.
+  Only the final checks and the hand-off read the layout at the LEF's value.
+  Giving it to the stages would move the layout.
+- The flow reads the kit's cell views and sign-off the OpenROAD platform's
+  copy of an older revision, which is 0.24 to 0.28 ns faster on the deep
+  paths. The flow's setup figures are therefore pessimistic, and its mean
+  ``clk_core`` insertion on the LEF's via resistance, 1.495 ns at the slow
+  corner, stands 0.005 ns under the clock report's target of 1.5 ns, where
+  sign-off gives 1.441 ns.
+- On paths to output ports sign-off reports 0.03 to 0.11 ns more slack than
+  its own inputs give in the layout tool. The cause was not found, and the
+  timing correlation does not judge those paths. The rest of the extraction
+  differs by -0.10 to +0.03 ns a path and was not split further.
+- The views' margins come from the same comparison that then checks them,
+  so at the 16 conditions the bound holds largely by construction. Each
+  check reads the written Liberty again in both readers. Away from those
+  conditions it was tried only once: a weak driver on the clock ports, on
+  views with the clock tree paths as written (up to 0.07 ns over the block
+  at data ports, not measured on the 1.4.1 views). The propagated-clock
+  reading is an emulation of the chip's tree, with no common path credit.
+- One set of arcs bounds ideal and propagated clocks, which read up to
+  0.17 ns apart, so a chip after its tree sees up to 0.19 ns of pessimism
+  at the slow corner. The reset ports' arcs are recovery checks and read
+  1.0 to 1.6 ns below the block with propagated clocks.
+- The kit's density rules were not run, because the block draws no fill.
+
+The items of 1.4 that 1.4.1 did not change stand as listed below.
+
+Items as listed at release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list below is the one that release 1.4 gave, unchanged. Where 1.4.1
+changed an item, a note in brackets after it says how.
+
+Nothing is pending in ``signoff/pending``, and no locked limit misstates the
+requirements. What follows is left open, estimated or weak. Items of 1.4
+come first. [1.4.1: ``signoff/pending`` holds one project row, the droop
+estimate's fast-corner verdict.]
+
+- The RTL was not changed for 160 MHz. Changes aimed at the trial's worst
+  paths were built and judged by sign-off, and lowered its slack (a loaded
+  DL2 output, and 155 more registers that took the ``clk_core`` tree to
+  1.70 ns of mean insertion), so they were not kept (runs r36 to r38). The
+  deep datapath stages close on the synthesis margin alone, at +0.42 to
+  +0.48 ns by the flow's estimate, and the NCO loop at +0.491 ns.
+- The flow's own timing stands 0.15 ns under sign-off's on the 1.4 layout
+  (+0.416 against +0.568 ns), against 0.07 ns in 1.2; the flow's figures in
+  the plan and the run records are its own. [1.4.1: the gap is the cells'
+  Liberty, since the flow reads the kit's newer views, 0.24 to 0.28 ns
+  slower on the deep paths. The flow's via resistance, a tenth of the
+  technology LEF's, worked the other way, by up to +0.024 ns of hold. The
+  final checks and the hand-off now read the final layout extracted at the
+  LEF's via resistance, within +0.005 ns of sign-off on 110 paths
+  (*BSYNC implementation flow*, Timing correlation).]
+- The SRAM read clocks stand 0.5 to 0.6 ns ahead of the registers, which
+  takes that much from the macros' input setup (still over 0.5 ns) and adds
+  it to their read paths' hold. The droop estimate treats a read path's
+  macro access like logic under the alpha-power fit, and does not model the
+  SRAMs' own current, so the figures of the regions beside the delay lines
+  are estimates. [1.4.1: the estimate takes each SRAM's access charge from
+  its Liberty at the workload's access rates.]
+- The droop bound takes sign-off's worst setup slack for the whole block,
+  not each region's own.
+- The 142 MHz power comes from the project's script on the 160 MHz layout,
+  not from sign-off, which reads one period. The workload brings a sample
+  in 99% of the cycles at either period; a real 128 MS/s input at 160 MHz
+  fills 80% of them and draws less. [1.4.1: the configuration ``bsync_142``
+  signs off the same layout at 7.04 ns, power included, and ``make
+  power-grade`` stays as a cross-check.]
+- The 142 MHz grade's timing at 7.04 ns is the flow's timer on the final
+  layout and extraction (``make handoff``), not sign-off's. [1.4.1: signed
+  off by ``bsync_142``.]
+- The clock tree's skew target is 0.30 ns, against 0.250 ns in 1.2; the
+  skew is 0.252 ns (0.242 ns by sign-off).
+- The kit gives no resolution time constant for the synchronizers, so no
+  failure rate is computed at 6.25 ns; the plan gives the resolution time.
+- The review's first reading ended after its eleventh finding, and a
+  second reading supplied the rest (D12 to D17).
+- Items of 1.3 stand as its record gives them
+  (run record r27), but those of its
+  ECO, which 1.4 does not carry. The north unit bench now puts two to five
+  drops and a miss into the clear cycle and is seen to fail on a late and
+  an early clear. The check at the ports that places the clear cycle was
+  still not seen failing on a late clear, which other checks catch first.
+
+- The block places 2.2 times the specification's estimate of 31,000 cells
+  (68,154 in r41, 66,687 in r22; synthesis gives 1.9 times). The matched filter is at
+  24 taps, the nearest to the estimate that keeps L = 16 unambiguous
+  (runs/taps.rst); the rest is the full-precision sample
+  path, its pipelines and the two FIFOs.
+- The dynamic drop is estimated, not analysed. ``make droop`` takes the
+  charge that each region's cells draw in the first 0.5 ns after the
+  ``clk_core`` edge (from sign-off's per-instance power) against the region's
+  decap and a lumped model of its rails, via stacks and straps, in the
+  workload's average and with every gate open. In r41 the worst region
+  sags 53.3 mV against its bound of 108.7 mV (47.2 of 81.3 mV in 1.2), the
+  sag that would use up the
+  slow corner's setup slack at 1.08 V by an alpha-power fit to the kit's
+  slow models (*BSYNC implementation flow*, Decap and dynamic drop). It
+  leaves out the package's inductance and resonance, sharing between
+  regions beyond the lumped model, glitches, the SRAMs' own current profile
+  and the time profile within the window. Its slow-corner charge takes the
+  slow-to-typical power ratio 0.818 from the layout tool's power report,
+  which gives a register's clock pin half the power that sign-off gives;
+  the ratio was not measured with sign-off's figures. Hold at the fast
+  corner is printed and not judged: in r41 a sag of 92.1 mV would use up
+  the 0.084 ns of hold slack, and the worst region would sag about 64 mV,
+  but the fast corner's power and window were not measured. [1.4.1: the
+  fast corner's power (106.2 mW) and window (0.199 ns) are measured, and the
+  fast verdict is judged. It fails, and stands among the open items.]
+- Metal5 straps stand only over the SRAMs. Over the cells, TopMetal1 reaches
+  the rails by via stacks, because Metal5 straps on the rails walled off
+  north-south routing (run r08).
+- The density rules were not run: the block draws no metal fill, which the
+  chip adds. At a release sign-off leaves out the kit's extra DRC rules for
+  a design of over 10,000 cells; they were run alone on the same layout
+  (sign-off's drc check on r21's files) and passed in 23 min. [1.4.1: they
+  ran on the 1.4 layout in r42, 862 rules in 28 min, and found nothing. The
+  density rules are still not run.]
+- The current-density check reads the technology LEF's via limits per cut,
+  as the SG13G2 Process Specification (Rev. 1.2, section 2.15) gives them:
+  mA a via, for 11 years at 105 C. The LEF holds those figures unconverted
+  where its syntax means mA/um2; only that literal reading would put the via
+  stacks over their limit, at 1.66 times in 1.2 (1.5 in 1.0). ``make
+  em-check``, part of ``make signoff`` from 1.4, puts the grid's worst carrier
+  at 0.81 of the LEF's figure in r41 (a cell's Metal1 supply pin; 0.66 in
+  1.2, which was 0.29 of the specification's), and the kit gives no
+  derating above 105 C (*BSYNC implementation flow*, Power grid).
+- Sign-off's rtl check proves all but 450 of 23,821 compare points of 1.4
+  (r41; 450 of 23,818 in 1.2, 442 of 23,770 in 1.0 and 445 of 23,821 in
+  1.1); those, in the
+  correlator's split products, rest on 20,000 random cycles. The
+  equivalence of the placed and final netlists with the RTL is a full
+  proof. The count also depends on whether the check's second ABC step ends
+  within its time limit: in a clean-checkout run of ``c8b8f31`` the 1.0
+  check's step had not ended, with other checks busy, and left 740 points
+  to random cycles, where the 1.1 check's step ended after 5 min 37 s. The
+  earlier README blamed another build of the command or its tools, which
+  was wrong. ``patience = 6`` now gives that step 12 minutes.
+- Mutants: sign-off caught 28 of 30 and 19 of 20 in control. Survivors 15
+  (the seed write-back skid gate's clock stuck at 0) and 18 (the egress
+  buffer's later words waiting for an idle port) change outputs that the
+  locked bench does not reach; they stay as misses of the bench, and ``make
+  -C tests/unit survivors``, in ``make signoff``, sees the north unit bench
+  fail on each. Control survivor 90 (``u_report.head_q`` without reset) is
+  proved to change no output by ``make formal``. Mutants that sign-off sets
+  aside by rule are redrawn by it and not proved here.
+- Branch coverage is 95.3% (99.5% of lines) in 1.4, against 98.8% in 1.1. Of the
+  29 uncovered branches, 26 are a gated register's own hold branch, which
+  no clock edge reaches because the gate passes no edge when the register
+  would hold; two are case defaults; one is forwarding from the seed
+  write-back skid (``seeds.sv``), which the locked bench never fills (the
+  north unit bench does).
+- The CORDIC's hold proof (``cordic_hold``) assumes what the matched filter
+  does: its maximum changes only together with ``max_valid``. That
+  assumption is not proved on the matched filter.
+- ``make equiv-release`` needs the git history (it synthesizes the 1.3
+  sources as folded in at ``5bc4f35``), so it runs in ``make signoff`` and not
+  in CI.
+- In 1.2, three clock gates whose registers spread over 364 to 1,201 um stood 114
+  to 183 um from their registers, over the clock report's 100 um rule for
+  gates with registers within 200 um; the report listed them as spread, with
+  their subtree delay and offset, all within 0.1 ns of the clock's mean
+  (*Design review*, P3).
+- The 59 spare flops sit on clock leaves so that a metal-only change needs
+  no new clock buffer; they draw about 0.35 mW.
+- Stage power uses the simulator's Verilator-compatible build for the
+  gate-level workload runs, because Verilator 5.046 stops with an internal
+  error on the gated netlists (*Tools*). Its
+  final-layout figure is within 0.3% of sign-off's.
+- Seed forwarding is placed on purpose only for the first row of a request
+  that waits behind another, from the write register; forwarding from the
+  skid and to later rows is reached only where traffic meets it.
+- The reset sweeps use one traffic pattern of miss reports; a report made
+  while the north side is in reset is not swept. The MISSED_BURSTS sweep
+  over the burst-end cycle uses one read position and one terminal.
+- The hand-off Liberty views leave out the reset ports' one-period bounds and
+  the crossing exceptions. No data port arc is affected; the views read up
+  to 0.39 ns more port slack than the flat block in r22, and up to 0.69 ns
+  in r41, where the widest differences were not traced to their ports
+  (*BSYNC integration notes*). [1.4.1: traced to the views' clock tree
+  paths, which gave the earliest and latest clock arrival in the block where
+  the port budgets count from the mean. The views of 1.4.1 are bounded by
+  the flat block (*BSYNC integration notes*, Views against the block).]
+- The reference model puts the burst end of a miss 2 cycles ahead of the
+  design (it calls that cycle nominal), and performs a register read once the
+  egress path has room where the design reads when the parser presents it.
+  The count rule of MISSED_BURSTS is stated against the cycle in which the
+  miss report is queued or dropped, which the bench marks by REPORT_DROPS.
