@@ -432,17 +432,19 @@ In ``func`` the chains carry nothing, but ``scan_out`` follows the last flop
 of each chain and must still be timed. The same 30% gives 2.1 ns on
 ``clk_core`` and 3.0 ns on ``clk_fab``, which is less than the other ports on
 those clocks take, so it adds no new limit. From release 1.4 the ``clk_core``
-figure is 1.875 ns (30% of 6.25 ns). ``scan_en`` and ``test_mode`` are
+figure is 1.875 ns (30% of 6.25 ns), and 2.112 ns (30% of 7.04 ns) in the
+configuration of the 142 MHz grade. ``scan_en`` and ``test_mode`` are
 held by case analysis in both modes and need no budget.
 
-============================  ========  =====  ===========  ============
-ports                         clock     mode   input (ns)   output (ns)
-============================  ========  =====  ===========  ============
-scan_in[6:0], scan_out[6:0]   clk_core  shift  0.0 to 12.0  0.0 to 12.0
-scan_in[7], scan_out[7]       clk_fab   shift  0.0 to 12.0  0.0 to 12.0
-scan_in[6:0], scan_out[6:0]   clk_core  func   0.0 to 1.875 0.0 to 1.875
-scan_in[7], scan_out[7]       clk_fab   func   0.0 to 3.0   0.0 to 3.0
-============================  ========  =====  ===========  ============
+============================  ========  ==========  =============  =============
+ports                         clock     mode        input (ns)     output (ns)
+============================  ========  ==========  =============  =============
+scan_in[6:0], scan_out[6:0]   clk_core  shift       0.0 to 12.0    0.0 to 12.0
+scan_in[7], scan_out[7]       clk_fab   shift       0.0 to 12.0    0.0 to 12.0
+scan_in[6:0], scan_out[6:0]   clk_core  func        0.0 to 1.875   0.0 to 1.875
+scan_in[6:0], scan_out[6:0]   clk_core  func, 7.04  0.0 to 2.112   0.0 to 2.112
+scan_in[7], scan_out[7]       clk_fab   func        0.0 to 3.0     0.0 to 3.0
+============================  ========  ==========  =============  =============
 
 Latency budget of the frequency correction
 ------------------------------------------
@@ -1321,3 +1323,28 @@ carries the functional constraints at both periods (``bsync.sdc`` at
 6.25 ns, ``bsync_7p04.sdc`` at 7.04 ns), and ``make handoff`` times the
 final layout at 7.04 ns at both corners as well. The Liberty views hold
 arcs and checks, not the period, so one pair serves both grades.
+
+Release 1.4.1: hand-off corrections
+-----------------------------------
+
+Release 1.4.1 keeps the RTL, the constraints' content and the layout of
+1.4, and changes what the block hands to the chip and how it is checked:
+
+* The 142 MHz grade has a sign-off configuration of its own, with the
+  functional constraints at 7.04 ns (``constraints/func_7p04.sdc``, which
+  reads the same functional mode as ``func.sdc``), the scan port budgets
+  above and its own locked limits (84.6 mW).
+* The timing views give the mean register arrival as their clock tree paths
+  and carry margins that bound them by the flat block at both grades, with
+  ideal and with propagated clocks (*BSYNC integration notes*, Views against
+  the block).
+* The final checks, the hand-off and its SPEF files read the final layout
+  extracted at the technology LEF's via resistance, which the flow's stages
+  set at a tenth (*BSYNC implementation flow*, Timing correlation). The
+  stages keep their setting, since changing it would move the layout.
+* The droop estimate counts the SRAMs' access charge from their views and
+  judges the fast corner against the hold slack. On the 1.4 layout the fast
+  corner fails (*BSYNC implementation flow*, Decap and dynamic drop), which
+  new decap targets in a later layout must answer.
+
+No unit, memory, clock or floorplan changes, so the plan's budgets stand.
