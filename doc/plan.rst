@@ -1221,23 +1221,23 @@ The paths that the trial gives were reworked at their cause in the RTL,
 with no stage added to either latency path and no cycle of the interface
 changed, and the rework was judged by sign-off on the routed layout:
 
-=============  ==============================================================
-unit           change tried
-=============  ==============================================================
-``nco``        The 24-bit phase add in two 12-bit halves, the upper half
-               formed for both carries and picked by the lower carry. The
-               loop stays one register to itself.
-``burst_ctrl`` The context write data loaded in the cycle after an
-               estimate, a context load or a filter shift change, in place
-               of a 64-bit compare, which also leaves the write gate's
-               enable.
-``derot``      The gain loaded two stages earlier, so the gain multiplies
-               start from registers.
-``corr``       Duplicates of the high-fanout registers (energy operands,
-               masks and clear, and a third register on the DL2 word).
-``detect``     The threshold product in four parts from local copies of
-               the threshold, the floor and the upper R2 bits.
-=============  ==============================================================
+==============  ==============================================================
+unit            change tried
+==============  ==============================================================
+``nco``         The 24-bit phase add in two 12-bit halves, the upper half
+                formed for both carries and picked by the lower carry. The
+                loop stays one register to itself.
+``burst_ctrl``  The context write data loaded in the cycle after an
+                estimate, a context load or a filter shift change, in place
+                of a 64-bit compare, which also leaves the write gate's
+                enable.
+``derot``       The gain loaded two stages earlier, so the gain multiplies
+                start from registers.
+``corr``        Duplicates of the high-fanout registers (energy operands,
+                masks and clear, and a third register on the DL2 word).
+``detect``      The threshold product in four parts from local copies of
+                the threshold, the floor and the upper R2 bits.
+==============  ==============================================================
 
 The flow's estimate rose from +0.326 to +0.351 ns and the NCO loop from
 +0.50 to +1.05 ns, but sign-off gave +0.462 ns against +0.558 ns for the
