@@ -108,6 +108,34 @@ clk_core insertion, slow, flow / sign-off   1.446 / 1.441 ns                1.49
 kit's extra DRC rules                       not run                         no marker (r42, r43)
 ==========================================  ==============================  ==============================
 
+The worst view minus block of each port group, that is the most
+optimistic bit, in ns. A positive figure is slack that the view reads and
+the flat block does not. Before is r41's 1.4 views, read with ideal clocks
+under ``func.sdc`` by both readers; after is r44's 1.4.1 views over all 16
+conditions of a corner.
+
+=======  ====  =====  ==============  ==============  ==============  ==============
+group    dir   check  slow, before    slow, after     fast, before    fast, after
+=======  ====  =====  ==============  ==============  ==============  ==============
+dec_*    in    setup  +0.690          -0.018          +0.272          -0.014
+dec_*    in    hold   +0.228          -0.010          +0.098          -0.011
+eq_*     in    setup  +0.690          -0.018          +0.272          -0.014
+eq_*     in    hold   +0.228          -0.010          +0.098          -0.011
+eq_*     out   setup  +0.183          -0.010          +0.079          -0.010
+eq_*     out   hold   +0.623          -0.010          +0.253          -0.010
+fft_*    out   setup  +0.160          -0.010          +0.079          -0.012
+fft_*    out   hold   +0.623          -0.010          +0.253          -0.010
+mac_*    in    setup  +0.108          -0.015          +0.054          -0.011
+mac_*    in    hold   +0.148          -0.016          +0.059          -0.015
+mac_*    out   setup  +0.119          -0.010          +0.046          -0.010
+mac_*    out   hold   +0.079          -0.010          +0.042          -0.011
+scan_*   in    setup  +0.690          -0.016          +0.271          -0.012
+scan_*   in    hold   +0.228          -0.010          +0.098          -0.011
+scan_*   out   setup  +0.184          -0.012          +0.079          -0.010
+scan_*   out   hold   +0.647          -0.012          +0.253          -0.011
+rst_*    in    setup  +2.843          -0.011          +1.114          -0.010
+=======  ====  =====  ==============  ==============  ==============  ==============
+
 The views of 1.4 were read with ideal clocks under ``func.sdc`` alone. The
 views of 1.4.1 are read under 16 conditions at each corner (both readers,
 both grades, ideal and propagated clocks, two drives) and the ranges cover
