@@ -6,25 +6,9 @@ import re
 import sys
 
 from handoff_bound import pin_blocks, timing_groups
+from handoff_views import read_clocks
 
 TREE_PATHS = ("min_clock_tree_path", "max_clock_tree_path")
-
-
-def read_clocks(path):
-    """{clock: (mean arrival, reference early, reference late, port transition)} of the flat block."""
-    clocks = {}
-    with open(path) as lines:
-        for number, line in enumerate(lines, 1):
-            words = line.split()
-            try:
-                if len(words) != 5:
-                    raise ValueError
-                clocks[words[0]] = tuple(float(word) for word in words[1:])
-            except ValueError:
-                sys.exit(f"handoff_clock_tree: {path}:{number}: cannot read '{line.strip()}'")
-    if not clocks:
-        sys.exit(f"handoff_clock_tree: {path} names no clock")
-    return clocks
 
 
 def templates(text):
@@ -81,7 +65,7 @@ def main():
 
     with open(args.view_lib) as liberty:
         text = liberty.read()
-    clocks = read_clocks(args.clocks)
+    clocks = read_clocks(args.clocks, "handoff_clock_tree")
     index_of = templates(text)
     pieces = []
     last = 0

@@ -24,7 +24,8 @@ def read_slacks(path, ports):
     return slacks
 
 
-def read_clocks(path):
+def read_clocks(path, program="handoff_views"):
+    """{clock: (mean arrival, reference early, reference late, port transition)} of the flat block."""
     clocks = {}
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
@@ -32,9 +33,11 @@ def read_clocks(path):
             try:
                 if len(words) != 5:
                     raise ValueError
-                clocks[words[0]] = tuple(float(word) for word in words[1:4])
+                clocks[words[0]] = tuple(float(word) for word in words[1:])
             except ValueError:
-                sys.exit(f"handoff_views: {path}:{number}: cannot read '{line.strip()}'")
+                sys.exit(f"{program}: {path}:{number}: cannot read '{line.strip()}'")
+    if not clocks:
+        sys.exit(f"{program}: {path} names no clock")
     return clocks
 
 
@@ -101,7 +104,7 @@ def main():
              "under the same constraints. Each column covers both readers and both drive conditions of its grade and "
              "clock mode, and gives view minus block over the group's bits.",
              "Flat block, mean clock arrival at the registers and the reference register's early and late arrival: "
-             + ", ".join(f"{clock} {mean:.3f} ({early:.3f}, {late:.3f})" for clock, (mean, early, late) in clocks.items()) + ".",
+             + ", ".join(f"{clock} {mean:.3f} ({early:.3f}, {late:.3f})" for clock, (mean, early, late, _) in clocks.items()) + ".",
              f"Readings: {'; '.join(f'{column}, {label}' for column, label, _, _ in readings)}."]
     if args.bound is not None:
         limit = f", nor more than {args.pessimism:.3f} ns below it at a data or scan bit" if args.pessimism is not None else ""
