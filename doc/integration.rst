@@ -475,11 +475,16 @@ keep the before figures as margin at the ports.
 The bound has limits that the chip must respect:
 
 * The clock ports must be driven at least as strongly as the budgets assume.
-  With an ``sg13g2_buf_1`` on ``clk_core`` and ``clk_fab`` as well, views
-  with margins but with the clock tree paths as written read up to 0.07 ns
-  more than the block at data ports and 0.15 ns at the reset ports at the
-  slow corner, in a single run on r41's layout. This was not measured on
-  the 1.4.1 views.
+  With an ``sg13g2_buf_1`` on ``clk_core`` and ``clk_fab`` as well, the
+  1.4.1 views read more than the block. With ideal clocks that is up to
+  0.063 ns at a data port (hold of ``dec_i[5]``, OpenSTA) and 0.149 ns at
+  the reset ports at the slow corner, and up to 0.017 and 0.044 ns at the
+  fast corner. With propagated clocks it is up to 0.113 ns at the slow
+  corner (setup of ``mac_in_valid``) and 0.027 ns at the fast one, where the
+  budgets still move by the arrivals of the strong driver. These come from
+  a single run under ``func.sdc`` on the layout of r44, with copies of the
+  hand-off scripts that also drive the clock ports weakly, which ``make
+  handoff`` does not repeat.
 * The reset ports are held to the bound as well, but their arcs are
   recovery checks against the clock while the block bounds them by one
   period from the pin (next section). Their margins are 2.95 ns on

@@ -280,10 +280,12 @@ verdict. No locked limit misstates the requirements.
 - The views' margins come from the same comparison that then checks them,
   so at the 16 conditions the bound holds largely by construction. Each
   check reads the written Liberty again in both readers. Away from those
-  conditions it was tried only once: a weak driver on the clock ports, on
-  views with the clock tree paths as written (up to 0.07 ns over the block
-  at data ports, not measured on the 1.4.1 views). The propagated-clock
-  reading is an emulation of the chip's tree, with no common path credit.
+  conditions it was tried only once, with an ``sg13g2_buf_1`` on the clock
+  ports as well: the 1.4.1 views then read up to 0.063 ns over the block at
+  a data port with ideal clocks and 0.113 ns with propagated ones at the
+  slow corner, and 0.149 ns at the reset ports, so the chip must drive the
+  clock ports at least as the budgets assume. The propagated-clock reading
+  is an emulation of the chip's tree, with no common path credit.
 - One set of arcs bounds ideal and propagated clocks, which read up to
   0.17 ns apart, so a chip after its tree sees up to 0.19 ns of pessimism
   at the slow corner. The reset ports' arcs are recovery checks and read

@@ -163,5 +163,10 @@ Not run or not judged
   r41's files and in r43 on the working tree's rebuild of the same layout.
 * Sign-off's rtl check leaves 450 of 23,821 compare points to 20,000
   random cycles in both configurations.
-* The weak clock driver case of the views was not measured on the 1.4.1
-  views.
+* The weak clock driver case of the views is not part of ``make handoff``.
+  A single run after r44 on the same layout, with copies of the hand-off
+  scripts that drive the clock ports by an ``sg13g2_buf_1`` too, put the
+  1.4.1 views up to 0.063 ns (ideal clocks) and 0.113 ns (propagated) over
+  the block at data ports at the slow corner, and 0.149 ns at the reset
+  ports, which the integration notes give as a limit the chip must
+  respect.
