@@ -14,18 +14,22 @@ and one layout serves two speed grades of `clk_core`: 160 MHz and 142 MHz.
 ## Status
 
 **Release 1.4.1 is commit `9225ab1`** (run r44,
-[runs/r44_release_1_4_1.rst](runs/r44_release_1_4_1.rst)). On a clean checkout, `make signoff
-SIGNOFF_ARGS=--release` rebuilt the 1.4 layout (DEF and GDS equal to r41's
-but for time stamps), wrote and read back the hand-off, and gave:
+[runs/r44_release_1_4_1.rst](runs/r44_release_1_4_1.rst)). On a clean
+checkout, `make signoff SIGNOFF_ARGS=--release` rebuilt the 1.4 layout (DEF
+equal to r41's, GDS equal but for time stamps), wrote and read back the
+hand-off, and gave:
 
 | configuration | grade | verdict |
 |---|---|---|
 | `bsync` | `clk_core` 160 MHz (6.25 ns) | `SIGNOFF PASS`, 30 passed, release bars |
 | `bsync_142` | `clk_core` 142 MHz (7.04 ns) | `SIGNOFF PASS`, 30 passed, release bars |
 
-Every project check passed but the droop estimate's fast-corner verdict, which fails on this layout as on 1.4's and stands in `signoff/pending` (Open items). The hand-off files are listed, with those that differ from
-1.4's, in [runs/handoff_manifest_1_4_1.csv](runs/handoff_manifest_1_4_1.csv).
-CI passed on a clean clone of `10a7088`, whose code is that of `9225ab1`, with an empty `HOME` (`ci: 8 passed`, 8 min 6 s).
+Every project check passed but the droop estimate's fast-corner verdict,
+which fails on this layout as on 1.4's and stands in `signoff/pending` (Open
+items). The hand-off files are listed, each marked against 1.4's, in
+[runs/handoff_manifest_1_4_1.csv](runs/handoff_manifest_1_4_1.csv). CI
+passed on a clean clone of `f3c0a85` with an empty `HOME` (`ci: 8 passed`,
+7 min 1 s).
 
 ## Releases
 
