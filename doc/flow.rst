@@ -1160,8 +1160,11 @@ Release 1.4 at 6.25 ns
   the workload simulated and the clock timed at 7.04 ns, and fails above
   the 1.2 goal of 84.6 mW; ``make test-power-grade`` sees its verdict fail.
   ``make power-stage`` gives the same at 6.25 ns, beside sign-off's figure.
+  From release 1.4.1 sign-off's ``bsync_142`` gives the 142 MHz power, and
+  this script is a cross-check (76.99 against 76.56 mW, r44).
 * ``make handoff`` also times the final layout under the constraints at
-  7.04 ns, at both corners, and writes them as ``bsync_7p04.sdc``.
+  7.04 ns, at both corners, and writes them as ``bsync_7p04.sdc``. From
+  1.4.1 this too is a cross-check of ``bsync_142``.
 * The decap targets come from sign-off's power table of r33, the first
   layout at 6.25 ns with the synthesis margin and the early SRAM clocks.
 

@@ -1273,6 +1273,8 @@ with that activity at the typical corner, with the final parasitics and
 the functional constraints at 7.04 ns. It fails ``make signoff`` above
 84.6 mW (``make test-power-grade`` sees the verdict fail). The same script
 at 6.25 ns cross-checks sign-off's figure (86.54 against 86.06 mW on r33).
+From release 1.4.1 the configuration ``bsync_142`` signs off the power at
+7.04 ns (76.56 mW, r44), and ``make power-grade`` stays as a cross-check.
 
 Droop
 ~~~~~
