@@ -79,6 +79,11 @@ Make targets
   sram-charge`` and ``make droop-power`` make its SRAM and fast-corner
   tables, and ``make decap-targets`` writes the decap of each region from a
   named sign-off run (Decap and dynamic drop).
+* ``make handoff-pins`` holds the LEF's pins to those of the 1.1 abstract
+  alone, ``make cell-account`` counts the cells that each stage adds,
+  ``make power-units`` gives the power of a sign-off run by unit and kind,
+  and ``make bank-activity`` each register bank's load share on the
+  workload.
 * ``make timing-correlation`` times the same worst paths in the flow's
   setting and in sign-off's and fails where the flow reads more slack,
   ``make test-timing-correlation`` feeds it parasitics with less
