@@ -97,16 +97,8 @@ GDS_LAYOUTS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$
 def_to_gds = $(PYTHON_EXE) scripts/def2gds.py --def $(1) --lyt $(PLATFORM_DIR)/sg13g2.lyt \
 	$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LAYOUTS)) --top $(DESIGN_TOP) --out $(2)
 
-$(FLOW_OUT)/final/bsync.gds: $(FLOW_OUT)/12_eco.odb scripts/def2gds.py $(FLOW_OUT)/final_rc/bsync_slow.spef
+$(FLOW_OUT)/final/bsync.gds: $(FLOW_OUT)/12_eco.odb scripts/def2gds.py
 	$(call def_to_gds,$(FLOW_OUT)/final/bsync.def,$@)
-
-# FINAL PARASITICS
-# The final layout is extracted again with the kit's via resistance, for the
-# final checks, the hand-off and its views.
-$(FLOW_OUT)/final_rc/bsync_slow.spef: $(FLOW_OUT)/12_eco.odb flow/final_extract.tcl flow/final_parasitics.tcl
-	rm -rf $(@D)
-	$(PNR_RUN) flow/final_extract.tcl > $(FLOW_OUT)/final_extract.log 2>&1 || { tail -20 $(FLOW_OUT)/final_extract.log; exit 1; }
-	grep "^final_extract:" $(FLOW_OUT)/final_extract.log
 
 # FINAL CHECKS
 # Clock insertion and skew, port registers against the mean arrival, clock

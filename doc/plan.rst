@@ -1350,3 +1350,104 @@ Release 1.4.1 keeps the RTL, the constraints' content and the layout of
   new decap targets in a later layout must answer.
 
 No unit, memory, clock or floorplan changes, so the plan's budgets stand.
+
+Release 1.5: fast-corner droop
+------------------------------
+
+Release 1.5 keeps the RTL of 1.3, the constraints, the outline and the pins
+of 1.4, and lays the block out again so that the droop estimate passes at
+the fast corner as well as at the slow one (*BSYNC implementation flow*,
+Decap and dynamic drop). The estimate's model and the way its bounds come
+from the sign-off run stay as in 1.4.1.
+
+Power grid levers
+~~~~~~~~~~~~~~~~~
+
+On the 1.4.1 layout (r44) the fast corner fails: with every gate open the
+worst region, c11r05 (gated registers in the east of the core, no SRAM),
+sags 140.6 mV against its hold bound of 87.7 mV, and c02r07 (the strip of
+rows between DL1's halo and the region's lower edge) 132.8 mV against
+83.7 mV. The window (0.199 ns) is too short for decap to help (RC is at
+most 0.10 ns), so the sag is close to (Q / w) R: it falls with the grid's
+resistance R, with the region's charge Q, and the bound rises with the
+hold slack. ``make droop-levers`` (``scripts/droop_levers.py``) runs the
+estimate on r44's sign-off files with one input changed at a time, in the
+worse scenario at the fast corner:
+
+=============================================  ================  ================  =========
+lever                                          c11r05 (mV)       c02r07 (mV)       regions
+                                                                                   over
+=============================================  ================  ================  =========
+as it stands, hold slack 0.084 ns              140.6 of 87.7     132.8 of 83.7     36
+hold slack 0.100 ns (the flow's 1.4 margin)    140.6 of 101.6    132.8 of 97.6     12
+hold slack 0.120 ns                            140.6 of 118.5    132.8 of 114.5    3
+hold slack 0.150 ns                            140.6 of 142.0    132.8 of 138.0    0
+hold slack 0.180 ns                            140.6 of 163.6    132.8 of 159.6    0
+Via2 to Via4 of the rail stacks in two rows    114.1 of 87.7     107.2 of 83.7     7
+the same with TopVia1 in two rows as well      109.5 of 87.7     102.8 of 83.7     4
+half the strap pitch east of x = 1,000 um      66.1 of 87.7      132.8 of 83.7     16
+registers' charge x 0.75 in both regions       105.5 of 87.7     105.9 of 83.7     36
+registers' charge x 0.50 in both regions       70.3 of 87.7      79.0 of 83.7      34
+hold slack 0.150 ns and Via2 to Via4 doubled   114.1 of 142.0    107.2 of 138.0    0
+=============================================  ================  ================  =========
+
+* Hold slack. Every region meets its bound at a fast-corner hold slack of
+  0.148 ns (c11r05 0.148, c02r07 0.143). On r44 the flow's own reading of
+  the final layout had 2,133 endpoints under 0.16 ns and 3,692 under
+  0.18 ns at that corner, each a candidate for a hold cell.
+* Cuts. A rail stack is Via1 to Via4 of one row of five cuts (20 ohm a
+  cut) and TopVia1 of two (4 ohm a cut), 18 ohm in all, half of a full
+  region's 3.5 ohm. The rail's 0.44 um holds Via1 to one row, but Via2 to
+  Via4 land on pads of Metal2 to Metal5 that may be taller. Two rows of
+  five take the stack to 12 ohm and c11r05 down by 26.5 mV. With three
+  cuts around it a cut needs 0.29 um of spacing (the technology LEF), so
+  the rows stand 0.48 um apart and the pads are about 0.8 um tall, against
+  0.44 um. TopVia1 in two rows would take 4.6 mV more and need a Metal5 pad
+  of 1.46 um across the horizontal tracks at every stack; it is left out.
+* Strap pitch. A second pair midway between the pairs over the east core
+  takes c11r05 to 66.1 mV, the largest single lever there, and does nothing
+  for c02r07. The straps are the block's supply pins on TopMetal1, and the
+  LEF's pins must equal 1.4's in shape and place, so this lever is not
+  taken. Metal5 straps over the logic were rejected in 1.0 (the rail via
+  arrays along them close Metal2 to Metal4 to north-south wires).
+* Register density. Spreading c11r05's registers over a third more rows
+  takes it to about 105 mV, which still needs 0.12 ns of hold slack. The
+  registers of c02r07 take DL1's read data beside its pins; moving them out
+  of the channel rows costs the read path. Neither is a setting of the
+  flow, and it is not taken.
+
+Both the hold slack and the cuts are taken. Together they leave 28.0 mV at
+c11r05 and 30.9 mV at c02r07 on r44's charge, and with the cuts alone the
+regions meet their bounds at 0.115 ns, so the margin covers the charge
+that the new hold cells add and a layout that moves.
+
+Hold margin
+~~~~~~~~~~~
+
+The flow repaired hold with a margin of 0.1 ns after the clock tree and on
+the global routes, and sign-off read +0.084 ns. The stage summaries of r44
+show where it went: 0.100 ns after the repair on the global routes, 0.081 ns
+on the detailed routes' extraction, and the ECO repaired only below 0 ns.
+The global routes' estimate reads more hold slack than the extraction, and
+nothing after it restored the margin. The stages also read the platform's
+via resistance, a tenth of the technology LEF's, which is what sign-off
+extracts with.
+
+* The ECO repairs hold whenever the routed layout is under 0.16 ns
+  (``ECO_HOLD_SLACK``), at the extraction of the routed layout, at the slow
+  and fast corners.
+* Every timing repair from the clock tree on reads the LEF's via
+  resistance. Placement and the tree builder keep the platform's estimate,
+  since with the LEF's value the tree came out 0.13 to 0.24 ns longer
+  (*BSYNC implementation flow*, Clock tree).
+* The repairs after the tree and on the global routes aim at 0.18 ns
+  (``HOLD_SLACK_MARGIN``), which leaves room for the loss on the detailed
+  routes, so that the ECO has little to add.
+* Each hold repair runs in the functional mode and then under the shift
+  mode's constraints (scan_en and test_mode at 1, 40 ns), in the same
+  session, so that both modes reach the margin at both corners.
+
+Sign-off's hold slack has stood within 0.015 ns over the flow's on the same
+layout (*BSYNC implementation flow*, Timing correlation), so 0.16 ns in the
+flow gives at least 0.15 ns in sign-off, the figure the derivation needs
+without the cuts.

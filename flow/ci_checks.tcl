@@ -10,7 +10,7 @@ with_output_to_variable sdc_log { read_sdc $::env(CHECK_SDC) }
 foreach line [split $sdc_log \n] {
     if {[regexp {WARNING|ERROR} $line]} { lappend failures "constraints: $line" }
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_stage_rc
 estimate_parasitics -placement
 
 # UNCONSTRAINED ENDPOINTS

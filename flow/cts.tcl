@@ -3,7 +3,7 @@ source flow/loop_slack.tcl
 read_kit_corners
 read_db $::env(FLOW_OUT)/8_detail_place.odb
 read_sdc $::env(FLOW_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_stage_rc
 set_dont_use $late_dont_use
 estimate_parasitics -placement
 
@@ -13,6 +13,16 @@ estimate_parasitics -placement
 # timing, which would move port registers off the mean arrival. No buffer
 # distance is given: at 200 um the clk_core tree grew to 24 levels and
 # 2.9 ns at the slow corner, against 9 levels and 1.5 ns without one.
+#
+# The tree is built on the platform's wire and via estimate, as placement
+# is. On the kit's via resistance (ten times the platform's a cut) the
+# builder made the clk_core tree 8 to 11 levels deep, with 1.60 to 1.75 ns of
+# latency in its own estimate and a mean insertion of 1.727 ns on the final
+# layout (r46), against 8 to 9 levels and 1.40 to 1.52 ns on the platform's
+# (1.487 ns on the final layout, r48). The repairs after the tree see the
+# kit's via resistance.
+set_platform_rc
+estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
@@ -78,6 +88,7 @@ puts "cts: $trunk_nets clock nets above the leaf level get CLOCK_2W2S"
 
 # PORT BUDGETS
 set ::clock_tree_built 1
+set_stage_rc
 estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -88,7 +99,7 @@ set_propagated_clock [all_clocks]
 # repaired once more after hold, keeping the hold cells.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold_modes $::env(HOLD_SLACK_MARGIN)
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 

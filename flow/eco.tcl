@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # WHAT IS LEFT
 proc eco_misses {} {
     list setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_SLACK)}] \
-        hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_SLACK)}] \
+        hold [expr {[worst_hold_modes] < $::env(ECO_HOLD_SLACK)}] \
         slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count]
 }
@@ -46,7 +46,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
     puts "eco: [dict size $limit_nets] nets over a limit buffered"
     if {[dict get $misses fanout]} { repair_design }
     if {[dict get [eco_misses] setup]} { repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) }
-    if {[dict get [eco_misses] hold]} { repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) }
+    if {[dict get [eco_misses] hold]} { repair_hold_modes $::env(ECO_HOLD_SLACK) }
     if {[dict get [eco_misses] setup]} { repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal }
 
     set locked {}

@@ -1,33 +1,8 @@
 # FINAL PARASITICS AT THE KIT'S VIA RESISTANCE
-# The platform's RC script sets every via cut to a tenth of the kit's
-# resistance (2 ohm on Via1 to Via4), and the databases of the stages keep
-# that value, so the ECO's SPEF holds it too. The final layout is extracted
-# here again with each cut layer's resistance from the technology LEF, as
-# sign-off extracts it, and scaled to the corners as extract_corners does.
-
-proc kit_cut_resistance {} {
-    global kit
-    set lef [open [platform_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]]
-    set cuts {}
-    set layer ""
-    set type ""
-    while {[gets $lef line] >= 0} {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-            set layer $name
-            set type ""
-        } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> found]} {
-            set type $found
-        } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-            dict set cuts $layer $ohms
-        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
-            set layer ""
-            set type ""
-        }
-    }
-    close $lef
-    if {![dict size $cuts]} { error "final_parasitics: the technology LEF gives no cut resistance" }
-    return $cuts
-}
+# The timing correlation extracts the final layout once more, with each cut
+# layer's resistance from the technology LEF as sign-off extracts it, and
+# scales it to the corners as extract_corners does. Since release 1.5 the
+# ECO's own extraction uses the same resistance, and the two agree.
 
 # Writes FOLDER/bsync.spef and one scaled copy a corner.
 proc extract_final {folder} {

@@ -6,7 +6,7 @@ read_kit_liberty
 read_verilog $::env(FLOW_NETLIST)
 link_design bsync
 read_sdc $::env(FLOW_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_platform_rc
 
 # AREA FROM THE NETLIST
 set block [ord::get_db_block]

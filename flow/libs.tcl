@@ -23,12 +23,92 @@ proc read_kit_liberty {} {
     foreach master $macro_masters { read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
 }
 
+# WIRE AND VIA RESISTANCE
+# The platform's RC script sets every via cut to a tenth of the kit's
+# resistance (2 ohm on Via1 to Via4 against 20). From the clock tree's
+# timing repair on, the stages take each cut layer's resistance from the
+# technology LEF instead, for the estimates and for the extraction, so that
+# the repairs see the parasitics that the final checks and sign-off read
+# (set_stage_rc; set_layer_rc takes kilohms, the database ohms). Placement
+# and the tree builder keep the platform's estimate (set_platform_rc): with
+# the kit's value in placement as well, the placement moved and the clk_core
+# tree came out at a mean insertion of 1.620 ns (run r47), and built on it
+# too, 11 levels deep at 1.727 ns (r46), against 1.487 ns with both on the
+# platform's estimate (r48) and the plan's 1.5 ns.
+proc kit_cut_resistance {} {
+    global kit
+    set lef [open [platform_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]]
+    set cuts {}
+    set layer ""
+    set type ""
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set type ""
+        } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> found]} {
+            set type $found
+        } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+            set layer ""
+            set type ""
+        }
+    }
+    close $lef
+    if {![dict size $cuts]} { error "kit_cut_resistance: the technology LEF gives no cut resistance" }
+    return $cuts
+}
+
+proc set_platform_rc {} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+proc set_stage_rc {} {
+    set_platform_rc
+    set tech [ord::get_db_tech]
+    dict for {name ohms} [kit_cut_resistance] {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} { error "set_stage_rc: no layer $name in the database" }
+        set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+        $layer setResistance $ohms
+    }
+}
+
 # A stage starts from the previous stage's database.
 proc read_stage {name} {
     read_kit_liberty
     read_db $::env(FLOW_OUT)/$name.odb
     read_sdc $::env(FLOW_SDC)
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_platform_rc
+}
+
+# HOLD IN BOTH MODES
+# The flow's constraints are the functional mode's, with scan shift held
+# off. Hold is repaired in that mode and then, in the same session, under the
+# shift mode's constraints (scan_en and test_mode at 1, both clocks at
+# 40 ns), and the session returns to the functional ones. Reading an SDC
+# over another defines both clocks anew and sets every constraint again; on
+# the 1.4 layout the functional figures after the round trip equal those
+# before it.
+proc read_mode {mode} {
+    read_sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(FLOW_SDC)}]
+    set_propagated_clock [all_clocks]
+}
+
+proc worst_hold_modes {} {
+    set func [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    read_mode shift
+    set shift [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    read_mode func
+    puts [format "hold: worst %.3f ns functional, %.3f ns shift" $func $shift]
+    expr {min($func, $shift)}
+}
+
+proc repair_hold_modes {margin} {
+    repair_timing -hold -hold_margin $margin
+    read_mode shift
+    repair_timing -hold -hold_margin $margin
+    read_mode func
 }
 
 # Role of each SRAM by its wrapper's instance name: dl1, dl2, ctx, and seed0
@@ -98,7 +178,7 @@ proc extract_corners {base} {
 proc read_stage_corners {name {parasitics placement}} {
     read_kit_corners
     read_db $::env(FLOW_OUT)/$name.odb
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_stage_rc
     if {$parasitics eq "placement"} {
         estimate_parasitics -placement
     } else {
@@ -110,10 +190,10 @@ proc read_stage_corners {name {parasitics placement}} {
 }
 
 # FINAL DATABASE AT ONE CORNER
-# One corner a session, as sign-off times them. The parasitics are those of
-# final_rc/, extracted again at the kit's via resistance, since the stages'
-# databases carry a tenth of it. The typical corner takes the nominal
-# parasitics. The SRAMs' fast view is characterized at -55 C, the cells' at
+# One corner a session, as sign-off times them. The parasitics are the
+# ECO's, extracted at the kit's via resistance as every stage from the clock
+# tree's repair on now sees it (release 1.4.1 extracted the final layout a
+# second time for this). The typical corner takes the nominal parasitics. The SRAMs' fast view is characterized at -55 C, the cells' at
 # -40 C.
 set final_views {
     slow {slow_1p08V_125C slow_1p08V_125C _slow}
@@ -127,7 +207,7 @@ proc read_final_corner {corner} {
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
     foreach master $macro_masters { read_liberty $kit/sg13g2_sram/lib/${master}_$macro_view.lib }
     read_db $::env(FLOW_OUT)/final/bsync.odb
-    read_spef $::env(FLOW_OUT)/final_rc/bsync$spef_suffix.spef
+    read_spef $::env(FLOW_OUT)/final/bsync$spef_suffix.spef
 }
 
 # Delay cells are free again from the clock tree on, for hold repair.

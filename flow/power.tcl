@@ -34,6 +34,51 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# RAIL VIA STACKS
+# pdngen sizes each via of a rail's stack to the crossing of the rail
+# (0.44 um) and the strap (2.2 um): one row of five cuts on every layer.
+# Via1 must keep to the rail, but Via2 to Via4 land on pads of Metal2 to
+# Metal5 that may be taller, so they get two rows of five cuts on pads of
+# about 0.8 um. A cut with three neighbours within 0.311 um needs 0.29 um
+# of spacing (the technology LEF's ADJACENTCUTS rule), so the cuts of the
+# two rows stand 0.48 um apart, as in the SRAM grid's arrays. That takes a
+# stack from 18 to 12 ohm (20 ohm a cut; TopVia1 2 ohm) and the grid's
+# share of the fast-corner droop down by a fifth to a quarter (plan, power
+# grid). TopVia1 keeps its one row of two, since a second row would need a
+# Metal5 pad of 1.46 um across the horizontal tracks for 1 ohm less.
+set block [ord::get_db_block]
+set doubled {}
+foreach via [$block getVias] {
+    if {![regexp {^via([234])_(\d)_2200_440_1_5_410_410$} [$via getName] -> bottom top]} continue
+    set params [$via getViaParams]
+    $params setNumCutRows 2
+    $params setXCutSpacing 290
+    $params setYCutSpacing 290
+    set taller [odb::dbVia_create $block via${bottom}_${top}_2200_770_2_5_480_480]
+    $taller setViaGenerateRule [$via getViaGenerateRule]
+    $taller setViaParams $params
+    dict set doubled [$via getName] $taller
+}
+if {[dict size $doubled] != 3} { error "power: [dict size $doubled] of the three stack vias Via2 to Via4 found" }
+set replaced 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        set boxes {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [$box getBlockVia] ne "NULL" && [dict exists $doubled [[$box getBlockVia] getName]]} {
+                lappend boxes $box
+            }
+        }
+        foreach box $boxes {
+            lassign [$box getViaXY] x y
+            odb::dbSBox_create $swire [dict get $doubled [[$box getBlockVia] getName]] $x $y [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            incr replaced
+        }
+    }
+}
+puts "power: $replaced stack vias of Via2 to Via4 in two rows of five cuts"
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

@@ -24,7 +24,7 @@ switch $stage {
     }
     place {
         read_def $::env(FLOW_OUT)/8_detail_place.def
-        source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+        set_stage_rc
         estimate_parasitics -placement
         read_sdc $::env(FLOW_SDC)
     }

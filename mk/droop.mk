@@ -105,6 +105,21 @@ test-droop: $(DROOP_INPUTS)
 		$(call expect_droop,hold,1,^droop: ERROR.*$(DROOP_HOLD_FIGURE),the report without its hold slack)
 	@echo "test-droop: PASS, all six bad inputs failed as they must"
 
+# LEVERS
+# What each lever gives the fast-corner verdict on one sign-off run: other
+# hold slacks, twice the cuts on Via2 to Via4 of the rail stacks, half the
+# strap pitch east of x = 1,000 um, fewer registers' charge in the named
+# regions, and the hold slack with the cuts. The plan's table of release 1.5
+# comes from r44's files.
+DROOP_LEVER_REGIONS ?= c11r05 c02r07
+DROOP_LEVER_OPTIONS = $(addprefix --region ,$(DROOP_LEVER_REGIONS)) --hold-ns 0.10 --hold-ns 0.12 --hold-ns 0.15 \
+	--hold-ns 0.18 --register-factor 0.75 --register-factor 0.5 --combine-hold-ns 0.15 --combine cuts
+.PHONY: droop-levers
+droop-levers: $(DROOP_INPUTS)
+	@mkdir -p $(FLOW_OUT)/reports
+	$(subst scripts/droop.py,scripts/droop_levers.py,$(call run_droop,$(DROOP_POWER),$(DROOP_REPORT),$(DROOP_LEVER_OPTIONS))) \
+		| tee $(FLOW_OUT)/reports/droop_levers.rpt
+
 # DECAP TARGETS
 # flow/decap_targets.csv is made from a named sign-off run:
 # make decap-targets DECAP_RUN=r17 DROOP_SIGNOFF_DIR=...

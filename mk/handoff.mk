@@ -6,7 +6,7 @@
 HANDOFF ?= $(FLOW_OUT)/handoff
 HANDOFF_CHECKS = $(HANDOFF)/checks
 HANDOFF_CORNERS := slow fast
-HANDOFF_FINAL = $(addprefix $(FLOW_OUT)/final/bsync,.odb .def .gds .v) $(addprefix $(FLOW_OUT)/final_rc/bsync,_slow.spef _fast.spef)
+HANDOFF_FINAL = $(addprefix $(FLOW_OUT)/final/bsync,.odb .def .gds .v) $(addprefix $(FLOW_OUT)/final/bsync,_slow.spef _fast.spef)
 HANDOFF_KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds
 STA ?= sta
 

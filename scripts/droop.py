@@ -367,7 +367,7 @@ def write_targets(path, regions, charges, targets, args):
                 charge["cells"][1] + charge["sram"][1], targets[region["region"]]))
 
 
-def main():
+def argument_parser():
     parser = argparse.ArgumentParser(description="Dynamic droop per region at the clock edge, against the timing margin.")
     power_map.add_arguments(parser)
     parser.add_argument("--ir", required=True, help="sign-off's ir folder with VDD.voltage.csv and VSS.voltage.csv")
@@ -391,35 +391,52 @@ def main():
     parser.add_argument("--targets", help="write decap targets to this file; the verdict is then printed but sets no exit status")
     parser.add_argument("--target-pf", type=float, default=450.0)
     parser.add_argument("--run", default="", help="name of the run, for the targets' first line")
-    args = parser.parse_args()
-    start = time.time()
+    return parser
+
+
+# INPUTS
+# Everything the estimate reads, from one sign-off run and the kit's views.
+
+def prepare(args):
     clock = args.clock[0][0]
+    slow_supply, fast_supply = corner_supply(args.slow_corner), corner_supply(args.fast_corner)
+    figures = read_figures(args.report, clock, args)
+    sizes, cut_ohms, sheet_ohms = power_map.read_lef(args.lef)
+    input_caps = power_map.read_liberty(args.liberty)
+    layout = power_map.read_def(args.def_file)
+    regions, pitch, macros, opened = power_map.map_power(layout, power_map.read_power(args.power), sizes, input_caps, args)
+    hot_ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args.hot, args)
+    cold_ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args.cold, args)
+    _, _, columns, rows = power_map.regions_of(layout)
+    static = read_static(args.ir, regions, columns, rows, args.supply_v)
+
+    scale = args.corner_power * args.supply_v / slow_supply
+    slow_charges = corner_charges(regions, macros, sram_table(args.sram_charge, args.slow_corner), scale, args.slow_corner)
+
+    fast_args = argparse.Namespace(**{**vars(args), "supply_v": fast_supply})
+    fast_power = power_map.read_power(args.fast_power)
+    fast_regions, _, fast_macros, fast_opened = power_map.map_power(layout, fast_power, sizes, input_caps, fast_args)
+    fast_charges = corner_charges(fast_regions, fast_macros, sram_table(args.sram_charge, args.fast_corner), 1.0,
+                                  args.fast_corner)
+    fast_window = read_timing(args.fast_timing, args.fast_window)
+    typical_ma = sum(region["current_ma"] for region in regions)
+    fast_ma = sum(region["current_ma"] for region in fast_regions)
+    return argparse.Namespace(**{name: value for name, value in locals().items() if name != "args"})
+
+
+def main():
+    args = argument_parser().parse_args()
+    start = time.time()
     try:
-        slow_supply, fast_supply = corner_supply(args.slow_corner), corner_supply(args.fast_corner)
-        figures = read_figures(args.report, clock, args)
-        sizes, cut_ohms, sheet_ohms = power_map.read_lef(args.lef)
-        input_caps = power_map.read_liberty(args.liberty)
-        layout = power_map.read_def(args.def_file)
-        regions, pitch, macros, opened = power_map.map_power(layout, power_map.read_power(args.power), sizes, input_caps, args)
-        hot_ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args.hot, args)
-        cold_ohms = grid_model(layout, regions, pitch, cut_ohms, sheet_ohms, args.cold, args)
-        _, _, columns, rows = power_map.regions_of(layout)
-        static = read_static(args.ir, regions, columns, rows, args.supply_v)
-
-        scale = args.corner_power * args.supply_v / slow_supply
-        slow_charges = corner_charges(regions, macros, sram_table(args.sram_charge, args.slow_corner), scale, args.slow_corner)
-
-        fast_args = argparse.Namespace(**{**vars(args), "supply_v": fast_supply})
-        fast_power = power_map.read_power(args.fast_power)
-        fast_regions, _, fast_macros, fast_opened = power_map.map_power(layout, fast_power, sizes, input_caps, fast_args)
-        fast_charges = corner_charges(fast_regions, fast_macros, sram_table(args.sram_charge, args.fast_corner), 1.0,
-                                      args.fast_corner)
-        fast_window = read_timing(args.fast_timing, args.fast_window)
-        typical_ma = sum(region["current_ma"] for region in regions)
-        fast_ma = sum(region["current_ma"] for region in fast_regions)
+        inputs = prepare(args)
     except (InputError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"droop: ERROR {error}")
         return 1
+    clock, slow_supply, fast_supply, figures = inputs.clock, inputs.slow_supply, inputs.fast_supply, inputs.figures
+    regions, pitch, macros, opened = inputs.regions, inputs.pitch, inputs.macros, inputs.opened
+    hot_ohms, cold_ohms, static, scale = inputs.hot_ohms, inputs.cold_ohms, inputs.static, inputs.scale
+    slow_charges, fast_regions, fast_charges = inputs.slow_charges, inputs.fast_regions, inputs.fast_charges
+    fast_opened, fast_window, typical_ma, fast_ma = inputs.fast_opened, inputs.fast_window, inputs.typical_ma, inputs.fast_ma
 
     # SLOW CORNER, SETUP
     slow_law = (args.vt, args.alpha)
