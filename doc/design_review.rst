@@ -584,3 +584,84 @@ rest (D12 to D17). Each finding was answered in the plan.
      - ``make handoff`` writes ``bsync_7p04.sdc`` and times the final layout
        at 7.04 ns at both corners, and fails on negative slack.
      - ``make handoff``, ``make test-handoff-checks``
+
+Release 1.5 review
+------------------
+
+The plan's section Release 1.5 changes the rail via stacks of the power
+grid, so it was read against the requirements by a reader who had not seen
+the project, with the flow notes' power grid and droop sections, the grid
+script and the technology LEF. The reading came after the trial layouts
+r45 to r48 and before the release run, and its cases were answered with
+r48's figures. Cases worked through: the cut and metal rules of the new
+stack, current density per cut layer, routing tracks and pin access under
+the straps, the stack's resistance and the bounds, the hold margin's
+arithmetic and its cost in power and setup, and pins, outline and static
+drop. The cut rules, current density, resistance and bounds, pins, outline
+and static drop closed as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - moderate
+     - The taller pads take Metal3 tracks, the busiest layer, under every
+       strap (3 of 9 a row instead of 1), which the plan did not count,
+       while TopVia1 was left out for the same kind of cost on Metal5.
+     - Measured on r48: Metal3 loses 1.2% of its global routing capacity,
+       global routing overflows on one edge by one track as on r44, and
+       detailed routing closes with no violation. The plan gives Via4
+       alone (8.7 mV) and Via4 with TopVia1 (13.1 mV) against 26.5 mV for
+       Via2 to Via4.
+     - r48 global route; sign-off routing and drc in the release run
+   * - G2
+     - moderate
+     - The plan gave no power figure for the hold cells. At 2.1 uW a cell,
+       3,692 cells would use the whole headroom at 160 MHz.
+     - Measured on r48: 5,337 hold cells draw 1.015 mW (0.19 uW each) and
+       the block 86.93 mW, 0.80 mW over r44. The plan states it.
+     - sign-off power at both grades
+   * - G3
+     - moderate
+     - The shift-mode hold pass times at 40 ns, so it can add cells on
+       functional paths with little setup slack.
+     - Each stage repairs setup in the functional mode after both hold
+       passes, and the ECO repairs setup after hold. r48: setup
+       +0.475 ns, NCO loop +0.513 ns in the flow.
+     - sign-off slack; ``make checks`` loop slack
+   * - G4
+     - moderate
+     - The droop estimate judges only the functional hold slack, though
+       shift mode opens every gate and hold does not depend on the period.
+     - The model stays as in 1.4.1, as release 1.5 requires. The plan and
+       the open items state the gap; on r48 the shift mode's hold slack
+       equals the functional one (+0.1704 against +0.1703 ns).
+     - open item in the release notes
+   * - G5
+     - minor
+     - The hold arithmetic used 0.015 ns, which leaves 0.145 ns, under the
+       0.148 ns that the regions need without the cuts.
+     - The plan takes the correlation's 0.010 ns tolerance, and the need
+       with the cuts (0.115 ns). The ECO prints its worst hold in both
+       modes.
+     - ``make timing-correlation``; ECO log
+   * - G6
+     - minor
+     - The plan called one 18 ohm stack half of a region's 3.5 ohm, and
+       gave the old pads as 0.44 um.
+     - Corrected: about 19 stacks of each net in parallel give 1.9 ohm;
+       pads from 0.29 and 0.20 um to 0.77 and 0.68 um.
+     - plan text
+   * - G7
+     - minor
+     - The grid script's comment was a derivation that sent the reader to
+       the plan.
+     - The comment is a label and one sentence on the spacing; the figures
+       are in the plan and the flow notes.
+     - script text

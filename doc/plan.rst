@@ -1396,14 +1396,19 @@ hold slack 0.150 ns and Via2 to Via4 doubled   114.1 of 142.0    107.2 of 138.0 
   the final layout had 2,133 endpoints under 0.16 ns and 3,692 under
   0.18 ns at that corner, each a candidate for a hold cell.
 * Cuts. A rail stack is Via1 to Via4 of one row of five cuts (20 ohm a
-  cut) and TopVia1 of two (4 ohm a cut), 18 ohm in all, half of a full
-  region's 3.5 ohm. The rail's 0.44 um holds Via1 to one row, but Via2 to
-  Via4 land on pads of Metal2 to Metal5 that may be taller. Two rows of
-  five take the stack to 12 ohm and c11r05 down by 26.5 mV. With three
-  cuts around it a cut needs 0.29 um of spacing (the technology LEF), so
-  the rows stand 0.48 um apart and the pads are about 0.8 um tall, against
-  0.44 um. TopVia1 in two rows would take 4.6 mV more and need a Metal5 pad
-  of 1.46 um across the horizontal tracks at every stack; it is left out.
+  cut) and TopVia1 of two (4 ohm a cut), 18 ohm in all. About 19 stacks of
+  each net serve a full region in parallel, 1.9 ohm for VDD and VSS
+  together, which is half of the region's 3.5 ohm. The rail's 0.44 um holds
+  Via1 to one row, but Via2 to Via4 land on pads of Metal2 to Metal5 that
+  may be taller. Two rows of five take the stack to 12 ohm and c11r05 down
+  by 26.5 mV. With three cuts around it a cut needs 0.29 um of spacing (the
+  technology LEF), so the rows stand 0.48 um apart, and the pads grow from
+  0.29 um (Metal2, Metal4) and 0.20 um (Metal3) to 0.77 and 0.68 um. Via4
+  alone in two rows would give 8.7 mV, and Via4 with TopVia1 13.1 mV. The
+  taller pads block two more Metal3 tracks of each row under every strap,
+  which is 1.2% of Metal3's capacity in global routing (r48 against r44),
+  and global routing still overflows on one gcell edge by one track, as
+  before.
 * Strap pitch. A second pair midway between the pairs over the east core
   takes c11r05 to 66.1 mV, the largest single lever there, and does nothing
   for c02r07. The straps are the block's supply pins on TopMetal1, and the
@@ -1447,7 +1452,24 @@ extracts with.
   mode's constraints (scan_en and test_mode at 1, 40 ns), in the same
   session, so that both modes reach the margin at both corners.
 
-Sign-off's hold slack has stood within 0.015 ns over the flow's on the same
-layout (*BSYNC implementation flow*, Timing correlation), so 0.16 ns in the
-flow gives at least 0.15 ns in sign-off, the figure the derivation needs
-without the cuts.
+The timing correlation fails where the flow reads more than 0.010 ns more
+slack than sign-off (*BSYNC implementation flow*, Timing correlation), so
+0.16 ns in the flow gives at least 0.15 ns in sign-off. With the cuts the
+regions need 0.115 ns, so one endpoint that the ECO leaves under its margin
+still leaves room. The ECO prints its worst hold in both modes before and
+after it.
+
+The hold cells cost power and setup at the slow corner, where a delay cell
+is about 2.3 times slower. The hold passes come before the last setup
+repair of each stage, which sees only the functional mode, and the ECO
+repairs setup after hold. On the first layout with both changes (r48) the
+flow placed 5,337 hold cells, against 311 on r44, and 73,248 cells in all.
+Sign-off gives them 1.015 mW of the block's 86.93 mW (0.80 mW more than
+r44), setup +0.475 ns at the slow corner and hold +0.170 ns at the fast
+one in both modes, and the droop estimate passes at both corners (*BSYNC
+implementation flow*, Decap and dynamic drop).
+
+The droop estimate takes the functional hold slack alone, as in 1.4.1. In
+shift mode every gate opens at each edge while hold does not depend on the
+40 ns period, so the shift mode's hold slack would be the stricter bound if
+it were lower. On r48 it is the same (+0.1704 against +0.1703 ns).

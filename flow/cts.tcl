@@ -15,12 +15,8 @@ estimate_parasitics -placement
 # 2.9 ns at the slow corner, against 9 levels and 1.5 ns without one.
 #
 # The tree is built on the platform's wire and via estimate, as placement
-# is. On the kit's via resistance (ten times the platform's a cut) the
-# builder made the clk_core tree 8 to 11 levels deep, with 1.60 to 1.75 ns of
-# latency in its own estimate and a mean insertion of 1.727 ns on the final
-# layout (r46), against 8 to 9 levels and 1.40 to 1.52 ns on the platform's
-# (1.487 ns on the final layout, r48). The repairs after the tree see the
-# kit's via resistance.
+# is. On the kit's via resistance it came out two levels deeper and about
+# 0.24 ns longer (r46).
 set_platform_rc
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \

@@ -25,16 +25,11 @@ proc read_kit_liberty {} {
 
 # WIRE AND VIA RESISTANCE
 # The platform's RC script sets every via cut to a tenth of the kit's
-# resistance (2 ohm on Via1 to Via4 against 20). From the clock tree's
-# timing repair on, the stages take each cut layer's resistance from the
-# technology LEF instead, for the estimates and for the extraction, so that
-# the repairs see the parasitics that the final checks and sign-off read
-# (set_stage_rc; set_layer_rc takes kilohms, the database ohms). Placement
-# and the tree builder keep the platform's estimate (set_platform_rc): with
-# the kit's value in placement as well, the placement moved and the clk_core
-# tree came out at a mean insertion of 1.620 ns (run r47), and built on it
-# too, 11 levels deep at 1.727 ns (r46), against 1.487 ns with both on the
-# platform's estimate (r48) and the plan's 1.5 ns.
+# resistance. Timing repair from the clock tree on takes each cut layer's
+# value from the technology LEF, so that it reads what sign-off extracts.
+# Placement and the tree builder keep the platform's value, because with the
+# kit's the clk_core tree came out 0.13 to 0.24 ns longer (r46, r47).
+# set_layer_rc takes kilohms, the database ohms.
 proc kit_cut_resistance {} {
     global kit
     set lef [open [platform_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]]
@@ -83,13 +78,9 @@ proc read_stage {name} {
 }
 
 # HOLD IN BOTH MODES
-# The flow's constraints are the functional mode's, with scan shift held
-# off. Hold is repaired in that mode and then, in the same session, under the
-# shift mode's constraints (scan_en and test_mode at 1, both clocks at
-# 40 ns), and the session returns to the functional ones. Reading an SDC
-# over another defines both clocks anew and sets every constraint again; on
-# the 1.4 layout the functional figures after the round trip equal those
-# before it.
+# Hold is repaired in the functional mode and then under the shift mode's
+# constraints in the same session. Reading an SDC over another defines both
+# clocks anew and sets every constraint again.
 proc read_mode {mode} {
     read_sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(FLOW_SDC)}]
     set_propagated_clock [all_clocks]

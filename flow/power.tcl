@@ -36,17 +36,9 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # RAIL VIA STACKS
-# pdngen sizes each via of a rail's stack to the crossing of the rail
-# (0.44 um) and the strap (2.2 um): one row of five cuts on every layer.
-# Via1 must keep to the rail, but Via2 to Via4 land on pads of Metal2 to
-# Metal5 that may be taller, so they get two rows of five cuts on pads of
-# about 0.8 um. A cut with three neighbours within 0.311 um needs 0.29 um
-# of spacing (the technology LEF's ADJACENTCUTS rule), so the cuts of the
-# two rows stand 0.48 um apart, as in the SRAM grid's arrays. That takes a
-# stack from 18 to 12 ohm (20 ohm a cut; TopVia1 2 ohm) and the grid's
-# share of the fast-corner droop down by a fifth to a quarter (plan, power
-# grid). TopVia1 keeps its one row of two, since a second row would need a
-# Metal5 pad of 1.46 um across the horizontal tracks for 1 ohm less.
+# Via2 to Via4 of each rail stack get two rows of five cuts, since pdngen
+# sizes them to the rail's 0.44 um. A cut with three neighbours needs
+# 0.29 um of spacing, not 0.22.
 set block [ord::get_db_block]
 set doubled {}
 foreach via [$block getVias] {
