@@ -183,8 +183,9 @@ Power grid
 * Metal1 rails, 0.44 um, on every row.
 * TopMetal1 straps, 2.2 um, in VSS-VDD pairs 5 um apart, a pair every
   145.44 um from 13.6 um inside the core's west edge, 14 pairs in all. They
-  are the block's supply pins and reach the rails by via stacks (Via1 to
-  Via4 of 1 x 5 cuts, TopVia1 of 1 x 2). TopMetal2 is left to the chip.
+  are the block's supply pins and reach the rails by via stacks: Via1 of
+  1 x 5 cuts, Via2 to Via4 of 2 x 5 at 0.29 um spacing (since release 1.5,
+  1 x 5 before) and TopVia1 of 1 x 2. TopMetal2 is left to the chip.
 * There are no Metal5 straps over the cells. Metal5 runs east-west like the
   rails, and a strap joined to the rail under it gets a via array along its
   whole length on Metal2 to Metal4, which no north-south wire can cross. With
@@ -487,9 +488,12 @@ R is that of ``VDD`` and ``VSS`` in series, each from the DEF:
   between two via stacks is fed from both ends, a piece past the last stack
   from that one. The worst piece, with its rail back to the stack and the
   stack's drop for all the pieces it feeds, sets the region's figure;
-* via stacks of 18 ohm (Via1 to Via4 at 20 ohm a cut, five cuts each, and
-  TopVia1 at 4 ohm, two cuts). These are the technology LEF's values and the
-  maxima of the SG13G2 Process Specification (Rev. 1.2, section 2.14);
+* via stacks of 12 ohm (Via1 at 20 ohm a cut, five cuts, Via2 to Via4 at
+  20 ohm a cut, ten cuts each, and TopVia1 at 4 ohm, two cuts), 18 ohm up
+  to release 1.4.1 with five cuts on every Via layer. The script reads the
+  cuts from the DEF's via definitions. These are the technology LEF's
+  values and the maxima of the SG13G2 Process Specification (Rev. 1.2,
+  section 2.14);
 * straps carrying their column's current between the chip's TopMetal2
   crossings, 200 um apart and fed from both;
 * rails and straps raised by 1.35 for 125 C at the slow corner (section 2.13
@@ -577,6 +581,8 @@ r17    slow    1.374        0.585      116.0      109.5 to 116.0
 r21    slow    1.561        0.443      86.5       81.3 to 86.5
 r41    slow    1.441        0.568      110.5      103.8 to 110.5
 r41    fast    0.620        0.084      89.3       83.2 to 89.3
+r48    slow    1.435        0.475      96.3       89.9 to 96.3
+r48    fast    0.611        0.170      160.4      154.9 to 160.4
 =====  ======  ===========  =========  =========  ================
 
 Each region keeps its own static drop apart, the worst ``VDD`` and ``VSS``
@@ -686,7 +692,39 @@ SRAMs from views     fast        c11r05  10.3     140.6      87.7   0%      36  
   the workload average 7 regions are over, the worst c02r07 at 132.5 mV
   against 83.7 mV, where the SRAMs give 19% of the sag.
 
-Taken at its word, the estimate says that a cycle in which the gated banks
+Release 1.5 answers this with a lower grid resistance and a larger hold
+margin (*BSYNC block specification*, Release 1.5). On r48, the first layout
+with both, every region meets its bound at both corners:
+
+===================  ==========  ======  =======  =========  =====  ======  ====  =======
+estimate             corner      worst   average  gates      bound  SRAMs'  over  verdict
+                                 region  (mV)     open (mV)  (mV)   share
+===================  ==========  ======  =======  =========  =====  ======  ====  =======
+1.5 (r48)            slow        c02r07  42.6     42.7       92.1   26%     0     PASS
+1.5 (r48)            fast        c11r05  8.5      114.5      159.2  0%      0     PASS
+1.5 (r48)            fast, avg   c02r07  108.5    108.7      156.6  23%     0     PASS
+===================  ==========  ======  =======  =========  =====  ======  ====  =======
+
+* The stacks take c11r05 from 3.09 to 2.48 ohm and the strips beside DL1
+  (c01r07, c02r07) from 19.93 to 15.06 ohm at the fast corner.
+* c11r05 holds 918 cells against 797 on r44, most of the new ones hold
+  cells, and its gates-open charge is 9.27 pC against 9.25 pC. The hold
+  cells switch after the registers' outputs, and only a quarter of their
+  charge counts.
+* The hold bound rises from 89.3 to 160.4 mV with the hold slack, from
+  0.084 to 0.170 ns. The setup bound falls from 110.5 to 96.3 mV with the
+  setup slack, from 0.568 to 0.475 ns, and the slow sag falls with the
+  stacks from 51.2 to 42.7 mV.
+
+The verdicts rest on bounds built from upper bounds, and two of them are
+large at the fast corner. The sag is taken as present over the capturing
+register's whole clock insertion (0.611 ns), though it follows the edge
+and lasts for the window (0.199 ns). Over the window alone the same hold
+slack would allow about 329 mV instead of 160.4 mV. All of the SRAMs'
+access charge is put in the window, though their read data appears about
+3 ns after the edge. Neither refinement is taken in the verdict.
+
+On r41's layout the estimate said that a cycle in which the gated banks
 open together can delay a capturing clock by more than the 0.084 ns of hold
 slack at the fast corner. It is a bound built from upper bounds (below), and
 the sag goes about as 1 / w. With the same charge a window of 0.35 ns would
@@ -709,8 +747,10 @@ with every SRAM charge eight times as large, at the fast corner with every
 fast power figure four times as large, and with an ``ERROR`` on a power
 table with line 1000 cut short and on a ``report.json`` without the setup
 or without the hold slack. Twice the power stays under the slow bound on
-r16 and r17. On r41 the fast corner fails without any change, so the fast
-bad input does not tell a working verdict from a broken one there. ``make
+r16 and r17. On r41 the fast corner failed without any change, so the fast
+bad input did not tell a working verdict from a broken one there. On r48
+the fast corner passes with 44.7 mV to spare, and four times the fast
+power fails it. ``make
 signoff`` runs both.
 
 The model leaves out:
@@ -865,7 +905,14 @@ clk_fab    fast    0.349 to 0.365    0.358       0.016 ns
 
 Once the tree is built, ``::clock_tree_built`` is set and the SDC is read
 again, so the port budgets count from the tree's mean arrival. Timing is
-then repaired: limits, setup with 0.05 ns in hand and hold with 0.1 ns.
+then repaired: limits, setup with 0.05 ns in hand and hold with 0.18 ns
+(0.1 ns up to release 1.4.1), first in the functional mode and then under
+the shift mode's constraints. The tree and placement are built on the
+platform's via resistance, and the repairs from here on read the
+technology LEF's, ten times as much a cut. On the LEF's value the tree
+builder made the ``clk_core`` tree two levels deeper, with a mean insertion
+of 1.727 ns on the final layout (r46), and with placement on it too
+1.620 ns (r47), against 1.487 ns with both on the platform's (r48).
 Hold cells are weak and are at times placed on the far side of an SRAM, so
 limits and setup are repaired once more after hold, without taking hold cells
 out.
@@ -879,7 +926,14 @@ sign-off; 0.05 ns gave 273 and 0.057 ns. Release 1.0 took 0.05 ns. Release
 1.2 takes 0.1 ns again: on its first gated layout (r18) sign-off's hold
 slack was 0.036 ns, and the droop estimate's figure at the fast corner, which
 it does not judge, has the worst region sag about 57 mV where 38.6 mV would
-use that slack up.
+use that slack up. Release 1.5 takes 0.18 ns after the tree and on the
+global routes, and the ECO repairs hold again wherever the routed layout is
+under 0.16 ns, because the detailed routes' extraction reads 0.04 to
+0.08 ns less hold slack than the global routes' estimate (r48: 0.155 ns on
+the global routes, 0.115 ns after detailed routing and 0.165 ns after the
+ECO; r46: 0.180 and 0.097 ns). The droop
+estimate's hold bound sets the figure (*BSYNC block specification*,
+Release 1.5).
 
 Routing
 -------
@@ -958,7 +1012,7 @@ file                                      contents
 ``bsync_slow.lib``, ``bsync_fast.lib``    timing views, each from a session of its own,
                                           with the margins that bound the block
 ``bsync.v``                               final netlist
-``bsync_slow.spef``, ``bsync_fast.spef``  parasitics of both corners, from ``final_rc/``
+``bsync_slow.spef``, ``bsync_fast.spef``  parasitics of both corners, the ECO's extraction
 ``bsync.sdc``                             the constraints as timed for the views
 ``bsync_loops_slow.rpt``, ``_fast.rpt``   worst slack and path of each single-cycle loop
 ``bsync_views_slow.rpt``, ``_fast.rpt``   port slacks of each view against the block
@@ -1102,10 +1156,10 @@ the ECO's SPEF reads up to 0.024 ns more slack than sign-off, on six of the
 55 paths at the fast corner, and on one setup path (``signoff_3``, a
 ``dl1`` read) 0.012 ns.
 
-We mend this in the flow's reading of the final layout. After the ECO the
-final layout is extracted again with each cut layer's resistance from the
-technology LEF (``flow/final_extract.tcl``, into ``final_rc/``), with the
-flow's own corner scaling. ``read_final_corner`` reads those parasitics, so
+Release 1.4.1 mended this in the flow's reading of the final layout. After
+the ECO the final layout was extracted again with each cut layer's
+resistance from the technology LEF (into ``final_rc/``), with the flow's
+own corner scaling. ``read_final_corner`` reads those parasitics, so
 the final checks, the clock report, ``flow/path_classes.tcl`` at
 ``PATHS_STAGE=final``, the timing at 7.04 ns and the hand-off views and
 their flat-block timing all use them, and the hand-off's SPEF files are
@@ -1113,10 +1167,14 @@ these. With that reading the flow is within +0.005 ns of sign-off on all
 110 paths (r41's layout), and more pessimistic on nearly all. The mean
 ``clk_core`` insertion at the slow corner reads 1.495 ns in the clock report
 on this extraction, against 1.446 ns on the ECO's SPEF and 1.441 ns by
-sign-off, because the kit's newer cell views are slower. The stages still
-repair on the platform's via resistance. Giving them the kit's would change
-the layout, which release 1.4.1 keeps, so that is left for a release that
-may move it.
+sign-off, because the kit's newer cell views are slower. Release 1.5
+gives the stages' timing repair the LEF's via resistance from the clock
+tree on, so the ECO's extraction is made at that value and the second
+extraction is gone. On r48 the two differ in single elements of 56 of
+72,196 nets, by under 3%, and agree in every net's total capacitance.
+``read_final_corner`` and the hand-off read the ECO's SPEF, and on r48 the
+flow reads at most +0.008 ns more slack than sign-off on the 110 paths
+(fast ``signoff_3``).
 
 ``make timing-correlation`` reads sign-off's run from
 ``CORRELATION_SIGNOFF_DIR`` (default ``build/signoff/bsync``) and the final
