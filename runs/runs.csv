@@ -46,3 +46,8 @@ r41,signoff,+0.568,0.000,+0.084,0,0,68154,1036607,63.2,0.491,08f1d2c,"release 1.
 r42,signoff,,,,,0,,,,,713d1db,"sign-off's drc check alone without the release bar on r41's final GDS and DEF: the kit's extra rules, 862 rules, no marker, 28 min 9 s"
 r43,signoff,+1.358,0.000,+0.084,0,0,,1036610,,,3b86247,"first sign-off of bsync_142 (clk_core 7.04 ns) on the working tree's rebuild of the 1.4 layout (DEF byte-equal to r41's), with --record and without the release bar: SIGNOFF PASS (29 passed), the extra DRC rules included; 76.56 mW against 84.6; 45 min on 4 threads"
 r44,signoff,+0.568,0.000,+0.084,0,0,68154,1036607,63.2,0.491,9225ab1,"release 1.4.1; clean checkout; make signoff with --release; SIGNOFF PASS on bsync and on bsync_142 (30 passed each, lock checked, record compared); the layout of r41 (DEF and netlist byte-equal, GDS equal but for dates); views bounded by the flat block (-0.19 to -0.01 ns slow); every project check passed but the droop estimate's fast verdict (140.6 of 87.7 mV), listed in signoff/pending; 76.56 mW at 142 MHz by sign-off; manifest 1.4.1 written; 69 min 3 s"
+r45,detail_route,,,,,103785,,,,,002d7d7,"first 1.5 trial on the working tree before 002d7d7: Via2 to Via4 of the rail stacks in two rows with cuts 0.22 um apart and the LEF's via resistance in every stage; 103,785 cut spacing markers (ADJACENTCUTS needs 0.29 um); stopped"
+r46,eco,+0.058,0.000,+0.163,1,0,,,65.1,0.406,002d7d7,"cuts 0.29 um apart, routed clean; the LEF's via resistance in every stage gave a clk_core tree of 8 to 11 levels and 1.727 ns mean insertion (clock report fails over 1.5 ns); 4,697 nets rerouted by the ECO; partial sign-off (s26a) stopped before its drop analysis"
+r47,eco,+0.225,0.000,+0.165,1,0,,,64.9,0.478,002d7d7,"the tree built on the platform's via estimate: 8 to 9 levels but 1.620 ns, since placement had moved on the LEF's value; not taken"
+r48,signoff,+0.475,0.000,+0.170,1,0,73251,1080306,65.1,0.513,002d7d7,"placement and tree on the platform's estimate, repairs from the tree on at the LEF's; partial sign-off (s26b: timing, clocks, power, drop): 86.93 mW, insertion 1.435 ns, skew 0.226 ns, IR 0.19%; droop passes (fast 114.5 of 159.2 mV, slow 42.7 of 92.1 mV); correlation +0.008 ns; 5,337 hold cells"
+r50,signoff,+0.475,0.000,+0.170,1,0,73251,1080306,65.1,,eb42cdb,"record run of r48's layout on both configurations (13 checks each, --record): 86.93 mW at 160 MHz and 77.26 mW, setup +1.265 ns at 142 MHz; runs/signoff.csv renewed"
