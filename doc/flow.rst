@@ -77,8 +77,10 @@ Make targets
   run's layout at the clock edge at the slow and the fast corner and fails
   over either bound, ``make test-droop`` feeds it bad inputs, ``make
   sram-charge`` and ``make droop-power`` make its SRAM and fast-corner
-  tables, and ``make decap-targets`` writes the decap of each region from a
-  named sign-off run (Decap and dynamic drop).
+  tables, ``make decap-targets`` writes the decap of each region from a
+  named sign-off run, and ``make droop-levers`` gives the fast-corner
+  verdict of the named regions with one lever changed at a time (Decap and
+  dynamic drop).
 * ``make handoff-pins`` holds the LEF's pins to those of the 1.1 abstract
   alone, ``make cell-account`` counts the cells that each stage adds,
   ``make power-units`` gives the power of a sign-off run by unit and kind,
@@ -307,6 +309,10 @@ more of its current through fewer places. ``make test-em-check`` failed on
 both of its bad inputs there too. Read per um2 of cut
 (``EM_VIA_LIMIT=per-area``), the via stacks of r21 would be at 1.66 times
 their limit.
+
+On the 1.5 layout (r51) the worst carrier is a cell's Metal1 supply pin
+at 0.82 of the LEF's figure. With two rows of cuts Via2 to Via4 of the
+stacks carry 0.042 of theirs, and Via1, which keeps one row, 0.083.
 
 The check cannot see the cells' pin shapes and holds those resistors to the
 minimum Metal1 width of 0.16 um, where the LEF allows 0.16 mA. The

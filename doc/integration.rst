@@ -33,6 +33,9 @@ release  commit       change
 1.4.1    ``9225ab1``  the 1.4 layout with timing views that bound the
                       flat block and parasitics at the kit's via
                       resistance
+1.5      ``eb42cdb``  the 1.4 function, outline and pins in a new layout
+                      with more cuts in the rail via stacks and more hold
+                      margin at the fast corner
 =======  ===========  ==================================================
 
 Each release rebuilds from its commit with ``make signoff``. ``make
@@ -108,6 +111,28 @@ hand-off. For the chip:
 * The 142 MHz grade is signed off by a configuration of its own with its
   own constraints, ``bsync_7p04.sdc`` as before.
 
+Release 1.5 is a new layout of the same function, with the outline, the
+pins and their shapes of 1.4 (``make handoff`` compares the LEF's pins and
+fails on a difference). The LEF differs from 1.4.1's in the antenna figures
+of 363 of its 367 pins, which follow the new wiring. The supply pins, the
+TopMetal1 straps, are where they were. The GDS, netlist, SPEF and timing
+views are new, and so is every mask. For the chip:
+
+* Power grid: the rail via stacks under the straps have two rows of cuts on
+  Via2 to Via4, so the block's own grid is about a third lower in
+  resistance at each stack. The chip's TopMetal2 grid and TopVia2 are as
+  before (Power below).
+* Timing: the block's worst hold slack at the fast corner is +0.170 ns
+  (+0.084 ns in 1.4.1), and setup at the slow corner +0.475 ns at 160 MHz
+  and +1.265 ns at 142 MHz. The mean ``clk_core`` insertion is 1.435 ns by
+  sign-off (1.441 ns in 1.4.1). The views are timed from the 1.5 layout and
+  bound the flat block as in 1.4.1 (Views against the block).
+* Parasitics: ``bsync_slow.spef`` and ``bsync_fast.spef`` are the ECO's
+  own extraction at the technology LEF's via resistance, which every timing
+  repair after the tree now reads.
+* Power: 86.9 mW at 160 MHz and 77.3 mW at 142 MHz on the sign-off
+  workload, 0.8 and 0.7 mW more than 1.4.1, most of it in 5,337 hold cells.
+
 Views
 -----
 
@@ -142,13 +167,17 @@ view carries clock tree paths at the block's mean clock arrival and margins
 that make it read no more port slack than the flat block (Views against the
 block below). The views of releases 1.0 to 1.4 carry neither. Version 1.4.1
 is the 1.4 layout with these views and with its parasitics extracted again
-at the kit's via resistance, with which the views were timed.
+at the kit's via resistance, with which the views were timed. Version 1.5
+is the 1.5 layout, timed with the ECO's own parasitics, which are at the
+kit's via resistance.
 
 The views' version is that of the release whose checkout wrote them. Those
-of release 1.4.1 were written by ``make handoff`` in its release run
-(r44) and are listed with their sizes and SHA-256 in
-``runs/handoff_manifest_1_4_1.csv``, which marks each file as the same as
-in 1.4 or changed. Those of release 1.4 were written in its release run
+of release 1.5 were written by ``make handoff`` in its release run (r51)
+and are listed with their sizes and SHA-256 in
+``runs/handoff_manifest_1_5.csv``, which marks each file as the same as in
+1.4.1 or changed. Those of release 1.4.1 were written in its release run
+(r44) and are listed in ``runs/handoff_manifest_1_4_1.csv``, which marks
+each file against 1.4. Those of release 1.4 were written in its release run
 (r41) and are listed in ``runs/handoff_manifest_1_4.csv``, those of 1.3 in
 ``runs/handoff_manifest_1_3.csv``. Those of release 1.2 were written by
 ``make handoff`` in its release run (r22) and are listed in
@@ -215,8 +244,8 @@ figure                                                value
 TopMetal1 strap width                                 2.2 um
 VSS-VDD strap pairs: pitch, gap within a pair         145.44 um, 5.0 um
 ``VDD`` and ``VSS`` straps                            14 each
-current, typical corner, sign-off workload, 160 MHz   72 mA (86.1 mW, 1.4)
-current, typical corner, sign-off workload, 142 MHz   64 mA (76.6 mW, 1.4.1)
+current, typical corner, sign-off workload, 160 MHz   72 mA (86.9 mW, 1.5)
+current, typical corner, sign-off workload, 142 MHz   64 mA (77.3 mW, 1.5)
 current, slow corner, same workload (estimate)        58 mA
 static drop inside the block, ``VDD`` / ``VSS``       2.41 / 3.27 mV (r12)
 share of the drop kept by the block                   12 mV (1% of 1.2 V)
@@ -311,16 +340,19 @@ clocked with the chip's. The port budgets assume that. The earlier views
 carry the earliest and the latest arrival inside the block instead.
 
 ==========  ==================  ==================  ==================  ==================
-clock       slow (ns, 1.4)      fast (ns, 1.4)      slow (ns, 1.2)      fast (ns, 1.2)
+clock       slow (ns, 1.5)      fast (ns, 1.5)      slow (ns, 1.4)      fast (ns, 1.4)
 ==========  ==================  ==================  ==================  ==================
-clk_core    1.27 to 1.52        0.52 to 0.61        1.44 to 1.69        0.56 to 0.65
-clk_fab     0.93 to 0.99        0.37 to 0.40        1.05 to 1.13        0.43 to 0.46
+clk_core    1.33 to 1.57        0.55 to 0.65        1.27 to 1.52        0.52 to 0.61
+clk_fab     0.95 to 1.01        0.39 to 0.41        0.93 to 0.99        0.37 to 0.40
 ==========  ==================  ==================  ==================  ==================
 
 These are the registers' arrivals in the final layouts (``make
 clock-report``); those of 1.2 were 0.2 to 0.3 ns later than in 1.1,
 because the gated registers sit behind a gate and its subtree, and those
-of 1.4 are 0.13 to 0.17 ns earlier than 1.2's. In 1.4 the clock pins of the
+of 1.4 are 0.13 to 0.17 ns earlier than 1.2's. The 1.5 figures are read at
+the kit's via resistance, which adds about 0.05 ns at the slow corner
+against the 1.4 figures read at the platform's; sign-off gives a mean of
+1.435 ns for 1.5 and 1.441 ns for 1.4. In 1.4 the clock pins of the
 SRAM ports that are read arrive 0.5 to 0.6 ns ahead of the registers'
 mean. The views carry them.
 The 1.0 views gave a minimum period of 6.49 ns on ``clk_core`` and 6.28 ns
@@ -367,17 +399,18 @@ the block, mostly for setup at the inputs and hold at the outputs.
 =========  ==========================  ===============  ===============
 clock      arrival                     slow (ns)        fast (ns)
 =========  ==========================  ===============  ===============
-clk_core   mean, as the tree paths     1.495            0.612
-clk_core   reference register, early   1.402            0.568
-clk_core   reference register, late    1.587            0.656
-clk_fab    mean, as the tree paths     0.977            0.401
-clk_fab    reference register, early   0.914            0.372
-clk_fab    reference register, late    1.040            0.430
+clk_core   mean, as the tree paths     1.486            0.604
+clk_core   reference register, early   1.392            0.561
+clk_core   reference register, late    1.581            0.646
+clk_fab    mean, as the tree paths     0.977            0.400
+clk_fab    reference register, early   0.912            0.372
+clk_fab    reference register, late    1.042            0.429
 =========  ==========================  ===============  ===============
 
-These figures are from r41's layout with the parasitics of ``final_rc/``
+These figures are from the 1.5 layout (r51) with the ECO's parasitics
 (Views), and ``make handoff`` writes them again in ``checks/flat_*.clocks``
-for each layout.
+for each layout. On the 1.4 layout the ``clk_core`` mean was 1.495 and
+0.612 ns.
 
 How the chip times the views
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^

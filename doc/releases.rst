@@ -9,6 +9,10 @@ verdicts, and its hand-off manifest lists the files the chip receives.
 =======  ===========  =====  ====================================================
 release  commit       run    change
 =======  ===========  =====  ====================================================
+1.5      ``eb42cdb``  r51    the 1.4 function, outline and pins in a new layout
+                             whose droop estimate passes at the fast corner:
+                             rail via stacks with twice the cuts above Via1,
+                             hold repaired to 0.16 ns in the routed layout
 1.4.1    ``9225ab1``  r44    hand-off corrections of 1.4 on its layout: timing
                              views that bound the flat block, the 142 MHz grade
                              signed off, final parasitics at the kit's via
@@ -39,13 +43,64 @@ configuration among them, which no older checkout has:
     git clone REPO bsync-1.3 && cd bsync-1.3 && git checkout c4dad5e
     make signoff SIGNOFF_ARGS=--release     # 1.2 layout, the 1.3 ECO, both sign-offs
 
-The same holds with ``08f1d2c`` for 1.4, ``2df4e1c`` for 1.2 alone,
+The same holds with ``9225ab1`` for 1.4.1, ``08f1d2c`` for 1.4,
+``2df4e1c`` for 1.2 alone,
 ``eb5e365`` for the 1.0 layout with the 1.1 ECO and both sign-offs, and
-``ef48ea1`` for 1.0 alone. At HEAD, ``make signoff`` builds release 1.4.1
+``ef48ea1`` for 1.0 alone. At HEAD, ``make signoff`` builds release 1.5
 from the RTL and signs it off at 160 and at 142 MHz. Nothing at HEAD is
 read by the older builds. Their figures stand in the run records and in
 ``runs/runs.csv``, and the table under Figures of 1.4 and earlier releases
 keeps those of 1.4, 1.3 and 1.2.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``eb42cdb``. It keeps the RTL of 1.3, the
+constraints, the outline and the pins of 1.4, and lays the block out again
+so that the droop estimate passes at the fast corner, where 1.4 and 1.4.1
+failed it. On a clean checkout, ``make signoff SIGNOFF_ARGS=--release``
+(run r51) built the layout from the RTL, wrote and read back the hand-off
+and signed off both grades: ``bsync`` at 160 MHz and ``bsync_142`` at
+142 MHz each gave ``SIGNOFF PASS`` with 30 checks passed, the lock checked,
+the record compared and nothing pending. Every project check passed,
+``make droop`` and ``make test-droop`` among them.
+
+* Cause. The fast-corner sag is close to (Q / w) R, and its bound rises
+  with the hold slack. The plan derives each lever on r44's files (*BSYNC
+  block specification*, Release 1.5). Two are taken: Via2 to Via4 of every
+  rail stack in two rows of five cuts, which takes a stack from 18 to
+  12 ohm, and a hold margin the droop needs. Closer straps would change
+  the supply pins, and fewer registers in the worst regions is no setting
+  of the flow.
+* Hold margin. 1.4's margin of 0.1 ns ended at +0.084 ns in sign-off
+  because the detailed routes read less hold slack than the global routes'
+  estimate and the ECO repaired only misses below zero. The ECO now repairs
+  wherever the routed layout is under 0.16 ns, after repairs to 0.18 ns on
+  the tree and the global routes, in the functional and the shift mode.
+  Sign-off reads +0.170 ns at the fast corner in both modes.
+* Via resistance. The stages' timing repair, from the clock tree on, reads
+  the technology LEF's via resistance, so the ECO's extraction is the one
+  the final checks and the hand-off read, and the second extraction of
+  1.4.1 is gone. Placement and the tree builder keep the platform's
+  estimate, since on the LEF's value the tree came out 0.13 to 0.24 ns
+  longer (r46, r47).
+* Droop. At the fast corner the worst region, c11r05, sags 114.5 mV
+  against its bound of 159.2 mV with every gate open, and no region is
+  over in either scenario. At the slow corner c02r07 sags 42.7 mV against
+  92.1 mV. The fast bad input of ``make test-droop`` now fails a verdict
+  that passes without it.
+* Cost. 5,337 hold cells (311 in 1.4.1) draw 1.015 mW. Power is 86.93 mW
+  at 160 MHz and 77.26 mW at 142 MHz, against 94.0 and 84.6 mW, and setup
+  at the slow corner is +0.475 ns (+0.568 ns in 1.4.1). Static drop fell
+  from 0.26% to 0.19%, and the ``clk_core`` insertion is 1.435 ns with a
+  skew of 0.226 ns by sign-off.
+* The kit's extra DRC rules ran on the new layout (r49) and found nothing.
+
+The hand-off files are listed, each marked against 1.4.1's, in
+``runs/handoff_manifest_1_5.csv``. The LEF's pins equal 1.4's in name,
+direction, layer, shape and place, and differ in antenna figures. Every
+other file is new. The figures before and after are in the run records
+r48 and r51.
 
 Release 1.4.1
 -------------
@@ -245,52 +300,60 @@ own netlist would have sized the core one site column and one row larger
 Open items and known weaknesses
 -------------------------------
 
-These are the items that stand at release 1.4.1, new ones first.
-``signoff/pending`` holds one project row, the droop estimate's fast-corner
-verdict. No locked limit misstates the requirements.
+These are the items that stand at release 1.5, new ones first. Nothing is
+pending in ``signoff/pending``, and no locked limit misstates the
+requirements.
 
-- The droop estimate fails at the fast corner on the 1.4 layout, which
-  1.4.1 keeps: with every gate open the worst region (c11r05) sags 140.6 mV
-  against its hold bound of 87.7 mV, and 36 of 126 regions are over. In the
-  workload average 7 regions are over, the worst c02r07 at 132.5 mV against
-  83.7 mV. The estimate is built from upper bounds (charge spread evenly
-  over a 0.199 ns window, every gate open in one cycle, all SRAM access in
-  the window, the block's worst hold slack for every region, the sag taken
-  as present while the capturing clock passes), and with the same charge a
-  window of 0.35 ns would pass. A layout that may move can take new decap
-  targets that count the SRAMs' charge and the fast window.
-- The slow-corner droop bound still takes the block's worst setup slack
-  for every region, and the estimate's slow charge still uses the ratio
-  0.818 where the fast-corner script measured 0.829.
-- The stages of the flow repair on the platform's via resistance, a tenth
-  of the technology LEF's, so the ECO's own SPEF reads up to 0.024 ns more
-  hold slack than sign-off on some paths into the SRAMs and clock gates.
-  Only the final checks and the hand-off read the layout at the LEF's value.
-  Giving it to the stages would move the layout.
+- The droop estimate passes, but on bounds built from upper bounds: every
+  gate open in one cycle, the charge spread evenly over a 0.199 ns window,
+  all SRAM access in the window, the block's worst hold slack for every
+  region, and the sag taken as present over the capturing clock's whole
+  insertion (over the window alone the hold bound would be about 329 mV
+  instead of 160.4 mV). It leaves out the package, sharing between regions
+  and the order of events at the edge, as before.
+- The droop estimate's hold bound takes the functional mode's hold slack
+  alone, although shift mode opens every gate. On r51 the shift mode's
+  slack equals it (+0.1704 against +0.1703 ns); the model was kept as in
+  1.4.1.
+- Placement and the tree builder read the platform's via resistance, a
+  tenth of the technology LEF's, because on the LEF's value the
+  ``clk_core`` tree came out two levels deeper and 0.13 to 0.24 ns longer
+  (r46, r47). Only the timing repairs from the tree on read the LEF's
+  value. Why the tree builder goes deeper on it was not investigated.
+- The detailed routes' extraction reads 0.04 to 0.08 ns less hold slack
+  than the global routes' estimate, so the ECO adds about 1,900 hold cells
+  and routes about 4,400 nets again. The cause of the gap was not split.
+- The 5,337 hold cells take 1.015 mW and about 0.09 ns of setup slack at
+  the slow corner (+0.475 ns against +0.568 ns in 1.4.1), and the slow
+  droop bound with it (92.1 against 104.3 mV).
 - The flow reads the kit's cell views and sign-off the OpenROAD platform's
   copy of an older revision, which is 0.24 to 0.28 ns faster on the deep
-  paths. The flow's setup figures are therefore pessimistic, and its mean
-  ``clk_core`` insertion on the LEF's via resistance, 1.495 ns at the slow
-  corner, stands 0.005 ns under the clock report's target of 1.5 ns, where
-  sign-off gives 1.441 ns.
+  paths. The flow's setup figures are therefore pessimistic. Its mean
+  ``clk_core`` insertion at the slow corner reads 1.487 ns against the
+  clock report's target of 1.5 ns, where sign-off gives 1.435 ns.
 - On paths to output ports sign-off reports 0.03 to 0.11 ns more slack than
   its own inputs give in the layout tool. The cause was not found, and the
   timing correlation does not judge those paths. The rest of the extraction
   differs by -0.10 to +0.03 ns a path and was not split further.
 - The views' margins come from the same comparison that then checks them,
-  so at the 16 conditions the bound holds largely by construction. Each
-  check reads the written Liberty again in both readers. Away from those
-  conditions it was tried only once, with an ``sg13g2_buf_1`` on the clock
-  ports as well: the 1.4.1 views then read up to 0.063 ns over the block at
-  a data port with ideal clocks and 0.113 ns with propagated ones at the
-  slow corner, and 0.149 ns at the reset ports, so the chip must drive the
-  clock ports at least as the budgets assume. The propagated-clock reading
+  so at the 16 conditions the bound holds largely by construction. With a
+  weak clock driver the 1.4.1 views read up to 0.063 ns over the block at a
+  data port with ideal clocks and 0.113 ns with propagated ones; that was
+  measured once on 1.4.1 and not again on 1.5. The propagated-clock reading
   is an emulation of the chip's tree, with no common path credit.
-- One set of arcs bounds ideal and propagated clocks, which read up to
-  0.17 ns apart, so a chip after its tree sees up to 0.19 ns of pessimism
-  at the slow corner. The reset ports' arcs are recovery checks and read
-  1.0 to 1.6 ns below the block with propagated clocks.
+- One set of arcs bounds ideal and propagated clocks, so a chip after its
+  tree sees up to 0.19 ns of pessimism at the slow corner (r51). The reset
+  ports' arcs are recovery checks and read well below the block with
+  propagated clocks.
+- The slow-corner droop bound still takes the block's worst setup slack
+  for every region, and the estimate's slow charge still uses the ratio
+  0.818 where the fast-corner script measured 0.829.
 - The kit's density rules were not run, because the block draws no fill.
+
+Closed at 1.5: the droop estimate's fast-corner verdict (it failed at
+140.6 of 87.7 mV on 1.4 and 1.4.1 and passes at 114.5 of 159.2 mV), and
+the stages' repair on the platform's via resistance (the second extraction
+of the final layout is gone).
 
 The items of 1.4 that 1.4.1 did not change stand as listed below.
 

@@ -52,3 +52,4 @@ r47,eco,+0.225,0.000,+0.165,1,0,,,64.9,0.478,002d7d7,"the tree built on the plat
 r48,signoff,+0.475,0.000,+0.170,1,0,73251,1080306,65.1,0.513,002d7d7,"placement and tree on the platform's estimate, repairs from the tree on at the LEF's; partial sign-off (s26b: timing, clocks, power, drop): 86.93 mW, insertion 1.435 ns, skew 0.226 ns, IR 0.19%; droop passes (fast 114.5 of 159.2 mV, slow 42.7 of 92.1 mV); correlation +0.008 ns; 5,337 hold cells"
 r50,signoff,+0.475,0.000,+0.170,1,0,73251,1080306,65.1,,eb42cdb,"record run of r48's layout on both configurations (13 checks each, --record): 86.93 mW at 160 MHz and 77.26 mW, setup +1.265 ns at 142 MHz; runs/signoff.csv renewed"
 r49,signoff,,,,,0,,,,,002d7d7,"sign-off's drc check alone without the release bar on r48's final GDS and DEF (equal to r51's): the kit's extra rules, 862 rules, no marker, 24 min 18 s"
+r51,signoff,+0.475,0.000,+0.170,1,0,73251,1080306,65.1,0.513,eb42cdb,"release 1.5; clean checkout; make signoff with --release; SIGNOFF PASS on bsync and on bsync_142 (30 passed each, lock checked, record compared, nothing pending); DEF equal to r48's; every project check passed, the droop estimate at both corners (fast 114.5 of 159.2 mV, slow 42.7 of 92.1 mV); 86.93 / 77.26 mW; views bounded (-0.19 to -0.01 ns slow); correlation +0.008 ns; manifest 1.5 written; 71 min 57 s"

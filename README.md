@@ -13,29 +13,29 @@ and one layout serves two speed grades of `clk_core`: 160 MHz and 142 MHz.
 
 ## Status
 
-**Release 1.4.1 is commit `9225ab1`** (run r44,
-[runs/r44_release_1_4_1.rst](runs/r44_release_1_4_1.rst)). On a clean
-checkout, `make signoff SIGNOFF_ARGS=--release` rebuilt the 1.4 layout (DEF
-equal to r41's, GDS equal but for time stamps), wrote and read back the
-hand-off, and gave:
+**Release 1.5 is commit `eb42cdb`** (run r51,
+[runs/r51_release_1_5.rst](runs/r51_release_1_5.rst)). It keeps the RTL,
+outline and pins of 1.4 in a new layout whose droop estimate passes at the
+fast corner. On a clean checkout, `make signoff SIGNOFF_ARGS=--release`
+built the layout from the RTL, wrote and read back the hand-off, and gave:
 
 | configuration | grade | verdict |
 |---|---|---|
 | `bsync` | `clk_core` 160 MHz (6.25 ns) | `SIGNOFF PASS`, 30 passed, release bars |
 | `bsync_142` | `clk_core` 142 MHz (7.04 ns) | `SIGNOFF PASS`, 30 passed, release bars |
 
-Every project check passed but the droop estimate's fast-corner verdict,
-which fails on this layout as on 1.4's and stands in `signoff/pending` (Open
-items). The hand-off files are listed, each marked against 1.4's, in
-[runs/handoff_manifest_1_4_1.csv](runs/handoff_manifest_1_4_1.csv). CI
-passed on a clean clone of `f3c0a85` with an empty `HOME` (`ci: 8 passed`,
-7 min 1 s).
+Every project check passed, the droop estimate at both corners among them,
+and nothing is pending. The hand-off files are listed, each marked against
+1.4.1's, in [runs/handoff_manifest_1_5.csv](runs/handoff_manifest_1_5.csv).
+CI passed on a clean clone of `6055d25` with an empty `HOME` (`ci: 8
+passed`, 7 min 14 s).
 
 ## Releases
 
 | release | commit | run | change | rebuild |
 |---|---|---|---|---|
-| 1.4.1 | `9225ab1` | r44 | hand-off corrections of 1.4 on its layout | HEAD |
+| 1.5 | `eb42cdb` | r51 | new layout: rail via stacks with twice the cuts, hold to the droop's margin | HEAD |
+| 1.4.1 | `9225ab1` | r44 | hand-off corrections of 1.4 on its layout | clean clone |
 | 1.4 | `08f1d2c` | r41 | the 1.3 function at 160 MHz in a new layout | clean clone |
 | 1.3 | `c4dad5e` | r27 | counter clears, metal-only ECO on 1.2 | clean clone |
 | 1.2 | `2df4e1c` | r22 | clock gates and decap, 18.6% less power | clean clone |
@@ -49,27 +49,27 @@ open items are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-| target | specification | 1.4.1 (r44) | 1.4 (r41) |
+| target | specification | 1.5 (r51) | 1.4.1 (r44) |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, extracted | 160 MHz grade: 6.25 ns, slack >= 0 | +0.568 ns | +0.568 ns |
-| the same, 142 MHz grade (`bsync_142`) | 7.04 ns, slack >= 0 | +1.358 ns | +1.206 ns (flow's timer) |
-| setup, typical / fast, 160 MHz | >= 0 | +1.470 / +1.943 ns | the same |
-| hold, slow / typical / fast, func and shift | >= 0 | +0.281 / +0.164 / +0.084 ns | the same |
-| shift mode setup, slow / typical / fast | 40 ns | +26.20 / +26.81 / +27.15 ns | the same |
-| NCO phase loop / moving sums, no exception | met | +0.491 / +0.830 ns | +0.491 / +0.835 ns |
-| throughput | 1000 east samples per 1,000 cycles | 1000 at both grades | 1000 |
+| clk_core setup, slow corner, 5% OCV, extracted | 160 MHz grade: 6.25 ns, slack >= 0 | +0.475 ns | +0.568 ns |
+| the same, 142 MHz grade (`bsync_142`) | 7.04 ns, slack >= 0 | +1.265 ns | +1.358 ns |
+| setup, typical / fast, 160 MHz | >= 0 | +1.390 / +1.910 ns | +1.470 / +1.943 ns |
+| hold, slow / typical / fast, func and shift | >= 0 | +0.465 / +0.272 / +0.170 ns | +0.281 / +0.164 / +0.084 ns |
+| shift mode setup, slow | 40 ns | +25.99 ns | +26.20 ns |
+| NCO phase loop / moving sums, no exception | met | +0.513 / +0.969 ns | +0.491 / +0.830 ns |
+| throughput | 1000 east samples per 1,000 cycles | 1000 at both grades | 1000 at both grades |
 | correction reaches the NCO | within 21 cycles | 19 cycles, an RTL assertion in every bench run | the same |
 | west-to-east latency | 2L samples plus at most 16 cycles | 2L samples plus 15 cycles | the same |
-| power, workload, typical | 94.0 mW at 160 MHz, 84.6 mW at 142 MHz | 86.13 / 76.56 mW, both by sign-off | 86.13 / 76.99 mW (own script) |
-| static IR drop per rail | 3% | 0.26% at 160 MHz, 0.23% at 142 MHz | 0.26% |
-| droop, worst region (estimate) | slow: setup margin; fast: hold margin | slow 51.2 of 104.3 mV; **fast 140.6 of 87.7 mV, fails** | slow 53.3 of 108.7 mV; fast not judged |
-| timing views against the flat block | at most +0.01 ns | -0.19 to -0.01 ns (slow), -0.10 to -0.01 ns (fast) | up to +0.69 ns |
-| flow's timing against sign-off's | no more slack than sign-off (0.010 ns) | at most +0.005 ns on 110 paths | up to +0.024 ns (hold) |
-| outline | 1.6:1, die at most 2,473,200 um2 | 1,988.64 x 1,243.62 um (2,473,112 um2) | the same |
-| utilization, final / standard cells placed | 54% at the start / about 31,000 | 63.2% / 68,154 | the same |
-| clock insertion, skew, clk_core, slow (plan) | at most 1.5 ns, 0.30 ns | 1.441 ns, 0.242 ns by sign-off | the same |
+| power, workload, typical | 94.0 mW at 160 MHz, 84.6 mW at 142 MHz | 86.93 / 77.26 mW | 86.13 / 76.56 mW |
+| static IR drop per rail | 3% | 0.19% at 160 MHz, 0.17% at 142 MHz | 0.26%, 0.23% |
+| droop, worst region (estimate) | slow: setup margin; fast: hold margin | slow 42.7 of 92.1 mV; fast 114.5 of 159.2 mV | slow 51.2 of 104.3 mV; **fast 140.6 of 87.7 mV, failed** |
+| timing views against the flat block | at most +0.01 ns | -0.19 to -0.01 ns (slow), -0.09 to -0.01 ns (fast) | -0.19 to -0.01 ns (slow) |
+| flow's timing against sign-off's | no more slack than sign-off (0.010 ns) | at most +0.008 ns on 110 paths | at most +0.005 ns |
+| outline, pins | 1.6:1, die at most 2,473,200 um2; pins as 1.4 | 1,988.64 x 1,243.62 um; 367 pins equal to 1.4's but antenna figures | the same |
+| utilization, final / standard cells placed | 54% at the start / about 31,000 | 65.1% / 73,251 (5,337 hold cells) | 63.2% / 68,154 (311) |
+| clock insertion, skew, clk_core, slow (plan) | at most 1.5 ns, 0.30 ns | 1.435 ns, 0.226 ns by sign-off | 1.441 ns, 0.242 ns |
 | coverage / mutants | 90% / 26 of 30, 14 of 20 | 99.5% lines, 95.3% branches / 28 of 30, 19 of 20 | the same |
-| DRC, LVS, antenna, routing | clean | clean, and the kit's extra DRC rules (r42, r43) | clean, extra rules not run |
+| DRC, LVS, antenna, routing | clean | clean, and the kit's extra DRC rules (r49) | clean, extra rules (r42, r43) |
 
 ## Building and testing
 
@@ -116,17 +116,17 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 Each stands in full, with the rest, in [doc/releases.rst](doc/releases.rst).
 
-- The droop estimate's fast-corner verdict fails: 140.6 mV against 87.7 mV with every gate open, on the layout that 1.4.1 keeps. It is listed in `signoff/pending`.
-- The flow's stages repair on a tenth of the kit's via resistance; only the final checks and the hand-off read the LEF's value.
+- The droop estimate passes on bounds built from upper bounds, and takes the functional hold slack alone (shift mode's equals it on r51).
+- Placement and the tree builder read the platform's via resistance; on the kit's the tree came out 0.13 to 0.24 ns longer.
+- The detailed routes read 0.04 to 0.08 ns less hold slack than the global routes' estimate, so the ECO adds about 1,900 hold cells.
 - The flow reads newer, slower cell views than sign-off, so its setup figures stand 0.24 to 0.28 ns under sign-off's.
 - Sign-off gives 0.03 to 0.11 ns more slack on output paths than its own inputs give in the layout tool; not explained.
 - The views' margins come from the comparison that checks them; a chip after its clock tree sees up to 0.19 ns of pessimism.
 - The RTL was not changed for 160 MHz; changes tried in r36 to r38 lowered sign-off's slack.
-- The clock skew target is 0.30 ns; the flow's insertion on the kit's via resistance is 1.495 ns against 1.5 ns.
 - No synchronizer failure rate: the kit gives no resolution time constant.
 - The density rules were not run, because the block draws no fill.
-- Sign-off's rtl check leaves 450 of 23,821 compare points to random cycles.
+- Sign-off's rtl check leaves 452 of 23,824 compare points to random cycles.
 - Mutant survivors 15 and 18 are misses of the locked bench; the north unit bench fails on each.
-- The block places 2.2 times the specification's estimate of 31,000 cells.
+- The block places 2.4 times the specification's estimate of 31,000 cells.
 - The droop model leaves out the package, sharing between regions and the order of events at the edge.
 - The port-level check of the counter clear cycle was not seen failing on a late clear.
