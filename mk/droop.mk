@@ -107,13 +107,16 @@ test-droop: $(DROOP_INPUTS)
 
 # LEVERS
 # What each lever gives the fast-corner verdict on one sign-off run: other
-# hold slacks, twice the cuts on Via2 to Via4 of the rail stacks, half the
-# strap pitch east of x = 1,000 um, fewer registers' charge in the named
-# regions, and the hold slack with the cuts. The plan's table of release 1.5
-# comes from r44's files.
+# hold slacks, twice the cuts on Via2 to Via4 and on TopVia1 of the rail
+# stacks, half the strap pitch east of x = 1,000 um, fewer registers' charge
+# in the named regions, a cap on every region's cell utilization, more decap
+# in the named regions, and the hold slack with the TopVia1 cuts and the
+# density cap. The plan's tables of releases 1.5 and 1.6 come from r44's and
+# r51's files.
 DROOP_LEVER_REGIONS ?= c11r05 c02r07
 DROOP_LEVER_OPTIONS = $(addprefix --region ,$(DROOP_LEVER_REGIONS)) --hold-ns 0.10 --hold-ns 0.12 --hold-ns 0.15 \
-	--hold-ns 0.18 --register-factor 0.75 --register-factor 0.5 --combine-hold-ns 0.15 --combine cuts
+	--hold-ns 0.18 --register-factor 0.75 --register-factor 0.5 --cut-layers Via2,Via3,Via4 --cut-layers TopVia1 \
+	--density-cap 0.75 --density-cap 0.65 --decap-pf 20 --decap-pf 40 --combine-hold-ns 0.10 --combine topcuts,density
 .PHONY: droop-levers
 droop-levers: $(DROOP_INPUTS)
 	@mkdir -p $(FLOW_OUT)/reports
