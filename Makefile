@@ -122,10 +122,11 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # chain of the final netlist, the four-state reset check, the droop estimate
 # on sign-off's power and drop with its test, the timing correlation of the
 # flow with sign-off and its test, the stricter antenna deck on the final
-# GDS with its test, the current density of the grid with its test, and the
+# GDS with its test, the current density of the grid with its test, the
 # power of the final layout by the project's own script at 160 and at
-# 142 MHz, kept as cross-checks of sign-off's. SIGNOFF_ARGS=--record renews
-# the figures in runs/signoff.csv.
+# 142 MHz, kept as cross-checks of sign-off's, and the synchronizers'
+# failure rate with its test. SIGNOFF_ARGS=--record renews the figures in
+# runs/signoff.csv.
 signoff: final handoff
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
@@ -151,6 +152,8 @@ signoff: final handoff
 	$(MAKE) power-stage STAGE=final ACTIVITY=gate || status=1; \
 	$(MAKE) power-grade || status=1; \
 	$(MAKE) test-power-grade || status=1; \
+	$(MAKE) mtbf || status=1; \
+	$(MAKE) test-mtbf || status=1; \
 	exit $$status
 
 # CI CHECKS
