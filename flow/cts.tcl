@@ -14,9 +14,9 @@ estimate_parasitics -placement
 # distance is given: at 200 um the clk_core tree grew to 24 levels and
 # 2.9 ns at the slow corner, against 9 levels and 1.5 ns without one.
 #
-# The tree is built on the platform's wire and via estimate, as placement
-# is. On the kit's via resistance it came out two levels deeper and about
-# 0.24 ns longer (r46).
+# The tree is built on the platform's via resistance, as placement is. On
+# the kit's value the builder meets its 92.5 ps slew aim at the registers,
+# which cost one or two levels and 0.07 to 0.24 ns of insertion.
 set_platform_rc
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \

@@ -67,17 +67,20 @@ set_global_routing_region_adjustment $strip -layer Metal2 -adjustment $::env(SOU
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $::env(FLOW_OUT)/reports/global_route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-write_stage_summary global_route_before_repair
+estimate_at slow
+write_stage_summary global_route_before_repair estimate_at
 
 # REPAIR ON GLOBAL ROUTES
-# Hold cells are weak and are at times placed far from their loads, and
-# they move cells that stand in their way. Limits and then setup are
+# Setup is repaired on the slow corner's estimate and hold on the fast
+# one's. Hold cells are weak and are at times placed far from their loads,
+# and they move cells that stand in their way. Limits and then setup are
 # repaired once more after hold, keeping the hold cells.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+estimate_at fast
 repair_hold_modes $::env(HOLD_SLACK_MARGIN)
+estimate_at slow
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 detailed_placement
@@ -100,14 +103,15 @@ source flow/decap.tcl
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
+estimate_at slow
 
 write_db $::env(FLOW_OUT)/10_global_route.odb
-write_stage_summary global_route
+write_stage_summary global_route estimate_at
 
 # REPORTS
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout slew cap} -digits 3 \
     > $::env(FLOW_OUT)/reports/global_route_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/reports/global_route_electrical.rpt
+estimate_at fast
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 \
     > $::env(FLOW_OUT)/reports/global_route_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/reports/global_route_electrical.rpt

@@ -24,11 +24,9 @@ proc read_kit_liberty {} {
 }
 
 # WIRE AND VIA RESISTANCE
-# The platform's RC script sets every via cut to a tenth of the kit's
-# resistance. Timing repair from the clock tree on takes each cut layer's
-# value from the technology LEF, so that it reads what sign-off extracts.
-# Placement and the tree builder keep the platform's value, because with the
-# kit's the clk_core tree came out 0.13 to 0.24 ns longer (r46, r47).
+# Timing repair from the clock tree on takes each cut layer's resistance
+# from the technology LEF, as sign-off's extraction does. Placement and the
+# tree builder keep the platform's value, a tenth of it.
 # set_layer_rc takes kilohms, the database ohms.
 proc kit_cut_resistance {} {
     global kit
@@ -69,6 +67,32 @@ proc set_stage_rc {} {
     }
 }
 
+# GLOBAL-ROUTE ESTIMATE BY CORNER
+# The global routes' estimate takes the values that scripts/rc_fit.py fitted
+# to a routed layout's extraction, one set a corner. The layout tool prices
+# both corners wrongly when set_layer_rc -corner gives them different
+# values, so a set is applied to the whole session before each repair and
+# report at its corner: setup at the slow corner and hold at the fast one.
+source flow/rc_calibration.tcl
+
+proc set_corner_rc {corner} {
+    global rc_calibration
+    if {![dict exists $rc_calibration $corner]} { error "set_corner_rc: no calibration for the $corner corner" }
+    set_stage_rc
+    dict for {layer values} [dict get $rc_calibration $corner] {
+        if {[llength $values] == 2} {
+            set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+        } else {
+            set_layer_rc -via $layer -resistance $values
+        }
+    }
+}
+
+proc estimate_at {corner} {
+    set_corner_rc $corner
+    estimate_parasitics -global_routing
+}
+
 # A stage starts from the previous stage's database.
 proc read_stage {name} {
     read_kit_liberty
@@ -95,10 +119,13 @@ proc worst_hold_modes {} {
     expr {min($func, $shift)}
 }
 
+# The margin is derived in the plan, so the repair adds nothing of its own
+# at ends that already meet it (-hold_missed_only). Without that it padded
+# ends that met the margin narrowly, 1,546 cells in one ECO (r70).
 proc repair_hold_modes {margin} {
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -hold_missed_only
     read_mode shift
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin -hold_missed_only
     read_mode func
 }
 

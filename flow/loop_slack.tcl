@@ -35,12 +35,17 @@ proc utilization_pct {} {
 }
 
 # One line a stage, at the slow corner, into reports/STAGE.summary.
-proc write_stage_summary {stage} {
+# With a corner command given (estimate_at), setup is read on the slow
+# corner's estimate and hold on the fast one's, and the slow one stays.
+proc write_stage_summary {stage {corner_command ""}} {
     global loop_registers
+    if {$corner_command ne ""} { $corner_command fast }
+    set hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {$corner_command ne ""} { $corner_command slow }
     set line "stage $stage"
     append line " wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
     append line " tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
-    append line " hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    append line " hold $hold"
     foreach clock {clk_core clk_fab} {
         append line " wns_$clock [worst_path_slack -to [get_clocks $clock]]"
     }

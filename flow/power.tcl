@@ -36,41 +36,56 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # RAIL VIA STACKS
-# Via2 to Via4 of each rail stack get two rows of five cuts, since pdngen
-# sizes them to the rail's 0.44 um. A cut with three neighbours needs
-# 0.29 um of spacing, not 0.22.
+# pdngen sizes the stack vias to the rail's 0.44 um: one row of five cuts on
+# Via2 to Via4 and one of two on TopVia1. More rows lower the rails' drop at
+# the clock edge (STACK_CUT_ROWS by cut layer). Via2 keeps two, since a
+# taller Metal2 pad leaves some cell pins beside the rail no room for Via1.
+# A cut with three neighbours needs 0.29 um of spacing, not 0.22.
 set block [ord::get_db_block]
-set doubled {}
+set rows_by_cut [dict create {*}$::env(STACK_CUT_ROWS)]
+set taller {}
 foreach via [$block getVias] {
-    if {![regexp {^via([234])_(\d)_2200_440_1_5_410_410$} [$via getName] -> bottom top]} continue
+    set name [$via getName]
+    if {[regexp {^via([234])_(\d)_2200_440_1_5_410_410$} $name -> bottom top]} {
+        set spacing 290
+    } elseif {[regexp {^via(5)_(6)_2200_440_1_2_840_840$} $name -> bottom top]} {
+        set spacing 420
+    } else {
+        continue
+    }
     set params [$via getViaParams]
-    $params setNumCutRows 2
-    $params setXCutSpacing 290
-    $params setYCutSpacing 290
-    set taller [odb::dbVia_create $block via${bottom}_${top}_2200_770_2_5_480_480]
-    $taller setViaGenerateRule [$via getViaGenerateRule]
-    $taller setViaParams $params
-    dict set doubled [$via getName] $taller
+    set cut [[$params getCutLayer] getName]
+    set rows [dict get $rows_by_cut $cut]
+    $params setNumCutRows $rows
+    $params setXCutSpacing $spacing
+    $params setYCutSpacing $spacing
+    set cuts [expr {$rows * [$params getYCutSize] + ($rows - 1) * $spacing}]
+    set height [expr {$cuts + 2 * max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+    set pitch [expr {[$params getYCutSize] + $spacing}]
+    set new [odb::dbVia_create $block via${bottom}_${top}_2200_${height}_${rows}_[$params getNumCutCols]_${pitch}_${pitch}]
+    $new setViaGenerateRule [$via getViaGenerateRule]
+    $new setViaParams $params
+    dict set taller $name $new
 }
-if {[dict size $doubled] != 3} { error "power: [dict size $doubled] of the three stack vias Via2 to Via4 found" }
+if {[dict size $taller] != 4} { error "power: [dict size $taller] of the four stack vias Via2 to TopVia1 found" }
 set replaced 0
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         set boxes {}
         foreach box [$swire getWires] {
-            if {[$box isVia] && [$box getBlockVia] ne "NULL" && [dict exists $doubled [[$box getBlockVia] getName]]} {
+            if {[$box isVia] && [$box getBlockVia] ne "NULL" && [dict exists $taller [[$box getBlockVia] getName]]} {
                 lappend boxes $box
             }
         }
         foreach box $boxes {
             lassign [$box getViaXY] x y
-            odb::dbSBox_create $swire [dict get $doubled [[$box getBlockVia] getName]] $x $y [$box getWireShapeType]
+            odb::dbSBox_create $swire [dict get $taller [[$box getBlockVia] getName]] $x $y [$box getWireShapeType]
             odb::dbSBox_destroy $box
             incr replaced
         }
     }
 }
-puts "power: $replaced stack vias of Via2 to Via4 in two rows of five cuts"
+puts "power: $replaced stack vias in rows by cut layer: $::env(STACK_CUT_ROWS)"
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
