@@ -9,6 +9,9 @@ export SYNTH_EFFORT SYNTH_SETUP_MARGIN
 LAYPNR := laypnr
 PNR_THREADS := 8
 PNR_RUN = $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS)
+# Options of the layout tool's own, which the flow's scripts read.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # EQUIVALENCE
 # eqcheck refuses links and inputs in its working folder, so it runs in the
