@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 FLOW_OUT ?= build/flow
 FLOW_SDC := constraints/func.sdc
-FLOW_SCRIPTS := flow/libs.tcl flow/loop_slack.tcl flow/settings.mk tools/tools.mk scripts/scale_spef.py
+FLOW_SCRIPTS := flow/libs.tcl flow/loop_slack.tcl flow/settings.mk tools/tools.mk tools/layout_hooks.tcl scripts/scale_spef.py
 include flow/settings.mk
 include tools/tools.mk
 FLOW_NETLIST = $(FLOW_OUT)/synth/bsync.v

@@ -17,6 +17,6 @@ proc extract_final {folder} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     write_spef $folder/bsync.spef
     foreach {corner scale} $corner_rc {
-        exec python3 scripts/scale_spef.py --resistance $scale --capacitance $scale $folder/bsync.spef $folder/bsync_$corner.spef
+        exec python3 scripts/scale_spef.py --resistance 1.0 --capacitance $scale $folder/bsync.spef $folder/bsync_$corner.spef
     }
 }

@@ -119,13 +119,17 @@ proc worst_hold_modes {} {
     expr {min($func, $shift)}
 }
 
-# The margin is derived in the plan, so the repair adds nothing of its own
-# at ends that already meet it (-hold_missed_only). Without that it padded
-# ends that met the margin narrowly, 1,546 cells in one ECO (r70).
+# The margin is derived in the plan, so the repair must add nothing of its
+# own at ends that already meet it. The layout tool's option for that comes
+# from LAYOUT_HOOKS; without it the tool padded ends that met the margin
+# narrowly, 1,546 cells in one ECO (r70).
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 proc repair_hold_modes {margin} {
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     read_mode shift
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     read_mode func
 }
 
@@ -174,9 +178,11 @@ proc read_kit_corners {} {
     }
 }
 
-# The extraction rules hold one nominal model. The corners scale it by the
-# spread that sign-off's extraction takes for them: 12% more resistance and
-# capacitance at the slow corner, 12% less at the fast one.
+# The extraction rules hold one nominal model. The corners scale it as
+# sign-off's extraction does: the capacitance 12% up at the slow corner and
+# 12% down at the fast one, the resistance nominal at both. Up to release
+# 1.5 the resistance was scaled too, which read the fast corner's wires
+# faster than sign-off does.
 set corner_rc {slow 1.12 fast 0.88}
 
 proc extract_corners {base} {
@@ -184,7 +190,7 @@ proc extract_corners {base} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     write_spef $base.spef
     foreach {corner scale} $corner_rc {
-        exec python3 scripts/scale_spef.py --resistance $scale --capacitance $scale $base.spef ${base}_$corner.spef
+        exec python3 scripts/scale_spef.py --resistance 1.0 --capacitance $scale $base.spef ${base}_$corner.spef
         read_spef -corner $corner ${base}_$corner.spef
     }
 }
