@@ -42,9 +42,9 @@ rc-check:
 RC_BAD_DIR := $(RC_DIR)/bad_inputs
 test-rc-check:
 	rm -rf $(RC_BAD_DIR) && mkdir -p $(RC_BAD_DIR)
-	awk '/^set_layer_rc -layer/ { for (i = 1; i <= NF; i++) if ($$(i - 1) == "-capacitance") $$i = $$i / 2 } { print }' \
-		$(RC_CALIBRATION) > $(RC_BAD_DIR)/rc_half_cap.tcl
-	@grep -q -- "-capacitance" $(RC_BAD_DIR)/rc_half_cap.tcl || { echo "test-rc-check: FAIL, no capacitance to halve"; exit 1; }
+	awk '$$1 ~ /^Metal[0-9]$$/ && NF == 3 { value = $$3; sub(/}/, "", value); $$3 = sprintf("%.5e}", value / 2); halved++ } \
+		{ print } END { exit halved == 0 }' $(RC_CALIBRATION) > $(RC_BAD_DIR)/rc_half_cap.tcl \
+		|| { echo "test-rc-check: FAIL, no capacitance to halve"; exit 1; }
 	@$(call rc_check,$(RC_BAD_DIR)/rc_half_cap.tcl,$(RC_BAD_DIR)/check) > $(RC_BAD_DIR)/check.log; \
 		status=$$?; tail -1 $(RC_BAD_DIR)/check.log; \
 		[ $$status -eq 1 ] && grep -q "^rc_check: FAIL" $(RC_BAD_DIR)/check.log \

@@ -15,6 +15,7 @@ KINDS = [
     "scan hop buffers",
     "clock buffers and gates",
     "tie cells",
+    "spare cells",
     "antenna diodes",
     "decap cells",
     "fill cells",
@@ -41,6 +42,7 @@ LAYOUT_RULES = [
     ("clock buffers and gates", r"clkbuf_\S+", r"sg13g2_buf_\d+", r"CORE"),
     # Tie repair names a new tie cell after the instance it drives (u_ctx.u_ctx.u_mem_8431).
     ("tie cells", r"\S+_\d+", r"sg13g2_tie(hi|lo)", r"CORE"),
+    ("spare cells", r"spare_\w+", r"sg13g2_\w+", r"CORE"),
     ("antenna diodes", r"(ANTENNA|sram_diode)_\d+", r"sg13g2_antennanp", r"CORE_ANTENNACELL"),
     ("decap cells", r"DECAP_\d+", r"sg13g2_decap_\d+", r"CORE_SPACER"),
     ("fill cells", r"FILLER_\d+_\d+", r"sg13g2_fill_\d+", r"CORE_SPACER"),
