@@ -45,9 +45,9 @@ if {[tcl::mathop::+ {*}[dict values $misses]]} {
     }
     puts "eco: [dict size $limit_nets] nets over a limit buffered"
     if {[dict get $misses fanout]} { repair_design }
-    if {[dict get [eco_misses] setup]} { repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) }
+    if {[dict get [eco_misses] setup]} { repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK) }
     if {[dict get [eco_misses] hold]} { repair_hold_modes $::env(ECO_HOLD_SLACK) }
-    if {[dict get [eco_misses] setup]} { repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal }
+    if {[dict get [eco_misses] setup]} { repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK) -skip_buffer_removal }
 
     set locked {}
     foreach inst [$block getInsts] {
