@@ -665,3 +665,103 @@ and static drop closed as written.
      - The comment is a label and one sentence on the spacing; the figures
        are in the plan and the flow notes.
      - script text
+
+Release 1.6 review
+------------------
+
+The plan's section Release 1.6 changes the rail via stacks again and the
+hold margins, so it was read against the requirements by a reader who had
+not seen the project, with the Release 1.5 section, the flow notes' power
+grid, droop, correlation and clock tree sections, the grid, repair and ECO
+scripts and the technology LEF. The plan then took four rows on Via2 to
+Via4 and two on TopVia1, and margins of 0.115 and 0.106 ns. The reading
+came before any layout with the new stacks was routed; one flow with them
+had been started and was stopped at global placement for it. Cases worked
+through: the cut, enclosure, pad and spacing rules of the stacks, pin
+access beside the rails, current density, routing tracks, the hold-margin
+chain from repair to sign-off in both modes and at both grades, the
+corner-by-corner estimate, and the plan's figures. Cut and enclosure rules,
+pad fit under the strap, minimum cut and area, current density, the track
+averages, the stack's resistance, the lever table and the 142 MHz grade
+closed as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - high
+     - A four-row Via2 pad on Metal2 reaches 0.865 um into each row beside
+       the rail. Placed at r51's 3,145 stacks, it leaves 59 cell pins
+       (``and2_1`` A 21, ``a21o_1`` A2 20, ``tielo`` 12 and four more) no
+       legal Via1 landing, and signals do not route on Metal1.
+     - Via2 keeps two rows; Via3 and Via4 take four and TopVia1 two
+       (``STACK_CUT_ROWS``). The stack is 9 ohm, and the need on r51's
+       charge rises from 0.091 to 0.097 ns; the margins were derived again.
+     - r72 detailed route (no violation); sign-off routing, drc and lvs in
+       the release run
+   * - H2
+     - moderate
+     - The ECO repairs on the extraction before its own changes, and its
+       final extraction lost 0.004 ns on r51; with the ECO at 0.106 ns,
+       sign-off could read 0.092 ns, under the need plus its allowance.
+     - The margin chain counts the ECO's step (0.005 ns): ECO 0.117 ns.
+       r72: the ECO ends at 0.118 ns and sign-off reads 0.127 ns; r76:
+       0.120 and 0.129 ns.
+     - ``make droop`` in the release run
+   * - H3
+     - moderate
+     - On r51 the last setup repair on the global routes took hold from
+       0.180 to 0.153 ns. With one corner's values in the session, the
+       setup repair reads fast-corner hold on the slow set.
+     - The stage's summary reads hold on the fast set after the last
+       repair. r72 and r76: 0.128 ns at the end of the stage, the margin,
+       and the ECO adds 7 and 9 cells.
+     - r72 and r76 stage summaries
+   * - H4
+     - moderate
+     - The droop estimate and the timing correlation take the functional
+       mode only, though shift opens every gate at each edge; at 0.096 ns
+       c11r05 would keep 4.1 mV.
+     - The model stays as in 1.5, as release 1.6 requires. Sign-off's
+       shift-mode hold equals the functional one on r72 (+0.1273 against
+       +0.1273 ns), which keeps 26.6 mV at c11r05, and on r76 (+0.1293
+       against +0.1293 ns). The shift scenario's
+       charge is not estimated; that stays an open item.
+     - open item in the release notes
+   * - H5
+     - minor
+     - The allowance's 0.002 ns came from the clock insertion, not the
+       charge, so it was never measured against the new layout.
+     - The need was computed again on r72's and on r76's own files:
+       0.096 ns on both, inside the 0.097 ns plus 0.005 ns that the margins
+       take.
+     - ``make droop-levers`` on r72 and r76
+   * - H6
+     - minor
+     - The placement estimate's spread (0.011 ns) is over the global
+       routes' (0.009 ns), so the tree stage's margin was short by its own
+       rule.
+     - The margin after the tree and on the global routes takes 0.011 ns.
+     - plan text
+   * - H7
+     - minor
+     - The cell estimate of about 1,300 and the claim that shift paths
+       cluster between 0.10 and 0.13 ns did not follow from the trials.
+     - Both were dropped; r70 to r76 measure the count (2,111 with the
+       repair's padding, 564, 819 and 833 without).
+     - r70 to r76
+   * - H8
+     - minor
+     - The taller pads close 5 of 18 Metal3 and Metal5 tracks at each strap
+       (3 before), a local loss that a core average hides.
+     - Judged on the global router's figures on r72: Metal3 loses 1.2% and
+       Metal5 1.0% of their tracks, overflow rises from 1 to 20 edges of
+       one track on Metal2, mostly east of the core's middle, and detailed
+       routing closes clean.
+     - r72 global and detailed route

@@ -186,8 +186,11 @@ Power grid
 * TopMetal1 straps, 2.2 um, in VSS-VDD pairs 5 um apart, a pair every
   145.44 um from 13.6 um inside the core's west edge, 14 pairs in all. They
   are the block's supply pins and reach the rails by via stacks: Via1 of
-  1 x 5 cuts, Via2 to Via4 of 2 x 5 at 0.29 um spacing (since release 1.5,
-  1 x 5 before) and TopVia1 of 1 x 2. TopMetal2 is left to the chip.
+  1 x 5 cuts, Via2 of 2 x 5, Via3 and Via4 of 4 x 5, all at 0.29 um
+  spacing, and TopVia1 of 2 x 2 at 0.42 um (``STACK_CUT_ROWS``; since
+  release 1.6, and Via2 to Via4 of 2 x 5 and TopVia1 of 1 x 2 in 1.5).
+  Via2 keeps two rows, because a taller Metal2 pad leaves some cell pins
+  beside the rail no room for a Via1 landing. TopMetal2 is left to the chip.
 * There are no Metal5 straps over the cells. Metal5 runs east-west like the
   rails, and a strap joined to the rail under it gets a via array along its
   whole length on Metal2 to Metal4, which no north-south wire can cross. With
@@ -494,9 +497,10 @@ R is that of ``VDD`` and ``VSS`` in series, each from the DEF:
   between two via stacks is fed from both ends, a piece past the last stack
   from that one. The worst piece, with its rail back to the stack and the
   stack's drop for all the pieces it feeds, sets the region's figure;
-* via stacks of 12 ohm (Via1 at 20 ohm a cut, five cuts, Via2 to Via4 at
-  20 ohm a cut, ten cuts each, and TopVia1 at 4 ohm, two cuts), 18 ohm up
-  to release 1.4.1 with five cuts on every Via layer. The script reads the
+* via stacks of 9 ohm (Via1 at 20 ohm a cut, five cuts, Via2 at 20 ohm a
+  cut, ten cuts, Via3 and Via4 at 20 ohm a cut, twenty cuts each, and
+  TopVia1 at 4 ohm, four cuts), 12 ohm in release 1.5 and 18 ohm up to
+  1.4.1. The script reads the
   cuts from the DEF's via definitions. These are the technology LEF's
   values and the maxima of the SG13G2 Process Specification (Rev. 1.2,
   section 2.14);
@@ -722,6 +726,26 @@ estimate             corner      worst   average  gates      bound  SRAMs'  over
   setup slack, from 0.568 to 0.475 ns, and the slow sag falls with the
   stacks from 51.2 to 42.7 mV.
 
+Release 1.6 takes Via3, Via4 and TopVia1 of the stacks to four, four and
+two rows and lowers the hold margins (*BSYNC block specification*,
+Release 1.6). On r76, the layout that the release rebuilds:
+
+===================  ==========  ======  =======  =========  =====  ======  ====  =======
+estimate             corner      worst   average  gates      bound  SRAMs'  over  verdict
+                                 region  (mV)     open (mV)  (mV)   share
+===================  ==========  ======  =======  =========  =====  ======  ====  =======
+1.6 (r76)            slow        c02r07  38.4     38.5       108.0  29%     0     PASS
+1.6 (r76)            fast        c11r05  7.4      100.0      127.8  0%      0     PASS
+1.6 (r76)            fast, avg   c02r07  95.4     95.7       125.2  26%     0     PASS
+===================  ==========  ======  =======  =========  =====  ======  ====  =======
+
+* The stacks take c11r05 from 2.48 to 2.17 ohm and c02r07 from 15.06 to
+  12.62 ohm at the fast corner, and c11r05's gates-open charge is about
+  the same, 9.26 pC, with 836 cells against 918 (fewer hold cells).
+* The hold bound falls from 160.4 to 127.8 mV with the hold slack, from
+  0.170 to 0.129 ns, and every region meets it at 0.096 ns. The setup
+  bound rises to 108.0 mV with the setup slack (+0.576 ns).
+
 The verdicts rest on bounds built from upper bounds, and two of them are
 large at the fast corner. The sag is taken as present over the capturing
 register's whole clock insertion (0.611 ns), though it follows the edge
@@ -911,17 +935,50 @@ clk_fab    fast    0.349 to 0.365    0.358       0.016 ns
 
 Once the tree is built, ``::clock_tree_built`` is set and the SDC is read
 again, so the port budgets count from the tree's mean arrival. Timing is
-then repaired: limits, setup with 0.05 ns in hand and hold with 0.18 ns
-(0.1 ns up to release 1.4.1), first in the functional mode and then under
-the shift mode's constraints. The tree and placement are built on the
-platform's via resistance, and the repairs from here on read the
-technology LEF's, ten times as much a cut. On the LEF's value the tree
-builder made the ``clk_core`` tree two levels deeper, with a mean insertion
-of 1.727 ns on the final layout (r46), and with placement on it too
-1.620 ns (r47), against 1.487 ns with both on the platform's (r48).
-Hold cells are weak and are at times placed on the far side of an SRAM, so
-limits and setup are repaired once more after hold, without taking hold cells
-out.
+then repaired: limits, setup with 0.05 ns in hand and hold with 0.128 ns
+(0.1 ns up to release 1.4.1, 0.18 ns in 1.5), first in the functional mode
+and then under the shift mode's constraints. Hold cells are weak and are at
+times placed on the far side of an SRAM, so limits and setup are repaired
+once more after hold, without taking hold cells out.
+
+The tree and placement are built on the platform's via resistance, and the
+repairs from here on read the technology LEF's, ten times as much a cut.
+With the LEF's value in both, the ``clk_core`` tree comes out longer:
+
+=====  ================================  =========  ======  =========  ==========
+run    placement, tree builder           levels     cells   mean (ns)  skew (ns)
+=====  ================================  =========  ======  =========  ==========
+r48    platform, platform                8 to 9     1,988   1.487      0.244
+r52    LEF, LEF (r46 again)              8 to 11    2,109   1.727      0.249
+r53    platform, LEF                     9 to 10    2,019   1.656      0.282
+r54    platform, LEF, root ``buf_16``    7 to 8     1,904   1.555      0.218
+r55    LEF, LEF, root ``buf_16``         8 to 9     2,001   1.667      0.317
+r59    platform, LEF, root, aim 112 ps   7 to 8     1,918   1.513      0.308
+r60    LEF, LEF, root, aim 128 ps        7 to 8     2,026   1.503      0.373
+r61    LEF, LEF, root, aim 144 ps        7 to 8     2,050   1.512      0.298
+=====  ================================  =========  ======  =========  ==========
+
+Levels count buffers and gates from the port to a register, cells are the
+tree builder's buffers, and the insertion is the clock report's on the
+final layout (the 1.5 flow with the change named, same netlist). The cause is not that either value
+misreads the tree. On r51's final layout the placement estimate with the
+LEF's cut resistance gives the ``clk_core`` registers a mean late arrival
+of 1.5791 ns at the slow corner, and the extraction 1.5792 ns; with the
+platform's value it gives 1.5424 ns. Level by level the platform's value
+reads the leaf nets at a third to a half of their extracted wire delay,
+because a leaf net's delay is mostly its vias. The tree builder aims at a
+slew of 92.5 ps at the registers (from the libraries). On the platform's
+value it believes it meets that with eight or nine sinks a leaf, and the
+leaves come out at about 112 ps in the extraction. On the LEF's value it
+sees them as they are, buffers them more finely and adds repeaters on the
+trunk, which costs one or two levels. Raising its aim (``-max_slew``, 112
+to 144 ps) gives fewer levels but slower ones, and the insertion stays at
+1.50 to 1.60 ns, with skew over 0.30 ns in two of three. The placement made
+on the LEF's value adds about 0.1 ns more (r54 against r55) by where the
+root and trunk buffers land. Placement and the tree builder therefore keep
+the platform's value, and the split stands: the builder's own reading of
+the leaves is optimistic by 0.037 ns on the mean arrival, and the repairs
+and the final checks read the tree at the LEF's value.
 
 The hold margin comes from the fast-corner hold paths (run record r12). Before
 hold repair 75 endpoints miss hold, 74 of them SRAM inputs, and 130 more lie
@@ -940,6 +997,18 @@ the global routes, 0.115 ns after detailed routing and 0.165 ns after the
 ECO; r46: 0.180 and 0.097 ns). The droop
 estimate's hold bound sets the figure (*BSYNC block specification*,
 Release 1.5).
+
+Release 1.6 takes 0.128 ns after the tree and on the global routes and
+0.117 ns in the ECO, derived from the droop's need with the new stacks,
+the correlation tolerance, the ECO's own step and the estimates' spread
+(*BSYNC block specification*, Release 1.6). Each hold repair now keeps
+nothing in hand at ends that meet its margin, by an option of the layout
+tool's own that ``tools/`` sets. Without it the repair also padded every end that met
+the margin by less than its own allowance for coupling and variation, up to
+0.6% of the cell area a pass: on r51 the ECO found 15 endpoints under its
+margin and added 1,924 cells, and on r70 4 endpoints and 1,546 cells. On
+r76 the tree stage adds 654 hold cells, the global routes 170 and the ECO
+9, 833 in all (5,337 on r51).
 
 Routing
 -------
@@ -980,20 +1049,47 @@ Routing
   (r12: 8,725 ``decap_8`` and 3,004 ``decap_4``, 447 pF).
 
 The extraction rules hold one nominal model. The slow corner takes every
-resistance and capacitance 12% higher and the fast one 12% lower, the spread
-that sign-off takes for its extraction corners.
+capacitance 12% higher and the fast one 12% lower, and the resistance stays
+nominal at both, as in sign-off's extraction corners. Up to release 1.5 the
+resistance was scaled with the capacitance.
+
+Global-route estimate
+~~~~~~~~~~~~~~~~~~~~~
+
+The repairs on the global routes read an estimate of each net's resistance
+and capacitance from its route. Up to release 1.5 it took the platform's
+layer values and the LEF's cut resistance at both corners. From 1.6 it
+takes the values of ``flow/rc_calibration.tcl``, which ``make rc-fit``
+writes from a named run (r51): the capacitance of each layer fitted by net
+to the extraction, the LEF's sheet and cut resistance scaled by the wire
+and vias that the router drew against those the estimate counts, and one
+resistance factor fitted over all paths (1.026 at both corners, since the
+extraction keeps the resistance nominal at both). The layout tool misprices the corners
+when ``set_layer_rc -corner`` gives them different values, so
+``estimate_at`` applies one corner's set to the whole session and estimates
+again: the slow set before a setup repair and the setup figures of a stage
+summary, the fast set before a hold repair and the hold figure.
+``make rc-measure`` and ``make rc-check`` measure a run's estimate against
+its extraction on the 1,000 worst endpoints of each kind, and
+``make test-rc-check`` sees a calibration with half the capacitance fail.
+The figures and the misses (setup's spread, output ports' hold) are in the
+plan's Release 1.6 section. The check is a measurement of a named run and
+not part of ``make signoff``.
 
 ECO
 ---
 
 The ECO step reads the routed database with the SPEF of both corners. Where
-setup or hold slack is below 0, or a limit is broken, it removes the plain fill,
-opens an incremental global route and repairs:
+the setup slack is under 0.485 ns (``ECO_SETUP_SLACK``, since release 1.6)
+or the hold slack under 0.117 ns (``ECO_HOLD_SLACK``), both derived in the
+plan, or a limit is broken, it removes the plain fill, opens an
+incremental global route and repairs:
 
 * a net over its slew or capacitance limit gets an ``sg13g2_buf_8`` behind
   its driver. A full repair of limits on the routed block also buffered nets
   that met them, and added 1.2 ns to the reset tree;
-* then setup, hold and setup again, each only if it still misses.
+* then setup up to ``ECO_SETUP_SLACK``, hold and setup again, each only if
+  it still misses.
 
 Only new and resized cells may move in detailed placement. Every net whose
 pins changed or moved loses its wires, and the router routes it again. The
@@ -1095,6 +1191,7 @@ SRAMs' Liberty         the kit's views                        the same content
 via cut resistance     2 ohm on Via1 to Via4, 0.4 and 0.22    the technology LEF: 20 ohm, 4.0 and
                        ohm on TopVia1 and TopVia2             2.2 ohm, 22 ohm on Cont
 corner scaling         R and C by 1.12 (slow), 0.88 (fast)    C alone, R stays nominal
+                       up to 1.5, C alone from 1.6
 extractor              the layout tool's                      OpenROAD's, same rules file
 =====================  =====================================  =====================================
 
@@ -1180,7 +1277,13 @@ extraction is gone. On r48 the two differ in single elements of 56 of
 72,196 nets, by under 3%, and agree in every net's total capacitance.
 ``read_final_corner`` and the hand-off read the ECO's SPEF, and on r48 the
 flow reads at most +0.008 ns more slack than sign-off on the 110 paths
-(fast ``signoff_3``).
+(fast ``signoff_3``). On r72, the first layout with the 1.6 margins, it
+read +0.014 ns, over the tolerance, on a fast hold path into the
+``A_ADDR`` pins of ``u_corr.u_dl1``, and +0.011 and +0.013 ns on two more.
+The flow's fast corner scaled the resistance by 0.88 where sign-off keeps
+it nominal, so its wires were faster than sign-off's, and the 1.6 hold
+margins left such paths near the worst. From r75 the corners scale the
+capacitance alone, and r75 and r76 read at most +0.005 ns.
 
 ``make timing-correlation`` reads sign-off's run from
 ``CORRELATION_SIGNOFF_DIR`` (default ``build/signoff/bsync``) and the final
@@ -1194,9 +1297,26 @@ and 0.1 ns for hold. ``make test-timing-correlation`` runs it again on the
 flow's parasitics with 30% less capacitance, which must fail (r41: +0.796
 ns).
 
-Two things are not explained. On paths to output ports, sign-off reports
-0.03 to 0.11 ns more slack than its own inputs give in the layout tool, so
-these paths are left out of that agreement. The flow is pessimistic on them.
+On paths to output ports sign-off reports 0.01 to 0.11 ns more slack than
+its own inputs give in the layout tool, so these paths are left out of that
+agreement. The cause is in the two timers, not in the constraints or the
+parasitics. An output's budget counts from a reference register's clock pin
+(the SDC's ``-reference_pin``, at the mean arrival). Sign-off's timer takes
+that pin's late arrival as the required edge, with the late derate and no
+common-path credit; the layout tool's timer takes it as a capture clock,
+with the early derate and the credit for the trunk that it shares with the
+launching register. On r51's layout at the slow corner, ``eq_wb_ready``
+reads +0.7784 ns in OpenROAD's timer with sign-off's files and constraints,
+sign-off's own figure, and +0.6686 ns in the layout tool. There the
+capture clock arrives 0.143 ns earlier (the 10% between the derates, over
+1.5 ns of insertion) and gets 0.034 ns of credit back. ``fft_tag[12]``
+reads +2.3021 and +2.2116 ns. The gap is the derate spread over the
+reference pin's insertion less the shared trunk, so it is about 0.1 ns at
+the slow corner and 0.02 to 0.04 ns at the fast one. The flow is the
+pessimistic side, and nothing in the flow's constraints or parasitics
+changes it. The chip reads the block's outputs from the timing views, which
+carry the same budgets.
+
 The rest of the extraction differs by -0.10 to +0.03 ns per path, and we
 have not split it further between the two extractors' treatment of
 coupling and of wire segments.

@@ -133,6 +133,28 @@ views are new, and so is every mask. For the chip:
 * Power: 86.9 mW at 160 MHz and 77.3 mW at 142 MHz on the sign-off
   workload, 0.8 and 0.7 mW more than 1.4.1, most of it in 5,337 hold cells.
 
+Release 1.6 is a new layout of the 1.5 function, with the outline, the pins
+and their shapes of 1.5 (``make handoff`` compares the LEF's pins with
+1.4's and fails on a difference). The LEF's antenna figures follow the new
+wiring. The GDS, netlist, SPEF and timing views are new, and so is every
+mask. For the chip:
+
+* Power grid: the rail via stacks under the straps have four rows of cuts
+  on Via3 and Via4 and two on TopVia1, so a stack is 9 ohm against 12 in
+  1.5. The supply pins, the TopMetal1 straps, are where they were, and the
+  chip's TopMetal2 grid and TopVia2 are as before.
+* Timing: the block's worst hold slack at the fast corner is +0.129 ns in
+  both modes (+0.170 ns in 1.5), which the droop estimate needs down to
+  0.096 ns, and setup at the slow corner +0.576 ns at 160 MHz and
+  +1.366 ns at 142 MHz (+0.475 and +1.265 ns in 1.5). The mean
+  ``clk_core`` insertion is 1.437 ns by sign-off. The views are timed from the 1.6 layout and bound the flat
+  block as before (Views against the block).
+* Hold cells: 833 against 5,337 in 1.5; 69,117 cells are placed.
+* Power: 86.2 mW at 160 MHz and 76.6 mW at 142 MHz on the sign-off
+  workload, 0.7 mW less than 1.5 at each grade.
+* Synchronizers: the block gives its synchronizers' failure rate
+  (Synchronizer failure rate below).
+
 Views
 -----
 
@@ -293,6 +315,40 @@ In the functional mode ``test_mode`` and ``scan_en`` must be held at 0. The
 views are written with both held at 0 and have no arc on either pin. With
 ``test_mode`` at 1 the resets bypass their synchronizers and reach
 ``eq_wb_ready`` and ``mac_in_ready`` without a clock edge.
+
+Synchronizer failure rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's only clock crossings are its eight synchronizers: the Gray
+pointers of the two north FIFOs (four buses of 5 bits) and the four reset
+synchronizers. The chip needs no synchronizer of its own at the block's
+ports. For its own budget it can take the block as one source of
+synchronizer failures with the mean time between failures below, from the
+1.6 layout (r76, which the release rebuilds) and the flop constants fitted
+on the kit's models
+(*BSYNC block specification*, Release 1.6, Synchronizer failure rate).
+
+=========  ==========  ===========================
+corner     clk_core    MTBF of all synchronizers
+=========  ==========  ===========================
+slow       6.25 ns     2.1e+7 years
+slow       7.04 ns     3.9e+10 years
+fast       6.25 ns     3.2e+63 years
+fast       7.04 ns     1.8e+74 years
+=========  ==========  ===========================
+
+The block's figure is at least 100,000 years, a tenth of a chip budget of
+10,000 years (a 0.1% chance of a synchronizer failure in a 10-year life).
+The figures hold under these conditions, which the chip must keep:
+
+* ``clk_fab`` at 10 ns and ``clk_core`` at 6.25 or 7.04 ns, as timed.
+* At most one word per ``clk_fab`` cycle on the MAC port in each
+  direction, which the port's handshake already enforces.
+* At most one release a second of each of ``rst_core_n`` and
+  ``rst_fab_n``, averaged over the chip's life.
+
+The figures assume the slow corner at 125 C for the whole life. ``make
+signoff`` computes them again on its own layout with ``make mtbf``.
 
 Timing
 ------
@@ -509,15 +565,17 @@ The bound has limits that the chip must respect:
 
 * The clock ports must be driven at least as strongly as the budgets assume.
   With an ``sg13g2_buf_1`` on ``clk_core`` and ``clk_fab`` as well, the
-  1.4.1 views read more than the block. With ideal clocks that is up to
-  0.063 ns at a data port (hold of ``dec_i[5]``, OpenSTA) and 0.149 ns at
-  the reset ports at the slow corner, and up to 0.017 and 0.044 ns at the
-  fast corner. With propagated clocks it is up to 0.113 ns at the slow
-  corner (setup of ``mac_in_valid``) and 0.027 ns at the fast one, where the
-  budgets still move by the arrivals of the strong driver. These come from
-  a single run under ``func.sdc`` on the layout of r44, with copies of the
-  hand-off scripts that also drive the clock ports weakly, which ``make
-  handoff`` does not repeat.
+  1.6 views read more than the block. With ideal clocks that is up to
+  0.062 ns at a data port (hold of the ``dec_*``, ``eq_*`` and ``scan_*``
+  inputs, OpenSTA) and 0.137 ns at the reset ports at the slow corner, and
+  up to 0.014 and 0.036 ns at the fast corner. With propagated clocks it is
+  up to 0.107 ns at the slow corner (setup of the ``mac_*`` and ``scan_*``
+  inputs) and 0.026 ns at the fast one, where the budgets still move by the
+  arrivals of the strong driver. These come from a single run under
+  ``func.sdc`` on r76's views (r78), with copies of the hand-off scripts
+  that also drive the clock ports weakly, which ``make handoff`` does not
+  repeat. The 1.4.1 views read up to 0.063, 0.149, 0.017, 0.044, 0.113 and
+  0.027 ns in the same cases.
 * The reset ports are held to the bound as well, but their arcs are
   recovery checks against the clock while the block bounds them by one
   period from the pin (next section). Their margins are 2.95 ns on

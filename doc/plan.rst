@@ -1316,7 +1316,9 @@ Synchronizers and the chip's view
 The ``clk_core`` synchronizers' first stage now has about 6.25 - 0.40 -
 0.32 - 0.21 = 5.3 ns to resolve at the slow corner, 0.8 ns less than at
 7.04 ns. The kit gives no resolution time constant; at any value under
-0.2 ns the exponent of the failure rate stays above 26.
+0.2 ns the exponent of the failure rate stays above 26. (Release 1.6 fits
+the constant from circuit simulation and times each synchronizer on the
+layout; see Release 1.6, Synchronizer failure rate.)
 
 The chip sees the block's clock through the timing views: the mean
 ``clk_core`` insertion changes from 1.576 ns (1.2) to the figure of the 1.4
@@ -1473,3 +1475,482 @@ The droop estimate takes the functional hold slack alone, as in 1.4.1. In
 shift mode every gate opens at each edge while hold does not depend on the
 40 ns period, so the shift mode's hold slack would be the stricter bound if
 it were lower. On r48 it is the same (+0.1704 against +0.1703 ns).
+
+Release 1.6: hold recovery
+--------------------------
+
+Release 1.6 keeps the RTL of 1.3, the constraints, the outline and the pins
+of 1.5, and lays the block out again so that the hold repair costs fewer
+cells and less power. Release 1.5 placed 5,337 hold cells (r51), against 311
+in 1.4.1, which draw 1.015 mW and take about 0.09 ns of setup at the slow
+corner. The droop estimate's model and the way its bounds come from the
+sign-off run stay as in 1.5. r72 is the first layout with the new stacks
+and margins, and r76 the layout that the release rebuilds.
+
+Where the hold cells went
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chain of hold cells ends on one load. On r51 the 5,337 cells form chains
+that end on these pins:
+
+=====================================  ======
+load                                   chains
+=====================================  ======
+scan input (SCD) of a register         3,119
+data input (D) of a register           813
+SRAM write data and address            101
+output port                            56
+logic and antenna diodes               254
+=====================================  ======
+
+A shift path runs from a register to its neighbour in the chain, often
+under the same leaf buffer, so it has little skew to spend. Its hold slack
+at the fast corner is the register's clock-to-output less the scan input's
+hold time and the 0.05 ns uncertainty. The logs of r51 split the cells by
+stage. After the tree, 3,348 endpoints were under the margin of 0.18 ns and
+took 2,978 cells. On the global routes 432 more were added. The ECO found
+15 endpoints under its 0.16 ns and added 1,924 cells: the repair pads every
+end that meets the margin by less than it allows for coupling and
+variation, up to 0.6% of the cell area a pass, on top of the margin that it
+is given. Whole flows from the tree on (the 1.5 flow on r48's placement,
+the ECO 0.02 ns below the margin) placed:
+
+=================  =================  ==========
+repair margin      ECO margin         hold cells
+=================  =================  ==========
+0.10 ns            0.08 ns            395 (r67)
+0.13 ns            0.11 ns            2,171 (r68)
+0.15 ns            0.13 ns            3,286 (r69)
+0.18 ns            0.16 ns            5,337 (r51)
+=================  =================  ==========
+
+Both causes are taken down. Each hold repair now pads nothing at ends that
+meet its margin (an option of the layout tool, set in ``tools/``), since the margins are derived here,
+and the margins follow from the droop's need and the measured spreads
+below. With the global routes' estimate calibrated and the margins at
+0.115 and 0.106 ns, r70 still placed 2,111 hold cells, 1,546 of them the
+ECO's padding for 4 endpoints under its margin; with the padding off, r71
+placed 564 and its ECO 3.
+
+Droop levers
+~~~~~~~~~~~~
+
+``make droop-levers`` runs the droop estimate on a sign-off run's files
+with one input changed at a time, at the fast corner in the worse scenario,
+and gives the hold slack at which every region meets its bound. On r51's
+files:
+
+==============================================  ==============  ==============  ============
+lever                                           c11r05 (mV)     c02r07 (mV)     hold needed
+==============================================  ==============  ==============  ============
+as it stands (hold 0.170 ns)                    114.5 of 159.2  108.7 of 156.6  0.113 ns
+Via2 to Via4 of the rail stacks in four rows    100.5 of 159.2  95.2 of 156.6   0.097 ns
+Via3 and Via4 in four rows                      105.2 of 159.2  99.7 of 156.6   0.102 ns
+TopVia1 of the rail stacks in two rows          109.8 of 159.2  104.2 of 156.6  0.107 ns
+Via3, Via4 and TopVia1                          100.5 of 159.2  95.2 of 156.6   0.097 ns
+Via2 to Via4 and TopVia1                        95.8 of 159.2   90.7 of 156.6   0.091 ns
+half the strap pitch east of x = 1,000 um       51.4 of 159.2   108.7 of 156.6  0.109 ns
+registers' charge x 0.75 in both regions        85.9 of 159.2   87.9 of 156.6   0.101 ns
+cell utilization capped at 0.75 (18 regions)    112.1 of 159.2  103.2 of 156.6  0.110 ns
+cell utilization capped at 0.65 (71 regions)    100.1 of 159.2  96.7 of 156.6   0.096 ns
+20 pF more decap in both regions                103.3 of 159.2  50.1 of 156.6   0.101 ns
+==============================================  ==============  ==============  ============
+
+The density lever moves each capped region's excess cells and their charge
+evenly to its neighbours and fills the rows they leave with decap (c11r05
+is at 0.765 and c02r07 at 0.840). The levers that act on the two named
+regions alone stop at 0.101 ns, where c01r07 binds. Only the grid levers
+lower every region.
+
+* Cuts. Via2 to Via4 of each rail stack stand in two rows of five cuts
+  since 1.5, and TopVia1 in one row of two. Four rows on Via3 and Via4
+  (0.29 um apart, as the technology LEF asks of a cut with three
+  neighbours) take each from 2 to 1 ohm, and two rows on TopVia1 (0.42 um
+  apart) take it from 2 to 1 ohm; the stack goes from 12 to 9 ohm. The pads
+  grow from 0.77 to 1.73 um on Metal4 and from 0.68 to 1.64 um on Metal3
+  and Metal5 (TopVia1's own pad on Metal5 is 1.46 um). Via2 stays in two
+  rows: a four-row Via2 pad on Metal2 reaches 0.865 um into the rows beside
+  the rail, and on r51's placement it leaves 59 cell pins (the inputs of
+  ``and2_1``, ``a21o_1``, ``tielo`` and three more) no room for a Via1
+  landing. The cuts add no cell. In global routing (r72 against r73, the
+  same flow without the cuts) Metal3 loses 1.2% and Metal5 1.0% of their
+  tracks and Metal4 0.04%, and the router's overflow rises from 2 to 20
+  edges of one track on Metal2, most of them in the crowded area east of
+  the core's middle where r51 was tightest; detailed routing closes with no
+  violation. By sign-off at 160 MHz the cuts cost 0.021 ns of setup
+  (+0.528 to +0.506 ns) and 0.08 mW (86.12 to 86.20 mW, 2 pF more wire on
+  routes round the pads), and they take the static drop from 0.234% to
+  0.220%.
+* Straps. Half the pitch east of x = 1,000 um is not taken, as in 1.5: the
+  straps are the block's supply pins and the LEF's pins must stay as they
+  are.
+* Registers and density. A cap on placement density needs partial
+  blockages over the capped regions or padding on their registers. At 0.75
+  it gains 3 ps, and at 0.65 it closes 71 regions, a third of the core, for
+  17 ps, with the wire and setup cost of moving a third of the cells. The
+  registers' charge in the two hot regions and more decap there stop at
+  0.101 ns. None of these is taken.
+
+Via3, Via4 and TopVia1 are taken (``STACK_CUT_ROWS``). On r51's charge the
+regions then need 0.097 ns of hold slack at the fast corner, and on r72's
+own sign-off files 0.096 ns.
+
+Global routes against the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rc-measure RC_RUN=r51`` reads r51's global routes (kept in its
+database) with the stage's estimate, and its detailed routes with their
+extraction, net by net and endpoint by endpoint, in the functional mode.
+Capacitance agrees within 2% at nominal, but the estimate priced both
+corners alike, while the extraction is scaled by 1.12 at the slow corner
+and 0.88 at the fast one. It also counts about twice the vias above Metal3
+that the router draws (Via3 80,788 against 37,411, Via4 52,592 against
+14,953), each at the kit's 20 ohm, and about 25% less wire on Metal2 and
+Metal3 and 18% to 42% more on Metal4 and Metal5. On the ten worst hold
+endpoints at the fast corner the estimate read 0.049 ns more slack than the
+extraction, 0.022 ns of it in the clock tree.
+
+``make rc-fit RC_RUN=r51`` (``scripts/rc_fit.py``) fits the estimate to the
+extraction, one set of values a corner, into the generated
+``flow/rc_calibration.tcl``. Each layer's capacitance is fitted by net to
+the estimate's own length on each layer. Each layer keeps the LEF's sheet
+resistance over its width and each cut the LEF's 20 ohm, scaled by what the
+router drew against what the estimate counts on that layer, and one
+resistance factor is fitted over all driver-to-load paths: 1.026 at both
+corners. The committed fit reads r51's layout with its corner SPEFs made
+again from its nominal extraction by scaling the capacitance alone, as the
+flow now does; the first fit, on SPEFs that scaled the resistance by 1.12
+and 0.88 as well, gave 1.149 and 0.903. A free value
+for each layer traded Metal2's resistance against Via2's and gave values no
+wire has. The layout tool prices both corners wrongly when
+``set_layer_rc -corner`` gives them different values (1.32 times the wire
+capacitance at both), so the global route stage applies one corner's set to
+the whole session before each repair and report at that corner: setup on
+the slow set, hold on the fast one. ``make rc-check`` gives, on the 1,000
+worst endpoints by extraction, estimate less extraction in ns:
+
+=================  ==================================  ==================================
+check              before (r51)                        after
+                   mean, 95% within, share in 0.02     mean, 95% within, share in 0.02
+=================  ==================================  ==================================
+hold, fast, r51    +0.0078, 0.0270, 90.0%              +0.0016, 0.0100, 98.8%
+setup, slow, r51   +0.0321, 0.1099, 25.9%              -0.0045, 0.1025, 38.9%
+hold, fast, r70    +0.0080, 0.0453, 76.7%              +0.0032, 0.0236, 92.5%
+setup, slow, r70   +0.0287, 0.1357, 19.3%              +0.0004, 0.0853, 58.3%
+hold, fast, r76    +0.0078, 0.0462, 82.0%              +0.0040, 0.0257, 90.2%
+setup, slow, r76   +0.0203, 0.1170, 24.1%              -0.0112, 0.0995, 58.8%
+=================  ==================================  ==================================
+
+The r51 and r76 rows take the calibration as committed, fitted on r51
+with the corners' resistance nominal; the r70 rows took the first fit, on
+extractions that scaled the resistance as well. The r70 and r76 rows
+measure the calibration on a layout that was repaired on it.
+The aim (mean within 0.005 ns, 95% of the endpoints within 0.02 ns) is met
+for hold on r51 and missed by the spread on r70 and r76, and for setup it
+is met in the mean on r51 and r70 but in neither on r76, where the mean
+is -0.0112 ns. On r70 the register and SRAM hold
+endpoints agree (733 scan inputs: mean +0.0010 ns, 95% within 0.010 ns; 107
+data inputs: -0.0006 and 0.012 ns). The misses are the 115 output ports
+(mean +0.0196 ns, 95% within 0.031 ns), where the estimate puts the
+launching edge 0.02 ns and the reference register 0.015 ns later than the
+extraction: the clock nets' fitted capacitance is 9% over theirs, since
+their double spacing couples less than the signal nets that the fit is
+made on, and at a port the two errors do not cancel as they do between
+registers. The setup misses lie on paths through the reset tree's
+high-fanout nets, where the estimate is 0.15 to 0.21 ns slower than the
+routes, and through long nets that the router takes round other wires,
+where it is up to 0.43 ns faster. These are single nets whose route
+differs from the estimate's, and no layer value brings both sides in. The
+setup repairs before routing keep their margin of 0.05 ns, and the ECO
+repairs setup on the extraction (Setup in the ECO, below). Both misses
+stay listed with these figures.
+
+The placement estimate, which the clock tree stage repairs on, agrees at
+the fast corner on r51's final layout (hold mean +0.0046 ns, 95% within
+0.011 ns), and it is kept.
+
+Hold margins
+~~~~~~~~~~~~
+
+The margin of each stage is what the droop needs, the correlation
+tolerance, the ECO's own step, and what the estimates' spread justifies:
+
+=============================================  ========  ==============================
+part                                           ns        from
+=============================================  ========  ==============================
+droop need at the fast corner, with the cuts   0.097     r51's files, make droop-levers
+layout allowance                               0.005     (r72 and r76 need 0.096)
+correlation tolerance (flow over sign-off)     0.010     make timing-correlation
+ECO's final extraction against its repair      0.005     r51: 0.169 to 0.165 ns
+ECO margin (``ECO_HOLD_SLACK``)                0.117
+estimate's spread, 95% of endpoints            0.011     placement 0.011, global
+                                                         routes 0.009 (r51)
+after the tree and on the global routes        0.128
+(``HOLD_SLACK_MARGIN``)
+=============================================  ========  ==============================
+
+The ECO repairs on the extraction at both corners and in both modes, so
+sign-off reads at least 0.102 ns where the ECO reads 0.117 ns. On r76 the
+global route stage ends at 0.128 ns on the fast set after its last setup
+repair, the detailed routes read 0.106 ns, the ECO adds 9 hold cells and
+ends at 0.120 ns, and sign-off reads 0.129 ns in both modes against the
+0.096 ns that r76's own files need (r72: 0.118, 0.127 and 0.096 ns). Each
+hold repair still runs in the functional mode and then under the shift mode's
+constraints.
+
+Setup in the ECO
+~~~~~~~~~~~~~~~~
+
+The release keeps 1.5's setup slack of +0.475 ns at the slow corner and
+6.25 ns as a floor. With the corners' resistance read nominal, as sign-off
+reads it, the repairs on the global routes see less delay than before and
+stop earlier, and r75 signed off at +0.426 ns. Its worst path runs from
+``u_seeds.forward_q[2]`` to ``u_mac_if.u_parser.word0_q[5]`` across the
+core, with an ``sg13g2_a21oi_1`` that drives 92 fF of route in 1.04 ns.
+No repair before the ECO looks at it, since all of them stop at 0.05 ns.
+
+The ECO therefore repairs setup on the extraction up to
+``ECO_SETUP_SLACK`` = 0.485 ns, the floor plus the correlation tolerance:
+the flow's timer reads at most 0.010 ns more slack than sign-off, so a path
+that the ECO leaves at 0.485 ns reads at least +0.475 ns at sign-off. The
+flow's timer is the pessimistic one on this path (+0.319 ns against
+sign-off's +0.426 ns on r75), so sign-off lands higher. On r76, the same
+layout as r75 up to detailed routing, the ECO resized 28 cells (26 up
+and 2 down) and added the same 9 hold cells as on r75, and sign-off gave
++0.576 ns and 86.19 mW, against +0.426 ns and 86.20 mW on r75. The
+resized cells' nets and those next to them were routed again: 91 nets in
+whole and 238 from parts of their wires, by the router's count.
+
+Results
+~~~~~~~
+
+===========================================  ==============  ==============  ==============
+figure                                       r51 (1.5)       r72             r76 (1.6)
+===========================================  ==============  ==============  ==============
+hold cells placed (target at most 2,600)     5,337           819             833
+ECO: hold cells added (target 300)           about 1,900     7               9
+ECO: nets routed again (target 1,000)        4,443           14              91, and 238
+                                                                             from parts
+cells placed                                 73,251          68,492          69,117
+power at 160 MHz, sign-off                   86.93 mW        86.20 mW        86.19 mW
+power at 142 MHz, sign-off                   77.26 mW        76.62 mW        76.61 mW
+setup, slow corner, 6.25 ns (floor +0.475)   +0.475 ns       +0.506 ns       +0.576 ns
+hold, fast corner, both modes                +0.170 ns       +0.127 ns       +0.129 ns
+hold the droop needs (fast corner)           0.113 ns        0.096 ns        0.096 ns
+droop, fast, worst region                    114.5 of 159.2  100.2 of 126.7  100.0 of 127.8
+                                             mV (c11r05)     mV (c11r05)     mV (c11r05)
+clk_core insertion and skew, sign-off        1.435, 0.226    1.432, 0.228    1.437, 0.236
+static drop                                  0.19%           0.22%           0.22%
+===========================================  ==============  ==============  ==============
+
+r72 met every target but failed the timing correlation at the fast corner
+(+0.014 ns against 0.010 ns), because the flow's corner extraction scaled
+the resistance with the capacitance where sign-off keeps it nominal. The
+flow now scales the capacitance alone (*BSYNC implementation flow*, Timing
+correlation), and r75 and r76 read at most +0.005 ns.
+
+The clock tree keeps the platform's via resistance in placement and in the
+tree builder, as in 1.5 (*BSYNC implementation flow*, Clock tree): on the
+kit's value the builder meets its slew aim by one or two more levels, and
+no setting of its slew aim brought the tree under 1.5 ns with its skew
+under 0.30 ns.
+
+Synchronizer failure rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal that crosses between ``clk_core`` and ``clk_fab`` passes a
+two-flop synchronizer or is a FIFO word that a synchronized pointer
+qualifies. The block has 24 first stages (``meta_q``) in eight
+synchronizers:
+
+=================================  ====  ========  ========  =================================
+synchronizer                       bits  from      to        carries
+=================================  ====  ========  ========  =================================
+``u_ingress_fifo.u_rd_ptr_sync``   5     clk_core  clk_fab   ingress read pointer, Gray
+``u_ingress_fifo.u_packets_sync``  5     clk_fab   clk_core  ingress packet count, Gray
+``u_egress_fifo.u_rd_ptr_sync``    5     clk_fab   clk_core  egress read pointer, Gray
+``u_egress_fifo.u_packets_sync``   5     clk_core  clk_fab   egress packet count, Gray
+``u_core_reset_sync``              1     port      clk_core  release of ``rst_core_n``
+``u_fab_reset_sync``               1     port      clk_fab   release of ``rst_fab_n``
+``u_fab_reset_core_sync``          1     clk_fab   clk_core  fabric reset seen on clk_core
+``u_core_reset_fab_sync``          1     clk_core  clk_fab   core reset seen on clk_fab
+=================================  ====  ========  ========  =================================
+
+``make mtbf`` checks the list on the final layout. It times every path
+between the two clocks and fails on any that neither ends on a first stage
+or on the reset pin of a reset synchronizer nor starts at a FIFO word. On
+r51 it finds 5,896 such paths and no other crossing. Each first stage and
+each second stage is an ``sg13g2_sdfrbpq_1`` after scan swap (one second
+stage, ``u_ingress_fifo.u_rd_ptr_sync.q[4]``, is an ``sg13g2_sdfrbpq_2``).
+
+Model
+^^^^^
+
+A first stage whose data changes within a small window around its clock
+edge resolves late. The failure rate of one synchronizer is::
+
+    MTBF = exp(t_r / tau) / (T0 * f_clk * f_data)
+
+where ``t_r`` is the time the layout leaves the first stage to resolve
+beyond its nominal clock-to-Q, ``tau`` the resolution time constant of the
+flop, ``T0`` its window, ``f_clk`` the receiving clock and ``f_data`` the
+rate at which the synchronized signal changes. For a Gray-coded bus exactly
+one bit changes per step, so the bus counts as one synchronizer with the
+bus's step rate and the least ``t_r`` of its bits.
+
+Flop constants
+^^^^^^^^^^^^^^
+
+The deck (``scripts/mtbf_flop.sp``) drives the kit's schematic of
+``sg13g2_sdfrbpq_1`` with ``SCE`` at 0, its clock through an
+``sg13g2_buf_2`` and D through an ``sg13g2_buf_1``, with an
+``sg13g2_buf_1`` and 2 fF on Q. For a rising and a falling D it bisects the
+data time 36 times down to a bracket of 1.2e-20 s around the point where
+the flop stops capturing, then sweeps the offset before that point from
+316 ps to 0.1 as in half decades and measures clock-to-Q at half supply.
+``scripts/mtbf_fit.py`` fits ``t_cq = A - tau ln(dt)`` on the offsets from
+1 fs down to ten times the bracket, where the delay no longer bends towards
+the nominal, and takes ``T0 = 2 exp((A - t_cq0) / tau)`` with ``t_cq0`` the
+clock-to-Q at 500 ps. The factor 2 counts the late side of the window as
+equal to the early side that the sweep measures.
+
+``make mtbf`` in r76 (ngspice 45, about two minutes a corner):
+
+======  =====================  =====  ========  ========  =========  ========
+corner  models                 edge   tau       T0        t_cq0      residual
+======  =====================  =====  ========  ========  =========  ========
+slow    mos_ss, 1.08 V, 125 C  rise   106.6 ps  4.39e-11  295.6 ps   0.32 ps
+slow    mos_ss, 1.08 V, 125 C  fall   106.6 ps  6.42e-11  298.9 ps   0.37 ps
+fast    mos_ff, 1.32 V, -40 C  rise   32.1 ps   1.18e-11  122.1 ps   0.50 ps
+fast    mos_ff, 1.32 V, -40 C  fall   32.1 ps   2.35e-11  123.9 ps   0.26 ps
+======  =====================  =====  ========  ========  =========  ========
+
+Each fit uses 8 points (1 fs to 0.32 as). The failure rate takes the larger
+``tau`` and the larger ``T0`` of the two edges at each corner. With 1 ps
+time steps in place of 5 ps the fast corner's rising edge gives 32.2 ps and
+1.48e-11 s, which moves no verdict. The reset synchronizers take the same
+constants. Their first stage's D is tied to 1, and the release of
+``RESET_B`` reaches the master latch through the same NAND input stage as
+D. A trial of the deck with a third case that sweeps the release (in the
+same build folder as mtbf_dev) gave 106.4 ps and 4.28e-11 s at the slow
+corner, as for D. At the fast corner its delay stopped growing at 318 ps
+below 1 fs, so its window is narrower than the data's, and the data's
+constants bound it.
+
+Resolution time
+^^^^^^^^^^^^^^^
+
+``flow/sync_timing.tcl`` reads the final layout at one corner a session
+(``read_final_corner``), the grade's functional constraints and the
+propagated clocks, and takes ``t_r`` as the setup slack of the path from
+each first stage's clock pin to its second stage's D. Nothing is added
+back. The slack already holds the first stage's nominal clock-to-Q from
+the cells' Liberty, the clock uncertainty (0.21 ns on clk_core, 0.30 ns on
+clk_fab), the second stage's setup time, the skew between the two stages
+and the 5% late and early derates that the functional constraints set for
+the flow and for sign-off alike. The flow's timer reads at most 0.010 ns
+more slack than sign-off (*BSYNC implementation flow*, Timing correlation),
+which changes the failure rate at the slow corner by 10% at most.
+
+On r51, 17 of the 24 paths between the stages hold one or two hold cells
+that the layout's hold repair placed. They take up to 0.356 ns of the
+resolution time at the slow corner (``u_egress_fifo.u_rd_ptr_sync``
+bit 3 loses 0.346 ns to ``hold13015``, an ``sg13g2_dlygate4sd2_1``). The
+estimate of about 5.3 ns of release 1.4 counted none, and the worst bit at
+6.25 ns had 4.914 ns. On r76, with a sixth of the hold cells, 2 of the 24
+paths hold one cell each, and the worst bit (``u_egress_fifo.u_rd_ptr_sync``
+bit 3) has 5.141 ns.
+
+Data rates
+^^^^^^^^^^
+
+* The MAC port moves at most one word per ``clk_fab`` cycle in each
+  direction. A FIFO passes every word once, so over any span longer than
+  its 16 words each pointer steps at most once per word, 100 MHz. A packet
+  has at least its header word, so the packet counts step no faster. The
+  clk_core sides can step faster for a few cycles while a FIFO fills or
+  drains, but the failure rate follows the long-run rate.
+* A reset is released once per reset event. We take one release a second
+  for each reset pin over the whole life. The two resets synchronized into
+  the other domain follow their source's release and take the same rate.
+
+Figure
+^^^^^^
+
+The chip is designed for 10 years. We hold the chance of a synchronizer
+failure in one chip's life under 0.1%, so the chip's synchronizers
+together need an MTBF of at least 10,000 years. BSYNC takes a tenth of that
+failure rate, since other blocks of the chip cross clocks as well. The
+block's figure is therefore an MTBF of at least 100,000 years for all its
+synchronizers together, at every corner and grade. Each synchronizer alone
+must meet it as well. The check assumes 125 C and the slow models for the
+whole life, and the MAC port busy in every cycle.
+
+Results on r76
+^^^^^^^^^^^^^^
+
+``make mtbf`` on r76's final layout, which the release rebuilds, in its
+``make signoff``. The columns give the corner and the clk_core period in
+ns. On r51 the block read 2.6 million years at the slow corner and
+6.25 ns.
+
+Resolution time ``t_r`` of the worst bit, ns:
+
+=================================  ========  =========  =========  =========  =========
+synchronizer                       clock     slow 6.25  slow 7.04  fast 6.25  fast 7.04
+=================================  ========  =========  =========  =========  =========
+``u_ingress_fifo.u_rd_ptr_sync``   clk_fab   8.974      8.974      9.412      9.412
+``u_ingress_fifo.u_packets_sync``  clk_core  5.272      6.062      5.730      6.520
+``u_egress_fifo.u_rd_ptr_sync``    clk_core  5.141      5.931      5.665      6.455
+``u_egress_fifo.u_packets_sync``   clk_fab   8.823      8.823      9.341      9.341
+``u_core_reset_sync``              clk_core  5.201      5.991      5.715      6.505
+``u_fab_reset_sync``               clk_fab   8.928      8.928      9.398      9.398
+``u_fab_reset_core_sync``          clk_core  5.310      6.100      5.751      6.541
+``u_core_reset_fab_sync``          clk_fab   9.003      9.003      9.421      9.421
+=================================  ========  =========  =========  =========  =========
+
+MTBF in years, with ``f_data`` of 100 MHz for the pointers and 1 Hz for the
+resets:
+
+=================================  =========  =========  =========  =========
+synchronizer                       slow 6.25  slow 7.04  fast 6.25  fast 7.04
+=================================  =========  =========  =========  =========
+``u_ingress_fifo.u_rd_ptr_sync``   1.8e+23    1.8e+23    2.8e+114   2.8e+114
+``u_ingress_fifo.u_packets_sync``  9.3e+7     1.7e+11    2.8e+64    1.5e+75
+``u_egress_fifo.u_rd_ptr_sync``    2.7e+7     5.1e+10    3.7e+63    2.0e+74
+``u_egress_fifo.u_packets_sync``   4.4e+22    4.4e+22    3.1e+113   3.1e+113
+``u_core_reset_sync``              4.8e+15    8.9e+18    1.7e+72    9.3e+82
+``u_fab_reset_sync``               1.2e+31    1.2e+31    1.8e+122   1.8e+122
+``u_fab_reset_core_sync``          1.3e+16    2.5e+19    5.3e+72    2.9e+83
+``u_core_reset_fab_sync``          2.4e+31    2.4e+31    3.8e+122   3.8e+122
+block                              2.1e+7     3.9e+10    3.2e+63    1.8e+74
+=================================  =========  =========  =========  =========
+
+Every synchronizer and the block meet the figure at both corners and both
+grades. The block's MTBF at the slow corner at 6.25 ns, 21 million years,
+is 210 times the figure and comes almost entirely from the two pointer
+synchronizers that ``clk_core`` receives. No synchronizer is under the
+figure, so there is no finding.
+
+The hold cells between the stages were the largest lever on r51. Without
+``hold13015`` its worst bit would have gained 0.346 ns, a factor of about
+26 in its MTBF at the slow corner, and r76's lower hold margins took most
+of them out. Should a later layout come near the figure,
+the two stages of each clk_core synchronizer should sit on the same clock
+leaf and next to each other, so that hold repair has no skew to cover
+there.
+
+``make test-mtbf`` sees the check fail on five bad inputs: the clk_core
+synchronizers' resolution time at the slow corner and 6.25 ns cut to zero
+(the block's MTBF falls to 1.5e-14 years), a timing table with a row cut
+short, a timing table without ``u_fab_reset_core_sync``, a fit without the
+falling edge, and constraints that make the crossings from clk_fab to
+clk_core false paths.
+
+Not covered:
+
+* The kit's cell netlist has no layout parasitics inside the cell, and no
+  local mismatch was simulated. Both would raise ``tau`` somewhat.
+* Supply droop during the resolution is not modelled.
+* Only the slow and fast corners were simulated. The typical corner lies
+  between them.

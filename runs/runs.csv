@@ -53,3 +53,29 @@ r48,signoff,+0.475,0.000,+0.170,1,0,73251,1080306,65.1,0.513,002d7d7,"placement 
 r50,signoff,+0.475,0.000,+0.170,1,0,73251,1080306,65.1,,eb42cdb,"record run of r48's layout on both configurations (13 checks each, --record): 86.93 mW at 160 MHz and 77.26 mW, setup +1.265 ns at 142 MHz; runs/signoff.csv renewed"
 r49,signoff,,,,,0,,,,,002d7d7,"sign-off's drc check alone without the release bar on r48's final GDS and DEF (equal to r51's): the kit's extra rules, 862 rules, no marker, 24 min 18 s"
 r51,signoff,+0.475,0.000,+0.170,1,0,73251,1080306,65.1,0.513,eb42cdb,"release 1.5; clean checkout; make signoff with --release; SIGNOFF PASS on bsync and on bsync_142 (30 passed each, lock checked, record compared, nothing pending); DEF equal to r48's; every project check passed, the droop estimate at both corners (fast 114.5 of 159.2 mV, slow 42.7 of 92.1 mV); 86.93 / 77.26 mW; views bounded (-0.19 to -0.01 ns slow); correlation +0.008 ns; manifest 1.5 written; 71 min 57 s"
+r52,final,,,,,,,,,,f2999b5,"1.5 flow with uncommitted edits, r48's netlist; floorplan, placement and tree builder on the LEF's via resistance (r46 again): 8 to 11 levels, 2,109 tree buffers, clk_core mean insertion 1.727 ns, skew 0.249 ns"
+r53,final,,,,,,,,,,f2999b5,"as r52 with placement on the platform's via resistance and the tree builder on the LEF's: 9 to 10 levels, 2,019 buffers, 1.656 ns, skew 0.282 ns"
+r54,final,,,,,,,,,,f2999b5,"as r53 with sg13g2_buf_16 at the root: 7 to 8 levels, 1,904 buffers, 1.555 ns, skew 0.218 ns"
+r55,final,,,,,,,,,,f2999b5,"as r52 with sg13g2_buf_16 at the root: 8 to 9 levels, 2,001 buffers, 1.667 ns, skew 0.317 ns"
+r56,final,,,,,,,,,,f2999b5,"r53 with the clock wires' values set for the tree builder alone: tree equal to r53's, so the builder takes the session's values"
+r57,final,,,,,,,,,,f2999b5,"r54 with the clock wires' values set for the tree builder alone: tree equal to r54's"
+r58,final,,,,,,,,,,f2999b5,"slew-aim or root-buffer trial, settings not kept: 1.599 ns"
+r59,final,,,,,,,,,,f2999b5,"as r54 with the leaves' slew aim at 112 ps: 7 to 8 levels, 1,918 buffers, 1.513 ns, skew 0.308 ns"
+r60,final,,,,,,,,,,f2999b5,"as r55 with the aim at 128 ps: 7 to 8 levels, 2,026 buffers, 1.503 ns, skew 0.373 ns"
+r61,final,,,,,,,,,,f2999b5,"as r55 with the aim at 144 ps: 7 to 8 levels, 2,050 buffers, 1.512 ns, skew 0.298 ns"
+r62,final,,,,,,,,,,f2999b5,"slew-aim or root-buffer trial, settings not kept: 1.547 ns"
+r63,final,,,,,,,,,,f2999b5,"slew-aim or root-buffer trial, settings not kept: 1.711 ns"
+r64,final,,,,,,,,,,f2999b5,"slew-aim or root-buffer trial, settings not kept: 1.580 ns"
+r65,final,,,,,,,,,,f2999b5,"slew-aim or root-buffer trial, settings not kept: 1.581 ns"
+r66,detail_route,,,,,,,,,,f2999b5,"slew-aim trial stopped in detailed routing on a pin the router could not reach; not taken"
+r67,eco,,,,,,,,,,f2999b5,"1.5 flow with hold margins of 0.10 ns (tree, global routes) and 0.08 ns (ECO): 395 hold cells"
+r68,eco,,,,,,,,,,f2999b5,"margins 0.13 / 0.11 ns: 2,171 hold cells"
+r69,eco,,,,,,,,,,f2999b5,"margins 0.15 / 0.13 ns: 3,286 hold cells"
+r70,eco,,,,,,,,,,f2999b5,"calibrated global-route estimate, margins 0.115 / 0.106 ns: 2,111 hold cells, the ECO padded 1,546 for ends that met its margin narrowly and rerouted 2,974 nets"
+r71,signoff,+0.560,0.000,+0.110,,,,,,,f2999b5,"r70 without the hold repair's padding: 564 hold cells, 3 in the ECO; partial sign-off 86.32 mW; droop fails at the fast corner (114.1 of 112.3 mV in c11r05, needs 0.112 ns)"
+r72,signoff,+0.506,0.000,+0.127,20,0,68492,1039640,63.1,,65bca01,"planned layout: Via3, Via4 and TopVia1 of the rail stacks in four, four and two rows, hold margins 0.128 / 0.117 ns, no padding; partial sign-off (corners, parasitics, slack, clocks, electrical, power, ir): 86.20 / 76.62 mW, 819 hold cells (7 in the ECO, 14 nets rerouted), IR 0.22%; droop passes (fast 100.2 of 126.7 mV, slow 38.6 of 97.7 mV); timing correlation fails at the fast corner (+0.014 ns)"
+r73,signoff,+0.528,0.000,+0.113,2,0,,,,,65bca01,"r72 without the new stacks, for their cost: 86.12 mW, IR 0.234%; timing correlation fails as on r72 (+0.015 ns)"
+r74,signoff,,,,,0,,,,,65bca01,"sign-off's drc check alone without the release bar on r72's GDS: the kit's extra rules, no marker, 20 min 30 s"
+r75,signoff,+0.426,0.000,+0.129,20,0,69117,1043610,63.3,0.528,9d22c39,"the corners' extraction with nominal resistance, calibration refitted; make signoff in the working tree: bsync SIGNOFF PASS, bsync_142 failed only record (r72's figures); every project check passed, correlation +0.005 ns; 86.20 / 76.61 mW; 833 hold cells (9 in the ECO, 18 nets rerouted); setup under the 1.5 floor of +0.475 ns"
+r76,signoff,+0.576,0.000,+0.129,20,0,69117,1043703,63.3,0.531,f67c5d3,"r75 with setup repaired in the ECO up to 0.485 ns (28 cells resized, 9 hold cells, 91 nets rerouted and 238 from parts of their wires); make signoff --record in a copy of the working tree: SIGNOFF PASS on both configurations, every project check passed but equiv-release (no git history in the copy; passed on r75); 86.19 / 76.61 mW, +1.366 ns at 142 MHz; runs/signoff.csv renewed"
+r78,handoff,,,,,,,,,,f67c5d3,"weak clock driver case of r76's views, copies of the hand-off scripts that drive clk_core and clk_fab by sg13g2_buf_1: at most +0.062 ns over the block at a data port with ideal clocks and +0.107 ns with propagated ones at the slow corner, +0.137 ns at the reset ports; +0.014, +0.026 and +0.036 ns at the fast corner"
