@@ -36,6 +36,9 @@ release  commit       change
 1.5      ``eb42cdb``  the 1.4 function, outline and pins in a new layout
                       with more cuts in the rail via stacks and more hold
                       margin at the fast corner
+1.6      ``bb47ae2``  the 1.5 function, outline and pins in a new layout
+                      with a sixth of the hold cells, lower rail stacks
+                      and the synchronizers' failure rate
 =======  ===========  ==================================================
 
 Each release rebuilds from its commit with ``make signoff``. ``make
@@ -147,8 +150,9 @@ mask. For the chip:
   both modes (+0.170 ns in 1.5), which the droop estimate needs down to
   0.096 ns, and setup at the slow corner +0.576 ns at 160 MHz and
   +1.366 ns at 142 MHz (+0.475 and +1.265 ns in 1.5). The mean
-  ``clk_core`` insertion is 1.437 ns by sign-off. The views are timed from the 1.6 layout and bound the flat
-  block as before (Views against the block).
+  ``clk_core`` insertion is 1.437 ns by sign-off. The views are timed from
+  the 1.6 layout and bound the flat block as before (Views against the
+  block).
 * Hold cells: 833 against 5,337 in 1.5; 69,117 cells are placed.
 * Power: 86.2 mW at 160 MHz and 76.6 mW at 142 MHz on the sign-off
   workload, 0.7 mW less than 1.5 at each grade.
@@ -191,13 +195,16 @@ block below). The views of releases 1.0 to 1.4 carry neither. Version 1.4.1
 is the 1.4 layout with these views and with its parasitics extracted again
 at the kit's via resistance, with which the views were timed. Version 1.5
 is the 1.5 layout, timed with the ECO's own parasitics, which are at the
-kit's via resistance.
+kit's via resistance. Version 1.6 is the 1.6 layout, timed the same way
+with the corners' resistance nominal.
 
 The views' version is that of the release whose checkout wrote them. Those
-of release 1.5 were written by ``make handoff`` in its release run (r51)
+of release 1.6 were written by ``make handoff`` in its release run (r77)
 and are listed with their sizes and SHA-256 in
-``runs/handoff_manifest_1_5.csv``, which marks each file as the same as in
-1.4.1 or changed. Those of release 1.4.1 were written in its release run
+``runs/handoff_manifest_1_6.csv``, which marks each file as the same as in
+1.5 or changed (all 18 changed). Those of release 1.5 were written in its
+release run (r51) and are listed in ``runs/handoff_manifest_1_5.csv``,
+which marks each file against 1.4.1. Those of release 1.4.1 were written in its release run
 (r44) and are listed in ``runs/handoff_manifest_1_4_1.csv``, which marks
 each file against 1.4. Those of release 1.4 were written in its release run
 (r41) and are listed in ``runs/handoff_manifest_1_4.csv``, those of 1.3 in
@@ -396,19 +403,20 @@ clocked with the chip's. The port budgets assume that. The earlier views
 carry the earliest and the latest arrival inside the block instead.
 
 ==========  ==================  ==================  ==================  ==================
-clock       slow (ns, 1.5)      fast (ns, 1.5)      slow (ns, 1.4)      fast (ns, 1.4)
+clock       slow (ns, 1.6)      fast (ns, 1.6)      slow (ns, 1.5)      fast (ns, 1.5)
 ==========  ==================  ==================  ==================  ==================
-clk_core    1.33 to 1.57        0.55 to 0.65        1.27 to 1.52        0.52 to 0.61
-clk_fab     0.95 to 1.01        0.39 to 0.41        0.93 to 0.99        0.37 to 0.40
+clk_core    1.31 to 1.56        0.56 to 0.66        1.33 to 1.57        0.55 to 0.65
+clk_fab     0.95 to 1.01        0.39 to 0.42        0.95 to 1.01        0.39 to 0.41
 ==========  ==================  ==================  ==================  ==================
 
 These are the registers' arrivals in the final layouts (``make
 clock-report``); those of 1.2 were 0.2 to 0.3 ns later than in 1.1,
 because the gated registers sit behind a gate and its subtree, and those
-of 1.4 are 0.13 to 0.17 ns earlier than 1.2's. The 1.5 figures are read at
-the kit's via resistance, which adds about 0.05 ns at the slow corner
-against the 1.4 figures read at the platform's; sign-off gives a mean of
-1.435 ns for 1.5 and 1.441 ns for 1.4. In 1.4 the clock pins of the
+of 1.4 are 0.13 to 0.17 ns earlier than 1.2's. The 1.5 and 1.6 figures
+are read at the kit's via resistance, which adds about 0.05 ns at the slow
+corner against the 1.4 figures read at the platform's (1.4: 1.27 to
+1.52 ns); sign-off gives a mean of 1.437 ns for 1.6, 1.435 ns for 1.5 and
+1.441 ns for 1.4. In 1.4 the clock pins of the
 SRAM ports that are read arrive 0.5 to 0.6 ns ahead of the registers'
 mean. The views carry them.
 The 1.0 views gave a minimum period of 6.49 ns on ``clk_core`` and 6.28 ns

@@ -9,6 +9,11 @@ verdicts, and its hand-off manifest lists the files the chip receives.
 =======  ===========  =====  ====================================================
 release  commit       run    change
 =======  ===========  =====  ====================================================
+1.6      ``bb47ae2``  r77    the 1.5 function, outline and pins in a new layout
+                             with a sixth of the hold cells: margins derived
+                             from the droop's need, the repair's own padding
+                             off, a calibrated global-route estimate, lower
+                             rail stacks and setup repaired in the ECO
 1.5      ``eb42cdb``  r51    the 1.4 function, outline and pins in a new layout
                              whose droop estimate passes at the fast corner:
                              rail via stacks with twice the cuts above Via1,
@@ -46,11 +51,90 @@ configuration among them, which no older checkout has:
 The same holds with ``9225ab1`` for 1.4.1, ``08f1d2c`` for 1.4,
 ``2df4e1c`` for 1.2 alone,
 ``eb5e365`` for the 1.0 layout with the 1.1 ECO and both sign-offs, and
-``ef48ea1`` for 1.0 alone. At HEAD, ``make signoff`` builds release 1.5
-from the RTL and signs it off at 160 and at 142 MHz. Nothing at HEAD is
+``ef48ea1`` for 1.0 alone, and with ``eb42cdb`` for 1.5. At HEAD,
+``make signoff`` builds release 1.6 from the RTL and signs it off at 160
+and at 142 MHz. Nothing at HEAD is
 read by the older builds. Their figures stand in the run records and in
 ``runs/runs.csv``, and the table under Figures of 1.4 and earlier releases
 keeps those of 1.4, 1.3 and 1.2.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``bb47ae2``. It keeps the RTL of 1.3 and the
+constraints, outline and pins of 1.5, and lays the block out again so that
+the hold repair costs fewer cells and less power. On a clean checkout,
+``make signoff SIGNOFF_ARGS=--release`` (run r77) built the layout from the
+RTL, wrote and read back the hand-off and signed off both grades:
+``bsync`` at 160 MHz and ``bsync_142`` at 142 MHz each gave ``SIGNOFF
+PASS`` with 30 checks passed, the lock checked, the record compared and
+nothing pending. Every project check passed, ``make droop``, ``make
+timing-correlation`` and ``make mtbf`` among them.
+
+* Hold cells. 1.5's 5,337 came from margins of 0.18 and 0.16 ns and from
+  the hold repair's own padding of ends that met them narrowly (1,924
+  cells in 1.5's ECO for 15 endpoints). The plan derives each stage's
+  margin from the droop's need, the correlation tolerance, the ECO's own
+  step and the estimates' spread: 0.128 ns after the tree and on the
+  global routes, 0.117 ns in the ECO. The repair pads nothing beyond them.
+  The layout places 833 hold cells: 654 after the tree, 170 on the global
+  routes and 9 in the ECO.
+* Grid. Via3 and Via4 of every rail stack stand in four rows and TopVia1
+  in two, which takes a stack from 12 to 9 ohm and the droop's need at the
+  fast corner from 0.113 to 0.096 ns. Via2 keeps two rows, because four
+  would leave 59 cell pins beside the rails no landing (review finding H1).
+* Estimates. The global routes' estimate is fitted by ``make rc-fit`` to
+  r51's extraction into the generated ``flow/rc_calibration.tcl``. The
+  flow's corner extraction scales the capacitance alone, as sign-off's
+  does; with the resistance scaled as well, the timing correlation failed
+  at the fast corner on r72 (+0.014 ns).
+* Setup. The ECO repairs setup on the extraction up to 0.485 ns, 1.5's
+  +0.475 ns plus the correlation tolerance. Without it (r75) sign-off read
+  +0.426 ns.
+* Output ports. The gap between sign-off and the flow on output paths is
+  the two timers' reading of an output delay's reference pin, not the
+  constraints or the parasitics (*BSYNC implementation flow*, Timing
+  correlation).
+* Clock tree. Placement and the tree builder still read the platform's
+  via resistance. On the kit's value the builder meets its slew aim with
+  one or two more levels, and no slew aim brought the tree under 1.5 ns
+  with a skew under 0.30 ns (r52 to r66). The split stays, with that cause.
+* Synchronizers. ``make mtbf`` gives each synchronizer's failure rate from
+  flop constants fitted on the kit's transistor models and the final
+  layout's resolution times, and fails under 100,000 years. All eight
+  synchronizers together read 21 million years at the slow corner and
+  6.25 ns (2.6 million on 1.5's layout), and the pointer synchronizers
+  into ``clk_core`` set it.
+* The kit's extra DRC rules found nothing on the new layout (r79, 862 rules, no marker),
+  and the weak clock driver case of the views was measured again (r78):
+  up to 0.062 ns over the block with ideal clocks and 0.107 ns with
+  propagated ones at the slow corner.
+
+==========================================  ==============  ==============  ============
+figure                                      1.5 (r51)       1.6 (r77)       target
+==========================================  ==============  ==============  ============
+hold cells placed                           5,337           833             2,600
+ECO: hold cells added                       about 1,900     9               300
+ECO: nets routed again                      4,443           91, and 238     1,000
+                                                            from parts
+power at 160 / 142 MHz, sign-off            86.93 / 77.26   86.19 / 76.61   under 1.5's
+                                            mW              mW
+setup, slow corner, 6.25 ns                 +0.475 ns       +0.576 ns       +0.475 ns
+hold, fast corner, both modes               +0.170 ns       +0.129 ns       0.096 ns
+                                                                            (the need)
+droop, fast, worst region                   114.5 of 159.2  100.0 of 127.8  pass
+                                            mV              mV
+clk_core insertion, skew (sign-off)         1.435, 0.226    1.437, 0.236    1.5, 0.30 ns
+static drop                                 0.19%           0.22%           3%
+==========================================  ==============  ==============  ============
+
+r76, which r77 rebuilds, meets every recovery target. r72 met them too
+but failed the timing correlation, and r75 missed the setup floor.
+
+The hand-off files are listed, each marked against 1.5's, in
+``runs/handoff_manifest_1_6.csv``. The LEF's pins equal 1.4's in name,
+direction, layer, shape and place, and differ in antenna figures. The
+figures before and after are in the run records r52 and r77.
 
 Release 1.5
 -----------
@@ -300,55 +384,83 @@ own netlist would have sized the core one site column and one row larger
 Open items and known weaknesses
 -------------------------------
 
-These are the items that stand at release 1.5, new ones first. Nothing is
+These are the items that stand at release 1.6, new ones first. Nothing is
 pending in ``signoff/pending``, and no locked limit misstates the
 requirements.
 
+- The global routes' estimate, fitted to r51's extraction, misses the
+  agreement it aims at (mean within 0.005 ns and 95% of the 1,000 worst
+  endpoints within 0.02 ns) on the layout that was repaired on it. On r76
+  hold at the fast corner reads +0.0040 ns in the mean and 0.0257 ns at
+  the 95th percentile, and setup at the slow corner -0.0112 and 0.0995 ns.
+  The setup spread comes from single nets whose route differs from the
+  estimate's (the reset tree's high-fanout nets, long detours), and the
+  hold spread mostly from the output ports. No layer value brings both
+  sides in. The margins cover the hold spread, and the ECO repairs setup on
+  the extraction.
+- ``make test-rc-check`` sees a calibration with half the capacitance
+  fail, but the committed calibration fails the same check on its setup
+  spread, so the test shows that the check can fail and not that it tells
+  the two apart.
+- The ECO's setup margin of 0.485 ns rests on the timing correlation's
+  bound of 0.010 ns between the flow and sign-off, which is checked on 110
+  paths, not on every path.
+- Placement and the tree builder read the platform's via resistance, a
+  tenth of the technology LEF's. On the LEF's value the builder sees the
+  leaf nets' via delay, meets its slew aim of 92.5 ps with one or two more
+  levels, and the ``clk_core`` tree comes out 0.07 to 0.24 ns longer; no
+  slew aim or root buffer brought it under 1.5 ns with a skew under
+  0.30 ns (r52 to r66). The repairs from the tree on, the final checks and
+  sign-off read the LEF's value, and the builder's own reading of the
+  leaves is 0.037 ns optimistic on the mean arrival.
 - The droop estimate passes, but on bounds built from upper bounds: every
-  gate open in one cycle, the charge spread evenly over a 0.199 ns window,
+  gate open in one cycle, the charge spread evenly over a 0.200 ns window,
   all SRAM access in the window, the block's worst hold slack for every
   region, and the sag taken as present over the capturing clock's whole
-  insertion (over the window alone the hold bound would be about 329 mV
-  instead of 160.4 mV). It leaves out the package, sharing between regions
-  and the order of events at the edge, as before.
+  insertion. It leaves out the package, sharing between regions and the
+  order of events at the edge, as before.
 - The droop estimate's hold bound takes the functional mode's hold slack
-  alone, although shift mode opens every gate. On r51 the shift mode's
-  slack equals it (+0.1704 against +0.1703 ns); the model was kept as in
-  1.4.1.
-- Placement and the tree builder read the platform's via resistance, a
-  tenth of the technology LEF's, because on the LEF's value the
-  ``clk_core`` tree came out two levels deeper and 0.13 to 0.24 ns longer
-  (r46, r47). Only the timing repairs from the tree on read the LEF's
-  value. Why the tree builder goes deeper on it was not investigated.
-- The detailed routes' extraction reads 0.04 to 0.08 ns less hold slack
-  than the global routes' estimate, so the ECO adds about 1,900 hold cells
-  and routes about 4,400 nets again. The cause of the gap was not split.
-- The 5,337 hold cells take 1.015 mW and about 0.09 ns of setup slack at
-  the slow corner (+0.475 ns against +0.568 ns in 1.4.1), and the slow
-  droop bound with it (92.1 against 104.3 mV).
+  alone, although shift mode opens every gate at each edge, and the shift
+  scenario's charge is not estimated (review finding H4). On r76 the shift
+  mode's slack equals the functional one (+0.1293 ns).
+- Global routing leaves 20 edges one track over on Metal2 (1 in 1.5),
+  most of them east of the core's middle, where the taller rail pads take
+  tracks. Detailed routing closes with no violation.
 - The flow reads the kit's cell views and sign-off the OpenROAD platform's
   copy of an older revision, which is 0.24 to 0.28 ns faster on the deep
   paths. The flow's setup figures are therefore pessimistic. Its mean
-  ``clk_core`` insertion at the slow corner reads 1.487 ns against the
-  clock report's target of 1.5 ns, where sign-off gives 1.435 ns.
-- On paths to output ports sign-off reports 0.03 to 0.11 ns more slack than
-  its own inputs give in the layout tool. The cause was not found, and the
-  timing correlation does not judge those paths. The rest of the extraction
-  differs by -0.10 to +0.03 ns a path and was not split further.
+  ``clk_core`` insertion at the slow corner reads 1.482 ns against the
+  clock report's target of 1.5 ns, where sign-off gives 1.437 ns.
+- On paths to output ports sign-off reports 0.01 to 0.11 ns more slack than
+  the flow. The cause is the two timers' reading of an output delay's
+  reference pin (*BSYNC implementation flow*, Timing correlation), so the
+  timing correlation still leaves those paths out. The rest of the
+  extraction differs by -0.10 to +0.03 ns a path and was not split further.
 - The views' margins come from the same comparison that then checks them,
   so at the 16 conditions the bound holds largely by construction. With a
-  weak clock driver the 1.4.1 views read up to 0.063 ns over the block at a
-  data port with ideal clocks and 0.113 ns with propagated ones; that was
-  measured once on 1.4.1 and not again on 1.5. The propagated-clock reading
-  is an emulation of the chip's tree, with no common path credit.
+  weak clock driver the 1.6 views read up to 0.062 ns over the block at a
+  data port with ideal clocks and 0.107 ns with propagated ones (r78, on
+  r76's views). The propagated-clock reading is an emulation of the chip's
+  tree, with no common path credit.
 - One set of arcs bounds ideal and propagated clocks, so a chip after its
-  tree sees up to 0.19 ns of pessimism at the slow corner (r51). The reset
+  tree sees up to 0.19 ns of pessimism at the slow corner (r77). The reset
   ports' arcs are recovery checks and read well below the block with
   propagated clocks.
+- The synchronizers' failure rate takes flop constants from the kit's cell
+  netlist, which has no layout parasitics inside the cell, with no local
+  mismatch and only the slow and fast corners simulated. Supply droop
+  during the resolution is not modelled.
 - The slow-corner droop bound still takes the block's worst setup slack
   for every region, and the estimate's slow charge still uses the ratio
   0.818 where the fast-corner script measured 0.829.
 - The kit's density rules were not run, because the block draws no fill.
+
+Closed at 1.6: the hold repair's cost (833 hold cells against 5,337, 9
+added in the ECO against about 1,900, and 86.19 mW against 86.93 mW at
+160 MHz), the gap between the global routes' estimate and the extraction
+as a cause of ECO hold cells, the unexplained output-port gap, the
+uninvestigated tree split, and the missing synchronizer failure rate. The
+weak clock driver case of the views was measured again, on 1.6's views.
 
 Closed at 1.5: the droop estimate's fast-corner verdict (it failed at
 140.6 of 87.7 mV on 1.4 and 1.4.1 and passes at 114.5 of 159.2 mV), and

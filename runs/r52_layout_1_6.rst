@@ -1,4 +1,4 @@
-r52 to r78: the 1.6 layout
+r52 to r79: the 1.6 layout
 ==========================
 
 Release 1.5 (r51) signed off with 5,337 hold cells. These runs find where
@@ -154,8 +154,8 @@ though the stacks are lower in resistance; r73, without them, reads
 0.234%, so the stacks take it down by 0.014 points, and the rest follows
 from where the current sits in this placement.
 
-r77 and r78
------------
+r77 to r79
+----------
 
 r77 is the release run (``r77_release_1_6.rst``). r78 measured the weak
 clock driver case of r76's views, whose layout the release rebuilds. It
@@ -174,6 +174,11 @@ fast    propagated  +0.026 ns (setup of inputs)  not judged   +0.027
 
 The figures are the most that a view reads above the block. The
 integration notes give them as a limit the chip must respect.
+
+r79 ran sign-off's drc check alone, without the release bar and with its
+own ``--out``, on r76's GDS, whose DEF equals r77's: the kit's extra rules,
+862 rules, found no marker, in 72 min 36 s on 2 threads beside the release
+run.
 
 Not run
 -------

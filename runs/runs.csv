@@ -78,4 +78,6 @@ r73,signoff,+0.528,0.000,+0.113,2,0,,,,,65bca01,"r72 without the new stacks, for
 r74,signoff,,,,,0,,,,,65bca01,"sign-off's drc check alone without the release bar on r72's GDS: the kit's extra rules, no marker, 20 min 30 s"
 r75,signoff,+0.426,0.000,+0.129,20,0,69117,1043610,63.3,0.528,9d22c39,"the corners' extraction with nominal resistance, calibration refitted; make signoff in the working tree: bsync SIGNOFF PASS, bsync_142 failed only record (r72's figures); every project check passed, correlation +0.005 ns; 86.20 / 76.61 mW; 833 hold cells (9 in the ECO, 18 nets rerouted); setup under the 1.5 floor of +0.475 ns"
 r76,signoff,+0.576,0.000,+0.129,20,0,69117,1043703,63.3,0.531,f67c5d3,"r75 with setup repaired in the ECO up to 0.485 ns (28 cells resized, 9 hold cells, 91 nets rerouted and 238 from parts of their wires); make signoff --record in a copy of the working tree: SIGNOFF PASS on both configurations, every project check passed but equiv-release (no git history in the copy; passed on r75); 86.19 / 76.61 mW, +1.366 ns at 142 MHz; runs/signoff.csv renewed"
+r77,signoff,+0.576,0.000,+0.129,20,0,69117,1043703,63.3,0.531,bb47ae2,"release 1.6; clean checkout; make signoff with --release; SIGNOFF PASS on bsync and on bsync_142 (30 passed each, lock checked, record compared, nothing pending); DEF equal to r76's; every project check passed, the droop estimate at both corners (fast 100.0 of 127.8 mV, slow 38.5 of 108.0 mV), correlation +0.005 ns, synchronizers 2.1e7 years at the slow corner and 6.25 ns; 86.19 / 76.61 mW; 833 hold cells; views bounded (-0.19 to -0.01 ns slow); manifest 1.6 written; 93 min 3 s"
 r78,handoff,,,,,,,,,,f67c5d3,"weak clock driver case of r76's views, copies of the hand-off scripts that drive clk_core and clk_fab by sg13g2_buf_1: at most +0.062 ns over the block at a data port with ideal clocks and +0.107 ns with propagated ones at the slow corner, +0.137 ns at the reset ports; +0.014, +0.026 and +0.036 ns at the fast corner"
+r79,signoff,,,,,0,,,,,f67c5d3,"sign-off's drc check alone without the release bar on r76's final GDS and DEF (equal to r77's): the kit's extra rules, 862 rules, no marker, 72 min 36 s on 2 threads beside the release run"
