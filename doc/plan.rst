@@ -1831,9 +1831,9 @@ time steps in place of 5 ps the fast corner's rising edge gives 32.2 ps and
 1.48e-11 s, which moves no verdict. The reset synchronizers take the same
 constants. Their first stage's D is tied to 1, and the release of
 ``RESET_B`` reaches the master latch through the same NAND input stage as
-D. A trial of the deck with a third case that sweeps the release (in the
-same build folder as mtbf_dev) gave 106.4 ps and 4.28e-11 s at the slow
-corner, as for D. At the fast corner its delay stopped growing at 318 ps
+D. A trial copy of the deck with a third case that sweeps the release,
+run once during the 1.6 work and not kept, gave 106.4 ps and 4.28e-11 s
+at the slow corner, as for D. At the fast corner its delay stopped growing at 318 ps
 below 1 fs, so its window is narrower than the data's, and the data's
 constants bound it.
 
