@@ -81,3 +81,8 @@ r76,signoff,+0.576,0.000,+0.129,20,0,69117,1043703,63.3,0.531,f67c5d3,"r75 with 
 r77,signoff,+0.576,0.000,+0.129,20,0,69117,1043703,63.3,0.531,bb47ae2,"release 1.6; clean checkout; make signoff with --release; SIGNOFF PASS on bsync and on bsync_142 (30 passed each, lock checked, record compared, nothing pending); DEF equal to r76's; every project check passed, the droop estimate at both corners (fast 100.0 of 127.8 mV, slow 38.5 of 108.0 mV), correlation +0.005 ns, synchronizers 2.1e7 years at the slow corner and 6.25 ns; 86.19 / 76.61 mW; 833 hold cells; views bounded (-0.19 to -0.01 ns slow); manifest 1.6 written; 93 min 3 s"
 r78,handoff,,,,,,,,,,f67c5d3,"weak clock driver case of r76's views, copies of the hand-off scripts that drive clk_core and clk_fab by sg13g2_buf_1: at most +0.062 ns over the block at a data port with ideal clocks and +0.107 ns with propagated ones at the slow corner, +0.137 ns at the reset ports; +0.014, +0.026 and +0.036 ns at the fast corner"
 r79,signoff,,,,,0,,,,,f67c5d3,"sign-off's drc check alone without the release bar on r76's final GDS and DEF (equal to r77's): the kit's extra rules, 862 rules, no marker, 72 min 36 s on 2 threads beside the release run"
+r80,synth,,,,,,58087,841850,,,bb47ae2,"area audit of release 1.6 (make area-audit): standard cells 841850 um2 by unit and kind, 2976 registers keep an enable behind a clock gate; runs/r80_area_audit.rst"
+r81,synth,,,,,,57202,830812,,,bb47ae2,"synthesis trial, margin 0.0 ns: 11038 um2 less, all in the deep datapath units"
+r82,synth,,,,,,57569,834745,,,bb47ae2,"synthesis trial, margin 0.2 ns: 7105 um2 less"
+r83,synth,,,,,,57149,834592,,,bb47ae2,"synthesis trial, high effort: 7258 um2 less"
+r84,synth,,,,,,54846,814552,,,bb47ae2,"synthesis trial, FIFO words and report entries without their own enable behind the clock gate: 27298 um2 less"
