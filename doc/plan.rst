@@ -1954,3 +1954,182 @@ Not covered:
 * Supply droop during the resolution is not modelled.
 * Only the slow and fast corners were simulated. The typical corner lies
   between them.
+
+Release 1.7: area recovery
+--------------------------
+
+Release 1.7 keeps the 1.6 function at every port, in every cycle, and
+takes standard-cell area out where it holds no function. The outline is
+derived again by the rule of RTL freeze from the smaller netlist, with a new
+floorplan of the same data flow, and both grades are signed off on the new
+layout. Ports, registers, packets, resets and cycles of :doc:`interface`
+stay as they are, and so does the reference model.
+
+Release 1.6 synthesizes to 841,850 um2 of standard cells (r80). The target
+is at least 10% less with the committed synthesis, 757,665 um2 or under.
+
+Where the area is
+~~~~~~~~~~~~~~~~~
+
+The audit (r80, ``make area-audit``) shares the netlist out by unit and by
+kind. The sample path (``mfilt``, ``detect``, ``corr``, ``derot``) holds
+469,000 um2, 56% of the total, and its adders and multipliers alone
+307,700 um2. Registers take 307,300 um2 and the FIFO storage 90,000 um2.
+Most of that area is the function at full precision: the threshold product
+and the squares of the detector, the matched filter's tap line and tree, the
+complex products and energies, the two CORDICs and the gain multipliers.
+
+Candidates
+~~~~~~~~~~
+
+Each candidate names its line of the audit, its saving, what it costs and
+why the ports cannot see it.
+
+==========================  ===========  ================================  ==============================================
+candidate (audit line)      saving um2   cost                              why the ports cannot see it
+==========================  ===========  ================================  ==============================================
+Enables behind clock        27,300 on    none in latency; one multiplexer  The gated clock only ticks in the cycles in
+gates (enables behind       FIFO words   less on each register's data      which the register loads, so the register
+clock gates)                and report   path                              holds the same value in every cycle. Proved
+                            (r84), about                                   register by register against 1.6.
+                            15,000 more
+                            elsewhere
+                            (estimate)
+Restarting CORDIC           about        none for the latest maximum,      Only the latest maximum's estimate is used
+(frequency estimator)       30,000       whose estimate comes in the same  (see below).
+                            (estimate)   cycle; a shift that depends on
+                                         the iteration in each stage path
+High synthesis effort       7,258 (r83)  synthesis takes about five        The RTL is unchanged; the netlist is proved
+(synthesis settings)                     times as long                     equal to it.
+FIFO depth (FIFO storage)   up to about  none inside                       Seen: see below. Not taken.
+                            25,000 at 8
+                            words
+Pipeline registers not      none found   a register of the same delay      Seen at the east port and in report timing.
+needed at 6.25 ns                        elsewhere on each latency path    Not taken.
+Word widths                 under 1,000  re-verification of four units     Not seen, but not worth the change outside
+(constant registers)                                                       the estimator, which is rewritten anyway.
+Looser settings for units   none         none                              r81: only the datapath units shrink.
+that are not critical
+Fewer matched-filter taps   not taken    detection margin                  Kept at 24: no run shows the detection
+                                                                           holding with fewer (runs/taps.rst).
+==========================  ===========  ================================  ==============================================
+
+The three candidates taken add up to about 80,000 um2 by the estimates
+above. The target needs 84,185 um2, so the release may miss it by a few
+thousand; the figure after each step is in the run record, and the outline
+follows whatever the final netlist gives.
+
+**Enables behind clock gates.** Clock gates sit in front of the FIFO
+words, the report and descriptor queues, the queue entries of the
+derotator, the skid buffers and the registers of burst control. The RTL
+kept each register's own ``if (load)`` behind its gate, so synthesis
+builds a multiplexer in front of 2,976 flops that feeds a register its own
+value in cycles in which its clock does not tick. Where the gate's enable
+is the register's load condition (some gates also open during reset, while
+the asynchronous reset holds the flops), the register loads its data on
+every gated edge. Where one gate serves registers with different load
+conditions, the narrower ones keep their enable. Each changed unit is
+proved equal to its 1.6 version with gates read as enables.
+
+**Restarting CORDIC.** A maximum's estimate is written into the derotator
+queue entry in the 19th cycle after the edge that captures its sample at
+the west port (Latency budget of the frequency correction). The entry is
+used at the burst load, when sample ``t_max + 1`` reaches the derotator,
+more than 2L cycles after ``t_max`` was captured (over 32 at L = 16), and
+the confirmed maximum is the burst's last maximum. Burst end,
+the context write-back and the report take the confirmed maximum's
+estimate. So every earlier estimate is overwritten before anything reads
+it. In 1.7 the estimator keeps one pair of iterations in hardware and runs
+the 12 iterations over six cycles; a new maximum restarts it, and the
+latest maximum's estimate leaves in the same cycle as in 1.6. The assertion
+of the 21-cycle bound applies to every maximum that is not superseded
+before its estimate.
+
+**FIFO depth.** The longest packet is three words in either direction, and
+a pointer takes two synchronizer stages and about one cycle of each clock to
+cross, about 8 words at the MAC's rate, so 8 words would keep both FIFOs
+streaming. The ports would see it, though. When the parser waits on a full
+descriptor queue or on egress room, ``mac_in_ready`` falls once the
+ingress FIFO is full, and the egress FIFO's depth decides when the report
+queue fills and a report is dropped and counted (:doc:`interface`, Flow
+control). Both FIFOs stay at 16 words.
+
+**Pipeline registers.** Every pipeline register of the sample path sits on
+a latency that the ports see: the east latency of 15 registers, the cycle
+in which a report or a burst end happens, and the 19 of 21 cycles of the
+frequency correction. Taking one out would need a register of equal delay
+on the same path. The stages of the datapath units met 6.25 ns with 0.06
+to 0.17 ns to spare in the 1.4 trial (Trial at 6.25 ns), so none has a
+spare stage to give.
+
+Verification of the function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release equivalence check against 1.3 (``make equiv-release``) pairs
+registers and can no longer hold once the estimator's registers change, so
+it is retired with 1.7. In its place:
+
+* ``make lockstep`` runs 1.6's RTL, taken from the repository's history at
+  ``bb47ae2``, beside 1.7's in one simulation and compares every output port
+  in every cycle, over every bench case, the sustained workload and a random
+  run of configuration and MAC traffic with resets. ``make test-lockstep``
+  sees it fail on a changed copy.
+* ``make equiv-units`` proves each unit that the recovery leaves unchanged
+  equal to its 1.6 version with the equivalence checker, and each unit whose
+  enables change equal to its 1.6 version register by register, with the
+  clock gates read as enables.
+* The locked testbench passes unchanged, with coverage and mutants at its
+  thresholds.
+
+Outline
+~~~~~~~
+
+The rule of RTL freeze is applied to the new synthesized netlist by
+``flow/floorplan.tcl`` with ``CORE_SIZE`` left empty: the cells and macros
+at 54%, a 1.6:1 core with the long edges north and south, the width on
+whole sites (0.48 um) and the height on whole rows (3.78 um) so that the
+die keeps 1.6:1. At exactly the target (757,665 um2 of cells) that gives:
+
+* 1,198,641 um2 of cells and macros, which at 54% need 2,219,706 um2, and
+  at 1.6:1 a width of 1,884.6 um;
+* a core of 1,884.96 x 1,186.92 um (2,237,337 um2, 53.6% full);
+* with the margins below, a die of 1,946.40 x 1,217.16 um (2,369,081 um2),
+  4.2% under 1.6's 2,473,112 um2 and within the locked die-area goal.
+
+The margins are derived again. East and west they carry the north-south
+wires past the delay lines and the seed banks, which span the core's
+height as before, so they stay 64 tracks (30.72 um); the 32 tracks of the
+first layout overflowed beside DL2. North and south they hold the supply
+ring's reach and the pin landings and stay 15.12 um (four rows). The north
+edge must still hold DL1, the context SRAM, two halos and the MAC channel,
+1,667.3 um, which a core of 1,884.96 um does with 217.7 um to spare. The
+real outline is the one that the final netlist gives, and the results
+give it.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is that of 1.0, so the floorplan keeps its structure and
+every object is found and placed by query against the new core:
+
+* Macros: DL1 in the north-west corner facing south and DL2 under it facing
+  north, 120 um apart; the context SRAM in the north-east corner facing
+  south; the four seed banks in the south-east as two columns 240 um apart,
+  upper row facing south and lower row facing north. Halos stay 40 um.
+* Pins keep their sides, their order along each side and their layers and
+  shapes, as in the 1.6 abstract. Their positions are derived for the new
+  edges: each side's pins are spread over the span that the macro places
+  give that side (west beside the correlator under DL2, east between the
+  context SRAM and the upper seed row, north between DL1 and the context
+  SRAM, south between the seed columns for the equalizer and west of the
+  seed banks for the test pins), in their 1.6 order, on whole tracks and no
+  closer than in 1.6.
+* Power: Metal1 rails, Metal5 stripes over the SRAMs' supply pins and
+  TopMetal1 stripe pairs at the pitch derived from the block's 1% share of
+  the static drop, with the same via stacks. The pairs are counted for the
+  new width.
+* Decap and droop regions: the regions follow the TopMetal1 stripe pairs
+  and the core rows of the new outline, and their targets are taken again
+  from a sign-off power run of the first 1.7 layout.
+* Scan chains are cut into bands from west to east as before, and the CI
+  floorplan check holds the placed design to the new outline.
