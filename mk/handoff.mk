@@ -217,3 +217,19 @@ manifest:
 	@[ -n "$(MANIFEST_RUN)" ] || { echo "manifest: name the run with MANIFEST_RUN=..."; exit 1; }
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run $(MANIFEST_RUN) --out $(MANIFEST) \
 		$(if $(MANIFEST_COMPARE),--compare $(MANIFEST_COMPARE))
+
+# A hand-off folder outside the checkout and its build folder must be
+# refused, since the manifest's first line could not name it for the chip.
+MANIFEST_BAD_DIR = $(abspath $(TMPDIR)/bsync_manifest_outside)
+TMPDIR ?= /tmp
+
+.PHONY: test-manifest
+test-manifest:
+	rm -rf $(MANIFEST_BAD_DIR) && mkdir -p $(MANIFEST_BAD_DIR)
+	find $(HANDOFF) -maxdepth 1 -type f -exec cp {} $(MANIFEST_BAD_DIR)/ \;
+	if python3 scripts/handoff_manifest.py --folder $(MANIFEST_BAD_DIR) --run test --out $(MANIFEST_BAD_DIR).csv \
+		> $(MANIFEST_BAD_DIR).log 2>&1; then echo "test-manifest: FAIL, a folder outside the checkout passed"; exit 1; fi
+	grep -q 'outside the checkout' $(MANIFEST_BAD_DIR).log \
+		|| { echo "test-manifest: FAIL, the refusal did not name the cause"; exit 1; }
+	rm -rf $(MANIFEST_BAD_DIR) $(MANIFEST_BAD_DIR).csv
+	@echo "test-manifest: PASS, a folder outside the checkout was refused"
