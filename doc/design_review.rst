@@ -765,3 +765,113 @@ closed as written.
        one track on Metal2, mostly east of the core's middle, and detailed
        routing closes clean.
      - r72 global and detailed route
+
+Release 1.7 review
+------------------
+
+The plan's section Release 1.7 was read against the requirements by a
+reader who had not seen the project, with :doc:`interface`, the audit
+(r80), the sections of the sample path, burst control, the latency budget,
+the memories and the floorplan, the RTL of the units and the floorplan
+scripts. The reading came before any RTL change and before the first 1.7
+layout. Cases worked through: every gate whose enable is to carry a
+register, every reader of the estimator's outputs (queue entry, report,
+context filter, burst end, STATUS, a following burst, a miss, a change of
+L, resets), the FIFO and pipeline arguments, the outline from the rule, the
+macro and pin fit on the smaller core, and the verification plan. The
+target arithmetic, the audit's sums, the registers that can lose their
+enable, the readers of the estimate, the outline, the macro places and the
+room for every pin group closed as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - serious
+     - The restarting estimator selects each iteration's shift by a counter,
+       which puts one more multiplexer level on each of the two iterations
+       of a stage path that met 6.25 ns by +0.103 ns in the 1.4 trial
+       (-0.209 ns placed). Another cycle would move burst end.
+     - The candidate is taken only if the estimator meets 6.25 ns with the
+       synthesis margin and in the first 1.7 layout; otherwise 1.7 keeps
+       the 1.6 pipeline.
+     - synthesis estimate and the first 1.7 layout's path classes
+   * - A2
+     - serious
+     - The estimator is the one unit whose function changes inside, and
+       its boundary cases (maxima 6 to 8 cycles apart, sample gaps in the
+       span, a maximum on the span's last sample, a burst end that waits
+       on the estimate) had no proof or named test; burst end reads the
+       busy output, so a busy one cycle off moves a report.
+     - The outputs are specified by cycle against 1.6's, and a formal
+       check proves the two modules side by side: busy equal in every
+       cycle, every 1.7 estimate equal to 1.6's, and 1.6's extra estimates
+       only for superseded maxima.
+     - ``make equiv-cordic``
+   * - A3
+     - minor
+     - The table said every gated register's clock ticks only when it
+       loads; the derotator queue's gain and tag, burst control's arm
+       registers, the shared configuration gates, ``drain_q``, the seed
+       request queue and the parser's data words load on less than their
+       gate's enable.
+     - The table takes only registers whose load condition equals the
+       gate's enable and names those that keep theirs; the estimate of the
+       rest is 10,000 to 19,000 um2 on about 1,030 flops.
+     - ``make equiv-units``, ``make lockstep``
+   * - A4
+     - minor
+     - The FIFO argument named only a full descriptor queue and egress
+       room; a stream of register reads also fills the ingress FIFO.
+     - The argument names it; both FIFOs stay at 16 words.
+     - plan text
+   * - A5
+     - minor
+     - The candidates taken added up to 79,558 um2 against 84,185 needed,
+       45,000 of it estimated, and the margin trial r81 was missing.
+     - The 10% is a goal that the release may miss; r81 is in the table
+       with its reason for not being taken.
+     - run record of the 1.7 RTL
+   * - A6
+     - minor
+     - The core area at the target was given as 2,237,337 um2;
+       1,884.96 x 1,186.92 um is 2,237,297 um2.
+     - Corrected.
+     - plan text
+   * - A7
+     - minor
+     - The 1.1 pin table puts north and east pins outside the new die, and
+       the plan did not say how the pins move or what the chip must do.
+     - Pins keep side, order, layer and shape and move along their edge;
+       the 1.7 outline and pins are frozen in the settings once the netlist
+       is final; the integration notes give each group's place in 1.6 and
+       1.7.
+     - ``make check-floorplan`` in CI, integration notes
+   * - A8
+     - minor
+     - ``scan_out`` follows the last flop of each chain in ``func``, and
+       the chains change with the new core and the estimator's registers.
+     - The claim covers the functional ports; scan is covered by the shift
+       simulation through every chain, and the new chain lengths are given.
+     - ``make scan-shift`` in the release run
+   * - A9
+     - minor
+     - The lockstep's random run did not name the reset cases that the
+       requirements ask for, nor both clock ratios.
+     - Each reset alone and both at the minimum length, in each cycle of a
+       transfer between the clocks, an access in the first cycle after the
+       release, and both periods with the phase swept.
+     - ``make lockstep``
+   * - A10
+     - minor
+     - Plan text that 1.7 makes false: the estimator fully pipelined, the
+       queue written for every candidate maximum, the assertion on every
+       maximum, each estimate writing the queue entry.
+     - Rewritten with the RTL.
+     - plan text

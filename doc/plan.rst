@@ -1988,19 +1988,23 @@ why the ports cannot see it.
 ==========================  ===========  ================================  ==============================================
 candidate (audit line)      saving um2   cost                              why the ports cannot see it
 ==========================  ===========  ================================  ==============================================
-Enables behind clock        27,300 on    none in latency; one multiplexer  The gated clock only ticks in the cycles in
-gates (enables behind       FIFO words   less on each register's data      which the register loads, so the register
-clock gates)                and report   path                              holds the same value in every cycle. Proved
-                            (r84), about                                   register by register against 1.6.
-                            15,000 more
-                            elsewhere
+Enables behind clock        27,300 on    none in latency; one multiplexer  Taken only where the gate opens exactly in the
+gates (enables behind       FIFO words   less on each register's data      cycles in which the register loads; the
+clock gates)                and report   path                              register then holds the same value in every
+                            (r84), 10,000                                  cycle. Proved register by register against
+                            to 19,000                                      1.6.
+                            more on about
+                            1,030 flops
                             (estimate)
-Restarting CORDIC           about        none for the latest maximum,      Only the latest maximum's estimate is used
-(frequency estimator)       30,000       whose estimate comes in the same  (see below).
-                            (estimate)   cycle; a shift that depends on
-                                         the iteration in each stage path
+Restarting CORDIC           about        a shift that depends on the       Only the latest maximum's estimate is used
+(frequency estimator)       30,000       iteration on a stage path that    (see below). Taken only if its stages meet
+                            (estimate)   met 6.25 ns by +0.10 ns in 1.4    6.25 ns in synthesis and in the first 1.7
+                                                                           layout.
 High synthesis effort       7,258 (r83)  synthesis takes about five        The RTL is unchanged; the netlist is proved
 (synthesis settings)                     times as long                     equal to it.
+Synthesis margin 0.0 ns     11,038       the deep stages that the margin   None, but the margin is what lets the
+(synthesis settings)        (r81)        keeps working on close later      datapath stages close after layout (Release
+                                                                           1.4, Synthesis). Not taken.
 FIFO depth (FIFO storage)   up to about  none inside                       Seen: see below. Not taken.
                             25,000 at 8
                             words
@@ -2014,10 +2018,11 @@ Fewer matched-filter taps   not taken    detection margin                  Kept 
                                                                            holding with fewer (runs/taps.rst).
 ==========================  ===========  ================================  ==============================================
 
-The three candidates taken add up to about 80,000 um2 by the estimates
-above. The target needs 84,185 um2, so the release may miss it by a few
-thousand; the figure after each step is in the run record, and the outline
-follows whatever the final netlist gives.
+The three candidates taken add up to 75,000 to 84,000 um2 by the figures
+above, against the 84,185 um2 that the target needs, and 45,000 um2 of that
+is an estimate. The 10% is therefore a goal that the release may miss by a
+few thousand um2. The figure after each step is in the run record, and the
+outline follows whatever the final netlist gives.
 
 **Enables behind clock gates.** Clock gates sit in front of the FIFO
 words, the report and descriptor queues, the queue entries of the
@@ -2028,8 +2033,15 @@ value in cycles in which its clock does not tick. Where the gate's enable
 is the register's load condition (some gates also open during reset, while
 the asynchronous reset holds the flops), the register loads its data on
 every gated edge. Where one gate serves registers with different load
-conditions, the narrower ones keep their enable. Each changed unit is
-proved equal to its 1.6 version with gates read as enables.
+conditions, the narrower ones keep their enable. These keep it: the
+derotator queue entries' gain and tag, which load only when the entry is
+created while the gate also opens for each estimate; burst control's
+terminal, sequence, payload and window length, whose arm gate also opens
+when the window opens; the configuration registers that share the detector
+gate and the tap words that share a gate with the unused upper taps;
+``drain_q``; the seed request queue; and the parser's two data words. Each
+changed unit is proved equal to its 1.6 version with gates read as
+enables.
 
 **Restarting CORDIC.** A maximum's estimate is written into the derotator
 queue entry in the 19th cycle after the edge that captures its sample at
@@ -2045,14 +2057,30 @@ latest maximum's estimate leaves in the same cycle as in 1.6. The assertion
 of the 21-cycle bound applies to every maximum that is not superseded
 before its estimate.
 
+The outputs are given by cycle against 1.6's. The estimate's valid of 1.7
+is high exactly where 1.6's is high for a maximum with no later maximum
+within its six iteration cycles, with the same estimate and stamp; 1.6 has
+an extra valid only for a maximum that a later one superseded within that
+window. The busy output, which burst control reads for burst end, is equal
+in every cycle. A formal check of the two modules side by side proves these
+three rules from any input sequence after a reset.
+
+The iteration's shift now depends on a counter, which adds a multiplexer
+level to each of the two iterations of a cycle. In the 1.4 trial that stage
+path met by +0.103 ns after routing. The candidate is taken only if the
+estimator meets 6.25 ns with the synthesis margin and in the first 1.7
+layout; otherwise 1.7 keeps the 1.6 pipeline.
+
 **FIFO depth.** The longest packet is three words in either direction, and
 a pointer takes two synchronizer stages and about one cycle of each clock to
 cross, about 8 words at the MAC's rate, so 8 words would keep both FIFOs
-streaming. The ports would see it, though. When the parser waits on a full
-descriptor queue or on egress room, ``mac_in_ready`` falls once the
-ingress FIFO is full, and the egress FIFO's depth decides when the report
-queue fills and a report is dropped and counted (:doc:`interface`, Flow
-control). Both FIFOs stay at 16 words.
+streaming. The ports would see it, though. ``mac_in_ready`` falls once the
+ingress FIFO is full, which happens whenever the parser serves more slowly
+than the MAC sends: on a full descriptor queue, on egress room, and on a
+stream of register reads, which take the parser about six ``clk_core``
+cycles a packet against one word every 10 ns from the MAC. The egress
+FIFO's depth decides when the report queue fills and a report is dropped
+and counted (:doc:`interface`, Flow control). Both FIFOs stay at 16 words.
 
 **Pipeline registers.** Every pipeline register of the sample path sits on
 a latency that the ports see: the east latency of 15 registers, the cycle
@@ -2072,14 +2100,25 @@ it is retired with 1.7. In its place:
 * ``make lockstep`` runs 1.6's RTL, taken from the repository's history at
   ``bb47ae2``, beside 1.7's in one simulation and compares every output port
   in every cycle, over every bench case, the sustained workload and a random
-  run of configuration and MAC traffic with resets. ``make test-lockstep``
-  sees it fail on a changed copy.
+  run of configuration and MAC traffic with resets: each reset alone and
+  both together at the minimum length, in each cycle of a transfer between
+  the clocks, an access in the first cycle after the release, and both
+  ``clk_core`` periods against ``clk_fab`` with the phase swept.
+  ``make test-lockstep`` sees it fail on a changed copy.
+* A formal check proves 1.7's estimator against 1.6's by the rules above.
 * ``make equiv-units`` proves each unit that the recovery leaves unchanged
   equal to its 1.6 version with the equivalence checker, and each unit whose
   enables change equal to its 1.6 version register by register, with the
   clock gates read as enables.
 * The locked testbench passes unchanged, with coverage and mutants at its
   thresholds.
+
+The claim covers the functional ports. In ``func`` ``scan_out`` follows
+the last flop of each chain, and the chains are cut again by location on
+the new core without the estimator's old stages, so their lengths and last
+flops change, as they do with every layout. The scan shift simulation
+through every chain covers scan, and the integration notes give the new
+chain lengths.
 
 Outline
 ~~~~~~~
@@ -2092,7 +2131,7 @@ die keeps 1.6:1. At exactly the target (757,665 um2 of cells) that gives:
 
 * 1,198,641 um2 of cells and macros, which at 54% need 2,219,706 um2, and
   at 1.6:1 a width of 1,884.6 um;
-* a core of 1,884.96 x 1,186.92 um (2,237,337 um2, 53.6% full);
+* a core of 1,884.96 x 1,186.92 um (2,237,297 um2, 53.6% full);
 * with the margins below, a die of 1,946.40 x 1,217.16 um (2,369,081 um2),
   4.2% under 1.6's 2,473,112 um2 and within the locked die-area goal.
 
@@ -2123,7 +2162,13 @@ every object is found and placed by query against the new core:
   context SRAM and the upper seed row, north between DL1 and the context
   SRAM, south between the seed columns for the equalizer and west of the
   seed banks for the test pins), in their 1.6 order, on whole tracks and no
-  closer than in 1.6.
+  closer than in 1.6. The 1.1 pin table that 1.1 to 1.6 kept no longer
+  fits: its north and east pins lie outside the new die. Once the 1.7
+  netlist is final, its outline and pin table are frozen in the settings as
+  1.0's were, so that later releases keep them.
+* The chip sees a new abstract: a smaller outline and every pin moved
+  along its edge. The integration notes give each pin group's place in 1.6
+  and 1.7. The two grades still share the one 1.7 layout.
 * Power: Metal1 rails, Metal5 stripes over the SRAMs' supply pins and
   TopMetal1 stripe pairs at the pitch derived from the block's 1% share of
   the static drop, with the same via stacks. The pairs are counted for the
