@@ -65,7 +65,7 @@ $(FLOW_OUT)/$(1).sha: STAMP_INPUTS = $(call stage_script,$(1)) $(FLOW_SCRIPTS) c
 $(FLOW_OUT)/$(1).sha: STAMP_SETTINGS = $(foreach name,$(SETTINGS),$(name)=$($(name)))
 $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha $(3)
 	$$(PNR_RUN) $(call stage_script,$(1)) > $(FLOW_OUT)/$(1).log 2>&1 || { tail -20 $(FLOW_OUT)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^macros:\|^scan_swap:\|^scan_stitch:" $(FLOW_OUT)/$(1).log || true
+	@grep -h "^floorplan:\|^macros:\|^pins:\|^power:\|^scan_swap:\|^scan_stitch:" $(FLOW_OUT)/$(1).log || true
 	@tail -1 $(FLOW_OUT)/reports/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).summary
 endef
 $(eval $(call stage_rules,1_floorplan,synth,$(FLOW_OUT)/synth/bsync.v))

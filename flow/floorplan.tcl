@@ -24,18 +24,30 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds cells and macros at 54% and keeps 1.6:1 with the long edges
-# north and south. Margins are whole tracks (0.48 um across, 0.42 um up).
-# The delay lines and the seed banks stand on the core's west and east
-# edges, so north-south wires past them can use only the margin beside
-# them. At 32 tracks the west margin beside DL2 overflowed in global
-# routing, so east and west margins are 64 tracks.
+# The core holds cells and macros at 54% and the die keeps 1.6:1 with the
+# long edges north and south. The delay lines and the seed banks stand on
+# the core's west and east edges, so north-south wires past them can use
+# only the margin beside them. At 32 tracks the west margin beside DL2
+# overflowed in global routing, so east and west margins are 64 tracks and
+# north and south 36 (CORE_MARGINS).
 set utilization $::env(CORE_UTILIZATION)
 set aspect $::env(CORE_ASPECT)
-set margin_x 30.72
-set margin_y 15.12
-set site_width 0.48
-set row_height 3.78
+lassign $::env(CORE_MARGINS) margin_x margin_y
+set site ""
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite CoreSite]] ne "NULL"} { set site $found }
+}
+if {$site eq ""} { error "floorplan: no CoreSite in the libraries" }
+set site_width [expr {[$site getWidth] / double($micron)}]
+set row_height [expr {[$site getHeight] / double($micron)}]
+
+proc whole {value step} {
+    expr {abs($value / $step - round($value / $step)) < 1e-6}
+}
+if {![whole $margin_x 0.48] || ![whole $margin_y 0.42]} {
+    error "floorplan: margins $margin_x and $margin_y um are not whole tracks (0.48 um across, 0.42 um up)"
+}
+
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_target * $aspect)}]
 
@@ -50,13 +62,17 @@ if {$core_width < $north_need} {
     puts "floorplan: width [format %.1f $core_width] um is under the [format %.1f $north_need] um that the north edge needs, so the core is widened"
     set core_width $north_need
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil((($core_width + 2 * $margin_x) / $aspect - 2 * $margin_y) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil((($core_width + 2 * $margin_x) / $aspect - 2 * $margin_y) / $row_height - 1e-6) * $row_height}]
 
-# Releases after 1.0 keep its outline and pins, whatever their netlist adds.
-if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+# An outline fixed by hand (CORE_SIZE) replaces the derived one, as 1.1 to
+# 1.6 kept the outline of 1.0.
+if {$::env(CORE_SIZE) ne ""} {
     puts [format "floorplan: the netlist alone would give a core of %.2f x %.2f um" $core_width $core_height]
     lassign $::env(CORE_SIZE) core_width core_height
+    if {![whole $core_width $site_width] || ![whole $core_height $row_height]} {
+        error "floorplan: CORE_SIZE $::env(CORE_SIZE) is not whole sites ($site_width um) and rows ($row_height um)"
+    }
 }
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -64,8 +80,11 @@ set core_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * 
 
 puts [format "floorplan: standard cells %.0f um2 + macros %.0f um2 = %.0f um2" $cell_area $macro_area [expr {$cell_area + $macro_area}]]
 puts [format "floorplan: at %.0f%% the core needs %.0f um2; at %.1f:1 that is %.1f um wide" [expr {100 * $utilization}] $core_target $aspect [expr {sqrt($core_target * $aspect)}]]
-puts [format "floorplan: core %.2f x %.2f um = %.0f um2 on whole sites and rows, utilization %.1f%%" $core_width $core_height [expr {$core_width * $core_height}] $core_utilization]
-puts [format "floorplan: die %.2f x %.2f um (%.3f:1)" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: core %.2f x %.2f um = %.0f um2 (%d sites, %d rows), utilization %.1f%%" $core_width $core_height \
+    [expr {$core_width * $core_height}] [expr {round($core_width / $site_width)}] [expr {round($core_height / $row_height)}] $core_utilization]
+puts [format "floorplan: margins %.2f um (%d tracks) east and west, %.2f um (%d tracks) north and south" \
+    $margin_x [expr {round($margin_x / 0.48)}] $margin_y [expr {round($margin_y / 0.42)}]]
+puts [format "floorplan: die %.2f x %.2f um = %.0f um2 (%.3f:1)" $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -161,6 +161,53 @@ proc box_um {inst} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($micron)} }
 }
 
+proc master_size_um {inst} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    list [expr {[$master getWidth] / double($micron)}] [expr {[$master getHeight] / double($micron)}]
+}
+
+# MACRO PLACES
+# Where the floorplan puts each SRAM in a core {left bottom right top}, as
+# role -> {x y orientation box}, in microns. The macro stage places them so,
+# and the pin stage works out the same places on the reference outline.
+# Every SRAM has its pins on its lower edge, so R0 faces them south and MX
+# faces them north. A channel between facing macros holds both halos and
+# rows for the registers at their pins. Lower left corners go on whole
+# tracks: 0.48 um across, 0.42 um up.
+proc macro_places {core macros} {
+    lassign $core left bottom right top
+    set channel $::env(MACRO_CHANNEL)
+    foreach role {dl1 dl2 ctx seed0} {
+        lassign [master_size_um [dict get $macros $role]] width($role) height($role)
+    }
+
+    # Delay lines in the north-west corner, DL2 under DL1
+    set places [dict create]
+    dict set places dl1 [list $left [expr {$top - $height(dl1)}] R0]
+    dict set places dl2 [list $left [expr {$top - $height(dl1) - $channel - $height(dl2)}] MX]
+
+    # Context SRAM in the north-east corner
+    dict set places ctx [list [expr {$right - $width(ctx)}] [expr {$top - $height(ctx)}] R0]
+
+    # Seed banks in two columns of two in the south-east corner
+    set east_column [expr {$right - $width(seed0)}]
+    set west_column [expr {$east_column - $::env(SEED_COLUMN_GAP) - $width(seed0)}]
+    set upper_row [expr {$bottom + $height(seed0) + $channel}]
+    dict set places seed0 [list $west_column $upper_row R0]
+    dict set places seed1 [list $east_column $upper_row R0]
+    dict set places seed2 [list $west_column $bottom MX]
+    dict set places seed3 [list $east_column $bottom MX]
+
+    dict map {role place} $places {
+        lassign $place x y orientation
+        set x [expr {floor($x / 0.48 + 1e-6) * 0.48}]
+        set y [expr {floor($y / 0.42 + 1e-6) * 0.42}]
+        lassign [master_size_um [dict get $macros $role]] size_x size_y
+        list $x $y $orientation [list $x $y [expr {$x + $size_x}] [expr {$y + $size_y}]]
+    }
+}
+
 # CORNERS
 # From the clock tree on, setup is repaired at the slow corner and hold at
 # both. The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
