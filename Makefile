@@ -80,7 +80,7 @@ $(eval $(call stage_rules,9_cts,8_detail_place,$(FLOW_OUT)/8_detail_place.odb))
 $(eval $(call stage_rules,10_global_route,9_cts,$(FLOW_OUT)/9_cts.odb))
 $(eval $(call stage_rules,11_detail_route,10_global_route,$(FLOW_OUT)/10_global_route.odb))
 $(eval $(call stage_rules,12_eco,11_detail_route,$(FLOW_OUT)/11_detail_route.odb))
-$(FLOW_OUT)/3_pins.sha: STAMP_INPUTS += $(PIN_TABLE)
+$(FLOW_OUT)/3_pins.sha: STAMP_INPUTS += $(PIN_REFERENCE)
 $(FLOW_OUT)/8_detail_place.sha: STAMP_INPUTS += flow/spares.tcl
 
 # GDS

@@ -74,10 +74,10 @@ handoff_margins = python3 scripts/handoff_bound.py --ports $(HANDOFF_CHECKS)/por
 
 handoff: handoff-views handoff-pins
 
-# PINS AGAINST RELEASE 1.1
-# Names, directions, shapes and the outline must equal those of the 1.1 LEF;
+# PINS AGAINST THE REFERENCE RELEASE
+# Names, directions, shapes and the outline must equal those of the reference;
 # antenna figures, which follow the wiring inside, are counted only.
-LEF_PINS_1_1 := $(PIN_TABLE)
+LEF_PINS_1_1 := $(PIN_REFERENCE)
 
 handoff-pins:
 	python3 scripts/lef_pins.py --lef $(HANDOFF)/bsync.lef --compare $(LEF_PINS_1_1) | tee $(HANDOFF_CHECKS)/lef_pins.rpt
