@@ -52,8 +52,10 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_target * $aspect)}]
 
 # The north edge must still hold DL1, the context SRAM and the MAC channel
-# between them (two halos and the clk_fab logic).
-set north_need 0.0
+# between them (two halos and the clk_fab logic). The context SRAM's corner
+# is rounded down to a whole track, which can take up to 0.48 um from the
+# channel, so the need counts one track more.
+set north_need 0.48
 foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
     set north_need [expr {$north_need + [[[ord::get_db] findMaster $master] getWidth] / double($micron)}]
 }
