@@ -166,8 +166,10 @@ ci-checks: $(FLOW_OUT)/7_scan_stitch.odb
 		grep "ci_checks:" $(FLOW_OUT)/ci_checks_$$(basename $$sdc .sdc).log; \
 	done
 
-# A placed DEF, with its chains, against the floorplan DEF.
+# A placed DEF, with its chains, against the floorplan DEF. The settings go
+# as make has them, so that one given on the command line is checked too.
 check_floorplan = python3 scripts/check_floorplan.py --settings flow/settings.mk \
+	$(foreach name,$(SETTINGS),--setting '$(name)=$($(name))') $(if $(PIN_REFERENCE),--pin-reference $(PIN_REFERENCE)) \
 	--floorplan $(FLOW_OUT)/1_floorplan.def --placed $(FLOW_OUT)/$(1).def
 check-floorplan: $(FLOW_OUT)/7_scan_stitch.odb
 	$(call check_floorplan,7_scan_stitch)

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Hold a floorplan DEF and a placed DEF to the floorplan and scan targets.
 
-Usage: check_floorplan.py --settings flow/settings.mk --floorplan F.def --placed P.def [--lef L.lef ...]
+Usage: check_floorplan.py --settings flow/settings.mk [--setting NAME=VALUE ...] --floorplan F.def --placed P.def
+       [--pin-reference PINS.csv] [--lef L.lef ...]
 Exits 1 and lists every miss, or prints one line per check that passed.
 """
 import argparse
+import csv
+import math
 import os
 import re
 import sys
@@ -22,6 +25,7 @@ PINS_SOUTH = "N FN"      # orientations that leave an SRAM's pins on its south e
 PINS_NORTH = "S FS"
 MANUFACTURING_GRID = 0.005
 PLAN_COLUMN_GAP = 150.0
+COLUMN_TRACK, ROW_TRACK = 0.48, 0.42  # macro corners go on whole tracks
 
 
 # READERS
@@ -37,15 +41,21 @@ def read_settings(path):
 
 
 def read_lefs(paths):
-    masters, pitches = {}, {}
+    masters, pitches, sites = {}, {}, {}
     for path in paths:
-        master = layer = pin = None
+        master = layer = pin = site = None
         with open(path) as text:
             for line in text:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0] == "SITE" and master is None:
+                    site = words[1]
+                elif site and words[0] == "SIZE":
+                    sites[site] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and words[1:] == [site]:
+                    site = None
+                elif words[0] == "MACRO" and len(words) == 2:
                     master = masters.setdefault(words[1], {"size": (0.0, 0.0), "class": "", "pins": {}})
                 elif words[0] == "LAYER" and master is None and len(words) == 2:
                     layer = words[1]
@@ -59,7 +69,7 @@ def read_lefs(paths):
                     pin = words[1]
                 elif master is not None and pin and words[0] == "DIRECTION":
                     master["pins"][pin] = words[1]
-    return masters, pitches
+    return masters, pitches, sites
 
 
 def unescape(name):
@@ -94,13 +104,18 @@ def read_def(path):
         name, rest = unescape(match.group(1)), match.group(3)
         if "+ SPECIAL" in rest:
             continue
-        layer = re.search(r"\+ LAYER (\S+)", rest)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
         direction = re.search(r"\+ DIRECTION (\S+)", rest)
-        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        size = None
+        if layer:
+            width, height = (int(layer.group(4)) - int(layer.group(2))) / units, (int(layer.group(5)) - int(layer.group(3))) / units
+            size = (height, width) if placed and placed.group(3) in ("E", "W", "FE", "FW") else (width, height)
         design["pins"][name] = {
             "net": unescape(match.group(2)),
             "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
+            "size": size,
             "x": int(placed.group(1)) / units if placed else None,
             "y": int(placed.group(2)) / units if placed else None,
         }
@@ -176,22 +191,55 @@ class Checks:
         return condition
 
 
-def check_outline(checks, floorplan, masters, settings):
+def derived_core(area, north_need, settings, site):
+    """Core that the floorplan's rule gives for a cell and macro area: 54% full, the die at 1.6:1, whole sites and rows."""
+    utilization, aspect = float(settings["CORE_UTILIZATION"]), float(settings["CORE_ASPECT"])
+    margin_x, margin_y = (float(value) for value in settings["CORE_MARGINS"].split())
+    width = max(math.sqrt(area / utilization * aspect), north_need)
+    width = math.ceil(width / site[0] - 1e-6) * site[0]
+    height = math.ceil(((width + 2 * margin_x) / aspect - 2 * margin_y) / site[1] - 1e-6) * site[1]
+    return width, height
+
+
+def whole(value, step):
+    return abs(value / step - round(value / step)) < 1e-6
+
+
+def check_outline(checks, floorplan, masters, sites, settings):
     core = core_box(floorplan)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    die = floorplan["die"]
+    site = sites.get("CoreSite")
+    if not checks.expect(site is not None, "core site in the LEFs"):
+        return
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
     area = 0.0
     for component in floorplan["components"].values():
         width, height = masters.get(component["master"], {}).get("size", (0.0, 0.0))
         area += width * height
-    utilization = 100.0 * area / core_area
+    utilization = 100.0 * area / (core_width * core_height)
     target = 100.0 * float(settings["CORE_UTILIZATION"])
     checks.expect(abs(utilization - target) <= 2.0, "utilization at the floorplan",
                   f"{utilization:.1f}% against {target:.0f}%")
+
+    # The north edge holds DL1, the context SRAM, two halos, the MAC channel's
+    # logic and the track that the context SRAM's corner may lose.
+    roles = macro_roles(floorplan, masters)
+    north_need = 2 * float(settings["MACRO_HALO"]) + float(settings["MAC_CHANNEL_LOGIC"]) + COLUMN_TRACK
+    for role in ("dl1", "ctx"):
+        if role in roles:
+            north_need += masters[floorplan["components"][roles[role]]["master"]]["size"][0]
     if settings.get("CORE_SIZE"):
-        size = [float(value) for value in settings["CORE_SIZE"].split()]
-        checks.expect(abs(core[2] - core[0] - size[0]) < 1e-6 and abs(core[3] - core[1] - size[1]) < 1e-6,
-                      "core of the released outline", f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
-    die = floorplan["die"]
+        wanted, source = tuple(float(value) for value in settings["CORE_SIZE"].split()), "CORE_SIZE"
+    else:
+        wanted, source = derived_core(area, north_need, settings, site), "the netlist's area"
+    checks.expect(abs(core_width - wanted[0]) < 1e-6 and abs(core_height - wanted[1]) < 1e-6, "core of the outline",
+                  f"{core_width:.2f} x {core_height:.2f} um, {source} gives {wanted[0]:.2f} x {wanted[1]:.2f} um")
+    checks.expect(whole(core_width, site[0]) and whole(core_height, site[1]), "core on whole sites and rows",
+                  f"{core_width:.2f} x {core_height:.2f} um")
+    margin_x, margin_y = (float(value) for value in settings["CORE_MARGINS"].split())
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    checks.expect(all(abs(found - wanted) < 1e-6 for found, wanted in zip(margins, (margin_x, margin_y) * 2)),
+                  "core margins", "west, south, east, north " + ", ".join(f"{value:.2f}" for value in margins))
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = float(settings["CORE_ASPECT"])
     checks.expect(width > height, "long edges north and south", f"{width:.1f} x {height:.1f} um")
@@ -236,15 +284,21 @@ def check_macros(checks, design, masters, settings):
     dl1, dl2, ctx = boxes["dl1"], boxes["dl2"], boxes["ctx"]
     checks.expect(abs(dl1[0] - core[0]) < 1.0 and abs(dl1[3] - core[3]) < 1.0, "dl1 in the north-west corner")
     checks.expect(orient["dl1"] in PINS_SOUTH, "dl1 pins face south", orient["dl1"])
+    channel = float(settings["MACRO_CHANNEL"])
     checks.expect(dl2[3] <= dl1[1] and dl2[0] < dl1[2] and dl1[0] < dl2[2], "dl2 under dl1")
+    checks.expect(dl1[1] - dl2[3] >= channel - ROW_TRACK, "delay-line channel", f"{dl1[1] - dl2[3]:.2f} um")
     checks.expect(orient["dl2"] in PINS_NORTH, "dl2 pins face north", orient["dl2"])
-    checks.expect(abs(ctx[3] - core[3]) < 1.0 and ctx[0] >= dl1[2], "ctx on the north edge east of dl1")
+    checks.expect(abs(ctx[3] - core[3]) < 1.0 and abs(ctx[2] - core[2]) < 1.0, "ctx in the north-east corner")
+    mac_channel = 2 * halo + float(settings["MAC_CHANNEL_LOGIC"])
+    checks.expect(ctx[0] - dl1[2] >= mac_channel - 1e-6, "MAC channel between dl1 and ctx",
+                  f"{ctx[0] - dl1[2]:.2f} um against {mac_channel:.0f} um")
     checks.expect(orient["ctx"] in PINS_SOUTH, "ctx pins face south", orient["ctx"])
 
     center_x, center_y = (core[0] + core[2]) / 2, (core[1] + core[3]) / 2
     seeds = [boxes[f"seed{index}"] for index in range(4)]
-    checks.expect(all((b[0] + b[2]) / 2 > center_x and (b[1] + b[3]) / 2 < center_y for b in seeds),
-                  "seed banks in the south-east")
+    group = (min(b[0] for b in seeds), min(b[1] for b in seeds), max(b[2] for b in seeds), max(b[3] for b in seeds))
+    checks.expect((group[0] + group[2]) / 2 > center_x and (group[1] + group[3]) / 2 < center_y,
+                  "seed banks in the south-east", f"group from x {group[0]:.2f} to {group[2]:.2f} um")
     columns = sorted({round(b[0], 2) for b in seeds})
     rows = sorted({round(b[1], 2) for b in seeds})
     if checks.expect(len(columns) == 2 and len(rows) == 2, "seed banks in two columns of two"):
@@ -252,6 +306,12 @@ def check_macros(checks, design, masters, settings):
         east = [b for b in seeds if round(b[0], 2) == columns[1]]
         column_gap = min(b[0] for b in east) - max(b[2] for b in west)
         checks.expect(column_gap >= PLAN_COLUMN_GAP, "seed columns at least 150 um apart", f"{column_gap:.1f} um")
+        checks.expect(abs(column_gap - float(settings["SEED_COLUMN_GAP"])) < COLUMN_TRACK, "seed column gap of the settings",
+                      f"{column_gap:.2f} um")
+        checks.expect(abs(max(b[2] for b in east) - core[2]) < 1.0 and abs(rows[0] - core[1]) < 1.0,
+                      "seed banks on the core's east and south edges")
+        lower_top = max(b[3] for b in seeds if round(b[1], 2) == rows[0])
+        checks.expect(rows[1] - lower_top >= channel - ROW_TRACK, "seed channel", f"{rows[1] - lower_top:.2f} um")
         for index in range(4):
             upper = round(boxes[f"seed{index}"][1], 2) == rows[1]
             wanted = PINS_SOUTH if upper else PINS_NORTH
@@ -293,22 +353,59 @@ def pin_side(design, pin):
     return min(distances, key=distances.get)
 
 
-def check_pins(checks, design, masters, pitches, settings):
+# Port groups as the pin stage knows them: pattern, side, and the span along
+# the side from the macro boxes (flow/pins.tcl).
+PIN_GROUPS = [
+    ("west", r"dec_|clk_core$|rst_core_n$", "west"),
+    ("east", r"fft_", "east"),
+    ("north", r"mac_|clk_fab$|rst_fab_n$", "north"),
+    ("south", r"eq_", "south"),
+    ("test", r"scan_|test_mode$", "south"),
+]
+
+
+def pin_regions(boxes, halo):
+    seeds = [boxes[f"seed{index}"] for index in range(4)]
+    west_left = min(b[0] for b in seeds)
+    west_right = max(b[2] for b in seeds if b[0] == west_left)
+    east_left = min(b[0] for b in seeds if b[0] != west_left)
+    return {
+        "west": (60.0, boxes["dl2"][1] - halo),
+        "east": (max(b[3] for b in seeds) + halo, boxes["ctx"][1] - halo),
+        "north": (boxes["dl1"][2] + 10, boxes["ctx"][0] - 10),
+        "south": (west_right + 10, east_left - 10),
+        "test": (60.0, west_left - 60),
+    }
+
+
+def read_pin_reference(path):
+    """Signal pins of a pin table (scripts/lef_pins.py): side, centre along it, layer and size."""
+    with open(path) as text:
+        rows = list(csv.DictReader(line for line in text if not line.startswith("#")))
+    size = next((row["shapes"].split() for row in rows if row["pin"] == "SIZE"), None)
+    if size is None:
+        raise SystemExit(f"check_floorplan: {path} gives no SIZE")
+    width, height = float(size[0]), float(size[1])
+    pins = {}
+    for row in rows:
+        if row["use"] != "SIGNAL":
+            continue
+        layer, x0, y0, x1, y1 = row["shapes"].split()[:5]
+        x0, y0, x1, y1 = float(x0), float(y0), float(x1), float(y1)
+        side = ("west" if abs(x0) < 1e-6 else "east" if abs(x1 - width) < 1e-6 else
+                "south" if abs(y0) < 1e-6 else "north")
+        along = (y0 + y1) / 2 if side in ("west", "east") else (x0 + x1) / 2
+        pins[row["pin"]] = {"side": side, "along": along, "layer": layer, "size": (x1 - x0, y1 - y0)}
+    return pins
+
+
+def check_pins(checks, design, masters, pitches, settings, reference=None):
     roles = macro_roles(design, masters)
     boxes = {role: box(design, name, masters) for role, name in roles.items()}
     top = LAYER_ORDER.index("Metal5")
-    wanted = [
-        (r"dec_|clk_core$|rst_core_n$", "west", None),
-        (r"fft_", "east", None),
-        (r"mac_|clk_fab$|rst_fab_n$", "north", ("dl1", "ctx")),
-        (r"eq_", "south", ("seed_west", "seed_east")),
-        (r"scan_|test_mode$", "south", None),
-    ]
-    if all(f"seed{index}" in boxes for index in range(4)):
-        seeds = [boxes[f"seed{index}"] for index in range(4)]
-        west_edge = min(b[0] for b in seeds)
-        boxes["seed_west"] = max((b for b in seeds if b[0] == west_edge), key=lambda b: b[2])
-        boxes["seed_east"] = min((b for b in seeds if b[0] != west_edge), key=lambda b: b[0], default=seeds[0])
+    regions = None
+    if all(role in boxes for role in ("dl1", "dl2", "ctx", "seed0", "seed1", "seed2", "seed3")):
+        regions = pin_regions(boxes, float(settings["MACRO_HALO"]))
     misplaced, outside, high = [], [], []
     for name, pin in design["pins"].items():
         if pin["x"] is None:
@@ -316,21 +413,42 @@ def check_pins(checks, design, masters, pitches, settings):
             continue
         if pin["layer"] not in LAYER_ORDER or LAYER_ORDER.index(pin["layer"]) > top:
             high.append(f"{name} on {pin['layer']}")
-        for pattern, side, between in wanted:
+        for group, pattern, side in PIN_GROUPS:
             if not re.match(pattern, name):
                 continue
             if pin_side(design, pin) != side:
                 misplaced.append(f"{name} on the {pin_side(design, pin)} edge")
-            elif between and all(role in boxes for role in between):
-                low, high_edge = boxes[between[0]][2], boxes[between[1]][0]
-                if not low <= pin["x"] <= high_edge:
-                    outside.append(f"{name} at x {pin['x']:.2f}")
+            elif regions:
+                low, high_edge = regions[group]
+                along = pin["y"] if side in ("west", "east") else pin["x"]
+                if not low - 1e-6 <= along <= high_edge + 1e-6:
+                    outside.append(f"{name} at {along:.2f}, {group} region {low:.2f} to {high_edge:.2f}")
             break
         else:
             misplaced.append(f"{name} has no side")
     checks.expect(not misplaced, "pin sides", "; ".join(misplaced[:8]))
-    checks.expect(not outside, "north and south pins between their macros", "; ".join(outside[:8]))
+    checks.expect(not outside, "pins inside their regions", "; ".join(outside[:8]))
     checks.expect(not high, "pins at most on Metal5", "; ".join(high[:8]))
+
+    if reference is not None:
+        placed = {name: pin for name, pin in design["pins"].items() if pin["x"] is not None}
+        missing = sorted(set(reference) - set(placed))
+        extra = sorted(set(placed) - set(reference))
+        checks.expect(not missing and not extra, "pins of the reference",
+                      f"missing {' '.join(missing[:5])}; extra {' '.join(extra[:5])}")
+        changed = [name for name in sorted(set(reference) & set(placed))
+                   if placed[name]["layer"] != reference[name]["layer"] or placed[name]["size"] is None
+                   or any(abs(a - b) > 1e-6 for a, b in zip(placed[name]["size"], reference[name]["size"]))]
+        checks.expect(not changed, "pin layers and shapes of the reference", " ".join(changed[:8]))
+        reordered = []
+        for side in ("west", "east", "south", "north"):
+            names = [name for name in reference if reference[name]["side"] == side and name in placed]
+            before = sorted(names, key=lambda name: (reference[name]["along"], name))
+            after = sorted(names, key=lambda name: (placed[name]["y"] if side in ("west", "east") else placed[name]["x"], name))
+            if before != after:
+                first = next(index for index, (a, b) in enumerate(zip(before, after)) if a != b)
+                reordered.append(f"{side} from {before[first]}")
+        checks.expect(not reordered, "pin order of the reference on each side", "; ".join(reordered))
 
     spacing = int(settings["PIN_SPACING_TRACKS"])
     crowded = []
@@ -450,19 +568,26 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting as the flow ran it, over the one in the file")
+    parser.add_argument("--pin-reference", help="pin table whose sides, order, layers and shapes the pins keep")
     parser.add_argument("--lef", action="append")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    masters, pitches = read_lefs(args.lef or KIT_LEFS)
+    for setting in args.setting:
+        name, _, value = setting.partition("=")
+        settings[name] = value.strip()
+    masters, pitches, sites = read_lefs(args.lef or KIT_LEFS)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
 
     checks = Checks()
-    check_outline(checks, floorplan, masters, settings)
+    check_outline(checks, floorplan, masters, sites, settings)
     check_macros(checks, placed, masters, settings)
     check_keepouts(checks, placed, masters, settings)
-    check_pins(checks, placed, masters, pitches, settings)
+    reference = read_pin_reference(args.pin_reference) if args.pin_reference else None
+    check_pins(checks, placed, masters, pitches, settings, reference)
     check_layers(checks, placed, settings)
     check_chains(checks, placed, masters, settings)
 

@@ -35,6 +35,32 @@ def dbu(value):
     return int(round(float(value) * UNITS))
 
 
+def chain_ports(chain):
+    return (f"scan_in[{chain}]", 200.16 + 1.92 * chain), (f"scan_out[{chain}]", 201.12 + 1.92 * chain)
+
+
+def write_reference(lines, path):
+    """A pin table of the case's own pins, in the form of scripts/lef_pins.py."""
+    rows, die = [], None
+    for line in lines:
+        words = line.split("#")[0].split()
+        if words[:1] == ["die"]:
+            die = [float(value) for value in words[1:3]]
+        elif words[:1] == ["pin"]:
+            rows.append(words[1:])
+        elif words[:1] == ["chain"]:
+            chain = sum(1 for row in rows if row[0].startswith("scan_in["))
+            rows += [[port, "Metal2", f"{x:.2f}", "0.36"] for port, x in chain_ports(chain)]
+    table = ["# made by the test from the case's pins", "pin,direction,use,shapes,antenna", f"SIZE,-,-,{die[0]} {die[1]},"]
+    for name, layer, x, y in rows:
+        x, y = float(x), float(y)
+        across = x < 1.0 or x > die[0] - 1.0
+        half_x, half_y = (0.36, 0.10) if across else (0.10, 0.36)
+        table.append(f"{name},INPUT,SIGNAL,{layer} {x - half_x:.2f} {y - half_y:.2f} {x + half_x:.2f} {y + half_y:.2f},")
+    path.write_text("\n".join(table) + "\n")
+    return path
+
+
 def write_defs(lines, folder, halo=40.0):
     """A floorplan DEF and a placed DEF with stitched chains, from the case's lines."""
     size = sizes()
@@ -83,18 +109,22 @@ def write_defs(lines, folder, halo=40.0):
 
     macro_lines = [f"- {name} {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orientation} ;"
                    for name, master, x, y, orientation in macros]
+    # A pin is 0.72 um deep from its edge and 0.20 um wide along it.
+    def pin_line(name, layer, x, y):
+        direction = "OUTPUT" if name.startswith(("fft_", "eq_seed", "eq_wb_ready", "scan_out")) else "INPUT"
+        across = float(x) < 1.0 or float(x) > die[0] - 1.0
+        shape = "( -360 -100 ) ( 360 100 )" if across else "( -100 -360 ) ( 100 360 )"
+        return (f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL "
+                f"+ LAYER {layer} {shape} + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+
     pin_lines, nets = [], {}
     for name, layer, x, y in pins:
-        direction = "OUTPUT" if name.startswith(("fft_", "eq_seed", "eq_wb_ready", "scan_out")) else "INPUT"
-        pin_lines.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL "
-                         f"+ LAYER {layer} ( -100 -100 ) ( 100 100 ) + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+        pin_lines.append(pin_line(name, layer, x, y))
         nets[name] = [f"( PIN {name} )"]
     flop_lines = []
     for chain, (clock, places) in enumerate(chains):
-        for port, x in ((f"scan_in[{chain}]", 200.16 + 1.92 * chain), (f"scan_out[{chain}]", 201.12 + 1.92 * chain)):
-            direction = "INPUT" if port.startswith("scan_in") else "OUTPUT"
-            pin_lines.append(f"- {port} + NET {port} + DIRECTION {direction} + USE SIGNAL "
-                             f"+ LAYER Metal2 ( -100 -100 ) ( 100 100 ) + PLACED ( {dbu(x)} 360 ) N ;")
+        for port, x in chain_ports(chain):
+            pin_lines.append(pin_line(port, "Metal2", x, 0.36))
         previous = f"scan_in[{chain}]"
         nets[previous] = [f"( PIN {previous} )"]
         nets.setdefault(clock, [f"( PIN {clock} )"])
@@ -121,23 +151,30 @@ def write_defs(lines, folder, halo=40.0):
     return floorplan, placed
 
 
-# The case's core stands for the released outline that the settings fix.
-CASE_CORE_SIZE = "1667.52 1031.94"
+# The case's outline is the one that the rule derives from its area: the
+# north edge's need widens the core to 1,668.00 um.
+CASE_CORE_SIZE = "1668.00 1050.84"
 
 
-def case_settings():
+def case_settings(core_size=""):
     text = SETTINGS.read_text()
-    changed = re.sub(r"^CORE_SIZE = .*$", f"CORE_SIZE = {CASE_CORE_SIZE}", text, flags=re.M)
-    assert changed != text, "CORE_SIZE"
+    changed = re.sub(r"^CORE_SIZE =.*$", f"CORE_SIZE = {core_size}".rstrip(), text, flags=re.M)
+    assert re.search(r"^CORE_SIZE =", changed, re.M), "CORE_SIZE"
     return changed
 
 
-def run_check(folder, lines, settings_text=None):
+def run_check(folder, lines, settings_text=None, reference=None, placed_lines=None):
     floorplan, placed = write_defs(lines, folder)
+    if placed_lines is not None:
+        (folder / "placed").mkdir()
+        _, placed = write_defs(placed_lines, folder / "placed")
     settings = folder / "settings.mk"
     settings.write_text(case_settings() if settings_text is None else settings_text)
-    return subprocess.run([sys.executable, str(CHECK), "--settings", str(settings), "--floorplan", str(floorplan),
-                           "--placed", str(placed)], capture_output=True, text=True)
+    command = [sys.executable, str(CHECK), "--settings", str(settings), "--floorplan", str(floorplan),
+               "--placed", str(placed)]
+    if reference is not None:
+        command += ["--pin-reference", str(reference)]
+    return subprocess.run(command, capture_output=True, text=True)
 
 
 def replace(lines, old, new):
@@ -149,14 +186,20 @@ def replace(lines, old, new):
 CASE_LINES = CASE.read_text().splitlines()
 
 BROKEN = {
-    "macro turned by 90 degrees": (lambda lines: replace(lines, "15.36 909.72 N", "15.36 909.72 E"), "dl1 orientation"),
-    "sample port on the east edge": (lambda lines: replace(lines, "dec_valid Metal3 0.36", "dec_valid Metal3 1697.88"),
+    "macro turned by 90 degrees": (lambda lines: replace(lines, "30.72 928.62 N", "30.72 928.62 E"), "dl1 orientation"),
+    "sample port on the east edge": (lambda lines: replace(lines, "dec_valid Metal3 0.36", "dec_valid Metal3 1729.08"),
                                      "pin sides"),
     "clk_fab chain on clk_core": (lambda lines: replace(lines, "chain clk_fab", "chain clk_core"),
                                   "chain 7 on clk_fab alone"),
     "half the cells at the floorplan": (lambda lines: replace(lines, "sg13g2_dfrbpq_1 9967", "sg13g2_dfrbpq_1 4000"),
                                         "utilization at the floorplan"),
-    "seed columns too close": (lambda lines: replace(lines, "1266.24", "1090.08"), "seed columns at least 150 um apart"),
+    "more cells than the outline was derived for": (lambda lines: replace(lines, "sg13g2_dfrbpq_1 9967",
+                                                                          "sg13g2_dfrbpq_1 10500"), "core of the outline"),
+    "seed columns too close": (lambda lines: replace(lines, "1282.08", "1090.08"), "seed columns at least 150 um apart"),
+    "sample output above its region": (lambda lines: replace(lines, "fft_valid Metal3 1729.08 600.18",
+                                                             "fft_valid Metal3 1729.08 970.20"), "pins inside their regions"),
+    "MAC pins over the context SRAM": (lambda lines: replace(lines, "mac_in_valid Metal2 800.16", "mac_in_valid Metal2 950.40"),
+                                       "pins inside their regions"),
 }
 
 
@@ -180,11 +223,39 @@ def test_signal_layers_above_metal5_fail(tmp_path):
     assert "FAIL signal layers end at Metal5" in result.stdout
 
 
-def test_core_off_the_released_outline_fails(tmp_path):
-    settings = case_settings().replace(f"CORE_SIZE = {CASE_CORE_SIZE}", "CORE_SIZE = 1667.52 1035.72")
+def test_outline_fixed_by_hand(tmp_path):
+    result = run_check(tmp_path, CASE_LINES, case_settings(CASE_CORE_SIZE))
+    assert result.returncode == 0, result.stdout
+
+
+def test_core_off_the_fixed_outline_fails(tmp_path):
+    result = run_check(tmp_path, CASE_LINES, case_settings("1668.00 1054.62"))
+    assert result.returncode == 1, result.stdout
+    assert "FAIL core of the outline" in result.stdout
+
+
+def test_other_margins_fail(tmp_path):
+    settings = re.sub(r"^CORE_MARGINS = .*$", "CORE_MARGINS = 15.36 15.12", case_settings(), flags=re.M)
     result = run_check(tmp_path, CASE_LINES, settings)
     assert result.returncode == 1, result.stdout
-    assert "FAIL core of the released outline" in result.stdout
+    assert "FAIL core margins" in result.stdout
+
+
+def test_pins_as_the_reference(tmp_path):
+    reference = write_reference(CASE_LINES, tmp_path / "pins.csv")
+    result = run_check(tmp_path, CASE_LINES, reference=reference)
+    assert result.returncode == 0, result.stdout
+
+
+@pytest.mark.parametrize("old, new, failure", [
+    ("dec_valid Metal3 0.36 400.26", "dec_valid Metal3 0.36 402.78", "pin order of the reference on each side"),
+    ("mac_in_valid Metal2 800.16", "mac_in_valid Metal4 800.16", "pin layers and shapes of the reference"),
+])
+def test_pins_off_the_reference_fail(tmp_path, old, new, failure):
+    reference = write_reference(CASE_LINES, tmp_path / "pins.csv")
+    result = run_check(tmp_path, CASE_LINES, reference=reference, placed_lines=replace(CASE_LINES, old, new))
+    assert result.returncode == 1, result.stdout
+    assert f"FAIL {failure}" in result.stdout
 
 
 def add_flop(folder, name):
