@@ -16,7 +16,7 @@ step                script                     writes (in ``build/flow/``)
 synthesis           ``tools/synth.tcl``        ``synth/bsync.v``
 floorplan           ``flow/floorplan.tcl``     ``1_floorplan.odb``, ``.def``
 macro placement     ``flow/macros.tcl``        ``2_macros.odb``
-pin placement       ``flow/pins.tcl``          ``3_pins.odb``
+pin placement       ``flow/pins.tcl``          ``3_pins.odb``, ``reports/pins.csv``
 scan flop swap      ``flow/scan_swap.tcl``     ``4_scan_swap.odb``
 power grid          ``flow/power.tcl``         ``5_power.odb``
 global placement    ``flow/global_place.tcl``  ``6_global_place.odb``, ``.def``
@@ -57,7 +57,7 @@ Make targets
   detailed routing, ``make final`` through the ECO and the GDS.
 * ``make handoff`` writes the views for the chip into ``build/flow/handoff/``,
   reads each back, and holds the LEF's pins and outline equal to those of the
-  1.1 LEF (``flow/pins_release_1_1.csv``).
+  reference abstract (``PIN_REFERENCE``, ``flow/pins_release_1_1.csv``).
 * ``make checks`` runs the final checks and the floorplan check on the final
   DEF, ``make layout-picture`` draws ``runs/bsync_layout.png``.
 * ``make signoff`` builds everything to GDS and the views, runs both
@@ -81,8 +81,8 @@ Make targets
   named sign-off run, and ``make droop-levers`` gives the fast-corner
   verdict of the named regions with one lever changed at a time (Decap and
   dynamic drop).
-* ``make handoff-pins`` holds the LEF's pins to those of the 1.1 abstract
-  alone, ``make cell-account`` counts the cells that each stage adds,
+* ``make handoff-pins`` holds the LEF's pins to those of the reference
+  abstract alone, ``make cell-account`` counts the cells that each stage adds,
   ``make power-units`` gives the power of a sign-off run by unit and kind,
   and ``make bank-activity`` each register bank's load share on the
   workload.
@@ -99,9 +99,11 @@ Make targets
 Outline
 -------
 
-The core holds the standard cells and the macros at 54% and keeps 1.6:1 with
-the long edges north and south. The floorplan step prints the arithmetic. For
-the netlist of r08:
+The core holds the standard cells and the macros at 54% of its area. Its
+width is that of a 1.6:1 rectangle of that area, on whole sites (0.48 um),
+and its height makes the die 1.6:1 with the long edges north and south, on
+whole rows (3.78 um). The floorplan step prints the arithmetic. For the
+netlist of r08:
 
 * cells 813,321 um2 plus macros 440,976 um2 give 1,254,298 um2;
 * at 54% the core needs 2,322,773 um2, which at 1.6:1 is 1,927.8 um wide;
@@ -110,29 +112,50 @@ the netlist of r08:
   give a core of 1,928.16 x 1,213.38 um, 53.6% full, in a die of 1,989.60 x
   1,243.62 um.
 
+The margins are ``CORE_MARGINS``. Both are whole tracks, so the die is on
+whole sites and tracks too, and the north and south margins are four rows.
 The east and west margins are twice the north and south ones. DL1 and DL2
 stand on the west edge of the core and the seed banks on the east, and
 north-south wires past them can only use the margin. At 32 tracks the margin
 beside DL2 overflowed in global routing by one track over 140 um, with the
-sample registers' nets to the delay lines.
-
-Later releases keep this outline. ``CORE_SIZE`` fixes the core at 1,927.20 x
-1,213.38 um, the core of 1.0 and 1.1, and the step prints the core that the
-netlist alone would give (1,928.64 x 1,217.16 um for the 1.1 sources, whose
-die would have exceeded the specification's area; run r17). The floorplan
-check holds the core to the setting.
+sample registers' nets to the delay lines. The macros keep their sizes and
+the nets past them do not change with the die, so a smaller die keeps both
+margins.
 
 The north edge must hold DL1 (702.83 um), the context SRAM (784.48 um) and
 the MAC channel between them, which is two halos and at least 100 um of rows
-for the ``clk_fab`` logic. A core narrower than 1,667.3 um is widened to that,
-and the floorplan check then fails on utilization.
+for the ``clk_fab`` logic. The context SRAM's corner is rounded down to a
+whole track, which can take 0.48 um from the channel, so a core narrower
+than 1,667.79 um is widened to that, and the floorplan check then fails on
+utilization.
+
+Releases 1.1 to 1.6 kept the outline of 1.0: ``CORE_SIZE`` fixed the core
+at 1,927.20 x 1,213.38 um, and the step printed the core that the netlist
+alone would give (1,950.24 x 1,228.50 um for the 1.6 netlist). Release 1.7
+leaves ``CORE_SIZE`` empty and takes the derived core. The setting stays for
+an outline fixed by hand, and it must then be whole sites and rows.
+
+==============================  ===================  ===================  ===================
+netlist                         cells + macros       core (um)            die (um)
+                                (um2)
+==============================  ===================  ===================  ===================
+1.6 (842,096 um2 of cells)      1,283,072            1,950.24 x 1,228.50  2,011.68 x 1,258.74
+the same, cells 10% smaller     1,198,862            1,884.96 x 1,186.92  1,946.40 x 1,217.16
+==============================  ===================  ===================  ===================
+
+The second row is the stand-in for 1.7 that the flow was tested on. Its core is 53.6% full
+at the lower cell area, and 57.3% with the 1.6 netlist. Cells of 757,665 um2
+(10% under synthesis' own figure of 841,850 um2) give the same core.
 
 Macros
 ------
 
 Every SRAM has its pins on its lower edge, so R0 (N) faces them south and MX
 (FS) faces them north. Corners are placed on whole tracks, the macros are
-fixed, and the rows within the 40 um halo of each macro are cut.
+fixed, and the rows within the 40 um halo of each macro are cut. The places
+follow the corners of the core by one rule (``macro_places`` in
+``flow/libs.tcl``), which the pin step also applies to the reference
+outline.
 
 =======  ====================================  ===========  ==============================
 role     instance                              orientation  place
@@ -155,11 +178,36 @@ seed 3   ``u_seeds.g_bank[3].u_seed.u_mem``    FS           lower row, east colu
 * The lower seed row sits on the south edge of the core and the east column
   on its east edge.
 
+Because the places follow the corners, a smaller core brings the groups
+closer together. The macro step checks the placed boxes and stops where a
+rule no longer holds: a halo between any two macros, the MAC channel of
+180 um, two halos between the upper seed row and the context SRAM, and no
+macro in the middle fifth of the core in either direction.
+
+=======  ======================  ======================  ======================
+role     1.6 outline             stand-in                derived, 1.6 netlist
+=======  ======================  ======================  ======================
+DL1      30.72, 1,091.16         30.72, 1,064.70         30.72, 1,106.28
+DL2      30.72, 834.54           30.72, 808.08           30.72, 849.66
+ctx      1,173.12, 1,163.82      1,130.88, 1,137.36      1,196.16, 1,178.94
+seed 0   884.64, 253.68          842.40, 253.68          907.68, 253.68
+seed 1   1,541.28, 253.68        1,499.04, 253.68        1,564.32, 253.68
+seed 2   884.64, 15.12           842.40, 15.12           907.68, 15.12
+seed 3   1,541.28, 15.12         1,499.04, 15.12         1,564.32, 15.12
+=======  ======================  ======================  ======================
+
+Lower left corners in um. On the stand-in the MAC channel is 397.33 um and
+the east edge has 764.90 um between the upper seed row and the context
+SRAM. At the narrowest core the rule allows (1,668.00 um) the west seed
+column reaches 31 um west of the core's centre line, so the floorplan check
+holds the seed group as a whole, not each bank, to the south-east.
+
 Pins
 ----
 
 Pins are two tracks apart on each layer: 0.96 um on Metal2 and Metal4, which
 run north-south, and 0.84 um on Metal3 and Metal5, which run east-west.
+Each group of ports has a region on its side, found from the macro boxes.
 
 =====  ========================================  ================================
 side   ports                                     region
@@ -167,24 +215,59 @@ side   ports                                     region
 west   ``dec_*``, ``clk_core``, ``rst_core_n``   from 60 um up to 40 um under DL2
 east   ``fft_*``                                 between the upper seed row and
                                                  the context SRAM, halos kept
-north  ``mac_*``, ``clk_fab``, ``rst_fab_n``     between DL1 and the context SRAM
-south  ``eq_*``                                  between the seed columns
-south  ``scan_*``, ``test_mode``                 west of the seed banks, chain
-                                                 ports in chain order
+north  ``mac_*``, ``clk_fab``, ``rst_fab_n``     between DL1 and the context SRAM,
+                                                 10 um from each
+south  ``eq_*``                                  between the seed columns, 10 um
+                                                 from each
+south  ``scan_*``, ``test_mode``                 from 60 um up to 60 um west of
+                                                 the seed banks
 =====  ========================================  ================================
 
-Release 1.2 keeps the pins of 1.1. The pin step places each signal pin on
-the layer and shape that the 1.1 abstract gives it, from a table generated
-from the LEF of run r16 (``flow/pins_release_1_1.csv``), and stops if a port
-has none. The regions above made those places; placed afresh for the 1.1
-netlist, they moved (run r17).
+Releases 1.2 to 1.6 placed each signal pin on the layer and shape of the 1.1
+abstract, from a table generated from the LEF of run r16
+(``flow/pins_release_1_1.csv``); the 1.6 pins equal it. From 1.7 the pin
+step derives the pins for the outline from that table (``PIN_REFERENCE``):
+
+* Each group keeps the side, the order along the edge, the layers, the
+  shapes and the spacing of the reference. It moves as a whole by whole
+  tracks, so its pins stay on their tracks.
+* The group's middle takes the same share of its region as in the
+  reference. The reference regions come from the same rules on the
+  reference outline, which is its die (``SIZE`` in the table) less
+  ``CORE_MARGINS``. A group with an end outside its region is pushed in by
+  whole tracks, and one longer than its region stops the step.
+* The step reads every pin back and fails if a pin's layer, shape, side or
+  track, the order on a side, or the least spacing on a layer differs from
+  the reference. It writes the pins in the form of ``scripts/lef_pins.py``
+  to ``build/flow/reports/pins.csv``, with the step named on its first line.
+
+On the 1.6 outline the step places all 365 signal pins exactly where the
+table has them. On the stand-in (span of each group along its edge, um):
+
+=====  =====  ============================  ============================  =======
+group  pins   1.6                           stand-in                      moved
+=====  =====  ============================  ============================  =======
+west   23     y 617.40 to 793.80            y 591.36 to 767.76            -26.04
+east   62     y 425.04 to 780.36            y 417.90 to 773.22            -7.14
+north  70     x 831.36 to 1,162.56          x 789.60 to 1,120.80          -41.76
+south  192    x 1,352.64 to 1,531.20        x 1,310.40 to 1,488.96        -42.24
+test   18     x 721.92 to 823.68            x 680.64 to 782.40            -41.28
+=====  =====  ============================  ============================  =======
+
+The west and test groups end at their regions' upper ends, as they nearly
+did in 1.6. ``make handoff-pins`` still compares the abstract with
+``PIN_REFERENCE``, so on a new outline it fails on every pin and on the
+size until a table of the new release's pins, supply pins included, takes
+that place. The step's own table leaves the supply pins out. Without a reference (``PIN_REFERENCE`` empty) the pin placer
+spreads each group over its region, chain ports in chain order, as for 1.0.
 
 Power grid
 ----------
 
 * Metal1 rails, 0.44 um, on every row.
-* TopMetal1 straps, 2.2 um, in VSS-VDD pairs 5 um apart, a pair every
-  145.44 um from 13.6 um inside the core's west edge, 14 pairs in all. They
+* TopMetal1 straps, 2.2 um, in VSS-VDD pairs 5 um apart, the first VSS
+  strap 13.6 um inside the core's west edge (``STRAP_OFFSET``), 14 pairs
+  every 145.44 um on the 1.6 outline (Grid sizes). They
   are the block's supply pins and reach the rails by via stacks: Via1 of
   1 x 5 cuts, Via2 of 2 x 5, Via3 and Via4 of 4 x 5, all at 0.29 um
   spacing, and TopVia1 of 2 x 2 at 0.42 um (``STACK_CUT_ROWS``; since
@@ -266,8 +349,22 @@ analysis does not see.
   allows about 190 um, so the drop sets the pitch.
 * Pairs. With VDD and VSS straps side by side, both rails of a row end near
   a pair at the core's east and west edges, where the port buffers sit.
-  Fourteen pairs at 13.6 um from both edges give a pitch of 145.44 um, which
-  is 303 Metal2 tracks.
+  The first VSS strap stands 13.6 um inside the west edge and the last VDD
+  strap at least as far inside the east edge. The pitch is rounded down to
+  whole Metal2 tracks, and the power step takes the fewest pairs whose
+  pitch is at most ``STRAP_PAIR_PITCH_MAX`` (145.44 um, the pitch signed
+  off from 1.0 to 1.6). On the 1.6 core the 1,892.8 um between the first
+  and last strap's pair give fourteen pairs at 145.44 um (303 tracks), the
+  last VDD strap 15.68 um inside the east edge.
+
+  ==========================  =====  =====================  ============
+  core width                  pairs  pitch                  east (um)
+  ==========================  =====  =====================  ============
+  1,927.20 um (1.0 to 1.6)    14     145.44 um, 303 tracks  15.68
+  1,884.96 um (stand-in)      14     142.08 um, 296 tracks  17.12
+  1,950.24 um (1.6 netlist)   15     136.80 um, 285 tracks  14.24
+  ==========================  =====  =====================  ============
+
 * Via stacks. Each stack carries the current of up to 145 um of rail on
   both sides, a few times a rail's, against 2 mA for five cuts.
 * Strap width. The chip's TopVia2 (0.9 um cut, 0.5 um enclosure) needs
@@ -278,11 +375,13 @@ analysis does not see.
   Metal4 over the strap and beside it. With a strap of each net every
   75.6 um that cost 7% of the north-south tracks, and with a pair every
   145.44 um it costs 3.6%.
-* SRAMs. The pairs fall at x = 44.32 + 145.44 k um. Every SRAM has at least
-  three pairs over it (each seed column three, DL1 and DL2 five and the
-  context SRAM six), each joined to the Metal5 straps there. Two pairs
-  stand in the channel between the seed columns, where the ``eq_*`` wires
-  run north.
+* SRAMs. On the 1.6 outline the pairs fall at x = 44.32 + 145.44 k um.
+  Every SRAM has at least three pairs over it (each seed column three, DL1
+  and DL2 five and the context SRAM six), each joined to the Metal5 straps
+  there, and the power step prints the count. Two pairs stand in the
+  channel between the seed columns, where the ``eq_*`` wires run north. On
+  the stand-in and on the derived outline of the 1.6 netlist the counts
+  are the same.
 * Seed channel. With the columns 200 um apart global routing overflowed in
   that channel by one track on three gcell edges with this grid, and on one
   edge with the r11 grid and the clock rule. At 240 um apart it has none.
@@ -341,6 +440,12 @@ What the chip must supply
   TopMetal1 pins.
 
 The power step fails unless every shape of ``VDD`` and ``VSS`` is connected.
+It finds the straps, the supply pins and the rail stacks in the database
+and fails unless each net has one strap a pair where the rule puts it, each
+strap is a pin of its net, every crossing of a strap and a rail of its net
+holds a stack of Via1 to TopVia1, and the stack vias have the rows of
+``STACK_CUT_ROWS``. The stack vias to be made taller are those found at the
+crossings. On the 1.6 outline the step's DEF equals that of the 1.6 flow.
 
 Decap and dynamic drop
 ----------------------
@@ -356,9 +461,13 @@ Regions and charge
 
 ``scripts/power_map.py`` maps sign-off's power table (typical corner, the
 sign-off workload) onto the core by the placed DEF. A region is a strap
-pitch square (145.44 um) whose column is centred on a strap pair, so that it
-holds one ``VDD`` and one ``VSS`` strap. The core has 14 columns and 9 rows
-of them. Per region the script gives the current, the charge a ``clk_core``
+pitch square whose column is centred on a strap pair, so that it holds one
+``VDD`` and one ``VSS`` strap. The first and last columns reach the core's
+edges, and the rows run up from its lower edge, the last one cut short. The
+regions come from the DEF's straps and rows, so they follow the outline: on
+the 1.6 outline 14 columns and 9 rows of 145.44 um, on the stand-in 14 by 9
+of 142.08 um, and on the derived outline of the 1.6 netlist 15 by 9 of
+136.80 um. Per region the script gives the current, the charge a ``clk_core``
 cycle, the early charge in both scenarios below, the SRAMs' part of it, the
 decap and the intrinsic capacitance.
 
@@ -616,13 +725,20 @@ on its first line. Each region gets k Q - C_intrinsic within what its free
 sites hold, with Q the gates-open charge at the slow corner, SRAMs included,
 and k makes the total ``DECAP_TARGET_PF`` (450 pF). The ``early_pc`` column
 holds that Q. A region over its slow bound would get what brings it under,
-as far as it fits. The targets in the tree come from r18, the first gated
-layout, and give 450 pF in 103 regions; the first estimate's targets, from
-r16, are replaced. They were made with the SRAM charge of the power table,
+as far as it fits. The targets in the tree come from r33, the first layout
+at 160 MHz, and give 450 pF in 103 regions; those of r18 and r16 are
+replaced. They were made with the SRAM charge of the power table,
 and the estimate's SRAM charge now differs, so a new run of ``make
 decap-targets`` would change them, and with them the layout.
 
 ``flow/decap.tcl`` replaces ``insert_decap`` in the global route step. It
+cuts the core into regions from the layout's straps and rows, by the same
+rule as ``scripts/power_map.py``, and takes each region's target from the
+table. A table made on the same outline has exactly those regions. One made
+on another outline is stretched onto the core, and each region takes the
+share of every stretched region that it overlaps, by area, so the total
+stays 450 pF. This assumes that the units keep their places against the
+core's corners, as the macros do. The step prints which case it took. It
 cuts each gap in the rows into ``decap_8`` slots and one ``decap_4``, takes
 each region's slots evenly row by row up to its target, and connects the
 supplies. No placed cell moves, ``spare_*`` cells included. Plain fill takes
@@ -631,6 +747,24 @@ for their target are printed. The step runs again when the targets change.
 On the flow's layout with ``flow/decap.tcl`` (447.9 pF) sign-off's DRC
 passed and the flow's slow-corner WNS was 0.431 ns, against 0.434 ns with
 ``insert_decap`` at ``cc44205``. The rest of sign-off was not run on it.
+
+The table in the tree was made on the 1.6 outline. On that outline
+the step places the same decap cells as before. On a new outline the
+stretched targets stand in until a sign-off run of the new layout gives its
+own. That run must then provide, in this order:
+
+* ``make decap-targets`` on it, for ``flow/decap_targets.csv`` on the new
+  regions, and a layout rebuilt from the global route step with that table;
+* the droop estimate and ``make droop-levers`` on the rebuilt layout's
+  sign-off run, since the regions, the strap pitch and each region's charge
+  and static drop all change with the outline;
+* the regions named in the plan and in these notes (such as c11r05 and
+  c02r07) are names of the 1.6 grid and must be found again on the new one.
+
+On the stand-in the stretched targets came to 424.7 of 450 pF, 21 regions
+short of room, against 445.3 pF and 5 such regions on the 1.6 layout. The
+stand-in holds the 1.6 netlist at 57.3%, so its rows have less room than a
+1.7 layout will.
 
 Results
 ~~~~~~~
