@@ -163,7 +163,7 @@ inside the search window with fire(n_f) set starts tracking. Tracking covers
 the L samples n_f .. n_f + L - 1. Sample n_f is the first maximum. Every later
 sample of the span whose metric is strictly greater than the current maximum
 is a new maximum. Each maximum captures P and the sample index of its own
-sample, and launches a frequency estimate. The maximum is confirmed after
+sample, and restarts the frequency estimator. The maximum is confirmed after
 sample n_f + L - 1. The metric rises through the second preamble half and
 peaks at its last sample, so the true peak lies inside the span, and a
 sidelobe after the firing cannot be confirmed early. The timing estimate
@@ -200,8 +200,27 @@ i     A(i)    i     A(i)   i     A(i)  i     A(i)
 2     10221   5     1303   8     163   11    20
 ====  ======  ====  =====  ====  ====  ====  ===
 
-The estimator is fully pipelined, so a new maximum in every sample gives an
-estimate for every sample, in order.
+A later maximum supersedes an earlier one, so only the estimate of the
+latest maximum is used. The estimator therefore has one set of iteration
+registers, which each maximum restarts:
+
+* The quadrant is loaded on the edge at which ``max_valid`` is high, the
+  pairs of iterations run on the next six edges, and the rounded and scaled
+  estimate is registered on the edge after that, 8 cycles after
+  ``max_valid``.
+* A maximum that is followed by another within six cycles gets no estimate.
+  Every other maximum gets its estimate 8 cycles after ``max_valid``. The
+  latest maximum of a tracking therefore always gets its estimate, in the
+  same cycle as from the pipeline of six stages that releases up to 1.6
+  used.
+* The estimator is busy from the cycle after ``max_valid`` until its
+  estimate is registered, or until a new maximum restarts it.
+
+x never decreases and stays below 2^17, at about 76,300 at most (the CORDIC
+gain of 1.647 on 2^15 x sqrt 2). Each iteration moves y by x >>> i toward
+zero, and at most that far past it. x >>> i is at most 2^15 in every
+iteration, so y stays within -2^15 to 2^15. The RTL therefore holds x and y
+in 17 bits each, which gives the same results as the 20 bits above.
 
 NCO and derotator queue (``nco``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,9 +486,10 @@ round and scale by 1/L                          1       18
 sum with the frequency word, queue entry        1       19
 ==============================================  ======  =====
 
-That leaves 2 cycles of margin. The queue entry is written for every candidate
-maximum, so the deadline does not wait on confirmation. An assertion in the
-RTL checks the 21-cycle bound on every maximum.
+That leaves 2 cycles of margin. The queue entry is written with the estimate
+of every maximum that is not superseded before its estimate is produced, so
+the deadline does not wait on confirmation. An assertion in the RTL checks
+the 21-cycle bound on each of those estimates.
 
 The detector's compare is the longest part. The matched filter's metric, P and
 the index are delayed to meet it, so that a maximum at the firing sample itself

@@ -4,8 +4,11 @@ import sys
 from common import Checker, BUILD, STAND_INS, rtl, simulate, write_hex, signed
 from bsync_model import frequency_estimate, derotate, length_of_code
 
-EST_CASES = 4000
+EST_CASES = 16000
 ROT_CASES = 4000
+# A maximum gets its estimate only when the next one comes this many cycles
+# later or more, since each maximum restarts the iterations.
+EST_SPACING = 7
 
 
 def estimator_cases(rng):
@@ -17,10 +20,11 @@ def estimator_cases(rng):
         if n % 200 == 0:
             code = rng.randint(0, 4)
         # the scale holds still while estimates are in flight
-        valid = rng.random() < 0.7 and n % 200 < 188
-        if n < len(special):
-            re, im = special[n]
-            valid = True
+        valid = rng.random() < 0.2 and n % 200 < 188
+        if n < EST_SPACING * len(special):
+            valid = n % EST_SPACING == 0
+        if valid and n < EST_SPACING * len(special):
+            re, im = special[n // EST_SPACING]
         else:
             bits = rng.randint(1, 29)
             re = rng.randint(-(1 << (bits - 1)), (1 << (bits - 1)) - 1)
@@ -58,9 +62,12 @@ def run(seed):
 
     got = [tuple(int(x) for x in line.split()[1:]) for line in lines if line.startswith("F ")]
     expected = []
-    for code, valid, re, im in est:
-        if valid:
+    maxima = [n for n, case in enumerate(est) if case[1]]
+    for n, after in zip(maxima, maxima[1:] + [EST_CASES + EST_SPACING]):
+        code, _, re, im = est[n]
+        if after - n >= EST_SPACING:
             expected.append(signed(frequency_estimate(re, im, length_of_code(code)), 24))
+    check.equal("superseded maxima", len(maxima) - len(expected) > len(maxima) // 4, True)
     check.equal("estimate count", len(got), len(expected))
     for n, (item, value) in enumerate(zip(got, expected)):
         check.equal("estimate %d" % n, item[0], value)

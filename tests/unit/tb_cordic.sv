@@ -1,7 +1,7 @@
 // Unit testbench of the frequency estimator and the derotator.
 module tb_cordic;
 
-  localparam int EST_CASES = 4000;
+  localparam int EST_CASES = 16000;
   localparam int ROT_CASES = 4000;
 
   logic clk = 1'b0;
