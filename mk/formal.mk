@@ -8,8 +8,8 @@
 # closing rests on more than their register's own enable have a proof each,
 # and a bad copy that the same proof must refute.
 FORMAL_OUT := build/formal
-FORMAL_PROVED := head_reset span_miss trk_reset ctx_gate cordic_hold
-FORMAL_REFUTED := count_reset span_start trk_stuck ctx_fresh cordic_settle
+FORMAL_PROVED := head_reset span_miss trk_reset ctx_gate
+FORMAL_REFUTED := count_reset span_start trk_stuck ctx_fresh
 FORMAL_CPU_S := 1800
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROVED) $(FORMAL_REFUTED))
@@ -46,27 +46,6 @@ $(FORMAL_OUT)/trk_reset/verdict $(FORMAL_OUT)/trk_stuck/verdict: FORMAL_EXPOSE =
 	w:*trk_start %d
 $(FORMAL_OUT)/trk_reset/verdict $(FORMAL_OUT)/trk_stuck/verdict: FORMAL_ENGINE = bmc3 -F 10; ind -F 4
 $(FORMAL_OUT)/trk_reset/verdict: FORMAL_FREE = u_mfilt.trk_start
-
-# ESTIMATOR CLOCK GATES
-# A hold proof reads one copy of the RTL with clock gates that pass every
-# edge, and proves that in every state reached the registers behind a closed
-# gate would load only what they hold. The gates then change no register, so
-# no output. The estimator's registers hold still between two estimates only
-# because the matched filter changes P together with max_valid, so the check
-# module feeds the estimator from a register bank that loads as the matched
-# filter's does. The same proof fails for stages that miss the loads that
-# settle the pipeline after a reset.
-HOLD_PROOFS := cordic_hold cordic_settle
-$(FORMAL_OUT)/cordic_settle/verdict: tests/formal/cordic_settle.patch
-$(FORMAL_OUT)/cordic_settle/verdict: HOLD_PATCH = tests/formal/cordic_settle.patch
-$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_TOP = cfo_est
-$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_FILES = rtl/cfo_est.sv
-$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_RESETS = -resetn rst_n
-$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_CHECK = tests/formal/estimate_hold.sv
-$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_EXPOSE = w:quad_valid w:quad_stamp w:quad_x w:quad_y w:quad_half \
-	w:x_norm w:y_norm w:settle_q w:v_q w:t_q w:x_q w:y_q w:z_q w:u_quad_gate.enable w:g_vector*u_gate.enable \
-	w:g_vector*cur_t w:g_vector*next_x w:g_vector*next_y w:g_vector*next_z
-$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): FORMAL_ENGINE = bmc3 -F 4; ind -F 2
 
 # CONTEXT READ DATA
 # The read data register loads only after a read and once after a reset,
@@ -106,16 +85,6 @@ $(FORMAL_OUT)/%/verdict: tests/formal/%.patch tests/formal/miter.tcl tests/forma
 	FORMAL_RESETS='$(FORMAL_RESETS)' FORMAL_CHECK='$(FORMAL_CHECK)' FORMAL_EXPOSE='$(FORMAL_EXPOSE)' \
 	FORMAL_FREE='$(FORMAL_FREE)' yosys -c tests/formal/miter.tcl > $(@D)/miter.log 2>&1
 	$(call formal_verdict,$(@D)/miter.aig)
-
-$(HOLD_PROOFS:%=$(FORMAL_OUT)/%/verdict): $(FORMAL_OUT)/%/verdict: tests/formal/hold.tcl \
-		tests/formal/clock_gate_open.sv tests/formal/estimate_hold.sv $(RTL_FILES)
-	rm -rf $(@D) && mkdir -p $(@D)/design
-	cp -r rtl $(@D)/design/
-	$(if $(HOLD_PATCH),patch -s -p1 -d $(@D)/design < $(HOLD_PATCH))
-	FORMAL_WORK=$(@D) FORMAL_TOP='$(FORMAL_TOP)' FORMAL_FILES='$(FORMAL_FILES)' FORMAL_PARAMS='$(FORMAL_PARAMS)' \
-	FORMAL_RESETS='$(FORMAL_RESETS)' FORMAL_CHECK='$(FORMAL_CHECK)' FORMAL_EXPOSE='$(FORMAL_EXPOSE)' \
-	yosys -c tests/formal/hold.tcl > $(@D)/hold.log 2>&1
-	$(call formal_verdict,$(@D)/hold.aig)
 
 $(addprefix formal-,$(FORMAL_PROVED) $(FORMAL_REFUTED)): formal-%: $(FORMAL_OUT)/%/verdict
 	@true

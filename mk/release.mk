@@ -4,9 +4,11 @@
 # netlist of these sources must equal theirs register by register.
 # RELEASE_OWN_UNITS names units whose registers a later release loads
 # differently; the 1.3 side then takes their new sources, and each needs a
-# proof of its own. Release 1.4 has none.
+# proof of its own. Release 1.7 names the frequency estimator. Its own
+# outputs differ from those of 1.6 where a maximum is superseded, so only a
+# comparison of the block's ports with 1.6 can stand for its proof.
 RELEASE_1_3 := 5bc4f35
-RELEASE_OWN_UNITS :=
+RELEASE_OWN_UNITS := rtl/cfo_est.sv
 RELEASE_1_3_DIR := build/release_1_3
 RELEASE_EQUIV_DIR := build/equiv_release
 
