@@ -1,0 +1,72 @@
+# RELEASE 1.6 SOURCES
+# Release 1.6's RTL is taken from the history, as release.mk takes 1.3's, and
+# a copy with each module renamed release_NAME is made beside it.
+RELEASE_1_6 := bb47ae2
+LOCKSTEP_DIR := build/lockstep
+RELEASE_1_6_DIR := $(LOCKSTEP_DIR)/release_1_6
+design_files = $(addprefix $(1)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))'))
+
+$(RELEASE_1_6_DIR)/renamed.txt: scripts/prefix_modules.py
+	rm -rf $(RELEASE_1_6_DIR) && mkdir -p $(RELEASE_1_6_DIR)/src
+	git archive $(RELEASE_1_6) rtl design.json | tar -x -C $(RELEASE_1_6_DIR)/src
+	python3 -c 'import json; print("\n".join(json.load(open("$(RELEASE_1_6_DIR)/src/design.json"))["files"]))' \
+	  | sed 's|^|$(RELEASE_1_6_DIR)/src/|' > $(RELEASE_1_6_DIR)/sources.txt
+	python3 scripts/prefix_modules.py --prefix release_ --out $(RELEASE_1_6_DIR)/renamed $$(cat $(RELEASE_1_6_DIR)/sources.txt)
+	ls $(RELEASE_1_6_DIR)/renamed/*.sv > $@
+
+# LOCKSTEP
+# The stand-in top runs release 1.6 and the working copy, renamed working_NAME,
+# side by side on shared kit models and compares every output port at every
+# edge of its clock. LOCKSTEP_ROOT may name another copy of the sources, and
+# LOCKSTEP_OUT the folder of its runs.
+LOCKSTEP_ROOT ?= .
+LOCKSTEP_OUT ?= $(LOCKSTEP_DIR)/run
+LOCKSTEP_JOBS ?= $(BENCH_JOBS)
+LOCKSTEP_FILES := tests/lockstep/bsync_lockstep.sv
+LOCKSTEP_BIN := $(LOCKSTEP_OUT)/obj/bsync_tb
+LOCKSTEP_SOURCES = $(KIT_MODELS) $$(cat $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt) $(LOCKSTEP_FILES)
+
+# Every case of the bench in both simulators, and the workload again at the
+# 142 MHz grade.
+LOCKSTEP_RUNS := $(addprefix verilator/,$(BENCH_TESTS) workload_7p04) \
+                 $(addprefix four_state/,$(BENCH_TESTS) workload_7p04)
+
+.PHONY: lockstep lockstep-build lockstep-runs
+
+$(LOCKSTEP_OUT)/renamed.txt: $(LOCKSTEP_ROOT)/design.json $(call design_files,$(LOCKSTEP_ROOT)) scripts/prefix_modules.py
+	rm -rf $(LOCKSTEP_OUT)/renamed && mkdir -p $(@D)
+	python3 scripts/prefix_modules.py --prefix working_ --out $(LOCKSTEP_OUT)/renamed $(call design_files,$(LOCKSTEP_ROOT))
+	ls $(LOCKSTEP_OUT)/renamed/*.sv > $@
+
+$(LOCKSTEP_BIN): $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt $(LOCKSTEP_FILES) $(BENCH_FILES)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module bsync_tb --build-jobs $(LOCKSTEP_JOBS) -Mdir $(LOCKSTEP_OUT)/obj -o bsync_tb \
+	  $(LOCKSTEP_SOURCES) $(BENCH_FILES) > $(LOCKSTEP_OUT)/build.log 2>&1 \
+	  || { tail -40 $(LOCKSTEP_OUT)/build.log; exit 1; }
+
+lockstep-build: $(LOCKSTEP_BIN)
+
+# Each run leaves its log and a status file with exit code and milliseconds.
+lockstep_period = $(if $(filter %_7p04,$(notdir $(1))),7.04,$(BENCH_PERIOD_NS))
+define lockstep_run
+	@mkdir -p $(@D)
+	@start=$$(date +%s%N); $(1) > $(@:.status=.log) 2>&1; status=$$?; \
+	  echo "$$status $$(( ($$(date +%s%N) - start) / 1000000 ))" > $@
+endef
+
+$(LOCKSTEP_OUT)/verilator/%.status: $(LOCKSTEP_BIN) FORCE
+	$(call lockstep_run,$(LOCKSTEP_BIN) +test=$(patsubst %_7p04,%,$*) +seed=$(BENCH_SEED) \
+	  +period_ns=$(call lockstep_period,$*))
+
+$(LOCKSTEP_OUT)/four_state/%.status: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt FORCE
+	$(call lockstep_run,$(FOUR_STATE_SIM) -DFUNCTIONAL --top bsync_tb $(LOCKSTEP_SOURCES) $(BENCH_FILES) \
+	  +test=$(patsubst %_7p04,%,$*) +seed=$(BENCH_SEED) +period_ns=$(call lockstep_period,$*))
+
+lockstep-runs: $(addprefix $(LOCKSTEP_OUT)/,$(addsuffix .status,$(LOCKSTEP_RUNS)))
+
+# The build runs alone, then the runs side by side.
+lockstep: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt
+	$(MAKE) --no-print-directory lockstep-build LOCKSTEP_ROOT=$(LOCKSTEP_ROOT) LOCKSTEP_OUT=$(LOCKSTEP_OUT)
+	rm -rf $(addprefix $(LOCKSTEP_OUT)/,verilator four_state)
+	$(MAKE) --no-print-directory -j $(LOCKSTEP_JOBS) lockstep-runs LOCKSTEP_ROOT=$(LOCKSTEP_ROOT) LOCKSTEP_OUT=$(LOCKSTEP_OUT)
+	python3 scripts/lockstep_results.py $(addprefix $(LOCKSTEP_OUT)/,$(LOCKSTEP_RUNS))
