@@ -41,6 +41,10 @@ def judge(run):
         return "broken", "unreadable comparison summary", milliseconds
     if int(allowed.group(1)) or int(allowed.group(2)):
         note += f", {allowed.group(1)} counter and {allowed.group(2)} seed word differences allowed"
+    for line in lines:
+        met = re.match(r"lockstep: (\d+) clears met by rst_fab_n, (\d+) seed writes that met", line)
+        if met and (int(met.group(1)) or int(met.group(2))):
+            note += f"; {met.group(1)} clears met by rst_fab_n, {met.group(2)} seed writes met"
     return "pass", note, milliseconds
 
 

@@ -122,6 +122,8 @@ module bsync #(
   bit  failed = 1'b0;
   int  allowed_counts = 0;
   int  allowed_seeds = 0;
+  int  clears_met = 0;                  // clears that rst_fab_n met
+  int  writes_met = 0;                  // write-backs that met a MAC write
 
   task automatic fail(string port, string clock, int cycle, logic [127:0] release_value,
                       logic [127:0] working_value, string why);
@@ -193,6 +195,7 @@ module bsync #(
     meet_value[word][meet_count[word] % MEET_KEPT] = wb_value[word];
     meet_value[word][(meet_count[word] + 1) % MEET_KEPT] = mac_value[word];
     meet_count[word] += 2;
+    writes_met++;
   endtask
 
   function automatic bit seed_value_met(int word, logic [31:0] value);
@@ -352,6 +355,7 @@ module bsync #(
         clear_pending[counter] = 1'b0;
         if (fab_fall_time > clear_window_start[counter]) begin
           counter_free[counter] = 1'b1;
+          clears_met++;
           $display("lockstep: rst_fab_n met the clear of 0x%03h at clk_core cycle %0d (%0.3f ns); its reads are held to interface, Event counter clears",
                    counter ? ADDR_MISSED : ADDR_DROPS, core_cycle, $realtime);
         end
@@ -403,9 +407,11 @@ module bsync #(
   end
 
   final begin
-    if (!failed)
+    if (!failed) begin
+      $display("lockstep: %0d clears met by rst_fab_n, %0d seed writes that met", clears_met, writes_met);
       $display("lockstep: %0d clk_core and %0d clk_fab edges compared, %0d differences allowed by Event counter clears, %0d by Seed banks",
                core_cycle, fab_cycle, allowed_counts, allowed_seeds);
+    end
   end
 
 endmodule
