@@ -36,7 +36,7 @@ LOCKSTEP_RUNS := $(addprefix verilator/,$(BENCH_TESTS) workload_7p04) \
                  $(addprefix four_state/,$(BENCH_TESTS) workload_7p04) \
                  $(addprefix random/160_,$(LOCKSTEP_SEEDS_160)) $(addprefix random/142_,$(LOCKSTEP_SEEDS_142))
 
-.PHONY: lockstep lockstep-build lockstep-runs
+.PHONY: lockstep lockstep-build lockstep-runs test-lockstep
 
 $(LOCKSTEP_OUT)/renamed.txt: $(LOCKSTEP_ROOT)/design.json $(call design_files,$(LOCKSTEP_ROOT)) scripts/prefix_modules.py
 	rm -rf $(LOCKSTEP_OUT)/renamed && mkdir -p $(@D)
@@ -79,3 +79,19 @@ lockstep: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt
 	rm -rf $(addprefix $(LOCKSTEP_OUT)/,verilator four_state random)
 	$(MAKE) --no-print-directory -j $(LOCKSTEP_JOBS) lockstep-runs LOCKSTEP_ROOT=$(LOCKSTEP_ROOT) LOCKSTEP_OUT=$(LOCKSTEP_OUT)
 	python3 scripts/lockstep_results.py $(addprefix $(LOCKSTEP_OUT)/,$(LOCKSTEP_RUNS))
+
+# CHANGED COPY
+# The seed output register of this copy keeps its data when no beat follows.
+# Every run that fails must name eq_seed_data as its first difference.
+LOCKSTEP_FAULT := tests/lockstep/seed_data_hold.patch
+LOCKSTEP_FAULT_DIR := $(LOCKSTEP_DIR)/fault
+
+test-lockstep: $(RELEASE_1_6_DIR)/renamed.txt
+	rm -rf $(LOCKSTEP_FAULT_DIR) && mkdir -p $(LOCKSTEP_FAULT_DIR)/src
+	cp --parents design.json $(BENCH_RTL) $(LOCKSTEP_FAULT_DIR)/src/
+	patch -s -p1 -d $(LOCKSTEP_FAULT_DIR)/src < $(LOCKSTEP_FAULT)
+	if $(MAKE) --no-print-directory lockstep LOCKSTEP_ROOT=$(LOCKSTEP_FAULT_DIR)/src \
+	    LOCKSTEP_OUT=$(LOCKSTEP_FAULT_DIR)/run > $(LOCKSTEP_FAULT_DIR)/lockstep.log 2>&1; then \
+	  tail -5 $(LOCKSTEP_FAULT_DIR)/lockstep.log; echo "test-lockstep: FAIL, the changed copy passed"; exit 1; fi
+	python3 scripts/lockstep_results.py --port eq_seed_data $(addprefix $(LOCKSTEP_FAULT_DIR)/run/,$(LOCKSTEP_RUNS))
+	@echo "test-lockstep: PASS, the changed copy fails at eq_seed_data"
