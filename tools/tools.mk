@@ -58,6 +58,43 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
+# UNIT EQUIVALENCE
+# One unit of the design against the unit of another copy of the RTL. The
+# reference is built from the first copy's sources, and the second copy's unit
+# is synthesized alone, with its stages as hints. Clocks, resets, held test
+# inputs and parameters come from an interface file of scripts/unit_interface.py
+# for each copy. The job is the project's, with each library clock gate taken
+# as the enable of its registers and a shorter budget.
+# $(1) unit, $(2) folder, $(3) interface and $(4) sources of the reference,
+# $(5) interface and $(6) sources of the unit under test.
+UNIT_THREADS := 4
+UNIT_BUDGET_S := 900
+UNIT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+unit_field = $$(sed -n 's/^$(2): *//p' $(1))
+unit_params = $$(for value in $(call unit_field,$(1),params); do printf -- '-G %s ' $$value; done)
+run_unit_equiv = rm -rf $(2) && mkdir -p $(2)/in && \
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS)) --threads $(UNIT_THREADS) $(call unit_params,$(3)) \
+		-o $(2)/in/ref.v $(4) > $(2)/ref.log 2>&1 && \
+	$(GATESYN) --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix --lef ,$(UNIT_LEFS)) --threads $(UNIT_THREADS) \
+		--same-polarity --registers keep $(call unit_params,$(5)) --stages $(2)/in/stages -o $(2)/in/net.v $(6) \
+		> $(2)/synth.log 2>&1 && \
+	clocks=$$(echo $(call unit_field,$(3),clocks) | sed "s/[^ ]\+/'&'/g; s/ /, /g") && \
+	resets=$$(echo $(call unit_field,$(3),resets) | sed 's/ \+/, /g; s/[^ ,]\+/&: 0/g') && \
+	held=$$(echo $(call unit_field,$(3),held) | sed 's/ \+/, /g; s/[^ ,]\+/&: 0/g') && \
+	sed -e "s|@TOP@|$(1)|g" -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQCHECK_LIBS)))|' \
+		-e 's|@THREADS@|$(UNIT_THREADS)|' -e "s|^clock: .*|clock: [$$clocks]|" -e "s|^reset: .*|reset: {$$resets}|" \
+		-e "s|^constants: .*|constants: {$$held}|" -e 's|^budget_wall_s: .*|budget_wall_s: $(UNIT_BUDGET_S)|' \
+		tools/eqcheck.job > $(2)/job.yaml && \
+	{ [ -n "$$held" ] || sed -i '/^constants:/d' $(2)/job.yaml; } && \
+	echo '$(EQUIV_GATES_AS_ENABLES)' >> $(2)/job.yaml && \
+	( cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		grep -o "Verdict: [A-Z-]* (exit [0-9]*)" eqcheck.log || tail -3 eqcheck.log; \
+		[ $$status -eq 0 ] && grep -q "Verdict: EQUIVALENT (exit 0)" eqcheck.log )
+# unit_equiv_differs(folder,port): the proof ended not equivalent, with a
+# difference found at an output of that name.
+unit_equiv_differs = grep -q "Verdict: NOT-EQUIVALENT" $(1)/eqcheck.log && grep -q "Found difference for PO: $(2)\b" $(1)/eqcheck.log
+
 # TOOL CHECK
 # CI stops at once when a tool of the flow is missing.
 .PHONY: tools-check
