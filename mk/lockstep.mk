@@ -95,3 +95,48 @@ test-lockstep: $(RELEASE_1_6_DIR)/renamed.txt
 	  tail -5 $(LOCKSTEP_FAULT_DIR)/lockstep.log; echo "test-lockstep: FAIL, the changed copy passed"; exit 1; fi
 	python3 scripts/lockstep_results.py --port eq_seed_data $(addprefix $(LOCKSTEP_FAULT_DIR)/run/,$(LOCKSTEP_RUNS))
 	@echo "test-lockstep: PASS, the changed copy fails at eq_seed_data"
+
+# UNIT PROOFS
+# Each unit in UNITS_KEPT, or else every unit that bsync instantiates, is
+# proved equal to its release 1.6 module on its own, with the parameters
+# that bsync gives it.
+UNITS_KEPT ?=
+UNITS_DIR := $(LOCKSTEP_DIR)/units
+UNIT_FAULT := seeds
+UNIT_FAULT_PORT := eq_seed_data
+
+.PHONY: equiv-units test-equiv-units
+
+# unit_proof(unit,folder,sources under test)
+define unit_proof
+	mkdir -p $(2) && \
+	python3 scripts/unit_interface.py --top $(DESIGN_TOP) --unit $(1) $$(cat $(RELEASE_1_6_DIR)/sources.txt) \
+	  > $(2)/release.interface && \
+	python3 scripts/unit_interface.py --top $(DESIGN_TOP) --unit $(1) $(3) > $(2)/working.interface && \
+	$(call run_unit_equiv,$(1),$(2)/proof,$(2)/release.interface,$$(cat $(RELEASE_1_6_DIR)/sources.txt),$(2)/working.interface,$(3))
+endef
+
+equiv-units: $(RELEASE_1_6_DIR)/renamed.txt
+	@units="$(or $(UNITS_KEPT),$$(python3 scripts/unit_interface.py --top $(DESIGN_TOP) $(BENCH_RTL)))"; \
+	pass=0; fail=0; \
+	for unit in $$units; do \
+	  start=$$(date +%s); \
+	  verdict=$$( ( $(call unit_proof,$$unit,$(UNITS_DIR)/$$unit,$(BENCH_RTL)) ) 2>&1 ); status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then pass=$$((pass + 1)); result=PASS; else fail=$$((fail + 1)); result=FAIL; fi; \
+	  printf '%-12s %s %4d s  %s\n' $$unit $$result $$seconds "$$(echo "$$verdict" | tail -1)"; \
+	done; \
+	echo "equiv-units: $$pass passed, $$fail failed"; \
+	[ $$fail -eq 0 ] && [ $$pass -gt 0 ]
+
+# The changed seed output register must be found different at eq_seed_data,
+# not merely left without an answer.
+test-equiv-units: $(RELEASE_1_6_DIR)/renamed.txt
+	rm -rf $(UNITS_DIR)_bad && mkdir -p $(UNITS_DIR)_bad/src
+	cp --parents $(BENCH_RTL) $(UNITS_DIR)_bad/src/
+	patch -s -p1 -d $(UNITS_DIR)_bad/src < $(LOCKSTEP_FAULT)
+	if $(call unit_proof,$(UNIT_FAULT),$(UNITS_DIR)_bad/$(UNIT_FAULT),$(addprefix $(UNITS_DIR)_bad/src/,$(BENCH_RTL))); then \
+	  echo "test-equiv-units: FAIL, the changed $(UNIT_FAULT) was proved equal"; exit 1; fi
+	$(call unit_equiv_differs,$(UNITS_DIR)_bad/$(UNIT_FAULT)/proof,$(UNIT_FAULT_PORT)) \
+	  || { echo "test-equiv-units: FAIL, the changed $(UNIT_FAULT) was not found different at $(UNIT_FAULT_PORT)"; exit 1; }
+	@echo "test-equiv-units: PASS, the changed $(UNIT_FAULT) differs at $(UNIT_FAULT_PORT)"
