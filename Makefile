@@ -119,7 +119,9 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # off the one layout, side by side, and the project's own checks run even
 # where they fail: the final timing and floorplan checks, the tests of the
 # final checks and of the hand-off read-back, the scan shift through every
-# chain of the final netlist, the four-state reset check, the droop estimate
+# chain of the final netlist, the four-state reset check, the lockstep run
+# beside release 1.6 and the unit proofs against it with their tests, the
+# area audit and the manifest's folder check with their tests, the droop estimate
 # on sign-off's power and drop with its test, the timing correlation of the
 # flow with sign-off and its test, the stricter antenna deck on the final
 # GDS with its test, the current density of the grid with its test, the
@@ -137,8 +139,13 @@ signoff: final handoff
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/bsync.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) formal || status=1; \
-	$(MAKE) equiv-release || status=1; \
-	$(MAKE) test-equiv-release || status=1; \
+	$(MAKE) lockstep || status=1; \
+	$(MAKE) test-lockstep || status=1; \
+	$(MAKE) equiv-units || status=1; \
+	$(MAKE) test-equiv-units || status=1; \
+	$(MAKE) area-audit || status=1; \
+	$(MAKE) test-area-audit || status=1; \
+	$(MAKE) test-manifest || status=1; \
 	$(MAKE) spares || status=1; \
 	$(MAKE) -C tests/unit north survivors || status=1; \
 	$(MAKE) droop || status=1; \

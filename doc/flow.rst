@@ -1506,17 +1506,14 @@ with the released pins, at a clk_core period of 6.25 ns.
 
 * ``make equiv`` proves the scan-stitched netlist equal to the RTL from
   reset, with hints from synthesis.
-* ``make equiv-release`` synthesizes the 1.3 sources from the history
-  (commit ``5bc4f35``, where they were folded in) and proves the
-  synthesized netlist equal to theirs, register by register from any
-  state, with a library clock gate taken as the enable of its registers.
-  In release 1.2 the same check compared with the 1.1 sources (``cc44205``).
-  ``make test-equiv-release`` feeds it a copy in which one FIFO bit loads
-  its neighbour's data, which must fail. Against the 1.3 sources the check
-  finds that copy not equivalent (r41). Against the 1.1 sources its verdict
-  was inconclusive, since the clock gate cells had no partner by name, and
-  it named ``u_egress_fifo.mem_q[3][4]`` as the one point that differs;
-  the test accepts that verdict too when it names that bit.
+* Releases 1.4 to 1.6 also proved the synthesized netlist equal to that
+  of the 1.3 sources from the history, register by register with a library
+  clock gate taken as the enable of its registers (``make equiv-release``).
+  The restarting estimator of 1.7 has other registers, so that check is
+  retired. ``make lockstep`` runs 1.6's RTL beside the working tree's and
+  compares every port in every cycle, ``make equiv-units`` proves every
+  other unit equal to its 1.6 module, and ``make equiv-cordic`` proves the
+  estimator against 1.6's by cycle (:doc:`verification`).
 * Sign-off's equiv check compares the final netlist with the synthesized
   netlist in full. Its rtl check, against the RTL, leaves the correlator's
   split products to 20,000 random cycles (442 of 23,770 points in 1.0, 445

@@ -97,10 +97,13 @@ test-lockstep: $(RELEASE_1_6_DIR)/renamed.txt
 	@echo "test-lockstep: PASS, the changed copy fails at eq_seed_data"
 
 # UNIT PROOFS
-# Each unit in UNITS_KEPT, or else every unit that bsync instantiates, is
-# proved equal to its release 1.6 module on its own, with the parameters
-# that bsync gives it.
+# Each unit in UNITS_KEPT, or else every unit that bsync instantiates but
+# those of UNITS_REPLACED, is proved equal to its release 1.6 module on its
+# own, with the parameters that bsync gives it. The estimator of 1.7 differs
+# at its own ports, where a maximum is superseded, and has its own proof
+# (make equiv-cordic).
 UNITS_KEPT ?=
+UNITS_REPLACED := cfo_est
 UNITS_DIR := $(LOCKSTEP_DIR)/units
 UNIT_FAULT := seeds
 UNIT_FAULT_PORT := eq_seed_data
@@ -117,7 +120,7 @@ define unit_proof
 endef
 
 equiv-units: $(RELEASE_1_6_DIR)/renamed.txt
-	@units="$(or $(UNITS_KEPT),$$(python3 scripts/unit_interface.py --top $(DESIGN_TOP) $(BENCH_RTL)))"; \
+	@units="$(or $(UNITS_KEPT),$$(python3 scripts/unit_interface.py --top $(DESIGN_TOP) $(BENCH_RTL) | tr ' ' '\n' | grep -vxF $(addprefix -e ,$(UNITS_REPLACED)) | tr '\n' ' '))"; \
 	pass=0; fail=0; \
 	for unit in $$units; do \
 	  start=$$(date +%s); \
