@@ -1,7 +1,7 @@
 # SYNTHESIS
 GATESYN := gatesyn
 SYNTH_RUN = $(GATESYN) tools/synth.tcl
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_SETUP_MARGIN ?= 0.4
 export SYNTH_EFFORT SYNTH_SETUP_MARGIN
 
