@@ -120,7 +120,8 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # where they fail: the final timing and floorplan checks, the tests of the
 # final checks and of the hand-off read-back, the scan shift through every
 # chain of the final netlist, the four-state reset check, the lockstep run
-# beside release 1.6 and the unit proofs against it with their tests, the
+# beside release 1.6, the unit proofs and the estimator's proof against it
+# with their tests, the
 # area audit and the manifest's folder check with their tests, the droop estimate
 # on sign-off's power and drop with its test, the timing correlation of the
 # flow with sign-off and its test, the stricter antenna deck on the final
@@ -143,6 +144,8 @@ signoff: final handoff
 	$(MAKE) test-lockstep || status=1; \
 	$(MAKE) equiv-units || status=1; \
 	$(MAKE) test-equiv-units || status=1; \
+	$(MAKE) equiv-cordic || status=1; \
+	$(MAKE) test-equiv-cordic || status=1; \
 	$(MAKE) area-audit || status=1; \
 	$(MAKE) test-area-audit || status=1; \
 	$(MAKE) test-manifest || status=1; \
