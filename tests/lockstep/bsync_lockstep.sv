@@ -151,22 +151,40 @@ module bsync #(
   bit      offset_valid [2] = '{1'b0, 1'b0};
   logic [15:0] count_offset [2];
 
-  always @(negedge rst_fab_n)
+  // A fall inside the write cycle cuts the clear in release 1.6, which then
+  // never shows at a clock edge. Its registers change only after this block
+  // has run, so the clear is still presented here.
+  always @(negedge rst_fab_n) begin
     fab_fall_time = $realtime;
+    if (u_release.cfg_req === 1'b1 && u_release.cfg_write === 1'b1
+        && (u_release.cfg_addr == ADDR_DROPS || u_release.cfg_addr == ADDR_MISSED)) begin
+      counter_free[u_release.cfg_addr == ADDR_MISSED] = 1'b1;
+      clears_met++;
+      $display("lockstep: rst_fab_n met the clear of 0x%03h in its write cycle (%0.3f ns); its reads are held to interface, Event counter clears",
+               u_release.cfg_addr, $realtime);
+    end
+  end
 
   always @(negedge rst_core_n)
     offset_valid = '{1'b0, 1'b0};
 
-  function automatic bit counter_allowed(int counter, logic [31:0] release_value, logic [31:0] working_value);
-    if ($isunknown({release_value, working_value}) || !counter_free[counter])
-      return 1'b0;
+  // Returns why the rule refuses the difference, or nothing where it allows it.
+  function automatic string counter_refusal(int counter, logic [31:0] release_value, logic [31:0] working_value);
+    logic [15:0] offset = release_value[15:0] - working_value[15:0];
+    if ($isunknown({release_value, working_value}))
+      return "an unknown count";
+    if (!counter_free[counter])
+      return "no clear of it met by rst_fab_n";
     if (release_value[31:16] != working_value[31:16])
-      return 1'b0;
+      return "bits 31:16 differ";
     if (!offset_valid[counter]) begin
       offset_valid[counter] = 1'b1;
-      count_offset[counter] = release_value[15:0] - working_value[15:0];
+      count_offset[counter] = offset;
     end
-    return release_value[15:0] - working_value[15:0] == count_offset[counter];
+    if (offset != count_offset[counter])
+      return $sformatf("off by %0d, where the first differing read since rst_core_n was off by %0d",
+                       $signed(offset), $signed(count_offset[counter]));
+    return "";
   endfunction
 
   // SEED BANKS
@@ -205,10 +223,14 @@ module bsync #(
     return 1'b0;
   endfunction
 
-  function automatic bit seed_allowed(int word, logic [31:0] release_value, logic [31:0] working_value);
-    if ($isunknown({release_value, working_value}) || meet_count[word] == 0)
-      return 1'b0;
-    return seed_value_met(word, release_value) && seed_value_met(word, working_value);
+  function automatic string seed_refusal(int word, logic [31:0] release_value, logic [31:0] working_value);
+    if ($isunknown({release_value, working_value}))
+      return "an unknown value";
+    if (meet_count[word] == 0)
+      return "it met no MAC write";
+    if (!seed_value_met(word, release_value) || !seed_value_met(word, working_value))
+      return $sformatf("%0h is not a value of the writes that met", seed_value_met(word, working_value) ? release_value : working_value);
+    return "";
   endfunction
 
   // DETECTOR AND MATCHED-FILTER SETTINGS
@@ -286,12 +308,15 @@ module bsync #(
 
         if (release_word === working_word)
           continue;
-        if (eq_seed_valid === 1'b1 && seed_allowed(word, release_word, working_word)) begin
-          note_seed(word, "eq_seed_data", core_cycle);
+        if (eq_seed_valid !== 1'b1) begin
+          fail("eq_seed_data", clock, core_cycle, release_eq_seed_data, eq_seed_data, ", valid low");
         end else begin
-          fail("eq_seed_data", clock, core_cycle, release_eq_seed_data, eq_seed_data,
-               eq_seed_valid !== 1'b1 ? ", valid low" : meet_count[word] == 0 ? $sformatf(", word 0x%0h", word)
-               : $sformatf(", word 0x%0h, not a value of the writes that met (interface, Seed banks)", word));
+          string refusal = seed_refusal(word, release_word, working_word);
+          if (refusal == "")
+            note_seed(word, "eq_seed_data", core_cycle);
+          else
+            fail("eq_seed_data", clock, core_cycle, release_eq_seed_data, eq_seed_data,
+                 $sformatf(", word 0x%0h refused: %0s (interface, Seed banks)", word, refusal));
         end
       end
     end
@@ -313,18 +338,28 @@ module bsync #(
     if (release_mac_out_valid !== mac_out_valid)
       fail("mac_out_valid", clock, fab_cycle, release_mac_out_valid, mac_out_valid, "");
     if (!failed && release_mac_out_data !== mac_out_data) begin
-      bit data_word = mac_out_valid === 1'b1 && egress_word == 1;
+      bit    data_word = mac_out_valid === 1'b1 && egress_word == 1;
+      string refusal;
 
       if (data_word && egress_opcode == 4'd3 && egress_length == 1
-          && (egress_field == ADDR_DROPS || egress_field == ADDR_MISSED)
-          && counter_allowed(egress_field == ADDR_MISSED, release_mac_out_data, mac_out_data)) begin
-        if (allowed_counts < SHOWN)
-          $display("lockstep: mac_out_data of a read of 0x%03h differs at clk_fab cycle %0d (%0.3f ns), allowed by interface, Event counter clears",
-                   egress_field, fab_cycle, $realtime);
-        allowed_counts++;
-      end else if (data_word && egress_opcode == 4'd7 && egress_length == 1
-                   && seed_allowed(egress_field[9:0], release_mac_out_data, mac_out_data)) begin
-        note_seed(egress_field[9:0], "mac_out_data", fab_cycle);
+          && (egress_field == ADDR_DROPS || egress_field == ADDR_MISSED)) begin
+        refusal = counter_refusal(egress_field == ADDR_MISSED, release_mac_out_data, mac_out_data);
+        if (refusal != "") begin
+          fail("mac_out_data", clock, fab_cycle, release_mac_out_data, mac_out_data,
+               $sformatf(", read of 0x%03h refused: %0s (interface, Event counter clears)", egress_field, refusal));
+        end else begin
+          if (allowed_counts < SHOWN)
+            $display("lockstep: mac_out_data of a read of 0x%03h differs at clk_fab cycle %0d (%0.3f ns): release 1.6 %0h, working %0h, allowed by interface, Event counter clears",
+                     egress_field, fab_cycle, $realtime, release_mac_out_data, mac_out_data);
+          allowed_counts++;
+        end
+      end else if (data_word && egress_opcode == 4'd7 && egress_length == 1) begin
+        refusal = seed_refusal(egress_field[9:0], release_mac_out_data, mac_out_data);
+        if (refusal != "")
+          fail("mac_out_data", clock, fab_cycle, release_mac_out_data, mac_out_data,
+               $sformatf(", read of seed word 0x%0h refused: %0s (interface, Seed banks)", egress_field[9:0], refusal));
+        else
+          note_seed(egress_field[9:0], "mac_out_data", fab_cycle);
       end else begin
         fail("mac_out_data", clock, fab_cycle, release_mac_out_data, mac_out_data, "");
       end
@@ -370,7 +405,7 @@ module bsync #(
       if ((u_release.status_queued != 3'd0 || u_release.status_armed)
           && settings_change(u_release.cfg_addr, u_release.cfg_wdata) && !failed) begin
         failed = 1'b1;
-        $display("lockstep: FAIL the write of 0x%03h at clk_core cycle %0d (%0.3f ns) changes a setting while a burst is scheduled, against interface, Detector and matched-filter settings",
+        $display("lockstep: FAIL the write of 0x%03h at clk_core cycle %0d (%0.3f ns) changes a setting while a burst is scheduled (interface, Detector and matched-filter settings)",
                  u_release.cfg_addr, core_cycle, $realtime);
         $fatal(1, "lockstep: settings written while a burst is scheduled");
       end
