@@ -15,7 +15,8 @@ module lockstep_tb;
   localparam int  QUIET_EVERY   = 150;        // one packet in this many starts a quiet phase
   localparam int  POLL_WAIT     = 300;        // clk_fab cycles between STATUS reads
   localparam int  BURSTS_AHEAD  = 6;
-  localparam int  MAC_TERMINALS = 48;         // bursts use terminals below, MAC seed writes the rest
+  localparam int  MAC_TERMINALS  = 48;        // bursts use terminals below, MAC seed writes the rest
+  localparam int  CONTEXT_SETTLE = 400;       // clk_core cycles for the last context write to land
 
   // PORTS
   logic         clk_core = 1'b0;
@@ -293,6 +294,7 @@ module lockstep_tb;
   int          status_outstanding = 0;      // STATUS reads taken and not answered
   int          status_ignore_until = 0;     // a response held through a reset may still come
   logic [9:0]  last_seed_write = '0;
+  int          contexts_written = 0;
   burst_t      described;                   // the burst of the descriptor being sent
 
   function automatic logic [31:0] header(int opcode, int length, logic [23:0] fields);
@@ -338,6 +340,18 @@ module lockstep_tb;
     int kind = below(MAC, 100);
     int terminal = below(MAC, 64);
 
+    // Every context is written before the first descriptor. An unwritten
+    // word is unknown in the four-state simulator, and release 1.6's burst
+    // control keeps its write-back data on an unknown change flag where 1.7's
+    // gated register takes the unknown word, which is no difference in silicon.
+    if (contexts_written < 64) begin
+      packet[0] = header(4, 2, {18'd0, 6'(contexts_written)});
+      packet[1] = draw(MAC);
+      packet[2] = draw(MAC);
+      packet_length = 3;
+      contexts_written++;
+      return;
+    end
     if (phase == QUIET && poll_wait == 0 && !poll_sent && status_outstanding == 0 && core_cycle >= status_ignore_until) begin
       packet[0] = header(3, 0, 24'h000005);
       packet_length = 1;
@@ -602,6 +616,9 @@ module lockstep_tb;
     rst_fab_n = 1'b1;
     @(negedge clk_core);
     rst_core_n = 1'b1;
+    wait (contexts_written == 64);
+    repeat (CONTEXT_SETTLE)
+      @(posedge clk_core);
 
     forever begin
       repeat (between(RESETS, RESET_EVERY / 4, 2 * RESET_EVERY))
