@@ -22,19 +22,20 @@ $(RELEASE_1_6_DIR)/renamed.txt: scripts/prefix_modules.py
 LOCKSTEP_ROOT ?= .
 LOCKSTEP_OUT ?= $(LOCKSTEP_DIR)/run
 LOCKSTEP_JOBS ?= $(BENCH_JOBS)
-LOCKSTEP_CYCLES ?= 1000000
-LOCKSTEP_SEEDS_160 ?= 1 2
-LOCKSTEP_SEEDS_142 ?= 3 4
+LOCKSTEP_CYCLES ?= 250000
+LOCKSTEP_PHASES ?= 0 1 2 3 4 5 6 7
 LOCKSTEP_FILES := tests/lockstep/bsync_lockstep.sv
 LOCKSTEP_TB := tests/lockstep/lockstep_tb.sv
 LOCKSTEP_BIN := $(LOCKSTEP_OUT)/obj/bsync_tb
 LOCKSTEP_SOURCES = $(KIT_MODELS) $$(cat $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt) $(LOCKSTEP_FILES)
 
 # Every case of the bench in both simulators, the workload again at the
-# 142 MHz grade, and random traffic on two seeds at each grade.
+# 142 MHz grade, and at each grade random traffic and the reset sweep once
+# for each phase of clk_fab. A run named 160_p3 takes phase 3 at 6.25 ns.
+lockstep_grades = $(foreach grade,160 142,$(addprefix $(1)/$(grade)_p,$(LOCKSTEP_PHASES)))
 LOCKSTEP_RUNS := $(addprefix verilator/,$(BENCH_TESTS) workload_7p04) \
                  $(addprefix four_state/,$(BENCH_TESTS) workload_7p04) \
-                 $(addprefix random/160_,$(LOCKSTEP_SEEDS_160)) $(addprefix random/142_,$(LOCKSTEP_SEEDS_142))
+                 $(call lockstep_grades,random) $(call lockstep_grades,sweep)
 
 .PHONY: lockstep lockstep-build lockstep-runs test-lockstep
 
@@ -52,7 +53,10 @@ $(LOCKSTEP_BIN): $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt $(LO
 lockstep-build: $(LOCKSTEP_BIN)
 
 # Each run leaves its log and a status file with exit code and milliseconds.
+# The seeds are 1 to 8 at 160 MHz and 9 to 16 at 142 MHz.
 lockstep_period = $(if $(filter %_7p04 142_%,$(notdir $(1))),7.04,$(BENCH_PERIOD_NS))
+lockstep_phase = $(lastword $(subst _p, ,$(1)))
+lockstep_seed = $$(( $(call lockstep_phase,$(1)) + $(if $(filter 142_%,$(notdir $(1))),9,1) ))
 define lockstep_run
 	@mkdir -p $(@D)
 	@start=$$(date +%s%N); $(1) > $(@:.status=.log) 2>&1; status=$$?; \
@@ -69,14 +73,19 @@ $(LOCKSTEP_OUT)/four_state/%.status: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_O
 
 $(LOCKSTEP_OUT)/random/%.status: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt $(LOCKSTEP_TB) FORCE
 	$(call lockstep_run,$(FOUR_STATE_SIM) -DFUNCTIONAL --top lockstep_tb $(LOCKSTEP_SOURCES) $(LOCKSTEP_TB) \
-	  +seed=$(lastword $(subst _, ,$*)) +cycles=$(LOCKSTEP_CYCLES) +period_ns=$(call lockstep_period,$*))
+	  +seed=$(call lockstep_seed,$*) +phase=$(call lockstep_phase,$*) +cycles=$(LOCKSTEP_CYCLES) \
+	  +period_ns=$(call lockstep_period,$*))
+
+$(LOCKSTEP_OUT)/sweep/%.status: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt $(LOCKSTEP_TB) FORCE
+	$(call lockstep_run,$(FOUR_STATE_SIM) -DFUNCTIONAL --top lockstep_tb $(LOCKSTEP_SOURCES) $(LOCKSTEP_TB) \
+	  +sweep +seed=$(call lockstep_seed,$*) +phase=$(call lockstep_phase,$*) +period_ns=$(call lockstep_period,$*))
 
 lockstep-runs: $(addprefix $(LOCKSTEP_OUT)/,$(addsuffix .status,$(LOCKSTEP_RUNS)))
 
 # The build runs alone, then the runs side by side.
 lockstep: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt
 	$(MAKE) --no-print-directory lockstep-build LOCKSTEP_ROOT=$(LOCKSTEP_ROOT) LOCKSTEP_OUT=$(LOCKSTEP_OUT)
-	rm -rf $(addprefix $(LOCKSTEP_OUT)/,verilator four_state random)
+	rm -rf $(addprefix $(LOCKSTEP_OUT)/,verilator four_state random sweep)
 	$(MAKE) --no-print-directory -j $(LOCKSTEP_JOBS) lockstep-runs LOCKSTEP_ROOT=$(LOCKSTEP_ROOT) LOCKSTEP_OUT=$(LOCKSTEP_OUT)
 	python3 scripts/lockstep_results.py $(addprefix $(LOCKSTEP_OUT)/,$(LOCKSTEP_RUNS))
 

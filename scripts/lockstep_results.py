@@ -3,6 +3,12 @@ import argparse
 import pathlib
 import re
 
+RESETS = ("rst_core_n", "rst_fab_n", "both")
+SWEEP_LINE = re.compile(r"lockstep sweep: (\S+) in the (\S+) crossing by (\S+) cycle: (\d+) cycles, cases ?([\d ]*)$")
+RUN_LINE = re.compile(r"lockstep run: seed (\d+), .* at ([\d.]+) ns, clk_fab phase (\d+) of (\d+) \(first edge at ([\d.]+) ns\)")
+ACCESS_LINE = re.compile(r"lockstep access: after (\S+), (\d+) MAC words at the first clk_fab edge, taken at edge (\d+) to (\d+); "
+                         r"(\d+) write-backs and (\d+) seed-ready at the first clk_core edge, taken at edge (\d+) to (\d+)")
+
 
 def judge(run):
     status_file = run.with_suffix(".status")
@@ -28,9 +34,12 @@ def judge(run):
         return "broken", f"no comparison summary (exit {status}): {last[:100]}", milliseconds
     if status != 0:
         return "broken", f"exit {status}", milliseconds
-    if run.parent.name == "random":
+    kind = run.parent.name
+    if kind in ("random", "sweep"):
         if not any(line.startswith("lockstep run: resets") for line in lines):
             return "broken", "no run summary", milliseconds
+        if kind == "sweep" and not any(re.match(r"lockstep sweep: [1-9]\d* cases", line) for line in lines):
+            return "broken", "no sweep cases", milliseconds
     else:
         own = [line for line in lines if not line.startswith("- ") and not line.startswith("lockstep:")]
         if any("BENCH FAIL" in line for line in own) or not own or own[-1] != "BENCH PASS":
@@ -39,6 +48,10 @@ def judge(run):
     note = compared[0].split(": ", 1)[1].split(",")[0]
     if not allowed:
         return "broken", "unreadable comparison summary", milliseconds
+    for line in lines:
+        match = RUN_LINE.match(line)
+        if match:
+            note = f"{float(match.group(2)):.2f} ns, phase {match.group(3)}; " + note
     if int(allowed.group(1)) or int(allowed.group(2)):
         note += f", {allowed.group(1)} counter and {allowed.group(2)} seed word differences allowed"
     for line in lines:
@@ -46,6 +59,70 @@ def judge(run):
         if met and (int(met.group(1)) or int(met.group(2))):
             note += f"; {met.group(1)} clears met by rst_fab_n, {met.group(2)} seed writes met"
     return "pass", note, milliseconds
+
+
+def coverage(runs):
+    cases = {}
+    phases = {}
+    counts = {"cases": 0, "redone": 0, "no room": 0}
+    access = {name: {"words": 0, "write-backs": 0, "seed-ready": 0, "word edges": set(), "write-back edges": set()}
+              for name in RESETS}
+    for run in runs:
+        log_file = run.with_suffix(".log")
+        if not log_file.exists():
+            continue
+        period = None
+        for line in log_file.read_text(errors="replace").splitlines():
+            match = RUN_LINE.match(line)
+            if match:
+                period = float(match.group(2))
+                phases.setdefault((run.parent.name, period), set()).add((int(match.group(3)), float(match.group(5))))
+            match = SWEEP_LINE.match(line)
+            if match and period is not None:
+                row = cases.setdefault((period,) + match.group(1, 2, 3), [])
+                for offset, count in enumerate(int(word) for word in match.group(5).split()):
+                    row.extend([0] * (offset + 1 - len(row)))
+                    row[offset] += count
+            match = re.match(r"lockstep sweep: (\d+) cases, (\d+) passes redone, (\d+) cycles without room", line)
+            if match:
+                for name, value in zip(("cases", "redone", "no room"), match.groups()):
+                    counts[name] += int(value)
+            match = ACCESS_LINE.match(line)
+            if match:
+                words, word_low, word_high, backs, ready, back_low, back_high = map(int, match.groups()[1:])
+                entry = access[match.group(1)]
+                entry["words"] += words
+                entry["write-backs"] += backs
+                entry["seed-ready"] += ready
+                if words:
+                    entry["word edges"].update((word_low, word_high))
+                if backs:
+                    entry["write-back edges"].update((back_low, back_high))
+    return cases, phases, counts, access
+
+
+def print_coverage(runs):
+    cases, phases, counts, access = coverage(runs)
+    for (kind, period), found in sorted(phases.items()):
+        starts = ", ".join(f"{start:.3f}" for _, start in sorted(found))
+        print(f"lockstep coverage: {kind} runs at {period:.2f} ns, {len(found)} clk_fab phases (first edge at {starts} ns)")
+    if cases:
+        print("lockstep coverage: sweep cases at 30 ns, by reset, crossing and cycle of the clock, each offset's count over the phases")
+        for key in sorted(cases, key=lambda key: (key[0], RESETS.index(key[1]), key[2], key[3])):
+            period, reset, crossing, clock = key
+            row = cases[key]
+            print(f"  {period:.2f} ns  {reset:10s}  {crossing:6s}  {clock:8s}  {len(row):2d} offsets: {' '.join(map(str, row))}")
+        print(f"lockstep coverage: {counts['cases']} sweep cases, {counts['redone']} passes redone, "
+              f"{counts['no room']} cycles without room clear of the edges")
+    for reset, entry in access.items():
+        if not entry["words"]:
+            continue
+        text = (f"lockstep coverage: after {reset}, {entry['words']} MAC words offered at the first clk_fab edge of the "
+                f"north side's release, taken at edge {min(entry['word edges'])} to {max(entry['word edges'])}")
+        if entry["write-backs"]:
+            text += (f"; {entry['write-backs']} write-backs and {entry['seed-ready']} seed-ready at the first clk_core "
+                     f"edge, write-backs taken at edge {min(entry['write-back edges'])} to {max(entry['write-back edges'])}")
+        print(text)
 
 
 def main():
@@ -57,17 +134,20 @@ def main():
     counts = {}
     total = 0
     wrong = 0
+    caught = 0
     for run in args.runs:
         verdict, note, milliseconds = judge(run)
         counts[verdict] = counts.get(verdict, 0) + 1
         total += milliseconds
         print(f"{run.parent.name + '/' + run.name:28s} {verdict:8s} {milliseconds / 1000:7.1f} s  {note}")
-        if args.port and (verdict in ("broken", "bench") or (verdict == "differs" and not note.startswith(args.port + " "))):
+        if args.port and verdict == "differs" and note.startswith(args.port + " "):
+            caught += 1
+        elif args.port and verdict != "pass":
             wrong += 1
     print(f"lockstep: {total / 1000:.1f} s of simulation in {len(args.runs)} runs")
+    print_coverage(run for run in args.runs if run.parent.name in ("random", "sweep"))
 
     if args.port:
-        caught = counts.get("differs", 0)
         print(f"lockstep: {caught} runs found {args.port} first, {wrong} failed otherwise, "
               f"{counts.get('pass', 0)} passed")
         return 0 if caught > 0 and wrong == 0 else 1

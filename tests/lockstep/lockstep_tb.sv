@@ -3,20 +3,21 @@
 module lockstep_tb;
 
   // TIMING
-  localparam real FAB_PERIOD_NS = 10.0;
-  localparam real FAB_PHASE_NS  = 3.333;      // off the grid of both periods, as in the bench
-  localparam int  RESET_MIN_PS  = 30000;      // three clk_fab cycles
-  localparam int  RESET_MAX_PS  = 600000;
-  localparam int  EDGE_GAP_PS   = 20;         // no reset edge comes closer to a clock edge
+  localparam real FAB_PERIOD_NS  = 10.0;
+  localparam int  FAB_PERIOD_PS  = 10000;
+  localparam int  PHASES         = 8;          // clk_fab phases over a clk_core period
+  localparam int  RESET_MIN_PS   = 30000;      // three clk_fab cycles
+  localparam int  RESET_MAX_PS   = 600000;
+  localparam int  EDGE_GAP_PS    = 20;         // no reset edge comes closer to a clock edge
 
   // TRAFFIC
-  localparam int  ARM_LEAD      = 40;         // clk_core cycles from a descriptor to its preamble
-  localparam int  RESET_EVERY   = 10000;      // mean clk_core cycles between resets
-  localparam int  QUIET_EVERY   = 150;        // one packet in this many starts a quiet phase
-  localparam int  POLL_WAIT     = 300;        // clk_fab cycles between STATUS reads
-  localparam int  BURSTS_AHEAD  = 6;
-  localparam int  MAC_TERMINALS  = 48;        // bursts use terminals below, MAC seed writes the rest
-  localparam int  CONTEXT_SETTLE = 400;       // clk_core cycles for the last context write to land
+  localparam int  ARM_LEAD       = 40;         // clk_core cycles from a descriptor to its preamble
+  localparam int  RESET_EVERY    = 10000;      // mean clk_core cycles between resets
+  localparam int  QUIET_EVERY    = 150;        // one packet in this many starts a quiet phase
+  localparam int  POLL_WAIT      = 300;        // clk_fab cycles between STATUS reads
+  localparam int  BURSTS_AHEAD   = 6;
+  localparam int  MAC_TERMINALS  = 48;         // bursts use terminals below, MAC seed writes the rest
+  localparam int  CONTEXT_SETTLE = 400;        // clk_core cycles for the last context write to land
 
   // PORTS
   logic         clk_core = 1'b0;
@@ -96,7 +97,12 @@ module lockstep_tb;
   int  seed = 1;
   int  run_cycles = 200000;
   real core_period_ns = 6.25;
+  int  phase_index = 0;                      // clk_fab starts (phase_index + 1/2) / PHASES of a clk_core period in
+  bit  sweep = 1'b0;
+  int  core_period_ps;
   int  core_half_ps;
+  int  fab_phase_ps;
+  bit  configured = 1'b0;
 
   // RANDOM NUMBERS
   // Each process draws from its own generator, so that a change in one
@@ -150,8 +156,31 @@ module lockstep_tb;
   int  resets_minimum = 0;
   int  resets_mid_packet = 0;
 
+  // ACCESS AFTER RESET
+  // From a reset on, a MAC word is offered and held until it is taken, so it
+  // meets the first clk_fab edge after the north side's release. After a
+  // clk_core reset a write-back is held the same way, with eq_seed_ready high.
+  bit  mac_offer_held = 1'b0;
+  bit  south_offer_held = 1'b0;
+  int  reset_kind = 3;                       // 1 rst_core_n, 2 rst_fab_n, 3 both
+  int  north_up_edges = 0;                   // edges since release 1.6's north side left reset
+  int  core_up_edges = 0;
+  int  words_first [4];                      // offered at the first edge after the release
+  int  write_backs_first [4];
+  int  seed_ready_first [4];
+  int  word_taken_at [4][2];                 // edge of the take after the release, least and most
+  int  write_back_taken_at [4][2];
+
+  task automatic note_taken(ref int taken_at [4][2], input int kind, input int at);
+    if (taken_at[kind][1] == 0 || at < taken_at[kind][0])
+      taken_at[kind][0] = at;
+    if (at > taken_at[kind][1])
+      taken_at[kind][1] = at;
+  endtask
+
   // CLOCKS
   initial begin
+    wait (configured);
     #(core_period_ns / 2.0);
     forever begin
       clk_core = 1'b1;
@@ -162,7 +191,8 @@ module lockstep_tb;
   end
 
   initial begin
-    #(FAB_PHASE_NS);
+    wait (configured);
+    #(fab_phase_ps / 1000.0);
     forever begin
       clk_fab = 1'b1;
       #(FAB_PERIOD_NS / 2.0);
@@ -170,6 +200,8 @@ module lockstep_tb;
       #(FAB_PERIOD_NS / 2.0);
     end
   end
+
+  int fab_cycle = 0;                         // counted by the MAC process
 
   always @(posedge clk_core)
     core_cycle++;
@@ -340,6 +372,8 @@ module lockstep_tb;
     int kind = below(MAC, 100);
     int terminal = below(MAC, 64);
 
+    packet_position = 0;
+
     // Every context is written before the first descriptor. An unwritten
     // word is unknown in the four-state simulator, and release 1.6's burst
     // control keeps its write-back data on an unknown change flag where 1.7's
@@ -427,6 +461,14 @@ module lockstep_tb;
   endtask
 
   always @(posedge clk_fab) begin
+    fab_cycle++;
+    north_up_edges = dut.u_release.north_fab_rst_n === 1'b1 ? north_up_edges + 1 : 0;
+    if (mac_offer_held && north_up_edges == 1) begin
+      if (mac_in_valid !== 1'b1)
+        $fatal(1, "lockstep_tb: no MAC word offered at the first clk_fab edge after the release (%0.3f ns)", $realtime);
+      words_first[reset_kind]++;
+    end
+
     if (north_cut) begin
       north_cut = 1'b0;
       if (packet_position > 0 && packet_position < packet_length) begin
@@ -438,6 +480,7 @@ module lockstep_tb;
       poll_sent = 1'b0;
       status_outstanding = 0;
       status_ignore_until = core_cycle + 400;
+      marked_offer = 1'b0;
       if (core_cleared) begin
         // a clk_core reset empties the descriptor queue, so settings may follow
         core_cleared = 1'b0;
@@ -446,7 +489,19 @@ module lockstep_tb;
         settings_left = between(MAC, 1, 8);
         settings_phases++;
       end
+      if (!stopping) begin
+        make_packet();
+        mac_offer_held = 1'b1;
+      end
     end else if (mac_in_valid && mac_in_ready) begin
+      if (mac_offer_held) begin
+        mac_offer_held = 1'b0;
+        note_taken(word_taken_at, reset_kind, north_up_edges);
+      end
+      if (marked_offer) begin
+        marked_offer = 1'b0;
+        seen[TAKE] = now_ps();
+      end
       if (packet_position == 0)
         packets_sent[packet[0][31:28]]++;
       if (packet_position == 0 && packet[0] == 32'h3000_0005)
@@ -475,12 +530,18 @@ module lockstep_tb;
       end
     end
 
-    if (packet_position == packet_length && !stopping && chance(MAC, 30)) begin
-      make_packet();
+    if (packet_position == packet_length && marked_edge > 0 && fab_cycle >= marked_edge) begin
+      packet[0] = marked_header;
+      packet_length = 1;
       packet_position = 0;
+      marked_edge = 0;
+      marked_offer = 1'b1;
+    end else if (packet_position == packet_length && !stopping && !north_hold && chance(MAC, 30)) begin
+      make_packet();
     end
 
-    if (packet_position < packet_length && ((mac_in_valid && !mac_in_ready) || chance(MAC, 70))) begin
+    if (packet_position < packet_length
+        && ((mac_in_valid && !mac_in_ready) || mac_offer_held || marked_offer || chance(MAC, 70))) begin
       mac_in_valid <= 1'b1;
       mac_in_data <= packet[packet_position];
     end else begin
@@ -497,6 +558,10 @@ module lockstep_tb;
 
   always @(posedge clk_fab) begin
     if (mac_out_valid && mac_out_ready) begin
+      if (egress_position == 0 && mac_out_data == marked_answer && seen[FRAME] >= 0)
+        answer_words = 1;
+      else if (answer_words > 0 && ++answer_words == 3)
+        seen[OUT] = now_ps();
       if (egress_position == 0) begin
         egress_header = mac_out_data;
         egress_packets[mac_out_data[31:28]]++;
@@ -527,7 +592,7 @@ module lockstep_tb;
         ready_mode_left = between(EGRESS, 20, 400);
     end
     ready_mode_left--;
-    mac_out_ready <= chance(EGRESS, ready_percent);
+    mac_out_ready <= egress_steady || chance(EGRESS, ready_percent);
   end
 
   always @(negedge rst_fab_n)
@@ -541,6 +606,14 @@ module lockstep_tb;
   int seed_percent = 100;
 
   always @(posedge clk_core) begin
+    core_up_edges = dut.u_release.core_rst_n === 1'b1 ? core_up_edges + 1 : 0;
+    if (south_offer_held && core_up_edges == 1) begin
+      if (eq_wb_valid !== 1'b1 || eq_seed_ready !== 1'b1)
+        $fatal(1, "lockstep_tb: no write-back or no seed-ready at the first clk_core edge after the release (%0.3f ns)", $realtime);
+      write_backs_first[reset_kind]++;
+      seed_ready_first[reset_kind]++;
+    end
+
     if (eq_seed_valid && eq_seed_ready)
       beats_taken++;
     if (fft_valid)
@@ -557,15 +630,19 @@ module lockstep_tb;
       endcase
     end
     seed_mode_left--;
-    eq_seed_ready <= chance(SOUTH, seed_percent);
 
     if (eq_wb_valid && eq_wb_ready) begin
       write_backs++;
       if (eq_wb_addr == last_seed_write)
         write_backs_met++;
+      if (south_offer_held) begin
+        south_offer_held = 1'b0;
+        note_taken(write_back_taken_at, reset_kind, core_up_edges);
+      end
     end
+    eq_seed_ready <= south_offer_held || chance(SOUTH, seed_percent);
     if (!(eq_wb_valid && !eq_wb_ready)) begin
-      if (!stopping && chance(SOUTH, 4)) begin
+      if (!stopping && (south_offer_held || chance(SOUTH, 4))) begin
         eq_wb_valid <= 1'b1;
         eq_wb_addr <= chance(SOUTH, 15) ? last_seed_write : 10'(draw(SOUTH));
         eq_wb_data <= draw(SOUTH);
@@ -575,19 +652,28 @@ module lockstep_tb;
     end
   end
 
+  always @(negedge rst_core_n)
+    south_offer_held = !stopping;
+
   // RESETS
   // A reset falls at a random time, at least EDGE_GAP_PS from every edge of
   // either clock, and lasts the minimum of 30 ns or longer.
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic bit clear_at(longint at);
+    longint core_phase = at % core_half_ps;
+    longint fab_phase = (at - fab_phase_ps) % 5000;
+    if (fab_phase < 0)
+      fab_phase += 5000;
+    return core_phase >= EDGE_GAP_PS && core_phase <= core_half_ps - EDGE_GAP_PS &&
+           fab_phase >= EDGE_GAP_PS && fab_phase <= 5000 - EDGE_GAP_PS;
+  endfunction
+
   function automatic longint clear_of_edges(longint at);
-    longint core_phase;
-    longint fab_phase;
     for (int tries = 0; tries < 100; tries++) begin
-      core_phase = at % core_half_ps;
-      fab_phase = (at - longint'(FAB_PHASE_NS * 1000.0)) % 5000;
-      if (fab_phase < 0)
-        fab_phase += 5000;
-      if (core_phase >= EDGE_GAP_PS && core_phase <= core_half_ps - EDGE_GAP_PS &&
-          fab_phase >= EDGE_GAP_PS && fab_phase <= 5000 - EDGE_GAP_PS)
+      if (clear_at(at))
         return at;
       at += 7;
     end
@@ -600,10 +686,230 @@ module lockstep_tb;
       core_cleared = 1'b1;
   end
 
+  task automatic pulse_reset(int kind, longint start_ps, int length_ps);
+    longint end_ps = clear_of_edges(start_ps + length_ps);
+    #((start_ps - now_ps()) / 1000.0);
+    reset_kind = kind;
+    if (kind != 2)
+      rst_core_n = 1'b0;
+    if (kind != 1)
+      rst_fab_n = 1'b0;
+    #((end_ps - start_ps) / 1000.0);
+    rst_core_n = 1'b1;
+    rst_fab_n = 1'b1;
+    resets[kind]++;
+    if (length_ps == RESET_MIN_PS)
+      resets_minimum++;
+  endtask
+
+  // RESET SWEEP
+  // A case stops the MAC after some traffic, waits until nothing is in flight
+  // on the north side and no burst is scheduled, and sends a context read
+  // twice, a whole number of common periods of the two clocks apart. The first
+  // pass times the crossings, and a reset of minimum length cuts the second
+  // inside the chosen cycle.
+  typedef enum int {TAKE, PUSH, POP, FRAME, OUT, EVENTS} event_t;
+
+  localparam int    SWEEP_TRAFFIC_MIN = 200;        // clk_core cycles of traffic ahead of a case
+  localparam int    SWEEP_TRAFFIC_MAX = 2000;
+  localparam int    SWEEP_QUIET       = 16;         // clk_core cycles with nothing in flight
+  localparam int    SWEEP_WAIT        = 200000;     // clk_core cycles to reach a state
+  localparam int    SWEEP_REDO        = 8;
+  localparam int    MAX_OFFSETS       = 40;
+  localparam string RESET_NAME [4]    = '{"", "rst_core_n", "rst_fab_n", "both"};
+  localparam string CROSSING_NAME [2] = '{"packet", "report"};
+  localparam string CLOCK_NAME [2]    = '{"clk_fab", "clk_core"};
+
+  bit          north_hold = 1'b0;                   // the MAC starts no packet of its own
+  bit          egress_steady = 1'b0;                // mac_out_ready held high
+  bit          sweep_done = 1'b0;
+  int          marked_edge = 0;                     // clk_fab edge that offers the marked packet
+  bit          marked_offer = 1'b0;
+  logic [31:0] marked_header = '1;
+  logic [31:0] marked_answer = '1;
+  longint      seen [EVENTS] = '{-1, -1, -1, -1, -1};
+  int          answer_words = 0;
+  longint      common_ps;                           // the edges of both clocks repeat with this period
+  longint      replay_ps;                           // between the two passes, a whole number of those
+  int          sweep_cases [4][2][2][MAX_OFFSETS];  // kind, crossing, clock, offset
+  int          sweep_cycles [4][2][2];
+  int          sweep_total = 0;
+  int          sweep_redone = 0;
+  int          sweep_no_room = 0;
+
+  always @(posedge clk_fab)
+    if (dut.u_release.u_ingress_fifo.wr_push === 1'b1 && dut.u_release.u_ingress_fifo.wr_data === marked_header
+        && seen[PUSH] < 0)
+      seen[PUSH] = now_ps();
+
+  always @(posedge clk_core) begin
+    if (dut.u_release.ing_rd_valid === 1'b1 && dut.u_release.ing_rd_ready === 1'b1
+        && dut.u_release.ing_rd_data === marked_header && seen[POP] < 0)
+      seen[POP] = now_ps();
+    if (dut.u_release.egr_wr_valid === 1'b1 && dut.u_release.egr_wr_ready === 1'b1
+        && dut.u_release.egr_wr_data === marked_answer && seen[POP] >= 0 && seen[FRAME] < 0)
+      seen[FRAME] = now_ps();
+  end
+
+  function automatic bit north_quiet();
+    return packet_position == packet_length && !mac_in_valid && !mac_out_valid && !marked_offer
+        && !mac_offer_held && !south_offer_held
+        && dut.u_release.status_queued == 3'd0 && dut.u_release.status_armed === 1'b0
+        && dut.u_release.status_tracking === 1'b0 && dut.u_release.status_confirmed === 1'b0
+        && dut.u_release.u_ingress_fifo.wr_ptr_q === dut.u_release.u_ingress_fifo.rd_ptr_q
+        && dut.u_release.u_egress_fifo.wr_ptr_q === dut.u_release.u_egress_fifo.rd_ptr_q
+        && dut.u_release.u_mac_if.in_valid === 1'b0
+        && dut.u_release.u_mac_if.u_parser.state_q == 0
+        && dut.u_release.u_report.count_q === 3'd0 && dut.u_release.u_report.active_q === 1'b0
+        && dut.u_release.u_mac_if.u_egress_buffer.sending_q === 1'b0
+        && dut.u_release.u_mac_if.u_egress_buffer.load_index_q === 2'd0;
+  endfunction
+
+  task automatic wait_quiet();
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < SWEEP_QUIET) begin
+      @(posedge clk_core);
+      quiet = north_quiet() ? quiet + 1 : 0;
+      if (++waited > SWEEP_WAIT)
+        $fatal(1, "lockstep_tb: the north side is still busy after %0d clk_core cycles", SWEEP_WAIT);
+    end
+  endtask
+
+  // Clock 0 is clk_fab, 1 clk_core.
+  function automatic longint edge_time(int clock, longint index);
+    return clock == 0 ? fab_phase_ps + index * FAB_PERIOD_PS : core_half_ps + index * core_period_ps;
+  endfunction
+
+  function automatic longint edge_before(int clock, longint at);
+    return clock == 0 ? (at - fab_phase_ps) / FAB_PERIOD_PS : (at - core_half_ps) / core_period_ps;
+  endfunction
+
+  function automatic int crossing_cycles(int clock, longint from_ps, longint to_ps);
+    return int'(edge_before(clock, to_ps - 1) - edge_before(clock, from_ps) + 1);
+  endfunction
+
+  // The reset falls (phase_index + 1/2) / PHASES into the part of the cycle
+  // that lies in the crossing, or the nearest time clear of both clocks'
+  // edges, so the runs of one period move it through the cycle.
+  function automatic longint assertion_time(int clock, longint from_ps, longint to_ps, int offset);
+    longint cycle_start = edge_time(clock, edge_before(clock, from_ps) + offset);
+    longint period = clock == 0 ? FAB_PERIOD_PS : core_period_ps;
+    longint low = cycle_start > from_ps ? cycle_start : from_ps;
+    longint high = cycle_start + period < to_ps ? cycle_start + period : to_ps;
+    longint at = low + (high - low) * (2 * phase_index + 1) / (2 * PHASES);
+    for (longint step = 0; step < high - low; step++) begin
+      if (at + step < high && clear_at(at + step))
+        return at + step;
+      if (at - step > low && clear_at(at - step))
+        return at - step;
+    end
+    return -1;
+  endfunction
+
+  task automatic marked_pass(int at_edge, output longint times [EVENTS]);
+    int waited = 0;
+    foreach (seen[e])
+      seen[e] = -1;
+    answer_words = 0;
+    marked_edge = at_edge;
+    while (seen[OUT] < 0 && waited < SWEEP_WAIT) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    times = seen;
+  endtask
+
+  // One case: returns the cycles of the crossing in the clock, as measured.
+  task automatic sweep_case(int kind, int crossing, int clock, int offset, output int cycles);
+    longint measured [EVENTS];
+    longint from_ps;
+    longint to_ps;
+    longint at_ps;
+    int     start_edge;
+    int     common_edges = int'(common_ps / FAB_PERIOD_PS);
+    int     replay_edges = int'(replay_ps / FAB_PERIOD_PS);
+    int     terminal;
+    bit     redo;
+
+    for (int attempt = 0; attempt <= SWEEP_REDO; attempt++) begin
+      north_hold = 1'b0;
+      egress_steady = 1'b0;
+      repeat (between(RESETS, SWEEP_TRAFFIC_MIN, SWEEP_TRAFFIC_MAX))
+        @(posedge clk_core);
+      north_hold = 1'b1;
+      egress_steady = 1'b1;
+      wait_quiet();
+
+      // measuring pass, on the common period of both clocks
+      terminal = below(RESETS, 64);
+      marked_header = {4'd5, 4'd0, 18'd0, 6'(terminal)};
+      marked_answer = {4'd5, 4'd2, 18'd0, 6'(terminal)};
+      start_edge = fab_cycle + 4;
+      start_edge += (common_edges - start_edge % common_edges) % common_edges;
+      marked_pass(start_edge, measured);
+      foreach (measured[e])
+        if (measured[e] < 0)
+          $fatal(1, "lockstep_tb: the marked packet %08h was not answered in the measuring pass", marked_header);
+      from_ps = crossing == 0 ? measured[PUSH] : measured[FRAME];
+      to_ps = crossing == 0 ? measured[POP] : measured[OUT];
+      cycles = crossing_cycles(clock, from_ps, to_ps);
+      if (cycles > MAX_OFFSETS)
+        $fatal(1, "lockstep_tb: a crossing of %0d cycles", cycles);
+      if (offset >= cycles)
+        return;
+      at_ps = assertion_time(clock, from_ps, to_ps, offset);
+      if (at_ps < 0) begin
+        sweep_no_room++;
+        return;
+      end
+
+      // the same pass again, cut by the reset
+      wait_quiet();
+      if (fab_cycle + 2 >= start_edge + replay_edges)
+        $fatal(1, "lockstep_tb: no room for the second pass");
+      foreach (seen[e])
+        seen[e] = -1;
+      answer_words = 0;
+      marked_edge = start_edge + replay_edges;
+      #((at_ps + replay_ps - now_ps()) / 1000.0);
+      redo = 1'b0;
+      foreach (measured[e])
+        if (measured[e] < at_ps ? seen[e] != measured[e] + replay_ps : seen[e] >= 0)
+          redo = 1'b1;
+      if (redo) begin
+        // something else moved on the north side, so this pass is not the one measured
+        sweep_redone++;
+        continue;
+      end
+      pulse_reset(kind, now_ps(), RESET_MIN_PS);
+      wait_quiet();
+      sweep_cases[kind][crossing][clock][offset]++;
+      sweep_total++;
+      return;
+    end
+    $fatal(1, "lockstep_tb: the second pass left the measured crossing %0d times", SWEEP_REDO + 1);
+  endtask
+
+  task automatic run_sweep();
+    int cycles;
+    for (int kind = 1; kind <= 3; kind++)
+      for (int crossing = 0; crossing < 2; crossing++)
+        for (int clock = 0; clock < 2; clock++) begin
+          cycles = 1;
+          for (int offset = 0; offset < cycles; offset++) begin
+            sweep_case(kind, crossing, clock, offset, cycles);
+            if (cycles > sweep_cycles[kind][crossing][clock])
+              sweep_cycles[kind][crossing][clock] = cycles;
+          end
+        end
+    north_hold = 1'b0;
+    egress_steady = 1'b0;
+    sweep_done = 1'b1;
+  endtask
+
   initial begin
-    longint now_ps;
-    longint start_ps;
-    longint end_ps;
+    longint now;
     int kind;
     int length_ps;
 
@@ -620,31 +926,41 @@ module lockstep_tb;
     repeat (CONTEXT_SETTLE)
       @(posedge clk_core);
 
-    forever begin
-      repeat (between(RESETS, RESET_EVERY / 4, 2 * RESET_EVERY))
-        @(posedge clk_core);
-      if (stopping)
-        break;
-      kind = between(RESETS, 1, 3);
-      length_ps = chance(RESETS, 50) ? RESET_MIN_PS : between(RESETS, RESET_MIN_PS, RESET_MAX_PS);
-      now_ps = longint'($realtime * 1000.0);
-      start_ps = clear_of_edges(now_ps + between(RESETS, 100, 20000));
-      end_ps = clear_of_edges(start_ps + length_ps);
-      #((start_ps - now_ps) / 1000.0);
-      if (kind != 2)
-        rst_core_n = 1'b0;
-      if (kind != 1)
-        rst_fab_n = 1'b0;
-      #((end_ps - start_ps) / 1000.0);
-      rst_core_n = 1'b1;
-      rst_fab_n = 1'b1;
-      resets[kind]++;
-      if (length_ps == RESET_MIN_PS)
-        resets_minimum++;
+    if (sweep) begin
+      run_sweep();
+    end else begin
+      forever begin
+        repeat (between(RESETS, RESET_EVERY / 4, 2 * RESET_EVERY))
+          @(posedge clk_core);
+        if (stopping)
+          break;
+        kind = between(RESETS, 1, 3);
+        length_ps = chance(RESETS, 50) ? RESET_MIN_PS : between(RESETS, RESET_MIN_PS, RESET_MAX_PS);
+        now = now_ps();
+        pulse_reset(kind, clear_of_edges(now + between(RESETS, 100, 20000)), length_ps);
+      end
     end
   end
 
   // MAIN
+  function automatic int common_period(int a, int b);
+    int x = a;
+    int y = b;
+    while (y != 0) begin
+      int r = x % y;
+      x = y;
+      y = r;
+    end
+    return a / x * b;
+  endfunction
+
+  function automatic string offsets(int kind, int crossing, int clock);
+    string text = "";
+    for (int offset = 0; offset < sweep_cycles[kind][crossing][clock]; offset++)
+      text = {text, offset ? " " : "", $sformatf("%0d", sweep_cases[kind][crossing][clock][offset])};
+    return text;
+  endfunction
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -652,16 +968,29 @@ module lockstep_tb;
       run_cycles = 200000;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 6.25;
-    core_half_ps = int'(core_period_ns * 500.0);
+    if (!$value$plusargs("phase=%d", phase_index))
+      phase_index = 0;
+    sweep = $test$plusargs("sweep");
+    core_period_ps = int'(core_period_ns * 1000.0);
+    core_half_ps = core_period_ps / 2;
+    fab_phase_ps = (2 * phase_index + 1) * core_period_ps / (2 * PHASES);
+    common_ps = common_period(FAB_PERIOD_PS, core_period_ps);
+    replay_ps = common_ps * ((1200000 + common_ps - 1) / common_ps);
     for (int stream = 0; stream < STREAMS; stream++) begin
       random_state[stream] = 32'h9e37_79b9 ^ (seed * 32'h0101_0101) ^ (stream << 20);
       for (int k = 0; k < 16; k++)
         void'(draw(stream_t'(stream)));
     end
     settings_left = between(MAC, 2, 8);
-    $display("lockstep run: seed %0d, %0d clk_core cycles at %0.3f ns", seed, run_cycles, core_period_ns);
+    configured = 1'b1;
+    $display("lockstep run: seed %0d, %0s at %0.3f ns, clk_fab phase %0d of %0d (first edge at %0.3f ns)",
+             seed, sweep ? "reset sweep" : $sformatf("%0d clk_core cycles", run_cycles), core_period_ns,
+             phase_index, PHASES, fab_phase_ps / 1000.0);
 
-    wait (core_cycle >= run_cycles);
+    if (sweep)
+      wait (sweep_done);
+    else
+      wait (core_cycle >= run_cycles);
     stopping = 1'b1;
     repeat (2000)
       @(posedge clk_core);
@@ -677,6 +1006,20 @@ module lockstep_tb;
              write_backs, write_backs_met);
     $display("lockstep run: resets %0d rst_core_n, %0d rst_fab_n, %0d both, %0d of minimum length, %0d cutting a packet; %0d settings phases",
              resets[1], resets[2], resets[3], resets_minimum, resets_mid_packet, settings_phases);
+    for (int kind = 1; kind <= 3; kind++)
+      $display("lockstep access: after %0s, %0d MAC words at the first clk_fab edge, taken at edge %0d to %0d; %0d write-backs and %0d seed-ready at the first clk_core edge, taken at edge %0d to %0d",
+               RESET_NAME[kind], words_first[kind], word_taken_at[kind][0], word_taken_at[kind][1],
+               write_backs_first[kind], seed_ready_first[kind], write_back_taken_at[kind][0], write_back_taken_at[kind][1]);
+    if (sweep) begin
+      for (int kind = 1; kind <= 3; kind++)
+        for (int crossing = 0; crossing < 2; crossing++)
+          for (int clock = 0; clock < 2; clock++)
+            $display("lockstep sweep: %0s in the %0s crossing by %0s cycle: %0d cycles, cases %0s",
+                     RESET_NAME[kind], CROSSING_NAME[crossing], CLOCK_NAME[clock],
+                     sweep_cycles[kind][crossing][clock], offsets(kind, crossing, clock));
+      $display("lockstep sweep: %0d cases, %0d passes redone, %0d cycles without room clear of the edges",
+               sweep_total, sweep_redone, sweep_no_room);
+    end
     $finish;
   end
 
