@@ -120,9 +120,9 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # where they fail: the final timing and floorplan checks, the tests of the
 # final checks and of the hand-off read-back, the scan shift through every
 # chain of the final netlist, the four-state reset check, the lockstep run
-# beside release 1.6, the unit proofs and the estimator's proof against it
-# with their tests, the
-# area audit and the manifest's folder check with their tests, the droop estimate
+# beside release 1.6 with its test and that of its interface rules, the unit
+# proofs and the estimator's proof against it with their tests, the area
+# audit and the manifest's folder check with their tests, the droop estimate
 # on sign-off's power and drop with its test, the timing correlation of the
 # flow with sign-off and its test, the stricter antenna deck on the final
 # GDS with its test, the current density of the grid with its test, the
@@ -142,6 +142,7 @@ signoff: final handoff
 	$(MAKE) formal || status=1; \
 	$(MAKE) lockstep || status=1; \
 	$(MAKE) test-lockstep || status=1; \
+	$(MAKE) test-lockstep-rules || status=1; \
 	$(MAKE) equiv-units || status=1; \
 	$(MAKE) test-equiv-units || status=1; \
 	$(MAKE) equiv-cordic || status=1; \

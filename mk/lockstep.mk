@@ -105,6 +105,55 @@ test-lockstep: $(RELEASE_1_6_DIR)/renamed.txt
 	python3 scripts/lockstep_results.py --port eq_seed_data $(addprefix $(LOCKSTEP_FAULT_DIR)/run/,$(LOCKSTEP_RUNS))
 	@echo "test-lockstep: PASS, the changed copy fails at eq_seed_data"
 
+# RULE CHECKS
+# Each interface rule that the stand-in checks in place of a difference is
+# shown refusing a changed copy. tests/lockstep/rules_tb.sv brings the
+# working copy to the rule, where the run must pass, and then the changed
+# copy, where the rule must stop the run and name its section. The settings
+# rule binds the MAC, so its changed copy is the stimulus (+breach).
+LOCKSTEP_RULES_TB := tests/lockstep/rules_tb.sv
+LOCKSTEP_RULES_DIR := $(LOCKSTEP_DIR)/rules
+LOCKSTEP_RULES := counter seed settings
+rule_patch_counter := tests/lockstep/missed_fab_reset.patch
+rule_patch_seed := tests/lockstep/seed_read_swap.patch
+rule_section_counter := Event counter clears
+rule_section_seed := Seed banks
+rule_section_settings := Detector and matched-filter settings
+rule_refusal_counter := refused: off by
+rule_refusal_seed := is not a value of the writes that met
+rule_refusal_settings := while a burst is scheduled
+rule_changed = $(if $(rule_patch_$(1)),$(LOCKSTEP_DIR)/rules_changed/$(1)/renamed.txt,$(LOCKSTEP_OUT)/renamed.txt)
+
+.PHONY: test-lockstep-rules
+
+$(LOCKSTEP_DIR)/rules_changed/%/renamed.txt: $(LOCKSTEP_ROOT)/design.json $(call design_files,$(LOCKSTEP_ROOT)) scripts/prefix_modules.py tests/lockstep/*.patch
+	rm -rf $(@D) && mkdir -p $(@D)/src
+	cp --parents design.json $(BENCH_RTL) $(@D)/src/
+	patch -s -p1 -d $(@D)/src < $(rule_patch_$*)
+	python3 scripts/prefix_modules.py --prefix working_ --out $(@D)/renamed $(addprefix $(@D)/src/,$(BENCH_RTL))
+	ls $(@D)/renamed/*.sv > $@
+
+# rules_run(run,working copy's renamed.txt,plusargs)
+define rules_run
+	@mkdir -p $(LOCKSTEP_RULES_DIR)
+	@start=$$(date +%s%N); \
+	  $(FOUR_STATE_SIM) -DFUNCTIONAL --top rules_tb $(KIT_MODELS) $$(cat $(RELEASE_1_6_DIR)/renamed.txt $(2)) \
+	    $(LOCKSTEP_FILES) $(LOCKSTEP_RULES_TB) $(3) > $(LOCKSTEP_RULES_DIR)/$(1).log 2>&1; status=$$?; \
+	  echo "$$status $$(( ($$(date +%s%N) - start) / 1000000 ))" > $(LOCKSTEP_RULES_DIR)/$(1).status
+
+endef
+
+test-lockstep-rules: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt $(foreach rule,$(LOCKSTEP_RULES),$(call rule_changed,$(rule)))
+	rm -rf $(LOCKSTEP_RULES_DIR)
+	$(foreach rule,$(LOCKSTEP_RULES),$(call rules_run,$(rule),$(LOCKSTEP_OUT)/renamed.txt,+scenario=$(rule)))
+	$(foreach rule,$(LOCKSTEP_RULES),$(call rules_run,$(rule)_changed,$(call rule_changed,$(rule)),+scenario=$(rule) $(if $(rule_patch_$(rule)),,+breach)))
+	@status=0; \
+	python3 scripts/lockstep_results.py $(addprefix $(LOCKSTEP_RULES_DIR)/,$(LOCKSTEP_RULES)) || status=1; \
+	$(foreach rule,$(LOCKSTEP_RULES),python3 scripts/lockstep_results.py --section "$(rule_section_$(rule))" \
+	  --refusal "$(rule_refusal_$(rule))" $(LOCKSTEP_RULES_DIR)/$(rule)_changed || status=1;) \
+	if [ $$status -ne 0 ]; then echo "test-lockstep-rules: FAIL"; exit 1; fi
+	@echo "test-lockstep-rules: PASS, each rule passes the working copy and refuses its changed copy"
+
 # UNIT PROOFS
 # Each unit in UNITS_KEPT, or else every unit that bsync instantiates but
 # those of UNITS_REPLACED, is proved equal to its release 1.6 module on its

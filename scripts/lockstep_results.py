@@ -26,7 +26,8 @@ def judge(run):
         if match:
             return "differs", f"{match.group(1)} at {match.group(2)}", milliseconds
         if line.startswith("lockstep: FAIL"):
-            return "broken", line.split("FAIL ", 1)[1][:100], milliseconds
+            text = line.split("FAIL ", 1)[1]
+            return ("refused" if "(interface, " in text else "broken"), text, milliseconds
 
     compared = [line for line in lines if re.match(r"lockstep: [1-9]\d* clk_core and \d+ clk_fab edges compared", line)]
     if not compared:
@@ -40,6 +41,9 @@ def judge(run):
             return "broken", "no run summary", milliseconds
         if kind == "sweep" and not any(re.match(r"lockstep sweep: [1-9]\d* cases", line) for line in lines):
             return "broken", "no sweep cases", milliseconds
+    elif kind == "rules":
+        if not any(line.startswith("rules_tb:") and "reached its rule" in line for line in lines):
+            return "broken", "the scenario did not reach its rule", milliseconds
     else:
         own = [line for line in lines if not line.startswith("- ") and not line.startswith("lockstep:")]
         if any("BENCH FAIL" in line for line in own) or not own or own[-1] != "BENCH PASS":
@@ -128,6 +132,8 @@ def print_coverage(runs):
 def main():
     parser = argparse.ArgumentParser(description="Verdict of the lockstep runs, from their logs and status files.")
     parser.add_argument("--port", help="the runs must fail, each that fails at this port first")
+    parser.add_argument("--section", help="the runs must fail, each refused by the rule of this interface section")
+    parser.add_argument("--refusal", default="", help="with --section, the words that the refusal must hold")
     parser.add_argument("runs", nargs="+", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -144,9 +150,14 @@ def main():
             caught += 1
         elif args.port and verdict != "pass":
             wrong += 1
+        if args.section and (f"(interface, {args.section})" not in note or args.refusal not in note):
+            wrong += 1
     print(f"lockstep: {total / 1000:.1f} s of simulation in {len(args.runs)} runs")
     print_coverage(run for run in args.runs if run.parent.name in ("random", "sweep"))
 
+    if args.section:
+        print(f"lockstep: {len(args.runs) - wrong} runs refused by {args.section}, {wrong} not")
+        return 0 if wrong == 0 else 1
     if args.port:
         print(f"lockstep: {caught} runs found {args.port} first, {wrong} failed otherwise, "
               f"{counts.get('pass', 0)} passed")
