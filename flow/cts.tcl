@@ -61,6 +61,29 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: SRAM clock pins moved $moved_levels levels up the tree in all"
 
+# FANOUT BUFFERS OVER THE LEAVES
+# A sg13g2_buf_2 that drives only leaf buffers gives them edges of about
+# 0.15 ns at the slow corner and takes 0.24 ns itself. On the 1.7 core these
+# stages set the latest registers, and the mean insertion missed 1.5 ns by
+# 5 to 60 ps, so each becomes a sg13g2_buf_4 (r125, r126).
+set upsized 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+    set all_buffers 1
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        if {![regexp {^sg13g2_buf_} [[[$term getInst] getMaster] getName]]} { set all_buffers 0; break }
+    }
+    if {!$all_buffers} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    incr upsized
+}
+puts "cts: $upsized buffers over the leaves upsized to sg13g2_buf_4"
+
 # CLOCK ROUTING RULE
 # Nets above the leaf level get double width and spacing on Metal3 to Metal5,
 # the layers that the router gives them (CLOCK_LAYERS). Leaf nets keep the

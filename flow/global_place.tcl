@@ -12,7 +12,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 
 # GLOBAL PLACEMENT
 set_dont_use {sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap* sg13g2_fill* sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll*}
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 global_connect
 estimate_parasitics -placement
 
