@@ -1,7 +1,9 @@
 # FLOORPLAN
 CORE_UTILIZATION = 0.54
 CORE_ASPECT = 1.6
-CORE_SIZE =
+# The 1.7 outline, as the rule gave it from the 1.7 netlist (r127), is kept
+# for later releases.
+CORE_SIZE = 1876.80 1183.14
 CORE_MARGINS = 30.72 15.12
 MACRO_HALO = 40
 MACRO_CHANNEL = 120
@@ -12,7 +14,9 @@ MAC_CHANNEL_LOGIC = 100
 PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 PIN_LAYERS_VERTICAL = Metal2 Metal4
 PIN_SPACING_TRACKS = 2
-PIN_REFERENCE = flow/pins_release_1_1.csv
+# The 1.7 pins, read from the r127 abstract; 1.1 to 1.6 kept those of 1.1
+# (flow/pins_release_1_1.csv).
+PIN_REFERENCE = flow/pins_release_1_7.csv
 
 # POWER GRID
 STRAP_WIDTH = 2.2
