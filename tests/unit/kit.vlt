@@ -6,3 +6,4 @@ lint_off -rule MULTIDRIVEN -file "*/rtl/cdc_fifo.sv" -match "*mem_q*"
 lint_off -rule MULTIDRIVEN -file "*/rtl/egress_buffer.sv" -match "*words_q*"
 lint_off -rule MULTIDRIVEN -file "*/rtl/burst_ctrl.sv" -match "*queue_*"
 lint_off -rule MULTIDRIVEN -file "*/rtl/nco.sv" -match "*entry_*"
+lint_off -rule MULTIDRIVEN -file "*/rtl/seeds.sv" -match "*req_*"
