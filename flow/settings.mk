@@ -53,7 +53,10 @@ SPARE_UNIT_EXTRA = flop2 sg13g2_sdfrbpq_1
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_MAX_SKEW = 0.15
-SRAM_CLOCK_LEVELS = 3
+# On the 1.7 core the SRAMs' leaves sit a level deeper, and three levels up
+# left the DL2 read at +0.467 ns by sign-off (r127); four give +0.568 ns
+# (r128).
+SRAM_CLOCK_LEVELS = 4
 SRAM_CLOCK_LEAD = 0.3
 CLOCK_INSERTION_MAX = 1.5
 CLOCK_SKEW_MAX = 0.30
