@@ -39,6 +39,9 @@ release  commit       change
 1.6      ``bb47ae2``  the 1.5 function, outline and pins in a new layout
                       with a sixth of the hold cells, lower rail stacks
                       and the synchronizers' failure rate
+1.7      see below    the 1.6 function at every port in a smaller
+                      outline, with 11% less cell area and new pin
+                      places
 =======  ===========  ==================================================
 
 Each release rebuilds from its commit with ``make signoff``. ``make
@@ -219,7 +222,11 @@ the file names are the same in every release, so the 1.2 files replace the
 Outline and pins
 ----------------
 
-The outline is 1,988.64 x 1,243.62 um (r12), the abstract's ``SIZE``, and
+From release 1.7 the outline is 1,938.24 x 1,213.38 um (r127), the
+abstract's ``SIZE``, and the pins lie in the spans of the second table
+below. Releases 1.0 to 1.6 had the outline and spans of the first table.
+
+The outline of 1.0 to 1.6 was 1,988.64 x 1,243.62 um (r12), the abstract's ``SIZE``, and
 the GDS boundary (``prBoundary``) equals it. The long edges face north and
 south. Every signal pin is a 0.20 x 0.72 um shape on the die edge, at
 least two tracks from the next pin of its layer: 0.96 um on Metal2 and
@@ -241,6 +248,44 @@ south  ``scan_in``, ``scan_out``, in chain order     Metal2          16    x 721
 south  ``scan_en``                                   Metal4          1     x 823.7
 south  ``test_mode``                                 Metal2          1     x 823.7
 =====  ============================================  ==============  ====  ==========================
+
+Release 1.7 keeps every pin's side, its order along the side, its layer and
+its shape, and moves each group along its edge to the same share of the
+span that the new macro places give it. The chip needs the new abstract and
+a new place for the block, and its wires to the block's pins move with
+them. Spans of 1.7, counted from the south-west corner:
+
+=====  ============================================  ==============  ====  ==========================
+edge   ports                                         layers          pins  span (um, r127)
+=====  ============================================  ==============  ====  ==========================
+west   ``dec_valid``, ``dec_i``, ``dec_q``           Metal3, Metal5  21    y 745.5 to 758.9
+west   ``clk_core``                                  Metal3          1     y 587.6
+west   ``rst_core_n``                                Metal3          1     y 764.0
+east   ``fft_*``                                     Metal3, Metal5  62    y 417.1 to 772.4
+north  ``mac_*``                                     Metal2, Metal4  68    x 817.9 to 1,112.6
+north  ``clk_fab``                                   Metal4          1     x 986.9
+north  ``rst_fab_n``                                 Metal2          1     x 781.4
+south  ``eq_*``                                      Metal2, Metal4  192   x 1,302.2 to 1,480.8
+south  ``scan_in``, ``scan_out``, in chain order     Metal2          16    x 672.5 to 686.9
+south  ``scan_en``                                   Metal4          1     x 774.2
+south  ``test_mode``                                 Metal2          1     x 774.2
+=====  ============================================  ==============  ====  ==========================
+
+Each group's move from 1.6 to 1.7:
+
+=====  ====  =====  ======================  ======================  ========
+group  pins  edge   1.6 (um)                1.7 (um)                moved
+=====  ====  =====  ======================  ======================  ========
+west   23    west   y 617.40 to 793.80      y 587.58 to 763.98      -29.82
+east   62    east   y 425.04 to 780.36      y 417.06 to 772.38      -7.98
+north  70    north  x 831.36 to 1,162.56    x 781.44 to 1,112.64    -49.92
+eq     192   south  x 1,352.64 to 1,531.20  x 1,302.24 to 1,480.80  -50.40
+test   18    south  x 721.92 to 823.68      x 672.48 to 774.24      -49.44
+=====  ====  =====  ======================  ======================  ========
+
+The supply pins are the 14 TopMetal1 VSS-VDD pairs of the grid, every
+141.60 um from 13.60 um inside the west edge (1.6: 14 pairs every
+145.44 um).
 
 The hand-off check reads the abstract back with the platform's technology
 LEF and the kit's cell and SRAM LEFs. Every port of the final netlist is a

@@ -2198,3 +2198,35 @@ every object is found and placed by query against the new core:
   from a sign-off power run of the first 1.7 layout.
 * Scan chains are cut into bands from west to east as before, and the CI
   floorplan check holds the placed design to the new outline.
+
+Results
+~~~~~~~
+
+The final netlist of 1.7 (r127) has 747,332 um2 of standard cells, 94,518
+um2 or 11.2% under 1.6's, with 7,050 registers against 7,317. The
+restarting estimator saved 35,614 um2, the enables behind clock gates about
+39,000 um2 over nine units, and the higher synthesis effort 7,088 um2; the
+matched filter's maximum registers keep their enable, which draws 0.22 mW
+less than the 2,978 um2 it saved. Per change and per unit the figures are
+in the run record of r85 to r127.
+
+The rule of RTL freeze then gives a core of 1,876.80 x 1,183.14 um
+(53.5% full) and a die of 1,938.24 x 1,213.38 um, 2,351,822 um2 against
+1.6's 2,473,112 um2. Both are kept in the settings, and the pins of r127 in
+``flow/pins_release_1_7.csv``.
+
+On the new core the ``clk_core`` tree came out slower than 1.6's. The
+registers sit closer together without their enable multiplexers, so the
+leaves drive six to eight registers where they drove four to six, and the
+stage above them was often a ``buf_2`` that takes 0.24 ns. The flow now
+makes those stages ``buf_4`` and keeps placement draw 2. The SRAM read
+clocks, whose leaves now sit a level deeper, climb four nets instead of
+three, so that the DL2 read keeps its 0.475 ns floor. The release layout
+(r128) has a mean insertion of 1.482 ns with 0.293 ns of skew, setup
++0.568 ns at 6.25 ns and hold +0.134 ns against a need of 0.106 ns.
+
+Three of the recovery's targets are missed, with their causes in the run
+record of r85 to r128: power is 86.82 and 77.17 mW, 0.63 and 0.55 mW over
+1.6's, mostly in the faster clock tree; 1,142 hold cells are placed
+against 1,000; and the ECO routes 2,455 nets again against 1,000, after the
+hold repair on the global routes took setup down to +0.162 ns.

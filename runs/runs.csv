@@ -86,3 +86,10 @@ r81,synth,,,,,,57202,830812,,,bb47ae2,"synthesis trial, margin 0.0 ns: 11038 um2
 r82,synth,,,,,,57569,834745,,,bb47ae2,"synthesis trial, margin 0.2 ns: 7105 um2 less"
 r83,synth,,,,,,57149,834592,,,bb47ae2,"synthesis trial, high effort: 7258 um2 less"
 r84,synth,,,,,,54846,814552,,,bb47ae2,"synthesis trial, FIFO words and report entries without their own enable behind the clock gate: 27298 um2 less"
+r85,final,,,,,,,,,,bb47ae2,"release 1.6 rebuilt from a clean clone of bb47ae2 (make final, 4 threads): final DEF and netlist byte-equal to r77's, GDS content equal"
+r86,eco,+0.484,0.000,+0.118,,,,,,0.503,342fad0,"first 1.7 layout: restarting estimator alone on the derived outline (die 1984.32 x 1243.62 um); estimator class +0.492 ns at the slow corner"
+r87,signoff,+0.558,0.000,+0.129,,0,,,,0.549,bbeb1a1,"estimator and enables (FIFOs to matched filter); sign-off partial: 86.98 mW; clock report failed, mean insertion 1.622 ns; droop passed; decap targets taken from it"
+r88,eco,+0.452,0.000,+0.118,,,,,,,bbeb1a1,"r87 at high synthesis effort: 752513 um2 of cells, 86.38 mW by sign-off's power"
+r89-r126,eco,,,,,,,,,,643e12f,"tree trials on the final RTL: placement draws, cluster size and diameter, skew limit, root and leaf cells, slew aim, SRAM levels; mean insertion 1.459 to 1.794 ns; table in runs/r85_layout_1_7.rst"
+r127,signoff,+0.467,0.000,+0.124,,0,,,,0.727,ece26ee,"buf_4 over the leaves, draw 2, outline and pins kept: insertion 1.481 ns skew 0.264 ns; sign-off partial record run: DL2 read +0.467 ns under the 0.475 floor, 86.47 mW"
+r128,signoff,+0.568,0.000,+0.134,,0,60260,956808,,0.727,b4e861c,"SRAM read clocks four levels up: sign-off partial runs with --record on both configurations (160 MHz +0.568 ns 86.82 mW; 142 MHz +1.358 ns 77.17 mW), hold +0.134 ns against a need of 0.106 ns; insertion 1.482 ns skew 0.293 ns; 1142 hold cells; ECO 640 buffers, 251 resized, 2455 nets routed again"
