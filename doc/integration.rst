@@ -162,6 +162,30 @@ mask. For the chip:
 * Synchronizers: the block gives its synchronizers' failure rate
   (Synchronizer failure rate below).
 
+Release 1.7 keeps the ports, registers, packets, resets and cycle behaviour
+of 1.6 at every functional port, at both grades, in a smaller outline. It
+is a new layout from new RTL: the frequency estimator restarts on each new
+maximum, and registers behind clock gates load without a multiplexer of
+their own. For the chip:
+
+* Outline and pins: the die is 1,938.24 x 1,213.38 um (1.6: 1,988.64 x
+  1,243.62 um). Every pin keeps its side, order, layer and shape, and each
+  group moves along its edge (Outline and pins below). The chip needs the
+  new abstract, a new place for the block and new wires to its pins.
+* Power grid: 14 TopMetal1 pairs every 141.60 um, with the stacks of 1.6.
+* Timing: setup at the slow corner +0.568 ns at 160 MHz and +1.358 ns at
+  142 MHz, hold at the fast corner +0.134 ns in both modes, against a droop
+  need of 0.106 ns on this layout. The mean ``clk_core`` insertion is
+  1.482 ns by the flow's clock report with 0.293 ns of skew. The views are
+  timed from the 1.7 layout and bound the flat block as before.
+* Power: 86.8 mW at 160 MHz and 77.2 mW at 142 MHz on the sign-off
+  workload, 0.6 mW more than 1.6 at each grade.
+* Cells: 60,260 placed without decap and fill (69,117 in 1.6), 1,142 of
+  them hold cells.
+* Scan: the eight chains are cut again by location on the new core, so
+  their lengths and last flops differ from 1.6's; ``scan_out`` in ``func``
+  follows the new last flops.
+
 Views
 -----
 
@@ -618,17 +642,18 @@ The bound has limits that the chip must respect:
 
 * The clock ports must be driven at least as strongly as the budgets assume.
   With an ``sg13g2_buf_1`` on ``clk_core`` and ``clk_fab`` as well, the
-  1.6 views read more than the block. With ideal clocks that is up to
-  0.062 ns at a data port (hold of the ``dec_*``, ``eq_*`` and ``scan_*``
-  inputs, OpenSTA) and 0.137 ns at the reset ports at the slow corner, and
-  up to 0.014 and 0.036 ns at the fast corner. With propagated clocks it is
-  up to 0.107 ns at the slow corner (setup of the ``mac_*`` and ``scan_*``
-  inputs) and 0.026 ns at the fast one, where the budgets still move by the
-  arrivals of the strong driver. These come from a single run under
-  ``func.sdc`` on r76's views (r78), with copies of the hand-off scripts
-  that also drive the clock ports weakly, which ``make handoff`` does not
-  repeat. The 1.4.1 views read up to 0.063, 0.149, 0.017, 0.044, 0.113 and
-  0.027 ns in the same cases.
+  1.7 views read more than the block. With ideal clocks that is up to
+  0.068 ns at a data port (hold of the ``mac_*`` and ``scan_*`` inputs,
+  OpenSTA) and 0.131 ns at the reset ports at the slow corner, and up to
+  0.017 and 0.046 ns at the fast corner. With propagated clocks it is up to
+  0.098 ns at the slow corner (setup of the ``mac_*`` inputs) and 0.029 ns
+  at the fast one, where the budgets still move by the arrivals of the
+  strong driver. These come from a single run under ``func.sdc`` on r128's
+  views (r132), with copies of the hand-off scripts that also drive the
+  clock ports weakly, which ``make handoff`` does not repeat. The 1.6 views
+  read up to 0.062, 0.137, 0.014, 0.036, 0.107 and 0.026 ns in the same
+  cases (r78), the 1.4.1 views 0.063, 0.149, 0.017, 0.044, 0.113 and
+  0.027 ns.
 * The reset ports are held to the bound as well, but their arcs are
   recovery checks against the clock while the block bounds them by one
   period from the pin (next section). Their margins are 2.95 ns on

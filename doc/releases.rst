@@ -9,6 +9,9 @@ verdicts, and its hand-off manifest lists the files the chip receives.
 =======  ===========  =====  ====================================================
 release  commit       run    change
 =======  ===========  =====  ====================================================
+1.7      ``313219c``  r130   the 1.6 function at every port with 11.2% less cell
+                             area, in a smaller outline derived by the rule of
+                             RTL freeze, with a new floorplan and pin places
 1.6      ``bb47ae2``  r77    the 1.5 function, outline and pins in a new layout
                              with a sixth of the hold cells: margins derived
                              from the droop's need, the repair's own padding
@@ -51,12 +54,48 @@ configuration among them, which no older checkout has:
 The same holds with ``9225ab1`` for 1.4.1, ``08f1d2c`` for 1.4,
 ``2df4e1c`` for 1.2 alone,
 ``eb5e365`` for the 1.0 layout with the 1.1 ECO and both sign-offs, and
-``ef48ea1`` for 1.0 alone, and with ``eb42cdb`` for 1.5. At HEAD,
-``make signoff`` builds release 1.6 from the RTL and signs it off at 160
+``ef48ea1`` for 1.0 alone, with ``eb42cdb`` for 1.5 and with ``bb47ae2``
+for 1.6 (r85 rebuilt its final DEF and netlist byte for byte). At HEAD,
+``make signoff`` builds release 1.7 from the RTL and signs it off at 160
 and at 142 MHz. Nothing at HEAD is
 read by the older builds. Their figures stand in the run records and in
 ``runs/runs.csv``, and the table under Figures of 1.4 and earlier releases
 keeps those of 1.4, 1.3 and 1.2.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit ``313219c``. It keeps the function of 1.6 at every
+port, in every cycle, and takes standard-cell area out where the audit of
+1.6 (r80) found it holding no function. The outline is derived again by
+the rule of RTL freeze from the smaller netlist, with a new floorplan of the
+same data flow and new pin places. On a clean checkout, ``make signoff
+SIGNOFF_ARGS=--release`` (run r130) built the layout from the RTL, wrote
+and read back the hand-off and signed off both grades.
+
+* Area. The frequency estimator restarts on each new maximum with one set
+  of iteration registers (35,614 um2); about 2,800 registers behind clock
+  gates load on every gated edge without a multiplexer of their own
+  (about 39,000 um2 over nine units); synthesis runs at high effort
+  (7,088 um2). The synthesized cells fall from 841,850 to 747,332 um2
+  (-11.2%), the die from 2,473,112 to 2,351,822 um2 (1,938.24 x
+  1,213.38 um). FIFO depths, pipeline registers, widths and the tap count
+  stay, for the reasons in the plan.
+* Function. ``make lockstep`` runs 1.6's RTL beside 1.7's and compares
+  every output port in every cycle over the bench cases, the sustained
+  workload, random traffic with 1,467 reset cases and both clock ratios;
+  ``make equiv-units`` proves every other unit equal to 1.6's, and ``make
+  equiv-cordic`` the estimator by cycle. The release equivalence with 1.3
+  is retired. The locked bench, the model and *BSYNC interface* are
+  unchanged.
+* Floorplan. Macros and pins are placed by one rule on the new core; each
+  pin keeps its side, order, layer and shape, and the groups moved 8 to 50
+  um along their edges (*BSYNC integration notes*). The outline and pins are
+  kept in the settings for later releases.
+* Clock tree. On the new core the tree builder's mean insertion missed
+  1.5 ns in most of 30 layouts; the buffers over the leaves are made
+  ``buf_4`` and placement keeps draw 2 (1.482 ns, skew 0.293 ns), and the
+  SRAM read clocks climb four nets so that the DL2 read keeps its floor.
 
 Release 1.6
 -----------
@@ -384,15 +423,56 @@ own netlist would have sized the core one site column and one row larger
 Open items and known weaknesses
 -------------------------------
 
-These are the items that stand at release 1.6, new ones first. Nothing is
+These are the items that stand at release 1.7, new ones first. Nothing is
 pending in ``signoff/pending``, and no locked limit misstates the
 requirements.
+
+- Power is 86.82 mW at 160 MHz and 77.17 mW at 142 MHz by sign-off,
+  0.63 and 0.55 mW over 1.6's, against the recovery's target of no more
+  than 1.6. Most of it is the faster clock tree that meets 1.5 ns on the
+  new core: of 30 layouts, the trees that drew less than 1.6's missed the
+  insertion target (r85 to r129). The ECO's 640 buffers add the rest.
+- 1,142 hold cells are placed against the target of 1,000 (833 in 1.6).
+  The registers that lost their enable multiplexers also lost a gate on
+  their data paths, which we take as the main cause without having
+  measured it path by path, and the hold margins stay those of 1.6, under
+  what the plan's rule gives for the layout's need of 0.106 ns.
+- The ECO routes 2,455 nets again and 211 from parts of their wires,
+  against 1,000, because the hold repair on the global routes took setup
+  from +0.319 to +0.162 ns and the ECO's setup repair (aim 0.485 ns) then
+  inserted 640 buffers and resized 251 cells. Repairing setup to 0.4 ns
+  before routing (r129) left the ECO 12 nets but took the tree's skew to
+  0.304 ns, over 0.30 ns.
+- The tree builder's mean insertion on the new core moves by up to 0.13 ns
+  with the placement draw. The release layout reads 1.482 ns with 0.293 ns
+  of skew by the flow's clock report, close to both limits, on draw 2 with
+  the fanout buffers over the leaves upsized; a change anywhere before the
+  tree can move it over.
+- The lockstep's random runs write all 64 contexts before other traffic.
+  With unwritten context words, which are unknown in the four-state
+  simulator, 1.7's context write data takes the unknown word where 1.6's
+  held its value behind an unknown change flag; both load the same value
+  whenever it is known, so silicon is not affected, but a difference that
+  only unknown SRAM words would show is not looked for.
+- The lockstep's windows around a counter clear (one ``clk_core`` cycle)
+  and between a write-back and a MAC seed write (32 cycles) are the
+  bench's choice, not the interface's.
+- ``equiv-cordic`` proves the estimator at its own ports; that no unit
+  reads a superseded estimate rests on the plan's argument and the lockstep
+  run, not on a proof.
+- Sign-off's mutant draw on the 1.7 RTL leaves a new survivor in the NCO
+  queue's confirm condition (mutant 29), which changes no output as far as
+  we can tell; its own test is listed in the verification notes when it
+  lands.
 
 - The global routes' estimate, fitted to r51's extraction, misses the
   agreement it aims at (mean within 0.005 ns and 95% of the 1,000 worst
   endpoints within 0.02 ns) on the layout that was repaired on it. On r76
   hold at the fast corner reads +0.0040 ns in the mean and 0.0257 ns at
   the 95th percentile, and setup at the slow corner -0.0112 and 0.0995 ns.
+  On the 1.7 layouts hold meets the aim and setup misses it on the spread,
+  with r51's fit and with one refitted on r87 alike (r133: setup 0.0978
+  and 0.1010 ns at the 95th percentile); the refit was not applied.
   The setup spread comes from single nets whose route differs from the
   estimate's (the reset tree's high-fanout nets, long detours), and the
   hold spread mostly from the output ports. No layer value brings both
@@ -438,9 +518,9 @@ requirements.
   extraction differs by -0.10 to +0.03 ns a path and was not split further.
 - The views' margins come from the same comparison that then checks them,
   so at the 16 conditions the bound holds largely by construction. With a
-  weak clock driver the 1.6 views read up to 0.062 ns over the block at a
-  data port with ideal clocks and 0.107 ns with propagated ones (r78, on
-  r76's views). The propagated-clock reading is an emulation of the chip's
+  weak clock driver the 1.7 views read up to 0.068 ns over the block at a
+  data port with ideal clocks and 0.098 ns with propagated ones (r132, on
+  r128's views; 0.062 and 0.107 ns for 1.6). The propagated-clock reading is an emulation of the chip's
   tree, with no common path credit.
 - One set of arcs bounds ideal and propagated clocks, so a chip after its
   tree sees up to 0.19 ns of pessimism at the slow corner (r77). The reset

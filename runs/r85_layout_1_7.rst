@@ -1,4 +1,4 @@
-r85 to r127: the 1.7 RTL and layout
+r85 to r133: the 1.7 RTL and layout
 ===================================
 
 Release 1.7 takes area out of the 1.6 RTL where the audit (r80) found it
@@ -254,3 +254,41 @@ Three recovery targets are missed on r128, each with its cause:
   repair (aim 0.485 ns) buffered and resized its way back. r129 repaired
   setup to 0.4 ns before routing: the ECO then touched 12 nets, but the
   tree's skew rose to 0.304 ns and failed the clock report.
+
+Calibration, weak clock driver and extra DRC
+--------------------------------------------
+
+r133 measured the global routes' estimate against the extraction on the
+first layout of the recovered RTL (r87) and on r128, with ``make
+rc-measure``, ``rc-fit`` and ``rc-check`` in a copy of the checkout. Mean and
+95th percentile of the estimate's error over the 1,000 worst endpoints, in
+ns:
+
+============================  ===============  ===============  =======
+calibration, layout           hold, fast       setup, slow      check
+============================  ===============  ===============  =======
+r51's fit (in the flow), r87  +0.0030, 0.0154  +0.0047, 0.0978  FAIL
+refit on r87, r87             +0.0030, 0.0163  +0.0015, 0.1029  FAIL
+refit on r87, r128            +0.0016, 0.0091  -0.0037, 0.1010  FAIL
+============================  ===============  ===============  =======
+
+Hold meets the aim (mean within 0.005 ns, 95% within 0.02 ns) with either
+calibration, and setup misses it on the spread with either, as on 1.6. The
+refit was not applied: the release layout had been chosen on r51's fit,
+and a new calibration moves the layout. ``make test-rc-check`` on the refit
+sees a calibration with half the capacitance fail, but the refit fails the
+same check on its setup spread, so the test still does not show that the
+check tells the two apart.
+
+r132 read r128's views with the clock and data ports driven by
+``sg13g2_buf_1``, with copies of the hand-off scripts as for r78: with
+ideal clocks up to +0.068 ns over the block at a data port (hold of the
+``mac_*`` and ``scan_*`` inputs, OpenSTA) and +0.131 ns at the reset ports
+at the slow corner, +0.017 and +0.046 ns at the fast corner; with
+propagated clocks up to +0.098 ns at the slow corner (setup of the
+``mac_*`` inputs) and +0.029 ns at the fast one. The 142 MHz constraints
+were not read in this case.
+
+r131 runs sign-off's drc check alone, without the release bar and with its
+own ``--out``, on r128's GDS, whose DEF equals r130's (result in the release
+record).
