@@ -42,7 +42,7 @@ def main():
 
     settings = read_settings(args.settings)
     mix = expected_mix(settings)
-    masters, _ = read_lefs(args.lef or KIT_LEFS)
+    masters, _, _ = read_lefs(args.lef or KIT_LEFS)
     design = read_def(args.def_path)
     components = design["components"]
     net_of = connections(design)
