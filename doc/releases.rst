@@ -9,7 +9,7 @@ verdicts, and its hand-off manifest lists the files the chip receives.
 =======  ===========  =====  ====================================================
 release  commit       run    change
 =======  ===========  =====  ====================================================
-1.7      ``313219c``  r130   the 1.6 function at every port with 11.2% less cell
+1.7      ``4a780e3``  r134   the 1.6 function at every port with 11.2% less cell
                              area, in a smaller outline derived by the rule of
                              RTL freeze, with a new floorplan and pin places
 1.6      ``bb47ae2``  r77    the 1.5 function, outline and pins in a new layout
@@ -65,13 +65,16 @@ keeps those of 1.4, 1.3 and 1.2.
 Release 1.7
 -----------
 
-Release 1.7 is commit ``313219c``. It keeps the function of 1.6 at every
+Release 1.7 is commit ``4a780e3``. It keeps the function of 1.6 at every
 port, in every cycle, and takes standard-cell area out where the audit of
 1.6 (r80) found it holding no function. The outline is derived again by
 the rule of RTL freeze from the smaller netlist, with a new floorplan of the
 same data flow and new pin places. On a clean checkout, ``make signoff
-SIGNOFF_ARGS=--release`` (run r130) built the layout from the RTL, wrote
-and read back the hand-off and signed off both grades.
+SIGNOFF_ARGS=--release`` (run r134) built the layout from the RTL, wrote
+and read back the hand-off and signed off both grades. The first release
+run, r130 on ``313219c``, signed off both grades on the same layout but
+stopped in ``make spares``, whose script had not followed a change of the
+floorplan check's LEF reader; ``4a780e3`` mends that line alone.
 
 * Area. The frequency estimator restarts on each new maximum with one set
   of iteration registers (35,614 um2); about 2,800 registers behind clock

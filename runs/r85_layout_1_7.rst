@@ -290,5 +290,5 @@ propagated clocks up to +0.098 ns at the slow corner (setup of the
 were not read in this case.
 
 r131 runs sign-off's drc check alone, without the release bar and with its
-own ``--out``, on r128's GDS, whose DEF equals r130's (result in the release
+own ``--out``, on r128's GDS, whose DEF equals r134's (result in the release
 record).
