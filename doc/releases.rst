@@ -100,6 +100,34 @@ floorplan check's LEF reader; ``4a780e3`` mends that line alone.
   ``buf_4`` and placement keeps draw 2 (1.482 ns, skew 0.293 ns), and the
   SRAM read clocks climb four nets so that the DL2 read keeps its floor.
 
+==========================================  ==============  ==============  ==============
+figure                                      1.6 (r77)       1.7 (r134)      target
+==========================================  ==============  ==============  ==============
+standard cells synthesized                  841,850 um2     747,332 um2     757,665 um2
+die area                                    2,473,112 um2   2,351,822 um2   smaller, at
+                                                                            most 2,473,200
+setup, slow corner, 6.25 ns                 +0.576 ns       +0.568 ns       +0.475 ns
+hold, fast corner, both modes               +0.129 ns       +0.134 ns       0.106 ns (the
+                                                                            need)
+power at 160 / 142 MHz, sign-off            86.19 / 76.61   86.82 / 77.17   1.6's (missed)
+                                            mW              mW
+hold cells placed                           833             1,142           1,000 (missed)
+ECO: hold cells added, nets routed again    9; 91, and 238  4; 2,455, and   300; 1,000
+                                            from parts      211 from parts  (missed)
+clk_core insertion, skew (clock report)     1.482, 0.249    1.482, 0.293    1.5, 0.30 ns
+                                            ns              ns
+droop, fast, worst region                   100.0 of 127.8  101.9 of 124.8  pass
+                                            mV              mV
+synchronizers, all, slow at 6.25 ns         21 million      13 million      100,000 years
+                                            years           years
+static drop                                 0.22%           0.27%           3%
+==========================================  ==============  ==============  ==============
+
+The hand-off files are listed, each marked against 1.6's, in
+``runs/handoff_manifest_1_7.csv``. Every file changed, and the LEF has a
+new outline and new pin places (*BSYNC integration notes*, Outline and
+pins). The figures before and after are in the run records r85 and r134.
+
 Release 1.6
 -----------
 
@@ -537,6 +565,12 @@ requirements.
   for every region, and the estimate's slow charge still uses the ratio
   0.818 where the fast-corner script measured 0.829.
 - The kit's density rules were not run, because the block draws no fill.
+
+Closed at 1.7: the area recovery (747,332 um2 of cells against 841,850,
+a die 4.9% smaller), the first line of the hand-off manifests, which now
+names the folder as the checkout sees it. The weak clock driver case was
+measured again on the 1.7 views, and the global routes' calibration on the
+1.7 layouts, where it still misses its spread aim on setup.
 
 Closed at 1.6: the hold repair's cost (833 hold cells against 5,337, 9
 added in the ECO against about 1,900, and 86.19 mW against 86.93 mW at
