@@ -2,14 +2,14 @@
 # A miter compares one module of the RTL with a copy that has one change
 # (tests/formal/NAME.patch), from the state after a reset, with every input
 # free and the clock as an input, so that a reset may come and go between
-# clock edges. Three mutants that no bench can catch must be proved to change
-# no output, and three that change an output must be refuted with a
+# clock edges. Four mutants that no bench can catch must be proved to change
+# no output, and four that change an output must be refuted with a
 # counterexample, which shows that each proof can fail. The clock gates whose
 # closing rests on more than their register's own enable have a proof each,
 # and a bad copy that the same proof must refute.
 FORMAL_OUT := build/formal
-FORMAL_PROVED := head_reset span_miss trk_reset ctx_gate
-FORMAL_REFUTED := count_reset span_start trk_stuck ctx_fresh
+FORMAL_PROVED := head_reset span_miss trk_reset ctx_gate confirm_guard
+FORMAL_REFUTED := count_reset span_start trk_stuck ctx_fresh confirm_any
 FORMAL_CPU_S := 1800
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROVED) $(FORMAL_REFUTED))
@@ -61,6 +61,15 @@ $(CONTEXT_PROOFS): FORMAL_PARAMS = -DFUNCTIONAL --top RM_IHPSG13_1P_64x64_c2_bm_
 $(CONTEXT_PROOFS): FORMAL_RESETS = -resetn rst_n
 $(CONTEXT_PROOFS): FORMAL_ENGINE = pdr
 
+# ENTRY CONFIRM
+# Burst control confirms only the entry that the armed burst created, so the
+# miter holds burst control and the NCO as the top wires them.
+CONFIRM_PROOFS := $(FORMAL_OUT)/confirm_guard/verdict $(FORMAL_OUT)/confirm_any/verdict
+$(CONFIRM_PROOFS): FORMAL_TOP = entry_queue
+$(CONFIRM_PROOFS): FORMAL_FILES = entry_queue.sv rtl/burst_ctrl.sv rtl/nco.sv rtl/clock_gate.sv
+$(CONFIRM_PROOFS): FORMAL_RESETS = -resetn rst_n
+$(CONFIRM_PROOFS): FORMAL_ENGINE = pdr
+
 # RUNS
 # The verdict is proved when the base case finds no counterexample and the
 # induction or pdr closes, refuted with a counterexample, else undecided.
@@ -75,10 +84,12 @@ define formal_verdict
 	echo "$* $$verdict in $$seconds s" | tee $@
 endef
 
-$(FORMAL_OUT)/%/verdict: tests/formal/%.patch tests/formal/miter.tcl tests/formal/track.sv \
+FORMAL_TOPS := tests/formal/track.sv tests/formal/entry_queue.sv
+
+$(FORMAL_OUT)/%/verdict: tests/formal/%.patch tests/formal/miter.tcl $(FORMAL_TOPS) \
 		tests/formal/report_check.sv $(RTL_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)/gold
-	cp -r rtl tests/formal/track.sv $(@D)/gold/
+	cp -r rtl $(FORMAL_TOPS) $(@D)/gold/
 	cp -r $(@D)/gold $(@D)/mutant
 	patch -s -p1 -d $(@D)/mutant < $<
 	FORMAL_WORK=$(@D) FORMAL_TOP='$(FORMAL_TOP)' FORMAL_FILES='$(FORMAL_FILES)' FORMAL_PARAMS='$(FORMAL_PARAMS)' \

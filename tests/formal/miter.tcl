@@ -7,7 +7,9 @@ set work $env(FORMAL_WORK)
 # latches at 0, so the miter starts from the state after a reset. A register
 # that the mutation left without a reset keeps no value in the reset and
 # starts free. A file named by an absolute path, such as a kit's memory model,
-# is read as it stands, and memories become registers.
+# is read as it stands, and memories become registers. The RTL's own
+# assertions are removed, because they check its inputs in simulation and
+# would fail here on free inputs.
 proc load {name} {
   global top work env
   set files {}
@@ -24,6 +26,7 @@ proc load {name} {
   yosys memory_collect
   yosys memory_map
   yosys flatten
+  yosys chformal -remove
   yosys sim {*}$env(FORMAL_RESETS) -n 1 -w
   yosys setattr -set init 1'b0 w:*enable_latch
   yosys rename $top $name
