@@ -492,9 +492,10 @@ requirements.
   reads a superseded estimate rests on the plan's argument and the lockstep
   run, not on a proof.
 - Sign-off's mutant draw on the 1.7 RTL leaves a new survivor in the NCO
-  queue's confirm condition (mutant 29), which changes no output as far as
-  we can tell; its own test is listed in the verification notes when it
-  lands.
+  queue's confirm guard (mutant 29). ``make formal`` proves that it changes
+  no output of burst control and the NCO together, but that proof landed
+  after the release commit, so the release run did not run it, and the
+  proof does not cover the rest of the block.
 
 - The global routes' estimate, fitted to r51's extraction, misses the
   agreement it aims at (mean within 0.005 ns and 95% of the 1,000 worst
