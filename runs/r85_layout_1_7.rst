@@ -289,6 +289,7 @@ propagated clocks up to +0.098 ns at the slow corner (setup of the
 ``mac_*`` inputs) and +0.029 ns at the fast one. The 142 MHz constraints
 were not read in this case.
 
-r131 runs sign-off's drc check alone, without the release bar and with its
-own ``--out``, on r128's GDS, whose DEF equals r134's (result in the release
-record).
+r131 ran sign-off's drc check alone, without the release bar and with its
+own ``--out``, on r128's GDS, whose DEF equals r134's: the kit's extra
+rules, 862 rules, found no marker, in 85 min 56 s on 2 threads beside the
+release runs.

@@ -94,7 +94,7 @@ r89-r126,eco,,,,,,,,,,643e12f,"tree trials on the final RTL: placement draws, cl
 r127,signoff,+0.467,0.000,+0.124,,0,,,,0.727,ece26ee,"buf_4 over the leaves, draw 2, outline and pins kept: insertion 1.481 ns skew 0.264 ns; sign-off partial record run: DL2 read +0.467 ns under the 0.475 floor, 86.47 mW"
 r128,signoff,+0.568,0.000,+0.134,,0,60260,956808,,0.727,b4e861c,"SRAM read clocks four levels up: sign-off partial runs with --record on both configurations (160 MHz +0.568 ns 86.82 mW; 142 MHz +1.358 ns 77.17 mW), hold +0.134 ns against a need of 0.106 ns; insertion 1.482 ns skew 0.293 ns; 1142 hold cells; ECO 640 buffers, 251 resized, 2455 nets routed again"
 r130,signoff,+0.568,0.000,+0.134,1,0,60260,956808,62.8,0.727,313219c,"first release run of 1.7 on a clean checkout, make signoff with --release: SIGNOFF PASS on bsync and bsync_142 (30 passed each) on r128's layout, but make spares stopped on a script error (list_spares.py unpacking the floorplan check's LEF reader); mended in 4a780e3, repeated as r134"
-r131,signoff,,,,,,,,,,313219c,"sign-off's drc check alone without the release bar on r128's GDS (DEF equal to r130's and r134's): the kit's extra rules, 2 threads beside the release run"
+r131,signoff,,,,,0,,,,,313219c,"sign-off's drc check alone without the release bar on r128's GDS (DEF equal to r130's and r134's): the kit's extra rules, 862 rules, no marker, 85 min 56 s on 2 threads beside the release runs"
 r132,handoff,,,,,,,,,,313219c,"weak clock driver case of r128's views (clock and data ports driven by sg13g2_buf_1, func.sdc): up to +0.068 ns (ideal) and +0.098 ns (propagated) at data ports slow, +0.131 ns at the reset ports; +0.017 / +0.029 / +0.046 ns fast"
 r133,global_route,,,,,,,,,,313219c,"global-route calibration on the 1.7 layouts: r51's fit on r87 hold +0.0030/0.0154 ns, setup +0.0047/0.0978 ns (mean/95th); refit on r87 +0.0030/0.0163 and +0.0015/0.1029 on r87, +0.0016/0.0091 and -0.0037/0.1010 on r128; setup spread misses its aim, refit not applied"
 r134,signoff,+0.568,0.000,+0.134,1,0,60260,956808,62.8,0.727,4a780e3,"release 1.7; clean checkout; make signoff with --release; see runs/r134_release_1_7.rst"
