@@ -824,7 +824,7 @@ room for every pin group closed as written.
      - The table takes only registers whose load condition equals the
        gate's enable and names those that keep theirs; the estimate of the
        rest is 10,000 to 19,000 um2 on about 1,030 flops.
-     - ``make equiv-units``, ``make lockstep``
+     - ``make lockstep``
    * - A4
      - minor
      - The FIFO argument named only a full descriptor queue and egress

@@ -186,7 +186,7 @@ their own. For the chip:
   their lengths and last flops differ from 1.6's; ``scan_out`` in ``func``
   follows the new last flops. Chains 0 to 5 hold 890 flops each (928 in
   1.6), chain 6 887 (926) and chain 7, on ``clk_fab``, 823 (823), by the
-  scan shift simulation of r134.
+  scan shift simulation of r135.
 
 Views
 -----

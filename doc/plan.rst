@@ -2127,9 +2127,11 @@ it is retired with 1.7. In its place:
   ``make test-lockstep`` sees it fail on a changed copy.
 * A formal check proves 1.7's estimator against 1.6's by the rules above.
 * ``make equiv-units`` proves each unit that the recovery leaves unchanged
-  equal to its 1.6 version with the equivalence checker, and each unit whose
-  enables change equal to its 1.6 version register by register, with the
-  clock gates read as enables.
+  equal to its 1.6 version with the equivalence checker, and the report
+  queue as well. The other units whose registers lost their own enable do
+  not prove from reset with the clock gates read as enables, because such a
+  register loads new data where its gate opens during reset, which the
+  reset holds off in the circuit; they rest on the lockstep.
 * The locked testbench passes unchanged, with coverage and mutants at its
   thresholds.
 

@@ -9,7 +9,7 @@ verdicts, and its hand-off manifest lists the files the chip receives.
 =======  ===========  =====  ====================================================
 release  commit       run    change
 =======  ===========  =====  ====================================================
-1.7      ``4a780e3``  r134   the 1.6 function at every port with 11.2% less cell
+1.7      ``3364082``  r135   the 1.6 function at every port with 11.2% less cell
                              area, in a smaller outline derived by the rule of
                              RTL freeze, with a new floorplan and pin places
 1.6      ``bb47ae2``  r77    the 1.5 function, outline and pins in a new layout
@@ -65,16 +65,20 @@ keeps those of 1.4, 1.3 and 1.2.
 Release 1.7
 -----------
 
-Release 1.7 is commit ``4a780e3``. It keeps the function of 1.6 at every
+Release 1.7 is commit ``3364082``. It keeps the function of 1.6 at every
 port, in every cycle, and takes standard-cell area out where the audit of
 1.6 (r80) found it holding no function. The outline is derived again by
 the rule of RTL freeze from the smaller netlist, with a new floorplan of the
 same data flow and new pin places. On a clean checkout, ``make signoff
-SIGNOFF_ARGS=--release`` (run r134) built the layout from the RTL, wrote
-and read back the hand-off and signed off both grades. The first release
-run, r130 on ``313219c``, signed off both grades on the same layout but
-stopped in ``make spares``, whose script had not followed a change of the
-floorplan check's LEF reader; ``4a780e3`` mends that line alone.
+SIGNOFF_ARGS=--release`` (run r135) built the layout from the RTL, wrote
+and read back the hand-off and signed off both grades. Two release runs
+before it signed off both grades on the same layout but failed project
+checks: r130 on ``313219c`` stopped in ``make spares``, whose script had
+not followed a change of the floorplan check's LEF reader (mended in
+``4a780e3``), and r134 on ``4a780e3`` in ``make equiv-units``, whose proof
+from reset fails on the units whose registers lost their own enable; from
+``3364082`` those units rest on the lockstep and the proof covers the eight
+others.
 
 * Area. The frequency estimator restarts on each new maximum with one set
   of iteration registers (35,614 um2); about 2,800 registers behind clock
@@ -87,8 +91,9 @@ floorplan check's LEF reader; ``4a780e3`` mends that line alone.
 * Function. ``make lockstep`` runs 1.6's RTL beside 1.7's and compares
   every output port in every cycle over the bench cases, the sustained
   workload, random traffic with 1,467 reset cases and both clock ratios;
-  ``make equiv-units`` proves every other unit equal to 1.6's, and ``make
-  equiv-cordic`` the estimator by cycle. The release equivalence with 1.3
+  ``make equiv-units`` proves the units that 1.7 leaves unchanged and the
+  report queue equal to 1.6's, and ``make equiv-cordic`` the estimator by
+  cycle; the six other changed units rest on the lockstep. The release equivalence with 1.3
   is retired. The locked bench, the model and *BSYNC interface* are
   unchanged.
 * Floorplan. Macros and pins are placed by one rule on the new core; each
@@ -101,7 +106,7 @@ floorplan check's LEF reader; ``4a780e3`` mends that line alone.
   SRAM read clocks climb four nets so that the DL2 read keeps its floor.
 
 ==========================================  ==============  ==============  ==============
-figure                                      1.6 (r77)       1.7 (r134)      target
+figure                                      1.6 (r77)       1.7 (r135)      target
 ==========================================  ==============  ==============  ==============
 standard cells synthesized                  841,850 um2     747,332 um2     757,665 um2
 die area                                    2,473,112 um2   2,351,822 um2   smaller, at
@@ -126,7 +131,7 @@ static drop                                 0.22%           0.27%           3%
 The hand-off files are listed, each marked against 1.6's, in
 ``runs/handoff_manifest_1_7.csv``. Every file changed, and the LEF has a
 new outline and new pin places (*BSYNC integration notes*, Outline and
-pins). The figures before and after are in the run records r85 and r134.
+pins). The figures before and after are in the run records r85 and r135.
 
 Release 1.6
 -----------
@@ -491,6 +496,11 @@ requirements.
 - ``equiv-cordic`` proves the estimator at its own ports; that no unit
   reads a superseded estimate rests on the plan's argument and the lockstep
   run, not on a proof.
+- Six units whose registers lost their own enable (``burst_ctrl``,
+  ``cdc_fifo``, ``cfg_regs``, ``mac_if``, ``nco``, ``seeds``) have no
+  equivalence proof against 1.6 in the repository: the unit proof from reset
+  sees the loads inside the reset that the circuit holds off. They rest on
+  the lockstep run.
 - Sign-off's mutant draw on the 1.7 RTL leaves a new survivor in the NCO
   queue's confirm guard (mutant 29). ``make formal`` proves that it changes
   no output of burst control and the NCO together, but that proof landed

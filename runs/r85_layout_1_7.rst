@@ -290,6 +290,6 @@ propagated clocks up to +0.098 ns at the slow corner (setup of the
 were not read in this case.
 
 r131 ran sign-off's drc check alone, without the release bar and with its
-own ``--out``, on r128's GDS, whose DEF equals r134's: the kit's extra
+own ``--out``, on r128's GDS, whose DEF equals r135's: the kit's extra
 rules, 862 rules, found no marker, in 85 min 56 s on 2 threads beside the
 release runs.

@@ -97,4 +97,5 @@ r130,signoff,+0.568,0.000,+0.134,1,0,60260,956808,62.8,0.727,313219c,"first rele
 r131,signoff,,,,,0,,,,,313219c,"sign-off's drc check alone without the release bar on r128's GDS (DEF equal to r130's and r134's): the kit's extra rules, 862 rules, no marker, 85 min 56 s on 2 threads beside the release runs"
 r132,handoff,,,,,,,,,,313219c,"weak clock driver case of r128's views (clock and data ports driven by sg13g2_buf_1, func.sdc): up to +0.068 ns (ideal) and +0.098 ns (propagated) at data ports slow, +0.131 ns at the reset ports; +0.017 / +0.029 / +0.046 ns fast"
 r133,global_route,,,,,,,,,,313219c,"global-route calibration on the 1.7 layouts: r51's fit on r87 hold +0.0030/0.0154 ns, setup +0.0047/0.0978 ns (mean/95th); refit on r87 +0.0030/0.0163 and +0.0015/0.1029 on r87, +0.0016/0.0091 and -0.0037/0.1010 on r128; setup spread misses its aim, refit not applied"
-r134,signoff,+0.568,0.000,+0.134,1,0,60260,956808,62.8,0.727,4a780e3,"release 1.7; clean checkout; make signoff with --release; see runs/r134_release_1_7.rst"
+r134,signoff,+0.568,0.000,+0.134,1,0,60260,956808,62.8,0.727,4a780e3,"second release run of 1.7 on a clean checkout: SIGNOFF PASS on bsync and bsync_142 (30 passed each) on r128's layout, make spares passed, but equiv-units failed on six units whose registers lost their own enable and test-equiv-units on its seeds copy; stopped in its last checks; mended in 3364082"
+r135,signoff,+0.568,0.000,+0.134,1,0,60260,956808,62.8,0.727,3364082,"release 1.7; clean checkout; make signoff with --release; see runs/r135_release_1_7.rst"

@@ -13,30 +13,31 @@ and one layout serves two speed grades of `clk_core`: 160 MHz and 142 MHz.
 
 ## Status
 
-**Release 1.6 is commit `bb47ae2`** (run r77,
-[runs/r77_release_1_6.rst](runs/r77_release_1_6.rst)). It keeps the RTL,
-outline and pins of 1.5 in a new layout with 833 hold cells instead of
-5,337. On a clean checkout, `make signoff SIGNOFF_ARGS=--release` built the
-layout from the RTL, wrote and read back the hand-off, and gave:
+**Release 1.7 is commit `3364082`** (run r135,
+[runs/r135_release_1_7.rst](runs/r135_release_1_7.rst)). It keeps the 1.6
+function at every port with 11.2% less standard-cell area, in a smaller
+outline derived again by the rule of RTL freeze, with a new floorplan and
+new pin places. On a clean checkout, `make signoff SIGNOFF_ARGS=--release`
+built the layout from the RTL, wrote and read back the hand-off, and gave:
 
 | configuration | grade | verdict |
 |---|---|---|
 | `bsync` | `clk_core` 160 MHz (6.25 ns) | `SIGNOFF PASS`, 30 passed, release bars |
 | `bsync_142` | `clk_core` 142 MHz (7.04 ns) | `SIGNOFF PASS`, 30 passed, release bars |
 
-Every project check passed, the droop estimate at both corners, the timing
-correlation and the synchronizers' failure rate among them, and nothing is
-pending. The run took 93 min. The hand-off files are listed, each marked
-against 1.5's, in
-[runs/handoff_manifest_1_6.csv](runs/handoff_manifest_1_6.csv). CI passed
-on a clean clone of `bb47ae2` with an empty `HOME` (`ci: 8 passed`,
-8 min 5 s); the commits after it change only records and documents.
+@PROJECT@ The hand-off files are listed, each marked against 1.6's, in
+[runs/handoff_manifest_1_7.csv](runs/handoff_manifest_1_7.csv). @CI@
+
+Three targets of the area recovery are missed and listed below: power is
+0.6 mW over 1.6's, 1,142 hold cells are placed against 1,000, and the ECO
+routes 2,455 nets again against 1,000.
 
 ## Releases
 
 | release | commit | run | change | rebuild |
 |---|---|---|---|---|
-| 1.6 | `bb47ae2` | r77 | new layout: hold margins from the droop's need, calibrated estimates, lower rail stacks | HEAD |
+| 1.7 | `3364082` | r135 | area recovery: 11.2% less cell area, smaller outline, new floorplan and pins | HEAD |
+| 1.6 | `bb47ae2` | r77 | new layout: hold margins from the droop's need, calibrated estimates, lower rail stacks | clean clone |
 | 1.5 | `eb42cdb` | r51 | new layout: rail via stacks with twice the cuts, hold to the droop's margin | clean clone |
 | 1.4.1 | `9225ab1` | r44 | hand-off corrections of 1.4 on its layout | clean clone |
 | 1.4 | `08f1d2c` | r41 | the 1.3 function at 160 MHz in a new layout | clean clone |
@@ -52,28 +53,31 @@ open items are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-| target | specification | 1.6 (r77) | 1.5 (r51) |
+| target | specification | 1.7 (r135) | 1.6 (r77) |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, extracted | 160 MHz grade: 6.25 ns, slack >= 0 | +0.576 ns | +0.475 ns |
-| the same, 142 MHz grade (`bsync_142`) | 7.04 ns, slack >= 0 | +1.366 ns | +1.265 ns |
-| setup, typical / fast, 160 MHz | >= 0 | +1.507 / +1.969 ns | +1.390 / +1.910 ns |
-| hold, slow / typical / fast, func and shift | >= 0 | +0.376 / +0.217 / +0.129 ns | +0.465 / +0.272 / +0.170 ns |
-| shift mode setup, slow | 40 ns | +26.13 ns | +25.99 ns |
-| NCO phase loop / moving sums, no exception | met | +0.531 / +0.795 ns | +0.513 / +0.969 ns |
+| standard cells, synthesized | at least 10% under 1.6 | 747,332 um2 (-11.2%) | 841,850 um2 |
+| die, by the rule of RTL freeze | 1.6:1, at most 2,473,200 um2 | 1,938.24 x 1,213.38 um (2,351,822 um2) | 1,988.64 x 1,243.62 um (2,473,112 um2) |
+| clk_core setup, slow corner, 5% OCV, extracted | 160 MHz grade: 6.25 ns, slack >= 0 (1.7: >= +0.475 ns) | +0.568 ns | +0.576 ns |
+| the same, 142 MHz grade (`bsync_142`) | 7.04 ns, slack >= 0 | +1.358 ns | +1.366 ns |
+| setup, typical / fast, 160 MHz | >= 0 | +1.532 / +2.008 ns | +1.507 / +1.969 ns |
+| hold, slow / typical / fast, func and shift | >= 0, fast at least the droop's need | +0.356 / +0.238 / +0.134 ns (need 0.106 ns) | +0.376 / +0.217 / +0.129 ns |
+| shift mode setup, slow | 40 ns | +26.15 ns | +26.13 ns |
+| NCO phase loop / moving sums, no exception | met | +0.727 / +0.962 ns | +0.531 / +0.795 ns |
 | throughput | 1000 east samples per 1,000 cycles | 1000 at both grades | 1000 at both grades |
 | correction reaches the NCO | within 21 cycles | 19 cycles, an RTL assertion in every bench run | the same |
-| west-to-east latency | 2L samples plus at most 16 cycles | 2L samples plus 15 cycles | the same |
-| power, workload, typical | 94.0 mW at 160 MHz, 84.6 mW at 142 MHz | 86.19 / 76.61 mW | 86.93 / 77.26 mW |
-| static IR drop per rail | 3% | 0.22% at 160 MHz, 0.19% at 142 MHz | 0.19%, 0.17% |
-| droop, worst region (estimate) | slow: setup margin; fast: hold margin | slow 38.5 of 108.0 mV; fast 100.0 of 127.8 mV | slow 42.7 of 92.1 mV; fast 114.5 of 159.2 mV |
-| synchronizers' failure rate, all together | at least 100,000 years | 21 million years (slow, 6.25 ns) | not computed |
+| west-to-east latency | 2L samples plus at most 16 cycles | 2L samples plus 15 cycles, the same as 1.6 in every cycle (lockstep) | 2L samples plus 15 cycles |
+| function against 1.6 | every port, every cycle | lockstep 58 runs; 8 units and the estimator proved | - |
+| power, workload, typical | 94.0 / 84.6 mW; 1.7: at most 1.6's | 86.82 / 77.17 mW (missed by 0.6 mW) | 86.19 / 76.61 mW |
+| static IR drop per rail | 3% | 0.27% at 160 MHz, 0.24% at 142 MHz | 0.22%, 0.19% |
+| droop, worst region (estimate) | slow: setup margin; fast: hold margin | slow 39.6 of 104.7 mV; fast 101.9 of 124.8 mV | slow 38.5 of 108.0 mV; fast 100.0 of 127.8 mV |
+| synchronizers' failure rate, all together | at least 100,000 years | 13 million years (slow, 6.25 ns) | 21 million years |
 | timing views against the flat block | at most +0.01 ns | -0.19 to -0.01 ns (slow), -0.09 to -0.01 ns (fast) | -0.19 to -0.01 ns (slow), -0.09 to -0.01 ns (fast) |
-| flow's timing against sign-off's | no more slack than sign-off (0.010 ns) | at most +0.005 ns on 110 paths | at most +0.008 ns |
-| outline, pins | 1.6:1, die at most 2,473,200 um2; pins as 1.4 | 1,988.64 x 1,243.62 um; 367 pins equal to 1.4's but antenna figures | the same |
-| utilization, final / standard cells placed | 54% at the start / about 31,000 | 63.3% / 69,117 (833 hold cells) | 65.1% / 73,251 (5,337) |
-| clock insertion, skew, clk_core, slow (plan) | at most 1.5 ns, 0.30 ns | 1.437 ns, 0.236 ns by sign-off | 1.435 ns, 0.226 ns |
-| coverage / mutants | 90% / 26 of 30, 14 of 20 | 99.5% lines, 95.3% branches / 28 of 30, 19 of 20 | the same |
-| DRC, LVS, antenna, routing | clean | clean, and the kit's extra DRC rules (r79) | clean, extra rules (r49) |
+| flow's timing against sign-off's | no more slack than sign-off (0.010 ns) | at most +0.007 ns on 110 paths | at most +0.005 ns |
+| utilization, final / cells placed | 54% at the start | 62.8% / 60,260 (1,142 hold cells, target 1,000) | 63.3% / 69,117 (833) |
+| ECO: hold cells, nets routed again | 300, 1,000 | 4, 2,455 and 211 from parts (missed) | 9, 91 and 238 |
+| clock insertion, skew, clk_core, slow | at most 1.5 ns, 0.30 ns | 1.482 ns, 0.293 ns (clock report); 1.446 ns by sign-off | 1.482, 0.249 ns; 1.437, 0.236 ns |
+| coverage / mutants | 90% / 26 of 30, 14 of 20 | 99.5% lines, 98.8% branches / 27 of 30, 18 of 20 | 99.5% / 95.3%; 28 of 30, 19 of 20 |
+| DRC, LVS, antenna, routing | clean | clean, and the kit's extra DRC rules (r131) | clean, and the kit's extra DRC rules (r79) |
 
 ## Building and testing
 
@@ -120,17 +124,22 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 Each stands in full, with the rest, in [doc/releases.rst](doc/releases.rst).
 
-- The global routes' estimate, calibrated on r51, misses its spread aim on the 1.6 layout: hold 0.026 ns and setup 0.100 ns at the 95th percentile, against 0.02 ns; `make test-rc-check` cannot show the check telling a good calibration from a bad one.
-- Placement and the tree builder read the platform's via resistance; on the kit's the builder meets its slew aim with one or two more levels and the tree comes out 0.07 to 0.24 ns longer.
-- The droop estimate passes on bounds built from upper bounds, and takes the functional hold slack alone; shift mode's charge is not estimated (its slack equals the functional one on r76).
-- The flow reads newer, slower cell views than sign-off, so its setup figures stand under sign-off's; on output paths the two timers read an output delay's reference pin differently, and the correlation leaves those paths out.
-- The views' margins come from the comparison that checks them; a chip after its clock tree sees up to 0.19 ns of pessimism, and with a weak clock driver the views read up to 0.107 ns over the block.
+- Power is 86.82 / 77.17 mW, 0.6 mW over 1.6's, mostly in the faster clock tree that meets 1.5 ns on the new core; the trees that drew less missed the insertion target (r85 to r129).
+- 1,142 hold cells against the target of 1,000, and the ECO routes 2,455 nets again against 1,000, after the hold repair on the global routes cost setup.
+- The tree's mean insertion moves by up to 0.13 ns with the placement draw; the release layout reads 1.482 ns and 0.293 ns of skew, close to both limits.
+- Six changed units have no equivalence proof against 1.6 (the proof from reset sees loads inside the reset that the circuit holds off) and rest on the lockstep.
+- The lockstep's random runs write every context first, so a difference that only unknown SRAM words show is not looked for; the estimator is proved at its own ports, and that no unit reads a superseded estimate rests on the plan's argument and the lockstep.
+- A new mutant survivor in the NCO queue's confirm guard (mutant 29) is proved to change no output of burst control and the NCO together, by a proof that landed after the release commit.
+- The global routes' estimate misses its spread aim on setup on the 1.7 layouts, with r51's fit and with a refit on r87 (r133); `make test-rc-check` cannot show the check telling a good calibration from a bad one.
+- Placement and the tree builder read the platform's via resistance.
+- The droop estimate passes on bounds built from upper bounds, and takes the functional hold slack alone; shift mode's charge is not estimated.
+- The flow reads newer, slower cell views than sign-off; on output paths the two timers read an output delay's reference pin differently, and the correlation leaves those paths out.
+- The views' margins come from the comparison that checks them; with a weak clock driver the 1.7 views read up to 0.098 ns over the block (r132).
 - The synchronizers' flop constants come from the cell netlist without parasitics or mismatch, at two corners.
-- Global routing leaves 20 edges one track over on Metal2; detailed routing is clean.
-- The RTL was not changed for 160 MHz; changes tried in r36 to r38 lowered sign-off's slack.
+- Global routing leaves 1 edge one track over (20 in 1.6); detailed routing is clean.
 - The density rules were not run, because the block draws no fill.
-- Sign-off's rtl check leaves 450 of 450N compare points to random cycles.
-- Mutant survivors 15 and 18 are misses of the locked bench; the north unit bench fails on each.
-- The block places 2.2 times the specification's estimate of 31,000 cells.
+- Mutant survivors 13 and 18 (the seed skid gate's clock, the egress buffer's valid) are misses of the locked bench; the north unit bench fails on each.
 - The droop model leaves out the package, sharing between regions and the order of events at the edge.
 - The port-level check of the counter clear cycle was not seen failing on a late clear.
+- Sign-off's rtl check leaves part of the compare points to random cycles.
+- The block places about twice the specification's estimate of 31,000 cells.
