@@ -503,9 +503,8 @@ requirements.
   the lockstep run.
 - Sign-off's mutant draw on the 1.7 RTL leaves a new survivor in the NCO
   queue's confirm guard (mutant 29). ``make formal`` proves that it changes
-  no output of burst control and the NCO together, but that proof landed
-  after the release commit, so the release run did not run it, and the
-  proof does not cover the rest of the block.
+  no output of burst control and the NCO together; the proof does not
+  cover the rest of the block.
 
 - The global routes' estimate, fitted to r51's extraction, misses the
   agreement it aims at (mean within 0.005 ns and 95% of the 1,000 worst

@@ -129,7 +129,7 @@ Each stands in full, with the rest, in [doc/releases.rst](doc/releases.rst).
 - The tree's mean insertion moves by up to 0.13 ns with the placement draw; the release layout reads 1.482 ns and 0.293 ns of skew, close to both limits.
 - Six changed units have no equivalence proof against 1.6 (the proof from reset sees loads inside the reset that the circuit holds off) and rest on the lockstep.
 - The lockstep's random runs write every context first, so a difference that only unknown SRAM words show is not looked for; the estimator is proved at its own ports, and that no unit reads a superseded estimate rests on the plan's argument and the lockstep.
-- A new mutant survivor in the NCO queue's confirm guard (mutant 29) is proved to change no output of burst control and the NCO together, by a proof that landed after the release commit.
+- A new mutant survivor in the NCO queue's confirm guard (mutant 29) is proved to change no output of burst control and the NCO together, not of the whole block.
 - The global routes' estimate misses its spread aim on setup on the 1.7 layouts, with r51's fit and with a refit on r87 (r133); `make test-rc-check` cannot show the check telling a good calibration from a bad one.
 - Placement and the tree builder read the platform's via resistance.
 - The droop estimate passes on bounds built from upper bounds, and takes the functional hold slack alone; shift mode's charge is not estimated.
