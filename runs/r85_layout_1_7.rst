@@ -177,15 +177,14 @@ The flow now makes every ``buf_2`` that drives only leaf buffers a
 1.591 to 1.533 ns, on draw 2 from 1.505 to 1.481 ns. The placement draw
 moves the tree by up to 0.13 ns on its own, so the flow keeps draw 2
 (``PLACE_SEED``). The power of r125, 86.47 mW, is 0.28 mW over 1.6's; the
-trees that drew less missed the insertion target.
+trees that drew less missed the insertion target. The release layout r128
+draws 86.82 mW (below).
 
 r127
 ----
 
 r127 is the committed flow (``ece26ee``) with the outline and pins kept in
-the settings; its final DEF is byte-equal to r125's.
-with the outline and pins kept in the settings; its final DEF is
-byte-equal to r125's. Sign-off's partial run with ``--record`` read setup
+the settings; its final DEF is byte-equal to r125's. Sign-off's partial run with ``--record`` read setup
 +0.467 ns at 6.25 ns on the DL2 read into ``east_q`` and ``dl2_q``, under
 the 0.475 ns floor: the fanout buffers made the registers' clocks 0.1 ns
 earlier, and the DL2 read clock, which had climbed three nets from a leaf
