@@ -6,7 +6,7 @@ r135 was ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of
 with ``build/`` linked to a folder of its own. It built the layout from the
 RTL, wrote and read back the hand-off, ran both sign-off configurations
 side by side with the release bars, and then the project's checks. It took
-@TIME@. The extra DRC run r131 had gone on beside the first release run.
+123 min 50 s. The extra DRC run r131 had gone on beside the first release run.
 
 Two release runs before it built the same layout and gave ``SIGNOFF PASS``
 on both configurations, 30 passed each, but failed project checks.
@@ -44,27 +44,70 @@ passed, the lock checked, the record compared and nothing pending.
 
 ::
 
-    bsync: PASS slack 39 of 39 items passed, 384 s
-    bsync: PASS drc 3 of 3 items passed, 724 s
-    bsync: PASS ir 2 of 2 items passed, 1046 s
-    bsync: PASS rtl 7 of 7 items passed, 1281 s
+    bsync: PASS drc 3 of 3 items passed, 770 s
+    bsync: PASS slack 39 of 39 items passed, 886 s
+    bsync: PASS ir 2 of 2 items passed, 1108 s
+    bsync: PASS rtl 7 of 7 items passed, 1275 s
     bsync: PASS record 19 of 19 items passed, 0 s
     bsync: SIGNOFF PASS bsync: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    bsync_142: PASS slack 39 of 39 items passed, 494 s
-    bsync_142: PASS drc 3 of 3 items passed, 741 s
-    bsync_142: PASS ir 2 of 2 items passed, 927 s
-    bsync_142: PASS rtl 7 of 7 items passed, 1261 s
+    bsync_142: PASS slack 39 of 39 items passed, 444 s
+    bsync_142: PASS drc 3 of 3 items passed, 942 s
+    bsync_142: PASS ir 2 of 2 items passed, 1149 s
+    bsync_142: PASS rtl 7 of 7 items passed, 1179 s
     bsync_142: PASS record 19 of 19 items passed, 0 s
     bsync_142: SIGNOFF PASS bsync_142: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Project checks
 --------------
 
-@PROJSTATUS@
+Every project check passed, and the log holds no error of make. The shell
+that was to print the exit status had been stopped by a command of ours
+aimed at r134's run, so the status is read from the log: the recipe ends
+with the status of its checks, and no check or make step failed.
 
 ::
 
-@PROJLINES@
+    handoff_views: slow bound holds over 16 readings
+    handoff_views: fast bound holds over 16 readings
+    lef_pins: 367 pins, 0 differ in name, direction, use, shape or outline, 308 differ in antenna figures only
+    final_checks: slow passed
+    final_checks: typ passed
+    final_checks: fast passed
+    check_floorplan: 136 passed, 0 failed
+    test-clock-report: PASS, the tight skew, insertion and SRAM lead failed as they must
+    test-final-checks: PASS, a bound that the layout breaks failed as it must
+    test-handoff-checks: PASS, every read-back refused its broken input
+    scan_shift: PASS, the cut copy failed on chain 3 as it must (132 s)
+    formal: 10 passed, 0 failed
+    lockstep: 58 passed, 0 failed
+    test-lockstep: PASS, the changed copy fails at eq_seed_data
+    lockstep: 3 passed, 0 failed
+    test-lockstep-rules: PASS, each rule passes the working copy and refuses its changed copy
+    equiv-units: 8 passed, 0 failed
+    test-equiv-units: PASS, the changed derot differs at fft_i
+    test-equiv-cordic: PASS, cordic_no_restart refuted in 2 s, cordic_no_restart_ports refuted in 2 s
+    test-area-audit: PASS, a report without a cell of the netlist failed
+    test-manifest: PASS, a folder outside the checkout was refused
+    list_spares: 44 islands, 675 cells, 0 used, 0 failures
+    survivors: PASS, the bench fails on every mutant
+    droop: PASS slow_1p08V_125C (setup) 39.6 mV in c02r06 against its bound of 104.7 mV (65.1 mV to spare, SRAMs 24% of it), 0 of 126 regions over in the worse scenario, 7.3 s
+    droop: PASS fast_1p32V_m40C (hold) 101.9 mV in c02r06 against its bound of 124.8 mV (22.9 mV to spare, SRAMs 22% of it), 0 of 126 regions over in the worse scenario, 7.3 s
+    droop: PASS at both corners
+    test-droop: PASS, all six bad inputs failed as they must
+    correlation: PASS the flow reads at most +0.007 ns more slack than sign-off on 110 paths (tolerance 0.010 ns)
+    test-timing-correlation: PASS, parasitics with less capacitance failed as they must
+    antenna_markers: PASS 0 markers over 31 rule categories in build/flow/antenna/final.lyrdb
+    test-antenna-strict: PASS, the inverter with the long Metal1 input is marked
+    em_check: PASS, worst ratio 0.719 at Metal1 cell pin, minimum 0.16 um VSS (590.95, 1013.42)
+    test-em-check: PASS, both bad inputs failed as they must
+    stage_power: final gate activity, 59291 pins and ports annotated
+    stage_power: final total 87.301 mW internal 63.869 switching 23.411 leakage 0.0205
+    stage_power: final total 77.591 mW internal 56.767 switching 20.803 leakage 0.0205
+    power-grade: PASS 77.59 mW at 7.04 ns against 84.6 mW
+    test-power-grade: PASS, the low limit and the cut log failed as they must
+    mtbf: PASS every synchronizer and the block over 1e+05 years at 2 corners and 2 grades
+    test-mtbf: PASS, all five bad inputs failed as they must
+    3 passed, 0 failed
 
 Before and after
 ----------------
