@@ -17,6 +17,7 @@
   "rtl/nco.sv",
   "rtl/packet_parser.sv",
   "rtl/report.sv",
+  "rtl/reset_cross_sync.sv",
   "rtl/reset_sync.sv",
   "rtl/sample_in.sv",
   "rtl/seeds.sv",

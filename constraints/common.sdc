@@ -76,7 +76,8 @@ set_false_path -hold -from [get_ports rst_fab_n]
 
 # CLOCK CROSSINGS
 # The clocks are asynchronous. Only the FIFOs' Gray pointers, the FIFO words
-# that those pointers qualify and the synchronized resets cross. Each path is
+# that those pointers qualify, the synchronized resets and the core reset
+# sampled by the port hold cross. Each path is
 # bounded by the clk_core period, so a pointer is skewed by less than one
 # cycle of the faster clock.
 # From clk_fab: bounded by one clk_core period in place of a setup check.

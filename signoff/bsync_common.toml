@@ -86,10 +86,11 @@ to = ["u_fab_reset_sync.meta_q", "u_fab_reset_sync.sync_q"]
 reason = "outside reset of clk_fab, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes = ["func"]
 from = ["u_core_reset_sync.sync_q", "u_fab_reset_sync.sync_q"]
-reason = "each domain's synchronized reset is synchronized again into the other domain for the north logic"
+to = ["u_core_reset_fab_sync.meta_q", "u_fab_reset_core_sync.meta_q"]
+reason = "each domain's synchronized reset is sampled by a two-flop synchronizer in the other domain, which resets that domain's north logic on its own edges"
 
 [[crossing]]
 scheme = "qualified"

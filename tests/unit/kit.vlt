@@ -7,3 +7,6 @@ lint_off -rule MULTIDRIVEN -file "*/rtl/egress_buffer.sv" -match "*words_q*"
 lint_off -rule MULTIDRIVEN -file "*/rtl/burst_ctrl.sv" -match "*queue_*"
 lint_off -rule MULTIDRIVEN -file "*/rtl/nco.sv" -match "*entry_*"
 lint_off -rule MULTIDRIVEN -file "*/rtl/seeds.sv" -match "*req_*"
+// Each domain's reset is also sampled as data by the other domain's synchronizer.
+lint_off -rule SYNCASYNCNET -file "*/rtl/bsync.sv" -match "*core_rst_n*"
+lint_off -rule SYNCASYNCNET -file "*/rtl/bsync.sv" -match "*fab_rst_n*"

@@ -30,14 +30,20 @@ module north_tb #(
   logic core_rst_fab_n;
   logic north_core_rst_n;
   logic north_fab_rst_n;
+  logic core_edge_rst_n;
+  logic fab_edge_rst_n;
+  logic north_core_edge_rst_n;
 
-  reset_sync u_core_reset_sync (.clk(clk_core), .arst_n(rst_core_n), .test_mode(test_mode), .rst_n_out(core_rst_n));
-  reset_sync u_fab_reset_sync (.clk(clk_fab), .arst_n(rst_fab_n), .test_mode(test_mode), .rst_n_out(fab_rst_n));
-  reset_sync u_fab_reset_core_sync (.clk(clk_core), .arst_n(fab_rst_n), .test_mode(test_mode), .rst_n_out(fab_rst_core_n));
-  reset_sync u_core_reset_fab_sync (.clk(clk_fab), .arst_n(core_rst_n), .test_mode(test_mode), .rst_n_out(core_rst_fab_n));
+  reset_sync u_core_reset_sync (.clk(clk_core), .arst_n(rst_core_n), .test_mode(test_mode), .rst_n_out(core_rst_n),
+    .edge_rst_n_out(core_edge_rst_n));
+  reset_sync u_fab_reset_sync (.clk(clk_fab), .arst_n(rst_fab_n), .test_mode(test_mode), .rst_n_out(fab_rst_n),
+    .edge_rst_n_out(fab_edge_rst_n));
+  reset_cross_sync u_fab_reset_core_sync (.clk(clk_core), .rst_n_in(fab_rst_n), .test_mode(test_mode), .rst_n_out(fab_rst_core_n));
+  reset_cross_sync u_core_reset_fab_sync (.clk(clk_fab), .rst_n_in(core_rst_n), .test_mode(test_mode), .rst_n_out(core_rst_fab_n));
 
-  assign north_core_rst_n = core_rst_n && fab_rst_core_n;
-  assign north_fab_rst_n  = fab_rst_n && core_rst_fab_n;
+  assign north_core_rst_n      = core_rst_n && fab_rst_core_n;
+  assign north_fab_rst_n       = fab_rst_n && core_rst_fab_n;
+  assign north_core_edge_rst_n = core_edge_rst_n && fab_rst_core_n;
 
   // SIGNALS
   logic        mac_in_valid = 1'b0;
@@ -132,7 +138,8 @@ module north_tb #(
     .rd_data(egr_rd_data), .rd_last(egr_rd_last));
 
   mac_if u_mac_if (
-    .clk(clk_core), .rst_n(north_core_rst_n), .clk_fab(clk_fab), .fab_rst_n(north_fab_rst_n), .egress_rst_n(fab_rst_n),
+    .clk(clk_core), .rst_n(north_core_edge_rst_n), .clk_fab(clk_fab), .fab_rst_n(north_fab_rst_n),
+    .in_port_rst_n(north_fab_rst_n && core_rst_n), .core_reset_n(core_rst_n), .egress_rst_n(fab_rst_n),
     .scan_en,
     .mac_in_valid, .mac_in_ready, .mac_in_data, .mac_out_valid, .mac_out_ready, .mac_out_data,
     .ing_wr_valid, .ing_wr_ready, .ing_wr_data, .ing_wr_last, .ing_rd_valid, .ing_rd_ready, .ing_rd_data, .ing_rd_last,
@@ -147,7 +154,7 @@ module north_tb #(
     .err_valid(mac_err_valid), .err_code(mac_err_code), .err_terminal(mac_err_terminal), .err_seq(mac_err_seq));
 
   cfg_regs #(.MF_TAPS(MF_TAPS)) u_cfg_regs (
-    .clk(clk_core), .rst_n(core_rst_n), .scan_en,
+    .clk(clk_core), .rst_n(core_edge_rst_n), .fab_rst_n(fab_rst_n), .scan_en,
     .cfg_req, .cfg_write, .cfg_addr, .cfg_wdata, .cfg_rdata,
     .l_write, .l_write_code, .l_code, .l_pending(1'b0), .l_pending_code(3'd0),
     .thr, .energy_floor, .filter_shift, .mf_sign_i, .mf_sign_q, .mf_enable,
@@ -156,14 +163,14 @@ module north_tb #(
     .err_valid(cfg_err_valid), .err_code(cfg_err_code), .err_terminal(cfg_err_terminal), .err_seq(cfg_err_seq));
 
   ctx u_ctx (
-    .clk(clk_core), .rst_n(core_rst_n), .scan_en,
+    .clk(clk_core), .rst_n(core_edge_rst_n), .scan_en,
     .ctx_rd_req, .ctx_rd_terminal, .ctx_rd_valid, .ctx_rd_data,
     .ctx_wr_req, .ctx_wr_terminal, .ctx_wr_data, .mac_ctx_write, .mac_ctx_write_terminal,
     .mac_req(mac_ctx_req), .mac_write(mac_ctx_we), .mac_terminal(mac_ctx_terminal), .mac_wdata(mac_ctx_wdata),
     .mac_ack(mac_ctx_ack), .mac_rvalid(mac_ctx_rvalid), .mac_rdata(mac_ctx_rdata));
 
   seeds u_seeds (
-    .clk(clk_core), .rst_n(core_rst_n), .scan_en,
+    .clk(clk_core), .rst_n(core_edge_rst_n), .port_rst_n(core_rst_n), .scan_en,
     .seed_req, .seed_req_terminal, .seed_req_tag,
     .eq_seed_valid, .eq_seed_ready, .eq_seed_data, .eq_seed_beat, .eq_seed_tag,
     .eq_wb_valid, .eq_wb_ready, .eq_wb_addr, .eq_wb_data,
@@ -200,7 +207,7 @@ module north_tb #(
   logic        counter_error;
 
   cfg_regs #(.MF_TAPS(MF_TAPS)) u_counter_regs (
-    .clk(clk_core), .rst_n(counter_rst_n), .scan_en,
+    .clk(clk_core), .rst_n(counter_rst_n), .fab_rst_n(1'b1), .scan_en,
     .cfg_req(counter_req), .cfg_write(counter_write), .cfg_addr(counter_addr), .cfg_wdata(counter_wdata),
     .cfg_rdata(counter_rdata),
     .l_write(), .l_write_code(), .l_code(3'd4), .l_pending(1'b0), .l_pending_code(3'd0),
