@@ -102,8 +102,9 @@ $(FLOW_OUT)/final/bsync.gds: $(FLOW_OUT)/12_eco.odb scripts/def2gds.py
 
 # FINAL CHECKS
 # Clock insertion and skew, port registers against the mean arrival, clock
-# pin slew, fanout of the clock and scan_en trees, loop slack and
-# utilization, on the final layout at each corner; then the floorplan check.
+# pin slew, fanout of the clock and scan_en trees, the single-cycle loops
+# and utilization, on the final layout at each corner; then the floorplan
+# check.
 checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 	for corner in slow typ fast; do \
 		CHECK_CORNER=$$corner $(PNR_RUN) flow/final_checks.tcl > $(FLOW_OUT)/final_checks_$$corner.log 2>&1; \
@@ -118,24 +119,25 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # used tree the content stamps redo what changed. Both configurations sign
 # off the one layout, side by side, and the project's own checks run even
 # where they fail: the final timing and floorplan checks, the tests of the
-# final checks and of the hand-off read-back, the scan shift through every
-# chain of the final netlist, the four-state reset check, the lockstep run
-# beside release 1.6 with its test and that of its interface rules, the unit
-# proofs and the estimator's proof against it with their tests, the area
-# audit and the manifest's folder check with their tests, the droop estimate
-# on sign-off's power and drop with its test, the timing correlation of the
-# flow with sign-off and its test, the stricter antenna deck on the final
-# GDS with its test, the current density of the grid with its test, the
-# power of the final layout by the project's own script at 160 and at
-# 142 MHz, kept as cross-checks of sign-off's, and the synchronizers'
-# failure rate with its test. SIGNOFF_ARGS=--record renews the figures in
-# runs/signoff.csv.
+# final checks, of the loop check and of the hand-off read-back, the scan
+# shift through every chain of the final netlist, the four-state reset
+# check, the lockstep run beside release 1.6 with its test and that of its
+# interface rules, the unit proofs and the estimator's proof against it with
+# their tests, the area audit and the manifest's folder check with their
+# tests, the droop estimate on sign-off's power and drop with its test, the
+# timing correlation of the flow with sign-off and its test, the stricter
+# antenna deck on the final GDS with its test, the current density of the
+# grid with its test, the power of the final layout by the project's own
+# script at 160 and at 142 MHz, kept as cross-checks of sign-off's, and the
+# synchronizers' failure rate with its test. SIGNOFF_ARGS=--record renews
+# the figures in runs/signoff.csv.
 signoff: final handoff
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) test-clock-report || status=1; \
 	$(MAKE) test-final-checks || status=1; \
+	$(MAKE) test-loop-checks || status=1; \
 	$(MAKE) test-handoff-checks || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final/bsync.v || status=1; \
 	$(MAKE) xcheck || status=1; \

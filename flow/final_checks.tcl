@@ -97,19 +97,33 @@ while {[llength $queue]} {
 note "scan_en: $tree_nets nets in its tree, largest fanout $worst_scan"
 if {$worst_scan > $limit} { lappend failures "a scan_en net drives $worst_scan pins" }
 
-# LOOPS AND UTILIZATION
-if {$corner eq "slow"} {
-    foreach {name pattern} $loop_registers {
-        set slack [loop_slack $pattern]
-        note "loop $name worst slack $slack ns"
-        if {$slack ne "none" && $slack < 0} { lappend failures "loop $name misses by $slack ns" }
+# LOOPS
+# A loop that matches no register, has no timed path or carries an exception
+# fails with each problem named.
+foreach {name pattern} $loop_registers {
+    set check [loop_check $pattern]
+    set problems [dict get $check problems]
+    set result [loop_result $check]
+    if {[llength $problems]} {
+        note "loop $name $corner $result"
+        foreach problem $problems { lappend failures "loop $name: [lindex $problem 1]" }
+        continue
     }
+    note "loop $name $corner [dict get $check registers] registers worst slack $result ns"
+    if {$result < 0} { lappend failures "loop $name misses by $result ns at $corner" }
+}
+
+# UTILIZATION
+if {$corner eq "slow"} {
     set utilization [utilization_pct]
     note "utilization $utilization%"
     if {$utilization > $::env(FINAL_UTIL_MAX)} { lappend failures "utilization $utilization% over $::env(FINAL_UTIL_MAX)%" }
 }
 
-set channel [open $::env(FLOW_OUT)/reports/final_checks_$corner.rpt w]
+# The tests of the checks write their reports elsewhere, in CHECK_REPORT.
+set report_file $::env(FLOW_OUT)/reports/final_checks_$corner.rpt
+if {[info exists ::env(CHECK_REPORT)]} { set report_file $::env(CHECK_REPORT) }
+set channel [open $report_file w]
 puts $channel [join $report \n]
 foreach failure $failures { puts $channel "FAIL $failure" }
 close $channel

@@ -16,8 +16,11 @@ set period [get_property [get_clocks clk_core] period]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set line [format "grade_timing: %s clk_core %.2f ns setup %.3f hold %.3f" $corner $period $setup $hold]
+set problems {}
 foreach {name pattern} $loop_registers {
-    append line " $name [loop_slack $pattern]"
+    set check [loop_check $pattern]
+    append line " $name [loop_result $check]"
+    foreach problem [dict get $check problems] { lappend problems "$name: [lindex $problem 1]" }
 }
 puts $line
 set channel [open $::env(GRADE_REPORT) w]
@@ -31,3 +34,8 @@ if {$setup < 0 || $hold < 0} {
     puts "grade_timing: FAIL negative slack"
     exit 1
 }
+if {[llength $problems]} {
+    foreach problem $problems { puts "grade_timing: FAIL loop $problem" }
+    exit 1
+}
+puts "grade_timing: $corner passed"
