@@ -34,10 +34,9 @@ GDS                 ``scripts/def2gds.py``     ``final/bsync.gds``
 Settings are kept by step in ``flow/settings.mk``. Every step times the
 design under ``constraints/func.sdc`` and writes one line to
 ``reports/STEP.summary``: WNS and TNS at the slow corner (1.08 V, 125 C),
-the worst hold slack, WNS on each clock,
-the worst slack from each single-cycle loop register back to itself
-(``u_nco.phase_q``, ``u_corr.sum_p_re_q``, ``u_corr.sum_p_im_q``,
-``u_corr.sum_r1_q``, ``u_corr.sum_r2_q``) and the utilization.
+the worst hold slack, WNS on each clock, the worst slack of each
+single-cycle loop and the utilization. A loop that fails its check
+(Single-cycle loops) shows a word in place of its slack.
 
 Make targets
 ------------
@@ -95,6 +94,9 @@ Make targets
   delays and with an unknown port, a utilization bound of 10%) and pass only
   when the check fails with its own message. CI runs the first, ``make
   signoff`` the second.
+* ``make test-loop-checks`` feeds the loop check its bad inputs
+  (Single-cycle loops) and passes only when each fails with its loop named.
+  ``make signoff`` runs it after ``make test-final-checks``.
 
 Outline
 -------
@@ -1271,10 +1273,9 @@ would take the slow clock-to-output.
 Every view is read back before the step passes, and its logs and working
 files go to ``checks/``:
 
-* the loop reports fail unless every register of each loop reaches the loop
-  and is reached from it by setup checks of its own clock, one period
-  apart, with no negative slack. A multicycle, a path delay or a false path
-  on a loop fails;
+* the loop reports hold each loop to the check of the final checks
+  (Single-cycle loops) under the functional constraints, at both corners,
+  and give each loop's worst path;
 * the abstract is read with the technology LEF and the kit's LEFs. Every
   port of the final netlist must be a pin with the DEF's shapes, and the
   macro name must clash with no kit cell;
@@ -1474,8 +1475,71 @@ own, the typical corner with the nominal parasitics, and fails on any miss:
 * port registers within 0.3 ns of the mean arrival;
 * clock pin slew under 150 ps at the typical corner;
 * at most 8 loads on each clock net and on each net of the ``scan_en`` tree;
-* at the slow corner, the slack of each single-cycle loop and a utilization
-  of at most 70%.
+* the check of each single-cycle loop, with its worst setup slack;
+* at the slow corner, a utilization of at most 70%.
+
+Single-cycle loops
+------------------
+
+Five accumulators feed back into themselves within one ``clk_core`` cycle.
+They must close at every grade with no timing exception on their paths, and
+``flow/loop_slack.tcl`` names them by register pattern. In each of them bit
+i reaches bits i and above.
+
+=================  ======================  ====  =====
+loop               registers               bits  pairs
+=================  ======================  ====  =====
+``nco_phase``      ``u_nco.phase_q*``        24    300
+``corr_sum_p_re``  ``u_corr.sum_p_re_q*``    29    435
+``corr_sum_p_im``  ``u_corr.sum_p_im_q*``    29    435
+``corr_sum_r1``    ``u_corr.sum_r1_q*``      28    406
+``corr_sum_r2``    ``u_corr.sum_r2_q*``      28    406
+=================  ======================  ====  =====
+
+One procedure, ``loop_check``, serves the stage summaries, the final
+checks, the 142 MHz timing and the hand-off loop reports. For each
+register it traces the output through every arc, disabled and constant
+ones included, to the loop's registers that it reaches, and times each of
+these pairs at setup and at hold. A loop passes only when:
+
+* its pattern matches at least one register, and every register it matches
+  has a D pin;
+* every pair has a setup check captured one period after launch and a hold
+  check at the launch edge, both in the group of its own clock and launched
+  by that clock;
+* every register reaches the loop and is reached from it;
+* no arc between the loop's registers is disabled by a constraint, even
+  where another arc still times the pair.
+
+A false path, or a disabled arc that cuts a pair, therefore leaves a pair
+without a check. A multicycle moves a capture edge, and a max or min delay
+puts the pair into the path delay group. Each problem is reported with the
+register it starts from and the number of pairs it covers. The summaries
+and the 142 MHz line give one word in place of the slack:
+
+==============  ==============================================================
+word            meaning
+==============  ==============================================================
+``unmatched``   the pattern matches no register, or a cell without a D pin
+``untimed``     a pair of the loop, or the whole loop, has no setup or hold
+                check
+``excepted``    a check is relaxed or moved, or an arc of the loop is disabled
+==============  ==============================================================
+
+The final checks run the loop check at every corner and fail on any
+problem and on negative slack. ``flow/grade_timing.tcl`` fails likewise at
+7.04 ns. Only the worst path of each pair and check is timed, so a false
+path or a multicycle given through a pin inside a loop's logic is not seen
+where it leaves the worst path of every pair alone.
+
+``make test-loop-checks`` gives the final checks the functional
+constraints with a false path from ``u_nco.phase_q[5]``, with a two-cycle
+multicycle on ``u_corr.sum_r1_q*`` (its hold check put back) and the loop
+list with the ``corr_sum_r2`` pattern renamed (``LOOP_REGISTERS``), and the
+142 MHz timing the 7.04 ns constraints with a max delay of 14.08 ns on
+``u_corr.sum_p_im_q*``. Each must fail with a message that names its loop,
+and the final checks write these reports into the test's own folder
+(``CHECK_REPORT``).
 
 Release 1.4 at 6.25 ns
 ----------------------
