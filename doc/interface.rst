@@ -270,7 +270,10 @@ ignored.
   ends the write cycle. If ``rst_fab_n`` is asserted within the write cycle,
   before that edge, the write is not performed and the counter keeps its
   count; if after, it is cleared. Either outcome is correct, and the MAC
-  repeats a clear that the reset may have cut.
+  repeats a clear that the reset may have cut. The cut is made by one flop
+  for each counter, so the clear is performed or not. Other register writes
+  follow `Resets`_: ``rst_fab_n`` reaches the parser two ``clk_core`` edges
+  after it falls, and a write presented before then is performed whole.
 * ``rst_core_n`` clears both counters while it is asserted, and no write is
   performed then. A pending clear whose write cycle came just before
   ``rst_core_n`` is asserted is lost, which leaves the counter cleared by
@@ -305,8 +308,22 @@ Resets
 Each reset is asserted asynchronously and released on the second rising edge
 of its clock after ``rst_*_n`` rises. The minimum length of either reset is
 three cycles of the slower clock in the mode: 30 ns in ``func`` and 120 ns in
-``shift``. Every register has an asynchronous reset, so nothing needs clocks
-to be cleared, and three cycles cover the synchronizer chains.
+``shift``. Three cycles cover the synchronizer chains, and the clocks run
+through a reset.
+
+A reset reaches the logic of its own domain at once, with two exceptions,
+both cleared on a clock edge so that nothing they drive changes between
+edges:
+
+* The logic ahead of the SRAMs on ``clk_core`` (sample input, correlator,
+  configuration registers, burst control, context, seeds and parser) is
+  cleared on the first ``clk_core`` edge after ``rst_core_n`` falls. A write
+  that reaches an SRAM on that edge is performed whole, and no later one is.
+* The north logic of the other domain is cleared on the second edge of its
+  own clock after the reset falls, and released on the second edge after the
+  reset's own release. In those two edges it runs on: the parser may still
+  present a request, and the egress buffer may still load or start a
+  packet. Each such request is performed whole.
 
 =====================  ===============================================================
 reset                  effect
@@ -316,7 +333,10 @@ rst_core_n alone       clears the whole clk_core domain: sample counter, sums, f
                        the clk_fab side of the north port except the egress packet
                        buffer. Packets in the FIFOs are dropped whole. The egress
                        buffer holds only whole packets. It finishes the packet that
-                       it has started to send, and starts no packet during the reset.
+                       it has started to send, and shows no new packet on
+                       ``mac_out`` during the reset. A packet that it starts in the
+                       two ``clk_fab`` edges before the reset reaches it is held in
+                       the port buffer, unseen, and sent after the release.
 rst_fab_n alone        clears the clk_fab side, the egress packet buffer, both FIFOs,
                        the parser and the framer. The sample path, bursts, context,
                        seeds and configuration registers are untouched. A report
@@ -329,9 +349,10 @@ While the logic behind a port, or the FIFO it feeds, is in reset, the port
 keeps its valid and ready low: ``eq_seed_valid``, ``eq_wb_ready``,
 ``fft_valid`` during ``rst_core_n``; ``mac_in_ready`` and ``mac_out_valid``
 during either reset (during ``rst_core_n`` alone, ``mac_out_valid`` stays high
-only until the packet that had started when the reset began is finished). The
-first cycle after the release
-accepts a transfer. After any reset the MAC starts with a header.
+only until the packet that had started when the reset began is finished).
+``mac_in_ready`` and the south port drop with the reset itself. The first
+cycle after the release accepts a transfer. After any reset the MAC starts
+with a header.
 
 With ``test_mode`` high the reset synchronizers are bypassed, so the readies
 that are held low through reset (``eq_wb_ready``, ``mac_in_ready``) follow the

@@ -414,12 +414,44 @@ clk_fab   10 ns      MAC, asynchronous     MAC port registers, FIFO write side o
 * ``rst_core_n`` and ``rst_fab_n`` are asserted asynchronously and released
   through a two-flop reset synchronizer in their own domain. ``test_mode``
   bypasses the synchronizers.
+* No input of an SRAM may change between clock edges because a reset falls,
+  since the macros keep their contents through a reset. The logic ahead of
+  the SRAMs (``sample_in``, ``corr``, ``cfg_regs``, ``burst_ctrl``, ``ctx``,
+  ``seeds`` and the parser) is therefore reset by an edge copy of the
+  ``clk_core`` synchronizer's output: the OR of the output and a flop
+  (``edge_q``) that samples it and has no clear of its own. The copy
+  asserts on the first edge after ``rst_core_n`` falls and releases on the
+  same edge as the synchronizer. The rest of the domain clears at once. A
+  register cleared at once reaches the edge-reset logic later than the
+  synchronizer's output reaches ``edge_q`` (through the reset tree and a
+  clear-to-output delay), so on the edge where ``edge_q`` misses the reset,
+  the edge-reset logic still takes undisturbed values.
 * The FIFOs, the parser, the framer and the north skid buffers are held in
   reset while either reset is asserted. Each domain's synchronized reset is
-  synchronized again into the other domain, so the north logic of each side
-  is released only after the other side. The egress packet buffer is the
-  exception described above.
-* The only crossings are the two FIFOs and the reset crossings.
+  sampled by a two-flop synchronizer in the other domain, so the north logic
+  of each side enters the other side's reset on its own second edge and is
+  released only after the other side. No request, packet load or packet
+  start is cut between edges. The egress packet buffer is the exception
+  described above. The reset synchronizer samples the other domain's reset
+  no later than a FIFO's pointer synchronizer sees that reset's effect on
+  the other side's pointers, since those pass through a clear and a flop
+  first, so the read side never acts on pointers cleared under it. The FIFO
+  words have no reset, because the read side may still take a packet's words
+  in those two edges.
+* Three ports must change at once with a reset of the other logic behind
+  them: ``mac_in_ready`` is gated by the core reset itself, the south port's
+  valid and ready by the core reset, and ``mac_out_valid`` by the port hold.
+  The port hold samples the core reset in one flop (``core_seen_q``) once a
+  ``clk_fab`` edge and hides a packet whose header enters the port buffer
+  after the reset fell, until the north logic runs again. A counter clear is
+  cut by the fabric reset within its write cycle, as the interface
+  requires, through one flop for each counter. These three flops are the
+  only registers that sample a foreign reset directly, and each has a whole
+  cycle to settle before anything takes its output (`Synchronizer failure
+  rate`_). ``edge_q`` samples the core reset's own synchronizer in the same
+  way.
+* The only crossings are the two FIFOs, the reset crossings and the three
+  samplers.
 
 Test and clock gating
 ---------------------
@@ -1779,9 +1811,10 @@ Synchronizer failure rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every signal that crosses between ``clk_core`` and ``clk_fab`` passes a
-two-flop synchronizer or is a FIFO word that a synchronized pointer
-qualifies. The block has 24 first stages (``meta_q``) in eight
-synchronizers:
+two-flop synchronizer, is a FIFO word that a synchronized pointer
+qualifies, or is a foreign reset sampled by one of three single flops that
+the ports need at once (`Clocks, resets and modes`_). The block has 24
+first stages (``meta_q``) in eight synchronizers, and four samplers:
 
 =================================  ====  ========  ========  =================================
 synchronizer                       bits  from      to        carries
@@ -1794,11 +1827,23 @@ synchronizer                       bits  from      to        carries
 ``u_fab_reset_sync``               1     port      clk_fab   release of ``rst_fab_n``
 ``u_fab_reset_core_sync``          1     clk_fab   clk_core  fabric reset seen on clk_core
 ``u_core_reset_fab_sync``          1     clk_core  clk_fab   core reset seen on clk_fab
+``u_core_reset_sync.edge_q``       1     clk_core  clk_core  edge copy of the core reset
+``u_mac_if.core_seen_q``           1     clk_core  clk_fab   core reset seen by the port hold
+``u_cfg_regs.drops_clear_q``       1     clk_fab   clk_core  REPORT_DROPS clear, cut by rst_fab_n
+``u_cfg_regs.missed_clear_q``      1     clk_fab   clk_core  MISSED_BURSTS clear, cut by rst_fab_n
 =================================  ====  ========  ========  =================================
 
+``u_core_reset_sync.edge_q`` samples the synchronizer's output as it
+falls, so it is listed with the samplers. A sampler's ``t_r`` is the worst
+setup, recovery or removal slack of every path from it, since each
+register that it feeds takes its output after a whole cycle. The samplers
+change only with a reset, so they take the reset rate. ``mac_in_ready`` is the one port that a foreign reset reaches, through
+a gate and no register.
+
 ``make mtbf`` checks the list on the final layout. It times every path
-between the two clocks and fails on any that neither ends on a first stage
-or on the reset pin of a reset synchronizer nor starts at a FIFO word. On
+between the two clocks and fails on any that neither ends on a first stage,
+on a sampler or on the reset pin of a reset synchronizer nor starts at a
+FIFO word, other than the path from the core reset to ``mac_in_ready``. On
 r51 it finds 5,896 such paths and no other crossing. Each first stage and
 each second stage is an ``sg13g2_sdfrbpq_1`` after scan swap (one second
 stage, ``u_ingress_fifo.u_rd_ptr_sync.q[4]``, is an ``sg13g2_sdfrbpq_2``).

@@ -9,16 +9,31 @@ set_propagated_clock [all_clocks]
 set failures {}
 proc note {line} { puts "sync_timing: $line" }
 
+# SAMPLERS
+# Single flops that sample a reset as it falls, once an edge, and have a
+# whole cycle to settle before any register takes their output: the edge
+# copy of the core reset, the port hold's view of the core reset and the two
+# counter clears, which the fabric reset cuts in their write cycle.
+set samplers {
+    u_core_reset_sync.edge_q clk_core
+    u_mac_if.core_seen_q     clk_fab
+    u_cfg_regs.drops_clear_q clk_core
+    u_cfg_regs.missed_clear_q clk_core
+}
+set sampler_pattern "^([join [lmap {name clock} $samplers { string map {. \\.} $name }] |])\\$\[^/\]*/D$"
+
 # CROSSINGS
-# Every path between the clocks must end on a synchronizer's first stage or
-# on the reset of a reset synchronizer, or start at a FIFO word, which the
-# synchronized pointers qualify. Each endpoint is listed with every distinct
-# start point, so a second source behind a FIFO word is not hidden.
+# Every path between the clocks must end on a synchronizer's first stage, on
+# a sampler or on the reset of a reset synchronizer, or start at a FIFO
+# word, which the synchronized pointers qualify. The one port that a
+# foreign reset reaches is mac_in_ready, which drops with the core reset.
+# Each endpoint is listed with every distinct start point, so a second
+# source behind a FIFO word is not hidden.
 set clocks {clk_core clk_fab}
 foreach from $clocks {
     foreach to $clocks {
         if {$from eq $to} continue
-        set counts {synchronizer 0 reset 0 word 0}
+        set counts {synchronizer 0 sampler 0 reset 0 word 0 port 0}
         set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
             -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint]
         foreach path $paths {
@@ -26,16 +41,21 @@ foreach from $clocks {
             set end [get_full_name [get_property $path endpoint]]
             if {[regexp {\.meta_q(\[[0-9]+\])?\$[^/]*/D$} $end]} {
                 dict incr counts synchronizer
+            } elseif {[regexp $sampler_pattern $end]} {
+                dict incr counts sampler
             } elseif {[regexp {^u_[a-z_]*reset[a-z_]*_sync\.(meta|sync)_q\$[^/]*/RESET_B$} $end]} {
                 dict incr counts reset
             } elseif {[regexp {\.mem_q\[[0-9]+\]\[[0-9]+\]\$[^/]*/Q$} $start]} {
                 dict incr counts word
+            } elseif {$from eq "clk_core" && $end eq "mac_in_ready" && [regexp {^u_core_reset_sync\.sync_q\$[^/]*/Q$} $start]} {
+                dict incr counts port
             } else {
                 lappend failures "crossing from $start to $end is not synchronized"
             }
         }
-        note [format "crossings %s to %s: %d paths, %d into synchronizers, %d into reset synchronizers, %d from FIFO words" \
-            $from $to [llength $paths] [dict get $counts synchronizer] [dict get $counts reset] [dict get $counts word]]
+        note [format "crossings %s to %s: %d paths, %d into synchronizers, %d into samplers, %d into reset synchronizers, %d from FIFO words, %d to mac_in_ready" \
+            $from $to [llength $paths] [dict get $counts synchronizer] [dict get $counts sampler] [dict get $counts reset] \
+            [dict get $counts word] [dict get $counts port]]
         if {![llength $paths]} { lappend failures "no path from $from to $to" }
     }
 }
@@ -105,9 +125,45 @@ foreach cell [lsort [lmap cell $first_stages { get_full_name $cell }]] {
         $corner $clock $group $bit $kind $master [get_property [get_cells $second] ref_name] $slack $clock_to_q \
         [expr {$cells ? [join [lmap owner [dict keys $between] { format "%s (%s)" $owner [get_property [get_cells $owner] ref_name] }] ", "] : "none"}]]
 }
+
+# A sampler resolves for the worst setup slack of the paths from it.
+foreach {name clock} $samplers {
+    set cells [get_cells -quiet $name*]
+    if {[llength $cells] != 1} {
+        lappend failures "$name: [llength $cells] registers, not one"
+        continue
+    }
+    set cell [get_full_name [lindex $cells 0]]
+    set paths [find_timing_paths -from [get_pins $cell/CLK] -path_delay max -sort_by_slack]
+    if {![llength $paths]} {
+        lappend failures "$cell: no timed path from it"
+        continue
+    }
+    set path [lindex $paths 0]
+    if {[get_name [get_property $path endpoint_clock]] ne $clock} {
+        lappend failures "$cell: worst path captured by [get_name [get_property $path endpoint_clock]], not $clock"
+        continue
+    }
+    set period [get_property [get_clocks $clock] period]
+    set slack [get_property $path slack]
+    set clock_arrival [get_property [get_pins $cell/CLK] arrival_max_rise]
+    set q_arrival ""
+    foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq "$cell/Q"} { set q_arrival [get_property $point arrival] }
+    }
+    if {$q_arrival eq ""} {
+        lappend failures "$cell: worst path does not start at its Q pin"
+        continue
+    }
+    set clock_to_q [expr {$q_arrival - $clock_arrival}]
+    set end [get_full_name [get_property $path endpoint]]
+    puts $report [join [list $corner [format %.2f $core_period] $name 0 reset $clock [format %.2f $period] \
+        $cell [get_property [get_cells $cell] ref_name] $end - [format %.4f $clock_to_q] [format %.4f $slack]] \t]
+    note [format "%s %s %s sampler slack %.3f ns to %s, clock-to-Q %.3f ns" $corner $clock $name $slack $end $clock_to_q]
+}
 close $report
 
-note "[llength $first_stages] first stages at $corner, clk_core [format %.2f $core_period] ns"
+note "[llength $first_stages] first stages and [expr {[llength $samplers] / 2}] samplers at $corner, clk_core [format %.2f $core_period] ns"
 if {[llength $failures]} {
     foreach failure $failures { note "FAIL $failure" }
     exit 1

@@ -162,10 +162,11 @@ test-lockstep-rules: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt 
 # where a maximum is superseded (make equiv-cordic proves it by cycle), and
 # registers that lost their own enable take new data on the gate's opening
 # during reset, which this proof compares although the reset holds the
-# flops. The report queue is proved all the same. The changed copy is an
-# unchanged unit with a wrong arctangent.
+# flops. The report queue is proved all the same. The reset synchronizers
+# changed with the reset crossings, and reset_cross_sync has no release 1.6
+# module. The changed copy is an unchanged unit with a wrong arctangent.
 UNITS_KEPT ?=
-UNITS_REPLACED := cfo_est burst_ctrl cdc_fifo cfg_regs mac_if nco seeds
+UNITS_REPLACED := cfo_est burst_ctrl cdc_fifo cfg_regs mac_if nco seeds reset_sync reset_cross_sync
 UNITS_DIR := $(LOCKSTEP_DIR)/units
 UNIT_FAULT := derot
 UNIT_FAULT_PATCH := tests/lockstep/derot_atan.patch

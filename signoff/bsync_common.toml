@@ -93,6 +93,20 @@ to = ["u_core_reset_fab_sync.meta_q", "u_fab_reset_core_sync.meta_q"]
 reason = "each domain's synchronized reset is sampled by a two-flop synchronizer in the other domain, which resets that domain's north logic on its own edges"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core_reset_sync.sync_q"]
+to = ["u_mac_if.core_seen_q", "mac_in_ready"]
+reason = "the core reset must act on the clk_fab ports at once: the port hold samples it once a clk_fab edge in one flop, whose settling time make mtbf measures, with a whole clk_fab cycle before the port buffer or the hold takes it; mac_in_ready drops with it through a gate, since the ingress FIFO's read side is cleared at once, and rises only with the clk_fab north logic"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_fab_reset_sync.sync_q"]
+to = ["u_cfg_regs.drops_clear_q", "u_cfg_regs.missed_clear_q"]
+reason = "one-flop samplers, whose settling time make mtbf measures: a counter clear is cut by the fabric reset in its write cycle through one flop each, which has a whole clk_core cycle to settle before the counter takes it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_egress_fifo.mem_q", "u_ingress_fifo.mem_q"]
 reason = "FIFO words are read only behind the synchronized packet count, so they are stable when taken"
