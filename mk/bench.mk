@@ -22,6 +22,21 @@ BENCH_FILES := tb/bsync_tb.sv
 
 BENCH_BIN := $(BENCH_DIR)/obj/bsync_tb
 
+# CASES OUTSIDE THE RUN LIST
+# The locked bench knows only the runs above, and sign-off takes twelve runs
+# at most. These cases therefore run under the settings of fill: the bench
+# reads the case from +cases=DIR/fill, so DIR/fill links to the case folder.
+BENCH_CASES := miss_wait miss_wait_l16
+BENCH_CASE_RUN := fill
+BENCH_CASE_LINKS := $(foreach name,$(BENCH_CASES),$(BENCH_DIR)/cases/$(name)/$(BENCH_CASE_RUN))
+bench_args = case " $(BENCH_CASES) " in \
+	  *" $$t "*) args="+test=$(BENCH_CASE_RUN) +cases=$(BENCH_DIR)/cases/$$t" ;; \
+	  *) args="+test=$$t" ;; esac
+
+$(BENCH_DIR)/cases/%/$(BENCH_CASE_RUN):
+	@mkdir -p $(@D)
+	@ln -sfn $(CURDIR)/tests/cases/$* $@
+
 include tools/sim.mk
 
 .PHONY: bench bench-build bench-4state xcheck
@@ -36,11 +51,12 @@ $(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL) mk/bench.mk
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 # Each run passes when its last line of its own is BENCH PASS.
-bench: $(BENCH_BIN)
+bench: $(BENCH_BIN) $(BENCH_CASE_LINKS)
 	@pass=0; fail=0; total=0; \
-	for t in $(BENCH_TESTS); do \
+	for t in $(BENCH_TESTS) $(BENCH_CASES); do \
+	  $(bench_args); \
 	  start=$$(date +%s%N); \
-	  $(BENCH_BIN) +test=$$t +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$t.log 2>&1; \
+	  $(BENCH_BIN) $$args +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$t.log 2>&1; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  total=$$((total + ms)); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$t.log | tail -1); \
@@ -54,12 +70,13 @@ bench: $(BENCH_BIN)
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
 
-bench-4state:
+bench-4state: $(BENCH_CASE_LINKS)
 	mkdir -p $(BENCH_DIR)/four_state
 	@pass=0; fail=0; \
-	for t in $(BENCH_TESTS); do \
+	for t in $(BENCH_TESTS) $(BENCH_CASES); do \
+	  $(bench_args); \
 	  $(FOUR_STATE_SIM) -DFUNCTIONAL --top bsync_tb $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
-	    +test=$$t +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/four_state/$$t.log 2>&1; \
+	    $$args +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/four_state/$$t.log 2>&1; \
 	  status=$$?; \
 	  last=$$(tail -1 $(BENCH_DIR)/four_state/$$t.log); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/four_state/$$t.log; then \

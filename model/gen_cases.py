@@ -856,6 +856,58 @@ def case_seed_forward():
     return case
 
 
+def build_miss_wait(name, code, seed, found_tmax, miss_window, late, firing=None):
+    """A found burst whose derotator entry still waits for its load, a miss
+    queued behind it, and a burst behind the miss whose preamble fires
+    `late` samples after its window. `firing` moves that preamble from the
+    index where it fired in a build with an open window to the one wanted."""
+    length = bm.length_of_code(code)
+    case = Case(name, 600 + found_tmax + 4 * length + 1200, seed)
+    half = half_for(length, 180, case.rng)
+    case.cfg(bm.REG_L_CODE, code, at=20)
+    case.reference(half)
+    found, missed, behind = 4, 5, 6
+    for terminal in (found, missed, behind):
+        case.terminal(terminal, int(case.rng.integers(-3000, 3000)),
+                      int(case.rng.integers(-1000, 1000)), 39797)
+
+    start_cycle = 600
+    count = case.cycles - start_cycle - 300
+    stream = channel.SampleStream(count, 0.0, case.rng)
+
+    # found burst from an empty queue, payload of L
+    t_max = stream.burst(found_tmax - 2 * length + 1, half, length, fine_offset(length, case.rng))
+    last = t_max + length
+
+    # silence through the miss, then a preamble that fires just after the
+    # window that the miss hands on
+    behind_w0 = last + 1 + miss_window
+    probe_start = behind_w0 + 2 * length
+    start = probe_start if firing is None else probe_start + firing[1] - firing[0]
+    stream.burst(start, half, length, fine_offset(length, case.rng))
+    behind_window = 4 * length if firing is None else firing[1] - late - behind_w0 + 1
+
+    at = start_cycle + t_max - 2 * length - 300
+    case.descriptor(found, length, 600, at=at, expect=t_max)
+    case.descriptor(missed, length, miss_window, expect="miss")
+    case.descriptor(behind, length, behind_window, expect=None if firing is None else "miss")
+    case.play(continuous(start_cycle, count), stream.quantized())
+    case.read(bm.REG_REPORT_DROPS, at=case.cycles - 500)
+    return case
+
+
+def case_miss_wait(name="miss_wait", code=2, seed=1414, found_tmax=1399, miss_window=27, late=12,
+                   target=None):
+    case = build_miss_wait(name, code, seed, found_tmax, miss_window, late)
+    result = bm.Bsync().run(case.stimulus())
+    probe = [burst for burst in result.bursts if burst.descriptor.terminal == 6][0]
+    if probe.state == "missed":
+        raise bm.ModelError("%s: the probe burst never fired" % name)
+    wanted = probe.first if target is None else target
+    return build_miss_wait(name, code, seed, found_tmax, miss_window, late,
+                           firing=(probe.first, wanted))
+
+
 def reset_prologue(case, terminals, code, half, at):
     case.cfg(bm.REG_L_CODE, code, at=at)
     case.reference(half)
@@ -1155,6 +1207,10 @@ RUNS = {
     "noise_missed": case_noise_missed,
     "noise_clear": lambda: case_noise_missed(clears=True),
     "regs_clear": lambda: case_regs(clears=True),
+    "miss_wait": lambda: case_miss_wait(target=1669),
+    # the found burst's entry leaves 2L samples after its payload starts, so
+    # at L = 16 the miss window must be short to end before that
+    "miss_wait_l16": lambda: case_miss_wait("miss_wait_l16", 0, 1515, 1399, 4, 6),
     # read by the backpressure run once its own case is done
     "seed_forward": case_seed_forward,
 }
