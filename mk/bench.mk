@@ -39,7 +39,7 @@ $(BENCH_DIR)/cases/%/$(BENCH_CASE_RUN):
 
 include tools/sim.mk
 
-.PHONY: bench bench-build bench-4state xcheck
+.PHONY: bench bench-build bench-cases bench-4state xcheck
 
 bench-build: $(BENCH_BIN)
 
@@ -69,6 +69,10 @@ bench: $(BENCH_BIN) $(BENCH_CASE_LINKS)
 	echo "bench time $$total ms"; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+# The cases outside the run list alone.
+bench-cases:
+	$(MAKE) bench BENCH_TESTS=
 
 bench-4state: $(BENCH_CASE_LINKS)
 	mkdir -p $(BENCH_DIR)/four_state

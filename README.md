@@ -87,10 +87,12 @@ The test command, which CI runs through `.ci/run`:
 
 It runs sign-off's function checks (lock, design, bench, coverage and
 mutants at 160 MHz, and lock, design and bench at 142 MHz), the reference
-model's case check and unit tests, the four-state reset check, the flow
-through global placement with its constraint, macro and supply checks, the
-floorplan and scan check, the equivalence proof of the placed netlist
-against the RTL, and the early sign-off run on the placed DEF.
+model's case check and unit tests, the four-state reset check, the reset
+edge testbench in both simulators, the bench on the cases outside its run
+list, the flow through global placement with its constraint, macro and
+supply checks, the floorplan and scan check, the equivalence proof of the
+placed netlist against the RTL, and the early sign-off run on the placed
+DEF.
 
 `make signoff` builds every stage from the RTL to the GDS, writes and reads
 back the hand-off (`make handoff`), runs both sign-off configurations side
