@@ -213,9 +213,23 @@ Runs
        addresses, L codes 5 to 7, unknown opcodes and wrong lengths, status
        with a burst armed, pending L.
      - interface
+   * - ``miss_wait``
+     - 3,455
+     - Run under the settings of ``fill``. L = 64, clean preambles over exact
+       silence, three descriptors sent ahead. The first is found from an
+       empty queue, the second misses while the first burst's derotator
+       entry still waits for its load, and the third's preamble fires 12
+       samples after the window that the miss hands on, so it misses too.
+     -
+   * - ``miss_wait_l16``
+     - 3,263
+     - The same at L = 16, with a miss window of 4 samples and the firing 6
+       samples after the last window.
+     -
 
 The twelve runs hold 477,000 cycles. With the present RTL in Verilator they
-take about 2.5 s together, far below the 40 s budget.
+take about 2.5 s together, far below the 40 s budget. The two ``miss_wait``
+cases are outside them (:doc:`verification`, Window after a miss).
 
 What each run compares
 ----------------------
