@@ -18,6 +18,7 @@
   "rtl/packet_parser.sv",
   "rtl/report.sv",
   "rtl/reset_cross_sync.sv",
+  "rtl/reset_edge.sv",
   "rtl/reset_sync.sv",
   "rtl/sample_in.sv",
   "rtl/seeds.sv",

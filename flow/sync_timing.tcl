@@ -11,11 +11,12 @@ proc note {line} { puts "sync_timing: $line" }
 
 # SAMPLERS
 # Single flops that sample a reset as it falls, once an edge, and have a
-# whole cycle to settle before any register takes their output: the edge
-# copy of the core reset, the port hold's view of the core reset and the two
-# counter clears, which the fabric reset cuts in their write cycle.
+# whole cycle to settle before any register takes their output: the core
+# reset's view for the SRAM enables, the port hold's view of the core reset
+# and the two counter clears, which the fabric reset cuts in their write
+# cycle.
 set samplers {
-    u_core_reset_sync.edge_q clk_core
+    u_core_reset_edge.seen_q clk_core
     u_mac_if.core_seen_q     clk_fab
     u_cfg_regs.drops_clear_q clk_core
     u_cfg_regs.missed_clear_q clk_core

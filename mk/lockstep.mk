@@ -1,14 +1,19 @@
 # RELEASE 1.6 SOURCES
-# Release 1.6's RTL is taken from the history, as release.mk takes 1.3's, and
-# a copy with each module renamed release_NAME is made beside it.
+# Release 1.6's RTL is taken from the history, as release.mk takes 1.3's, with
+# the window start after a miss of release 1.8 (burst control and NCO), and a
+# copy with each module renamed release_NAME is made beside it. Release 1.6
+# opened that window late when a found burst still waited for its load, and
+# the random traffic meets that case.
 RELEASE_1_6 := bb47ae2
+RELEASE_1_6_PATCH := tests/lockstep/window_after_miss.patch
 LOCKSTEP_DIR := build/lockstep
 RELEASE_1_6_DIR := $(LOCKSTEP_DIR)/release_1_6
 design_files = $(addprefix $(1)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))'))
 
-$(RELEASE_1_6_DIR)/renamed.txt: scripts/prefix_modules.py
+$(RELEASE_1_6_DIR)/renamed.txt: scripts/prefix_modules.py $(RELEASE_1_6_PATCH)
 	rm -rf $(RELEASE_1_6_DIR) && mkdir -p $(RELEASE_1_6_DIR)/src
 	git archive $(RELEASE_1_6) rtl design.json | tar -x -C $(RELEASE_1_6_DIR)/src
+	patch -s -p1 -d $(RELEASE_1_6_DIR)/src < $(RELEASE_1_6_PATCH)
 	python3 -c 'import json; print("\n".join(json.load(open("$(RELEASE_1_6_DIR)/src/design.json"))["files"]))' \
 	  | sed 's|^|$(RELEASE_1_6_DIR)/src/|' > $(RELEASE_1_6_DIR)/sources.txt
 	python3 scripts/prefix_modules.py --prefix release_ --out $(RELEASE_1_6_DIR)/renamed $$(cat $(RELEASE_1_6_DIR)/sources.txt)
@@ -29,13 +34,19 @@ LOCKSTEP_TB := tests/lockstep/lockstep_tb.sv
 LOCKSTEP_BIN := $(LOCKSTEP_OUT)/obj/bsync_tb
 LOCKSTEP_SOURCES = $(KIT_MODELS) $$(cat $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt) $(LOCKSTEP_FILES)
 
-# Every case of the bench in both simulators, the workload again at the
-# 142 MHz grade, and at each grade random traffic and the reset sweep once
-# for each phase of clk_fab. A run named 160_p3 takes phase 3 at 6.25 ns.
+# Every case of the bench in both simulators but reset_core, the workload
+# again at the 142 MHz grade, and at each grade random traffic with no reset
+# after the first, once for each phase of clk_fab. A run named 160_p3 takes
+# phase 3 at 6.25 ns. From release 1.8 a reset reaches the other domain's
+# north logic two of its edges late, so a reset that meets a request, a
+# packet or a report changes what the ports show after it, and reset_core,
+# the random resets and the reset sweep differ from 1.6 by design. The
+# reset edge testbench and the bench's reset cases check them instead.
 lockstep_grades = $(foreach grade,160 142,$(addprefix $(1)/$(grade)_p,$(LOCKSTEP_PHASES)))
-LOCKSTEP_RUNS := $(addprefix verilator/,$(BENCH_TESTS) workload_7p04) \
-                 $(addprefix four_state/,$(BENCH_TESTS) workload_7p04) \
-                 $(call lockstep_grades,random) $(call lockstep_grades,sweep)
+LOCKSTEP_CASES := $(filter-out reset_core,$(BENCH_TESTS))
+LOCKSTEP_RUNS := $(addprefix verilator/,$(LOCKSTEP_CASES) workload_7p04) \
+                 $(addprefix four_state/,$(LOCKSTEP_CASES) workload_7p04) \
+                 $(call lockstep_grades,random)
 
 .PHONY: lockstep lockstep-build lockstep-runs test-lockstep
 
@@ -74,7 +85,7 @@ $(LOCKSTEP_OUT)/four_state/%.status: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_O
 $(LOCKSTEP_OUT)/random/%.status: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt $(LOCKSTEP_TB) FORCE
 	$(call lockstep_run,$(FOUR_STATE_SIM) -DFUNCTIONAL --top lockstep_tb $(LOCKSTEP_SOURCES) $(LOCKSTEP_TB) \
 	  +seed=$(call lockstep_seed,$*) +phase=$(call lockstep_phase,$*) +cycles=$(LOCKSTEP_CYCLES) \
-	  +period_ns=$(call lockstep_period,$*))
+	  +period_ns=$(call lockstep_period,$*) +no_resets)
 
 $(LOCKSTEP_OUT)/sweep/%.status: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt $(LOCKSTEP_TB) FORCE
 	$(call lockstep_run,$(FOUR_STATE_SIM) -DFUNCTIONAL --top lockstep_tb $(LOCKSTEP_SOURCES) $(LOCKSTEP_TB) \
@@ -162,11 +173,12 @@ test-lockstep-rules: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt 
 # where a maximum is superseded (make equiv-cordic proves it by cycle), and
 # registers that lost their own enable take new data on the gate's opening
 # during reset, which this proof compares although the reset holds the
-# flops. The report queue is proved all the same. The reset synchronizers
-# changed with the reset crossings, and reset_cross_sync has no release 1.6
-# module. The changed copy is an unchanged unit with a wrong arctangent.
+# flops. The report queue is proved all the same. The context gained its
+# SRAM hold with the reset edges, and reset_cross_sync and reset_edge have
+# no release 1.6 module. The changed copy is an unchanged unit with a wrong
+# arctangent.
 UNITS_KEPT ?=
-UNITS_REPLACED := cfo_est burst_ctrl cdc_fifo cfg_regs mac_if nco seeds reset_sync reset_cross_sync
+UNITS_REPLACED := cfo_est burst_ctrl cdc_fifo cfg_regs mac_if nco seeds ctx reset_cross_sync reset_edge
 UNITS_DIR := $(LOCKSTEP_DIR)/units
 UNIT_FAULT := derot
 UNIT_FAULT_PATCH := tests/lockstep/derot_atan.patch

@@ -19,7 +19,7 @@ SYNCHRONIZERS = {
     "u_fab_reset_sync": ("reset", 1, "clk_fab", "reset"),
     "u_fab_reset_core_sync": ("reset", 1, "clk_core", "reset"),
     "u_core_reset_fab_sync": ("reset", 1, "clk_fab", "reset"),
-    "u_core_reset_sync.edge_q": ("reset", 1, "clk_core", "reset"),
+    "u_core_reset_edge.seen_q": ("reset", 1, "clk_core", "reset"),
     "u_mac_if.core_seen_q": ("reset", 1, "clk_fab", "reset"),
     "u_cfg_regs.drops_clear_q": ("reset", 1, "clk_core", "reset"),
     "u_cfg_regs.missed_clear_q": ("reset", 1, "clk_core", "reset"),

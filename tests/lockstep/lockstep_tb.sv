@@ -99,6 +99,7 @@ module lockstep_tb;
   real core_period_ns = 6.25;
   int  phase_index = 0;                      // clk_fab starts (phase_index + 1/2) / PHASES of a clk_core period in
   bit  sweep = 1'b0;
+  bit  no_resets = 1'b0;                 // random traffic with no reset after the first
   int  core_period_ps;
   int  core_half_ps;
   int  fab_phase_ps;
@@ -928,7 +929,7 @@ module lockstep_tb;
 
     if (sweep) begin
       run_sweep();
-    end else begin
+    end else if (!no_resets) begin
       forever begin
         repeat (between(RESETS, RESET_EVERY / 4, 2 * RESET_EVERY))
           @(posedge clk_core);
@@ -971,6 +972,7 @@ module lockstep_tb;
     if (!$value$plusargs("phase=%d", phase_index))
       phase_index = 0;
     sweep = $test$plusargs("sweep");
+    no_resets = $test$plusargs("no_resets");
     core_period_ps = int'(core_period_ns * 1000.0);
     core_half_ps = core_period_ps / 2;
     fab_phase_ps = (2 * phase_index + 1) * core_period_ps / (2 * PHASES);

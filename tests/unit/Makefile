@@ -17,7 +17,7 @@ SIM := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTI
 
 include $(ROOT)/tools/sim.mk
 
-FIFO_RTL := $(addprefix $(ROOT)/rtl/,cdc_fifo.sv sync_2ff.sv reset_sync.sv reset_cross_sync.sv clock_gate.sv) models/sg13g2_slgcp_1.sv
+FIFO_RTL := $(addprefix $(ROOT)/rtl/,cdc_fifo.sv sync_2ff.sv reset_sync.sv reset_cross_sync.sv reset_edge.sv clock_gate.sv) models/sg13g2_slgcp_1.sv
 NORTH_RTL := $(FIFO_RTL) $(addprefix $(ROOT)/rtl/,mac_if.sv skid_buffer.sv egress_buffer.sv \
              packet_parser.sv cfg_regs.sv ctx.sv seeds.sv report.sv \
              sram_sp_64x64.sv sram_sp_256x32.sv) $(SRAM_MODELS)

@@ -31,13 +31,13 @@ module north_tb #(
   logic north_core_rst_n;
   logic north_fab_rst_n;
   logic core_edge_rst_n;
-  logic fab_edge_rst_n;
+  logic sram_run;
   logic north_core_edge_rst_n;
 
-  reset_sync u_core_reset_sync (.clk(clk_core), .arst_n(rst_core_n), .test_mode(test_mode), .rst_n_out(core_rst_n),
-    .edge_rst_n_out(core_edge_rst_n));
-  reset_sync u_fab_reset_sync (.clk(clk_fab), .arst_n(rst_fab_n), .test_mode(test_mode), .rst_n_out(fab_rst_n),
-    .edge_rst_n_out(fab_edge_rst_n));
+  reset_sync u_core_reset_sync (.clk(clk_core), .arst_n(rst_core_n), .test_mode(test_mode), .rst_n_out(core_rst_n));
+  reset_sync u_fab_reset_sync (.clk(clk_fab), .arst_n(rst_fab_n), .test_mode(test_mode), .rst_n_out(fab_rst_n));
+  reset_edge u_core_reset_edge (.clk(clk_core), .rst_n_in(core_rst_n), .test_mode(test_mode), .sram_run(sram_run),
+    .rst_n_out(core_edge_rst_n));
   reset_cross_sync u_fab_reset_core_sync (.clk(clk_core), .rst_n_in(fab_rst_n), .test_mode(test_mode), .rst_n_out(fab_rst_core_n));
   reset_cross_sync u_core_reset_fab_sync (.clk(clk_fab), .rst_n_in(core_rst_n), .test_mode(test_mode), .rst_n_out(core_rst_fab_n));
 
@@ -163,14 +163,14 @@ module north_tb #(
     .err_valid(cfg_err_valid), .err_code(cfg_err_code), .err_terminal(cfg_err_terminal), .err_seq(cfg_err_seq));
 
   ctx u_ctx (
-    .clk(clk_core), .rst_n(core_edge_rst_n), .scan_en,
+    .clk(clk_core), .rst_n(core_edge_rst_n), .sram_run, .scan_en,
     .ctx_rd_req, .ctx_rd_terminal, .ctx_rd_valid, .ctx_rd_data,
     .ctx_wr_req, .ctx_wr_terminal, .ctx_wr_data, .mac_ctx_write, .mac_ctx_write_terminal,
     .mac_req(mac_ctx_req), .mac_write(mac_ctx_we), .mac_terminal(mac_ctx_terminal), .mac_wdata(mac_ctx_wdata),
     .mac_ack(mac_ctx_ack), .mac_rvalid(mac_ctx_rvalid), .mac_rdata(mac_ctx_rdata));
 
   seeds u_seeds (
-    .clk(clk_core), .rst_n(core_edge_rst_n), .port_rst_n(core_rst_n), .scan_en,
+    .clk(clk_core), .rst_n(core_edge_rst_n), .port_rst_n(core_rst_n), .sram_run, .scan_en,
     .seed_req, .seed_req_terminal, .seed_req_tag,
     .eq_seed_valid, .eq_seed_ready, .eq_seed_data, .eq_seed_beat, .eq_seed_tag,
     .eq_wb_valid, .eq_wb_ready, .eq_wb_addr, .eq_wb_data,
