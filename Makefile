@@ -129,7 +129,9 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # antenna deck on the final GDS with its test, the current density of the
 # grid with its test, the power of the final layout by the project's own
 # script at 160 and at 142 MHz, kept as cross-checks of sign-off's, and the
-# synchronizers' failure rate with its test. SIGNOFF_ARGS=--record renews
+# synchronizers' failure rate with its test, and the order in which the core
+# reset reaches the SRAM hold and the logic ahead of the SRAMs, with its
+# test. SIGNOFF_ARGS=--record renews
 # the figures in runs/signoff.csv.
 signoff: final handoff
 	status=0; \
@@ -167,6 +169,8 @@ signoff: final handoff
 	$(MAKE) test-power-grade || status=1; \
 	$(MAKE) mtbf || status=1; \
 	$(MAKE) test-mtbf || status=1; \
+	$(MAKE) reset-order || status=1; \
+	$(MAKE) test-reset-order || status=1; \
 	exit $$status
 
 # CI CHECKS

@@ -381,13 +381,21 @@ both           40 ns, shift      scan shift on both clock ports
 =============  ================  ====================================================
 
 The two clocks are asynchronous. Only the FIFOs' Gray pointers, the words
-they qualify and the synchronized resets cross between them, inside the
-block. The chip needs no timing between the two clocks at the block.
+they qualify, the synchronized resets and the resets that three single
+flops sample cross between them, inside the block. The chip needs no timing
+between the two clocks at the block.
 
 Each reset is asserted asynchronously and released on the second rising
 edge of its own clock after ``rst_*_n`` rises. It must stay low for three
 cycles of the slower clock of the mode: 30 ns in the functional mode and
 120 ns in the shift mode (*BSYNC interface*, Resets).
+
+Both clocks must run while either reset is asserted, for at least two of
+their own edges after it falls. A reset reaches the other domain's north
+logic through a synchronizer on that domain's clock, and the logic ahead of
+the SRAMs through two flops on ``clk_core``. With the other clock stopped,
+one half of a north FIFO is cleared and the other is not, and the parser
+can take stale words after the release.
 
 In the functional mode ``test_mode`` and ``scan_en`` must be held at 0. The
 views are written with both held at 0 and have no arc on either pin. With
@@ -397,10 +405,13 @@ views are written with both held at 0 and have no arc on either pin. With
 Synchronizer failure rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block's only clock crossings are its eight synchronizers: the Gray
-pointers of the two north FIFOs (four buses of 5 bits) and the four reset
-synchronizers. The chip needs no synchronizer of its own at the block's
-ports. For its own budget it can take the block as one source of
+The block's clock crossings are its eight synchronizers (the Gray pointers
+of the two north FIFOs, four buses of 5 bits, and the four reset
+synchronizers) and three flops that sample the other domain's reset where
+a port must act on it at once: the port hold on ``clk_fab`` and the two
+counter clears on ``clk_core``. A fourth flop samples the core reset on
+``clk_core`` for the SRAM hold. The chip needs no synchronizer of its own
+at the block's ports. For its own budget it can take the block as one source of
 synchronizer failures with the mean time between failures below, from the
 1.6 layout (r76, which the release rebuilds) and the flop constants fitted
 on the kit's models

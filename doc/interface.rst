@@ -308,22 +308,29 @@ Resets
 Each reset is asserted asynchronously and released on the second rising edge
 of its clock after ``rst_*_n`` rises. The minimum length of either reset is
 three cycles of the slower clock in the mode: 30 ns in ``func`` and 120 ns in
-``shift``. Three cycles cover the synchronizer chains, and the clocks run
-through a reset.
+``shift``. Three cycles cover the synchronizer chains. Both clocks must run
+while either reset is asserted, for at least two of their own edges after
+it falls.
 
-A reset reaches the logic of its own domain at once, with two exceptions,
-both cleared on a clock edge so that nothing they drive changes between
-edges:
+A reset reaches the registers of its own domain at once, with these
+exceptions, so that nothing they drive changes between edges:
 
 * The logic ahead of the SRAMs on ``clk_core`` (sample input, correlator,
   configuration registers, burst control, context, seeds and parser) is
-  cleared on the first ``clk_core`` edge after ``rst_core_n`` falls. A write
-  that reaches an SRAM on that edge is performed whole, and no later one is.
+  cleared on the second ``clk_core`` edge after ``rst_core_n`` falls. The
+  context and seed SRAMs take no access from the first edge after it
+  falls. An access that reaches them on an edge before then is performed
+  whole, and no later one is.
 * The north logic of the other domain is cleared on the second edge of its
   own clock after the reset falls, and released on the second edge after the
   reset's own release. In those two edges it runs on: the parser may still
-  present a request, and the egress buffer may still load or start a
-  packet. Each such request is performed whole.
+  present a request, and the egress buffer may still start a packet that
+  it holds whole. Each such request is performed whole. The egress buffer
+  loads no word after it has seen ``rst_core_n``.
+* The flops of the synchronizers into the other domain, and those that
+  sample a reset for the SRAM hold and the port hold, have no reset, and
+  the FIFO words keep their values; only words behind the published packet
+  count are read.
 
 =====================  ===============================================================
 reset                  effect

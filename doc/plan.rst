@@ -247,8 +247,11 @@ phase does not move on cycles without an east sample.
 
 A burst is popped 2L samples after its payload starts at the west port. The
 burst after next cannot be armed before then, because the next burst alone
-spans its 2L-sample preamble and at least L payload samples. Arm also waits for
-a free entry, which only a schedule that breaks these rules can cause.
+spans its 2L-sample preamble and at least L payload samples. The entry of a
+burst that ends missed is removed at the end of its burst-end cycle, and it
+counts as free in that cycle, so the next descriptor arms at once, as it does
+when no found burst waits for its load. Arm also waits for a free entry,
+which only a schedule that breaks these rules can cause.
 
 Derotator (``derot``)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -321,8 +324,12 @@ Window start
 ~~~~~~~~~~~~
 
 For a descriptor armed at the end of a burst, w0 is the sample after the
-previous burst's last sample (e + 1 after a payload, the window's end after a
-miss). Burst end can come up to about 12 cycles after the capture of sample e,
+previous burst's last sample (e + 1 after a payload, the sample after the
+window's last sample after a miss). This holds however long the arm waits:
+a descriptor that waits at a burst end for a free entry keeps that w0, and
+if its window has passed by then it ends missed at once. Only a write of L
+that takes effect meanwhile drops the mark, and the descriptor then arms as
+from an empty queue. Burst end can come up to about 12 cycles after the capture of sample e,
 when the maximum is confirmed late, and the detector judges a sample about 10
 cycles after its capture. Samples judged before the arm are not searched, even
 with an index at or after w0. At most the first five samples after e are lost
@@ -417,27 +424,40 @@ clk_fab   10 ns      MAC, asynchronous     MAC port registers, FIFO write side o
 * No input of an SRAM may change between clock edges because a reset falls,
   since the macros keep their contents through a reset. The logic ahead of
   the SRAMs (``sample_in``, ``corr``, ``cfg_regs``, ``burst_ctrl``, ``ctx``,
-  ``seeds`` and the parser) is therefore reset by an edge copy of the
-  ``clk_core`` synchronizer's output: the OR of the output and a flop
-  (``edge_q``) that samples it and has no clear of its own. The copy
-  asserts on the first edge after ``rst_core_n`` falls and releases on the
-  same edge as the synchronizer. The rest of the domain clears at once. A
-  register cleared at once reaches the edge-reset logic later than the
-  synchronizer's output reaches ``edge_q`` (through the reset tree and a
-  clear-to-output delay), so on the edge where ``edge_q`` misses the reset,
-  the edge-reset logic still takes undisturbed values.
+  ``seeds`` and the parser) is therefore reset on edges by ``reset_edge``.
+  Its first flop (``seen_q``) samples the core reset synchronizer's second
+  stage, ahead of the reset tree, and from the first edge after
+  ``rst_core_n`` falls it holds the context and seed SRAMs (their memory
+  enables are gated), with a whole cycle to settle first. Its second flop
+  (``edge_q``) resets the logic ahead of the SRAMs from the second edge.
+  Both copies release with the synchronizer. The rest of the domain clears
+  at once. The delay lines are not held, since a core reset refills them
+  before they are read; their inputs still change only on edges.
+* On an edge where ``seen_q`` misses the reset, the logic ahead of the
+  SRAMs must still take undisturbed values, so the earliest change that a
+  register cleared at once makes at a D pin or gate enable of that logic
+  must come after the latest arrival of the reset at ``seen_q``.
+  ``make reset-order`` times both from ``rst_core_n``, through the clear
+  arcs, on the final layout, and needs a lead of 0.1 ns beyond the clock
+  skew between the two flops at each corner.
+* Both clocks must run while either reset is asserted, for at least two of
+  their own edges after it falls. With ``clk_core`` stopped through a core
+  reset, the logic ahead of the SRAMs is not cleared; with the other clock
+  stopped, only one half of a north FIFO is cleared.
 * The FIFOs, the parser, the framer and the north skid buffers are held in
   reset while either reset is asserted. Each domain's synchronized reset is
   sampled by a two-flop synchronizer in the other domain, so the north logic
   of each side enters the other side's reset on its own second edge and is
   released only after the other side. No request, packet load or packet
   start is cut between edges. The egress packet buffer is the exception
-  described above. The reset synchronizer samples the other domain's reset
-  no later than a FIFO's pointer synchronizer sees that reset's effect on
-  the other side's pointers, since those pass through a clear and a flop
-  first, so the read side never acts on pointers cleared under it. The FIFO
-  words have no reset, because the read side may still take a packet's words
-  in those two edges.
+  described above. The FIFO words have no reset, because the read side may
+  still take a packet's words in those two edges. A packet count that a
+  reset clears under the other side can reach that side's synchronizer
+  output before the reset does. On the ingress side the parser then takes
+  at most one word before its own reset, and presents no request. On the
+  egress side the egress buffer loads nothing once the port hold's sampler
+  has seen the core reset, which is a whole ``clk_fab`` cycle before the
+  cleared count can reach it.
 * Three ports must change at once with a reset of the other logic behind
   them: ``mac_in_ready`` is gated by the core reset itself, the south port's
   valid and ready by the core reset, and ``mac_out_valid`` by the port hold.
@@ -445,13 +465,14 @@ clk_fab   10 ns      MAC, asynchronous     MAC port registers, FIFO write side o
   ``clk_fab`` edge and hides a packet whose header enters the port buffer
   after the reset fell, until the north logic runs again. A counter clear is
   cut by the fabric reset within its write cycle, as the interface
-  requires, through one flop for each counter. These three flops are the
-  only registers that sample a foreign reset directly, and each has a whole
-  cycle to settle before anything takes its output (`Synchronizer failure
-  rate`_). ``edge_q`` samples the core reset's own synchronizer in the same
-  way.
-* The only crossings are the two FIFOs, the reset crossings and the three
-  samplers.
+  requires, through one flop for each counter, and the counters take the
+  clear last in their logic. These three flops are the only registers that
+  sample a foreign reset directly. ``make mtbf`` measures the time each has
+  to settle, and that of ``seen_q`` (`Synchronizer failure rate`_).
+* The only crossings are the two FIFOs, the reset crossings, the three
+  samplers and the path from the core reset to ``mac_in_ready``. The
+  reset's arrival at the ports and samplers is bounded by the SDC's one
+  period, so a port can still act for that long after the pin falls.
 
 Test and clock gating
 ---------------------
@@ -1813,8 +1834,10 @@ Synchronizer failure rate
 Every signal that crosses between ``clk_core`` and ``clk_fab`` passes a
 two-flop synchronizer, is a FIFO word that a synchronized pointer
 qualifies, or is a foreign reset sampled by one of three single flops that
-the ports need at once (`Clocks, resets and modes`_). The block has 24
-first stages (``meta_q``) in eight synchronizers, and four samplers:
+the ports need at once (`Clocks, resets and modes`_); the core reset also
+reaches ``mac_in_ready`` through a gate. A fourth single flop samples the
+core reset in its own domain for the SRAM hold. The block has 24 first
+stages (``meta_q``) in eight synchronizers, and these four samplers:
 
 =================================  ====  ========  ========  =================================
 synchronizer                       bits  from      to        carries
@@ -1827,17 +1850,16 @@ synchronizer                       bits  from      to        carries
 ``u_fab_reset_sync``               1     port      clk_fab   release of ``rst_fab_n``
 ``u_fab_reset_core_sync``          1     clk_fab   clk_core  fabric reset seen on clk_core
 ``u_core_reset_fab_sync``          1     clk_core  clk_fab   core reset seen on clk_fab
-``u_core_reset_sync.edge_q``       1     clk_core  clk_core  edge copy of the core reset
+``u_core_reset_edge.seen_q``       1     clk_core  clk_core  core reset seen by the SRAM hold
 ``u_mac_if.core_seen_q``           1     clk_core  clk_fab   core reset seen by the port hold
 ``u_cfg_regs.drops_clear_q``       1     clk_fab   clk_core  REPORT_DROPS clear, cut by rst_fab_n
 ``u_cfg_regs.missed_clear_q``      1     clk_fab   clk_core  MISSED_BURSTS clear, cut by rst_fab_n
 =================================  ====  ========  ========  =================================
 
-``u_core_reset_sync.edge_q`` samples the synchronizer's output as it
+``u_core_reset_edge.seen_q`` samples the synchronizer's output as it
 falls, so it is listed with the samplers. A sampler's ``t_r`` is the worst
-setup, recovery or removal slack of every path from it, since each
-register that it feeds takes its output after a whole cycle. The samplers
-change only with a reset, so they take the reset rate. ``mac_in_ready`` is the one port that a foreign reset reaches, through
+setup slack of every path from it. The samplers change only with a reset,
+so they take the reset rate. ``mac_in_ready`` is the one port that a foreign reset reaches, through
 a gate and no register.
 
 ``make mtbf`` checks the list on the final layout. It times every path

@@ -16,12 +16,25 @@ proc note {line} { puts "sync_timing: $line" }
 # and the two counter clears, which the fabric reset cuts in their write
 # cycle.
 set samplers {
-    u_core_reset_edge.seen_q clk_core
-    u_mac_if.core_seen_q     clk_fab
-    u_cfg_regs.drops_clear_q clk_core
+    u_core_reset_edge.seen_q  clk_core
+    u_mac_if.core_seen_q      clk_fab
+    u_cfg_regs.drops_clear_q  clk_core
     u_cfg_regs.missed_clear_q clk_core
 }
-set sampler_pattern "^([join [lmap {name clock} $samplers { string map {. \\.} $name }] |])\\$\[^/\]*/D$"
+# The foreign reset that each sampler may take across the clocks.
+set sampler_sources {
+    u_mac_if.core_seen_q      u_core_reset_sync.sync_q
+    u_cfg_regs.drops_clear_q  u_fab_reset_sync.sync_q
+    u_cfg_regs.missed_clear_q u_fab_reset_sync.sync_q
+}
+proc sampler_crossing {start end} {
+    foreach {name source} $::sampler_sources {
+        set sampler [string map {. \\.} $name]
+        set origin [string map {. \\.} $source]
+        if {[regexp "^$sampler\\$\[^/\]*/D$" $end] && [regexp "^$origin\\$\[^/\]*/Q$" $start]} { return 1 }
+    }
+    return 0
+}
 
 # CROSSINGS
 # Every path between the clocks must end on a synchronizer's first stage, on
@@ -42,7 +55,7 @@ foreach from $clocks {
             set end [get_full_name [get_property $path endpoint]]
             if {[regexp {\.meta_q(\[[0-9]+\])?\$[^/]*/D$} $end]} {
                 dict incr counts synchronizer
-            } elseif {[regexp $sampler_pattern $end]} {
+            } elseif {[sampler_crossing $start $end]} {
                 dict incr counts sampler
             } elseif {[regexp {^u_[a-z_]*reset[a-z_]*_sync\.(meta|sync)_q\$[^/]*/RESET_B$} $end]} {
                 dict incr counts reset

@@ -174,11 +174,11 @@ test-lockstep-rules: $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt 
 # registers that lost their own enable take new data on the gate's opening
 # during reset, which this proof compares although the reset holds the
 # flops. The report queue is proved all the same. The context gained its
-# SRAM hold with the reset edges, and reset_cross_sync and reset_edge have
-# no release 1.6 module. The changed copy is an unchanged unit with a wrong
-# arctangent.
+# SRAM hold with the reset edges and the reset synchronizer an output ahead
+# of its scan bypass, and reset_cross_sync and reset_edge have no release
+# 1.6 module. The changed copy is an unchanged unit with a wrong arctangent.
 UNITS_KEPT ?=
-UNITS_REPLACED := cfo_est burst_ctrl cdc_fifo cfg_regs mac_if nco seeds ctx reset_cross_sync reset_edge
+UNITS_REPLACED := cfo_est burst_ctrl cdc_fifo cfg_regs mac_if nco seeds ctx reset_sync reset_cross_sync reset_edge
 UNITS_DIR := $(LOCKSTEP_DIR)/units
 UNIT_FAULT := derot
 UNIT_FAULT_PATCH := tests/lockstep/derot_atan.patch

@@ -93,3 +93,30 @@ test-mtbf: $(MTBF_FITS) $(MTBF_TIMING)
 		$(PNR_RUN) flow/sync_timing.tcl > $(MTBF_BAD_DIR)/timing.rpt 2>&1; \
 		$(call expect_mtbf,timing,^sync_timing: FAIL no path from clk_fab to clk_core,the crossings cut as false paths)
 	@echo "test-mtbf: PASS, all five bad inputs failed as they must"
+
+# RESET ORDER
+# The SRAM hold's sampler must see the core reset before any register that
+# the reset clears at once can change what the edge-reset logic loads.
+# flow/reset_order.tcl times both arrivals from rst_core_n, clear arcs
+# included, on the final layout at each corner. Its test slows the wire into
+# the sampler by 3 ns, which must fail it.
+ORDER_MARGIN := 0.1
+ORDER_OUT ?= $(FLOW_OUT)/reset_order
+.PHONY: reset-order test-reset-order
+
+reset-order: $(FLOW_OUT)/final/bsync.odb
+	@mkdir -p $(ORDER_OUT)
+	@status=0; for corner in slow fast; do \
+		ORDER_CORNER=$$corner ORDER_MARGIN=$(ORDER_MARGIN) $(PNR_RUN) flow/reset_order.tcl > $(ORDER_OUT)/$$corner.log 2>&1 || status=1; \
+		grep "^reset_order:" $(ORDER_OUT)/$$corner.log || { tail -5 $(ORDER_OUT)/$$corner.log; status=1; }; \
+	done; [ $$status -eq 0 ]
+
+test-reset-order: $(FLOW_OUT)/final/bsync.odb
+	@mkdir -p $(ORDER_OUT)
+	@if ORDER_CORNER=slow ORDER_MARGIN=$(ORDER_MARGIN) ORDER_SEEN_DELAY=3.0 $(PNR_RUN) flow/reset_order.tcl \
+		> $(ORDER_OUT)/bad.log 2>&1; then \
+		echo "test-reset-order: FAIL, a sampler 3 ns behind the reset passed"; exit 1; fi
+	@grep -q "^reset_order: FAIL lead" $(ORDER_OUT)/bad.log \
+		|| { tail -5 $(ORDER_OUT)/bad.log; echo "test-reset-order: FAIL, the check did not fail on the lead"; exit 1; }
+	@grep "^reset_order:" $(ORDER_OUT)/bad.log
+	@echo "test-reset-order: PASS, the slow sampler fails the check"

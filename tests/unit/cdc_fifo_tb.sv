@@ -37,8 +37,10 @@ module cdc_fifo_tb;
   endtask
 
   // RESET NETWORK AS IN THE TOP
-  reset_sync u_wr_sync (.clk(wr_clk), .arst_n(rst_wr_pin_n), .test_mode(test_mode), .rst_n_out(wr_domain_n));
-  reset_sync u_rd_sync (.clk(rd_clk), .arst_n(rst_rd_pin_n), .test_mode(test_mode), .rst_n_out(rd_domain_n));
+  reset_sync u_wr_sync (.clk(wr_clk), .arst_n(rst_wr_pin_n), .test_mode(test_mode), .rst_n_out(wr_domain_n),
+    .sync_n_out());
+  reset_sync u_rd_sync (.clk(rd_clk), .arst_n(rst_rd_pin_n), .test_mode(test_mode), .rst_n_out(rd_domain_n),
+    .sync_n_out());
   reset_cross_sync u_wr_in_rd (.clk(rd_clk), .rst_n_in(wr_domain_n), .test_mode(test_mode), .rst_n_out(rd_seen_wr_n));
   reset_cross_sync u_rd_in_wr (.clk(wr_clk), .rst_n_in(rd_domain_n), .test_mode(test_mode), .rst_n_out(wr_seen_rd_n));
 

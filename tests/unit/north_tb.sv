@@ -34,10 +34,14 @@ module north_tb #(
   logic sram_run;
   logic north_core_edge_rst_n;
 
-  reset_sync u_core_reset_sync (.clk(clk_core), .arst_n(rst_core_n), .test_mode(test_mode), .rst_n_out(core_rst_n));
-  reset_sync u_fab_reset_sync (.clk(clk_fab), .arst_n(rst_fab_n), .test_mode(test_mode), .rst_n_out(fab_rst_n));
-  reset_edge u_core_reset_edge (.clk(clk_core), .rst_n_in(core_rst_n), .test_mode(test_mode), .sram_run(sram_run),
-    .rst_n_out(core_edge_rst_n));
+  logic core_sync_n;
+
+  reset_sync u_core_reset_sync (.clk(clk_core), .arst_n(rst_core_n), .test_mode(test_mode), .rst_n_out(core_rst_n),
+    .sync_n_out(core_sync_n));
+  reset_sync u_fab_reset_sync (.clk(clk_fab), .arst_n(rst_fab_n), .test_mode(test_mode), .rst_n_out(fab_rst_n),
+    .sync_n_out());
+  reset_edge u_core_reset_edge (.clk(clk_core), .rst_n_in(core_rst_n), .sync_n_in(core_sync_n), .test_mode(test_mode),
+    .sram_run(sram_run), .rst_n_out(core_edge_rst_n));
   reset_cross_sync u_fab_reset_core_sync (.clk(clk_core), .rst_n_in(fab_rst_n), .test_mode(test_mode), .rst_n_out(fab_rst_core_n));
   reset_cross_sync u_core_reset_fab_sync (.clk(clk_fab), .rst_n_in(core_rst_n), .test_mode(test_mode), .rst_n_out(core_rst_fab_n));
 
