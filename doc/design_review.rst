@@ -867,7 +867,9 @@ room for every pin group closed as written.
      - Each reset alone and both at the minimum length, in each cycle of a
        transfer between the clocks, an access in the first cycle after the
        release, and both periods with the phase swept.
-     - ``make lockstep``
+     - ``make lockstep`` at ``3364082``; from release 1.8, whose resets
+       change what the ports show by design, ``make test-reset-edges`` and
+       the bench's reset cases
    * - A10
      - minor
      - Plan text that 1.7 makes false: the estimator fully pipelined, the
@@ -875,3 +877,89 @@ room for every pin group closed as written.
        maximum, each estimate writing the queue entry.
      - Rewritten with the RTL.
      - plan text
+
+Release 1.8 review
+------------------
+
+The mends of release 1.8 (the window after a miss and the reset crossings)
+were read by a reader who had not seen the project, with the RTL changes
+against release 1.7, :doc:`interface` (Resets, Event counter clears), the
+plan's sections Clocks, resets and modes and Synchronizer failure rate, and
+the crossing entries of the sign-off configuration. The reading came after
+the first mended RTL and its first layout, and before the release layout.
+The window mend (the free entry at a miss, the mark kept from a burst end,
+its clear on a write of L, a MAC context write in the burst-end cycle) and
+the SRAM inputs' sources closed as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A packet count that ``rst_core_n`` clears under the egress FIFO's
+       read side can reach that side's synchronizer output before the
+       core reset reaches the read side, since both paths hang on one reset
+       net with nothing to order them. The egress buffer can then load an
+       unwritten word and send it as a one-word packet after the release.
+     - The egress buffer loads nothing once the port hold's sampler has
+       seen the core reset, a whole ``clk_fab`` cycle before the cleared
+       count can reach it. On the ingress side the parser takes at most one
+       word and presents no request.
+     - ``make test-reset-edges`` (``core_last_word``), plan text
+   * - R2
+     - serious
+     - Both clocks must now run through a reset, and the documents did not
+       say so where the chip reads them. With a clock stopped, one half of a
+       north FIFO is cleared and the other is not.
+     - Stated as a condition in the interface and the integration notes.
+       With ``clk_core`` stopped through a core reset the logic ahead of the
+       SRAMs is not cleared; this is listed, since the bench's stopped-clock
+       pulses do not show it.
+     - interface, integration notes, release notes
+   * - R3
+     - minor
+     - The edge copy of the core reset was a single flop that drove the
+       clear of the logic ahead of the SRAMs unsettled, and the order in
+       which the core reset reaches it and the registers cleared at once was
+       argued, not timed.
+     - ``reset_edge``: the first flop only gates the SRAM enables and has a
+       cycle to settle; the second clears the logic. The first flop takes
+       the synchronizer's output ahead of the reset tree, and ``make
+       reset-order`` times the order (it read -0.241 ns on the buffered net
+       before this change).
+     - ``make reset-order``, ``make test-reset-order``, ``make mtbf``
+   * - R4
+     - minor
+     - The port hold's sampler feeds ``mac_out_valid`` and ``mac_out_data``
+       through the output budget, not a whole cycle; the reset's arrival at
+       the samplers and ``mac_in_ready`` is bounded only by one period.
+     - ``make mtbf`` measures each sampler's settling time; the plan states
+       the bound on the reset's arrival.
+     - ``make mtbf``, plan text
+   * - R5
+     - minor
+     - The plan did not describe the free entry at a miss or the start kept
+       by a waiting descriptor, and a descriptor that waits past its window
+       in a schedule the plan excludes now ends missed at once.
+     - Plan, NCO and Window start.
+     - plan text, bench cases ``miss_wait`` and ``miss_wait_l16``
+   * - R6
+     - minor
+     - Plan, interface and integration text that the mends made false: the
+       samplers' count, the registers without reset, the crossings, the
+       clock condition, the bench notes on stopped clocks.
+     - Rewritten with the RTL.
+     - plan, interface, integration notes, verification text
+   * - R7
+     - minor
+     - An unused edge flop in the fabric reset synchronizer, and the
+       synchronizer check accepted any source into a sampler.
+     - The edge flops moved into ``reset_edge`` on ``clk_core``; each
+       sampler is bound to its one source in ``flow/sync_timing.tcl``.
+     - ``make mtbf``
