@@ -23,6 +23,43 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
+# CLOCK ROOTS
+# The builder places each root buffer among its sinks. A root far from its
+# port leaves the port a long wire: on the 1.8 netlist clk_fab's root stood
+# 620 um from the port, which gave a 0.16 ns edge at the port (85 um and
+# 0.06 ns in 1.7), and the hand-off views, which read the block through that
+# edge, left their bound by up to 0.09 ns. A root more than 50 um from its
+# port is moved next to it, inside the core, and the root then drives the
+# long wire.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach clock {clk_core clk_fab} {
+    set bterm [$block findBTerm $clock]
+    set loads {}
+    foreach term [[$bterm getNet] getITerms] {
+        if {[$term isInputSignal]} { lappend loads [$term getInst] }
+    }
+    if {[llength $loads] != 1} { error "cts: $clock drives [llength $loads] cells, not one root buffer" }
+    set root [lindex $loads 0]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$root getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu)}]
+    if {$distance <= 50.0} {
+        puts [format "cts: %s root %s kept, %.1f um from its port" $clock [$root getName] $distance]
+        continue
+    }
+    $root setLocation [expr {int($x)}] [expr {int($y)}]
+    $root setPlacementStatus PLACED
+    puts [format "cts: %s root %s moved %.1f um to its port" $clock [$root getName] $distance]
+}
+
 # SRAM CLOCK PINS
 # An SRAM's read data reaches its register only at the end of the cycle,
 # while its address and write data have over 1 ns to spare. The clock pin of

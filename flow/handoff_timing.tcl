@@ -49,23 +49,28 @@ proc read_view_sdc {folder {drop ""} {sdc func.sdc}} {
     # The view writer keeps arcs under exceptions, so the arc is disabled in
     # the last cell of the path that no clk_fab path to the port passes.
     set port [get_ports mac_in_ready]
-    set path [lindex [find_timing_paths -from [get_clocks clk_core] -to $port -path_delay max] 0]
-    if {$path eq ""} { error "read_view_sdc: no clk_core path to mac_in_ready" }
-    set pins [lmap point [get_property $path points] { get_property $point pin }]
-    set cut ""
-    for {set index [expr {[llength $pins] - 2}]} {$index >= 0} {incr index -1} {
-        set from [lindex $pins $index]
-        set to [lindex $pins [expr {$index + 1}]]
-        if {[get_property $from direction] ne "input" || [get_property $to direction] ne "output"} continue
-        if {[llength [find_timing_paths -from [get_clocks clk_fab] -through $from -to $port -path_delay max]]} continue
-        set cut [get_cells -of_objects $from]
-        set_disable_timing -from [get_property $from lib_pin_name] -to [get_property $to lib_pin_name] $cut
-        break
+    set cuts {}
+    for {set round 0} {$round < 4} {incr round} {
+        set path [lindex [find_timing_paths -from [get_clocks clk_core] -to $port -path_delay max] 0]
+        if {$path eq ""} break
+        set pins [lmap point [get_property $path points] { get_property $point pin }]
+        set cut ""
+        for {set index [expr {[llength $pins] - 2}]} {$index >= 0} {incr index -1} {
+            set from [lindex $pins $index]
+            set to [lindex $pins [expr {$index + 1}]]
+            if {[get_property $from direction] ne "input" || [get_property $to direction] ne "output"} continue
+            if {[llength [find_timing_paths -from [get_clocks clk_fab] -through $from -to $port -path_delay max]]} continue
+            set cut [get_cells -of_objects $from]
+            set_disable_timing -from [get_property $from lib_pin_name] -to [get_property $to lib_pin_name] $cut
+            lappend cuts [get_full_name $cut]
+            break
+        }
+        if {$cut eq ""} break
     }
-    if {$cut eq "" || [llength [find_timing_paths -from [get_clocks clk_core] -to $port -path_delay max]]} {
+    if {![llength $cuts] || [llength [find_timing_paths -from [get_clocks clk_core] -to $port -path_delay max]]} {
         error "read_view_sdc: the clk_core arc of mac_in_ready could not be cut"
     }
-    puts "read_view_sdc: clk_core arc of mac_in_ready cut in [get_full_name $cut]"
+    puts "read_view_sdc: clk_core arc of mac_in_ready cut in [join $cuts {, }]"
     return $drivers
 }
 
