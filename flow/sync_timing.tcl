@@ -59,7 +59,7 @@ foreach from $clocks {
                 dict incr counts sampler
             } elseif {[regexp {^u_[a-z_]*reset[a-z_]*_sync\.(meta|sync)_q\$[^/]*/RESET_B$} $end]} {
                 dict incr counts reset
-            } elseif {[regexp {\.mem_q\[[0-9]+\]\[[0-9]+\]\$[^/]*/Q$} $start]} {
+            } elseif {[regexp {_fifo\.g_word\[[0-9]+\]\.word_q\[[0-9]+\]\$[^/]*/Q$} $start]} {
                 dict incr counts word
             } elseif {$from eq "clk_core" && $end eq "mac_in_ready" && [regexp {^u_core_reset_sync\.sync_q\$[^/]*/Q$} $start]} {
                 dict incr counts port

@@ -28,7 +28,7 @@ ARITHMETIC = [
     r"u_report\.(missed_bursts|report_drops)",
 ]
 ARITHMETIC_RE = re.compile("^(" + "|".join(ARITHMETIC) + ")")
-FIFO_STORAGE_RE = re.compile(r"^u_(ingress|egress)_fifo\.mem_q")
+FIFO_STORAGE_RE = re.compile(r"^u_(ingress|egress)_fifo\.(mem_q|g_word\[\d+\]\.word_q)")
 
 
 def group_of(name):

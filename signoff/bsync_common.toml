@@ -108,5 +108,5 @@ reason = "one-flop samplers, whose settling time make mtbf measures: a counter c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_egress_fifo.mem_q", "u_ingress_fifo.mem_q"]
+from = ["u_egress_fifo.g_word*.word_q", "u_ingress_fifo.g_word*.word_q"]
 reason = "FIFO words are read only behind the synchronized packet count, so they are stable when taken"

@@ -2,7 +2,6 @@
 lint_off -file "*/ihp-sg13g2/libs.ref/*"
 // Word arrays whose words sit behind clock gates of their own stay one array,
 // so that the registers keep their names. The simulator only schedules the words apart.
-lint_off -rule MULTIDRIVEN -file "*/rtl/cdc_fifo.sv" -match "*mem_q*"
 lint_off -rule MULTIDRIVEN -file "*/rtl/egress_buffer.sv" -match "*words_q*"
 lint_off -rule MULTIDRIVEN -file "*/rtl/burst_ctrl.sv" -match "*queue_*"
 lint_off -rule MULTIDRIVEN -file "*/rtl/nco.sv" -match "*entry_*"
