@@ -28,9 +28,10 @@ STACK_CUT_ROWS = Via2 2 Via3 4 Via4 4 TopVia1 2
 # PLACEMENT
 PLACE_DENSITY = 0.60
 # The clk_core tree's mean insertion moves by up to 0.13 ns between
-# placement draws on the 1.7 core (r93, r105 to r107, r111); draw 2 gave
-# the earliest tree with the setup and power of the others.
-PLACE_SEED = 2
+# placement draws on the 1.7 core (r93, r105 to r107, r111). On the 1.8
+# netlist draws 1 to 5 gave a mean of 1.493 to 1.628 ns and draw 4 alone
+# met 1.5 ns with its skew under 0.30 ns.
+PLACE_SEED = 4
 SIGNAL_LAYERS = Metal2-Metal5
 LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
