@@ -97,6 +97,14 @@ Make targets
 * ``make test-loop-checks`` feeds the loop check its bad inputs
   (Single-cycle loops) and passes only when each fails with its loop named.
   ``make signoff`` runs it after ``make test-final-checks``.
+* ``make mtbf`` gives every synchronizer's and sampler's failure rate on the
+  final layout (plan, Synchronizer failure rate), and ``make reset-order``
+  times, from ``rst_core_n`` through the clear arcs, the latest arrival of
+  the core reset at the SRAM hold's sampler against the earliest change that
+  a register cleared at once makes at the logic ahead of the SRAMs, at both
+  corners, and fails on a lead under 0.1 ns beyond the skew between them.
+  ``make test-mtbf`` and ``make test-reset-order`` feed them bad inputs;
+  ``make signoff`` runs all four.
 
 Outline
 -------
@@ -981,6 +989,12 @@ fast view (1.32 V, -55 C).
 * Leaf clusters hold at most 8 sinks within 60 um, because the Liberty
   fanout limit of 8 holds on clock nets too. The tree is built from
   ``sg13g2_buf_2`` to ``sg13g2_buf_16``.
+* The root buffer of each clock stands within 50 um of its port. The
+  builder places a root among its sinks, and on the 1.8 netlist it put
+  ``clk_fab``'s 608 um from the port, which left the port a 0.16 ns edge and
+  a tree 0.25 ns deeper; the hand-off views, which read the block through
+  that edge, then strayed up to 0.29 ns from the flat block. A root further
+  away is moved beside its port before the tree is legalized.
 * Skew is bounded to 0.15 ns, so that the tree spends no skew on timing. Port
   registers must stay within 0.3 ns of the mean arrival (2% of 6.25 ns is
   less), and the bound leaves half of that for routing. A bound of 0.10 ns
