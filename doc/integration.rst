@@ -39,9 +39,12 @@ release  commit       change
 1.6      ``bb47ae2``  the 1.5 function, outline and pins in a new layout
                       with a sixth of the hold cells, lower rail stacks
                       and the synchronizers' failure rate
-1.7      see below    the 1.6 function at every port in a smaller
+1.7      ``3364082``  the 1.6 function at every port in a smaller
                       outline, with 11% less cell area and new pin
                       places
+1.8      see below    the window after a miss and the reset crossings
+                      mended, in a new layout of the 1.7 outline and
+                      pins
 =======  ===========  ==================================================
 
 Each release rebuilds from its commit with ``make signoff``. ``make
@@ -187,6 +190,31 @@ their own. For the chip:
   follows the new last flops. Chains 0 to 5 hold 890 flops each (928 in
   1.6), chain 6 887 (926) and chain 7, on ``clk_fab``, 823 (823), by the
   scan shift simulation of r135.
+
+Release 1.8 mends four faults of 1.7 in a new layout of the 1.7 outline
+and pins. The window after a miss now opens at the sample after the missed
+window while a found burst still waits for its load, as the plan requires
+(1.7 opened it up to 13 samples late). A reset of one domain alone no
+longer cuts a request, a packet decision or an SRAM input between clock
+edges (*BSYNC interface*, Resets). For the chip:
+
+* Resets: both clocks must run while either reset is asserted, for at
+  least two of their own edges after it falls. A reset reaches the other
+  domain's north logic on that domain's second edge, and the logic ahead of
+  the SRAMs on ``clk_core``'s second edge; until then the parser may still
+  present a request and the egress buffer may still start a packet, each
+  performed whole. ``mac_in_ready``, the south port's valid and ready and
+  ``mac_out_valid`` still drop at once, and a counter clear is still cut
+  within its write cycle. With ``clk_core`` stopped through a core reset
+  the logic ahead of the SRAMs is not cleared.
+* Ports and pins: unchanged. The LEF's pins and outline are those of 1.7.
+* Timing: the core reset reaches ``mac_in_ready`` through a gate, timed
+  within one ``clk_core`` period less the port's 5 ns budget. The views
+  leave that arc out, since the chip takes the drop as asynchronous, and
+  time ``mac_in_ready`` on ``clk_fab`` alone.
+* Clock crossings: three single flops sample the other domain's reset (the
+  port hold and the two counter clears), and the block's failure rate
+  includes them (Synchronizer failure rate).
 
 Views
 -----
