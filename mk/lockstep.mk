@@ -34,16 +34,18 @@ LOCKSTEP_TB := tests/lockstep/lockstep_tb.sv
 LOCKSTEP_BIN := $(LOCKSTEP_OUT)/obj/bsync_tb
 LOCKSTEP_SOURCES = $(KIT_MODELS) $$(cat $(RELEASE_1_6_DIR)/renamed.txt $(LOCKSTEP_OUT)/renamed.txt) $(LOCKSTEP_FILES)
 
-# Every case of the bench in both simulators but reset_core, the workload
-# again at the 142 MHz grade, and at each grade random traffic with no reset
-# after the first, once for each phase of clk_fab. A run named 160_p3 takes
-# phase 3 at 6.25 ns. From release 1.8 a reset reaches the other domain's
-# north logic two of its edges late, so a reset that meets a request, a
-# packet or a report changes what the ports show after it, and reset_core,
-# the random resets and the reset sweep differ from 1.6 by design. The
-# reset edge testbench and the bench's reset cases check them instead.
+# Every case of the bench in both simulators but reset_core and reset_both,
+# the workload again at the 142 MHz grade, and at each grade random traffic
+# with no reset after the first, once for each phase of clk_fab. A run named
+# 160_p3 takes phase 3 at 6.25 ns. From release 1.8 a reset reaches the other
+# domain's north logic two of its edges late, so a reset that meets a
+# request, a packet or a report changes what the ports show after it, and
+# reset_core, the random resets and the reset sweep differ from 1.6 by
+# design; reset_both stops both clocks through a pulse, which leaves the
+# logic ahead of the SRAMs uncleared (interface, Resets). The reset edge
+# testbench and the bench's reset cases check them instead.
 lockstep_grades = $(foreach grade,160 142,$(addprefix $(1)/$(grade)_p,$(LOCKSTEP_PHASES)))
-LOCKSTEP_CASES := $(filter-out reset_core,$(BENCH_TESTS))
+LOCKSTEP_CASES := $(filter-out reset_core reset_both,$(BENCH_TESTS))
 LOCKSTEP_RUNS := $(addprefix verilator/,$(LOCKSTEP_CASES) workload_7p04) \
                  $(addprefix four_state/,$(LOCKSTEP_CASES) workload_7p04) \
                  $(call lockstep_grades,random)
