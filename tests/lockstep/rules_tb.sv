@@ -82,9 +82,12 @@ module rules_tb;
   end
 
   // WEST
-  // Low noise, so that every burst ends missed.
+  // Low noise, so that every burst ends missed. No sample is offered while
+  // rst_core_n is low: the logic ahead of the SRAMs is unknown for the first
+  // two edges of a reset, and in this simulator the delay lines' own check
+  // then sees a read and a write of an unknown word.
   always @(posedge clk_core) begin
-    dec_valid <= 1'b1;
+    dec_valid <= rst_core_n;
     dec_i <= 10'($urandom_range(12) - 6);
     dec_q <= 10'($urandom_range(12) - 6);
   end
