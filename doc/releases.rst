@@ -9,6 +9,9 @@ verdicts, and its hand-off manifest lists the files the chip receives.
 =======  ===========  =====  ====================================================
 release  commit       run    change
 =======  ===========  =====  ====================================================
+1.8      see below    r144   the window after a miss and the reset crossings
+                             mended, the loop check made strict, in a new
+                             layout of the 1.7 outline and pins
 1.7      ``3364082``  r135   the 1.6 function at every port with 11.2% less cell
                              area, in a smaller outline derived by the rule of
                              RTL freeze, with a new floorplan and pin places
@@ -55,12 +58,91 @@ The same holds with ``9225ab1`` for 1.4.1, ``08f1d2c`` for 1.4,
 ``2df4e1c`` for 1.2 alone,
 ``eb5e365`` for the 1.0 layout with the 1.1 ECO and both sign-offs, and
 ``ef48ea1`` for 1.0 alone, with ``eb42cdb`` for 1.5 and with ``bb47ae2``
-for 1.6 (r85 rebuilt its final DEF and netlist byte for byte). At HEAD,
-``make signoff`` builds release 1.7 from the RTL and signs it off at 160
-and at 142 MHz. Nothing at HEAD is
+for 1.6 (r85 rebuilt its final DEF and netlist byte for byte), and with
+``3364082`` for 1.7, where ``make lockstep`` also runs the reset sweep and
+the random resets against 1.6. At HEAD, ``make signoff`` builds release 1.8
+from the RTL and signs it off at 160 and at 142 MHz. Nothing at HEAD is
 read by the older builds. Their figures stand in the run records and in
 ``runs/runs.csv``, and the table under Figures of 1.4 and earlier releases
 keeps those of 1.4, 1.3 and 1.2.
+
+Release 1.8
+-----------
+
+Release 1.8 mends four faults found against 1.7 and makes the loop check
+strict, in one new layout of the 1.7 outline and pins. On a clean checkout,
+``make signoff SIGNOFF_ARGS=--release`` (run r144) built the layout from
+the RTL, wrote and read back the hand-off and signed off both grades.
+
+* Window after a miss. While a found burst still waited for its load, the
+  NCO counted the entry that a miss removes as busy, the next arm waited a
+  cycle and took the sample being captured as its start, and the window
+  opened up to 13 samples late. The removed entry now counts as free, and
+  an arm that follows a burst end keeps the start handed on however long it
+  waits (plan, Window start). Bench cases ``miss_wait`` and
+  ``miss_wait_l16``.
+* Resets. A reset of one domain alone reached the other domain's parser,
+  report queue and egress decisions between its clock edges, and a core
+  reset reached the SRAMs' inputs between edges, so a configuration,
+  context or seed word, a queued descriptor, the drop count or an egress
+  packet could be left partly written. Each domain's reset now reaches the
+  other domain's north logic through a synchronizer on that domain's clock,
+  the logic ahead of the SRAMs is reset on ``clk_core``'s second edge with
+  the context and seed SRAMs held from the first, and the ports that must
+  act at once do so through a gate or a single sampling flop (*BSYNC
+  interface*, Resets). ``make test-reset-edges``; ``make reset-order``
+  times the order the mend relies on.
+* Loop check. A loop pattern that matched nothing, or a loop without a
+  timed path, passed as "none", and an exception on a loop went unseen. The
+  final checks and the 142 MHz timing now fail on either (``make
+  test-loop-checks``).
+* Layout. The clock roots stand beside their ports, FIFO words are
+  registers without reset, and placement takes draw 4, the one of five
+  that met the clock tree's targets on the new netlist (r141).
+* Verification. The lockstep with 1.6 takes the window mend into its 1.6
+  copy and leaves out the runs whose resets meet traffic, which differ by
+  design; the unit proofs leave out the changed reset synchronizers and
+  the context unit.
+
+==========================================  ==============  ==============
+figure                                      1.7 (r135)      1.8 (r144)
+==========================================  ==============  ==============
+setup, slow, 6.25 ns, worst path            +0.568 ns       +0.225 ns
+                                                            (core reset
+                                                            into
+                                                            ``mac_in_ready``)
+setup, slow, 6.25 ns, register paths        +0.568 ns       +0.477 ns
+setup, slow, 7.04 ns                        +1.358 ns       +1.015 ns
+hold, fast, both modes                      +0.134 ns       +0.128 ns
+power at 160 / 142 MHz, sign-off            86.82 / 77.17   87.08 / 77.40
+                                            mW              mW
+standard cells synthesized                  747,332 um2     755,485 um2
+clk_core insertion, skew (clock report)     1.482, 0.293    1.493, 0.281
+                                            ns              ns
+static drop, 160 MHz                        0.27%           0.18%
+==========================================  ==============  ==============
+
+Open from 1.8, with the reasons in the run records r136 and r144:
+
+* The SRAM hold's sampler (``u_core_reset_edge.seen_q``) has 2.469 ns to
+  settle at the slow corner and 6.25 ns, so ``make mtbf`` gives it 3.5e+4
+  years against the block's figure of 100,000 years (1.5e+7 years at
+  7.04 ns, and every other synchronizer and sampler meets the figure).
+  Taking the single-port SRAMs' clocks two levels up instead of four gave
+  it 2.812 ns but cost the fast-corner hold (r143).
+* Two seed SRAMs' clock pins see 172 ps of slew at the typical corner,
+  over the final checks' 150 ps, on the nets that the SRAM read clocks
+  climb to.
+* With ``clk_core`` stopped through a core reset the logic ahead of the
+  SRAMs is not cleared; the interface now asks that both clocks run
+  through a reset, and the locked bench's stopped-clock pulses do not show
+  the difference.
+* The lockstep no longer covers resets that meet traffic; the reset edge
+  testbench and the bench's reset cases stand in for it.
+* The locked bench's clear-cycle check requires ``rst_fab_n`` to cut a
+  counter clear within its write cycle, so the two counter clears keep a
+  single sampling flop each instead of the synchronized path of the other
+  requests.
 
 Release 1.7
 -----------

@@ -99,3 +99,11 @@ r132,handoff,,,,,,,,,,313219c,"weak clock driver case of r128's views (clock and
 r133,global_route,,,,,,,,,,313219c,"global-route calibration on the 1.7 layouts: r51's fit on r87 hold +0.0030/0.0154 ns, setup +0.0047/0.0978 ns (mean/95th); refit on r87 +0.0030/0.0163 and +0.0015/0.1029 on r87, +0.0016/0.0091 and -0.0037/0.1010 on r128; setup spread misses its aim, refit not applied"
 r134,signoff,+0.568,0.000,+0.134,1,0,60260,956808,62.8,0.727,4a780e3,"second release run of 1.7 on a clean checkout: SIGNOFF PASS on bsync and bsync_142 (30 passed each) on r128's layout, make spares passed, but equiv-units failed on six units whose registers lost their own enable and test-equiv-units on its seeds copy; stopped in its last checks; mended in 3364082"
 r135,signoff,+0.568,0.000,+0.134,1,0,60260,956808,62.8,0.727,3364082,"release 1.7; clean checkout; make signoff with --release; see runs/r135_release_1_7.rst"
+r136,signoff,+0.326,0.000,+0.127,,,,,,,3b74951,"first layout of the mended RTL; sign-off's timing, crossing and structure checks alone: all passed; worst setup the core reset's path into mac_in_ready (+0.326 ns), registers +0.479 ns"
+r137,final,,,,,,,,,,b6dc3bb,"make mtbf on r136's layout with the samplers listed: the first edge copy (0.688 ns to settle, 2.0e-3 years) and the counter clears (1.127 and 1.680 ns) under the block's 100,000 years; reset_edge and the clears taken last follow"
+r138,final,,,,,,,,,,11efbd3,"make reset-order first run: the SRAM hold's sampler on the buffered reset net, lead -0.241 ns at the slow corner; from 848d5c0 it takes the synchronizer ahead of the tree (+1.047 / +0.410 ns)"
+r139,signoff,,,,,,,,,,848d5c0,"first whole make signoff of 1.8: stopped in the hand-off (mac_in_ready arcs on both clocks; then views 0.29 ns more pessimistic than the block at clk_fab ports, clk_fab's root 608 um from its port); root moved beside the port in 59ae28c"
+r140,signoff,,,,,,,,,,59ae28c,"make signoff: sign-off's rtl check could not map the FIFO words read as a memory ($mem_v2); CI mutants 25 of 30 on the same commit; words as registers in e0f6deb"
+r141,final,,,,,,,,,,e0f6deb,"placement draws 1 to 5: clk_core mean insertion 1.620, 1.628, 1.537, 1.493, 1.523 ns (skew 0.223 to 0.335 ns); draw 4 alone meets 1.5 / 0.30 ns and is kept (1e78b03)"
+r142,signoff,+0.225,0.000,+0.128,,0,60205,959083,63.1,0.632,1e78b03,"make signoff with --record in the working tree: SIGNOFF PASS on bsync and bsync_142 (29 passed each; 160 MHz +0.225 ns at the core reset's path into mac_in_ready, registers +0.477 ns, 87.08 mW; 142 MHz +1.015 ns, 77.40 mW); make mtbf misses on the SRAM hold's sampler (3.5e+4 years, slow 6.25 ns)"
+r143,signoff,+0.515,0.000,+0.097,,,,,,,1e78b03,"trial in a clean clone: single-port SRAM clocks two levels up instead of four; the SRAM hold's sampler 2.812 ns (make mtbf passes) but fast hold +0.097 ns and mean insertion 1.499 ns; not taken"
