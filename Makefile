@@ -82,6 +82,7 @@ $(eval $(call stage_rules,11_detail_route,10_global_route,$(FLOW_OUT)/10_global_
 $(eval $(call stage_rules,12_eco,11_detail_route,$(FLOW_OUT)/11_detail_route.odb))
 $(FLOW_OUT)/3_pins.sha: STAMP_INPUTS += $(PIN_REFERENCE)
 $(FLOW_OUT)/8_detail_place.sha: STAMP_INPUTS += flow/spares.tcl
+$(FLOW_OUT)/12_eco.sha: STAMP_INPUTS += flow/samplers.tcl
 
 # GDS
 # The kit's cell and SRAM layouts are merged in. The LEFs are those the

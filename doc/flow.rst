@@ -1240,14 +1240,35 @@ ECO
 The ECO step reads the routed database with the SPEF of both corners. Where
 the setup slack is under 0.485 ns (``ECO_SETUP_SLACK``, since release 1.6)
 or the hold slack under 0.117 ns (``ECO_HOLD_SLACK``), both derived in the
-plan, or a limit is broken, it removes the plain fill, opens an
-incremental global route and repairs:
+plan, a limit is broken, a clock pin's slew is over 0.150 ns at the slow
+corner (``ECO_CLOCK_PIN_SLEW``), or a sampler's paths leave it less than
+3.0 ns to resolve (``ECO_SAMPLER_RESOLUTION``), it removes the plain fill,
+opens an incremental global route and repairs:
 
+* the clock pins over ``ECO_CLOCK_PIN_SLEW`` at the slow corner: the pins of
+  one net get one ``sg13g2_buf_8`` (``ECO_CLOCK_BUFFER``) at their centre,
+  driving them. The limit at the slow corner leaves room under the final
+  checks' 150 ps at the typical one, as the tree is built to meet it there.
+  The SRAM read clocks that climb the tree to be early can hang far from
+  their driver: in r144 seed banks 0 and 2 read 230 ps slow and 172 ps
+  typical on a leaf buffer 340 to 460 um away;
 * a net over its slew or capacitance limit gets an ``sg13g2_buf_8`` behind
   its driver. A full repair of limits on the routed block also buffered nets
   that met them, and added 1.2 ns to the reset tree;
 * then setup up to ``ECO_SETUP_SLACK``, hold and setup again, each only if
-  it still misses.
+  it still misses;
+* last, the samplers of ``flow/samplers.tcl``, which the failure rate check
+  reads too. A sampler resolves for the setup slack of its paths, and
+  ``ECO_SAMPLER_RESOLUTION`` gives each over a million years at the slow
+  corner and its clock's period. The paths that leave less are held, in the
+  ECO's session only, to the period less that time; on them a net that
+  drives several loads at a slew over 0.300 ns (``ECO_SAMPLER_SLEW``) gets
+  an ``sg13g2_buf_8`` behind its driver, and setup repair sizes and buffers
+  what is still short. The sampler keeps its cell, the one that the failure
+  rate is fitted on. Setup repair alone sized nine cells of the SRAM hold's
+  sampler's paths into the five SRAM enables and left them at 2.44 ns after
+  routing; the buffer behind the gate that fans out to the five gave them
+  3.0 ns (r145).
 
 Only new and resized cells may move in detailed placement. Every net whose
 pins changed or moved loses its wires, and the router routes it again. The

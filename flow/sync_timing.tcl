@@ -9,18 +9,8 @@ set_propagated_clock [all_clocks]
 set failures {}
 proc note {line} { puts "sync_timing: $line" }
 
-# SAMPLERS
-# Single flops that sample a reset as it falls, once an edge, and have a
-# whole cycle to settle before any register takes their output: the core
-# reset's view for the SRAM enables, the port hold's view of the core reset
-# and the two counter clears, which the fabric reset cuts in their write
-# cycle.
-set samplers {
-    u_core_reset_edge.seen_q  clk_core
-    u_mac_if.core_seen_q      clk_fab
-    u_cfg_regs.drops_clear_q  clk_core
-    u_cfg_regs.missed_clear_q clk_core
-}
+source flow/samplers.tcl
+
 # The foreign reset that each sampler may take across the clocks.
 set sampler_sources {
     u_mac_if.core_seen_q      u_core_reset_sync.sync_q

@@ -45,7 +45,7 @@ $(MTBF_OUT)/fit_%.tsv: scripts/mtbf_flop.sp scripts/mtbf_fit.py
 
 # LAYOUT AT EACH CORNER AND GRADE
 $(MTBF_OUT)/timing_%.tsv: PNR_THREADS = 4
-$(MTBF_OUT)/timing_%.tsv: flow/sync_timing.tcl flow/libs.tcl $(FLOW_OUT)/final/bsync.odb constraints/func_mode.sdc constraints/common.sdc
+$(MTBF_OUT)/timing_%.tsv: flow/sync_timing.tcl flow/samplers.tcl flow/libs.tcl $(FLOW_OUT)/final/bsync.odb constraints/func_mode.sdc constraints/common.sdc
 	@mkdir -p $(@D)
 	SYNC_CORNER=$(word 1,$(subst _, ,$*)) FLOW_SDC=$(MTBF_SDC_$(word 2,$(subst _, ,$*))) SYNC_REPORT=$@.new \
 		$(PNR_RUN) flow/sync_timing.tcl > $(MTBF_OUT)/timing_$*.log 2>&1 \
