@@ -882,7 +882,7 @@ Release 1.8 review
 ------------------
 
 The mends of release 1.8 (the window after a miss and the reset crossings)
-were read by a reader who had not seen the project, with the RTL changes
+were read in a review that started without the project's history, with the RTL changes
 against release 1.7, :doc:`interface` (Resets, Event counter clears), the
 plan's sections Clocks, resets and modes and Synchronizer failure rate, and
 the crossing entries of the sign-off configuration. The reading came after

@@ -441,23 +441,22 @@ counter clears on ``clk_core``. A fourth flop samples the core reset on
 ``clk_core`` for the SRAM hold. The chip needs no synchronizer of its own
 at the block's ports. For its own budget it can take the block as one source of
 synchronizer failures with the mean time between failures below, from the
-1.8 layout (r142, which the release r144 rebuilt) and the flop constants
-fitted on the kit's models (*BSYNC block specification*, Synchronizer
-failure rate).
+1.8 layout (r146) and the flop constants fitted on the kit's models (*BSYNC
+block specification*, Synchronizer failure rate).
 
 =========  ==========  ===========================
 corner     clk_core    MTBF of all synchronizers
 =========  ==========  ===========================
-slow       6.25 ns     3.5e+4 years
-slow       7.04 ns     1.5e+7 years
+slow       6.25 ns     4.2e+6 years
+slow       7.04 ns     1.9e+7 years
 fast       6.25 ns     6.2e+49 years
 fast       7.04 ns     6.2e+49 years
 =========  ==========  ===========================
 
-At the slow corner and 6.25 ns the SRAM hold's sampler alone sets the
-figure and misses the block's 100,000 years: it has 2.469 ns to settle
-before the context SRAM's enable. Every other synchronizer and sampler meets
-the figure at every corner and grade.
+At the slow corner and 6.25 ns the SRAM hold's sampler sets most of the
+figure, with 3.019 ns to settle before seed bank 2's enable, which the
+layout holds to at least 3.0 ns. Every synchronizer and sampler meets the
+block's 100,000 years at every corner and grade.
 
 The block's figure is at least 100,000 years, a tenth of a chip budget of
 10,000 years (a 0.1% chance of a synchronizer failure in a 10-year life).

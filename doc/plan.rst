@@ -2013,15 +2013,18 @@ synchronizer                       slow 6.25  slow 7.04  fast 6.25  fast 7.04
 block                              2.1e+7     3.9e+10    3.2e+63    1.8e+74
 =================================  =========  =========  =========  =========
 
-On the 1.8 layout (r142, rebuilt by r144) the samplers have 2.469 ns
-(``seen_q``, to the context SRAM's enable), 3.090 ns (``core_seen_q``, to
-``mac_out_data``), 3.815 and 4.367 ns (the two clears, to the counters'
-gates) at the slow corner and 6.25 ns, which give 3.5e+4, 1.9e+7, 1.1e+10
-and 1.9e+12 years. ``seen_q`` misses the figure, and so does the block
-(3.5e+4 years; 1.5e+7 at 7.04 ns, 6.2e+49 at the fast corner); every
-other synchronizer meets it. Taking the single-port SRAMs' clocks two
-levels up instead of four gave ``seen_q`` 2.812 ns but cost the fast
-corner's hold (r143).
+On the 1.8 layout (r146) the samplers have 3.019 ns (``seen_q``, to seed
+bank 2's enable), 3.090 ns (``core_seen_q``, to ``mac_out_data``), 3.815
+and 4.367 ns (the two clears, to the counters' gates) at the slow corner and
+6.25 ns, which give 6.2e+6, 1.9e+7, 1.1e+10 and 1.9e+12 years. The block
+reads 4.2e+6 years (1.9e+7 at 7.04 ns, 6.2e+49 at the fast corner), and
+every synchronizer and sampler meets the figure. The ECO holds each
+sampler's paths to 3.0 ns of resolution (``ECO_SAMPLER_RESOLUTION``, in
+:doc:`flow`, ECO). Before it, on the same routed layout (r142),
+``seen_q`` had 2.469 ns to the context SRAM's enable through a gate that
+drove the five SRAM enables at 0.87 ns of slew, and missed the figure with
+3.5e+4 years; taking the single-port SRAMs' clocks two levels up instead of
+four gave it 2.812 ns but cost the fast corner's hold (r143).
 
 On r76 every synchronizer and the block met the figure at both corners and
 both grades. The block's MTBF at the slow corner at 6.25 ns, 21 million years,

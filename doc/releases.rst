@@ -99,6 +99,13 @@ the RTL, wrote and read back the hand-off and signed off both grades.
 * Layout. The clock roots stand beside their ports, FIFO words are
   registers without reset, and placement takes draw 4, the one of five
   that met the clock tree's targets on the new netlist (r141).
+* Closure. The ECO gives a clock pin over 0.150 ns at the slow corner a
+  buffer at its side, and holds the samplers' paths to 3.0 ns of
+  resolution (:doc:`flow`, ECO). Seed banks 0 and 2 see 137 ps of clock
+  slew at the slow corner and 91 ps at the typical one, where they saw 230
+  and 172 ps, and the SRAM hold's sampler has 3.019 ns to settle, where it
+  had 2.469 ns, so the block's failure rate is 4.2e+6 years at the slow
+  corner and 6.25 ns (r146).
 * Verification. The lockstep with 1.6 takes the window mend into its 1.6
   copy and leaves out the runs whose resets meet traffic, which differ by
   design; the unit proofs leave out the changed reset synchronizers and
@@ -124,15 +131,12 @@ static drop, 160 MHz                        0.27%           0.18%
 
 Open from 1.8, with the reasons in the run records r136 and r144:
 
-* The SRAM hold's sampler (``u_core_reset_edge.seen_q``) has 2.469 ns to
-  settle at the slow corner and 6.25 ns, so ``make mtbf`` gives it 3.5e+4
-  years against the block's figure of 100,000 years (1.5e+7 years at
-  7.04 ns, and every other synchronizer and sampler meets the figure).
-  Taking the single-port SRAMs' clocks two levels up instead of four gave
-  it 2.812 ns but cost the fast-corner hold (r143).
-* Two seed SRAMs' clock pins see 172 ps of slew at the typical corner,
-  over the final checks' 150 ps, on the nets that the SRAM read clocks
-  climb to.
+* The flow's timer reads 0.011 ns more slack than sign-off on the context
+  SRAM's read path, over the correlation's tolerance of 0.010 ns: the two
+  extractions differ there by +0.029 ns (``make timing-correlation``).
+* The worst setup path is the core reset's gate into ``mac_in_ready``,
+  timed within one ``clk_core`` period less the port's budget; the timing
+  views leave that arc out.
 * With ``clk_core`` stopped through a core reset the logic ahead of the
   SRAMs is not cleared; the interface now asks that both clocks run
   through a reset, and the locked bench's stopped-clock pulses do not show

@@ -107,3 +107,7 @@ r140,signoff,,,,,,,,,,59ae28c,"make signoff: sign-off's rtl check could not map 
 r141,final,,,,,,,,,,e0f6deb,"placement draws 1 to 5: clk_core mean insertion 1.620, 1.628, 1.537, 1.493, 1.523 ns (skew 0.223 to 0.335 ns); draw 4 alone meets 1.5 / 0.30 ns and is kept (1e78b03)"
 r142,signoff,+0.225,0.000,+0.128,,0,60205,959083,63.1,0.632,1e78b03,"make signoff with --record in the working tree: SIGNOFF PASS on bsync and bsync_142 (29 passed each; 160 MHz +0.225 ns at the core reset's path into mac_in_ready, registers +0.477 ns, 87.08 mW; 142 MHz +1.015 ns, 77.40 mW); make mtbf misses on the SRAM hold's sampler (3.5e+4 years, slow 6.25 ns)"
 r143,signoff,+0.515,0.000,+0.097,,,,,,,1e78b03,"trial in a clean clone: single-port SRAM clocks two levels up instead of four; the SRAM hold's sampler 2.812 ns (make mtbf passes) but fast hold +0.097 ns and mean insertion 1.499 ns; not taken"
+r145,final,+0.217,0.000,+0.118,,,,,62.9,0.632,af9341b,"ECO trials on r142's routed layout (make final, each about 2 min): the clock pin buffer takes seed banks 0 and 2 from 230 to 137 ps at the slow corner; setup repair alone on the SRAM hold's sampler's paths, held to 3.0 ns, sized nine cells and left 2.437 ns after routing; with a buffer behind the gate that drives the five SRAM enables (0.87 ns of slew) and two cells sized, 3.020 ns; kept in af9341b"
+r146,signoff,+0.225,,+0.127,,,,,,,af9341b,"signoff run --only slack,electrical,clocks on af9341b's layout: SIGNOFF PARTIAL, 3 passed (setup +0.225 ns, hold +0.127 ns); make checks pass (clock pin slew 137 / 91 / 64 ps at slow / typ / fast); make mtbf passes (the SRAM hold's sampler 3.019 ns, 6.2e+6 years; block 4.2e+6 years at slow 6.25 ns); make timing-correlation fails at +0.011 ns on the context SRAM's read path (tolerance 0.010 ns), as on r142"
+r144,signoff,+0.225,0.000,+0.128,,0,60205,959083,63.1,0.632,2251605,"make signoff SIGNOFF_ARGS=--release on a clean clone (127 min): SIGNOFF PASS on bsync and bsync_142 (30 passed each, lock checked, record compared), the layout of r142 (stage summaries equal); project checks failed (exit 2): final_checks (clock pin slew 172 ps at typ), lockstep 38 of 40 and test-lockstep-rules (the lists of 2251605, mended in c1fc152 and ccd10a2), timing-correlation (+0.011 ns on the context SRAM's read path), mtbf (the SRAM hold's sampler 3.5e+4 years); superseded by the ECO of af9341b"
+r147,signoff,+0.225,0.000,+0.127,,0,60208,959157,63.1,0.632,af9341b,"make signoff SIGNOFF_ARGS=--record in the working tree on af9341b's layout: SIGNOFF PASS on bsync and bsync_142 (29 passed each; 160 MHz +0.225 ns, hold +0.127 ns, 87.10 mW; 142 MHz +1.015 ns, 77.41 mW); runs/signoff.csv written"
