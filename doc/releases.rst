@@ -9,7 +9,7 @@ verdicts, and its hand-off manifest lists the files the chip receives.
 =======  ===========  =====  ====================================================
 release  commit       run    change
 =======  ===========  =====  ====================================================
-1.8      see below    r144   the window after a miss and the reset crossings
+1.8      ``e122f97``  r148   the window after a miss and the reset crossings
                              mended, the loop check made strict, in a new
                              layout of the 1.7 outline and pins
 1.7      ``3364082``  r135   the 1.6 function at every port with 11.2% less cell
@@ -71,8 +71,11 @@ Release 1.8
 
 Release 1.8 mends four faults found against 1.7 and makes the loop check
 strict, in one new layout of the 1.7 outline and pins. On a clean checkout,
-``make signoff SIGNOFF_ARGS=--release`` (run r144) built the layout from
-the RTL, wrote and read back the hand-off and signed off both grades.
+``make signoff SIGNOFF_ARGS=--release`` (run r148) built the layout from
+the RTL, wrote and read back the hand-off and signed off both grades. Every
+project check passed but the timing correlation (+0.011 ns against a
+tolerance of 0.010 ns), which is listed below. Release 1.8 is commit
+``e122f97``.
 
 * Window after a miss. While a found burst still waited for its load, the
   NCO counted the entry that a miss removes as busy, the next arm waited a
@@ -112,24 +115,24 @@ the RTL, wrote and read back the hand-off and signed off both grades.
   the context unit.
 
 ==========================================  ==============  ==============
-figure                                      1.7 (r135)      1.8 (r144)
+figure                                      1.7 (r135)      1.8 (r148)
 ==========================================  ==============  ==============
 setup, slow, 6.25 ns, worst path            +0.568 ns       +0.225 ns
                                                             (core reset
                                                             into
                                                             ``mac_in_ready``)
-setup, slow, 6.25 ns, register paths        +0.568 ns       +0.477 ns
+setup, slow, 6.25 ns, register paths        +0.568 ns       +0.479 ns
 setup, slow, 7.04 ns                        +1.358 ns       +1.015 ns
-hold, fast, both modes                      +0.134 ns       +0.128 ns
-power at 160 / 142 MHz, sign-off            86.82 / 77.17   87.08 / 77.40
+hold, fast, both modes                      +0.134 ns       +0.127 ns
+power at 160 / 142 MHz, sign-off            86.82 / 77.17   87.10 / 77.41
                                             mW              mW
 standard cells synthesized                  747,332 um2     755,485 um2
-clk_core insertion, skew (clock report)     1.482, 0.293    1.493, 0.281
+clk_core insertion, skew (clock report)     1.482, 0.293    1.492, 0.284
                                             ns              ns
 static drop, 160 MHz                        0.27%           0.18%
 ==========================================  ==============  ==============
 
-Open from 1.8, with the reasons in the run records r136 and r144:
+Open from 1.8, with the reasons in the run records r136 and r148:
 
 * The flow's timer reads 0.011 ns more slack than sign-off on the context
   SRAM's read path, over the correlation's tolerance of 0.010 ns: the two

@@ -13,30 +13,43 @@ and one layout serves two speed grades of `clk_core`: 160 MHz and 142 MHz.
 
 ## Status
 
-**Release 1.7 is commit `3364082`** (run r135,
-[runs/r135_release_1_7.rst](runs/r135_release_1_7.rst)). It keeps the 1.6
-function at every port with 11.2% less standard-cell area, in a smaller
-outline derived again by the rule of RTL freeze, with a new floorplan and
-new pin places. On a clean checkout, `make signoff SIGNOFF_ARGS=--release`
-built the layout from the RTL, wrote and read back the hand-off, and gave:
+**Release 1.8 is commit `e122f97`** (run r148,
+[runs/r148_release_1_8.rst](runs/r148_release_1_8.rst)). It mends four
+faults of 1.7 (the window after a miss opened late while a found burst
+waited for its load, and a reset of one domain could cut a configuration,
+context or seed write, a queued descriptor, the drop count, an egress
+packet or an SRAM write between clock edges) and makes the loop check
+strict, in a new layout of the 1.7 outline and pins whose ECO gives the
+samplers of a foreign reset their resolution time and the SRAM read clocks
+their slew. On a clean checkout,
+`make signoff SIGNOFF_ARGS=--release` built the layout from the RTL, wrote
+and read back the hand-off, and gave:
 
 | configuration | grade | verdict |
 |---|---|---|
 | `bsync` | `clk_core` 160 MHz (6.25 ns) | `SIGNOFF PASS`, 30 passed, release bars |
 | `bsync_142` | `clk_core` 142 MHz (7.04 ns) | `SIGNOFF PASS`, 30 passed, release bars |
 
-Every project check passed, the lockstep with 1.6, the unit and estimator proofs, the droop estimate at both corners, the timing correlation and the synchronizers' failure rate among them, and nothing is pending. The run took 123 min. The hand-off files are listed, each marked against 1.6's, in
-[runs/handoff_manifest_1_7.csv](runs/handoff_manifest_1_7.csv). CI passed on a clean clone of `d8683ce` with an empty `HOME` (`ci: 8 passed`, 13 min 18 s beside the release run); the commits after it change only records and documents.
-
-Three targets of the area recovery are missed and listed below: power is
-0.6 mW over 1.6's, 1,142 hold cells are placed against 1,000, and the ECO
-routes 2,455 nets again against 1,000.
+Every project check passed but one: the timing correlation, where the
+flow's timer reads 0.011 ns more slack than sign-off on the context SRAM's
+read path, over the tolerance of 0.010 ns (its own test then did not run).
+The lockstep with 1.6 (38 of 38), the unit and estimator proofs, the droop
+estimate at both corners, the synchronizers' failure rate (4.2 million
+years at the slow corner and 6.25 ns) and the reset order among them
+passed. The run took 117 min and ended with exit status 2 for the
+correlation. The hand-off files are listed, each marked against 1.7's, in
+[runs/handoff_manifest_1_8.csv](runs/handoff_manifest_1_8.csv). CI passed
+on a clean clone of `e122f97` with an empty `HOME` (`ci: 10 passed`, 14 min
+3 s). The release candidate `2251605` (r144) signed off both grades on the
+layout without the ECO's clock pin buffer and sampler repair, and failed
+the clock pin slew, the failure rate and the correlation.
 
 ## Releases
 
 | release | commit | run | change | rebuild |
 |---|---|---|---|---|
-| 1.7 | `3364082` | r135 | area recovery: 11.2% less cell area, smaller outline, new floorplan and pins | HEAD |
+| 1.8 | `e122f97` | r148 | the window after a miss and the reset crossings mended, strict loop check, new layout of the 1.7 outline and pins | HEAD |
+| 1.7 | `3364082` | r135 | area recovery: 11.2% less cell area, smaller outline, new floorplan and pins | clean clone |
 | 1.6 | `bb47ae2` | r77 | new layout: hold margins from the droop's need, calibrated estimates, lower rail stacks | clean clone |
 | 1.5 | `eb42cdb` | r51 | new layout: rail via stacks with twice the cuts, hold to the droop's margin | clean clone |
 | 1.4.1 | `9225ab1` | r44 | hand-off corrections of 1.4 on its layout | clean clone |
@@ -53,31 +66,30 @@ open items are in [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-| target | specification | 1.7 (r135) | 1.6 (r77) |
+| target | specification | 1.8 (r148) | 1.7 (r135) |
 |---|---|---|---|
-| standard cells, synthesized | at least 10% under 1.6 | 747,332 um2 (-11.2%) | 841,850 um2 |
-| die, by the rule of RTL freeze | 1.6:1, at most 2,473,200 um2 | 1,938.24 x 1,213.38 um (2,351,822 um2) | 1,988.64 x 1,243.62 um (2,473,112 um2) |
-| clk_core setup, slow corner, 5% OCV, extracted | 160 MHz grade: 6.25 ns, slack >= 0 (1.7: >= +0.475 ns) | +0.568 ns | +0.576 ns |
-| the same, 142 MHz grade (`bsync_142`) | 7.04 ns, slack >= 0 | +1.358 ns | +1.366 ns |
-| setup, typical / fast, 160 MHz | >= 0 | +1.532 / +2.008 ns | +1.507 / +1.969 ns |
-| hold, slow / typical / fast, func and shift | >= 0, fast at least the droop's need | +0.356 / +0.238 / +0.134 ns (need 0.106 ns) | +0.376 / +0.217 / +0.129 ns |
-| shift mode setup, slow | 40 ns | +26.15 ns | +26.13 ns |
-| NCO phase loop / moving sums, no exception | met | +0.727 / +0.962 ns | +0.531 / +0.795 ns |
+| window after a miss | the sample after the missed window | bench cases `miss_wait`, `miss_wait_l16` pass (fail on 1.7) | opened up to 13 samples late |
+| a reset of one domain alone | no request, packet or SRAM input cut between edges | `make test-reset-edges` 52 of 52 (1.7: 42 of 52); `make reset-order` lead +1.246 ns slow, +0.489 ns fast | - |
+| clk_core setup, slow corner, 5% OCV, extracted | 160 MHz grade: 6.25 ns, slack >= 0 | +0.225 ns (the core reset into `mac_in_ready`); registers +0.479 ns | +0.568 ns |
+| the same, 142 MHz grade (`bsync_142`) | 7.04 ns, slack >= 0 | +1.015 ns | +1.358 ns |
+| setup, typical / fast, 160 MHz | >= 0 | +0.620 / +0.835 ns | +1.532 / +2.008 ns |
+| hold, slow / typical / fast, func and shift | >= 0, fast at least the droop's need | +0.343 / +0.218 / +0.127 ns | +0.356 / +0.238 / +0.134 ns |
+| shift mode setup, slow | 40 ns | +25.95 ns | +26.15 ns |
+| NCO phase loop / moving sums, no exception | met, checked strictly | +0.632 / +0.805 ns; `make test-loop-checks` fails four bad inputs | +0.727 / +0.962 ns |
 | throughput | 1000 east samples per 1,000 cycles | 1000 at both grades | 1000 at both grades |
-| correction reaches the NCO | within 21 cycles | 19 cycles, an RTL assertion in every bench run | the same |
-| west-to-east latency | 2L samples plus at most 16 cycles | 2L samples plus 15 cycles, the same as 1.6 in every cycle (lockstep) | 2L samples plus 15 cycles |
-| function against 1.6 | every port, every cycle | lockstep 58 runs; 8 units and the estimator proved | - |
-| power, workload, typical | 94.0 / 84.6 mW; 1.7: at most 1.6's | 86.82 / 77.17 mW (missed by 0.6 mW) | 86.19 / 76.61 mW |
-| static IR drop per rail | 3% | 0.27% at 160 MHz, 0.24% at 142 MHz | 0.22%, 0.19% |
-| droop, worst region (estimate) | slow: setup margin; fast: hold margin | slow 39.6 of 104.7 mV; fast 101.9 of 124.8 mV | slow 38.5 of 108.0 mV; fast 100.0 of 127.8 mV |
-| synchronizers' failure rate, all together | at least 100,000 years | 13 million years (slow, 6.25 ns) | 21 million years |
-| timing views against the flat block | at most +0.01 ns | -0.19 to -0.01 ns (slow), -0.09 to -0.01 ns (fast) | -0.19 to -0.01 ns (slow), -0.09 to -0.01 ns (fast) |
-| flow's timing against sign-off's | no more slack than sign-off (0.010 ns) | at most +0.007 ns on 110 paths | at most +0.005 ns |
-| utilization, final / cells placed | 54% at the start | 62.8% / 60,260 (1,142 hold cells, target 1,000) | 63.3% / 69,117 (833) |
-| ECO: hold cells, nets routed again | 300, 1,000 | 4, 2,455 and 211 from parts (missed) | 9, 91 and 238 |
-| clock insertion, skew, clk_core, slow | at most 1.5 ns, 0.30 ns | 1.482 ns, 0.293 ns (clock report); 1.446 ns by sign-off | 1.482, 0.249 ns; 1.437, 0.236 ns |
-| coverage / mutants | 90% / 26 of 30, 14 of 20 | 99.5% lines, 98.8% branches / 27 of 30, 18 of 20 | 99.5% / 95.3%; 28 of 30, 19 of 20 |
-| DRC, LVS, antenna, routing | clean | clean, and the kit's extra DRC rules (r131) | clean, and the kit's extra DRC rules (r79) |
+| function against 1.6 | every port, every cycle, outside reset meetings | lockstep 38 runs with the window mend in 1.6's copy; 6 units and the estimator proved | lockstep 58 runs |
+| power, workload, typical | 94.0 / 84.6 mW | 87.10 / 77.41 mW | 86.82 / 77.17 mW |
+| static IR drop per rail | 3% | 0.18% at 160 MHz, 0.16% at 142 MHz | 0.27%, 0.24% |
+| droop, worst region (estimate) | slow: setup margin; fast: hold margin | slow 37.1 of 47.1 mV; fast 97.5 of 124.1 mV | slow 39.6 of 104.7 mV; fast 101.9 of 124.8 mV |
+| synchronizers' failure rate, all together | at least 100,000 years | 4.2 million years (slow, 6.25 ns; the SRAM hold's sampler held to 3.0 ns by the ECO); 19 million at 7.04 ns | 13 million years (slow, 6.25 ns) |
+| timing views against the flat block | at most +0.01 ns | -0.16 to -0.01 ns (slow), -0.08 to -0.01 ns (fast) | -0.19 to -0.01 ns (slow), -0.09 to -0.01 ns (fast) |
+| flow's timing against sign-off's | no more slack than sign-off (0.010 ns) | +0.011 ns on the context SRAM's read path (missed) | at most +0.007 ns |
+| utilization, final / cells placed | 54% at the start | 63.1% / 60,208 | 62.8% / 60,260 |
+| clock insertion, skew, clk_core, slow | at most 1.5 ns, 0.30 ns | 1.492 ns, 0.284 ns (clock report); 1.440 ns by sign-off | 1.482 ns, 0.293 ns; 1.446 ns |
+| clock pin slew, typical | at most 150 ps | 91 ps (137 ps slow), after the ECO's buffer at two seed SRAM clock pins | met |
+| standard cells, synthesized | - | 755,485 um2 | 747,332 um2 |
+| coverage / mutants | 90% / 26 of 30, 14 of 20 | 99.5% lines, 99.0% branches / 26 of 30, 18 of 20 | 99.5%, 98.8% / 27 of 30, 18 of 20 |
+| DRC, LVS, antenna, routing | clean | clean | clean, and the kit's extra DRC rules (r131) |
 
 ## Building and testing
 
@@ -126,22 +138,10 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 Each stands in full, with the rest, in [doc/releases.rst](doc/releases.rst).
 
-- Power is 86.82 / 77.17 mW, 0.6 mW over 1.6's, mostly in the faster clock tree that meets 1.5 ns on the new core; the trees that drew less missed the insertion target (r85 to r129).
-- 1,142 hold cells against the target of 1,000, and the ECO routes 2,455 nets again against 1,000, after the hold repair on the global routes cost setup.
-- The tree's mean insertion moves by up to 0.13 ns with the placement draw; the release layout reads 1.482 ns and 0.293 ns of skew, close to both limits.
-- Six changed units have no equivalence proof against 1.6 (the proof from reset sees loads inside the reset that the circuit holds off) and rest on the lockstep.
-- The lockstep's random runs write every context first, so a difference that only unknown SRAM words show is not looked for; the estimator is proved at its own ports, and that no unit reads a superseded estimate rests on the plan's argument and the lockstep.
-- A new mutant survivor in the NCO queue's confirm guard (mutant 29) is proved to change no output of burst control and the NCO together, not of the whole block.
-- The global routes' estimate misses its spread aim on setup on the 1.7 layouts, with r51's fit and with a refit on r87 (r133); `make test-rc-check` cannot show the check telling a good calibration from a bad one.
-- Placement and the tree builder read the platform's via resistance.
-- The droop estimate passes on bounds built from upper bounds, and takes the functional hold slack alone; shift mode's charge is not estimated.
-- The flow reads newer, slower cell views than sign-off; on output paths the two timers read an output delay's reference pin differently, and the correlation leaves those paths out.
-- The views' margins come from the comparison that checks them; with a weak clock driver the 1.7 views read up to 0.098 ns over the block (r132).
-- The synchronizers' flop constants come from the cell netlist without parasitics or mismatch, at two corners.
-- Global routing leaves 1 edge one track over (20 in 1.6); detailed routing is clean.
-- The density rules were not run, because the block draws no fill.
-- Mutant survivors 13 and 18 (the seed skid gate's clock, the egress buffer's valid) are misses of the locked bench; the north unit bench fails on each.
-- The droop model leaves out the package, sharing between regions and the order of events at the edge.
-- The port-level check of the counter clear cycle was not seen failing on a late clear.
-- Sign-off's rtl check leaves part of the compare points to random cycles.
-- The block places about twice the specification's estimate of 31,000 cells.
+- The flow's timer reads 0.011 ns more slack than sign-off on the context SRAM's read path, over the 0.010 ns tolerance (`make timing-correlation`).
+- Both clocks must now run through a reset: with `clk_core` stopped through a core reset the logic ahead of the SRAMs is not cleared, which the locked bench's stopped-clock pulse does not show.
+- The lockstep with 1.6 leaves out the runs whose resets meet traffic and the stopped-clock case; the reset edge testbench and the bench's reset cases stand in for them.
+- The counter clears keep a single sampling flop each, cut within the write cycle as the locked bench requires, where the other requests wait for the synchronized reset.
+- The worst setup path is the core reset's gate into `mac_in_ready` (+0.225 ns), timed within one `clk_core` period less the port's 5 ns budget; the views leave that arc out.
+- From 1.7: power 0.3 mW over 1.7's and 0.9 mW over 1.6's; the tree's insertion moves with the placement draw, and the release layout reads 1.492 ns and 0.284 ns of skew, close to both limits; the global routes' estimate misses its spread aim on setup and `make test-rc-check` cannot show discrimination; placement and the tree builder read the platform's via resistance; the droop estimate rests on upper bounds and leaves out shift mode's charge; output paths are left out of the correlation; the views' margins come from the comparison that checks them; the synchronizers' flop constants lack parasitics and mismatch; the density rules were not run; sign-off's rtl check leaves part of its points to random cycles; the block places about twice the specification's estimate of 31,000 cells.
+- Seven changed units (burst control, FIFO, configuration registers, MAC interface, NCO, seeds, context) and the reset units rest on the lockstep and the benches, not on a unit proof.
