@@ -74,7 +74,9 @@ entries. The seed reader serves it with four bank reads and offers four beats
 in order, m = 0 to 3, on the south port. If the queue is full at arm, the new
 request is dropped and an error report (code 3) goes to the MAC. The burst
 itself goes on. An equalizer that is never ready therefore stalls only the
-seeds.
+seeds. The request being served keeps its place in the queue of two until
+the bank reads of its fourth beat are made, in the cycle after its second
+beat is taken.
 
 ``eq_wb_addr = {terminal[5:0], subband[3:0]}`` writes bank subband[1:0] at
 address terminal x 4 + subband[3:2].
@@ -117,10 +119,14 @@ opcode  packet         len  header fields                                   data
 9       error report   0    [19:16] code, [13:8] terminal, [7:0] seq        none
 ======  =============  ===  ==============================================  ================================
 
+Header bits not listed are zero.
+
 Burst report status: 0 confirmed, 1 missed (both data words zero),
 2 confirmed with its write-back cancelled by a MAC write.
 
-Error codes: 1 payload shorter than L (descriptor rejected), 3 seed request
+Error codes: 1 payload shorter than L (descriptor rejected; the payload is
+checked when the descriptor is accepted, against the pending L while a write
+of L is pending and else the L in effect), 3 seed request
 dropped, 4 unknown opcode or wrong length (terminal and sequence zero),
 5 write to an unmapped or read-only register (terminal and sequence zero).
 
@@ -141,7 +147,7 @@ Registers
 ---------
 
 Word addresses on the 12-bit configuration bus. Unlisted addresses read as
-zero.
+zero. Bits outside a register's fields are not stored and read as zero.
 
 =======  ==============  ====  ===========  ==========================================
 address  name            type  reset        meaning
@@ -149,7 +155,8 @@ address  name            type  reset        meaning
 0x000    ID              RO    0x42530001   block identity
 0x001    L_CODE          RW    4            [2:0] L = 16 << code (codes 0 to 4);
                                             reads [2:0] the L in effect, [8] a
-                                            write pending, [18:16] pending code
+                                            write pending, [18:16] pending code,
+                                            zero when none is pending
 0x002    THRESHOLD       RW    0x80         [7:0] thr
 0x003    ENERGY_FLOOR    RW    0x100        [27:0] floor
 0x004    FILTER_SHIFT    RW    2            [2:0] k of the offset filter
@@ -343,7 +350,9 @@ rst_core_n alone       clears the whole clk_core domain: sample counter, sums, f
                        it has started to send, and shows no new packet on
                        ``mac_out`` during the reset. A packet that it starts in the
                        two ``clk_fab`` edges before the reset reaches it is held in
-                       the port buffer, unseen, and sent after the release.
+                       the port buffer, unseen, and sent after the release. A
+                       whole packet that the egress buffer holds but has not
+                       started is sent after the release.
 rst_fab_n alone        clears the clk_fab side, the egress packet buffer, both FIFOs,
                        the parser and the framer. The sample path, bursts, context,
                        seeds and configuration registers are untouched. A report
@@ -351,6 +360,9 @@ rst_fab_n alone        clears the clk_fab side, the egress packet buffer, both F
                        counted.
 both                   everything.
 =====================  ===============================================================
+
+At either reset, reports and read responses waiting in the report queue, the
+framer or the FIFOs are lost and not counted in REPORT_DROPS.
 
 While the logic behind a port, or the FIFO it feeds, is in reset, the port
 keeps its valid and ready low: ``eq_seed_valid``, ``eq_wb_ready``,

@@ -312,22 +312,17 @@ is a question for the specification owner.
 * Change of L: every sample captured under the new L leaves east 2L samples
   later. Samples that were still in the delay lines at the change are lost,
   which the pending rule makes harmless for bursts.
-* After ``rst_core_n`` the active gain is zero, like the phase and increment,
-  so east samples before the first burst are zero with ``fft_valid`` high. A
-  change of L keeps the active increment, gain and phase.
-* A write of L with the code already in effect still clears the sums and
-  restarts the fill. No case depends on it.
-* The short-payload check is made when the descriptor is accepted, against
-  the L that will serve it (the pending L while a write is pending). No case
-  sends a short descriptor while a write is pending.
+* A change of L keeps the active increment, gain and phase.
 * After a miss, w0 is the window's start plus ``window_len``.
 * The drain condition stores e + 2L with the L that served the last confirmed
   burst.
-* ``L_CODE`` bits 18:16 read zero when no write is pending.
 * The seed request queue of two counts the request being served, which leaves
-  when its fourth beat is taken. When the bank reads of a request are made
-  after its arm is left open, so a write-back taken from the arm cycle on may
-  or may not reach them, and cases take write-backs before the arm.
+  when its fourth beat is taken; the block frees its place earlier, once the
+  bank reads of its fourth beat are made (*BSYNC interface*, South). The
+  bench's cases do not tell the two apart, since each passes. When the bank
+  reads of a request are made after its arm is left open, so a write-back
+  taken from the arm cycle on may or may not reach them, and cases take
+  write-backs before the arm.
 * The report queue of four holds every report that has not yet entered the
   egress FIFO. With the egress path full, the fifth report is dropped.
   Reports that wait in the queue at ``rst_core_n`` are lost with it and are

@@ -242,8 +242,9 @@ confirmed entry reaches the derotator, that entry is popped, its increment
 becomes the active increment and the phase restarts at zero with that sample.
 The sample leaves east with ``fft_sof`` set and the entry's timing estimate and
 tag. Each following east sample gets the previous sample's phase plus the
-active increment. After reset the phase and the active increment are zero. The
-phase does not move on cycles without an east sample.
+active increment. After reset the phase, the active increment and the active
+gain are zero, so east samples before the first burst are zero. The phase
+does not move on cycles without an east sample.
 
 A burst is popped 2L samples after its payload starts at the west port. The
 burst after next cannot be armed before then, because the next burst alone
@@ -297,7 +298,9 @@ Normal operation
 #. A descriptor (terminal, sequence number, payload length, window length)
    enters the descriptor queue of four entries. A descriptor whose payload is
    shorter than L samples is rejected with an error report, so a burst is
-   always confirmed before it ends.
+   always confirmed before it ends. The payload is checked when the
+   descriptor is accepted, against the pending L while a write of L is
+   pending and else the L in effect.
 #. **Arm.** The next descriptor is popped. The context word of its terminal is
    read from the context SRAM, a derotator queue entry is created, and a seed
    request is queued for the south port. The search window opens at sample
@@ -307,8 +310,9 @@ Normal operation
    outside the window are ignored. The window limits the firing only: once the
    detector has fired inside it, the L-sample tracking runs to its end.
 #. **Confirm.** The confirmed maximum gives ``t_max``. The terminal's new
-   fractional offset is filtered as ``old + ((f_est - old) >>> k)``, with k the
-   filter shift register, using the estimate of the confirmed maximum.
+   fractional offset is filtered as ``old + ((f_est - old) >>> k)``
+   (f_est - old formed in 25 bits), with k the filter shift register, using
+   the estimate of the confirmed maximum.
 #. **Burst end.** The payload is the ``payload_len`` samples after the
    preamble, ``t_max + 1`` to ``e = t_max + payload_len``. Burst end is the
    first cycle in which the burst is confirmed, sample e has been captured, and
@@ -334,7 +338,8 @@ when the maximum is confirmed late, and the detector judges a sample about 10
 cycles after its capture. Samples judged before the arm are not searched, even
 with an index at or after w0. At most the first five samples after e are lost
 this way, so a preamble that starts 8 samples after the previous payload is
-judged from its first sample.
+judged from its first sample. After a miss, the four samples that follow the
+one whose judging ended it are not searched.
 
 For a descriptor armed from an empty queue, w0 is the first sample captured
 after the arm cycle. The arm follows the descriptor's crossing of the ingress
@@ -347,18 +352,23 @@ Change of L
 
 A written L is held pending. Descriptors accepted before the write are served
 with the old L. Descriptors accepted after it wait unarmed at the head of the
-queue until the new L takes effect. The new L takes effect with the first
-sample captured when
+queue until the new L takes effect. The new L takes effect, and L_CODE
+shows it, in the first cycle in which
 
 * no burst is armed and no descriptor accepted before the write is queued, and
 * sample e + 2 L_old of the last confirmed burst (its last payload sample
   plus the delay lines) has been captured, so that all its samples have left
-  the delay lines.
+  the delay lines,
+
+hold; the fill restarts with the next sample captured. A write of the code
+in effect is a change of L like any other.
 
 The MAC must therefore start the first preamble under a new L at least
 2 L_old + 16 samples after the last payload sample of the old L. A second
-write of L while one is pending replaces the pending value. Configuration sent
-in-band ahead of a descriptor thus applies to that descriptor.
+write of L while one is pending replaces the pending value, also for the
+descriptors accepted since the first write. Configuration sent in-band ahead
+of a descriptor, with no second write of L after it, thus applies to that
+descriptor.
 
 Context (``ctx``)
 -----------------
@@ -2085,38 +2095,38 @@ Candidates
 Each candidate names its line of the audit, its saving, what it costs and
 why the ports cannot see it.
 
-==========================  ===========  ================================  ==============================================
-candidate (audit line)      saving um2   cost                              why the ports cannot see it
-==========================  ===========  ================================  ==============================================
-Enables behind clock        27,300 on    none in latency; one multiplexer  Taken only where the gate opens exactly in the
-gates (enables behind       FIFO words   less on each register's data      cycles in which the register loads; the
-clock gates)                and report   path                              register then holds the same value in every
-                            (r84), 10,000                                  cycle. Proved register by register against
-                            to 19,000                                      1.6.
+==========================  =============  ================================  ==============================================
+candidate (audit line)      saving um2     cost                              why the ports cannot see it
+==========================  =============  ================================  ==============================================
+Enables behind clock        27,300 on      none in latency; one multiplexer  Taken only where the gate opens exactly in the
+gates (enables behind       FIFO words     less on each register's data      cycles in which the register loads; the
+clock gates)                and report     path                              register then holds the same value in every
+                            (r84), 10,000                                    cycle. Proved register by register against
+                            to 19,000                                        1.6.
                             more on about
                             1,030 flops
                             (estimate)
-Restarting CORDIC           about        a shift that depends on the       Only the latest maximum's estimate is used
-(frequency estimator)       30,000       iteration on a stage path that    (see below). Taken only if its stages meet
-                            (estimate)   met 6.25 ns by +0.10 ns in 1.4    6.25 ns in synthesis and in the first 1.7
-                                                                           layout.
-High synthesis effort       7,258 (r83)  synthesis takes about five        The RTL is unchanged; the netlist is proved
-(synthesis settings)                     times as long                     equal to it.
-Synthesis margin 0.0 ns     11,038       the deep stages that the margin   None, but the margin is what lets the
-(synthesis settings)        (r81)        keeps working on close later      datapath stages close after layout (Release
-                                                                           1.4, Synthesis). Not taken.
-FIFO depth (FIFO storage)   up to about  none inside                       Seen: see below. Not taken.
+Restarting CORDIC           about          a shift that depends on the       Only the latest maximum's estimate is used
+(frequency estimator)       30,000         iteration on a stage path that    (see below). Taken only if its stages meet
+                            (estimate)     met 6.25 ns by +0.10 ns in 1.4    6.25 ns in synthesis and in the first 1.7
+                                                                             layout.
+High synthesis effort       7,258 (r83)    synthesis takes about five        The RTL is unchanged; the netlist is proved
+(synthesis settings)                       times as long                     equal to it.
+Synthesis margin 0.0 ns     11,038         the deep stages that the margin   None, but the margin is what lets the
+(synthesis settings)        (r81)          keeps working on close later      datapath stages close after layout (Release
+                                                                             1.4, Synthesis). Not taken.
+FIFO depth (FIFO storage)   up to about    none inside                       Seen: see below. Not taken.
                             25,000 at 8
                             words
-Pipeline registers not      none found   a register of the same delay      Seen at the east port and in report timing.
-needed at 6.25 ns                        elsewhere on each latency path    Not taken.
-Word widths                 under 1,000  re-verification of four units     Not seen, but not worth the change outside
-(constant registers)                                                       the estimator, which is rewritten anyway.
-Looser settings for units   none         none                              r81: only the datapath units shrink.
+Pipeline registers not      none found     a register of the same delay      Seen at the east port and in report timing.
+needed at 6.25 ns                          elsewhere on each latency path    Not taken.
+Word widths                 under 1,000    re-verification of four units     Not seen, but not worth the change outside
+(constant registers)                                                         the estimator, which is rewritten anyway.
+Looser settings for units   none           none                              r81: only the datapath units shrink.
 that are not critical
-Fewer matched-filter taps   not taken    detection margin                  Kept at 24: no run shows the detection
-                                                                           holding with fewer (runs/taps.rst).
-==========================  ===========  ================================  ==============================================
+Fewer matched-filter taps   not taken      detection margin                  Kept at 24: no run shows the detection
+                                                                             holding with fewer (runs/taps.rst).
+==========================  =============  ================================  ==============================================
 
 The three candidates taken add up to 75,000 to 84,000 um2 by the figures
 above, against the 84,185 um2 that the target needs, and 45,000 um2 of that
