@@ -40,7 +40,7 @@ passed. The run took 117 min and ended with exit status 2 for the
 correlation. The hand-off files are listed, each marked against 1.7's, in
 [runs/handoff_manifest_1_8.csv](runs/handoff_manifest_1_8.csv). CI passed
 on a clean clone of `e122f97` with an empty `HOME` (`ci: 10 passed`, 14 min
-3 s). The release candidate `2251605` (r144) signed off both grades on the
+3 s); the commits after it change only records and documents. The release candidate `2251605` (r144) signed off both grades on the
 layout without the ECO's clock pin buffer and sampler repair, and failed
 the clock pin slew, the failure rate and the correlation.
 
