@@ -328,9 +328,12 @@ is a question for the specification owner.
   Reports that wait in the queue at ``rst_core_n`` are lost with it and are
   not counted, and reads still held at the parser are dropped with the
   ingress FIFO.
-* Samples judged before an arm are not searched. The model judges every
-  sample from w0 on, which gives the same result whenever the preamble
-  starts at least 8 samples after the previous payload, as in every run.
+* Samples judged before an arm are not searched, and after a miss at most
+  the four samples that follow the one whose judging ended it are not
+  searched either. The model judges every sample from w0 on, which gives the
+  same result whenever the preamble starts at least 8 samples after the
+  previous payload and no firing falls on those four samples, as in every
+  run.
 * A packet held whole in the egress buffer at ``rst_core_n`` but not yet
   started is sent after the release, because its valid may not fall. It then
   reaches the MAC after the reset although it belongs to earlier traffic.

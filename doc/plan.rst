@@ -338,8 +338,8 @@ when the maximum is confirmed late, and the detector judges a sample about 10
 cycles after its capture. Samples judged before the arm are not searched, even
 with an index at or after w0. At most the first five samples after e are lost
 this way, so a preamble that starts 8 samples after the previous payload is
-judged from its first sample. After a miss, the four samples that follow the
-one whose judging ended it are not searched.
+judged from its first sample. After a miss, at most the four samples that
+follow the one whose judging ended it are not searched.
 
 For a descriptor armed from an empty queue, w0 is the first sample captured
 after the arm cycle. The arm follows the descriptor's crossing of the ingress
