@@ -121,19 +121,20 @@ checks: $(FLOW_OUT)/final/bsync.gds flow/final_checks.tcl
 # off the one layout, side by side, and the project's own checks run even
 # where they fail: the final timing and floorplan checks, the tests of the
 # final checks, of the loop check and of the hand-off read-back, the scan
-# shift through every chain of the final netlist, the four-state reset
-# check, the lockstep run beside release 1.6 with its test and that of its
-# interface rules, the unit proofs and the estimator's proof against it with
-# their tests, the area audit and the manifest's folder check with their
-# tests, the droop estimate on sign-off's power and drop with its test, the
-# timing correlation of the flow with sign-off and its test, the stricter
-# antenna deck on the final GDS with its test, the current density of the
-# grid with its test, the power of the final layout by the project's own
-# script at 160 and at 142 MHz, kept as cross-checks of sign-off's, and the
-# synchronizers' failure rate with its test, and the order in which the core
-# reset reaches the SRAM hold and the logic ahead of the SRAMs, with its
-# test. SIGNOFF_ARGS=--record renews
-# the figures in runs/signoff.csv.
+# shift through every chain of the final netlist, the four-state reset check,
+# the lockstep run beside release 1.6 with its test and that of its interface
+# rules, the unit proofs and the estimator's proof against it with their
+# tests, the unit benches with their mutants, the cases outside the bench's
+# run list and the tap register bench, each with its mutant, the area audit
+# and the manifest's folder check with their tests, the droop estimate on
+# sign-off's power and drop with its test, the timing correlation of the flow
+# with sign-off and its test, the stricter antenna deck on the final GDS with
+# its test, the current density of the grid with its test, the power of the
+# final layout by the project's own script at 160 and at 142 MHz, kept as
+# cross-checks of sign-off's, and the synchronizers' failure rate with its
+# test, and the order in which the core reset reaches the SRAM hold and the
+# logic ahead of the SRAMs, with its test. SIGNOFF_ARGS=--record renews the
+# figures in runs/signoff.csv.
 signoff: final handoff
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
@@ -156,7 +157,11 @@ signoff: final handoff
 	$(MAKE) test-area-audit || status=1; \
 	$(MAKE) test-manifest || status=1; \
 	$(MAKE) spares || status=1; \
-	$(MAKE) -C tests/unit north survivors || status=1; \
+	$(MAKE) -C tests/unit all survivors || status=1; \
+	$(MAKE) bench-cases || status=1; \
+	$(MAKE) test-bench-cases || status=1; \
+	$(MAKE) tap-regs || status=1; \
+	$(MAKE) test-tap-regs || status=1; \
 	$(MAKE) droop || status=1; \
 	$(MAKE) test-droop || status=1; \
 	$(MAKE) timing-correlation || status=1; \

@@ -26,7 +26,7 @@ BENCH_BIN := $(BENCH_DIR)/obj/bsync_tb
 # The locked bench knows only the runs above, and sign-off takes twelve runs
 # at most. These cases therefore run under the settings of fill: the bench
 # reads the case from +cases=DIR/fill, so DIR/fill links to the case folder.
-BENCH_CASES := miss_wait miss_wait_l16
+BENCH_CASES := miss_wait miss_wait_l16 wb_skid
 BENCH_CASE_RUN := fill
 BENCH_CASE_LINKS := $(foreach name,$(BENCH_CASES),$(BENCH_DIR)/cases/$(name)/$(BENCH_CASE_RUN))
 bench_args = case " $(BENCH_CASES) " in \
@@ -39,16 +39,22 @@ $(BENCH_DIR)/cases/%/$(BENCH_CASE_RUN):
 
 include tools/sim.mk
 
-.PHONY: bench bench-build bench-cases bench-4state xcheck
+.PHONY: bench bench-build bench-cases bench-4state test-bench-cases xcheck
 
 bench-build: $(BENCH_BIN)
 
+# Object folder and RTL files of a bench build.
+bench_verilate = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module bsync_tb --build-jobs $(BENCH_JOBS) -Mdir $(1) -o bsync_tb \
+	  $(KIT_MODELS) $(2) $(BENCH_FILES)
+
+# Verilator does not relink a binary whose code is unchanged, so the binary
+# is touched to stand newer than its inputs.
 $(BENCH_BIN): $(BENCH_FILES) $(BENCH_RTL) mk/bench.mk
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --top-module bsync_tb --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj -o bsync_tb \
-	  $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	$(call bench_verilate,$(BENCH_DIR)/obj,$(BENCH_RTL)) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+	@touch $@
 
 # Each run passes when its last line of its own is BENCH PASS.
 bench: $(BENCH_BIN) $(BENCH_CASE_LINKS)
@@ -91,6 +97,37 @@ bench-4state: $(BENCH_CASE_LINKS)
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	[ $$fail -eq 0 ]
+
+# WRITE-BACK SKID CHECK
+# A copy of the RTL whose skid entry never loads its data must fail wb_skid
+# on the read responses, while the cases pass on the RTL itself.
+SKID_PATCH := tests/unit/mutants/wb_skid_data.patch
+SKID_DIR := build/bench_mutants/wb_skid_data
+SKID_CASE := $(BENCH_DIR)/cases/wb_skid
+
+test-bench-cases: $(SKID_CASE)/$(BENCH_CASE_RUN)
+	@rm -rf $(SKID_DIR) && mkdir -p $(SKID_DIR)
+	@cp --parents $(BENCH_RTL) $(SKID_DIR)/
+	@patch -s -p1 -d $(SKID_DIR) < $(SKID_PATCH) > $(SKID_DIR)/patch.log 2>&1 \
+	  || { cat $(SKID_DIR)/patch.log; echo "test-bench-cases: FAIL, $(SKID_PATCH) does not apply"; exit 1; }
+	@$(call bench_verilate,$(SKID_DIR)/obj,$(addprefix $(SKID_DIR)/,$(BENCH_RTL))) > $(SKID_DIR)/build.log 2>&1 \
+	  || { tail -40 $(SKID_DIR)/build.log; echo "test-bench-cases: FAIL, the changed copy does not build"; exit 1; }
+	@$(SKID_DIR)/obj/bsync_tb +test=$(BENCH_CASE_RUN) +cases=$(SKID_CASE) +seed=$(BENCH_SEED) \
+	  +period_ns=$(BENCH_PERIOD_NS) > $(SKID_DIR)/wb_skid.log 2>&1; \
+	last=$$(grep '^BENCH ' $(SKID_DIR)/wb_skid.log | tail -1); \
+	reads=$$(grep -c '^MISMATCH mac_out_data .*: read response at word' $(SKID_DIR)/wb_skid.log); \
+	case "$$last" in \
+	  "BENCH FAIL"*) ;; \
+	  "BENCH PASS") echo "test-bench-cases: FAIL, wb_skid passed on the changed copy"; exit 1 ;; \
+	  *) tail -5 $(SKID_DIR)/wb_skid.log; echo "test-bench-cases: FAIL, no BENCH line from the changed copy"; exit 1 ;; \
+	esac; \
+	if [ "$$reads" -eq 0 ]; then \
+	  grep -m 5 '^MISMATCH' $(SKID_DIR)/wb_skid.log; \
+	  echo "test-bench-cases: FAIL, the changed copy failed without a read response mismatch"; exit 1; \
+	fi; \
+	echo "changed copy: $$last, $$reads read response mismatches, first: $$(grep -m 1 '^MISMATCH' $(SKID_DIR)/wb_skid.log)"
+	@$(MAKE) --no-print-directory bench-cases || { echo "test-bench-cases: FAIL, the cases fail on the RTL"; exit 1; }
+	@echo "test-bench-cases: PASS, wb_skid fails on the read responses of the changed copy and the cases pass on the RTL"
 
 # FOUR-STATE RESET CHECK
 # The stand-in top runs twice, once whole and once with mac_in_ready left

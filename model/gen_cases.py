@@ -856,6 +856,48 @@ def case_seed_forward():
     return case
 
 
+SKID_REQUESTS = 10
+SKID_WINDOW = 32
+SKID_TERMINALS = range(16, 48)
+
+
+def case_wb_skid():
+    case = Case("wb_skid", 8000, 1616)
+    readers = (9, 10)
+    for number, terminal in enumerate(readers + tuple(SKID_TERMINALS)):
+        case.terminal(terminal, 0, 0, 39797, at=20 if number == 0 else None)
+    used = {packet.words[1] for packet in case.packets if packet.words[0] >> 28 == bm.OP_SEED_WRITE}
+    start = case.mac_cursor + 200
+
+    # short misses over silence, one seed request after another
+    for number in range(SKID_REQUESTS):
+        case.descriptor(readers[number % 2], 300, SKID_WINDOW, at=start + 20, expect="miss")
+
+    # A write-back is offered in every cycle from before the descriptors to
+    # long after the last request, so each seed read that holds the first
+    # entry sends the next write-back to the skid, whatever the read cycles.
+    # The words come in a random order, so those that wait in the skid
+    # spread over the four banks.
+    addresses = [int(address) for address in case.rng.permutation(
+        [(terminal << 4) | subband for terminal in SKID_TERMINALS for subband in range(bm.SUBBANDS)])]
+    if SKID_REQUESTS * SKID_WINDOW + 150 > len(addresses):
+        raise bm.ModelError("wb_skid: the seed requests outlast the write-backs")
+    for offset, address in enumerate(addresses):
+        value = int(case.rng.integers(0, 1 << 32))
+        while value in used:
+            value = int(case.rng.integers(0, 1 << 32))
+        used.add(value)
+        case.writebacks.append((start + offset, address, value))
+
+    # every word read back once all write-backs are performed
+    reads_at = start + len(addresses) + 400
+    samples = reads_at - 100
+    case.play(continuous(100, samples), [(0, 0)] * samples)
+    for address in addresses:
+        case.send(bm.seed_read_packet(address >> 4, address & 0xF), at=reads_at)
+    return case
+
+
 def build_miss_wait(name, code, seed, found_tmax, miss_window, late, firing=None):
     """A found burst whose derotator entry still waits for its load, a miss
     queued behind it, and a burst behind the miss whose preamble fires
@@ -1213,6 +1255,7 @@ RUNS = {
     "miss_wait_l16": lambda: case_miss_wait("miss_wait_l16", 0, 1515, 1399, 4, 6),
     # read by the backpressure run once its own case is done
     "seed_forward": case_seed_forward,
+    "wb_skid": case_wb_skid,
 }
 
 

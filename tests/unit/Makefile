@@ -87,26 +87,34 @@ four_state:
 	  done; \
 	done; [ $$fail -eq 0 ]
 
-# MUTANT SURVIVORS
-# Sign-off's mutant draw leaves the two survivors alive on the top-level
-# bench. The clear mutants move the counter clear of release 1.3 from the
-# cycle after the write to the cycle after that (late) or into the write
-# cycle (early). Each patch is applied to a copy of the RTL, and the north
-# bench must fail on it with the check aimed at that mutant. A patch that no
-# longer applies, a build error or a run without a result fails the target.
+# MUTANTS
+# Sign-off's mutant draw leaves the first two alive on the top-level bench.
+# The clear mutants move the counter clear of release 1.3 from the cycle
+# after the write to the cycle after that (late) or into the write cycle
+# (early). The skid data mutant never loads the data of the write-back
+# skid entry, and the high tap mutant inverts the reset condition of the
+# tap registers above tap 31, which exist only at MF_TAPS = 48. Each patch
+# is applied to a copy of the RTL, and the north bench, built with the
+# mutant's parameters, must fail on it with the check aimed at that mutant.
+# A patch that no longer applies, a build error or a run without a result
+# fails the target.
 SURVIVORS := wb_skid_clock egress_word_wait
 CLEAR_MUTANTS := clear_late clear_early
-MUTANTS := $(SURVIVORS) $(CLEAR_MUTANTS)
+PORT_MUTANTS := wb_skid_data tap_high_reset
+MUTANTS := $(SURVIVORS) $(CLEAR_MUTANTS) $(PORT_MUTANTS)
 aimed_wb_skid_clock := seed write-back
 aimed_egress_word_wait := egress packet not finished during rst_core_n
 aimed_clear_late := clear cycle
 aimed_clear_early := clear cycle
+aimed_wb_skid_data := seed write-back
+aimed_tap_high_reset := response 31000015 word 1
+params_tap_high_reset := -GMF_TAPS=48
 
 $(MUTANTS:%=$(BUILD)/mutant_%/tb): $(BUILD)/mutant_%/tb: mutants/%.patch north_tb.sv $(NORTH_RTL)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r $(ROOT)/rtl $(@D)/
 	patch -s -p1 -d $(@D) < $<
-	$(SIM) --top-module north_tb -Mdir $(@D) -o tb north_tb.sv $(subst $(ROOT)/rtl/,$(@D)/rtl/,$(NORTH_RTL)) \
+	$(SIM) --top-module north_tb $(params_$*) -Mdir $(@D) -o tb north_tb.sv $(subst $(ROOT)/rtl/,$(@D)/rtl/,$(NORTH_RTL)) \
 	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 survivors: $(MUTANTS:%=$(BUILD)/mutant_%/tb)
