@@ -85,7 +85,8 @@ First review
      - 48 taps at L = 16: 16 taps correlate against the previous burst's
        payload.
      - Per-tap enable, and taps before the preamble disabled in hardware.
-     - bench ``short_l16``
+     - bench ``short_l16``; the enables of taps 32 to 47 at ``MF_TAPS`` =
+       48 by the tap register bench (``make tap-regs``)
    * - R10
      - minor
      - The two-port clock-to-DOUT was given as 5.2 ns; it is 5.3 ns at the

@@ -151,6 +151,34 @@ Open from 1.8, with the reasons in the run records r136 and r148:
   single sampling flop each instead of the synchronized path of the other
   requests.
 
+Tests after 1.8
+---------------
+
+The commits after ``e122f97`` add tests and change no RTL, constraint or
+layout script, so release 1.8 and its figures stand. Two single faults
+changed the ports and passed every CI step of 1.8: a write-back skid entry
+whose data is never loaded, and an inverted reset of the tap registers
+above tap 31, which exist only when ``MF_TAPS`` is above 32. The bench case
+``wb_skid`` (``make bench-cases``) reads back every seed word written while
+write-backs wait in the skid, and the tap register bench (``make
+tap-regs``) checks the six tap registers at the ports of ``bsync`` built
+with 16 and with 48 taps. Each fails on its fault (``make
+test-bench-cases``, ``make test-tap-regs``), and so does the north unit
+bench (``make -C tests/unit survivors``). CI and ``make signoff`` now run
+the unit benches, the new case and the tap register bench with their
+faults (:doc:`verification`, Write-back skid and high tap registers).
+
+Open in these tests:
+
+* The tap register bench reads the registers back but does not check
+  their effect on the matched filter, and runs at 16 and 48 taps only.
+* In ``wb_skid`` the seed port is always ready, and forwarding from the
+  skid entry to a seed read is not reached. The interface does not bound
+  how long a seed read holds the banks, so the case cannot require that the
+  skid fill.
+* The case is outside sign-off's twelve runs, which do not fill the skid,
+  so sign-off's own mutant check does not count it.
+
 Release 1.7
 -----------
 
