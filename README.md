@@ -40,7 +40,10 @@ passed. The run took 117 min and ended with exit status 2 for the
 correlation. The hand-off files are listed, each marked against 1.7's, in
 [runs/handoff_manifest_1_8.csv](runs/handoff_manifest_1_8.csv). CI passed
 on a clean clone of `e122f97` with an empty `HOME` (`ci: 10 passed`, 14 min
-3 s); the commits after it change only records and documents. The release candidate `2251605` (r144) signed off both grades on the
+3 s). The commits after it change records, documents and tests, and no
+RTL, constraint or layout script: a bench case and a tap register bench now
+catch at the ports two faults that passed CI before (below). CI passed on a
+clean clone of `4461dfa` with an empty `HOME` (`ci: 14 passed`, 19 min 36 s). The release candidate `2251605` (r144) signed off both grades on the
 layout without the ECO's clock pin buffer and sampler repair, and failed
 the clock pin slew, the failure rate and the correlation.
 
@@ -69,6 +72,7 @@ open items are in [doc/releases.rst](doc/releases.rst).
 | target | specification | 1.8 (r148) | 1.7 (r135) |
 |---|---|---|---|
 | window after a miss | the sample after the missed window | bench cases `miss_wait`, `miss_wait_l16` pass (fail on 1.7) | opened up to 13 samples late |
+| seed words that wait in the write-back skid; tap registers above tap 31 | read back as written; as the interface's register table gives them, 16 to 48 taps | bench case `wb_skid` (20 write-backs through the skid, all 512 read back) and `make tap-regs` at 16 and 48 taps (650 checks each) pass, and each fails on its fault (tests after 1.8, CI on `4461dfa`) | not tested |
 | a reset of one domain alone | no request, packet or SRAM input cut between edges | `make test-reset-edges` 52 of 52 (1.7: 42 of 52); `make reset-order` lead +1.246 ns slow, +0.489 ns fast | - |
 | clk_core setup, slow corner, 5% OCV, extracted | 160 MHz grade: 6.25 ns, slack >= 0 | +0.225 ns (the core reset into `mac_in_ready`); registers +0.479 ns | +0.568 ns |
 | the same, 142 MHz grade (`bsync_142`) | 7.04 ns, slack >= 0 | +1.015 ns | +1.358 ns |
@@ -99,9 +103,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs sign-off's function checks (lock, design, bench, coverage and
 mutants at 160 MHz, and lock, design and bench at 142 MHz), the reference
-model's case check and unit tests, the four-state reset check, the reset
-edge testbench in both simulators, the bench on the cases outside its run
-list, the flow through global placement with its constraint, macro and
+model's case check and unit tests, the FIFO and north unit benches with
+their mutants, the four-state reset check, the reset edge testbench in both
+simulators, the bench on the cases outside its run list and the skid case
+on a faulty copy of the RTL, the tap register bench at 16 and 48 taps and
+on its faulty copy, the flow through global placement with its constraint, macro and
 supply checks, the floorplan and scan check, the equivalence proof of the
 placed netlist against the RTL, and the early sign-off run on the placed
 DEF.
@@ -144,4 +150,5 @@ Each stands in full, with the rest, in [doc/releases.rst](doc/releases.rst).
 - The counter clears keep a single sampling flop each, cut within the write cycle as the locked bench requires, where the other requests wait for the synchronized reset.
 - The worst setup path is the core reset's gate into `mac_in_ready` (+0.225 ns), timed within one `clk_core` period less the port's 5 ns budget; the views leave that arc out.
 - From 1.7: power 0.3 mW over 1.7's and 0.9 mW over 1.6's; the tree's insertion moves with the placement draw, and the release layout reads 1.492 ns and 0.284 ns of skew, close to both limits; the global routes' estimate misses its spread aim on setup and `make test-rc-check` cannot show discrimination; placement and the tree builder read the platform's via resistance; the droop estimate rests on upper bounds and leaves out shift mode's charge; output paths are left out of the correlation; the views' margins come from the comparison that checks them; the synchronizers' flop constants lack parasitics and mismatch; the density rules were not run; sign-off's rtl check leaves part of its points to random cycles; the block places about twice the specification's estimate of 31,000 cells.
+- The tap register bench reads the registers back at the MAC port only, at 16 and 48 taps, and does not check their effect on the matched filter. The case `wb_skid` never stalls the seed port and does not reach forwarding from the skid; it is outside sign-off's twelve runs, which do not fill the skid.
 - Seven changed units (burst control, FIFO, configuration registers, MAC interface, NCO, seeds, context) and the reset units rest on the lockstep and the benches, not on a unit proof.
