@@ -1,7 +1,8 @@
 # TAP REGISTERS
 # The bench at the design default never reaches the high tap registers, so
 # the top runs here at the smallest and largest MF_TAPS. Each run passes when
-# it exits with 0 and prints TAP REGS PASS and "N passed, 0 failed".
+# it exits with 0 and prints TAP REGS PASS and "N passed, 0 failed", in
+# Verilator and in the four-state simulator.
 TAPS_DIR := build/taps
 TAPS_TB := tests/taps/tap_regs_tb.sv
 TAPS_WIDTHS := 16 48
@@ -58,15 +59,33 @@ define taps_run
 	esac
 endef
 
+# taps_four_state(TAPS,log,RTL files): the same run in the four-state
+# simulator.
+define taps_four_state
+	mkdir -p $(TAPS_DIR)/four_state; \
+	$(FOUR_STATE_SIM) -DFUNCTIONAL --top tap_regs_tb -GTAPS=$(1) $(KIT_MODELS) $(3) $(TAPS_TB) \
+	  +seed=$(TAPS_SEED) > $(TAPS_DIR)/four_state/$(2) 2>&1; status=$$?; \
+	counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TAPS_DIR)/four_state/$(2) | tail -1); \
+	verdict=$$(grep -E '^TAP REGS (PASS|FAIL)$$' $(TAPS_DIR)/four_state/$(2) | tail -1); \
+	printf 'tap-regs %-10s %s, %s, exit %d, four-state\n' $(1) "$${counts:-no count}" "$${verdict:-no result}" $$status; \
+	case "$$status/$$verdict/$$counts" in \
+	  "0/TAP REGS PASS/"*" passed, 0 failed") result=pass ;; \
+	  [1-9]*"/TAP REGS FAIL/"*" failed") result=fail ;; \
+	  *) result=none ;; \
+	esac
+endef
+
 tap-regs:
 	@$(call taps_make,$(TAPS_WIDTHS)) || { echo "tap-regs: FAIL, build error"; exit 1; }
 	@fail=0; \
 	for taps in $(TAPS_WIDTHS); do \
 	  $(call taps_run,$$taps,run.log); \
 	  [ $$result = pass ] || fail=$$((fail + 1)); \
+	  $(call taps_four_state,$$taps,run$$taps.log,$(BENCH_RTL)); \
+	  [ $$result = pass ] || fail=$$((fail + 1)); \
 	done; \
-	if [ $$fail -ne 0 ]; then echo "tap-regs: FAIL, $$fail of $(words $(TAPS_WIDTHS)) runs"; exit 1; fi; \
-	echo "tap-regs: PASS at MF_TAPS $(TAPS_WIDTHS)"
+	if [ $$fail -ne 0 ]; then echo "tap-regs: FAIL, $$fail of $$(( 2 * $(words $(TAPS_WIDTHS)) )) runs"; exit 1; fi; \
+	echo "tap-regs: PASS at MF_TAPS $(TAPS_WIDTHS), in Verilator and in the four-state simulator"
 
 # MUTANT
 # With the reset condition of the high tap registers inverted, the run at 48
@@ -82,13 +101,16 @@ test-tap-regs:
 	@$(call taps_make,48 mutant_48) || { echo "test-tap-regs: FAIL, build error"; exit 1; }
 	@$(call taps_run,48,test.log); design=$$result; \
 	$(call taps_run,mutant_48,run.log); changed=$$result; \
+	$(call taps_four_state,48,mutant48.log,$(addprefix $(TAPS_MUTANT_DIR)/src/,$(BENCH_RTL))); four_state=$$result; \
 	high=$$(grep -cE '$(TAPS_HIGH_FAILURE)' $(TAPS_MUTANT_DIR)/run.log 2>/dev/null); high=$${high:-0}; \
+	high_four_state=$$(grep -cE '$(TAPS_HIGH_FAILURE)' $(TAPS_DIR)/four_state/mutant48.log 2>/dev/null); \
+	high_four_state=$${high_four_state:-0}; \
 	grep -E '^FAIL ' $(TAPS_MUTANT_DIR)/run.log | head -5; \
 	if [ $$design != pass ]; then \
 	  echo "test-tap-regs: FAIL, the run at 48 on the real RTL did not pass ($$design)"; exit 1; \
-	elif [ $$changed != fail ]; then \
-	  echo "test-tap-regs: FAIL, the run at 48 on the changed RTL did not fail ($$changed)"; exit 1; \
-	elif [ $$high -eq 0 ]; then \
+	elif [ $$changed != fail ] || [ $$four_state != fail ]; then \
+	  echo "test-tap-regs: FAIL, a run at 48 on the changed RTL did not fail ($$changed, four-state $$four_state)"; exit 1; \
+	elif [ $$high -eq 0 ] || [ $$high_four_state -eq 0 ]; then \
 	  echo "test-tap-regs: FAIL, the changed RTL failed on no high tap register"; exit 1; \
 	fi; \
-	echo "test-tap-regs: PASS, the changed RTL fails $$high reads of high tap registers at 48, the real RTL passes"
+	echo "test-tap-regs: PASS, the changed RTL fails $$high reads of high tap registers at 48 ($$high_four_state in the four-state simulator), the real RTL passes"
