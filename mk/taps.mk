@@ -59,7 +59,7 @@ define taps_run
 	esac
 endef
 
-# taps_four_state(TAPS,log,RTL files): the same run in the four-state
+# taps_four_state(TAPS,log,RTL files,name): the same run in the four-state
 # simulator.
 define taps_four_state
 	mkdir -p $(TAPS_DIR)/four_state; \
@@ -67,7 +67,7 @@ define taps_four_state
 	  +seed=$(TAPS_SEED) > $(TAPS_DIR)/four_state/$(2) 2>&1; status=$$?; \
 	counts=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TAPS_DIR)/four_state/$(2) | tail -1); \
 	verdict=$$(grep -E '^TAP REGS (PASS|FAIL)$$' $(TAPS_DIR)/four_state/$(2) | tail -1); \
-	printf 'tap-regs %-10s %s, %s, exit %d, four-state\n' $(1) "$${counts:-no count}" "$${verdict:-no result}" $$status; \
+	printf 'tap-regs %-10s %s, %s, exit %d, four-state\n' $(4) "$${counts:-no count}" "$${verdict:-no result}" $$status; \
 	case "$$status/$$verdict/$$counts" in \
 	  "0/TAP REGS PASS/"*" passed, 0 failed") result=pass ;; \
 	  [1-9]*"/TAP REGS FAIL/"*" failed") result=fail ;; \
@@ -81,7 +81,7 @@ tap-regs:
 	for taps in $(TAPS_WIDTHS); do \
 	  $(call taps_run,$$taps,run.log); \
 	  [ $$result = pass ] || fail=$$((fail + 1)); \
-	  $(call taps_four_state,$$taps,run$$taps.log,$(BENCH_RTL)); \
+	  $(call taps_four_state,$$taps,run$$taps.log,$(BENCH_RTL),$$taps); \
 	  [ $$result = pass ] || fail=$$((fail + 1)); \
 	done; \
 	if [ $$fail -ne 0 ]; then echo "tap-regs: FAIL, $$fail of $$(( 2 * $(words $(TAPS_WIDTHS)) )) runs"; exit 1; fi; \
@@ -101,7 +101,7 @@ test-tap-regs:
 	@$(call taps_make,48 mutant_48) || { echo "test-tap-regs: FAIL, build error"; exit 1; }
 	@$(call taps_run,48,test.log); design=$$result; \
 	$(call taps_run,mutant_48,run.log); changed=$$result; \
-	$(call taps_four_state,48,mutant48.log,$(addprefix $(TAPS_MUTANT_DIR)/src/,$(BENCH_RTL))); four_state=$$result; \
+	$(call taps_four_state,48,mutant48.log,$(addprefix $(TAPS_MUTANT_DIR)/src/,$(BENCH_RTL)),mutant_48); four_state=$$result; \
 	high=$$(grep -cE '$(TAPS_HIGH_FAILURE)' $(TAPS_MUTANT_DIR)/run.log 2>/dev/null); high=$${high:-0}; \
 	high_four_state=$$(grep -cE '$(TAPS_HIGH_FAILURE)' $(TAPS_DIR)/four_state/mutant48.log 2>/dev/null); \
 	high_four_state=$${high_four_state:-0}; \
