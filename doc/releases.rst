@@ -167,6 +167,8 @@ test-bench-cases``, ``make test-tap-regs``), and so does the north unit
 bench (``make -C tests/unit survivors``). CI and ``make signoff`` now run
 the unit benches, the new case and the tap register bench with their
 faults (:doc:`verification`, Write-back skid and high tap registers).
+``make signoff`` on a clean clone of ``6201631`` (r150) ran them all, and
+only the timing correlation failed, as in r148 and r149.
 
 Open in these tests:
 

@@ -53,3 +53,19 @@ before its test fed it tighter limits, and the log has ``droop: PASS at
 both corners``, ``antenna_markers: PASS 0 markers``, ``em_check: PASS,
 worst ratio 0.801``, ``mtbf: PASS every synchronizer and the block over
 1e+05 years`` and ``reset_order: PASS`` at both corners.
+
+r150 was ``make signoff`` on a clean clone of ``6201631``, which adds the
+case ``wb_skid``, the tap register bench and the unit benches with their
+mutants to the project's checks. It took 89 min and ended the same way:
+both configurations passed with 30 checks each and the same figures, the
+hand-off again has the content hashes of release 1.8 (18 of 18 files), and
+the timing correlation was the only project check that failed
+(``make: *** [Makefile:139: signoff] Error 1``). The new checks passed::
+
+    survivors: PASS, the bench fails on every mutant
+    test-bench-cases: PASS, wb_skid fails on the read responses of the changed copy and the cases pass on the RTL
+    tap-regs: PASS at MF_TAPS 16 48, in Verilator and in the four-state simulator
+    test-tap-regs: PASS, the changed RTL fails 121 reads of high tap registers at 48 (121 in the four-state simulator), the real RTL passes
+
+The commit after it, ``6ad051a``, changes only the name under which
+``test-tap-regs`` prints its four-state run of the faulty copy.

@@ -113,3 +113,4 @@ r144,signoff,+0.225,0.000,+0.128,,0,60205,959083,63.1,0.632,2251605,"make signof
 r147,signoff,+0.225,0.000,+0.127,,0,60208,959157,63.1,0.632,af9341b,"make signoff SIGNOFF_ARGS=--record in the working tree on af9341b's layout: SIGNOFF PASS on bsync and bsync_142 (29 passed each; 160 MHz +0.225 ns, hold +0.127 ns, 87.10 mW; 142 MHz +1.015 ns, 77.41 mW); runs/signoff.csv written"
 r148,signoff,+0.225,0.000,+0.127,,0,60208,959157,63.1,0.632,e122f97,"release 1.8: make signoff SIGNOFF_ARGS=--release on a clean clone (117 min): SIGNOFF PASS on bsync and bsync_142 (30 passed each, lock checked, record compared, nothing pending), final DEF equal to r147's; every project check passed but timing-correlation (+0.011 ns on the context SRAM's read path, tolerance 0.010 ns) and test-timing-correlation, which starts from it; exit status 2"
 r149,signoff,+0.225,0.000,+0.127,,0,60208,959157,63.1,0.632,12dc988,"make signoff on a clean clone (115 min): SIGNOFF PASS on bsync and bsync_142 (30 passed each), hand-off equal in content to r148 (18 of 18 files); every project check passed but timing-correlation (+0.011 ns on the context SRAM read path, tolerance 0.010 ns), whose test then did not run; exit status 2"
+r150,signoff,+0.225,0.000,+0.127,,0,60208,959157,63.1,0.632,6201631,"make signoff on a clean clone (89 min) with the tests added after 1.8: SIGNOFF PASS on bsync and bsync_142 (30 passed each), hand-off equal in content to r148 (18 of 18 files); the unit benches with their mutants, wb_skid with test-bench-cases and tap-regs with test-tap-regs passed; every project check passed but timing-correlation (+0.011 ns, tolerance 0.010 ns), whose test then did not run; exit status 2"

@@ -37,14 +37,21 @@ The lockstep with 1.6 (38 of 38), the unit and estimator proofs, the droop
 estimate at both corners, the synchronizers' failure rate (4.2 million
 years at the slow corner and 6.25 ns) and the reset order among them
 passed. The run took 117 min and ended with exit status 2 for the
-correlation. The hand-off files are listed, each marked against 1.7's, in
+correlation. `make signoff` on a clean clone of `12dc988` (r149, 115 min)
+rebuilt the same hand-off and ended the same way. The other FAIL and ERROR
+lines in its log come from the tests of the checks, which feed each check a
+bad input ([runs/r149_signoff_after_1_8.rst](runs/r149_signoff_after_1_8.rst)).
+r150, the same on a clean clone of `6201631` with the tests added after
+1.8 (89 min), passed those tests and ended the same way.
+The hand-off files are listed, each marked against 1.7's, in
 [runs/handoff_manifest_1_8.csv](runs/handoff_manifest_1_8.csv). CI passed
 on a clean clone of `e122f97` with an empty `HOME` (`ci: 10 passed`, 14 min
 3 s). The commits after it change records, documents and tests, and no
 RTL, constraint or layout script: a bench case and a tap register bench now
 catch at the ports two faults that passed CI before (below). CI passed on a
-clean clone of `4461dfa` with an empty `HOME` (`ci: 14 passed`, 19 min 36 s). The release candidate `2251605` (r144) signed off both grades on the
-layout without the ECO's clock pin buffer and sampler repair, and failed
+clean clone of `6ad051a` with an empty `HOME` (`ci: 14 passed`, 15 min
+38 s), and the commits after it change only records and documents. The
+release candidate `2251605` (r144) signed off both grades on the layout without the ECO's clock pin buffer and sampler repair, and failed
 the clock pin slew, the failure rate and the correlation.
 
 ## Releases
@@ -72,7 +79,7 @@ open items are in [doc/releases.rst](doc/releases.rst).
 | target | specification | 1.8 (r148) | 1.7 (r135) |
 |---|---|---|---|
 | window after a miss | the sample after the missed window | bench cases `miss_wait`, `miss_wait_l16` pass (fail on 1.7) | opened up to 13 samples late |
-| seed words that wait in the write-back skid; tap registers above tap 31 | read back as written; as the interface's register table gives them, 16 to 48 taps | bench case `wb_skid` (20 write-backs through the skid, all 512 read back) and `make tap-regs` at 16 and 48 taps (650 checks each) pass, and each fails on its fault (tests after 1.8, CI on `4461dfa`) | not tested |
+| seed words that wait in the write-back skid; tap registers above tap 31 | read back as written; as the interface's register table gives them, 16 to 48 taps | bench case `wb_skid` (20 write-backs through the skid, all 512 read back) and `make tap-regs` at 16 and 48 taps (650 checks each) pass, and each fails on its fault (tests after 1.8, CI on `6ad051a`) | not tested |
 | a reset of one domain alone | no request, packet or SRAM input cut between edges | `make test-reset-edges` 52 of 52 (1.7: 42 of 52); `make reset-order` lead +1.246 ns slow, +0.489 ns fast | - |
 | clk_core setup, slow corner, 5% OCV, extracted | 160 MHz grade: 6.25 ns, slack >= 0 | +0.225 ns (the core reset into `mac_in_ready`); registers +0.479 ns | +0.568 ns |
 | the same, 142 MHz grade (`bsync_142`) | 7.04 ns, slack >= 0 | +1.015 ns | +1.358 ns |
